@@ -1,0 +1,282 @@
+Gallarate-FDE interface
+=======================
+
+This document gives what you see at the ports and registers of ``fde_rx``:
+every port, the streams and their timing, the pin order, the register map and
+the ring protocol. Widths are for ``LANES`` = 2. Every data port is registered
+inside the block at the boundary.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Meaning
+   * - ``clk_core``
+     - in
+     - 1
+     -
+     - 1.125 GHz core clock from the modem PLL; the scan clock in shift mode
+   * - ``clk_ring``
+     - in
+     - 1
+     -
+     - 100 MHz register ring clock, asynchronous to ``clk_core``
+   * - ``rst_core_n``
+     - in
+     - 1
+     - async
+     - Core reset, active low, for clk_core, clk_half and clk_qtr logic
+   * - ``rst_ring_n``
+     - in
+     - 1
+     - async
+     - Ring reset, active low
+   * - ``test_mode``
+     - in
+     - 1
+     - static
+     - Opens the divider gates for scan
+   * - ``scan_en``
+     - in
+     - 1
+     - clk_core
+     - Scan shift enable
+   * - ``scan_in``
+     - in
+     - 8
+     - clk_core, bit 7 clk_ring
+     - Scan chain inputs
+   * - ``scan_out``
+     - out
+     - 8
+     - clk_core, bit 7 clk_ring
+     - Scan chain outputs
+   * - ``fbin_valid``
+     - in
+     - 1
+     - clk_core
+     - A beat of two frequency bins
+   * - ``fbin_sob``
+     - in
+     - 1
+     - clk_core
+     - First beat of a block
+   * - ``fbin_sof``
+     - in
+     - 1
+     - clk_core
+     - First beat of a frame (pilot A); only together with ``fbin_sob``
+   * - ``fbin_data``
+     - in
+     - 48
+     - clk_core
+     - Two bins, 12-bit I and Q each
+   * - ``eqbin_valid``
+     - out
+     - 1
+     - clk_core
+     - A beat of two equalized bins
+   * - ``eqbin_sob``
+     - out
+     - 1
+     - clk_core
+     - First beat of a block
+   * - ``eqbin_data``
+     - out
+     - 56
+     - clk_core
+     - Two equalized bins, 14-bit I and Q each
+   * - ``tsym_valid``
+     - in
+     - 1
+     - clk_core
+     - A beat of two time-domain symbols
+   * - ``tsym_sob``
+     - in
+     - 1
+     - clk_core
+     - First beat of a block
+   * - ``tsym_data``
+     - in
+     - 56
+     - clk_core
+     - Two symbols, 14-bit I and Q each
+   * - ``llr_valid``
+     - out
+     - 1
+     - clk_core
+     - An LLR word
+   * - ``llr_sof``
+     - out
+     - 1
+     - clk_core
+     - First word of a frame's first data block
+   * - ``llr_data``
+     - out
+     - 80
+     - clk_core
+     - Sixteen 5-bit LLRs
+   * - ``llr_credit``
+     - in
+     - 1
+     - clk_core
+     - One credit (room for one word) returned by the decoder
+   * - ``prof_valid``
+     - out
+     - 1
+     - clk_qtr
+     - A profile report
+   * - ``prof_data``
+     - out
+     - 16
+     - clk_qtr
+     - The profile report
+   * - ``prof_phase``
+     - out
+     - 1
+     - clk_core
+     - High in the core cycle before each clk_qtr edge
+   * - ``ring_in_valid``
+     - in
+     - 1
+     - clk_ring
+     - A ring byte
+   * - ``ring_in_data``
+     - in
+     - 8
+     - clk_ring
+     - Ring byte
+   * - ``ring_out_valid``
+     - out
+     - 1
+     - clk_ring
+     - A ring byte
+   * - ``ring_out_data``
+     - out
+     - 8
+     - clk_ring
+     - Ring byte
+
+Bus formats
+-----------
+
+Each lane of a bus is a complex sample with I in the lower half. For lane
+``l``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bus
+     - Lane l, I
+     - Lane l, Q
+   * - ``fbin_data``
+     - ``[24l+11 : 24l]``
+     - ``[24l+23 : 24l+12]``
+   * - ``eqbin_data``
+     - ``[28l+13 : 28l]``
+     - ``[28l+27 : 28l+14]``
+   * - ``tsym_data``
+     - ``[28l+13 : 28l]``
+     - ``[28l+27 : 28l+14]``
+
+All samples are two's complement. Beat ``b`` of a block carries bin or symbol
+``2b`` on lane 0 and ``2b+1`` on lane 1.
+
+``llr_data`` holds sixteen LLRs, the first in time in bits 4:0 and LLR ``j``
+in bits ``5j+4 : 5j``. Within a beat, the bits of the lane-0 symbol come
+before those of the lane-1 symbol, and within a symbol the I label comes
+before the Q label, most significant bit first.
+
+Pin order
+---------
+
+The four wide interfaces sit on the north edge from west to east in data-flow
+order, and each bus runs from bit 0 at its west end. The control bits of each
+interface sit at the west end of their group, ahead of bit 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group, west to east
+     - Pins in order
+   * - ``fbin``
+     - ``fbin_valid``, ``fbin_sob``, ``fbin_sof``, ``fbin_data[0]`` to ``[47]``
+   * - ``eqbin``
+     - ``eqbin_valid``, ``eqbin_sob``, ``eqbin_data[0]`` to ``[55]``
+   * - ``tsym``
+     - ``tsym_valid``, ``tsym_sob``, ``tsym_data[0]`` to ``[55]``
+   * - ``llr``
+     - ``llr_credit``, ``llr_valid``, ``llr_sof``, ``llr_data[0]`` to ``[79]``
+
+The south edge holds, from west to east, east of the macro row: ``clk_core``,
+``clk_ring``, then ``prof_valid``, ``prof_phase``, ``prof_data[0]`` to
+``[15]``, then ``ring_in_valid``, ``ring_in_data[0]`` to ``[7]``,
+``ring_out_valid``, ``ring_out_data[0]`` to ``[7]``, then ``rst_core_n``,
+``rst_ring_n``, ``test_mode``, ``scan_en``, ``scan_in[0]`` to ``[7]`` and
+``scan_out[0]`` to ``[7]``.
+
+Streams
+-------
+
+Bins in
+~~~~~~~
+
+A block is 256 beats with ``fbin_valid`` high on consecutive cycles, the first
+with ``fbin_sob``. Blocks may follow each other directly or after any number
+of idle cycles. The block cannot stall the stream. A frame starts with a beat
+that has both ``fbin_sob`` and ``fbin_sof``. After a core reset, and until the
+first ``fbin_sof``, every beat is ignored.
+
+Equalized bins out
+~~~~~~~~~~~~~~~~~~
+
+Every block that enters ``fbin`` after the first ``fbin_sof`` leaves through
+``eqbin`` in the same order, 256 consecutive beats with ``eqbin_sob`` on the
+first, a fixed number of cycles after it entered. The latency is given in the
+equalizer's section of the specification.
+
+Time-domain symbols back
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The transform engine returns every block that left through ``eqbin``, in
+order, as 256 consecutive beats with ``tsym_sob`` on the first. Its longest
+round trip, from the first ``eqbin`` beat of a block to the first ``tsym``
+beat of the same block, is 1024 core cycles. After a core reset, ``tsym``
+beats are dropped for 1024 core cycles, so no block from before the reset
+is taken for a new one.
+
+LLRs out
+~~~~~~~~
+
+Every data block gives ``448 * 2q / 16`` words (56, 112, 168 or 224 for QPSK,
+16, 64 and 256-QAM). ``llr_sof`` is set on the first word of the first data
+block of each frame. Words wait in an output FIFO of 64 words and leave one
+per cycle while the credit counter is above zero. Each word that leaves takes
+one credit, and each cycle with ``llr_credit`` high adds one. A credit that
+arrives in the cycle a word leaves keeps the counter unchanged. A word that
+finds the FIFO full is dropped and counted in the status register
+``llr_overflows``.
+
+The credit counter is cleared by the core reset. The decoder's LLR input must
+be reset with ``rst_core_n`` and return its initial credits afterwards, and it
+must wait at least 8 core cycles after ``rst_core_n`` rises before the first
+credit, because the block's reset synchronizer and the decoder's can release
+a few cycles apart. A credit that arrives while the block is in reset is lost.
+
+Profile report
+~~~~~~~~~~~~~~
+
+``prof_valid`` and ``prof_data`` are launched by clk_qtr and hold for a whole
+quarter-rate period. ``prof_phase`` is a clk_core register that is high in
+the core cycle before each clk_qtr edge. A receiver on clk_core samples
+``prof_data`` and ``prof_valid`` at the core edge at which it samples
+``prof_phase`` high. The report's fields and when it is sent are given in
+the header and profile section of the specification.
+
+.. include:: units/registers_ring.rst

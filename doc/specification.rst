@@ -1,0 +1,343 @@
+Gallarate-FDE specification
+===========================
+
+Gallarate-FDE (``fde_rx``) is the receive equalizer and demapper of one carrier
+of an E-band backhaul modem. It sits between the transform engine and the LDPC
+decoder. It takes frequency bins from the transform engine, multiplies each bin
+by its MMSE weight, sends the equalized bins back through the inverse
+transform, tracks the carrier phase on the returning time-domain symbols, and
+turns every data symbol into 5-bit soft bits for the decoder. The modem chip
+carries two copies, one per carrier.
+
+The block runs on a 1.125 GHz core clock (``clk_core``) and on two clocks that
+it divides from it, ``clk_half`` (562.5 MHz) and ``clk_qtr`` (281.25 MHz). A
+separate 100 MHz clock (``clk_ring``) runs the register ring. It is built in
+ASAP7 and closed at the SS corner (0.63 V, 100 C) with OCV, with hold also met
+at FF.
+
+Ports, registers and the ring protocol are given in the interface
+specification. This document gives the function, the pipelines, the clocks and
+the floorplan.
+
+Frame and block format
+----------------------
+
+A block is 512 symbols. With ``LANES`` = 2, one block takes 256 core cycles
+(beats), and beat ``b`` of a block carries bin (or time-domain symbol) ``2b`` on
+lane 0 and ``2b+1`` on lane 1. The beats of one block arrive on consecutive
+cycles. Blocks may follow each other directly or with idle cycles between them.
+
+The last 64 symbols of every block (beats 224 to 255) are the unique word
+(UW), which is also the guard interval. A frame is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Block in frame
+     - Type
+     - Content
+   * - 0
+     - pilot A
+     - 512-symbol Chu sequence
+   * - 1
+     - pilot B
+     - the same Chu sequence
+   * - 2
+     - header
+     - QPSK filler (symbols 0 to 383), 64-symbol QPSK header (384 to 447), UW
+   * - 3 and on
+     - data
+     - 448 payload symbols of the frame's profile, UW
+
+The first beat of pilot A carries ``fbin_sof``. The number of data blocks is
+not signalled, because the next ``fbin_sof`` ends the frame. The pilot is the
+Chu sequence of root 1,
+
+.. math::
+
+   x[n] = e^{j 2\pi p_t[n] / 1024}, \quad p_t[n] = n^2 \bmod 1024,
+
+and the UW is its last 64 symbols, so every block, the pilots included, is
+cyclic over its guard interval. With the transform engine's unitary transform,
+the pilot bins are
+
+.. math::
+
+   P[k] = e^{j 2\pi p_f[k] / 1024}, \quad p_f[k] = (128 - k^2) \bmod 1024,
+
+so both the pilot bins and the UW symbols have a 10-bit phase index that an
+integer accumulator produces exactly, and no table of the pilot is stored.
+
+Signal scales
+-------------
+
+The transform engine and its AGC deliver pilot bins with a nominal magnitude
+of 256 LSB through a unity channel (``fbin`` carries 12-bit signed I and Q).
+The equalizer scales its output so that a constellation of unit mean energy
+has an RMS of 1024 LSB at ``eqbin`` (14-bit I and Q). The inverse transform is
+unitary, so the time-domain symbols at ``tsym`` keep that scale.
+
+Constellations and bit labels
+-----------------------------
+
+An M-QAM symbol carries ``2q`` bits (q = 1, 2, 3, 4 for QPSK, 16, 64 and
+256-QAM). Each axis has ``L = 2^q`` levels. Level index ``i`` (0 to L-1) has
+the amplitude ``(2i - L + 1) d``, and its label is the Gray code
+``i ^ (i >> 1)`` of q bits, most significant bit first. The first q bits of a
+symbol are the I label and the last q bits the Q label. The grid half-spacing
+at the ``tsym`` scale is
+
+.. math::
+
+   d = 1024 \sqrt{3 / (2(M-1))},
+
+which is 724, 324, 158 and 79 LSB (rounded) for QPSK, 16, 64 and 256-QAM.
+
+An LLR is ``ln(P(b=0) / P(b=1))``, so a positive LLR favours a 0 bit. LLRs are
+5-bit two's complement numbers and saturate at -15 and +15.
+
+Profiles
+--------
+
+A profile is a 32-bit word from a 16-entry profile table in the register
+space. The header of each frame names the profile of that frame's data blocks
+by its 4-bit index.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 1:0
+     - ``modulation``
+     - 0 QPSK, 1 16-QAM, 2 64-QAM, 3 256-QAM
+   * - 13:2
+     - ``gain``
+     - round(65536 / d): scales a derotated symbol from ``tsym`` LSB to the
+       demapper grid
+   * - 25:14
+     - ``step``
+     - d in ``tsym`` LSB: the slicer's grid half-spacing
+   * - 28:26
+     - ``pd_shift``
+     - phase-detector gain, as a right shift
+   * - 31:29
+     - ``llr_shift``
+     - demapper scale adjustment, as a right shift
+
+The reset values of the table and the meaning of the two shift fields are
+given with the phase loop and the demapper below.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Instance
+     - Clock
+     - Job
+   * - Equalizer
+     - ``u_eq``
+     - clk_core
+     - Port registers for ``fbin`` and ``eqbin``, complex multiply of each bin
+       by the active weight, block position and type, bank swap, descriptor
+       write
+   * - Weight unit
+     - ``u_wu``
+     - clk_half
+     - Pilot capture, phase referencing, estimate update, per-bin noise and
+       SNR, MMSE weight with a pipelined reciprocal, shadow bank writes,
+       bank SNR scale, per-frame SNR summary
+   * - Phase loop
+     - ``u_pl``
+     - clk_core
+     - ``tsym`` port registers, derotator per lane, slicer per lane, phase
+       detector over both lanes, second-order loop filter, NCO with two
+       phases per cycle, profile gain
+   * - Demapper
+     - ``u_dm``
+     - clk_core
+     - Max-log LLRs scaled by the bank's SNR, packer into 80-bit words,
+       output FIFO and credit counter
+   * - Header and profile
+     - ``u_hp``
+     - clk_qtr
+     - Header capture buffer (core side), header decode and CRC, profile
+       table, far-end profile choice, profile report
+   * - Register ring
+     - ``u_ring``
+     - clk_ring
+     - Ring node, configuration and status registers, handshake into the
+       core domain
+   * - Clocks and resets
+     - ``u_clk``, ``u_rst``
+     - all
+     - Clock-gate dividers with scan bypass, reset synchronizers
+
+The frequency path runs from ``fbin`` through ``u_eq`` to ``eqbin``. The
+transform engine returns each block through ``tsym`` in order, which feeds
+``u_pl``, then ``u_dm``, then ``llr``. A descriptor FIFO (block type, bank and
+SNR scale) is written when a block leaves through ``eqbin`` and read when the
+same block returns through ``tsym``. The weight unit takes pilot bins from the
+``fbin`` port registers and writes the shadow weight bank, so the equalizer
+never waits for it.
+
+.. include:: units/equalizer_weights.rst
+
+.. include:: units/phase_loop.rst
+
+.. include:: units/demapper.rst
+
+.. include:: units/header_profile.rst
+
+.. include:: units/ring_clocks_resets.rst
+
+Memories
+--------
+
+All eight SRAMs are single-port ASAP7 fakeram macros on ``clk_core``, each
+behind a wrapper (``sram_256x34``, ``sram_256x32``, ``sram_256x64``). Their
+Liberty has a typical view only, so every timing and power figure that rests
+on them is an estimate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instances
+     - Macro
+     - Contents
+     - Access
+   * - ``u_est_even``, ``u_est_odd``
+     - fakeram7_256x34
+     - Channel estimate, 17+17 bits, one bin a word
+     - Read in the first and written in the second core cycle of a half-rate
+       cycle
+   * - ``u_wgt_even_a``, ``u_wgt_even_b``, ``u_wgt_odd_a``, ``u_wgt_odd_b``
+     - fakeram7_256x32
+     - MMSE weight, 16+16 bits
+     - Active bank read every core cycle by its lane, shadow bank written once
+       per half-rate cycle
+   * - ``u_snr_even``, ``u_snr_odd``
+     - fakeram_256x64
+     - Eight frames of 8-bit SNR per bin
+     - Read and written like the estimates
+
+No memory has two requesters in one cycle. The bank select of a weight pair
+changes only between blocks, so the read and write ports of a bank never
+meet.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Source
+     - Period in func
+     - In shift
+   * - clk_core
+     - port ``clk_core``
+     - 888.889 ps
+     - port ``clk_core`` at 10 ns
+   * - clk_half
+     - clock gate on clk_core, open every second cycle
+     - 1777.778 ps, high for half a core period
+     - gate forced open by ``test_mode``
+   * - clk_qtr
+     - clock gate on clk_core, open every fourth cycle
+     - 3555.556 ps, high for half a core period
+     - gate forced open by ``test_mode``
+   * - clk_ring
+     - port ``clk_ring``
+     - 10 ns, asynchronous
+     - 10 ns, own scan chain
+
+A two-bit counter on clk_core (``div_count``) drives the two divider gates.
+The half-rate gate opens when the counter's low bit was 1 in the cycle before,
+and the quarter-rate gate when the counter was 3, so every divided edge is a
+core edge. Core logic sees the counter as ``half_phase`` (1 in the core cycle
+that ends with a clk_half edge) and ``qtr_phase`` (1 in the core cycle that
+ends with a clk_qtr edge). The synchronized core reset holds the counter at 0.
+
+Crossings
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Crossing
+     - Scheme
+     - Timing and reason
+   * - Pilot bins, core to half
+     - The selected pair is registered when it arrives and copied into a
+       holding register only on the core edge that coincides with a clk_half
+       edge
+     - Multicycle 2 setup, 1 hold: the holding register changes only at
+       clk_half edges, so it is still for the two core cycles of one
+       half-rate cycle
+   * - Weight, estimate and SNR writes, half to core macros
+     - Address and data launched on clk_half, write enable made on clk_core
+       in the second core cycle of the half-rate cycle
+     - Multicycle 2 setup, 1 hold on address and data, because they are
+       launched at a clk_half edge and sampled by the macro at the next
+       clk_half edge; single cycle on the enable
+   * - Header buffer, core to quarter
+     - Buffer frozen from the last header symbol, copied into a clk_qtr
+       register at the first quarter-rate edge
+     - Single core period, no exception, because that edge can come one core
+       cycle after the last write
+   * - Profile word, quarter to core
+     - Captured on the core edge after the quarter-rate edge
+     - Single cycle
+   * - SNR summary, half to quarter
+     - Written once per frame and held for the whole frame
+     - One clk_half period, no exception, because every clk_qtr edge is also
+       a clk_half edge
+   * - Phase advance, core to half
+     - Sampled from the loop's frequency integrator at each ``fbin_sob`` and
+       held for a block
+     - Multicycle 2 setup, 1 hold: the register changes at most once per 256
+       core cycles and only in a core cycle that ends with a clk_half edge
+   * - Ring to core and back
+     - Four-phase level request and acknowledge through ``sync_2ff``, data
+       held while the request is high
+     - set_max_delay with set_false_path -hold
+
+Every multicycle path has an assertion in the testbench or a proof that its
+source holds still for the cycles claimed.
+
+Resets
+------
+
+There are two reset inputs, ``rst_core_n`` and ``rst_ring_n``, both active
+low. Each passes a reset synchronizer in its own domain, and every flip-flop
+uses a synchronous reset. The synchronized core reset stops and clears the
+divider counter and is retimed into clk_half and clk_qtr, so the core reset
+covers the three synchronous domains. The resets' minimum lengths, their
+effect on each port and the ring handshake rules are given with the ring and
+resets below and in the interface specification.
+
+Modes
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Case analysis
+     - Clocks
+   * - func
+     - ``test_mode`` 0, ``scan_en`` 0
+     - clk_core, clk_half, clk_qtr, clk_ring
+   * - shift
+     - ``test_mode`` 1, ``scan_en`` 1
+     - clk_core at 10 ns with the divider gates open, clk_ring at 10 ns
+
+Scan uses eight chains. Chains 0 to 6 hold the core, half and quarter
+flip-flops, and chain 7 the ring flip-flops, so no chain crosses clk_ring. No
+chain ends on a synchronizer's first stage. Functional clock gates take
+``scan_en`` on their test enable.
