@@ -1,0 +1,409 @@
+"""Phase loop model, cycle by cycle."""
+
+from dataclasses import dataclass
+
+try:
+    from model.sincos import rom
+except ImportError:
+    from sincos import rom
+
+# latencies in core cycles
+L_PL = 7              # beat at the tsym ports to the same beat on dm_*
+L_HDR = 6             # beat at the tsym ports to the same beat on hdr_*
+LOOP_LATENCY = 7      # derotator output to the first derotator output that it corrects
+PROFILE_DEADLINE = 3  # latest prof_load, in cycles after the first data beat is on the ports
+
+ROUND_TRIP_MAX = 1024
+DESCRIPTOR_DEPTH = 8
+BLOCK_BEATS = 256
+
+PILOT_A, PILOT_B, HEADER, DATA = 0, 1, 2, 3
+
+# cfg_pl fields
+CFG_KP_SHIFT = 0      # [2:0]
+CFG_KI_SHIFT = 3      # [5:3]
+CFG_OPEN = 6          # [6]
+CFG_PL_RESET = (1 << CFG_KP_SHIFT) | (1 << CFG_KI_SHIFT)
+
+# profile that the active and shadow copies hold after reset (QPSK)
+RESET_STEP = 724
+RESET_GAIN = 91
+RESET_PD_SHIFT = 0
+RESET_MODULATION = 0
+
+# detector shift per modulation before the profile's pd_shift; the header is QPSK
+MODULATION_SHIFT = (1, 2, 3, 4)
+HEADER_SHIFT = MODULATION_SHIFT[0]
+
+
+def signed(value, bits):
+    value &= (1 << bits) - 1
+    return value - (1 << bits) if value >> (bits - 1) else value
+
+
+def unsigned(value, bits):
+    return value & ((1 << bits) - 1)
+
+
+def thresholds(step):
+    """Slicer thresholds for grid half-spacing step, on the slicer's magnitude scale."""
+    unit = (step * 2047) >> 7
+    return [m * unit for m in range(1, 8)]
+
+
+def profile_fields(word):
+    return {
+        "modulation": word & 3,
+        "gain": (word >> 2) & 0xFFF,
+        "step": (word >> 14) & 0xFFF,
+        "pd_shift": (word >> 26) & 7,
+    }
+
+
+@dataclass
+class Beat:
+    """Control that travels with a beat down the pipeline."""
+    valid: int = 0
+    sob: int = 0
+    first: int = 0
+    block_type: int = 0
+    known: int = 0
+    hdr: int = 0
+    hdr_first: int = 0
+    hdr_last: int = 0
+
+
+class PhaseLoop:
+    L_PL = L_PL
+    L_HDR = L_HDR
+    LOOP_LATENCY = LOOP_LATENCY
+
+    def __init__(self, cfg_pl=CFG_PL_RESET):
+        self.cfg_pl = cfg_pl
+        self._init_data()
+        self.reset()
+
+    def reset(self):
+        """Registers that rst_core clears. Datapath registers keep their value."""
+        self.cycle = 0
+        self.hold_count = ROUND_TRIP_MAX
+        self.p = Beat()
+
+        # descriptor FIFO pointers and flags
+        self.wr_ptr = 0
+        self.rd_ptr = 0
+        self.count = 0
+        self.overflow = 0
+        self.missing = 0
+
+        # block control
+        self.blk_active = 0
+        self.blk_beat = 0
+        self.blk_sq0 = 0
+        self.blk_sq1 = 0
+        self.blk_type = PILOT_A
+        self.blk_scale = 0
+        self.last_type = PILOT_A
+
+        # NCO and beat control
+        self.phase = 0
+        self.idx = [0, 0]
+        self.n = Beat()
+        self.r = Beat()
+        self.d1 = Beat()
+        self.d2 = Beat()
+        self.s1 = Beat()
+        self.g1 = self.s1
+
+        # profile copies
+        self.shadow = {"step": RESET_STEP, "gain": RESET_GAIN,
+                       "pd_shift": RESET_PD_SHIFT, "modulation": RESET_MODULATION}
+        self.thr = thresholds(RESET_STEP)
+        self.slice_modulation = RESET_MODULATION
+        self.gain = RESET_GAIN
+        self.data_shift = MODULATION_SHIFT[RESET_MODULATION] + RESET_PD_SHIFT
+
+        # detector and loop filter
+        self.hdr_valid = 0
+        self.hdr_first = 0
+        self.hdr_last = 0
+        self.err = [0, 0]
+        self.kp_eff = 0
+        self.ki_eff = 0
+        self.correction = 0
+        self.freq_acc = 0
+        self.pl_freq = 0
+
+        # demapper stream control
+        self.dm_valid = 0
+        self.dm_sob = 0
+        self.dm_type = PILOT_A
+        self.dm_first = 0
+        self.dm_scale = 0
+
+    def _init_data(self):
+        """Datapath registers, which have no reset; the RTL flushes them during the first reset."""
+        self.p_data = 0
+        self.fifo = [0] * DESCRIPTOR_DEPTH
+        self.n_data = 0
+        self.rom_out = [(0, 0), (0, 0)]
+        self.r_data = 0
+        self.d1_hi = [(0, 0), (0, 0)]
+        self.d1_lo = [(0, 0), (0, 0)]
+        self.y = [(0, 0), (0, 0)]
+        self.s1_level = [(0, 0), (0, 0)]
+        self.s1_neg = [(0, 0), (0, 0)]
+        self.s1_ypd = [(0, 0), (0, 0)]
+        self.hdr_bits = 0
+        self.g1_hi = [(0, 0), (0, 0)]
+        self.g1_lo = [(0, 0), (0, 0)]
+        self.dm_sym = 0
+
+    def outputs(self):
+        return {
+            "dm_valid": self.dm_valid, "dm_sob": self.dm_sob, "dm_type": self.dm_type,
+            "dm_first": self.dm_first, "dm_sym": self.dm_sym, "dm_scale": self.dm_scale,
+            "hdr_valid": self.hdr_valid, "hdr_first": self.hdr_first,
+            "hdr_last": self.hdr_last, "hdr_bits": self.hdr_bits,
+            "pl_freq": self.pl_freq, "sts_pl": self.sts_pl(),
+        }
+
+    def sts_pl(self):
+        return (self.count | (self.overflow << 4) | (self.missing << 5)
+                | (int(self.hold_count != 0) << 6) | (((self.pl_freq >> 16) & 0xFF) << 8))
+
+    def step(self, tsym_valid, tsym_sob, tsym_data, desc_write, desc_data,
+             prof_word, prof_load, half_phase=None, cfg_pl=None, rst=0):
+        """One core cycle. Returns the registered outputs of this cycle, then clocks."""
+        if cfg_pl is not None:
+            self.cfg_pl = cfg_pl
+        if half_phase is None:
+            half_phase = self.cycle & 1
+        out = self.outputs()
+        self._clock(tsym_valid, tsym_sob, tsym_data, desc_write, desc_data,
+                    prof_word, prof_load, half_phase)
+        self.cycle += 1
+        if rst:
+            self.reset()
+        return out
+
+    def _clock(self, tsym_valid, tsym_sob, tsym_data, desc_write, desc_data,
+               prof_word, prof_load, half_phase):
+        cfg = self.cfg_pl
+        kp = (cfg >> CFG_KP_SHIFT) & 7
+        ki = (cfg >> CFG_KI_SHIFT) & 7
+        loop_open = (cfg >> CFG_OPEN) & 1
+
+        # block control on the port register
+        p = self.p
+        head = self.fifo[self.rd_ptr]
+        head_type = head & 3
+        head_scale = head >> 2
+        head_valid = self.count != 0
+        start = p.valid and p.sob and head_valid
+        missing = p.valid and p.sob and not head_valid
+        accept = start or (p.valid and not p.sob and self.blk_active)
+        beat = 0 if p.sob else self.blk_beat
+        sq0 = 0 if p.sob else self.blk_sq0
+        sq1 = 0 if p.sob else self.blk_sq1
+        block_type = head_type if start else self.blk_type
+        first = int(start and head_type == DATA and self.last_type == HEADER)
+        known = int(block_type in (PILOT_A, PILOT_B) or (beat >> 5) == 7)
+        hdr = int(block_type == HEADER and (beat >> 5) == 6)
+        n_next = Beat(valid=int(accept), sob=int(start), first=first, block_type=block_type,
+                      known=known, hdr=hdr, hdr_first=int(hdr and (beat & 31) == 0),
+                      hdr_last=int(hdr and (beat & 31) == 31))
+
+        # Chu phase of the two symbols of this beat
+        chu0 = (sq0 << 2) if known else 0
+        chu1 = ((sq1 << 2) | 1) if known else 0
+
+        # NCO
+        freq = self.pl_freq
+        advance = 2 * freq if accept else 0
+        phase_next = unsigned(self.phase + self.correction + advance, 24)
+        idx_next = [unsigned(self.phase + self.correction + (chu0 << 14), 24) >> 14,
+                    unsigned(self.phase + self.correction + freq + (chu1 << 14), 24) >> 14]
+
+        # table
+        rom_next = [rom(self.idx[0]), rom(self.idx[1])]
+
+        # derotator, first stage
+        hi_next = []
+        lo_next = []
+        for lane in range(2):
+            ti = signed(self.r_data >> (28 * lane), 14)
+            tq = signed(self.r_data >> (28 * lane + 14), 14)
+            c, s = self.rom_out[lane]
+            c_hi, c_lo = c >> 6, c & 63
+            s_hi, s_lo = s >> 6, s & 63
+            hi_next.append((ti * c_hi + tq * s_hi, tq * c_hi - ti * s_hi))
+            lo_next.append((ti * c_lo + tq * s_lo, tq * c_lo - ti * s_lo))
+
+        # derotator, second stage
+        y_next = [((self.d1_hi[lane][0] << 6) + self.d1_lo[lane][0],
+                   (self.d1_hi[lane][1] << 6) + self.d1_lo[lane][1]) for lane in range(2)]
+
+        # slicer
+        d2 = self.d2
+        data_mode = d2.block_type == DATA and not d2.known
+        enabled = (1 << self.slice_modulation) - 1
+        level_next = []
+        neg_next = []
+        ypd_next = []
+        for lane in range(2):
+            levels = []
+            negs = []
+            ypds = []
+            for y in self.y[lane]:
+                ys = y >> 8
+                mag = ys if ys >= 0 else ~ys
+                count = sum(1 for m in range(enabled) if mag >= self.thr[m])
+                levels.append(count if data_mode else 0)
+                negs.append(int(y < 0))
+                ypds.append(y >> 12)
+            level_next.append(tuple(levels))
+            neg_next.append(tuple(negs))
+            ypd_next.append(tuple(ypds))
+        hdr_bits_next = 0
+        for lane in range(2):
+            hdr_bits_next |= (1 - neg_next[lane][0]) << (2 * lane)
+            hdr_bits_next |= (1 - neg_next[lane][1]) << (2 * lane + 1)
+
+        # phase detector
+        s1 = self.s1
+        err_next = []
+        for lane in range(2):
+            yi, yq = self.s1_ypd[lane]
+            if s1.known:
+                mi = yi if yi >= 0 else ~yi
+                mq = yq if yq >= 0 else ~yq
+                total = mi + mq
+                e = yq if yi >= 0 else (total if yq >= 0 else ~total)
+            else:
+                ji, jq = self.s1_level[lane]
+                ni, nq = self.s1_neg[lane]
+                ai = -(2 * ji + 1) if ni else 2 * ji + 1
+                aq = -(2 * jq + 1) if nq else 2 * jq + 1
+                e = yq * ai - yi * aq
+            err_next.append(e if s1.valid else 0)
+        if s1.known:
+            shift = 0
+        elif s1.block_type == DATA:
+            shift = self.data_shift
+        else:
+            shift = HEADER_SHIFT
+        kp_next = kp + shift
+        ki_next = ki + shift
+
+        # loop filter
+        if loop_open:
+            correction_next = 0
+            freq_acc_next = self.freq_acc
+        else:
+            error = self.err[0] + self.err[1]
+            correction_next = unsigned((error << 8) >> self.kp_eff, 24)
+            freq_acc_next = unsigned(self.freq_acc + ((error << 8) >> self.ki_eff), 32)
+        pl_freq_next = signed(self.freq_acc >> 8, 24) if half_phase else self.pl_freq
+
+        # gain, first stage
+        g_hi, g_lo = self.gain >> 6, self.gain & 63
+        g1_hi_next = []
+        g1_lo_next = []
+        for lane in range(2):
+            yg = [v >> 10 for v in self.y[lane]]
+            g1_hi_next.append((yg[0] * g_hi, yg[1] * g_hi))
+            g1_lo_next.append((yg[0] * g_lo, yg[1] * g_lo))
+
+        # gain, second stage with rounding and saturation
+        sym_next = 0
+        for lane in range(2):
+            for axis in range(2):
+                product = (self.g1_hi[lane][axis] << 6) + self.g1_lo[lane][axis]
+                value = (product + 1024) >> 11
+                value = max(-2048, min(2047, value))
+                sym_next |= unsigned(value, 12) << (24 * lane + 12 * axis)
+        g1 = self.g1
+        scale_next = self.blk_scale if (g1.valid and g1.sob) else self.dm_scale
+
+        # profile copies switch as the first beat reaches their stage
+        shadow = self.shadow
+        switch_slicer = self.d1.valid and self.d1.first
+        switch_detector = d2.valid and d2.first
+        if switch_slicer:
+            self.thr = thresholds(shadow["step"])
+            self.slice_modulation = shadow["modulation"]
+            self.gain = shadow["gain"]
+        if switch_detector:
+            self.data_shift = MODULATION_SHIFT[shadow["modulation"]] + shadow["pd_shift"]
+        if prof_load:
+            self.shadow = profile_fields(prof_word)
+
+        # descriptor FIFO
+        if start:
+            self.rd_ptr = (self.rd_ptr + 1) % DESCRIPTOR_DEPTH
+        write = desc_write and self.count < DESCRIPTOR_DEPTH
+        if write:
+            self.fifo[self.wr_ptr] = ((desc_data >> 3) << 2) | (desc_data & 3)
+            self.wr_ptr = (self.wr_ptr + 1) % DESCRIPTOR_DEPTH
+        self.count += int(write) - int(start)
+        self.overflow |= int(bool(desc_write) and not write)
+        self.missing |= int(missing)
+
+        # block control registers
+        if accept:
+            self.blk_active = int(beat != BLOCK_BEATS - 1)
+            self.blk_beat = unsigned(beat + 1, 8)
+            self.blk_sq0 = unsigned(sq0 + 2 * beat + 1, 8)
+            self.blk_sq1 = unsigned(sq1 + 2 * beat + 2, 8)
+        elif p.valid and p.sob:
+            self.blk_active = 0
+        if start:
+            self.blk_type = head_type
+            self.blk_scale = head_scale
+            self.last_type = head_type
+
+        # pipeline registers
+        self.dm_valid = g1.valid
+        self.dm_sob = g1.sob
+        self.dm_type = g1.block_type
+        self.dm_first = g1.first
+        self.dm_sym = sym_next
+        self.dm_scale = scale_next
+        self.g1 = d2
+        self.g1_hi = g1_hi_next
+        self.g1_lo = g1_lo_next
+
+        self.correction = correction_next
+        self.freq_acc = freq_acc_next
+        self.pl_freq = pl_freq_next
+        self.err = err_next
+        self.kp_eff = kp_next
+        self.ki_eff = ki_next
+
+        self.hdr_valid = d2.valid and d2.hdr
+        self.hdr_first = d2.valid and d2.hdr_first
+        self.hdr_last = d2.valid and d2.hdr_last
+        self.hdr_bits = hdr_bits_next
+        self.s1 = d2
+        self.s1_level = level_next
+        self.s1_neg = neg_next
+        self.s1_ypd = ypd_next
+
+        self.d2 = self.d1
+        self.y = y_next
+        self.d1 = self.r
+        self.d1_hi = hi_next
+        self.d1_lo = lo_next
+        self.r = self.n
+        self.r_data = self.n_data
+        self.rom_out = rom_next
+        self.n = n_next
+        self.n_data = self.p_data
+        self.phase = phase_next
+        self.idx = idx_next
+
+        self.p = Beat(valid=int(bool(tsym_valid) and self.hold_count == 0), sob=int(bool(tsym_sob)))
+        self.p_data = tsym_data
+        if self.hold_count:
+            self.hold_count -= 1
