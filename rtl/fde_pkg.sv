@@ -70,4 +70,5 @@ package fde_pkg;
   localparam int DESCRIPTOR_DEPTH = 8;
 
   localparam logic [15:0] CFG_WU_RESET = 16'h8002;
+  localparam logic [15:0] CFG_PL_RESET = 16'h0009;
 endpackage

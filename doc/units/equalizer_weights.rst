@@ -1,0 +1,570 @@
+Equalizer and weight unit
+-------------------------
+
+The equalizer (``u_eq``, module ``fde_eq``) multiplies every bin by the
+active MMSE weight of its bin and sends the result to the inverse transform.
+The weight unit (``u_wu``, module ``fde_wu``) turns the two pilot blocks of
+every frame into new weights for all 512 bins and writes them into the shadow
+bank, which becomes the active bank at the first data block. Both units are
+modelled bit for bit by ``model/frequency_path.py``, so every ``eqbin`` beat,
+descriptor and SNR summary that you see at the ports can be checked against
+the model.
+
+``fde_eq`` runs on ``clk_core``. It holds the ``fbin`` and ``eqbin`` port
+registers, the block position, the bank select, the four weight macros
+(``u_wgt_even_a``, ``u_wgt_even_b``, ``u_wgt_odd_a``, ``u_wgt_odd_b``) and one
+``eq_lane`` per lane. ``fde_wu`` captures the pilot pairs on ``clk_core`` and
+computes the weights on ``clk_half``, two bins per half-rate cycle, in two
+``wu_bin`` pipelines (one per lane). It holds the estimate macros
+(``u_est_even``, ``u_est_odd``) and the SNR history macros (``u_snr_even``,
+``u_snr_odd``).
+
+Equalizer
+~~~~~~~~~
+
+A beat that is at the ``fbin`` ports in cycle ``t`` leaves at the ``eqbin``
+ports in cycle ``t + L_EQ``, with ``L_EQ`` = 8.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Stage
+   * - t
+     - Beat at the ``fbin`` ports
+   * - t+1
+     - ``fbin`` port registers, block position and bank swap decided
+   * - t+2
+     - Position registers, read address to the active weight macros
+   * - t+3
+     - Macro read data, registered beside each macro
+   * - t+4
+     - Bank select, flight register to the lanes
+   * - t+5, t+6
+     - Complex product, two stages
+   * - t+7
+     - Rounding and saturation into the ``eqbin`` port registers
+   * - t+8
+     - Beat at the ``eqbin`` ports
+
+For a bin ``x = xr + j xi`` (12-bit) and its weight ``w = wr + j wi`` (16-bit)
+the lane gives, with ``>>`` an arithmetic shift and ``sat14`` a clip to -8192
+and 8191,
+
+.. math::
+
+   y_r = \mathrm{sat14}((x_r w_r - x_i w_i + 256) \gg 9), \quad
+   y_i = \mathrm{sat14}((x_r w_i + x_i w_r + 256) \gg 9).
+
+A weight of 2048 is unity gain from the ``fbin`` scale (pilot magnitude 256)
+to the ``eqbin`` scale (RMS 1024), as the specification's section Signal
+scales asks.
+
+Block position
+~~~~~~~~~~~~~~
+
+After a core reset the equalizer ignores every ``fbin`` beat until the first
+beat with ``fbin_sof``. From then on it counts beats within the block
+(``fbin_sob`` restarts the count at 0) and blocks within the frame. The block
+index is 0 at ``fbin_sof`` and counts up at every ``fbin_sob``, saturating
+at 3. Index 0 is pilot A, 1 pilot B, 2 the header and 3 every data block,
+which is the ``block_type`` of the descriptor.
+
+Bank swap
+~~~~~~~~~
+
+The weight unit reports the end of a refresh when the weights of the last
+pair of pilot B have been written (refresh done). The bank swap follows this
+rule:
+
+* The shadow bank becomes the active bank at the first beat of a block with
+  index 3 (a data block) if a refresh has been done since the last swap.
+* The swap applies to every beat of that block and of the blocks after it,
+  and the bank's SNR scale becomes active with it.
+* A refresh done that arrives in the cycle in which a data block's first beat
+  is in the ``fbin`` port registers is counted for the next data block.
+
+The refresh of pilot B ends 38 or 39 cycles after its last beat was at the
+``fbin`` ports, and the header block lies between pilot B and the first data
+block. A swap therefore takes place at the first data block of every frame
+that has both pilots, its header and a data block, and the new bank then
+holds the weights from the pilots of the same frame. The bank select changes
+only at the first beat of a block, so a macro is either read (active bank) or
+written (shadow bank) and never both.
+
+A swap never meets a refresh in progress in such frames. In a stream that
+cut a frame short (a new ``fbin_sof`` before the header), the refresh of the
+cut frame simply continues in the shadow bank, and the next frame's pilots
+overwrite every address of it before the next swap. A weight write always
+goes to the bank that is the shadow bank in the cycle of the write.
+
+After a core reset the equalizer gives zero samples (``eqbin_data`` = 0,
+with ``eqbin_valid`` and ``eqbin_sob`` as usual) until the first swap,
+because the weight macros are not initialised and their contents must never
+reach a port. Every block that enters after the first ``fbin_sof`` leaves
+through ``eqbin``.
+
+Descriptor
+~~~~~~~~~~
+
+``desc_write`` is a one-cycle pulse in the cycle in which a block's first
+beat is at the ``eqbin`` ports, and ``desc_data`` holds the block's
+descriptor in that cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Value
+   * - 1:0
+     - ``block_type``
+     - Block index, 0 to 3
+   * - 2
+     - ``bank``
+     - Active bank of the block (0 for bank a, 1 for bank b)
+   * - 10:3
+     - ``snr_scale``
+     - SNR scale of the active bank (log2 SNR, Q4.4), 0 before the first swap
+
+After a core reset bank a is active, so the first swap makes bank b active.
+
+Weight unit
+~~~~~~~~~~~
+
+Pilot capture
+^^^^^^^^^^^^^
+
+The weight unit processes one pair of bins per half-rate cycle, which is half
+the rate at which they arrive. Pilot A refreshes the bins of its even beats
+(bins 4k and 4k+1) and pilot B the bins of its odd beats (bins 4k+2 and
+4k+3), so every frame refreshes all 512 bins. A selected beat is registered
+in the pair register in the cycle after it leaves the ``fbin`` port
+registers. The holding register copies the pair register only on a core edge
+that is also a clk_half edge (the cycle with ``half_phase`` = 1), so it is
+still for the two core cycles of each half-rate cycle, which is the
+multicycle that the specification's section Crossings claims. An assertion
+in ``fde_wu`` (``hold_still``) checks that the holding register does not
+change at the end of a cycle with ``half_phase`` = 0.
+
+Selected beats arrive every second cycle, except when a pilot A follows a
+pilot B directly (a frame cut after its pilots). Beat 0 of pilot A then
+arrives one cycle after beat 255 of pilot B, so the pair register has a
+second entry behind it, which holds one pair until the idle beat at the end
+of pilot A empties it. An assertion (``pair_room``) checks that a selected
+beat always finds room.
+
+Phase reference
+^^^^^^^^^^^^^^^
+
+Every pilot observation is rotated back to one phase reference, the first
+block after the first ``fbin_sof`` following a core reset. The weight unit
+samples ``pl_freq`` (signed, 2^-24 turn per symbol) into ``freq_capture`` at
+the end of cycle ``t + 2`` for a block whose first beat was at the ``fbin``
+ports in cycle ``t`` (``FREQ_SAMPLE_OFFSET`` = 2). At the same edge a 24-bit
+phase accumulator adds ``512 * freq_capture`` of the previous block (modulo
+2^24). The phase of block ``n`` is therefore
+
+.. math::
+
+   \phi_n = \sum_{m < n} 512 f_m \bmod 2^{24},
+
+where ``f_m`` is the sample of block ``m``. Every block counts, data blocks
+included, because each one is 512 symbols of air time. The rounded 10-bit
+phase is
+
+.. math::
+
+   p_n = ((\phi_n + 2^{13}) \gg 14) \bmod 1024.
+
+The observation of bin ``k`` is rotated by minus ``p_n`` and minus the
+pilot's own phase ``p_f[k]`` (specification, section Frame and block format)
+with one table look-up in ``sincos_rom``, ``(c, s) = rom(i)``, at
+
+.. math::
+
+   i = (k^2 - 128 - p_n) \bmod 1024.
+
+The sign follows the phase loop, in which a positive ``pl_freq`` means a
+carrier that turns forward.
+
+Estimate update
+^^^^^^^^^^^^^^^
+
+For a pilot bin ``y = yr + j yq`` the unit forms, with ``sat17`` a clip to
+-65536 and 65535,
+
+.. math::
+
+   o_r = \mathrm{sat17}((y_r c - y_q s + 16) \gg 5), \quad
+   o_i = \mathrm{sat17}((y_r s + y_q c + 16) \gg 5),
+
+which is 16376 for a pilot of magnitude 256 through a unit channel. With the
+stored estimate ``E``, the deviation ``d = o - E`` and the smoothing shift
+``a`` (``cfg_wu``), the new estimate is
+
+.. math::
+
+   E' = E + \mathrm{rs}(d, a), \quad \mathrm{rs}(v, a) = (v + 2^{a-1}) \gg a
+   \ (a > 0), \quad \mathrm{rs}(v, 0) = v,
+
+per component. The first refresh of a bin after a core reset writes
+``E' = o`` without smoothing, because the estimate macros are not
+initialised. This holds separately for the bins of pilot A and of pilot B.
+
+SNR and history
+^^^^^^^^^^^^^^^
+
+The per-bin SNR is an 8-bit log2 in Q4.4 (16 LSB per octave). The log is the
+Mitchell form, exact in integers: for ``v`` > 0 with its leading one at bit
+``n``, ``L(v) = 16 n + f``, where ``f`` is the four bits below the leading one
+(zero bits fill in from below when ``n`` < 4), and ``L(0) = 0``. With the
+estimate power ``P = E'_r^2 + E'_i^2`` and the deviation power
+``Q = d_r^2 + d_i^2``,
+
+.. math::
+
+   s = \min(255, \max(0, L(P) - L(Q))).
+
+Each SNR word holds eight bytes, the newest in bits 7:0. A refresh shifts
+``s`` in and drops the oldest byte. The first refresh after a core reset
+fills all eight bytes with ``snr_init`` (``cfg_wu``) instead, because no
+deviation exists yet. The mean SNR of the bin is the sum of the eight bytes
+shifted right by 3, ``m = 16 I + F`` with ``I`` its octaves and ``F`` its
+fraction.
+
+MMSE weight
+^^^^^^^^^^^
+
+The noise is the estimate power scaled by the mean SNR with a Mitchell
+antilog, and the denominator is the power plus the noise:
+
+.. math::
+
+   N = (P (32 - F)) \gg (I + 5), \quad D = \max(1, P + N).
+
+``D`` is normalised to ``M``, its 12 bits from the leading one down (bit
+``n`` of ``D`` is the leading one, ``M = D >> (n - 11)``, or
+``D << (11 - n)`` when ``n`` < 11). The pipelined reciprocal takes
+``R = floor(2^23 / M)`` in 13 restoring steps. The weight is
+
+.. math::
+
+   W_r = \mathrm{sat16}(\mathrm{rs}(E'_r R, n - 13)), \quad
+   W_i = \mathrm{sat16}(\mathrm{rs}(-E'_i R, n - 13)),
+
+with ``rs`` as above and a left shift for a negative count. This is
+``2^25 conj(E') / D``, which gives ``W`` near 2048 (unity) for a pilot of
+magnitude 256 through a unit channel. ``sat16`` keeps weights up to 16 times
+unity for faded bins.
+
+Memory words and schedule
+^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Beat ``b`` addresses word ``b`` of every macro. The even macros hold bin 2b
+and the odd macros bin 2b+1. Stage ``k`` of a pair is the half-rate cycle
+that begins ``k`` clk_half edges after the pair entered the holding register.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macros
+     - Word
+     - Read
+     - Written
+   * - ``u_est_even``, ``u_est_odd``
+     - ``{E_i[16:0], E_r[16:0]}``
+     - Half-rate stage 1
+     - Half-rate stage 4
+   * - ``u_snr_even``, ``u_snr_odd``
+     - eight SNR bytes, newest in 7:0
+     - Half-rate stage 4
+     - Half-rate stage 6
+   * - ``u_wgt_*``
+     - ``{W_i[15:0], W_r[15:0]}``
+     - Every beat, active bank
+     - Half-rate stage 16, shadow bank
+
+Each estimate and SNR macro is read in the first core cycle of a half-rate
+cycle and written in the second. The read data is registered on the clk_half
+edge that ends the half-rate cycle. The write address and data come from
+clk_half registers, and the write enable is a clk_core register that is high
+in the second core cycle. The refresh of a pair takes 16 half-rate cycles from
+the holding register to its weight write.
+
+Frame summary and bank scale
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The frame summary is the sum of the mean SNR ``m`` over all 512 bins of the
+frame's two pilots, shifted right by 9. It is written into ``frame_snr`` and
+``frame_snr_toggle`` toggles (both clk_half registers) in the 20th or 21st
+core cycle after the one in which the last beat of pilot B was at the
+``fbin`` ports. A frame cut after pilot A gives no summary. The same value is
+the SNR scale of the shadow bank and enters the descriptors from the swap
+onwards. The summary of the first frame after a core reset equals
+``snr_init``.
+
+Configuration and status
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Word
+     - Bits
+     - Field
+     - Meaning
+   * - ``cfg_wu``
+     - 1:0
+     - ``smooth``
+     - Estimate smoothing shift ``a``, 0 (no smoothing) to 3
+   * - ``cfg_wu``
+     - 7:2
+     -
+     - Unused
+   * - ``cfg_wu``
+     - 15:8
+     - ``snr_init``
+     - SNR (Q4.4) that fills the history on the first refresh
+   * - ``sts_wu``
+     - 7:0
+     - ``frame_snr``
+     - Latest frame summary
+   * - ``sts_wu``
+     - 15:8
+     - ``refresh_count``
+     - Summaries written since the core reset, modulo 256
+
+``CFG_WU_RESET`` is 0x8002 (smoothing shift 2, ``snr_init`` 128, which is 8
+octaves or 24 dB). The weight unit takes ``cfg_wu`` into clk_half registers
+at every half-rate edge. Write it only while no pilot block is in the unit,
+for example before traffic starts, because the model applies one
+configuration to a whole run.
+
+Resets
+~~~~~~
+
+The core reset clears both units. A refresh in progress is abandoned: the
+pipeline's valid bits clear, so no later write reaches a macro, and no summary
+or refresh done follows. Bank a becomes active, no refresh is pending, and
+``eqbin`` gives zero samples until the first swap after the reset. The
+estimate and SNR macros count as not initialised again, so the next refresh
+of each pilot writes without smoothing and fills the history. The phase
+accumulator and ``freq_capture`` restart at 0, which makes the first block
+after the next ``fbin_sof`` the new phase reference. ``frame_snr``,
+``frame_snr_toggle`` and ``refresh_count`` return to 0. No port of either unit
+accepts a beat during the reset, because the ``fbin`` port registers are held
+empty.
+
+Crossings and timing exceptions
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - From
+     - To
+     - Setup, hold
+     - Reason
+   * - ``u_wu`` ``hold_*``
+     - clk_half registers
+     - 2, 1 (launch clock)
+     - The holding register loads only on core edges that are also clk_half
+       edges, checked by ``hold_still``
+   * - ``u_wu`` ``stage_beat[4]``, ``u_bin_*`` ``est4_*``
+     - ``u_est_*`` ``addr_in``, ``wd_in``
+     - 2, 1 (capture clock)
+     - Launched at a clk_half edge, written at the next one
+   * - ``u_wu`` ``stage_beat[6]``, ``u_bin_*`` ``hist_new``
+     - ``u_snr_*`` ``addr_in``, ``wd_in``
+     - 2, 1 (capture clock)
+     - As above
+   * - ``u_wu`` ``stage_beat[16]``, ``u_bin_*`` ``weight``
+     - ``u_eq`` ``u_wgt_*`` ``addr_in``, ``wd_in``
+     - 2, 1 (capture clock)
+     - As above
+
+The phase reference crosses into clk_half as the 10-bit phase field
+``hold_phase`` of the holding register, under its exception, so the sampled
+frequency needs no exception of its own. Every other path between the
+domains is a single core period: the read addresses and chip enables of the
+estimate and SNR macros, their read data into clk_half, ``refresh_done`` and
+``frame_snr`` into ``u_eq``, and ``cfg_wu`` into clk_half.
+
+Unit ports
+~~~~~~~~~~
+
+The signals between the two units are in the tables below. ``pos_*`` are
+clk_core registers of ``u_eq`` that carry every beat after the position
+stage. ``wgt_*``, ``refresh_done`` and ``refresh_scale`` are clk_half
+signals of ``u_wu``.
+
+.. list-table:: ``fde_eq``
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Meaning
+   * - ``clk_core``, ``rst_core``, ``half_phase``
+     - in
+     - 1
+     - Core clock, synchronized core reset, divider phase
+   * - ``fbin_valid``, ``fbin_sob``, ``fbin_sof``, ``fbin_data``
+     - in
+     - 1, 1, 1, 48
+     - Bins in, from the block ports
+   * - ``eqbin_valid``, ``eqbin_sob``, ``eqbin_data``
+     - out
+     - 1, 1, 56
+     - Equalized bins, to the block ports
+   * - ``desc_write``, ``desc_data``
+     - out
+     - 1, 11
+     - Descriptor to ``u_pl``
+   * - ``pos_valid``, ``pos_sob``
+     - out
+     - 1
+     - A beat after the first ``fbin_sof``, and its block's first beat
+   * - ``pos_type``, ``pos_beat``
+     - out
+     - 2, 8
+     - Block index and beat index
+   * - ``pos_data``
+     - out
+     - 48
+     - The beat's bins
+   * - ``wgt_write``, ``wgt_addr``, ``wgt_data``
+     - in
+     - 1, 8, 64
+     - Shadow bank write, odd bin in ``[63:32]``
+   * - ``refresh_done``, ``refresh_scale``
+     - in
+     - 1, 8
+     - End of a refresh (one half-rate cycle) and the bank's SNR scale
+
+.. list-table:: ``fde_wu``
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Meaning
+   * - ``clk_core``, ``clk_half``
+     - in
+     - 1
+     - Core and half-rate clocks
+   * - ``rst_core``, ``rst_half``
+     - in
+     - 1
+     - Synchronized resets of both domains
+   * - ``half_phase``
+     - in
+     - 1
+     - Divider phase
+   * - ``pl_freq``
+     - in
+     - 24
+     - Loop frequency integrator from ``u_pl``
+   * - ``pos_valid``, ``pos_sob``, ``pos_type``, ``pos_beat``, ``pos_data``
+     - in
+     - 1, 1, 2, 8, 48
+     - Beats from ``u_eq``
+   * - ``wgt_write``, ``wgt_addr``, ``wgt_data``
+     - out
+     - 1, 8, 64
+     - Shadow bank write to ``u_eq``
+   * - ``refresh_done``, ``refresh_scale``
+     - out
+     - 1, 8
+     - End of a refresh and the bank's SNR scale, to ``u_eq``
+   * - ``frame_snr``, ``frame_snr_toggle``
+     - out
+     - 8, 1
+     - Frame summary and its update toggle, to ``u_hp``
+   * - ``cfg_wu``, ``sts_wu``
+     - in, out
+     - 16
+     - Configuration and status words
+
+Size
+~~~~
+
+A trial synthesis of each unit on its own (ASAP7 SS, RVT and LVT, registers
+kept, macros as their library views) gave these figures. The 256x34
+macro has no library view in the kit, so a copy of the 256x32 view with a
+34-bit bus stood in for it, and the macro figures are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Cells
+     - Registers
+     - Cell area (um2)
+   * - ``fde_eq``
+     - 5,492
+     - 806
+     - 2,150
+   * - ``fde_wu``
+     - 18,947
+     - 2,851
+     - 4,662
+
+Both units met their clocks by the synthesis estimate of the layout, with 8
+and 5 ps to spare. The tightest paths are the first product stage of
+``eq_lane`` and the products and the noise scaling of ``wu_bin``.
+
+Verification
+~~~~~~~~~~~~
+
+``tests/unit/frequency_path/run.sh`` writes two cases from the model
+(``model/wu_cases.py``) and runs each in the four-state simulator and in
+Verilator, in about 10 seconds. Both cases send 256-QAM frames through a
+multipath channel within the guard interval with a carrier offset and noise,
+leave idle gaps of 0 to 11 cycles between blocks, so that pilot blocks start
+in both divider phases, send beats ahead of the first ``fbin_sof``, and apply
+a core reset 12 cycles after the last beat of a pilot B, while its refresh is
+in progress. ``pl_freq`` changes every cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Channel
+     - ``cfg_wu``
+     - Frames
+     - What it reaches
+   * - ``base``
+     - six echoes at -9 dB within 48 symbols, 20 kHz offset, 30 dB SNR
+     - 0x8002
+     - 4, then 5 after the reset
+     - Data block phase within 0.31 degrees of the carrier's drift across
+       every bank swap, EVM -19.5 to -24.1 dB
+   * - ``stress``
+     - ten echoes at -3 dB, -45 kHz offset, 20 dB SNR, data blocks 9.5 dB
+       above their pilots, gain 4 before the reset and 0.2 after it
+     - 0xF003
+     - 4 (one cut after pilot B and followed directly by the next), then 2
+     - 147 saturated estimates, 38 saturated weights, 36 saturated ``eqbin``
+       samples
+
+The testbench compares every ``eqbin`` beat, descriptor and summary with the
+model and checks that every estimate address is written exactly once in each
+frame. The case script itself fails in two cases. The first is a bank swap in
+``base`` that moves the data blocks' phase by more than 1 degree from the
+carrier's drift (a model without the phase accumulator gives 10.6 degrees).
+The second is an estimate error above -40 dB after one frame through ten
+noiseless echoes at -6 dB inside the guard interval, where the model gives
+-55.7 dB (a carrier phase left in the estimate gives -10.5 dB). Three runs inject a fault and must
+fail: a holding register change in a cycle with ``half_phase`` = 0
+(``hold_still``), three pairs selected in a row (``pair_room``), an extra
+estimate write, an unknown ``eqbin_valid``, and one flipped bin bit. Two more
+four-state runs start ``fde_eq`` and ``fde_wu`` from a random two-state
+register and memory state, and the testbench checks in every run that no
+control output or macro enable of either unit is unknown after the reset.
+The testbench models the divider and the half-rate reset as ``fde_clk`` and
+``fde_rst`` make them.
+
+Not checked here: timing after layout, the units inside ``fde_rx``, a frame
+cut after pilot A, and a ``cfg_wu`` change during traffic.

@@ -1,0 +1,254 @@
+"""Bit-exact model of the equalizer (fde_eq) and the weight unit (fde_wu).
+
+The model works a block at a time. Every number that it produces at a port
+(eqbin beats, descriptors, frame_snr) equals the RTL's, provided every frame
+carries its header block between pilot B and its first data block.
+"""
+
+try:
+    from model.sincos import rom
+except ImportError:
+    from sincos import rom
+
+BEATS = 256
+BINS = 512
+
+# cfg_wu fields
+CFG_SMOOTH_SHIFT = 0        # [1:0], estimate smoothing across frames
+CFG_SNR_INIT = 8            # [15:8], SNR that fills the history on the first refresh
+CFG_WU_RESET = (0x80 << CFG_SNR_INIT) | (2 << CFG_SMOOTH_SHIFT)
+
+# formats
+EST_BITS = 17
+WEIGHT_BITS = 16
+EQ_BITS = 14
+OBS_SHIFT = 5               # rotated pilot product to estimate scale
+EQ_SHIFT = 9                # bin times weight to eqbin scale
+WEIGHT_NUMERATOR_LOG2 = 25  # W = 2^25 conj(E) / D
+MANTISSA_BITS = 12          # normalised denominator
+RECIPROCAL_LOG2 = 23        # R = floor(2^23 / M)
+WEIGHT_SHIFT_BASE = WEIGHT_NUMERATOR_LOG2 + MANTISSA_BITS - 1 - RECIPROCAL_LOG2
+
+PILOT_A, PILOT_B, HEADER, DATA = 0, 1, 2, 3
+
+
+def signed(value, bits):
+    value &= (1 << bits) - 1
+    return value - (1 << bits) if value >> (bits - 1) else value
+
+
+def unsigned(value, bits):
+    return value & ((1 << bits) - 1)
+
+
+def saturate(value, bits):
+    top = (1 << (bits - 1)) - 1
+    return max(-top - 1, min(top, value))
+
+
+def round_shift(value, shift):
+    """Add half an LSB and shift right arithmetically; a negative shift is a left shift."""
+    if shift > 0:
+        return (value + (1 << (shift - 1))) >> shift
+    return value << -shift
+
+
+def mitchell_log2(value):
+    """log2 in Q.4 from the leading one and the next four bits; 0 for 0."""
+    if value <= 0:
+        return 0
+    lead = value.bit_length() - 1
+    if lead >= 4:
+        fraction = (value >> (lead - 4)) & 15
+    else:
+        fraction = (value << (4 - lead)) & 15
+    return 16 * lead + fraction
+
+
+def reciprocal(mantissa):
+    """floor(2^23 / M) for M in [2^11, 2^12), by 13 restoring steps."""
+    remainder = 1 << (MANTISSA_BITS - 2)
+    quotient = 0
+    for _ in range(RECIPROCAL_LOG2 - MANTISSA_BITS + 2):
+        remainder <<= 1
+        quotient <<= 1
+        if remainder >= mantissa:
+            remainder -= mantissa
+            quotient |= 1
+    return quotient
+
+
+def pilot_index(k):
+    """Pilot bin phase index p_f[k] = (128 - k^2) mod 1024."""
+    return (128 - k * k) % 1024
+
+
+class BinUpdate:
+    """Every intermediate value of one bin's refresh, named as in the RTL."""
+
+    def __init__(self, y, cs, est_old, hist_old, first, smooth, snr_init):
+        yi, yq = y
+        c, s = cs
+
+        # rotate the observation
+        hr = yi * c - yq * s
+        hi = yi * s + yq * c
+        self.obs = (saturate(round_shift(hr, OBS_SHIFT), EST_BITS),
+                    saturate(round_shift(hi, OBS_SHIFT), EST_BITS))
+
+        # smooth the estimate
+        if first:
+            self.dev = (0, 0)
+            self.est = self.obs
+        else:
+            self.dev = (self.obs[0] - est_old[0], self.obs[1] - est_old[1])
+            self.est = (est_old[0] + round_shift(self.dev[0], smooth),
+                        est_old[1] + round_shift(self.dev[1], smooth))
+        self.dev_power = self.dev[0] ** 2 + self.dev[1] ** 2
+        self.power = self.est[0] ** 2 + self.est[1] ** 2
+
+        # per-bin SNR and history
+        if first:
+            self.snr = snr_init
+            self.hist = [snr_init] * 8
+        else:
+            self.snr = max(0, min(255, mitchell_log2(self.power) - mitchell_log2(self.dev_power)))
+            self.hist = [self.snr] + list(hist_old[:7])
+        self.snr_mean = sum(self.hist) >> 3
+
+        # noise and MMSE denominator
+        octaves = self.snr_mean >> 4
+        fraction = self.snr_mean & 15
+        self.noise = (self.power * (32 - fraction)) >> (octaves + 5)
+        self.denominator = max(1, self.power + self.noise)
+
+        # normalise and take the reciprocal
+        self.lead = self.denominator.bit_length() - 1
+        if self.lead >= MANTISSA_BITS - 1:
+            self.mantissa = self.denominator >> (self.lead - (MANTISSA_BITS - 1))
+        else:
+            self.mantissa = self.denominator << (MANTISSA_BITS - 1 - self.lead)
+        self.recip = reciprocal(self.mantissa)
+
+        # weight, conjugate of the estimate over the denominator
+        self.shift = self.lead - WEIGHT_SHIFT_BASE
+        self.weight = (saturate(round_shift(self.est[0] * self.recip, self.shift), WEIGHT_BITS),
+                       saturate(round_shift(-self.est[1] * self.recip, self.shift), WEIGHT_BITS))
+
+
+class FrequencyPath:
+    """Block-level model of u_eq and u_wu.
+
+    block() takes the 512 bins of one block as they arrive at fbin, whether the
+    block carries fbin_sof, and the value of pl_freq FREQ_SAMPLE_OFFSET cycles
+    after the block's first beat was at the fbin ports.
+    """
+
+    L_EQ = 8
+    FREQ_SAMPLE_OFFSET = 2
+
+    def __init__(self, cfg_wu=CFG_WU_RESET):
+        self.smooth = (cfg_wu >> CFG_SMOOTH_SHIFT) & 3
+        self.snr_init = (cfg_wu >> CFG_SNR_INIT) & 0xFF
+
+        # memories, None where never written since power-up
+        self.est = [None] * BINS
+        self.hist = [None] * BINS
+        self.banks = [[None] * BINS, [None] * BINS]
+
+        # equalizer state
+        self.synced = False
+        self.block_index = DATA
+        self.active = 0
+        self.weights_valid = False
+        self.pending = False
+        self.active_scale = 0
+        self.shadow_scale = 0
+
+        # weight unit state
+        self.phase = 0
+        self.freq_capture = 0
+        self.seen = [False, False]
+        self.snr_sum = 0
+        self.frame_snr = 0
+        self.frame_snr_count = 0
+        self.refresh_count = 0
+        self.last_updates = {}
+
+    def phase_index(self):
+        """Rounded 10-bit phase of the current block."""
+        return unsigned((self.phase + (1 << 13)) >> 14, 10)
+
+    def block(self, bins, is_sof, freq):
+        if len(bins) != BINS:
+            raise ValueError("a block has 512 bins")
+        if not is_sof and not self.synced:
+            raise ValueError("block before the first fbin_sof")
+        self.synced = True
+
+        # block position
+        self.block_index = 0 if is_sof else min(self.block_index + 1, DATA)
+
+        # advance the phase by the previous block's sampled frequency
+        self.phase = unsigned(self.phase + (self.freq_capture << 9), 24)
+        self.freq_capture = unsigned(freq, 24)
+
+        # swap banks at the first data block after a complete refresh
+        if self.block_index == DATA and self.pending:
+            self.active ^= 1
+            self.active_scale = self.shadow_scale
+            self.pending = False
+            self.weights_valid = True
+
+        beats = self.equalize(bins)
+        desc = (self.active_scale << 3) | (self.active << 2) | self.block_index
+
+        if self.block_index in (PILOT_A, PILOT_B):
+            self.refresh(bins, self.block_index)
+        return beats, desc
+
+    def equalize(self, bins):
+        bank = self.banks[self.active]
+        beats = []
+        for beat in range(BEATS):
+            word = int(beat == 0) << 56
+            for lane in range(2):
+                k = 2 * beat + lane
+                if self.weights_valid:
+                    xr, xi = bins[k]
+                    wr, wi = bank[k]
+                    yr = saturate(round_shift(xr * wr - xi * wi, EQ_SHIFT), EQ_BITS)
+                    yi = saturate(round_shift(xr * wi + xi * wr, EQ_SHIFT), EQ_BITS)
+                else:
+                    yr = yi = 0
+                word |= unsigned(yr, EQ_BITS) << (28 * lane)
+                word |= unsigned(yi, EQ_BITS) << (28 * lane + 14)
+            beats.append(word)
+        return beats
+
+    def refresh(self, bins, pilot):
+        phase10 = self.phase_index()
+        first = not self.seen[pilot]
+        shadow = self.banks[self.active ^ 1]
+        if pilot == PILOT_A:
+            self.snr_sum = 0
+        for beat in range(pilot, BEATS, 2):
+            for lane in range(2):
+                k = 2 * beat + lane
+                cs = rom(unsigned(-pilot_index(k) - phase10, 10))
+                update = BinUpdate(bins[k], cs, self.est[k], self.hist[k], first,
+                                   self.smooth, self.snr_init)
+                self.est[k] = update.est
+                self.hist[k] = update.hist
+                shadow[k] = update.weight
+                self.snr_sum += update.snr_mean
+                self.last_updates[k] = update
+        self.seen[pilot] = True
+
+        # summary and bank scale at the end of pilot B
+        if pilot == PILOT_B:
+            self.frame_snr = self.snr_sum >> 9
+            self.frame_snr_count += 1
+            self.shadow_scale = self.frame_snr
+            self.pending = True
+            self.refresh_count += 1
