@@ -71,4 +71,5 @@ package fde_pkg;
 
   localparam logic [15:0] CFG_WU_RESET = 16'h8002;
   localparam logic [15:0] CFG_PL_RESET = 16'h0009;
+  localparam logic [15:0] CFG_DM_RESET = 16'h0000;
 endpackage
