@@ -36,8 +36,9 @@ Plan review
        -27 dB, too strong for 256-QAM.
      - high
      - Two pilot blocks per frame refresh all bins. Every pilot observation
-       is rotated to one phase reference by the phase accumulated from the
-       loop's frequency integrator.
+       is rotated back by the phase loop's NCO phase at its last block,
+       extrapolated by ``pl_freq`` over the blocks in flight, and turned by
+       the quarter turn nearest the stored estimate.
      - Bench run ``test=cfo`` and the model run ``model/check_cfo.py``.
    * - R3
      - Two stages per product and rounding in a third made the phase loop
@@ -123,8 +124,11 @@ Second review
        gets the first one's rotation. At 100 kHz, bins 4k+2 and 4k+3 stay
        8.2 degrees from bins 4k and 4k+1.
      - high
-     - Each pilot block is rotated by the phase accumulated from one fixed
-       reference, advanced by 512 symbols' worth at every block.
+     - Each pilot block is rotated by the loop's own phase, extrapolated
+       from its last block by 512 symbols of ``pl_freq`` for every block in
+       flight, so pilot B gets one block more than pilot A. The plain
+       advance of 512 symbols per block was tried first: it drifted, and
+       failed the 20 kHz offset run with 6 symbol errors.
      - Bench run ``test=cfo``, model run ``model/check_cfo.py``.
    * - S2
      - A 90-degree slip of the phase loop is permanent, because every QAM
@@ -133,7 +137,11 @@ Second review
      - high
      - On pilot blocks and on every UW, the phase detector compares with the
        known Chu symbols over the full circle.
-     - Bench run ``test=slip``.
+     - Bench run ``test=slip`` and the model run ``model/check_slip.py``
+       (errors only in the block of the jump). The closed-loop reference
+       alone left 348, 667 and 644 errors in the three frames after the
+       jump, so each observation is also turned by the quarter turn nearest
+       the stored estimate before smoothing.
    * - S3
      - A core reset during an outstanding ring access deadlocked the
        handshake.

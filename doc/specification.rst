@@ -297,11 +297,13 @@ Crossings
      - Written once per frame and held for the whole frame
      - One clk_half period, no exception, because every clk_qtr edge is also
        a clk_half edge
-   * - Phase advance, core to half
-     - Sampled from the loop's frequency integrator at each ``fbin_sob`` and
-       held for a block
-     - Multicycle 2 setup, 1 hold: the register changes at most once per 256
-       core cycles and only in a core cycle that ends with a clk_half edge
+   * - Phase reference, core to half
+     - ``u_wu`` registers ``pl_freq``, ``pl_ref`` and ``pl_blocks`` on
+       clk_core in every cycle and extrapolates the block phase on clk_core
+       at each block start. The rounded 10-bit phase crosses only as a field
+       of the pilot holding register
+     - Under the holding register's multicycle 2 setup, 1 hold. The three
+       loop signals are core-to-core paths with no exception
    * - Ring to core and back
      - Four-phase level request and acknowledge through ``sync_2ff``, data
        held while the request is high

@@ -9,12 +9,14 @@ import numpy as np
 try:
     from model import channel, frames, gen_cases, transform
     from model.frequency_path import FrequencyPath
+    from model.phase_loop import PhaseLoop
 except ImportError:
     import channel
     import frames
     import gen_cases
     import transform
     from frequency_path import FrequencyPath
+    from phase_loop import PhaseLoop
 
 REVIEW_OFFSET_HZ = 100e3
 
@@ -28,8 +30,10 @@ class RecordingPath(FrequencyPath):
         super().__init__()
         self.residuals = []
 
-    def block(self, bins, is_sof, freq):
-        beats, descriptor = super().block(bins, is_sof, freq if self.reference else 0)
+    def block(self, bins, is_sof, freq, ref=0, blocks=0):
+        if not self.reference:
+            freq = ref = 0
+        beats, descriptor = super().block(bins, is_sof, freq, ref, blocks)
         if descriptor & 3 == frames.PILOT_B:
             self.residuals.append(reference_residual(self))
         return beats, descriptor
@@ -77,6 +81,8 @@ def main():
                         help="leave pilot B unrotated, which must fail")
     parser.add_argument("--offset", type=float, default=gen_cases.CASES["cfo"]["cfo_hz"],
                         help="carrier offset of the run in Hz")
+    parser.add_argument("--cfg-pl", type=lambda text: int(text, 0), default=gen_cases.CFG_PL,
+                        help="loop configuration of the run")
     args = parser.parse_args()
 
     # review figures
@@ -91,7 +97,8 @@ def main():
     offset = args.offset
     print(f"check_cfo: cfo case, {offset / 1e3:.0f} kHz, "
           f"{'no phase reference' if args.no_reference else 'phase reference on'}", flush=True)
-    scenario, result, _ = gen_cases.simulate("cfo", {"cfo_hz": offset}, frequency_path=path)
+    scenario, result, _ = gen_cases.simulate("cfo", {"cfo_hz": offset}, frequency_path=path,
+                                             phase_loop=PhaseLoop(cfg_pl=args.cfg_pl))
     _, symbol_errors, mer = gen_cases.summary(scenario, result)
 
     failed = False

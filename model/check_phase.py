@@ -11,38 +11,53 @@ except ImportError:
     import gen_cases
     from phase_loop import PhaseLoop
 
+# cycles from hdr_last to prof_load that the header unit takes, by divider phase
+PROF_LOAD_DELAYS = (3, 4, 5, 6)
 
-class EveryCyclePhaseLoop(PhaseLoop):
-    """Phase loop whose pl_freq follows the integrator in every core cycle."""
 
-    def step(self, *args, half_phase=None, **options):
-        return super().step(*args, half_phase=1, **options)
+class GatedPhaseLoop(PhaseLoop):
+    """Phase loop that loads pl_freq only at clk_half edges, to show the check failing."""
+
+    def __init__(self, half_phase_offset, **options):
+        super().__init__(**options)
+        self.half_phase_offset = half_phase_offset
+
+    def _clock(self, *args):
+        held = self.pl_freq
+        half_phase = (self.cycle + self.half_phase_offset) & 1
+        super()._clock(*args)
+        if not half_phase:
+            self.pl_freq = held
 
 
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("cases", nargs="*", default=list(gen_cases.CASES))
-    parser.add_argument("--every-cycle", action="store_true",
-                        help="update pl_freq in every core cycle instead of at clk_half edges")
+    parser.add_argument("--gated", action="store_true",
+                        help="load pl_freq only at clk_half edges, which must fail")
     args = parser.parse_args()
 
     failed = False
     for name in args.cases:
         runs = []
-        for offset in (0, 1):
-            options = {"half_phase_offset": offset}
-            if args.every_cycle:
-                options["phase_loop"] = EveryCyclePhaseLoop(cfg_pl=gen_cases.CFG_PL)
+        for phase, delay in enumerate(PROF_LOAD_DELAYS):
+            options = {"prof_load_delay": delay}
+            if args.gated:
+                options["phase_loop"] = GatedPhaseLoop(phase & 1, cfg_pl=gen_cases.CFG_PL)
             _, result, _ = gen_cases.simulate(name, **options)
             runs.append(result)
-        first, second = runs
-        streams = {"eqbin": (first.eqbin, second.eqbin), "tsym": (first.tsym, second.tsym),
-                   "llr": (first.llr, second.llr), "prof": (first.prof, second.prof)}
-        differ = [stream for stream, (a, b) in streams.items() if a != b]
-        samples = sum(a != b for a, b in zip(first.freq_samples, second.freq_samples))
-        print(f"check_phase: {name}: {samples} of {len(first.freq_samples)} pl_freq samples "
-              f"differ between the two clk_half phases, "
-              f"{'streams differ: ' + ', '.join(differ) if differ else 'streams equal'}",
+        first = runs[0]
+        differ = set()
+        samples = 0
+        for other in runs[1:]:
+            for stream in ("eqbin", "tsym", "llr", "prof"):
+                if getattr(first, stream) != getattr(other, stream):
+                    differ.add(stream)
+            samples = max(samples, sum(a != b for a, b in
+                                       zip(first.freq_samples, other.freq_samples)))
+        print(f"check_phase: {name}: {len(runs)} divider phases, {samples} of "
+              f"{len(first.freq_samples)} pl_freq samples differ, "
+              f"{'streams differ: ' + ', '.join(sorted(differ)) if differ else 'streams equal'}",
               flush=True)
         failed |= bool(differ)
     print("check_phase: FAIL" if failed else "check_phase: PASS")

@@ -46,14 +46,13 @@ class FdeRx:
     """
 
     def __init__(self, round_trip, frequency_path=None, phase_loop=None, demapper=None,
-                 header_profile=None, prof_load_delay=PROF_LOAD_DELAY, half_phase_offset=0):
+                 header_profile=None, prof_load_delay=PROF_LOAD_DELAY):
         self.round_trip = round_trip
         self.fp = frequency_path or FrequencyPath()
         self.pl = phase_loop or PhaseLoop()
         self.dm = demapper or Demapper()
         self.hp = header_profile or HeaderProfile()
         self.prof_load_delay = prof_load_delay
-        self.half_phase_offset = half_phase_offset
         self.pending_word = 0
 
     def end_cycle(self, blocks):
@@ -97,11 +96,9 @@ class FdeRx:
             load = prof_load_at.pop(cycle, 0)
             if load:
                 prof_word = self.pending_word
-            half_phase = (cycle + self.half_phase_offset) & 1
             out = pl.step(int(tsym is not None), int(tsym is not None and tsym >> 56),
                           0 if tsym is None else tsym & ((1 << 56) - 1),
-                          int(desc is not None), desc or 0, prof_word, load,
-                          half_phase=half_phase)
+                          int(desc is not None), desc or 0, prof_word, load)
 
             # run the frequency path on a block at its pl_freq sample
             index = sample_at.get(cycle)
@@ -109,7 +106,7 @@ class FdeRx:
                 start, bins, sof = blocks[index]
                 freq = out["pl_freq"]
                 beats, descriptor = fp.block([tuple(int(v) for v in pair) for pair in bins],
-                                             bool(sof), freq)
+                                             bool(sof), freq, out["pl_ref"], out["pl_blocks"])
                 result.freq_samples.append(freq)
                 if descriptor & 3 == 1:
                     pilot_b_cycle = cycle

@@ -23,6 +23,8 @@ EST_BITS = 17
 WEIGHT_BITS = 16
 EQ_BITS = 14
 OBS_SHIFT = 5               # rotated pilot product to estimate scale
+QUADRANT_EST_SHIFT = 8      # estimate to the scale of the quarter-turn choice
+QUADRANT_OBS_SHIFT = OBS_SHIFT + QUADRANT_EST_SHIFT
 EQ_SHIFT = 9                # bin times weight to eqbin scale
 WEIGHT_NUMERATOR_LOG2 = 25  # W = 2^25 conj(E) / D
 MANTISSA_BITS = 12          # normalised denominator
@@ -30,6 +32,9 @@ RECIPROCAL_LOG2 = 23        # R = floor(2^23 / M)
 WEIGHT_SHIFT_BASE = WEIGHT_NUMERATOR_LOG2 + MANTISSA_BITS - 1 - RECIPROCAL_LOG2
 
 PILOT_A, PILOT_B, HEADER, DATA = 0, 1, 2, 3
+
+# blocks are counted modulo 16 on both sides of the transform engine
+BLOCK_COUNT = 16
 
 
 def signed(value, bits):
@@ -44,6 +49,20 @@ def unsigned(value, bits):
 def saturate(value, bits):
     top = (1 << (bits - 1)) - 1
     return max(-top - 1, min(top, value))
+
+
+def clip(value, bits):
+    """Symmetric clip, so that a quarter turn cannot overflow."""
+    top = (1 << (bits - 1)) - 1
+    return max(-top, min(top, value))
+
+
+def quarter_turn(value, k):
+    """value times (-j)^k."""
+    re, im = value
+    for _ in range(k):
+        re, im = im, -re
+    return re, im
 
 
 def round_shift(value, shift):
@@ -86,15 +105,28 @@ def pilot_index(k):
 class BinUpdate:
     """Every intermediate value of one bin's refresh, named as in the RTL."""
 
-    def __init__(self, y, cs, est_old, hist_old, first, smooth, snr_init):
+    def __init__(self, y, cs, est_old, hist_old, first, smooth, snr_init, turn=True):
         yi, yq = y
         c, s = cs
 
         # rotate the observation
         hr = yi * c - yq * s
         hi = yi * s + yq * c
-        self.obs = (saturate(round_shift(hr, OBS_SHIFT), EST_BITS),
-                    saturate(round_shift(hi, OBS_SHIFT), EST_BITS))
+        obs = (clip(round_shift(hr, OBS_SHIFT), EST_BITS),
+               clip(round_shift(hi, OBS_SHIFT), EST_BITS))
+
+        # Turn the observation by the quarter turn that brings it nearest the
+        # stored estimate, judged on coarse values by the L1 distance.
+        self.quadrant = 0
+        if turn and not first:
+            coarse = (hr >> QUADRANT_OBS_SHIFT, hi >> QUADRANT_OBS_SHIFT)
+            old = (est_old[0] >> QUADRANT_EST_SHIFT, est_old[1] >> QUADRANT_EST_SHIFT)
+            distances = []
+            for k in range(4):
+                turned = quarter_turn(coarse, k)
+                distances.append(abs(turned[0] - old[0]) + abs(turned[1] - old[1]))
+            self.quadrant = distances.index(min(distances))
+        self.obs = quarter_turn(obs, self.quadrant)
 
         # smooth the estimate
         if first:
@@ -140,12 +172,13 @@ class FrequencyPath:
     """Block-level model of u_eq and u_wu.
 
     block() takes the 512 bins of one block as they arrive at fbin, whether the
-    block carries fbin_sof, and the value of pl_freq FREQ_SAMPLE_OFFSET cycles
-    after the block's first beat was at the fbin ports.
+    block carries fbin_sof, and the values of pl_freq, pl_ref and pl_blocks
+    FREQ_SAMPLE_OFFSET cycles after the block's first beat was at the fbin ports.
     """
 
     L_EQ = 8
-    FREQ_SAMPLE_OFFSET = 2
+    FREQ_SAMPLE_OFFSET = 1
+    QUARTER_TURN = True
 
     def __init__(self, cfg_wu=CFG_WU_RESET):
         self.smooth = (cfg_wu >> CFG_SMOOTH_SHIFT) & 3
@@ -167,19 +200,20 @@ class FrequencyPath:
 
         # weight unit state
         self.phase = 0
-        self.freq_capture = 0
+        self.block_count = 0
         self.seen = [False, False]
         self.snr_sum = 0
         self.frame_snr = 0
         self.frame_snr_count = 0
         self.refresh_count = 0
+        self.quarter_turns = 0
         self.last_updates = {}
 
     def phase_index(self):
         """Rounded 10-bit phase of the current block."""
         return unsigned((self.phase + (1 << 13)) >> 14, 10)
 
-    def block(self, bins, is_sof, freq):
+    def block(self, bins, is_sof, freq, ref=0, blocks=0):
         if len(bins) != BINS:
             raise ValueError("a block has 512 bins")
         if not is_sof and not self.synced:
@@ -189,9 +223,10 @@ class FrequencyPath:
         # block position
         self.block_index = 0 if is_sof else min(self.block_index + 1, DATA)
 
-        # advance the phase by the previous block's sampled frequency
-        self.phase = unsigned(self.phase + (self.freq_capture << 9), 24)
-        self.freq_capture = unsigned(freq, 24)
+        # extrapolate the loop's phase at symbol 0 of its last block to this block
+        self.block_count = (self.block_count + 1) % BLOCK_COUNT
+        in_flight = (self.block_count - blocks) % BLOCK_COUNT
+        self.phase = unsigned(ref + in_flight * (signed(freq, 24) << 9), 24)
 
         # swap banks at the first data block after a complete refresh
         if self.block_index == DATA and self.pending:
@@ -237,11 +272,12 @@ class FrequencyPath:
                 k = 2 * beat + lane
                 cs = rom(unsigned(-pilot_index(k) - phase10, 10))
                 update = BinUpdate(bins[k], cs, self.est[k], self.hist[k], first,
-                                   self.smooth, self.snr_init)
+                                   self.smooth, self.snr_init, self.QUARTER_TURN)
                 self.est[k] = update.est
                 self.hist[k] = update.hist
                 shadow[k] = update.weight
                 self.snr_sum += update.snr_mean
+                self.quarter_turns += int(update.quadrant != 0)
                 self.last_updates[k] = update
         self.seen[pilot] = True
 

@@ -32,9 +32,10 @@ QPSK, QAM16, QAM64, QAM256 = range(4)
 # register writes ahead of traffic
 CFG_PL_ADDRESS = 0x0002
 
-# Loop shifts kp 0 and ki 3. With the reset ki of 1, pl_freq is too noisy to
-# predict the phase advance from one pilot field to the next.
-CFG_PL = 0 | (3 << 3)
+# Loop shifts kp 0 and ki 6. The weight unit extrapolates the loop's phase by
+# pl_freq over the blocks in flight, and a larger integral gain leaves too
+# large a kick in pl_freq after the loop pulls a slip back on a unique word.
+CFG_PL = 0 | (6 << 3)
 
 PROFILE_TABLE = RESET_PROFILE_TABLE
 RING_WRITES = [(CFG_PL_ADDRESS, CFG_PL)]

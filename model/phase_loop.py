@@ -133,6 +133,8 @@ class PhaseLoop:
         self.correction = 0
         self.freq_acc = 0
         self.pl_freq = 0
+        self.pl_ref = 0
+        self.pl_blocks = 0
 
         # demapper stream control
         self.dm_valid = 0
@@ -165,7 +167,8 @@ class PhaseLoop:
             "dm_first": self.dm_first, "dm_sym": self.dm_sym, "dm_scale": self.dm_scale,
             "hdr_valid": self.hdr_valid, "hdr_first": self.hdr_first,
             "hdr_last": self.hdr_last, "hdr_bits": self.hdr_bits,
-            "pl_freq": self.pl_freq, "sts_pl": self.sts_pl(),
+            "pl_freq": self.pl_freq, "pl_ref": self.pl_ref, "pl_blocks": self.pl_blocks,
+            "sts_pl": self.sts_pl(),
         }
 
     def sts_pl(self):
@@ -173,22 +176,20 @@ class PhaseLoop:
                 | (int(self.hold_count != 0) << 6) | (((self.pl_freq >> 16) & 0xFF) << 8))
 
     def step(self, tsym_valid, tsym_sob, tsym_data, desc_write, desc_data,
-             prof_word, prof_load, half_phase=None, cfg_pl=None, rst=0):
+             prof_word, prof_load, cfg_pl=None, rst=0):
         """One core cycle. Returns the registered outputs of this cycle, then clocks."""
         if cfg_pl is not None:
             self.cfg_pl = cfg_pl
-        if half_phase is None:
-            half_phase = self.cycle & 1
         out = self.outputs()
         self._clock(tsym_valid, tsym_sob, tsym_data, desc_write, desc_data,
-                    prof_word, prof_load, half_phase)
+                    prof_word, prof_load)
         self.cycle += 1
         if rst:
             self.reset()
         return out
 
     def _clock(self, tsym_valid, tsym_sob, tsym_data, desc_write, desc_data,
-               prof_word, prof_load, half_phase):
+               prof_word, prof_load):
         cfg = self.cfg_pl
         kp = (cfg >> CFG_KP_SHIFT) & 7
         ki = (cfg >> CFG_KI_SHIFT) & 7
@@ -218,10 +219,13 @@ class PhaseLoop:
         chu0 = (sq0 << 2) if known else 0
         chu1 = ((sq1 << 2) | 1) if known else 0
 
-        # NCO
+        # NCO, and the phase of symbol 0 of each block started
         freq = self.pl_freq
         advance = 2 * freq if accept else 0
         phase_next = unsigned(self.phase + self.correction + advance, 24)
+        if start:
+            self.pl_ref = unsigned(self.phase + self.correction, 24)
+            self.pl_blocks = (self.pl_blocks + 1) % 16
         idx_next = [unsigned(self.phase + self.correction + (chu0 << 14), 24) >> 14,
                     unsigned(self.phase + self.correction + freq + (chu1 << 14), 24) >> 14]
 
@@ -304,7 +308,7 @@ class PhaseLoop:
             error = self.err[0] + self.err[1]
             correction_next = unsigned((error << 8) >> self.kp_eff, 24)
             freq_acc_next = unsigned(self.freq_acc + ((error << 8) >> self.ki_eff), 32)
-        pl_freq_next = signed(self.freq_acc >> 8, 24) if half_phase else self.pl_freq
+        pl_freq_next = signed(self.freq_acc >> 8, 24)
 
         # gain, first stage
         g_hi, g_lo = self.gain >> 6, self.gain & 63

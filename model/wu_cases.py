@@ -4,9 +4,11 @@
 Each case runs frames of 256-QAM through a multipath channel inside the guard
 with a carrier frequency offset and noise, with idle gaps of varying length
 between blocks, beats before the first fbin_sof, and a core reset while a
-refresh is in progress. pl_freq changes every cycle, so the testbench only
-matches the model when the RTL samples it exactly FREQ_SAMPLE_OFFSET cycles
-after each fbin_sob.
+refresh is in progress. pl_freq changes every cycle, and pl_ref and pl_blocks
+follow a phase loop that sees each block RETURN_DELAY cycles after it left, so
+the testbench only matches the model when the RTL samples them exactly
+FREQ_SAMPLE_OFFSET cycles after each fbin_sob. The stress case also turns the
+carrier by a quarter turn ahead of one pilot field.
 """
 
 import pathlib
@@ -26,6 +28,8 @@ SEED = 20261223
 RESET_CYCLES = 64
 GAPS = (0, 0, 1, 2, 3, 6, 11)
 PHASE_STEP_LIMIT = 1.0
+RETURN_DELAY = 8 + 700
+PHASE_MODULUS = 1 << 24
 ESTIMATE_ERROR_LIMIT = -40.0
 
 # name: (cfg_wu, echoes, echo level dB, SNR dB, carrier offset Hz, gains before and after the
@@ -36,22 +40,50 @@ CASES = {
     "stress": (0xF003, 10, -3.0, 20.0, -45e3, (4.0, 0.2), 3.0, [3, -1, 2, 4], [2, 3]),
 }
 
+# carrier jumps before the reset: (block, symbol in the block, degrees)
+JUMPS = {"stress": [(12, 412, 90.0)]}
+
 
 class Schedule:
     def __init__(self, rng, base_freq):
         self.rng = rng
         self.base_freq = base_freq
         self.lines = []
+        self.loop = []
+        self.synced = False
+        self.blocks = 0
+        self.returns = []
+        self.ref = 0
+        self.returned = 0
 
     def freq(self, cycle):
         # change pl_freq every cycle around the true offset
         return self.base_freq + ((cycle * 37) % 11) - 5
 
+    def loop_at(self, cycle):
+        return self.loop[cycle]
+
     def add(self, rst=0, valid=0, sof=0, sob=0, data=0):
         cycle = len(self.lines)
-        word = (rst << 75) | ((self.freq(cycle) & 0xFFFFFF) << 51)
+
+        # let the phase loop start each returning block, on the carrier's drift
+        while self.returns and self.returns[0][0] <= cycle:
+            _, block = self.returns.pop(0)
+            jitter = ((block * 53) % 9 - 4) << 10
+            self.ref = (block * 512 * self.base_freq + jitter) % PHASE_MODULUS
+            self.returned = block % 16
+        self.loop.append((self.ref, self.returned))
+
+        word = (self.ref << 80) | (self.returned << 76)
+        word |= (rst << 75) | ((self.freq(cycle) & 0xFFFFFF) << 51)
         word |= (valid << 50) | (sof << 49) | (sob << 48) | data
         self.lines.append(word)
+        if rst:
+            self.synced = False
+            self.blocks = 0
+            self.returns = []
+            self.ref = 0
+            self.returned = 0
         return cycle
 
     def idle(self, count, rst=0):
@@ -59,12 +91,14 @@ class Schedule:
             self.add(rst=rst)
 
     def block(self, bins, sof):
-        start = None
+        start = len(self.lines)
+        self.synced |= bool(sof)
+        if self.synced:
+            self.blocks += 1
+            self.returns.append((start + RETURN_DELAY, self.blocks))
         for word in transform.fbin_lines(bins, sof):
-            cycle = self.add(valid=1, sof=(word >> 49) & 1, sob=(word >> 48) & 1,
-                             data=word & ((1 << 48) - 1))
-            if start is None:
-                start = cycle
+            self.add(valid=1, sof=(word >> 49) & 1, sob=(word >> 48) & 1,
+                     data=word & ((1 << 48) - 1))
         return start
 
     def garbage(self, rng, beats):
@@ -73,10 +107,12 @@ class Schedule:
             self.add(valid=1, sob=int(beat == 0), data=data)
 
 
-def received_blocks(rng, case, frame_sizes, gain):
+def received_blocks(rng, case, frame_sizes, gain, jumps=()):
     _, echoes, level, snr_db, cfo_hz, _, data_gain, _, _ = case
     taps = channel.echo_taps(rng, echoes, level, span=48) * gain
-    link = channel.Channel(rng, snr_db=snr_db, cfo_hz=cfo_hz, taps=taps)
+    jumps = [(block * frames.BLOCK_SYMBOLS + symbol, np.radians(degrees))
+             for block, symbol, degrees in jumps]
+    link = channel.Channel(rng, snr_db=snr_db, cfo_hz=cfo_hz, taps=taps, jumps=jumps)
     sent = []
     types = []
     for data_blocks in frame_sizes:
@@ -131,9 +167,11 @@ def run_segment(schedule, model, sent, types, bins, cfo_hz, stop_after=None):
             gap = 0
         schedule.idle(gap)
         start = schedule.block(block_bins, kind == frames.PILOT_A)
-        freq = schedule.freq(start + FrequencyPath.FREQ_SAMPLE_OFFSET)
+        sample = start + FrequencyPath.FREQ_SAMPLE_OFFSET
+        ref, returned = schedule.loop_at(sample)
         count = model.frame_snr_count
-        beats, word = model.block(block_bins, kind == frames.PILOT_A, freq)
+        beats, word = model.block(block_bins, kind == frames.PILOT_A, schedule.freq(sample),
+                                  ref, returned)
         eq.extend(beats)
         desc.append(word)
         if model.frame_snr_count != count:
@@ -157,7 +195,7 @@ def saturated(model, beats):
             for part in range(2):
                 v = (word >> (28 * lane + 14 * part)) & 0x3FFF
                 samples += v in (0x1FFF, 0x2000)
-    estimates = sum(1 for e in model.est if e is not None for v in e if v in (65535, -65536))
+    estimates = sum(1 for e in model.est if e is not None for v in e if v in (65535, -65535))
     return weights, samples, estimates
 
 
@@ -176,13 +214,14 @@ def make_case(name, case):
     schedule.idle(3)
 
     # first run, cut by a core reset during the last frame's refresh
-    sent, types, bins = received_blocks(rng, case, first_sizes, gains[0])
+    sent, types, bins = received_blocks(rng, case, first_sizes, gains[0], JUMPS.get(name, ()))
     pilot_b = [i for i, t in enumerate(types) if t == frames.PILOT_B][-1]
     model = FrequencyPath(cfg_wu)
     eq, desc, snr, evms, phases = run_segment(schedule, model, sent, types, bins, cfo_hz,
                                               stop_after=pilot_b)
     snr = snr[:-1]
     limits = saturated(model, eq)
+    turns = model.quarter_turns
     schedule.idle(12)
     schedule.idle(RESET_CYCLES, rst=1)
     print(f"wu_cases: {name}: {len(desc)} blocks, then a reset 12 cycles after pilot B")
@@ -197,6 +236,7 @@ def make_case(name, case):
     step = max(phase_steps(phases, cfo_hz), phase_steps(phases2, cfo_hz))
     schedule.idle(200)
     limits = [a + b for a, b in zip(limits, saturated(model, eq2))]
+    turns += model.quarter_turns
     eq += eq2
     desc += desc2
     snr += snr2
@@ -209,12 +249,12 @@ def make_case(name, case):
     if name == "base" and step > PHASE_STEP_LIMIT:
         raise SystemExit(f"wu_cases: {name}: phase step of {step:.2f} degrees at a bank swap")
     print(f"wu_cases: {name}: saturated weights {limits[0]}, eqbin samples {limits[1]}, "
-          f"estimates {limits[2]}")
+          f"estimates {limits[2]}, quarter-turned observations {turns}")
 
     # write the case
     (out / "params.hex").write_text(
         "".join(f"{v:08x}\n" for v in (len(schedule.lines), len(eq), len(desc), len(snr), cfg_wu)))
-    (out / "stim.hex").write_text("".join(f"{w:019x}\n" for w in schedule.lines))
+    (out / "stim.hex").write_text("".join(f"{w:026x}\n" for w in schedule.lines))
     (out / "eqbin.hex").write_text("".join(f"{w:015x}\n" for w in eq))
     (out / "desc.hex").write_text("".join(f"{w:03x}\n" for w in desc))
     (out / "snr.hex").write_text("".join(f"{w:02x}\n" for w in snr))

@@ -4,7 +4,6 @@ module fde_pl
 (
   input  logic                  clk_core,
   input  logic                  rst_core,
-  input  logic                  half_phase,
   input  logic                  tsym_valid,
   input  logic                  tsym_sob,
   input  logic [TSYM_WIDTH-1:0] tsym_data,
@@ -24,7 +23,9 @@ module fde_pl
   output logic                  hdr_first,
   output logic                  hdr_last,
   output logic [3:0]            hdr_bits,
-  output logic [23:0]           pl_freq
+  output logic [23:0]           pl_freq,
+  output logic [23:0]           pl_ref,
+  output logic [3:0]            pl_blocks
 );
 
   typedef struct packed {
@@ -199,6 +200,15 @@ module fde_pl
     end
   end
 
+  // count the blocks started
+  always_ff @(posedge clk_core) begin
+    if (rst_core) begin
+      pl_blocks <= '0;
+    end else if (start) begin
+      pl_blocks <= pl_blocks + 1'b1;
+    end
+  end
+
   // keep the status flags
   always_ff @(posedge clk_core) begin
     if (rst_core) begin
@@ -217,12 +227,14 @@ module fde_pl
     .clk(clk_core),
     .rst(rst_core),
     .advance(accept),
+    .start(start),
     .correction(correction),
     .frequency(pl_freq),
     .offset_0(chu_0),
     .offset_1(chu_1),
     .index_0(index[0]),
-    .index_1(index[1])
+    .index_1(index[1]),
+    .start_phase(pl_ref)
   );
 
   // pass the beat control on
@@ -352,7 +364,6 @@ module fde_pl
   pl_loop_filter u_loop_filter (
     .clk(clk_core),
     .rst(rst_core),
-    .half_phase(half_phase),
     .loop_open(cfg_pl[6]),
     .error_0(error[0]),
     .error_1(error[1]),

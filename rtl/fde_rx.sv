@@ -53,6 +53,8 @@ module fde_rx
   logic                  desc_write;
   logic [10:0]           desc_data;
   logic [PHASE_BITS-1:0] pl_freq;
+  logic [PHASE_BITS-1:0] pl_ref;
+  logic [3:0]            pl_blocks;
   logic                  dm_valid;
   logic                  dm_sob;
   logic [1:0]            dm_type;
@@ -155,6 +157,8 @@ module fde_rx
     .rst_half         (rst_half),
     .half_phase       (half_phase),
     .pl_freq          (pl_freq),
+    .pl_ref           (pl_ref),
+    .pl_blocks        (pl_blocks),
     .pos_valid        (pos_valid),
     .pos_sob          (pos_sob),
     .pos_type         (pos_type),
@@ -175,7 +179,6 @@ module fde_rx
   fde_pl u_pl (
     .clk_core   (clk_core),
     .rst_core   (rst_core),
-    .half_phase (half_phase),
     .tsym_valid (tsym_valid),
     .tsym_sob   (tsym_sob),
     .tsym_data  (tsym_data),
@@ -195,7 +198,9 @@ module fde_rx
     .hdr_first  (hdr_first),
     .hdr_last   (hdr_last),
     .hdr_bits   (hdr_bits),
-    .pl_freq    (pl_freq)
+    .pl_freq    (pl_freq),
+    .pl_ref     (pl_ref),
+    .pl_blocks  (pl_blocks)
   );
 
   fde_dm u_dm (

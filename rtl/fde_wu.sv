@@ -8,6 +8,8 @@ module fde_wu
   input  logic                   rst_half,
   input  logic                   half_phase,
   input  logic [PHASE_BITS-1:0]  pl_freq,
+  input  logic [PHASE_BITS-1:0]  pl_ref,
+  input  logic [3:0]             pl_blocks,
 
   input  logic                   pos_valid,
   input  logic                   pos_sob,
@@ -29,21 +31,45 @@ module fde_wu
 
   localparam int LAST = 16;
 
-  // accumulate the block phase from the sampled loop frequency
-  logic [PHASE_BITS-1:0] freq_capture;
+  // sample the phase loop
+  logic [PHASE_BITS-1:0] loop_freq;
+  logic [PHASE_BITS-1:0] loop_ref;
+  logic [3:0]            loop_blocks;
+
+  always_ff @(posedge clk_core) begin
+    if (rst_core) begin
+      loop_freq <= '0;
+      loop_ref <= '0;
+      loop_blocks <= '0;
+    end else begin
+      loop_freq <= pl_freq;
+      loop_ref <= pl_ref;
+      loop_blocks <= pl_blocks;
+    end
+  end
+
+  // Extrapolate the loop's phase at symbol 0 of its last block over the
+  // blocks between that block and this one.
+  logic [3:0]            block_count;
+  logic [3:0]            block_next;
+  logic [3:0]            in_flight;
+  logic [PHASE_BITS-1:0] advance;
   logic [PHASE_BITS-1:0] phase;
   logic [PHASE_BITS-1:0] phase_now;
   logic [PHASE_BITS-1:0] phase_round;
 
-  assign phase_now = (pos_valid & pos_sob) ? phase + (freq_capture << 9) : phase;
+  assign block_next = block_count + 4'd1;
+  assign in_flight = block_next - loop_blocks;
+  assign advance = PHASE_BITS'(in_flight * {loop_freq[PHASE_BITS-10:0], 9'd0});
+  assign phase_now = (pos_valid & pos_sob) ? loop_ref + advance : phase;
   assign phase_round = phase_now + 24'd8192;
 
   always_ff @(posedge clk_core) begin
     if (rst_core) begin
-      freq_capture <= '0;
+      block_count <= '0;
       phase <= '0;
     end else if (pos_valid & pos_sob) begin
-      freq_capture <= pl_freq;
+      block_count <= block_next;
       phase <= phase_now;
     end
   end
@@ -115,7 +141,9 @@ module fde_wu
     end
   end
 
-  pair_room : assert property (@(posedge clk_core) disable iff (rst_core)
+  // Check only once the reset is known low, because the synchronized reset is
+  // unknown in the first cycles of a four-state run.
+  pair_room : assert property (@(posedge clk_core) disable iff (rst_core !== 1'b0)
     !(select && spare_valid && !take));
 
   // load the holding register only at clk_half edges
@@ -141,7 +169,7 @@ module fde_wu
   end
 
   // The holding register feeds clk_half with a multicycle of two core cycles.
-  hold_still : assert property (@(posedge clk_core) disable iff (rst_core)
+  hold_still : assert property (@(posedge clk_core) disable iff (rst_core !== 1'b0)
     !half_phase |=> $stable({hold_valid, hold_data, hold_beat, hold_phase, hold_first, hold_pilot}));
 
   // index the rotation by minus the pilot and block phases

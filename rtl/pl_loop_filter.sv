@@ -2,7 +2,6 @@
 module pl_loop_filter (
   input  logic               clk,
   input  logic               rst,
-  input  logic               half_phase,
   input  logic               loop_open,
   input  logic signed [18:0] error_0,
   input  logic signed [18:0] error_1,
@@ -42,16 +41,13 @@ module pl_loop_filter (
     end
   end
 
-  // Load the frequency only at a clk_half edge, because the weight unit
-  // samples it across the core-to-half crossing as a multicycle path.
+  // register the frequency
   always_ff @(posedge clk) begin
     if (rst) begin
       frequency <= '0;
-    end else if (half_phase) begin
+    end else begin
       frequency <= integrator[31:8];
     end
   end
-
-  frequency_still : assert property (@(posedge clk) disable iff (rst) !half_phase |=> $stable(frequency));
 
 endmodule

@@ -14,6 +14,19 @@ module wu_bin (
   output logic [31:0] weight
 );
 
+  // give |a - b| and |a + b|
+  function automatic logic [12:0] apart(input logic signed [11:0] a, input logic signed [11:0] b);
+    logic signed [12:0] difference;
+    difference = 13'(a) - 13'(b);
+    return difference[12] ? 13'(-difference) : 13'(difference);
+  endfunction
+
+  function automatic logic [12:0] across(input logic signed [11:0] a, input logic signed [11:0] b);
+    logic signed [12:0] sum;
+    sum = 13'(a) + 13'(b);
+    return sum[12] ? 13'(-sum) : 13'(sum);
+  endfunction
+
   // take the bin and its rotation
   logic signed [11:0] yi;
   logic signed [11:0] yq;
@@ -63,6 +76,8 @@ module wu_bin (
   logic signed [24:0] round_im;
   logic signed [19:0] scaled_re;
   logic signed [19:0] scaled_im;
+  logic signed [16:0] clip_re;
+  logic signed [16:0] clip_im;
   logic signed [16:0] obs_re;
   logic signed [16:0] obs_im;
   logic signed [16:0] old_re;
@@ -70,14 +85,70 @@ module wu_bin (
   logic signed [17:0] dev_re;
   logic signed [17:0] dev_im;
 
+  // Clip symmetrically, so that a quarter turn of the observation cannot overflow.
   assign round_re = rot_re + 25'sd16;
   assign round_im = rot_im + 25'sd16;
   assign scaled_re = round_re >>> 5;
   assign scaled_im = round_im >>> 5;
-  assign obs_re = (scaled_re > 20'sd65535) ? 17'sd65535 : (scaled_re < -20'sd65536) ? -17'sd65536 : scaled_re[16:0];
-  assign obs_im = (scaled_im > 20'sd65535) ? 17'sd65535 : (scaled_im < -20'sd65536) ? -17'sd65536 : scaled_im[16:0];
+  assign clip_re = (scaled_re > 20'sd65535) ? 17'sd65535 : (scaled_re < -20'sd65535) ? -17'sd65535 : scaled_re[16:0];
+  assign clip_im = (scaled_im > 20'sd65535) ? 17'sd65535 : (scaled_im < -20'sd65535) ? -17'sd65535 : scaled_im[16:0];
   assign old_re = est2[16:0];
   assign old_im = est2[33:17];
+
+  // measure the coarse L1 distance of each quarter turn from the estimate
+  logic signed [11:0] coarse_re;
+  logic signed [11:0] coarse_im;
+  logic signed [11:0] coarse_old_re;
+  logic signed [11:0] coarse_old_im;
+  logic [13:0]        distance [4];
+  logic [1:0]         quadrant;
+
+  assign coarse_re = rot_re[24:13];
+  assign coarse_im = rot_im[24:13];
+  assign coarse_old_re = 12'(old_re >>> 8);
+  assign coarse_old_im = 12'(old_im >>> 8);
+  assign distance[0] = apart(coarse_re, coarse_old_re) + apart(coarse_im, coarse_old_im);
+  assign distance[1] = apart(coarse_im, coarse_old_re) + across(coarse_re, coarse_old_im);
+  assign distance[2] = across(coarse_re, coarse_old_re) + across(coarse_im, coarse_old_im);
+  assign distance[3] = across(coarse_im, coarse_old_re) + apart(coarse_re, coarse_old_im);
+
+  // take the nearest turn, the lowest on a tie
+  always_comb begin
+    if (first2) begin
+      quadrant = 2'd0;
+    end else if (distance[0] <= distance[1] && distance[0] <= distance[2] && distance[0] <= distance[3]) begin
+      quadrant = 2'd0;
+    end else if (distance[1] <= distance[2] && distance[1] <= distance[3]) begin
+      quadrant = 2'd1;
+    end else if (distance[2] <= distance[3]) begin
+      quadrant = 2'd2;
+    end else begin
+      quadrant = 2'd3;
+    end
+  end
+
+  // turn the observation by minus the quadrant and take its deviation
+  always_comb begin
+    case (quadrant)
+      2'd0: begin
+        obs_re = clip_re;
+        obs_im = clip_im;
+      end
+      2'd1: begin
+        obs_re = clip_im;
+        obs_im = -clip_re;
+      end
+      2'd2: begin
+        obs_re = -clip_re;
+        obs_im = -clip_im;
+      end
+      default: begin
+        obs_re = -clip_im;
+        obs_im = clip_re;
+      end
+    endcase
+  end
+
   assign dev_re = obs_re - old_re;
   assign dev_im = obs_im - old_im;
 

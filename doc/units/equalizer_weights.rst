@@ -157,50 +157,100 @@ beat always finds room.
 Phase reference
 ^^^^^^^^^^^^^^^
 
-Every pilot observation is rotated back to one phase reference, the first
-block after the first ``fbin_sof`` following a core reset. The weight unit
-samples ``pl_freq`` (signed, 2^-24 turn per symbol) into ``freq_capture`` at
-the end of cycle ``t + 2`` for a block whose first beat was at the ``fbin``
-ports in cycle ``t`` (``FREQ_SAMPLE_OFFSET`` = 2). At the same edge a 24-bit
-phase accumulator adds ``512 * freq_capture`` of the previous block (modulo
-2^24). The phase of block ``n`` is therefore
+Every pilot observation is rotated back to the phase loop's reference, so
+that a bank swap puts no phase step into the loop and the smoothing adds
+observations of one phase. A block leaves the equalizer with the residual
+rotation :math:`\theta_b = \phi_b - \phi_p + \psi_p`, where :math:`\phi` is
+the carrier phase, ``p`` the pilot that refreshed the active bank and
+:math:`\psi_p` the phase by which that pilot was rotated back, and the NCO
+tracks :math:`\theta_b`. A new pilot ``p'`` rotated back by
+:math:`\psi_{p'} = \theta_{p'}`, the NCO phase extrapolated to it, gives the
+new bank the residual rotation of the old one. The reference then holds
+every correction that the loop has made, a slip included.
+
+``fde_wu`` registers ``pl_freq`` (``F``, signed, 2^-24 turn per symbol),
+``pl_ref`` (``R``) and ``pl_blocks`` (``B``) on ``clk_core`` in every cycle.
+It counts the blocks that it accepts after the first ``fbin_sof`` modulo 16
+(``N``, this block included). For a block whose first beat is at the
+``fbin`` ports in cycle ``t``, the unit uses the values that the phase loop
+gave in cycle ``t + 1`` (``FREQ_SAMPLE_OFFSET`` = 1) and forms
 
 .. math::
 
-   \phi_n = \sum_{m < n} 512 f_m \bmod 2^{24},
+   n = (N - B) \bmod 16, \qquad \psi = (R + 512 n F) \bmod 2^{24}.
 
-where ``f_m`` is the sample of block ``m``. Every block counts, data blocks
-included, because each one is 512 symbols of air time. The rounded 10-bit
-phase is
+``n`` is the number of blocks from the last block that the phase loop
+started to this one. They are in the equalizer, the transform engine or
+on their way back, four at most for a round trip of 768 cycles. The three
+loop values are registered before the extrapolation so that the product
+stays off the paths from ``u_pl``. The rounded 10-bit phase is
 
 .. math::
 
-   p_n = ((\phi_n + 2^{13}) \gg 14) \bmod 1024.
+   p = ((\psi + 2^{13}) \gg 14) \bmod 1024.
 
-The observation of bin ``k`` is rotated by minus ``p_n`` and minus the
+The observation of bin ``k`` is rotated by minus ``p`` and minus the
 pilot's own phase ``p_f[k]`` (specification, section Frame and block format)
 with one table look-up in ``sincos_rom``, ``(c, s) = rom(i)``, at
 
 .. math::
 
-   i = (k^2 - 128 - p_n) \bmod 1024.
+   i = (k^2 - 128 - p) \bmod 1024.
 
 The sign follows the phase loop, in which a positive ``pl_freq`` means a
-carrier that turns forward.
+carrier that turns forward. Pilot B of a field gets one block more of
+advance than pilot A, unless the phase loop starts a block between them.
+
+After a core reset ``N``, ``R``, ``B`` and ``F`` are 0, and ``F`` stays 0
+until the first block comes back through ``tsym``, so the first field is
+rotated by 0. The two counts agree as long as every block that leaves
+through ``eqbin`` comes back through ``tsym`` with its descriptor. Blocks
+that the phase loop drops in the window after a reset left before the reset
+and are counted on neither side. A descriptor lost to a full FIFO, or a
+``tsym`` block without one (``sts_pl[4]`` and ``sts_pl[5]``), puts the counts
+one block apart until the next core reset. Every new bank is then off by
+``512 F``, which the loop takes up as a step of 0.4 degrees at 5 kHz of
+offset at each swap.
 
 Estimate update
 ^^^^^^^^^^^^^^^
 
-For a pilot bin ``y = yr + j yq`` the unit forms, with ``sat17`` a clip to
--65536 and 65535,
+For a pilot bin ``y = yr + j yq`` the unit forms the product
+``h = (y_r c - y_q s) + j (y_r s + y_q c)`` and, with ``sat17`` a clip to
+-65535 and 65535,
 
 .. math::
 
-   o_r = \mathrm{sat17}((y_r c - y_q s + 16) \gg 5), \quad
-   o_i = \mathrm{sat17}((y_r s + y_q c + 16) \gg 5),
+   o_r = \mathrm{sat17}((h_r + 16) \gg 5), \quad
+   o_i = \mathrm{sat17}((h_i + 16) \gg 5),
 
-which is 16376 for a pilot of magnitude 256 through a unit channel. With the
-stored estimate ``E``, the deviation ``d = o - E`` and the smoothing shift
+which is 16376 for a pilot of magnitude 256 through a unit channel. The clip
+is symmetric so that a quarter turn of ``o`` cannot overflow.
+
+The phase loop learns of a slip only when the block that carries it comes
+back through ``tsym``, up to four blocks after the pilots that follow it
+have arrived. Those pilots then lie a quarter turn or more from the stored
+estimate, and smoothing them as they are would shrink it (to 0.79 for a
+quarter turn and ``a`` = 2), which lets every symbol out 1.26 times too
+large for more than a frame. The unit therefore turns each observation by
+the multiple of 90 degrees that brings it nearest the stored estimate. The
+new bank stays on the reference to which the loop has already locked after
+the slip, and a later field takes up the slip through ``pl_ref``. The choice
+uses coarse values, ``g = h >> 13`` and ``G = E >> 8`` per component
+(arithmetic shifts), and the L1 distance
+
+.. math::
+
+   D_q = |\mathrm{Re}(g (-j)^q) - G_r| + |\mathrm{Im}(g (-j)^q) - G_i|,
+   \quad q = 0 \ldots 3.
+
+The quadrant ``q`` is the one with the smallest ``D_q``, the lowest on a
+tie, and 0 on the first refresh of a bin. The observation becomes
+``o (-j)^q`` (for ``q`` = 1, ``(o_i, -o_r)``). In the top-level cases only
+the field after the slip is turned, all 512 bins of it.
+
+With the stored estimate ``E``, the turned observation ``o``, the deviation
+``d = o - E`` and the smoothing shift
 ``a`` (``cfg_wu``), the new estimate is
 
 .. math::
@@ -349,10 +399,10 @@ pipeline's valid bits clear, so no later write reaches a macro, and no summary
 or refresh done follows. Bank a becomes active, no refresh is pending, and
 ``eqbin`` gives zero samples until the first swap after the reset. The
 estimate and SNR macros count as not initialised again, so the next refresh
-of each pilot writes without smoothing and fills the history. The phase
-accumulator and ``freq_capture`` restart at 0, which makes the first block
-after the next ``fbin_sof`` the new phase reference. ``frame_snr``,
-``frame_snr_toggle`` and ``refresh_count`` return to 0. No port of either unit
+of each pilot writes without smoothing and fills the history. The block
+count and the registered ``pl_freq``, ``pl_ref`` and ``pl_blocks`` restart
+at 0, and ``frame_snr``, ``frame_snr_toggle`` and ``refresh_count`` return
+to 0. No port of either unit
 accepts a beat during the reset, because the ``fbin`` port registers are held
 empty.
 
@@ -384,12 +434,13 @@ Crossings and timing exceptions
      - 2, 1 (capture clock)
      - As above
 
-The phase reference crosses into clk_half as the 10-bit phase field
-``hold_phase`` of the holding register, under its exception, so the sampled
-frequency needs no exception of its own. Every other path between the
-domains is a single core period: the read addresses and chip enables of the
-estimate and SNR macros, their read data into clk_half, ``refresh_done`` and
-``frame_snr`` into ``u_eq``, and ``cfg_wu`` into clk_half.
+The phase reference crosses into clk_half only as the 10-bit phase field
+``hold_phase`` of the holding register, under its exception. ``pl_freq``,
+``pl_ref`` and ``pl_blocks`` are registered on ``clk_core`` and need no
+exception of their own. Every other path between the domains is a single
+core period: the read addresses and chip enables of the estimate and SNR
+macros, their read data into clk_half, ``refresh_done`` and ``frame_snr``
+into ``u_eq``, and ``cfg_wu`` into clk_half.
 
 Unit ports
 ~~~~~~~~~~
@@ -466,6 +517,11 @@ signals of ``u_wu``.
      - in
      - 24
      - Loop frequency integrator from ``u_pl``
+   * - ``pl_ref``, ``pl_blocks``
+     - in
+     - 24, 4
+     - NCO phase at symbol 0 of the last block that ``u_pl`` started, and
+       the count of those blocks modulo 16
    * - ``pos_valid``, ``pos_sob``, ``pos_type``, ``pos_beat``, ``pos_data``
      - in
      - 1, 1, 2, 8, 48
@@ -507,13 +563,15 @@ macro has no library view in the kit, so a copy of the 256x32 view with a
      - 806
      - 2,150
    * - ``fde_wu``
-     - 18,947
-     - 2,851
-     - 4,662
+     - 21,375
+     - 2,870
+     - 4,918
 
 Both units met their clocks by the synthesis estimate of the layout, with 8
 and 5 ps to spare. The tightest paths are the first product stage of
-``eq_lane`` and the products and the noise scaling of ``wu_bin``.
+``eq_lane`` and the products and the noise scaling of ``wu_bin``. The
+quarter-turn choice adds about 2,400 cells to ``fde_wu``, and its stage
+(rotated product to deviation) is not among the tightest.
 
 Verification
 ~~~~~~~~~~~~
@@ -525,7 +583,9 @@ multipath channel within the guard interval with a carrier offset and noise,
 leave idle gaps of 0 to 11 cycles between blocks, so that pilot blocks start
 in both divider phases, send beats ahead of the first ``fbin_sof``, and apply
 a core reset 12 cycles after the last beat of a pilot B, while its refresh is
-in progress. ``pl_freq`` changes every cycle.
+in progress. ``pl_freq`` changes every cycle. ``pl_ref`` and ``pl_blocks``
+follow a phase loop that starts each block 708 cycles after its first beat
+was at ``fbin`` and tracks the carrier's drift, restarting at the reset.
 
 .. list-table::
    :header-rows: 1
@@ -543,22 +603,23 @@ in progress. ``pl_freq`` changes every cycle.
        every bank swap, EVM -19.5 to -24.1 dB
    * - ``stress``
      - ten echoes at -3 dB, -45 kHz offset, 20 dB SNR, data blocks 9.5 dB
-       above their pilots, gain 4 before the reset and 0.2 after it
+       above their pilots, gain 4 before the reset and 0.2 after it, a
+       90-degree carrier step 100 symbols before the pilots of frame 3
      - 0xF003
      - 4 (one cut after pilot B and followed directly by the next), then 2
-     - 147 saturated estimates, 38 saturated weights, 36 saturated ``eqbin``
-       samples
+     - 149 saturated estimates, 27 saturated weights, 36 saturated ``eqbin``
+       samples, 650 observations turned by a quarter turn
 
 The testbench compares every ``eqbin`` beat, descriptor and summary with the
 model and checks that every estimate address is written exactly once in each
 frame. The case script itself fails in two cases. The first is a bank swap in
 ``base`` that moves the data blocks' phase by more than 1 degree from the
-carrier's drift (a model without the phase accumulator gives 10.6 degrees).
+carrier's drift (a model that rotates no pilot gives 10.6 degrees).
 The second is an estimate error above -40 dB after one frame through ten
 noiseless echoes at -6 dB inside the guard interval, where the model gives
--55.7 dB (a carrier phase left in the estimate gives -10.5 dB). Three runs inject a fault and must
-fail: a holding register change in a cycle with ``half_phase`` = 0
-(``hold_still``), three pairs selected in a row (``pair_room``), an extra
+-55.7 dB (a carrier phase left in the estimate gives -10.5 dB). Five runs
+inject a fault and must fail: a holding register change in a cycle with
+``half_phase`` = 0 (``hold_still``), three pairs selected in a row (``pair_room``), an extra
 estimate write, an unknown ``eqbin_valid``, and one flipped bin bit. Two more
 four-state runs start ``fde_eq`` and ``fde_wu`` from a random two-state
 register and memory state, and the testbench checks in every run that no

@@ -39,10 +39,6 @@ Ports
      - in
      - 1
      - Core clock and the synchronized core reset (active high, synchronous)
-   * - ``half_phase``
-     - in
-     - 1
-     - High in the core cycle that ends with a clk_half edge
    * - ``tsym_valid``, ``tsym_sob``, ``tsym_data``
      - in
      - 1, 1, 56
@@ -85,6 +81,14 @@ Ports
      - out
      - 24
      - Frequency integrator, signed, 2^-24 turn per symbol
+   * - ``pl_ref``
+     - out
+     - 24
+     - NCO phase applied to symbol 0 of the last block started, 2^-24 turn
+   * - ``pl_blocks``
+     - out
+     - 4
+     - Blocks started since the core reset, modulo 16
 
 Every output comes straight from a register, except ``hdr_bits``, which is
 the inverted sign bit of a register, and ``sts_pl``, which is made from
@@ -185,6 +189,20 @@ UW) of every block. Two running squares, :math:`b^2` and :math:`b^2 + b`
 modulo 256, give :math:`\kappa_{2b} = 4 (b^2 \bmod 256)` and
 :math:`\kappa_{2b+1} = 4 ((b^2 + b) \bmod 256) + 1` without a stored table.
 
+Block reference
+~~~~~~~~~~~~~~~
+
+The weight unit refers its pilot observations to the phase of the loop, so
+the loop reports where each block started. At the end of the cycle in which
+the first beat of a block is in the port registers and the block starts,
+``pl_ref`` takes ``(P + U) mod 2^24``, the phase applied to symbol 0 of that
+block, and ``pl_blocks`` counts up by one modulo 16. ``pl_ref`` therefore
+holds every correction and every slip that the loop has taken up, but not
+the Chu phase, which goes only into the table indices. A block that is
+dropped (no descriptor, or inside the window after reset) is not counted,
+and neither output changes. Both hold until the next block starts and reset
+to 0.
+
 ``sincos_rom`` has the ports ``clk``, ``index[9:0]``, ``cos[11:0]`` and
 ``sin[11:0]``. Its registered outputs are, one cycle after the index,
 
@@ -261,12 +279,11 @@ With ``E = e_0 + e_1`` over both lanes of a beat, ``kp`` and ``ki`` from
 
 Both are updated every cycle from the errors of the cycle before, which are 0
 after a dropped beat. ``I`` is a 32-bit integrator with 8 bits below the
-frequency LSB. ``pl_freq`` loads bits 31:8 of ``I``
-only at the end of a cycle with ``half_phase`` high, and the NCO uses
-``pl_freq``. The weight unit samples ``pl_freq`` across the
-core-to-half crossing, and the register holds for the two core cycles of a
-half-rate cycle. An assertion in ``pl_loop_filter`` checks that it never
-changes after a cycle with ``half_phase`` low. ``cfg_pl[6]`` opens the loop:
+frequency LSB. ``pl_freq`` loads bits 31:8 of ``I`` in every cycle, and the
+NCO uses ``pl_freq``. Nothing in the loop depends on the divider phase, so
+the outputs are the same whichever clk_half phase the stream starts in. The
+weight unit samples ``pl_freq``, ``pl_ref`` and ``pl_blocks`` on
+``clk_core``. ``cfg_pl[6]`` opens the loop:
 ``U`` is held at 0 and ``I`` keeps its value, while the NCO goes on
 advancing by ``pl_freq``.
 
@@ -276,6 +293,16 @@ With the data-aided gain, the proportional path corrects about
 ``kp`` = 1, ``ki`` = 1 gives 0.049 and 0.00038 (damping about 1.25). In the
 model this pulls a 90-degree slip back to 21 degrees by the last beat of
 one UW (32 beats), and the decision-directed loop finishes the correction.
+
+The pull-in also kicks the integrator, and the weight unit extrapolates
+``pl_ref`` by ``pl_freq`` over up to four blocks, so the kick turns into a
+phase error of the next pilot field. The top-level cases therefore use
+``kp`` = 0 and ``ki`` = 6 (``CFG_PL`` = 0x0030), which give 0.098 and
+0.000012 (damping about 14). After a 90-degree slip ``pl_freq`` then rises
+by about 250, which is 2.7 degrees per block of extrapolation, instead of
+about 1950 (21 degrees) with ``ki`` = 3. The price is a slow integrator,
+which takes about 8,000 beats (five frames of six blocks) to settle on a new
+frequency offset while the proportional path holds the phase.
 
 Loop latency
 ~~~~~~~~~~~~
@@ -402,8 +429,8 @@ Reset
 ~~~~~
 
 The core reset clears the FIFO, the block control, the NCO, the loop filter,
-``pl_freq``, the status flags and the beat control of every stage, and sets
-the profile copies to their reset values. It opens the window in which
+``pl_freq``, ``pl_ref``, ``pl_blocks``, the status flags and the beat
+control of every stage, and sets the profile copies to their reset values. It opens the window in which
 ``tsym`` beats are dropped. The datapath registers (samples, table outputs,
 products and ``dm_sym``) have no reset, and ``dm_sym`` and ``hdr_bits`` are
 meaningful only with ``dm_valid`` and ``hdr_valid``. Every control output is
@@ -415,12 +442,10 @@ Model and verification
 ``model/phase_loop.py`` holds the class ``PhaseLoop``, which models every
 register of the unit. ``step()`` takes the inputs of one cycle
 (``tsym_valid``, ``tsym_sob``, ``tsym_data``, ``desc_write``, ``desc_data``,
-``prof_word``, ``prof_load``, and optionally ``half_phase``, ``cfg_pl`` and
-``rst``) and returns the outputs of that cycle, before the clock edge, as a
-dict with the ``dm_*``, ``hdr_*``, ``pl_freq`` and ``sts_pl`` values. Without
-``half_phase`` the model takes 0 in the first cycle after reset and then
-alternates, as the clock divider does. The class gives ``L_PL`` = 7,
-``L_HDR`` = 6 and ``LOOP_LATENCY`` = 7.
+``prof_word``, ``prof_load``, and optionally ``cfg_pl`` and ``rst``) and
+returns the outputs of that cycle, before the clock edge, as a dict with the
+``dm_*``, ``hdr_*``, ``pl_freq``, ``pl_ref``, ``pl_blocks`` and ``sts_pl``
+values. The class gives ``L_PL`` = 7, ``L_HDR`` = 6 and ``LOOP_LATENCY`` = 7.
 
 ``tests/unit/phase_loop/run.sh`` writes the cases into
 ``tests/cases/unit_phase_loop/`` from the model, builds the testbench in the
@@ -448,7 +473,8 @@ cycles, against the model. It also checks ``sincos_rom`` at all 1024 indices.
    * - ``reset``
      - A block in the window after reset, a block without descriptor, nine
        descriptors in a row, a reset in the middle of a block
-     - Equal to the model, 9 blocks reach ``dm_sob``, flags set and cleared
+     - Equal to the model, 9 blocks reach ``dm_sob`` and ``pl_blocks``
+       counts exactly these, flags set and cleared
    * - ``open``
      - Loop opened through ``cfg_pl`` and closed in the middle of a pilot
      - Equal to the model

@@ -44,7 +44,7 @@ module tb_frequency_path;
   logic [31:0] params [5];
   string       case_dir;
   logic [15:0] cfg_wu;
-  logic [75:0] stim [MAX_CYCLES];
+  logic [103:0] stim [MAX_CYCLES];
   logic [56:0] eq_expect [MAX_BEATS];
   logic [10:0] desc_expect [MAX_BLOCKS];
   logic [7:0]  snr_expect [MAX_BLOCKS];
@@ -58,6 +58,8 @@ module tb_frequency_path;
   logic                  fbin_sof;
   logic [FBIN_WIDTH-1:0] fbin_data;
   logic [23:0]           pl_freq;
+  logic [23:0]           pl_ref;
+  logic [3:0]            pl_blocks;
   logic                  eqbin_valid;
   logic                  eqbin_sob;
   logic [55:0]           eqbin_data;
@@ -110,6 +112,8 @@ module tb_frequency_path;
     .rst_half         (rst_half),
     .half_phase       (half_phase),
     .pl_freq          (pl_freq),
+    .pl_ref           (pl_ref),
+    .pl_blocks        (pl_blocks),
     .pos_valid        (pos_valid),
     .pos_sob          (pos_sob),
     .pos_type         (pos_type),
@@ -132,9 +136,11 @@ module tb_frequency_path;
   int eq_count = 0;
   int desc_count = 0;
   int snr_count = 0;
-  logic [75:0] line;
+  logic [103:0] line;
 
   assign line = (cycle < stim_size) ? stim[cycle[13:0]] : '0;
+  assign pl_ref = line[103:80];
+  assign pl_blocks = line[79:76];
   assign rst_core = line[75];
   assign pl_freq = line[74:51];
   assign fbin_valid = line[50];

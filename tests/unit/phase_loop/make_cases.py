@@ -108,15 +108,11 @@ class Channel:
 def run_model(stream):
     model = pl.PhaseLoop()
     outs = []
-    halves = []
     for line in stream.inputs:
-        half = model.cycle & 1
-        halves.append(half)
         outs.append(model.step(line["tsym_valid"], line["tsym_sob"], line["tsym_data"],
                                line["desc_write"], line["desc_data"], line["prof_word"],
-                               line["prof_load"], half_phase=half, cfg_pl=line["cfg_pl"],
-                               rst=line["rst"]))
-    return outs, halves
+                               line["prof_load"], cfg_pl=line["cfg_pl"], rst=line["rst"]))
+    return outs
 
 
 def dm_beats(outs):
@@ -155,11 +151,11 @@ def symbol_errors(stream, outs):
     return result
 
 
-def write_case(name, stream, outs, halves):
+def write_case(name, stream, outs):
     folder = CASES / name
     folder.mkdir(parents=True, exist_ok=True)
     with open(folder / "stimulus.hex", "w") as f:
-        for line, half in zip(stream.inputs, halves):
+        for line in stream.inputs:
             word = line["tsym_data"]
             word |= line["tsym_sob"] << 56
             word |= line["tsym_valid"] << 57
@@ -168,7 +164,6 @@ def write_case(name, stream, outs, halves):
             word |= line["prof_word"] << 70
             word |= line["prof_load"] << 102
             word |= line["cfg_pl"] << 103
-            word |= half << 119
             word |= line["rst"] << 120
             f.write(f"{word:032x}\n")
     with open(folder / "expected.hex", "w") as f:
@@ -185,7 +180,9 @@ def write_case(name, stream, outs, halves):
             word |= out["dm_type"] << 104
             word |= out["dm_sob"] << 106
             word |= out["dm_valid"] << 107
-            f.write(f"{word:028x}\n")
+            word |= out["pl_ref"] << 108
+            word |= out["pl_blocks"] << 132
+            f.write(f"{word:034x}\n")
     with open(folder / "length.txt", "w") as f:
         f.write(f"{len(outs)}\n")
     print(f"  wrote {folder.relative_to(ROOT)}: {len(outs)} cycles")
@@ -334,6 +331,12 @@ def check_reset(stream, outs, errors):
     starts = sum(out["dm_sob"] for out in outs)
     if starts != 9:
         return f"{starts} blocks reached dm_sob, 9 expected"
+    counted = 0
+    for cycle in range(1, len(outs)):
+        if not stream.inputs[cycle - 1]["rst"]:
+            counted += (outs[cycle]["pl_blocks"] - outs[cycle - 1]["pl_blocks"]) % 16
+    if counted != starts:
+        return f"pl_blocks counted {counted} blocks, {starts} reached dm_sob"
     flags = [(out["sts_pl"] >> 4) & 3 for out in outs]
     if 3 not in flags or flags[-1] != 0:
         return "overflow and missing-descriptor flags not set, or not cleared by reset"
@@ -370,7 +373,7 @@ def main():
     for name in args.cases:
         rng = np.random.default_rng(sum(map(ord, name)))
         stream, _ = BUILDERS[name](rng)
-        outs, halves = run_model(stream)
+        outs = run_model(stream)
         print(f"case {name}:")
         if name == "latency":
             latency = latency_of(outs)
@@ -384,7 +387,7 @@ def main():
         if problem:
             print(f"  model check failed: {problem}")
             status = 1
-        write_case(name, stream, outs, halves)
+        write_case(name, stream, outs)
     return status
 
 

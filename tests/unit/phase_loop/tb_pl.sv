@@ -7,7 +7,6 @@ module tb_pl;
 
   logic                  clk_core;
   logic                  rst_core;
-  logic                  half_phase;
   logic                  tsym_valid;
   logic                  tsym_sob;
   logic [TSYM_WIDTH-1:0] tsym_data;
@@ -28,10 +27,12 @@ module tb_pl;
   logic                  hdr_last;
   logic [3:0]            hdr_bits;
   logic [23:0]           pl_freq;
+  logic [23:0]           pl_ref;
+  logic [3:0]            pl_blocks;
 
   logic [127:0] stimulus [MAX_CYCLES];
-  logic [111:0] expected [MAX_CYCLES];
-  logic [111:0] actual;
+  logic [135:0] expected [MAX_CYCLES];
+  logic [135:0] actual;
   string        folder;
   int           cycles;
   int           length_file;
@@ -44,7 +45,6 @@ module tb_pl;
   fde_pl dut (
     .clk_core(clk_core),
     .rst_core(rst_core),
-    .half_phase(half_phase),
     .tsym_valid(tsym_valid),
     .tsym_sob(tsym_sob),
     .tsym_data(tsym_data),
@@ -64,10 +64,12 @@ module tb_pl;
     .hdr_first(hdr_first),
     .hdr_last(hdr_last),
     .hdr_bits(hdr_bits),
-    .pl_freq(pl_freq)
+    .pl_freq(pl_freq),
+    .pl_ref(pl_ref),
+    .pl_blocks(pl_blocks)
   );
 
-  assign actual = {4'b0, dm_valid, dm_sob, dm_type, dm_first, dm_sym, dm_scale,
+  assign actual = {pl_blocks, pl_ref, dm_valid, dm_sob, dm_type, dm_first, dm_sym, dm_scale,
                    hdr_valid, hdr_first, hdr_last, hdr_bits, pl_freq, sts_pl};
 
   // apply one line of stimulus
@@ -80,7 +82,6 @@ module tb_pl;
     prof_word = line[101:70];
     prof_load = line[102];
     cfg_pl = line[118:103];
-    half_phase = line[119];
     rst_core = line[120];
   endtask
 
@@ -109,14 +110,14 @@ module tb_pl;
       drive(stimulus[c]);
       #1;
       // check for unknown control outputs
-      if (c >= 1 && ^{dm_valid, dm_sob, dm_type, dm_first, dm_scale, hdr_valid, hdr_first, hdr_last, pl_freq, sts_pl} === 1'bx) begin
+      if (c >= 1 && ^{dm_valid, dm_sob, dm_type, dm_first, dm_scale, hdr_valid, hdr_first, hdr_last, pl_freq, pl_ref, pl_blocks, sts_pl} === 1'bx) begin
         errors++;
         $display("  cycle %0d: unknown control output", c);
       end
       if (c >= RESET_CYCLES && actual !== expected[c]) begin
         errors++;
         if (errors <= 10) begin
-          $display("  cycle %0d: got %028h expected %028h", c, actual, expected[c]);
+          $display("  cycle %0d: got %034h expected %034h", c, actual, expected[c]);
         end
       end
 
