@@ -44,8 +44,8 @@ module fde_regs (
   localparam logic [15:0] ADDRESS_HP_CONFIG = 16'h000A;
 
   logic        write;
-  logic [22:0] write_hit;
-  logic [22:0] write_select;
+  logic [23:0] write_hit;
+  logic [23:0] write_select;
   logic        profile_hit;
   logic        threshold_hit;
   logic [3:0]  profile_index;
@@ -72,7 +72,7 @@ module fde_regs (
 
   // decode the write target, one bit per register
   always_comb begin
-    write_hit = 23'd0;
+    write_hit = 24'd0;
     write_hit[0] = (access_address == ADDRESS_CFG_WU);
     write_hit[1] = (access_address == ADDRESS_CFG_PL);
     write_hit[2] = (access_address == ADDRESS_CFG_DM);
@@ -89,9 +89,9 @@ module fde_regs (
   // address decode and the fanout to every register take a cycle each.
   always_ff @(posedge clk_core) begin
     if (rst_core) begin
-      write_select <= 23'd0;
+      write_select <= 24'd0;
     end else begin
-      write_select <= write ? write_hit : 23'd0;
+      write_select <= write ? write_hit : 24'd0;
     end
   end
 
