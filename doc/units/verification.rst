@@ -1,0 +1,388 @@
+Verification
+------------
+
+The top-level testbench (``fde_rx_tb``) drives ``fde_rx`` only through its
+ports, so it runs unchanged on the RTL and on a flat gate netlist. It is
+written from this specification and from the interface specification. Its
+expected values come from the case files that the reference model writes into
+``tests/cases`` (``model/gen_cases.py``). It uses no DPI, writes no file and
+overrides no parameter.
+
+Testbench
+~~~~~~~~~
+
+The bench instantiates the design once as ``dut`` and four models of its
+neighbours, one module each in ``tb/``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Module
+     - Instance
+     - Job
+   * - ``fde_te_model``
+     - ``u_te``
+     - Transform engine. Returns block ``b`` of the case's ``tsym.hex``
+       exactly ``R`` core cycles after the first ``eqbin`` beat of block
+       ``b``, in order, and is not reset with the core.
+   * - ``fde_decoder_model``
+     - ``u_decoder``
+     - LDPC decoder input. Reset with ``rst_core_n``, it returns ``C0``
+       initial credits from exactly 8 core cycles after ``rst_core_n`` rises,
+       then one credit 3 cycles after each word. It compares every word with
+       ``llr.hex`` and fails a word that arrives without a credit.
+   * - ``fde_prof_monitor``
+     - ``u_prof``
+     - Profile report receiver on ``clk_core``. It samples ``prof_valid`` and
+       ``prof_data`` at the edge at which it samples ``prof_phase`` high and
+       compares every report with ``prof.hex``.
+   * - ``fde_ring_bfm``
+     - ``u_ring``
+     - Requester on the register ring. It sends packets at least 12 ring
+       cycles apart and checks that each returns exactly 6 ring cycles later.
+
+``clk_core`` has the period that the run passes in ``+period_ns``
+(0.888889 ns). ``clk_ring`` runs at 10 ns from an offset of 3.217 ns, so its
+edges sweep across the core cycle. Every input is driven on a falling edge of
+its clock and every output is sampled on a falling edge, so the bench has no
+race with the design in any simulator.
+
+Every check prints a progress line as it runs, and every mismatch prints the
+expected and the seen value. A run ends with ``BENCH PASS`` only when no check
+failed, and a ``FIGURE`` line is printed only by a check that passed. A
+watchdog ends a run after 400,000 core cycles with ``BENCH FAIL``. When a case
+file is missing, the run fails.
+
+The following checks run in every run:
+
+* After the core reset has acted, ``eqbin_valid``, ``llr_valid``,
+  ``prof_valid`` and ``prof_phase`` are never unknown.
+* ``prof_phase`` is 0 from the sixth cycle of a core reset on, rises 6 or 7
+  cycles after ``rst_core_n`` rises (the synchronizer and the first
+  quarter-rate edge in the clocks section) and is then high in exactly one
+  cycle of every four. ``prof_valid`` and ``prof_data`` change only in the
+  cycle after a cycle with ``prof_phase`` high, are 0 during the core reset,
+  and ``prof_data`` is 0 until the first report.
+* The decoder never receives more words than it has returned credits.
+* ``ring_out_valid`` is low in the three ring cycles after ``rst_ring_n``
+  rises.
+
+Runs
+~~~~
+
+``tb/runs.txt`` lists the runs, one set of plusargs a line.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - What it checks
+     - Figures
+     - Review finding
+   * - ``+test=workload``
+     - Case ``workload``: nine frames with a profile change at every frame,
+       every ``eqbin`` beat, LLR word and profile report against the model,
+       sustained throughput, header latency of every frame
+     - ``symbols_per_cycle``, ``cycles``
+     - R5
+   * - ``+test=badcrc``
+     - Case ``badcrc``: a header with a bad CRC keeps the previous profile
+     -
+     -
+   * - ``+test=cfo``
+     - Case ``cfo``: carrier frequency offset and phase drift across bank
+       swaps at 256-QAM over nine frames
+     -
+     - R2
+   * - ``+test=multipath``
+     - Case ``multipath``: a multipath channel inside the guard
+     -
+     - R11
+   * - ``+test=slip``
+     - Case ``slip``: a 90-degree phase step in a 64-QAM data block. Then the
+       bench's own frame with three data blocks and a 90-degree step from
+       beat 50 of the first, whose last data block must carry the same bit
+       decisions as without the step
+     -
+     -
+   * - ``+test=latency``
+     - A frame built by the bench, with the stream started 1 to 4 core
+       cycles after a ``prof_phase`` cycle so that the last header symbol
+       meets each of the four divider phases, and twice more with one beat
+       rotated
+     - ``header_latency_cycles``, ``loop_latency_cycles``
+     - R3, R4
+   * - ``+test=core_reset``
+     - Case ``short``: core reset alone in mid-traffic, then both resets
+       together in mid-traffic, each followed by the case again
+     -
+     - R10
+   * - ``+test=ring_reset``
+     - Ring reset alone in every ring cycle of a register write, then during
+       reads in mid-traffic while case ``short`` runs
+     -
+     - R9
+   * - ``+test=ring``
+     - Register map, ring forwarding and errors, core reset and both resets
+       in every cycle of a register write
+     -
+     - R9
+   * - ``+test=credits``
+     - Case ``workload``: three credit starvations of 40 cycles without
+       loss, then one of 3000 cycles that overflows the FIFO
+     -
+     -
+   * - ``+test=faults``
+     - A block returned without a descriptor, fifteen blocks sent with none
+       returned (the later pilots with smoothing shifts 3 and 1), and 300 data
+       blocks of 256-QAM without a credit, which saturate ``llr_overflows`` at
+       65535
+     -
+     -
+
+Workload and throughput
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The model's cases are generated with ``half_phase`` high in the odd cycles
+of the schedule, so every case run puts line 0 of ``fbin.hex`` into the cycle
+after a ``prof_phase`` cycle, where the divider count is 0.
+
+The workload run plays the case from reset to its last output. Its fbin
+schedule has no idle cycle between blocks, so the block must take and return
+two symbols in every core cycle. ``symbols_per_cycle`` counts the symbols that
+leave through ``eqbin`` from the first block of the second frame to the last
+block, over the cycles from that block's first beat to the last beat, and
+the run fails below 2.0. Every one of those symbols has also passed the
+transform engine model, the phase loop and the demapper, whose outputs are
+compared. ``cycles`` is the number of core cycles of the whole run. This run
+gives the switching activity for the power estimate.
+
+After every case has drained, the bench reads ``HEADER_COUNT`` and checks it
+against the good and bad CRC bits of the reports, checks the profile, CRC bit
+and sequence bits of ``HP_STATUS`` against the last reports, and expects
+``STS_PL`` bits 6:0 at 0 (no descriptor left or dropped), one frame summary
+per frame in ``STS_WU`` and ``STS_DM`` at 0.
+
+Latencies
+~~~~~~~~~
+
+The header latency is measured at the ports. The last header symbol is on
+``tsym`` in the cycle in which the transform engine model drives beat 223 of
+the header block. The header and profile section puts the report edge on the
+quarter-rate edge after the check stage, two core cycles after ``prof_load``,
+which is the edge at which both shadow copies hold the new profile. The
+profile is therefore in effect in the cycle before ``prof_valid`` rises at
+the port, and the latency is that cycle minus the cycle of the last header
+symbol. The run fails above 28 cycles and prints a note outside the 9 to 12
+cycles of the header and profile section. The divider phase of each header is
+the cycle of its last symbol modulo 4 from the first ``prof_phase`` cycle,
+and the run fails unless all four phases occur.
+
+The latency run builds its own frame, so that every symbol is known. It
+holds two pilots (the Chu bins of magnitude 256 at ``fbin`` and the Chu
+symbols at ``tsym``), a header block with QPSK filler and a header that names
+profile 3 (256-QAM) with sequence number 0x35A and the CRC of the header and
+profile section, and two data blocks. The stream starts 432 idle cycles
+after its reset, so its first ``tsym`` block comes after the 1024-cycle hold.
+The report of the header must read 0xB503 (profile 3, CRC good, far-end
+choice 0), and the two data blocks must give 448 words. The frame is played
+four times with the stream started 1, 2, 3 and 4 cycles after a
+``prof_phase`` cycle, which gives the header latency in each divider phase.
+
+Every data beat carries the grid points (15d, d) on lane 0 and (d, 15d) on
+lane 1 (d = 79). At the first frame's SNR scale (``snr_init``, 128) the sign
+bit and the least significant bit of the small axis give LLRs of about 12,
+so they are not saturated. Beat 100 of the first data block holds the corner
+point (15d, 15d) on both lanes. The frame is played twice more with that beat
+rotated by +0.04 and -0.04 rad, which keeps the slicer's decision and gives
+the largest detector error of one beat. With ``kp`` = 0 (``CFG_PL`` =
+0x0018) the loop filter's correction is larger than one step of the sine
+table, so the first corrected beat changes by at least 7 ``tsym`` LSB on its
+large axis and its LLRs change. At 256-QAM one word holds one beat, so the
+word index is the beat index. The loop latency is the index of the first
+word after beat 100 that differs from the unrotated pass, minus 100, and the
+smaller of the two rotated passes is printed. The run fails above 9 cycles,
+when no later word changes, or when a word before beat 100 changes.
+
+Resets
+~~~~~~
+
+The core reset and the ring reset are always held for exactly their minimum
+length (64 core cycles and 4 ring cycles).
+
+In ``core_reset`` the reset starts while the transform engine model holds at
+least two blocks, one of them being returned, and the decoder has credits
+outstanding. The fbin stream goes on through the reset and stops before the
+next ``fbin_sof``, and the transform engine goes on returning its blocks, so
+an ``fbin`` beat and a ``tsym`` beat arrive in the first cycle after the
+reset. The decoder sends its first credit exactly 8 cycles after
+``rst_core_n`` rises. The bench then checks that ``eqbin`` stays idle and
+that no LLR word and no report leaves during the 1024 cycles of the stated
+round trip, rewrites the case's registers, plays the case again from its
+first line and compares all of it, and reads ``llr_overflows`` as 0. The same
+is repeated with both resets together, followed by the first two frames of
+the case.
+
+In ``ring`` and ``ring_reset`` a write to ``THRESHOLD[3]`` is met by a reset
+that starts in every core cycle of the packet and its handshake (the core
+reset alone, and both resets every fourth cycle), or in every ring cycle
+(the ring reset alone). The outcome is judged against the rules of the
+register ring section:
+
+* The status is ``DONE`` or ``RESET`` (or the packet is lost with a ring
+  reset), never ``BUSY``.
+* With the core reset, the register holds the written value only if the
+  status is ``DONE`` and the request point came after ``rst_core_n`` rose,
+  and then it must. A request 4 or more ring cycles after the rise must be
+  performed, and a write answered 4 or more ring cycles before the reset
+  began must be cleared.
+* With the ring reset, the register holds its earlier value or, when the
+  request point had passed, the written value, and a normal write that
+  follows is not overtaken. A packet that starts in the first ring cycle
+  after the ring reset is neither performed nor forwarded.
+* With both resets, the register holds its reset value.
+
+After the core reset in ``ring``, a read whose first byte is in the first
+ring cycle after ``rst_core_n`` rises must end with ``RESET`` or with
+``DONE`` and the right data.
+
+Register ring
+~~~~~~~~~~~~~
+
+The ``ring`` run reads every register's reset value (``STS_PL`` first, while
+the window after reset is open), writes and reads back all 16 profile
+entries, the four thresholds, ``HP_CONFIG`` and ``CFG_PL``, and checks that
+unlisted bits read 0. A write to ``ID`` and any access to an unmapped address
+must end with ``DONE`` and ``ADDRESS`` and change nothing. Packets with hop
+1, 2, 17 and 62 must pass with the hop one lower, and hop 63 and a broadcast
+read unchanged. A broadcast write must be performed and passed on with
+``DONE`` ORed into a status byte whose bits 7:4 are kept. An 11-byte burst
+is answered in its first 8 bytes and passes the rest, and a 5-byte burst
+returns as 5 bytes and writes nothing. Two packets one idle cycle apart must
+end with ``DONE`` and then ``DONE`` or ``BUSY``, and a ``BUSY`` write must
+not be performed. With ``clk_core`` stopped, a write and a read must end with
+``BUSY``, and after the clock restarts the late write may have been
+performed. With the core held in reset, a read must end with ``RESET`` and
+its data bytes as sent, a write with ``RESET`` and a broadcast write with
+``RESET`` ORed in.
+
+Running
+~~~~~~~
+
+To run the bench, call ``scripts/run_bench.sh`` from anywhere in the
+checkout. It builds the bench in Verilator (``--binary --timing``) and runs
+every entry of ``tb/runs.txt`` from the project's root with ``+period_ns``
+added last. It then runs every entry in the team's four-state simulator
+through the command in ``tools/``, and the ``ring`` and reset runs again from
+two random two-state start states of ``fde_rx``. A run passes when its last
+line is ``BENCH PASS`` with no failure message. The script prints a line per
+run with its figures, the total Verilator time against the 40 s budget, and
+``N passed, N failed``, and exits non-zero on any failure. You can set
+``BENCH_SIMULATORS=verilator`` to run Verilator alone, and find every log in
+``build/tb/logs``.
+
+Results
+~~~~~~~
+
+The table gives the runs of ``scripts/run_bench.sh`` on the current RTL. All
+eleven Verilator runs take 2.1 s together, and the whole script about a
+minute.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Verilator
+     - Four-state simulator
+     - Two random two-state starts
+     - Figures
+   * - ``workload``
+     - pass
+     - pass
+     -
+     - ``symbols_per_cycle`` 2.0000, ``cycles`` 16202
+   * - ``badcrc``, ``cfo``, ``multipath``, ``slip``
+     - pass
+     - pass
+     -
+     -
+   * - ``latency``
+     - pass
+     - pass
+     -
+     - ``header_latency_cycles`` 14, ``loop_latency_cycles`` 7
+   * - ``core_reset``
+     - pass
+     - pass
+     - pass
+     -
+   * - ``ring_reset``, ``ring``
+     - fail
+     - fail
+     - fail
+     -
+   * - ``credits``, ``faults``
+     - pass
+     - pass
+     -
+     -
+
+``THRESHOLD[3]`` (0x0023) ignores every write, so ``ring`` and
+``ring_reset`` fail on their read-back. With the write decode of
+``fde_regs`` one bit wider, in a copy outside the repository, all eleven runs
+pass in Verilator, and ``ring_reset`` passes in the four-state simulator and
+from four random starts.
+
+In the bench's own slip frame, 173 words of the first data block (every
+word from beat 50 on but one) and all 224 of the second have other bit
+decisions than without the step, and the last data block none. The loop is
+therefore back on the grid within the frame, but only after the second
+block's UW, not the first block's as the phase loop section describes for
+its own case.
+
+The header latency is 12, 11, 14 and 13 cycles in divider phases 0 to 3 and
+12 cycles in every frame of the case runs. The header and profile section
+counts 4 cycles from the last header symbol at ``tsym`` to ``hdr_last``, and
+the phase loop section 6, so the measured 11 to 14 cycles are its 9 to 12
+plus 2. The loop latency is 7 cycles for both rotations, as the phase loop
+section gives.
+
+Each check was seen to fail on a bad input: one changed word of
+``llr.hex``, ``eqbin.hex`` and ``prof.hex`` each, ``prof_phase`` moved by one
+cycle, a credit counter that leaves its reset at 1 (caught by ``credits`` and
+``core_reset``), the latency bounds lowered to 12 and 6 cycles, an overflow
+count that does not saturate, a top with no units wired (unknown control
+outputs in the four-state simulator), a stand-in design with gaps between
+frames (``symbols_per_cycle`` below 2.0) and without the 1024-cycle ``tsym``
+hold, the watchdog with its limit lowered to 2000 cycles, and the
+``THRESHOLD[3]`` fault above. With the loop opened through
+``CFG_PL``, the rotated beat changes its own word and no later one, which
+the latency run also checks.
+
+Not covered
+~~~~~~~~~~~
+
+* The bench sees only the ports. The assertions that the multicycle sources
+  hold still (the pilot holding register of finding R1 among them) and that
+  every estimate address is written once per frame belong inside the design,
+  and are not in this bench.
+* The estimate error bound of finding R11 is a model check. The bench shows
+  only that the design matches the model on the multipath case.
+* Scan shift and ``test_mode`` are held at 0.
+* The Verilator runs start from zero. Random start states are covered by the
+  team simulator's two-state runs of the reset tests and by the gate-level
+  runs of sign-off.
+* The expected streams of the cases depend on the clk_half phase at which
+  the schedule starts (the model's open point), so the cases run in one
+  divider phase only. The four divider phases are covered by the latency
+  run's own frame, whose header latency and word count are checked in each,
+  but whose LLRs differ between the two clk_half phases.
+* On the slip case the bench shows only that the design matches the model,
+  whose own check of the recovery fails because the next frame's weights
+  carry the step. The bench's own slip frame checks the phase loop alone,
+  since its pilots at ``fbin`` do not carry the step.
+* A stream that restarts less than 1024 cycles minus the round trip after a
+  core reset is not run. Its first blocks come back inside the ``tsym`` hold,
+  and the specification does not say what happens to their descriptors.
+* The far-end profile choice is checked only through the reports of the
+  cases, which change it once (in the ninth frame of ``workload``).
