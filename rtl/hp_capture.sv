@@ -49,7 +49,11 @@ module hp_capture (
     if (take & hdr_first) begin
       header_fields[3:0] <= hdr_bits;
     end else if (take && field_beats != 3'd4) begin
-      header_fields[4*field_beats[1:0] +: 4] <= hdr_bits;
+      case (field_beats[1:0])
+        2'd1: header_fields[7:4] <= hdr_bits;
+        2'd2: header_fields[11:8] <= hdr_bits;
+        default: header_fields[15:12] <= hdr_bits;
+      endcase
     end
   end
 
