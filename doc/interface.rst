@@ -261,7 +261,10 @@ per cycle while the credit counter is above zero. Each word that leaves takes
 one credit, and each cycle with ``llr_credit`` high adds one. A credit that
 arrives in the cycle a word leaves keeps the counter unchanged. A word that
 finds the FIFO full is dropped and counted in the status register
-``llr_overflows``.
+``llr_overflows``, even when another word leaves in the same cycle.
+``llr_data`` and ``llr_sof`` are 0 whenever ``llr_valid`` is low. The credit
+counter has 10 bits, so the decoder must never grant more than 1023 words of
+room.
 
 The credit counter is cleared by the core reset. The decoder's LLR input must
 be reset with ``rst_core_n`` and return its initial credits afterwards, and it

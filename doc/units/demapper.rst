@@ -26,6 +26,10 @@ Ports
      - in
      - 1
      - Core clock and the synchronized core reset (active high, synchronous)
+   * - ``scan_en``
+     - in
+     - 1
+     - Test enable of the FIFO row clock gates
    * - ``dm_valid``, ``dm_sob``
      - in
      - 1
@@ -352,14 +356,13 @@ synthesis estimate of the layout, not a sign-off figure.
    * - Clock 780 ps
      - met by the estimate (25,488 cells)
 
-The FIFO holds 5,184 bits in registers. Each bit takes a flip-flop, a load
-multiplexer and an inverter that feeds the flip-flop's output back to the
-multiplexer, and the 64-to-1 read multiplexer adds about 2,000 cells. A
-variant that gates the clock of each row through the ``clock_gate`` wrapper
-needs neither the multiplexer nor the inverter, and its trial synthesis gave
-8,119 cells for the FIFO and 14,989 for the unit. It is not used, because a
-functional clock gate takes ``scan_en`` on its test enable and ``fde_dm`` has
-no ``scan_en`` port.
+The FIFO holds 5,184 bits in registers. With a load multiplexer, each bit
+takes a flip-flop, the multiplexer and an inverter that feeds the
+flip-flop's output back. Each row therefore has its own clock gate (the
+``clock_gate`` wrapper, with ``scan_en`` on its test enable), so a row needs
+neither the multiplexer nor the inverter. A trial synthesis of that form gave
+8,119 cells for the FIFO and 14,989 for the unit, against 18,490 and 25,389
+with load multiplexers.
 
 Verification
 ~~~~~~~~~~~~
@@ -409,6 +412,6 @@ and feeds both simulators a copy of the vectors with one flipped bit, which
 the testbench must reject.
 
 The netlist of the trial synthesis was proved equal to the RTL by the
-equivalence checker. The unit has not been run inside ``fde_rx``, the clock
-gated FIFO variant has not been simulated, and no layout of the unit has
-been made.
+equivalence checker for the multiplexer form. The clock-gated form passes
+the same unit tests, and it runs inside ``fde_rx`` in the top-level
+testbench.
