@@ -1,0 +1,35 @@
+# Gallarate-FDE synthesis script
+
+set threads $env(SYNTH_THREADS)
+set out $env(SYNTH_OUT)
+file mkdir $out
+
+# Read libraries
+read_liberty -dont_use $env(SYNTH_DONT_USE) $env(SYNTH_LIBS)
+read_liberty $env(SYNTH_MACRO_LIBS)
+read_lef $env(SYNTH_LEFS)
+set_thread_count $threads
+
+# Read RTL
+read_rtl -top $env(SYNTH_TOP) -unit_per_file $env(SYNTH_RTL)
+
+# Keep registers and their polarity
+# Sign-off pairs registers with the RTL by name, so none is joined or dropped, and none holds its complement.
+set_register_policy keep
+set_keep_registers
+set_design_rules -same_polarity
+
+# Read constraints
+read_sdc -read_dir /opt/signoff $env(SYNTH_SDC)
+
+# Synthesize
+synthesize -stages $out/stages
+report_results
+report_results > $out/results.txt
+report_cell_usage -flat > $out/cells.txt
+report_checks -path_count 10 > $out/paths.txt
+report_estimate > $out/estimate.txt
+
+# Write netlist
+write_netlist $out/fde_rx.v
+write_register_record $out/registers.tsv
