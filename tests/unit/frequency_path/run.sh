@@ -16,10 +16,11 @@ echo "unit_frequency_path: generating cases from the model"
 python3 model/wu_cases.py "${cases[@]}"
 
 # run each case in the four-state simulator
+unit_sim=${TEAM_SIM_UNIT:-tools/sim_unit.sh}
 failed=0
 for name in "${cases[@]}"; do
   echo "unit_frequency_path: four-state run of $name"
-  if poppy sim -f "$files" -Irtl --top "$top" --seed 1 --cache "$build/poppy" --build-threads 2 \
+  if "$unit_sim" "$files" "$top" "$build/poppy" -Irtl \
       "+case=$case_root/$name" > "$build/$name.log" 2>&1; then
     grep -E "^(frame_snr|frequency path):" "$build/$name.log"
   else
@@ -31,7 +32,7 @@ done
 # start each unit from a random two-state register and memory state
 for module in fde_eq fde_wu; do
   echo "unit_frequency_path: random start of $module"
-  if poppy sim -f "$files" -Irtl --top "$top" --seed 1 --cache "$build/poppy_random" --build-threads 2 \
+  if "$unit_sim" "$files" "$top" "$build/poppy_random" -Irtl \
       --two-state=random:11 --two-state-module "$module" "+case=$case_root/stress" \
       > "$build/random_$module.log" 2>&1; then
     grep -E "^frequency path: PASS" "$build/random_$module.log"
@@ -47,7 +48,7 @@ for fault in break_hold:hold_still crowd_pairs:pair_room double_write:estimate u
   plusarg=${fault%%:*}
   message=${fault##*:}
   echo "unit_frequency_path: fault run +$plusarg"
-  if poppy sim -f "$files" -Irtl --top "$top" --seed 1 --cache "$build/poppy" --build-threads 2 \
+  if "$unit_sim" "$files" "$top" "$build/poppy" -Irtl \
       "+case=$case_root/base" "+$plusarg" > "$build/fault_$plusarg.log" 2>&1; then
     echo "unit_frequency_path: +$plusarg passed, so its check is blind"
     failed=1

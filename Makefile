@@ -1,0 +1,231 @@
+# Gallarate-FDE build
+
+include flow/settings.mk
+include tools/tools.mk
+
+SHELL = /bin/bash
+.SHELLFLAGS = -o pipefail -ec
+BUILD = build/$(DESIGN)
+LOGS = $(BUILD)/logs
+REPORTS = $(BUILD)/reports
+STAMPS = $(BUILD)/stamps
+SYNTH_DIR = $(BUILD)/synth
+NETLIST = $(SYNTH_DIR)/$(DESIGN).v
+FLOW_DIR = flow
+
+export DESIGN FLOW_SDC THREADS PLATFORM_DIR TECH_LEF SC_LEF MACRO_LEF LIB_FILES MACRO_LIB_FILES PLACE_SITE FLOW_DIR
+export CORE_UTILIZATION CORE_ASPECT CORE_WIDTH CORE_HEIGHT CORE_MARGIN MACRO_PAIRS MACRO_CHANNEL TAP_CELL TAP_DISTANCE
+export PIN_LAYER PIN_GROUP_GAP PIN_EDGE_KEEPOUT PIN_MACRO_KEEPOUT PIN_MIN_PITCH
+export PDN_M5_WIDTH PDN_M5_SPACING PDN_M5_PITCH PDN_M5_OFFSET PDN_M6_WIDTH PDN_M6_SPACING PDN_M6_PITCH PDN_M6_OFFSET
+export PDN_TOP_WIDTH PDN_TOP_SPACING PDN_TOP_PITCH PDN_TOP_OFFSET
+export SETUP_MARGIN MIN_ROUTING_LAYER MAX_ROUTING_LAYER PLACE_DENSITY CELL_PAD_SITES LAYOUT_DONT_USE SCAN_CHAINS SCAN_BAND
+export NETLIST_REMOVE_CELLS NETLIST
+
+.PHONY: all synth floorplan place ci ci-flow signoff-function check check-bad flow-bad equivalence equivalence-bad early picture outline versions clean FORCE
+all: place
+FORCE:
+
+include scripts/checks.mk
+
+# Stage inputs
+# A stage's stamp holds the hashes of its input files and its settings, and is rewritten only when they change,
+# so a stage runs again only when the content of its inputs changes.
+define stamp_inputs
+	@mkdir -p $(STAMPS)
+	@{ sha256sum $(2); printf '%s\n' $(foreach name,$(3),'$(name)=$($(name))'); } > $(1).new
+	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); echo "Inputs of $(notdir $(1)) changed"; fi
+endef
+
+# Run one layout stage: script, input checkpoint, output checkpoint, further settings
+define layout_stage
+	@mkdir -p $(LOGS) $(REPORTS)
+	@echo "Running $(1)"
+	@start=$$(date +%s); \
+	INPUT_ODB=$(2) OUTPUT_ODB=$(3).tmp $(4) $(LAYOUT_RUN) -log $(LOGS)/$(notdir $(basename $(3))).log $(FLOW_DIR)/$(1) > /dev/null \
+	  || { tail -20 $(LOGS)/$(notdir $(basename $(3))).log; exit 1; }; \
+	mv $(3).tmp $(3); \
+	echo "$(notdir $(basename $(3))) $$(( $$(date +%s) - start )) s" | tee -a $(REPORTS)/stage_times.txt
+endef
+
+SDC_FILES = $(FLOW_SDC) constraints/fde_rx_func.sdc
+COMMON = $(FLOW_DIR)/common.tcl
+FLOORPLAN_SETTINGS = CORE_UTILIZATION CORE_ASPECT CORE_WIDTH CORE_HEIGHT CORE_MARGIN MACRO_PAIRS MACRO_CHANNEL \
+  TAP_CELL TAP_DISTANCE PIN_LAYER PIN_GROUP_GAP PIN_EDGE_KEEPOUT PIN_MACRO_KEEPOUT PIN_MIN_PITCH LIB_FILES
+PDN_SETTINGS = PDN_M5_WIDTH PDN_M5_SPACING PDN_M5_PITCH PDN_M5_OFFSET PDN_M6_WIDTH PDN_M6_SPACING PDN_M6_PITCH \
+  PDN_M6_OFFSET PDN_TOP_WIDTH PDN_TOP_SPACING PDN_TOP_PITCH PDN_TOP_OFFSET
+PLACE_SETTINGS = MIN_ROUTING_LAYER MAX_ROUTING_LAYER PLACE_DENSITY CELL_PAD_SITES THREADS
+SCAN_SETTINGS = SCAN_CHAINS SCAN_BAND
+DETAIL_SETTINGS = SETUP_MARGIN LAYOUT_DONT_USE NETLIST_REMOVE_CELLS MIN_ROUTING_LAYER MAX_ROUTING_LAYER
+
+# Synthesis
+$(STAMPS)/synth: FORCE
+	$(call stamp_inputs,$@,$(RTL_FILES) $(RTL_INCLUDES) $(SDC_FILES) tools/synth.tcl,LIB_FILES MACRO_LIB_FILES SYNTH_DONT_USE THREADS)
+
+$(NETLIST): $(STAMPS)/synth
+	@mkdir -p $(LOGS) $(REPORTS)
+	@echo "Running synthesis"
+	@start=$$(date +%s); \
+	SYNTH_TOP=$(DESIGN) SYNTH_RTL="$(RTL_FILES)" SYNTH_SDC=$(FLOW_SDC) SYNTH_OUT=$(SYNTH_DIR) SYNTH_THREADS=$(THREADS) \
+	SYNTH_LIBS="$(LIB_FILES)" SYNTH_MACRO_LIBS="$(MACRO_LIB_FILES)" SYNTH_LEFS="$(TECH_LEF) $(SC_LEF) $(MACRO_LEF)" \
+	SYNTH_DONT_USE="$(SYNTH_DONT_USE)" $(SYNTH_RUN) > $(LOGS)/1_synth.log 2>&1 || { tail -20 $(LOGS)/1_synth.log; exit 1; }; \
+	cp $(FLOW_SDC) $(SYNTH_DIR)/$(DESIGN).sdc; \
+	echo "1_synth $$(( $$(date +%s) - start )) s" | tee -a $(REPORTS)/stage_times.txt
+	@grep -E "^(cells|registers|area|worst slack)" $(SYNTH_DIR)/results.txt
+
+synth: $(NETLIST)
+
+# Floorplan
+$(STAMPS)/floorplan: $(NETLIST) FORCE
+	$(call stamp_inputs,$@,$(NETLIST) $(SDC_FILES) $(COMMON) $(FLOW_DIR)/floorplan.tcl,$(FLOORPLAN_SETTINGS))
+
+$(BUILD)/2_1_floorplan.odb: $(STAMPS)/floorplan
+	$(call layout_stage,floorplan.tcl,,$@)
+
+# Power grid
+$(STAMPS)/pdn: $(BUILD)/2_1_floorplan.odb FORCE
+	$(call stamp_inputs,$@,$< $(COMMON) $(FLOW_DIR)/pdn.tcl,$(PDN_SETTINGS))
+
+$(BUILD)/2_2_pdn.odb: $(STAMPS)/pdn
+	$(call layout_stage,pdn.tcl,$(BUILD)/2_1_floorplan.odb,$@)
+
+# Scan flop swap
+$(STAMPS)/scan_swap: $(BUILD)/2_2_pdn.odb FORCE
+	$(call stamp_inputs,$@,$< $(COMMON) $(FLOW_DIR)/scan_swap.tcl,)
+
+$(BUILD)/2_3_scan_swap.odb: $(STAMPS)/scan_swap
+	$(call layout_stage,scan_swap.tcl,$(BUILD)/2_2_pdn.odb,$@)
+
+floorplan: $(BUILD)/2_3_scan_swap.odb
+
+# Global placement
+$(STAMPS)/global_place: $(BUILD)/2_3_scan_swap.odb FORCE
+	$(call stamp_inputs,$@,$< $(SDC_FILES) $(COMMON) $(FLOW_DIR)/global_place.tcl,$(PLACE_SETTINGS))
+
+$(BUILD)/3_1_global_place.odb: $(STAMPS)/global_place
+	$(call layout_stage,global_place.tcl,$(BUILD)/2_3_scan_swap.odb,$@)
+
+# Scan stitching
+$(STAMPS)/scan_stitch: $(BUILD)/3_1_global_place.odb FORCE
+	$(call stamp_inputs,$@,$< $(COMMON) $(FLOW_DIR)/scan_stitch.tcl,$(SCAN_SETTINGS))
+
+$(BUILD)/3_2_scan_stitch.odb: $(STAMPS)/scan_stitch
+	$(call layout_stage,scan_stitch.tcl,$(BUILD)/3_1_global_place.odb,$@,SCAN_REPORT=$(REPORTS)/scan_chains.tsv)
+
+# Detailed placement
+$(STAMPS)/detail_place: $(BUILD)/3_2_scan_stitch.odb FORCE
+	$(call stamp_inputs,$@,$< $(SDC_FILES) $(COMMON) $(FLOW_DIR)/detail_place.tcl,$(DETAIL_SETTINGS))
+
+$(BUILD)/3_3_detail_place.odb: $(STAMPS)/detail_place
+	$(call layout_stage,detail_place.tcl,$(BUILD)/3_2_scan_stitch.odb,$@,OUTPUT_DEF=$(BUILD)/3_3_detail_place.def OUTPUT_NETLIST=$(BUILD)/3_3_detail_place.v)
+
+place: $(BUILD)/3_3_detail_place.odb
+	@grep -E "^(Design area|Flavour|Setup|worst slack)" $(LOGS)/3_3_detail_place.log | tee $(REPORTS)/placed_summary.txt
+
+# Outline and utilization at the floorplan
+outline: $(BUILD)/2_1_floorplan.odb
+	@grep -E "^(Cell area|Core|North pins|South pins|Taps)" $(LOGS)/2_1_floorplan.log
+
+# Floorplan and scan check
+PLACED_DEF = $(BUILD)/3_3_detail_place.def
+CHECK_ENV = CHECK_DEF=$(PLACED_DEF) CHECK_UTILIZATION_MAX=$(CHECK_UTILIZATION_MAX)
+BAD_CASE = tests/cases/floorplan_check
+
+check: $(BUILD)/3_3_detail_place.odb
+	@$(CHECK_ENV) $(LAYOUT_RUN) scripts/check_floorplan.tcl | grep -E "^(pass|FAIL|Floorplan)"
+
+# The check must fail on a layout with a turned macro, a pin on the wrong edge and a cut chain.
+check-bad: $(BUILD)/3_3_detail_place.odb
+	@mkdir -p $(REPORTS)
+	@if $(CHECK_ENV) CHECK_EDIT=$(BAD_CASE)/bad_layout.tcl $(LAYOUT_RUN) scripts/check_floorplan.tcl \
+	    > $(REPORTS)/check_bad.txt 2>&1; then \
+	  echo "FAIL: the check passed a bad layout"; exit 1; fi
+	@grep "^FAIL" $(REPORTS)/check_bad.txt
+	@while read -r line; do grep -qF "$$line" $(REPORTS)/check_bad.txt || { echo "FAIL: missing '$$line'"; exit 1; }; \
+	  done < $(BAD_CASE)/expected.txt
+	@echo "The check failed the bad layout as expected"
+
+# Flow checks on bad inputs
+# Global placement must stop on a constraint that names nothing, and detailed placement on overlapping macros.
+FLOW_CASES = tests/cases/flow_checks
+FLOW_BAD = $(BUILD)/flow_bad
+flow-bad: $(BUILD)/2_3_scan_swap.odb $(BUILD)/3_2_scan_stitch.odb
+	@rm -rf $(FLOW_BAD) && mkdir -p $(FLOW_BAD)
+	@if INPUT_ODB=$(BUILD)/2_3_scan_swap.odb OUTPUT_ODB=$(FLOW_BAD)/names_nothing.odb FLOW_SDC=$(FLOW_CASES)/names_nothing.sdc \
+	    $(LAYOUT_RUN) $(FLOW_DIR)/global_place.tcl > $(FLOW_BAD)/names_nothing.log 2>&1; then \
+	  echo "FAIL: global placement took a constraint that names nothing"; exit 1; fi
+	@grep "^FAIL" $(FLOW_BAD)/names_nothing.log
+	@INPUT_ODB=$(BUILD)/3_2_scan_stitch.odb OUTPUT_ODB=$(FLOW_BAD)/macro_overlap_input.odb \
+	  $(LAYOUT_RUN) $(FLOW_CASES)/macro_overlap.tcl > $(FLOW_BAD)/macro_overlap_input.log 2>&1
+	@if INPUT_ODB=$(FLOW_BAD)/macro_overlap_input.odb OUTPUT_ODB=$(FLOW_BAD)/macro_overlap.odb \
+	    OUTPUT_DEF=$(FLOW_BAD)/macro_overlap.def OUTPUT_NETLIST=$(FLOW_BAD)/macro_overlap.v \
+	    $(LAYOUT_RUN) $(FLOW_DIR)/detail_place.tcl > $(FLOW_BAD)/macro_overlap.log 2>&1; then \
+	  echo "FAIL: detailed placement took overlapping macros"; exit 1; fi
+	@grep -E "^FAIL|ERROR" $(FLOW_BAD)/macro_overlap.log | head -3
+	@echo "The flow stopped on both bad inputs as expected"
+
+# Equivalence of the placed netlist
+# The scan outputs leave both designs and scan_en is held at 0, so the stitched chains are out of the proof.
+EQUIV_DIR = $(BUILD)/equivalence
+EQUIV_LIBS = $(LIB_FILES) $(MACRO_LIB_FILES)
+comma = ,
+space = $(empty) $(empty)
+EQUIV_LIBERTY = $(subst $(space),$(comma)$(space),$(strip $(foreach lib,$(EQUIV_LIBS),'$(lib)')))
+STRIP_SCAN_OUT = -e '/^    scan_out,$$/d' -e 's/^    scan_out);$$/    );/' -e '/^ output \[7:0\] scan_out;$$/d' \
+  -e '/^ assign scan_out\[[0-9]*\] = /d'
+
+# Prove a netlist in a job folder: folder, further sed edits of the netlist
+define equivalence_job
+	@rm -rf $(1) && mkdir -p $(1)/in $(LOGS)
+	@echo "Writing the reference"
+	@$(EQUIV_REFERENCE) --top $(DESIGN) $(foreach lib,$(EQUIV_LIBS),--lib $(lib)) --remove-port scan_out \
+	  -o $(1)/in/reference.v $(RTL_FILES) > $(1)/reference.log 2>&1 || { tail -20 $(1)/reference.log; exit 1; }
+	@sed $(STRIP_SCAN_OUT) $(2) $(BUILD)/3_3_detail_place.v > $(1)/in/netlist.v
+	@cp -r $(SYNTH_DIR)/stages $(1)/in/stages
+	@sed -e "s|@LIBERTY@|$(EQUIV_LIBERTY)|" -e 's|@THREADS@|$(THREADS)|' $(EQUIV_JOB_TEMPLATE) > $(1)/job.yaml
+	@echo "Running equivalence in $(1)"
+	@start=$$(date +%s); status=0; \
+	cd $$(realpath $(1)); \
+	$(EQUIV_RUN) --config job.yaml > run.log 2>&1 || status=$$?; \
+	tail -2 run.log | cut -c1-240; echo "equivalence $$(( $$(date +%s) - start )) s, exit $$status"; echo $$status > status
+endef
+
+equivalence: $(BUILD)/3_3_detail_place.odb $(NETLIST)
+	$(call equivalence_job,$(EQUIV_DIR),)
+	@exit $$(cat $(EQUIV_DIR)/status)
+
+# The job must fail on the placed netlist with the drivers of two output bits swapped. It ends without an
+# answer after about 13 minutes, which counts as a failure, so it stays out of the CI targets.
+EQUIV_BAD_DIR = $(BUILD)/equivalence_bad
+equivalence-bad: $(BUILD)/3_3_detail_place.odb $(NETLIST)
+	$(call equivalence_job,$(EQUIV_BAD_DIR),-f tests/cases/equivalence_check/break_netlist.sed)
+	@if sed $(STRIP_SCAN_OUT) $(BUILD)/3_3_detail_place.v | cmp -s - $(EQUIV_BAD_DIR)/in/netlist.v; then \
+	  echo "FAIL: the edit left the netlist as it was"; exit 1; fi
+	@if [ "$$(cat $(EQUIV_BAD_DIR)/status)" = 0 ]; then echo "FAIL: equivalence passed a broken netlist"; exit 1; fi
+	@echo "Equivalence failed the broken netlist as expected"
+
+# Early sign-off on the placed layout
+early: $(BUILD)/3_3_detail_place.odb
+	signoff run signoff/$(DESIGN).toml --early $(PLACED_DEF)
+
+# Layout picture
+PICTURE = $(BUILD)/reports/placed.png
+picture: $(PICTURE)
+$(PICTURE): $(BUILD)/3_3_detail_place.odb scripts/layout_picture.tcl
+	@mkdir -p $(dir $@)
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(PLACED_DEF) PICTURE=$@ openroad -no_init -no_splash -threads $(THREADS) -exit scripts/layout_picture.tcl \
+	  > $(LOGS)/picture.log 2>&1 || { tail -20 $(LOGS)/picture.log; exit 1; }
+
+# Sign-off of the sources and the testbench
+signoff-function:
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants
+
+# Continuous integration
+ci: signoff-function ci-flow
+ci-flow: place check check-bad flow-bad equivalence early
+
+# Tool versions
+versions:
+	@$(TOOL_VERSIONS)
+
+clean:
+	rm -rf $(BUILD)

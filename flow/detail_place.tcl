@@ -1,0 +1,91 @@
+# Gallarate-FDE detailed placement
+
+source $env(FLOW_DIR)/common.tcl
+load_stage $env(INPUT_ODB)
+set_thread_count $env(THREADS)
+set block [ord::get_db_block]
+
+# Check macros
+# Every macro must lie inside the core, on the manufacturing grid and clear of the others.
+set core [$block getCoreArea]
+set grid [[ord::get_db_tech] getManufacturingGrid]
+set macros {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+    stage_fail "macro [$inst getName] leaves the core"
+  }
+  if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} { stage_fail "macro [$inst getName] is not fixed" }
+  if {[$box xMin] % $grid || [$box yMin] % $grid} { stage_fail "macro [$inst getName] is off the manufacturing grid" }
+  foreach other $macros {
+    set other_box [$other getBBox]
+    if {[$box xMin] < [$other_box xMax] && [$other_box xMin] < [$box xMax] && [$box yMin] < [$other_box yMax] && [$other_box yMin] < [$box yMax]} {
+      stage_fail "macros [$inst getName] and [$other getName] overlap"
+    }
+  }
+  lappend macros $inst
+}
+
+# Repair slew, load and fanout
+# This also builds the buffer tree of scan_en.
+estimate_parasitics -placement
+set_dont_use $env(LAYOUT_DONT_USE)
+repair_design
+
+# Repair setup
+# Placement alone leaves a few tens of ps on the longest products, which sizing and buffering recover before
+# the clock tree is built.
+repair_timing -setup -setup_margin $env(SETUP_MARGIN)
+
+# Legalize
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+# Connect supplies of new cells
+global_connect
+foreach net {VDD VSS} { check_power_grid -net $net }
+
+# Check constraints
+# An endpoint without a check, or an SDC line that named nothing, stops the flow.
+estimate_parasitics -placement
+with_output_to_variable text { check_setup -verbose -unconstrained_endpoints -no_clock -generated_clocks -loops }
+puts $text
+if {[regexp {[1-9][0-9]* unconstrained endpoint|[1-9][0-9]* unclocked|not connected|combinational loop} $text]} {
+  stage_fail "constraints leave paths unchecked"
+}
+
+# Report area and threshold flavours
+report_design_area
+set flavours [dict create R 0 L 0 SL 0]
+set cells 0
+foreach inst [$block getInsts] {
+  if {[regexp {_ASAP7_75t_(R|L|SL)$} [[$inst getMaster] getName] -> flavour]} {
+    dict incr flavours $flavour
+    incr cells
+  }
+}
+dict for {flavour count} $flavours {
+  puts [format "Flavour %-2s %6d cells %5.1f%%" $flavour $count [expr {100.0 * $count / $cells}]]
+}
+
+# Report timing
+report_checks -path_delay max -group_path_count 3 -format end
+foreach clock {clk_core clk_half clk_qtr clk_ring} {
+  set wns ""
+  foreach path [find_timing_paths -path_delay max -group_path_count 1 -to [get_clocks $clock]] {
+    set slack [get_property $path slack]
+    if {$wns eq "" || $slack < $wns} { set wns $slack }
+  }
+  set tns 0.0
+  set failing [find_timing_paths -path_delay max -group_path_count 100000 -to [get_clocks $clock] -slack_max 0]
+  foreach path $failing { set tns [expr {$tns + [get_property $path slack]}] }
+  puts [format "Setup %-9s WNS %8.1f ps  TNS %10.1f ps  failing %d" $clock $wns $tns [llength $failing]]
+}
+report_worst_slack -min
+report_check_types -max_slew -max_capacitance -max_fanout
+
+write_db $env(OUTPUT_ODB)
+write_def $env(OUTPUT_DEF)
+write_verilog -remove_cells $env(NETLIST_REMOVE_CELLS) $env(OUTPUT_NETLIST)
