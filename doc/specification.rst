@@ -343,3 +343,59 @@ Scan uses eight chains. Chains 0 to 6 hold the core, half and quarter
 flip-flops, and chain 7 the ring flip-flops, so no chain crosses clk_ring. No
 chain ends on a synchronizer's first stage. Functional clock gates take
 ``scan_en`` on their test enable.
+
+Sizes and margins
+-----------------
+
+The lane count is set in the package (``LANES``). The first synthesis of the
+whole block at ``LANES`` = 2 gave 56,325 cells (run ``trial-synthesis`` in
+the run records), near the planned 50,000, so ``LANES`` stays at 2. One lane
+would also miss the stated throughput of two symbols per core cycle. The
+demapper's output FIFO, which the plan did not count, takes about 8,000 of
+these cells even with a clock gate for each row.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Derivation
+   * - Core outline
+     - 192.456 x 120.150 um
+     - 8,708 um2 of cells and 3,559 um2 of macros at 53%, width
+       ``sqrt(1.6 A / 0.53)``, snapped to rows and sites
+   * - North-edge pins
+     - 250 at 0.72 um
+     - ``fbin``, ``eqbin``, ``tsym`` and ``llr`` take 180 um of the
+       192 um edge
+   * - Port paths inside the block
+     - 533 ps (444 ps for LLRs, 1956 ps for the profile report)
+     - 60% of the core period (50% for LLRs, 55% of the quarter-rate
+       period), from the mean clock arrival
+   * - Setup uncertainty
+     - 26.7, 53.3, 106.7 and 300 ps
+     - 3% of the clk_core, clk_half, clk_qtr and clk_ring periods
+   * - Phase loop
+     - 7 cycles
+     - detector 2, filter 1, NCO 1, table 1, derotator 2, against 9
+   * - Header to profile
+     - 10 to 13 cycles
+     - phase loop 6, quarter-rate edge 1 to 4, capture 1, load 1, copy 1,
+       against 28 (header section)
+   * - Descriptor FIFO
+     - 8 entries
+     - a 1024-cycle round trip holds at most 5 blocks of 256 beats
+   * - Output FIFO and credits
+     - 64 words, 10-bit counter
+     - one word per cycle at 256-QAM (demapper section)
+   * - Core reset
+     - 64 core cycles
+     - synchronizer, two quarter-rate cycles and a ring handshake round
+       trip (ring section)
+   * - Ring reset
+     - 4 ring cycles
+     - ring section
+
+.. include:: units/model_and_cases.rst
+
+.. include:: units/verification.rst

@@ -324,6 +324,13 @@ is 15 inside the 28-cycle bound of the specification. The phase loop needs
 ``prof_load`` no later than 30 cycles after ``hdr_last``, which 6 cycles
 meet with room to spare.
 
+At the ports, the new profile is taken to be in effect in the core cycle
+before ``prof_valid`` rises for that header, because the report is sent after
+the shadow copies are loaded. A latency measured this way can only overstate
+the table's figure. The bench run ``test=latency`` measures 11 to 14 cycles
+over the four divider phases (12, 11, 14 and 13 in phases 0 to 3), one more
+than the table in each phase.
+
 Reset
 ~~~~~
 

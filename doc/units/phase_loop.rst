@@ -164,9 +164,8 @@ dropped in three cases:
   ``tsym_sob`` falls in this window is dropped whole, and the FIFO is not
   read for it.
 
- A data block
-whose block before it was a header block is the frame's first data block, and
-its first beat carries ``dm_first``.
+A data block whose block before it was a header block is the frame's first
+data block, and its first beat carries ``dm_first``.
 
 NCO and table
 ~~~~~~~~~~~~~
