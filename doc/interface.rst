@@ -230,8 +230,13 @@ Bins in
 A block is 256 beats with ``fbin_valid`` high on consecutive cycles, the first
 with ``fbin_sob``. Blocks may follow each other directly or after any number
 of idle cycles. The block cannot stall the stream. A frame starts with a beat
-that has both ``fbin_sob`` and ``fbin_sof``. After a core reset, and until the
-first ``fbin_sof``, every beat is ignored.
+that has both ``fbin_sob`` and ``fbin_sof``. After a core reset, every beat is
+ignored for the transform engine's longest round trip (1024 core cycles from
+the end of the synchronized reset, the same window in which ``tsym`` is
+dropped) and then until the next ``fbin_sof``. No block can therefore return
+through ``tsym`` while that port still drops blocks. The end of the
+synchronized reset comes 4 or 5 core cycles after ``rst_core_n`` rises, so a
+frame that starts 1030 or more core cycles after the rise is always taken.
 
 Equalized bins out
 ~~~~~~~~~~~~~~~~~~

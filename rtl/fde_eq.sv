@@ -53,6 +53,23 @@ module fde_eq
     in_data <= fbin_data;
   end
 
+  // Hold the input off for the transform engine's longest round trip after
+  // a core reset, so that no new block can return while tsym is still dropped.
+  logic [10:0] quiet_count;
+  logic        quiet;
+  logic        frame_start;
+
+  assign quiet = quiet_count != 11'd0;
+  assign frame_start = in_sof & ~quiet;
+
+  always_ff @(posedge clk_core) begin
+    if (rst_core) begin
+      quiet_count <= 11'(ROUND_TRIP_MAX + 1);
+    end else if (quiet) begin
+      quiet_count <= quiet_count - 11'd1;
+    end
+  end
+
   // count beats and blocks
   logic       synced;
   logic       take;
@@ -62,7 +79,7 @@ module fde_eq
   logic [1:0] index;
   logic [1:0] index_next;
 
-  assign take = in_valid & (synced | in_sof);
+  assign take = in_valid & (synced | frame_start);
   assign start = take & in_sob;
   assign beat_next = start ? 8'd0 : beat + 8'd1;
 
@@ -83,7 +100,7 @@ module fde_eq
       beat <= '0;
       index <= BLOCK_DATA;
     end else begin
-      if (in_sof) begin
+      if (frame_start) begin
         synced <= 1'b1;
       end
       if (take) begin

@@ -63,12 +63,17 @@ scales asks.
 Block position
 ~~~~~~~~~~~~~~
 
-After a core reset the equalizer ignores every ``fbin`` beat until the first
-beat with ``fbin_sof``. From then on it counts beats within the block
-(``fbin_sob`` restarts the count at 0) and blocks within the frame. The block
-index is 0 at ``fbin_sof`` and counts up at every ``fbin_sob``, saturating
-at 3. Index 0 is pilot A, 1 pilot B, 2 the header and 3 every data block,
-which is the ``block_type`` of the descriptor.
+After a core reset the equalizer ignores every ``fbin`` beat for
+``ROUND_TRIP_MAX`` + 1 = 1025 core cycles, counted from the cycle in which
+``rst_core`` falls, and then until the first beat with ``fbin_sof``. That
+window is the one in which the phase loop drops ``tsym`` blocks after a reset,
+so a block that enters ``fbin`` after a reset can never come back while
+``tsym`` still drops blocks, and the descriptor FIFO and the block counts of
+both units stay in step (finding R10 of the design review). From then on it
+counts beats within the block (``fbin_sob`` restarts the count at 0) and
+blocks within the frame. The block index is 0 at ``fbin_sof`` and counts up at
+every ``fbin_sob``, saturating at 3. Index 0 is pilot A, 1 pilot B, 2 the
+header and 3 every data block, which is the ``block_type`` of the descriptor.
 
 Bank swap
 ~~~~~~~~~
