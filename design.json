@@ -92,7 +92,9 @@
       "+test=core_reset",
       "+test=ring_reset",
       "+test=ring",
-      "+test=credits"
+      "+test=credits",
+      "+test=faults",
+      "+test=profile"
     ]
   },
   "spec": "doc/specification.rst",

@@ -53,7 +53,7 @@ Plan review
      - high
      - No exception. The frozen buffer is copied at the first quarter-rate
        edge and timed as one core period.
-     - Bench run ``test=phases`` (four start phases, header latency each),
+     - Bench run ``test=latency`` (four start phases, header latency each),
        and the timing report with no exception on that path.
    * - R5
      - The descriptor carried a profile that had not been decoded yet, so
@@ -90,7 +90,7 @@ Plan review
      - high
      - Four-phase level handshake idle at 0, the reset rules of the ring
        section, and a 64-cycle minimum core reset.
-     - Bench run ``test=ring_resets``.
+     - Bench runs ``test=ring`` and ``test=ring_reset``.
    * - R10
      - A core reset alone left credits and descriptors out of step with the
        neighbours.
@@ -148,7 +148,7 @@ Second review
      - high
      - The ring node drops its request on a core reset, answers with the
        error status, and waits for the acknowledge low and the reset's end.
-     - Bench run ``test=ring_resets``.
+     - Bench runs ``test=ring`` and ``test=ring_reset``.
    * - S4
      - Initial LLR credits were lost when the decoder left reset before the
        block.

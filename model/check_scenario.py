@@ -9,10 +9,11 @@ import tempfile
 import numpy as np
 
 try:
-    from model import channel, frames, gen_cases, transform
+    from model import channel, fde_rx, frames, gen_cases, transform
     from model.header_profile import encode_header, header_beats
 except ImportError:
     import channel
+    import fde_rx
     import frames
     import gen_cases
     import transform
@@ -30,6 +31,8 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--scale", type=float, default=channel.FRONT_END_SCALE,
                         help="front-end scale to test; anything but 256 must fail")
+    parser.add_argument("--first-line", type=int, default=fde_rx.FIRST_SOF_LINE,
+                        help="line of the short case's first fbin_sof; an earlier one must fail")
     args = parser.parse_args()
     failures = []
 
@@ -91,20 +94,29 @@ def main():
         failures.append("inverse transform")
 
     # write the short case and read every file back
-    scenario, result, _ = gen_cases.simulate("short")
-    with tempfile.TemporaryDirectory() as folder:
-        params = gen_cases.write_case(scenario, result, pathlib.Path(folder))
-        files = {name: read_hex(pathlib.Path(folder) / f"{name}.hex")
-                 for name in ("params", "fbin", "eqbin", "tsym", "llr", "prof", "ring")}
-    lengths = [len(files[name]) for name in ("fbin", "eqbin", "tsym", "llr", "prof")]
-    wanted = [params[0], params[2], params[3], params[4], params[5]]
-    sofs = sum(1 for line in files["fbin"] if (line >> 48) & 7 == 7)
-    print(f"check_scenario: short case files hold {lengths} lines against params {wanted}, "
-          f"{sofs} frame starts")
-    if files["params"] != params or lengths != wanted or sofs != len(scenario.frames):
-        failures.append("case files")
-    if files["eqbin"] != result.eqbin or files["llr"] != result.llr:
-        failures.append("case file contents")
+    try:
+        scenario, result, _ = gen_cases.simulate("short", {"first_line": args.first_line})
+    except ValueError as error:
+        print(f"check_scenario: the model refuses the short case: {error}")
+        failures.append("case schedule")
+        scenario = None
+    if scenario is not None:
+        with tempfile.TemporaryDirectory() as folder:
+            params = gen_cases.write_case(scenario, result, pathlib.Path(folder))
+            files = {name: read_hex(pathlib.Path(folder) / f"{name}.hex")
+                     for name in ("params", "fbin", "eqbin", "tsym", "llr", "prof", "ring")}
+        lengths = [len(files[name]) for name in ("fbin", "eqbin", "tsym", "llr", "prof")]
+        wanted = [params[0], params[2], params[3], params[4], params[5]]
+        sofs = sum(1 for line in files["fbin"] if (line >> 48) & 7 == 7)
+        first = next(n for n, line in enumerate(files["fbin"]) if (line >> 50) & 1)
+        print(f"check_scenario: short case files hold {lengths} lines against params {wanted}, "
+              f"{sofs} frame starts, the first beat at line {first}")
+        if files["params"] != params or lengths != wanted or sofs != len(scenario.frames):
+            failures.append("case files")
+        if files["eqbin"] != result.eqbin or files["llr"] != result.llr:
+            failures.append("case file contents")
+        if first < fde_rx.FIRST_SOF_LINE or not (files["fbin"][first] >> 49) & 1:
+            failures.append("lines ahead of the first fbin_sof")
 
     for failure in failures:
         print(f"check_scenario: FAIL, {failure}")

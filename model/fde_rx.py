@@ -17,6 +17,11 @@ except ImportError:
 
 BEATS = 256
 
+# After a core reset fde_eq ignores fbin for 1024 cycles from the end of the
+# synchronized reset, and the testbench may start a schedule in any cycle from
+# the reset on, so no frame may start before this line.
+FIRST_SOF_LINE = 1100
+
 # The model adds a frame's SNR summary when it runs pilot B, and the RTL about
 # a block later, so no header may end inside this window after a pilot B.
 SUMMARY_WINDOW = 2 * BEATS
@@ -71,6 +76,11 @@ class FdeRx:
             raise ValueError("round trip out of range")
 
         # index the schedule
+        if not blocks or not blocks[0][2]:
+            raise ValueError("schedule does not start with fbin_sof")
+        if blocks[0][0] < FIRST_SOF_LINE:
+            raise ValueError(f"first fbin_sof at line {blocks[0][0]}, "
+                             f"line {FIRST_SOF_LINE} at the earliest")
         sample_at = {}
         starts = []
         for index, (start, bins, sof) in enumerate(blocks):

@@ -10,14 +10,14 @@ import numpy as np
 
 try:
     from model import frames, channel, transform
-    from model.fde_rx import FdeRx
+    from model.fde_rx import FdeRx, FIRST_SOF_LINE
     from model.header_profile import HeaderProfile, RESET_PROFILE_TABLE, encode_header
     from model.phase_loop import PhaseLoop
 except ImportError:
     import frames
     import channel
     import transform
-    from fde_rx import FdeRx
+    from fde_rx import FdeRx, FIRST_SOF_LINE
     from header_profile import HeaderProfile, RESET_PROFILE_TABLE, encode_header
     from phase_loop import PhaseLoop
 
@@ -102,10 +102,11 @@ class Scenario:
             self.frames.append(frame)
             previous = data_modulation
 
-        # place blocks on the fbin schedule
+        # place blocks on the fbin schedule, the first one after the window that follows a core reset
         self.round_trip = params["round_trip"]
         latency = 0 if latency is None else latency
-        start = max(0, ROUND_TRIP_MAX + 16 - latency - self.round_trip)
+        start = max(params.get("first_line", FIRST_SOF_LINE),
+                    ROUND_TRIP_MAX + 16 - latency - self.round_trip)
         self.blocks = []
         self.block_frame = []
         self.starts = []

@@ -3,8 +3,9 @@
 
 Each case runs frames of 256-QAM through a multipath channel inside the guard
 with a carrier frequency offset and noise, with idle gaps of varying length
-between blocks, beats before the first fbin_sof, and a core reset while a
-refresh is in progress. pl_freq changes every cycle, and pl_ref and pl_blocks
+between blocks, beats before the first fbin_sof, a frame start in the last
+cycle of the window after each core reset, and a core reset while a refresh is
+in progress. pl_freq changes every cycle, and pl_ref and pl_blocks
 follow a phase loop that sees each block RETURN_DELAY cycles after it left, so
 the testbench only matches the model when the RTL samples them exactly
 FREQ_SAMPLE_OFFSET cycles after each fbin_sob. The stress case also turns the
@@ -22,10 +23,12 @@ sys.path.insert(0, str(HERE))
 import channel  # noqa: E402
 import frames  # noqa: E402
 import transform  # noqa: E402
+from fde_rx import FIRST_SOF_LINE  # noqa: E402
 from frequency_path import CFG_WU_RESET, FrequencyPath  # noqa: E402
 
 SEED = 20261223
 RESET_CYCLES = 64
+QUIET_CYCLES = 1024
 GAPS = (0, 0, 1, 2, 3, 6, 11)
 PHASE_STEP_LIMIT = 1.0
 RETURN_DELAY = 8 + 700
@@ -101,10 +104,17 @@ class Schedule:
                      data=word & ((1 << 48) - 1))
         return start
 
-    def garbage(self, rng, beats):
+    def garbage(self, rng, beats, sof=0):
         for beat in range(beats):
             data = int(rng.integers(0, 1 << 48))
-            self.add(valid=1, sob=int(beat == 0), data=data)
+            self.add(valid=1, sof=sof & int(beat == 0), sob=int(beat == 0), data=data)
+
+    def lead_in(self, released):
+        # Start a frame of noise in the last cycle of the window after the reset, which fde_eq
+        # must ignore, then wait for the first real frame start.
+        self.idle(released + QUIET_CYCLES - 1 - len(self.lines))
+        self.garbage(np.random.default_rng(released), frames.BLOCK_SYMBOLS // 2, sof=1)
+        self.idle(max(3, released + FIRST_SOF_LINE - len(self.lines)))
 
 
 def received_blocks(rng, case, frame_sizes, gain, jumps=()):
@@ -209,9 +219,10 @@ def make_case(name, case):
 
     # reset, then beats ahead of the first fbin_sof
     schedule.idle(RESET_CYCLES + 6, rst=1)
+    released = len(schedule.lines)
     schedule.idle(5)
     schedule.garbage(rng, 100)
-    schedule.idle(3)
+    schedule.lead_in(released)
 
     # first run, cut by a core reset during the last frame's refresh
     sent, types, bins = received_blocks(rng, case, first_sizes, gains[0], JUMPS.get(name, ()))
@@ -227,9 +238,10 @@ def make_case(name, case):
     print(f"wu_cases: {name}: {len(desc)} blocks, then a reset 12 cycles after pilot B")
 
     # second run after the reset
+    released = len(schedule.lines)
     schedule.idle(2)
     schedule.garbage(rng, 40)
-    schedule.idle(1)
+    schedule.lead_in(released)
     sent, types, bins = received_blocks(rng, case, second_sizes, gains[1])
     model = FrequencyPath(cfg_wu)
     eq2, desc2, snr2, evms2, phases2 = run_segment(schedule, model, sent, types, bins, cfo_hz)

@@ -33,9 +33,7 @@ module fde_decoder_model (
   int  words_taken = 0;
   int  frames_seen = 0;
   int  outstanding = 0;
-  int  outstanding_peak = 0;
   int  first_credit_cycle = -1;
-  int  last_word_cycle = -1;
   int  cycle = 0;
   int  since_release = 0;
   int  initial_left = 0;
@@ -76,7 +74,6 @@ module fde_decoder_model (
     logic [80:0] seen;
     seen = {llr_sof, llr_data};
     words_taken++;
-    last_word_cycle = cycle;
     if (outstanding <= 0)
       note_error($sformatf("cycle %0d: word without a credit (outstanding %0d)", cycle, outstanding));
     else
@@ -149,8 +146,6 @@ module fde_decoder_model (
         if (first_credit_cycle < 0)
           first_credit_cycle = cycle;
       end
-      if (outstanding > outstanding_peak)
-        outstanding_peak = outstanding;
     end
     llr_credit <= credit;
   end

@@ -24,7 +24,6 @@ module fde_prof_monitor (
   int cycle = 0;
   int first_phase_cycle = -1;
   int last_phase_cycle = -1;
-  int report_cycle = -1;
   int report_count = 0;
   logic [15:0] last_report = '0;
   int release_cycle = 0;
@@ -102,7 +101,6 @@ module fde_prof_monitor (
                                cycle, valid_before, data_before, prof_valid, prof_data));
       end
       if (prof_valid === 1'b1 && valid_before !== 1'b1) begin
-        report_cycle = cycle;
         report_cycles.push_back(cycle);
       end
       if (report_count == 0 && cycle - release_cycle > 12 && prof_valid !== 1'b1 && prof_data !== '0)

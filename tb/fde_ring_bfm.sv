@@ -18,7 +18,6 @@ module fde_ring_bfm (
   int errors = 0;
   int shown = 0;
   int cycle = 0;
-  int packets_sent = 0;
   int last_start = -100;
 
   // bursts seen on ring_out, with their first ring cycles
@@ -124,7 +123,6 @@ module fde_ring_bfm (
     flush();
     send_burst(packet);
     sent_at = last_start;
-    packets_sent++;
     receive_burst(NODE_DELAY + PACKET_BYTES + 8, answer, back_at, got);
     if (got && back_at != sent_at + NODE_DELAY)
       note_error($sformatf("ring cycle %0d: packet sent in ring cycle %0d came back in cycle %0d, expected %0d",

@@ -11,6 +11,8 @@ module fde_rx_tb;
   localparam int CREDIT_WAIT_MIN = 8;
   localparam int LOOP_LATENCY_MAX = 9;
   localparam int HEADER_LATENCY_MAX = 28;
+  localparam int HEADER_TABLE_MIN = 10;
+  localparam int HEADER_TABLE_MAX = 13;
   localparam int MAX_LINES = 1 << 18;
   localparam int MAX_FRAMES = 256;
   localparam int WATCHDOG_CYCLES = 400000;
@@ -143,7 +145,6 @@ module fde_rx_tb;
 
   // case data
   string       test_name = "workload";
-  int          seed = 1;
   logic [31:0] params [8];
   logic [50:0] fbin_lines [MAX_LINES];
   logic [56:0] eq_expected [MAX_LINES];
@@ -588,8 +589,9 @@ module fde_rx_tb;
                          label, f, last_symbol, phase, report, latency));
       if (latency > HEADER_LATENCY_MAX || latency < 1)
         note_error($sformatf("header: latency %0d cycles, at most %0d allowed", latency, HEADER_LATENCY_MAX));
-      else if (latency < 9 || latency > 12)
-        progress($sformatf("header: note, latency %0d lies outside the 9 to 12 cycles of the header section", latency));
+      else if (latency < HEADER_TABLE_MIN || latency > HEADER_TABLE_MAX + 1)
+        progress($sformatf("header: note, latency %0d lies outside the %0d to %0d cycles of the header and profile section and the report cycle",
+                           latency, HEADER_TABLE_MIN, HEADER_TABLE_MAX));
       if (latency > header_latency_max)
         header_latency_max = latency;
     end
@@ -654,7 +656,8 @@ module fde_rx_tb;
     waited = 0;
     while (!(play_on && play_pointer > after_line && u_te.active_block >= 0 && u_te.beat < 150 &&
              u_te.pending() >= 2 && u_decoder.outstanding > 0 && fbin_lines[play_pointer][50] &&
-             !fbin_lines[play_pointer][48]) && waited < 4 * fbin_count) begin
+             !fbin_lines[play_pointer][48] && eq_pointer % BEATS > 0 && eq_pointer % BEATS < 40) &&
+           waited < 4 * fbin_count) begin
       @(negedge clk_core);
       waited++;
     end
@@ -664,19 +667,19 @@ module fde_rx_tb;
                        play_pointer, u_te.pending(), u_decoder.outstanding, eq_pointer, u_decoder.received));
   endtask
 
-  // core reset (and ring reset) in mid-traffic, then wait for the stated round trip
-  task automatic reset_mid_traffic(input bit with_ring);
-    int next_frame;
-    int release_at;
+  // core reset, with the ring reset if asked, in mid-traffic
+  task automatic reset_mid_traffic(input bit with_ring, output int release_at);
+    int block_end;
+    int returns;
     bit first_fbin;
     bit first_tsym;
 
-    // only beats without fbin_sof follow the reset
-    next_frame = fbin_count;
-    for (int f = 0; f < frame_count; f++)
-      if (frame_line[f] > play_pointer + CORE_RESET_MIN + 8 && frame_line[f] < next_frame)
-        next_frame = frame_line[f];
-    play_end = next_frame;
+    // only the rest of the current block follows the reset
+    block_end = play_pointer;
+    while (block_end < fbin_count && fbin_lines[block_end][50] && !fbin_lines[block_end][48])
+      block_end++;
+    play_end = block_end;
+    returns = u_te.pending();
     eq_checking = 0;
     u_decoder.checking = 0;
     u_prof.checking = 0;
@@ -684,8 +687,8 @@ module fde_rx_tb;
     rst_core_n <= 1'b0;
     if (with_ring)
       rst_ring_n <= 1'b0;
-    progress($sformatf("reset: rst_core_n%s low for %0d core cycles in mid-traffic",
-                       with_ring ? string'(" and rst_ring_n") : string'(""), CORE_RESET_MIN));
+    progress($sformatf("reset: rst_core_n%s low for %0d core cycles in mid-traffic, %0d blocks in the transform engine",
+                       with_ring ? string'(" and rst_ring_n") : string'(""), CORE_RESET_MIN, returns));
     wait_core(6);
     eq_idle = 1;
     u_prof.forbid = 1;
@@ -705,28 +708,53 @@ module fde_rx_tb;
     if (!first_fbin || !first_tsym)
       note_error("reset: the bench did not place an fbin and a tsym beat in the first cycle after the reset");
 
-    // wait for the stated longest round trip
-    while (cycle < release_at + ROUND_TRIP_MAX + 16 || play_on || u_te.pending() > 0)
-      @(negedge clk_core);
+    // check the decoder's initial credits
+    wait_core(CREDIT_WAIT_MIN + 4);
     if (u_decoder.first_credit_cycle - release_at != CREDIT_WAIT_MIN)
       note_error($sformatf("reset: first credit %0d cycles after rst_core_n rose, the bench must send it at exactly %0d",
                            u_decoder.first_credit_cycle - release_at, CREDIT_WAIT_MIN));
     else
       progress($sformatf("reset: decoder returned %0d initial credits from exactly %0d cycles after rst_core_n rose",
                          u_decoder.initial_credits, CREDIT_WAIT_MIN));
-    progress($sformatf("reset: %0d words came while the decoder was in reset, eqbin stayed idle, no word and no report since",
-                       u_decoder.words_in_reset));
+    progress($sformatf("reset: %0d words came while the decoder was in reset", u_decoder.words_in_reset));
+  endtask
+
+  // Start the frame inside the window for either synchronizer delay, so that its later blocks run past it.
+  localparam int WINDOW_FRAME_DELAY = ROUND_TRIP_MAX - 8;
+
+  // play frame 1 of the case inside the window after the reset, and expect nothing from it or the old blocks
+  task automatic frame_in_window(input int release_at);
+    logic [31:0] data;
+    int start;
+    while (play_on)
+      @(negedge clk_core);
+    start = release_at + WINDOW_FRAME_DELAY;
+    play(frame_line[1], frame_line[2], start);
+    progress($sformatf("reset: frame 1 of the case starts in cycle %0d, %0d cycles after rst_core_n rose, %0d blocks still to come back",
+                       start, WINDOW_FRAME_DELAY, u_te.pending()));
+    while (play_on || u_te.pending() > 0)
+      @(negedge clk_core);
+    wait_core(ROUND_TRIP_MAX);
+    u_ring.read_checked(REG_STS_PL, data);
+    if (data[6:0] !== 7'd0)
+      note_error($sformatf("reset: STS_PL reads %h, no descriptor, no block dropped outside the window and the window closed expected",
+                           data));
+    else
+      progress($sformatf("reset: STS_PL reads %h, the frame in the window and the old blocks left no eqbin beat, word, report or descriptor",
+                         data));
   endtask
 
   // test: core reset alone in mid-traffic, then both resets together
   task automatic test_core_reset();
     logic [31:0] overflows;
+    int release_at;
     load_case("short");
     reset_both();
     apply_ring_writes();
     start_replay(-1, 0);
     wait_mid_traffic((frame_count > 1) ? frame_line[1] : BEATS * 3);
-    reset_mid_traffic(0);
+    reset_mid_traffic(0, release_at);
+    frame_in_window(release_at);
     apply_ring_writes();
     start_replay(-1, 0);
 
@@ -751,8 +779,8 @@ module fde_rx_tb;
     apply_ring_writes();
     start_replay(-1, 0);
     wait_mid_traffic(BEATS * 4);
-    reset_mid_traffic(1);
-    wait_ring(8);
+    reset_mid_traffic(1, release_at);
+    frame_in_window(release_at);
     apply_ring_writes();
     start_replay(2, 0);
     finish_replay();
@@ -827,8 +855,8 @@ module fde_rx_tb;
     u_decoder.expected_count = u_decoder.received;
   endtask
 
-  // synthetic frame: two Chu pilots, a header naming profile 3 (256-QAM) and two data blocks
-  localparam int SYNTH_IDLE = 432;
+  // the bench's own frame: two Chu pilots, a header naming profile 3 (256-QAM) and data blocks
+  localparam int SYNTH_IDLE = 1100;
   localparam int SYNTH_DATA_BLOCKS = 2;
   localparam int OVERFLOW_DATA_BLOCKS = 300;
   localparam int SYNTH_ROUND_TRIP = 600;
@@ -898,8 +926,20 @@ module fde_rx_tb;
     return h;
   endfunction
 
+  // header symbols in beats 192 to 223 of a header block
+  task automatic write_header(input logic [127:0] h, input int block = 2);
+    logic [55:0] beat;
+    int symbol;
+    for (int k = 192; k < 224; k++) begin
+      for (int lane = 0; lane < 2; lane++) begin
+        symbol = 2 * k + lane - 384;
+        beat[28 * lane +: 28] = point(h[2 * symbol] ? QPSK_D : -QPSK_D, h[2 * symbol + 1] ? QPSK_D : -QPSK_D);
+      end
+      u_te.set_beat(block * BEATS + k, {1'b0, beat});
+    end
+  endtask
+
   task automatic build_synthetic(input int data_blocks);
-    logic [127:0] h;
     logic [55:0] beat;
     int line;
     int symbol;
@@ -924,16 +964,12 @@ module fde_rx_tb;
     frame_block[0] = 0;
 
     // tsym blocks
-    h = header_bits(SYNTH_PROFILE, SYNTH_SEQUENCE);
     for (int b = 0; b < blocks; b++) begin
       for (int k = 0; k < BEATS; k++) begin
         for (int lane = 0; lane < 2; lane++) begin
           symbol = 2 * k + lane;
           if (b < 2 || k >= 224)
             beat[28 * lane +: 28] = chu_symbol(symbol);
-          else if (b == 2 && k >= 192)
-            beat[28 * lane +: 28] = point(h[2 * (symbol - 384)] ? QPSK_D : -QPSK_D,
-                                          h[2 * (symbol - 384) + 1] ? QPSK_D : -QPSK_D);
           else if (b == 2)
             beat[28 * lane +: 28] = point(((symbol * 7) % 3 == 0) ? QPSK_D : -QPSK_D,
                                           ((symbol * 5) % 7 < 3) ? QPSK_D : -QPSK_D);
@@ -945,6 +981,7 @@ module fde_rx_tb;
         u_te.set_beat(b * BEATS + k, {k == 0, beat});
       end
     end
+    write_header(header_bits(SYNTH_PROFILE, SYNTH_SEQUENCE));
 
     // two beats of the second data block lie far outside the grid, on the diagonal
     u_te.set_beat(4 * BEATS + 10, {1'b0, point(8191, 8191), point(8191, 8191)});
@@ -974,13 +1011,20 @@ module fde_rx_tb;
   endtask
 
   // one pass of the synthetic frame from reset, recording the words
+  localparam logic [15:0] SYNTH_REPORT = {7'(SYNTH_SEQUENCE), 1'b1, 4'd0, 4'(SYNTH_PROFILE)};
+  localparam logic [15:0] CFG_WU_RESET = 16'h8002;
+
   task automatic synthetic_pass(input int delay, input real angle, input logic [15:0] loop_config,
-                                output logic [80:0] words [$], output int latency, input int word_count = 448);
+                                output logic [80:0] words [$], output int latency, input int word_count = 448,
+                                input logic [15:0] wu_config = CFG_WU_RESET,
+                                input logic [15:0] report_expected = SYNTH_REPORT);
     int start;
     int last_symbol;
     logic [15:0] report;
     reset_both();
     u_ring.write_checked(REG_CFG_PL, {16'h0, loop_config});
+    if (wu_config != CFG_WU_RESET)
+      u_ring.write_checked(REG_CFG_WU, {16'h0, wu_config});
     set_kick(angle);
     eq_checking = 0;
     eq_idle = 0;
@@ -1007,12 +1051,11 @@ module fde_rx_tb;
     latency = -1;
     if (u_prof.report_cycles.size() != 1)
       note_error($sformatf("loop: %0d reports for the synthetic header, 1 expected", u_prof.report_cycles.size()));
-    else if (report !== {7'(SYNTH_SEQUENCE), 1'b1, 4'd0, 4'(SYNTH_PROFILE)})
-      note_error($sformatf("loop: report %h for the synthetic header, %h expected", report,
-                           {7'(SYNTH_SEQUENCE), 1'b1, 4'd0, 4'(SYNTH_PROFILE)}));
+    else if (report !== report_expected)
+      note_error($sformatf("loop: report %h for the synthetic header, %h expected", report, report_expected));
     else
       latency = u_prof.report_cycles[0] - 1 - last_symbol;
-    if (words.size() != word_count || words[0][80] !== 1'b1)
+    if (words.size() != word_count || words.size() == 0 || words[0][80] !== 1'b1)
       note_error($sformatf("loop: %0d words from the 256-QAM data blocks, %0d expected with sof on the first", words.size(), word_count));
     last_header_phase = ((last_symbol - u_prof.first_phase_cycle) % 4 + 4) % 4;
     progress($sformatf("loop: pass with start %0d after prof_phase, kick %0.3f rad, %0d words, report %h, last header symbol in cycle %0d (divider phase %0d), report in cycle %0d",
@@ -1075,15 +1118,16 @@ module fde_rx_tb;
     build_synthetic(SYNTH_DATA_BLOCKS);
     u_decoder.initial_credits = 64;
 
-    // header latency in each divider phase, and equal words in each
+    // header latency in each divider phase
     for (int delay = 0; delay < 4; delay++) begin
       synthetic_pass(delay, 0.0, LOOP_CLOSED, words, latency);
       progress($sformatf("header: start %0d after prof_phase, divider phase %0d, latency %0d cycles",
                          delay + 1, last_header_phase, latency));
       if (latency > HEADER_LATENCY_MAX || latency < 1)
         note_error($sformatf("header: latency %0d cycles, at most %0d allowed", latency, HEADER_LATENCY_MAX));
-      else if (latency < 9 || latency > 12)
-        progress($sformatf("header: note, latency %0d lies outside the 9 to 12 cycles of the header and profile section", latency));
+      else if (latency < HEADER_TABLE_MIN || latency > HEADER_TABLE_MAX + 1)
+        progress($sformatf("header: note, latency %0d lies outside the %0d to %0d cycles of the header and profile section and the report cycle",
+                           latency, HEADER_TABLE_MIN, HEADER_TABLE_MAX));
       if (latency > header_latency_max)
         header_latency_max = latency;
       phase_seen[last_header_phase] = 1;
@@ -1212,6 +1256,229 @@ module fde_rx_tb;
     if (u_decoder.words_taken != 0)
       note_error($sformatf("faults: %0d words left without a credit", u_decoder.words_taken));
     u_decoder.initial_credits = 64;
+  endtask
+
+  // test: the profile at reset, the gain clip, the far-end choice at a threshold and a lost header descriptor
+  localparam int CLIP_FIRST_BEAT = 12;
+  localparam int CLIP_LEVELS = 5;
+  localparam int CLIP_STEP = 50;
+  localparam int CLIP_START = 2250;
+
+  task automatic test_profile();
+    logic [80:0] good_words [$];
+    logic [80:0] words [$];
+    logic [127:0] h;
+    logic [55:0] beat;
+    logic [19:0] group;
+    logic [19:0] clip_group [2];
+    int latency;
+    int value;
+    int different;
+    int moderate;
+    int index;
+    bit same;
+
+    // far-end choice held by a history minimum exactly at the threshold
+    reset_both();
+    far_end_at_threshold();
+
+    // a bad first header leaves the reset profile, which must equal PROFILE[0] at reset
+    build_synthetic(SYNTH_DATA_BLOCKS);
+    u_decoder.initial_credits = 64;
+    write_header(header_bits(0, SYNTH_SEQUENCE));
+    synthetic_pass(0, 0.0, LOOP_CLOSED, good_words, latency, 112, 16'h0002, {7'(SYNTH_SEQUENCE), 1'b1, 4'd0, 4'd0});
+    h = header_bits(0, SYNTH_SEQUENCE);
+    h[127] = ~h[127];
+    write_header(h);
+    synthetic_pass(0, 0.0, LOOP_CLOSED, words, latency, 112, 16'h0002, {7'(SYNTH_SEQUENCE), 1'b0, 4'd0, 4'd0});
+    different = 0;
+    moderate = 0;
+    for (int i = 0; i < good_words.size(); i++) begin
+      if (i >= words.size() || words[i] !== good_words[i])
+        different++;
+      for (int j = 0; j < 16; j++) begin
+        value = $signed(good_words[i][5 * j +: 5]);
+        if (value != 0 && value > -15 && value < 15)
+          moderate++;
+      end
+    end
+    if (moderate == 0)
+      note_error("profile: every QPSK LLR is 0 or saturated, the reset profile cannot show");
+    if (different != 0)
+      note_error($sformatf("profile: %0d of %0d words differ between a bad first header and a header naming PROFILE[0]",
+                           different, good_words.size()));
+    else
+      progress($sformatf("profile: a bad first header gives the %0d words of PROFILE[0], %0d LLRs between 1 and 14 in size",
+                         good_words.size(), moderate));
+
+    // symbols on the diagonal of both lanes, just inside and beyond the 12-bit clip of dm_sym
+    write_header(header_bits(SYNTH_PROFILE, SYNTH_SEQUENCE));
+    for (int level = 0; level < CLIP_LEVELS; level++) begin
+      value = CLIP_START + CLIP_STEP * level;
+      beat = {point(-value, -value), point(-value, -value)};
+      u_te.set_beat(4 * BEATS + CLIP_FIRST_BEAT + 2 * level, {1'b0, beat});
+      beat = {point(value, value), point(value, value)};
+      u_te.set_beat(4 * BEATS + CLIP_FIRST_BEAT + 2 * level + 1, {1'b0, beat});
+    end
+    synthetic_pass(0, 0.0, LOOP_OPEN, words, latency, 448, 16'h4002);
+    if (words.size() == 448) begin
+      clip_group[0] = words[224 + 11][19:0];
+      clip_group[1] = words[224 + 10][19:0];
+      for (int b = 10; b < CLIP_FIRST_BEAT + 2 * CLIP_LEVELS; b++) begin
+        index = 224 + b;
+        same = 1;
+        for (int g = 1; g < 4; g++)
+          if (words[index][20 * g +: 20] !== words[index][19:0])
+            same = 0;
+        group = words[index][19:0];
+        if (!same)
+          note_error($sformatf("profile: beat %0d of the second data block, equal on all four axes, gives LLR groups %h",
+                               b, words[index][79:0]));
+        else if (b >= CLIP_FIRST_BEAT && group === clip_group[(b - CLIP_FIRST_BEAT) % 2 == 0 ? 0 : 1])
+          note_error($sformatf("profile: beat %0d of the second data block, inside the clip, gives the LLRs %h of a clipped symbol",
+                               b, group));
+      end
+      progress($sformatf("profile: clipped symbols give LLR groups %h and %h on every axis, symbols %0d to %0d inside the clip give others",
+                         clip_group[0], clip_group[1], CLIP_START, CLIP_START + CLIP_STEP * (CLIP_LEVELS - 1)));
+    end
+
+    // data blocks behind a lost header descriptor keep the profile in effect
+    descriptor_loss_pass(profile_reset(1), good_words);
+    descriptor_loss_pass(profile_reset(3), words);
+    different = 0;
+    moderate = 0;
+    for (int i = 0; i < good_words.size(); i++) begin
+      if (i >= words.size() || words[i] !== good_words[i])
+        different++;
+      for (int j = 0; j < 16; j++) begin
+        value = $signed(good_words[i][5 * j +: 5]);
+        if (i >= 112 && value != 0 && value > -15 && value < 15)
+          moderate++;
+      end
+    end
+    if (good_words.size() != 336 || words.size() != 336)
+      note_error($sformatf("profile: %0d and %0d words after the descriptor loss, 336 of 16-QAM expected",
+                           good_words.size(), words.size()));
+    else if (moderate == 0)
+      note_error("profile: every LLR after the descriptor loss is 0 or saturated");
+    else if (different != 0)
+      note_error($sformatf("profile: %0d words change with the profile word of a header whose frame has no data block",
+                           different));
+    else
+      progress($sformatf("profile: the data behind the lost descriptors kept 16-QAM, %0d LLRs between 1 and 14 in size",
+                         moderate));
+  endtask
+
+  // Bring the choice up to profile p with a threshold of 0 and no hysteresis, then restore the
+  // hysteresis. The history minimum is 0 after the reset, exactly at the threshold, so p must stay.
+  task automatic far_end_at_threshold();
+    logic [31:0] data;
+    logic [31:0] value;
+    int held;
+    held = 0;
+    for (int p = 1; p < 16; p++) begin
+      value = threshold_reset(p / 4) & ~(32'hFF << (8 * (p % 4)));
+      u_ring.write_checked(REG_HP_CONFIG, 32'h0);
+      u_ring.write_checked(REG_THRESHOLD + p / 4, value);
+      u_ring.write_checked(REG_HP_CONFIG, 32'h8);
+      u_ring.read_checked(REG_HP_STATUS, data);
+      if (data[7:4] !== 4'(p))
+        note_error($sformatf("profile: far-end choice %0d with threshold %0d at 0 and a minimum of 0, %0d expected",
+                             data[7:4], p, p));
+      else
+        held++;
+      u_ring.write_checked(REG_THRESHOLD + p / 4, threshold_reset(p / 4));
+      u_ring.read_checked(REG_HP_STATUS, data);
+      if (data[7:4] !== 4'd0)
+        note_error($sformatf("profile: far-end choice %0d after threshold %0d went back to its reset value, 0 expected",
+                             data[7:4], p));
+    end
+    progress($sformatf("profile: the far-end choice stayed at each of profiles 1 to 15 (%0d of 15) with the minimum at its threshold",
+                       held));
+  endtask
+
+  // Fill the descriptor FIFO so that the third frame loses its pilot B and header descriptors. Its
+  // data blocks then follow a pilot A at tsym and must keep the first frame's profile. Change only
+  // PROFILE[2] between passes, because other header bits alone move the loop by a few LSB.
+  localparam int QAM16_D = 324;
+  localparam int LOSS_BLOCKS = 12;
+  localparam int LOSS_RETURNS = 10;
+  localparam int LOSS_LEAD = 100;
+
+  task automatic descriptor_loss_pass(input logic [31:0] second_word, output logic [80:0] words [$]);
+    int start;
+    int line;
+    int kinds [LOSS_RETURNS];
+    logic [55:0] beat;
+    logic [31:0] data;
+    int first_return;
+
+    // fbin: frames of 4, 3 and 5 blocks with zero bins
+    foreach (fbin_lines[i]) fbin_lines[i] = '0;
+    line = SYNTH_IDLE;
+    for (int b = 0; b < LOSS_BLOCKS; b++) begin
+      for (int k = 0; k < BEATS; k++) begin
+        fbin_lines[line] = {1'b1, (b == 0 || b == 4 || b == 7) && k == 0, k == 0, 48'h0};
+        line++;
+      end
+    end
+    fbin_count = line + 4;
+
+    // tsym: the blocks of the descriptors kept, pilot A, pilot B, header, data, pilot A, pilot B,
+    // header, pilot A, data, data
+    kinds = '{0, 1, 2, 3, 0, 1, 2, 0, 3, 3};
+    for (int b = 0; b < LOSS_RETURNS; b++) begin
+      for (int k = 0; k < BEATS; k++) begin
+        for (int lane = 0; lane < 2; lane++) begin
+          if (kinds[b] < 2 || k >= 224)
+            beat[28 * lane +: 28] = chu_symbol(2 * k + lane);
+          else if (kinds[b] == 2)
+            beat[28 * lane +: 28] = point((((2 * k + lane) * 7) % 3 == 0) ? QPSK_D : -QPSK_D,
+                                          (((2 * k + lane) * 5) % 7 < 3) ? QPSK_D : -QPSK_D);
+          else if (b == 3)
+            beat[28 * lane +: 28] = point(3 * QAM16_D, (k % 2 == 0) ? QAM16_D : -QAM16_D);
+          else
+            beat[28 * lane +: 28] = point(9 * QAM16_D, QAM16_D);
+        end
+        u_te.set_beat(b * BEATS + k, {k == 0, beat});
+      end
+    end
+
+    // headers: profile 1 in the first frame, profile 2 in the second
+    write_header(header_bits(1, SYNTH_SEQUENCE), 2);
+    write_header(header_bits(2, SYNTH_SEQUENCE + 1), 6);
+
+    // run from reset with every block returned by the bench
+    reset_both();
+    u_ring.write_checked(REG_CFG_WU, 32'h0002);
+    u_ring.write_checked(REG_PROFILE + 2, second_word);
+    eq_checking = 0;
+    eq_idle = 0;
+    u_te.flush();
+    u_te.enabled = 0;
+    u_decoder.checking = 0;
+    u_decoder.recorded.delete();
+    u_decoder.recording = 1;
+    u_prof.checking = 0;
+    @(negedge clk_core iff prof_phase === 1'b1);
+    start = cycle + 1;
+    play(0, fbin_count, start);
+
+    // free one entry before each data descriptor of the third frame
+    first_return = start + SYNTH_IDLE + 9 * BEATS + LOSS_LEAD;
+    for (int b = 0; b < LOSS_RETURNS; b++)
+      u_te.return_block(b, first_return + b * BEATS);
+    while (play_on || u_te.pending() > 0)
+      @(negedge clk_core);
+    wait_core(400);
+    u_decoder.recording = 0;
+    words = u_decoder.recorded;
+    u_ring.read_checked(REG_STS_PL, data);
+    if (data[5:0] !== 6'h10)
+      note_error($sformatf("profile: STS_PL reads %h after the descriptor loss, an empty FIFO and a lost descriptor expected",
+                           data));
+    progress($sformatf("profile: descriptor loss with PROFILE[2] at %h, %0d words, STS_PL %h",
+                       second_word, words.size(), data));
   endtask
 
   // test: ring register access, forwarding and errors
@@ -1615,12 +1882,11 @@ module fde_rx_tb;
 
   initial begin
     void'($value$plusargs("test=%s", test_name));
-    void'($value$plusargs("seed=%d", seed));
     idle_inputs();
     rst_core_n = 1'b0;
     rst_ring_n = 1'b0;
-    $display("[0] bench: test %s, core period %0.6f ns, ring period %0.3f ns, seed %0d",
-             test_name, core_period_ns, ring_period_ns, seed);
+    $display("[0] bench: test %s, core period %0.6f ns, ring period %0.3f ns",
+             test_name, core_period_ns, ring_period_ns);
     case (test_name)
       "workload", "badcrc", "cfo", "multipath":
         test_case(test_name);
@@ -1640,6 +1906,8 @@ module fde_rx_tb;
         test_credits();
       "faults":
         test_faults();
+      "profile":
+        test_profile();
       default:
         note_error($sformatf("bench: no test named %s", test_name));
     endcase

@@ -24,8 +24,6 @@ module fde_te_model (
   // state and counters
   int cycle = 0;
   int errors = 0;
-  int returned = 0;
-  int first_beat_cycle = -1;
   int queue_start [$];
   int queue_block [$];
   int active_block = -1;
@@ -99,8 +97,6 @@ module fde_te_model (
         void'(queue_block.pop_front());
         beat = 0;
         block_start[active_block] = cycle;
-        if (first_beat_cycle < 0)
-          first_beat_cycle = cycle;
       end else if (start < cycle) begin
         errors++;
         $display("ERROR tsym: cycle %0d: block %0d due at cycle %0d overlaps the block before",
@@ -116,10 +112,8 @@ module fde_te_model (
       tsym_sob <= beats[active_block * BEATS + beat][56];
       tsym_data <= beats[active_block * BEATS + beat][55:0];
       beat++;
-      if (beat == BEATS) begin
+      if (beat == BEATS)
         active_block = -1;
-        returned++;
-      end
     end else begin
       tsym_valid <= 1'b0;
       tsym_sob <= 1'b0;

@@ -114,7 +114,8 @@ Runs
      - R3, R4
    * - ``+test=core_reset``
      - Case ``short``: core reset alone in mid-traffic, then both resets
-       together in mid-traffic, each followed by the case again
+       together in mid-traffic, each followed by a frame inside the window
+       after the reset and then by the case again
      -
      - R10
    * - ``+test=ring_reset``
@@ -137,6 +138,13 @@ Runs
        returned (the later pilots with smoothing shifts 3 and 1), and 300 data
        blocks of 256-QAM without a credit, which saturate ``llr_overflows`` at
        65535
+     -
+     -
+   * - ``+test=profile``
+     - The far-end choice with the SNR history exactly at a threshold, the
+       profile in effect before any header is decoded, symbols at the clip of
+       the profile gain, and data blocks behind a header descriptor lost to a
+       full FIFO
      -
      -
 
@@ -173,20 +181,21 @@ quarter-rate edge after the check stage, two core cycles after ``prof_load``,
 which is the edge at which both shadow copies hold the new profile. The
 profile is therefore in effect in the cycle before ``prof_valid`` rises at
 the port, and the latency is that cycle minus the cycle of the last header
-symbol. The run fails above 28 cycles and prints a note outside the 9 to 12
-cycles of the header and profile section. The divider phase of each header is
-the cycle of its last symbol modulo 4 from the first ``prof_phase`` cycle,
-and the run fails unless all four phases occur.
+symbol. The run fails above 28 cycles and prints a note outside 10 to 14
+cycles, which are the 10 to 13 cycles of the header and profile section and
+the one cycle between the shadow load and the report. The divider phase of
+each header is the cycle of its last symbol modulo 4 from the first
+``prof_phase`` cycle, and the run fails unless all four phases occur.
 
-The latency run builds its own frame, so that every symbol is known. It
-holds two pilots (the Chu bins of magnitude 256 at ``fbin`` and the Chu
-symbols at ``tsym``), a header block with QPSK filler and a header that names
-profile 3 (256-QAM) with sequence number 0x35A and the CRC of the header and
-profile section, and two data blocks. The stream starts 432 idle cycles
-after its reset, so its first ``tsym`` block comes after the 1024-cycle hold.
-The report of the header must read 0xB503 (profile 3, CRC good, far-end
-choice 0), and the two data blocks must give 448 words. The frame is played
-four times with the stream started 1, 2, 3 and 4 cycles after a
+The latency run builds its own frame, so that every symbol is known. It holds
+two pilots (the Chu bins of magnitude 256 at ``fbin`` and the Chu symbols at
+``tsym``), a header block with QPSK filler and a header that names profile 3
+(256-QAM) with sequence number 0x35A and the CRC of the header and profile
+section, and two data blocks. The stream starts with 1100 idle cycles, so its
+``fbin_sof`` comes after the 1024 cycles in which ``fbin`` is ignored after a
+reset. The report of the header must read 0xB503 (profile 3, CRC good,
+far-end choice 0), and the two data blocks must give 448 words. The frame is
+played four times with the stream started 1, 2, 3 and 4 cycles after a
 ``prof_phase`` cycle, which gives the header latency in each divider phase.
 
 Every data beat carries the grid points (15d, d) on lane 0 and (d, 15d) on
@@ -211,17 +220,29 @@ The core reset and the ring reset are always held for exactly their minimum
 length (64 core cycles and 4 ring cycles).
 
 In ``core_reset`` the reset starts while the transform engine model holds at
-least two blocks, one of them being returned, and the decoder has credits
-outstanding. The fbin stream goes on through the reset and stops before the
-next ``fbin_sof``, and the transform engine goes on returning its blocks, so
-an ``fbin`` beat and a ``tsym`` beat arrive in the first cycle after the
-reset. The decoder sends its first credit exactly 8 cycles after
-``rst_core_n`` rises. The bench then checks that ``eqbin`` stays idle and
-that no LLR word and no report leaves during the 1024 cycles of the stated
-round trip, rewrites the case's registers, plays the case again from its
-first line and compares all of it, and reads ``llr_overflows`` as 0. The same
-is repeated with both resets together, followed by the first two frames of
-the case.
+least two blocks, one of them being returned, an ``eqbin`` block has just
+begun and the decoder has credits outstanding. The fbin stream plays the rest
+of its block through the reset, and the transform engine goes on returning
+its blocks, so an ``fbin`` beat (which must be ignored) and a ``tsym`` beat
+arrive in the first cycle after the reset. The decoder sends its first credit
+exactly 8 cycles after ``rst_core_n`` rises.
+
+The bench then plays frame 1 of the case with its ``fbin_sof`` 1016 cycles
+after ``rst_core_n`` rises. That is inside the window in which ``fbin`` is
+ignored for either delay of the reset synchronizer, and the frame's later
+blocks run on past the window. Until the case is played again, no ``eqbin``
+beat, LLR word or profile report may leave, and once the old blocks have
+come back ``STS_PL`` must read 0 in bits 6:0. The old blocks are therefore
+dropped at ``tsym`` without a descriptor read and without counting as blocks
+that found no descriptor.
+
+Next the bench writes the case's registers again and plays the case from its
+first line, whose first ``fbin_sof`` comes long after the window, and
+compares all of it. A credit starvation of 120 cycles in the 64-QAM frame
+uses up every credit, so a credit kept over the reset would show as a word
+without one, and ``llr_overflows`` must read 0 at the end. The same is
+repeated with both resets together, followed by the first two frames of the
+case.
 
 In ``ring`` and ``ring_reset`` a write to ``THRESHOLD[3]`` is met by a reset
 that starts in every core cycle of the packet and its handshake (the core
@@ -266,6 +287,54 @@ performed. With the core held in reset, a read must end with ``RESET`` and
 its data bytes as sent, a write with ``RESET`` and a broadcast write with
 ``RESET`` ORed in.
 
+Profile checks
+~~~~~~~~~~~~~~
+
+The ``profile`` run starts with the far-end choice. After a core reset the
+SNR history holds eight zeros, so its minimum is 0. For every profile ``p``
+from 1 to 15 the bench sets the hysteresis to 0 and the threshold of ``p``
+to 0, so the choice rises to ``p``. It then sets the hysteresis back to 8.
+The minimum is then exactly at the threshold of the current choice, and
+``HP_STATUS`` must still show ``p``. With the threshold back at its reset
+value the choice must fall to 0.
+
+The bench's own frame is then played twice from reset with ``snr_init`` at 0,
+once with a header that names profile 0 and once with the same header and
+one CRC bit inverted. The bad header is the first after the reset, so the
+data blocks are demapped with the reset profile (QPSK, ``llr_shift`` 0),
+which is also the reset value of ``PROFILE[0]``. Both passes must give the
+same 112 words, and at this scale most LLRs are between 1 and 14 in size, so
+a wrong reset exponent shows.
+
+Last, the frame is played with profile 3 (256-QAM), ``snr_init`` 64 and the
+loop open, so the derotation is exactly 0. Beats 10 to 21 of the second data
+block carry the same value on both axes of both lanes: 8191 and -8192 in
+beats 10 and 11, which the gain clips to 2047 and -2048, and plus and minus
+2250 to 2450 in steps of 50, which give ``dm_sym`` values of about 1824 to
+1986 in size, inside the clip. Every such beat must give the same four LLRs
+on all four axes, and the beats inside the clip must give other LLRs than the
+clipped beat of their sign. At this scale (``E`` = -7) the two least
+significant bits of a clipped symbol give LLRs of 15 and 13, and the symbols
+inside the clip give smaller ones.
+
+The run ends with a descriptor FIFO that overflows on purpose, as in
+``faults``, with ``snr_init`` at 0 and the loop closed. Three frames of 4, 3
+and 5 blocks enter ``fbin`` back to back and the bench returns no block until
+the FIFO is full, so the descriptors of the third frame's pilot B and header
+are lost. The bench then returns one block before each of the third frame's
+data descriptors is written and the rest after it, ten blocks in all. At
+``tsym`` the third frame's data blocks follow its pilot A, so they are not a
+first data block and must keep the profile that the first frame's header
+(profile 1, 16-QAM) put in effect, although the second frame's header
+(profile 2, no data block) has loaded a new shadow copy. Their data beats lie
+at (9d, d) of 16-QAM, beyond the grid, where the 64-QAM and 256-QAM levels of
+the slicer would give other decisions. The frame is played twice, with
+``PROFILE[2]`` at the 16-QAM and at the 256-QAM reset word, and both passes
+must give the same 336 words. Only the register changes between the passes,
+because a header with other bits moves the loop by a few LSB through its own
+decisions. ``STS_PL`` must read 0x10 afterwards (FIFO empty, a descriptor
+lost).
+
 Running
 ~~~~~~~
 
@@ -284,54 +353,37 @@ run with its figures, the total Verilator time against the 40 s budget, and
 Results
 ~~~~~~~
 
-The table gives the runs of ``scripts/run_bench.sh`` on the current RTL. All
-eleven Verilator runs take 2.1 s together, and the whole script about a
-minute.
+Every run passes on the current RTL in both simulators, and the ``ring`` and
+reset runs also from both random starts (30 runs). The twelve Verilator runs
+take about 4 s together.
 
 .. list-table::
    :header-rows: 1
 
-   * - Run
-     - Verilator
-     - Four-state simulator
-     - Two random two-state starts
-     - Figures
-   * - ``workload``
-     - pass
-     - pass
+   * - Figure
+     - Run
+     - Value
+     - Bound
+   * - ``symbols_per_cycle``
+     - ``workload``
+     - 2.0000
+     - at least 2.0
+   * - ``cycles``
+     - ``workload``
+     - 17034
      -
-     - ``symbols_per_cycle`` 2.0000, ``cycles`` 16202
-   * - ``badcrc``, ``cfo``, ``multipath``, ``slip``
-     - pass
-     - pass
-     -
-     -
-   * - ``latency``
-     - pass
-     - pass
-     -
-     - ``header_latency_cycles`` 14, ``loop_latency_cycles`` 7
-   * - ``core_reset``
-     - pass
-     - pass
-     - pass
-     -
-   * - ``ring_reset``, ``ring``
-     - fail
-     - fail
-     - fail
-     -
-   * - ``credits``, ``faults``
-     - pass
-     - pass
-     -
-     -
+   * - ``header_latency_cycles``
+     - ``latency``
+     - 14
+     - at most 28
+   * - ``loop_latency_cycles``
+     - ``latency``
+     - 7
+     - at most 9
 
-``THRESHOLD[3]`` (0x0023) ignores every write, so ``ring`` and
-``ring_reset`` fail on their read-back. With the write decode of
-``fde_regs`` one bit wider, in a copy outside the repository, all eleven runs
-pass in Verilator, and ``ring_reset`` passes in the four-state simulator and
-from four random starts.
+An earlier RTL lost every write to ``THRESHOLD[3]`` (0x0023), because the
+write decode of ``fde_regs`` had no bit for it, and ``ring`` and
+``ring_reset`` failed on their read-backs.
 
 In the bench's own slip frame, 173 words of the first data block (every
 word from beat 50 on but one) and all 224 of the second have other bit
@@ -341,11 +393,10 @@ block's UW, not the first block's as the phase loop section describes for
 its own case.
 
 The header latency is 12, 11, 14 and 13 cycles in divider phases 0 to 3 and
-12 cycles in every frame of the case runs. The header and profile section
-counts 4 cycles from the last header symbol at ``tsym`` to ``hdr_last``, and
-the phase loop section 6, so the measured 11 to 14 cycles are its 9 to 12
-plus 2. The loop latency is 7 cycles for both rotations, as the phase loop
-section gives.
+12 cycles in every frame of the case runs, one cycle more than the header and
+profile section gives in each phase, because the report edge comes one cycle
+after the shadow copies are loaded. The loop latency is 7 cycles for both
+rotations, as the phase loop section gives.
 
 Each check was seen to fail on a bad input: one changed word of
 ``llr.hex``, ``eqbin.hex`` and ``prof.hex`` each, ``prof_phase`` moved by one
@@ -354,8 +405,17 @@ cycle, a credit counter that leaves its reset at 1 (caught by ``credits`` and
 count that does not saturate, a top with no units wired (unknown control
 outputs in the four-state simulator), a stand-in design with gaps between
 frames (``symbols_per_cycle`` below 2.0) and without the 1024-cycle ``tsym``
-hold, the watchdog with its limit lowered to 2000 cycles, and the
-``THRESHOLD[3]`` fault above. With the loop opened through
+hold, the ``tsym`` hold shortened to 256 cycles (caught by ``core_reset``),
+an equalizer that takes a frame inside the window after a core reset (caught
+by ``core_reset``, whose frame in the window then leaves through ``eqbin``),
+the watchdog with its limit lowered to 2000 cycles, and the ``THRESHOLD[3]``
+fault above. The checks of the ``profile`` run were written for mutants of
+sign-off that the other runs did not catch, and each of them fails
+``profile``: the reset value of the demapper's shadow exponent with bit 4
+inverted, a threshold bit inverted in the far-end comparison of profile 4,
+the negative clip of one lane's Q gain at -1792, and the slicer's 64-QAM and
+256-QAM level enables copied from the shadow profile in other cycles than at
+the switch. With the loop opened through
 ``CFG_PL``, the rotated beat changes its own word and no later one, which
 the latency run also checks.
 
@@ -369,9 +429,14 @@ Not covered
 * The estimate error bound of finding R11 is a model check. The bench shows
   only that the design matches the model on the multipath case.
 * Scan shift and ``test_mode`` are held at 0.
+* Resets shorter than their minimum are not run. At the minimum length a
+  request that was high when the core reset began is low before it ends
+  (register ring, clocks and resets section), so the core side's rule to
+  ignore a request that is high at its reset release is never reached from
+  the ports, and a design without it passes every run.
 * The Verilator runs start from zero. Random start states are covered by the
-  team simulator's two-state runs of the reset tests and by the gate-level
-  runs of sign-off.
+  team simulator's two-state runs of ``ring`` and the reset runs, and by the
+  gate-level runs of sign-off.
 * The expected streams of the cases depend on the clk_half phase at which
   the schedule starts (the model's open point), so the cases run in one
   divider phase only. The four divider phases are covered by the latency
@@ -381,8 +446,13 @@ Not covered
   whose own check of the recovery fails because the next frame's weights
   carry the step. The bench's own slip frame checks the phase loop alone,
   since its pilots at ``fbin`` do not carry the step.
-* A stream that restarts less than 1024 cycles minus the round trip after a
-  core reset is not run. Its first blocks come back inside the ``tsym`` hold,
-  and the specification does not say what happens to their descriptors.
-* The far-end profile choice is checked only through the reports of the
-  cases, which change it once (in the ninth frame of ``workload``).
+* The far-end profile choice is checked through the reports of the cases,
+  in which it changes once (from the eighth frame of ``workload`` on), and
+  with register writes alone at an SNR minimum of 0.
+* Two mutants of sign-off change nothing that a port can show. The core side
+  of the ring leaving its reset in its answer state instead of its wait
+  state behaves the same, because both wait for a low request and then go
+  idle, and the reset clears the acknowledge in either. A pair queue entry of
+  the weight unit that keeps its valid bit over a reset is cleared by the
+  first selected pair before it can be read, because the read needs the
+  other entry, which is reset.
