@@ -16,7 +16,9 @@ module dm_fifo #(
 
   localparam int DEPTH = 1 << POINTER_BITS;
 
-  logic [WIDTH-1:0]        storage [DEPTH];
+  // The rows are separate registers, each on its own gated clock, so that no
+  // tool reads them as one memory with a single write clock.
+  logic [DEPTH-1:0][WIDTH-1:0] storage;
   logic [POINTER_BITS-1:0] write_pointer;
   logic [POINTER_BITS-1:0] read_pointer;
   logic [POINTER_BITS:0]   count;
@@ -29,8 +31,9 @@ module dm_fifo #(
   assign read_data = storage[read_pointer];
 
   for (genvar row = 0; row < DEPTH; row++) begin : g_row
-    logic row_clock;
-    logic row_enable;
+    logic             row_clock;
+    logic             row_enable;
+    logic [WIDTH-1:0] row_data;
 
     assign row_enable = accept && write_pointer == POINTER_BITS'(row);
 
@@ -43,8 +46,10 @@ module dm_fifo #(
     );
 
     always_ff @(posedge row_clock) begin
-      storage[row] <= write_data;
+      row_data <= write_data;
     end
+
+    assign storage[row] = row_data;
   end
 
   // advance the pointers and the fill
