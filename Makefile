@@ -17,11 +17,14 @@ export DESIGN FLOW_SDC THREADS PLATFORM_DIR TECH_LEF SC_LEF MACRO_LEF LIB_FILES 
 export CORE_UTILIZATION CORE_ASPECT CORE_WIDTH CORE_HEIGHT CORE_MARGIN MACRO_PAIRS MACRO_CHANNEL TAP_CELL TAP_DISTANCE
 export PIN_LAYER PIN_GROUP_GAP PIN_EDGE_KEEPOUT PIN_MACRO_KEEPOUT PIN_MIN_PITCH
 export PDN_M5_WIDTH PDN_M5_SPACING PDN_M5_PITCH PDN_M5_OFFSET PDN_M6_WIDTH PDN_M6_SPACING PDN_M6_PITCH PDN_M6_OFFSET
-export PDN_TOP_WIDTH PDN_TOP_SPACING PDN_TOP_PITCH PDN_TOP_OFFSET
+export PDN_M7_WIDTH PDN_M7_SPACING PDN_M7_PITCH PDN_M7_OFFSET PDN_M8_WIDTH PDN_M8_SPACING PDN_M8_PITCH PDN_M8_OFFSET
+export PDN_M9_WIDTH PDN_M9_SPACING PDN_M9_PITCH PDN_M9_OFFSET
+export PDN_MACRO_M5_WIDTH PDN_MACRO_M5_SPACING PDN_MACRO_M5_PITCH PDN_MACRO_M5_OFFSET
 export SETUP_MARGIN MIN_ROUTING_LAYER MAX_ROUTING_LAYER PLACE_DENSITY CELL_PAD_SITES LAYOUT_DONT_USE SCAN_CHAINS SCAN_BAND
-export NETLIST_REMOVE_CELLS NETLIST
+export NETLIST_REMOVE_CELLS NETLIST LIB_FILES_FF CTS_DIVIDER_GATE CTS_ROOT_BUFFER CTS_BUFFERS CTS_MAX_SKEW HOLD_MARGIN
+export MIN_CLOCK_LAYER GRT_ADJUSTMENT FILL_CELLS FINAL_REMOVE_CELLS PORT_BUFFER
 
-.PHONY: all synth floorplan place ci ci-flow signoff-function check check-bad flow-bad equivalence equivalence-bad early picture outline versions clean FORCE
+.PHONY: all synth floorplan place cts route final gds eco views signoff ci ci-flow signoff-function check check-bad flow-bad equivalence equivalence-bad early picture picture-final outline versions clean FORCE
 all: place
 FORCE:
 
@@ -52,10 +55,17 @@ COMMON = $(FLOW_DIR)/common.tcl
 FLOORPLAN_SETTINGS = CORE_UTILIZATION CORE_ASPECT CORE_WIDTH CORE_HEIGHT CORE_MARGIN MACRO_PAIRS MACRO_CHANNEL \
   TAP_CELL TAP_DISTANCE PIN_LAYER PIN_GROUP_GAP PIN_EDGE_KEEPOUT PIN_MACRO_KEEPOUT PIN_MIN_PITCH LIB_FILES
 PDN_SETTINGS = PDN_M5_WIDTH PDN_M5_SPACING PDN_M5_PITCH PDN_M5_OFFSET PDN_M6_WIDTH PDN_M6_SPACING PDN_M6_PITCH \
-  PDN_M6_OFFSET PDN_TOP_WIDTH PDN_TOP_SPACING PDN_TOP_PITCH PDN_TOP_OFFSET
+  PDN_M6_OFFSET PDN_M7_WIDTH PDN_M7_SPACING PDN_M7_PITCH PDN_M7_OFFSET PDN_M8_WIDTH PDN_M8_SPACING PDN_M8_PITCH \
+  PDN_M8_OFFSET PDN_M9_WIDTH PDN_M9_SPACING PDN_M9_PITCH PDN_M9_OFFSET PDN_MACRO_M5_WIDTH PDN_MACRO_M5_SPACING \
+  PDN_MACRO_M5_PITCH PDN_MACRO_M5_OFFSET
 PLACE_SETTINGS = MIN_ROUTING_LAYER MAX_ROUTING_LAYER PLACE_DENSITY CELL_PAD_SITES THREADS
 SCAN_SETTINGS = SCAN_CHAINS SCAN_BAND
-DETAIL_SETTINGS = SETUP_MARGIN LAYOUT_DONT_USE NETLIST_REMOVE_CELLS MIN_ROUTING_LAYER MAX_ROUTING_LAYER
+DETAIL_SETTINGS = SETUP_MARGIN PORT_BUFFER LAYOUT_DONT_USE NETLIST_REMOVE_CELLS MIN_ROUTING_LAYER MAX_ROUTING_LAYER
+CTS_SETTINGS = CTS_DIVIDER_GATE CTS_ROOT_BUFFER CTS_BUFFERS CTS_MAX_SKEW LAYOUT_DONT_USE NETLIST_REMOVE_CELLS
+REPAIR_SETTINGS = SETUP_MARGIN HOLD_MARGIN LAYOUT_DONT_USE LIB_FILES_FF MIN_CLOCK_LAYER
+ROUTE_SETTINGS = $(REPAIR_SETTINGS) MIN_ROUTING_LAYER MAX_ROUTING_LAYER GRT_ADJUSTMENT THREADS
+FINAL_SETTINGS = FILL_CELLS FINAL_REMOVE_CELLS LIB_FILES_FF
+FINAL = $(BUILD)/final
 
 # Synthesis
 $(STAMPS)/synth: FORCE
@@ -120,6 +130,107 @@ $(BUILD)/3_3_detail_place.odb: $(STAMPS)/detail_place
 
 place: $(BUILD)/3_3_detail_place.odb
 	@grep -E "^(Design area|Flavour|Setup|worst slack)" $(LOGS)/3_3_detail_place.log | tee $(REPORTS)/placed_summary.txt
+
+# Clock tree
+$(STAMPS)/cts: $(BUILD)/3_3_detail_place.odb FORCE
+	$(call stamp_inputs,$@,$< $(SDC_FILES) $(COMMON) $(FLOW_DIR)/cts.tcl,$(CTS_SETTINGS))
+
+$(BUILD)/4_1_cts.odb: $(STAMPS)/cts
+	$(call layout_stage,cts.tcl,$(BUILD)/3_3_detail_place.odb,$@,OUTPUT_DEF=$(BUILD)/4_1_cts.def OUTPUT_NETLIST=$(BUILD)/4_1_cts.v)
+
+cts: $(BUILD)/4_1_cts.odb
+
+# Timing repair behind the tree
+$(STAMPS)/cts_repair: $(BUILD)/4_1_cts.odb FORCE
+	$(call stamp_inputs,$@,$< $(SDC_FILES) $(COMMON) $(FLOW_DIR)/cts_repair.tcl,$(REPAIR_SETTINGS))
+
+$(BUILD)/4_2_cts_repair.odb: $(STAMPS)/cts_repair
+	$(call layout_stage,cts_repair.tcl,$(BUILD)/4_1_cts.odb,$@)
+
+# Global route
+$(STAMPS)/global_route: $(BUILD)/4_2_cts_repair.odb FORCE
+	$(call stamp_inputs,$@,$< $(SDC_FILES) $(COMMON) $(FLOW_DIR)/global_route.tcl,$(ROUTE_SETTINGS))
+
+$(BUILD)/5_1_grt.odb: $(STAMPS)/global_route
+	$(call layout_stage,global_route.tcl,$(BUILD)/4_2_cts_repair.odb,$@,CONGESTION_REPORT=$(REPORTS)/congestion.rpt OUTPUT_GUIDES=$(BUILD)/5_1_grt.guide)
+
+# Detailed route
+$(STAMPS)/detail_route: $(BUILD)/5_1_grt.odb FORCE
+	$(call stamp_inputs,$@,$< $(COMMON) $(FLOW_DIR)/detail_route.tcl,$(ROUTE_SETTINGS))
+
+$(BUILD)/5_2_route.odb: $(STAMPS)/detail_route
+	$(call layout_stage,detail_route.tcl,$(BUILD)/5_1_grt.odb,$@,ROUTE_DRC_REPORT=$(REPORTS)/route_drc.rpt)
+
+route: $(BUILD)/5_2_route.odb
+
+# ECO on the routed database
+$(STAMPS)/eco: $(BUILD)/5_2_route.odb FORCE
+	$(call stamp_inputs,$@,$< $(SDC_FILES) $(COMMON) $(FLOW_DIR)/eco.tcl,$(ROUTE_SETTINGS))
+
+$(BUILD)/5_3_eco.odb: $(STAMPS)/eco
+	$(call layout_stage,eco.tcl,$(BUILD)/5_2_route.odb,$@,ROUTE_DRC_REPORT=$(REPORTS)/eco_drc.rpt)
+
+eco: $(BUILD)/5_3_eco.odb
+
+# Fill and final database
+$(STAMPS)/final: $(BUILD)/5_3_eco.odb FORCE
+	$(call stamp_inputs,$@,$< $(SDC_FILES) $(COMMON) $(FLOW_DIR)/final.tcl,$(FINAL_SETTINGS))
+
+$(BUILD)/6_final.odb: $(STAMPS)/final
+	@mkdir -p $(FINAL)
+	$(call layout_stage,final.tcl,$(BUILD)/5_3_eco.odb,$@,OUTPUT_DEF=$(FINAL)/$(DESIGN).def OUTPUT_NETLIST=$(FINAL)/$(DESIGN).v OUTPUT_SPEF=$(FINAL)/$(DESIGN).spef)
+
+final: $(BUILD)/6_final.odb
+
+# GDS merge
+$(FINAL)/$(DESIGN).gds: $(BUILD)/6_final.odb $(FLOW_DIR)/stream_gds.py
+	@echo "Running the GDS merge"
+	@start=$$(date +%s); \
+	$(PYTHON_EXE) $(FLOW_DIR)/stream_gds.py --def $(FINAL)/$(DESIGN).def --tech $(KLAYOUT_TECH) --top $(DESIGN) \
+	  --lef $(TECH_LEF) $(SC_LEF) $(MACRO_LEF) --gds $(GDS_FILES) --out $@.tmp > $(LOGS)/6_gds.log 2>&1 \
+	  || { tail -20 $(LOGS)/6_gds.log; exit 1; }; \
+	mv $@.tmp $@; \
+	echo "6_gds $$(( $$(date +%s) - start )) s" | tee -a $(REPORTS)/stage_times.txt
+
+gds: $(FINAL)/$(DESIGN).gds
+
+# Hand-off views
+# Each corner's timing model is written in a session of its own, since a session with both corners loaded
+# gives the fast model the slow clock-to-output times.
+VIEWS = $(BUILD)/views
+VIEW_INPUTS = $(BUILD)/6_final.odb $(FINAL)/$(DESIGN).gds $(FLOW_DIR)/views.tcl $(wildcard constraints/*.sdc)
+VIEW_ENV = INPUT_ODB=$(BUILD)/6_final.odb VIEWS_DIR=$(VIEWS) FINAL_SPEF=$(FINAL)/$(DESIGN).spef \
+  FINAL_NETLIST=$(FINAL)/$(DESIGN).v FINAL_GDS=$(FINAL)/$(DESIGN).gds MODEL_SDC=constraints/$(DESIGN)_model.sdc
+
+define view_session
+	@mkdir -p $(VIEWS) $(LOGS)
+	@echo "Writing the views: $(1)"
+	@$(VIEW_ENV) $(2) $(LAYOUT_RUN) -log $(LOGS)/views_$(1).log $(FLOW_DIR)/views.tcl > /dev/null \
+	  || { tail -20 $(LOGS)/views_$(1).log; exit 1; }
+endef
+
+$(VIEWS)/$(DESIGN)_SS.lib: $(VIEW_INPUTS)
+	$(call view_session,SS,VIEW_CORNER=SS VIEW_MODE= VIEW_LIBS="$(LIB_FILES)")
+
+$(VIEWS)/$(DESIGN)_FF.lib: $(VIEW_INPUTS)
+	$(call view_session,FF,VIEW_CORNER=FF VIEW_MODE= VIEW_LIBS="$(LIB_FILES_FF)")
+
+$(VIEWS)/$(DESIGN)_%.sdc: $(VIEW_INPUTS)
+	$(call view_session,$*,VIEW_CORNER=SS VIEW_MODE=$* VIEW_LIBS="$(LIB_FILES)")
+
+views: $(VIEWS)/$(DESIGN)_SS.lib $(VIEWS)/$(DESIGN)_FF.lib $(VIEWS)/$(DESIGN)_func.sdc $(VIEWS)/$(DESIGN)_shift.sdc
+	@ls -l $(VIEWS)
+
+# Sign-off of the final layout
+# The project's checks run on the final database even when the sign-off command fails, and either failure fails
+# the target.
+FINAL_CHECKS = CTS_DEF=$(FINAL)/$(DESIGN).def CTS_NETLIST=$(FINAL)/$(DESIGN).v \
+  CTS_SPEF_SS=$(FINAL)/$(DESIGN).spef CTS_SPEF_FF=$(FINAL)/$(DESIGN).spef VT_DEF=$(FINAL)/$(DESIGN).def
+signoff: $(FINAL)/$(DESIGN).gds
+	@status=0; \
+	signoff run signoff/$(DESIGN).toml -j $(THREADS) || status=1; \
+	$(MAKE) --no-print-directory check-scan check-x check-clocks check-vt $(FINAL_CHECKS) || status=1; \
+	exit $$status
 
 # Outline and utilization at the floorplan
 outline: $(BUILD)/2_1_floorplan.odb
@@ -214,6 +325,14 @@ $(PICTURE): $(BUILD)/3_3_detail_place.odb scripts/layout_picture.tcl
 	@mkdir -p $(dir $@)
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(PLACED_DEF) PICTURE=$@ openroad -no_init -no_splash -threads $(THREADS) -exit scripts/layout_picture.tcl \
 	  > $(LOGS)/picture.log 2>&1 || { tail -20 $(LOGS)/picture.log; exit 1; }
+
+# Picture of the routed layout, copied to doc/layout.png for the README
+FINAL_PICTURE = $(REPORTS)/final.png
+picture-final: $(FINAL_PICTURE)
+$(FINAL_PICTURE): $(BUILD)/6_final.odb scripts/layout_picture.tcl
+	@mkdir -p $(dir $@)
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FINAL)/$(DESIGN).def PICTURE=$@ PICTURE_RESOLUTION=0.3 openroad -no_init -no_splash -threads $(THREADS) -exit scripts/layout_picture.tcl \
+	  > $(LOGS)/picture_final.log 2>&1 || { tail -20 $(LOGS)/picture_final.log; exit 1; }
 
 # Sign-off of the sources and the testbench
 signoff-function:

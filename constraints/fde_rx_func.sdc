@@ -46,7 +46,10 @@ set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeram*]
 set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeram*]
 
 # Drivers and loads
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+# The timing model is written without the driving cell, which would be counted into each of its arcs.
+if {![info exists model_ports] || !$model_ports} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 4.0 [all_outputs]
 set_load 20.0 [get_ports {llr_valid llr_sof llr_data[*]}]
 set_load 10.0 [get_ports {ring_out_valid ring_out_data[*]}]

@@ -31,7 +31,10 @@ set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeram*]
 set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeram*]
 
 # Drivers and loads
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+# The timing model is written without the driving cell, which would be counted into each of its arcs.
+if {![info exists model_ports] || !$model_ports} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 10.0 [all_outputs]
 
 # Scan chains 0 to 6, 40% outside

@@ -27,6 +27,47 @@ foreach inst [$block getInsts] {
   lappend macros $inst
 }
 
+# Buffer the signal ports
+# Every switching port must meet a buffer alone, so a port whose net reaches logic or a register gets one of
+# its own beside the pin. The clock ports are left to the tree, and the buffers are kept from later repair.
+set port_buffer [[ord::get_db] findMaster $env(PORT_BUFFER)]
+set buffered 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$bterm getSigType] in {POWER GROUND} || [$bterm getName] in {clk_core clk_ring}} continue
+  set bare 0
+  foreach iterm [$net getITerms] {
+    if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} { set bare 1 }
+  }
+  if {[llength [$net getITerms]] != 1} { set bare 1 }
+  if {!$bare} continue
+  # Keep the port on its own net and move the cells to a new one, because a net named like a port but not
+  # on it reads as the port in a flattened netlist.
+  set name [regsub -all {[][]} [$bterm getName] _]
+  set inner_net [odb::dbNet_create $block "port_${name}_inner"]
+  foreach iterm [$net getITerms] {
+    $iterm disconnect
+    $iterm connect $inner_net
+  }
+  set buffer [odb::dbInst_create $block $port_buffer "port_buffer_$name"]
+  set box [$bterm getBBox]
+  set core [$block getCoreArea]
+  $buffer setLocation [expr {max([$core xMin], min([$box xMin], [$core xMax] - [$port_buffer getWidth]))}] \
+    [expr {max([$core yMin], min([$box yMin], [$core yMax] - [$port_buffer getHeight]))}]
+  $buffer setPlacementStatus PLACED
+  if {[$bterm getIoType] eq "INPUT"} {
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $inner_net
+  } else {
+    [$buffer findITerm A] connect $inner_net
+    [$buffer findITerm Y] connect $net
+  }
+  set_dont_touch [get_cells [$buffer getName]]
+  incr buffered
+}
+puts "Port buffers added: $buffered"
+global_connect
+
 # Repair slew, load and fanout
 # This also builds the buffer tree of scan_en.
 estimate_parasitics -placement

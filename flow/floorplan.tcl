@@ -57,18 +57,40 @@ proc find_macro {block name} {
   }
   error "no macro named $name"
 }
-set macro_x $margin
+# A channel row's rails end at the first site edge inside the channel. Where that lies less than the M1 spacing
+# and a little (20 nm) from the macro's pin edge, the rails come too close to the macro's obstruction, so each channel is
+# widened by up to one site until both its own edges and the next pair's channel edge are that far clear.
+# The pairs still abut, since a gap between two macros breaks the M4 spacing of their obstructions.
+set site_dbu [expr {round($site_width * $dbu)}]
+set clearance [expr {round(0.020 * $dbu)}]
+set origin [expr {round($margin * $dbu)}]
+proc edge_clear {gap clearance} { expr {$gap >= $clearance} }
+proc ahead_gap {edge origin site_dbu} { expr {($site_dbu - ($edge - $origin) % $site_dbu) % $site_dbu} }
+proc behind_gap {edge origin site_dbu} { expr {($edge - $origin) % $site_dbu} }
+set pairs [lmap {west east} $env(MACRO_PAIRS) { list [find_macro $block $west] [find_macro $block $east] }]
+set macro_x $origin
 set macro_y $margin
-foreach {west east} $env(MACRO_PAIRS) {
-  set west_inst [find_macro $block $west]
-  set east_inst [find_macro $block $east]
-  set west_width [expr {[[$west_inst getMaster] getWidth] / double($dbu)}]
-  set east_width [expr {[[$east_inst getMaster] getWidth] / double($dbu)}]
-  place_macro -macro_name [$west_inst getName] -location [list $macro_x $macro_y] -orientation MY
-  set macro_x [expr {$macro_x + $west_width + $env(MACRO_CHANNEL)}]
-  place_macro -macro_name [$east_inst getName] -location [list $macro_x $macro_y] -orientation R0
-  set macro_x [expr {$macro_x + $east_width}]
+for {set index 0} {$index < [llength $pairs]} {incr index} {
+  lassign [lindex $pairs $index] west_inst east_inst
+  set west_width [[$west_inst getMaster] getWidth]
+  set east_width [[$east_inst getMaster] getWidth]
+  if {![edge_clear [ahead_gap [expr {$macro_x + $west_width}] $origin $site_dbu] $clearance]} {
+    stage_fail "the pin edge of [$west_inst getName] ends too close to a site edge"
+  }
+  place_macro -macro_name [$west_inst getName] -location [list [expr {$macro_x / double($dbu)}] $macro_y] -orientation MY
+  set channel_x [expr {$macro_x + $west_width + round($env(MACRO_CHANNEL) * $dbu)}]
+  set next_width 0
+  if {$index + 1 < [llength $pairs]} { set next_width [[[lindex $pairs $index+1 0] getMaster] getWidth] }
+  for {set extra 0} {$extra <= $site_dbu} {incr extra} {
+    set east_x [expr {$channel_x + $extra}]
+    set next_edge [expr {$east_x + $east_width + $next_width}]
+    if {[edge_clear [behind_gap $east_x $origin $site_dbu] $clearance]
+        && ($next_width == 0 || [edge_clear [ahead_gap $next_edge $origin $site_dbu] $clearance])} break
+  }
+  place_macro -macro_name [$east_inst getName] -location [list [expr {$east_x / double($dbu)}] $macro_y] -orientation R0
+  set macro_x [expr {$east_x + $east_width}]
 }
+set macro_x [expr {$macro_x / double($dbu)}]
 set macro_row_east $macro_x
 
 # Fix and report the macros
