@@ -396,6 +396,36 @@ these cells even with a clock gate for each row.
      - 4 ring cycles
      - ring section
 
+RTL freeze
+----------
+
+The RTL is frozen from the commit that adds this section. The outline that
+53% starting utilization gave is fixed with it, and the sign-off
+configuration holds the layout to it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Outline
+     - Width
+     - Height
+     - Area
+   * - Die
+     - 194.616 um
+     - 122.310 um
+     - 23,803 um2
+   * - Core
+     - 192.456 um
+     - 120.150 um
+     - 23,124 um2
+
+A later change to the RTL needs a reason from a report, a review finding or a
+failing test, and its commit names that reason.
+
+``fde_rx`` is hardened as one flat level. Its sign-off timing is therefore
+also its flat timing, and no separate flat analysis across a hierarchy is
+needed.
+
 .. include:: units/model_and_cases.rst
 
 .. include:: units/verification.rst

@@ -1,0 +1,220 @@
+Gallarate-FDE integration
+=========================
+
+``fde_rx`` is a hard block in ASAP7: the receive equalizer and demapper of one
+carrier, with its eight fakeram macros inside. The die is 194.616 um by
+122.310 um, signals and clocks are routed on M1 to M7, and the block's supply
+pins are the M8 and M9 straps of its mesh. You place it with its long edge to
+the north and route your top level to its pins on M5. This guide tells you
+what is handed over, how to connect and time the block, and which figures are
+estimates.
+
+Views
+-----
+
+``make views`` writes every view into ``build/fde_rx/views/`` from the
+routed layout. It needs the final database, so it builds the flow first where
+that has not been done.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``fde_rx.gds``
+     - Layout with the standard-cell layouts merged in, on the platform's
+       layer map. The fakeram cells are empty, as the kit ships no layout for
+       them.
+   * - ``fde_rx.lef``
+     - Abstract with the pins on M5, the M8 and M9 supply straps, and every
+       layer in use blocked over the die
+   * - ``fde_rx_SS.lib``, ``fde_rx_FF.lib``
+     - Timing models at SS (0.63 V, 100 C) and FF, each written in a session
+       with only that corner loaded
+   * - ``fde_rx.v``
+     - Final netlist, without taps and fill
+   * - ``fde_rx_SS.spef``, ``fde_rx_FF.spef``
+     - Parasitics of the routed block. The kit has one set of extraction
+       rules, so both files hold the same extraction.
+   * - ``fde_rx_func.sdc``, ``fde_rx_shift.sdc``
+     - The constraints of each mode as read on the routed block, with the port
+       budgets resolved against its clock tree
+   * - ``fde_rx_pins.tsv``
+     - Every signal pin with its edge, its place in the edge's order from west
+       to east, its direction, layer and centre
+
+The timing models are written without a driving cell on the inputs, because
+the driver's delay would otherwise be counted into every arc of the model.
+Your top-level SDC gives the drivers.
+
+Pin order
+---------
+
+All 308 signal pins are on M5. The north edge holds the four wide interfaces
+from west to east in data-flow order, each bus from bit 0 at its west end with
+its control bits ahead of bit 0, at a pitch of 0.720 um and with 2 um between
+groups:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group, west to east
+     - Pins in order
+   * - ``fbin``
+     - ``fbin_valid``, ``fbin_sob``, ``fbin_sof``, ``fbin_data[0]`` to ``[47]``
+   * - ``eqbin``
+     - ``eqbin_valid``, ``eqbin_sob``, ``eqbin_data[0]`` to ``[55]``
+   * - ``tsym``
+     - ``tsym_valid``, ``tsym_sob``, ``tsym_data[0]`` to ``[55]``
+   * - ``llr``
+     - ``llr_credit``, ``llr_valid``, ``llr_sof``, ``llr_data[0]`` to ``[79]``
+
+The south edge holds 58 pins at a pitch of 1.008 um, east of the macro row
+from x = 131.0 um: ``clk_core``, ``clk_ring``, the profile report
+(``prof_valid``, ``prof_phase``, ``prof_data[0]`` to ``[15]``), the ring
+(``ring_in_valid``, ``ring_in_data[0]`` to ``[7]``, ``ring_out_valid``,
+``ring_out_data[0]`` to ``[7]``), then ``rst_core_n``, ``rst_ring_n``,
+``test_mode``, ``scan_en``, ``scan_in[0]`` to ``[7]`` and ``scan_out[0]`` to
+``[7]``. ``fde_rx_pins.tsv`` gives the exact places. The interface
+specification (section Pin order) defines the order.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Insertion SS, FF
+     - Notes
+   * - ``clk_core``
+     - 888.889 ps
+     - 280 ps, 164 ps
+     - The scan clock of 10 ns in shift mode
+   * - ``clk_half``
+     - 1777.778 ps
+     - 255 ps, 156 ps
+     - Made inside the block by a clock gate at the root of the clk_core tree
+   * - ``clk_qtr``
+     - 3555.556 ps
+     - 255 ps, 152 ps
+     - As clk_half
+   * - ``clk_ring``
+     - 10 ns
+     - 73 ps, 43 ps
+     - Asynchronous to the others
+
+Insertion is the latest arrival at a register or macro clock pin, from the
+clock pin of the block, with the 5% late derate, on the extracted wires of
+the final layout (run ``signoff-final`` in ``runs/runs.rst``, clock report
+in ``runs/clock_report.txt``). Skew inside clk_core is 41 ps at SS and 26 ps
+at FF, and the divided clocks' edges lie within 31 ps of their clk_core
+partners at every crossing register.
+
+Drive both clocks with sharp edges: the block's own tree was built for an
+input slew of a ``BUFx4``. The block needs no balancing of clk_half or
+clk_qtr at the top, since both are made inside it. The timing models give the
+clock latency of the block, and your top-level tree should reach the block's
+clock pins that much earlier than your own registers that exchange data with
+it.
+
+Port budgets
+------------
+
+Every data port is registered inside the block, and its budget counts from
+the block's mean clock arrival at its registers. The outside share of each
+period is yours:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Clock
+     - Outside the block
+   * - ``fbin``, ``tsym`` inputs, ``eqbin`` outputs
+     - clk_core
+     - 40%, 355.6 ps
+   * - ``llr`` outputs and ``llr_credit``
+     - clk_core
+     - 50%, 444.4 ps
+   * - ``prof_valid``, ``prof_data``
+     - clk_qtr
+     - 45%, 1600.0 ps
+   * - ``prof_phase``
+     - clk_core
+     - 45%, 400.0 ps
+   * - Ring ports
+     - clk_ring
+     - 50%, 5 ns
+   * - Scan ports
+     - clk_core or clk_ring
+     - 40% (4 ns in shift mode)
+
+Each output drives 4 fF at most (20 fF for ``llr``, 10 fF for the ring and
+profile report), and each input is driven by a ``BUFx4`` or stronger. The
+minimum input and output delays are 0 ps, so an input may change right at the
+clock edge and an output holds at least until it, and any wire that you add
+at the top level only helps hold.
+
+Resets
+------
+
+``rst_core_n`` and ``rst_ring_n`` are active low and asynchronous to every
+clock. Each passes a two-flop synchronizer in its own domain, so you may
+assert and release them at any time. Inside the block the reset pin is bounded
+by a delay of 533 ps (``rst_core_n``) and 5 ns (``rst_ring_n``) to its
+synchronizer, and its hold is not checked. Hold ``rst_core_n`` low for at
+least 64 core cycles and ``rst_ring_n`` for at least 4 ring cycles. The LLR
+input of the decoder must be reset with ``rst_core_n``, and the transform
+engine must wait at least 8 core cycles after ``rst_core_n`` rises before it
+sends the first block (interface specification, section Resets).
+
+Test
+----
+
+Tie ``test_mode`` to 0 and ``scan_en`` to 0 in functional mode. For scan
+shift, set both to 1 and run ``clk_core`` and ``clk_ring`` at 10 ns. Chains 0
+to 6 shift on clk_core and chain 7 on clk_ring. Every scan flop inverts its
+data (``SDFH`` has only ``QN``), so a chain of odd length inverts the pattern.
+Chains 0 to 6 hold 1,736 or 1,737 flops each and chain 7 holds 181.
+
+Power
+-----
+
+The block's supply pins are its M8 and M9 straps, each 2 um wide and running
+the full width (M8) or height (M9) of the core. On M9 the VDD straps lie at
+x = 9.08 um plus multiples of 10 um and the VSS straps at x = 4.08 um plus
+multiples of 10 um. The static drop was checked with your top level feeding
+every other strap of each rail (VDD at x = 9.08 um, VSS at x = 4.08 um, plus
+multiples of 20 um) at two points, a quarter and three quarters of the way up
+(y = 31.1 and 91.2 um). That is a bump pitch of 20 um across and 60 um along
+the straps for each rail. The block's own drop is given below, and the rest
+of the 3% limit is the top level's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Power of the workload run, TT
+     - 63.4 mW, 43.3 mW of it in the macros
+   * - Static drop inside the block, worst rail
+     - 2.33% (16.3 mV)
+   * - Macro power assumed
+     - The Liberty power of each fakeram (about 3.2 mW in the workload) plus
+       3 mW for each fakeram_256x64 and 2 mW for each other fakeram
+
+The figures come from run ``signoff-final``. The macros draw two thirds of the
+current in the 42 um band along the south edge, so feed points that are
+sparser than these, or far from that band, raise the drop there first.
+
+Estimates
+---------
+
+The fakeram macros have a typical Liberty view only. Every path into or out
+of a macro is therefore an estimate at SS and FF, timed with the typical
+tables and a 10% derate of its own, and so is the macro power. The timing
+models carry these paths as they were timed. Hold inside the block is met
+with 7.0 ps to spare at FF (run ``signoff-final``), so time the block flat at
+your level, with its netlist and SPEF, before you sign off.

@@ -1,0 +1,252 @@
+Runs
+====
+
+Every run below was made at 8 threads, and each record names the sources it
+ran on. Setup and hold are the worst slacks over every
+clock, mode and corner, on the extracted final layout where the run reached
+it. Overflow is that of global routing against the adjusted capacity, DRC is
+the count of markers that sign-off judges, and area is the standard-cell area
+without taps and fill.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage reached
+     - Setup WNS
+     - TNS
+     - Hold WNS
+     - Overflow
+     - DRC
+     - Cell area
+   * - ``trial-synthesis``
+     - synthesis
+     - -353 ps, ideal clocks
+     - not recorded
+     - not timed
+     -
+     -
+     - 8,389 um2
+   * - ``placement-1``
+     - detailed placement
+     - +30.0 ps, ideal clocks
+     - 0
+     - -6.7 ps before the tree
+     -
+     -
+     - 8,708 um2 at synthesis
+   * - ``signoff-1``
+     - GDS, whole sign-off
+     - +32.6 ps
+     - 0
+     - +5.9 ps
+     - 1 track on 1 edge
+     - 0
+     - 10,313 um2
+   * - ``grid-1``
+     - GDS, sign-off of the grid, drop, DRC and RTL
+     - not run
+     -
+     - not run
+     - 1 track on 1 edge
+     - 20 (M9.W.5)
+     - 10,257 um2
+   * - ``signoff-final``
+     - GDS, whole sign-off, SIGNOFF PASS
+     - +42.2 ps
+     - 0
+     - +7.0 ps
+     - 1 track on 1 edge
+     - 0
+     - 10,257 um2
+
+The overflow of 1 track is on the capacity that global routing keeps after
+holding back a quarter of each layer's tracks, and the router reports free
+tracks on that edge (GRT-9010). Detailed routing ended with no violation in
+every run that reached it.
+
+trial-synthesis
+---------------
+
+The first synthesis of the complete RTL, which set ``LANES`` and the outline
+(``runs/trial_synthesis.rst``).
+
+placement-1
+-----------
+
+The flow through detailed placement on the 192.456 um by 120.150 um core,
+with scan flops, clock gates, 5% OCV and the clock uncertainties in. Placed
+timing at SS with ideal clocks was +30.0 ps on clk_core, +72.5 ps on
+clk_half, +105.3 ps on clk_qtr and +287.6 ps on clk_ring, at a placed
+utilization of 58.1% and no SLVT cell. The hold figure before the tree has no
+meaning for sign-off and was not repaired at this stage.
+
+signoff-1
+---------
+
+The first pass through clock trees, routing, ECO, fill and the GDS merge, on
+the RTL and testbench of commit ``c33b679`` and the flow of commit
+``70e5d85`` with its first power grid.
+Timing closed at both corners and the router left no violation, but the whole
+sign-off failed three checks::
+
+   ERROR rtl          0 of 1 items passed, 132 s
+           error run: read_slang: these cells are in no Liberty file and no [[macro]]: $mem_v2
+   FAIL  ir           0 of 2 items passed, 1105 s
+           fail drop/VDD: 9.0074 % (at most 3), 63.1 mV at u_eq.u_wgt_even_a.u_macro (78.171, 22.272)
+           fail drop/VSS: 8.2121 % (at most 3), 57.5 mV at u_eq.u_wgt_even_a.u_macro (78.171, 21.888)
+   ERROR record       0 of 1 items passed, 0 s
+
+The RTL comparison read the demapper's output FIFO as one memory whose rows
+have their own gated clocks, which its memory mapping refuses ("write clock 1
+is incompatible with other clocks"). The rows were rewritten as separate
+registers on the same gated clocks, which changes neither the function nor
+the cell count (58,614 cells before and after).
+
+The drop map rose smoothly from 9 mV in the north-east to 62 mV in the
+south-west, with every cell in the macro band at 57 to 62 mV. The eight
+macros draw 43 of the 63 mW (their Liberty power plus the specification's
+macro power), all in the 42 um band along the south edge. Summing the
+current times the resistance of each grid segment from the drop analysis's
+current file put two thirds of the loss in the 1.6 um M9 straps between the
+feed points and that band, and most of the rest in the M7 straps, which ran
+in one pair every 20 um. The record check had no committed figures yet.
+
+grid-1
+------
+
+The RTL of commit ``1ab985c``, with the FIFO rows as separate registers, and a
+denser grid:
+6 um M9 straps every 20 um, 2 um M8 straps every 10 um, M7 pairs every
+5.12 um and M5 straps every 2.7 um over the macros. The drop fell to 1.43%
+(10.0 mV) and the RTL comparison passed, but the DRC deck limits M9 to 2 um::
+
+   FAIL  drc          3 of 4 items passed, 473 s
+           fail rule/M9.W.5: 20 of 'Max. width of M9 : 2000nm' at (124.08, 61.16) in fde_rx, ...
+   PASS  ir           2 of 2 items passed, 587 s
+   PASS  rtl          7 of 7 items passed, 974 s
+
+M9 now runs at 2 um in pairs every 10 um, which keeps the feed points every
+20 um on each rail.
+
+signoff-final
+-------------
+
+The whole sign-off of the final layout at commit ``70e5d85``, both modes at
+SS, TT and FF, with ``--record``. Its figures are in ``runs/signoff.csv``::
+
+   PASS  lock         2 of 2 items passed, 0 s
+   N/A   frozen       the configuration freezes nothing
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  size         2 of 2 items passed, 23 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  placement    4 of 4 items passed, 33 s
+   PASS  structure    6 of 6 items passed, 39 s
+   PASS  grid         7 of 7 items passed, 55 s
+   PASS  design       14 of 14 items passed, 67 s
+   PASS  crossings    8 of 8 items passed, 115 s
+   PASS  equiv        6 of 6 items passed, 174 s
+   PASS  lvs          7 of 7 items passed, 202 s
+   PASS  parasitics   3 of 3 items passed, 234 s
+   PASS  electrical   13 of 13 items passed, 235 s
+   PASS  slack        36 of 36 items passed, 236 s
+   PASS  corners      11 of 11 items passed, 236 s
+   PASS  coverage     3 of 3 items passed, 236 s
+   PASS  routing      5 of 5 items passed, 438 s
+   PASS  bench        16 of 16 items passed, 443 s
+   PASS  constrained  19 of 19 items passed, 527 s
+   PASS  clocks       22 of 22 items passed, 527 s
+   PASS  exceptions   3 of 3 items passed, 527 s
+   PASS  sdc          21 of 21 items passed, 527 s
+   PASS  macros       15 of 15 items passed, 619 s
+   PASS  gatesim      24 of 24 items passed, 747 s
+   PASS  drc          3 of 3 items passed, 775 s
+   PASS  power        4 of 4 items passed, 776 s
+   PASS  mutants      2 of 2 items passed, 836 s
+   PASS  ir           2 of 2 items passed, 873 s
+   PASS  rtl          7 of 7 items passed, 1286 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        1 of 1 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       18 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS fde_rx: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The outline goals of the RTL freeze were added to the configuration after
+this run. A run of the placement and goals checks alone passed the four
+outline goals, and failed only the throughput goal, which such a run does not
+measure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - signoff-1
+     - signoff-final
+   * - Setup WNS, func, SS
+     - +32.6 ps
+     - +42.2 ps
+   * - Hold WNS, func, FF
+     - +5.9 ps
+     - +7.0 ps
+   * - Static drop, worst rail
+     - 9.01% (63.1 mV)
+     - 2.33% (16.3 mV)
+   * - Power, workload at TT
+     - 63.4 mW
+     - 63.4 mW
+   * - Synthesized cells
+     - 58,606
+     - 58,606
+   * - Utilization with taps and macros
+     - 60.4%
+     - 60.2%
+   * - Line and branch coverage
+     - 99.9% and 97.7%
+     - 99.9% and 97.7%
+   * - Mutants caught, all and control
+     - 96.7% and 95%
+     - 100% and 95%
+
+The project's own checks ran on the same final layout (``make
+check-scan check-x check-clocks check-vt``) and passed, and each failed its
+bad input (``make checks-bad``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+     - Bound
+   * - Scan shift through every chain
+     - 8 chains (7 of 1,736 or 1,737 flops, 1 of 181), no mismatch
+     - every chain
+   * - Control outputs after reset, RTL and netlist
+     - none unknown
+     - none
+   * - clk_core skew and insertion, SS and FF
+     - 40.6 and 280.3 ps, 26.0 and 164.0 ps
+     - 80 and 350 ps
+   * - clk_half and clk_qtr insertion, SS
+     - 255.2 and 255.1 ps
+     - 420 ps
+   * - Edge alignment at crossing registers, SS and FF
+     - 30.4 ps, 14.0 ps
+     - 80 ps
+   * - SLVT share
+     - 0.0%
+     - 32%
+   * - Utilization at the start and of the final layout
+     - 53.15% and 60.2%
+     - 53% at the start
+
+``runs/clock_report.txt`` is the full clock and crossing report, with every
+multicycle into and out of a divided domain and its written reason.
+
+Not run
+~~~~~~~
+
+* The equivalence of the routed netlist against the RTL by the project's own
+  job. Sign-off's ``equiv`` and ``rtl`` compared it, and the job runs on the
+  placed netlist in CI.
+* The equivalence job on a broken netlist ends undecided after about
+  13 minutes, which counts as its failure, so it stays out of CI.
