@@ -26,10 +26,16 @@ odb::dbBox_create $pin $layer $x 0 [expr {$x + $width}] $height
 $pin setPlacementStatus FIRM
 
 # Cut chain 3 after its first flop
+# The scan input reaches the chain through its port buffer.
+set chain_net [[$block findBTerm "scan_in\[3\]"] getNet]
+foreach iterm [$chain_net getITerms] {
+  if {[[$iterm getMTerm] getName] eq "A"} { set chain_net [[[$iterm getInst] findITerm Y] getNet] }
+}
 set first ""
-foreach iterm [[[$block findBTerm "scan_in\[3\]"] getNet] getITerms] {
+foreach iterm [$chain_net getITerms] {
   if {[[$iterm getMTerm] getName] eq "SI"} { set first [$iterm getInst] }
 }
+if {$first eq ""} { error "no first flop on chain 3" }
 foreach iterm [[[$first findITerm QN] getNet] getITerms] {
   if {[[$iterm getMTerm] getName] eq "SI"} { $iterm disconnect }
 }
