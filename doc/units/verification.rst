@@ -422,10 +422,13 @@ the latency run also checks.
 Not covered
 ~~~~~~~~~~~
 
-* The bench sees only the ports. The assertions that the multicycle sources
-  hold still (the pilot holding register of finding R1 among them) and that
-  every estimate address is written once per frame belong inside the design,
-  and are not in this bench.
+* The bench sees only the ports. The one multicycle into a divided domain,
+  from the pilot holding register into clk_half (finding R1), is checked by
+  the assertion ``hold_still`` in the weight unit, which runs in every bench
+  run in both simulators. It failed every run of a copy of the RTL that loads
+  the holding register in every core cycle. The three multicycles out of
+  clk_half into the macros rest on their written reasons, and no assertion
+  checks that every estimate address is written once per frame.
 * The estimate error bound of finding R11 is a model check. The bench shows
   only that the design matches the model on the multipath case.
 * Scan shift and ``test_mode`` are held at 0.
