@@ -98,7 +98,7 @@ CTS_BUFFERS = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
 CTS_MAX_SKEW = 40
 
 # Timing repair behind the tree, in ps
-HOLD_MARGIN = 10
+HOLD_MARGIN = 20
 
 # Routing
 MIN_CLOCK_LAYER = M4
