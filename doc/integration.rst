@@ -90,15 +90,15 @@ Clocks
      - Notes
    * - ``clk_core``
      - 888.889 ps
-     - 280 ps, 164 ps
+     - 279 ps, 164 ps
      - The scan clock of 10 ns in shift mode
    * - ``clk_half``
      - 1777.778 ps
-     - 255 ps, 156 ps
+     - 256 ps, 157 ps
      - Made inside the block by a clock gate at the root of the clk_core tree
    * - ``clk_qtr``
      - 3555.556 ps
-     - 255 ps, 152 ps
+     - 256 ps, 153 ps
      - As clk_half
    * - ``clk_ring``
      - 10 ns
@@ -108,8 +108,8 @@ Clocks
 Insertion is the latest arrival at a register or macro clock pin, from the
 clock pin of the block, with the 5% late derate, on the extracted wires of
 the final layout (run ``signoff-final`` in ``runs/runs.rst``, clock report
-in ``runs/clock_report.txt``). Skew inside clk_core is 41 ps at SS and 26 ps
-at FF, and the divided clocks' edges lie within 31 ps of their clk_core
+in ``runs/clock_report.txt``). Skew inside clk_core is 40 ps at SS and 25 ps
+at FF, and the divided clocks' edges lie within 30 ps of their clk_core
 partners at every crossing register.
 
 Drive both clocks with sharp edges: the block's own tree was built for an
@@ -198,9 +198,9 @@ of the 3% limit is the top level's.
    * - Figure
      - Value
    * - Power of the workload run, TT
-     - 63.4 mW, 43.3 mW of it in the macros
+     - 63.6 mW, 43.3 mW of it in the macros
    * - Static drop inside the block, worst rail
-     - 2.33% (16.3 mV)
+     - 2.34% (16.4 mV)
    * - Macro power assumed
      - The Liberty power of each fakeram (about 3.2 mW in the workload) plus
        3 mW for each fakeram_256x64 and 2 mW for each other fakeram
@@ -216,5 +216,5 @@ The fakeram macros have a typical Liberty view only. Every path into or out
 of a macro is therefore an estimate at SS and FF, timed with the typical
 tables and a 10% derate of its own, and so is the macro power. The timing
 models carry these paths as they were timed. Hold inside the block is met
-with 7.0 ps to spare at FF (run ``signoff-final``), so time the block flat at
+with 13.5 ps to spare at FF (run ``signoff-final``), so time the block flat at
 your level, with its netlist and SPEF, before you sign off.

@@ -51,7 +51,7 @@ without taps and fill.
      - 1 track on 1 edge
      - 20 (M9.W.5)
      - 10,257 um2
-   * - ``signoff-final``
+   * - ``signoff-2``
      - GDS, whole sign-off, SIGNOFF PASS
      - +42.2 ps
      - 0
@@ -59,6 +59,14 @@ without taps and fill.
      - 1 track on 1 edge
      - 0
      - 10,257 um2
+   * - ``signoff-final``
+     - GDS, whole sign-off, SIGNOFF PASS
+     - +35.8 ps
+     - 0
+     - +13.5 ps
+     - 1 track on 1 edge
+     - 0
+     - 10,610 um2
 
 The overflow of 1 track is on the capacity that global routing keeps after
 holding back a quarter of each layer's tracks, and the router reports free
@@ -129,11 +137,11 @@ denser grid:
 M9 now runs at 2 um in pairs every 10 um, which keeps the feed points every
 20 um on each rail.
 
-signoff-final
--------------
+signoff-2
+---------
 
-The whole sign-off of the final layout at commit ``70e5d85``, both modes at
-SS, TT and FF, with ``--record``. Its figures are in ``runs/signoff.csv``::
+The whole sign-off of the layout of commit ``70e5d85``, both modes at SS, TT
+and FF, with ``--record``. It passed::
 
    PASS  lock         2 of 2 items passed, 0 s
    N/A   frozen       the configuration freezes nothing
@@ -174,42 +182,99 @@ SS, TT and FF, with ``--record``. Its figures are in ``runs/signoff.csv``::
 The outline goals of the RTL freeze were added to the configuration after
 this run. A run of the placement and goals checks alone passed the four
 outline goals, and failed only the throughput goal, which such a run does not
-measure.
+measure. Run ``signoff-final`` checked all of them.
+
+signoff-final
+-------------
+
+The same sources with the hold margin of repair raised from 10 to 20 ps
+(``HOLD_MARGIN``). Run ``signoff-2`` left 7.0 ps of hold at FF, and flat
+timing at the top level can read a block's hold a few ps worse than the block
+alone, so the margin was doubled while setup still had over 40 ps to spare.
+Hold at FF rose to 13.5 ps for 353 um2 of hold buffers, and setup at SS fell
+to 35.8 ps. This is the whole sign-off of the final layout at commit
+``acd835b``, both modes at SS, TT and FF, with ``--record``. Its figures are
+in ``runs/signoff.csv``::
+
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  lock         2 of 2 items passed, 0 s
+   N/A   frozen       the configuration freezes nothing
+   PASS  size         2 of 2 items passed, 22 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  placement    4 of 4 items passed, 30 s
+   PASS  structure    6 of 6 items passed, 38 s
+   PASS  grid         7 of 7 items passed, 52 s
+   PASS  design       14 of 14 items passed, 59 s
+   PASS  crossings    8 of 8 items passed, 107 s
+   PASS  equiv        6 of 6 items passed, 117 s
+   PASS  lvs          7 of 7 items passed, 194 s
+   PASS  bench        16 of 16 items passed, 258 s
+   PASS  parasitics   3 of 3 items passed, 296 s
+   PASS  electrical   13 of 13 items passed, 296 s
+   PASS  slack        36 of 36 items passed, 298 s
+   PASS  corners      11 of 11 items passed, 298 s
+   PASS  coverage     3 of 3 items passed, 359 s
+   PASS  macros       15 of 15 items passed, 546 s
+   PASS  power        4 of 4 items passed, 588 s
+   PASS  constrained  19 of 19 items passed, 732 s
+   PASS  clocks       22 of 22 items passed, 732 s
+   PASS  exceptions   3 of 3 items passed, 732 s
+   PASS  sdc          21 of 21 items passed, 732 s
+   PASS  routing      5 of 5 items passed, 778 s
+   PASS  gatesim      24 of 24 items passed, 807 s
+   PASS  drc          3 of 3 items passed, 830 s
+   PASS  ir           2 of 2 items passed, 849 s
+   PASS  mutants      2 of 2 items passed, 883 s
+   PASS  rtl          7 of 7 items passed, 1308 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        9 of 9 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       18 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS fde_rx: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
      - signoff-1
+     - signoff-2
      - signoff-final
    * - Setup WNS, func, SS
      - +32.6 ps
      - +42.2 ps
-   * - Hold WNS, func, FF
+     - +35.8 ps
+   * - Hold WNS, FF (func, shift)
      - +5.9 ps
-     - +7.0 ps
+     - +7.0 ps, +7.0 ps
+     - +15.0 ps, +13.5 ps
    * - Static drop, worst rail
      - 9.01% (63.1 mV)
      - 2.33% (16.3 mV)
+     - 2.34% (16.4 mV)
    * - Power, workload at TT
      - 63.4 mW
      - 63.4 mW
-   * - Synthesized cells
-     - 58,606
-     - 58,606
+     - 63.6 mW
+   * - Cell area
+     - 10,313 um2
+     - 10,257 um2
+     - 10,610 um2
    * - Utilization with taps and macros
      - 60.4%
      - 60.2%
+     - 61.7%
    * - Line and branch coverage
+     - 99.9% and 97.7%
      - 99.9% and 97.7%
      - 99.9% and 97.7%
    * - Mutants caught, all and control
      - 96.7% and 95%
      - 100% and 95%
+     - 100% and 95%
 
-The project's own checks ran on the same final layout (``make
-check-scan check-x check-clocks check-vt``) and passed, and each failed its
-bad input (``make checks-bad``):
+The project's own checks ran on the final layout of ``signoff-final``
+(``make check-scan check-x check-clocks check-vt``) and passed. Each failed its
+bad input (``make checks-bad``) on the layout of ``signoff-2``:
 
 .. list-table::
    :header-rows: 1
@@ -224,19 +289,19 @@ bad input (``make checks-bad``):
      - none unknown
      - none
    * - clk_core skew and insertion, SS and FF
-     - 40.6 and 280.3 ps, 26.0 and 164.0 ps
+     - 39.7 and 279.4 ps, 24.7 and 163.6 ps
      - 80 and 350 ps
    * - clk_half and clk_qtr insertion, SS
-     - 255.2 and 255.1 ps
+     - 255.6 and 256.0 ps
      - 420 ps
    * - Edge alignment at crossing registers, SS and FF
-     - 30.4 ps, 14.0 ps
+     - 29.3 ps, 13.9 ps
      - 80 ps
    * - SLVT share
      - 0.0%
      - 32%
    * - Utilization at the start and of the final layout
-     - 53.15% and 60.2%
+     - 53.15% and 61.7%
      - 53% at the start
 
 ``runs/clock_report.txt`` is the full clock and crossing report, with every

@@ -15,7 +15,7 @@ The picture is the routed layout of run `signoff-final`, drawn by
 
 ## Targets and results
 
-Figures come from run `signoff-final` (commit `70e5d85`, recorded in
+Figures come from run `signoff-final` (commit `acd835b`, recorded in
 [runs/runs.rst](runs/runs.rst) and `runs/signoff.csv`), unless the last column
 names another.
 
@@ -27,13 +27,13 @@ names another.
 | Last header symbol to new profile | 28 core cycles | 11 to 14 | bench `test=latency` |
 | Cells | about 50,000 | 58,606 synthesized | `signoff-final` |
 | Starting utilization | 53% | 53.15% | `make check-vt` |
-| Setup at SS, func, 5% OCV | 0 ps | +42.2 ps | `signoff-final` |
-| Hold at FF | 0 ps | +7.0 ps | `signoff-final` |
-| Skew in each domain, SS and FF | 80 ps | 40.6 ps (clk_core, SS) | `make check-clocks` |
-| Insertion, clk_core | 350 ps | 280.3 ps (SS) | `make check-clocks` |
-| Insertion, clk_half and clk_qtr | 420 ps | 255.2 ps (SS) | `make check-clocks` |
-| Edge alignment at crossing registers, SS and FF | 80 ps | 30.4 ps (SS), 14.0 ps (FF) | `make check-clocks` |
-| Static drop, each rail | 3% | 2.33% | `signoff-final` |
+| Setup at SS, func, 5% OCV | 0 ps | +35.8 ps | `signoff-final` |
+| Hold at FF, func and shift | 0 ps | +13.5 ps | `signoff-final` |
+| Skew in each domain, SS and FF | 80 ps | 39.7 ps (clk_core, SS) | `make check-clocks` |
+| Insertion, clk_core | 350 ps | 279.4 ps (SS) | `make check-clocks` |
+| Insertion, clk_half and clk_qtr | 420 ps | 256.0 ps (SS) | `make check-clocks` |
+| Edge alignment at crossing registers, SS and FF | 80 ps | 29.3 ps (SS), 13.9 ps (FF) | `make check-clocks` |
+| Static drop, each rail | 3% | 2.34% | `signoff-final` |
 | SLVT share | 32% | 0% | `make check-vt` |
 | Signal routing layers | M1 to M7 | M2 to M7 | `signoff-final` |
 | RTL line and branch coverage | 90% | 99.9% and 97.7% | `signoff-final` |
