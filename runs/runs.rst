@@ -67,6 +67,14 @@ without taps and fill.
      - 1 track on 1 edge
      - 0
      - 10,610 um2
+   * - ``clean-rebuild``
+     - ``make signoff`` from an empty build, SIGNOFF PASS
+     - +35.8 ps
+     - 0
+     - +13.5 ps
+     - 1 track on 1 edge
+     - 0
+     - 10,610 um2
 
 The overflow of 1 track is on the capacity that global routing keeps after
 holding back a quarter of each layer's tracks, and the router reports free
@@ -306,6 +314,22 @@ bad input (``make checks-bad``) on the layout of ``signoff-2``:
 
 ``runs/clock_report.txt`` is the full clock and crossing report, with every
 multicycle into and out of a divided domain and its written reason.
+
+clean-rebuild
+-------------
+
+``make signoff`` at commit ``13a200c`` with the build folder emptied first.
+It rebuilt every result from synthesis to GDS in about 3 minutes, and the
+whole sign-off and the project's own checks took about 22 minutes more. Every
+figure matched ``runs/signoff.csv``::
+
+   PASS  goals        9 of 9 items passed, 0 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS fde_rx: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   check_scan: pass, 8 chains shifted and compared
+   check_x: pass, no control output unknown after reset
+   check_clocks: pass
+   check_vt: pass
 
 Not run
 ~~~~~~~
