@@ -47,7 +47,8 @@ The checks named by a make target ran on the final layout of `signoff-final`.
 
 The RTL is frozen, with the outline above (specification, section RTL
 freeze). The whole sign-off passes on the final layout and nothing is
-pending (`signoff/pending` is absent). What stays open is listed in the
+pending (`signoff/pending` is absent). A clean rebuild with `make signoff`
+reproduced every recorded figure (run `clean-rebuild`). What stays open is listed in the
 specification's verification section under Not covered, and in the run
 records under Not run. Every macro figure is an estimate, because the
 fakeram macros have a typical timing view only.
