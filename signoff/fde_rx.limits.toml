@@ -94,3 +94,9 @@ load_ff = 10
 [[goal]]
 figure = "bench_symbols_per_cycle"
 min = 2.0
+
+# Outline fixed at RTL freeze: a 1.6:1 core at 53% starting utilization, with its ring margin
+[[goal]]
+figure = "die_area_um2"
+min = 23800.0
+max = 23807.0
