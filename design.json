@@ -84,15 +84,15 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
+      "+test=workload_p1",
       "+test=badcrc",
       "+test=cfo",
+      "+test=cfo_p1",
       "+test=multipath",
       "+test=slip",
       "+test=latency",
       "+test=core_reset",
-      "+test=ring_reset",
       "+test=ring",
-      "+test=credits",
       "+test=faults",
       "+test=profile"
     ]

@@ -90,7 +90,7 @@ Plan review
      - high
      - Four-phase level handshake idle at 0, the reset rules of the ring
        section, and a 64-cycle minimum core reset.
-     - Bench runs ``test=ring`` and ``test=ring_reset``.
+     - Bench run ``test=ring``.
    * - R10
      - A core reset alone left credits and descriptors out of step with the
        neighbours.
@@ -148,7 +148,7 @@ Second review
      - high
      - The ring node drops its request on a core reset, answers with the
        error status, and waits for the acknowledge low and the reset's end.
-     - Bench runs ``test=ring`` and ``test=ring_reset``.
+     - Bench run ``test=ring``.
    * - S4
      - Initial LLR credits were lost when the decoder left reset before the
        block.

@@ -263,6 +263,30 @@ core edge. Core logic sees the counter as ``half_phase`` (1 in the core cycle
 that ends with a clk_half edge) and ``qtr_phase`` (1 in the core cycle that
 ends with a clk_qtr edge). The synchronized core reset holds the counter at 0.
 
+The data at the ports does not depend on the divider count at which a stream
+starts. Only the cycle of each profile report moves with it. The reasons are
+these:
+
+* The weight unit samples ``pl_freq``, ``pl_ref`` and ``pl_blocks`` on every
+  clk_core edge, and takes the rotation phase of a pilot block in a clk_core
+  register at the block's first beat. Every pilot is therefore rotated by
+  the NCO phase of a fixed core cycle of its own block, whatever the count.
+* The holding register takes each pilot pair at the next clk_half edge, so
+  the half-rate pipeline of a pilot, and the end of its refresh, move by one
+  core cycle against the block with the low bit of the count. The end of a
+  refresh reaches the equalizer 221 core cycles (count 0 at line 0) or 222
+  (count 1) before the bank swap at the next data block, measured with a
+  probe in the RTL on the ``workload`` and ``cfo`` cases, so the swap falls
+  on the same block.
+* A header's ``prof_load`` comes 3 to 6 cycles after ``hdr_last`` (header
+  latency in the header and profile section), always before the first beat
+  of the next block reaches the phase loop.
+
+The reference model takes the divider count of its schedule's line 0 as an
+input and uses it only to place ``prof_load``. Its phase check and the bench
+runs of the cases in both clk_half phases show the same ``eqbin``, ``llr``
+and report streams.
+
 Crossings
 ---------
 

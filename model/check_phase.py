@@ -11,9 +11,6 @@ except ImportError:
     import gen_cases
     from phase_loop import PhaseLoop
 
-# cycles from hdr_last to prof_load that the header unit takes, by divider phase
-PROF_LOAD_DELAYS = (3, 4, 5, 6)
-
 
 class GatedPhaseLoop(PhaseLoop):
     """Phase loop that loads pl_freq only at clk_half edges, to show the check failing."""
@@ -32,7 +29,8 @@ class GatedPhaseLoop(PhaseLoop):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("cases", nargs="*", default=list(gen_cases.CASES))
+    parser.add_argument("cases", nargs="*", default=[name for name in gen_cases.CASES
+                                                     if "divider_phase" not in gen_cases.CASES[name]])
     parser.add_argument("--gated", action="store_true",
                         help="load pl_freq only at clk_half edges, which must fail")
     args = parser.parse_args()
@@ -40,8 +38,8 @@ def main():
     failed = False
     for name in args.cases:
         runs = []
-        for phase, delay in enumerate(PROF_LOAD_DELAYS):
-            options = {"prof_load_delay": delay}
+        for phase in range(4):
+            options = {"divider_phase": phase}
             if args.gated:
                 options["phase_loop"] = GatedPhaseLoop(phase & 1, cfg_pl=gen_cases.CFG_PL)
             _, result, _ = gen_cases.simulate(name, **options)

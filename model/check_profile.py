@@ -18,8 +18,8 @@ def main():
     args = parser.parse_args()
 
     options = {"prof_load_delay": 60} if args.late_load else {}
-    print(f"check_profile: workload case, prof_load {options.get('prof_load_delay', 6)} cycles "
-          f"after hdr_last", flush=True)
+    print(f"check_profile: workload case, prof_load "
+          f"{options.get('prof_load_delay', '3 to 6')} cycles after hdr_last", flush=True)
     scenario, result, _ = gen_cases.simulate("workload", **options)
     rows = gen_cases.grid_errors(scenario, result)
 

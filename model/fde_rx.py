@@ -26,10 +26,20 @@ FIRST_SOF_LINE = 1100
 # a block later, so no header may end inside this window after a pilot B.
 SUMMARY_WINDOW = 2 * BEATS
 
-# Cycles from hdr_last to prof_load. The RTL takes 3 to 6 by divider phase,
-# and any value that lands prof_load ahead of the next block's first beat
-# gives the same output, so the model uses the longest.
-PROF_LOAD_DELAY = 6
+# Divider count in the cycle of schedule line 0. The testbench starts line 0
+# in the cycle after a prof_phase cycle, where the count is 0, plus this value.
+DIVIDER_PHASE = 0
+
+
+def prof_load_delay(hdr_last_cycle, divider_phase):
+    """Cycles from hdr_last to prof_load, 3 to 6 by the divider count.
+
+    The first clk_qtr edge after cycle T ends the next cycle whose divider
+    count is 3, and prof_load is high two cycles after that cycle.
+    """
+    count = (hdr_last_cycle + divider_phase) % 4
+    wait = (2 - count) % 4 + 1
+    return wait + 2
 
 
 class Result:
@@ -51,13 +61,16 @@ class FdeRx:
     """
 
     def __init__(self, round_trip, frequency_path=None, phase_loop=None, demapper=None,
-                 header_profile=None, prof_load_delay=PROF_LOAD_DELAY):
+                 header_profile=None, divider_phase=DIVIDER_PHASE, prof_load_delay=None):
         self.round_trip = round_trip
         self.fp = frequency_path or FrequencyPath()
         self.pl = phase_loop or PhaseLoop()
         self.dm = demapper or Demapper()
         self.hp = header_profile or HeaderProfile()
-        self.prof_load_delay = prof_load_delay
+        if divider_phase not in range(4):
+            raise ValueError("divider phase outside 0 to 3")
+        self.divider_phase = divider_phase
+        self.fixed_load_delay = prof_load_delay
         self.pending_word = 0
 
     def end_cycle(self, blocks):
@@ -149,7 +162,8 @@ class FdeRx:
                     if decoded["report"] is not None:
                         result.prof.append(decoded["report"])
                     if decoded["prof_word"] is not None:
-                        at = cycle + self.prof_load_delay
+                        delay = self.fixed_load_delay or prof_load_delay(cycle, self.divider_phase)
+                        at = cycle + delay
                         prof_load_at[at] = 1
                         self.pending_word = decoded["prof_word"]
 

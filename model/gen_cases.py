@@ -69,6 +69,10 @@ CASES = {
         snr_db=38.0, cfo_hz=5e3, linewidth_hz=0.0, echoes=None),
 }
 
+# The same streams with line 0 in the other clk_half phase
+CASES["workload_p1"] = dict(CASES["workload"], divider_phase=1)
+CASES["cfo_p1"] = dict(CASES["cfo"], divider_phase=1)
+
 
 def profile_index(modulation):
     for index, word in enumerate(PROFILE_TABLE):
@@ -157,6 +161,7 @@ def receiver(round_trip, **model_options):
 
 def simulate(name, overrides=None, **model_options):
     round_trip = (overrides or {}).get("round_trip", CASES[name]["round_trip"])
+    model_options.setdefault("divider_phase", CASES[name].get("divider_phase", 0))
     rx = receiver(round_trip, **model_options)
     scenario = Scenario(name, overrides, latency=rx.fp.L_EQ)
     blocks = scenario.schedule()
@@ -219,7 +224,7 @@ def hex_lines(values, digits):
     return [HEADER_LINE] + [f"{value:0{digits}x}" for value in values]
 
 
-def write_case(scenario, result, folder):
+def write_case(scenario, result, folder, divider_phase=0):
     folder.mkdir(parents=True, exist_ok=True)
 
     # build the fbin schedule, idle where no block is
@@ -229,7 +234,7 @@ def write_case(scenario, result, folder):
             lines[start + beat] = word
     flags = FLAG_BACK_TO_BACK if scenario.back_to_back else 0
     params = [len(lines), scenario.round_trip, len(result.eqbin), len(result.tsym),
-              len(result.llr), len(result.prof), INITIAL_CREDITS, flags]
+              len(result.llr), len(result.prof), INITIAL_CREDITS, flags, divider_phase]
 
     files = {
         "params.hex": hex_lines(params, 8),
@@ -265,11 +270,12 @@ def main():
     for name in args.cases:
         began = time.time()
         print(f"gen_cases: {name}: simulating", flush=True)
-        scenario, result, _ = simulate(name)
-        params = write_case(scenario, result, pathlib.Path(args.out) / name)
+        scenario, result, rx = simulate(name)
+        params = write_case(scenario, result, pathlib.Path(args.out) / name, rx.divider_phase)
         rows, symbol_errors, mer = summary(scenario, result)
         print(f"gen_cases: {name}: {params[0]} cycles, R {params[1]}, {params[2]} eqbin, "
               f"{params[3]} tsym, {params[4]} llr words, {params[5]} reports, "
+              f"divider phase {params[8]}, "
               f"{time.time() - began:.1f} s", flush=True)
         for number, frame in enumerate(scenario.frames):
             if number == 0:

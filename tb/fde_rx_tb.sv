@@ -145,7 +145,7 @@ module fde_rx_tb;
 
   // case data
   string       test_name = "workload";
-  logic [31:0] params [8];
+  logic [31:0] params [9];
   logic [50:0] fbin_lines [MAX_LINES];
   logic [56:0] eq_expected [MAX_LINES];
   int          fbin_count = 0;
@@ -316,6 +316,8 @@ module fde_rx_tb;
     end
     if (params[1] + BEATS > ROUND_TRIP_MAX || params[1] == 0)
       note_error($sformatf("case %s: round trip %0d breaks the 1024-cycle bound", name, params[1]));
+    if (params[8] > 3)
+      note_error($sformatf("case %s: divider phase %0d outside 0 to 3", name, params[8]));
     foreach (fbin_lines[i]) fbin_lines[i] = '0;
     foreach (eq_expected[i]) eq_expected[i] = '0;
     $readmemh({dir, "fbin.hex"}, fbin_lines);
@@ -342,8 +344,8 @@ module fde_rx_tb;
       end
       $fclose(fd);
     end
-    progress($sformatf("case %s: %0d input cycles, %0d frames, round trip %0d, %0d eqbin beats, %0d tsym beats, %0d llr words, %0d reports, %0d credits, %0d register writes",
-                       name, fbin_count, frame_count, params[1], eq_count, params[3], params[4], params[5], params[6], ring_writes.size()));
+    progress($sformatf("case %s: %0d input cycles, %0d frames, round trip %0d, %0d eqbin beats, %0d tsym beats, %0d llr words, %0d reports, %0d credits, %0d register writes, divider phase %0d at line 0",
+                       name, fbin_count, frame_count, params[1], eq_count, params[3], params[4], params[5], params[6], ring_writes.size(), params[8]));
   endtask
 
   // find frame starts in the schedule
@@ -460,7 +462,7 @@ module fde_rx_tb;
   endtask
 
   // sustained symbols per cycle from the second frame on
-  task automatic report_throughput();
+  task automatic report_throughput(input bit figure);
     int first_block;
     int blocks;
     int window;
@@ -477,7 +479,7 @@ module fde_rx_tb;
                        blocks, 2 * BEATS * blocks, window, first_block));
     if (rate < 2.0)
       note_error($sformatf("throughput: %0.4f symbols per cycle, at least 2.0 expected", rate));
-    else if (errors == 0)
+    else if (errors == 0 && figure)
       $display("FIGURE symbols_per_cycle %0.4f", rate);
   endtask
 
@@ -538,8 +540,8 @@ module fde_rx_tb;
     end
   endtask
 
-  // The cases are generated with half_phase high in the odd cycles of the schedule, so line 0
-  // goes into the cycle after a prof_phase cycle, where the divider count is 0.
+  // Each case names the divider count of its line 0. The count is 0 in the cycle after a
+  // prof_phase cycle, so line 0 goes that many cycles later.
   task automatic start_replay(input int frames, input int delay);
     int start;
     limit_case(frames);
@@ -547,10 +549,10 @@ module fde_rx_tb;
     u_decoder.forbid = 0;
     u_prof.forbid = 0;
     @(negedge clk_core iff prof_phase === 1'b1);
-    start = cycle + 1 + delay;
+    start = cycle + 1 + params[8] + delay;
     play(0, play_limit, start);
-    progress($sformatf("replay: %0d input cycles from cycle %0d (%0d after prof_phase), %0d eqbin beats, %0d llr words, %0d reports expected",
-                       play_limit, start, 1 + delay, eq_count, u_decoder.expected_count, u_prof.expected_count));
+    progress($sformatf("replay: %0d input cycles from cycle %0d (%0d after prof_phase, divider count %0d at line 0), %0d eqbin beats, %0d llr words, %0d reports expected",
+                       play_limit, start, 1 + params[8] + delay, (params[8] + delay) % 4, eq_count, u_decoder.expected_count, u_prof.expected_count));
   endtask
 
   task automatic finish_replay();
@@ -643,8 +645,10 @@ module fde_rx_tb;
     run_case(name);
     check_case_status();
     measure_headers(frame_count, name);
+    if (name == "workload_p1")
+      report_throughput(0);
     if (name == "workload") begin
-      report_throughput();
+      report_throughput(1);
       if (errors + u_te.errors + u_decoder.errors + u_prof.errors == 0)
         $display("FIGURE cycles %0d", cycle);
     end
@@ -1888,7 +1892,7 @@ module fde_rx_tb;
     $display("[0] bench: test %s, core period %0.6f ns, ring period %0.3f ns",
              test_name, core_period_ns, ring_period_ns);
     case (test_name)
-      "workload", "badcrc", "cfo", "multipath":
+      "workload", "workload_p1", "badcrc", "cfo", "cfo_p1", "multipath":
         test_case(test_name);
       "slip": begin
         test_case(test_name);
@@ -1898,14 +1902,14 @@ module fde_rx_tb;
         test_latency();
       "core_reset":
         test_core_reset();
-      "ring_reset":
-        test_ring_reset();
-      "ring":
+      "ring": begin
         test_ring();
-      "credits":
-        test_credits();
-      "faults":
+        test_ring_reset();
+      end
+      "faults": begin
         test_faults();
+        test_credits();
+      end
       "profile":
         test_profile();
       default:

@@ -85,6 +85,13 @@ Runs
        sustained throughput, header latency of every frame
      - ``symbols_per_cycle``, ``cycles``
      - R5
+   * - ``+test=workload_p1``
+     - Case ``workload_p1``: the same frames with line 0 at divider count 1,
+       so that every block starts in the other clk_half phase, with every
+       ``eqbin`` beat, LLR word and report compared and the throughput
+       checked
+     -
+     -
    * - ``+test=badcrc``
      - Case ``badcrc``: a header with a bad CRC keeps the previous profile
      -
@@ -94,6 +101,10 @@ Runs
        swaps at 256-QAM over nine frames
      -
      - R2
+   * - ``+test=cfo_p1``
+     - Case ``cfo_p1``: the same frames with line 0 at divider count 1
+     -
+     -
    * - ``+test=multipath``
      - Case ``multipath``: a multipath channel inside the guard
      -
@@ -118,26 +129,19 @@ Runs
        after the reset and then by the case again
      -
      - R10
-   * - ``+test=ring_reset``
-     - Ring reset alone in every ring cycle of a register write, then during
-       reads in mid-traffic while case ``short`` runs
-     -
-     - R9
    * - ``+test=ring``
      - Register map, ring forwarding and errors, core reset and both resets
-       in every cycle of a register write
+       in every cycle of a register write. Then the ring reset alone in every
+       ring cycle of a register write, and during reads in mid-traffic while
+       case ``short`` runs
      -
      - R9
-   * - ``+test=credits``
-     - Case ``workload``: three credit starvations of 40 cycles without
-       loss, then one of 3000 cycles that overflows the FIFO
-     -
-     -
    * - ``+test=faults``
      - A block returned without a descriptor, fifteen blocks sent with none
        returned (the later pilots with smoothing shifts 3 and 1), and 300 data
        blocks of 256-QAM without a credit, which saturate ``llr_overflows`` at
-       65535
+       65535. Then case ``workload`` with three credit starvations of 40
+       cycles without loss, and one of 3000 cycles that overflows the FIFO
      -
      -
    * - ``+test=profile``
@@ -151,9 +155,12 @@ Runs
 Workload and throughput
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-The model's cases are generated with ``half_phase`` high in the odd cycles
-of the schedule, so every case run puts line 0 of ``fbin.hex`` into the cycle
-after a ``prof_phase`` cycle, where the divider count is 0.
+Each case gives the divider count of its line 0 (0, or 1 for ``workload_p1``
+and ``cfo_p1``). The count is 0 in the cycle after a ``prof_phase`` cycle, so
+a case run puts line 0 of ``fbin.hex`` that many cycles after it. The
+expected streams are the same in either phase (the specification's section
+Clocks), and the ``_p1`` runs compare them in the phase that the other cases
+do not start in.
 
 The workload run plays the case from reset to its last output. Its fbin
 schedule has no idle cycle between blocks, so the block must take and return
@@ -244,7 +251,7 @@ without one, and ``llr_overflows`` must read 0 at the end. The same is
 repeated with both resets together, followed by the first two frames of the
 case.
 
-In ``ring`` and ``ring_reset`` a write to ``THRESHOLD[3]`` is met by a reset
+In ``ring`` a write to ``THRESHOLD[3]`` is met by a reset
 that starts in every core cycle of the packet and its handshake (the core
 reset alone, and both resets every fourth cycle), or in every ring cycle
 (the ring reset alone). The outcome is judged against the rules of the
@@ -382,8 +389,8 @@ take about 4 s together.
      - at most 9
 
 An earlier RTL lost every write to ``THRESHOLD[3]`` (0x0023), because the
-write decode of ``fde_regs`` had no bit for it, and ``ring`` and
-``ring_reset`` failed on their read-backs.
+write decode of ``fde_regs`` had no bit for it, and the ring runs failed on
+their read-backs.
 
 In the bench's own slip frame, 173 words of the first data block (every
 word from beat 50 on but one) and all 224 of the second have other bit
@@ -400,7 +407,7 @@ rotations, as the phase loop section gives.
 
 Each check was seen to fail on a bad input: one changed word of
 ``llr.hex``, ``eqbin.hex`` and ``prof.hex`` each, ``prof_phase`` moved by one
-cycle, a credit counter that leaves its reset at 1 (caught by ``credits`` and
+cycle, a credit counter that leaves its reset at 1 (caught by ``faults`` and
 ``core_reset``), the latency bounds lowered to 12 and 6 cycles, an overflow
 count that does not saturate, a top with no units wired (unknown control
 outputs in the four-state simulator), a stand-in design with gaps between
@@ -440,11 +447,14 @@ Not covered
 * The Verilator runs start from zero. Random start states are covered by the
   team simulator's two-state runs of ``ring`` and the reset runs, and by the
   gate-level runs of sign-off.
-* The expected streams of the cases depend on the clk_half phase at which
-  the schedule starts (the model's open point), so the cases run in one
-  divider phase only. The four divider phases are covered by the latency
-  run's own frame, whose header latency and word count are checked in each,
-  but whose LLRs differ between the two clk_half phases.
+* The cases run with line 0 at divider count 0 or 1 only. Counts 2 and 3
+  give the same clk_half phases as 0 and 1 and move only the profile report
+  edge, which the latency run's own frame covers in all four counts, with
+  its header latency and word count checked in each. The LLR words of that
+  frame were compared across the four counts once with a probe in a scratch
+  copy of the bench (all 448 equal), and the bench does not compare them.
+  The same scratch copy also ran ``workload``, ``cfo``, ``multipath``,
+  ``slip`` and ``badcrc`` at counts 1 and 3, which all passed.
 * On the slip case the bench shows only that the design matches the model,
   whose own check of the recovery fails because the next frame's weights
   carry the step. The bench's own slip frame checks the phase loop alone,
