@@ -24,7 +24,7 @@ export SETUP_MARGIN MIN_ROUTING_LAYER MAX_ROUTING_LAYER PLACE_DENSITY CELL_PAD_S
 export NETLIST_REMOVE_CELLS NETLIST LIB_FILES_FF CTS_DIVIDER_GATE CTS_ROOT_BUFFER CTS_BUFFERS CTS_MAX_SKEW HOLD_MARGIN
 export MIN_CLOCK_LAYER GRT_ADJUSTMENT FILL_CELLS FINAL_REMOVE_CELLS PORT_BUFFER
 
-.PHONY: all synth floorplan place cts route final gds eco views signoff ci ci-flow signoff-function check check-bad flow-bad equivalence equivalence-bad early picture picture-final outline versions clean FORCE
+.PHONY: all synth floorplan place cts route final gds eco views signoff ci ci-flow signoff-function check check-bad flow-bad equivalence equivalence-bad early picture picture-final picture-units outline versions clean FORCE
 all: place
 FORCE:
 
@@ -221,6 +221,27 @@ $(VIEWS)/$(DESIGN)_%.sdc: $(VIEW_INPUTS)
 views: $(VIEWS)/$(DESIGN)_SS.lib $(VIEWS)/$(DESIGN)_FF.lib $(VIEWS)/$(DESIGN)_func.sdc $(VIEWS)/$(DESIGN)_shift.sdc
 	@ls -l $(VIEWS)
 
+# Worst paths of the final layout
+# The target times the final database as it stands and never rebuilds it, with the parasitics that the last
+# sign-off run extracted. Each corner has a session of its own, because with both corners loaded the port budgets
+# count from one reference register chosen for both corners.
+.PHONY: paths
+PATHS = build/paths
+PATHS_SPEF_DIR = build/signoff/$(DESIGN)/parasitics
+define paths_session
+	@echo "Timing the paths: $(1) at $(2)"
+	@INPUT_ODB=$(BUILD)/6_final.odb PATHS_DIR=$(PATHS) PATHS_MODE=$(1) PATHS_CORNER=$(2) PATHS_SPEF=$(PATHS_SPEF_DIR)/$(2).spef \
+	  FLOW_SDC=constraints/$(DESIGN)_$(1).sdc $(3) $(LAYOUT_RUN) -log $(PATHS)/$(1)_$(2).log scripts/report_paths.tcl > /dev/null \
+	  || { tail -20 $(PATHS)/$(1)_$(2).log; exit 1; }
+endef
+
+paths:
+	@mkdir -p $(PATHS)
+	$(call paths_session,func,SS,)
+	$(call paths_session,func,FF,LIB_FILES="$(LIB_FILES_FF)")
+	$(call paths_session,shift,FF,LIB_FILES="$(LIB_FILES_FF)")
+	@cat $(PATHS)/func_SS.txt $(PATHS)/func_FF.txt $(PATHS)/shift_FF.txt
+
 # Sign-off of the final layout
 # The project's checks run on the final database even when the sign-off command fails, and either failure fails
 # the target.
@@ -326,13 +347,26 @@ $(PICTURE): $(BUILD)/3_3_detail_place.odb scripts/layout_picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(PLACED_DEF) PICTURE=$@ openroad -no_init -no_splash -threads $(THREADS) -exit scripts/layout_picture.tcl \
 	  > $(LOGS)/picture.log 2>&1 || { tail -20 $(LOGS)/picture.log; exit 1; }
 
-# Picture of the routed layout, copied to doc/layout.png for the README
+# Pictures of the final layout
+# Both draw the final DEF as it stands and never rebuild it. The routed picture is copied to doc/layout.png and
+# the floorplan by unit to doc/floorplan.png. The viewer's highlights need its window, which runs offscreen.
+PICTURE_DIR = build/picture
 FINAL_PICTURE = $(REPORTS)/final.png
 picture-final: $(FINAL_PICTURE)
-$(FINAL_PICTURE): $(BUILD)/6_final.odb scripts/layout_picture.tcl
-	@mkdir -p $(dir $@)
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FINAL)/$(DESIGN).def PICTURE=$@ PICTURE_RESOLUTION=0.3 openroad -no_init -no_splash -threads $(THREADS) -exit scripts/layout_picture.tcl \
-	  > $(LOGS)/picture_final.log 2>&1 || { tail -20 $(LOGS)/picture_final.log; exit 1; }
+$(FINAL_PICTURE): $(FINAL)/$(DESIGN).def scripts/layout_picture.tcl
+	@mkdir -p $(dir $@) $(PICTURE_DIR)
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE=$@ PICTURE_RESOLUTION=0.5 openroad -no_init -no_splash -threads $(THREADS) -exit scripts/layout_picture.tcl \
+	  > $(PICTURE_DIR)/final.log 2>&1 || { tail -20 $(PICTURE_DIR)/final.log; exit 1; }
+
+UNITS_PICTURE = $(REPORTS)/units.png
+picture-units: $(UNITS_PICTURE)
+$(UNITS_PICTURE): $(FINAL)/$(DESIGN).def scripts/floorplan_picture.tcl
+	@mkdir -p $(dir $@) $(PICTURE_DIR)
+	@echo "Drawing the units of $<"
+	@QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE=$@ PICTURE_TABLE=$(PICTURE_DIR)/units.txt PICTURE_RESOLUTION=0.2 \
+	  openroad -no_init -no_splash -threads $(THREADS) -exit scripts/floorplan_picture.tcl > $(PICTURE_DIR)/units.log 2>&1 \
+	  || { tail -20 $(PICTURE_DIR)/units.log; exit 1; }
+	@cat $(PICTURE_DIR)/units.txt
 
 # Sign-off of the sources and the testbench
 signoff-function:

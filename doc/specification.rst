@@ -420,6 +420,212 @@ these cells even with a clock gate for each row.
      - 4 ring cycles
      - ring section
 
+Floorplan
+---------
+
+The core is a 1.6:1 rectangle with its long edge to the north, at the
+outline given under RTL freeze. The eight macros stand in one row along the
+south edge, from the west corner of the core: the SNR pair, the estimate pair
+and then the two pairs of weight banks. A fakeram has all its pins on one long
+edge, on M4. The west macro of each pair is therefore mirrored, so that both
+pin edges face the channel between them, and neighbouring pairs abut back to
+back. Every macro spans y = 1.1 to 43.1 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pair
+     - West macro, mirrored (x, um)
+     - Channel (x, um)
+     - East macro (x, um)
+   * - ``u_snr_even``, ``u_snr_odd``
+     - 1.1 to 17.8
+     - 17.8 to 28.6
+     - 28.6 to 45.3
+   * - ``u_est_even``, ``u_est_odd``
+     - 45.3 to 54.2
+     - 54.2 to 65.1
+     - 65.1 to 74.0
+   * - ``u_wgt_even_a``, ``u_wgt_even_b``
+     - 74.0 to 82.4
+     - 82.4 to 93.2
+     - 93.2 to 101.5
+   * - ``u_wgt_odd_a``, ``u_wgt_odd_b``
+     - 101.5 to 109.9
+     - 109.9 to 120.7
+     - 120.7 to 129.1
+
+The wide interfaces take the north edge from west to east in data-flow order.
+The south edge east of the macro row starts with the clock pins and then holds
+the profile report, the ring, and the resets, test and scan ports, which reach
+the south-east corner. Positions are measured from the west edge of the die.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - Edge
+     - x (um)
+   * - ``fbin``
+     - north
+     - 3.1 to 39.1
+   * - ``eqbin``
+     - north
+     - 41.1 to 82.1
+   * - ``tsym``
+     - north
+     - 84.1 to 125.1
+   * - ``llr``
+     - north
+     - 127.2 to 186.2
+   * - ``clk_core``
+     - south
+     - 131.1
+   * - ``prof_*``
+     - south
+     - 133.1 to 150.2
+   * - ``ring_*``
+     - south
+     - 151.2 to 168.3
+   * - resets, ``test_mode``, ``scan_*``
+     - south
+     - 169.4 to 188.5
+
+The floorplan fixes only the outline, the macros and the pins. The units are
+placed by timing-driven global placement without regions or guides, so each
+lands where its pins, its macros and the units it talks to pull it. The plan
+put the units along the data flow: the equalizer lanes in the north-west under
+``fbin`` and ``eqbin`` with the weight banks south of them, the weight unit
+between the estimate and SNR macros and the equalizer, the phase loop and the
+demapper in the north-east under ``tsym`` and ``llr``, the header and profile
+unit in the south-east near its report pins, and the ring node in the
+south-east corner. Note that the macro order puts the SNR and estimate macros,
+not the weight banks, under ``fbin`` and ``eqbin``. The weight banks lie under
+the east end of ``eqbin`` and under ``tsym``.
+
+.. figure:: floorplan.png
+   :width: 100%
+
+   The final layout of run ``clean-rebuild`` by unit, drawn by ``make
+   picture-units``.
+
+The table gives where the units landed in the final layout of run
+``clean-rebuild``, as ``make picture-units`` measures it. The centroid is
+weighted by cell area, and the ranges hold the middle 90% of a unit's cells in
+x and in y. Registers, clock gates and macros carry their unit in their names.
+Logic gates and the buffers added by repair have plain names, and each is
+counted with the unit of the cells it feeds, nearest first and by majority.
+Cells that drive a clock net are counted with the clock logic. The port
+buffers, the scan enable tree and 153 cells that feed no unit (1,156 cells,
+103 um2) are left out. With them the rows add up to the 10,610 um2 of cell
+area in the run table. The same script on the placed layout before the clock
+tree gives every centroid within 2 um of these.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Planned place
+     - Cells, area
+     - Centroid x, y (um)
+     - Middle 90% in x, in y (um)
+     - Where it landed
+   * - ``u_eq``
+     - north-west, under ``fbin`` and ``eqbin``
+     - 6,777, 932 um2
+     - 73.9, 58.7
+     - 38.4 to 94.9, 10.9 to 113.0
+     - Ports as planned, lanes in the centre between ``eqbin`` and the weight
+       banks
+   * - ``u_wu``
+     - between its macros and the equalizer
+     - 23,931, 3,243 um2
+     - 41.7, 70.3
+     - 6.8 to 84.3, 21.2 to 109.5
+     - The west of the die, from its macros to the north edge
+   * - ``u_pl``
+     - north-east, under ``tsym``
+     - 12,305, 1,639 um2
+     - 110.3, 92.4
+     - 82.9 to 135.5, 66.3 to 117.9
+     - As planned
+   * - ``u_dm``
+     - north-east, under ``llr``
+     - 20,407, 3,679 um2
+     - 166.3, 64.8
+     - 143.0 to 189.0, 7.7 to 114.3
+     - Under ``llr``, and down to the south edge
+   * - ``u_hp``
+     - south-east, near ``prof_*``
+     - 1,690, 246 um2
+     - 117.1, 41.6
+     - 98.9 to 135.9, 18.5 to 64.1
+     - South of the centre, 16 to 33 um west of its pins
+   * - ``u_ring``
+     - south-east corner
+     - 3,829, 613 um2
+     - 127.5, 40.0
+     - 110.8 to 141.7, 9.0 to 59.5
+     - Ring node near the south edge, register file beside ``u_hp``
+   * - ``u_clk``, ``u_rst`` and the clock tree
+     - divider gates at the root, near the die centre
+     - 822, 155 um2
+     - 136.9, 69.7
+     - 33.2 to 183.3, 13.4 to 113.3
+     - Each divider gate among its own registers
+
+The equalizer's port registers are where the plan put them. The ``fbin``
+registers are centred at 25.6, 117.3 and the ``eqbin`` registers at 62.2,
+103.9. The lanes, however, read the active weight bank in every core cycle,
+and the read data is registered beside each macro (at 84.5, 6.8 in the even
+channel and 111.6, 8.0 in the odd channel). Because the weight banks are the
+east half of the macro row, the lanes are pulled south-east, away from
+``fbin``. The even lane's registers are centred at 65.4, 78.8, and the odd
+lane's at 86.4, 38.9, in the channel of the even weight pair near the top of
+the macro row.
+
+The weight unit takes 31% of the cell area. It reads and writes its four
+macros at the west end of the row and takes the pilot bins from the ``fbin``
+port registers in the north-west corner, so it fills the west of the die from
+the macros to the north edge and wraps round the equalizer on the west. Its
+writes into the weight banks, once per half-rate cycle under a multicycle of
+2, pull less than the equalizer's reads in every core cycle, so the equalizer
+and not the weight unit sits next to the weight banks.
+
+The phase loop landed as planned, under ``tsym`` from the north edge down to
+the die centre. The demapper takes 35% of the cell area, mostly for the output
+FIFO (5,283 registers centred at 167.3, 77.9), which the plan did not count
+(see Sizes and margins). Its 3,679 um2 fill the 6,070 um2 of core east of
+x = 143 um at 61%, about the utilization of the whole final layout, so the
+demapper reaches from the ``llr`` pins to the south edge and takes the
+south-east corner that the plan gave to the header unit and the ring node.
+
+The header and profile unit is the smallest unit. Its report leaves through 18
+pins, but most of its nets go to other units. It reads the 16-word profile
+table and the SNR thresholds in the ring's register file, takes the header
+symbols from the phase loop and the SNR summary from the weight unit, and its
+profile word (registers centred at 126.5, 55.1) feeds the phase loop's gain
+and slicer and the demapper's scale. It lands among these partners at the east
+end of the macro row, 16 to 33 um west of the ``prof_*`` pins.
+
+Only 174 of the ring's 986 registers form the ring node (``u_ring.u_node``),
+which is centred at 136.5, 13.7, near the south edge and 15 to 32 um west of
+the ``ring_*`` pins. The other 720 are the register file (``u_ring.u_regs``),
+mostly the profile table and the SNR thresholds that the header unit reads.
+They sit beside the header unit at 124.5, 47.5, so the ring's centroid lies
+between the header unit and the ring pins and not in the corner.
+
+``clk_core`` enters on the south edge at x = 131.1 um, 2 um east of the
+macro row. The clock tree stage places both divider gates at the die centre
+(97.3, 61.2) before it builds the tree, but the tree builder treats them as
+clock gates inside the ``clk_core`` tree and moves each to the middle of the
+registers below it. The clk_half gate stands at 40.6, 65.7 in the weight unit,
+with its 2,611 registers centred at 40.5, 65.7. The clk_qtr gate stands at
+112.6, 36.6 beside the header unit, with its 193 registers centred at 112.1,
+37.7. The root of each divided branch is therefore near its own registers and
+not at the die centre. The skew and edge-alignment targets are met with the
+gates in these places (``make check-clocks`` in run ``clean-rebuild``).
+
 RTL freeze
 ----------
 

@@ -314,6 +314,7 @@ bad input (``make checks-bad``) on the layout of ``signoff-2``:
 
 ``runs/clock_report.txt`` is the full clock and crossing report, with every
 multicycle into and out of a divided domain and its written reason.
+``runs/paths.rst`` gives the worst paths of this layout and what limits each clock.
 
 clean-rebuild
 -------------
@@ -339,3 +340,82 @@ Not run
   placed netlist in CI.
 * The equivalence job on a broken netlist ends undecided after about
   13 minutes, which counts as its failure, so it stays out of CI.
+
+clock-report
+------------
+
+``make check-clocks`` on the final layout of ``clean-rebuild``, after the
+crossing list was changed to read the SRAM buses bit by bit. It wrote
+``runs/clock_report.txt``, which now gives each multicycle path once, with
+its commands, clocks, written reason, endpoint count and worst edge
+alignment at SS and FF.
+
+The list had read each macro bus (``addr_in``, ``wd_in`` and ``rd_out``) as
+one concatenation that matched no net, so every crossing through a macro's
+address, write data or read data was missing. Three of the four multicycle
+paths end on exactly those pins. The list now splits each bus into its bits,
+and each corner checks that every endpoint pin is on the same net in the
+database as in the netlist. For each multicycle path, the endpoint count and
+the number of launch registers agree with the timer's own paths for the
+same ``-from`` and ``-to``. For the holding register the timer also counts
+29 scan inputs, which the report leaves out because functional mode holds
+``scan_en`` at 0. Skew and insertion did not change::
+
+   RESULT corner SS alignment clk_half registers 603 worst_ps 36.8 over_limit 0
+   RESULT corner FF alignment clk_half registers 603 worst_ps 16.2 over_limit 0
+        -36.8  clk_half u_wu.stage_beat[1][5]$_DFF_P_ launches to u_wu.u_est_even.u_macro
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Before
+     - After
+   * - Crossing registers on clk_half and clk_qtr
+     - 147 and 119
+     - 603 and 119
+   * - Worst alignment at crossing registers, SS and FF
+     - 29.3 ps, 13.9 ps
+     - 36.8 ps, 16.2 ps
+
+The worst pair at SS is a half-rate read address into an estimate macro
+(``addr_in[5]``), which is single cycle and has no exception. The
+multicycle paths are within the limit of 80 ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Multicycle path
+     - Endpoints
+     - SS
+     - FF
+   * - Pilot holding register
+     - 108
+     - -20.7 ps
+     - +13.9 ps
+   * - Estimate writes
+     - 84
+     - -35.0 ps
+     - -13.8 ps
+   * - SNR history writes
+     - 144
+     - -33.5 ps
+     - -15.7 ps
+   * - Weight writes
+     - 160
+     - -27.8 ps
+     - -10.0 ps
+
+``make check-clocks-multicycle-bad`` puts three buffers in front of the
+clock pin of ``u_wu.u_bin_even.u_rom.cos[4]$_DFF_P_``, an endpoint of the
+holding register, and the check fails on that path at 266.1 ps (SS) and
+136.3 ps (FF). ``make check-clocks-bad`` still fails its own case.
+
+Not run
+~~~~~~~
+
+* A reason that does not name its ratio and a multicycle path with no
+  endpoint among the crossings were each seen to fail once, in an SS session
+  run by hand on a changed copy of the constraints. Neither has a make
+  target. Endpoint counts that differ between SS and FF were not provoked.
+* The whole ``make checks-bad`` was not run. Only its two clock cases ran.

@@ -7,16 +7,24 @@ set alignment_max $env(CLOCK_ALIGNMENT_MAX_PS)
 set insertion_max [dict create clk_core $env(CORE_INSERTION_MAX_PS) clk_half $env(DIVIDED_INSERTION_MAX_PS) \
   clk_qtr $env(DIVIDED_INSERTION_MAX_PS)]
 set findings 0
+set report_file [open $env(CLOCK_REPORT) w]
+
+# Print to the log and to this corner's part of the report
+proc report {line} {
+  puts $line
+  puts $::report_file $line
+  flush $::report_file
+}
 
 proc finding {message} {
   global findings
-  puts "FAIL: $message"
+  report "FAIL: $message"
   incr findings
 }
 
 proc stop {message} {
-  puts "FAIL: $message"
-  puts "RESULT corner $::corner cannot run"
+  report "FAIL: $message"
+  report "RESULT corner $::corner cannot run"
   exit 1
 }
 
@@ -40,7 +48,8 @@ set block [ord::get_db_block]
 
 # Delay one register's clock for the bad-input run
 if {[info exists env(CLOCK_DELAY_REGISTER)] && $env(CLOCK_DELAY_REGISTER) ne ""} {
-  set inst [$block findInst $env(CLOCK_DELAY_REGISTER)]
+  # The database keeps the DEF escapes in front of brackets.
+  set inst [$block findInst [string map {[ \\[ ] \\]} $env(CLOCK_DELAY_REGISTER)]]
   if {$inst eq "NULL"} { stop "no register $env(CLOCK_DELAY_REGISTER) to delay" }
   set master [[ord::get_db] findMaster HB4xp67_ASAP7_75t_R]
   set clock_term [$inst findITerm CLK]
@@ -56,7 +65,7 @@ if {[info exists env(CLOCK_DELAY_REGISTER)] && $env(CLOCK_DELAY_REGISTER) ne ""}
     [$buffer findITerm Y] connect $net
   }
   $clock_term connect $net
-  puts "delay: $env(CLOCK_DELAY_STAGES) HB4xp67 buffers put in front of the clock pin of $env(CLOCK_DELAY_REGISTER)"
+  report "delay: $env(CLOCK_DELAY_STAGES) HB4xp67 buffers put in front of the clock pin of $env(CLOCK_DELAY_REGISTER)"
 }
 
 read_sdc $env(FUNC_SDC)
@@ -66,18 +75,18 @@ set_propagated_clock [all_clocks]
 if {[info exists env(CLOCK_SPEF)] && $env(CLOCK_SPEF) ne ""} {
   if {![file exists $env(CLOCK_SPEF)]} { stop "no parasitics $env(CLOCK_SPEF)" }
   read_spef $env(CLOCK_SPEF)
-  puts "parasitics: $env(CLOCK_SPEF)"
+  report "parasitics: $env(CLOCK_SPEF)"
 } else {
   source $platform/setRC.tcl
   # Estimate clock wires on M5, as the layout flow does.
   set_wire_rc -clock -layer M5
   estimate_parasitics -placement
-  puts "parasitics: estimated from placement, no SPEF given"
+  report "parasitics: estimated from placement, no SPEF given"
 }
 
 # Check that a tree is built
 set root_sinks [llength [[$block findNet clk_core] getITerms]]
-puts "clk_core port net: $root_sinks instance pins"
+report "clk_core port net: $root_sinks instance pins"
 if {$root_sinks > 64} { finding "clk_core has no clock tree: its port net reaches $root_sinks pins directly" }
 
 # Collect clock pin arrivals by domain
@@ -102,7 +111,7 @@ proc arrival {name} {
   return $value
 }
 
-puts [format "%-9s %7s %10s %10s %10s %10s %10s" Clock Sinks "Min ps" "Max ps" "Skew ps" "Limit" "Insertion"]
+report [format "%-9s %7s %10s %10s %10s %10s %10s" Clock Sinks "Min ps" "Max ps" "Skew ps" "Limit" "Insertion"]
 foreach clock {clk_core clk_half clk_qtr clk_ring} {
   if {[llength $sinks($clock)] == 0} { stop "no registers on $clock" }
   set low ""
@@ -119,8 +128,8 @@ foreach clock {clk_core clk_half clk_qtr clk_ring} {
   set flop_times [lsort -real $flop_times]
   set flop_skew [expr {[lindex $flop_times end] - [lindex $flop_times 0]}]
   set limit [expr {[dict exists $insertion_max $clock] ? [dict get $insertion_max $clock] : "-"}]
-  puts [format "%-9s %7d %10.1f %10.1f %10.1f %10s %10s" $clock [llength $sinks($clock)] $low $high $skew $skew_max $limit]
-  puts "RESULT corner $corner clock $clock sinks [llength $sinks($clock)] skew_ps [format %.1f $skew] insertion_ps [format %.1f $high] flop_skew_ps [format %.1f $flop_skew]"
+  report [format "%-9s %7d %10.1f %10.1f %10.1f %10s %10s" $clock [llength $sinks($clock)] $low $high $skew $skew_max $limit]
+  report "RESULT corner $corner clock $clock sinks [llength $sinks($clock)] skew_ps [format %.1f $skew] insertion_ps [format %.1f $high] flop_skew_ps [format %.1f $flop_skew]"
   if {$skew > $skew_max} {
     finding "$clock skew [format %.1f $skew] ps at $corner is over $skew_max ps (earliest $earliest($clock), latest $latest($clock))"
   }
@@ -132,13 +141,17 @@ foreach clock {clk_core clk_half clk_qtr clk_ring} {
 # Compare each crossing register's clock edge with the clk_core registers it exchanges data with
 set pairs [open $env(CLOCK_CROSSINGS)]
 set header [gets $pairs]
-if {$header ne "register\tclock\tdirection\tpartner\tpartner_clock\tregister_pin\tpartner_pin"} {
+set columns {register clock direction partner partner_clock register_pin partner_pin endpoint endpoint_net}
+if {$header ne [join $columns "\t"]} {
   stop "unreadable crossing list $env(CLOCK_CROSSINGS)"
 }
 set worst [dict create]
-set count 0
+set crossings {}
+set endpoint_nets [dict create]
 while {[gets $pairs line] >= 0} {
-  lassign [split $line "\t"] register clock direction partner partner_clock register_pin partner_pin
+  set fields [split $line "\t"]
+  if {[llength $fields] != [llength $columns]} { stop "unreadable line in $env(CLOCK_CROSSINGS): $line" }
+  lassign $fields register clock direction partner partner_clock register_pin partner_pin endpoint endpoint_net
   set register_name "$register/$register_pin"
   set partner_name "$partner/$partner_pin"
   foreach name [list $register_name $partner_name] {
@@ -148,10 +161,25 @@ while {[gets $pairs line] >= 0} {
   if {![dict exists $worst $register] || abs($offset) > abs([lindex [dict get $worst $register] 0])} {
     dict set worst $register [list $offset $clock $partner $direction]
   }
-  incr count
+  if {$direction eq "captures from"} {
+    lappend crossings [list $partner $partner_clock $register $clock $endpoint $offset]
+  } else {
+    lappend crossings [list $register $clock $partner $partner_clock $endpoint $offset]
+  }
+  dict set endpoint_nets $endpoint $endpoint_net
 }
 close $pairs
-if {$count == 0} { stop "no crossing pairs in $env(CLOCK_CROSSINGS)" }
+if {[llength $crossings] == 0} { stop "no crossing pairs in $env(CLOCK_CROSSINGS)" }
+
+# Check that each endpoint pin of the list carries the net that the netlist gave it
+# Macro buses are split into bits by the list's writer, so a wrong bit order shows here.
+dict for {endpoint net} $endpoint_nets {
+  set pin [get_pins -quiet $endpoint]
+  if {[llength $pin] != 1} { stop "crossing endpoint $endpoint is no pin of this database" }
+  set found [get_full_name [get_nets -of_objects $pin]]
+  if {$found ne $net} { stop "crossing endpoint $endpoint is on net $found in the database and $net in the netlist" }
+}
+puts "crossings: [llength $crossings] launch and capture pairs at [dict size $endpoint_nets] endpoints"
 
 set ranked [lsort -real -decreasing -index 1 [lmap {register entry} $worst { list $register [expr {abs([lindex $entry 0])}] }]]
 foreach clock {clk_half clk_qtr} {
@@ -166,19 +194,19 @@ foreach clock {clk_half clk_qtr} {
     if {$size > $largest} { set largest $size }
     if {$size > $alignment_max} { incr over }
   }
-  puts "RESULT corner $corner alignment $clock registers $registers worst_ps [format %.1f $largest] over_limit $over"
+  report "RESULT corner $corner alignment $clock registers $registers worst_ps [format %.1f $largest] over_limit $over"
 }
-puts "Worst crossing registers (offset of the divided clock edge from the clk_core partner's, ps):"
+report "Worst crossing registers (offset of the divided clock edge from the clk_core partner's, ps):"
 foreach item [lrange $ranked 0 9] {
   lassign $item register size
   lassign [dict get $worst $register] offset clock partner direction
-  puts [format "  %8.1f  %-8s %s %s %s" $offset $clock $register $direction $partner]
+  report [format "  %8.1f  %-8s %s %s %s" $offset $clock $register $direction $partner]
 }
 set shown 0
 set delayed [expr {[info exists env(CLOCK_DELAY_REGISTER)] ? $env(CLOCK_DELAY_REGISTER) : ""}]
 if {$delayed ne ""} {
   lassign [dict get $worst $delayed] offset clock partner direction
-  puts "delay: $delayed $direction $partner with its edge [format %.1f $offset] ps apart"
+  report "delay: $delayed $direction $partner with its edge [format %.1f $offset] ps apart"
 }
 foreach item $ranked {
   lassign $item register size
@@ -191,10 +219,9 @@ foreach item $ranked {
     incr findings
   }
 }
-if {$shown > 20} { puts "FAIL: [expr {$shown - 20}] more crossing registers over $alignment_max ps" }
+if {$shown > 20} { report "FAIL: [expr {$shown - 20}] more crossing registers over $alignment_max ps" }
 
-# List the multicycle paths with their reasons
-# Each exception is printed with the comment block above it and the clocks that its objects resolve to.
+# Find the clocks of an exception's objects
 proc object_clocks {objects} {
   set clocks {}
   foreach object $objects {
@@ -214,9 +241,31 @@ proc object_clocks {objects} {
   return $clocks
 }
 
+# Sort an exception's objects into names of clocks, cells, pins and the cells of those pins
+proc object_names {objects} {
+  set names [dict create clock {} cell {} pin {} pin_cell {}]
+  foreach object $objects {
+    if {[string match *_p_Clock $object]} {
+      dict lappend names clock [get_full_name $object]
+    } elseif {[string match *_p_Pin $object]} {
+      dict lappend names pin [get_full_name $object]
+      dict lappend names pin_cell [get_full_name [get_cells -of_objects $object]]
+    } else {
+      dict lappend names cell [get_full_name $object]
+    }
+  }
+  dict for {kind list} $names { dict set names $kind [lsort -unique $list] }
+  return $names
+}
+
+proc member {list item} { expr {[lsearch -exact -sorted $list $item] >= 0} }
+
+# Gather the multicycle paths
+# A setup and a hold command under one comment and between the same objects make one exception.
 set sdc_lines [split [read [open $env(FUNC_SDC)]] "\n"]
 set comment {}
-set exceptions 0
+set exceptions [dict create]
+set definitions [dict create]
 namespace eval sdc_objects {}
 foreach line $sdc_lines {
   set text [string trim $line]
@@ -227,29 +276,108 @@ foreach line $sdc_lines {
   if {$text eq ""} { set comment {}; continue }
   if {[regexp {^set (\w+) (\[get_(cells|pins|clocks|ports) .*\])$} $text -> variable expression]} {
     set sdc_objects::$variable [subst $expression]
+    dict set definitions $variable $expression
   }
   if {![string match "set_multicycle_path*" $text]} continue
-  incr exceptions
-  set words [regsub -all {\$(\w+)} $text {$sdc_objects::\1}]
   set from {}
   set to {}
-  regexp {\-from (\S+|\[[^]]*\])} $words -> from
-  regexp {\-to (\S+|\[[^]]*\])} $words -> to
-  set from_clocks [expr {$from eq "" ? "-" : [object_clocks [subst $from]]}]
-  set to_clocks [expr {$to eq "" ? "-" : [object_clocks [subst $to]]}]
-  set reason [join $comment " "]
-  set into [expr {[lsearch -regexp $to_clocks {clk_(half|qtr)}] >= 0 ? "into a divided domain" : "out of a divided domain"}]
-  puts "MCP $text"
-  puts "    from $from_clocks to $to_clocks, $into"
-  puts "    reason: $reason"
-  if {[llength $comment] < 2} { finding "multicycle path without a written reason: $text" }
-  if {![regexp -nocase {ratio|[0-9]:[0-9]|two core periods} $reason]} {
-    finding "the reason of '$text' does not tie it to the clock ratio"
-  }
-  if {$from_clocks eq "" || $to_clocks eq ""} { finding "'$text' matches no clocked object" }
+  regexp {\-from (\S+|\[[^]]*\])} $text -> from
+  regexp {\-to (\S+|\[[^]]*\])} $text -> to
+  set key [list $comment $from $to]
+  dict lappend exceptions $key $text
 }
-if {$exceptions == 0} { finding "no multicycle path found in $env(FUNC_SDC)" }
-puts "RESULT corner $corner multicycle_paths $exceptions"
+if {[dict size $exceptions] == 0} { finding "no multicycle path found in $env(FUNC_SDC)" }
 
-puts "RESULT corner $corner findings $findings"
+# Judge each multicycle path by its reason and by the edge alignment at its endpoints
+set listing [open $env(CLOCK_EXCEPTIONS) w]
+set number 0
+dict for {key commands} $exceptions {
+  lassign $key comment from to
+  incr number
+  set title [lindex $comment 0]
+  set reason [join [lrange $comment 1 end] " "]
+  set name [expr {$title eq "" ? [lindex $commands 0] : $title}]
+
+  # Resolve the objects
+  set from_objects [expr {$from eq "" ? {} : [subst [regsub -all {\$(\w+)} $from {$sdc_objects::\1}]]}]
+  set to_objects [expr {$to eq "" ? {} : [subst [regsub -all {\$(\w+)} $to {$sdc_objects::\1}]]}]
+  set from_clocks [expr {$from eq "" ? "-" : [object_clocks $from_objects]}]
+  set to_clocks [expr {$to eq "" ? "-" : [object_clocks $to_objects]}]
+  if {$from_clocks eq "" || $to_clocks eq ""} { finding "'$name' matches no clocked object" }
+  set into "out of a divided domain"
+  if {[lsearch -regexp $to_clocks {clk_(half|qtr)}] >= 0} { set into "into a divided domain" }
+
+  # Check the written reason against the ratio of the clocks it joins
+  set periods {}
+  foreach clock [concat $from_clocks $to_clocks] {
+    if {$clock ne "-"} { lappend periods [get_property [get_clocks $clock] period] }
+  }
+  set ratio "-"
+  if {[llength $periods] > 0} {
+    set periods [lsort -real $periods]
+    set ratio "[expr {round([lindex $periods end] / [lindex $periods 0])}]:1"
+  }
+  if {[llength $comment] < 2} { finding "multicycle path without a written reason: [lindex $commands 0]" }
+  if {$ratio ne "-" && [string first $ratio $reason] < 0} {
+    finding "the reason of '$name' does not name its clock ratio $ratio"
+  }
+
+  # Match the crossing pairs that start at the -from objects and end at the -to objects
+  set from_names [object_names $from_objects]
+  set to_names [object_names $to_objects]
+  set from_clock [dict get $from_names clock]
+  set from_cell [lsort -unique [concat [dict get $from_names cell] [dict get $from_names pin_cell]]]
+  set to_clock [dict get $to_names clock]
+  set to_cell [dict get $to_names cell]
+  set to_pin [dict get $to_names pin]
+  set endpoints [dict create]
+  set launches [dict create]
+  set worst_pair {}
+  foreach pair $crossings {
+    lassign $pair launch launch_clock capture capture_clock endpoint offset
+    if {$from ne "" && ![member $from_cell $launch] && ![member $from_clock $launch_clock]} continue
+    if {$to ne "" && ![member $to_pin $endpoint] && ![member $to_cell $capture] && \
+        ![member $to_clock $capture_clock]} continue
+    dict set endpoints $endpoint 1
+    dict set launches $launch 1
+    if {$worst_pair eq "" || abs($offset) > abs([lindex $worst_pair 0])} {
+      set worst_pair [list $offset $launch $endpoint]
+    }
+  }
+  lassign $worst_pair offset launch endpoint
+  set named [expr {[llength $to_pin] > 0 ? [llength $to_pin] : "-"}]
+  if {$worst_pair eq ""} {
+    finding "'$name' has no endpoint among the crossing pairs, so its edge alignment cannot be measured"
+    set offset "-"
+    set launch "-"
+    set endpoint "-"
+  } else {
+    set offset [format %.1f $offset]
+    if {abs($offset) > $alignment_max} {
+      finding "multicycle path '$name' at $corner has its edges $offset ps apart, over $alignment_max ps\
+        ($launch to $endpoint)"
+    }
+  }
+  puts "RESULT corner $corner multicycle $number endpoints [dict size $endpoints] worst_ps $offset"
+
+  # Write the entry for the report
+  puts $listing [join [list exception $number $name [join $from_clocks] [join $to_clocks] $into $ratio \
+    [dict size $endpoints] $named [dict size $launches] $offset $launch $endpoint] "\t"]
+  puts $listing "reason\t$number\t$reason"
+  foreach command $commands {
+    puts $listing "command\t$number\t$command"
+  }
+  set listed {}
+  foreach variable [regexp -all -inline {\$\w+} "$from $to"] {
+    set variable [string range $variable 1 end]
+    if {[dict exists $definitions $variable] && [lsearch -exact $listed $variable] < 0} {
+      puts $listing "object\t$number\t$variable\t[dict get $definitions $variable]"
+      lappend listed $variable
+    }
+  }
+}
+close $listing
+report "RESULT corner $corner multicycle_paths $number"
+
+report "RESULT corner $corner findings $findings"
 exit [expr {$findings ? 1 : 0}]

@@ -18,10 +18,11 @@ CTS_SPEF_FF ?=
 VT_DEF ?= $(or $(call latest_view,def),$(CHECK_BUILD)/3_3_detail_place.def)
 VT_START_NETLIST ?= $(CHECK_BUILD)/synth/fde_rx.v
 
-.PHONY: checks checks-bad check-scan check-scan-bad check-x check-x-bad check-clocks check-clocks-bad check-vt check-vt-bad
+.PHONY: checks checks-bad check-scan check-scan-bad check-x check-x-bad check-clocks check-clocks-bad check-clocks-multicycle-bad check-vt \
+  check-vt-bad
 
 checks: check-scan check-x check-clocks check-vt
-checks-bad: check-scan-bad check-x-bad check-clocks-bad check-vt-bad
+checks-bad: check-scan-bad check-x-bad check-clocks-bad check-clocks-multicycle-bad check-vt-bad
 
 # Expect a check to fail: log, command; the case folder's expected.txt lists lines that its output must hold
 define expect_failure
@@ -62,6 +63,12 @@ check-clocks-bad:
 	$(call expect_failure,$(CHECKS_DIR)/clocks_bad.log,scripts/check_clocks.sh --def $(CTS_DEF) \
 	  --netlist $(CTS_NETLIST) $(cts_spef) --work $(CHECKS_DIR)/clocks_bad \
 	  --delay $(CHECK_CASES)/check_clocks/delay_register.txt,$(CHECK_CASES)/check_clocks)
+
+# The report must also fail when the clock of one endpoint of a multicycle path comes late.
+check-clocks-multicycle-bad:
+	$(call expect_failure,$(CHECKS_DIR)/clocks_multicycle_bad.log,scripts/check_clocks.sh --def $(CTS_DEF) \
+	  --netlist $(CTS_NETLIST) $(cts_spef) --work $(CHECKS_DIR)/clocks_multicycle_bad \
+	  --delay $(CHECK_CASES)/check_clocks_multicycle/delay_register.txt,$(CHECK_CASES)/check_clocks_multicycle)
 
 # Threshold mix and utilization
 check-vt:

@@ -28,6 +28,24 @@ except OSError as error:
     fail("cannot read the netlist: %s" % error)
 
 
+def bus_bits(pin, value):
+    """Split a concatenation such as {a, b, c} into bit pins, the first net on the highest bit."""
+    if not value.startswith("{"):
+        return [(pin, value)]
+    nets = [net.strip() for net in value.strip("{}").split(",")]
+    if not all(re.fullmatch(r"[^\s{},]+", net) for net in nets):
+        fail("unreadable bus %s: %s" % (pin, " ".join(value.split())))
+    return [("%s[%d]" % (pin, len(nets) - 1 - index), net) for index, net in enumerate(nets)]
+
+
+# Give each macro output bit its driver
+# The reader keeps a macro bus as one concatenation, which matches no net, so the read data would have no driver.
+for name, (master, pins, _, _) in netlist.instances.items():
+    if master.startswith("fakeram"):
+        for bit, net in bus_bits("rd_out", pins.get("rd_out", "")):
+            netlist.drivers[net] = (name, bit)
+
+
 def clock_pin(master):
     if master.startswith(("SDFH", "DFF")):
         return "CLK"
@@ -77,10 +95,14 @@ if counts["clk_half"] == 0 or counts["clk_qtr"] == 0:
 
 
 def data_pins(master, pins):
-    """Functional data inputs: scan inputs are left out, since functional mode holds scan_en at 0."""
+    """Functional data inputs by pin: scan inputs are left out, since functional mode holds scan_en at 0."""
     if master.startswith("fakeram"):
-        return [net for pin, net in pins.items() if pin != "clk" and net]
-    return [pins[pin] for pin in ("D",) if pins.get(pin)]
+        bits = []
+        for pin, value in pins.items():
+            if pin not in ("clk", "rd_out") and value:
+                bits += bus_bits(pin, value)
+        return bits
+    return [(pin, pins[pin]) for pin in ("D",) if pins.get(pin)]
 
 
 def source_registers(net, wanted, memo):
@@ -106,29 +128,35 @@ def source_registers(net, wanted, memo):
 
 
 # Find core registers behind each divided register, and divided registers behind each core register
+# Each pair is kept with the data pin that captures it, so that exceptions can be matched by their endpoints.
 core_memo = {}
 divided_memo = {}
 pairs = set()
 for name, clock in domain.items():
     master, pins, _, _ = netlist.instances[name]
     if clock in ("clk_half", "clk_qtr"):
-        for net in data_pins(master, pins):
+        for pin, net in data_pins(master, pins):
             for partner in source_registers(net, {"clk_core"}, core_memo):
-                pairs.add((name, "captures from", partner))
+                pairs.add((name, "captures from", partner, "%s/%s" % (name, pin), net))
     elif clock == "clk_core":
-        for net in data_pins(master, pins):
+        for pin, net in data_pins(master, pins):
             for source in source_registers(net, {"clk_half", "clk_qtr"}, divided_memo):
-                pairs.add((source, "launches to", name))
+                pairs.add((source, "launches to", name, "%s/%s" % (name, pin), net))
 
+# Write the pairs
 with open(args.out, "w") as handle:
-    handle.write("register\tclock\tdirection\tpartner\tpartner_clock\tregister_pin\tpartner_pin\n")
-    for register, direction, partner in sorted(pairs):
-        handle.write("%s\t%s\t%s\t%s\t%s\t%s\t%s\n" % (
+    handle.write("\t".join(["register", "clock", "direction", "partner", "partner_clock", "register_pin", "partner_pin",
+                             "endpoint", "endpoint_net"]) + "\n")
+    for register, direction, partner, endpoint, net in sorted(pairs):
+        handle.write("\t".join([
             register, domain[register], direction, partner, domain[partner],
-            clock_pin(netlist.instances[register][0]), clock_pin(netlist.instances[partner][0])))
+            clock_pin(netlist.instances[register][0]), clock_pin(netlist.instances[partner][0]),
+            endpoint, net.lstrip("\\")]) + "\n")
 crossing = {pair[0] for pair in pairs}
-print("crossing registers: %d (clk_half %d, clk_qtr %d), %d pairs with clk_core registers, written to %s" % (
-    len(crossing), sum(domain[name] == "clk_half" for name in crossing),
-    sum(domain[name] == "clk_qtr" for name in crossing), len(pairs), args.out))
+print("crossing registers: %d (clk_half %d, clk_qtr %d), %d pairs with clk_core registers at %d endpoints, "
+      "written to %s" % (
+          len(crossing), sum(domain[name] == "clk_half" for name in crossing),
+          sum(domain[name] == "clk_qtr" for name in crossing), len({pair[:3] for pair in pairs}),
+          len({pair[3] for pair in pairs}), args.out))
 if not pairs:
     fail("no crossing between clk_core and the divided clocks")

@@ -8,10 +8,13 @@ that return from the inverse transform, and turns every data symbol into
 is built flat in ASAP7 with eight SRAM macros and on-block 2:1 and 4:1
 divided clocks, on a 194.6 um by 122.3 um die.
 
-![Routed layout](doc/layout.png)
+<img src="doc/floorplan.png" alt="Floorplan with each unit in its own colour" width="560"> <img src="doc/layout.png" alt="Routed layout" width="270">
 
-The picture is the routed layout of run `signoff-final`, drawn by
-`make picture-final` and copied to `doc/layout.png`.
+The floorplan on the left shows each unit's cells in its own colour, with the
+macros, the divider gates and the north pin groups marked (specification,
+section Floorplan). The small picture is the routed layout. Both are drawn
+from the final layout of run `clean-rebuild` by `make picture-units` and
+`make picture-final` and copied to `doc/`.
 
 ## Targets and results
 
@@ -32,7 +35,7 @@ names another.
 | Skew in each domain, SS and FF | 80 ps | 39.7 ps (clk_core, SS) | `make check-clocks` |
 | Insertion, clk_core | 350 ps | 279.4 ps (SS) | `make check-clocks` |
 | Insertion, clk_half and clk_qtr | 420 ps | 256.0 ps (SS) | `make check-clocks` |
-| Edge alignment at crossing registers, SS and FF | 80 ps | 29.3 ps (SS), 13.9 ps (FF) | `make check-clocks` |
+| Edge alignment at crossing registers, SS and FF | 80 ps | 36.8 ps (SS), 16.2 ps (FF) | `make check-clocks` on the `clean-rebuild` layout |
 | Static drop, each rail | 3% | 2.34% | `signoff-final` |
 | SLVT share | 32% | 0% | `make check-vt` |
 | Signal routing layers | M1 to M7 | M2 to M7 | `signoff-final` |
