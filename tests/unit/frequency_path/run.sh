@@ -20,7 +20,7 @@ unit_sim=${TEAM_SIM_UNIT:-tools/sim_unit.sh}
 failed=0
 for name in "${cases[@]}"; do
   echo "unit_frequency_path: four-state run of $name"
-  if "$unit_sim" "$files" "$top" "$build/poppy" -Irtl \
+  if "$unit_sim" "$files" "$top" "$build/four_state" x -Irtl \
       "+case=$case_root/$name" > "$build/$name.log" 2>&1; then
     grep -E "^(frame_snr|frequency path):" "$build/$name.log"
   else
@@ -32,8 +32,8 @@ done
 # start each unit from a random two-state register and memory state
 for module in fde_eq fde_wu; do
   echo "unit_frequency_path: random start of $module"
-  if "$unit_sim" "$files" "$top" "$build/poppy_random" -Irtl \
-      --two-state=random:11 --two-state-module "$module" "+case=$case_root/stress" \
+  if "$unit_sim" "$files" "$top" "$build/random_start" "11:$module" -Irtl \
+      "+case=$case_root/stress" \
       > "$build/random_$module.log" 2>&1; then
     grep -E "^frequency path: PASS" "$build/random_$module.log"
   else
@@ -48,7 +48,7 @@ for fault in break_hold:hold_still crowd_pairs:pair_room double_write:estimate u
   plusarg=${fault%%:*}
   message=${fault##*:}
   echo "unit_frequency_path: fault run +$plusarg"
-  if "$unit_sim" "$files" "$top" "$build/poppy" -Irtl \
+  if "$unit_sim" "$files" "$top" "$build/four_state" x -Irtl \
       "+case=$case_root/base" "+$plusarg" > "$build/fault_$plusarg.log" 2>&1; then
     echo "unit_frequency_path: +$plusarg passed, so its check is blind"
     failed=1
