@@ -109,8 +109,9 @@ Insertion is the latest arrival at a register or macro clock pin, from the
 clock pin of the block, with the 5% late derate, on the extracted wires of
 the final layout (run ``signoff-final`` in ``runs/runs.rst``, clock report
 in ``runs/clock_report.txt``). Skew inside clk_core is 40 ps at SS and 25 ps
-at FF, and the divided clocks' edges lie within 30 ps of their clk_core
-partners at every crossing register.
+at FF, and the divided clocks' edges lie within 37 ps (SS) and 17 ps (FF) of
+their clk_core partners at every crossing register, the macro pins included
+(``make check-clocks`` on the final layout of run ``clean-rebuild``).
 
 Drive both clocks with sharp edges: the block's own tree was built for an
 input slew of a ``BUFx4``. The block needs no balancing of clk_half or
@@ -205,9 +206,13 @@ of the 3% limit is the top level's.
      - The Liberty power of each fakeram (about 3.2 mW in the workload) plus
        3 mW for each fakeram_256x64 and 2 mW for each other fakeram
 
-The figures come from run ``signoff-final``. The macros draw two thirds of the
-current in the 42 um band along the south edge, so feed points that are
-sparser than these, or far from that band, raise the drop there first.
+The figures come from run ``signoff-final``. The block uses 2.34% of the 3%
+drop limit with these feed points, which leaves 0.66% (4.6 mV of the 0.7 V
+supply) for the chip grid and bumps above it. The block's share holds only
+for a bump pattern like the one above. A denser pattern lowers it, and a
+sparser one, or feed points far from the straps' quarter points, raises it.
+The macros draw two thirds of the current in the 42 um band along the south
+edge, so sparser feed points raise the drop there first.
 
 Estimates
 ---------
