@@ -12,5 +12,11 @@ EQUIV_REFERENCE = gatesyn ref --threads $(THREADS)
 EQUIV_RUN = eqcheck
 EQUIV_JOB_TEMPLATE = tools/eqcheck_job.yaml
 
+# Refutation of a broken netlist
+# Give the job 20 minutes and have it write the waves of its first difference. Exit 2 (no answer) is non-zero
+# as well, so the check asks for exit 1 with a refuted difference that the waves show at the port.
+EQUIV_BAD_JOB_EDIT = -e 's/^budget_wall_s: .*/budget_wall_s: 1200/' -e "s/^log_file: .*/&\ntrace_vcd: 'trace.vcd'/"
+EQUIV_REFUTED = python3 tools/equivalence_refuted.py
+
 # Versions
 TOOL_VERSIONS = gatesyn --version; laypnr --version; eqcheck --version
