@@ -305,7 +305,7 @@ EQUIV_LIBERTY = $(subst $(space),$(comma)$(space),$(strip $(foreach lib,$(EQUIV_
 STRIP_SCAN_OUT = -e '/^    scan_out,$$/d' -e 's/^    scan_out);$$/    );/' -e '/^ output \[7:0\] scan_out;$$/d' \
   -e '/^ assign scan_out\[[0-9]*\] = /d'
 
-# Prove a netlist in a job folder: folder, further sed edits of the netlist
+# Prove a netlist in a job folder: folder, further sed edits of the netlist, further sed edits of the job
 define equivalence_job
 	@rm -rf $(1) && mkdir -p $(1)/in $(LOGS)
 	@echo "Writing the reference"
@@ -313,7 +313,7 @@ define equivalence_job
 	  -o $(1)/in/reference.v $(RTL_FILES) > $(1)/reference.log 2>&1 || { tail -20 $(1)/reference.log; exit 1; }
 	@sed $(STRIP_SCAN_OUT) $(2) $(BUILD)/3_3_detail_place.v > $(1)/in/netlist.v
 	@cp -r $(SYNTH_DIR)/stages $(1)/in/stages
-	@sed -e "s|@LIBERTY@|$(EQUIV_LIBERTY)|" -e 's|@THREADS@|$(THREADS)|' $(EQUIV_JOB_TEMPLATE) > $(1)/job.yaml
+	@sed -e "s|@LIBERTY@|$(EQUIV_LIBERTY)|" -e 's|@THREADS@|$(THREADS)|' $(3) $(EQUIV_JOB_TEMPLATE) > $(1)/job.yaml
 	@echo "Running equivalence in $(1)"
 	@start=$$(date +%s); status=0; \
 	cd $$(realpath $(1)); \
@@ -325,15 +325,19 @@ equivalence: $(BUILD)/3_3_detail_place.odb $(NETLIST)
 	$(call equivalence_job,$(EQUIV_DIR),)
 	@exit $$(cat $(EQUIV_DIR)/status)
 
-# The job must fail on the placed netlist with the drivers of two output bits swapped. It ends without an
-# answer after about 13 minutes, which counts as a failure, so it stays out of the CI targets.
-EQUIV_BAD_DIR = $(BUILD)/equivalence_bad
+# Refute a broken netlist
+# The job must end with a counterexample, not merely with a non-zero exit, because a job without an answer also
+# exits non-zero. EQUIV_BAD_CASE names a sed script in tests/cases/equivalence_check/. The default case is
+# refuted in about 2 minutes. swap_eqbin_bits ends with no answer after 13 minutes, and ring_out_valid_early
+# with a difference that its waves do not show, so both fail here. The target stays out of the CI targets.
+EQUIV_BAD_CASE = invert_eqbin_valid
+EQUIV_BAD_DIR = $(BUILD)/equivalence_bad_$(EQUIV_BAD_CASE)
 equivalence-bad: $(BUILD)/3_3_detail_place.odb $(NETLIST)
-	$(call equivalence_job,$(EQUIV_BAD_DIR),-f tests/cases/equivalence_check/break_netlist.sed)
+	$(call equivalence_job,$(EQUIV_BAD_DIR),-f tests/cases/equivalence_check/$(EQUIV_BAD_CASE).sed,$(EQUIV_BAD_JOB_EDIT))
 	@if sed $(STRIP_SCAN_OUT) $(BUILD)/3_3_detail_place.v | cmp -s - $(EQUIV_BAD_DIR)/in/netlist.v; then \
 	  echo "FAIL: the edit left the netlist as it was"; exit 1; fi
-	@if [ "$$(cat $(EQUIV_BAD_DIR)/status)" = 0 ]; then echo "FAIL: equivalence passed a broken netlist"; exit 1; fi
-	@echo "Equivalence failed the broken netlist as expected"
+	@$(EQUIV_REFUTED) $(EQUIV_BAD_DIR) || { echo "FAIL: equivalence gave no counterexample for the broken netlist"; exit 1; }
+	@echo "Equivalence refuted the broken netlist with a counterexample as expected"
 
 # Early sign-off on the placed layout
 early: $(BUILD)/3_3_detail_place.odb

@@ -419,3 +419,11 @@ Not run
   run by hand on a changed copy of the constraints. Neither has a make
   target. Endpoint counts that differ between SS and FF were not provoked.
 * The whole ``make checks-bad`` was not run. Only its two clock cases ran.
+
+equivalence-bad
+---------------
+
+The equivalence job on broken copies of the placed netlist of
+``clean-rebuild`` (``runs/equivalence_bad.rst``). It refuted an inverted
+data input of the ``eqbin_valid`` register in 119 s and gave no answer for
+two swapped ``eqbin_data`` bits after 775 s.

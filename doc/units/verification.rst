@@ -462,6 +462,11 @@ Not covered
 * The far-end profile choice is checked through the reports of the cases,
   in which it changes once (from the eighth frame of ``workload`` on), and
   with register writes alone at an SNR minimum of 0.
+* The equivalence job is seen to refute a broken control output of the
+  placed netlist (``make equivalence-bad``, an inverted data input of the
+  ``eqbin_valid`` register, in about 2 minutes), but not a broken data bit. With
+  bits 0 and 1 of ``eqbin_data`` swapped it ended without an answer after
+  13 minutes (run record Equivalence on broken netlists).
 * Two mutants of sign-off change nothing that a port can show. The core side
   of the ring leaving its reset in its answer state instead of its wait
   state behaves the same, because both wait for a low request and then go
