@@ -98,3 +98,26 @@ max = 192.457
 figure = "core_height_um"
 min = 120.149
 max = 120.151
+
+# Faults of this design
+# Crossings reads the final layout, so its fault takes the flow from synthesis to the final database.
+[[fault]]
+patch = "tests/cases/faults/hold_every_cycle.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults/pilot_b_no_advance.patch"
+fails = "bench:run/test=cfo"
+
+[[fault]]
+patch = "tests/cases/faults/ring_request_unsynchronized.patch"
+build = "make final"
+fails = "crossings"
+
+[[fault]]
+patch = "tests/cases/faults/prof_phase_from_qtr.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults/ring_request_over_reset.patch"
+fails = "bench:run/test=ring"
