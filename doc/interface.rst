@@ -161,7 +161,7 @@ Ports
      - out
      - 8
      - clk_ring
-     - Ring byte
+     - Ring byte, held while ``ring_out_valid`` is low, 0 after a ring reset
 
 Bus formats
 -----------

@@ -28,6 +28,7 @@ module fde_ring_bfm (
   int         out_bytes = 0;
   int         last_out_cycle = -1;
   bit         out_valid_before = 0;
+  logic [7:0] held_byte = 8'd0;
 
   initial begin
     ring_in_valid = 1'b0;
@@ -61,7 +62,16 @@ module fde_ring_bfm (
   end
 
   // collect bursts from ring_out
+  // Between bursts ring_out_data must hold the last byte sent, or 0 after a ring reset.
   always @(negedge clk_ring) begin
+    if (reset_released !== 1'b1) begin
+      held_byte = 8'd0;
+    end else if (ring_out_valid === 1'b1) begin
+      held_byte = ring_out_data;
+    end else if (ring_out_valid === 1'b0 && quiet == 0 && ring_out_data !== held_byte) begin
+      note_error($sformatf("ring cycle %0d: ring_out_data %h between bursts, %h held expected", cycle, ring_out_data, held_byte));
+      held_byte = ring_out_data;
+    end
     if (ring_out_valid === 1'b1) begin
       if (!out_valid_before)
         burst_cycle = cycle;

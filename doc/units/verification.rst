@@ -426,6 +426,12 @@ the switch. With the loop opened through
 ``CFG_PL``, the rotated beat changes its own word and no later one, which
 the latency run also checks.
 
+The ring model checks that ``ring_out_data`` holds the last byte sent
+between bursts, and 0 after a ring reset. That check was added for a mutant
+of sign-off that survived every run (the ring node's output byte register
+loading in every ring cycle, ``rtl/ring_node.sv``), and the mutant then
+failed ``ring``, ``workload`` and ``core_reset``.
+
 Not covered
 ~~~~~~~~~~~
 
