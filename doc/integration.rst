@@ -206,7 +206,8 @@ of the 3% limit is the top level's.
      - The Liberty power of each fakeram (about 3.2 mW in the workload) plus
        3 mW for each fakeram_256x64 and 2 mW for each other fakeram
 
-The figures come from run ``signoff-final``. The block uses 2.34% of the 3%
+The figures come from run ``signoff-final``, and run ``closure-signoff`` (commit
+``216e108``) gave the same. The block uses 2.34% of the 3%
 drop limit with these feed points, which leaves 0.66% (4.6 mV of the 0.7 V
 supply) for the chip grid and bumps above it. The block's share holds only
 for a bump pattern like the one above. A denser pattern lowers it, and a

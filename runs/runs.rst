@@ -75,6 +75,14 @@ without taps and fill.
      - 1 track on 1 edge
      - 0
      - 10,610 um2
+   * - ``closure-signoff``
+     - ``make signoff`` from an empty build, SIGNOFF PASS with faults
+     - +35.8 ps
+     - 0
+     - +13.5 ps
+     - 1 track on 1 edge
+     - 0
+     - 10,610 um2
 
 The overflow of 1 track is on the capacity that global routing keeps after
 holding back a quarter of each layer's tracks, and the router reports free
@@ -427,3 +435,75 @@ The equivalence job on broken copies of the placed netlist of
 ``clean-rebuild`` (``runs/equivalence_bad.rst``). It refuted an inverted
 data input of the ``eqbin_valid`` register in 119 s and gave no answer for
 two swapped ``eqbin_data`` bits after 775 s.
+
+closure-signoff
+---------------
+
+``make signoff`` on a fresh clone of commit ``216e108`` with an empty build
+folder, at 8 threads. It took 28 minutes in all. This commit adds the
+locked die area goal, the cases ``workload_p1`` and ``cfo_p1`` in the other
+clk_half phase, the five planted faults of the design, the ``ring_out_data``
+hold check and the new crossing report. The RTL, the constraints and the
+flow are those of ``signoff-final``, so the layout came out the same::
+
+   PASS  bench        16 of 16 items passed, 171 s
+   PASS  crossings    8 of 8 items passed, 197 s
+   PASS  mutants      2 of 2 items passed, 896 s
+   PASS  goals        11 of 11 items passed, 0 s
+   PASS  faults       5 of 5 items passed, 180 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS fde_rx: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+   check_scan: pass, 8 chains shifted and compared
+   check_x: pass, no control output unknown after reset
+   check_clocks: pass
+   check_vt: pass
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``signoff-final``
+     - ``closure-signoff``
+   * - Checks passed
+     - 29, faults not applicable
+     - 30, with 5 of 5 faults caught
+   * - Goals
+     - 9 of 9
+     - 11 of 11, with the die area of 23,803 um2
+   * - Setup at SS, hold at FF
+     - +35.8 ps, +13.5 ps
+     - +35.8 ps, +13.5 ps
+   * - Static drop, power
+     - 2.34%, 63.6 mW
+     - 2.34%, 63.6 mW
+   * - Synthesized cells, cell area
+     - 58,606, 10,610 um2
+     - 58,606, 10,610 um2
+   * - Line and branch coverage
+     - 99.9%, 97.7%
+     - 99.9%, 97.7%
+   * - Mutants caught, all and control
+     - 100%, 95%
+     - 100%, 100%
+   * - Edge alignment at crossing registers, SS and FF
+     - 29.3 ps, 13.9 ps (macro pins left out)
+     - 36.8 ps, 16.2 ps
+
+Each fault was caught by the check that it was written for: the holding
+register by the ``hold_still`` assertion in ``run/test=workload``, pilot B
+without its extra advance by ``run/test=cfo``, ``prof_phase`` from clk_qtr
+by the ``prof_phase`` port check, the ring request kept over a core reset by
+``run/test=ring``, and the ring request without its synchronizer by the
+``crossings`` item ``synchroniser/u_ring.u_node.req``. The last one takes
+the flow to the final database, because crossings reads the layout.
+
+``runs/clock_report.txt`` is the report of this run.
+
+Not run
+~~~~~~~
+
+* ``make equivalence-bad`` and ``make paths`` are not part of ``make
+  signoff``. Their records (``runs/equivalence_bad.rst``, ``runs/paths.rst``)
+  come from the layout of ``clean-rebuild``, which this run reproduced.
+* ``make checks-bad`` was not run on this layout.
+

@@ -18,40 +18,42 @@ from the final layout of run `clean-rebuild` by `make picture-units` and
 
 ## Targets and results
 
-Figures come from run `signoff-final` (commit `acd835b`, recorded in
-[runs/runs.rst](runs/runs.rst) and `runs/signoff.csv`), unless the last column
-names another.
+Figures come from run `closure-signoff` (`make signoff` from an empty build at
+commit `216e108`, recorded in [runs/runs.rst](runs/runs.rst) and
+`runs/signoff.csv`), unless the last column names another.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Sign-off, both modes, SS, TT and FF | SIGNOFF PASS | SIGNOFF PASS, 28 checks | `signoff-final` |
-| Throughput | 2 symbols per core cycle | 2.0 | bench `test=workload` |
+| Sign-off, both modes, SS, TT and FF | SIGNOFF PASS | SIGNOFF PASS, 30 checks | `closure-signoff` |
+| Planted faults of the design | every one caught | 5 of 5 | `closure-signoff` |
+| Throughput | 2 symbols per core cycle | 2.0 in both clk_half phases | bench `test=workload`, `test=workload_p1` |
 | Phase loop, decision to corrected rotation | 9 core cycles | 7 | bench `test=latency` |
 | Last header symbol to new profile | 28 core cycles | 11 to 14 | bench `test=latency` |
-| Cells | about 50,000 | 58,606 synthesized | `signoff-final` |
+| Cells | about 50,000 | 58,606 synthesized | `closure-signoff` |
 | Starting utilization | 53% | 53.15% | `make check-vt` |
-| Setup at SS, func, 5% OCV | 0 ps | +35.8 ps | `signoff-final` |
-| Hold at FF, func and shift | 0 ps | +13.5 ps | `signoff-final` |
+| Setup at SS, func, 5% OCV | 0 ps | +35.8 ps | `closure-signoff` |
+| Hold at FF, func and shift | 0 ps | +13.5 ps | `closure-signoff` |
 | Skew in each domain, SS and FF | 80 ps | 39.7 ps (clk_core, SS) | `make check-clocks` |
 | Insertion, clk_core | 350 ps | 279.4 ps (SS) | `make check-clocks` |
 | Insertion, clk_half and clk_qtr | 420 ps | 256.0 ps (SS) | `make check-clocks` |
-| Edge alignment at crossing registers, SS and FF | 80 ps | 36.8 ps (SS), 16.2 ps (FF) | `make check-clocks` on the `clean-rebuild` layout |
-| Static drop, each rail | 3% | 2.34% | `signoff-final` |
+| Edge alignment at crossing registers, SS and FF | 80 ps | 36.8 ps (SS), 16.2 ps (FF) | `make check-clocks` |
+| Static drop, each rail | 3% | 2.34% | `closure-signoff` |
 | SLVT share | 32% | 0% | `make check-vt` |
-| Signal routing layers | M1 to M7 | M2 to M7 | `signoff-final` |
-| RTL line and branch coverage | 90% | 99.9% and 97.7% | `signoff-final` |
-| Mutants caught, all and control | 85% and 70% | 100% and 95% | `signoff-final` |
+| Signal routing layers | M1 to M7 | M2 to M7 | `closure-signoff` |
+| RTL line and branch coverage | 90% | 99.9% and 97.7% | `closure-signoff` |
+| Mutants caught, all and control | 85% and 70% | 100% and 100% | `closure-signoff` |
 | Scan shift through all eight chains | every chain | no mismatch | `make check-scan` |
 | Control outputs after reset | none unknown | none | `make check-x` |
 
-The checks named by a make target ran on the final layout of `signoff-final`.
+The checks named by a make target ran on the final layout of `closure-signoff`.
 
 ## Status
 
 The RTL is frozen, with the outline above (specification, section RTL
-freeze). The whole sign-off passes on the final layout and nothing is
-pending (`signoff/pending` is absent). A clean rebuild with `make signoff`
-reproduced every recorded figure (run `clean-rebuild`). What stays open is listed in the
+freeze). The whole sign-off passes on the final layout, with the design's
+own planted faults caught, and nothing is pending (`signoff/pending` is
+absent). Two clean rebuilds with `make signoff` reproduced every recorded
+figure (runs `clean-rebuild` and `closure-signoff`). What stays open is listed in the
 specification's verification section under Not covered, and in the run
 records under Not run. Every macro figure is an estimate, because the
 fakeram macros have a typical timing view only.
@@ -71,6 +73,8 @@ step.
 | `make signoff` | Every result from a clean checkout to GDS, then the whole sign-off and the project's own checks |
 | `make views` | The hand-off views (see [doc/integration.rst](doc/integration.rst)) |
 | `make checks`, `make checks-bad` | The project's own checks, and each of them on a bad input |
+| `make equivalence-bad` | The equivalence job on a netlist with a planted fault, which it must refute |
+| `make paths`, `make picture-units` | The worst paths and the floorplan by unit of the final layout |
 | `scripts/run_bench.sh` | Every testbench run in both simulators |
 
 `.ci/run` calls `make ci`. Make `build/` a link to a scratch folder before
@@ -79,7 +83,7 @@ the first run if you want the outputs elsewhere.
 ## Documents
 
 - [Specification](doc/specification.rst): function, pipelines, clocks,
-  crossings, resets, floorplan, sizes and margins, RTL freeze.
+  crossings, resets, sizes and margins, floorplan, RTL freeze.
 - [Interface](doc/interface.rst): ports, pin order, streams, registers and the
   ring protocol.
 - [Design review](doc/design_review.rst): the review cases and what covers
