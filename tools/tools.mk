@@ -6,6 +6,8 @@ SYNTH_RUN = gatesyn tools/synth.tcl
 # Layout
 # Every stage script runs in a fresh session with a fixed thread count, and the session exits at its end.
 LAYOUT_RUN = laypnr -exit -no_splash -threads $(THREADS)
+# Timing sessions of the project's checks, several side by side
+LAYOUT_CHECK_RUN = laypnr -exit -no_splash -threads 2
 
 # Equivalence
 EQUIV_REFERENCE = gatesyn ref --threads $(THREADS)
