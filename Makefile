@@ -24,7 +24,7 @@ export SETUP_MARGIN MIN_ROUTING_LAYER MAX_ROUTING_LAYER PLACE_DENSITY CELL_PAD_S
 export NETLIST_REMOVE_CELLS NETLIST LIB_FILES_FF CTS_DIVIDER_GATE CTS_ROOT_BUFFER CTS_BUFFERS CTS_MAX_SKEW HOLD_MARGIN
 export MIN_CLOCK_LAYER GRT_ADJUSTMENT FILL_CELLS FINAL_REMOVE_CELLS PORT_BUFFER
 
-.PHONY: all synth floorplan place cts route final gds eco views signoff ci ci-flow signoff-function check check-bad flow-bad equivalence equivalence-bad early picture picture-final picture-units outline versions clean FORCE
+.PHONY: all synth floorplan place cts route final gds eco views check-views check-views-run check-views-bad signoff ci ci-flow signoff-function check check-bad flow-bad equivalence equivalence-bad early picture picture-final picture-units outline versions clean FORCE
 all: place
 FORCE:
 
@@ -220,6 +220,60 @@ $(VIEWS)/$(DESIGN)_%.sdc: $(VIEW_INPUTS)
 
 views: $(VIEWS)/$(DESIGN)_SS.lib $(VIEWS)/$(DESIGN)_FF.lib $(VIEWS)/$(DESIGN)_func.sdc $(VIEWS)/$(DESIGN)_shift.sdc
 	@ls -l $(VIEWS)
+
+# Hand-off view check
+# The views are read as the top level will read them: the LEF with the kit's technology LEF and the GDS in the
+# layout viewer against the final database, and the timing models in a two-carrier top whose boundary times must
+# match those of the flat routed block within 2 ps or 2%. The flat sessions of each corner and mode run side by
+# side, each with the two threads that a timing session uses. CHECK_VIEWS_SOURCE names the views to check.
+CHECK_VIEWS_SOURCE ?= $(VIEWS)
+CHECK_VIEWS_DIR ?= $(BUILD)/check_views
+CHECK_VIEWS_ENV = CHECK_VIEWS_DIR=$(CHECK_VIEWS_DIR) VIEWS_DIR=$(CHECK_VIEWS_SOURCE) INPUT_ODB=$(BUILD)/6_final.odb \
+  FINAL_SPEF=$(FINAL)/$(DESIGN).spef MODEL_SDC=constraints/$(DESIGN)_model.sdc
+CHECK_VIEWS_SESSIONS = measure func shift
+
+# Run one kind of session for every corner and mode side by side: script, name prefix
+define check_views_sessions
+	@status=0; pids=""; \
+	for mode in $(CHECK_VIEWS_SESSIONS); do for corner in SS FF; do \
+	  libs="$(LIB_FILES)"; [ $$corner = FF ] && libs="$(LIB_FILES_FF)"; \
+	  $(CHECK_VIEWS_ENV) VIEW_CORNER=$$corner CHECK_MODE=$$mode VIEW_LIBS="$$libs" \
+	    $(LAYOUT_CHECK_RUN) -log $(CHECK_VIEWS_DIR)/$(2)_$${mode}_$$corner.log $(1) > /dev/null & pids="$$pids $$!:$(2)_$${mode}_$$corner"; \
+	done; done; \
+	for entry in $$pids; do \
+	  wait $${entry%%:*} || { status=1; echo "FAIL: session $${entry#*:} failed"; grep -h "^FAIL\|ERROR" $(CHECK_VIEWS_DIR)/$${entry#*:}.log | head -3; }; \
+	done; exit $$status
+endef
+
+check-views-run:
+	@rm -rf $(CHECK_VIEWS_DIR) && mkdir -p $(CHECK_VIEWS_DIR)
+	@echo "Checking the views in $(CHECK_VIEWS_SOURCE)"
+	@python3 scripts/check_views.py pair --lef $(CHECK_VIEWS_SOURCE)/$(DESIGN).lef --out $(CHECK_VIEWS_DIR)
+	$(call check_views_sessions,scripts/check_views_flat.tcl,flat)
+	$(call check_views_sessions,scripts/check_views_top.tcl,top)
+	@status=0; \
+	$(PYTHON_EXE) scripts/check_views.py layout --tech-lef $(TECH_LEF) --lef $(CHECK_VIEWS_SOURCE)/$(DESIGN).lef \
+	  --gds $(CHECK_VIEWS_SOURCE)/$(DESIGN).gds --lyt $(KLAYOUT_TECH) --db $(CHECK_VIEWS_DIR)/db_pins.tsv || status=1; \
+	python3 scripts/check_views.py compare --dir $(CHECK_VIEWS_DIR) || status=1; \
+	exit $$status
+
+check-views: views
+	@$(MAKE) --no-print-directory check-views-run
+
+# The check must fail on views with a pin moved to another layer, a narrower abstract and one slowed arc.
+CHECK_VIEWS_BAD = build/check_views_bad
+check-views-bad: views
+	@rm -rf $(CHECK_VIEWS_BAD) && mkdir -p $(CHECK_VIEWS_BAD)/views
+	@cp $(VIEWS)/* $(CHECK_VIEWS_BAD)/views/
+	@tests/cases/check_views/break_views.sh $(CHECK_VIEWS_BAD)/views
+	@mkdir -p $(CHECKS_DIR)
+	@if $(MAKE) --no-print-directory check-views-run CHECK_VIEWS_SOURCE=$(CHECK_VIEWS_BAD)/views \
+	    CHECK_VIEWS_DIR=$(CHECK_VIEWS_BAD)/check > $(CHECKS_DIR)/views_bad.log 2>&1; then \
+	  echo "FAIL: the check passed bad views, see $(CHECKS_DIR)/views_bad.log"; exit 1; fi
+	@grep "^FAIL" $(CHECKS_DIR)/views_bad.log | head -8
+	@while read -r line; do grep -qF -- "$$line" $(CHECKS_DIR)/views_bad.log || { echo "FAIL: missing '$$line'"; exit 1; }; \
+	  done < tests/cases/check_views/expected.txt
+	@echo "The check failed the bad views as expected"
 
 # Worst paths of the final layout
 # The target times the final database as it stands and never rebuilds it, with the parasitics that the last
