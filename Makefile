@@ -297,14 +297,15 @@ paths:
 	@cat $(PATHS)/func_SS.txt $(PATHS)/func_FF.txt $(PATHS)/shift_FF.txt
 
 # Sign-off of the final layout
-# The project's checks run on the final database even when the sign-off command fails, and either failure fails
-# the target.
+# The project's checks and the hand-off view check run on the final database even when the sign-off command
+# fails, and any failure fails the target.
 FINAL_CHECKS = CTS_DEF=$(FINAL)/$(DESIGN).def CTS_NETLIST=$(FINAL)/$(DESIGN).v \
   CTS_SPEF_SS=$(FINAL)/$(DESIGN).spef CTS_SPEF_FF=$(FINAL)/$(DESIGN).spef VT_DEF=$(FINAL)/$(DESIGN).def
 signoff: $(FINAL)/$(DESIGN).gds
 	@status=0; \
 	signoff run signoff/$(DESIGN).toml -j $(THREADS) || status=1; \
 	$(MAKE) --no-print-directory check-scan check-x check-clocks check-vt $(FINAL_CHECKS) || status=1; \
+	$(MAKE) --no-print-directory check-views || status=1; \
 	exit $$status
 
 # Outline and utilization at the floorplan

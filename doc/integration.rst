@@ -14,38 +14,110 @@ Views
 
 ``make views`` writes every view into ``build/fde_rx/views/`` from the
 routed layout. It needs the final database, so it builds the flow first where
-that has not been done.
+that has not been done. ``make check-views`` then reads the views as your top
+level will (see Hand-off check below).
 
 .. list-table::
    :header-rows: 1
 
    * - File
      - Contents
+     - What it is for
    * - ``fde_rx.gds``
      - Layout with the standard-cell layouts merged in, on the platform's
-       layer map. The fakeram cells are empty, as the kit ships no layout for
-       them.
+       layer map, with a label on every pin. The fakeram cells are empty, as
+       the kit ships no layout for them.
+     - The chip's GDS merge and its DRC and LVS
    * - ``fde_rx.lef``
-     - Abstract with the pins on M5, the M8 and M9 supply straps, and every
-       layer in use blocked over the die
-   * - ``fde_rx_SS.lib``, ``fde_rx_FF.lib``
-     - Timing models at SS (0.63 V, 100 C) and FF, each written in a session
-       with only that corner loaded
+     - Abstract: the outline, the 308 signal pins on M5, the M8 and M9 supply
+       straps, and every layer in use blocked over the die
+     - Floorplanning, placing and routing the top level
+   * - ``fde_rx_SS.lib``
+     - Timing model at SS (0.63 V, 100 C)
+     - Setup at the top level
+   * - ``fde_rx_FF.lib``
+     - Timing model at FF (0.77 V, 0 C)
+     - Hold at the top level
    * - ``fde_rx.v``
      - Final netlist, without taps and fill
+     - Flat timing and gate-level simulation at the top level
    * - ``fde_rx_SS.spef``, ``fde_rx_FF.spef``
      - Parasitics of the routed block. The kit has one set of extraction
        rules, so both files hold the same extraction.
+     - Flat timing with the netlist
    * - ``fde_rx_func.sdc``, ``fde_rx_shift.sdc``
      - The constraints of each mode as read on the routed block, with the port
        budgets resolved against its clock tree
+     - Flat timing with the netlist, and the budgets that the block was
+       closed to
    * - ``fde_rx_pins.tsv``
      - Every signal pin with its edge, its place in the edge's order from west
        to east, its direction, layer and centre
+     - Planning the top level's buses and checking its pin assignment
 
-The timing models are written without a driving cell on the inputs, because
-the driver's delay would otherwise be counted into every arc of the model.
-Your top-level SDC gives the drivers.
+Timing models
+~~~~~~~~~~~~~
+
+Each timing model is written in a session with only its own corner loaded,
+so the FF model holds the FF clock-to-output times and not the SS ones. The
+models hold the functional mode: the divided clocks are made inside the
+block, so every arc counts from ``clk_core`` or ``clk_ring``. When you use
+them:
+
+* Propagate your clocks. The model gives the block's insertion delay as
+  clock tree path arcs on ``clk_core`` and ``clk_ring``, which only a
+  propagated clock reads.
+* Apply your on-chip variation derate to the models too. The block was
+  closed with 5% (early 0.95, late 1.05), and the models' delay arcs hold no
+  derate. With the same derate at the top, the models gave the flat block's
+  times within 2 ps (Hand-off check below); without it, every
+  clock-to-output time read 5% short.
+* Time ``prof_valid`` and ``prof_data`` over four ``clk_core`` periods,
+  with hold at the launch edge. They change only on clk_qtr edges, and
+  clk_qtr is ``clk_core`` divided by 4 with its edges on ``clk_core``
+  edges. ``prof_phase`` is a ``clk_core`` output and takes one period.
+
+What the models leave out:
+
+* No driving cell. The models were written from constraints without one,
+  because its delay would otherwise be counted into every arc. Your top-level
+  SDC gives the drivers.
+* Typical macro timing. The fakeram macros have a typical view only, so
+  every path into or out of a macro is timed with the typical tables and a
+  10% derate of its own, at SS and at FF alike (Estimates below).
+* The divided clocks' own uncertainty. Inside the block, a register on
+  clk_half or clk_qtr gets 3% of its own period as setup uncertainty (53.4
+  ps and 106.7 ps). The model's arcs count from ``clk_core``, so at the top
+  such a register gets ``clk_core``'s 26.7 ps. On the final layout, only
+  ``scan_in[0]`` and ``scan_in[1]`` (clk_half) and ``scan_in[3]``
+  (clk_qtr) reach such registers from a port, so in the functional mode the
+  top reads the scan inputs' setup slack about 71 ps (SS) higher than the
+  flat block does. The scan inputs are used only in shift, at 10 ns, where
+  the divider gates are held open.
+* The shift mode. Its scan paths are those of the functional mode's model,
+  but the clock gates are then held open. Time shift mode flat if your
+  test flow needs more than the scan port budgets.
+
+Hand-off check
+~~~~~~~~~~~~~~
+
+``make check-views`` reads the views as a top level does and fails on any
+difference. ``make check-views-bad`` shows it failing on views with one pin
+moved to M4, an outline 4.6 um narrower and one setup arc 20 ps longer.
+
+* Layout: KLayout reads ``fde_rx.lef`` with the kit's technology LEF, and
+  ``fde_rx.gds`` on the kit's layer map. Each must have the die's outline,
+  a label on every pin of the final database on that pin's layer, and a pin
+  shape equal to each pin box, the supply straps included.
+* Models: a top level instantiates ``fde_rx`` twice, one per carrier, from
+  the LEF and a timing model, with the clocks, test pins and scan enable
+  shared. It measures the setup, hold and clock-to-output times of every one
+  of the 308 ports with zero port delays, and a session of the flat routed
+  block measures the same at the same corner. Each must agree within 2 ps or
+  2%.
+* Modes: the top reads each mode's SDC, moves its port budgets to its own
+  ports, and reports the worst setup and hold slack of each port group of
+  each carrier. Every one must be positive, and the carriers must agree.
 
 Pin order
 ---------

@@ -70,8 +70,9 @@ step.
 |---|---|
 | `make ci` | The test command: sign-off of the lock, design, testbench, coverage and mutants, then the flow through placement with the floorplan check, equivalence and early sign-off |
 | `make gds` | Synthesis through routing, ECO, fill and the GDS merge |
-| `make signoff` | Every result from a clean checkout to GDS, then the whole sign-off and the project's own checks |
+| `make signoff` | Every result from a clean checkout to GDS, then the whole sign-off, the project's own checks and the hand-off view check |
 | `make views` | The hand-off views (see [doc/integration.rst](doc/integration.rst)) |
+| `make check-views`, `make check-views-bad` | The hand-off views read as the top level reads them, and the same on broken views |
 | `make checks`, `make checks-bad` | The project's own checks, and each of them on a bad input |
 | `make equivalence-bad` | The equivalence job on a netlist with a planted fault, which it must refute |
 | `make paths`, `make picture-units` | The worst paths and the floorplan by unit of the final layout |
