@@ -119,6 +119,13 @@ moved to M4, an outline 4.6 um narrower and one setup arc 20 ps longer.
   ports, and reports the worst setup and hold slack of each port group of
   each carrier. Every one must be positive, and the carriers must agree.
 
+In run ``release-1.0`` both views had the die's outline and all 308 signal
+pins on M5, with the supply pins on M8 and M9, and the models' 2,416 times
+agreed with the flat block's within 0.82 ps at SS and 0.47 ps at FF. Every
+port group's slack at the top was positive in both modes at both corners.
+``runs/views_check.rst`` holds the tables, with the top's slack of each
+group beside the flat block's.
+
 Pin order
 ---------
 
@@ -179,11 +186,11 @@ Clocks
 
 Insertion is the latest arrival at a register or macro clock pin, from the
 clock pin of the block, with the 5% late derate, on the extracted wires of
-the final layout (run ``signoff-final`` in ``runs/runs.rst``, clock report
+the final layout (run ``release-1.0`` in ``runs/runs.rst``, clock report
 in ``runs/clock_report.txt``). Skew inside clk_core is 40 ps at SS and 25 ps
 at FF, and the divided clocks' edges lie within 37 ps (SS) and 17 ps (FF) of
 their clk_core partners at every crossing register, the macro pins included
-(``make check-clocks`` on the final layout of run ``clean-rebuild``).
+(``make check-clocks`` on the same layout).
 
 Drive both clocks with sharp edges: the block's own tree was built for an
 input slew of a ``BUFx4``. The block needs no balancing of clk_half or
@@ -278,8 +285,9 @@ of the 3% limit is the top level's.
      - The Liberty power of each fakeram (about 3.2 mW in the workload) plus
        3 mW for each fakeram_256x64 and 2 mW for each other fakeram
 
-The figures come from run ``signoff-final``, and run ``closure-signoff`` (commit
-``216e108``) gave the same. The block uses 2.34% of the 3%
+The figures come from run ``release-1.0`` (commit ``f830034``), and the
+earlier runs ``signoff-final`` and ``closure-signoff`` gave the same. The
+block uses 2.34% of the 3%
 drop limit with these feed points, which leaves 0.66% (4.6 mV of the 0.7 V
 supply) for the chip grid and bumps above it. The block's share holds only
 for a bump pattern like the one above. A denser pattern lowers it, and a
@@ -294,5 +302,5 @@ The fakeram macros have a typical Liberty view only. Every path into or out
 of a macro is therefore an estimate at SS and FF, timed with the typical
 tables and a 10% derate of its own, and so is the macro power. The timing
 models carry these paths as they were timed. Hold inside the block is met
-with 13.5 ps to spare at FF (run ``signoff-final``), so time the block flat at
+with 13.5 ps to spare at FF (run ``release-1.0``), so time the block flat at
 your level, with its netlist and SPEF, before you sign off.

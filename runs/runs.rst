@@ -83,6 +83,15 @@ without taps and fill.
      - 1 track on 1 edge
      - 0
      - 10,610 um2
+   * - ``release-1.0``
+     - ``make signoff`` and ``signoff run --release`` from an empty build,
+       SIGNOFF PASS in both
+     - +35.8 ps
+     - 0
+     - +13.5 ps
+     - 1 track on 1 edge
+     - 0
+     - 10,610 um2
 
 The overflow of 1 track is on the capacity that global routing keeps after
 holding back a quarter of each layer's tracks, and the router reports free
@@ -507,3 +516,146 @@ Not run
   come from the layout of ``clean-rebuild``, which this run reproduced.
 * ``make checks-bad`` was not run on this layout.
 
+release-1.0
+-----------
+
+Release 1.0. On a fresh clone of commit ``f830034`` with an empty build
+folder, at 8 threads, three commands ran one after the other: ``make
+signoff`` (29 minutes), ``signoff run signoff/fde_rx.toml --release -j 8``
+(26 minutes) and ``make check-views-bad`` (12 s). All three passed. The
+commit adds the hand-off view check, which ``make signoff`` now runs last,
+and its bad case. The RTL, the constraints and the flow are those of
+``closure-signoff``. The final DEF came out byte for byte the same, KLayout's
+layout comparison found no difference in the GDS, and the two pictures in
+``doc/`` drawn again from this layout came out byte for byte the same.
+
+``make signoff``::
+
+   PASS  bench        16 of 16 items passed, 461 s
+   PASS  crossings    8 of 8 items passed, 125 s
+   PASS  mutants      2 of 2 items passed, 889 s
+   PASS  goals        11 of 11 items passed, 0 s
+   PASS  faults       5 of 5 items passed, 166 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS fde_rx: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+   check_scan: pass, 8 chains shifted and compared
+   check_x: pass, no control output unknown after reset
+   check_clocks: pass
+   check_vt: pass
+   RESULT layout views: pass
+   Boundary times compared: 2416, within 2 ps or 2%
+   RESULT timing views: pass
+
+``signoff run signoff/fde_rx.toml --release``, whose report gives
+``release: true`` and no check left out::
+
+   PASS  faults       5 of 5 items passed, 211 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS fde_rx: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+The four checks that do not apply are the same in both: nothing is frozen,
+the kit has no antenna rules, no view is rebuilt, and no macro is a
+hardened block.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``closure-signoff``
+     - ``release-1.0``
+   * - Checks passed
+     - 30, with 5 of 5 faults caught
+     - 30, with 5 of 5 faults caught, in both runs
+   * - Goals, record
+     - 11 of 11, 20 of 20
+     - 11 of 11, 20 of 20
+   * - Setup at SS, hold at FF
+     - +35.8 ps, +13.5 ps
+     - +35.8 ps, +13.5 ps
+   * - Static drop, power
+     - 2.34%, 63.6 mW
+     - 2.34%, 63.6 mW
+   * - Synthesized cells, cell area
+     - 58,606, 10,610 um2
+     - 58,606, 10,610 um2
+   * - Line and branch coverage
+     - 99.9%, 97.7%
+     - 99.9%, 97.7%
+   * - Mutants caught, all and control
+     - 100%, 100%
+     - 100%, 100%
+   * - Edge alignment at crossing registers, SS and FF
+     - 36.8 ps, 16.2 ps
+     - 36.8 ps, 16.2 ps
+   * - Timing models against the flat block
+     - not checked
+     - 2,416 times within 0.82 ps (SS) and 0.47 ps (FF)
+
+Setup and hold slack at each corner and mode, from the release run's
+``slack`` check (func and shift, worst over setup, output setup, hold and
+output hold):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - SS setup
+     - SS hold
+     - TT setup
+     - TT hold
+     - FF setup
+     - FF hold
+   * - func
+     - +35.8 ps
+     - +41.0 ps
+     - +283.2 ps
+     - +25.1 ps
+     - +317.0 ps
+     - +15.0 ps
+   * - shift
+     - +4,913 ps
+     - +41.0 ps
+     - +4,943 ps
+     - +26.5 ps
+     - +4,956 ps
+     - +13.5 ps
+
+Clocks. ``runs/clock_report.txt`` is the report of ``make check-clocks`` in
+this run. The divided clocks' edges lie within 36.8 ps (clk_half) and
+11.7 ps (clk_qtr) of their clk_core partners at SS, and within 16.2 ps and
+11.6 ps at FF, against 80 ps, at every crossing register and macro pin. Its
+last section lists the four multicycles of the functional SDC, each with its
+reason tied to the 2:1 ratio, its endpoints and its alignment at SS and FF.
+
+Bench. The release run's ``bench`` check ran all 12 runs, and each ended
+with BENCH PASS. Every eqbin beat, LLR word and profile report is compared
+with the model in each case run. ``workload`` and ``cfo`` run in clk_half
+phase 0 and ``workload_p1`` and ``cfo_p1`` in phase 1, where the header
+latency is 12 and 11 cycles. ``workload`` changes the profile in every
+frame (QPSK, then QPSK, 16, 64, 256-QAM twice, back to back), and both
+workload runs left 48 blocks (24,576 symbols) at ``eqbin`` in 12,288 cycles,
+2.0 symbols per core cycle. The ``latency`` run measured a loop latency of
+7 core cycles (at most 9) and a header latency of 11 to 14 cycles over the
+four divider phases (at most 28), recorded as ``bench_loop_latency_cycles``
+and ``bench_header_latency_cycles``::
+
+   [3697] header: start 1 after prof_phase, divider phase 0, latency 12 cycles
+   [8287] header: start 2 after prof_phase, divider phase 1, latency 11 cycles
+   [11990] header: start 3 after prof_phase, divider phase 2, latency 14 cycles
+   [15694] header: start 4 after prof_phase, divider phase 3, latency 13 cycles
+   FIGURE header_latency_cycles 14
+   FIGURE loop_latency_cycles 7
+
+Views. ``make views`` wrote the GDS, LEF, both timing models, netlist,
+SPEF, both mode SDCs and the pin order (308 signal pins), and ``make
+check-views`` read them as ``runs/views_check.rst`` records.
+
+Not run
+~~~~~~~
+
+* ``make equivalence-bad``, ``make paths`` and ``make checks-bad`` are not
+  part of ``make signoff`` and were not run on this layout. Their records
+  (``runs/equivalence_bad.rst``, ``runs/paths.rst``) come from the layout of
+  ``clean-rebuild``, which this run reproduced.
+* No top level was timed flat with the block's netlist and SPEF; the view
+  check times the flat block alone and the two-carrier top from the models.

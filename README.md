@@ -8,55 +8,105 @@ that return from the inverse transform, and turns every data symbol into
 is built flat in ASAP7 with eight SRAM macros and on-block 2:1 and 4:1
 divided clocks, on a 194.6 um by 122.3 um die.
 
-<img src="doc/floorplan.png" alt="Floorplan with each unit in its own colour" width="560"> <img src="doc/layout.png" alt="Routed layout" width="270">
+<img src="doc/layout.png" alt="Routed layout" width="560"> <img src="doc/floorplan.png" alt="Floorplan with each unit in its own colour" width="270">
 
-The floorplan on the left shows each unit's cells in its own colour, with the
-macros, the divider gates and the north pin groups marked (specification,
-section Floorplan). The small picture is the routed layout. Both are drawn
-from the final layout of run `clean-rebuild` by `make picture-units` and
-`make picture-final` and copied to `doc/`.
+The routed layout of release 1.0, on the left, and the same layout with each
+unit's cells in its own colour, with the macros, the divider gates and the
+north pin groups marked (specification, section Floorplan). Both are drawn
+from the final layout of run `release-1.0` by `make picture-final` and
+`make picture-units` and copied to `doc/`.
 
 ## Targets and results
 
-Figures come from run `closure-signoff` (`make signoff` from an empty build at
-commit `216e108`, recorded in [runs/runs.rst](runs/runs.rst) and
-`runs/signoff.csv`), unless the last column names another.
+Every figure comes from run `release-1.0`: `make signoff` and `signoff run
+signoff/fde_rx.toml --release` from a clean checkout of commit `f830034`
+with an empty build, recorded in [runs/runs.rst](runs/runs.rst) and
+`runs/signoff.csv`. The last column names the part of the run that made it.
 
-| Target | Limit | Measured | Run |
+| Target | Limit | Release 1.0 | Run `release-1.0`, from |
 |---|---|---|---|
-| Sign-off, both modes, SS, TT and FF | SIGNOFF PASS | SIGNOFF PASS, 30 checks | `closure-signoff` |
-| Planted faults of the design | every one caught | 5 of 5 | `closure-signoff` |
+| Sign-off, both modes, SS, TT and FF | SIGNOFF PASS | SIGNOFF PASS, 30 checks, also with `--release` | `signoff` |
+| Planted faults of the design | every one caught | 5 of 5 | `signoff`, faults |
 | Throughput | 2 symbols per core cycle | 2.0 in both clk_half phases | bench `test=workload`, `test=workload_p1` |
 | Phase loop, decision to corrected rotation | 9 core cycles | 7 | bench `test=latency` |
 | Last header symbol to new profile | 28 core cycles | 11 to 14 | bench `test=latency` |
-| Cells | about 50,000 | 58,606 synthesized | `closure-signoff` |
+| Cells | about 50,000 | 58,606 synthesized | `signoff` |
 | Starting utilization | 53% | 53.15% | `make check-vt` |
-| Setup at SS, func, 5% OCV | 0 ps | +35.8 ps | `closure-signoff` |
-| Hold at FF, func and shift | 0 ps | +13.5 ps | `closure-signoff` |
+| Setup at SS, func, 5% OCV | 0 ps | +35.8 ps | `signoff` |
+| Hold at FF, func and shift | 0 ps | +13.5 ps | `signoff` |
 | Skew in each domain, SS and FF | 80 ps | 39.7 ps (clk_core, SS) | `make check-clocks` |
 | Insertion, clk_core | 350 ps | 279.4 ps (SS) | `make check-clocks` |
 | Insertion, clk_half and clk_qtr | 420 ps | 256.0 ps (SS) | `make check-clocks` |
 | Edge alignment at crossing registers, SS and FF | 80 ps | 36.8 ps (SS), 16.2 ps (FF) | `make check-clocks` |
-| Static drop, each rail | 3% | 2.34% | `closure-signoff` |
+| Static drop, each rail | 3% | 2.34% | `signoff` |
 | SLVT share | 32% | 0% | `make check-vt` |
-| Signal routing layers | M1 to M7 | M2 to M7 | `closure-signoff` |
-| RTL line and branch coverage | 90% | 99.9% and 97.7% | `closure-signoff` |
-| Mutants caught, all and control | 85% and 70% | 100% and 100% | `closure-signoff` |
+| Signal routing layers | M1 to M7 | M2 to M7 | `signoff` |
+| RTL line and branch coverage | 90% | 99.9% and 97.7% | `signoff` |
+| Mutants caught, all and control | 85% and 70% | 100% and 100% | `signoff` |
 | Scan shift through all eight chains | every chain | no mismatch | `make check-scan` |
 | Control outputs after reset | none unknown | none | `make check-x` |
+| Timing models against the flat block, SS and FF | 2 ps or 2% | within 0.82 ps, all 2,416 times | `make check-views` |
 
-The checks named by a make target ran on the final layout of `closure-signoff`.
+The make targets in the last column ran on the final layout of the same run,
+as part of `make signoff`.
+
+## Release 1.0
+
+Release 1.0 is commit `f830034`, the commit that run `release-1.0` was made
+on. The repository keeps no tags, so there is no `v1.0` tag: that commit is
+the release.
+
+What is signed off, in run `release-1.0` on a clean checkout with an empty
+build:
+
+- `make signoff`: SIGNOFF PASS with 30 checks, the functional and shift
+  modes at SS, TT and FF, with the design's 5 planted faults caught, and the
+  project's scan, four-state, clock, Vt and hand-off view checks passed.
+- `signoff run signoff/fde_rx.toml --release`: SIGNOFF PASS, with nothing
+  open (`signoff/pending` is absent).
+- `make check-views-bad`: the hand-off view check failed its broken views.
+- The hand-off views of `make views`, which
+  [doc/integration.rst](doc/integration.rst) describes.
+
+What is open, each with its figure and reason:
+
+- A phase jump inside pilot B at 256-QAM. In the model's 256-QAM frames at
+  44 dB SNR, a jump at symbol 200 of pilot B leaves 2, 4 and 12 symbol errors
+  in the next frame for the three seeds, because it mixes both carrier phases
+  into every bin of that pilot, which neither the phase loop nor the
+  quarter-turn correction undoes. Every other place of the jump recovers
+  within its frame (specification, section Reference model and test
+  cases, Open points).
+- No assertion checks that every estimate address is written once per frame.
+  The three multicycles out of clk_half into the macros rest on their written
+  reasons, tied to the 2:1 ratio (specification, section Verification, Not
+  covered).
+- Two mutants that sign-off drew in earlier runs change nothing that a port
+  can show: the ring's core side leaving reset in its answer state, and a
+  weight-unit pair queue entry keeping its valid bit over a reset. No bench
+  run can catch them. In the release run's sample, 30 of 30 mutants were
+  caught and 1 more was proved equivalent.
+- Equivalence on broken netlists. `make equivalence-bad` refutes an
+  inverted data input of the `eqbin_valid` register in about 2 minutes, but
+  no broken data bit has been refuted (swapped `eqbin_data` bits ended with
+  no answer after 13 minutes), and the target is not part of CI.
+- Every macro figure is an estimate. The fakeram macros have a typical
+  timing and power view only, so every path into or out of a macro is timed
+  with the typical tables and a 10% derate of its own at SS and FF, and the
+  macro power and drop figures come from the same view.
+- The timing models leave out the driving cell, the macros' SS and FF
+  timing and the divided clocks' own setup uncertainty, and they need the
+  top's propagated clocks and 5% derate (integration guide, section Timing
+  models).
 
 ## Status
 
 The RTL is frozen, with the outline above (specification, section RTL
-freeze). The whole sign-off passes on the final layout, with the design's
-own planted faults caught, and nothing is pending (`signoff/pending` is
-absent). Two clean rebuilds with `make signoff` reproduced every recorded
-figure (runs `clean-rebuild` and `closure-signoff`). What stays open is listed in the
-specification's verification section under Not covered, and in the run
-records under Not run. Every macro figure is an estimate, because the
-fakeram macros have a typical timing view only.
+freeze). Three clean rebuilds with `make signoff` reproduced every recorded
+figure (runs `clean-rebuild`, `closure-signoff` and `release-1.0`). What
+stays open is listed in the release section above, in the specification's
+verification section under Not covered, and in the run records under Not
+run.
 
 ## Building and testing
 
