@@ -15,8 +15,10 @@ except ImportError:
     from phase_loop import PhaseLoop
 
 
-# other places of the jump in the slip frame (block, symbol) and other seeds
-VARIANT_PLACES = ((1, 200), (3, 100), (4, 100), (5, 100), (5, 400))
+# other places of the jump in the slip frame (block, symbol), its sizes and other seeds
+VARIANT_PLACES = ((0, 0), (0, 200), (0, 511), (1, 0), (1, 200), (1, 511),
+                  (3, 100), (4, 100), (5, 100), (5, 400))
+VARIANT_TURNS = (0.5, 1.0)
 VARIANT_SEEDS = (15, 21, 22)
 
 
@@ -38,7 +40,10 @@ def main():
                         help="send the frames after frame 0 in 256-QAM at 44 dB SNR")
     parser.add_argument("--cfg-pl", type=lambda text: int(text, 0), default=gen_cases.CFG_PL,
                         help="loop configuration of the runs")
+    parser.add_argument("--release", default="1.1", choices=("1.0", "1.1"),
+                        help="model behaviour of that release")
     args = parser.parse_args()
+    gen_cases.set_release(args.release)
 
     def phase_loop():
         return PhaseLoop(cfg_pl=args.cfg_pl)
@@ -71,23 +76,30 @@ def main():
         early = number < slip_frame or (number == slip_frame and block_position < position)
         failed |= (late or early) and symbol_errors != 0
 
-    # move the jump and change the seed
+    # move the jump, turn it by a quarter or a half and change the seed
     if args.variants:
+        passed = 0
+        runs = 0
         for seed in VARIANT_SEEDS:
-            for place, at in VARIANT_PLACES:
-                overrides.update(seed=seed, slip=(slip_frame, place, at, radians))
-                options = {"frequency_path": UnturnedPath()} if args.no_turn else {}
-                scenario, result, _ = gen_cases.simulate("slip", overrides,
-                                                         phase_loop=phase_loop(), **options)
-                rows = gen_cases.grid_errors(scenario, result)
-                early = sum(r[2] for r in rows
-                            if r[0] < slip_frame or (r[0] == slip_frame and r[1] < place))
-                late = sum(r[2] for r in rows if r[0] > slip_frame)
-                worst = min(r[5] for r in rows if r[0] > slip_frame)
-                print(f"check_slip: seed {seed}, jump at symbol {at} of block {place}: "
-                      f"{early} symbol errors before it, {late} after its frame, "
-                      f"worst MER after it {worst:.1f} dB", flush=True)
-                failed |= early != 0 or late != 0
+            for turns in VARIANT_TURNS:
+                for place, at in VARIANT_PLACES:
+                    overrides.update(seed=seed, slip=(slip_frame, place, at, turns * 3.141592653589793))
+                    options = {"frequency_path": UnturnedPath()} if args.no_turn else {}
+                    scenario, result, rx = gen_cases.simulate("slip", overrides,
+                                                              phase_loop=phase_loop(), **options)
+                    rows = gen_cases.grid_errors(scenario, result)
+                    early = sum(r[2] for r in rows
+                                if r[0] < slip_frame or (r[0] == slip_frame and r[1] < place))
+                    late = sum(r[2] for r in rows if r[0] > slip_frame)
+                    worst = min(r[5] for r in rows if r[0] > slip_frame)
+                    rejected = sum(r[3] for r in getattr(rx.fp, "rejections", ()))
+                    print(f"check_slip: seed {seed}, {turns * 180:.0f} deg jump at symbol {at} of block {place}: "
+                          f"{early} symbol errors before it, {late} after its frame, "
+                          f"worst MER after it {worst:.1f} dB, {rejected} observations rejected", flush=True)
+                    failed |= early != 0 or late != 0
+                    passed += early == 0 and late == 0
+                    runs += 1
+        print(f"check_slip: {passed} of {runs} jumps recovered within their frame")
 
     print("check_slip: FAIL, no recovery within a frame" if failed else "check_slip: PASS")
     return 1 if failed else 0

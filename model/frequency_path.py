@@ -33,6 +33,11 @@ WEIGHT_SHIFT_BASE = WEIGHT_NUMERATOR_LOG2 + MANTISSA_BITS - 1 - RECIPROCAL_LOG2
 
 PILOT_A, PILOT_B, HEADER, DATA = 0, 1, 2, 3
 
+# outlier test of pilot observations (release 1.1)
+OUTLIER_SNR_LOW = 96        # frame summary below which no observation is tested
+OUTLIER_SNR_HIGH = 128      # frame summary from which the tighter shift applies
+OUTLIER_STREAK = 2          # refreshes of one pilot in a row that may reject
+
 # blocks are counted modulo 16 on both sides of the transform engine
 BLOCK_COUNT = 16
 
@@ -105,7 +110,8 @@ def pilot_index(k):
 class BinUpdate:
     """Every intermediate value of one bin's refresh, named as in the RTL."""
 
-    def __init__(self, y, cs, est_old, hist_old, first, smooth, snr_init, turn=True):
+    def __init__(self, y, cs, est_old, hist_old, first, smooth, snr_init, turn=True,
+                 test_shift=None):
         yi, yq = y
         c, s = cs
 
@@ -118,6 +124,7 @@ class BinUpdate:
         # Turn the observation by the quarter turn that brings it nearest the
         # stored estimate, judged on coarse values by the L1 distance.
         self.quadrant = 0
+        self.rejected = False
         if turn and not first:
             coarse = (hr >> QUADRANT_OBS_SHIFT, hi >> QUADRANT_OBS_SHIFT)
             old = (est_old[0] >> QUADRANT_EST_SHIFT, est_old[1] >> QUADRANT_EST_SHIFT)
@@ -126,6 +133,10 @@ class BinUpdate:
                 turned = quarter_turn(coarse, k)
                 distances.append(abs(turned[0] - old[0]) + abs(turned[1] - old[1]))
             self.quadrant = distances.index(min(distances))
+
+            # reject an observation that lies too far from the estimate after its turn
+            if test_shift is not None:
+                self.rejected = distances[self.quadrant] > (abs(old[0]) + abs(old[1])) >> test_shift
         self.obs = quarter_turn(obs, self.quadrant)
 
         # smooth the estimate
@@ -136,6 +147,8 @@ class BinUpdate:
             self.dev = (self.obs[0] - est_old[0], self.obs[1] - est_old[1])
             self.est = (est_old[0] + round_shift(self.dev[0], smooth),
                         est_old[1] + round_shift(self.dev[1], smooth))
+        if self.rejected:
+            self.est = est_old
         self.dev_power = self.dev[0] ** 2 + self.dev[1] ** 2
         self.power = self.est[0] ** 2 + self.est[1] ** 2
 
@@ -145,7 +158,7 @@ class BinUpdate:
             self.hist = [snr_init] * 8
         else:
             self.snr = max(0, min(255, mitchell_log2(self.power) - mitchell_log2(self.dev_power)))
-            self.hist = [self.snr] + list(hist_old[:7])
+            self.hist = list(hist_old) if self.rejected else [self.snr] + list(hist_old[:7])
         self.snr_mean = sum(self.hist) >> 3
 
         # noise and MMSE denominator
@@ -179,6 +192,7 @@ class FrequencyPath:
     L_EQ = 8
     FREQ_SAMPLE_OFFSET = 1
     QUARTER_TURN = True
+    OUTLIER_TEST = True     # False in release 1.0
 
     def __init__(self, cfg_wu=CFG_WU_RESET):
         self.smooth = (cfg_wu >> CFG_SMOOTH_SHIFT) & 3
@@ -208,6 +222,13 @@ class FrequencyPath:
         self.refresh_count = 0
         self.quarter_turns = 0
         self.last_updates = {}
+
+        # outlier test state
+        self.latest_sum = 0
+        self.latest_snr = 0
+        self.streak = [0, 0]
+        self.rejections = []
+        self.last_rejected = set()
 
     def phase_index(self):
         """Rounded 10-bit phase of the current block."""
@@ -261,29 +282,52 @@ class FrequencyPath:
             beats.append(word)
         return beats
 
+    def test_shift(self, pilot):
+        """Shift of the outlier test for this refresh of a pilot, None where no observation is tested."""
+        if not self.OUTLIER_TEST or self.streak[pilot] >= OUTLIER_STREAK:
+            return None
+        if self.latest_snr >= OUTLIER_SNR_HIGH:
+            return 2
+        if self.latest_snr >= OUTLIER_SNR_LOW:
+            return 1
+        return None
+
     def refresh(self, bins, pilot):
         phase10 = self.phase_index()
         first = not self.seen[pilot]
         shadow = self.banks[self.active ^ 1]
+        shift = self.test_shift(pilot)
         if pilot == PILOT_A:
             self.snr_sum = 0
+            self.latest_sum = 0
+        self.last_rejected = set()
         for beat in range(pilot, BEATS, 2):
             for lane in range(2):
                 k = 2 * beat + lane
                 cs = rom(unsigned(-pilot_index(k) - phase10, 10))
                 update = BinUpdate(bins[k], cs, self.est[k], self.hist[k], first,
-                                   self.smooth, self.snr_init, self.QUARTER_TURN)
+                                   self.smooth, self.snr_init, self.QUARTER_TURN, shift)
                 self.est[k] = update.est
                 self.hist[k] = update.hist
                 shadow[k] = update.weight
                 self.snr_sum += update.snr_mean
+                self.latest_sum += 0 if first else update.snr
                 self.quarter_turns += int(update.quadrant != 0)
-                self.last_updates[k] = update
+                if update.rejected:
+                    self.last_rejected.add(k)
+                else:
+                    self.last_updates[k] = update
         self.seen[pilot] = True
+
+        # count the refreshes in a row that rejected an observation
+        rejected = len(self.last_rejected)
+        self.streak[pilot] = min(self.streak[pilot] + 1, OUTLIER_STREAK) if rejected else 0
+        self.rejections.append((self.refresh_count, pilot, shift, rejected))
 
         # summary and bank scale at the end of pilot B
         if pilot == PILOT_B:
             self.frame_snr = self.snr_sum >> 9
+            self.latest_snr = self.latest_sum >> 9
             self.frame_snr_count += 1
             self.shadow_scale = self.frame_snr
             self.pending = True

@@ -4,6 +4,7 @@
 import argparse
 import pathlib
 import sys
+import tempfile
 import time
 
 import numpy as np
@@ -13,6 +14,7 @@ try:
     from model.fde_rx import FdeRx, FIRST_SOF_LINE
     from model.header_profile import HeaderProfile, RESET_PROFILE_TABLE, encode_header
     from model.phase_loop import PhaseLoop
+    from model.frequency_path import FrequencyPath
 except ImportError:
     import frames
     import channel
@@ -20,8 +22,10 @@ except ImportError:
     from fde_rx import FdeRx, FIRST_SOF_LINE
     from header_profile import HeaderProfile, RESET_PROFILE_TABLE, encode_header
     from phase_loop import PhaseLoop
+    from frequency_path import FrequencyPath
 
 ROOT = pathlib.Path(__file__).resolve().parent.parent
+PHASE_LOOP_LIMIT = PhaseLoop.INTEGRATOR_LIMIT
 BEATS = 256
 ROUND_TRIP_MAX = 1024
 INITIAL_CREDITS = 64
@@ -73,6 +77,26 @@ CASES = {
 CASES["workload_p1"] = dict(CASES["workload"], divider_phase=1)
 CASES["cfo_p1"] = dict(CASES["cfo"], divider_phase=1)
 
+# Cases of release 1.1: the slip case's frames in 256-QAM at 44 dB, with carrier jumps inside the pilots,
+# and a control without a jump at 20 kHz, the largest offset at which the cfo case is free of errors
+JUMP_FRAMES = dict(CASES["slip"], modulations=[QPSK] + [QAM256] * 5, snr_db=44.0)
+del JUMP_FRAMES["slip"]
+ECO_CASES = {
+    "pilot_b_jump": dict(JUMP_FRAMES, seed=22, slip=(3, 1, 200, np.pi / 2)),
+    "pilot_b_last": dict(JUMP_FRAMES, seed=21, slip=(3, 1, 511, np.pi)),
+    "both_pilots": dict(JUMP_FRAMES, seed=15, slips=[(3, 0, 300, np.pi / 2), (3, 1, 150, -np.pi / 2)]),
+    "qam256_cfo": dict(CASES["cfo"], cfo_hz=20e3, modulations=[QPSK] * 2 + [QAM256] * 4),
+}
+ECO_FOLDER = "eco1"
+
+
+def set_release(version):
+    """Give the model the behaviour of release 1.0 or of release 1.1."""
+    if version not in ("1.0", "1.1"):
+        raise ValueError(f"no release {version}")
+    FrequencyPath.OUTLIER_TEST = version != "1.0"
+    PhaseLoop.INTEGRATOR_LIMIT = None if version == "1.0" else PHASE_LOOP_LIMIT
+
 
 def profile_index(modulation):
     for index, word in enumerate(PROFILE_TABLE):
@@ -85,7 +109,7 @@ class Scenario:
     """Transmitted frames, channel and fbin schedule of one case."""
 
     def __init__(self, name, overrides=None, latency=None):
-        params = dict(CASES[name])
+        params = dict(case_params(name))
         params.update(overrides or {})
         self.name = name
         self.params = params
@@ -134,8 +158,10 @@ class Scenario:
             count, level = params["echoes"]
             taps = channel.echo_taps(rng, count, level)
         jumps = []
+        slips = list(params.get("slips", ()))
         if "slip" in params:
-            frame_number, position, symbol, radians = params["slip"]
+            slips.insert(0, params["slip"])
+        for frame_number, position, symbol, radians in slips:
             block = self.blocks_before(frame_number) + position
             jumps.append((block * frames.BLOCK_SYMBOLS + symbol, radians))
         self.channel = channel.Channel(rng, snr_db=params["snr_db"], cfo_hz=params["cfo_hz"],
@@ -159,9 +185,13 @@ def receiver(round_trip, **model_options):
     return FdeRx(round_trip, **model_options)
 
 
+def case_params(name):
+    return CASES[name] if name in CASES else ECO_CASES[name]
+
+
 def simulate(name, overrides=None, **model_options):
-    round_trip = (overrides or {}).get("round_trip", CASES[name]["round_trip"])
-    model_options.setdefault("divider_phase", CASES[name].get("divider_phase", 0))
+    round_trip = (overrides or {}).get("round_trip", case_params(name)["round_trip"])
+    model_options.setdefault("divider_phase", case_params(name).get("divider_phase", 0))
     rx = receiver(round_trip, **model_options)
     scenario = Scenario(name, overrides, latency=rx.fp.L_EQ)
     blocks = scenario.schedule()
@@ -260,23 +290,57 @@ def summary(scenario, result):
     return rows, symbol_errors, {n: min(v) for n, v in mer.items()}
 
 
+def jump_frames(name):
+    params = case_params(name)
+    slips = list(params.get("slips", ()))
+    if "slip" in params:
+        slips.append(params["slip"])
+    return {frame for frame, _, _, _ in slips}
+
+
+def same_files(folder, reference):
+    """Names of the case files in folder that differ from those in reference."""
+    return [path.name for path in sorted(folder.iterdir())
+            if not (reference / path.name).is_file()
+            or (reference / path.name).read_bytes() != path.read_bytes()]
+
+
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("cases", nargs="*", default=list(CASES))
+    parser.add_argument("cases", nargs="*")
+    parser.add_argument("--release", default="1.1", choices=("1.0", "1.1"),
+                        help="model behaviour; 1.1 writes only cases whose streams differ from 1.0")
     parser.add_argument("--out", default=str(ROOT / "tests" / "cases"))
     args = parser.parse_args()
+    set_release(args.release)
+    names = args.cases or list(CASES) + (list(ECO_CASES) if args.release == "1.1" else [])
+    out = pathlib.Path(args.out)
 
     failed = False
-    for name in args.cases:
+    for name in names:
         began = time.time()
-        print(f"gen_cases: {name}: simulating", flush=True)
+        print(f"gen_cases: {name}: simulating release {args.release}", flush=True)
         scenario, result, rx = simulate(name)
-        params = write_case(scenario, result, pathlib.Path(args.out) / name, rx.divider_phase)
+
+        # Release 1.1 keeps a case of release 1.0 where its streams did not change.
+        folder = out / name
+        if args.release == "1.1":
+            folder = out / ECO_FOLDER / name
+            if name in CASES:
+                with tempfile.TemporaryDirectory() as scratch:
+                    write_case(scenario, result, pathlib.Path(scratch), rx.divider_phase)
+                    changed = same_files(pathlib.Path(scratch), out / name)
+                if not changed:
+                    print(f"gen_cases: {name}: same streams as release 1.0, kept in {out / name}")
+                    continue
+                print(f"gen_cases: {name}: {', '.join(changed)} differ from release 1.0")
+        params = write_case(scenario, result, folder, rx.divider_phase)
         rows, symbol_errors, mer = summary(scenario, result)
         print(f"gen_cases: {name}: {params[0]} cycles, R {params[1]}, {params[2]} eqbin, "
               f"{params[3]} tsym, {params[4]} llr words, {params[5]} reports, "
               f"divider phase {params[8]}, "
               f"{time.time() - began:.1f} s", flush=True)
+        allowed = jump_frames(name)
         for number, frame in enumerate(scenario.frames):
             if number == 0:
                 continue
@@ -285,10 +349,12 @@ def main():
                   f"{frames.MODULATION_NAMES[frame.modulation]:8s} "
                   f"header {'good' if frame.header_good else 'bad '} "
                   f"worst MER {mer[number]:5.1f} dB, symbol errors {errors}", flush=True)
-            if errors and name != "slip":
+            if errors and number not in allowed:
                 failed = True
+        rejected = [(number, "AB"[pilot], count) for number, pilot, _, count in rx.fp.rejections if count]
+        print(f"gen_cases: {name}: rejected observations (frame, pilot, count): {rejected or 'none'}")
     if failed:
-        print("gen_cases: FAIL, symbol errors in a case that must have none")
+        print("gen_cases: FAIL, symbol errors outside the frame of a jump")
         return 1
     return 0
 

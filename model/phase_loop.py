@@ -74,6 +74,9 @@ class Beat:
 
 
 class PhaseLoop:
+    # largest error of known symbols that the integrator takes, None in release 1.0
+    INTEGRATOR_LIMIT = 64
+
     L_PL = L_PL
     L_HDR = L_HDR
     LOOP_LATENCY = LOOP_LATENCY
@@ -128,6 +131,7 @@ class PhaseLoop:
         self.hdr_first = 0
         self.hdr_last = 0
         self.err = [0, 0]
+        self.err_known = 0
         self.kp_eff = 0
         self.ki_eff = 0
         self.correction = 0
@@ -307,7 +311,13 @@ class PhaseLoop:
         else:
             error = self.err[0] + self.err[1]
             correction_next = unsigned((error << 8) >> self.kp_eff, 24)
-            freq_acc_next = unsigned(self.freq_acc + ((error << 8) >> self.ki_eff), 32)
+
+            # A slip pulled back on known symbols is a phase step, so its error enters the
+            # integrator only up to the limit.
+            integrated = error
+            if self.INTEGRATOR_LIMIT is not None and self.err_known:
+                integrated = max(-self.INTEGRATOR_LIMIT, min(self.INTEGRATOR_LIMIT, error))
+            freq_acc_next = unsigned(self.freq_acc + ((integrated << 8) >> self.ki_eff), 32)
         pl_freq_next = signed(self.freq_acc >> 8, 24)
 
         # gain, first stage
@@ -382,6 +392,7 @@ class PhaseLoop:
         self.freq_acc = freq_acc_next
         self.pl_freq = pl_freq_next
         self.err = err_next
+        self.err_known = s1.known
         self.kp_eff = kp_next
         self.ki_eff = ki_next
 
