@@ -656,6 +656,164 @@ failing test, and its commit names that reason.
 also its flat timing, and no separate flat analysis across a hierarchy is
 needed.
 
+Release 1.1
+-----------
+
+Release 1.1 is a functional ECO on the routed database of release 1.0. It
+makes the receiver recover from a carrier phase jump of a quarter or a half
+turn inside a pilot block, which release 1.0 does only at 64-QAM. In the
+``slip`` case's frames at 256-QAM and 44 dB, release 1.0 leaves 2, 4 and 12
+symbol errors in the frame after a quarter turn at symbol 200 of pilot B
+(three seeds), and it recovers from 22 of the 60 jumps of
+``model/check_slip.py --variants --qam256`` (ten places, quarter and half
+turns, three seeds). Release 1.1 recovers from all 60 within the frame of
+the jump.
+
+Two faults had to be removed, one in each unit:
+
+* A jump inside a pilot leaves about 20 bins on each side of the band's two
+  phase boundaries with a mix of both phases, which the weight unit smooths
+  into their estimates. The weight unit now rejects an observation that lies
+  more than a quarter (or a half) of the estimate's size from it after the
+  quarter turn. A rejected observation changes neither the estimate nor the
+  SNR history, so its bin keeps the weight of its previous refresh (unit
+  document, section Outlier observations).
+* Pulling a slip back kicks the phase loop's integrator, and the weight unit
+  extrapolates the kick into the next pilot field. After a half turn the new
+  bank was turned by about 17 degrees. The integrator now takes the error of
+  a known symbol only up to 64 (unit document, section Loop filter and NCO
+  frequency). In the ``slip`` case's frames at 256-QAM, the largest
+  excursion of ``pl_freq`` after a jump in a data block falls from 281 to 33
+  for a quarter turn and from 508 to 54 for a half turn.
+
+Threshold
+~~~~~~~~~
+
+The test compares the coarse L1 distance ``D`` of the turned observation
+from the stored estimate with the estimate's coarse L1 size ``A``. These
+figures of the model set the threshold:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Condition
+     - Largest ``D / A``
+   * - Every observation of the top-level cases without a jump (38 to 44 dB,
+       up to 10 echoes at -20 dB, 10 kHz)
+     - 0.16 (``workload``)
+   * - 256-QAM at 20 kHz, the largest offset at which the ``cfo`` case is
+       free of symbol errors, before the integrator settles (``qam256_cfo``)
+     - 0.19
+   * - The mixed bins of a jump inside a pilot (``pilot_b_jump``)
+     - 0.83
+
+The estimate bound of -35 dB is a deviation of 0.018 of the estimate, and
+noise at 38 dB adds about 0.013 to each bin, so the first two rows are set by
+the extrapolated reference of each pilot field and not by noise. A threshold
+of a quarter (``t`` = 2) leaves a margin of 1.3 over the worst of them. An
+observation below the threshold enters the estimate at a quarter of its
+deviation (``a`` = 2), which keeps a mixed bin that passes the test within
+0.06 of the channel, well inside what 256-QAM takes in a few bins. At a lower
+SNR the noise alone reaches a quarter, so the shift follows the SNR of the
+latest frame ``S``: ``t`` = 1 from 96 (about 21 dB, where the noise's
+deviation is about 0.09 of the estimate) and no test below it.
+
+The model measures the following (``model/check_jumps.py``,
+``model/check_slip.py --variants --qam256``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1
+   * - Jumps recovered within their frame, 256-QAM at 44 dB
+     - 60 of 60 (release 1.0: 22 of 60)
+   * - Jumps recovered within their frame, 64-QAM at 38 dB
+     - 60 of 60
+   * - Observations rejected by a quarter turn inside a pilot
+     - 42 to 50 of 256
+   * - Observations rejected by a half turn inside a pilot
+     - 65 to 75 of 256
+   * - False alarms without a jump: QPSK at 12, 18, 24 and 30 dB, 256-QAM at
+       10, 15 and 20 kHz, three seeds each
+     - 0 in 53,760 observations
+   * - Misses (a mixed bin that passes the test and gives a symbol error in
+       a later frame)
+     - none in these runs
+
+Hazards
+~~~~~~~
+
+Each hazard was worked through the model, in the ``slip`` case's frames at
+256-QAM and 44 dB unless the row says otherwise. Symbol errors in the frame
+of the jump are allowed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Hazard
+     - Outcome in release 1.1
+   * - Jumps in both pilots of one frame (``both_pilots``)
+     - 44 observations rejected in each pilot, no symbol error
+   * - Jumps in different pilots of consecutive frames (A of frame 3, B of
+       frame 4)
+     - 43 and 65 rejected, no symbol error after frame 4
+   * - Jumps in the same pilot of consecutive frames (B of frames 3 and 4)
+     - 42 and 39 rejected, 6 errors in frame 4 and 1 in frame 5 (release
+       1.0: 205 and 82). Not covered
+   * - Jumps in the same pilot of three frames in a row
+     - The third refresh is not tested, 99 and 38 errors in the two frames
+       after it. Not covered
+   * - First frame after a core reset (no estimate yet), quarter turn in
+       pilot B of frame 0
+     - The first refresh keeps both phases in the estimates for good, as in
+       release 1.0: about 1,340 errors in every later frame until the next
+       core reset. Not covered
+   * - Quarter turn in pilot B of frame 1, before a measured SNR exists
+     - Not tested, 6 errors in frame 2, as in release 1.0 (8). Not covered
+   * - Jump on the last beat of pilot B, across the refresh end and the bank
+       swap (``pilot_b_last``, half turn at symbol 511)
+     - The whole of pilot B in frame 4 is rejected (256, a common deviation
+       behind the loop's pull-in), no symbol error after frame 3
+   * - Quarter turn at symbol 510 of pilot B
+     - None rejected, no symbol error after frame 3
+   * - CFO at 20 kHz with a quarter turn in pilot B
+     - 14 rejected, no symbol error after frame 3
+   * - Multipath case (10 echoes at -20 dB) with a quarter turn in pilot B
+     - 45 rejected, no symbol error after frame 3
+   * - Profile change in the frame of the jump (``workload``, pilot B of
+       frame 4)
+     - 5 rejected (``t`` = 1 there), no symbol error after frame 4
+   * - Each clk_half phase (``pilot_b_jump`` in phase 1)
+     - The same streams, word for word
+
+Port streams
+~~~~~~~~~~~~
+
+Every top-level case of release 1.0 gives the same port streams in release
+1.1, in both clk_half phases, except ``slip``: its ``eqbin`` and ``tsym``
+words of the last three blocks (lines 8449 to 9216 of each file, the data
+blocks of frame 5) differ, because the smaller kick of the integrator
+changes the rotation of frame 5's pilots. Its LLR and report streams are the
+same. No observation of any of these cases is rejected. The expected streams
+of release 1.1 are in ``tests/cases/eco1/`` with its four new cases.
+
+Both fixed latencies, the throughput and the pipeline of every unit are
+unchanged: the test sits inside the existing half-rate stages of the weight
+unit, and the limit inside the loop filter's cycle.
+
+ECO size and layout
+~~~~~~~~~~~~~~~~~~~
+
+The change needs no port, macro, pin or clock. It adds comparators and
+multiplexers to the two weight unit lanes, a few counters and flags to
+``fde_wu`` and a limiter to ``pl_loop_filter``: an estimated 800 to 1,200
+cells, under 2% of release 1.0's 58,606. It is therefore made as an ECO on the
+routed release 1.0 database, with the RTL change as a patch that make applies
+to a copy. New cells are placed next to the logic that they join, new
+registers become scan registers on the existing chains, and macros, pins,
+pin order and outline stay where they are.
+
 .. include:: units/model_and_cases.rst
 
 .. include:: units/verification.rst

@@ -267,6 +267,84 @@ per component. The first refresh of a bin after a core reset writes
 ``E' = o`` without smoothing, because the estimate macros are not
 initialised. This holds separately for the bins of pilot A and of pilot B.
 
+Outlier observations
+^^^^^^^^^^^^^^^^^^^^
+
+A carrier phase jump inside a pilot block gives that pilot two phases. The
+Chu pilot sweeps the band once per block, so the bins whose frequency the
+pilot crosses before the jump keep the old phase and the bins after it take
+the new one. The quarter turn above brings both groups back to the stored
+estimate. Between them, and at the block edge, about 20 bins of each group
+see a mix of both phases that no quarter turn matches. Smoothed in, such a
+mix stays in the estimate for several frames, and at 256-QAM it gives symbol
+errors in the frame after the jump. From release 1.1 the unit therefore
+rejects an observation that lies too far from the stored estimate after its
+turn.
+
+The test uses the coarse values of the quarter-turn choice. With ``D`` the
+smallest distance ``D_q`` (that of the chosen quadrant) and the coarse L1
+size of the stored estimate ``A = |G_r| + |G_i|``, the observation is
+rejected when
+
+.. math::
+
+   D > A \gg t,
+
+with ``t`` = 2 (a deviation of a quarter of the estimate's size) or 1 (a
+half), chosen by the SNR of the latest frame as in the table below. That SNR,
+``S``, is the sum of the per-bin SNR ``s`` of all 512 observations of the
+latest frame with both pilots, shifted right by 9, where a first refresh
+counts 0 and a rejected observation counts its own ``s``. Unlike
+``frame_snr``, it holds no ``snr_init`` and no older frame, so the test is
+off from the first frames after a reset at a low SNR. ``S`` is a clk_half
+register of ``u_wu`` that is written with ``frame_snr`` at the end of pilot
+B, so one refresh uses one shift.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Condition of the refresh
+     - Test
+   * - First refresh of the pilot's bins after a core reset
+     - None
+   * - The two refreshes of this pilot before it each rejected an
+       observation
+     - None
+   * - ``S`` below 96 (6 octaves), which includes every refresh before the
+       second frame after a core reset
+     - None
+   * - ``S`` from 96 to 127
+     - ``t`` = 1
+   * - ``S`` 128 or more
+     - ``t`` = 2
+
+A rejected observation changes nothing. The estimate keeps its value
+(``E' = E``) and its word is not written, the SNR history keeps its eight
+bytes and its word is not written, and the pipeline computes the weight
+from the unchanged estimate and history, which gives exactly the weight of
+the bin's previous refresh. That weight is written into the shadow bank as
+usual, so the shadow bank is complete at the end of the refresh, every bin
+on the same reference, and the bank swap follows the rules above without a
+change. The bin's mean SNR ``m`` (from the unchanged history) enters the
+frame summary as usual. The accepted bins of the same pilot are used in the
+normal way.
+
+Each estimate address is therefore written at most once per frame: once
+for the accepted observation of its pilot and never for a rejected one. The
+same holds for the SNR history addresses.
+
+The unit counts, for each pilot, the refreshes in a row that rejected at
+least one observation (0, 1 or 2). A refresh without a rejection, and a
+refresh in which the test was off set the count to 0. After two refreshes
+in a row with a rejection, the next refresh of that pilot is not tested. This bounds how long
+an estimate that is wrong by more than the threshold can hold, for example
+one written by a first refresh that contained a jump, or a channel that has
+really changed: every third refresh of the pilot then takes it in. The core
+reset clears both counts and ``S``.
+
+In release 1.0 no observation is rejected, and every estimate and SNR
+address is written once per frame.
+
 SNR and history
 ^^^^^^^^^^^^^^^
 

@@ -303,6 +303,23 @@ about 1950 (21 degrees) with ``ki`` = 3. The price is a slow integrator,
 which takes about 8,000 beats (five frames of six blocks) to settle on a new
 frequency offset while the proportional path holds the phase.
 
+From release 1.1 the integrator takes the error of a known symbol only
+up to a limit. With ``E`` from the beat of a pilot block or a UW symbol
+(``s`` = 0),
+
+.. math::
+
+   I \leftarrow (I + (2^8 \, \mathrm{clip}(E, -64, 64) \gg ki)) \bmod 2^{32},
+
+while ``U`` takes ``E`` unclipped. A slip that the loop pulls back on known
+symbols is a phase step, and its error of up to about 1,040 would otherwise
+kick ``pl_freq``. The weight unit extrapolates that kick over up to four
+blocks into the next pilot field, which after a half turn turned the new
+bank by about 17 degrees and left symbol errors two frames after the jump.
+No known symbol of the top-level cases gives an ``E`` above 45 in magnitude
+after the first block, so the limit changes none of their streams. Payload
+errors (``s`` > 0) are not clipped.
+
 Loop latency
 ~~~~~~~~~~~~
 
