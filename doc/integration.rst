@@ -72,6 +72,10 @@ them:
   derate. With the same derate at the top, the models gave the flat block's
   times within 2 ps (Hand-off check below); without it, every
   clock-to-output time read 5% short.
+* Give each carrier's ``clk_core`` and ``clk_ring`` pins a driver of their
+  own, a ``BUFx4`` or stronger. The block was closed with one ``BUFx4`` on
+  each clock pin, and its port budgets count from the clock arrival that
+  this gives (Port budgets with the models below).
 * Time ``prof_valid`` and ``prof_data`` over four ``clk_core`` periods,
   with hold at the launch edge. They change only on clk_qtr edges, and
   clk_qtr is ``clk_core`` divided by 4 with its edges on ``clk_core``
@@ -91,12 +95,73 @@ What the models leave out:
   such a register gets ``clk_core``'s 26.7 ps. On the final layout, only
   ``scan_in[0]`` and ``scan_in[1]`` (clk_half) and ``scan_in[3]``
   (clk_qtr) reach such registers from a port, so in the functional mode the
-  top reads the scan inputs' setup slack about 71 ps (SS) higher than the
-  flat block does. The scan inputs are used only in shift, at 10 ns, where
-  the divider gates are held open.
+  top reads the scan inputs' setup slack 66 ps (SS) and 77 ps (FF) higher
+  than the flat block does (run ``views-carrier-clocks``). The scan inputs
+  are used only in shift, at 10 ns, where the divider gates are held open.
 * The shift mode. Its scan paths are those of the functional mode's model,
   but the clock gates are then held open. Time shift mode flat if your
   test flow needs more than the scan port budgets.
+
+Port budgets with the models
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The hand-off SDC counts each port budget from the clock arrival at a
+reference register inside the block, which the models do not show. To check
+the budgets with a model, move each one to the block's clock pin. Add the
+late arrival at the reference register to an input's latest time and the
+early arrival to its earliest, and subtract the early arrival from an
+output's latest time and the late arrival from its earliest. On the final
+layout, with a ``BUFx4`` on each clock pin, the arrivals are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Clock
+     - Reference register
+     - SS late, early
+     - FF late, early
+   * - Functional
+     - ``clk_core``
+     - ``u_pl.dm_scale[2]$_SDFFE_PP0P_``
+     - 250.1 ps, 213.3 ps
+     - 147.2 ps, 127.0 ps
+   * - Functional
+     - ``clk_qtr``
+     - ``u_hp.u_decode.check_crc_ok$_SDFFE_PP0P_``
+     - 252.2 ps, 215.5 ps
+     - 149.5 ps, 128.9 ps
+   * - Shift
+     - ``clk_core``
+     - ``u_wu.u_bin_even.weight[15]$_DFF_P_``
+     - 244.2 ps, 206.2 ps
+     - 146.0 ps, 124.8 ps
+   * - Both
+     - ``clk_ring``
+     - ``u_ring.u_ack_sync.first$_DFF_P_``
+     - 71.7 ps, 59.2 ps
+     - 41.8 ps, 35.1 ps
+
+Moved that way in run ``views-carrier-clocks`` (Hand-off check below), every
+input read the flat block's setup and hold slack within 0.4 ps, apart from
+the scan inputs' functional setup above. Every output read lower, setup by
+7.4 to 21.3 ps and hold by 6.6 to 20.6 ps at SS, and by 4.0 to 12.4 ps and
+3.2 to 12.0 ps at FF. The difference is the clock reconvergence pessimism.
+The register that launches an output and the reference register share the
+clock tree down to their last common buffer, and the flat block removes the
+5% derate spread on that shared part. At your level the reference arrival is
+a fixed time, so nothing is removed and the outputs read pessimistic. The
+flat block removes nothing on the input side, so the inputs agree.
+
+Each clock pin needs a driver of its own because the moved budgets are
+fixed times. Run ``release-1.0`` checked the models with one ``BUFx4`` on
+the clock pins of both carriers, and read every input's setup 2.7 to 9.4 ps
+higher than the flat block's, which is optimistic, and its hold 3.8 to
+12.0 ps lower. In the path reports of run ``views-carrier-clocks`` on that
+top, the shared driver delayed the clk_core edge at each carrier by 3.6 ps
+(early) and 5.4 ps (late) at SS, with a slew of 24 to 28 ps in place of 17
+to 19 ps, and the clk_ring edge by 6.6 and 8.5 ps. The block's registers
+moved with their clock, but the budgets did not.
 
 Hand-off check
 ~~~~~~~~~~~~~~
@@ -110,21 +175,25 @@ moved to M4, an outline 4.6 um narrower and one setup arc 20 ps longer.
   a label on every pin of the final database on that pin's layer, and a pin
   shape equal to each pin box, the supply straps included.
 * Models: a top level instantiates ``fde_rx`` twice, one per carrier, from
-  the LEF and a timing model, with the clocks, test pins and scan enable
-  shared. It measures the setup, hold and clock-to-output times of every one
-  of the 308 ports with zero port delays, and a session of the flat routed
-  block measures the same at the same corner. Each must agree within 2 ps or
-  2%.
+  the LEF and a timing model, with the test pins and scan enable shared.
+  Each carrier's clock pins have top-level ports of their own, so that each
+  gets the SDC's driving cell alone, as in the flat block. The top measures
+  the setup, hold and clock-to-output times of every one of the 308 ports
+  with zero port delays, and a session of the flat routed block measures
+  the same at the same corner. Each must agree within 2 ps or 2%.
 * Modes: the top reads each mode's SDC, moves its port budgets to its own
-  ports, and reports the worst setup and hold slack of each port group of
-  each carrier. Every one must be positive, and the carriers must agree.
+  ports with the reference arrivals that the flat block gives (Port budgets
+  with the models above), and reports the worst setup and hold slack of each
+  port group of each carrier. Every one must be positive, and the carriers
+  must agree.
 
-In run ``release-1.0`` both views had the die's outline and all 308 signal
-pins on M5, with the supply pins on M8 and M9, and the models' 2,416 times
-agreed with the flat block's within 0.82 ps at SS and 0.47 ps at FF. Every
-port group's slack at the top was positive in both modes at both corners.
-``runs/views_check.rst`` holds the tables, with the top's slack of each
-group beside the flat block's.
+In run ``views-carrier-clocks``, on the final layout and views of run
+``release-1.0``, both views had the die's outline and all 308 signal pins on
+M5, with the supply pins on M8 and M9, and the models' 2,416 times agreed
+with the flat block's within 0.82 ps at SS and 0.47 ps at FF. Every port
+group's slack at the top was positive in both modes at both corners. The
+run record of the hand-off view check holds the tables, with the top's slack
+of each group beside the flat block's.
 
 Pin order
 ---------

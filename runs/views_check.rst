@@ -1,11 +1,16 @@
 Hand-off view check
 ===================
 
-``make check-views`` on the final layout and views of run ``release-1.0``
-(commit ``f830034``), as part of that run's ``make signoff``. The tables below
-are the file ``build/fde_rx/check_views/comparison.rst`` that
-``scripts/check_views.py compare`` wrote in that run, copied unchanged. The
-same check on the layout of ``closure-signoff``, which is the same layout,
+Run ``views-carrier-clocks`` is ``make check-views`` on the final layout of
+run ``release-1.0`` (commit ``f830034``), with the check's two-carrier top
+changed to give each carrier clock ports of its own. ``make views`` wrote
+the views again first, and the GDS merge ran again before it, because the
+work tree's constraint files and GDS merge script were newer than their
+outputs. The Liberty models, LEF, SDCs and pin table came out byte for byte
+as in run ``release-1.0``, and the GDS differs only in its time stamps. The
+tables below are the file ``build/fde_rx/check_views/comparison.rst`` that
+``scripts/check_views.py compare`` wrote in that run, copied unchanged. A
+second ``make check-views`` after the check scripts' comments were tidied
 wrote the same file.
 
 Layout views::
@@ -22,7 +27,8 @@ netlist and SPEF; model is carrier 0 of the two-carrier top, timed from the
 Liberty model and the LEF with propagated clocks and the 5% derate. An
 input's setup and hold times are those that the port must meet; an output's
 times are its latest and earliest clock-to-output. A negative setup time, or
-a hold time above zero, comes from the block's clock insertion.
+a hold time above zero, comes from the block's clock insertion. These times
+and the largest differences are the same as in run ``release-1.0``.
 
 .. list-table::
    :header-rows: 1
@@ -223,574 +229,694 @@ Worst slack of each port group under the hand-off SDC, in ps: the flat block, th
      - eqbin out
      - setup
      - 278.528
-     - 255.826
-     - -22.7
+     - 263.528
+     - -15.0
    * - func
      - SS
      - eqbin out
      - hold
      - 73.811
-     - 64.686
-     - -9.1
+     - 59.479
+     - -14.3
    * - func
      - SS
      - fbin in
      - setup
      - 276.690
-     - 281.721
-     - +5.0
+     - 276.490
+     - -0.2
    * - func
      - SS
      - fbin in
      - hold
      - 44.995
-     - 37.217
-     - -7.8
+     - 44.767
+     - -0.2
    * - func
      - SS
      - llr in
      - setup
      - 222.456
-     - 227.841
-     - +5.4
+     - 222.610
+     - +0.2
    * - func
      - SS
      - llr in
      - hold
      - 72.268
-     - 64.488
-     - -7.8
+     - 72.040
+     - -0.2
    * - func
      - SS
      - llr out
      - setup
      - 212.564
-     - 195.393
-     - -17.2
+     - 202.940
+     - -9.6
    * - func
      - SS
      - llr out
      - hold
      - 78.804
-     - 74.819
-     - -4.0
+     - 69.610
+     - -9.2
    * - func
      - SS
      - prof out
      - setup
      - 315.019
-     - 286.134
-     - -28.9
+     - 293.681
+     - -21.3
    * - func
      - SS
      - prof out
      - hold
      - 92.123
-     - 76.723
-     - -15.4
+     - 71.516
+     - -20.6
    * - func
      - SS
      - ring in
      - setup
      - 4488.882
-     - 4498.285
-     - +9.4
+     - 4489.216
+     - +0.3
    * - func
      - SS
      - ring in
      - hold
      - 55.933
-     - 43.979
-     - -12.0
+     - 55.489
+     - -0.4
    * - func
      - SS
      - ring out
      - setup
      - 4419.006
-     - 4400.052
-     - -19.0
+     - 4411.563
+     - -7.4
    * - func
      - SS
      - ring out
      - hold
      - 160.420
-     - 162.938
-     - +2.5
+     - 153.865
+     - -6.6
    * - func
      - SS
      - scan in
      - setup
      - 233.757
-     - 305.079
-     - +71.3
+     - 299.849
+     - +66.1
    * - func
      - SS
      - scan in
      - hold
      - 57.633
-     - 49.858
-     - -7.8
+     - 57.410
+     - -0.2
    * - func
      - SS
      - scan out
      - setup
      - 199.062
-     - 176.549
-     - -22.5
+     - 184.252
+     - -14.8
    * - func
      - SS
      - scan out
      - hold
      - 106.188
-     - 102.183
-     - -4.0
+     - 96.975
+     - -9.2
    * - func
      - SS
      - tsym in
      - setup
      - 299.354
-     - 304.729
-     - +5.4
+     - 299.498
+     - +0.1
    * - func
      - SS
      - tsym in
      - hold
      - 68.976
-     - 61.198
-     - -7.8
+     - 68.749
+     - -0.2
    * - func
      - FF
      - eqbin out
      - setup
      - 396.898
-     - 384.521
-     - -12.4
+     - 388.273
+     - -8.6
    * - func
      - FF
      - eqbin out
      - hold
      - 32.187
-     - 26.478
-     - -5.7
+     - 23.825
+     - -8.4
    * - func
      - FF
      - fbin in
      - setup
      - 390.054
-     - 392.732
-     - +2.7
+     - 390.081
+     - +0.0
    * - func
      - FF
      - fbin in
      - hold
      - 13.720
-     - 9.930
-     - -3.8
+     - 13.593
+     - -0.1
    * - func
      - FF
      - llr in
      - setup
      - 317.168
-     - 319.898
-     - +2.7
+     - 317.247
+     - +0.1
    * - func
      - FF
      - llr in
      - hold
      - 23.981
-     - 20.191
-     - -3.8
+     - 23.855
+     - -0.1
    * - func
      - FF
      - llr out
      - setup
      - 318.547
-     - 309.408
-     - -9.1
+     - 313.073
+     - -5.5
    * - func
      - FF
      - llr out
      - hold
      - 34.729
-     - 32.266
-     - -2.5
+     - 29.611
+     - -5.1
    * - func
      - FF
      - prof out
      - setup
      - 385.787
-     - 369.746
-     - -16.0
+     - 373.409
+     - -12.4
    * - func
      - FF
      - prof out
      - hold
      - 43.795
-     - 34.430
-     - -9.4
+     - 31.776
+     - -12.0
    * - func
      - FF
      - ring in
      - setup
      - 4601.515
-     - 4605.848
-     - +4.3
+     - 4601.772
+     - +0.3
    * - func
      - FF
      - ring in
      - hold
      - 18.550
-     - 13.096
-     - -5.5
+     - 18.169
+     - -0.4
    * - func
      - FF
      - ring out
      - setup
      - 4576.388
-     - 4567.366
-     - -9.0
+     - 4572.434
+     - -4.0
    * - func
      - FF
      - ring out
      - hold
      - 71.640
-     - 72.543
-     - +0.9
+     - 68.474
+     - -3.2
    * - func
      - FF
      - scan in
      - setup
      - 333.651
-     - 413.260
-     - +79.6
+     - 410.610
+     - +77.0
    * - func
      - FF
      - scan in
      - hold
      - 15.576
-     - 11.784
-     - -3.8
+     - 15.449
+     - -0.1
    * - func
      - FF
      - scan out
      - setup
      - 343.095
-     - 330.685
-     - -12.4
+     - 334.438
+     - -8.7
    * - func
      - FF
      - scan out
      - hold
      - 55.182
-     - 52.548
-     - -2.6
+     - 49.869
+     - -5.3
    * - func
      - FF
      - tsym in
      - setup
      - 402.566
-     - 405.290
-     - +2.7
+     - 402.639
+     - +0.1
    * - func
      - FF
      - tsym in
      - hold
      - 20.195
-     - 16.409
-     - -3.8
+     - 20.075
+     - -0.1
    * - shift
      - SS
      - eqbin out
      - setup
      - 5447.331
-     - 5429.726
-     - -17.6
+     - 5437.427
+     - -9.9
    * - shift
      - SS
      - eqbin out
      - hold
      - 85.457
-     - 81.477
-     - -4.0
+     - 76.269
+     - -9.2
    * - shift
      - SS
      - fbin in
      - setup
      - 5475.952
-     - 5480.981
-     - +5.0
+     - 5475.750
+     - -0.2
    * - shift
      - SS
      - fbin in
      - hold
      - 37.871
-     - 30.093
-     - -7.8
+     - 37.643
+     - -0.2
    * - shift
      - SS
      - llr in
      - setup
      - 5510.606
-     - 5515.989
-     - +5.4
+     - 5510.760
+     - +0.2
    * - shift
      - SS
      - llr in
      - hold
      - 65.144
-     - 57.364
-     - -7.8
+     - 64.916
+     - -0.2
    * - shift
      - SS
      - llr out
      - setup
      - 5502.470
-     - 5485.286
-     - -17.2
+     - 5492.835
+     - -9.6
    * - shift
      - SS
      - llr out
      - hold
      - 70.594
-     - 66.617
-     - -4.0
+     - 61.409
+     - -9.2
    * - shift
      - SS
      - prof out
      - setup
      - 5373.233
-     - 5355.660
-     - -17.6
+     - 5363.360
+     - -9.9
    * - shift
      - SS
      - prof out
      - hold
      - 86.596
-     - 82.617
-     - -4.0
+     - 77.410
+     - -9.2
    * - shift
      - SS
      - ring in
      - setup
      - 5488.882
-     - 5498.285
-     - +9.4
+     - 5489.216
+     - +0.3
    * - shift
      - SS
      - ring in
      - hold
      - 55.933
-     - 43.979
-     - -12.0
+     - 55.489
+     - -0.4
    * - shift
      - SS
      - ring out
      - setup
      - 5419.006
-     - 5400.052
-     - -19.0
+     - 5411.563
+     - -7.4
    * - shift
      - SS
      - ring out
      - hold
      - 160.420
-     - 162.938
-     - +2.5
+     - 153.865
+     - -6.6
    * - shift
      - SS
      - scan in
      - setup
      - 5499.238
-     - 5504.340
-     - +5.1
+     - 5499.109
+     - -0.1
    * - shift
      - SS
      - scan in
      - hold
      - 50.509
-     - 42.734
-     - -7.8
+     - 50.286
+     - -0.2
    * - shift
      - SS
      - scan out
      - setup
      - 5369.791
-     - 5352.043
-     - -17.7
+     - 5359.746
+     - -10.0
    * - shift
      - SS
      - scan out
      - hold
      - 123.084
-     - 119.105
-     - -4.0
+     - 113.897
+     - -9.2
    * - shift
      - SS
      - tsym in
      - setup
      - 5498.615
-     - 5503.990
-     - +5.4
+     - 5498.758
+     - +0.1
    * - shift
      - SS
      - tsym in
      - hold
      - 61.853
-     - 54.074
-     - -7.8
+     - 61.625
+     - -0.2
    * - shift
      - FF
      - eqbin out
      - setup
      - 5579.328
-     - 5570.105
-     - -9.2
+     - 5573.859
+     - -5.5
    * - shift
      - FF
      - eqbin out
      - hold
      - 35.071
-     - 32.615
-     - -2.5
+     - 29.962
+     - -5.1
    * - shift
      - FF
      - fbin in
      - setup
      - 5584.602
-     - 5587.278
-     - +2.7
+     - 5584.628
+     - +0.0
    * - shift
      - FF
      - fbin in
      - hold
      - 11.525
-     - 7.736
-     - -3.8
+     - 11.399
+     - -0.1
    * - shift
      - FF
      - llr in
      - setup
      - 5600.604
-     - 5603.334
-     - +2.7
+     - 5600.684
+     - +0.1
    * - shift
      - FF
      - llr in
      - hold
      - 21.787
-     - 17.997
-     - -3.8
+     - 21.661
+     - -0.1
    * - shift
      - FF
      - llr out
      - setup
      - 5606.565
-     - 5597.417
-     - -9.1
+     - 5601.079
+     - -5.5
    * - shift
      - FF
      - llr out
      - hold
      - 28.714
-     - 26.261
-     - -2.5
+     - 23.607
+     - -5.1
    * - shift
      - FF
      - prof out
      - setup
      - 5548.069
-     - 5538.833
-     - -9.2
+     - 5542.587
+     - -5.5
    * - shift
      - FF
      - prof out
      - hold
      - 38.060
-     - 35.610
-     - -2.5
+     - 32.956
+     - -5.1
    * - shift
      - FF
      - ring in
      - setup
      - 5601.516
-     - 5605.848
-     - +4.3
+     - 5601.772
+     - +0.3
    * - shift
      - FF
      - ring in
      - hold
      - 18.550
-     - 13.096
-     - -5.5
+     - 18.169
+     - -0.4
    * - shift
      - FF
      - ring out
      - setup
      - 5576.388
-     - 5567.366
-     - -9.0
+     - 5572.434
+     - -4.0
    * - shift
      - FF
      - ring out
      - hold
      - 71.640
-     - 72.543
-     - +0.9
+     - 68.474
+     - -3.2
    * - shift
      - FF
      - scan in
      - setup
      - 5605.075
-     - 5607.807
-     - +2.7
+     - 5605.156
+     - +0.1
    * - shift
      - FF
      - scan in
      - hold
      - 13.382
-     - 9.590
-     - -3.8
+     - 13.255
+     - -0.1
    * - shift
      - FF
      - scan out
      - setup
      - 5525.576
-     - 5516.327
-     - -9.2
+     - 5520.081
+     - -5.5
    * - shift
      - FF
      - scan out
      - hold
      - 61.420
-     - 58.813
-     - -2.6
+     - 56.133
+     - -5.3
    * - shift
      - FF
      - tsym in
      - setup
      - 5597.113
-     - 5599.836
-     - +2.7
+     - 5597.187
+     - +0.1
    * - shift
      - FF
      - tsym in
      - hold
      - 18.001
-     - 14.215
-     - -3.8
+     - 17.881
+     - -0.1
 
-In the last table the top's readings differ from the flat block's, while
-the models' own times agree above within 0.82 ps. Apart from the scan inputs
-in the functional mode, every input's setup slack reads 2.7 to 9.4 ps higher
-at the top, and every hold slack and every output's setup slack 2.5 to
-28.9 ps lower, except the ring outputs' hold, which reads 2.5 ps (SS) and
-0.9 ps (FF) higher. The flat block resolves each budget against the clock at
-a reference register inside the block, and the top against that register's
-arrival as the flat session measured it; why the two readings differ by
-these amounts was not traced. The scan inputs' functional setup reads 71 ps
-(SS) and 80 ps (FF) higher at the top, because three of them reach clk_half
-and clk_qtr registers, whose own setup uncertainty the models cannot carry
-(integration guide, section Timing models).
+Cause
+-----
+
+In run ``release-1.0`` the top read every input's setup 2.7 to 9.4 ps
+higher than the flat block, which is optimistic, and every input's hold and
+output's setup up to 28.9 ps lower, while the models' own times agreed within
+0.82 ps. One port of each group was timed path by path with
+``report_checks -format full_clock_expanded`` in a flat session and a top
+session on the views of that run. Two causes account for every difference.
+
+The first is the clock driver. The top shared ``clk_core`` and ``clk_ring``
+between the carriers, so the SDC's ``BUFx4`` driving cell on each clock port
+drove two clock pins, twice the load that it drives in the flat block. The
+capture edge of ``fbin_valid`` at SS shows it::
+
+   Flat block, fbin_valid, setup
+      1.838   17.169    3.553  892.442 ^ clk_core (in)
+                      -14.880 1055.586   library setup time
+                               276.690   slack (MET)
+   Top of run release-1.0, c0_fbin_valid, setup
+      3.676   23.785    7.188  896.077 ^ clk_core (in)
+                       19.206  888.583   library setup time
+                               281.721   slack (MET)
+
+At SS the clk_core edge reached each carrier 3.6 ps (early) and 5.4 ps
+(late) later than in the flat block, with a slew of 24 to 28 ps in place of
+17 to 19 ps, and the clk_ring edge 6.6 and 8.5 ps later. At FF the delays
+were 2.0 and 2.8 ps on clk_core and 3.4 and 4.3 ps on clk_ring. The model's
+arcs follow the later edge, but a budget moved to the top is a fixed time
+taken from the flat block's reference arrival. Every input therefore gained
+setup slack and lost hold slack, and every output lost setup slack and
+gained hold slack, by that delay and the slower slew.
+
+The second is the clock reconvergence pessimism, which the flat block
+removes on the output side only. An output's budget counts from the
+reference register, whose clock path shares the tree with the launching
+register down to their last common buffer::
+
+   Flat block, eqbin_data[38], setup
+                       14.438 1089.925   clock reconvergence pessimism
+                               278.528   slack (MET)
+   Top of run views-carrier-clocks, c0_eqbin_data[38], setup
+                        0.000  862.189   clock reconvergence pessimism
+                               263.528   slack (MET)
+
+With the removal turned off in the flat session (``sta_crpr_enabled 0``),
+the flat outputs lost 3.5 to 20.7 ps and the flat inputs nothing. A top
+with one carrier, whose clock ports carry one block's load, then read every
+port group within 0.7 ps of that flat reading, apart from the scan inputs'
+functional setup. Neither the Liberty models nor their SDC needed a change.
+
+Fix
+---
+
+``scripts/check_views.py pair`` now brings out ``clk_core`` and
+``clk_ring`` of each carrier as ports of their own (``c0_clk_core``,
+``c1_clk_core`` and so on), and ``scripts/check_views_top.tcl`` creates
+each clock on both carriers' ports and gives each port the SDC's driving
+cell. Each clock pin now sees the load of the flat block. The integration
+guide (section Timing models) asks for a driver on each carrier's clock
+pins and gives the reference arrivals.
+
+Before and after
+----------------
+
+The top's worst slack less the flat block's over the port groups of both
+modes, in ps, apart from the scan inputs' functional setup:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Check
+     - ``release-1.0`` SS
+     - ``release-1.0`` FF
+     - ``views-carrier-clocks`` SS
+     - ``views-carrier-clocks`` FF
+   * - Inputs
+     - setup
+     - +5.0 to +9.4
+     - +2.7 to +4.3
+     - -0.2 to +0.3
+     - 0.0 to +0.3
+   * - Inputs
+     - hold
+     - -7.8 to -12.0
+     - -3.8 to -5.5
+     - -0.2 to -0.4
+     - -0.1 to -0.4
+   * - Outputs
+     - setup
+     - -17.2 to -28.9
+     - -9.0 to -16.0
+     - -7.4 to -21.3
+     - -4.0 to -12.4
+   * - Outputs but the ring
+     - hold
+     - -4.0 to -15.4
+     - -2.5 to -9.4
+     - -9.2 to -20.6
+     - -5.1 to -12.0
+   * - Ring outputs
+     - hold
+     - +2.5
+     - +0.9
+     - -6.6
+     - -3.2
+   * - Scan inputs, functional
+     - setup
+     - +71.3
+     - +79.6
+     - +66.1
+     - +77.0
+
+Every input now reads as the flat block within 0.4 ps, which is inside the
+models' own agreement, and every output reads lower by the pessimism that
+the flat block removes.
+
+Not checked
+-----------
+
+The scan inputs' functional setup still reads 66 ps (SS) and 77 ps (FF)
+higher at the top, because three of them reach clk_half and clk_qtr
+registers, whose own setup uncertainty the models cannot carry (integration
+guide, section Timing models). The path comparisons, the flat session
+without the pessimism removal and the one-carrier top were run by hand on
+the views of this run, not by a make target. Only the slew and delay at the
+clock pins were compared path by path, and the small residue of up to
+0.4 ps on the inputs was not traced further.
+
+Bad views
+---------
 
 ``make check-views-bad`` then failed the check on broken copies of the same
 views::

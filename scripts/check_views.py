@@ -1,12 +1,5 @@
 #!/usr/bin/env python3
-# Hand-off view check: the top-level netlist, the layout views and the timing comparison
-#
-#   pair     write the port table and the two-carrier top netlist from the block's LEF
-#   layout   read the LEF with the kit's technology LEF, and the GDS, in KLayout, and compare them with the
-#            die and pins of the final database
-#   compare  compare the timing model's boundary times with the flat block's, and report the port groups' slacks
-#            at the top in each mode
-# Every finding prints a line that starts with FAIL, and any finding fails the step.
+# Hand-off view check
 
 import argparse
 import os
@@ -14,10 +7,12 @@ import re
 import sys
 from collections import defaultdict
 
-SHARED = {"clk_core", "clk_ring", "test_mode", "scan_en"}
+# The carriers share only their test pins. Each has clock ports of its own, so that the SDC's driving cell sees one
+# block's clock pin, as it does in the flat block.
+SHARED = {"test_mode", "scan_en"}
 UNMEASURED = {"clk_core", "clk_ring", "test_mode", "scan_en", "rst_core_n", "rst_ring_n"}
 GROUPS = ["fbin", "eqbin", "tsym", "llr", "prof", "ring", "scan"]
-# One port of each group for the comparison table, with the times that matter for its direction
+# Pick one port per group
 TABLE_PORTS = [
     ("fbin", "fbin_data[0]"), ("eqbin", "eqbin_data[0]"), ("tsym", "tsym_data[0]"), ("llr", "llr_credit"),
     ("llr", "llr_data[0]"), ("prof", "prof_data[0]"), ("ring", "ring_in_data[0]"), ("ring", "ring_out_data[0]"),
@@ -31,16 +26,20 @@ TOLERANCE_SHARE = 0.02
 failures = []
 
 
+# Report a finding as FAIL
+# Any finding fails the step at its end.
 def fail(message):
     failures.append(message)
     print("FAIL: " + message)
 
 
+# Stop on a broken input
 def stop(message):
     print("FAIL: " + message)
     sys.exit(1)
 
 
+# Read a headed table
 def read_tsv(path, header):
     if not os.path.isfile(path):
         stop("missing file %s" % path)
@@ -59,7 +58,7 @@ def read_tsv(path, header):
     return rows
 
 
-# Top netlist
+# Build the two-carrier top
 def lef_pins(path):
     """(name, direction, use) of every pin of the one macro in a LEF, in file order."""
     if not os.path.isfile(path):
@@ -100,6 +99,8 @@ def port_clock(name):
     return "clk_core"
 
 
+# Write ports and top netlist
+# The port table and the netlist both come from the block's LEF.
 def pair(args):
     pins = [pin for pin in lef_pins(args.lef) if pin[2] not in ("POWER", "GROUND")]
     buses = defaultdict(list)
@@ -140,7 +141,7 @@ def pair(args):
     print("Top netlist written: %d block pins, %d top ports" % (len(pins), len(ports)))
 
 
-# Layout views
+# Check the layout views
 def kit_layer_map(lyt):
     """GDS (layer, datatype) to name, from the kit's KLayout technology."""
     text = open(lyt).read()
@@ -219,6 +220,8 @@ def compare_view(view, labels, shapes, outline, die, signal, power):
             layer for layer in layers if layer not in counted)))
 
 
+# Compare layout views with database
+# KLayout reads the LEF with the kit's technology LEF, and the GDS, against the die and pins of the final database.
 def layout(args):
     try:
         import klayout.db as db
@@ -238,7 +241,7 @@ def layout(args):
     if die is None or not signal or not power:
         stop("the database dump %s lacks the die, signal pins or supply pins" % args.db)
 
-    # LEF with the kit's technology LEF
+    # Read the LEF in KLayout
     options = db.LoadLayoutOptions()
     config = db.LEFDEFReaderConfiguration()
     config.lef_files = [args.tech_lef]
@@ -257,7 +260,7 @@ def layout(args):
     labels, shapes, outline = layout_contents(lef, lef.cell(args.top), lef_layer)
     compare_view("LEF", labels, shapes, outline, die, signal, power)
 
-    # GDS on the kit's layer map
+    # Read the GDS in KLayout
     names = kit_layer_map(args.lyt)
     gds = db.Layout()
     try:
@@ -278,7 +281,7 @@ def layout(args):
     print("RESULT layout views: pass")
 
 
-# Timing comparison
+# Compare the timing views
 def times(path):
     return {(row["port"], row["kind"]): row for row in read_tsv(path, ["port", "group", "clock", "kind", "ps"])}
 
@@ -293,6 +296,9 @@ def allowed(flat):
     return max(TOLERANCE_PS, TOLERANCE_SHARE * abs(float(flat)))
 
 
+# Compare models with flat block
+# The boundary times of both carriers must match the flat block's, and every port group's slack at the top must be
+# positive in each mode.
 def compare(args):
     out = args.dir
     lines = []
@@ -320,7 +326,7 @@ def compare(args):
                     fail("%s %s%s %s: model %s ps, flat %s ps, off by %.2f ps" % (
                         corner, carrier, key[0], key[1], model[key]["ps"], row["ps"], difference))
 
-    # Table of one port of each group
+    # Tabulate one port per group
     lines += [".. list-table::", "   :header-rows: 1", "", "   * - Group", "     - Port", "     - Time",
               "     - SS flat", "     - SS model", "     - FF flat", "     - FF model"]
     flat = {corner: times(os.path.join(out, "flat_measure_%s.tsv" % corner)) for corner in CORNERS}
@@ -343,7 +349,7 @@ def compare(args):
         lines += ["   * - %s" % group] + ["     - %.2f" % worst[(corner, group)] for corner in CORNERS]
     lines.append("")
 
-    # Port groups at the top in each mode
+    # Compare the port group slacks
     lines += ["Worst slack of each port group under the hand-off SDC, in ps: the flat block, the two-carrier top",
               "(both carriers alike) and the top's reading less the flat one:", ""]
     lines += [".. list-table::", "   :header-rows: 1", "", "   * - Mode", "     - Corner", "     - Group",
@@ -385,6 +391,7 @@ def compare(args):
     print("RESULT timing views: pass")
 
 
+# Run the chosen step
 parser = argparse.ArgumentParser()
 commands = parser.add_subparsers(dest="command", required=True)
 command = commands.add_parser("pair")

@@ -1,9 +1,4 @@
-# Hand-off view check: the flat routed block at one corner
-#
-# CHECK_MODE measure: the boundary times of every port under the timing model's constraints, with the port
-# budgets left out and each port given a zero delay instead.
-# CHECK_MODE func or shift: the worst slack of each port group under the mode's hand-off SDC, and the clock
-# arrival at each reference pin that the SDC's port budgets count from.
+# Flat block view timing
 
 source $env(FLOW_DIR)/common.tcl
 source scripts/check_views_ports.tcl
@@ -12,6 +7,7 @@ set mode $env(CHECK_MODE)
 set out $env(CHECK_VIEWS_DIR)
 set rows [read_port_table $out/ports.tsv]
 
+# Read the routed block
 foreach name {INPUT_ODB FINAL_SPEF} {
   if {![file readable $env($name)]} { views_fail "no file at $env($name)" }
 }
@@ -24,7 +20,7 @@ read_db $env(INPUT_ODB)
 read_spef $env(FINAL_SPEF)
 set ::clock_tree_built 1
 
-# Die and pins of the final database, for the layout comparison
+# Dump the die and pins
 if {$mode eq "measure" && $corner eq "SS"} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -47,8 +43,10 @@ if {$mode eq "measure" && $corner eq "SS"} {
   puts "Database pins written: $out/db_pins.tsv"
 }
 
+# Measure the boundary times
+# In this mode each port gets a zero delay under the timing model's constraints.
 if {$mode eq "measure"} {
-  # The model's constraints without their port budgets
+  # Set the port budgets aside
   # The budgets count from a reference pin, and an input delay with a reference pin cannot be replaced, so the
   # SDC is read with the port delay commands set aside. Clocks, modes and derates stay as the model saw them.
   rename set_input_delay views_set_input_delay
@@ -67,13 +65,15 @@ if {$mode eq "measure"} {
   exit 0
 }
 
-# The mode's hand-off SDC as the top level receives it
+# Read the mode's hand-off SDC
+# The SDC is read as the top level receives it, and the worst slack of each port group is written.
 set sdc $env(VIEWS_DIR)/$env(DESIGN)_$mode.sdc
 if {![file readable $sdc]} { views_fail "no hand-off SDC at $sdc" }
 read_sdc $sdc
 write_group_slacks $rows "" $out/flat_${mode}_$corner.tsv
 
-# Clock arrival at each reference pin: the latest and earliest rise of its own clock
+# Measure the reference arrivals
+# Each reference pin that the SDC's budgets count from gets the latest and earliest rise of its own clock.
 set handle [open $sdc]
 set text [read $handle]
 close $handle

@@ -1,15 +1,13 @@
-# Hand-off view check: port groups and boundary measurements
-#
-# Sourced by the flat session of the routed block and by the top-level session of the timing models. Both sessions
-# measure the same ports in the same way, so their tables compare line for line.
+# Port measurements of the view check
 
-# Stop the session with a message that the check reports
+# Stop with a failure message
 proc views_fail {message} {
   puts "FAIL: $message"
   exit 1
 }
 
-# Read the port table written from the LEF: port, direction, group, clock
+# Read the LEF's port table
+# Each row holds the port, its direction, group and clock.
 proc read_port_table {path} {
   if {![file readable $path]} { views_fail "no port table at $path" }
   set rows {}
@@ -26,15 +24,16 @@ proc read_port_table {path} {
   return $rows
 }
 
-# One port object by its exact name; a missing port stops the session.
+# Find one port by name
+# A missing port stops the session.
 proc port_named {name} {
   set port [get_ports -quiet [list $name]]
   if {[llength $port] != 1} { views_fail "no port $name" }
   return $port
 }
 
-# Output loads of the comparison, in fF
-# Both sessions use the same loads, so any value serves; these are the functional mode's.
+# Pick an output's load
+# Both sessions use the same loads, so any value serves. These are the functional mode's, in fF.
 proc group_load {group} {
   switch -- $group {
     llr { return 20.0 }
@@ -43,8 +42,9 @@ proc group_load {group} {
   }
 }
 
-# Constrain every measured port with a zero delay to its clock, and take the clock uncertainty out
-# The ports get no driving cell, so each input edge is ideal in both sessions.
+# Zero the port delays
+# Every measured port gets a zero delay to its clock and the clock uncertainty is taken out. The ports get no
+# driving cell, so each input edge is ideal in both sessions.
 proc constrain_measured {rows prefix} {
   foreach clock [all_clocks] {
     set_clock_uncertainty -setup 0.0 $clock
@@ -62,7 +62,8 @@ proc constrain_measured {rows prefix} {
   }
 }
 
-# Worst path end of one side through a port, or an empty string where no path is timed
+# Find a port's worst path
+# The result is an empty string where no path is timed.
 proc worst_end {port direction side} {
   set option [expr {$direction eq "input" ? "-from" : "-to"}]
   set worst ""
@@ -72,7 +73,7 @@ proc worst_end {port direction side} {
   return $worst
 }
 
-# Write the boundary times of every measured port
+# Write the boundary times
 # With zero port delays and no uncertainty, an input's setup time is the period less the setup slack and its hold
 # time is the negated hold slack; an output's latest clock-to-output time is the period less the setup slack and
 # its earliest is the hold slack. Times are in ps from the clock edge at the block's clock pin.
@@ -103,7 +104,8 @@ proc write_boundary {rows prefix path} {
   puts "Boundary times written: $path"
 }
 
-# Write the worst setup and hold slack of each port group, inputs and outputs apart
+# Write the group slacks
+# Each port group gets its worst setup and hold slack, with inputs and outputs apart.
 proc write_group_slacks {rows prefix path} {
   set groups {}
   foreach row $rows {

@@ -1,10 +1,4 @@
-# Hand-off view check: a two-carrier top level built from the timing model and the abstract
-#
-# The top instantiates fde_rx twice, as u_carrier0 and u_carrier1, with each carrier's ports brought out under
-# c0_ and c1_ and the clock, test and scan enable pins shared. Nothing else is in it, so every path is a model arc.
-# CHECK_MODE measure: the boundary times of every port of both carriers, as the flat session measures them.
-# CHECK_MODE func or shift: the mode's hand-off SDC moved to the top's ports, and the worst slack of each port
-# group of each carrier.
+# Two-carrier top of the timing models
 
 source scripts/check_views_ports.tcl
 set corner $env(VIEW_CORNER)
@@ -12,8 +6,13 @@ set mode $env(CHECK_MODE)
 set out $env(CHECK_VIEWS_DIR)
 set views $env(VIEWS_DIR)
 set rows [read_port_table $out/ports.tsv]
+
+# Name the carriers' ports
+# The top holds u_carrier0 and u_carrier1 and nothing else, so every path is a model arc. Each carrier's ports
+# are brought out under its prefix.
 set carriers {c0_ c1_}
 
+# Link the two-carrier top
 foreach path [list $views/$env(DESIGN).lef $views/$env(DESIGN)_$corner.lib $out/fde_pair.v] {
   if {![file readable $path]} { views_fail "no file at $path" }
 }
@@ -25,7 +24,7 @@ read_liberty $views/$env(DESIGN)_$corner.lib
 read_verilog $out/fde_pair.v
 link_design fde_pair
 
-# The abstract must give the instances their size
+# Check the carriers' abstract
 set block [ord::get_db_block]
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -42,11 +41,14 @@ set handle [open $sdc]
 set lines [split [read $handle] \n]
 close $handle
 
-# Clocks on the top's clock ports, with the periods of the hand-off SDC
+# Create the clocks per carrier
+# Each carrier's clock pin has a port of its own, and one clock with the hand-off SDC's period covers both ports.
+# A port shared by both carriers would load the SDC's driving cell with two clock pins, and the later clock edge
+# would make every moved input budget read optimistic.
 set periods {}
 foreach line $lines {
   if {[regexp {^create_clock -name (\S+) -period (\S+) \[get_ports \{(\S+)\}\]$} $line -> name period port]} {
-    create_clock -name $name -period $period [get_ports $port]
+    create_clock -name $name -period $period [lmap prefix $carriers { port_named $prefix$port }]
     dict set periods $name $period
   }
 }
@@ -56,7 +58,8 @@ foreach clock {clk_core clk_ring} {
 # The model carries the block's insertion as clock tree path arcs, which only a propagated clock reads.
 set_propagated_clock [all_clocks]
 
-# The SDC's derates for variation, which the model's delay arcs do not hold
+# Apply the SDC's derates
+# The model's delay arcs hold no derate for variation.
 # Without them, each clock-to-output time of the model is that of the flat block divided by the late derate.
 # The macros' own derate stays out, since their paths are inside the model.
 set derates 0
@@ -68,6 +71,8 @@ foreach line $lines {
 }
 if {$derates != 2} { views_fail "expected an early and a late derate in $sdc, found $derates" }
 
+# Measure the boundary times
+# Both carriers are measured as the flat session measures the block.
 if {$mode eq "measure"} {
   foreach prefix $carriers {
     constrain_measured $rows $prefix
@@ -76,7 +81,7 @@ if {$mode eq "measure"} {
   exit 0
 }
 
-# Reference arrivals measured on the flat block
+# Read the flat reference arrivals
 # A budget of the hand-off SDC counts from the clock's arrival at a register inside the block. The model's arcs
 # count from the block's clock pin, so an input's delay grows by that arrival and an output's shrinks by it. An
 # input launches, so its latest time takes the late arrival and its earliest the early one; an output's budget
@@ -90,7 +95,8 @@ while {[gets $handle line] >= 0} {
 }
 close $handle
 
-# Uncertainty, drivers, loads and case analysis of the SDC, on the top's ports
+# Apply the SDC's port settings
+# Uncertainty, drivers, loads and case analysis go onto the top's ports.
 set uncertainty {}
 set budgets 0
 set moved_clocks {}
@@ -101,7 +107,7 @@ foreach line $lines {
   } elseif {[regexp {^set_case_analysis (\S+) \[get_ports \{(\S+)\}\]$} $line -> value port]} {
     set_case_analysis $value [get_ports $port]
   } elseif {[regexp {^set_driving_cell (.*) \[get_ports \{(\S+)\}\]$} $line -> options port]} {
-    if {$port in {clk_core clk_ring test_mode scan_en}} {
+    if {$port in {test_mode scan_en}} {
       set_driving_cell {*}$options [get_ports $port]
     } else {
       foreach prefix $carriers { set_driving_cell {*}$options [port_named $prefix$port] }
@@ -111,7 +117,7 @@ foreach line $lines {
   }
 }
 
-# Port budgets
+# Move the port budgets
 # A budget on clk_qtr becomes one on clk_core over four core periods: clk_qtr is made inside the block from
 # clk_core at the 4:1 ratio, its edges are clk_core edges, and the model's arcs count from the clk_core pin.
 # Setup is then checked four core periods after the launch and hold at the launch edge, as for clk_qtr, and the
@@ -155,6 +161,7 @@ foreach port [dict keys $moved_clocks] {
 }
 puts "Port budgets moved to the top: $budgets, of which [dict size $moved_clocks] ports from clk_qtr"
 
+# Write each carrier's group slacks
 foreach prefix $carriers {
   write_group_slacks $rows $prefix $out/top_${mode}_${corner}_$prefix.tsv
 }
