@@ -69,7 +69,10 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--past-guard", action="store_true",
                         help="spread the echoes over 128 symbols, which must fail")
+    parser.add_argument("--release", default="1.1", choices=("1.0", "1.1"),
+                        help="model behaviour of that release")
     args = parser.parse_args()
+    gen_cases.set_release(args.release)
 
     failed = False
     for snr_db in (None, gen_cases.CASES["multipath"]["snr_db"]):

@@ -44,6 +44,7 @@ LIMITS = [
 FALSE_ALARM_SNR_DB = (12.0, 18.0, 24.0, 30.0)
 FALSE_ALARM_OFFSETS_HZ = (10e3, 15e3, 20e3)
 FALSE_ALARM_SEEDS = (13, 31, 32)
+FALSE_ALARM_CHANNELS = (("one echo at -1 dB", (1, -1.0)), ("three echoes at -6 dB", (3, -6.0)))
 
 
 def run(name, overrides):
@@ -54,6 +55,7 @@ def run(name, overrides):
     scenario, result, rx = gen_cases.simulate(name, overrides, **model_options)
     _, symbol_errors, mer = gen_cases.summary(scenario, result)
     rejected = [(number, "AB"[pilot], count) for number, pilot, _, count in rx.fp.rejections if count]
+    run.tested = 256 * sum(1 for _, _, shift, _ in rx.fp.rejections if shift is not None)
     return symbol_errors, mer, rejected, result
 
 
@@ -96,17 +98,24 @@ def main():
             _, _, rejected, _ = run("slip", dict(overrides, slip=(3, 1, 0, 0.0)))
             count = sum(c for _, _, c in rejected)
             alarms += count
-            observations += 5 * 512
+            observations += run.tested
             print(f"check_jumps: QPSK at {snr_db:.0f} dB, seed {seed}, no jump: {count} rejected", flush=True)
     for offset in FALSE_ALARM_OFFSETS_HZ:
         for seed in FALSE_ALARM_SEEDS:
-            _, symbol_errors, rejected, _ = run("qam256_cfo", dict(seed=seed, cfo_hz=offset))
+            symbol_errors, _, rejected, _ = run("qam256_cfo", dict(seed=seed, cfo_hz=offset))
             count = sum(c for _, _, c in rejected)
             alarms += count
-            observations += 5 * 512
+            observations += run.tested
             print(f"check_jumps: 256-QAM at {offset / 1e3:.0f} kHz, seed {seed}, no jump: {count} rejected, "
                   f"symbol errors {sum(symbol_errors.values())}", flush=True)
-    print(f"check_jumps: {alarms} false alarms in {observations} observations without a jump")
+    for title, echoes in FALSE_ALARM_CHANNELS:
+        for seed in FALSE_ALARM_SEEDS:
+            symbol_errors, _, rejected, _ = run("pilot_b_jump", dict(seed=seed, echoes=echoes, slip=(3, 1, 0, 0.0)))
+            count = sum(c for _, _, c in rejected)
+            alarms += count
+            observations += run.tested
+            print(f"check_jumps: 256-QAM, {title}, seed {seed}, no jump: {count} rejected", flush=True)
+    print(f"check_jumps: {alarms} false alarms in {observations} tested observations without a jump")
     failed |= alarms != 0
 
     print("check_jumps: FAIL, symbol errors after the frame of a jump, or a false alarm" if failed

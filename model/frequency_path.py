@@ -34,9 +34,11 @@ WEIGHT_SHIFT_BASE = WEIGHT_NUMERATOR_LOG2 + MANTISSA_BITS - 1 - RECIPROCAL_LOG2
 PILOT_A, PILOT_B, HEADER, DATA = 0, 1, 2, 3
 
 # outlier test of pilot observations (release 1.1)
-OUTLIER_SNR_LOW = 96        # frame summary below which no observation is tested
-OUTLIER_SNR_HIGH = 128      # frame summary from which the tighter shift applies
-OUTLIER_STREAK = 2          # refreshes of one pilot in a row that may reject
+OUTLIER_SNR_LOW = 96        # latest frame SNR below which no observation is tested
+OUTLIER_SNR_HIGH = 128      # latest frame SNR from which the tighter shift applies
+OUTLIER_ROUNDING = 2        # largest error of the coarse distance, added to the threshold
+OUTLIER_COUNT = 12          # rejections that make a refresh count as rejecting
+OUTLIER_STREAK = 2          # rejecting refreshes of one pilot in a row that may be tested
 
 # blocks are counted modulo 16 on both sides of the transform engine
 BLOCK_COUNT = 16
@@ -136,7 +138,8 @@ class BinUpdate:
 
             # reject an observation that lies too far from the estimate after its turn
             if test_shift is not None:
-                self.rejected = distances[self.quadrant] > (abs(old[0]) + abs(old[1])) >> test_shift
+                self.rejected = (distances[self.quadrant]
+                                 > ((abs(old[0]) + abs(old[1])) >> test_shift) + OUTLIER_ROUNDING)
         self.obs = quarter_turn(obs, self.quadrant)
 
         # smooth the estimate
@@ -192,7 +195,7 @@ class FrequencyPath:
     L_EQ = 8
     FREQ_SAMPLE_OFFSET = 1
     QUARTER_TURN = True
-    OUTLIER_TEST = True     # False in release 1.0
+    OUTLIER_TEST = False    # True from release 1.1 (gen_cases.set_release)
 
     def __init__(self, cfg_wu=CFG_WU_RESET):
         self.smooth = (cfg_wu >> CFG_SMOOTH_SHIFT) & 3
@@ -227,6 +230,7 @@ class FrequencyPath:
         self.latest_sum = 0
         self.latest_snr = 0
         self.streak = [0, 0]
+        self.lagged = (0, (0, 0))
         self.rejections = []
         self.last_rejected = set()
 
@@ -259,8 +263,12 @@ class FrequencyPath:
         beats = self.equalize(bins)
         desc = (self.active_scale << 3) | (self.active << 2) | self.block_index
 
+        # The test takes the latest SNR and the counts as they stood at the last beat of the block before,
+        # which every refresh but that block's own has passed.
+        state = self.lagged
+        self.lagged = (self.latest_snr, tuple(self.streak))
         if self.block_index in (PILOT_A, PILOT_B):
-            self.refresh(bins, self.block_index)
+            self.refresh(bins, self.block_index, state)
         return beats, desc
 
     def equalize(self, bins):
@@ -282,21 +290,22 @@ class FrequencyPath:
             beats.append(word)
         return beats
 
-    def test_shift(self, pilot):
-        """Shift of the outlier test for this refresh of a pilot, None where no observation is tested."""
-        if not self.OUTLIER_TEST or self.streak[pilot] >= OUTLIER_STREAK:
+    def test_shift(self, pilot, state):
+        """Shift of the outlier test for a refresh of a pilot, None where no observation is tested."""
+        latest, streak = state
+        if not self.OUTLIER_TEST or streak[pilot] >= OUTLIER_STREAK:
             return None
-        if self.latest_snr >= OUTLIER_SNR_HIGH:
+        if latest >= OUTLIER_SNR_HIGH:
             return 2
-        if self.latest_snr >= OUTLIER_SNR_LOW:
+        if latest >= OUTLIER_SNR_LOW:
             return 1
         return None
 
-    def refresh(self, bins, pilot):
+    def refresh(self, bins, pilot, state):
         phase10 = self.phase_index()
         first = not self.seen[pilot]
         shadow = self.banks[self.active ^ 1]
-        shift = self.test_shift(pilot)
+        shift = self.test_shift(pilot, state)
         if pilot == PILOT_A:
             self.snr_sum = 0
             self.latest_sum = 0
@@ -321,7 +330,7 @@ class FrequencyPath:
 
         # count the refreshes in a row that rejected an observation
         rejected = len(self.last_rejected)
-        self.streak[pilot] = min(self.streak[pilot] + 1, OUTLIER_STREAK) if rejected else 0
+        self.streak[pilot] = min(self.streak[pilot] + 1, OUTLIER_STREAK) if rejected >= OUTLIER_COUNT else 0
         self.rejections.append((self.refresh_count, pilot, shift, rejected))
 
         # summary and bank scale at the end of pilot B

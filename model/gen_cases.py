@@ -13,7 +13,7 @@ try:
     from model import frames, channel, transform
     from model.fde_rx import FdeRx, FIRST_SOF_LINE
     from model.header_profile import HeaderProfile, RESET_PROFILE_TABLE, encode_header
-    from model.phase_loop import PhaseLoop
+    from model.phase_loop import PhaseLoop, KNOWN_ERROR_LIMIT
     from model.frequency_path import FrequencyPath
 except ImportError:
     import frames
@@ -21,11 +21,10 @@ except ImportError:
     import transform
     from fde_rx import FdeRx, FIRST_SOF_LINE
     from header_profile import HeaderProfile, RESET_PROFILE_TABLE, encode_header
-    from phase_loop import PhaseLoop
+    from phase_loop import PhaseLoop, KNOWN_ERROR_LIMIT
     from frequency_path import FrequencyPath
 
 ROOT = pathlib.Path(__file__).resolve().parent.parent
-PHASE_LOOP_LIMIT = PhaseLoop.INTEGRATOR_LIMIT
 BEATS = 256
 ROUND_TRIP_MAX = 1024
 INITIAL_CREDITS = 64
@@ -95,7 +94,7 @@ def set_release(version):
     if version not in ("1.0", "1.1"):
         raise ValueError(f"no release {version}")
     FrequencyPath.OUTLIER_TEST = version != "1.0"
-    PhaseLoop.INTEGRATOR_LIMIT = None if version == "1.0" else PHASE_LOOP_LIMIT
+    PhaseLoop.INTEGRATOR_LIMIT = None if version == "1.0" else KNOWN_ERROR_LIMIT
 
 
 def profile_index(modulation):

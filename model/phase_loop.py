@@ -73,9 +73,13 @@ class Beat:
     hdr_last: int = 0
 
 
+# largest error of a known symbol that the integrator takes from release 1.1
+KNOWN_ERROR_LIMIT = 64
+
+
 class PhaseLoop:
-    # largest error of known symbols that the integrator takes, None in release 1.0
-    INTEGRATOR_LIMIT = 64
+    # None in release 1.0, KNOWN_ERROR_LIMIT from release 1.1 (gen_cases.set_release)
+    INTEGRATOR_LIMIT = None
 
     L_PL = L_PL
     L_HDR = L_HDR
