@@ -3,7 +3,8 @@ Design review
 
 The plan was reviewed before design work against the requirements alone, by
 working concrete cases through it. A second set of cases was worked through
-the plan later. Each row gives the failing case, its severity, the fix or the
+the plan later, and a third through the change of release 1.1, against the
+requirements and that change alone. Each row gives the failing case, its severity, the fix or the
 reason for none, and the test or run that covers it. Bench runs are named by
 their plusargs (``test=...``), model runs by their script.
 
@@ -165,3 +166,110 @@ Second review
        each clk_qtr edge.
      - Bench run ``test=workload`` (port check of ``prof_phase``) and
        sign-off port budgets.
+
+Release 1.1 review
+------------------
+
+The cases were worked through the reference model of release 1.1 (the
+specification's section Release 1.1 and the unit documents' sections Outlier
+observations and Loop filter and NCO frequency). Figures are those of the
+model runs named in the last column, after the fixes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - A quarter turn inside pilot B of frame 0, the first refresh after a
+       core reset, stays in the estimates until the next core reset: about
+       1,340 symbol errors in every later frame at 256-QAM, in release 1.0
+       as well. The first refresh has no estimate to test against, the
+       quarter turn then keeps both phases, and ``S`` falls until the test
+       is off. The unit document claimed that the count rule bounds it.
+     - high
+     - None in this ECO: a test of the first refresh needs a comparison
+       between neighbouring bins, a new datapath. The claim is removed, and
+       the release notes list the case as open.
+     - ``model/check_jumps.py`` (printed, not judged)
+   * - E2
+     - ``S`` also falls with a common phase error of the pilot field. At 20
+       kHz (``qam256_cfo``, seed 31) the unsettled integrator puts ``S`` of
+       frame 2 below 96, so frame 3 is not tested, and a quarter turn in pilot B of frame 3 leaves 5 errors in frame 4,
+       as in release 1.0.
+     - medium
+     - None: ``S`` is what keeps the test off at a low SNR. Listed in the
+       hazard table.
+     - ``model/check_jumps.py`` (printed, not judged)
+   * - E3
+     - A phase step of 16 or 17 degrees just before the pilots gives a
+       common deviation at the threshold, so one field is partly rejected:
+       4 and 25 errors in frame 4 (release 1.0: 1 and 6).
+     - medium
+     - None: the decision is made bin by bin before the field is complete.
+       Steps below 16 and from 18 degrees recover, and quadrant slips are
+       the case of the change. Listed in the hazard table.
+     - ``model/check_jumps.py`` (printed, not judged)
+   * - E4
+     - The 60 jumps recover at the case settings only: with ``cfg_wu``
+       0x8000 51 recover, with 0x8001 56, with ``cfg_pl`` 0x20 58 and 0x28
+       59.
+     - medium
+     - None: every setting recovers from more jumps than in release 1.0
+       (0 to 52). Listed in the hazard table.
+     - ``model/check_slip.py --variants --qam256 --cfg-wu`` and ``--cfg-pl``
+   * - E5
+     - Single rejections of faded bins (one echo at -1 dB, the frequency
+       path's ``base`` case) counted as rejecting refreshes, so the third
+       refresh was not tested and a quarter turn in pilot A of frame 4 left
+       468 errors in frame 5.
+     - medium
+     - The threshold adds 2 for the rounding of the coarse values, and a
+       refresh counts as rejecting only from 12 rejections. Now 52 rejected
+       and no error after frame 4, and no false alarm in either fading
+       channel.
+     - ``model/check_jumps.py`` (judged)
+   * - E6
+     - The unit models of release 1.1 change the expected streams of every
+       phase loop and frequency path unit case, which the frozen unit tests
+       generate from the model at each run.
+     - low
+     - The unit models default to release 1.0, and only the case generators
+       and model checks select release 1.1 (``--release``).
+     - Frequency path and phase loop unit tests on the frozen RTL
+   * - E7
+     - The integrator limit also clips noise at a low SNR, which changes
+       the integrator's pull-in.
+     - low
+     - None. QPSK at 10 dB and 20 kHz stood at 163 LSB after six frames
+       (149 for the offset), against 62 in release 1.0.
+     - ``model/check_jumps.py`` (printed)
+   * - E8
+     - A gain step of +2 dB of the front end ends one frame later than in
+       release 1.0 (last error in frame 7 instead of 6).
+     - medium
+     - None: the count rule takes a real change in one refresh late by
+       design. Listed in the hazard table.
+     - ``model/check_jumps.py`` (printed, not judged)
+   * - E9
+     - The document left open when ``S`` and the counts are read and
+       written, in which stage an observation is rejected, and what a reset
+       in mid-refresh does. A pilot A right after a pilot B took in the
+       model a latest SNR that the RTL cannot have yet.
+     - low
+     - The unit document states each, and a refresh takes ``S`` and the
+       counts as they stood at the last beat of the block before it, in
+       the model and the RTL.
+     - Bench and unit runs of release 1.1, and the frequency path unit case
+       ``stress`` (a frame cut after pilot B)
+   * - E10
+     - Several figures of the change were off (the largest loop error of a
+       half turn, the mixed-bin bound after smoothing, the rejection counts,
+       the file lines of the changed words).
+     - low
+     - Corrected from the runs named in the specification.
+     - ``model/check_slip.py``, ``model/check_jumps.py``

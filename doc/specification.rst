@@ -675,7 +675,7 @@ Two faults had to be removed, one in each unit:
   phase boundaries with a mix of both phases, which the weight unit smooths
   into their estimates. The weight unit now rejects an observation that lies
   more than a quarter (or a half) of the estimate's size from it after the
-  quarter turn. A rejected observation changes neither the estimate nor the
+  quarter turn, with an allowance for the rounding of its coarse values. A rejected observation changes neither the estimate nor the
   SNR history, so its bin keeps the weight of its previous refresh (unit
   document, section Outlier observations).
 * Pulling a slip back kicks the phase loop's integrator, and the weight unit
@@ -710,13 +710,15 @@ figures of the model set the threshold:
 The estimate bound of -35 dB is a deviation of 0.018 of the estimate, and
 noise at 38 dB adds about 0.013 to each bin, so the first two rows are set by
 the extrapolated reference of each pilot field and not by noise. A threshold
-of a quarter (``t`` = 2) leaves a margin of 1.3 over the worst of them. An
-observation below the threshold enters the estimate at a quarter of its
-deviation (``a`` = 2), which keeps a mixed bin that passes the test within
-0.06 of the channel, well inside what 256-QAM takes in a few bins. At a lower
-SNR the noise alone reaches a quarter, so the shift follows the SNR of the
-latest frame ``S``: ``t`` = 1 from 96 (about 21 dB, where the noise's
-deviation is about 0.09 of the estimate) and no test below it.
+of a quarter (``t`` = 2) leaves a margin of 1.3 over the worst of them, and
+the allowance of 2 for the coarse rounding keeps faded bins, whose ``A`` is
+small, from failing it on rounding alone. An observation below the threshold
+enters the estimate at a quarter of its deviation (``a`` = 2), which keeps a
+mixed bin that passes the test within about 0.09 of the channel after its
+frame, in a few bins, which 256-QAM takes. At a lower SNR the noise alone
+reaches a quarter, so the shift follows the SNR of the latest frame ``S``:
+``t`` = 1 from 96, which flat QPSK reaches at about 17 to 18 dB, and no test
+below it.
 
 The model measures the following (``model/check_jumps.py``,
 ``model/check_slip.py --variants --qam256``):
@@ -730,13 +732,15 @@ The model measures the following (``model/check_jumps.py``,
      - 60 of 60 (release 1.0: 22 of 60)
    * - Jumps recovered within their frame, 64-QAM at 38 dB
      - 60 of 60
-   * - Observations rejected by a quarter turn inside a pilot
-     - 42 to 50 of 256
-   * - Observations rejected by a half turn inside a pilot
-     - 65 to 75 of 256
+   * - Observations rejected by a quarter turn at symbol 200 of a pilot
+     - 38 to 42 of 256
+   * - Observations rejected by a half turn at symbol 200 of a pilot
+     - 58 to 60 of 256
    * - False alarms without a jump: QPSK at 12, 18, 24 and 30 dB, 256-QAM at
-       10, 15 and 20 kHz, three seeds each
-     - 0 in 53,760 observations
+       10, 15 and 20 kHz, 256-QAM through one echo at -1 dB and through
+       three at -6 dB, three seeds each
+     - 0 in 46,080 tested observations (the test is off in frames 0 and 1
+       and below ``S`` = 96)
    * - Misses (a mixed bin that passes the test and gives a symbol error in
        a later frame)
      - none in these runs
@@ -754,15 +758,15 @@ of the jump are allowed.
    * - Hazard
      - Outcome in release 1.1
    * - Jumps in both pilots of one frame (``both_pilots``)
-     - 44 observations rejected in each pilot, no symbol error
+     - 38 and 34 observations rejected, no symbol error after frame 3
    * - Jumps in different pilots of consecutive frames (A of frame 3, B of
        frame 4)
-     - 43 and 65 rejected, no symbol error after frame 4
+     - 38 and 59 rejected, no symbol error after frame 4
    * - Jumps in the same pilot of consecutive frames (B of frames 3 and 4)
-     - 42 and 39 rejected, 6 errors in frame 4 and 1 in frame 5 (release
+     - 38 and 35 rejected, 8 errors in frame 4 and 2 in frame 5 (release
        1.0: 205 and 82). Not covered
    * - Jumps in the same pilot of three frames in a row
-     - The third refresh is not tested, 99 and 38 errors in the two frames
+     - The third refresh is not tested, 102 and 39 errors in the two frames
        after it. Not covered
    * - First frame after a core reset (no estimate yet), quarter turn in
        pilot B of frame 0
@@ -777,22 +781,49 @@ of the jump are allowed.
        behind the loop's pull-in), no symbol error after frame 3
    * - Quarter turn at symbol 510 of pilot B
      - None rejected, no symbol error after frame 3
-   * - CFO at 20 kHz with a quarter turn in pilot B
-     - 14 rejected, no symbol error after frame 3
+   * - CFO at 20 kHz with a quarter turn in pilot B (``qam256_cfo``)
+     - 13 rejected, no symbol error after frame 3. With seed 31 the
+       unsettled integrator leaves a common phase error in frame 2 that
+       puts ``S`` below 96, frame 3 is not tested, and frame 4 has 5 errors, as
+       in release 1.0. Not covered
    * - Multipath case (10 echoes at -20 dB) with a quarter turn in pilot B
-     - 45 rejected, no symbol error after frame 3
+     - 38 rejected, no symbol error after frame 3
    * - Profile change in the frame of the jump (``workload``, pilot B of
        frame 4)
-     - 5 rejected (``t`` = 1 there), no symbol error after frame 4
+     - 5 rejected (``t`` = 1 there), no symbol error after frame 4. The
+       frames after it are QPSK and 16-QAM, so the row shows the profile
+       change and not 256-QAM's margin
    * - Each clk_half phase (``pilot_b_jump`` in phase 1)
      - The same streams, word for word
+   * - Deep fades (one echo at -1 dB, or three at -6 dB) with a quarter turn
+       in pilot A of frame 4
+     - 52 and 61 rejected, no symbol error after frame 4 (release 1.0: 428
+       and 186 in frame 5). No false alarm without the jump
+   * - A phase step of 16 or 17 degrees in the last data block before the
+       pilots, which the loop has not taken up when they arrive
+     - The common deviation of the field lies at the threshold, so some of
+       its observations are rejected and the rest accepted: 4 and 25 errors
+       in frame 4, where release 1.0 has 1 and 6. Below 16 and from 18
+       degrees on, release 1.1 has none. Not covered
+   * - Other loop and smoothing settings, the 60 jumps of ``check_slip.py
+       --variants --qam256`` with ``--cfg-wu`` or ``--cfg-pl``
+     - ``cfg_wu`` 0x8003 and ``cfg_pl`` 0x09 (the reset value): 60 of 60.
+       ``cfg_pl`` 0x28: 59, 0x20: 58 (up to 17 errors after the frame).
+       ``cfg_wu`` 0x8001: 56 (up to 5), 0x8000 (no smoothing): 51, where a
+       rejected bin keeps an estimate from one noisy observation (up to
+       1,459). Release 1.0 recovers from 52, 33, 0, 0, 0 and 0 of them. Not
+       covered beyond the case settings
+   * - A gain step of +2 dB of the front end in frame 3
+     - Both pilots of frame 4 reject a few observations, and the last frame
+       with symbol errors is frame 7 (1 error), one frame later than in
+       release 1.0. Not covered
 
 Port streams
 ~~~~~~~~~~~~
 
 Every top-level case of release 1.0 gives the same port streams in release
 1.1, in both clk_half phases, except ``slip``: its ``eqbin`` and ``tsym``
-words of the last three blocks (lines 8449 to 9216 of each file, the data
+words of the last three blocks (lines 8450 to 9217 of each file, the data
 blocks of frame 5) differ, because the smaller kick of the integrator
 changes the rotation of frame 5's pilots. Its LLR and report streams are the
 same. No observation of any of these cases is rejected. The expected streams

@@ -21,13 +21,14 @@ def echo_taps(rng, count, level_db, span=UW_SYMBOLS):
 
 class Channel:
     def __init__(self, rng, snr_db=None, cfo_hz=0.0, phase0=0.0, linewidth_hz=0.0,
-                 jumps=(), taps=None):
+                 jumps=(), taps=None, gain_steps=()):
         self.rng = rng
         self.snr_db = snr_db
         self.cfo_hz = cfo_hz
         self.phase0 = phase0
         self.linewidth_hz = linewidth_hz
         self.jumps = list(jumps)
+        self.gain_steps = list(gain_steps)
         self.taps = np.array([1.0 + 0j]) if taps is None else np.asarray(taps, dtype=complex)
         if len(self.taps) > UW_SYMBOLS:
             raise ValueError("channel longer than the guard interval")
@@ -61,6 +62,10 @@ class Channel:
             received = received + sigma * (self.rng.normal(size=len(stream))
                                            + 1j * self.rng.normal(size=len(stream)))
         received *= FRONT_END_SCALE
+
+        # step the front end's gain, counted as the jumps are
+        for symbol, db in self.gain_steps:
+            received[symbol + UW_SYMBOLS:] *= 10.0 ** (db / 20.0)
 
         starts = UW_SYMBOLS + BLOCK_SYMBOLS * np.arange(len(blocks))
         out = [received[s:s + BLOCK_SYMBOLS] for s in starts]

@@ -28,6 +28,10 @@ HAZARDS = [
     ("jump at symbol 200 of pilot B, profile changes every frame", "workload",
      dict(slip=(4, 1, 200, QUARTER)), {4}),
     ("jump at symbol 200 of pilot B, other clk_half phase", "pilot_b_jump", dict(divider_phase=1), {3}),
+    ("jump at symbol 300 of pilot A of frame 4, one echo at -1 dB", "pilot_b_jump",
+     dict(echoes=(1, -1.0), slip=(4, 0, 300, QUARTER)), {4}),
+    ("jump at symbol 300 of pilot A of frame 4, three echoes at -6 dB", "pilot_b_jump",
+     dict(echoes=(3, -6.0), slip=(4, 0, 300, QUARTER)), {4}),
 ]
 
 # Jumps that the test does not cover: the first two frames after the core reset, where no measured SNR
@@ -38,6 +42,11 @@ LIMITS = [
     ("jumps in pilot B of frames 3 and 4", dict(slip=(3, 1, 200, QUARTER), slips=[(4, 1, 300, QUARTER)])),
     ("jumps in pilot B of frames 2, 3 and 4",
      dict(slip=(2, 1, 200, QUARTER), slips=[(3, 1, 300, QUARTER), (4, 1, 100, QUARTER)])),
+    ("16 degree step at symbol 100 of block 5 of frame 3", dict(seed=22, slip=(3, 5, 100, np.radians(16)))),
+    ("17 degree step at symbol 100 of block 5 of frame 3", dict(seed=22, slip=(3, 5, 100, np.radians(17)))),
+    ("jump at symbol 200 of pilot B at 20 kHz, seed 31", dict(case="qam256_cfo", seed=31, slip=(3, 1, 200, QUARTER))),
+    ("gain step of +2 dB at block 3 of frame 3", dict(slip=(3, 1, 0, 0.0), gain_steps=[(3, 3, 0, 2.0)],
+                                                       modulations=[0] + [3] * 9)),
 ]
 
 # runs without a jump that give the false alarms, with the test's own noise at low SNR
@@ -56,6 +65,7 @@ def run(name, overrides):
     _, symbol_errors, mer = gen_cases.summary(scenario, result)
     rejected = [(number, "AB"[pilot], count) for number, pilot, _, count in rx.fp.rejections if count]
     run.tested = 256 * sum(1 for _, _, shift, _ in rx.fp.rejections if shift is not None)
+    run.pl_freq = rx.pl.pl_freq
     return symbol_errors, mer, rejected, result
 
 
@@ -85,7 +95,8 @@ def main():
 
     # report the jumps that the test does not cover, without judging them
     for title, overrides in LIMITS:
-        symbol_errors, _, rejected, _ = run("pilot_b_jump", overrides)
+        overrides = dict(overrides)
+        symbol_errors, _, rejected, _ = run(overrides.pop("case", "pilot_b_jump"), overrides)
         print(f"check_jumps: {title} (not covered): symbol errors by frame "
               f"{dict(sorted(symbol_errors.items()))}, rejected {rejected or 'none'}", flush=True)
 
@@ -116,6 +127,11 @@ def main():
             observations += run.tested
             print(f"check_jumps: 256-QAM, {title}, seed {seed}, no jump: {count} rejected", flush=True)
     print(f"check_jumps: {alarms} false alarms in {observations} tested observations without a jump")
+
+    # report where the integrator settles at a low SNR, where the limit clips noise
+    _, _, _, _ = run("qam256_cfo", dict(seed=13, modulations=[0] * 6, snr_db=10.0))
+    print(f"check_jumps: QPSK at 10 dB and 20 kHz: pl_freq {run.pl_freq} at the end, "
+          f"{round(20e3 / 2.25e9 * 2 ** 24)} for the offset", flush=True)
     failed |= alarms != 0
 
     print("check_jumps: FAIL, symbol errors after the frame of a jump, or a false alarm" if failed

@@ -40,6 +40,8 @@ def main():
                         help="send the frames after frame 0 in 256-QAM at 44 dB SNR")
     parser.add_argument("--cfg-pl", type=lambda text: int(text, 0), default=gen_cases.CFG_PL,
                         help="loop configuration of the runs")
+    parser.add_argument("--cfg-wu", type=lambda text: int(text, 0), default=None,
+                        help="weight unit configuration of the runs")
     parser.add_argument("--release", default="1.1", choices=("1.0", "1.1"),
                         help="model behaviour of that release")
     args = parser.parse_args()
@@ -47,6 +49,13 @@ def main():
 
     def phase_loop():
         return PhaseLoop(cfg_pl=args.cfg_pl)
+
+    def path_options():
+        if args.no_turn:
+            return {"frequency_path": UnturnedPath()}
+        if args.cfg_wu is not None:
+            return {"frequency_path": FrequencyPath(cfg_wu=args.cfg_wu)}
+        return {}
 
     overrides = {}
     if args.qam256:
@@ -58,7 +67,7 @@ def main():
     print(f"check_slip: slip case, {radians * 180 / 3.141592653589793:.0f} deg jump "
           f"{'left out' if args.no_slip else 'applied'} at symbol {symbol} of block {position} "
           f"of frame {slip_frame}", flush=True)
-    options = {"frequency_path": UnturnedPath()} if args.no_turn else {}
+    options = path_options()
     scenario, result, _ = gen_cases.simulate("slip", overrides, phase_loop=phase_loop(),
                                              **options)
     rows = gen_cases.grid_errors(scenario, result)
@@ -84,7 +93,7 @@ def main():
             for turns in VARIANT_TURNS:
                 for place, at in VARIANT_PLACES:
                     overrides.update(seed=seed, slip=(slip_frame, place, at, turns * 3.141592653589793))
-                    options = {"frequency_path": UnturnedPath()} if args.no_turn else {}
+                    options = path_options()
                     scenario, result, rx = gen_cases.simulate("slip", overrides,
                                                               phase_loop=phase_loop(), **options)
                     rows = gen_cases.grid_errors(scenario, result)

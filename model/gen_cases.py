@@ -163,10 +163,14 @@ class Scenario:
         for frame_number, position, symbol, radians in slips:
             block = self.blocks_before(frame_number) + position
             jumps.append((block * frames.BLOCK_SYMBOLS + symbol, radians))
+        gain_steps = []
+        for frame_number, position, symbol, db in params.get("gain_steps", ()):
+            block = self.blocks_before(frame_number) + position
+            gain_steps.append((block * frames.BLOCK_SYMBOLS + symbol, db))
         self.channel = channel.Channel(rng, snr_db=params["snr_db"], cfo_hz=params["cfo_hz"],
                                        phase0=rng.uniform(0, 2 * np.pi),
                                        linewidth_hz=params["linewidth_hz"],
-                                       jumps=jumps, taps=taps)
+                                       jumps=jumps, taps=taps, gain_steps=gain_steps)
         received, _ = self.channel.transmit(self.blocks)
         self.bins = [transform.forward(samples) for samples in received]
 

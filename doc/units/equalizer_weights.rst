@@ -288,17 +288,17 @@ rejected when
 
 .. math::
 
-   D > A \gg t,
+   D > (A \gg t) + 2.
 
-with ``t`` = 2 (a deviation of a quarter of the estimate's size) or 1 (a
-half), chosen by the SNR of the latest frame as in the table below. That SNR,
-``S``, is the sum of the per-bin SNR ``s`` of all 512 observations of the
-latest frame with both pilots, shifted right by 9, where a first refresh
-counts 0 and a rejected observation counts its own ``s``. Unlike
-``frame_snr``, it holds no ``snr_init`` and no older frame, so the test is
-off from the first frames after a reset at a low SNR. ``S`` is a clk_half
-register of ``u_wu`` that is written with ``frame_snr`` at the end of pilot
-B, so one refresh uses one shift.
+The 2 allows for the rounding of the four coarse values in ``D``, which can
+put it up to 2 from the exact distance, so that a faded bin with a small
+``A`` is not rejected for its rounding. ``t`` = 2 is a deviation of a
+quarter of the estimate's size and ``t`` = 1 a half. The shift is chosen by
+the SNR of the latest frame, ``S``: the sum of the per-bin SNR ``s`` of all
+512 observations of the latest frame with both pilots, shifted right by 9,
+where a first refresh counts 0 and a rejected observation counts its own
+``s``. Unlike ``frame_snr``, ``S`` holds no ``snr_init`` and no older frame,
+so the test is off in the first frames after a reset and at a low SNR.
 
 .. list-table::
    :header-rows: 1
@@ -307,8 +307,7 @@ B, so one refresh uses one shift.
      - Test
    * - First refresh of the pilot's bins after a core reset
      - None
-   * - The two refreshes of this pilot before it each rejected an
-       observation
+   * - The pilot's count (below) is 2
      - None
    * - ``S`` below 96 (6 octaves), which includes every refresh before the
        second frame after a core reset
@@ -318,29 +317,42 @@ B, so one refresh uses one shift.
    * - ``S`` 128 or more
      - ``t`` = 2
 
-A rejected observation changes nothing. The estimate keeps its value
-(``E' = E``) and its word is not written, the SNR history keeps its eight
-bytes and its word is not written, and the pipeline computes the weight
-from the unchanged estimate and history, which gives exactly the weight of
-the bin's previous refresh. That weight is written into the shadow bank as
-usual, so the shadow bank is complete at the end of the refresh, every bin
-on the same reference, and the bank swap follows the rules above without a
-change. The bin's mean SNR ``m`` (from the unchanged history) enters the
-frame summary as usual. The accepted bins of the same pilot are used in the
-normal way.
+The test of an observation is made in half-rate stage 2, beside the
+quarter-turn choice, and registered with the stage-3 registers. A rejected
+observation changes nothing. The stage-4 estimate register takes the stored
+estimate (``E' = E``) and its word is not written, the stage-6 history
+register takes the stored eight bytes and its word is not written, and the
+pipeline computes the weight from the unchanged estimate and history, which
+gives exactly the weight of the bin's previous refresh. That weight is
+written into the shadow bank as usual, so the shadow bank is complete at the
+end of the refresh, every bin on the same reference, and the bank swap
+follows the rules above without a change. The bin's mean SNR ``m`` (from
+the unchanged history) enters the frame summary as usual. The accepted bins
+of the same pilot are used in the normal way.
 
-Each estimate address is therefore written at most once per frame: once
-for the accepted observation of its pilot and never for a rejected one. The
-same holds for the SNR history addresses.
+Each estimate address is therefore written at most once per frame: once for
+the accepted observation of its pilot and never for a rejected one. The same
+holds for the SNR history addresses.
 
-The unit counts, for each pilot, the refreshes in a row that rejected at
-least one observation (0, 1 or 2). A refresh without a rejection, and a
-refresh in which the test was off set the count to 0. After two refreshes
-in a row with a rejection, the next refresh of that pilot is not tested. This bounds how long
-an estimate that is wrong by more than the threshold can hold, for example
-one written by a first refresh that contained a jump, or a channel that has
-really changed: every third refresh of the pilot then takes it in. The core
-reset clears both counts and ``S``.
+For each pilot the unit keeps a count (0, 1 or 2) of its refreshes in a row
+that rejected 12 observations or more. Such a refresh adds 1, up to 2, and
+any other refresh, tested or not, sets the count to 0. With a count of 2 the
+next refresh of that pilot is not tested. The rule lets every third refresh
+take in a channel that has really changed by more than the threshold, such
+as a gain step of the front end, and the 12 keeps single rejections of
+faded bins from counting. It does not bound a jump inside the first refresh
+after a core reset, whose mixed estimates then lower ``S`` until the test is
+off (specification, section Release 1.1).
+
+``S`` and the counts are written at the end of a refresh: the counts when
+the refresh's last observation has been tested, ``S`` with ``frame_snr`` at
+the end of pilot B. A refresh takes them as they stood in the cycle in which
+the last beat (beat 255) of the block before it was in the ``fbin`` port
+registers. By then every earlier refresh has ended, and the one of that
+block itself has not, so a pilot A that directly follows a pilot B (a frame
+cut after its pilots) takes the values from before that pilot B. The core
+reset clears ``S`` and both counts, and a refresh cut short by the reset
+changes neither.
 
 In release 1.0 no observation is rejected, and every estimate and SNR
 address is written once per frame.

@@ -312,13 +312,16 @@ up to a limit. With ``E`` from the beat of a pilot block or a UW symbol
    I \leftarrow (I + (2^8 \, \mathrm{clip}(E, -64, 64) \gg ki)) \bmod 2^{32},
 
 while ``U`` takes ``E`` unclipped. A slip that the loop pulls back on known
-symbols is a phase step, and its error of up to about 1,040 would otherwise
-kick ``pl_freq``. The weight unit extrapolates that kick over up to four
+symbols is a phase step, and its error (up to about 1,040 for a quarter
+turn and 1,460 for a half turn) would otherwise kick ``pl_freq``. The weight unit extrapolates that kick over up to four
 blocks into the next pilot field, which after a half turn turned the new
 bank by about 17 degrees and left symbol errors two frames after the jump.
-No known symbol of the top-level cases gives an ``E`` above 45 in magnitude
-after the first block, so the limit changes none of their streams. Payload
-errors (``s`` > 0) are not clipped.
+No known symbol of a top-level case without a jump gives an ``E`` above 45
+in magnitude, so the limit changes none of their streams. Payload errors
+(``s`` > 0) are not clipped. At a low SNR the limit also clips noise, which
+changes how the integrator pulls in: with QPSK at 10 dB and 20 kHz (149 LSB),
+``pl_freq`` stood at 163 after six frames, against 62 in release 1.0
+(``model/check_jumps.py``).
 
 Loop latency
 ~~~~~~~~~~~~
