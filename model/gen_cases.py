@@ -77,7 +77,9 @@ CASES["workload_p1"] = dict(CASES["workload"], divider_phase=1)
 CASES["cfo_p1"] = dict(CASES["cfo"], divider_phase=1)
 
 # Cases of release 1.1: the slip case's frames in 256-QAM at 44 dB, with carrier jumps inside the pilots,
-# and a control without a jump at 20 kHz, the largest offset at which the cfo case is free of errors
+# a control without a jump at 20 kHz, the largest offset at which the cfo case is free of errors, a jump
+# that the half threshold takes, and jumps in one pilot of three frames in a row, which the test does not
+# cover and whose errors after the jumps are expected
 JUMP_FRAMES = dict(CASES["slip"], modulations=[QPSK] + [QAM256] * 5, snr_db=44.0)
 del JUMP_FRAMES["slip"]
 ECO_CASES = {
@@ -85,6 +87,9 @@ ECO_CASES = {
     "pilot_b_last": dict(JUMP_FRAMES, seed=21, slip=(3, 1, 511, np.pi)),
     "both_pilots": dict(JUMP_FRAMES, seed=15, slips=[(3, 0, 300, np.pi / 2), (3, 1, 150, -np.pi / 2)]),
     "qam256_cfo": dict(CASES["cfo"], cfo_hz=20e3, modulations=[QPSK] * 2 + [QAM256] * 4),
+    "workload_jump": dict(CASES["workload"], slip=(4, 1, 200, np.pi / 2)),
+    "pilot_b_repeat": dict(JUMP_FRAMES, seed=22, slips=[(2, 1, 200, np.pi / 2), (3, 1, 300, np.pi / 2),
+                                                        (4, 1, 100, np.pi / 2)], not_covered=True),
 }
 ECO_FOLDER = "eco1"
 
@@ -343,7 +348,7 @@ def main():
               f"{params[3]} tsym, {params[4]} llr words, {params[5]} reports, "
               f"divider phase {params[8]}, "
               f"{time.time() - began:.1f} s", flush=True)
-        allowed = jump_frames(name)
+        allowed = set(range(len(scenario.frames))) if case_params(name).get("not_covered") else jump_frames(name)
         for number, frame in enumerate(scenario.frames):
             if number == 0:
                 continue

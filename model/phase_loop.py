@@ -73,8 +73,8 @@ class Beat:
     hdr_last: int = 0
 
 
-# largest error of a known symbol that the integrator takes from release 1.1
-KNOWN_ERROR_LIMIT = 64
+# largest error of a known symbol in one lane that the integrator takes from release 1.1
+KNOWN_ERROR_LIMIT = 32
 
 
 class PhaseLoop:
@@ -320,7 +320,8 @@ class PhaseLoop:
             # integrator only up to the limit.
             integrated = error
             if self.INTEGRATOR_LIMIT is not None and self.err_known:
-                integrated = max(-self.INTEGRATOR_LIMIT, min(self.INTEGRATOR_LIMIT, error))
+                limit = self.INTEGRATOR_LIMIT
+                integrated = sum(max(-limit, min(limit, lane)) for lane in self.err)
             freq_acc_next = unsigned(self.freq_acc + ((integrated << 8) >> self.ki_eff), 32)
         pl_freq_next = signed(self.freq_acc >> 8, 24)
 

@@ -10,8 +10,14 @@ follow a phase loop that sees each block RETURN_DELAY cycles after it left, so
 the testbench only matches the model when the RTL samples them exactly
 FREQ_SAMPLE_OFFSET cycles after each fbin_sob. The stress case also turns the
 carrier by a quarter turn ahead of one pilot field.
+
+With --release 1.1 (the default) the model rejects outlier observations, and
+each case goes to tests/cases/unit_frequency_path/eco1/NAME with est.hex, the
+bins whose estimate each refresh writes. --release 1.0 writes the release's own
+cases, which have no est.hex.
 """
 
+import argparse
 import pathlib
 import sys
 
@@ -34,6 +40,9 @@ PHASE_STEP_LIMIT = 1.0
 RETURN_DELAY = 8 + 700
 PHASE_MODULUS = 1 << 24
 ESTIMATE_ERROR_LIMIT = -40.0
+BINS = frames.BLOCK_SYMBOLS
+CASE_ROOT = HERE.parent / "tests" / "cases" / "unit_frequency_path"
+ECO_FOLDER = "eco1"
 
 # name: (cfg_wu, echoes, echo level dB, SNR dB, carrier offset Hz, gains before and after the
 #        reset, data block gain, data blocks of the frames before and after the reset, where -1
@@ -169,6 +178,7 @@ def run_segment(schedule, model, sent, types, bins, cfo_hz, stop_after=None):
     snr = []
     evms = []
     phases = []
+    refreshes = []
     for index, (block_bins, kind) in enumerate(zip(bins, types)):
         gap = GAPS[int(schedule.rng.integers(0, len(GAPS)))]
 
@@ -184,6 +194,8 @@ def run_segment(schedule, model, sent, types, bins, cfo_hz, stop_after=None):
                                   ref, returned)
         eq.extend(beats)
         desc.append(word)
+        if kind in (frames.PILOT_A, frames.PILOT_B):
+            refreshes.append(written_bins(kind, model.last_rejected))
         if model.frame_snr_count != count:
             snr.append(model.frame_snr)
         if kind == frames.DATA and model.weights_valid:
@@ -192,7 +204,18 @@ def run_segment(schedule, model, sent, types, bins, cfo_hz, stop_after=None):
             phases.append((index, turns))
         if stop_after is not None and index == stop_after:
             break
-    return eq, desc, snr, evms, phases
+    return eq, desc, snr, evms, phases, refreshes
+
+
+def written_bins(pilot, rejected):
+    """Word of one refresh for est.hex: the pilot in bit 512 and a bit for every bin it writes."""
+    word = pilot << BINS
+    for beat in range(pilot, frames.BLOCK_SYMBOLS // 2, 2):
+        for lane in range(2):
+            k = 2 * beat + lane
+            if k not in rejected:
+                word |= 1 << k
+    return word
 
 
 def saturated(model, beats):
@@ -209,9 +232,9 @@ def saturated(model, beats):
     return weights, samples, estimates
 
 
-def make_case(name, case):
+def make_case(name, case, release):
     cfg_wu, _, _, snr_db, cfo_hz, gains, _, first_sizes, second_sizes = case
-    out = HERE.parent / "tests" / "cases" / "unit_frequency_path" / name
+    out = CASE_ROOT / name if release == "1.0" else CASE_ROOT / ECO_FOLDER / name
     out.mkdir(parents=True, exist_ok=True)
     rng = np.random.default_rng(SEED)
     base_freq = int(round(cfo_hz / channel.SYMBOL_RATE * (1 << 24)))
@@ -228,9 +251,13 @@ def make_case(name, case):
     sent, types, bins = received_blocks(rng, case, first_sizes, gains[0], JUMPS.get(name, ()))
     pilot_b = [i for i, t in enumerate(types) if t == frames.PILOT_B][-1]
     model = FrequencyPath(cfg_wu)
-    eq, desc, snr, evms, phases = run_segment(schedule, model, sent, types, bins, cfo_hz,
-                                              stop_after=pilot_b)
+    eq, desc, snr, evms, phases, refreshes = run_segment(schedule, model, sent, types, bins, cfo_hz,
+                                                         stop_after=pilot_b)
+
+    # the reset abandons the last refresh, so it gives no summary and no known set of writes
     snr = snr[:-1]
+    refreshes = refreshes[:-1]
+    rejected = [count for _, _, _, count in model.rejections[:-1]]
     limits = saturated(model, eq)
     turns = model.quarter_turns
     schedule.idle(12)
@@ -244,7 +271,7 @@ def make_case(name, case):
     schedule.lead_in(released)
     sent, types, bins = received_blocks(rng, case, second_sizes, gains[1])
     model = FrequencyPath(cfg_wu)
-    eq2, desc2, snr2, evms2, phases2 = run_segment(schedule, model, sent, types, bins, cfo_hz)
+    eq2, desc2, snr2, evms2, phases2, refreshes2 = run_segment(schedule, model, sent, types, bins, cfo_hz)
     step = max(phase_steps(phases, cfo_hz), phase_steps(phases2, cfo_hz))
     schedule.idle(200)
     limits = [a + b for a, b in zip(limits, saturated(model, eq2))]
@@ -252,6 +279,8 @@ def make_case(name, case):
     eq += eq2
     desc += desc2
     snr += snr2
+    refreshes += refreshes2
+    rejected += [count for _, _, _, count in model.rejections]
     evms += evms2
     print(f"wu_cases: {name}: {len(desc2)} blocks after the reset, summaries {snr}")
     print(f"wu_cases: {name}: EVM of data blocks {min(evms):.1f} to {max(evms):.1f} dB "
@@ -262,14 +291,21 @@ def make_case(name, case):
         raise SystemExit(f"wu_cases: {name}: phase step of {step:.2f} degrees at a bank swap")
     print(f"wu_cases: {name}: saturated weights {limits[0]}, eqbin samples {limits[1]}, "
           f"estimates {limits[2]}, quarter-turned observations {turns}")
+    if release != "1.0":
+        print(f"wu_cases: {name}: rejected observations in the {len(rejected)} checked refreshes {rejected}, "
+              f"{sum(rejected)} in all")
 
     # write the case
-    (out / "params.hex").write_text(
-        "".join(f"{v:08x}\n" for v in (len(schedule.lines), len(eq), len(desc), len(snr), cfg_wu)))
+    params = [len(schedule.lines), len(eq), len(desc), len(snr), cfg_wu]
+    if release != "1.0":
+        params.append(len(refreshes))
+    (out / "params.hex").write_text("".join(f"{v:08x}\n" for v in params))
     (out / "stim.hex").write_text("".join(f"{w:026x}\n" for w in schedule.lines))
     (out / "eqbin.hex").write_text("".join(f"{w:015x}\n" for w in eq))
     (out / "desc.hex").write_text("".join(f"{w:03x}\n" for w in desc))
     (out / "snr.hex").write_text("".join(f"{w:02x}\n" for w in snr))
+    if release != "1.0":
+        (out / "est.hex").write_text("".join(f"{w:0129x}\n" for w in refreshes))
     print(f"wu_cases: {name}: {len(schedule.lines)} cycles, {len(eq)} eqbin beats, "
           f"{len(desc)} descriptors, {len(snr)} summaries written to {out}")
 
@@ -291,13 +327,19 @@ def estimate_error_db(rng):
 
 
 def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("cases", nargs="*", default=list(CASES))
+    parser.add_argument("--release", default="1.1", choices=("1.0", "1.1"),
+                        help="model behaviour of that release and the folder of its cases")
+    args = parser.parse_args()
+    FrequencyPath.OUTLIER_TEST = args.release != "1.0"
+    print(f"wu_cases: release {args.release}")
     error = estimate_error_db(np.random.default_rng(SEED))
     print(f"wu_cases: estimate error {error:.1f} dB with ten echoes at -6 dB inside the guard")
     if error > ESTIMATE_ERROR_LIMIT:
         raise SystemExit("wu_cases: estimate error above the limit")
-    names = sys.argv[1:] or list(CASES)
-    for name in names:
-        make_case(name, CASES[name])
+    for name in args.cases:
+        make_case(name, CASES[name], args.release)
     return 0
 
 
