@@ -306,6 +306,8 @@ signoff: $(FINAL)/$(DESIGN).gds
 	signoff run signoff/$(DESIGN).toml -j $(THREADS) || status=1; \
 	$(MAKE) --no-print-directory check-scan check-x check-clocks check-vt $(FINAL_CHECKS) || status=1; \
 	$(MAKE) --no-print-directory check-views || status=1; \
+	$(MAKE) --no-print-directory check-release-def || status=1; \
+	$(MAKE) --no-print-directory eco1-signoff || status=1; \
 	exit $$status
 
 # Outline and utilization at the floorplan
@@ -432,7 +434,7 @@ signoff-function:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants
 
 # Continuous integration
-ci: signoff-function ci-flow
+ci: signoff-function ci-flow eco1-ci
 ci-flow: place check check-bad flow-bad equivalence early
 
 # Tool versions
@@ -441,3 +443,7 @@ versions:
 
 clean:
 	rm -rf $(BUILD)
+
+include eco/eco1_layout.mk
+include eco/eco1.mk
+include eco/eco1_checks.mk

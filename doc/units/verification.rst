@@ -480,3 +480,161 @@ Not covered
   the weight unit that keeps its valid bit over a reset is cleared by the
   first selected pair before it can be read, because the read needs the
   other entry, which is reset.
+
+Release 1.1
+~~~~~~~~~~~
+
+The testbench of release 1.1 is the release bench with the patch
+``eco/eco1/tb.patch``, which make applies to the copy of ``tb/`` and
+``tests/unit/`` together with the RTL patch. It drives the design only
+through its ports, as before, and every check above still runs. It reads
+a case from ``tests/cases/eco1/NAME`` when that folder holds a
+``params.hex``, and from ``tests/cases/NAME`` otherwise, and prints the folder
+that it took. The ``slip`` run therefore compares the release 1.1 streams of
+its case (section Release 1.1, Port streams), and every other case of
+release 1.0 runs against its own files.
+
+A run can also name further cases with ``+then=NAME,NAME``. After its own
+test, the run plays each of them in turn from both resets, with every check
+of a case run: each ``eqbin`` beat, LLR word and profile report against the
+model, the status registers after the drain and the header latency of every
+frame. The bench stays at twelve runs, and ``eco/eco1/runs.txt`` (also the
+patched ``tb/runs.txt``) changes two of them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Cases, in turn
+     - Rejected observations in the model (frame, pilot, count)
+   * - ``+test=cfo +then=qam256_cfo``
+     - ``cfo``, then ``qam256_cfo`` (256-QAM at 20 kHz without a jump, the
+       test on with ``t`` = 1 in six refreshes)
+     - none in either, so a false alarm shows as a changed stream
+   * - ``+test=slip +then=pilot_b_jump,pilot_b_last,both_pilots``
+     - ``slip`` with its release 1.1 streams and the bench's own slip frame,
+       then the three cases with a jump inside a pilot
+     - ``pilot_b_jump`` (3, B, 38), ``pilot_b_last`` (4, B, 256),
+       ``both_pilots`` (3, A, 38) and (3, B, 34)
+
+Sign-off runs them from ``build/eco1/design.json``, which ``make
+build/eco1/design.json`` writes. The rejections cannot be seen at the ports.
+A design that smooths a mixed observation in, or rejects one more, gives
+other estimates, so other weights and ``eqbin`` beats, and the run fails on
+the first changed beat. The assertion ``estimate_once`` of the weight unit
+checks the write rule of the estimate macros in every run.
+
+Frequency path unit test
+^^^^^^^^^^^^^^^^^^^^^^^^
+
+For release 1.1, ``model/wu_cases.py`` writes the unit cases into
+``tests/cases/unit_frequency_path/eco1/`` with the model's outlier test on.
+Each case there also holds ``est.hex``, one line for every refresh that
+ends before a reset: the pilot in bit 512 and a bit for each bin whose
+observation is accepted. ``python3 model/wu_cases.py --release 1.0`` writes
+the release's own cases, which come out unchanged, file for file.
+
+The patched unit testbench counts the writes at the pins of the four
+estimate and SNR history macros. Pilot A owns the even words and pilot B the
+odd ones, and each refresh is judged 64 cycles after its last beat. Every
+bin of the pilot must be written exactly once if the model accepts its
+observation and never if it rejects it, in the estimate macro and in the
+history macro, and the count of judged refreshes must equal the lines of
+``est.hex``. A refresh that a core reset cuts off is not judged. The case
+``base`` rejects 4 observations in 17 refreshes, single faded bins, none of
+which makes its refresh count as rejecting. The case ``stress`` rejects 111
+in 11 refreshes (30 in pilot B of frame 2 and 81 in pilot A of frame 3).
+
+The fault run ``+write_rejected`` writes back the unchanged estimate of the
+first rejected observation of the even lane from the third frame on (in
+``base``, one bin of pilot B of frame 2), which must fail on ``rejected
+observations written``. The fault run ``+double_write`` now drives the
+write enable of the even estimate macro for one cycle, which must fail on
+``written twice``. When you run ``run.sh`` in the patched copy,
+set ``PROJECT_ROOT`` to the checkout, which holds the model, the cases and
+``tools/``.
+
+Results of release 1.1
+^^^^^^^^^^^^^^^^^^^^^^
+
+Release 1.0 fails the new case. Run ``r10-pilot-b-jump`` played
+``pilot_b_jump`` on the RTL and bench of release 1.0 in Verilator, with the
+one change of the bench that lets it take that case by name (the name
+``eco1/pilot_b_jump`` added to the list of case runs). It ended with
+``BENCH FAIL``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stream
+     - Words that differ
+     - First
+   * - ``eqbin``
+     - 2,436 of 9,216 beats: 22 in each block of frame 3 and the pilots and
+       header of frame 4, all 256 in each later block
+     - beat 5377 (block 21, beat 1, the first data block of frame 3)
+   * - ``llr``
+     - 1,498 of 3,528 words: 155 in frame 3, 672 in frame 4, 671 in frame 5
+     - word 1518 (frame 3)
+   * - Reports, status registers, header latency
+     - none
+     -
+
+The 22 beats in each block up to the header of frame 4 hold the bins whose
+observations release 1.1 rejects. From the first data block of frame 4 on,
+every beat differs, because the integrator limit changes the phase reference
+of frame 4's pilots. The LLR words differ through the phase loop alone,
+because the transform engine model returns the release 1.1 ``tsym`` words.
+The model's own streams of release 1.0 (``python3 model/gen_cases.py
+--release 1.0 pilot_b_jump`` into a scratch folder) differ from the release
+1.1 case in the same 2,436 beats.
+
+On the patched copy of the RTL and testbench:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Result
+   * - ``eco1-bench``: ``scripts/run_bench.sh``, Verilator
+     - 12 of 12 passed, 5.8 s together, ``symbols_per_cycle`` 2.0000,
+       ``cycles`` 17034, ``header_latency_cycles`` 14,
+       ``loop_latency_cycles`` 7
+   * - ``eco1-bench``, four-state simulator
+     - 12 of 12 passed, and the ``ring`` and ``core_reset`` runs from random
+       start 12. From random start 11 both fail on ``estimate_once`` at
+       445 ps, in the first core cycle, before the reset has acted
+   * - ``so_eco1_bench``: ``signoff run signoff/fde_rx_eco1.toml --only
+       design,bench,coverage,mutants -j 4``
+     - Design, bench, coverage and mutants passed on the design description
+       that ``make build/eco1/design.json`` wrote, the runs in 4.2 s. Lines
+       99.87% (1,555 of 1,557), branches 97.73% (819 of 838). Mutants 30 of
+       30 and 20 of 20 in control logic caught, 1 more of each proved
+       equivalent, no survivor
+   * - ``eco1-unit``: ``tests/unit/frequency_path/run.sh``
+     - Passed: ``base`` and ``stress`` in both simulators, both random
+       starts, and each of the six fault runs failed on its own message
+
+An earlier version of the RTL patch added ``snr_init`` into ``S`` for a first
+refresh, where the section Outlier observations counts 0, so it tested the
+second frame after a reset. The unit test failed on it from refresh 2 on,
+with observations rejected that the model accepts (4 in ``base``, 89 in
+``stress``), while every top-level run passed.
+
+Not covered in release 1.1
+^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+* No case rejects an observation with ``t`` = 1, so the half threshold is
+  only reached with accepted observations (in ``cfo``, ``workload`` and
+  ``qam256_cfo``).
+* No case has two refreshes in a row of one pilot that reject 12
+  observations or more, so the count never reaches 2 and no refresh runs
+  untested for that reason. The top-level cases reach a count of 1
+  (``pilot_b_last`` and ``both_pilots``). The branch of ``fde_wu`` that holds
+  the count at 2 is never taken, and it cannot be, because a refresh after a
+  count of 2 is not tested.
+* The random starts of the four-state simulator judge ``estimate_once``
+  before the core reset has acted, and random start 11 fails there.
+* The jumps that the specification lists as not covered (frames 0 and 1
+  after a reset, and the same pilot in consecutive frames) have no case.
+* Gate-level runs, equivalence and timing of the ECO were not run here.
