@@ -7,6 +7,7 @@ cd "$root"
 netlist=""
 work=build/checks/x
 fault=""
+design=design.json
 kit_models=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell
 simulator=tools/sim_check.sh
 
@@ -15,6 +16,7 @@ while [ $# -gt 0 ]; do
     --netlist) netlist=$2; shift 2 ;;
     --work) work=$2; shift 2 ;;
     --fault) fault=$2; shift 2 ;;
+    --design) design=$2; shift 2 ;;
     *) echo "FAIL: unknown option $1"; exit 2 ;;
   esac
 done
@@ -26,17 +28,17 @@ fail() {
 }
 
 # check the inputs
-for file in design.json "$simulator" tb/checks/reset_x_tb.sv $netlist $fault; do
+for file in "$design" "$simulator" tb/checks/reset_x_tb.sv $netlist $fault; do
   [ -f "$file" ] || fail "missing $file"
 done
 rm -rf "$work/run" && mkdir -p "$work/run"
 python3 scripts/sim_cell_models.py --kit "$kit_models" --out "$work/cells" || fail "cannot prepare the cell models"
 
 # list the sources: the RTL from design.json or a netlist, the macro models and the bench's neighbours
-python3 - "$work/run/files.f" "$netlist" "$fault" "$work/cells/cells.f" <<'PY' || fail "cannot list the sources"
+python3 - "$work/run/files.f" "$netlist" "$fault" "$work/cells/cells.f" "$design" <<'PY' || fail "cannot list the sources"
 import glob, json, sys
-out, netlist, fault, cells = sys.argv[1:5]
-design = json.load(open("design.json"))
+out, netlist, fault, cells, design_file = sys.argv[1:6]
+design = json.load(open(design_file))
 lines = open(fault).read().split() if fault else []
 lines += open(cells).read().split()
 lines += sorted(glob.glob("tb/models/*.sv"))
@@ -51,7 +53,7 @@ open(out, "w").write("\n".join(lines) + "\n")
 PY
 kind=rtl
 [ -n "$netlist" ] && kind=gates
-echo "check_x: ${netlist:-RTL of design.json}${fault:+, fault from $fault}"
+echo "check_x: ${netlist:-RTL of $design}${fault:+, fault from $fault}"
 
 # run reset, idle inputs and traffic
 start=$(date +%s)
