@@ -681,7 +681,7 @@ Two faults had to be removed, one in each unit:
 * Pulling a slip back kicks the phase loop's integrator, and the weight unit
   extrapolates the kick into the next pilot field. After a half turn the new
   bank was turned by about 17 degrees. The integrator now takes the error of
-  a known symbol only up to 64 (unit document, section Loop filter and NCO
+  a known symbol only up to 32 in each lane (unit document, section Loop filter and NCO
   frequency). In the ``slip`` case's frames at 256-QAM, the largest
   excursion of ``pl_freq`` after a jump in a data block falls from 281 to 33
   for a quarter turn and from 508 to 54 for a half turn.

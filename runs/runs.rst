@@ -659,3 +659,40 @@ Not run
   ``clean-rebuild``, which this run reproduced.
 * No top level was timed flat with the block's netlist and SPEF; the view
   check times the flat block alone and the two-carrier top from the models.
+
+ECO 1 trial layouts
+-------------------
+
+The scripted ECO stage (``make eco1-layout``) ran on release 1.0's final database for four versions of the
+RTL patch, each to a filled database and GDS in about 2 minutes, with sign-off's slack check
+(``--only slack``) on the results. Figures are the layout tool's after repair and sign-off's where named.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Patch of the integrator limit
+     - Cells added, removed
+     - Worst setup at SS
+     - Worst path
+   * - Clip of the lane sum before the shift (``so_eco1_dev``)
+     - 1,657, 787
+     - -37.7 ps (sign-off)
+     - ``u_detector.error`` to ``u_loop_filter.integrator``
+   * - Clip selected after two adders
+     - 1,594, 539
+     - -124.8 ps
+     - into ``integrator``
+   * - Registered per-lane flags (``so_eco1_slack``)
+     - 1,742, 806
+     - -117.1 ps (sign-off)
+     - ``u_detector.below`` through 22 new gates to ``integrator[13]``
+   * - Clipped error register in each detector
+     - 1,828, 593
+     - -112.9 ps
+     - into ``u_detector.error[2]``
+
+Every version adds logic to the loop filter's one-cycle loop that the ECO builds from new cells, placed
+beside their neighbours, which repair resized but did not restructure. Hold at FF, electrical and
+routing checks passed in ``so_eco1_dev``, and frozen failed there only on a stale exception list. The
+equivalence check, crossings, DRC, LVS and a whole sign-off run were not made on any version. Release 1.1
+is not closed.

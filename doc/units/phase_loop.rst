@@ -304,20 +304,20 @@ which takes about 8,000 beats (five frames of six blocks) to settle on a new
 frequency offset while the proportional path holds the phase.
 
 From release 1.1 the integrator takes the error of a known symbol only
-up to a limit. With ``E`` from the beat of a pilot block or a UW symbol
-(``s`` = 0),
+up to a limit. Each detector clips its lane's error ``e`` of a pilot block
+or a UW symbol (``s`` = 0) to -32 to 32 into a register of its own, and
 
 .. math::
 
-   I \leftarrow (I + (2^8 \, \mathrm{clip}(E, -64, 64) \gg ki)) \bmod 2^{32},
+   I \leftarrow (I + (2^8 (\mathrm{clip}(e_0) + \mathrm{clip}(e_1)) \gg ki)) \bmod 2^{32},
 
 while ``U`` takes ``E`` unclipped. A slip that the loop pulls back on known
 symbols is a phase step, and its error (up to about 1,040 for a quarter
 turn and 1,460 for a half turn) would otherwise kick ``pl_freq``. The weight unit extrapolates that kick over up to four
 blocks into the next pilot field, which after a half turn turned the new
 bank by about 17 degrees and left symbol errors two frames after the jump.
-No known symbol of a top-level case without a jump gives an ``E`` above 45
-in magnitude, so the limit changes none of their streams. Payload errors
+No known symbol of a top-level case without a jump gives a lane error
+above 25 in magnitude, so the limit changes none of their streams. Payload errors
 (``s`` > 0) are not clipped. At a low SNR the limit also clips noise, which
 changes how the integrator pulls in: with QPSK at 10 dB and 20 kHz (149 LSB),
 ``pl_freq`` stood at 163 after six frames, against 62 in release 1.0

@@ -50,6 +50,17 @@ with an empty build, recorded in [runs/runs.rst](runs/runs.rst) and
 The make targets in the last column ran on the final layout of the same run,
 as part of `make signoff`.
 
+## Release 1.1 (not released)
+
+Release 1.1 is a functional ECO on release 1.0's routed database that makes the receiver recover from a
+carrier phase jump inside a pilot block (specification, section Release 1.1). The model, the RTL and
+testbench patches (`eco/eco1/`), the new cases and the review rows are in. On the patched copy, sign-off's
+design, bench, coverage and mutants checks pass. The scripted ECO stage (`make eco1-layout`) reaches a
+routed, filled database and GDS, but setup at SS still misses by about 113 ps on the phase loop's error
+registers, the equivalence check was not run to an answer on the last netlist, and no whole sign-off run of
+`signoff/fde_rx_eco1.toml` has been made. Release 1.1 is therefore not signed off, and release 1.0 below
+stays the released design.
+
 ## Release 1.0
 
 Release 1.0 is commit `f830034`, the commit that run `release-1.0` was made
