@@ -311,7 +311,10 @@ or a UW symbol (``s`` = 0) to -32 to 32 into a register of its own, and
 
    I \leftarrow (I + (2^8 (\mathrm{clip}(e_0) + \mathrm{clip}(e_1)) \gg ki)) \bmod 2^{32},
 
-while ``U`` takes ``E`` unclipped. A slip that the loop pulls back on known
+while ``U`` takes ``E`` unclipped, from a second register that holds the
+lane's full error. The detector tests the limit on the two magnitudes and on
+the sum of their low six bits, beside the full sum, so that the limit adds
+no carry chain to the detector stage. A slip that the loop pulls back on known
 symbols is a phase step, and its error (up to about 1,040 for a quarter
 turn and 1,460 for a half turn) would otherwise kick ``pl_freq``. The weight unit extrapolates that kick over up to four
 blocks into the next pilot field, which after a half turn turned the new

@@ -490,21 +490,37 @@
  );
  
    logic signed [4:0]  decision_i;
-@@ -18,6 +19,7 @@
+@@ -18,6 +19,14 @@
    logic [12:0]        magnitude_q;
    logic [13:0]        magnitude_sum;
    logic signed [14:0] error_known;
++  logic [6:0]         low_sum;
++  logic               sum_over_31;
++  logic               sum_over_32;
++  logic               q_over_31;
++  logic               q_over_32;
++  logic               clip_high;
++  logic               clip_low;
 +  logic signed [14:0] error_limited;
  
    // form the decided point
    assign decision_i = coarse_i[13] ? -signed'({1'b0, level_i, 1'b1}) : signed'({1'b0, level_i, 1'b1});
-@@ -31,13 +33,20 @@
+@@ -31,13 +40,29 @@
    assign magnitude_sum = magnitude_i + magnitude_q;
    assign error_known = !coarse_i[13] ? 15'(coarse_q) : (!coarse_q[13] ? signed'({1'b0, magnitude_sum}) : ~signed'({1'b0, magnitude_sum}));
  
 +  // Clip a known symbol's error to 32 for the integrator. The proportional path takes the full error from a
-+  // register of its own.
-+  assign error_limited = (error_known > 15'sd32) ? 15'sd32 : (error_known < -15'sd32) ? -15'sd32 : error_known;
++  // register of its own. The tests read the magnitudes beside the sum, so that the sum's carry does not reach the
++  // limit: the sum is over 31 where either magnitude reaches 64 or the sum of their low six bits is over 31. A
++  // positive error is over 32, and ~sum is under -32 where the sum is over 31.
++  assign low_sum = {1'b0, magnitude_i[5:0]} + {1'b0, magnitude_q[5:0]};
++  assign sum_over_31 = |magnitude_i[12:6] || |magnitude_q[12:6] || |low_sum[6:5];
++  assign sum_over_32 = |magnitude_i[12:6] || |magnitude_q[12:6] || low_sum[6] || (low_sum[5] && |low_sum[4:0]);
++  assign q_over_31 = |magnitude_q[12:5];
++  assign q_over_32 = |magnitude_q[12:6] || (magnitude_q[5] && |magnitude_q[4:0]);
++  assign clip_high = !coarse_q[13] && (coarse_i[13] ? sum_over_32 : q_over_32);
++  assign clip_low = coarse_q[13] && (coarse_i[13] ? sum_over_31 : q_over_31);
++  assign error_limited = clip_high ? 15'sd32 : clip_low ? -15'sd32 : error_known;
 +
    always_ff @(posedge clk) begin
      if (rst || !valid) begin
