@@ -259,7 +259,7 @@ proc legalize_changed {before} {
 }
 legalize_changed $before
 
-# Take the wires off every touched net
+# Note the nets of every new or changed cell
 proc touch_changed {before} {
   foreach inst [[ord::get_db_block] getInsts] {
     set name [$inst getName]
@@ -267,7 +267,49 @@ proc touch_changed {before} {
     foreach iterm [$inst getITerms] { touch [$iterm getNet] }
   }
 }
+touch_changed $before
 
+# Repair the new logic before it is routed
+# Synthesis sizes the new cells for no wire, and on routed wires repair changes only a few cells at a time. On wires
+# estimated from the placement, repair may size, buffer and rebuild the new cells, while every release cell and
+# every net that the edit left alone is dont_touch, and release cells stay where they are: placement estimates read some release paths slower than their
+# routed wires do. The core has room, so repair may spend more area on time than the release's price. The new cells
+# are then legalized again.
+set_opt_config -area_per_period 20
+estimate_parasitics -placement
+set held {}
+set locked {}
+foreach inst [$block getInsts] {
+  if {[dict exists $before [$inst getName]] && ![$inst isDoNotTouch]} {
+    $inst setDoNotTouch 1
+    lappend held $inst
+  }
+  if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+foreach net [$block getNets] {
+  if {![dict exists $touched [$net getName]] && ![$net isDoNotTouch] && ![$net isSpecial]} {
+    $net setDoNotTouch 1
+    lappend held $net
+  }
+}
+repair_design
+repair_timing -setup -setup_margin $env(SETUP_MARGIN) -skip_cell_moves -skip_placing_again
+foreach object $held { $object setDoNotTouch 0 }
+foreach inst $locked { $inst setPlacementStatus PLACED }
+legalize_changed $before
+
+# Forget the nets that the repair removed
+set kept [dict create]
+dict for {name net} $touched {
+  set net [$block findNet $name]
+  if {$net ne "NULL"} { dict set kept $name $net }
+}
+set touched $kept
+
+# Take the wires off every touched net
 proc strip_wires {} {
   dict for {name net} $::touched {
     set wire [$net getWire]
@@ -330,7 +372,7 @@ proc repair_round {before} {
   }
   global_route -start_incremental
   repair_design
-  repair_timing -setup -setup_margin $env(SETUP_MARGIN)
+  repair_timing -setup -setup_margin $env(SETUP_MARGIN) -skip_cell_moves
 
   # Pad hold to the margin on the ECO's own nets only
   # After routing, many release paths hold between 0 and the margin, and padding them would put buffers all

@@ -16,7 +16,7 @@ gds = "$eco/fde_rx/final/fde_rx.gds"
 # The ECO adds, removes and reconnects gates and registers, so the netlist and logic change and the new cells and
 # fill change the base layers. The clock tree keeps its buffers, places and nets, and gains the new registers as
 # sinks on existing leaf nets. The placement keeps every release cell where it stood, except the cells that the
-# ECO removes and those that its timing repair resizes, which legalization may shift within their rows.
+# ECO removes. Timing repair resizes a few release cells in place.
 [frozen]
 start = "build/fde_rx/final/fde_rx.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
@@ -63,13 +63,15 @@ except = [
   "_069486_", "_069487_", "_069488_", "_069489_",
   "_069490_", "_069491_", "_069492_", "_069493_",
   "_069494_", "_069495_", "_069496_", "_069497_",
-  "_070278_", "_070421_", "_070422_", "_070423_",
-  "_070424_", "_070425_", "_070426_", "_070427_",
-  "_070428_", "_070429_", "_070430_", "_070431_",
-  "_070432_", "_070433_", "_070434_", "_070440_",
-  "_070441_", "_072345_", "_072346_", "_072347_",
-  "_072349_", "_072350_", "_072351_", "_072482_",
-  "_072485_", "_072490_", "_072493_", "_072497_",
+  "_070420_", "_070421_", "_070422_", "_070423_",
+  "_070426_", "_070427_", "_070428_", "_070429_",
+  "_070430_", "_070435_", "_070436_", "_070437_",
+  "_070438_", "_070439_", "_070440_", "_070442_",
+  "_070443_", "_070444_", "_070445_", "_070446_",
+  "_070447_", "_070776_", "_072345_", "_072346_",
+  "_072347_", "_072349_", "_072350_", "_072351_",
+  "_072482_", "_072485_", "_072486_", "_072487_",
+  "_072490_", "_072493_", "_072495_", "_072497_",
   "_072499_", "_079191_", "_080171_", "_080172_",
   "_080173_", "_080174_", "_080175_", "_080235_",
   "_080236_", "_080237_", "_080238_", "_080239_",
@@ -87,23 +89,23 @@ except = [
   "_080781_", "_080782_", "_080783_", "_081096_",
   "_081097_", "_081098_", "_081099_", "_081100_",
   "_081101_", "_081102_", "_081103_", "_081104_",
-  "_081106_", "_081264_", "_081479_", "_081480_",
-  "_081488_", "_081490_", "_081492_", "_081497_",
-  "_081498_", "_081501_", "_081502_", "_081503_",
-  "_081504_", "_081505_", "_081506_", "_082499_",
-  "_082500_", "_082502_", "_082503_", "_082506_",
-  "_082507_", "_082510_", "_082511_", "_082514_",
-  "_082515_", "_082516_", "_082517_", "_082518_",
-  "_082519_", "_082520_", "_082521_", "_082522_",
-  "_082523_", "_082524_", "_082525_", "_082526_",
-  "_082527_", "_082528_", "_082529_", "_082530_",
-  "_082846_", "_082847_", "_082848_", "_082849_",
-  "_082850_", "_088425_", "_088432_", "_088433_",
-  "_088434_", "_088435_", "_088436_", "_088437_",
-  "_088438_", "_088439_", "_088440_", "_088441_",
-  "_088442_", "_088697_", "_089932_", "_089934_",
-  "_089935_", "_089940_", "_089943_", "_089944_",
-  "_089945_", "_089947_", "_089948_", "_089952_",
+  "_081264_", "_081479_", "_081480_", "_081488_",
+  "_081490_", "_081492_", "_081497_", "_081498_",
+  "_081501_", "_081502_", "_081503_", "_081504_",
+  "_081505_", "_081506_", "_082499_", "_082500_",
+  "_082502_", "_082503_", "_082506_", "_082507_",
+  "_082510_", "_082511_", "_082514_", "_082515_",
+  "_082516_", "_082517_", "_082518_", "_082519_",
+  "_082520_", "_082521_", "_082522_", "_082523_",
+  "_082524_", "_082525_", "_082526_", "_082527_",
+  "_082528_", "_082529_", "_082530_", "_082846_",
+  "_082847_", "_082848_", "_082849_", "_082850_",
+  "_088425_", "_088432_", "_088433_", "_088434_",
+  "_088435_", "_088436_", "_088437_", "_088438_",
+  "_088439_", "_088440_", "_088441_", "_088442_",
+  "_088697_", "_089932_", "_089934_", "_089935_",
+  "_089940_", "_089943_", "_089944_", "_089945_",
+  "_089947_", "_089948_", "_089951_", "_089952_",
   "_089956_", "_090040_", "_090041_", "_090042_",
   "_090043_", "_090044_", "_090045_", "_090046_",
   "_090047_", "_090048_", "_090049_", "_090050_",
@@ -111,11 +113,10 @@ except = [
   "_090055_", "_090056_", "_090057_", "_090058_",
   "_090059_", "_090060_", "_090061_", "_090062_",
   "_090063_", "_090064_", "_090065_", "_090066_",
-  "_090067_", "_090240_", "_090309_", "_090310_",
-  "_090312_", "_090314_", "_090316_", "_090317_",
-  "_090320_", "_090322_", "_090323_", "_090325_",
-  "_090327_", "_090329_", "_090330_", "_090332_",
-  "_090333_", "_090336_", "_090338_", "_090340_",
+  "_090067_", "_090240_", "_090310_", "_090312_",
+  "_090314_", "_090316_", "_090317_", "_090319_",
+  "_090320_", "_090322_", "_090323_", "_090327_",
+  "_090330_", "_090332_", "_090333_", "_090340_",
   "_090341_", "_090386_", "_090387_", "_090388_",
   "_090389_", "_090390_", "_090391_", "_090392_",
   "_090396_", "_090397_", "_090398_", "_090401_",
@@ -141,48 +142,47 @@ except = [
   "_091250_", "_091251_", "_091252_", "_091253_",
   "_091254_", "_091257_", "_091259_", "_091260_",
   "_091261_", "_091262_", "_091263_", "_091266_",
-  "_091267_", "_091268_", "_091269_", "_091271_",
-  "_091272_", "_091276_", "_091277_", "_091280_",
-  "_091281_", "_097394_", "_097395_", "_097398_",
-  "_097399_", "_097400_", "_097401_", "_097603_",
-  "_097604_", "_097605_", "_097606_", "_098674_",
-  "_098675_", "_098676_", "_098677_", "_098678_",
-  "_098679_", "_098680_", "_098681_", "_098682_",
-  "_098684_", "_098685_", "_098686_", "_098689_",
-  "_098690_", "_098691_", "_098694_", "_098695_",
-  "_098696_", "_098698_", "_098699_", "_098702_",
-  "_098704_", "_098705_", "_098708_", "_098710_",
-  "_098711_", "_098714_", "_098717_", "_098720_",
-  "_098723_", "_098724_", "_098728_", "_098729_",
-  "_098731_", "_098732_", "_098756_", "_098757_",
-  "_098758_", "_098760_", "_098761_", "_098763_",
-  "_099277_", "_099278_", "_099279_", "_099280_",
-  "_099281_", "_099282_", "_099283_", "_099284_",
-  "_099285_", "_099286_", "_099287_", "_099288_",
-  "_099289_", "_099314_", "_099315_", "_099316_",
-  "_099317_", "_099318_", "_099319_", "_099320_",
-  "_099321_", "_099322_", "_099323_", "_099324_",
-  "_099325_", "_099326_", "_099327_", "_099328_",
-  "_099329_", "_099330_", "_099331_", "_099332_",
-  "_099333_", "_099367_", "_099368_", "_099369_",
-  "_099370_", "_099371_", "_099373_", "_099374_",
-  "_099375_", "_099376_", "_099377_", "_099424_",
-  "_099425_", "_099426_", "_099427_", "_099428_",
-  "_099429_", "_099430_", "_099431_", "_099432_",
-  "_099433_", "_099434_", "_099435_", "_099436_",
-  "_099437_", "_099438_", "_099439_", "_099440_",
-  "_099441_", "_099442_", "_099682_", "_099683_",
-  "_099935_", "_099936_", "_099937_", "_100016_",
-  "_100017_", "_100018_", "_100019_", "_100020_",
-  "_100021_", "_100022_", "_100023_", "_100296_",
-  "_100311_", "_103628_", "_103732_", "_103734_",
-  "_103735_", "_103737_", "_103739_", "_103740_",
-  "_103741_", "_103743_", "_103744_", "_103746_",
-  "_103747_", "_103749_", "_103750_", "_103751_",
-  "_103752_", "_103754_", "_103755_", "_103756_",
-  "_103757_", "_103760_", "_103761_", "_103763_",
-  "_103764_", "_103767_", "_103768_", "_103771_",
-  "_103772_", "_103773_", "_103857_", "_104053_",
+  "_091267_", "_091268_", "_091269_", "_091272_",
+  "_091276_", "_091277_", "_091280_", "_091281_",
+  "_097394_", "_097395_", "_097398_", "_097399_",
+  "_097400_", "_097401_", "_097603_", "_097604_",
+  "_097605_", "_097606_", "_098674_", "_098675_",
+  "_098676_", "_098677_", "_098678_", "_098679_",
+  "_098680_", "_098681_", "_098682_", "_098684_",
+  "_098685_", "_098686_", "_098689_", "_098690_",
+  "_098691_", "_098694_", "_098695_", "_098696_",
+  "_098698_", "_098699_", "_098702_", "_098704_",
+  "_098705_", "_098708_", "_098710_", "_098711_",
+  "_098713_", "_098714_", "_098716_", "_098717_",
+  "_098720_", "_098727_", "_098728_", "_098729_",
+  "_098730_", "_098731_", "_098732_", "_098756_",
+  "_098757_", "_098758_", "_098760_", "_098761_",
+  "_098763_", "_099277_", "_099278_", "_099279_",
+  "_099280_", "_099281_", "_099282_", "_099283_",
+  "_099284_", "_099285_", "_099286_", "_099287_",
+  "_099288_", "_099289_", "_099314_", "_099315_",
+  "_099316_", "_099317_", "_099318_", "_099319_",
+  "_099320_", "_099321_", "_099322_", "_099323_",
+  "_099324_", "_099325_", "_099326_", "_099327_",
+  "_099328_", "_099329_", "_099330_", "_099331_",
+  "_099332_", "_099333_", "_099367_", "_099368_",
+  "_099369_", "_099370_", "_099371_", "_099373_",
+  "_099374_", "_099375_", "_099376_", "_099377_",
+  "_099424_", "_099425_", "_099426_", "_099427_",
+  "_099428_", "_099429_", "_099430_", "_099431_",
+  "_099432_", "_099433_", "_099434_", "_099435_",
+  "_099436_", "_099437_", "_099438_", "_099439_",
+  "_099440_", "_099441_", "_099442_", "_099682_",
+  "_099683_", "_099935_", "_099936_", "_099937_",
+  "_100016_", "_100017_", "_100018_", "_100019_",
+  "_100020_", "_100021_", "_100022_", "_100023_",
+  "_100296_", "_100311_", "_103628_", "_103732_",
+  "_103734_", "_103735_", "_103737_", "_103739_",
+  "_103740_", "_103741_", "_103743_", "_103744_",
+  "_103746_", "_103747_", "_103749_", "_103750_",
+  "_103751_", "_103752_", "_103754_", "_103755_",
+  "_103756_", "_103757_", "_103760_", "_103761_",
+  "_103764_", "_103772_", "_103773_", "_104053_",
   "_105042_", "_105043_", "_105633_", "_105654_",
   "_105683_", "_105684_", "_105688_", "_105696_",
   "_105715_", "_106453_", "_106454_", "_106455_",
@@ -199,14 +199,10 @@ except = [
   "hold6665", "rebuffer1031", "rebuffer1032", "rebuffer1100",
   "rebuffer1102", "rebuffer1352", "rebuffer1355", "rebuffer1357",
   "rebuffer1361", "rebuffer1367", "rebuffer234", "rebuffer235",
-  "rebuffer2548", "rebuffer2926", "rebuffer3002", "remap4844",
-  "remap4857", "remap4858", "remap5020", "remap5955",
-  "remap5966", "remap5980", "remap5981", "remap5982",
-  "remap6018",
+  "rebuffer2926", "rebuffer3002", "remap4844", "remap4857",
+  "remap4858", "remap5020", "remap5955", "remap5966",
+  "remap5980", "remap5981", "remap5982", "remap6018",
   # Release cells that setup repair resized, which legalization shifted within their rows
-  "_068046_", "_068057_", "_069956_", "_070013_",
-  "_070089_", "_109154_", "_109394_", "rebuffer2205",
-  "rebuffer6267",
 ]
 reason = "netlist, logic and base_layers change by the functional ECO itself; clock_tree excepts the new registers, which join existing leaf nets; placement excepts the release cells that the ECO removes or resizes"
 
@@ -301,25 +297,25 @@ min = 120.149
 max = 120.151
 
 # Size of the ECO
-# Run so_eco1_dev measured 1,671 cells added, 833 removed, 13 moved and 3,889 nets rerouted on the patched netlist.
-# The bounds leave about 20% above that, 30 for the few moved cells, and the floor of added cells is the 80 new
-# registers.
+# Run so_eco1_goals measured 2,105 cells added, 592 removed, 3 resized, 0 moved and 4,356 nets rerouted on the
+# patched netlist. The bounds leave about 20% above that. No release cell may move, since the stage locks them all,
+# and the floor of added cells is the 124 new registers.
 [[goal]]
 figure = "cells_added"
-min = 80
-max = 2000
+min = 124
+max = 2500
 
 [[goal]]
 figure = "cells_removed"
 min = 0
-max = 1000
+max = 720
 
 [[goal]]
 figure = "cells_moved"
 min = 0
-max = 30
+max = 0
 
 [[goal]]
 figure = "nets_rerouted"
 min = 1
-max = 4700
+max = 5200
