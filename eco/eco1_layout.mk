@@ -14,7 +14,7 @@ ECO1_START_NETLIST = $(FINAL)/$(DESIGN).v
 ECO1_DIFF_SCRIPTS = scripts/eco_netlist_diff.py scripts/netlist.py
 ECO1_SETTINGS = $(ROUTE_SETTINGS) $(FINAL_SETTINGS)
 
-.PHONY: eco1-layout eco1-diff
+.PHONY: eco1-layout eco1-diff eco1-picture
 
 # Netlist difference
 $(ECO1_STAMPS)/diff: $(NETLIST) $(ECO1_SYNTH) $(ECO1_START) FORCE
@@ -63,3 +63,14 @@ $(ECO1_FINAL)/$(DESIGN).gds: $(ECO1_BUILD)/6_final.odb $(FLOW_DIR)/stream_gds.py
 	echo "6_eco1_gds $$(( $$(date +%s) - start )) s" | tee -a $(ECO1_REPORTS)/stage_times.txt
 
 eco1-layout: $(ECO1_FINAL)/$(DESIGN).gds
+
+# Picture of the ECO's layout with the changed cells marked
+# It draws the final DEF as it stands and never rebuilds it. The picture is copied to doc/eco1_layout.png.
+ECO1_PICTURE = $(ECO1_REPORTS)/eco1.png
+eco1-picture: $(ECO1_PICTURE)
+$(ECO1_PICTURE): $(ECO1_FINAL)/$(DESIGN).def $(ECO1_REPORTS)/eco1_cells.tsv scripts/eco_picture.tcl
+	@echo "Drawing the changed cells of ECO 1"
+	@QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE=$@ ECO_CELLS=$(ECO1_REPORTS)/eco1_cells.tsv PICTURE_RESOLUTION=0.2 \
+	  openroad -no_init -no_splash -threads $(THREADS) -exit scripts/eco_picture.tcl > $(ECO1_LOGS)/picture.log 2>&1 \
+	  || { tail -20 $(ECO1_LOGS)/picture.log; exit 1; }
+	@grep "^Changed cells" $(ECO1_LOGS)/picture.log

@@ -446,18 +446,28 @@ dict for {name entry} $before {
 }
 puts "ECO figures: $added cells added, $gone removed, $resized resized, $moved_cells moved"
 
-# List the release cells that the ECO removed or moved and the new registers
+# List the release cells that the ECO removed, moved or resized, the new registers and the other new cells
 set listing [open $env(ECO_CELL_REPORT) w]
 dict for {name entry} $before {
   set inst [$block findInst $name]
   if {[string match FILLER* [lindex $entry 0]]} continue
   if {$inst eq "NULL"} {
     puts $listing "removed\t$name"
-  } elseif {[$inst getLocation] ne [lindex $entry 1]} {
-    puts $listing "moved\t$name"
+    continue
   }
+  if {[$inst getLocation] ne [lindex $entry 1]} { puts $listing "moved\t$name" }
+  if {[[$inst getMaster] getName] ne [lindex $entry 0]} { puts $listing "resized\t$name" }
 }
-foreach entry $new_registers { puts $listing "register\t[[lindex $entry 0] getName]" }
+set registers [dict create]
+foreach entry $new_registers {
+  set name [[lindex $entry 0] getName]
+  dict set registers $name 1
+  puts $listing "register\t$name"
+}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name] && ![dict exists $registers $name]} { puts $listing "added\t$name" }
+}
 close $listing
 puts [format "ECO wire length: %.0f um before, %.0f um after" $wire_before [wire_length]]
 

@@ -9,8 +9,10 @@ GROUPS = (
     ("register", "New registers, which join the clock tree as sinks of existing leaf nets"),
     ("removed", "Release cells that the ECO removes: the logic that the patched netlist no longer has, "
                 "with its repair buffers"),
-    ("moved", "Release cells that setup repair resized, which legalization shifted within their rows"),
+    ("moved", "Release cells that the ECO moved"),
 )
+# New gates keep no place of the release, and a resized cell keeps its place, so neither needs an exception.
+LISTED_ONLY = ("added", "resized")
 
 
 def main():
@@ -22,6 +24,7 @@ def main():
 
     # read the changed cells by kind
     names = {kind: [] for kind, _ in GROUPS}
+    names.update({kind: [] for kind in LISTED_ONLY})
     for number, line in enumerate(pathlib.Path(args.cells).read_text().splitlines(), 1):
         fields = line.split("\t")
         if len(fields) != 2 or fields[0] not in names:

@@ -202,7 +202,7 @@ except = [
   "rebuffer2926", "rebuffer3002", "remap4844", "remap4857",
   "remap4858", "remap5020", "remap5955", "remap5966",
   "remap5980", "remap5981", "remap5982", "remap6018",
-  # Release cells that setup repair resized, which legalization shifted within their rows
+  # Release cells that the ECO moved
 ]
 reason = "netlist, logic and base_layers change by the functional ECO itself; clock_tree excepts the new registers, which join existing leaf nets; placement excepts the release cells that the ECO removes or resizes"
 
