@@ -23,7 +23,14 @@ set_design_rules -same_polarity
 read_sdc -read_dir /opt/signoff $env(SYNTH_SDC)
 
 # Synthesize
-synthesize -stages $out/stages
+# Where SYNTH_LIKE names the choices of an earlier synthesis, operators whose text is unchanged are built as they
+# were then, so that an ECO's netlist keeps the release's form outside the change.
+if {[info exists env(SYNTH_LIKE)] && $env(SYNTH_LIKE) ne ""} {
+  synthesize -stages $out/stages -like $env(SYNTH_LIKE)
+} else {
+  synthesize -stages $out/stages
+}
+report_choices > $out/choices.txt
 report_results
 report_results > $out/results.txt
 report_cell_usage -flat > $out/cells.txt
