@@ -41,11 +41,12 @@ $(ECO1_DIR)/design.json: $(ECO1_COPY) design.json scripts/eco_design.py $(ECO1_R
 	  $(if $(ECO1_RUNS),--runs $(ECO1_RUNS)) --out $@
 
 # Synthesis of the patched copy, with the release's script, settings and constraints
+# The release's synthesis choices shape the operators that the patch leaves unchanged.
 ECO1_SYNTH_DIR = $(ECO1_DIR)/synth
 ECO1_RTL_FILES = $(patsubst rtl/%,$(ECO1_SRC)/rtl/%,$(RTL_FILES))
 
-$(ECO1_SRC_STAMPS)/synth: $(ECO1_COPY) FORCE
-	$(call stamp_inputs,$@,$(ECO1_RTL_FILES) $(SDC_FILES) tools/synth.tcl,LIB_FILES MACRO_LIB_FILES SYNTH_DONT_USE THREADS)
+$(ECO1_SRC_STAMPS)/synth: $(ECO1_COPY) $(NETLIST) FORCE
+	$(call stamp_inputs,$@,$(ECO1_RTL_FILES) $(SDC_FILES) tools/synth.tcl $(SYNTH_DIR)/choices.txt,LIB_FILES MACRO_LIB_FILES SYNTH_DONT_USE THREADS)
 
 $(ECO1_SYNTH_DIR)/$(DESIGN).v: $(ECO1_SRC_STAMPS)/synth
 	@mkdir -p $(ECO1_SRC_LOGS)
@@ -53,7 +54,7 @@ $(ECO1_SYNTH_DIR)/$(DESIGN).v: $(ECO1_SRC_STAMPS)/synth
 	@start=$$(date +%s); \
 	SYNTH_TOP=$(DESIGN) SYNTH_RTL="$(ECO1_RTL_FILES)" SYNTH_SDC=$(FLOW_SDC) SYNTH_OUT=$(ECO1_SYNTH_DIR) \
 	SYNTH_THREADS=$(THREADS) SYNTH_LIBS="$(LIB_FILES)" SYNTH_MACRO_LIBS="$(MACRO_LIB_FILES)" \
-	SYNTH_LEFS="$(TECH_LEF) $(SC_LEF) $(MACRO_LEF)" SYNTH_DONT_USE="$(SYNTH_DONT_USE)" \
+	SYNTH_LEFS="$(TECH_LEF) $(SC_LEF) $(MACRO_LEF)" SYNTH_DONT_USE="$(SYNTH_DONT_USE)" SYNTH_LIKE=$(SYNTH_DIR)/choices.txt \
 	  $(SYNTH_RUN) > $(ECO1_SRC_LOGS)/1_synth.log 2>&1 || { tail -20 $(ECO1_SRC_LOGS)/1_synth.log; exit 1; }; \
 	cp $(FLOW_SDC) $(ECO1_SYNTH_DIR)/$(DESIGN).sdc; \
 	echo "1_synth_eco1 $$(( $$(date +%s) - start )) s"

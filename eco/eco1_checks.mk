@@ -23,7 +23,7 @@ eco1-checks: $(ECO1_FINAL)/$(DESIGN).gds $(ECO1_DESIGN_JSON)
 	scripts/check_x.sh --design $(ECO1_DESIGN_JSON) --netlist $(ECO1_SYNTH) --work $(ECO1_CHECKS_DIR)/x_synth || status=1; \
 	exit $$status
 
-# Hand-off views of the ECO, each corner's timing model in a session of its own
+# Hand-off views of the ECO, each corner's timing model in a session of its own. make views builds them too.
 ECO1_VIEW_INPUTS = $(ECO1_BUILD)/6_final.odb $(ECO1_FINAL)/$(DESIGN).gds $(FLOW_DIR)/views.tcl $(wildcard constraints/*.sdc)
 ECO1_VIEW_ENV = INPUT_ODB=$(ECO1_BUILD)/6_final.odb VIEWS_DIR=$(ECO1_VIEWS) FINAL_SPEF=$(ECO1_FINAL)/$(DESIGN).spef \
   FINAL_NETLIST=$(ECO1_FINAL)/$(DESIGN).v FINAL_GDS=$(ECO1_FINAL)/$(DESIGN).gds MODEL_SDC=constraints/$(DESIGN)_model.sdc

@@ -66,6 +66,8 @@ set scan_en [find_net scan_en]
 set new_registers {}
 foreach register $eco_registers {
   lassign $register name master_name data output siblings
+  # The database keeps a bracket of a register's name escaped, as it reads the synthesized netlist's names.
+  set name [string map {[ \\[ ] \\]} $name]
   if {![regexp {^DFFHQNx([0-9])_ASAP7_75t_(.*)$} $master_name -> drive flavour]} {
     stage_fail "register $name is a $master_name, which has no scan twin"
   }

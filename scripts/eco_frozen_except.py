@@ -2,6 +2,7 @@
 # Frozen exceptions of an ECO
 
 import argparse
+import json
 import pathlib
 import sys
 
@@ -36,7 +37,7 @@ def main():
     lines = ["except = ["]
     for kind, comment in GROUPS:
         lines.append(f"  # {comment}")
-        quoted = [f'"{name}"' for name in sorted(names[kind])]
+        quoted = [json.dumps(name) for name in sorted(names[kind])]
         for start in range(0, len(quoted), 4):
             lines.append("  " + ", ".join(quoted[start:start + 4]) + ",")
     lines.append("]")
