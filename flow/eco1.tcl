@@ -194,9 +194,31 @@ for {set pass 0} {$pass < 20 && [llength $waiting]} {incr pass} {
 if {[llength $waiting]} { stage_fail "[llength $waiting] new cells join no placed cell" }
 
 # Join each new register to the tree and the chains
-# The clock comes from the leaf net of the nearest register of the release on the same clock, so the register sits
-# under the same gate and leaf buffer, and the scan enable from that register's enable net. The register follows
-# that register in its chain, or comes before it where it is the last stage.
+# The clock comes from the leaf net of a register of the release on the same clock, so the register sits under the
+# same gate: of those registers' leaf nets, the one whose buffer stands nearest, which keeps the clock wire short.
+# The scan enable comes from the nearest such register's enable net, and the register follows that register in its
+# chain, or comes before it where it is the last stage.
+proc leaf_distance {inst net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return [distance $inst [$iterm getInst]] }
+  }
+  return 1e12
+}
+
+# A register further from its leaf buffer than the release's farthest, about 40 um, moves towards the buffer to
+# that distance, so that its clock pin's slew stays as the release's.
+proc pull_to_leaf {inst net} {
+  set limit [expr {40 * [[ord::get_db_block] getDbUnitsPerMicron]}]
+  set length [leaf_distance $inst $net]
+  if {$length <= $limit} return
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { lassign [[$iterm getInst] getLocation] leaf_x leaf_y }
+  }
+  lassign [$inst getLocation] x y
+  set share [expr {double($limit) / $length}]
+  $inst setLocation [expr {round($leaf_x + ($x - $leaf_x) * $share)}] [expr {round($leaf_y + ($y - $leaf_y) * $share)}]
+}
+
 proc distance {first second} {
   lassign [$first getLocation] x1 y1
   lassign [$second getLocation] x2 y2
@@ -213,6 +235,18 @@ foreach entry $new_registers {
   }
   if {$nearest eq ""} { stage_fail "no register to take the clock of [$inst getName] from" }
   set clock_net [[$nearest findITerm CLK] getNet]
+  set best [leaf_distance $inst $clock_net]
+  foreach name $siblings {
+    set sibling [$block findInst $name]
+    if {$sibling eq "NULL" || ![string match SDFH* [[$sibling getMaster] getName]]} continue
+    set net [[$sibling findITerm CLK] getNet]
+    set length [leaf_distance $inst $net]
+    if {$length < $best} {
+      set best $length
+      set clock_net $net
+    }
+  }
+  pull_to_leaf $inst $clock_net
   [$inst findITerm CLK] connect $clock_net
   [$inst findITerm SE] connect [[$nearest findITerm SE] getNet]
   touch $clock_net

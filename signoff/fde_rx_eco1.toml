@@ -203,7 +203,6 @@ except = [
   "remap5955", "remap5966", "remap5980", "remap5981",
   "remap5982", "remap6018",
   # Release cells that the ECO moved
-  "_080712_", "_099354_",
 ]
 reason = "netlist, logic and base_layers change by the functional ECO itself; clock_tree excepts the new registers, which join existing leaf nets; placement excepts the release cells that the ECO removes or resizes"
 
