@@ -55,6 +55,31 @@ level will (see Hand-off check below).
        to east, its direction, layer and centre
      - Planning the top level's buses and checking its pin assignment
 
+Release 1.1
+~~~~~~~~~~~
+
+Release 1.1 is a functional ECO on release 1.0's routed layout. ``make
+views`` writes its views into ``build/eco1/fde_rx/views/`` beside release
+1.0's, and ``make eco1-check-views`` reads them as ``make check-views``
+reads release 1.0's. What changes for the top level, from run
+``eco1-closure`` (``runs/eco1_views_check.rst``):
+
+- Pins and outline: none. The LEF and the pin table are byte for byte
+  release 1.0's, and no port, pin, layer, macro or supply strap moved.
+- Clocks and modes: none. The functional SDC is byte for byte release 1.0's.
+  The shift SDC differs only in the register that anchors each port budget
+  to the clock tree (``-reference_pin``), and not in any delay.
+- Timing models: new values on the same arcs. The worst slack of each port
+  group moved by -16.4 ps to +6.0 ps against release 1.0's views. The
+  largest change is the hold slack of the ``tsym`` inputs at SS in the
+  functional mode, from 68.98 ps to 52.57 ps. In the functional mode at FF
+  the largest change is -1.8 ps (hold of the scan inputs). The models agree
+  with the flat ECO block within 2 ps or 2% on all 2,416 boundary times.
+- Netlist, SPEF and GDS: new, from the ECO's layout, with the same outline
+  and pins.
+- Power: 64.1 mW in the sign-off workload, against 63.6 mW, and a static
+  drop of 2.34% on each rail, as in release 1.0.
+
 Timing models
 ~~~~~~~~~~~~~
 

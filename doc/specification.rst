@@ -840,19 +840,20 @@ The change needs no port, macro, pin or clock. It adds comparators and
 multiplexers to the two weight unit lanes, a few counters and flags to
 ``fde_wu``, and to each phase detector a limiter and a second error
 register: an estimated 800 to 1,200 cells, under 2% of release 1.0's 58,606.
-Synthesis of the patched RTL gives 59,596 cells, 990 more. It is therefore
-made as an ECO on the routed release 1.0 database, with the RTL change as a
-patch that make applies to a copy. New cells are placed next to the logic
-that they join, new registers become scan registers on the existing chains,
-and macros, pins, pin order and outline stay where they are.
+Synthesis of the patched RTL gives 59,789 cells, 1,183 more (2.0%), which is
+at the edge of the estimate. It is made as an ECO on the routed release 1.0
+database, with the RTL change as a patch that make applies to a copy. New
+cells are placed next to the logic that they join, new registers become scan
+registers on the existing chains, and macros, pins, pin order and outline
+stay where they are.
 
 The layout grows by more than synthesis does. Where synthesis builds a cone
-anew, the ECO replaces the release's cells of that cone (592 cells), and
-repair then sizes and buffers the new cells for their wires. The ECO layout
-adds 1,981 gates and 124 registers, removes 592 cells, resizes 3 and moves
-none (run ``eco1-closure``): 1,513 more cells in the layout, 2.1% of it.
-The outline stays as frozen at RTL freeze, so the patched netlist's cells
-fill 53.76% of the core, against the 53.15% of release 1.0's netlist.
+anew, the ECO replaces the release's cells of that cone, and repair then
+sizes and buffers the new cells for their wires. The ECO layout adds 2,081
+gates and 124 registers, removes 590 cells, resizes 3 and moves none (run
+``eco1-closure``): 1,615 more cells, 2.3% of the layout's. The outline stays
+as frozen at RTL freeze, so the patched netlist's cells fill 53.83% of the
+core, against the 53.15% of release 1.0's netlist.
 
 .. include:: units/model_and_cases.rst
 

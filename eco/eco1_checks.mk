@@ -15,7 +15,7 @@ ECO1_CHECK_SETTINGS = CHECK_BUILD=$(ECO1_BUILD) CHECKS_DIR=$(ECO1_CHECKS_DIR) \
 
 # Scan shift, four-state reset on the patched RTL and netlist, clocks and alignment, threshold mix
 # The release's netlist sized the outline at RTL freeze, so the starting utilization is still read from it. The
-# patched netlist's cells fill 53.76% of the same core.
+# patched netlist's cells fill 53.83% of the same core.
 eco1-checks: $(ECO1_FINAL)/$(DESIGN).gds $(ECO1_DESIGN_JSON)
 	@status=0; \
 	$(MAKE) --no-print-directory check-scan check-clocks check-vt $(ECO1_CHECK_SETTINGS) || status=1; \

@@ -92,6 +92,38 @@ without taps and fill.
      - 1 track on 1 edge
      - 0
      - 10,610 um2
+   * - ``eco1-t0`` to ``eco1-t8``
+     - ECO stage on release 1.0's final database, filled and merged
+     - -112.9 ps to +20.7 ps, the layout tool's own timing
+     - not recorded
+     - +13.0 ps to +14.4 ps, the layout tool's own timing
+     -
+     - not recorded
+     - not recorded
+   * - ``so_eco1_full``
+     - ECO layout ``eco1-t8``, whole sign-off: 25 passed, failed equiv, parasitics, power, drop, record
+     - +23.2 ps
+     - 0
+     - +12.8 ps
+     -
+     - 0
+     - not recorded
+   * - ``so_eco1_rec``
+     - ECO layout with escaped register names, whole sign-off: 28 passed, failed clocks
+     - +11.9 ps
+     - 0
+     - +12.4 ps
+     -
+     - 0
+     - 10,802 um2
+   * - ``eco1-closure``
+     - ECO layout of ``c2f2407``, whole sign-off, SIGNOFF PASS
+     - +12.9 ps
+     - 0
+     - +13.3 ps
+     -
+     - 0
+     - 10,804 um2
 
 The overflow of 1 track is on the capacity that global routing keeps after
 holding back a quarter of each layer's tracks, and the router reports free
@@ -694,5 +726,169 @@ RTL patch, each to a filled database and GDS in about 2 minutes, with sign-off's
 Every version adds logic to the loop filter's one-cycle loop that the ECO builds from new cells, placed
 beside their neighbours, which repair resized but did not restructure. Hold at FF, electrical and
 routing checks passed in ``so_eco1_dev``, and frozen failed there only on a stale exception list. The
-equivalence check, crossings, DRC, LVS and a whole sign-off run were not made on any version. Release 1.1
-is not closed.
+equivalence check, crossings, DRC, LVS and a whole sign-off run were not made on any version. The next
+section closes the layout.
+
+ECO 1 closure
+-------------
+
+Release 1.0 was rebuilt from an empty build folder at commit ``78a3273`` (its final DEF hashed as in run
+``release-1.0``), and ``make eco1-layout`` ran again with the last patch of the trials above: setup at SS
+-112.9 ps after repair, in the layout tool's own timing. The runs below each changed one thing and ran
+the ECO stage (about 2 minutes at 8 threads) and, where named, sign-off's checks on the result.
+
+Diagnosis of ``eco1-t0``, the first run, from its worst paths at SS:
+
+* ``u_slicer.coarse_q[0]`` to ``u_detector.error[2]``, -112.9 ps: the release's 13-bit magnitude sum
+  (a ripple of eight majority gates, about 500 ps), then seven new gates of the limit's compare
+  (about 270 ps) and the register's multiplexer. The compare waited for the sum's last carry.
+* ``u_detector.error_full[0]`` to ``u_loop_filter.correction[3]``, -92.0 ps: the proportional path's new
+  adder, built from new cells as a ripple of AO32 gates of 62 to 74 ps each, then the shifter.
+* Repair on the routed wires changed only a few cells at a time (every row of its table a ``c`` row): it
+  resized 69 cells and buffered or rebuilt none.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - Cells added, removed
+     - Release cells moved
+     - Setup at SS after repair
+   * - ``eco1-t0``
+     - the patch and stage of ``78a3273``
+     - 1,828, 593
+     - 9
+     - -112.9 ps
+   * - ``eco1-t1``
+     - routed repair may spend 20% of area for 1% of period
+     - 1,828, 593
+     - 11
+     - -112.7 ps: still only ``c`` rows
+   * - ``eco1-t2``
+     - the limit tested on the magnitudes beside the sum (commit ``2866861``), and repair of the new
+       cells on placement estimates before routing, with release cells dont_touch
+     - 2,256, 592
+     - 87
+     - +20.7 ps
+   * - ``eco1-t3``
+     - also every net that the edit left alone dont_touch
+     - 2,104, 592
+     - 68
+     - +4.2 ps
+   * - ``eco1-t4`` to ``eco1-t6``
+     - also no cell moves and no placing again in that repair
+     - 2,104, 592
+     - 68
+     - +4.1 ps: the moves came from the repair's own legalization
+   * - ``eco1-t8``
+     - release cells locked during that repair (commit ``aa27c76``)
+     - 2,105, 592
+     - 0
+     - +6.1 ps; sign-off's slack check (``so_eco1_slack``) +23.2 ps, hold at FF +12.8 ps
+
+``so_eco1_full``, a whole sign-off run of ``signoff/fde_rx_eco1.toml`` on ``eco1-t8``, passed 25 checks
+and failed four:
+
+* equiv: 7 registers of the equalizer's multipliers (``u_eq.u_lane_*.im_lo[8]`` to ``[11]``) undecided.
+  The patched synthesis had built those multipliers in another form than release 1.0's, whose cells the
+  ECO keeps. Synthesis now follows the release's choices where the text is unchanged (commit
+  ``7a84d82``: 315 of 360 operators), and equiv passed in 102 s (``so_eco1_equiv``).
+* parasitics, power and drop: 251 nets without parasitics. The stage had named its new registers with
+  plain brackets, where the database keeps the escaped names that it reads from the netlist, so the
+  extracted parasitics did not fit them. New names are escaped now (commit ``d5f64ab``), and the three
+  checks passed (``so_eco1_slack2``, setup +11.9 ps).
+* record: no recorded figures for ``fde_rx_eco1`` yet.
+
+``so_eco1_rec``, the next whole run, passed 28 checks and failed clocks: the clock pin of the new register
+``u_wu.snr_write_even`` had 62.0 ps of slew at TT (limit 60 ps). The register stood some 78 um from the
+only leaf buffer of its siblings' gate, where no release register stands further than 40.7 um from its
+leaf. Each new register now takes the nearest leaf buffer of its siblings' nets and moves to within 40 um
+of it before legalization (commit ``c2f2407``): clocks passed, setup +12.9 ps, hold +13.3 ps
+(``so_t10``, slack and clocks only).
+
+eco1-closure
+------------
+
+``signoff run signoff/fde_rx_eco1.toml -j 8 --record`` on the ECO layout of commit ``c2f2407``, with
+``make eco1-checks``, ``make eco1-check-views`` and ``make eco1-picture`` beside it::
+
+   PASS  equiv        6 of 6 items passed, 308 s
+   PASS  frozen       7 of 7 items passed, 213 s
+   PASS  slack        36 of 36 items passed, 236 s
+   PASS  clocks       22 of 22 items passed, 582 s
+   PASS  drc          3 of 3 items passed, 969 s
+   PASS  rtl          7 of 7 items passed, 1504 s
+   PASS  goals        19 of 19 items passed, 0 s
+   N/A   record       18 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS fde_rx_eco1: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   check_scan: pass, 8 chains shifted and compared
+   check_x: pass, no control output unknown after reset
+   check_clocks: pass
+   check_vt: pass
+   RESULT layout views: pass
+   Boundary times compared: 2416, within 2 ps or 2%
+   RESULT timing views: pass
+
+The four-state reset check ran on the patched RTL and on its synthesized netlist. The view check's
+tables are ``runs/eco1_views_check.rst``, and the picture is ``doc/eco1_layout.png``. Release 1.0's
+figures are those of run ``release-1.0``; the cell counts are sign-off's frozen check against release
+1.0's final DEF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``release-1.0``
+     - ``eco1-closure``
+   * - Cells added, removed, resized, moved
+     -
+     - 2,205 (2,081 gates, 124 registers), 590, 3, 0
+   * - Nets rerouted
+     -
+     - 4,458
+   * - Synthesized cells
+     - 58,606
+     - 59,789
+   * - Cell area
+     - 10,610 um2
+     - 10,804 um2
+   * - Setup at SS, func and shift
+     - +35.8 ps, +4,913 ps
+     - +12.9 ps, +4,913 ps
+   * - Hold at FF, func and shift
+     - +15.0 ps, +13.5 ps
+     - +13.8 ps, +13.3 ps
+   * - Static drop, power
+     - 2.34%, 63.6 mW
+     - 2.34%, 64.1 mW
+   * - DRC violations
+     - 0
+     - 0
+   * - Wire length
+     - 344,258 um
+     - 362,441 um
+   * - Line and branch coverage, mutants caught
+     - 99.9%, 97.7%, 100%
+     - 99.87%, 97.73%, 100% (30 of 30, 20 of 20 in control logic)
+
+The worst path through the new logic is the worst path of the layout, into the clipped error register
+of a phase detector on the decided-symbol branch. It runs through the release's multiplier cells, the new
+limit's gates and two gates that repair rebuilt (``remap``)::
+
+   Startpoint: u_pl.g_lane[1].u_slicer.coarse_q[6]$_DFF_P_
+   Endpoint: u_pl.g_lane[1].u_detector.error[12]$_SDFF_PP0_
+        0.9146 ^ _103543_/Y (AO32x1_ASAP7_75t_L)
+        0.9275 v _103544_/Y (INVx1_ASAP7_75t_L)
+        0.9527 v rebuffer15309/Y (BUFx3_ASAP7_75t_L)
+        1.0090 v eco1_103318/Y (OA331x2_ASAP7_75t_L)
+        1.0313 ^ remap15429/Y (NAND2x1_ASAP7_75t_L)
+        1.0435 v remap15431/Y (AOI21x1_ASAP7_75t_L)
+        1.0716 v eco1_103343/Y (OR2x2_ASAP7_75t_L)
+        1.0717 v u_pl.g_lane[1].u_detector.error[12]$_SDFF_PP0_/D (SDFHx1_ASAP7_75t_L)
+                 1.0846   data required time
+                 0.0129   slack (MET)
+
+Not run on this layout: ``make equivalence-bad``, ``make paths`` and ``make checks-bad``, whose records
+come from release 1.0's layouts.
+

@@ -17,3 +17,21 @@ fde_rx,setup_slack_ns,0.035769
 fde_rx,synth_cells,58606
 fde_rx,timed_endpoints,50646
 fde_rx,wire_length_um,344258
+fde_rx_eco1,bench_cycles,17034
+fde_rx_eco1,bench_header_latency_cycles,14
+fde_rx_eco1,bench_loop_latency_cycles,7
+fde_rx_eco1,bench_symbols_per_cycle,2
+fde_rx_eco1,cell_area_um2,10803.6
+fde_rx_eco1,core_area_um2,23123.6
+fde_rx_eco1,die_area_um2,23803.5
+fde_rx_eco1,excepted_endpoints,1410
+fde_rx_eco1,exceptions,28
+fde_rx_eco1,hold_slack_ns,0.013267
+fde_rx_eco1,max_delays_ns,16.4222
+fde_rx_eco1,multicycles,3
+fde_rx_eco1,period_ns,0.888889
+fde_rx_eco1,power_mw,64.0718
+fde_rx_eco1,setup_slack_ns,0.012931
+fde_rx_eco1,synth_cells,59789
+fde_rx_eco1,timed_endpoints,51142
+fde_rx_eco1,wire_length_um,362441

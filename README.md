@@ -50,16 +50,73 @@ with an empty build, recorded in [runs/runs.rst](runs/runs.rst) and
 The make targets in the last column ran on the final layout of the same run,
 as part of `make signoff`.
 
-## Release 1.1 (not released)
+## Release 1.1
 
-Release 1.1 is a functional ECO on release 1.0's routed database that makes the receiver recover from a
-carrier phase jump inside a pilot block (specification, section Release 1.1). The model, the RTL and
-testbench patches (`eco/eco1/`), the new cases and the review rows are in. On the patched copy, sign-off's
-design, bench, coverage and mutants checks pass. The scripted ECO stage (`make eco1-layout`) reaches a
-routed, filled database and GDS, but setup at SS still misses by about 113 ps on the phase loop's error
-registers, the equivalence check was not run to an answer on the last netlist, and no whole sign-off run of
-`signoff/fde_rx_eco1.toml` has been made. Release 1.1 is therefore not signed off, and release 1.0 below
-stays the released design.
+Release 1.1 is a functional ECO on release 1.0's routed database that makes
+the receiver recover from a carrier phase jump of a quarter or a half turn
+inside a pilot block (specification, section Release 1.1). The weight unit
+rejects a pilot observation that lies far from its stored estimate, and the
+phase loop's integrator takes each lane's known-symbol error clipped to 32.
+The RTL and testbench changes are patches in `eco/eco1/` that make applies to
+a copy, so `rtl/` and `tb/` stay as release 1.0 froze them. The ECO stage
+(`make eco1-layout`) edits release 1.0's final database: it adds the new
+cells and registers next to the logic that they join, stitches the registers
+into the existing scan chains and clock leaves, repairs the new logic,
+routes it and fills, without moving a macro, pin or release cell.
+
+<img src="doc/eco1_layout.png" alt="ECO layout with changed cells marked" width="560">
+
+The ECO layout with the new gates (green), the new registers (yellow) and the
+resized release cells (cyan) marked, drawn by `make eco1-picture` from the
+final layout of run `eco1-closure`.
+
+Run `eco1-closure` signed off the ECO layout of commit `c2f2407`: SIGNOFF
+PASS for `signoff/fde_rx_eco1.toml` with 29 checks, among them equivalence
+with the patched RTL's synthesized netlist and with the RTL, the frozen
+ports, pins, pin order, outline, clock tree and placement of release 1.0,
+and the size goals, and the project's scan, four-state, clock, Vt and
+hand-off view checks passed on the ECO layout
+([runs/runs.rst](runs/runs.rst), section ECO 1 closure). Release 1.1 is made
+only when `make signoff` and `signoff run signoff/fde_rx_eco1.toml --release`
+pass from a clean checkout; until then release 1.0 below stays the released
+design.
+
+| Figure | Release 1.0 (`release-1.0`) | ECO layout (`eco1-closure`) |
+|---|---|---|
+| Sign-off | SIGNOFF PASS, 30 checks | SIGNOFF PASS, 29 checks (no planted faults listed) |
+| Jumps inside a pilot recovered within their frame, 256-QAM at 44 dB (model) | 22 of 60 | 60 of 60 |
+| Synthesized cells | 58,606 | 59,789 |
+| Cells added, removed, resized, moved by the ECO | | 2,205, 590, 3, 0 |
+| Setup at SS, func | +35.8 ps | +12.9 ps |
+| Hold at FF, func and shift | +13.5 ps | +13.3 ps |
+| Static drop, power | 2.34%, 63.6 mW | 2.34%, 64.1 mW |
+| Throughput, loop latency, longest header latency (bench) | 2.0, 7, 14 cycles | 2.0, 7, 14 cycles |
+| Line and branch coverage, mutants caught | 99.9%, 97.7%, 100% | 99.87%, 97.73%, 100% |
+| Timing models against the flat block | within 0.82 ps | within 0.82 ps |
+
+What stays open in release 1.1:
+
+- A jump inside frame 0's pilots after a core reset, already in release 1.0:
+  with no earlier estimate there is nothing to test against, and about
+  1,340 symbol errors per frame follow until the next reset (design review,
+  row E1).
+- Design review rows E2 to E4, E7 and E8, each without a fix in this ECO:
+  the SNR that sets the threshold also falls with a common phase error, so
+  at 20 kHz a jump in pilot B of frame 3 leaves 5 errors, as in release 1.0;
+  a phase step of 16 or 17 degrees is partly rejected and leaves 4 and 25
+  errors; other `cfg_wu` and `cfg_pl` settings recover from 51 to 59 of the
+  60 jumps; a +2 dB gain step ends one frame later; and the integrator limit
+  changes the pull-in at a low SNR.
+- No case rejects an observation at the half threshold, and none reaches two
+  rejecting refreshes in a row, so the branch that holds that count is never
+  taken (specification, section Verification, Not covered in release 1.1).
+- The ECO's sign-off configuration lists no planted faults. Release 1.0's
+  five fault patches change the frozen `rtl/`, which the patched copy does
+  not read, so its faults check does not apply; no fault was planted in the
+  patched copy.
+- The synthesized cells grew by 2.0%, at the edge of the plan's estimate of
+  about 2%, and the layout by 2.3%, since the ECO replaces the release's
+  cells of each cone that synthesis built anew.
 
 ## Release 1.0
 
@@ -129,15 +186,19 @@ step.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: sign-off of the lock, design, testbench, coverage and mutants, then the flow through placement with the floorplan check, equivalence and early sign-off |
+| `make ci` | The test command: sign-off of the lock, design, testbench, coverage and mutants, then the flow through placement with the floorplan check, equivalence and early sign-off, then the lock, design and testbench checks of release 1.1's patched copy |
 | `make gds` | Synthesis through routing, ECO, fill and the GDS merge |
-| `make signoff` | Every result from a clean checkout to GDS, then the whole sign-off, the project's own checks and the hand-off view check |
-| `make views` | The hand-off views (see [doc/integration.rst](doc/integration.rst)) |
+| `make signoff` | Every result from a clean checkout to GDS, then the whole sign-off, the project's own checks and the hand-off view check, for release 1.0 and then for the ECO of release 1.1 |
+| `make views` | The hand-off views of release 1.0 and of release 1.1 (see [doc/integration.rst](doc/integration.rst)) |
 | `make check-views`, `make check-views-bad` | The hand-off views read as the top level reads them, and the same on broken views |
 | `make checks`, `make checks-bad` | The project's own checks, and each of them on a bad input |
 | `make equivalence-bad` | The equivalence job on a netlist with a planted fault, which it must refute |
 | `make paths`, `make picture-units` | The worst paths and the floorplan by unit of the final layout |
 | `scripts/run_bench.sh` | Every testbench run in both simulators |
+| `make eco1-src`, `make eco1-synth` | Release 1.1: the patched copy of the RTL and testbench, and its synthesis |
+| `make eco1-layout`, `make eco1-picture` | Release 1.1: the ECO on release 1.0's final database through fill and the GDS merge, and its picture with the changed cells marked |
+| `make eco1-signoff` | Release 1.1: the whole sign-off of `signoff/fde_rx_eco1.toml`, the project's checks and the hand-off view check on the ECO layout (part of `make signoff`) |
+| `make check-release-def` | Release 1.0's final DEF against its hash from run `release-1.0` (part of `make signoff`) |
 
 `.ci/run` calls `make ci`. Make `build/` a link to a scratch folder before
 the first run if you want the outputs elsewhere.
