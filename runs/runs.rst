@@ -124,6 +124,15 @@ without taps and fill.
      -
      - 0
      - 10,804 um2
+   * - ``release-1.1``
+     - ``make signoff`` (both configurations) and ``signoff run
+       signoff/fde_rx_eco1.toml --release`` from an empty build, SIGNOFF PASS in all three
+     - +12.9 ps
+     - 0
+     - +13.3 ps
+     -
+     - 0
+     - 10,804 um2
 
 The overflow of 1 track is on the capacity that global routing keeps after
 holding back a quarter of each layer's tracks, and the router reports free
@@ -891,4 +900,47 @@ limit's gates and two gates that repair rebuilt (``remap``)::
 
 Not run on this layout: ``make equivalence-bad``, ``make paths`` and ``make checks-bad``, whose records
 come from release 1.0's layouts.
+
+release-1.1
+-----------
+
+Release 1.1. On a fresh clone of commit ``31346b1`` with an empty build folder, at 8 threads, two commands
+ran one after the other: ``make signoff`` (66 minutes) and ``signoff run signoff/fde_rx_eco1.toml --release
+-j 8`` (27 minutes). Both passed. The sign-off's lock had no copy of the locked limits beside the clone
+during ``make signoff``, so lock was not applicable in both of its sign-off runs; the copy was put beside
+the clone before the ``--release`` run, whose lock check passed. ``make check-release-def`` found release
+1.0's final DEF with the hash of run ``release-1.0``, and the ECO's final DEF came out byte for byte as in
+run ``eco1-closure``.
+
+``make signoff``::
+
+   SIGNOFF PASS fde_rx: 29 passed; not applicable: lock, frozen, antenna, rebuilt, levels
+   check_scan: pass, 8 chains shifted and compared
+   check_x: pass, no control output unknown after reset
+   check_clocks: pass
+   check_vt: pass
+   Boundary times compared: 2416, within 2 ps or 2%
+   check_hash: pass, equal to runs/release_1_0_def.sha256
+   SIGNOFF PASS fde_rx_eco1: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+   check_scan: pass, 8 chains shifted and compared
+   check_clocks: pass
+   check_vt: pass
+   check_x: pass, no control output unknown after reset
+   check_x: pass, no control output unknown after reset
+   Boundary times compared: 2416, within 2 ps or 2%
+
+``signoff run signoff/fde_rx_eco1.toml --release``, whose report gives ``release: true`` and no check left
+out::
+
+   PASS  lock         1 of 1 items passed, 0 s
+   PASS  frozen       7 of 7 items passed, 209 s
+   PASS  equiv        6 of 6 items passed, 284 s
+   PASS  goals        19 of 19 items passed, 0 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS fde_rx_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Its figures are those of run ``eco1-closure`` (setup at SS +12.9 ps, hold at FF +13.3 ps, 59,789
+synthesized cells, 2,205 cells added and 590 removed, drop 2.34%, 64.1 mW), and its record check found
+every figure of ``runs/signoff.csv`` again. The four checks that do not apply: the kit has no antenna
+rules, no view is rebuilt, no macro is a hardened block, and the configuration lists no planted fault.
 

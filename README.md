@@ -18,34 +18,38 @@ from the final layout of run `release-1.0` by `make picture-final` and
 
 ## Targets and results
 
-Every figure comes from run `release-1.0`: `make signoff` and `signoff run
-signoff/fde_rx.toml --release` from a clean checkout of commit `f830034`
-with an empty build, recorded in [runs/runs.rst](runs/runs.rst) and
-`runs/signoff.csv`. The last column names the part of the run that made it.
+Release 1.0's figures come from run `release-1.0`: `make signoff` and
+`signoff run signoff/fde_rx.toml --release` from a clean checkout of commit
+`f830034` with an empty build. Release 1.1's come from run `release-1.1`:
+`make signoff` and `signoff run signoff/fde_rx_eco1.toml --release` from a
+clean checkout of commit `31346b1` with an empty build. Both are
+recorded in [runs/runs.rst](runs/runs.rst) and `runs/signoff.csv`. The last
+column names the part of the run that made a figure; for release 1.1 the
+project's checks are the `eco1-` targets of the same names.
 
-| Target | Limit | Release 1.0 | Run `release-1.0`, from |
-|---|---|---|---|
-| Sign-off, both modes, SS, TT and FF | SIGNOFF PASS | SIGNOFF PASS, 30 checks, also with `--release` | `signoff` |
-| Planted faults of the design | every one caught | 5 of 5 | `signoff`, faults |
-| Throughput | 2 symbols per core cycle | 2.0 in both clk_half phases | bench `test=workload`, `test=workload_p1` |
-| Phase loop, decision to corrected rotation | 9 core cycles | 7 | bench `test=latency` |
-| Last header symbol to new profile | 28 core cycles | 11 to 14 | bench `test=latency` |
-| Cells | about 50,000 | 58,606 synthesized | `signoff` |
-| Starting utilization | 53% | 53.15% | `make check-vt` |
-| Setup at SS, func, 5% OCV | 0 ps | +35.8 ps | `signoff` |
-| Hold at FF, func and shift | 0 ps | +13.5 ps | `signoff` |
-| Skew in each domain, SS and FF | 80 ps | 39.7 ps (clk_core, SS) | `make check-clocks` |
-| Insertion, clk_core | 350 ps | 279.4 ps (SS) | `make check-clocks` |
-| Insertion, clk_half and clk_qtr | 420 ps | 256.0 ps (SS) | `make check-clocks` |
-| Edge alignment at crossing registers, SS and FF | 80 ps | 36.8 ps (SS), 16.2 ps (FF) | `make check-clocks` |
-| Static drop, each rail | 3% | 2.34% | `signoff` |
-| SLVT share | 32% | 0% | `make check-vt` |
-| Signal routing layers | M1 to M7 | M2 to M7 | `signoff` |
-| RTL line and branch coverage | 90% | 99.9% and 97.7% | `signoff` |
-| Mutants caught, all and control | 85% and 70% | 100% and 100% | `signoff` |
-| Scan shift through all eight chains | every chain | no mismatch | `make check-scan` |
-| Control outputs after reset | none unknown | none | `make check-x` |
-| Timing models against the flat block, SS and FF | 2 ps or 2% | within 0.82 ps, all 2,416 times | `make check-views` |
+| Target | Limit | Release 1.0 | Release 1.1 | From |
+|---|---|---|---|---|
+| Sign-off, both modes, SS, TT and FF | SIGNOFF PASS | SIGNOFF PASS, 30 checks, also with `--release` | SIGNOFF PASS, 29 checks, also with `--release` | `signoff` |
+| Planted faults of the design | every one caught | 5 of 5 | none listed (see Release 1.1) | `signoff`, faults |
+| Throughput | 2 symbols per core cycle | 2.0 in both clk_half phases | 2.0 in both clk_half phases | bench `test=workload`, `test=workload_p1` |
+| Phase loop, decision to corrected rotation | 9 core cycles | 7 | 7 | bench `test=latency` |
+| Last header symbol to new profile | 28 core cycles | 11 to 14 | 11 to 14 | bench `test=latency` |
+| Cells | about 50,000 | 58,606 synthesized | 59,789 synthesized | `signoff` |
+| Starting utilization | 53% | 53.15% | 53.15%, the outline of release 1.0 (the patched netlist fills 53.83%) | `make check-vt` |
+| Setup at SS, func, 5% OCV | 0 ps | +35.8 ps | +12.9 ps | `signoff` |
+| Hold at FF, func and shift | 0 ps | +13.5 ps | +13.3 ps | `signoff` |
+| Skew in each domain, SS and FF | 80 ps | 39.7 ps (clk_core, SS) | 41.0 ps (clk_core, SS) | `make check-clocks` |
+| Insertion, clk_core | 350 ps | 279.4 ps (SS) | 280.8 ps (SS) | `make check-clocks` |
+| Insertion, clk_half and clk_qtr | 420 ps | 256.0 ps (SS) | 261.2 ps (SS) | `make check-clocks` |
+| Edge alignment at crossing registers, SS and FF | 80 ps | 36.8 ps (SS), 16.2 ps (FF) | 37.6 ps (SS), 16.4 ps (FF) | `make check-clocks` |
+| Static drop, each rail | 3% | 2.34% | 2.34% | `signoff` |
+| SLVT share | 32% | 0% | 0% | `make check-vt` |
+| Signal routing layers | M1 to M7 | M2 to M7 | M2 to M7 | `signoff` |
+| RTL line and branch coverage | 90% | 99.9% and 97.7% | 99.9% and 97.7% | `signoff` |
+| Mutants caught, all and control | 85% and 70% | 100% and 100% | 100% and 100% | `signoff` |
+| Scan shift through all eight chains | every chain | no mismatch | no mismatch | `make check-scan` |
+| Control outputs after reset | none unknown | none | none, RTL and netlist | `make check-x` |
+| Timing models against the flat block, SS and FF | 2 ps or 2% | within 0.82 ps, all 2,416 times | within 0.82 ps, all 2,416 times | `make check-views` |
 
 The make targets in the last column ran on the final layout of the same run,
 as part of `make signoff`.
@@ -68,22 +72,32 @@ routes it and fills, without moving a macro, pin or release cell.
 
 The ECO layout with the new gates (green), the new registers (yellow) and the
 resized release cells (cyan) marked, drawn by `make eco1-picture` from the
-final layout of run `eco1-closure`.
+final layout of run `eco1-closure`, which run `release-1.1` rebuilt byte for
+byte.
 
-Run `eco1-closure` signed off the ECO layout of commit `c2f2407`: SIGNOFF
-PASS for `signoff/fde_rx_eco1.toml` with 29 checks, among them equivalence
-with the patched RTL's synthesized netlist and with the RTL, the frozen
-ports, pins, pin order, outline, clock tree and placement of release 1.0,
-and the size goals, and the project's scan, four-state, clock, Vt and
-hand-off view checks passed on the ECO layout
-([runs/runs.rst](runs/runs.rst), section ECO 1 closure). Release 1.1 is made
-only when `make signoff` and `signoff run signoff/fde_rx_eco1.toml --release`
-pass from a clean checkout; until then release 1.0 below stays the released
-design.
+Release 1.1 is commit `31346b1`, the commit that run `release-1.1` was made
+on (there are no tags). On a clean checkout with an empty build:
 
-| Figure | Release 1.0 (`release-1.0`) | ECO layout (`eco1-closure`) |
+- `make signoff`: release 1.0 rebuilt with its final DEF hashing as in run
+  `release-1.0`, SIGNOFF PASS for `signoff/fde_rx.toml`; then the ECO,
+  SIGNOFF PASS for `signoff/fde_rx_eco1.toml` with equivalence against the
+  patched RTL's synthesized netlist and the RTL, release 1.0's ports, pins,
+  pin order, outline, clock tree and placement frozen, and the size goals;
+  and the project's scan, four-state, clock, Vt and hand-off view checks on
+  both layouts. The clone had no copy of the locked limits beside it in this
+  step, so the lock check did not apply; it passed in the next.
+- `signoff run signoff/fde_rx_eco1.toml --release`: SIGNOFF PASS with 30
+  checks and nothing open (`signoff/pending` is absent).
+- The hand-off views of release 1.1 (`make views`, in
+  `build/eco1/fde_rx/views/`), and what changed in them for the top level
+  ([doc/integration.rst](doc/integration.rst), section Release 1.1).
+
+The records are in [runs/runs.rst](runs/runs.rst), sections ECO 1 closure
+and release-1.1.
+
+| Figure | Release 1.0 (`release-1.0`) | Release 1.1 (`release-1.1`) |
 |---|---|---|
-| Sign-off | SIGNOFF PASS, 30 checks | SIGNOFF PASS, 29 checks (no planted faults listed) |
+| Sign-off with `--release` | SIGNOFF PASS, 30 checks | SIGNOFF PASS, 30 checks (no planted faults listed) |
 | Jumps inside a pilot recovered within their frame, 256-QAM at 44 dB (model) | 22 of 60 | 60 of 60 |
 | Synthesized cells | 58,606 | 59,789 |
 | Cells added, removed, resized, moved by the ECO | | 2,205, 590, 3, 0 |
@@ -144,8 +158,9 @@ What is open, each with its figure and reason:
   into every bin of that pilot, which neither the phase loop nor the
   quarter-turn correction undoes. Every other place of the jump recovers
   within its frame (specification, section Reference model and test
-  cases, Open points).
-- No assertion checks that every estimate address is written once per frame.
+  cases, Open points). Release 1.1 fixes it.
+- No assertion checks that every estimate address is written once per frame
+  (release 1.1 adds one).
   The three multicycles out of clk_half into the macros rest on their written
   reasons, tied to the 2:1 ratio (specification, section Verification, Not
   covered).
@@ -171,10 +186,12 @@ What is open, each with its figure and reason:
 
 The RTL is frozen, with the outline above (specification, section RTL
 freeze). Three clean rebuilds with `make signoff` reproduced every recorded
-figure (runs `clean-rebuild`, `closure-signoff` and `release-1.0`). What
-stays open is listed in the release section above, in the specification's
-verification section under Not covered, and in the run records under Not
-run.
+figure (runs `clean-rebuild`, `closure-signoff` and `release-1.0`), and run
+`release-1.1` rebuilt release 1.0 and the ECO from a clean checkout with the
+same final layouts. Release 1.1 is the released design; release 1.0 stays
+buildable as it was. What stays open is listed in the release sections
+above, in the specification's verification section under Not covered, and
+in the run records under Not run.
 
 ## Building and testing
 
