@@ -1,11 +1,15 @@
 # Gallarate-FDE build
 
 include flow/settings.mk
+# A speed grade's settings follow the release's and override those that differ.
+ifdef GRADE
+include g$(GRADE)/settings.mk
+endif
 include tools/tools.mk
 
 SHELL = /bin/bash
 .SHELLFLAGS = -o pipefail -ec
-BUILD = build/$(DESIGN)
+BUILD ?= build/$(DESIGN)
 LOGS = $(BUILD)/logs
 REPORTS = $(BUILD)/reports
 STAMPS = $(BUILD)/stamps
@@ -50,7 +54,10 @@ define layout_stage
 	echo "$(notdir $(basename $(3))) $$(( $$(date +%s) - start )) s" | tee -a $(REPORTS)/stage_times.txt
 endef
 
-SDC_FILES = $(FLOW_SDC) constraints/fde_rx_func.sdc
+FUNC_SDC ?= constraints/fde_rx_func.sdc
+SDC_FILES = $(FLOW_SDC) $(FUNC_SDC)
+MODE_SDC_func ?= $(FUNC_SDC)
+MODE_SDC_shift ?= constraints/$(DESIGN)_shift.sdc
 COMMON = $(FLOW_DIR)/common.tcl
 FLOORPLAN_SETTINGS = CORE_UTILIZATION CORE_ASPECT CORE_WIDTH CORE_HEIGHT CORE_MARGIN MACRO_PAIRS MACRO_CHANNEL \
   TAP_CELL TAP_DISTANCE PIN_LAYER PIN_GROUP_GAP PIN_EDGE_KEEPOUT PIN_MACRO_KEEPOUT PIN_MIN_PITCH LIB_FILES
@@ -199,8 +206,9 @@ gds: $(FINAL)/$(DESIGN).gds
 # gives the fast model the slow clock-to-output times.
 VIEWS = $(BUILD)/views
 VIEW_INPUTS = $(BUILD)/6_final.odb $(FINAL)/$(DESIGN).gds $(FLOW_DIR)/views.tcl $(wildcard constraints/*.sdc)
+MODEL_SDC ?= constraints/$(DESIGN)_model.sdc
 VIEW_ENV = INPUT_ODB=$(BUILD)/6_final.odb VIEWS_DIR=$(VIEWS) FINAL_SPEF=$(FINAL)/$(DESIGN).spef \
-  FINAL_NETLIST=$(FINAL)/$(DESIGN).v FINAL_GDS=$(FINAL)/$(DESIGN).gds MODEL_SDC=constraints/$(DESIGN)_model.sdc
+  FINAL_NETLIST=$(FINAL)/$(DESIGN).v FINAL_GDS=$(FINAL)/$(DESIGN).gds MODEL_SDC=$(MODEL_SDC)
 
 define view_session
 	@mkdir -p $(VIEWS) $(LOGS)
@@ -216,7 +224,7 @@ $(VIEWS)/$(DESIGN)_FF.lib: $(VIEW_INPUTS)
 	$(call view_session,FF,VIEW_CORNER=FF VIEW_MODE= VIEW_LIBS="$(LIB_FILES_FF)")
 
 $(VIEWS)/$(DESIGN)_%.sdc: $(VIEW_INPUTS)
-	$(call view_session,$*,VIEW_CORNER=SS VIEW_MODE=$* VIEW_LIBS="$(LIB_FILES)")
+	$(call view_session,$*,VIEW_CORNER=SS VIEW_MODE=$* VIEW_SDC=$(MODE_SDC_$*) VIEW_LIBS="$(LIB_FILES)")
 
 views: $(VIEWS)/$(DESIGN)_SS.lib $(VIEWS)/$(DESIGN)_FF.lib $(VIEWS)/$(DESIGN)_func.sdc $(VIEWS)/$(DESIGN)_shift.sdc eco1-views
 	@ls -l $(VIEWS)
@@ -229,7 +237,7 @@ views: $(VIEWS)/$(DESIGN)_SS.lib $(VIEWS)/$(DESIGN)_FF.lib $(VIEWS)/$(DESIGN)_fu
 CHECK_VIEWS_SOURCE ?= $(VIEWS)
 CHECK_VIEWS_DIR ?= $(BUILD)/check_views
 CHECK_VIEWS_ENV = CHECK_VIEWS_DIR=$(CHECK_VIEWS_DIR) VIEWS_DIR=$(CHECK_VIEWS_SOURCE) INPUT_ODB=$(BUILD)/6_final.odb \
-  FINAL_SPEF=$(FINAL)/$(DESIGN).spef MODEL_SDC=constraints/$(DESIGN)_model.sdc
+  FINAL_SPEF=$(FINAL)/$(DESIGN).spef MODEL_SDC=$(MODEL_SDC)
 CHECK_VIEWS_SESSIONS = measure func shift
 
 # Run one kind of session for every corner and mode side by side: script, name prefix
@@ -280,12 +288,12 @@ check-views-bad: views
 # sign-off run extracted. Each corner has a session of its own, because with both corners loaded the port budgets
 # count from one reference register chosen for both corners.
 .PHONY: paths
-PATHS = build/paths
-PATHS_SPEF_DIR = build/signoff/$(DESIGN)/parasitics
+PATHS ?= build/paths
+PATHS_SPEF_DIR ?= build/signoff/$(DESIGN)/parasitics
 define paths_session
 	@echo "Timing the paths: $(1) at $(2)"
 	@INPUT_ODB=$(BUILD)/6_final.odb PATHS_DIR=$(PATHS) PATHS_MODE=$(1) PATHS_CORNER=$(2) PATHS_SPEF=$(PATHS_SPEF_DIR)/$(2).spef \
-	  FLOW_SDC=constraints/$(DESIGN)_$(1).sdc $(3) $(LAYOUT_RUN) -log $(PATHS)/$(1)_$(2).log scripts/report_paths.tcl > /dev/null \
+	  FLOW_SDC=$(MODE_SDC_$(1)) $(3) $(LAYOUT_RUN) -log $(PATHS)/$(1)_$(2).log scripts/report_paths.tcl > /dev/null \
 	  || { tail -20 $(PATHS)/$(1)_$(2).log; exit 1; }
 endef
 
@@ -296,18 +304,22 @@ paths:
 	$(call paths_session,shift,FF,LIB_FILES="$(LIB_FILES_FF)")
 	@cat $(PATHS)/func_SS.txt $(PATHS)/func_FF.txt $(PATHS)/shift_FF.txt
 
-# Sign-off of the final layout
-# The project's checks and the hand-off view check run on the final database even when the sign-off command
-# fails, and any failure fails the target.
+# Sign-off of the final layouts
+# Release 1.0, ECO 1 and the 1250 MHz grade are signed off one after the other. The project's checks and the
+# hand-off view check run on each final database even when the sign-off command fails, and any failure fails the
+# target. The lock comparison runs first, so that the run shows whether the locked files were beside the checkout.
 FINAL_CHECKS = CTS_DEF=$(FINAL)/$(DESIGN).def CTS_NETLIST=$(FINAL)/$(DESIGN).v \
   CTS_SPEF_SS=$(FINAL)/$(DESIGN).spef CTS_SPEF_FF=$(FINAL)/$(DESIGN).spef VT_DEF=$(FINAL)/$(DESIGN).def
 signoff: $(FINAL)/$(DESIGN).gds
 	@status=0; \
+	signoff lock || status=1; \
 	signoff run signoff/$(DESIGN).toml -j $(THREADS) || status=1; \
 	$(MAKE) --no-print-directory check-scan check-x check-clocks check-vt $(FINAL_CHECKS) || status=1; \
 	$(MAKE) --no-print-directory check-views || status=1; \
 	$(MAKE) --no-print-directory check-release-def || status=1; \
 	$(MAKE) --no-print-directory eco1-signoff || status=1; \
+	$(MAKE) --no-print-directory check-eco1-def || status=1; \
+	$(MAKE) --no-print-directory g1250-signoff || status=1; \
 	exit $$status
 
 # Outline and utilization at the floorplan
@@ -447,3 +459,4 @@ clean:
 include eco/eco1_layout.mk
 include eco/eco1.mk
 include eco/eco1_checks.mk
+include g1250/g1250.mk

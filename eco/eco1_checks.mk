@@ -11,7 +11,7 @@ ECO1_CHECK_SETTINGS = CHECK_BUILD=$(ECO1_BUILD) CHECKS_DIR=$(ECO1_CHECKS_DIR) \
   CTS_SPEF_SS=$(ECO1_FINAL)/$(DESIGN).spef CTS_SPEF_FF=$(ECO1_FINAL)/$(DESIGN).spef \
   VT_DEF=$(ECO1_FINAL)/$(DESIGN).def VT_START_NETLIST=$(NETLIST)
 
-.PHONY: eco1-checks eco1-views eco1-check-views eco1-signoff eco1-ci check-release-def check-release-def-bad
+.PHONY: eco1-checks eco1-views eco1-check-views eco1-signoff eco1-ci check-release-def check-release-def-bad check-eco1-def
 
 # Scan shift, four-state reset on the patched RTL and netlist, clocks and alignment, threshold mix
 # The release's netlist sized the outline at RTL freeze, so the starting utilization is still read from it. The
@@ -42,7 +42,7 @@ $(ECO1_VIEWS)/$(DESIGN)_FF.lib: $(ECO1_VIEW_INPUTS)
 	$(call eco1_view_session,FF,VIEW_CORNER=FF VIEW_MODE= VIEW_LIBS="$(LIB_FILES_FF)")
 
 $(ECO1_VIEWS)/$(DESIGN)_%.sdc: $(ECO1_VIEW_INPUTS)
-	$(call eco1_view_session,$*,VIEW_CORNER=SS VIEW_MODE=$* VIEW_LIBS="$(LIB_FILES)")
+	$(call eco1_view_session,$*,VIEW_CORNER=SS VIEW_MODE=$* VIEW_SDC=constraints/$(DESIGN)_$*.sdc VIEW_LIBS="$(LIB_FILES)")
 
 eco1-views: $(ECO1_VIEWS)/$(DESIGN)_SS.lib $(ECO1_VIEWS)/$(DESIGN)_FF.lib $(ECO1_VIEWS)/$(DESIGN)_func.sdc \
   $(ECO1_VIEWS)/$(DESIGN)_shift.sdc
@@ -78,3 +78,8 @@ check-release-def-bad: $(FINAL)/$(DESIGN).def
 	  echo "FAIL: the hash check passed a changed DEF"; exit 1; fi
 	@grep "^FAIL" $(CHECKS_DIR)/release_def_bad.log
 	@echo "The hash check failed the changed DEF as expected"
+
+# ECO 1's final DEF must hash as in the release 1.1 run.
+ECO1_DEF_HASH = runs/release_1_1_def.sha256
+check-eco1-def: $(ECO1_FINAL)/$(DESIGN).def
+	@scripts/check_hash.sh $(ECO1_DEF_HASH) $(ECO1_FINAL)/$(DESIGN).def

@@ -15,7 +15,7 @@ set block [ord::get_db_block]
 # The port budgets are resolved against this layout's mean clock arrival, so the file names its reference pins.
 set ::clock_tree_built 1
 if {$env(VIEW_MODE) ne ""} {
-  read_sdc constraints/$env(DESIGN)_$env(VIEW_MODE).sdc
+  read_sdc $env(VIEW_SDC)
   set_propagated_clock [all_clocks]
   read_spef $env(FINAL_SPEF)
   write_sdc -digits 3 $views/$env(DESIGN)_$env(VIEW_MODE).sdc

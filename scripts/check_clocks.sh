@@ -15,6 +15,7 @@ skew_max=80
 alignment_max=80
 core_insertion_max=350
 divided_insertion_max=420
+sdc=constraints/fde_rx_func.sdc
 
 while [ $# -gt 0 ]; do
   case $1 in
@@ -23,6 +24,7 @@ while [ $# -gt 0 ]; do
     --spef-ss) spef_ss=$2; shift 2 ;;
     --spef-ff) spef_ff=$2; shift 2 ;;
     --work) work=$2; shift 2 ;;
+    --sdc) sdc=$2; shift 2 ;;
     --delay) delay=$2; shift 2 ;;
     --skew-max-ps) skew_max=$2; shift 2 ;;
     --alignment-max-ps) alignment_max=$2; shift 2 ;;
@@ -38,7 +40,7 @@ fail() {
 }
 
 # check the inputs
-for file in "$def" "$netlist" constraints/fde_rx_func.sdc $spef_ss $spef_ff $delay; do
+for file in "$def" "$netlist" "$sdc" $spef_ss $spef_ff $delay; do
   [ -f "$file" ] || fail "missing $file"
 done
 command -v openroad > /dev/null || fail "openroad is not on PATH"
@@ -64,7 +66,7 @@ for corner in SS FF; do
   [ "$corner" = FF ] && spef=$spef_ff
   CLOCK_CORNER=$corner CLOCK_DEF=$def CLOCK_SPEF=$spef CLOCK_CROSSINGS=$work/run/crossings.tsv \
   CLOCK_REPORT=$work/run/$corner.txt CLOCK_EXCEPTIONS=$work/run/$corner.multicycle \
-  FUNC_SDC=constraints/fde_rx_func.sdc PLATFORM_DIR=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7 \
+  FUNC_SDC=$sdc PLATFORM_DIR=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7 \
   CLOCK_SKEW_MAX_PS=$skew_max CLOCK_ALIGNMENT_MAX_PS=$alignment_max CORE_INSERTION_MAX_PS=$core_insertion_max \
   DIVIDED_INSERTION_MAX_PS=$divided_insertion_max CLOCK_DELAY_REGISTER=$delay_register CLOCK_DELAY_STAGES=$delay_stages \
     openroad -no_init -no_splash -threads 2 -exit scripts/check_clocks.tcl > "$work/run/$corner.log" 2>&1 &
@@ -92,7 +94,7 @@ echo "check_clocks: both corners done, writing $report"
     cat "$work/run/$corner.txt" 2> /dev/null || echo "FAIL: the $corner session wrote no report"
   done
   echo
-  echo "Multicycle paths in constraints/fde_rx_func.sdc"
+  echo "Multicycle paths in $sdc"
   echo "Alignment is the clock arrival at the divided register minus the arrival at its clk_core partner,"
   echo "the largest in size over the launch and capture pairs that end at the exception's endpoints."
 } > "$report"

@@ -15,6 +15,7 @@ CTS_DEF ?= $(CHECK_BUILD)/4_1_cts.def
 CTS_NETLIST ?= $(CTS_DEF:.def=.v)
 CTS_SPEF_SS ?=
 CTS_SPEF_FF ?=
+CLOCK_SDC ?= constraints/fde_rx_func.sdc
 VT_DEF ?= $(or $(call latest_view,def),$(CHECK_BUILD)/3_3_detail_place.def)
 VT_START_NETLIST ?= $(CHECK_BUILD)/synth/fde_rx.v
 
@@ -56,18 +57,18 @@ check-x-bad:
 # Clock tree and crossings
 cts_spef = $(if $(CTS_SPEF_SS),--spef-ss $(CTS_SPEF_SS)) $(if $(CTS_SPEF_FF),--spef-ff $(CTS_SPEF_FF))
 check-clocks:
-	scripts/check_clocks.sh --def $(CTS_DEF) --netlist $(CTS_NETLIST) $(cts_spef) --work $(CHECKS_DIR)/clocks
+	scripts/check_clocks.sh --def $(CTS_DEF) --netlist $(CTS_NETLIST) $(cts_spef) --sdc $(CLOCK_SDC) --work $(CHECKS_DIR)/clocks
 
 # The report must fail when one crossing register's clock comes late.
 check-clocks-bad:
 	$(call expect_failure,$(CHECKS_DIR)/clocks_bad.log,scripts/check_clocks.sh --def $(CTS_DEF) \
-	  --netlist $(CTS_NETLIST) $(cts_spef) --work $(CHECKS_DIR)/clocks_bad \
+	  --netlist $(CTS_NETLIST) $(cts_spef) --sdc $(CLOCK_SDC) --work $(CHECKS_DIR)/clocks_bad \
 	  --delay $(CHECK_CASES)/check_clocks/delay_register.txt,$(CHECK_CASES)/check_clocks)
 
 # The report must also fail when the clock of one endpoint of a multicycle path comes late.
 check-clocks-multicycle-bad:
 	$(call expect_failure,$(CHECKS_DIR)/clocks_multicycle_bad.log,scripts/check_clocks.sh --def $(CTS_DEF) \
-	  --netlist $(CTS_NETLIST) $(cts_spef) --work $(CHECKS_DIR)/clocks_multicycle_bad \
+	  --netlist $(CTS_NETLIST) $(cts_spef) --sdc $(CLOCK_SDC) --work $(CHECKS_DIR)/clocks_multicycle_bad \
 	  --delay $(CHECK_CASES)/check_clocks_multicycle/delay_register.txt,$(CHECK_CASES)/check_clocks_multicycle)
 
 # Threshold mix and utilization

@@ -25,6 +25,10 @@ def main():
     parser.add_argument("--source", required=True, help="folder of the patched rtl/ and tb/")
     parser.add_argument("--data", nargs="+", default=["tests/cases"], help="folders that the bench reads")
     parser.add_argument("--runs", help="bench runs, one plusargs entry a line, if the ECO has its own")
+    parser.add_argument("--period-ns", type=float,
+                        help="core clock period of a speed grade, for the description and every bench run")
+    parser.add_argument("--flow-config", help="flow settings of a speed grade")
+    parser.add_argument("--flow-sdc", nargs="+", help="constraints by mode of a speed grade")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -50,8 +54,26 @@ def main():
     else:
         print(f"eco_design: {len(bench['plusargs'])} bench runs from {args.design}")
 
+    # run a speed grade at its own core period
+    if args.period_ns is not None:
+        core = [clock for clock in design["clocks"] if clock["port"] == "clk_core"]
+        if len(core) != 1:
+            print("eco_design: the description has no single clk_core", file=sys.stderr)
+            return 1
+        core[0]["period_ns"] = args.period_ns
+        core[0]["target_ns"] = args.period_ns
+        bench["plusargs"] = [f"{run} +period_ns={args.period_ns:g}" for run in bench["plusargs"]]
+        print(f"eco_design: clk_core at {args.period_ns:g} ns in the description and every bench run")
+
+    # name a speed grade's own settings and constraints
+    if args.flow_config:
+        design["flow"]["config"] = args.flow_config
+    if args.flow_sdc:
+        design["flow"]["sdc"] = list(args.flow_sdc)
+
     # check that every named file is there
     missing = [path for path in design["files"] + bench["files"] if not pathlib.Path(path).is_file()]
+    missing += [path for path in design["flow"]["sdc"] + [design["flow"]["config"]] if not pathlib.Path(path).is_file()]
     missing += [path for path in design["inc"] + bench["inc"] + bench["data"] if not pathlib.Path(path).is_dir()]
     if missing:
         print(f"eco_design: missing {', '.join(missing)}", file=sys.stderr)

@@ -1,0 +1,87 @@
+# Gallarate-FDE speed grade 1250: sources and stages
+
+# The grade carries release 1.1's function. Its sources are a copy of ECO 1's patched copy, with the grade's own
+# RTL patch applied where g1250/rtl.patch exists; rtl/ and ECO 1's patch stay as they are. Each layout stage runs
+# the release's Makefile with GRADE = 1250, which reads g1250/settings.mk over flow/settings.mk.
+G1250_DIR = build/g1250
+G1250_SRC = $(G1250_DIR)/src
+G1250_SRC_STAMPS = $(G1250_DIR)/stamps
+G1250_PATCHES = $(wildcard g1250/rtl.patch)
+G1250_COPY = $(G1250_SRC_STAMPS)/src_copy
+G1250_DESIGN_JSON = $(G1250_DIR)/design.json
+G1250_PERIOD_NS = 0.8
+
+.PHONY: g1250-src g1250-design
+
+$(G1250_SRC_STAMPS)/src: FORCE
+	@mkdir -p $(G1250_SRC_STAMPS)
+	$(call stamp_inputs,$@,$(ECO1_SRC_INPUTS) $(G1250_PATCHES),)
+
+$(G1250_COPY): $(G1250_SRC_STAMPS)/src $(ECO1_COPY)
+	@echo "Copying ECO 1's sources into $(G1250_SRC)"
+	@rm -rf $(G1250_SRC) $(G1250_SRC).tmp && cp -r $(ECO1_SRC) $(G1250_SRC).tmp
+	@for patch in $(G1250_PATCHES); do \
+	  echo "Applying $$patch"; \
+	  patch -d $(G1250_SRC).tmp -p1 --fuzz=0 --batch --forward --no-backup-if-mismatch --reject-file=- < $$patch \
+	    || { echo "FAIL: $$patch does not apply to ECO 1's sources"; exit 1; }; \
+	done
+	@mv $(G1250_SRC).tmp $(G1250_SRC)
+	@touch $@
+
+g1250-src: $(G1250_COPY)
+
+# Design description of the grade: the copy's sources, ECO 1's bench runs, each at the grade's core period
+G1250_MODE_SDC = constraints/fde_rx_1250_func.sdc constraints/fde_rx_shift.sdc
+$(G1250_DESIGN_JSON): $(G1250_COPY) design.json scripts/eco_design.py $(ECO1_RUNS)
+	@python3 scripts/eco_design.py --design design.json --source $(G1250_SRC) --data tests/cases \
+	  $(if $(ECO1_RUNS),--runs $(ECO1_RUNS)) --period-ns $(G1250_PERIOD_NS) --flow-config g1250/settings.mk \
+	  --flow-sdc $(G1250_MODE_SDC) --out $@
+
+g1250-design: $(G1250_DESIGN_JSON)
+
+# Layout stages of the grade, run by the release's rules with the grade's settings
+G1250_STAGES = synth floorplan place cts route eco final gds outline check check-bad equivalence picture \
+  picture-final picture-units paths
+.PHONY: $(addprefix g1250-,$(G1250_STAGES))
+$(addprefix g1250-,$(G1250_STAGES)): g1250-%: $(G1250_COPY)
+	@$(MAKE) --no-print-directory GRADE=1250 $*
+
+# Hand-off views of the grade, each corner's timing model in a session of its own
+G1250_BUILD = $(G1250_DIR)/$(DESIGN)
+G1250_FINAL = $(G1250_BUILD)/final
+G1250_VIEWS = $(G1250_BUILD)/views
+G1250_VIEW_FILES = $(foreach view,SS.lib FF.lib func.sdc shift.sdc,$(G1250_VIEWS)/$(DESIGN)_$(view))
+.PHONY: g1250-views g1250-check-views g1250-checks g1250-signoff g1250-ci
+
+g1250-views: g1250-gds
+	@$(MAKE) --no-print-directory GRADE=1250 $(G1250_VIEW_FILES)
+	@ls -l $(G1250_VIEWS)
+
+g1250-check-views: g1250-views
+	@$(MAKE) --no-print-directory GRADE=1250 check-views-run
+
+# Project checks on the grade's layout
+# The release's netlist sized the frozen outline, so the starting utilization is still read from it.
+G1250_CHECKS_DIR = $(G1250_DIR)/checks
+G1250_CHECK_SETTINGS = CHECK_BUILD=$(G1250_BUILD) CHECKS_DIR=$(G1250_CHECKS_DIR) \
+  SCAN_NETLIST=$(G1250_FINAL)/$(DESIGN).v SCAN_REPORT=$(G1250_BUILD)/reports/scan_chains.tsv \
+  X_NETLIST=$(G1250_BUILD)/synth/$(DESIGN).v CTS_DEF=$(G1250_FINAL)/$(DESIGN).def CTS_NETLIST=$(G1250_FINAL)/$(DESIGN).v \
+  CTS_SPEF_SS=$(G1250_FINAL)/$(DESIGN).spef CTS_SPEF_FF=$(G1250_FINAL)/$(DESIGN).spef CLOCK_SDC=constraints/fde_rx_1250_func.sdc \
+  VT_DEF=$(G1250_FINAL)/$(DESIGN).def VT_START_NETLIST=$(NETLIST)
+
+g1250-checks: g1250-gds g1250-design
+	@status=0; \
+	$(MAKE) --no-print-directory GRADE=1250 check || status=1; \
+	$(MAKE) --no-print-directory check-scan check-clocks check-vt $(G1250_CHECK_SETTINGS) || status=1; \
+	scripts/check_x.sh --design $(G1250_DESIGN_JSON) --work $(G1250_CHECKS_DIR)/x_rtl || status=1; \
+	scripts/check_x.sh --design $(G1250_DESIGN_JSON) --netlist $(G1250_BUILD)/synth/$(DESIGN).v \
+	  --work $(G1250_CHECKS_DIR)/x_synth || status=1; \
+	exit $$status
+
+# Sign-off of the grade, with its checks and views
+g1250-signoff: g1250-gds g1250-design
+	@status=0; \
+	signoff run signoff/fde_rx_1250.toml -j $(THREADS) || status=1; \
+	$(MAKE) --no-print-directory g1250-checks || status=1; \
+	$(MAKE) --no-print-directory g1250-check-views || status=1; \
+	exit $$status
