@@ -409,8 +409,9 @@ equivalence-bad: $(BUILD)/3_3_detail_place.odb $(NETLIST)
 	@echo "Equivalence refuted the broken netlist with a counterexample as expected"
 
 # Early sign-off on the placed layout
+SIGNOFF_CONFIG ?= signoff/$(DESIGN).toml
 early: $(BUILD)/3_3_detail_place.odb
-	signoff run signoff/$(DESIGN).toml --early $(PLACED_DEF)
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF)
 
 # Layout picture
 PICTURE = $(BUILD)/reports/placed.png
@@ -446,7 +447,7 @@ signoff-function:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants
 
 # Continuous integration
-ci: signoff-function ci-flow eco1-ci
+ci: signoff-function ci-flow eco1-ci g1250-ci
 ci-flow: place check check-bad flow-bad equivalence early
 
 # Tool versions

@@ -40,7 +40,7 @@ $(G1250_DESIGN_JSON): $(G1250_COPY) design.json scripts/eco_design.py $(ECO1_RUN
 g1250-design: $(G1250_DESIGN_JSON)
 
 # Layout stages of the grade, run by the release's rules with the grade's settings
-G1250_STAGES = synth floorplan place cts route eco final gds outline check check-bad equivalence picture \
+G1250_STAGES = synth floorplan place cts route eco final gds outline check check-bad equivalence early picture \
   picture-final picture-units paths
 .PHONY: $(addprefix g1250-,$(G1250_STAGES))
 $(addprefix g1250-,$(G1250_STAGES)): g1250-%: $(G1250_COPY)
@@ -51,7 +51,7 @@ G1250_BUILD = $(G1250_DIR)/$(DESIGN)
 G1250_FINAL = $(G1250_BUILD)/final
 G1250_VIEWS = $(G1250_BUILD)/views
 G1250_VIEW_FILES = $(foreach view,SS.lib FF.lib func.sdc shift.sdc,$(G1250_VIEWS)/$(DESIGN)_$(view))
-.PHONY: g1250-views g1250-check-views g1250-checks g1250-signoff g1250-ci
+.PHONY: g1250-views g1250-check-views g1250-checks g1250-signoff g1250-ci g1250-check-lef g1250-check-lef-bad
 
 g1250-views: g1250-gds
 	@$(MAKE) --no-print-directory GRADE=1250 $(G1250_VIEW_FILES)
@@ -84,4 +84,22 @@ g1250-signoff: g1250-gds g1250-design
 	signoff run signoff/fde_rx_1250.toml -j $(THREADS) || status=1; \
 	$(MAKE) --no-print-directory g1250-checks || status=1; \
 	$(MAKE) --no-print-directory g1250-check-views || status=1; \
+	$(MAKE) --no-print-directory g1250-check-lef || status=1; \
 	exit $$status
+
+# The grade's LEF must keep release 1.0's outline, pins and pin order.
+g1250-check-lef: g1250-views $(VIEWS)/$(DESIGN)_SS.lib
+	@python3 scripts/check_lef_pins.py --reference $(VIEWS)/$(DESIGN).lef --lef $(G1250_VIEWS)/$(DESIGN).lef
+
+# The comparison must fail on a copy with one pin moved and the outline widened.
+g1250-check-lef-bad: g1250-views $(VIEWS)/$(DESIGN)_SS.lib
+	@mkdir -p $(G1250_CHECKS_DIR)
+	@sed -f tests/cases/check_lef/move_pin.sed $(G1250_VIEWS)/$(DESIGN).lef > $(G1250_CHECKS_DIR)/moved_pin.lef
+	$(call expect_failure,$(G1250_CHECKS_DIR)/lef_bad.log,python3 scripts/check_lef_pins.py \
+	  --reference $(VIEWS)/$(DESIGN).lef --lef $(G1250_CHECKS_DIR)/moved_pin.lef,tests/cases/check_lef)
+
+# Continuous integration of the grade: lock, design and bench, the flow through placement with the early
+# sign-off on what it placed, and the equivalence of the placed netlist
+g1250-ci: g1250-design
+	signoff run signoff/fde_rx_1250.toml --only lock,design,bench
+	@$(MAKE) --no-print-directory g1250-early g1250-equivalence

@@ -17,3 +17,6 @@ MODEL_SDC = constraints/fde_rx_1250_model.sdc
 # Worst paths, timed with the parasitics of the grade's last sign-off run
 PATHS = build/g1250/paths
 PATHS_SPEF_DIR = build/signoff/fde_rx_1250/parasitics
+
+# Sign-off configuration of the grade
+SIGNOFF_CONFIG = signoff/fde_rx_1250.toml

@@ -97,15 +97,20 @@ proc report_worst {check name args} {
 proc count_near {clock} {
   set limit [expr {0.1 * [get_property [get_clocks $clock] period]}]
   set units {}
+  set worst {}
   foreach path [find_timing_paths -path_delay max -path_group $clock -group_path_count 1000000 \
       -endpoint_path_count 1 -slack_max $limit] {
     set name [get_full_name [get_property $path endpoint]]
     set unit [expr {[string first / $name] < 0 ? "ports" : [lindex [split $name .] 0]}]
     dict incr units $unit
+    set slack [get_property $path slack]
+    if {![dict exists $worst $unit] || $slack < [dict get $worst $unit]} { dict set worst $unit $slack }
   }
   set counts [lmap {unit count} $units { list $unit $count }]
   set total [tcl::mathop::+ 0 {*}[dict values $units]]
-  set by_unit [join [lmap pair [lsort -integer -decreasing -index 1 $counts] { join $pair " " }] ", "]
+  set by_unit [join [lmap pair [lsort -integer -decreasing -index 1 $counts] {
+    format "%s %d (worst %.1f ps)" [lindex $pair 0] [lindex $pair 1] [dict get $worst [lindex $pair 0]]
+  }] ", "]
   if {!$total} { set by_unit none }
   set line [format "near  %-2s %-5s %-18s %d endpoints under %.1f ps: %s" $::corner $::mode $clock $total $limit $by_unit]
   puts $line
