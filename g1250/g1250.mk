@@ -103,3 +103,14 @@ g1250-check-lef-bad: g1250-views $(VIEWS)/$(DESIGN)_SS.lib
 g1250-ci: g1250-design
 	signoff run signoff/fde_rx_1250.toml --only lock,design,bench
 	@$(MAKE) --no-print-directory g1250-early g1250-equivalence
+
+# Pictures of the grade's final layout: the routed block, and its cells by threshold flavour
+G1250_VT_PICTURE = $(G1250_BUILD)/reports/vt.png
+.PHONY: g1250-pictures
+g1250-pictures: g1250-gds
+	@$(MAKE) --no-print-directory GRADE=1250 picture-final
+	@echo "Drawing the threshold flavours of the grade"
+	@QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(G1250_FINAL)/$(DESIGN).def PICTURE=$(G1250_VT_PICTURE) PICTURE_RESOLUTION=0.2 \
+	  openroad -no_init -no_splash -threads $(THREADS) -exit scripts/vt_picture.tcl > $(G1250_BUILD)/logs/vt_picture.log 2>&1 \
+	  || { tail -20 $(G1250_BUILD)/logs/vt_picture.log; exit 1; }
+	@grep "^Cells by flavour" $(G1250_BUILD)/logs/vt_picture.log

@@ -98,8 +98,10 @@ proc count_near {clock} {
   set limit [expr {0.1 * [get_property [get_clocks $clock] period]}]
   set units {}
   set worst {}
+  set endpoints {}
   foreach path [find_timing_paths -path_delay max -path_group $clock -group_path_count 1000000 \
       -endpoint_path_count 1 -slack_max $limit] {
+    lappend endpoints [get_property $path endpoint]
     set name [get_full_name [get_property $path endpoint]]
     set unit [expr {[string first / $name] < 0 ? "ports" : [lindex [split $name .] 0]}]
     dict incr units $unit
@@ -112,7 +114,39 @@ proc count_near {clock} {
     format "%s %d (worst %.1f ps)" [lindex $pair 0] [lindex $pair 1] [dict get $worst [lindex $pair 0]]
   }] ", "]
   if {!$total} { set by_unit none }
-  set line [format "near  %-2s %-5s %-18s %d endpoints under %.1f ps: %s" $::corner $::mode $clock $total $limit $by_unit]
+
+  # Count the gates in the fan-in cones of those endpoints, back to registers, macros and ports
+  set block [ord::get_db_block]
+  set seen [dict create]
+  set queue {}
+  foreach endpoint $endpoints {
+    set name [get_full_name $endpoint]
+    set slash [string last / $name]
+    if {$slash < 0} continue
+    set inst [$block findInst [string range $name 0 [expr {$slash - 1}]]]
+    if {$inst eq "NULL"} continue
+    set iterm [$inst findITerm [string range $name [expr {$slash + 1}] end]]
+    if {$iterm ne "NULL"} { lappend queue $iterm }
+  }
+  while {[llength $queue]} {
+    set iterm [lindex $queue end]
+    set queue [lrange $queue 0 end-1]
+    set net [$iterm getNet]
+    if {$net eq "NULL"} continue
+    foreach driver [$net getITerms] {
+      if {![$driver isOutputSignal]} continue
+      set inst [$driver getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match SDF* $master] || [$inst isBlock] || [dict exists $seen [$inst getName]]} continue
+      dict set seen [$inst getName] 1
+      foreach input [$inst getITerms] {
+        if {[$input isInputSignal]} { lappend queue $input }
+      }
+    }
+  }
+  set gates [dict size $seen]
+  set line [format "near  %-2s %-5s %-18s %d endpoints under %.1f ps, %d gates in their cones: %s" $::corner $::mode \
+    $clock $total $limit $gates $by_unit]
   puts $line
   puts $::summary $line
 }
