@@ -11,7 +11,8 @@ ECO1_CHECK_SETTINGS = CHECK_BUILD=$(ECO1_BUILD) CHECKS_DIR=$(ECO1_CHECKS_DIR) \
   CTS_SPEF_SS=$(ECO1_FINAL)/$(DESIGN).spef CTS_SPEF_FF=$(ECO1_FINAL)/$(DESIGN).spef \
   VT_DEF=$(ECO1_FINAL)/$(DESIGN).def VT_START_NETLIST=$(NETLIST)
 
-.PHONY: eco1-checks eco1-views eco1-check-views eco1-signoff eco1-ci check-release-def check-release-def-bad check-eco1-def
+.PHONY: eco1-checks eco1-views eco1-check-views eco1-signoff eco1-ci check-release-def check-release-def-bad check-eco1-def \
+  eco1-frozen-except check-eco1-frozen-except check-eco1-frozen-except-bad
 
 # Scan shift, four-state reset on the patched RTL and netlist, clocks and alignment, threshold mix
 # The release's netlist sized the outline at RTL freeze, so the starting utilization is still read from it. The
@@ -56,6 +57,7 @@ eco1-check-views: eco1-views
 # Sign-off of the ECO, with its checks and views
 eco1-signoff: $(ECO1_FINAL)/$(DESIGN).gds $(ECO1_DESIGN_JSON)
 	@status=0; \
+	$(MAKE) --no-print-directory check-eco1-frozen-except || status=1; \
 	signoff run signoff/$(DESIGN)_eco1.toml -j $(THREADS) || status=1; \
 	$(MAKE) --no-print-directory eco1-checks || status=1; \
 	$(MAKE) --no-print-directory eco1-check-views || status=1; \
@@ -83,3 +85,19 @@ check-release-def-bad: $(FINAL)/$(DESIGN).def
 ECO1_DEF_HASH = runs/release_1_1_def.sha256
 check-eco1-def: $(ECO1_FINAL)/$(DESIGN).def
 	@scripts/check_hash.sh $(ECO1_DEF_HASH) $(ECO1_FINAL)/$(DESIGN).def
+
+# Frozen exceptions of the ECO, written from the stage's cell report
+ECO1_CELL_REPORT = $(ECO1_REPORTS)/eco1_cells.tsv
+eco1-frozen-except: $(ECO1_BUILD)/6_final.odb
+	@python3 scripts/eco_frozen_except.py --cells $(ECO1_CELL_REPORT) --config signoff/$(DESIGN)_eco1.toml
+
+check-eco1-frozen-except: $(ECO1_BUILD)/6_final.odb
+	@python3 scripts/eco_frozen_except.py --cells $(ECO1_CELL_REPORT) --config signoff/$(DESIGN)_eco1.toml --check
+
+# The comparison must fail on a copy of the configuration with one removed cell left out.
+check-eco1-frozen-except-bad: $(ECO1_BUILD)/6_final.odb
+	@mkdir -p $(CHECKS_DIR)
+	@sed '0,/^  "_0[0-9]*_", /s///' signoff/$(DESIGN)_eco1.toml > $(CHECKS_DIR)/eco1_one_less.toml
+	@if cmp -s signoff/$(DESIGN)_eco1.toml $(CHECKS_DIR)/eco1_one_less.toml; then echo "FAIL: the edit changed nothing"; exit 1; fi
+	$(call expect_failure,$(CHECKS_DIR)/eco1_frozen_except_bad.log,python3 scripts/eco_frozen_except.py \
+	  --cells $(ECO1_CELL_REPORT) --config $(CHECKS_DIR)/eco1_one_less.toml --check,tests/cases/eco1_frozen_except)

@@ -51,7 +51,7 @@ def main():
     counts = ", ".join(f"{len(names[kind])} {kind}" for kind, _ in GROUPS)
     if args.check:
         if new != text:
-            print(f"eco_frozen_except: FAIL, the except list of {args.config} does not match {args.cells}")
+            print(f"FAIL: the except list of {args.config} does not match {args.cells}")
             return 1
         print(f"eco_frozen_except: pass, {counts}")
         return 0

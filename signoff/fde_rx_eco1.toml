@@ -20,6 +20,9 @@ gds = "$eco/fde_rx/final/fde_rx.gds"
 [frozen]
 start = "build/fde_rx/final/fde_rx.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
+# The list below is written by scripts/eco_frozen_except.py from the ECO stage's cell report
+# (build/eco1/fde_rx/reports/eco1_cells.tsv): make eco1-frozen-except writes it, and make check-eco1-frozen-except,
+# part of make eco1-signoff, fails when it differs from the report. It holds 124 new registers and 590 removed cells.
 except = [
   # New registers, which join the clock tree as sinks of existing leaf nets
   "u_pl.g_lane\\[0\\].u_detector.error_full\\[0\\]$_SDFF_PP0_", "u_pl.g_lane\\[0\\].u_detector.error_full\\[10\\]$_SDFF_PP0_", "u_pl.g_lane\\[0\\].u_detector.error_full\\[11\\]$_SDFF_PP0_", "u_pl.g_lane\\[0\\].u_detector.error_full\\[12\\]$_SDFF_PP0_",
