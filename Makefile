@@ -226,7 +226,7 @@ $(VIEWS)/$(DESIGN)_FF.lib: $(VIEW_INPUTS)
 $(VIEWS)/$(DESIGN)_%.sdc: $(VIEW_INPUTS)
 	$(call view_session,$*,VIEW_CORNER=SS VIEW_MODE=$* VIEW_SDC=$(MODE_SDC_$*) VIEW_LIBS="$(LIB_FILES)")
 
-views: $(VIEWS)/$(DESIGN)_SS.lib $(VIEWS)/$(DESIGN)_FF.lib $(VIEWS)/$(DESIGN)_func.sdc $(VIEWS)/$(DESIGN)_shift.sdc eco1-views
+views: $(VIEWS)/$(DESIGN)_SS.lib $(VIEWS)/$(DESIGN)_FF.lib $(VIEWS)/$(DESIGN)_func.sdc $(VIEWS)/$(DESIGN)_shift.sdc eco1-views g1250-views
 	@ls -l $(VIEWS)
 
 # Hand-off view check

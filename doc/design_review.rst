@@ -3,8 +3,9 @@ Design review
 
 The plan was reviewed before design work against the requirements alone, by
 working concrete cases through it. A second set of cases was worked through
-the plan later, and a third through the change of release 1.1, against the
-requirements and that change alone. Each row gives the failing case, its severity, the fix or the
+the plan later, a third through the change of release 1.1, and a fourth
+through the speed grade 1250, each against the requirements and that change
+alone. Each row gives the failing case, its severity, the fix or the
 reason for none, and the test or run that covers it. Bench runs are named by
 their plusargs (``test=...``), model runs by their script.
 
@@ -273,3 +274,127 @@ model runs named in the last column, after the fixes.
      - low
      - Corrected from the runs named in the specification.
      - ``model/check_slip.py``, ``model/check_jumps.py``
+
+Speed grade 1250 review
+-----------------------
+
+The cases were worked through the specification's section Speed grade 1250
+against the requirements alone, on the trial's layout and its sign-off runs
+(``g1250-trial`` and ``g1250-full-1``), with timing sessions of the trial's
+netlist and parasitics where a case needed a figure.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - The section listed the scan chains among what stays as in release
+       1.1. The grade is stitched anew, so its chains hold 1,754 or 1,755
+       flip-flops with other end flip-flops (release 1.1: 1,781, 1,771,
+       1,782 and 1,737), and patterns made for a release would not shift
+       through it.
+     - high
+     - The specification and the integration guide say that the chains are
+       the grade's own, and ``make g1250-views`` hands over each chain's
+       length, clock and end flip-flops.
+     - ``make g1250-checks`` (the grade's chains traced and shifted), run
+       ``g1250-closure``
+   * - G2
+     - The drop rises from 2.34% to 2.59% (18.1 mV), so the top level's grid
+       keeps 2.9 mV of the 3% instead of 4.6 mV. The section did not say so,
+       nor that power and drop are estimates (48 mW of macro power from a
+       typical view, no glitch power).
+     - high
+     - Both shares and the estimate are stated in the specification and the
+       integration guide. The limit of 3% is met.
+     - Sign-off ``ir`` and ``power`` in run ``g1250-closure``
+   * - G3
+     - The SLVT fallback was placed "by timing repair" on three units, but
+       the flow's flavour setting also feeds synthesis, and repair takes no
+       instance list, so nothing would confine the swap.
+     - high
+     - The fallback is written as a layout step that swaps a list of gates,
+       with SLVT barred from synthesis and flip-flops kept. It is not built,
+       because the grade needs no SLVT.
+     - ``make g1250-slvt-whatif``: 3,311 gates (4.5%) raise clk_core setup
+       from +22.6 to +36.6 ps
+   * - G4
+     - Hold after an SLVT swap was not given, and swapping launch flip-flops
+       would cut the scan-in hold of their chain neighbours (to +6.0 ps in
+       the review's timing session).
+     - low
+     - Flip-flops stay out of the swap, and the section gives the hold after
+       it.
+     - ``make g1250-slvt-whatif``: hold at FF stays at +12.4 ps in func and
+       shift
+   * - G5
+     - The clock-latency fix was costed as hold on the paths that the
+       delayed registers launch. It costs hold on the paths into them and
+       setup on the paths that they launch.
+     - low
+     - Corrected in the section.
+     - None, the fix is not built
+   * - G6
+     - A second demapper stage helps only the product registers, not the
+       folds, the equalizer or the phase loop, and it needs an RTL patch and
+       a demapper latency of 10 cycles.
+     - low
+     - The section says so.
+     - None, the fix is not built
+   * - G7
+     - The worst-path table came from the layout tool's timer, not from the
+       sign-off, and left out the ports, the clock skew on the worst path,
+       the weak holding register and that macro figures are estimates.
+     - low
+     - The table names its source and its offset from the sign-off, and has
+       the ports, the skew, the holding register and the estimate.
+     - ``make g1250-paths``, sign-off ``slack`` in run ``g1250-closure``
+   * - G8
+     - The rule that every multicycle rests on the ratio missed the layout's
+       multicycle on ``scan_en``, which follows the core period, and no edge
+       alignment figure was quoted.
+     - low
+     - The section names the ``scan_en`` exception (12 core periods at
+       800 ps) and quotes the alignment.
+     - ``make g1250-checks``: 27.7 ps at SS and 21.0 ps at FF, against 80 ps
+   * - G9
+     - The ring crossing's reason counted the synchronized request's
+       arrival, not the loading edge.
+     - low
+     - Reworded to count the loading edge. The bound is unchanged.
+     - Bench ``test=ring`` at 0.8 ns
+   * - G10
+     - The core reset's minimum length was not derived again for 800 ps, and
+       the reset delay limits stood under a column that claims a clock
+       reference, with ``rst_ring_n``'s missing.
+     - low
+     - The section derives 52.5 cycles against the 64 that stay, and lists
+       both reset limits and the ring bound in a table of their own.
+     - Bench ``test=core_reset`` at 0.8 ns
+   * - G11
+     - The section gave the release's latency derivation, not the grade's
+       measurement, which counts to the report one cycle later (11 to 14
+       cycles, recorded as 14).
+     - low
+     - The section quotes the grade's bench and says where each figure
+       ends.
+     - Bench ``test=latency`` at 0.8 ns in run ``g1250-closure``
+   * - G12
+     - That releases 1.0 and 1.1 still rebuild byte for byte rested only on
+       hashing their old DEFs, after the Makefile, views script and checks
+       had changed.
+     - low
+     - Release 1.2's run rebuilds both from a clean checkout and checks both
+       hashes.
+     - ``make check-release-def`` and ``make check-eco1-def`` in run
+       ``release-1.2``
+   * - G13
+     - The section did not say whether the grade is signed off.
+     - low
+     - The section's Results say so, with the run.
+     - Run ``g1250-closure``

@@ -80,6 +80,84 @@ reads release 1.0's. What changes for the top level, from run
 - Power: 64.1 mW in the sign-off workload, against 63.6 mW, and a static
   drop of 2.34% on each rail, as in release 1.0.
 
+Speed grade 1250
+~~~~~~~~~~~~~~~~
+
+The 1250 MHz grade is release 1.1's function with ``clk_core`` at 800 ps,
+laid out anew from its own netlist on release 1.0's outline. ``make
+g1250-views`` writes its views into ``build/g1250/fde_rx/views/``, and
+``make g1250-check-views`` reads them as ``make check-views`` reads release
+1.0's. What changes for the top level, from run ``g1250-closure``:
+
+- Pins and outline: none. The LEF is byte for byte release 1.0's, which
+  ``make g1250-check-lef`` checks pin by pin, and the pin table is the same.
+  The supply straps and the macro places are unchanged.
+- Clocks: ``clk_core`` at 800 ps with a setup uncertainty of 24 ps, so the
+  divided clocks inside run at 1600 and 3200 ps (48 and 96 ps). ``clk_ring``
+  and scan shift stay at 10 ns. The hand-off SDC of each mode is
+  ``fde_rx_func.sdc`` and ``fde_rx_shift.sdc`` in the grade's views folder.
+- Port budgets: the same shares of the period, so fewer ps. Your top level
+  must deliver the engine's inputs and take its outputs within 320 ps
+  (40%), the decoder's within 400 ps (50%), ``prof_phase`` within 360 ps and
+  the profile report within 1440 ps (45% of four core periods). The ring and
+  scan shift budgets do not change.
+- Timing models: new values on the same arcs. The models agree with the flat
+  grade block within 2 ps or 2% on all 2,416 boundary times. Against release
+  1.1's models, at SS:
+
+  .. list-table::
+     :header-rows: 1
+
+     * - Port group
+       - Time
+       - Release 1.1
+       - Grade
+     * - ``fbin``
+       - setup, hold
+       - -44.0 ps, 119.6 ps
+       - -15.1 ps, 90.0 ps
+     * - ``tsym``
+       - setup, hold
+       - -48.0 ps, 122.7 ps
+       - -12.3 ps, 91.8 ps
+     * - ``eqbin``
+       - clock to output, max and min
+       - 371.8 ps, 318.0 ps
+       - 352.0 ps, 299.2 ps
+     * - ``llr``
+       - clock to output, max and min
+       - 381.9 ps, 329.0 ps
+       - 365.4 ps, 314.3 ps
+     * - ``prof``
+       - clock to output, max and min
+       - 495.2 ps, 409.1 ps
+       - 507.5 ps, 416.1 ps
+     * - ``ring``
+       - setup, hold
+       - 69.1 ps, -20.3 ps
+       - 71.0 ps, -23.0 ps
+
+  The times are the model columns of ``comparison.rst`` in each layout's
+  ``check_views`` folder (release 1.1's from ``make eco1-check-views``). The
+  engine and decoder inputs need 26 to 36 ps more setup time and about 30 ps
+  less hold time than in release 1.1, so time them again at both corners.
+- Netlist, SPEF and GDS: new, from the grade's layout, with the same outline
+  and pins.
+- Power: 71.4 mW on the sign-off workload at TT, against 64.1 mW, because
+  the same work is done at a faster clock. The static drop is 2.59% on VDD
+  and 2.43% on VSS with the same supply points, against 2.34%. The block
+  takes 18.1 mV of the 21 mV that 3% allows, so your grid keeps 2.9 mV
+  instead of the 4.6 mV of release 1.1. Both figures are estimates, because
+  the macros' power comes from their typical view and the fakeram figures of
+  the grade's limits (3.334 mW for the 256x64, 2.223 mW for the others,
+  scaled by the clock ratio).
+- Scan chains: the same eight chains, ports, clocks and shift constraints,
+  with the same 12,463 flip-flops, but in the grade's own order, because the
+  grade is placed and stitched anew. Make the test patterns from the grade's
+  netlist, whose chains ``make g1250-checks`` traces and shifts, and never
+  from release 1.0's or 1.1's. ``fde_rx_scan_chains.tsv`` in the grade's
+  views folder gives each chain's length, clock and end flip-flops.
+
 Timing models
 ~~~~~~~~~~~~~
 

@@ -855,6 +855,255 @@ gates and 124 registers, removes 590 cells, resizes 3 and moves none (run
 as frozen at RTL freeze, so the patched netlist's cells fill 53.83% of the
 core, against the 53.15% of release 1.0's netlist.
 
+Speed grade 1250
+----------------
+
+The 1250 MHz speed grade is release 1.1's function with clk_core at
+1.25 GHz. It drops into the same place at the top level as release 1.0: the
+die, core, pins and pin order are those of release 1.0, and its LEF has the
+same outline and pins. Its sign-off level is ``fde_rx_1250``. Releases 1.0
+and 1.1 stay as released. ``make signoff`` rebuilds both from their own
+sources and checks that their final DEFs hash as in their release runs.
+
+Clocks and budgets
+~~~~~~~~~~~~~~~~~~
+
+The grade's constraints set the core period once, and every other time
+follows from it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Setup uncertainty
+     - Hold uncertainty
+   * - clk_core
+     - 800 ps
+     - 24 ps
+     - 8 ps
+   * - clk_half
+     - 1600 ps
+     - 48 ps
+     - 8 ps
+   * - clk_qtr
+     - 3200 ps
+     - 96 ps
+     - 8 ps
+   * - clk_ring
+     - 10 ns
+     - 300 ps
+     - 8 ps
+   * - Scan shift, both clocks
+     - 10 ns
+     - 300 ps
+     - 8 ps
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Outside the block
+     - Inside, from the mean clock arrival
+   * - Transform engine (``fbin``, ``tsym``, ``eqbin``) and core scan ports
+     - 320 ps (40%)
+     - 480 ps
+   * - Decoder (``llr``, ``llr_credit``)
+     - 400 ps (50%)
+     - 400 ps
+   * - Profile report (``prof_valid``, ``prof_data``)
+     - 1440 ps (45% of clk_qtr)
+     - 1760 ps
+   * - ``prof_phase``
+     - 360 ps (45%)
+     - 440 ps
+   * - Register ring
+     - 5000 ps (50% of clk_ring)
+     - 5000 ps
+
+The resets and the ring crossings are bounded by delay limits that ignore
+clock latency, not by port budgets:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Limit
+   * - ``rst_core_n`` to its synchronizer
+     - 480 ps, 60% of the core period
+   * - ``rst_ring_n`` to its synchronizer
+     - 5 ns, 50% of the ring period
+   * - Between a clk_ring register and a core, half or quarter register, both
+       ways
+     - 800 ps, one core period
+
+The ring's core port loads the held request fields on the first core edge
+at which the synchronized request is high. That edge comes at least two core
+edges after the request changes, so data that reaches the port within one
+core period is there first at any core period. The answer goes back on ring
+edges, 10 ns apart, so the bound is far tighter than that direction needs.
+
+``rst_core_n`` must still be low for 64 core cycles (51.2 ns). The ring
+node's three ring cycles are 37.5 core cycles at 800 ps instead of 33.75, so
+the parts of the minimum length (ring and resets section) add up to 52.5
+cycles instead of 48.75, a margin of 11.5 cycles.
+
+These stay as in release 1.1:
+
+* The function, the RTL and the testbench. The grade builds the RTL with
+  ECO 1's patch and has no RTL patch of its own, and the bench of release
+  1.1 passes on it at 0.8 ns.
+* Throughput of two symbols per core cycle (2.5 GBd), and both fixed
+  latencies in core cycles. The grade's bench (run ``g1250-closure``,
+  ``test=latency`` at 0.8 ns) measured 7 cycles for the phase loop, against
+  9, and 11 to 14 cycles from the last header symbol to the report, over the
+  four divider phases, against 28. The derivation under Sizes and margins
+  counts 10 to 13 cycles to the profile in effect, one cycle before the
+  report.
+* The ratios 2:1 and 4:1, so the four multicycle paths of the functional
+  constraints and their reasons, which rest on the ratio. At the crossing
+  registers, the divided clocks' edges lie within 27.7 ps of clk_core's at
+  SS and 21.0 ps at FF (``make g1250-checks``), against 80 ps. The one
+  exception that follows the core period is the layout's own multicycle on
+  ``scan_en``. It takes the whole core periods in one 10 ns shift period,
+  12 at 800 ps, and sign-off's shift mode times ``scan_en`` at 10 ns.
+* The outline, pins, macro places, power grid and unit placement, the scan
+  chain count, clocks and ports, the clock tree settings, and the targets
+  for skew (80 ps), insertion (350 and 420 ps), edge alignment (80 ps),
+  SLVT share (32%), drop (3%) and the cell count's ceiling.
+
+The grade is placed and stitched anew, so its scan chains are its own. They
+hold the same 12,463 flip-flops on the same eight chains, ports and clocks
+(chains 0 to 6 of 1,754 or 1,755 flip-flops on clk_core, chain 7 of 181 on
+clk_ring), in another order than release 1.0 or 1.1. Test patterns must be
+made from the grade's netlist, and ``make g1250-views`` hands over each
+chain's length, clock and end flip-flops with the views.
+
+Trial and closure plan
+~~~~~~~~~~~~~~~~~~~~~~
+
+The trial synthesized release 1.1's RTL at 800 ps and laid it out with the
+release's flow and settings unchanged, RVT and LVT cells only (run
+``g1250-trial`` in the run records). The sign-off's timing checks passed on
+it, with +23.2 ps of setup at SS with 5% OCV and +12.4 ps of hold at FF. The
+worst paths by class below come from ``make g1250-paths``, which times the
+final layout with the sign-off's parasitics in the layout tool and reads 0.6
+to 4.8 ps more pessimistic than the sign-off:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Worst path
+     - Slack
+     - Limited by
+   * - clk_core, equalizer lanes
+     - ``u_eq.weight_odd[10]`` to ``u_eq.u_lane_odd.re_hi[19]``
+     - +22.6 ps
+     - Depth of the weight multiply (21 cells, 639 ps against 8.5 ps of
+       wire), and 19.2 ps of clock skew between launch and capture, less
+       8.3 ps of pessimism credit
+   * - clk_core, phase loop
+     - ``u_pl.g_lane[0].u_rom.sin[2]`` to the derotator
+     - +25.6 ps
+     - Depth of the derotator's multiply
+   * - clk_core, demapper
+     - demapper products and folds
+     - +25.7 ps
+     - Depth of the SNR scale multiply and the folds behind it
+   * - clk_half, weight unit
+     - ``u_wu.u_bin_even.rot_re[14]`` to ``dev3_im[9]``
+     - +67.9 ps
+     - Depth of the deviation (40 cells)
+   * - Core to quarter
+     - ``u_ring.u_regs.snr_hysteresis[1]`` to ``u_hp.u_far_end.reach_up[12]``
+     - +87.8 ps
+     - Add and compare in one core period, 96 ps of clk_qtr uncertainty
+   * - Core to half, holding register
+     - ``u_wu.hold_phase[0]`` to the pilot rotation table
+     - +114.6 ps
+     - Two core periods of the multicycle, and the holding register's
+       SDFHx1 (144 ps from clock to output into 10 loads)
+   * - Input and output ports
+     - ``llr_credit`` in, ``scan_out[2]`` out
+     - +166.1 ps, +132.9 ps (+164.3 ps at sign-off)
+     - The port budgets
+   * - Hold, macro pins
+     - ``u_wu.u_bin_even.weight[4]`` to ``u_wgt_even_b`` write data
+     - +12.4 ps at FF, an estimate
+     - The macro's hold time of 50 ps, from its typical view only
+   * - clk_ring
+     - ``ring_out_data[7]``
+     - +4443 ps
+     - Far from critical
+
+630 clk_core endpoints lie within 80 ps (a tenth of the period) at SS:
+352 in the phase loop, 142 in the demapper, 122 in the equalizer and 14 in
+the weight unit. They are multiplier and accumulator stages, limited by
+logic depth. No path is limited by wire length, by a macro's setup or by a
+crossing.
+
+The plan is therefore to close the grade with the release's flow and
+settings, unchanged but for the period. The trial meets every check, so the
+grade uses no SLVT cell and the Vt check measures a share of 0%. If a later
+step were to lose the margin, the fixes would come in this order. None is
+built, because none is needed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fix
+     - Where
+     - Cost
+   * - SLVT on the gates of the worst path of each near endpoint, swapped by
+       a layout step from a list, with SLVT barred from synthesis and every
+       flip-flop kept
+     - 3,311 gates in the clk_core cones of ``u_pl``, ``u_eq``, ``u_dm``
+       and ``u_wu``
+     - 4.5% SLVT. The what-if (``make g1250-slvt-whatif``, swapped in the
+       timing session only) raises clk_core setup from +22.6 to +36.6 ps
+       and leaves 117 endpoints within 80 ps. Hold at FF stays at +12.4 ps
+       in both modes. An SLVT cell leaks about ten times an LVT one, but
+       the layout's standard cells together leak 0.03 mW at TT, against
+       1.0 mW in the macros.
+       Swapping whole cones would take 18,935 gates (26%), near the 32%
+       limit, and swapping flip-flops would cut the scan-in hold of their
+       chain neighbours
+   * - Sizing and buffering
+     - The shared mantissa and weight fan-outs (25 to 33 loads)
+     - A few hundred cells, under 1% of area
+   * - Later clocks at the critical capture registers, within the skew
+       target (40.8 ps of 80 ps used on clk_core at SS)
+     - Leaf nets of the equalizer's and phase loop's products
+     - Less hold on the paths into those registers, and less setup on the
+       paths that they launch, which are often near-critical too
+   * - A second stage in the demapper's multiply
+     - ``u_dm``, the product registers only
+     - An RTL patch in ``g1250/``, one more cycle of demapper latency
+       (``L_DM`` from 9 to 10 in the interface) and new bench runs. It
+       helps none of the folds, the equalizer or the phase loop
+
+A stage in the derotator or loop filter would spend the phase loop's margin
+(7 of 9 cycles) and comes last, if at all.
+
+Results
+~~~~~~~
+
+The grade is signed off on the trial's layout unchanged (run
+``g1250-closure``, SIGNOFF PASS). Against release 1.1, synthesis gives
+60,556 cells (1.3% more), and the layout 10,892 um2 of cells (0.8% more)
+with 8,529 hold buffers (226 fewer). Utilization is 62.9% of the frozen
+core. The clock tree keeps its structure, with 40.8 ps of skew and 281 ps
+of insertion on clk_core at SS. The run records hold the full comparison.
+
+Power on the workload at TT rises with the clock, from 64.1 to 71.4 mW, and
+the static drop from 2.34% to 2.59% on VDD (18.1 mV of the 21 mV that 3%
+allows). The top level's grid therefore keeps 2.9 mV instead of 4.6 mV
+before the 3% limit, and the block reaches its limit with 16% more current.
+Both figures are estimates: 48.0 mW of the power is the macros', from their
+typical view and the scaled figures of the limits, and the activity comes
+from a simulation without cell delays, which leaves out glitch power.
+
 .. include:: units/model_and_cases.rst
 
 .. include:: units/verification.rst

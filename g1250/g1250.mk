@@ -55,6 +55,7 @@ G1250_VIEW_FILES = $(foreach view,SS.lib FF.lib func.sdc shift.sdc,$(G1250_VIEWS
 
 g1250-views: g1250-gds
 	@$(MAKE) --no-print-directory GRADE=1250 $(G1250_VIEW_FILES)
+	@cp $(G1250_BUILD)/reports/scan_chains.tsv $(G1250_VIEWS)/$(DESIGN)_scan_chains.tsv
 	@ls -l $(G1250_VIEWS)
 
 g1250-check-views: g1250-views
@@ -114,3 +115,28 @@ g1250-pictures: g1250-gds
 	  openroad -no_init -no_splash -threads $(THREADS) -exit scripts/vt_picture.tcl > $(G1250_BUILD)/logs/vt_picture.log 2>&1 \
 	  || { tail -20 $(G1250_BUILD)/logs/vt_picture.log; exit 1; }
 	@grep "^Cells by flavour" $(G1250_BUILD)/logs/vt_picture.log
+
+# SLVT what-if on the grade's final layout
+# The gates on the worst path of each clk_core endpoint within a tenth of the period are swapped to SLVT in the
+# timing session only, with the parasitics of the grade's last sign-off run, and setup at SS and hold at FF are
+# timed again. Nothing is placed or routed, so the figures are estimates of the fallback in the specification.
+G1250_WHATIF = $(G1250_DIR)/slvt_whatif
+WHATIF_FLAVOURS = R L SL
+WHATIF_SPEF_DIR = build/signoff/fde_rx_1250/parasitics
+define whatif_session
+	@INPUT_ODB=$(G1250_BUILD)/6_final.odb PATHS_MODE=$(1) PATHS_CORNER=$(2) PATHS_SPEF=$(WHATIF_SPEF_DIR)/$(2).spef \
+	  FLOW_SDC=$(3) WHATIF_SLVT_LEF=$(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef LIB_FILES="$(foreach vt,$(WHATIF_FLAVOURS),$(call corner_libs_of,$(vt),$(2)))" \
+	  WHATIF_LIST=$(G1250_WHATIF)/swapped.tsv $(LAYOUT_RUN) -log $(G1250_WHATIF)/$(1)_$(2).log scripts/slvt_whatif.tcl > /dev/null \
+	  || { tail -20 $(G1250_WHATIF)/$(1)_$(2).log; exit 1; }
+	@grep "^whatif" $(G1250_WHATIF)/$(1)_$(2).log
+endef
+corner_libs_of = $(LIB_DIR)/asap7sc7p5t_AO_$(1)VT_$(2)_nldm_211120.lib.gz $(LIB_DIR)/asap7sc7p5t_INVBUF_$(1)VT_$(2)_nldm_220122.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_OA_$(1)VT_$(2)_nldm_211120.lib.gz $(LIB_DIR)/asap7sc7p5t_SEQ_$(1)VT_$(2)_nldm_220123.lib \
+  $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(1)VT_$(2)_nldm_211120.lib.gz
+
+.PHONY: g1250-slvt-whatif
+g1250-slvt-whatif: g1250-final
+	@rm -rf $(G1250_WHATIF) && mkdir -p $(G1250_WHATIF)
+	$(call whatif_session,func,SS,constraints/fde_rx_1250_func.sdc)
+	$(call whatif_session,func,FF,constraints/fde_rx_1250_func.sdc)
+	$(call whatif_session,shift,FF,constraints/fde_rx_shift.sdc)
