@@ -133,6 +133,39 @@ without taps and fill.
      -
      - 0
      - 10,804 um2
+   * - ``g1250-trial``
+     - Grade at 800 ps, final layout and GDS, sign-off's timing group
+     - +23.2 ps
+     - 0
+     - +12.4 ps
+     - 2 tracks on 2 edges
+     - not run
+     - 10,892 um2
+   * - ``g1250-full-1``
+     - Grade, whole sign-off: 29 passed, failed record (no row yet)
+     - +23.2 ps
+     - 0
+     - +12.4 ps
+     - 2 tracks on 2 edges
+     - 0
+     - 10,892 um2
+   * - ``g1250-closure``
+     - Grade, whole sign-off with faults and ``--record``, SIGNOFF PASS
+     - +23.2 ps
+     - 0
+     - +12.4 ps
+     - 2 tracks on 2 edges
+     - 0
+     - 10,892 um2
+   * - ``so_eco1_ref``
+     - ECO 1's final layout, sign-off's timing, power, drop, routing, DRC
+       and size checks, for the grade's comparison
+     - +12.9 ps
+     - 0
+     - +13.3 ps
+     -
+     - 0
+     - 10,804 um2
 
 The overflow of 1 track is on the capacity that global routing keeps after
 holding back a quarter of each layer's tracks, and the router reports free
@@ -944,3 +977,308 @@ synthesized cells, 2,205 cells added and 590 removed, drop 2.34%, 64.1 mW), and 
 every figure of ``runs/signoff.csv`` again. The four checks that do not apply: the kit has no antenna
 rules, no view is rebuilt, no macro is a hardened block, and the configuration lists no planted fault.
 
+
+Speed grade 1250
+----------------
+
+The grade's runs are made on commits that hold ``g1250/`` and the grade's
+constraints. ``make check-release-def`` and ``make check-eco1-def`` passed
+on the build folder after the grade's targets were added. No layout stage of
+release 1.0 or ECO 1 ran again, only their GDS merges.
+
+g1250-trial
+~~~~~~~~~~~
+
+Release 1.1's RTL (the copy with ECO 1's patch) synthesized and laid out at
+a core period of 800 ps with the release's flow and settings unchanged, RVT
+and LVT only, on commit ``fa0abf6``: ``make g1250-final g1250-gds``, then
+``signoff run signoff/fde_rx_1250.toml --only timing`` on the final layout
+and ``make g1250-paths`` with that run's parasitics. Every stage took under
+20 s at 8 threads (``build/g1250/fde_rx/reports/stage_times.txt``), and the
+GDS merge 49 s.
+
+Synthesis gave 60,564 cells with a worst slack of -313.9 ps by ideal clocks
+and fan-out wires, before any repair. Placement and its repair left +12.1 ps
+on clk_core by ideal clocks, and the layout tool's own timing after routing
+and extraction gave +13.1 ps setup at SS and +12.4 ps hold at FF. The
+sign-off's timing group passed::
+
+   PASS  slack        36 of 36 items passed, 212 s
+   PASS  clocks       22 of 22 items passed, 503 s
+   figures: period_ns=0.8 setup_slack_ns=0.023161 hold_slack_ns=0.01237 timed_endpoints=51142
+
+The worst paths by class, from ``build/g1250/paths/func_SS.txt`` and
+``func_FF.txt``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Slack
+     - Cells, cell and wire delay
+     - Path
+   * - clk_core
+     - +22.6 ps
+     - 21, 638.5 ps, 8.5 ps
+     - ``u_eq.weight_odd[10]`` to ``u_eq.u_lane_odd.re_hi[19]``
+   * - clk_half
+     - +67.9 ps
+     - 40, 1314.4 ps, 13.7 ps
+     - ``u_wu.u_bin_even.rot_re[14]`` to ``u_wu.u_bin_even.dev3_im[9]``
+   * - clk_qtr (core to quarter)
+     - +87.8 ps
+     - 12, 487.1 ps, 5.8 ps
+     - ``u_ring.u_regs.snr_hysteresis[1]`` to ``u_hp.u_far_end.reach_up[12]``
+   * - clk_core to clk_half (multicycle)
+     - +114.6 ps
+     - 31, 1237.9 ps, 8.6 ps
+     - ``u_wu.hold_phase[0]`` to ``u_wu.u_bin_even.u_rom.cos[10]``
+   * - clk_qtr to clk_core
+     - +134.4 ps
+     - 8, 452.8 ps, 22.3 ps
+     - ``u_hp.u_decode.check_crc_ok`` to ``u_hp.prof_word[29]``
+   * - clk_half to clk_core
+     - +213.4 ps
+     - 8, 391.7 ps, 5.0 ps
+     - ``u_wu.stage_beat[16][7]`` to ``u_eq.shadow_scale[2]``
+   * - Hold at FF, macro write data
+     - +12.4 ps
+     - 1, 17.6 ps, 14.3 ps
+     - ``u_wu.u_bin_even.weight[4]`` to ``u_eq.u_wgt_even_b.u_macro/wd_in[4]``
+
+Near-critical endpoints at SS::
+
+   near  SS func  clk_core  630 endpoints under 80.0 ps, 18935 gates in their cones: u_pl 352 (worst 25.6 ps),
+         u_dm 142 (worst 25.7 ps), u_eq 122 (worst 22.6 ps), u_wu 14 (worst 36.9 ps)
+   near  SS func  clk_half  212 endpoints under 160.0 ps, 14282 gates in their cones: u_wu 212 (worst 67.9 ps)
+   near  SS func  clk_qtr   31 endpoints under 320.0 ps, 320 gates in their cones: u_hp 31 (worst 87.8 ps)
+
+The near-critical endpoints are multiplier and accumulator stages, limited
+by logic depth. No path is limited by wire, by a macro pin or by a crossing.
+The grade therefore needed no change of flow, threshold mix or RTL, and the
+specification's section Speed grade 1250 takes this layout as the grade's.
+The project's checks (``make g1250-checks``) and the view check (``make
+g1250-check-views``) passed on it: floorplan and scan settings, eight chains
+shifted with no mismatch, no control output unknown after reset on the RTL
+and the netlist, skew 40.8 ps, insertion 281.1 ps (clk_core, SS), edge
+alignment 27.7 ps (SS) and 21.0 ps (FF) at 755 crossing registers, 0% SLVT,
+and 2,416 boundary times within 2 ps or 2%.
+
+g1250-full-1
+~~~~~~~~~~~~
+
+The whole sign-off on the trial's layout, with the configuration as it stood
+before its planted faults were listed (``signoff run
+signoff/fde_rx_1250.toml``, 27 minutes). 29 checks passed. record failed
+because ``runs/signoff.csv`` had no row for the grade yet, and faults was not
+applicable because none was listed::
+
+   PASS  ir           2 of 2 items passed, 1096 s
+   PASS  rtl          7 of 7 items passed, 1568 s
+   ERROR record       0 of 1 items passed, 0 s
+   figures: bench_symbols_per_cycle=2 synth_cells=60556 cell_area_um2=10892 wire_length_um=3.4778e+05
+            power_mw=71.388 setup_slack_ns=0.023161 hold_slack_ns=0.01237
+   SIGNOFF FAIL fde_rx_1250 (not signed off): 29 passed; failed: record; not applicable: antenna, rebuilt, levels, faults
+
+The drop was 2.59% on VDD and 2.43% on VSS. A separate run of the faults
+check (``--only faults``) caught all seven planted faults of the grade.
+
+g1250-closure
+~~~~~~~~~~~~~
+
+The whole sign-off of the grade on the trial's layout, with its seven
+planted faults listed, on commit ``491fea3``: ``signoff run
+signoff/fde_rx_1250.toml --record -j 8`` (30 minutes). It passed and wrote
+the grade's rows of ``runs/signoff.csv``::
+
+   PASS  frozen       4 of 4 items passed, 171 s
+   PASS  equiv        6 of 6 items passed, 179 s
+   PASS  slack        36 of 36 items passed, 208 s
+   PASS  ir           2 of 2 items passed, 880 s
+   PASS  rtl          7 of 7 items passed, 1430 s
+   PASS  faults       7 of 7 items passed, 301 s
+   SIGNOFF PASS fde_rx_1250: 30 passed; not applicable: antenna, rebuilt, levels, record
+
+The layout is the one that ``g1250-trial`` made, and the project's checks of
+that run stand for it. The SLVT what-if of the specification's closure plan
+(``make g1250-slvt-whatif``) ran on it with this run's parasitics::
+
+   whatif SS func  before   setup clk_core    22.6 ps, 630 endpoints under 80 ps, worst hold   41.6 ps
+   whatif: 3311 cells swapped to SLVT, 4.5% of 73364, 0 without a twin kept
+   whatif SS func  swapped  setup clk_core    36.6 ps, 117 endpoints under 80 ps, worst hold   41.6 ps
+   whatif FF func  swapped  setup clk_core   274.8 ps, 0 endpoints under 80 ps, worst hold   12.4 ps
+   whatif FF shift swapped  setup clk_core  5522.8 ps, 0 endpoints under 1000 ps, worst hold   12.4 ps
+
+Release 1.1's figures for the comparison come from run ``so_eco1_ref``:
+``signoff run signoff/fde_rx_eco1.toml --only
+slack,power,ir,routing,drc,placement,size,parasitics,corners`` on ECO 1's
+final layout, whose DEF hashes as in run ``release-1.1``. Its figures equal
+those recorded for ``eco1-closure`` (setup +12.9 ps, hold +13.3 ps, 64.1 mW,
+362,441 um of wire). The clock figures of both layouts come from ``make
+check-clocks`` on their final layouts (``eco1-checks`` and ``g1250-checks``).
+The table was written by ``scripts/compare_layouts.py`` from those reports
+and the two final DEFs, and is copied unchanged::
+
+   python3 scripts/compare_layouts.py --labels ... \
+     --reports build/so_eco1_ref/report.json build/signoff/fde_rx_1250/report.json \
+     --clocks build/eco1/checks/clocks/clock_report.txt build/g1250/checks/clocks/clock_report.txt \
+     --defs build/eco1/fde_rx/final/fde_rx.def build/g1250/fde_rx/final/fde_rx.def
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1 (``so_eco1_ref``)
+     - Grade (``g1250-closure``)
+   * - Core clock period
+     - 888.9 ps
+     - 800.0 ps
+   * - Synthesized cells
+     - 59,789
+     - 60,556
+   * - Placed cells
+     - 72,532
+     - 73,364
+   * - RVT, LVT, SLVT cells
+     - 55,014, 17,518, 0
+     - 49,792, 23,572, 0
+   * - SLVT share
+     - 0.0%
+     - 0.0%
+   * - SLVT cells by unit
+     - none
+     - none
+   * - Cell area
+     - 10,804 um2
+     - 10,892 um2
+   * - Utilization of the core
+     - 62.5%
+     - 62.9%
+   * - Hold buffers
+     - 8,755
+     - 8,529
+   * - Setup, func, SS
+     - +12.9 ps
+     - +23.2 ps
+   * - Hold, func, SS
+     - +40.4 ps
+     - +41.6 ps
+   * - Setup, func, TT
+     - +276.9 ps
+     - +241.5 ps
+   * - Hold, func, TT
+     - +25.1 ps
+     - +28.1 ps
+   * - Setup, func, FF
+     - +316.7 ps
+     - +275.3 ps
+   * - Hold, func, FF
+     - +13.8 ps
+     - +12.4 ps
+   * - Setup, shift, SS
+     - +4913.2 ps
+     - +4921.9 ps
+   * - Hold, shift, SS
+     - +40.4 ps
+     - +41.6 ps
+   * - Setup, shift, TT
+     - +4943.1 ps
+     - +4948.7 ps
+   * - Hold, shift, TT
+     - +25.6 ps
+     - +28.1 ps
+   * - Setup, shift, FF
+     - +4956.1 ps
+     - +4960.8 ps
+   * - Hold, shift, FF
+     - +13.3 ps
+     - +12.4 ps
+   * - Skew, clk_core, clk_half, clk_qtr, SS
+     - 41.0, 19.2, 5.2 ps
+     - 40.8, 10.3, 4.0 ps
+   * - Insertion, clk_core, clk_half, clk_qtr, SS
+     - 280.8, 261.2, 256.1 ps
+     - 281.1, 261.2, 262.2 ps
+   * - Edge alignment, clk_half, clk_qtr, SS
+     - 37.6, 11.8 ps
+     - 27.7, 10.0 ps
+   * - Skew, clk_core, clk_half, clk_qtr, FF
+     - 25.5, 16.0, 5.1 ps
+     - 26.6, 10.4, 4.0 ps
+   * - Insertion, clk_core, clk_half, clk_qtr, FF
+     - 164.3, 159.4, 153.1 ps
+     - 165.0, 151.8, 151.6 ps
+   * - Edge alignment, clk_half, clk_qtr, FF
+     - 16.4, 11.6 ps
+     - 21.0, 8.4 ps
+   * - Power on the workload, TT
+     - 64.1 mW
+     - 71.4 mW
+   * - Internal, switching, leakage, macros included
+     - 37.5, 7.48, 1.06 mW
+     - 42.1, 8.25, 1.06 mW
+   * - Macros
+     - 43.3 mW
+     - 48.0 mW
+   * - Static drop, worst rail
+     - 2.34%
+     - 2.59%
+   * - Wire length
+     - 362,441 um
+     - 347,776 um
+   * - DRC violations judged
+     - 0
+     - 0
+
+Hold buffers are the cells that hold repair named ``hold*``. The power is at
+TT on the sign-off workload, and the macros' part, which is the largest,
+comes from their typical view and the fakeram figures of each configuration's
+limits. The standard cells leak 0.03 mW of the 1.06 mW.
+
+The worst path of each clock, from ``make g1250-paths`` with this run's
+parasitics (the layout tool's timer, 0.6 ps more pessimistic than the
+sign-off on clk_core):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Slack
+     - Path
+     - Limited by
+   * - clk_core
+     - +22.6 ps
+     - ``u_eq.weight_odd[10]`` to ``u_eq.u_lane_odd.re_hi[19]``
+     - The equalizer lane's weight multiply: 21 cells, 638.5 ps of cell
+       delay and 8.5 ps of wire, with a fan-out of 25 on the weight's
+       decoded bit
+   * - clk_half
+     - +67.9 ps
+     - ``u_wu.u_bin_even.rot_re[14]`` to ``u_wu.u_bin_even.dev3_im[9]``
+     - The weight unit's deviation from the estimate: 40 cells, 1314.4 ps
+       of cell delay
+   * - clk_qtr
+     - +87.8 ps
+     - ``u_ring.u_regs.snr_hysteresis[1]`` (clk_core) to
+       ``u_hp.u_far_end.reach_up[12]``
+     - An add and compare in one core period, with clk_qtr's 96 ps of
+       uncertainty
+   * - clk_ring
+     - +4443.3 ps
+     - ``u_ring.u_node.ring_out_data[7]`` to the port
+     - The 50% output budget
+   * - Hold, every clock
+     - +12.4 ps at FF
+     - ``u_wu.u_bin_even.weight[4]`` to the write data of
+       ``u_eq.u_wgt_even_b``
+     - The fakeram's hold time, from its typical view
+
+The layout picture and the picture of the cells by flavour are
+``doc/g1250_layout.png`` and ``doc/g1250_vt.png``, drawn by ``make
+g1250-pictures`` from this layout. The grade has no SLVT cell, so the second
+marks only its 23,572 LVT cells.
+
+Not run on this layout: ``make checks-bad``, ``make equivalence-bad`` and
+``make check-views-bad``, whose records come from release 1.0's layouts.
+``make g1250-check-lef-bad`` ran and failed its moved pin and widened
+outline as expected.

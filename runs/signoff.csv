@@ -17,6 +17,24 @@ fde_rx,setup_slack_ns,0.035769
 fde_rx,synth_cells,58606
 fde_rx,timed_endpoints,50646
 fde_rx,wire_length_um,344258
+fde_rx_1250,bench_cycles,17167
+fde_rx_1250,bench_header_latency_cycles,14
+fde_rx_1250,bench_loop_latency_cycles,7
+fde_rx_1250,bench_symbols_per_cycle,2
+fde_rx_1250,cell_area_um2,10891.7
+fde_rx_1250,core_area_um2,23123.6
+fde_rx_1250,die_area_um2,23803.5
+fde_rx_1250,excepted_endpoints,1384
+fde_rx_1250,exceptions,28
+fde_rx_1250,hold_slack_ns,0.01237
+fde_rx_1250,max_delays_ns,16.28
+fde_rx_1250,multicycles,3
+fde_rx_1250,period_ns,0.8
+fde_rx_1250,power_mw,71.3882
+fde_rx_1250,setup_slack_ns,0.023161
+fde_rx_1250,synth_cells,60556
+fde_rx_1250,timed_endpoints,51142
+fde_rx_1250,wire_length_um,347776
 fde_rx_eco1,bench_cycles,17034
 fde_rx_eco1,bench_header_latency_cycles,14
 fde_rx_eco1,bench_loop_latency_cycles,7

@@ -22,37 +22,72 @@ Release 1.0's figures come from run `release-1.0`: `make signoff` and
 `signoff run signoff/fde_rx.toml --release` from a clean checkout of commit
 `f830034` with an empty build. Release 1.1's come from run `release-1.1`:
 `make signoff` and `signoff run signoff/fde_rx_eco1.toml --release` from a
-clean checkout of commit `31346b1` with an empty build. Both are
-recorded in [runs/runs.rst](runs/runs.rst) and `runs/signoff.csv`. The last
-column names the part of the run that made a figure; for release 1.1 the
-project's checks are the `eco1-` targets of the same names.
+clean checkout of commit `31346b1` with an empty build. The 1250 MHz
+grade's come from run `g1250-closure` (`signoff run signoff/fde_rx_1250.toml
+--record` on commit `491fea3`, and the grade's checks on the same layout).
+All are recorded in [runs/runs.rst](runs/runs.rst) and `runs/signoff.csv`.
+The last column names the part of the run that made a figure; for release
+1.1 the project's checks are the `eco1-` targets of the same names, and for
+the grade the `g1250-` targets.
 
-| Target | Limit | Release 1.0 | Release 1.1 | From |
-|---|---|---|---|---|
-| Sign-off, both modes, SS, TT and FF | SIGNOFF PASS | SIGNOFF PASS, 30 checks, also with `--release` | SIGNOFF PASS, 29 checks, also with `--release` | `signoff` |
-| Planted faults of the design | every one caught | 5 of 5 | none listed (see Release 1.1) | `signoff`, faults |
-| Throughput | 2 symbols per core cycle | 2.0 in both clk_half phases | 2.0 in both clk_half phases | bench `test=workload`, `test=workload_p1` |
-| Phase loop, decision to corrected rotation | 9 core cycles | 7 | 7 | bench `test=latency` |
-| Last header symbol to new profile | 28 core cycles | 11 to 14 | 11 to 14 | bench `test=latency` |
-| Cells | about 50,000 | 58,606 synthesized | 59,789 synthesized | `signoff` |
-| Starting utilization | 53% | 53.15% | 53.15%, the outline of release 1.0 (the patched netlist fills 53.83%) | `make check-vt` |
-| Setup at SS, func, 5% OCV | 0 ps | +35.8 ps | +12.9 ps | `signoff` |
-| Hold at FF, func and shift | 0 ps | +13.5 ps | +13.3 ps | `signoff` |
-| Skew in each domain, SS and FF | 80 ps | 39.7 ps (clk_core, SS) | 41.0 ps (clk_core, SS) | `make check-clocks` |
-| Insertion, clk_core | 350 ps | 279.4 ps (SS) | 280.8 ps (SS) | `make check-clocks` |
-| Insertion, clk_half and clk_qtr | 420 ps | 256.0 ps (SS) | 261.2 ps (SS) | `make check-clocks` |
-| Edge alignment at crossing registers, SS and FF | 80 ps | 36.8 ps (SS), 16.2 ps (FF) | 37.6 ps (SS), 16.4 ps (FF) | `make check-clocks` |
-| Static drop, each rail | 3% | 2.34% | 2.34% | `signoff` |
-| SLVT share | 32% | 0% | 0% | `make check-vt` |
-| Signal routing layers | M1 to M7 | M2 to M7 | M2 to M7 | `signoff` |
-| RTL line and branch coverage | 90% | 99.9% and 97.7% | 99.9% and 97.7% | `signoff` |
-| Mutants caught, all and control | 85% and 70% | 100% and 100% | 100% and 100% | `signoff` |
-| Scan shift through all eight chains | every chain | no mismatch | no mismatch | `make check-scan` |
-| Control outputs after reset | none unknown | none | none, RTL and netlist | `make check-x` |
-| Timing models against the flat block, SS and FF | 2 ps or 2% | within 0.82 ps, all 2,416 times | within 0.82 ps, all 2,416 times | `make check-views` |
+| Target | Limit | Release 1.0 | Release 1.1 | 1250 MHz grade | From |
+|---|---|---|---|---|---|
+| Core clock | | 1.125 GHz | 1.125 GHz | 1.25 GHz | constraints |
+| Sign-off, both modes, SS, TT and FF | SIGNOFF PASS | SIGNOFF PASS, 30 checks, also with `--release` | SIGNOFF PASS, 29 checks, also with `--release` | SIGNOFF PASS, 30 checks | `signoff` |
+| Planted faults of the design | every one caught | 5 of 5 | none listed (see Release 1.1) | 7 of 7 | `signoff`, faults |
+| Throughput | 2 symbols per core cycle | 2.0 in both clk_half phases | 2.0 in both clk_half phases | 2.0 in both clk_half phases | bench `test=workload`, `test=workload_p1` |
+| Phase loop, decision to corrected rotation | 9 core cycles | 7 | 7 | 7 | bench `test=latency` |
+| Last header symbol to new profile | 28 core cycles | 11 to 14 | 11 to 14 | 11 to 14 | bench `test=latency` |
+| Cells | about 50,000 | 58,606 synthesized | 59,789 synthesized | 60,556 synthesized | `signoff` |
+| Starting utilization | 53% | 53.15% | 53.15%, the outline of release 1.0 (the patched netlist fills 53.83%) | 53.15%, the outline of release 1.0 (the grade's netlist fills 54.26%) | `make check-vt` |
+| Setup at SS, func, 5% OCV | 0 ps | +35.8 ps | +12.9 ps | +23.2 ps at 800 ps | `signoff` |
+| Hold at FF, func and shift | 0 ps | +13.5 ps | +13.3 ps | +12.4 ps | `signoff` |
+| Skew in each domain, SS and FF | 80 ps | 39.7 ps (clk_core, SS) | 41.0 ps (clk_core, SS) | 40.8 ps (clk_core, SS) | `make check-clocks` |
+| Insertion, clk_core | 350 ps | 279.4 ps (SS) | 280.8 ps (SS) | 281.1 ps (SS) | `make check-clocks` |
+| Insertion, clk_half and clk_qtr | 420 ps | 256.0 ps (SS) | 261.2 ps (SS) | 262.2 ps (SS) | `make check-clocks` |
+| Edge alignment at crossing registers, SS and FF | 80 ps | 36.8 ps (SS), 16.2 ps (FF) | 37.6 ps (SS), 16.4 ps (FF) | 27.7 ps (SS), 21.0 ps (FF) | `make check-clocks` |
+| Static drop, each rail | 3% | 2.34% | 2.34% | 2.59% | `signoff` |
+| SLVT share | 32% | 0% | 0% | 0% | `make check-vt` |
+| Signal routing layers | M1 to M7 | M2 to M7 | M2 to M7 | M2 to M7 | `signoff` |
+| RTL line and branch coverage | 90% | 99.9% and 97.7% | 99.9% and 97.7% | 99.9% and 97.7% | `signoff` |
+| Mutants caught, all and control | 85% and 70% | 100% and 100% | 100% and 100% | 100% and 100% | `signoff` |
+| Scan shift through all eight chains | every chain | no mismatch | no mismatch | no mismatch, on the grade's own chains | `make check-scan` |
+| Control outputs after reset | none unknown | none | none, RTL and netlist | none, RTL and netlist | `make check-x` |
+| Timing models against the flat block, SS and FF | 2 ps or 2% | within 0.82 ps, all 2,416 times | within 0.82 ps, all 2,416 times | within 0.54 ps, all 2,416 times | `make check-views` |
 
 The make targets in the last column ran on the final layout of the same run,
-as part of `make signoff`.
+as part of `make signoff`. The grade's port budgets and uncertainties are the
+same shares of its shorter periods (specification, section Speed grade 1250).
+
+## Speed grade 1250 (release 1.2)
+
+The 1250 MHz grade is release 1.1's function with `clk_core` at 1.25 GHz,
+`clk_half` at 625 MHz and `clk_qtr` at 312.5 MHz, on release 1.0's die,
+pins and pin order, so it drops into the same place at the top level
+(specification, section Speed grade 1250). Its sign-off level is
+`fde_rx_1250`. The grade builds the same RTL as release 1.1, with ECO 1's
+patch and none of its own, and lays it out anew with the release's stage
+scripts and settings. Only the constraints change, with the core period set
+once at 800 ps. A trial with these settings met every sign-off check, so the
+grade has no SLVT cell and no RTL or flow change (run `g1250-trial`).
+
+<img src="doc/g1250_layout.png" alt="Routed layout of the 1250 MHz grade" width="409"> <img src="doc/g1250_vt.png" alt="Cells of the 1250 MHz grade by threshold flavour" width="420">
+
+The grade's routed layout, on the left, and its cells by flavour, with the
+LVT cells marked and no SLVT cell, drawn by `make g1250-pictures` from the
+final layout of run `g1250-closure`.
+
+| Figure | Release 1.1 (`release-1.1`) | 1250 MHz grade (`g1250-closure`) |
+|---|---|---|
+| Core clock | 1.125 GHz | 1.25 GHz |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 7 of 7 planted faults caught |
+| Synthesized cells, cell area, utilization | 59,789, 10,804 um2, 62.5% | 60,556, 10,892 um2, 62.9% |
+| Hold buffers, SLVT share | 8,755, 0% | 8,529, 0% |
+| Setup at SS, hold at FF | +12.9 ps, +13.3 ps | +23.2 ps, +12.4 ps |
+| Power on the workload (TT), static drop | 64.1 mW, 2.34% | 71.4 mW, 2.59% |
+
+The full before-and-after table, by mode and corner, is in the run records
+([runs/runs.rst](runs/runs.rst), section g1250-closure).
 
 ## Release 1.1
 
