@@ -87,7 +87,32 @@ final layout of run `g1250-closure`.
 | Power on the workload (TT), static drop | 64.1 mW, 2.34% | 71.4 mW, 2.59% |
 
 The full before-and-after table, by mode and corner, is in the run records
-([runs/runs.rst](runs/runs.rst), section g1250-closure).
+([runs/runs.rst](runs/runs.rst), section g1250-closure). The review of the
+grade's plan and what covers each case are in the design review, section
+Speed grade 1250 review.
+
+What stays open in the grade, besides release 1.1's open items below, which
+it carries unchanged:
+
+- The drop. The block takes 2.59% (18.1 mV) of the 3%, so the top level's
+  grid keeps 2.9 mV instead of the 4.6 mV of release 1.1. Power and drop are
+  estimates, because the macros' 48 mW come from their typical view and the
+  limits' scaled figures, and glitch power is left out.
+- The scan chains are the grade's own, in another order than release 1.0's
+  or 1.1's, so test patterns must be made again from the grade's netlist.
+- ECO 1's two planted faults (swapped outlier limits, an integrator limit on
+  positive errors only) are each caught by two bench runs only
+  (`test=multipath` with `workload_jump`, and `test=slip`).
+- The SLVT fallback of the closure plan exists only as a timing what-if with
+  cells swapped in place (`make g1250-slvt-whatif`), not as a layout step.
+  The review's figure that SLVT launch flip-flops would cut scan-in hold to
+  +6.0 ps came from its own timing session and was not rerun here.
+- The margins are thinner than release 1.0's: +23.2 ps of setup at 800 ps
+  against +35.8 ps at 889 ps, and +12.4 ps of hold at FF on a macro write
+  pin whose hold time comes from a typical view.
+- The sign-off's RTL comparison proves 36,855 of 37,968 compare points and
+  checks the other 1,113, the demapper's products, over 20,000 random
+  cycles.
 
 ## Release 1.1
 
@@ -223,8 +248,9 @@ The RTL is frozen, with the outline above (specification, section RTL
 freeze). Three clean rebuilds with `make signoff` reproduced every recorded
 figure (runs `clean-rebuild`, `closure-signoff` and `release-1.0`), and run
 `release-1.1` rebuilt release 1.0 and the ECO from a clean checkout with the
-same final layouts. Release 1.1 is the released design; release 1.0 stays
-buildable as it was. What stays open is listed in the release sections
+same final layouts. Release 1.1 is the released design at 1.125 GHz, and the
+1250 MHz grade is signed off (run `g1250-closure`); releases 1.0 and 1.1 stay
+buildable as they were. What stays open is listed in the release sections
 above, in the specification's verification section under Not covered, and
 in the run records under Not run.
 
@@ -238,10 +264,10 @@ step.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: sign-off of the lock, design, testbench, coverage and mutants, then the flow through placement with the floorplan check, equivalence and early sign-off, then the lock, design and testbench checks of release 1.1's patched copy |
+| `make ci` | The test command: sign-off of the lock, design, testbench, coverage and mutants, then the flow through placement with the floorplan check, equivalence and early sign-off, then the lock, design and testbench checks of release 1.1's patched copy, then the grade's lock, design and testbench checks, its flow through placement with the early sign-off and the equivalence of its placed netlist |
 | `make gds` | Synthesis through routing, ECO, fill and the GDS merge |
-| `make signoff` | Every result from a clean checkout to GDS, then the whole sign-off, the project's own checks and the hand-off view check, for release 1.0 and then for the ECO of release 1.1 |
-| `make views` | The hand-off views of release 1.0 and of release 1.1 (see [doc/integration.rst](doc/integration.rst)) |
+| `make signoff` | The lock comparison, then every result from a clean checkout to GDS, the whole sign-off, the project's own checks and the hand-off view check, for release 1.0, the ECO of release 1.1 and the 1250 MHz grade, with both releases' DEF hashes |
+| `make views` | The hand-off views of release 1.0, release 1.1 and the 1250 MHz grade (see [doc/integration.rst](doc/integration.rst)) |
 | `make check-views`, `make check-views-bad` | The hand-off views read as the top level reads them, and the same on broken views |
 | `make checks`, `make checks-bad` | The project's own checks, and each of them on a bad input |
 | `make equivalence-bad` | The equivalence job on a netlist with a planted fault, which it must refute |
@@ -250,7 +276,10 @@ step.
 | `make eco1-src`, `make eco1-synth` | Release 1.1: the patched copy of the RTL and testbench, and its synthesis |
 | `make eco1-layout`, `make eco1-picture` | Release 1.1: the ECO on release 1.0's final database through fill and the GDS merge, and its picture with the changed cells marked |
 | `make eco1-signoff` | Release 1.1: the whole sign-off of `signoff/fde_rx_eco1.toml`, the project's checks and the hand-off view check on the ECO layout (part of `make signoff`) |
-| `make check-release-def` | Release 1.0's final DEF against its hash from run `release-1.0` (part of `make signoff`) |
+| `make check-release-def`, `make check-eco1-def` | Release 1.0's and ECO 1's final DEFs against their hashes from runs `release-1.0` and `release-1.1` (part of `make signoff`) |
+| `make g1250-design`, `make g1250-gds` | The grade: its copy of the sources and design description, and its flow through the GDS merge in `build/g1250/` |
+| `make g1250-signoff` | The grade's whole sign-off with `signoff/fde_rx_1250.toml`, its checks (`g1250-checks`), views and their check, and the LEF against release 1.0's (part of `make signoff`) |
+| `make g1250-paths`, `make g1250-slvt-whatif`, `make g1250-pictures` | The grade's worst paths, the timing of the SLVT fallback, and its pictures |
 
 `.ci/run` calls `make ci`. Make `build/` a link to a scratch folder before
 the first run if you want the outputs elsewhere.
