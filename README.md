@@ -23,17 +23,19 @@ Release 1.0's figures come from run `release-1.0`: `make signoff` and
 `f830034` with an empty build. Release 1.1's come from run `release-1.1`:
 `make signoff` and `signoff run signoff/fde_rx_eco1.toml --release` from a
 clean checkout of commit `31346b1` with an empty build. The 1250 MHz
-grade's come from run `g1250-closure` (`signoff run signoff/fde_rx_1250.toml
---record` on commit `491fea3`, and the grade's checks on the same layout).
+grade's (release 1.2) come from run `release-1.2`: `make signoff` and
+`signoff run signoff/fde_rx_1250.toml --release` from a clean checkout of
+commit `155139d` with an empty build and the locked files beside it, which
+rebuilt the layout of run `g1250-closure` byte for byte.
 All are recorded in [runs/runs.rst](runs/runs.rst) and `runs/signoff.csv`.
 The last column names the part of the run that made a figure; for release
 1.1 the project's checks are the `eco1-` targets of the same names, and for
 the grade the `g1250-` targets.
 
-| Target | Limit | Release 1.0 | Release 1.1 | 1250 MHz grade | From |
+| Target | Limit | Release 1.0 | Release 1.1 | 1250 MHz grade, release 1.2 | From |
 |---|---|---|---|---|---|
 | Core clock | | 1.125 GHz | 1.125 GHz | 1.25 GHz | constraints |
-| Sign-off, both modes, SS, TT and FF | SIGNOFF PASS | SIGNOFF PASS, 30 checks, also with `--release` | SIGNOFF PASS, 29 checks, also with `--release` | SIGNOFF PASS, 30 checks | `signoff` |
+| Sign-off, both modes, SS, TT and FF | SIGNOFF PASS | SIGNOFF PASS, 30 checks, also with `--release` | SIGNOFF PASS, 29 checks, also with `--release` | SIGNOFF PASS, 31 checks, also with `--release` | `signoff` |
 | Planted faults of the design | every one caught | 5 of 5 | none listed (see Release 1.1) | 7 of 7 | `signoff`, faults |
 | Throughput | 2 symbols per core cycle | 2.0 in both clk_half phases | 2.0 in both clk_half phases | 2.0 in both clk_half phases | bench `test=workload`, `test=workload_p1` |
 | Phase loop, decision to corrected rotation | 9 core cycles | 7 | 7 | 7 | bench `test=latency` |
@@ -85,6 +87,22 @@ final layout of run `g1250-closure`.
 | Hold buffers, SLVT share | 8,755, 0% | 8,529, 0% |
 | Setup at SS, hold at FF | +12.9 ps, +13.3 ps | +23.2 ps, +12.4 ps |
 | Power on the workload (TT), static drop | 64.1 mW, 2.34% | 71.4 mW, 2.59% |
+
+Release 1.2 is commit `155139d`, the commit that run `release-1.2` was made
+on (there are no tags). On a clean checkout with an empty build and the
+locked files beside it:
+
+- `make signoff`: the lock comparison passed; release 1.0 and ECO 1 rebuilt
+  with their final DEFs hashing as in their release runs and both signed off
+  again; the grade rebuilt byte for byte as in run `g1250-closure`, SIGNOFF
+  PASS for `signoff/fde_rx_1250.toml` with 31 checks and its seven planted
+  faults caught, and the grade's floorplan, scan, four-state, clock, Vt,
+  hand-off view and LEF checks passed.
+- `signoff run signoff/fde_rx_1250.toml --release`: SIGNOFF PASS with nothing
+  open (`signoff/pending` is absent).
+- The grade's hand-off views (`make views`, in `build/g1250/fde_rx/views/`),
+  and what changes in them for the top level
+  ([doc/integration.rst](doc/integration.rst), section Speed grade 1250).
 
 The full before-and-after table, by mode and corner, is in the run records
 ([runs/runs.rst](runs/runs.rst), section g1250-closure). The review of the
@@ -249,8 +267,9 @@ freeze). Three clean rebuilds with `make signoff` reproduced every recorded
 figure (runs `clean-rebuild`, `closure-signoff` and `release-1.0`), and run
 `release-1.1` rebuilt release 1.0 and the ECO from a clean checkout with the
 same final layouts. Release 1.1 is the released design at 1.125 GHz, and the
-1250 MHz grade is signed off (run `g1250-closure`); releases 1.0 and 1.1 stay
-buildable as they were. What stays open is listed in the release sections
+1250 MHz grade is release 1.2, signed off in runs `g1250-closure` and
+`release-1.2`; releases 1.0 and 1.1 stay buildable as they were, and run
+`release-1.2` rebuilt both with the same final layouts. What stays open is listed in the release sections
 above, in the specification's verification section under Not covered, and
 in the run records under Not run.
 
