@@ -83,7 +83,7 @@ def main():
                         help="carrier offset of the run in Hz")
     parser.add_argument("--cfg-pl", type=lambda text: int(text, 0), default=gen_cases.CFG_PL,
                         help="loop configuration of the run")
-    parser.add_argument("--release", default="1.1", choices=("1.0", "1.1"),
+    parser.add_argument("--release", default="1.1", choices=gen_cases.RELEASES,
                         help="model behaviour of that release")
     args = parser.parse_args()
     gen_cases.set_release(args.release)

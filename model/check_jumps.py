@@ -71,7 +71,7 @@ def run(name, overrides):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--release", default="1.1", choices=("1.0", "1.1"),
+    parser.add_argument("--release", default="1.1", choices=gen_cases.RELEASES,
                         help="model behaviour of that release")
     args = parser.parse_args()
     gen_cases.set_release(args.release)

@@ -33,7 +33,7 @@ def main():
                                                      if "divider_phase" not in gen_cases.CASES[name]])
     parser.add_argument("--gated", action="store_true",
                         help="load pl_freq only at clk_half edges, which must fail")
-    parser.add_argument("--release", default="1.1", choices=("1.0", "1.1"),
+    parser.add_argument("--release", default="1.1", choices=gen_cases.RELEASES,
                         help="model behaviour of that release")
     args = parser.parse_args()
     gen_cases.set_release(args.release)

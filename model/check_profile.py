@@ -15,7 +15,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--late-load", action="store_true",
                         help="pulse prof_load after the first data block has started, which must fail")
-    parser.add_argument("--release", default="1.1", choices=("1.0", "1.1"),
+    parser.add_argument("--release", default="1.1", choices=gen_cases.RELEASES,
                         help="model behaviour of that release")
     args = parser.parse_args()
     gen_cases.set_release(args.release)

@@ -33,7 +33,7 @@ def main():
                         help="front-end scale to test; anything but 256 must fail")
     parser.add_argument("--first-line", type=int, default=fde_rx.FIRST_SOF_LINE,
                         help="line of the short case's first fbin_sof; an earlier one must fail")
-    parser.add_argument("--release", default="1.1", choices=("1.0", "1.1"),
+    parser.add_argument("--release", default="1.1", choices=gen_cases.RELEASES,
                         help="model behaviour of that release")
     args = parser.parse_args()
     gen_cases.set_release(args.release)

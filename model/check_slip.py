@@ -42,7 +42,7 @@ def main():
                         help="loop configuration of the runs")
     parser.add_argument("--cfg-wu", type=lambda text: int(text, 0), default=None,
                         help="weight unit configuration of the runs")
-    parser.add_argument("--release", default="1.1", choices=("1.0", "1.1"),
+    parser.add_argument("--release", default="1.1", choices=gen_cases.RELEASES,
                         help="model behaviour of that release")
     args = parser.parse_args()
     gen_cases.set_release(args.release)

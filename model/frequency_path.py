@@ -40,6 +40,11 @@ OUTLIER_ROUNDING = 2        # largest error of the coarse distance, added to the
 OUTLIER_COUNT = 12          # rejections that make a refresh count as rejecting
 OUTLIER_STREAK = 2          # rejecting refreshes of one pilot in a row that may be tested
 
+# re-acquisition of the estimates (release 1.3)
+REACQUIRE_SPREAD = 32       # bins of a check refresh outside its commonest quarter turn that re-acquire
+REACQUIRE_OUTLIERS = 8      # outliers of both check refreshes that re-acquire where the SNR allows
+REACQUIRE_SNR = 96          # latest frame SNR from which outliers are counted, as for the outlier test
+
 # blocks are counted modulo 16 on both sides of the transform engine
 BLOCK_COUNT = 16
 
@@ -127,6 +132,7 @@ class BinUpdate:
         # stored estimate, judged on coarse values by the L1 distance.
         self.quadrant = 0
         self.rejected = False
+        self.outlier = False
         if turn and not first:
             coarse = (hr >> QUADRANT_OBS_SHIFT, hi >> QUADRANT_OBS_SHIFT)
             old = (est_old[0] >> QUADRANT_EST_SHIFT, est_old[1] >> QUADRANT_EST_SHIFT)
@@ -135,6 +141,10 @@ class BinUpdate:
                 turned = quarter_turn(coarse, k)
                 distances.append(abs(turned[0] - old[0]) + abs(turned[1] - old[1]))
             self.quadrant = distances.index(min(distances))
+
+            # An observation beyond the half threshold counts as an outlier in a check refresh (release 1.3).
+            size = abs(old[0]) + abs(old[1])
+            self.outlier = distances[self.quadrant] > (size >> 1) + OUTLIER_ROUNDING
 
             # reject an observation that lies too far from the estimate after its turn
             if test_shift is not None:
@@ -196,6 +206,7 @@ class FrequencyPath:
     FREQ_SAMPLE_OFFSET = 1
     QUARTER_TURN = True
     OUTLIER_TEST = False    # True from release 1.1 (gen_cases.set_release)
+    REACQUIRE = False       # True from release 1.3 (gen_cases.set_release)
 
     def __init__(self, cfg_wu=CFG_WU_RESET):
         self.smooth = (cfg_wu >> CFG_SMOOTH_SHIFT) & 3
@@ -234,6 +245,15 @@ class FrequencyPath:
         self.rejections = []
         self.last_rejected = set()
 
+        # re-acquisition state: refreshes of each pilot since the core reset or the last re-acquisition,
+        # counted to 2, where 0 makes the next refresh a first refresh and 1 a check refresh
+        self.age = [0, 0]
+        self.reacquire_pending = False
+        self.reacquisitions = []
+        self.spreads = []
+        self.check_a = (0, 0, 0)
+        self.first_sample = None
+
     def phase_index(self):
         """Rounded 10-bit phase of the current block."""
         return unsigned((self.phase + (1 << 13)) >> 14, 10)
@@ -248,10 +268,28 @@ class FrequencyPath:
         # block position
         self.block_index = 0 if is_sof else min(self.block_index + 1, DATA)
 
+        # A first refresh of pilot B takes the loop's figures that the first refresh of pilot A took, so that
+        # the two agree whatever the loop does between them (release 1.3).
+        if self.REACQUIRE and self.block_index == PILOT_A and self.age[PILOT_A] == 0:
+            self.first_sample = (freq, ref, blocks)
+        elif self.REACQUIRE and self.block_index == PILOT_B and self.age[PILOT_B] == 0 and self.first_sample:
+            freq, ref, blocks = self.first_sample
+            self.first_sample = None
+
         # extrapolate the loop's phase at symbol 0 of its last block to this block
         self.block_count = (self.block_count + 1) % BLOCK_COUNT
         in_flight = (self.block_count - blocks) % BLOCK_COUNT
         self.phase = unsigned(ref + in_flight * (signed(freq, 24) << 9), 24)
+
+        # A re-acquisition takes effect at the first data block after the check refresh of pilot B. Both
+        # pilots of the next frame are first refreshes, and the equalizer returns to its state after a core
+        # reset, with zero bins and scale 0, until their bank is swapped in.
+        if self.block_index == DATA and self.reacquire_pending:
+            self.age = [0, 0]
+            self.reacquire_pending = False
+            self.pending = False
+            self.weights_valid = False
+            self.active_scale = 0
 
         # swap banks at the first data block after a complete refresh
         if self.block_index == DATA and self.pending:
@@ -301,9 +339,36 @@ class FrequencyPath:
             return 1
         return None
 
+    def check(self, pilot, turns, outliers):
+        """Test the first refreshes at the end of each check refresh, and decide at pilot B's.
+
+        The quarter turns of each pilot's bins must agree to within REACQUIRE_SPREAD bins, the commonest
+        turn of pilot B must be that of pilot A, and where the SNR of the check frame is at least
+        REACQUIRE_SNR, fewer than REACQUIRE_OUTLIERS observations of both may lie beyond the half
+        threshold.
+        """
+        spread = BINS // 2 - max(turns)
+        common = turns.index(max(turns))
+        if pilot == PILOT_A:
+            self.check_a = (common, spread, outliers)
+            return
+        common_a, spread_a, outliers_a = self.check_a
+        total = min(outliers_a + outliers, REACQUIRE_OUTLIERS)
+        figures = (self.refresh_count - 1, spread_a, spread, common_a, common, total, self.latest_snr)
+        self.spreads.append(figures)
+        if not self.REACQUIRE:
+            return
+        if (spread_a >= REACQUIRE_SPREAD or spread >= REACQUIRE_SPREAD or common != common_a
+                or (self.latest_snr >= REACQUIRE_SNR and total >= REACQUIRE_OUTLIERS)):
+            self.reacquire_pending = True
+            self.reacquisitions.append(figures)
+
     def refresh(self, bins, pilot, state):
         phase10 = self.phase_index()
-        first = not self.seen[pilot]
+        first = self.age[pilot] == 0
+        check = self.age[pilot] == 1
+        turns = [0, 0, 0, 0]
+        outliers = 0
         shadow = self.banks[self.active ^ 1]
         shift = self.test_shift(pilot, state)
         if pilot == PILOT_A:
@@ -322,11 +387,14 @@ class FrequencyPath:
                 self.snr_sum += update.snr_mean
                 self.latest_sum += 0 if first else update.snr
                 self.quarter_turns += int(update.quadrant != 0)
+                turns[update.quadrant] += 1
+                outliers += int(update.outlier)
                 if update.rejected:
                     self.last_rejected.add(k)
                 else:
                     self.last_updates[k] = update
         self.seen[pilot] = True
+        self.age[pilot] = min(self.age[pilot] + 1, 2)
 
         # count the refreshes in a row that rejected an observation
         rejected = len(self.last_rejected)
@@ -341,3 +409,7 @@ class FrequencyPath:
             self.shadow_scale = self.frame_snr
             self.pending = True
             self.refresh_count += 1
+
+        # The check refreshes, those of the frame after the first refreshes, test them.
+        if check:
+            self.check(pilot, turns, outliers)

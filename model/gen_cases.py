@@ -94,11 +94,16 @@ ECO_CASES = {
 ECO_FOLDER = "eco1"
 
 
+RELEASES = ("1.0", "1.1", "1.3")
+
+
 def set_release(version):
-    """Give the model the behaviour of release 1.0 or of release 1.1."""
-    if version not in ("1.0", "1.1"):
+    """Give the model the behaviour of release 1.0, 1.1 or 1.3."""
+    if version not in RELEASES:
         raise ValueError(f"no release {version}")
     FrequencyPath.OUTLIER_TEST = version != "1.0"
+    FrequencyPath.REACQUIRE = version == "1.3"
+    PhaseLoop.CLEAR_AFTER_SCALE_0 = version == "1.3"
     PhaseLoop.INTEGRATOR_LIMIT = None if version == "1.0" else KNOWN_ERROR_LIMIT
 
 

@@ -80,6 +80,8 @@ KNOWN_ERROR_LIMIT = 32
 class PhaseLoop:
     # None in release 1.0, KNOWN_ERROR_LIMIT from release 1.1 (gen_cases.set_release)
     INTEGRATOR_LIMIT = None
+    # From release 1.3 the first block after blocks of scale 0 clears the integrator (gen_cases.set_release)
+    CLEAR_AFTER_SCALE_0 = False
 
     L_PL = L_PL
     L_HDR = L_HDR
@@ -323,6 +325,12 @@ class PhaseLoop:
                 limit = self.INTEGRATOR_LIMIT
                 integrated = sum(max(-limit, min(limit, lane)) for lane in self.err)
             freq_acc_next = unsigned(self.freq_acc + ((integrated << 8) >> self.ki_eff), 32)
+
+        # Blocks of scale 0 were equalized with no weights, after a core reset or a re-acquisition of the
+        # estimates, and the loop coasted through them. The first block of the new weights drops the frequency
+        # learnt before them.
+        if self.CLEAR_AFTER_SCALE_0 and start and head_scale != 0 and self.blk_scale == 0:
+            freq_acc_next = 0
         pl_freq_next = signed(self.freq_acc >> 8, 24)
 
         # gain, first stage
