@@ -1104,6 +1104,192 @@ Both figures are estimates: 48.0 mW of the power is the macros', from their
 typical view and the scaled figures of the limits, and the activity comes
 from a simulation without cell delays, which leaves out glitch power.
 
+Release 1.3
+-----------
+
+Release 1.3 is a second functional ECO, made on the routed database of
+release 1.1 at 1.125 GHz. It removes the one open case of high severity of
+release 1.1 (design review, row E1): a carrier jump inside the pilots of
+frame 0, the first refresh after a core reset, used to leave both phases in
+the channel estimates until the next core reset, with about 1,340 symbol
+errors in every later frame at 256-QAM. Release 1.3 tests the first refresh
+in the next frame and, where it fails, refreshes both pilots anew. Releases
+1.0, 1.1 and 1.2 stay as released. The sign-off level is ``fde_rx_eco2``.
+
+Check refreshes
+~~~~~~~~~~~~~~~
+
+Each pilot keeps a count of its refreshes since the core reset or the last
+re-acquisition, up to 2. A refresh at count 0 is a first refresh, as the
+refresh of frame 0 always was, and a refresh at count 1 is a check refresh.
+Both pilots always have the same count, because they start together.
+
+A check refresh runs as every other refresh does, and it also measures how
+well the first refresh agrees with it:
+
+* the bins of each pilot whose quarter turn is not the commonest quarter
+  turn of that pilot (the spread, 0 to 255 per pilot, taken as 256 minus
+  the largest of the four turn counts, the lowest turn on a tie),
+* the commonest quarter turn of each pilot,
+* the observations of both pilots that lie beyond the half threshold of the
+  outlier test, ``D > (A >> 1) + 2`` with ``D`` and ``A`` as in section
+  Release 1.1, Threshold, counted up to 8 whether or not the outlier test is
+  on.
+
+At the end of pilot B's check refresh the unit re-acquires when any of the
+following holds:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Condition
+     - What it finds
+   * - Spread of pilot A or of pilot B of 32 or more
+     - A jump inside one pilot, which turned part of its bins
+   * - Commonest turns of the two pilots differ
+     - A jump between the two first refreshes, or at either end of a pilot
+   * - 8 outliers or more, with the latest SNR ``S`` of the check frame at 96
+       or more
+     - A jump near either end of a pilot, which leaves few turned bins but
+       20 to 60 mixed ones
+
+``S`` here is the latest SNR that the check refresh itself gives at the end
+of pilot B. Below 96 the noise alone puts observations beyond the half
+threshold, so the outliers are not counted there, as the outlier test is
+off there too.
+
+Re-acquisition
+~~~~~~~~~~~~~~
+
+A re-acquisition takes effect at the first data block after pilot B's check
+refresh, at the bank swap that the check refresh would have made:
+
+* The swap is not made. The equalizer returns to its state after a core
+  reset: every ``eqbin`` beat is zero and every descriptor carries scale 0
+  until the next swap, so the demapper sends zero LLRs for these blocks.
+* Both pilot counts return to 0, so both pilots of the next frame are first
+  refreshes. Their bank is swapped in at that frame's first data block.
+* The first refresh of pilot B takes the loop figures (``pl_freq``,
+  ``pl_ref``, ``pl_blocks``) that the first refresh of pilot A took, and
+  extrapolates them by one more block. Without this, the loop, which still
+  works through the blocks of the failed frame, moved the phase reference
+  by up to 28 degrees between the two first refreshes. The rule holds for
+  every first refresh, and after a core reset the loop stands still through
+  frame 0's pilots, so it changes nothing there.
+* The phase loop clears its frequency integrator at the start of the first
+  block whose scale is not 0 after a block of scale 0, which is the first
+  block of the new weights. The integrator wound up on the blocks of the
+  failed frames (up to 198 LSB at 5 kHz, whose offset is 37 LSB). After a
+  core reset the integrator is still 0 there, so this changes nothing
+  either.
+
+The header of the frame of the new first refreshes meets the zero weights,
+as frame 0's header does after a core reset, so that frame's data blocks
+are demapped with the last profile that a good header loaded. A check
+refresh that finds nothing changes nothing, and every case of releases 1.0
+and 1.1 gives the same port streams in release 1.3, word for word.
+
+Recovery
+~~~~~~~~
+
+With a jump inside frame 0's pilots, frame 1 is sent as zero LLRs, frame 2
+is equalized with the new weights and the profile of the last good header,
+and the block is free of symbol errors from frame 5 on at the latest
+(typically from frame 3). With a jump inside frame 1's pilots, which is
+the check refresh itself, frame 1 is sent as zero LLRs and the block is
+free of symbol errors from frame 2 on. ``model/check_reacquire.py`` judges
+both bounds and the absence of re-acquisitions without a jump:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1
+     - Release 1.3
+   * - Jumps in frame 0 free of symbol errors from frame 5, 24 places (pilot
+       A and B at symbols 0 to 511), quarter and half turns, three seeds,
+       256-QAM at 44 dB and 64-QAM at 38 dB
+     - 24 of 288
+     - 288 of 288
+   * - Last frame with symbol errors after a jump in frame 0, 256-QAM and
+       64-QAM
+     - frame 7, the last of the run
+     - frame 4 and frame 3
+   * - Jumps in pilot B of frame 1 free of symbol errors from frame 2, three
+       places, both turns, three seeds, both constellations
+     - 19 of 36
+     - 36 of 36
+   * - Re-acquisitions in 50 runs without a jump in frames 0 and 1 (release
+       1.1's false-alarm table, QPSK at 10 dB and 20 kHz, 64-QAM through
+       both fading channels, every top-level case)
+     -
+     - 0
+   * - Jumps inside a pilot of a later frame recovered within their frame,
+       ``check_slip.py --variants``, 256-QAM at 44 dB and 64-QAM at 38 dB
+     - 60 and 60 of 60
+     - 60 and 60 of 60
+   * - Quarter turn at symbol 200 of pilot B of frame 0 (``slip`` frames at
+       256-QAM, seed 22), symbol errors in frames 1 to 5
+     - 1,337, 1,334, 1,340, 1,341, 1,341
+     - 1,336 (zero LLRs), 1,322, 0, 0, 0
+
+The figures come from ``model/check_reacquire.py``, ``model/check_slip.py
+--variants --release 1.3`` with and without ``--qam256`` and
+``model/check_jumps.py --release 1.3``.
+
+Hazards
+~~~~~~~
+
+The hazard table of release 1.1 was run again with the model of release
+1.3 (``model/check_jumps.py --release 1.3``). Every row gives the same
+figures as in release 1.1, except the two jumps in frames 0 and 1 that the
+table lists as not covered:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Hazard
+     - Outcome in release 1.3
+   * - Quarter turn in pilot B of frame 0 (design review, row E1)
+     - Re-acquired in frame 2, no symbol error from frame 3 in the table's
+       case. Covered
+   * - Quarter turn in pilot B of frame 1 (6 errors in frame 2 in release
+       1.1)
+     - Re-acquired in frame 2, frame 1 sent as zero LLRs, no symbol error
+       from frame 2. Covered
+   * - ``S`` below 96 at 20 kHz, seed 31 (row E2), phase steps of 16 and 17
+       degrees (row E3), other loop and smoothing settings (row E4), the
+       integrator's pull-in at a low SNR (row E7), a gain step of +2 dB
+       (row E8), jumps in one pilot of consecutive frames
+     - As in release 1.1: the check runs in frame 1 only, and these cases
+       have no jump there
+   * - QPSK at 12 dB through one echo at -1 dB, without a jump, where
+       release 1.1 already leaves 300 to 1,000 symbol errors in every frame
+     - The spread of a check refresh reaches 35 to 38, so two of three seeds
+       re-acquire two and three times. Not covered
+   * - A jump inside a check refresh
+     - That frame is sent as zero LLRs where release 1.1 left 16 to 25
+       symbol errors in it, because the check cannot tell a bad first
+       refresh from a jump in its own frame
+
+Cost
+~~~~
+
+The change needs no port, macro, pin or clock. It adds to ``fde_wu`` the
+pilot counts in place of the two flags that marked a first refresh, the check
+flag through the pair queue and the first stages, four turn counters and an
+outlier counter, the decision, and the flag that holds the loop figures. Each
+``wu_bin`` gives its quarter turn and outlier flag one stage later. ``fde_eq``
+keeps the decision beside its swap flag, and the loop filter gains a clear.
+That is about 70 registers and an estimated 400 to 800 cells, about 1% of
+release 1.1's 59,789 synthesized cells. The fixed latencies, the throughput
+and every pipeline are unchanged.
+
+Like ECO 1, it is made on the routed database as a patch that make applies
+to a copy of the RTL after ECO 1's patch: new cells are placed beside the
+logic that they join, new registers join the existing clock leaves and scan
+chains, and no macro, pin or release cell moves.
+
 .. include:: units/model_and_cases.rst
 
 .. include:: units/verification.rst
