@@ -268,13 +268,13 @@ class FrequencyPath:
         # block position
         self.block_index = 0 if is_sof else min(self.block_index + 1, DATA)
 
-        # A first refresh of pilot B takes the loop's figures that the first refresh of pilot A took, so that
-        # the two agree whatever the loop does between them (release 1.3).
-        if self.REACQUIRE and self.block_index == PILOT_A and self.age[PILOT_A] == 0:
-            self.first_sample = (freq, ref, blocks)
-        elif self.REACQUIRE and self.block_index == PILOT_B and self.age[PILOT_B] == 0 and self.first_sample:
-            freq, ref, blocks = self.first_sample
-            self.first_sample = None
+        # The block after a first refresh of pilot A takes the loop's figures that it took, so that the first
+        # refreshes of both pilots agree whatever the loop does between them (release 1.3).
+        if self.REACQUIRE:
+            if self.first_sample is not None:
+                freq, ref, blocks = self.first_sample
+            first_a = self.block_index == PILOT_A and self.age[PILOT_A] == 0
+            self.first_sample = (freq, ref, blocks) if first_a else None
 
         # extrapolate the loop's phase at symbol 0 of its last block to this block
         self.block_count = (self.block_count + 1) % BLOCK_COUNT
