@@ -14,7 +14,7 @@ try:
     from model.fde_rx import FdeRx, FIRST_SOF_LINE
     from model.header_profile import HeaderProfile, RESET_PROFILE_TABLE, encode_header
     from model.phase_loop import PhaseLoop, KNOWN_ERROR_LIMIT
-    from model.frequency_path import FrequencyPath
+    from model.frequency_path import FrequencyPath, OUTLIER_COUNT, OUTLIER_STREAK
 except ImportError:
     import frames
     import channel
@@ -22,7 +22,7 @@ except ImportError:
     from fde_rx import FdeRx, FIRST_SOF_LINE
     from header_profile import HeaderProfile, RESET_PROFILE_TABLE, encode_header
     from phase_loop import PhaseLoop, KNOWN_ERROR_LIMIT
-    from frequency_path import FrequencyPath
+    from frequency_path import FrequencyPath, OUTLIER_COUNT, OUTLIER_STREAK
 
 ROOT = pathlib.Path(__file__).resolve().parent.parent
 BEATS = 256
@@ -93,6 +93,28 @@ ECO_CASES = {
 }
 ECO_FOLDER = "eco1"
 
+# Cases of release 1.3. A case names the re-acquisitions that the model must make and the first frame from which
+# it must be free of symbol errors. first_pilot_b is the failing case of release 1.1 with the figures of the
+# specification's row for seed 22, and first_pilot_b_p1 must give its streams word for word.
+ECO2_CASES = {
+    "first_pilot_b": dict(JUMP_FRAMES, seed=22, slip=(0, 1, 200, np.pi / 2), reacquisitions=1, clean_from=3),
+    "first_pilot_b_p1": dict(JUMP_FRAMES, seed=22, slip=(0, 1, 200, np.pi / 2), reacquisitions=1, clean_from=3,
+                             divider_phase=1, same_as="first_pilot_b"),
+    "first_pilot_a": dict(JUMP_FRAMES, seed=22, slip=(0, 0, 200, np.pi), reacquisitions=1, clean_from=4),
+    "check_pilot_b": dict(JUMP_FRAMES, seed=22, modulations=[QPSK] + [QAM256] * 3, slip=(1, 1, 200, np.pi / 2),
+                          reacquisitions=1, clean_from=2),
+}
+
+# Half turns in pilot A of three pilot blocks in a row at 64-QAM and 28 dB, where the latest SNR lies between 96
+# and 127 after the first. Frame 3 is cut after its pilot A, so the pilot A of frame 4 follows it directly and
+# takes the count from before it, 1, and is tested although the count has reached 2. It rejects 12 or more at the
+# half threshold, so the count is held at 2, and the pilot A of frame 5 is not tested. The errors after the
+# jumps are those of three jumps in a row, which the test does not cover.
+ECO2_CASES["pilot_a_cut"] = dict(JUMP_FRAMES, seed=22, modulations=[QPSK] + [QAM64] * 5, snr_db=28.0,
+                                 cut_frames={3: 1}, slips=[(2, 0, 200, np.pi), (3, 0, 200, np.pi), (4, 0, 200, np.pi)],
+                                 half_rejections=True, held_count=True, not_covered=True)
+ECO2_FOLDER = "eco2"
+
 
 RELEASES = ("1.0", "1.1", "1.3")
 
@@ -138,6 +160,10 @@ class Scenario:
             frame.header_good = params.get("bad_header") != number
             self.frames.append(frame)
             previous = data_modulation
+
+        # cut frames short after their first blocks, where a case asks for it
+        for number, kept in params.get("cut_frames", {}).items():
+            self.frames[number].blocks = self.frames[number].blocks[:kept]
 
         # place blocks on the fbin schedule, the first one after the window that follows a core reset
         self.round_trip = params["round_trip"]
@@ -199,7 +225,10 @@ def receiver(round_trip, **model_options):
 
 
 def case_params(name):
-    return CASES[name] if name in CASES else ECO_CASES[name]
+    for table in (CASES, ECO_CASES, ECO2_CASES):
+        if name in table:
+            return table[name]
+    raise KeyError(f"no case named {name}")
 
 
 def simulate(name, overrides=None, **model_options):
@@ -318,15 +347,75 @@ def same_files(folder, reference):
             or (reference / path.name).read_bytes() != path.read_bytes()]
 
 
+def case_folder(out, name):
+    """Folder of a case as the bench of release 1.3 finds it: its own release's, else the one before."""
+    for folder in (out / ECO2_FOLDER / name, out / ECO_FOLDER / name, out / name):
+        if (folder / "params.hex").is_file():
+            return folder
+    return out / name
+
+
+def held_counts(rx):
+    """Tested refreshes that rejected OUTLIER_COUNT or more while their pilot's count stood at OUTLIER_STREAK."""
+    streak = [0, 0]
+    held = []
+    for refresh, pilot, shift, rejected in rx.fp.rejections:
+        if shift is not None and rejected >= OUTLIER_COUNT and streak[pilot] == OUTLIER_STREAK:
+            held.append((refresh, "AB"[pilot], rejected))
+        streak[pilot] = min(streak[pilot] + 1, OUTLIER_STREAK) if rejected >= OUTLIER_COUNT else 0
+    return held
+
+
+def check_release_13(name, rx, folder, out):
+    """Judge a case of release 1.3 by the figures that its table asks for; True where it fails."""
+    params = case_params(name)
+    failed = False
+
+    # count re-acquisitions, none in a case of an earlier release
+    wanted = params.get("reacquisitions", 0)
+    made = rx.fp.reacquisitions
+    print(f"gen_cases: {name}: {len(made)} re-acquisitions, {wanted} expected, check figures {rx.fp.spreads}")
+    if len(made) != wanted:
+        print(f"gen_cases: {name}: FAIL, {len(made)} re-acquisitions where the case needs {wanted}")
+        failed = True
+
+    # find the branches of the outlier test that the case is there to reach
+    if params.get("half_rejections"):
+        half = [(refresh, "AB"[pilot], count) for refresh, pilot, shift, count in rx.fp.rejections
+                if shift == 1 and count >= OUTLIER_COUNT]
+        print(f"gen_cases: {name}: refreshes rejecting {OUTLIER_COUNT} or more at the half threshold: {half or 'none'}")
+        if not half:
+            print(f"gen_cases: {name}: FAIL, no refresh rejects {OUTLIER_COUNT} observations at the half threshold")
+            failed = True
+    if params.get("held_count"):
+        held = held_counts(rx)
+        print(f"gen_cases: {name}: tested refreshes with the count at {OUTLIER_STREAK}: {held or 'none'}")
+        if not held:
+            print(f"gen_cases: {name}: FAIL, no tested refresh finds its count at {OUTLIER_STREAK}")
+            failed = True
+
+    # compare a case in the other clk_half phase with its twin
+    if "same_as" in params:
+        changed = [file for file in same_files(folder, out / ECO2_FOLDER / params["same_as"]) if file != "params.hex"]
+        if changed:
+            print(f"gen_cases: {name}: FAIL, {', '.join(changed)} differ from {params['same_as']}")
+            failed = True
+        else:
+            print(f"gen_cases: {name}: same streams as {params['same_as']}")
+    return failed
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("cases", nargs="*")
-    parser.add_argument("--release", default="1.1", choices=("1.0", "1.1"),
-                        help="model behaviour; 1.1 writes only cases whose streams differ from 1.0")
+    parser.add_argument("--release", default="1.1", choices=RELEASES,
+                        help="model behaviour; 1.1 and 1.3 write only cases whose streams differ from the "
+                             "release before")
     parser.add_argument("--out", default=str(ROOT / "tests" / "cases"))
     args = parser.parse_args()
     set_release(args.release)
-    names = args.cases or list(CASES) + (list(ECO_CASES) if args.release == "1.1" else [])
+    names = args.cases or list(CASES) + {"1.0": [], "1.1": list(ECO_CASES),
+                                         "1.3": list(ECO_CASES) + list(ECO2_CASES)}[args.release]
     out = pathlib.Path(args.out)
 
     failed = False
@@ -347,6 +436,22 @@ def main():
                     print(f"gen_cases: {name}: same streams as release 1.0, kept in {out / name}")
                     continue
                 print(f"gen_cases: {name}: {', '.join(changed)} differ from release 1.0")
+
+        # Release 1.3 must give every earlier case's streams word for word.
+        if args.release == "1.3":
+            folder = out / ECO2_FOLDER / name
+            if name not in ECO2_CASES:
+                reference = case_folder(out, name)
+                with tempfile.TemporaryDirectory() as scratch:
+                    write_case(scenario, result, pathlib.Path(scratch), rx.divider_phase)
+                    changed = same_files(pathlib.Path(scratch), reference)
+                if not changed:
+                    print(f"gen_cases: {name}: same streams as release 1.1, kept in {reference}")
+                    failed |= check_release_13(name, rx, reference, out)
+                    continue
+                print(f"gen_cases: {name}: FAIL, {', '.join(changed)} differ from release 1.1 in {reference}")
+                failed = True
+
         params = write_case(scenario, result, folder, rx.divider_phase)
         rows, symbol_errors, mer = summary(scenario, result)
         print(f"gen_cases: {name}: {params[0]} cycles, R {params[1]}, {params[2]} eqbin, "
@@ -354,8 +459,13 @@ def main():
               f"divider phase {params[8]}, "
               f"{time.time() - began:.1f} s", flush=True)
         allowed = set(range(len(scenario.frames))) if case_params(name).get("not_covered") else jump_frames(name)
+        if "clean_from" in case_params(name):
+            allowed = set(range(case_params(name)["clean_from"]))
         for number, frame in enumerate(scenario.frames):
             if number == 0:
+                continue
+            if number not in mer:
+                print(f"gen_cases: {name}: frame {number} cut after {len(frame.blocks)} blocks", flush=True)
                 continue
             errors = symbol_errors.get(number, 0)
             print(f"gen_cases: {name}: frame {number} "
@@ -366,8 +476,10 @@ def main():
                 failed = True
         rejected = [(number, "AB"[pilot], count) for number, pilot, _, count in rx.fp.rejections if count]
         print(f"gen_cases: {name}: rejected observations (frame, pilot, count): {rejected or 'none'}")
+        if args.release == "1.3":
+            failed |= check_release_13(name, rx, folder, out)
     if failed:
-        print("gen_cases: FAIL, symbol errors outside the frame of a jump")
+        print("gen_cases: FAIL, symbol errors outside the frame of a jump, or a case of release 1.3 off its figures")
         return 1
     return 0
 
