@@ -460,4 +460,5 @@ clean:
 include eco/eco1_layout.mk
 include eco/eco1.mk
 include eco/eco1_checks.mk
+include eco/eco2.mk
 include g1250/g1250.mk
