@@ -461,4 +461,5 @@ include eco/eco1_layout.mk
 include eco/eco1.mk
 include eco/eco1_checks.mk
 include eco/eco2.mk
+include eco/eco2_layout.mk
 include g1250/g1250.mk
