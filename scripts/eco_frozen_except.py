@@ -8,9 +8,9 @@ import sys
 
 GROUPS = (
     ("register", "New registers, which join the clock tree as sinks of existing leaf nets"),
-    ("removed", "Release cells that the ECO removes: the logic that the patched netlist no longer has, "
+    ("removed", "{start} cells that the ECO removes: the logic that the patched netlist no longer has, "
                 "with its repair buffers"),
-    ("moved", "Release cells that the ECO moved"),
+    ("moved", "{start} cells that the ECO moved"),
 )
 # New gates keep no place of the release, and a resized cell keeps its place, so neither needs an exception.
 LISTED_ONLY = ("added", "resized")
@@ -20,6 +20,8 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--cells", required=True, help="the ECO stage's cell report (kind, name)")
     parser.add_argument("--config", required=True, help="sign-off configuration whose [frozen] except to write")
+    parser.add_argument("--start", default="Release",
+                        help="the layout that the ECO edits, as the comments name its cells")
     parser.add_argument("--check", action="store_true", help="only report whether the list is up to date")
     args = parser.parse_args()
 
@@ -36,7 +38,7 @@ def main():
     # write the list with a comment above each group
     lines = ["except = ["]
     for kind, comment in GROUPS:
-        lines.append(f"  # {comment}")
+        lines.append("  # " + comment.format(start=args.start))
         quoted = [json.dumps(name) for name in sorted(names[kind])]
         for start in range(0, len(quoted), 4):
             lines.append("  " + ", ".join(quoted[start:start + 4]) + ",")
