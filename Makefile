@@ -226,7 +226,8 @@ $(VIEWS)/$(DESIGN)_FF.lib: $(VIEW_INPUTS)
 $(VIEWS)/$(DESIGN)_%.sdc: $(VIEW_INPUTS)
 	$(call view_session,$*,VIEW_CORNER=SS VIEW_MODE=$* VIEW_SDC=$(MODE_SDC_$*) VIEW_LIBS="$(LIB_FILES)")
 
-views: $(VIEWS)/$(DESIGN)_SS.lib $(VIEWS)/$(DESIGN)_FF.lib $(VIEWS)/$(DESIGN)_func.sdc $(VIEWS)/$(DESIGN)_shift.sdc eco1-views g1250-views
+views: $(VIEWS)/$(DESIGN)_SS.lib $(VIEWS)/$(DESIGN)_FF.lib $(VIEWS)/$(DESIGN)_func.sdc $(VIEWS)/$(DESIGN)_shift.sdc eco1-views eco2-views \
+  g1250-views
 	@ls -l $(VIEWS)
 
 # Hand-off view check
@@ -305,7 +306,7 @@ paths:
 	@cat $(PATHS)/func_SS.txt $(PATHS)/func_FF.txt $(PATHS)/shift_FF.txt
 
 # Sign-off of the final layouts
-# Release 1.0, ECO 1 and the 1250 MHz grade are signed off one after the other. The project's checks and the
+# Release 1.0, ECO 1, ECO 2 and the 1250 MHz grade are signed off one after the other. The project's checks and the
 # hand-off view check run on each final database even when the sign-off command fails, and any failure fails the
 # target. The lock comparison runs first, so that the run shows whether the locked files were beside the checkout.
 FINAL_CHECKS = CTS_DEF=$(FINAL)/$(DESIGN).def CTS_NETLIST=$(FINAL)/$(DESIGN).v \
@@ -319,6 +320,7 @@ signoff: $(FINAL)/$(DESIGN).gds
 	$(MAKE) --no-print-directory check-release-def || status=1; \
 	$(MAKE) --no-print-directory eco1-signoff || status=1; \
 	$(MAKE) --no-print-directory check-eco1-def || status=1; \
+	$(MAKE) --no-print-directory eco2-signoff || status=1; \
 	$(MAKE) --no-print-directory g1250-signoff || status=1; \
 	exit $$status
 
@@ -447,7 +449,7 @@ signoff-function:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants
 
 # Continuous integration
-ci: signoff-function ci-flow eco1-ci g1250-ci
+ci: signoff-function ci-flow eco1-ci eco2-ci g1250-ci
 ci-flow: place check check-bad flow-bad equivalence early
 
 # Tool versions
@@ -462,4 +464,5 @@ include eco/eco1.mk
 include eco/eco1_checks.mk
 include eco/eco2.mk
 include eco/eco2_layout.mk
+include eco/eco2_checks.mk
 include g1250/g1250.mk
