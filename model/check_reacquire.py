@@ -28,9 +28,14 @@ SEEDS = (15, 21, 22)
 # Jumps in pilot B of frame 1, in the check refresh itself
 CHECK_PLACES = [(1, symbol) for symbol in (100, 200, 300)]
 
-# First frame that must be free of symbol errors after a jump in frame 0 or in frame 1
+# Jumps within 12 symbols of either end of frame 0's pilots, reported and not judged
+EDGE_PLACES = [(0, symbol) for symbol in range(1, 13)] + [(1, symbol) for symbol in range(500, 511)]
+EDGE_TURNS = (("quarter", QUARTER), ("half", HALF), ("minus quarter", -QUARTER))
+
+# First frame that must be free of symbol errors after a jump in frame 0 or in frame 1. The frame after a
+# re-acquisition is demapped with the profile of the last good header, so a profile change there costs a frame.
 BOUND_FRAME_0 = 5
-BOUND_FRAME_1 = 2
+BOUND_FRAME_1 = 3
 
 # Runs without a jump in frames 0 and 1, none of which may re-acquire: release 1.1's false-alarm table, QPSK at
 # 10 dB and 20 kHz, 64-QAM through the fading channels, and every top-level case
@@ -38,6 +43,13 @@ FALSE_ALARM_SNR_DB = (12.0, 18.0, 24.0, 30.0)
 FALSE_ALARM_OFFSETS_HZ = (10e3, 15e3, 20e3)
 FALSE_ALARM_SEEDS = (13, 31, 32)
 FALSE_ALARM_CHANNELS = (("one echo at -1 dB", (1, -1.0)), ("three echoes at -6 dB", (3, -6.0)))
+
+# Flat QPSK far below its operating point, and a sweep through a fading channel over the SNRs where the
+# latest SNR of the check frame lies near the limits of the outlier counts
+LOW_SNR_DB = (3.0, 5.0, 7.0, 9.0)
+SWEEP = (("QPSK", gen_cases.QPSK, (18.0, 20.0, 22.0, 24.0, 26.0)),
+         ("16-QAM", gen_cases.QAM16, (18.0, 20.0, 22.0, 24.0, 26.0)),
+         ("64-QAM", gen_cases.QAM64, (22.0, 24.0, 26.0, 28.0)))
 
 # Runs without a jump that are reported and not judged: QPSK at 12 dB through the fading channels, where
 # release 1.1 already leaves hundreds of symbol errors in every frame
@@ -68,6 +80,26 @@ def jump_jobs(release):
                     title = f"{name}, seed {seed}, {turn} turn at symbol {symbol} of pilot {'AB'[pilot]} of frame 1"
                     jobs.append((title, "pilot_b_jump", dict(frames, seed=seed, slip=(1, pilot, symbol, radians)),
                                  release))
+
+    # the profile changes in every frame of the workload case
+    for frame in (0, 1):
+        for turn, radians in TURNS:
+            for pilot, symbol in ((0, 200), (1, 200)):
+                title = (f"workload, {turn} turn at symbol {symbol} of pilot {'AB'[pilot]} of frame {frame}")
+                jobs.append((title, "workload", dict(slip=(frame, pilot, symbol, radians)), release))
+    return jobs
+
+
+def edge_jobs(release):
+    jobs = []
+    for name, modulation, snr_db in CONSTELLATIONS + (("QPSK at 18 dB", gen_cases.QPSK, 18.0),):
+        frames = dict(modulations=[gen_cases.QPSK] + [modulation] * (FRAME_COUNT - 1), snr_db=snr_db)
+        for seed in SEEDS:
+            for turn, radians in EDGE_TURNS:
+                for pilot, symbol in EDGE_PLACES:
+                    title = f"{name}, seed {seed}, {turn} turn at symbol {symbol} of pilot {'AB'[pilot]} of frame 0"
+                    jobs.append((title, "pilot_b_jump", dict(frames, seed=seed, slip=(0, pilot, symbol, radians)),
+                                 release))
     return jobs
 
 
@@ -82,6 +114,14 @@ def quiet_jobs(release):
                          dict(seed=seed, cfo_hz=offset), release))
         jobs.append((f"QPSK at 10 dB and 20 kHz, seed {seed}", "qam256_cfo",
                      dict(seed=seed, modulations=[0] * 6, snr_db=10.0), release))
+        for snr_db in LOW_SNR_DB:
+            jobs.append((f"QPSK at {snr_db:.0f} dB, seed {seed}", "slip",
+                         dict(seed=seed, modulations=[0] * 4, snr_db=snr_db, slip=(2, 1, 0, 0.0)), release))
+        for name, modulation, snrs in SWEEP:
+            for snr_db in snrs:
+                jobs.append((f"{name} at {snr_db:.1f} dB through three echoes at -6 dB, seed {seed}", "slip",
+                             dict(seed=seed, modulations=[0] + [modulation] * 3, snr_db=snr_db, echoes=(3, -6.0),
+                                  slip=(2, 1, 0, 0.0)), release))
         for title, echoes in FALSE_ALARM_CHANNELS:
             jobs.append((f"256-QAM, {title}, seed {seed}", "pilot_b_jump",
                          dict(seed=seed, echoes=echoes, slip=(3, 1, 0, 0.0)), release))
@@ -124,10 +164,12 @@ def main():
     with multiprocessing.Pool(args.jobs) as pool:
         # jumps in the first refresh and in the check refresh
         worst = {}
+        edge_late = {}
+        edge_runs = {}
         misses = 0
         runs = 0
         for title, errors, reacquisitions, _ in pool.imap(simulate, jump_jobs(args.release)):
-            frame = 0 if "of frame 0" in title else 1
+            frame = 0 if title.endswith("of frame 0") else 1
             bound = BOUND_FRAME_0 if frame == 0 else BOUND_FRAME_1
             last = last_error_frame(errors)
             late = last >= bound
@@ -137,9 +179,21 @@ def main():
                   f"{len(reacquisitions)} re-acquisitions{', LATE' if late else ''}", flush=True)
             misses += late
             runs += 1
-        for (name, frame), last in sorted(worst.items()):
-            print(f"check_reacquire: {name}, jumps in frame {frame}: last frame with symbol errors {last}, "
-                  f"bound frame {BOUND_FRAME_0 if frame == 0 else BOUND_FRAME_1} on")
+        for title, errors, reacquisitions, checks in pool.imap(simulate, edge_jobs(args.release)):
+            last = last_error_frame(errors)
+            key = (title.split(",")[0], "edge")
+            worst[key] = max(worst.get(key, -1), last)
+            edge_late[title.split(",")[0]] = edge_late.get(title.split(",")[0], 0) + (last >= BOUND_FRAME_0)
+            edge_runs[title.split(",")[0]] = edge_runs.get(title.split(",")[0], 0) + 1
+            print(f"check_reacquire: {title} (near an end, reported only): symbol errors by frame {errors}, "
+                  f"{len(reacquisitions)} re-acquisitions{', late' if last >= BOUND_FRAME_0 else ''}", flush=True)
+        for name in sorted(edge_runs):
+            print(f"check_reacquire: {name}, jumps near the ends of frame 0's pilots (reported only): "
+                  f"{edge_runs[name] - edge_late[name]} of {edge_runs[name]} free of symbol errors from frame "
+                  f"{BOUND_FRAME_0} on")
+        for (name, frame), last in sorted(worst.items(), key=str):
+            where = "near the ends of frame 0's pilots" if frame == "edge" else f"in frame {frame}"
+            print(f"check_reacquire: {name}, jumps {where}: last frame with symbol errors {last}")
         print(f"check_reacquire: {runs - misses} of {runs} jumps free of symbol errors from their bound on")
         failed |= misses != 0
 

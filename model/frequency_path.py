@@ -42,8 +42,13 @@ OUTLIER_STREAK = 2          # rejecting refreshes of one pilot in a row that may
 
 # re-acquisition of the estimates (release 1.3)
 REACQUIRE_SPREAD = 32       # bins of a check refresh outside its commonest quarter turn that re-acquire
-REACQUIRE_OUTLIERS = 8      # outliers of both check refreshes that re-acquire where the SNR allows
-REACQUIRE_SNR = 96          # latest frame SNR from which outliers are counted, as for the outlier test
+REACQUIRE_SPREAD_SNR = 64   # latest SNR of the check frame from which the spread counts
+REACQUIRE_SPREAD_TIGHT = 12 # spread that re-acquires from REACQUIRE_TIGHT_SNR
+REACQUIRE_TIGHT_SNR = 96
+REACQUIRE_HALF = 12         # observations of both check refreshes beyond the half threshold that re-acquire
+REACQUIRE_HALF_SNR = 112    # latest SNR from which they count
+REACQUIRE_QUARTER = 24      # observations of both check refreshes beyond the quarter threshold that re-acquire
+REACQUIRE_QUARTER_SNR = 116 # latest SNR from which they count
 
 # blocks are counted modulo 16 on both sides of the transform engine
 BLOCK_COUNT = 16
@@ -133,6 +138,7 @@ class BinUpdate:
         self.quadrant = 0
         self.rejected = False
         self.outlier = False
+        self.outlier_quarter = False
         if turn and not first:
             coarse = (hr >> QUADRANT_OBS_SHIFT, hi >> QUADRANT_OBS_SHIFT)
             old = (est_old[0] >> QUADRANT_EST_SHIFT, est_old[1] >> QUADRANT_EST_SHIFT)
@@ -145,6 +151,7 @@ class BinUpdate:
             # An observation beyond the half threshold counts as an outlier in a check refresh (release 1.3).
             size = abs(old[0]) + abs(old[1])
             self.outlier = distances[self.quadrant] > (size >> 1) + OUTLIER_ROUNDING
+            self.outlier_quarter = distances[self.quadrant] > (size >> 2) + OUTLIER_ROUNDING
 
             # reject an observation that lies too far from the estimate after its turn
             if test_shift is not None:
@@ -339,27 +346,33 @@ class FrequencyPath:
             return 1
         return None
 
-    def check(self, pilot, turns, outliers):
+    def check(self, pilot, turns, outliers, quarter=0):
         """Test the first refreshes at the end of each check refresh, and decide at pilot B's.
 
-        The quarter turns of each pilot's bins must agree to within REACQUIRE_SPREAD bins, the commonest
-        turn of pilot B must be that of pilot A, and where the SNR of the check frame is at least
-        REACQUIRE_SNR, fewer than REACQUIRE_OUTLIERS observations of both may lie beyond the half
-        threshold.
+        The commonest turn of pilot B must be that of pilot A. Where the latest SNR of the check frame
+        allows, the quarter turns of each pilot's bins must agree to within REACQUIRE_SPREAD bins (within
+        REACQUIRE_SPREAD_TIGHT bins from REACQUIRE_TIGHT_SNR), and fewer
+        than REACQUIRE_HALF and REACQUIRE_QUARTER observations of both may lie beyond the half and the
+        quarter threshold.
         """
         spread = BINS // 2 - max(turns)
         common = turns.index(max(turns))
         if pilot == PILOT_A:
-            self.check_a = (common, spread, outliers)
+            self.check_a = (common, spread, outliers, quarter)
             return
-        common_a, spread_a, outliers_a = self.check_a
-        total = min(outliers_a + outliers, REACQUIRE_OUTLIERS)
-        figures = (self.refresh_count - 1, spread_a, spread, common_a, common, total, self.latest_snr)
+        common_a, spread_a, outliers_a, quarter_a = self.check_a
+        half = min(outliers_a + outliers, REACQUIRE_HALF)
+        quarter = min(quarter_a + quarter, REACQUIRE_QUARTER)
+        snr = self.latest_snr
+        figures = (self.refresh_count - 1, spread_a, spread, common_a, common, half, quarter, snr)
         self.spreads.append(figures)
         if not self.REACQUIRE:
             return
-        if (spread_a >= REACQUIRE_SPREAD or spread >= REACQUIRE_SPREAD or common != common_a
-                or (self.latest_snr >= REACQUIRE_SNR and total >= REACQUIRE_OUTLIERS)):
+        widest = max(spread_a, spread)
+        if ((snr >= REACQUIRE_SPREAD_SNR and widest >= REACQUIRE_SPREAD)
+                or (snr >= REACQUIRE_TIGHT_SNR and widest >= REACQUIRE_SPREAD_TIGHT) or common != common_a
+                or (snr >= REACQUIRE_HALF_SNR and half >= REACQUIRE_HALF)
+                or (snr >= REACQUIRE_QUARTER_SNR and quarter >= REACQUIRE_QUARTER)):
             self.reacquire_pending = True
             self.reacquisitions.append(figures)
 
@@ -369,6 +382,7 @@ class FrequencyPath:
         check = self.age[pilot] == 1
         turns = [0, 0, 0, 0]
         outliers = 0
+        quarter = 0
         shadow = self.banks[self.active ^ 1]
         shift = self.test_shift(pilot, state)
         if pilot == PILOT_A:
@@ -389,6 +403,7 @@ class FrequencyPath:
                 self.quarter_turns += int(update.quadrant != 0)
                 turns[update.quadrant] += 1
                 outliers += int(update.outlier)
+                quarter += int(update.outlier_quarter)
                 if update.rejected:
                     self.last_rejected.add(k)
                 else:
@@ -412,4 +427,4 @@ class FrequencyPath:
 
         # The check refreshes, those of the frame after the first refreshes, test them.
         if check:
-            self.check(pilot, turns, outliers)
+            self.check(pilot, turns, outliers, quarter)

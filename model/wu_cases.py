@@ -13,8 +13,9 @@ carrier by a quarter turn ahead of one pilot field.
 
 With --release 1.1 (the default) the model rejects outlier observations, and
 each case goes to tests/cases/unit_frequency_path/eco1/NAME with est.hex, the
-bins whose estimate each refresh writes. --release 1.0 writes the release's own
-cases, which have no est.hex.
+bins whose estimate each refresh writes. --release 1.3 also re-acquires after a
+check refresh that disagrees with the first refreshes, and writes into eco2/NAME.
+--release 1.0 writes the release's own cases, which have no est.hex.
 """
 
 import argparse
@@ -42,7 +43,7 @@ PHASE_MODULUS = 1 << 24
 ESTIMATE_ERROR_LIMIT = -40.0
 BINS = frames.BLOCK_SYMBOLS
 CASE_ROOT = HERE.parent / "tests" / "cases" / "unit_frequency_path"
-ECO_FOLDER = "eco1"
+ECO_FOLDERS = {"1.1": "eco1", "1.3": "eco2"}
 
 # name: (cfg_wu, echoes, echo level dB, SNR dB, carrier offset Hz, gains before and after the
 #        reset, data block gain, data blocks of the frames before and after the reset, where -1
@@ -234,7 +235,7 @@ def saturated(model, beats):
 
 def make_case(name, case, release):
     cfg_wu, _, _, snr_db, cfo_hz, gains, _, first_sizes, second_sizes = case
-    out = CASE_ROOT / name if release == "1.0" else CASE_ROOT / ECO_FOLDER / name
+    out = CASE_ROOT / name if release == "1.0" else CASE_ROOT / ECO_FOLDERS[release] / name
     out.mkdir(parents=True, exist_ok=True)
     rng = np.random.default_rng(SEED)
     base_freq = int(round(cfo_hz / channel.SYMBOL_RATE * (1 << 24)))
@@ -258,6 +259,7 @@ def make_case(name, case, release):
     snr = snr[:-1]
     refreshes = refreshes[:-1]
     rejected = [count for _, _, _, count in model.rejections[:-1]]
+    reacquisitions = list(model.reacquisitions)
     limits = saturated(model, eq)
     turns = model.quarter_turns
     schedule.idle(12)
@@ -281,6 +283,7 @@ def make_case(name, case, release):
     snr += snr2
     refreshes += refreshes2
     rejected += [count for _, _, _, count in model.rejections]
+    reacquisitions += model.reacquisitions
     evms += evms2
     print(f"wu_cases: {name}: {len(desc2)} blocks after the reset, summaries {snr}")
     print(f"wu_cases: {name}: EVM of data blocks {min(evms):.1f} to {max(evms):.1f} dB "
@@ -294,6 +297,8 @@ def make_case(name, case, release):
     if release != "1.0":
         print(f"wu_cases: {name}: rejected observations in the {len(rejected)} checked refreshes {rejected}, "
               f"{sum(rejected)} in all")
+    if release == "1.3":
+        print(f"wu_cases: {name}: {len(reacquisitions)} re-acquisitions {reacquisitions}")
 
     # write the case
     params = [len(schedule.lines), len(eq), len(desc), len(snr), cfg_wu]
@@ -329,10 +334,11 @@ def estimate_error_db(rng):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("cases", nargs="*", default=list(CASES))
-    parser.add_argument("--release", default="1.1", choices=("1.0", "1.1"),
+    parser.add_argument("--release", default="1.1", choices=("1.0", "1.1", "1.3"),
                         help="model behaviour of that release and the folder of its cases")
     args = parser.parse_args()
     FrequencyPath.OUTLIER_TEST = args.release != "1.0"
+    FrequencyPath.REACQUIRE = args.release == "1.3"
     print(f"wu_cases: release {args.release}")
     error = estimate_error_db(np.random.default_rng(SEED))
     print(f"wu_cases: estimate error {error:.1f} dB with ten echoes at -6 dB inside the guard")
