@@ -640,10 +640,14 @@ def build(excluded, forced):
 
     # Find the database cells that nothing reads any more
     # Liveness runs back from every endpoint that keeps its net and from every net that the new cells read, through
-    # buffers, repair cells and the clock tree. Port buffers stay.
+    # buffers, repair cells and the clock tree. Port buffers stay. A removed register keeps its clock leaf and its
+    # scan input, which the layout hands to the next stage of its chain, so the buffers between the register and
+    # that stage die with it.
     moved_pins = {(move[0], move[1]) for move in moves}
+    handed_on = {scan_successor(name) for name in gone_registers if name in database.cells}
     stack = [net for (name, pin), net in database_endpoints.items()
-             if (name, pin) not in moved_pins and name not in gone_registers]
+             if (name, pin) not in moved_pins and (name, pin) not in handed_on
+             and (name not in gone_registers or pin != "D")]
     stack += sorted(used)
     live_nets = set()
     live_cells = set()
@@ -661,17 +665,31 @@ def build(excluded, forced):
             continue
         live_cells.add(name)
         stack.extend(n for p, n in pins.items() if not output_pin(p) and (name, p) not in moved_pins)
-    removed = []
+    # The registers go first, while the chain still leads from each to its next stage.
+    removed = [name for name in gone_registers if name in database.cells]
     for name, (master, pins) in sorted(database.cells.items()):
-        if name in gone_registers:
-            removed.append(name)
-            continue
-        if is_leaf(master) or name in live_cells or not any(output_pin(p) for p in pins):
+        if name in gone_registers or is_leaf(master) or name in live_cells or not any(output_pin(p) for p in pins):
             continue
         if any(n in database.inputs for p, n in pins.items() if not output_pin(p)):
             continue
         removed.append(name)
     return added_cells, moves, registers, removed, reuses, new_nets_of(added_cells, registers)
+
+
+# Follow a register's output through the chain's buffers and inverters to the scan input of the next stage
+def scan_successor(name):
+    frontier = [database.cells[name][1].get("QN")]
+    for _ in range(16):
+        following = []
+        for net in frontier:
+            for cell_name, pin in database.loads.get(net, []):
+                master, pins = database.cells[cell_name]
+                if pin == "SI" and master.startswith("SDFH"):
+                    return cell_name, pin
+                if function_of(master) in ("BUF", "HB1", "HB2", "HB3", "HB4", "INV") and pin == "A":
+                    following.append(pins.get("Y"))
+        frontier = following
+    return None
 
 
 def new_nets_of(added_cells, registers):
