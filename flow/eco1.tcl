@@ -163,33 +163,36 @@ foreach net [$block getNets] {
 
 # Place each new cell at the centre of the cells it joins
 # Nets of more than 32 pins and the clock and scan nets are left out, so that a cell is placed by its logic.
-# Cells joined only to other new cells follow in later passes.
+# Cells joined only to other new cells follow in later passes. A cell that joins only wider nets, such as an
+# inverter between two wide selects, is placed by those nets once every other cell stands.
 set dbu [$block getDbUnitsPerMicron]
 set waiting $new_cells
-for {set pass 0} {$pass < 20 && [llength $waiting]} {incr pass} {
-  set still {}
-  foreach inst $waiting {
-    set sum_x 0
-    set sum_y 0
-    set count 0
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] eq "CLOCK" || [$net getName] eq "scan_en"} continue
-      if {[llength [$net getITerms]] > 32} continue
-      foreach other [$net getITerms] {
-        set neighbour [$other getInst]
-        if {$neighbour eq $inst || [$neighbour getPlacementStatus] eq "NONE"} continue
-        lassign [$neighbour getLocation] x y
-        incr sum_x $x
-        incr sum_y $y
-        incr count
+foreach fanout_limit {32 1000000} {
+  for {set pass 0} {$pass < 20 && [llength $waiting]} {incr pass} {
+    set still {}
+    foreach inst $waiting {
+      set sum_x 0
+      set sum_y 0
+      set count 0
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] eq "CLOCK" || [$net getName] eq "scan_en"} continue
+        if {[llength [$net getITerms]] > $fanout_limit} continue
+        foreach other [$net getITerms] {
+          set neighbour [$other getInst]
+          if {$neighbour eq $inst || [$neighbour getPlacementStatus] eq "NONE"} continue
+          lassign [$neighbour getLocation] x y
+          incr sum_x $x
+          incr sum_y $y
+          incr count
+        }
       }
+      if {$count == 0} { lappend still $inst; continue }
+      $inst setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
+      $inst setPlacementStatus PLACED
     }
-    if {$count == 0} { lappend still $inst; continue }
-    $inst setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
-    $inst setPlacementStatus PLACED
+    set waiting $still
   }
-  set waiting $still
 }
 if {[llength $waiting]} { stage_fail "[llength $waiting] new cells join no placed cell" }
 
