@@ -51,9 +51,9 @@ SWEEP = (("QPSK", gen_cases.QPSK, (18.0, 20.0, 22.0, 24.0, 26.0)),
          ("16-QAM", gen_cases.QAM16, (18.0, 20.0, 22.0, 24.0, 26.0)),
          ("64-QAM", gen_cases.QAM64, (22.0, 24.0, 26.0, 28.0)))
 
-# Runs without a jump that are reported and not judged: QPSK at 12 dB through the fading channels, where
-# release 1.1 already leaves hundreds of symbol errors in every frame
-REPORTED_CHANNEL_SNR_DB = 12.0
+# QPSK at 12 dB through the fading channels, where release 1.1 already leaves hundreds of symbol errors in
+# every frame
+LOW_CHANNEL_SNR_DB = 12.0
 
 
 def simulate(job):
@@ -128,18 +128,11 @@ def quiet_jobs(release):
             jobs.append((f"64-QAM at 38 dB, {title}, seed {seed}", "slip",
                          dict(seed=seed, echoes=echoes, modulations=[0] + [2] * 5, snr_db=38.0,
                               slip=(3, 1, 0, 0.0)), release))
+            jobs.append((f"QPSK at {LOW_CHANNEL_SNR_DB:.0f} dB, {title}, seed {seed}", "slip",
+                         dict(seed=seed, echoes=echoes, modulations=[0] * 6, snr_db=LOW_CHANNEL_SNR_DB,
+                              slip=(3, 1, 0, 0.0)), release))
     for name in list(gen_cases.CASES) + list(gen_cases.ECO_CASES):
         jobs.append((f"case {name}", name, {}, release))
-    return jobs
-
-
-def reported_jobs(release):
-    jobs = []
-    for seed in FALSE_ALARM_SEEDS:
-        for title, echoes in FALSE_ALARM_CHANNELS:
-            jobs.append((f"QPSK at {REPORTED_CHANNEL_SNR_DB:.0f} dB, {title}, seed {seed}", "slip",
-                         dict(seed=seed, echoes=echoes, modulations=[0] * 6, snr_db=REPORTED_CHANNEL_SNR_DB,
-                              slip=(3, 1, 0, 0.0)), release))
     return jobs
 
 
@@ -207,11 +200,6 @@ def main():
             quiet += 1
         print(f"check_reacquire: {alarms} re-acquisitions in {quiet} runs without a jump")
         failed |= alarms != 0
-
-        # reported, not judged
-        for title, errors, reacquisitions, checks in pool.imap(simulate, reported_jobs(args.release)):
-            print(f"check_reacquire: {title}, no jump (reported only): {len(reacquisitions)} re-acquisitions, "
-                  f"symbol errors by frame {errors}", flush=True)
 
     print("check_reacquire: FAIL, symbol errors from the bound on, or a re-acquisition without a jump" if failed
           else "check_reacquire: PASS")
