@@ -1119,44 +1119,55 @@ in the next frame and, where it fails, refreshes both pilots anew. Releases
 Check refreshes
 ~~~~~~~~~~~~~~~
 
-Each pilot keeps a count of its refreshes since the core reset or the last
-re-acquisition, up to 2. A refresh at count 0 is a first refresh, as the
-refresh of frame 0 always was, and a refresh at count 1 is a check refresh.
-Both pilots always have the same count, because they start together.
+Each pilot keeps its refresh age, the number of its refreshes since the
+core reset or the last re-acquisition, counted up to 2. A refresh at age 0
+is a first refresh, as the refresh of frame 0 always was, and a refresh at
+age 1 is a check refresh. In frames of the usual order both pilots have the
+same age, because they start together.
 
 A check refresh runs as every other refresh does, and it also measures how
 well the first refresh agrees with it:
 
-* the bins of each pilot whose quarter turn is not the commonest quarter
-  turn of that pilot (the spread, 0 to 255 per pilot, taken as 256 minus
-  the largest of the four turn counts, the lowest turn on a tie),
-* the commonest quarter turn of each pilot,
-* the observations of both pilots that lie beyond the half threshold of the
-  outlier test, ``D > (A >> 1) + 2`` with ``D`` and ``A`` as in section
-  Release 1.1, Threshold, counted up to 8 whether or not the outlier test is
-  on.
+* the quarter turn of each bin, from which the commonest turn of each pilot
+  (the lowest on a tie) and its spread (256 minus the number of bins that
+  take the commonest turn) follow,
+* the observations of both pilots that lie beyond the half threshold,
+  ``D > (A >> 1) + 2``, counted up to 12, and beyond the quarter threshold,
+  ``D > (A >> 2) + 2``, counted up to 24, with ``D`` and ``A`` as in section
+  Release 1.1, Threshold, whether or not the outlier test is on.
 
 At the end of pilot B's check refresh the unit re-acquires when any of the
-following holds:
+following holds, with ``S`` the latest SNR that the check refresh itself
+gives:
 
 .. list-table::
    :header-rows: 1
 
    * - Condition
+     - From ``S``
      - What it finds
-   * - Spread of pilot A or of pilot B of 32 or more
-     - A jump inside one pilot, which turned part of its bins
-   * - Commonest turns of the two pilots differ
+   * - The commonest turns of the two pilots differ
+     - any
      - A jump between the two first refreshes, or at either end of a pilot
-   * - 8 outliers or more, with the latest SNR ``S`` of the check frame at 96
-       or more
-     - A jump near either end of a pilot, which leaves few turned bins but
-       20 to 60 mixed ones
+   * - A spread of 32 or more
+     - 64
+     - A jump inside one pilot, which turned part of its bins
+   * - A spread of 12 or more
+     - 96
+     - A jump near either end of a pilot
+   * - 12 observations beyond the half threshold
+     - 112
+     - The 20 to 60 mixed bins of a jump
+   * - 24 observations beyond the quarter threshold
+     - 116
+     - The same, where the jump mixes its bins less
 
-``S`` here is the latest SNR that the check refresh itself gives at the end
-of pilot B. Below 96 the noise alone puts observations beyond the half
-threshold, so the outliers are not counted there, as the outlier test is
-off there too.
+Each limit of ``S`` lies where noise alone keeps the count below its
+threshold. In runs without a jump through three echoes at -6 dB, noise
+spreads reach 9 at ``S`` = 80 and 5 from 96, half-threshold counts reach 14
+at ``S`` = 100 and 6 from 116, and quarter-threshold counts reach 27 at
+``S`` = 112 and 21 from 116. Flat QPSK spreads its turns by 32 or more below
+about 7 dB (``S`` near 35).
 
 Re-acquisition
 ~~~~~~~~~~~~~~
@@ -1164,41 +1175,82 @@ Re-acquisition
 A re-acquisition takes effect at the first data block after pilot B's check
 refresh, at the bank swap that the check refresh would have made:
 
-* The swap is not made. The equalizer returns to its state after a core
-  reset: every ``eqbin`` beat is zero and every descriptor carries scale 0
-  until the next swap, so the demapper sends zero LLRs for these blocks.
-* Both pilot counts return to 0, so both pilots of the next frame are first
-  refreshes. Their bank is swapped in at that frame's first data block.
-* The first refresh of pilot B takes the loop figures (``pl_freq``,
-  ``pl_ref``, ``pl_blocks``) that the first refresh of pilot A took, and
-  extrapolates them by one more block. Without this, the loop, which still
-  works through the blocks of the failed frame, moved the phase reference
-  by up to 28 degrees between the two first refreshes. The rule holds for
-  every first refresh, and after a core reset the loop stands still through
-  frame 0's pilots, so it changes nothing there.
+* The swap is not made, and the active bank stays selected. Every
+  ``eqbin`` beat is zero and every descriptor carries scale 0 until the next
+  swap, as after a core reset, so the demapper sends zero LLRs for these
+  blocks. The descriptor's bank bit names the active bank.
+* Both refresh ages return to 0, so both pilots of the next frame are
+  first refreshes. Their bank is swapped in at that frame's first data
+  block.
+* The block after a first refresh of pilot A takes the loop figures
+  (``pl_freq``, ``pl_ref``, ``pl_blocks``) that the first refresh of pilot A
+  took, and extrapolates them by one more block. Without this, the loop,
+  which still works through the blocks of the failed frame, moved the phase
+  reference by up to 28 degrees between the two first refreshes. After a
+  core reset the loop stands still through frame 0's pilots, so the rule
+  changes nothing there.
 * The phase loop clears its frequency integrator at the start of the first
-  block whose scale is not 0 after a block of scale 0, which is the first
-  block of the new weights. The integrator wound up on the blocks of the
-  failed frames (up to 198 LSB at 5 kHz, whose offset is 37 LSB). After a
-  core reset the integrator is still 0 there, so this changes nothing
-  either.
+  block whose scale is not 0 after a block of scale 0, the first block of
+  the new weights. The integrator wound up on the blocks of the failed
+  frames (up to 198 LSB at 5 kHz, whose offset is 37 LSB). The clear wins
+  over an open loop (``cfg_pl[6]``).
 
 The header of the frame of the new first refreshes meets the zero weights,
-as frame 0's header does after a core reset, so that frame's data blocks
-are demapped with the last profile that a good header loaded. A check
-refresh that finds nothing changes nothing, and every case of releases 1.0
-and 1.1 gives the same port streams in release 1.3, word for word.
+as frame 0's header does after a core reset, so it fails its CRC and that
+frame's data blocks are demapped with the profile of the last good header.
+Its report shows the failed CRC, which is how the decoder can tell that
+frame's LLRs. A check refresh that finds nothing changes nothing, and every
+case of releases 1.0 and 1.1 gives the same port streams in release 1.3,
+word for word.
+
+The new state and its reset:
+
+.. list-table::
+   :header-rows: 1
+
+   * - State
+     - Reset
+     - Value
+   * - Refresh age of each pilot
+     - ``rst_core``
+     - 0
+   * - Re-acquisition waiting for the next data block, in ``fde_wu`` and in
+       ``fde_eq``
+     - ``rst_core``
+     - none waiting
+   * - Hold of the loop figures
+     - ``rst_core``
+     - not held, so the figures follow the loop
+   * - Decision, commonest turn and spread flags of pilot A
+     - ``rst_half``
+     - 0
+   * - Turn and outlier counts
+     - none
+     - cleared by the first pair of each check refresh
+   * - Scale of the loop's last block
+     - ``rst_core`` (existing)
+     - 0
+
+A core reset therefore drops a decided re-acquisition, and the receiver
+starts again from frame 0. A frame cut after pilot A leaves pilot A one
+refresh ahead of pilot B. Pilot A then has its check refresh while pilot B
+has its first, the decision waits for pilot B's check, and it compares that
+with pilot A's figures of the frame before. A frame without data blocks
+delays the re-acquisition to the next data block. These orders are not
+covered by a case.
 
 Recovery
 ~~~~~~~~
 
 With a jump inside frame 0's pilots, frame 1 is sent as zero LLRs, frame 2
-is equalized with the new weights and the profile of the last good header,
-and the block is free of symbol errors from frame 5 on at the latest
-(typically from frame 3). With a jump inside frame 1's pilots, which is
-the check refresh itself, frame 1 is sent as zero LLRs and the block is
-free of symbol errors from frame 2 on. ``model/check_reacquire.py`` judges
-both bounds and the absence of re-acquisitions without a jump:
+is equalized with the new weights but demapped with the profile of the last
+good header (the reset profile where frame 1's header failed), and the block
+is free of symbol errors from frame 5 on at the latest (typically from
+frame 3). With a jump inside frame 1's pilots, the check refresh itself,
+frame 1 is sent as zero LLRs, frame 2 may be demapped with frame 1's
+profile, and the block is free of symbol errors from frame 3 on.
+``model/check_reacquire.py`` judges both bounds and the absence of
+re-acquisitions without a jump:
 
 .. list-table::
    :header-rows: 1
@@ -1211,19 +1263,30 @@ both bounds and the absence of re-acquisitions without a jump:
        256-QAM at 44 dB and 64-QAM at 38 dB
      - 24 of 288
      - 288 of 288
+   * - Jumps in pilot B of frame 1 free of symbol errors from frame 3, three
+       places, both turns, three seeds, both constellations
+     - 19 of 36
+     - 36 of 36
+   * - Jumps at symbol 200 of either pilot in frames 0 and 1 of the
+       ``workload`` case, whose profile changes in every frame, free of
+       symbol errors from frame 5 and frame 3
+     - 2 of 8
+     - 8 of 8
    * - Last frame with symbol errors after a jump in frame 0, 256-QAM and
        64-QAM
      - frame 7, the last of the run
      - frame 4 and frame 3
-   * - Jumps in pilot B of frame 1 free of symbol errors from frame 2, three
-       places, both turns, three seeds, both constellations
-     - 19 of 36
-     - 36 of 36
-   * - Re-acquisitions in 50 runs without a jump in frames 0 and 1 (release
-       1.1's false-alarm table, QPSK at 10 dB and 20 kHz, 64-QAM through
-       both fading channels, every top-level case)
+   * - Re-acquisitions in 110 runs without a jump in frames 0 and 1 (release
+       1.1's false-alarm table, QPSK at 3 to 12 dB, QPSK, 16-QAM and 64-QAM
+       from 18 to 28 dB through three echoes at -6 dB, 64-QAM and QPSK
+       through both fading channels, every top-level case)
      -
      - 0
+   * - Jumps within 12 symbols of either end of frame 0's pilots free of
+       symbol errors from frame 5 (reported, not judged), three turns, three
+       seeds: 256-QAM at 44 dB, 64-QAM at 38 dB, QPSK at 18 dB
+     - 34, 89 and 188 of 207
+     - 194, 207 and 188 of 207
    * - Jumps inside a pilot of a later frame recovered within their frame,
        ``check_slip.py --variants``, 256-QAM at 44 dB and 64-QAM at 38 dB
      - 60 and 60 of 60
@@ -1231,11 +1294,11 @@ both bounds and the absence of re-acquisitions without a jump:
    * - Quarter turn at symbol 200 of pilot B of frame 0 (``slip`` frames at
        256-QAM, seed 22), symbol errors in frames 1 to 5
      - 1,337, 1,334, 1,340, 1,341, 1,341
-     - 1,336 (zero LLRs), 1,322, 0, 0, 0
+     - 1,336 (zero LLRs), 1,322 (reset profile), 0, 0, 0
 
-The figures come from ``model/check_reacquire.py``, ``model/check_slip.py
---variants --release 1.3`` with and without ``--qam256`` and
-``model/check_jumps.py --release 1.3``.
+The figures come from ``model/check_reacquire.py`` with and without
+``--release 1.1``, ``model/check_slip.py --variants --release 1.3`` with and
+without ``--qam256`` and ``model/check_jumps.py --release 1.3``.
 
 Hazards
 ~~~~~~~
@@ -1263,27 +1326,34 @@ table lists as not covered:
        (row E8), jumps in one pilot of consecutive frames
      - As in release 1.1: the check runs in frame 1 only, and these cases
        have no jump there
-   * - QPSK at 12 dB through one echo at -1 dB, without a jump, where
-       release 1.1 already leaves 300 to 1,000 symbol errors in every frame
-     - The spread of a check refresh reaches 35 to 38, so two of three seeds
-       re-acquire two and three times. Not covered
+   * - Jumps within 12 symbols of either end of frame 0's pilots
+     - 13 of 207 at 256-QAM (pilot A symbols 2 to 4, pilot B symbols 508 to
+       510) and 19 of 207 at QPSK at 18 dB, where ``S`` stays below the limits
+       of the counts, still have errors after frame 4, which the smoothing
+       removes slowly: at most 7 and 18 in a frame. Not covered
+   * - Phase steps of 20 to 45 degrees inside frame 0's pilots
+     - Not re-acquired, as in release 1.1. Not covered
    * - A jump inside a check refresh
-     - That frame is sent as zero LLRs where release 1.1 left 16 to 25
+     - That frame is sent as zero LLRs, where release 1.1 left 16 to 25
        symbol errors in it, because the check cannot tell a bad first
        refresh from a jump in its own frame
+   * - ``cfg_wu[15:8]`` (``snr_init``) of 0, or a frame SNR of 0 near 0 dB
+     - A valid bank then carries scale 0, so the loop also clears its
+       integrator at the next bank of another scale, and the port streams
+       differ from release 1.1's. Not covered
 
 Cost
 ~~~~
 
 The change needs no port, macro, pin or clock. It adds to ``fde_wu`` the
-pilot counts in place of the two flags that marked a first refresh, the check
-flag through the pair queue and the first stages, four turn counters and an
-outlier counter, the decision, and the flag that holds the loop figures. Each
-``wu_bin`` gives its quarter turn and outlier flag one stage later. ``fde_eq``
-keeps the decision beside its swap flag, and the loop filter gains a clear.
-That is about 70 registers and an estimated 400 to 800 cells, about 1% of
-release 1.1's 59,789 synthesized cells. The fixed latencies, the throughput
-and every pipeline are unchanged.
+refresh ages in place of the two flags that marked a first refresh, the
+check flag through the pair queue and the first stages, four turn counters
+and two outlier counters, the commonest turn and the decision, and the flag
+that holds the loop figures. Each ``wu_bin`` gives its quarter turn and two
+outlier flags one stage later. ``fde_eq`` keeps the decision beside its swap
+flag, and the loop filter gains a clear. That is about 75 registers and an
+estimated 500 to 900 cells, about 1% of release 1.1's 59,789 synthesized
+cells. The fixed latencies, the throughput and every pipeline are unchanged.
 
 Like ECO 1, it is made on the routed database as a patch that make applies
 to a copy of the RTL after ECO 1's patch: new cells are placed beside the
