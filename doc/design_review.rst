@@ -398,3 +398,103 @@ netlist and parasitics where a case needed a figure.
      - low
      - The section's Results say so, with the run.
      - Run ``g1250-closure``
+
+Release 1.3 review
+------------------
+
+The cases were worked through the specification's section Release 1.3
+against the requirements alone, with about 1,300 runs of the reference
+model of release 1.3 as the section first stood. The model has no reset of
+the weight unit in mid-run and no cut frames, so the reset, bank and cut
+frame cases were worked from the text. Figures in the last two columns are
+those of ``model/check_reacquire.py`` after the fixes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Flat QPSK far below its operating point, without a jump, spread its
+       quarter turns by 43 to 131 at 3 to 5 dB and 20 to 30 at 7 dB. It
+       re-acquired in every second frame, sent those frames as zero LLRs,
+       kept the bank scale at ``snr_init``, and the far-end report asked
+       for 64-QAM at 6 dB.
+     - high
+     - The spread counts only from a latest SNR of 64. Each outlier count
+       also has its own limit of ``S``, set from noise runs through a fading
+       channel, where the first rule counted half-threshold outliers up to
+       14 at ``S`` near 100.
+     - ``model/check_reacquire.py`` (judged): 0 re-acquisitions in 110 runs
+       without a jump, QPSK at 3 to 12 dB among them
+   * - R2
+     - Jumps within a few symbols of a pilot's end turned too few bins for
+       the spread and mixed too few for the outlier count. 48 of 207 jumps
+       at 256-QAM still had errors after frame 4, some in every frame, and
+       the judged grid stepped over these places.
+     - high
+     - A tighter spread of 12 from ``S`` = 96, and a count of observations
+       beyond the quarter threshold from 116. Now 194 of 207 at 256-QAM
+       and 207 of 207 at 64-QAM, and the 13 left decay to at most 7 errors
+       a frame. QPSK at 18 dB keeps 19 of 207, below the limits of ``S``.
+     - ``model/check_reacquire.py`` (reported, not judged), and the
+       specification's hazard table
+   * - R3
+     - The frame after a re-acquisition is demapped with the profile of the
+       last good header. With a profile change in every frame (``workload``)
+       a jump in frame 1 left 999 errors in frame 2, against the bound of
+       frame 2 that the section gave.
+     - medium
+     - The section states the profile and the failed CRC in the report, and
+       the bound for jumps in frame 1 is frame 3.
+     - ``model/check_reacquire.py`` (judged), with eight runs of the
+       ``workload`` case
+   * - R4
+     - The reset values of the new state were not given, and a hold of the
+       loop figures that survived a reset would give pilot B figures from
+       before it.
+     - medium
+     - The section gives a reset table. Every new control register is reset
+       by ``rst_core`` or ``rst_half``.
+     - Bench ``test=core_reset`` of release 1.3, with core resets around a
+       re-acquisition
+   * - R5
+     - A frame cut after pilot A, a frame without data blocks and a frame
+       without a header were not defined.
+     - medium
+     - The section states what each does. The cut frame has a case, the
+       others none.
+     - Case ``pilot_a_cut``; the other two not covered
+   * - R6
+     - Release 1.1's count of rejecting refreshes and the new count of
+       refreshes were both called the pilot's count.
+     - low
+     - The new one is the refresh age.
+     - Specification, section Release 1.3
+   * - R7
+     - The loop's clear is keyed on scale 0, which a valid bank carries with
+       ``snr_init`` 0 or a frame SNR of 0. Streams then differ from release
+       1.1's (580 errors in frame 3 against 267 with ``cfg_wu`` 0x0002).
+       Which of the clear and an open loop wins was not stated.
+     - low
+     - The section states both. The case is listed as not covered.
+     - Specification's hazard table
+   * - R8
+     - Phase steps of 20 to 45 degrees inside frame 0's pilots are not
+       re-acquired, and QPSK at 18 dB and 80 kHz re-acquired once without a
+       jump.
+     - low
+     - Listed as not covered.
+     - Specification's hazard table
+   * - R9
+     - "The state after a core reset" could be read as selecting bank A
+       again.
+     - low
+     - The section says that the active bank stays selected and that the
+       descriptor names it.
+     - Bench cases of release 1.3, whose descriptors are checked against
+       the model
