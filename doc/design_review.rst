@@ -488,8 +488,10 @@ those of ``model/check_reacquire.py`` after the fixes.
        re-acquired, and QPSK at 18 dB and 80 kHz re-acquired once without a
        jump.
      - low
-     - Listed as not covered.
-     - Specification's hazard table
+     - The phase steps are listed as not covered. With the final rule,
+       QPSK at 18 dB and 80 kHz (``qam256_cfo`` frames, seeds 13, 31 and
+       32) does not re-acquire.
+     - Specification's hazard table, and a model run of the three seeds
    * - R9
      - "The state after a core reset" could be read as selecting bank A
        again.
