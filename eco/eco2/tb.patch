@@ -200,7 +200,7 @@
    endtask
  
    // status registers after a case has drained
-@@ -647,19 +705,34 @@
+@@ -647,19 +705,35 @@
      else
        progress($sformatf("ring: STS_PL reads %h, descriptor FIFO empty and no block dropped", data));
      u_ring.read_checked(REG_STS_WU, data);
@@ -225,7 +225,8 @@
 +      note_error($sformatf("reacquire: %0d zero eqbin beats of %0d and %0d zero LLR words checked", zero_beats, beats,
 +                           u_decoder.zero_words));
 +    else
-+      progress($sformatf("reacquire: %0d eqbin beats and %0d LLR words of frame 1 zero", zero_beats, u_decoder.zero_words));
++      progress($sformatf("reacquire: %0d eqbin beats and %0d LLR words of frame 1 checked for zero", zero_beats,
++                         u_decoder.zero_words));
 +  endtask
 +
    // test: a case from the model
@@ -238,7 +239,7 @@
      if (name == "workload_p1")
        report_throughput(0);
      if (name == "workload") begin
-@@ -808,6 +881,55 @@
+@@ -808,6 +882,55 @@
        note_error($sformatf("reset: llr_overflows reads %0d after both resets, 0 expected", overflows));
    endtask
  
@@ -294,7 +295,7 @@
    // test: credit starvation without loss, then an overflow
    task automatic test_credits();
      int taken_at_stall;
-@@ -981,6 +1103,7 @@
+@@ -981,6 +1104,7 @@
      frame_count = 1;
      frame_line[0] = SYNTH_IDLE;
      frame_block[0] = 0;
@@ -302,7 +303,7 @@
  
      // tsym blocks
      for (int b = 0; b < blocks; b++) begin
-@@ -1935,8 +2058,10 @@
+@@ -1935,8 +2059,10 @@
        end
        "latency":
          test_latency();
@@ -331,3 +332,65 @@
  +test=latency
  +test=core_reset
  +test=ring
+--- a/tests/unit/frequency_path/run.sh
++++ b/tests/unit/frequency_path/run.sh
+@@ -10,7 +10,7 @@
+ 
+ # In a patched copy of the sources, PROJECT_ROOT names the checkout that holds the model, the cases and tools/.
+ project=$(cd "${PROJECT_ROOT:-$root}" && pwd)
+-case_root=$project/tests/cases/unit_frequency_path/eco1
++case_root=$project/tests/cases/unit_frequency_path/eco2
+ cd "$root"
+ mkdir -p "$build"
+ if [ ! -f "$project/model/wu_cases.py" ]; then
+@@ -19,9 +19,9 @@
+   exit 1
+ fi
+ 
+-# write the release 1.1 cases from the model
++# write the release 1.3 cases from the model
+ echo "unit_frequency_path: generating cases from the model"
+-python3 "$project/model/wu_cases.py" --release 1.1 "${cases[@]}"
++python3 "$project/model/wu_cases.py" --release 1.3 "${cases[@]}"
+ 
+ # run each case in the four-state simulator
+ unit_sim=${TEAM_SIM_UNIT:-$project/tools/sim_unit.sh}
+--- a/tests/unit/frequency_path/tb_frequency_path.sv
++++ b/tests/unit/frequency_path/tb_frequency_path.sv
+@@ -83,6 +83,7 @@
+   logic [63:0]           wgt_data;
+   logic                  refresh_done;
+   logic [7:0]            refresh_scale;
++  logic                  refresh_reacquire;
+ 
+   fde_eq u_eq (
+     .clk_core      (clk_core),
+@@ -106,7 +107,8 @@
+     .wgt_addr      (wgt_addr),
+     .wgt_data      (wgt_data),
+     .refresh_done  (refresh_done),
+-    .refresh_scale (refresh_scale)
++    .refresh_scale (refresh_scale),
++    .refresh_reacquire (refresh_reacquire)
+   );
+ 
+   fde_wu u_wu (
+@@ -128,6 +130,7 @@
+     .wgt_data         (wgt_data),
+     .refresh_done     (refresh_done),
+     .refresh_scale    (refresh_scale),
++    .refresh_reacquire (refresh_reacquire),
+     .frame_snr        (frame_snr),
+     .frame_snr_toggle (frame_snr_toggle),
+     .cfg_wu           (cfg_wu),
+@@ -184,8 +187,8 @@
+       errors++;
+     end
+     if (rst_half === 1'b0 && $isunknown({eqbin_valid, eqbin_sob, desc_write, frame_snr_toggle, frame_snr,
+-                                 pos_valid, wgt_write, refresh_done, u_wu.u_est_even.ce, u_wu.u_est_odd.ce,
+-                                 u_wu.u_snr_even.ce, u_wu.u_snr_odd.ce})) begin
++                                 pos_valid, wgt_write, refresh_done, refresh_reacquire, u_wu.u_est_even.ce,
++                                 u_wu.u_est_odd.ce, u_wu.u_snr_even.ce, u_wu.u_snr_odd.ce})) begin
+       $error("control: an output or macro enable is unknown after reset");
+       errors++;
+     end
