@@ -575,10 +575,11 @@ def build(excluded, forced):
 
     # Build the new registers
     # The clock joins the tree at a register of the release on the same clock, which the layout takes near the new one.
+    # Registers that the change removes offer no clock, since the layout removes them first.
     release_clock = defaultdict(list)
     for name in sorted(release_registers):
         clock = release.cells[name][1].get("CLK")
-        if clock and name in database.cells:
+        if clock and name in database.cells and name not in gone_registers:
             release_clock[key_of(release_values[clock])].append(name)
 
 
