@@ -113,6 +113,16 @@ ECO2_CASES = {
 ECO2_CASES["pilot_a_cut"] = dict(JUMP_FRAMES, seed=22, modulations=[QPSK] + [QAM64] * 5, snr_db=28.0,
                                  cut_frames={3: 1}, slips=[(2, 0, 200, np.pi), (3, 0, 200, np.pi), (4, 0, 200, np.pi)],
                                  half_rejections=True, held_count=True, not_covered=True)
+
+# Frames cut short around the check, in the orders that the specification's section Re-acquisition defines. In
+# first_cut_a frame 0 ends after a pilot A with a quarter turn in it, so pilot A is one refresh ahead of pilot B
+# and the decision in frame 2 compares pilot B's check with pilot A's figures of frame 1. In check_cut_b the
+# check frame ends after its pilot B, so the re-acquisition waits for frame 2's first data block, after that
+# frame's pilots, and pilot A of frame 2 follows pilot B directly.
+ECO2_CASES["first_cut_a"] = dict(JUMP_FRAMES, seed=22, cut_frames={0: 1}, slip=(0, 0, 200, np.pi / 2),
+                                 reacquisitions=1, clean_from=4)
+ECO2_CASES["check_cut_b"] = dict(JUMP_FRAMES, seed=22, cut_frames={1: 2}, slip=(0, 1, 200, np.pi / 2),
+                                 reacquisitions=1, clean_from=5)
 ECO2_FOLDER = "eco2"
 
 

@@ -9,4 +9,4 @@
 +test=core_reset
 +test=ring
 +test=faults
-+test=profile
++test=profile +then=first_cut_a,check_cut_b

@@ -107,7 +107,7 @@
    task automatic index_frames();
      int blocks;
      frame_count = 0;
-@@ -377,8 +391,43 @@
+@@ -377,8 +391,57 @@
          blocks++;
        end
      end
@@ -115,23 +115,29 @@
 +      frame_blocks[f] = ((f + 1 < frame_count) ? frame_block[f + 1] : blocks) - frame_block[f];
    endtask
  
-+  // The cases of release 1.3 with a jump inside frame 0's or frame 1's pilots re-acquire at the check refresh of
-+  // frame 1. From frame 1's first data block to frame 2's, every eqbin beat is zero, and frame 1's LLRs are zero.
++  // The cases of release 1.3 with a jump inside the first refreshes or the check refresh re-acquire at the first
++  // data block after the check, which is in frame 1, or in frame 2 where frame 0 or frame 1 is cut short. From
++  // that frame's first data block to the next frame's, every eqbin beat is zero, and so is every LLR of the frame.
 +  task automatic expect_reacquisition(input string name);
++    int frame;
++    frame = -1;
 +    zero_block_first = -1;
 +    zero_block_last = -1;
 +    u_decoder.zero_frame = -1;
-+    if ((name == "first_pilot_b" || name == "first_pilot_b_p1" || name == "first_pilot_a" || name == "check_pilot_b")
-+        && frame_count > 2) begin
-+      zero_block_first = frame_block[1] + 3;
-+      zero_block_last = frame_block[2] + 2;
-+      u_decoder.zero_frame = 1;
-+      progress($sformatf("case %s: re-acquisition expected, eqbin blocks %0d to %0d and the LLRs of frame 1 zero",
-+                         name, zero_block_first, zero_block_last));
++    if (name == "first_pilot_b" || name == "first_pilot_b_p1" || name == "first_pilot_a" || name == "check_pilot_b")
++      frame = 1;
++    if (name == "first_cut_a" || name == "check_cut_b")
++      frame = 2;
++    if (frame > 0 && frame + 1 < frame_count) begin
++      zero_block_first = frame_block[frame] + 3;
++      zero_block_last = frame_block[frame + 1] + 2;
++      u_decoder.zero_frame = data_frames_before(frame);
++      progress($sformatf("case %s: re-acquisition expected, eqbin blocks %0d to %0d and the LLRs of frame %0d zero",
++                         name, zero_block_first, zero_block_last, frame));
 +    end
 +  endtask
 +
-+  // frames among the first n that carry a header block, and those that carry a pilot B
++  // frames among the first n that carry a header block, a pilot B or data blocks
 +  function automatic int headers_before(input int n);
 +    int count;
 +    count = 0;
@@ -148,10 +154,18 @@
 +    return count;
 +  endfunction
 +
++  function automatic int data_frames_before(input int n);
++    int count;
++    count = 0;
++    for (int f = 0; f < n && f < frame_count; f++)
++      count += (frame_blocks[f] > 3) ? 1 : 0;
++    return count;
++  endfunction
++
    // hold every input idle
    task automatic idle_inputs();
      test_mode = 1'b0;
-@@ -433,6 +482,8 @@
+@@ -433,6 +496,8 @@
    // start checking from the first line of the case
    task automatic arm_checks();
      eq_pointer = 0;
@@ -160,16 +174,18 @@
      eq_checking = 1;
      eq_idle = 0;
      u_te.flush();
-@@ -549,7 +600,7 @@
+@@ -548,8 +613,8 @@
+       play_limit = fbin_count;
      end else begin
        eq_count = frame_block[frames] * BEATS;
-       u_decoder.expected_count = u_decoder.words_before_frame(frames);
+-      u_decoder.expected_count = u_decoder.words_before_frame(frames);
 -      u_prof.expected_count = (frames < params[5]) ? frames : params[5];
++      u_decoder.expected_count = u_decoder.words_before_frame(data_frames_before(frames));
 +      u_prof.expected_count = (headers_before(frames) < params[5]) ? headers_before(frames) : params[5];
        play_limit = frame_line[frames];
      end
    endtask
-@@ -592,10 +643,17 @@
+@@ -592,10 +657,17 @@
      int report;
      int latency;
      int phase;
@@ -189,7 +205,7 @@
        latency = report - 1 - last_symbol;
        phase = (last_symbol - u_prof.first_phase_cycle) % 4;
        if (phase < 0)
-@@ -611,8 +669,8 @@
+@@ -611,8 +683,8 @@
        if (latency > header_latency_max)
          header_latency_max = latency;
      end
@@ -200,7 +216,7 @@
    endtask
  
    // status registers after a case has drained
-@@ -647,19 +705,35 @@
+@@ -647,19 +719,35 @@
      else
        progress($sformatf("ring: STS_PL reads %h, descriptor FIFO empty and no block dropped", data));
      u_ring.read_checked(REG_STS_WU, data);
@@ -225,7 +241,7 @@
 +      note_error($sformatf("reacquire: %0d zero eqbin beats of %0d and %0d zero LLR words checked", zero_beats, beats,
 +                           u_decoder.zero_words));
 +    else
-+      progress($sformatf("reacquire: %0d eqbin beats and %0d LLR words of frame 1 checked for zero", zero_beats,
++      progress($sformatf("reacquire: %0d eqbin beats and %0d LLR words checked for zero", zero_beats,
 +                         u_decoder.zero_words));
 +  endtask
 +
@@ -239,7 +255,7 @@
      if (name == "workload_p1")
        report_throughput(0);
      if (name == "workload") begin
-@@ -808,6 +882,55 @@
+@@ -808,6 +896,55 @@
        note_error($sformatf("reset: llr_overflows reads %0d after both resets, 0 expected", overflows));
    endtask
  
@@ -295,7 +311,7 @@
    // test: credit starvation without loss, then an overflow
    task automatic test_credits();
      int taken_at_stall;
-@@ -981,6 +1104,7 @@
+@@ -981,6 +1118,7 @@
      frame_count = 1;
      frame_line[0] = SYNTH_IDLE;
      frame_block[0] = 0;
@@ -303,7 +319,7 @@
  
      // tsym blocks
      for (int b = 0; b < blocks; b++) begin
-@@ -1935,8 +2059,10 @@
+@@ -1935,8 +2073,10 @@
        end
        "latency":
          test_latency();
@@ -317,7 +333,7 @@
          test_ring_reset();
 --- a/tb/runs.txt
 +++ b/tb/runs.txt
-@@ -1,10 +1,10 @@
+@@ -1,12 +1,12 @@
  +test=workload
  +test=workload_p1
 -+test=badcrc
@@ -332,6 +348,9 @@
  +test=latency
  +test=core_reset
  +test=ring
+ +test=faults
+-+test=profile
+++test=profile +then=first_cut_a,check_cut_b
 --- a/tests/unit/frequency_path/run.sh
 +++ b/tests/unit/frequency_path/run.sh
 @@ -10,7 +10,7 @@
