@@ -460,15 +460,18 @@ those of ``model/check_reacquire.py`` after the fixes.
      - medium
      - The section gives a reset table. Every new control register is reset
        by ``rst_core`` or ``rst_half``.
-     - Bench ``test=core_reset`` of release 1.3, with core resets around a
-       re-acquisition
+     - Bench ``test=core_reset`` of release 1.3, which cuts ``first_pilot_b``
+       in its check refresh, between the decision and the swap that it
+       cancels, and inside the new first refresh, then plays it to the end.
+       A hold of the loop figures kept over a reset cannot be seen at the
+       ports, because the held figures are 0 after a reset as well
    * - R5
      - A frame cut after pilot A, a frame without data blocks and a frame
        without a header were not defined.
      - medium
-     - The section states what each does. The cut frame has a case, the
-       others none.
-     - Case ``pilot_a_cut``; the other two not covered
+     - The section states what each does.
+     - Cases ``first_cut_a`` and ``check_cut_b``. A frame without data
+       blocks or without a header has no case
    * - R6
      - Release 1.1's count of rejecting refreshes and the new count of
        refreshes were both called the pilot's count.

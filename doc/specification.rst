@@ -1236,8 +1236,10 @@ starts again from frame 0. A frame cut after pilot A leaves pilot A one
 refresh ahead of pilot B. Pilot A then has its check refresh while pilot B
 has its first, the decision waits for pilot B's check, and it compares that
 with pilot A's figures of the frame before. A frame without data blocks
-delays the re-acquisition to the next data block. These orders are not
-covered by a case.
+delays the re-acquisition to the next data block. The cases ``first_cut_a``
+(frame 0 cut after a jumped pilot A) and ``check_cut_b`` (the check frame cut
+after pilot B) cover the cut frames. No case has a frame without data blocks
+or without a header.
 
 Recovery
 ~~~~~~~~

@@ -655,3 +655,59 @@ Not covered in release 1.1
   breaks the write rule without a reset.
 * The jumps that the specification lists as not covered (frames 0 and 1
   after a reset, and the same pilot in consecutive frames) have no case.
+
+Release 1.3
+^^^^^^^^^^^
+
+Release 1.3's bench (``eco/eco2/tb.patch``, runs in ``eco/eco2/runs.txt``)
+reads a case from ``tests/cases/eco2/``, then ``tests/cases/eco1/``, then
+``tests/cases/``, and keeps the twelve runs of release 1.1, with the new
+cases played after them (``+then=``). ``model/gen_cases.py --release 1.3``
+writes the new cases and checks that every case of releases 1.0 and 1.1
+keeps its streams word for word.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Jump or frame order
+     - What it shows
+   * - ``first_pilot_b``, ``first_pilot_b_p1``
+     - Quarter turn at symbol 200 of pilot B of frame 0, 256-QAM, in both
+       clk_half phases
+     - The failing case of release 1.1: one re-acquisition, no symbol error
+       from frame 3. It fails on release 1.1's RTL
+   * - ``first_pilot_a``
+     - Half turn at symbol 200 of pilot A of frame 0
+     - One re-acquisition, no symbol error from frame 4
+   * - ``check_pilot_b``
+     - Quarter turn in pilot B of frame 1
+     - A jump inside the check refresh, no symbol error from frame 2
+   * - ``first_cut_a``, ``check_cut_b``
+     - Frame 0 cut after a jumped pilot A, and the check frame cut after
+       pilot B
+     - The cut frame orders of the specification's section Release 1.3
+   * - ``pilot_a_cut``
+     - Half turns in pilot A of frames 2, 3 and 4, frame 3 cut after pilot
+       A, 64-QAM at 28 dB
+     - Rejections at the half threshold, and a pilot A that follows a pilot
+       A takes the count of 2 that holds it there
+
+In every re-acquiring case the bench checks that each ``eqbin`` beat from
+the first data block of the failed frame to the swap of the new bank is zero,
+and every LLR word of that frame. ``test=core_reset`` also cuts
+``first_pilot_b`` at beat 128 of its check refresh, of the header between
+the decision and the swap, and of the new first refresh, and then plays it
+to the end against the model.
+
+Two items of release 1.1's list above were reached by release 1.1's own
+cases: ``workload_jump`` rejects 5 observations at the half threshold, and
+``pilot_b_repeat`` reaches a count of 2 with an untested third refresh. The
+arm of ``fde_wu`` that holds the count at 2 can be taken after all, through
+the count that a pilot A takes when it follows a pilot A, and ``pilot_a_cut``
+takes it.
+
+Not covered in release 1.3: a frame without data blocks or without a
+header around a re-acquisition, the loop's clear meeting an open loop,
+``snr_init`` of 0, a hold of the loop figures kept over a reset (which the
+ports cannot show), and gate-level runs of the ECO's netlist.
