@@ -15,6 +15,12 @@ ECO2_START_NETLIST = $(ECO1_FINAL)/$(DESIGN).v
 ECO2_START_SCAN = $(ECO1_REPORTS)/scan_chains.tsv
 ECO2_CELL_REPORT = $(ECO2_REPORTS)/eco2_cells.tsv
 
+# New registers join leaf nets of at most 64 sinks, about the fullest leaf of release 1.1's tree (59), and at most 8
+# of them join one leaf. Without the caps, 52 new registers of the weight unit joined one leaf of clk_half and its
+# 108 sinks saw 67.6 ps of slew at TT. With the sink cap alone, a leaf of 32 sinks that took 14 saw 61.0 ps.
+ECO2_LEAF_SINK_MAX = 64
+ECO2_LEAF_ADD_MAX = 8
+
 .PHONY: eco2-diff eco2-final eco2-layout eco2-picture
 
 # Netlist difference
@@ -39,13 +45,14 @@ eco2-diff: $(ECO2_CHANGES)
 $(ECO2_STAMPS)/eco2: $(ECO2_START) $(ECO2_CHANGES) FORCE
 	@mkdir -p $(ECO2_STAMPS)
 	$(call stamp_inputs,$@,$(ECO2_START) $(ECO2_CHANGES) $(ECO2_START_SCAN) $(SDC_FILES) $(COMMON) \
-	  $(FLOW_DIR)/eco1.tcl,$(ECO1_SETTINGS))
+	  $(FLOW_DIR)/eco1.tcl,$(ECO1_SETTINGS) ECO2_LEAF_SINK_MAX ECO2_LEAF_ADD_MAX)
 
 $(ECO2_BUILD)/6_final.odb: $(ECO2_STAMPS)/eco2
 	@mkdir -p $(ECO2_LOGS) $(ECO2_REPORTS) $(ECO2_FINAL)
 	@echo "Running eco1.tcl on release 1.1"
 	@start=$$(date +%s); \
-	INPUT_ODB=$(ECO2_START) OUTPUT_ODB=$@.tmp ECO_CHANGES=$(ECO2_CHANGES) SCAN_REPORT_IN=$(ECO2_START_SCAN) \
+	ECO_LEAF_SINK_MAX=$(ECO2_LEAF_SINK_MAX) ECO_LEAF_ADD_MAX=$(ECO2_LEAF_ADD_MAX) INPUT_ODB=$(ECO2_START) OUTPUT_ODB=$@.tmp ECO_CHANGES=$(ECO2_CHANGES) \
+	  SCAN_REPORT_IN=$(ECO2_START_SCAN) \
 	  SCAN_REPORT=$(ECO2_REPORTS)/scan_chains.tsv ROUTE_DRC_REPORT=$(ECO2_REPORTS)/eco2_drc.rpt ECO_CELL_REPORT=$(ECO2_CELL_REPORT) \
 	  OUTPUT_DEF=$(ECO2_FINAL)/$(DESIGN).def OUTPUT_NETLIST=$(ECO2_FINAL)/$(DESIGN).v OUTPUT_SPEF=$(ECO2_FINAL)/$(DESIGN).spef \
 	  $(LAYOUT_RUN) -log $(ECO2_LOGS)/6_eco2.log $(FLOW_DIR)/eco1.tcl > /dev/null \

@@ -228,6 +228,24 @@ proc distance {first second} {
   return [expr {abs($x1 - $x2) + abs($y1 - $y2)}]
 }
 
+# ECO_LEAF_SINK_MAX caps the sinks of a leaf net that takes new registers, and ECO_LEAF_ADD_MAX the new registers
+# on it, so that a leaf buffer near a crowd of new registers keeps its slew. A leaf at either cap is passed over for
+# the nearest leaf of the siblings with room, and where none has room, the leaf with the fewest sinks takes the
+# register.
+set leaf_sink_max [expr {[info exists env(ECO_LEAF_SINK_MAX)] && $env(ECO_LEAF_SINK_MAX) ne "" ? $env(ECO_LEAF_SINK_MAX) : 1000000}]
+set leaf_add_max [expr {[info exists env(ECO_LEAF_ADD_MAX)] && $env(ECO_LEAF_ADD_MAX) ne "" ? $env(ECO_LEAF_ADD_MAX) : 1000000}]
+set leaf_added [dict create]
+
+proc leaf_sinks {net} {
+  return [expr {[llength [$net getITerms]] - 1}]
+}
+
+proc leaf_full {net} {
+  global leaf_sink_max leaf_add_max leaf_added
+  set added [expr {[dict exists $leaf_added [$net getName]] ? [dict get $leaf_added [$net getName]] : 0}]
+  return [expr {[leaf_sinks $net] >= $leaf_sink_max || $added >= $leaf_add_max}]
+}
+
 foreach entry $new_registers {
   lassign $entry inst siblings
   set nearest ""
@@ -239,16 +257,23 @@ foreach entry $new_registers {
   if {$nearest eq ""} { stage_fail "no register to take the clock of [$inst getName] from" }
   set clock_net [[$nearest findITerm CLK] getNet]
   set best [leaf_distance $inst $clock_net]
+  set best_sinks [leaf_sinks $clock_net]
+  set best_full [leaf_full $clock_net]
   foreach name $siblings {
     set sibling [$block findInst $name]
     if {$sibling eq "NULL" || ![string match SDFH* [[$sibling getMaster] getName]]} continue
     set net [[$sibling findITerm CLK] getNet]
     set length [leaf_distance $inst $net]
-    if {$length < $best} {
+    set sinks [leaf_sinks $net]
+    set full [leaf_full $net]
+    if {(!$full && $best_full) || (!$full && !$best_full && $length < $best) || ($full && $best_full && $sinks < $best_sinks)} {
       set best $length
+      set best_sinks $sinks
+      set best_full $full
       set clock_net $net
     }
   }
+  dict incr leaf_added [$clock_net getName]
   pull_to_leaf $inst $clock_net
   [$inst findITerm CLK] connect $clock_net
   [$inst findITerm SE] connect [[$nearest findITerm SE] getNet]

@@ -238,7 +238,7 @@ except = [
   "u_wu.loop_ref\\[20\\]$_SDFF_PP0_", "u_wu.loop_ref\\[21\\]$_SDFF_PP0_", "u_wu.loop_ref\\[22\\]$_SDFF_PP0_", "u_wu.loop_ref\\[23\\]$_SDFF_PP0_",
   "u_wu.loop_ref\\[9\\]$_SDFF_PP0_", "u_wu.seen_a$_SDFFE_PP0P_", "u_wu.seen_b$_SDFFE_PP0P_",
   # Release 1.1 cells that the ECO moved
-  "_080837_", "eco1_098330", "hold15726",
+  "_080837_",
 ]
 reason = "netlist, logic and base_layers change by the functional ECO itself; clock_tree excepts the new registers, which join existing leaf nets; placement excepts the cells of release 1.1 that the ECO removes, resizes or shifts"
 
