@@ -158,6 +158,34 @@ g1250-views`` writes its views into ``build/g1250/fde_rx/views/``, and
   from release 1.0's or 1.1's. ``fde_rx_scan_chains.tsv`` in the grade's
   views folder gives each chain's length, clock and end flip-flops.
 
+Release 1.3
+~~~~~~~~~~~
+
+Release 1.3 is a functional ECO on release 1.1's routed layout, at
+1.125 GHz. ``make views`` writes its views into ``build/eco2/fde_rx/views/``,
+and ``make eco2-check-views`` reads them as ``make check-views`` reads release
+1.0's. What changes for the top level, from run ``eco2-closure``:
+
+- Pins and outline: none. The LEF and the pin table are byte for byte
+  release 1.1's, and no port, pin, layer, macro or supply strap moved.
+- Clocks and modes: none. The functional SDC gains one register of the
+  weight unit (``u_wu.hold_check``) in the list of the pilot holding
+  register's two-cycle paths into clk_half, which stay inside the block. The
+  shift SDC differs only in the register that anchors each port budget to
+  the clock tree (``-reference_pin``), and not in any delay.
+- Timing models: new values on the same arcs. They agree with the flat ECO
+  block within 0.82 ps at SS and 0.47 ps at FF on all 2,416 boundary times.
+- Netlist, SPEF and GDS: new, from the ECO's layout, with the same outline
+  and pins.
+- Power and drop: 64.2 mW in the sign-off workload, against 64.1 mW, and a static
+  drop of 2.35% on VDD and 1.72% on VSS (2.34% on each in release 1.1).
+- Behaviour at the ports: after a carrier jump inside the pilots of the
+  first frame after a core reset (or of the second), the block sends one
+  frame of zero LLRs and, in the frame after it, fails that frame's header,
+  whose report shows the failed CRC (specification, section Release 1.3).
+  Your decoder can treat the zero LLRs as erasures. Nothing else changes at
+  the ports.
+
 Timing models
 ~~~~~~~~~~~~~
 

@@ -53,3 +53,21 @@ fde_rx_eco1,setup_slack_ns,0.012931
 fde_rx_eco1,synth_cells,59789
 fde_rx_eco1,timed_endpoints,51142
 fde_rx_eco1,wire_length_um,362441
+fde_rx_eco2,bench_cycles,17034
+fde_rx_eco2,bench_header_latency_cycles,14
+fde_rx_eco2,bench_loop_latency_cycles,7
+fde_rx_eco2,bench_symbols_per_cycle,2
+fde_rx_eco2,cell_area_um2,10942.2
+fde_rx_eco2,core_area_um2,23123.6
+fde_rx_eco2,die_area_um2,23803.5
+fde_rx_eco2,excepted_endpoints,1410
+fde_rx_eco2,exceptions,28
+fde_rx_eco2,hold_slack_ns,0.010634
+fde_rx_eco2,max_delays_ns,16.4222
+fde_rx_eco2,multicycles,3
+fde_rx_eco2,period_ns,0.888889
+fde_rx_eco2,power_mw,64.2312
+fde_rx_eco2,setup_slack_ns,0.007561
+fde_rx_eco2,synth_cells,59485
+fde_rx_eco2,timed_endpoints,51430
+fde_rx_eco2,wire_length_um,377439

@@ -30,36 +30,111 @@ rebuilt the layout of run `g1250-closure` byte for byte.
 All are recorded in [runs/runs.rst](runs/runs.rst) and `runs/signoff.csv`.
 The last column names the part of the run that made a figure; for release
 1.1 the project's checks are the `eco1-` targets of the same names, and for
-the grade the `g1250-` targets.
+the grade the `g1250-` targets. Release 1.3's come from run `eco2-closure` on commit
+`3f0e0e8`'s layout, with the `eco2-` targets; it has no clean-checkout release run.
 
-| Target | Limit | Release 1.0 | Release 1.1 | 1250 MHz grade, release 1.2 | From |
-|---|---|---|---|---|---|
-| Core clock | | 1.125 GHz | 1.125 GHz | 1.25 GHz | constraints |
-| Sign-off, both modes, SS, TT and FF | SIGNOFF PASS | SIGNOFF PASS, 30 checks, also with `--release` | SIGNOFF PASS, 29 checks, also with `--release` | SIGNOFF PASS, 31 checks, also with `--release` | `signoff` |
-| Planted faults of the design | every one caught | 5 of 5 | none listed (see Release 1.1) | 7 of 7 | `signoff`, faults |
-| Throughput | 2 symbols per core cycle | 2.0 in both clk_half phases | 2.0 in both clk_half phases | 2.0 in both clk_half phases | bench `test=workload`, `test=workload_p1` |
-| Phase loop, decision to corrected rotation | 9 core cycles | 7 | 7 | 7 | bench `test=latency` |
-| Last header symbol to new profile | 28 core cycles | 11 to 14 | 11 to 14 | 11 to 14 | bench `test=latency` |
-| Cells | about 50,000 | 58,606 synthesized | 59,789 synthesized | 60,556 synthesized | `signoff` |
-| Starting utilization | 53% | 53.15% | 53.15%, the outline of release 1.0 (the patched netlist fills 53.83%) | 53.15%, the outline of release 1.0 (the grade's netlist fills 54.26%) | `make check-vt` |
-| Setup at SS, func, 5% OCV | 0 ps | +35.8 ps | +12.9 ps | +23.2 ps at 800 ps | `signoff` |
-| Hold at FF, func and shift | 0 ps | +13.5 ps | +13.3 ps | +12.4 ps | `signoff` |
-| Skew in each domain, SS and FF | 80 ps | 39.7 ps (clk_core, SS) | 41.0 ps (clk_core, SS) | 40.8 ps (clk_core, SS) | `make check-clocks` |
-| Insertion, clk_core | 350 ps | 279.4 ps (SS) | 280.8 ps (SS) | 281.1 ps (SS) | `make check-clocks` |
-| Insertion, clk_half and clk_qtr | 420 ps | 256.0 ps (SS) | 261.2 ps (SS) | 262.2 ps (SS) | `make check-clocks` |
-| Edge alignment at crossing registers, SS and FF | 80 ps | 36.8 ps (SS), 16.2 ps (FF) | 37.6 ps (SS), 16.4 ps (FF) | 27.7 ps (SS), 21.0 ps (FF) | `make check-clocks` |
-| Static drop, each rail | 3% | 2.34% | 2.34% | 2.59% | `signoff` |
-| SLVT share | 32% | 0% | 0% | 0% | `make check-vt` |
-| Signal routing layers | M1 to M7 | M2 to M7 | M2 to M7 | M2 to M7 | `signoff` |
-| RTL line and branch coverage | 90% | 99.9% and 97.7% | 99.9% and 97.7% | 99.9% and 97.7% | `signoff` |
-| Mutants caught, all and control | 85% and 70% | 100% and 100% | 100% and 100% | 100% and 100% | `signoff` |
-| Scan shift through all eight chains | every chain | no mismatch | no mismatch | no mismatch, on the grade's own chains | `make check-scan` |
-| Control outputs after reset | none unknown | none | none, RTL and netlist | none, RTL and netlist | `make check-x` |
-| Timing models against the flat block, SS and FF | 2 ps or 2% | within 0.82 ps, all 2,416 times | within 0.82 ps, all 2,416 times | within 0.54 ps, all 2,416 times | `make check-views` |
+| Target | Limit | Release 1.0 | Release 1.1 | 1250 MHz grade, release 1.2 | Release 1.3, not released | From |
+|---|---|---|---|---|---|---|
+| Core clock | | 1.125 GHz | 1.125 GHz | 1.25 GHz | 1.125 GHz | constraints |
+| Sign-off, both modes, SS, TT and FF | SIGNOFF PASS | SIGNOFF PASS, 30 checks, also with `--release` | SIGNOFF PASS, 29 checks, also with `--release` | SIGNOFF PASS, 31 checks, also with `--release` | SIGNOFF PASS, 30 checks (run `eco2-closure`) | `signoff` |
+| Planted faults of the design | every one caught | 5 of 5 | none listed (see Release 1.1) | 7 of 7 | 10 of 10 | `signoff`, faults |
+| Throughput | 2 symbols per core cycle | 2.0 in both clk_half phases | 2.0 in both clk_half phases | 2.0 in both clk_half phases | 2.0 in both clk_half phases | bench `test=workload`, `test=workload_p1` |
+| Phase loop, decision to corrected rotation | 9 core cycles | 7 | 7 | 7 | 7 | bench `test=latency` |
+| Last header symbol to new profile | 28 core cycles | 11 to 14 | 11 to 14 | 11 to 14 | 11 to 14 | bench `test=latency` |
+| Cells | about 50,000 | 58,606 synthesized | 59,789 synthesized | 60,556 synthesized | 59,485 synthesized | `signoff` |
+| Starting utilization | 53% | 53.15% | 53.15%, the outline of release 1.0 (the patched netlist fills 53.83%) | 53.15%, the outline of release 1.0 (the grade's netlist fills 54.26%) | 53.15%, the outline of release 1.0 | `make check-vt` |
+| Setup at SS, func, 5% OCV | 0 ps | +35.8 ps | +12.9 ps | +23.2 ps at 800 ps | +7.6 ps | `signoff` |
+| Hold at FF, func and shift | 0 ps | +13.5 ps | +13.3 ps | +12.4 ps | +10.6 ps | `signoff` |
+| Skew in each domain, SS and FF | 80 ps | 39.7 ps (clk_core, SS) | 41.0 ps (clk_core, SS) | 40.8 ps (clk_core, SS) | 48.5 ps (clk_core, SS) | `make check-clocks` |
+| Insertion, clk_core | 350 ps | 279.4 ps (SS) | 280.8 ps (SS) | 281.1 ps (SS) | 282.3 ps (SS) | `make check-clocks` |
+| Insertion, clk_half and clk_qtr | 420 ps | 256.0 ps (SS) | 261.2 ps (SS) | 262.2 ps (SS) | 264.8 ps (SS) | `make check-clocks` |
+| Edge alignment at crossing registers, SS and FF | 80 ps | 36.8 ps (SS), 16.2 ps (FF) | 37.6 ps (SS), 16.4 ps (FF) | 27.7 ps (SS), 21.0 ps (FF) | 38.6 ps (SS), 19.2 ps (FF) | `make check-clocks` |
+| Static drop, each rail | 3% | 2.34% | 2.34% | 2.59% | 2.35% | `signoff` |
+| SLVT share | 32% | 0% | 0% | 0% | 0% | `make check-vt` |
+| Signal routing layers | M1 to M7 | M2 to M7 | M2 to M7 | M2 to M7 | M2 to M7 | `signoff` |
+| RTL line and branch coverage | 90% | 99.9% and 97.7% | 99.9% and 97.7% | 99.9% and 97.7% | 100% and 98.7% | `signoff` |
+| Mutants caught, all and control | 85% and 70% | 100% and 100% | 100% and 100% | 100% and 100% | 100% and 100% | `signoff` |
+| Scan shift through all eight chains | every chain | no mismatch | no mismatch | no mismatch, on the grade's own chains | no mismatch | `make check-scan` |
+| Control outputs after reset | none unknown | none | none, RTL and netlist | none, RTL and netlist | none, RTL and netlist | `make check-x` |
+| Timing models against the flat block, SS and FF | 2 ps or 2% | within 0.82 ps, all 2,416 times | within 0.82 ps, all 2,416 times | within 0.54 ps, all 2,416 times | within 0.82 ps, all 2,416 times | `make check-views` |
 
 The make targets in the last column ran on the final layout of the same run,
 as part of `make signoff`. The grade's port budgets and uncertainties are the
 same shares of its shorter periods (specification, section Speed grade 1250).
+
+## Release 1.3
+
+Release 1.3 is a second functional ECO, on release 1.1's routed database at
+1.125 GHz, that removes release 1.1's one open case of high severity: a
+carrier jump inside the pilots of the first frame after a core reset used to
+leave both phases in the channel estimates until the next core reset
+(specification, section Release 1.3). The refreshes of the next frame now
+check the first ones, and where their quarter turns or outliers show a
+mixed estimate, both pilots are refreshed anew in the frame after, with the
+equalizer sending zero bins (and the demapper zero LLRs) until the new bank
+is in. Its sign-off level is `fde_rx_eco2`. The RTL and testbench changes
+are patches in `eco/eco2/`, applied after ECO 1's to a copy, and the ECO
+stage (`make eco2-layout`) runs ECO 1's stage script on release 1.1's final
+database with two caps on the clock leaves that new registers join.
+
+<img src="doc/eco2_layout.png" alt="ECO 2 layout with changed cells marked" width="560">
+
+The ECO layout with the new gates (green), the new registers (yellow) and
+the resized (cyan) and moved (magenta) release 1.1 cells marked, drawn by
+`make eco2-picture` from the final layout of run `eco2-closure`.
+
+| Figure | Release 1.1 (`release-1.1`) | Release 1.3 (`eco2-closure`) |
+|---|---|---|
+| Sign-off | SIGNOFF PASS, 30 checks | SIGNOFF PASS, 30 checks, 10 of 10 planted faults caught (not yet with `--release`) |
+| Jumps in frame 0 free of symbol errors from frame 5, 288 on a grid of places (model) | 24 of 288 | 288 of 288 |
+| Failing case, symbol errors in frames 1 to 5 (model, 256-QAM) | 1,337, 1,334, 1,340, 1,341, 1,341 | 1,336 (zero LLRs), 1,322, 0, 0, 0 |
+| Re-acquisitions without a jump, 110 runs (model) | | 0 |
+| Synthesized cells | 59,789 | 59,485 |
+| Cells added, removed, resized, moved by the ECO | | 1,939 (1,831 gates, 108 registers), 751, 8, 1 |
+| Setup at SS, hold at FF | +12.9 ps, +13.3 ps | +7.6 ps, +10.6 ps |
+| Static drop, power | 2.34%, 64.1 mW | 2.35%, 64.2 mW |
+| Throughput, loop latency, longest header latency (bench) | 2.0, 7, 14 cycles | 2.0, 7, 14 cycles |
+| Line and branch coverage, mutants caught | 99.87%, 97.73%, 100% | 100%, 98.73%, 100% |
+| Planted faults caught | none listed | 10 of 10 |
+
+The full before-and-after table is in the run records
+([runs/runs.rst](runs/runs.rst), section eco2-closure), and the review of
+the plan and what covers each case are in the design review, section
+Release 1.3 review. The hand-off views and what changes in them for the top
+level are in [doc/integration.rst](doc/integration.rst), section Release 1.3.
+
+Release 1.3 is not released. The clean-checkout runs that a release needs
+(`make signoff` with all four configurations, and `signoff run
+signoff/fde_rx_eco2.toml --release`) were not made, so no release commit and
+no DEF hash of ECO 2 exist yet. What stays open in release 1.3:
+
+- The 1250 MHz grade (release 1.2) still carries release 1.1's function,
+  without the re-acquisition.
+- Jumps within 12 symbols of either end of frame 0's pilots: 13 of 207 at
+  256-QAM and 19 of 207 at QPSK at 18 dB still have symbol errors after
+  frame 4 (at most 7 and 18 in a frame), as the smoothing removes the few
+  mixed bins slowly (model, reported and not judged).
+- Phase steps of 20 to 45 degrees inside frame 0's pilots are not
+  re-acquired, as in release 1.1.
+- A jump inside the check refresh (frame 1) costs that frame as zero LLRs,
+  where release 1.1 left 16 to 25 symbol errors in it.
+- The frame after a re-acquisition is demapped with the last good header's
+  profile, so a profile change there costs that frame.
+- Release 1.1's hazard rows E2 to E4, E7 and E8 are unchanged: 5 errors
+  after a jump in frame 3 at 20 kHz (seed 31), 4 and 25 errors after phase
+  steps of 16 and 17 degrees, 51 to 59 of 60 jumps at other `cfg_wu` and
+  `cfg_pl` settings, the integrator's pull-in at a low SNR, and a gain step
+  ending one frame later.
+- `snr_init` of 0 (`cfg_wu[15:8]`) makes the loop also clear its integrator
+  without a re-acquisition, and the streams then differ from release 1.1's.
+- No bench case lies near a threshold of the decision (spreads of 32 and
+  12, the SNR limits 64, 96, 112 and 116, the outlier counts 12 and 24), so
+  an off-by-one of any of them passes the bench. The planted fault of a
+  decision bound off by one holds the refresh age at 1 instead of 2.
+- A frame without data blocks or without a header around a re-acquisition
+  has no case, and no gate-level run covers the ECO's netlist.
+- One release 1.1 cell was shifted by legalization (within the frozen
+  check's exceptions), and 8 were resized by repair.
 
 ## Speed grade 1250 (release 1.2)
 
@@ -269,7 +344,8 @@ figure (runs `clean-rebuild`, `closure-signoff` and `release-1.0`), and run
 same final layouts. Release 1.1 is the released design at 1.125 GHz, and the
 1250 MHz grade is release 1.2, signed off in runs `g1250-closure` and
 `release-1.2`; releases 1.0 and 1.1 stay buildable as they were, and run
-`release-1.2` rebuilt both with the same final layouts. What stays open is listed in the release sections
+`release-1.2` rebuilt both with the same final layouts. Release 1.3, the ECO of
+section Release 1.3, is signed off in run `eco2-closure` but not released. What stays open is listed in the release sections
 above, in the specification's verification section under Not covered, and
 in the run records under Not run.
 
@@ -283,7 +359,7 @@ step.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: sign-off of the lock, design, testbench, coverage and mutants, then the flow through placement with the floorplan check, equivalence and early sign-off, then the lock, design and testbench checks of release 1.1's patched copy, then the grade's lock, design and testbench checks, its flow through placement with the early sign-off and the equivalence of its placed netlist |
+| `make ci` | The test command: sign-off of the lock, design, testbench, coverage and mutants, then the flow through placement with the floorplan check, equivalence and early sign-off, then the lock, design and testbench checks of release 1.1's and release 1.3's patched copies, then the grade's lock, design and testbench checks, its flow through placement with the early sign-off and the equivalence of its placed netlist |
 | `make gds` | Synthesis through routing, ECO, fill and the GDS merge |
 | `make signoff` | The lock comparison, then every result from a clean checkout to GDS, the whole sign-off, the project's own checks and the hand-off view check, for release 1.0, the ECO of release 1.1 and the 1250 MHz grade, with both releases' DEF hashes |
 | `make views` | The hand-off views of release 1.0, release 1.1 and the 1250 MHz grade (see [doc/integration.rst](doc/integration.rst)) |
@@ -296,11 +372,18 @@ step.
 | `make eco1-layout`, `make eco1-picture` | Release 1.1: the ECO on release 1.0's final database through fill and the GDS merge, and its picture with the changed cells marked |
 | `make eco1-signoff` | Release 1.1: the whole sign-off of `signoff/fde_rx_eco1.toml`, the project's checks and the hand-off view check on the ECO layout (part of `make signoff`) |
 | `make check-release-def`, `make check-eco1-def` | Release 1.0's and ECO 1's final DEFs against their hashes from runs `release-1.0` and `release-1.1` (part of `make signoff`) |
+| `make eco2-src`, `make eco2-synth`, `make eco2-layout`, `make eco2-picture` | Release 1.3: the patched copy (ECO 1's patches, then ECO 2's), its synthesis, the ECO on release 1.1's final database through fill and the GDS merge, and its picture |
+| `make eco2-signoff` | Release 1.3: release 1.1's DEF hash, the frozen exceptions, the whole sign-off of `signoff/fde_rx_eco2.toml`, the project's checks and the hand-off view check on the ECO layout (part of `make signoff`) |
 | `make g1250-design`, `make g1250-gds` | The grade: its copy of the sources and design description, and its flow through the GDS merge in `build/g1250/` |
 | `make g1250-signoff` | The grade's whole sign-off with `signoff/fde_rx_1250.toml`, its checks (`g1250-checks`), views and their check, and the LEF against release 1.0's (part of `make signoff`) |
 | `make g1250-paths`, `make g1250-slvt-whatif`, `make g1250-pictures` | The grade's worst paths, the timing of the SLVT fallback, and its pictures |
 
-`.ci/run` calls `make ci`. Make `build/` a link to a scratch folder before
+`.ci/run` calls `make ci`. CI leaves out, to stay near 20 minutes: the
+layouts after placement, the whole sign-off runs and the project's checks on
+final layouts, the coverage and mutants of the patched copies (run
+`eco2-closure` and the release runs cover them), and the model checks
+(`model/check_reacquire.py` takes about 80 s on 12 processes and
+`model/check_slip.py --variants` several minutes). Make `build/` a link to a scratch folder before
 the first run if you want the outputs elsewhere.
 
 ## Documents
