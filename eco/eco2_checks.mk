@@ -11,7 +11,7 @@ ECO2_CHECK_SETTINGS = CHECK_BUILD=$(ECO2_BUILD) CHECKS_DIR=$(ECO2_CHECKS_DIR) \
   CTS_SPEF_SS=$(ECO2_FINAL)/$(DESIGN).spef CTS_SPEF_FF=$(ECO2_FINAL)/$(DESIGN).spef \
   VT_DEF=$(ECO2_FINAL)/$(DESIGN).def VT_START_NETLIST=$(NETLIST)
 
-.PHONY: eco2-checks eco2-views eco2-check-views eco2-signoff eco2-ci eco2-frozen-except check-eco2-frozen-except \
+.PHONY: check-eco2-def eco2-checks eco2-views eco2-check-views eco2-signoff eco2-ci eco2-frozen-except check-eco2-frozen-except \
   check-eco2-frozen-except-bad
 
 # Floorplan and scan settings, scan shift, four-state reset on the patched RTL and netlist, clocks, threshold mix
@@ -64,7 +64,13 @@ eco2-signoff: $(ECO2_FINAL)/$(DESIGN).gds $(ECO2_DESIGN_JSON)
 	signoff run $(ECO2_CONFIG) -j $(THREADS) || status=1; \
 	$(MAKE) --no-print-directory eco2-checks || status=1; \
 	$(MAKE) --no-print-directory eco2-check-views || status=1; \
+	$(MAKE) --no-print-directory check-eco2-def || status=1; \
 	exit $$status
+
+# ECO 2's final DEF must hash as in run eco2-closure.
+ECO2_DEF_HASH = runs/release_1_3_def.sha256
+check-eco2-def: $(ECO2_FINAL)/$(DESIGN).def
+	@scripts/check_hash.sh $(ECO2_DEF_HASH) $(ECO2_FINAL)/$(DESIGN).def
 
 # Lock, design and bench of the patched copy
 eco2-ci: $(ECO2_DESIGN_JSON)

@@ -51,7 +51,7 @@ G1250_BUILD = $(G1250_DIR)/$(DESIGN)
 G1250_FINAL = $(G1250_BUILD)/final
 G1250_VIEWS = $(G1250_BUILD)/views
 G1250_VIEW_FILES = $(foreach view,SS.lib FF.lib func.sdc shift.sdc,$(G1250_VIEWS)/$(DESIGN)_$(view))
-.PHONY: g1250-views g1250-check-views g1250-checks g1250-signoff g1250-ci g1250-check-lef g1250-check-lef-bad
+.PHONY: check-g1250-def g1250-views g1250-check-views g1250-checks g1250-signoff g1250-ci g1250-check-lef g1250-check-lef-bad
 
 g1250-views: g1250-gds
 	@$(MAKE) --no-print-directory GRADE=1250 $(G1250_VIEW_FILES)
@@ -86,7 +86,13 @@ g1250-signoff: g1250-gds g1250-design
 	$(MAKE) --no-print-directory g1250-checks || status=1; \
 	$(MAKE) --no-print-directory g1250-check-views || status=1; \
 	$(MAKE) --no-print-directory g1250-check-lef || status=1; \
+	$(MAKE) --no-print-directory check-g1250-def || status=1; \
 	exit $$status
+
+# The grade's final DEF must hash as in the release 1.2 run.
+G1250_DEF_HASH = runs/release_1_2_def.sha256
+check-g1250-def: g1250-gds
+	@scripts/check_hash.sh $(G1250_DEF_HASH) $(G1250_FINAL)/$(DESIGN).def
 
 # The grade's LEF must keep release 1.0's outline, pins and pin order.
 g1250-check-lef: g1250-views $(VIEWS)/$(DESIGN)_SS.lib
