@@ -12,7 +12,7 @@ ECO2_CHECK_SETTINGS = CHECK_BUILD=$(ECO2_BUILD) CHECKS_DIR=$(ECO2_CHECKS_DIR) \
   VT_DEF=$(ECO2_FINAL)/$(DESIGN).def VT_START_NETLIST=$(NETLIST)
 
 .PHONY: check-eco2-def eco2-checks eco2-views eco2-check-views eco2-signoff eco2-ci eco2-frozen-except check-eco2-frozen-except \
-  check-eco2-frozen-except-bad
+  check-eco2-frozen-except-bad eco2-thresholds eco2-thresholds-bad
 
 # Floorplan and scan settings, scan shift, four-state reset on the patched RTL and netlist, clocks, threshold mix
 # The floorplan check reads the final DEF, since the ECO has no placed stage of its own. Release 1.0's netlist sized
@@ -72,9 +72,19 @@ ECO2_DEF_HASH = runs/release_1_3_def.sha256
 check-eco2-def: $(ECO2_FINAL)/$(DESIGN).def
 	@scripts/check_hash.sh $(ECO2_DEF_HASH) $(ECO2_FINAL)/$(DESIGN).def
 
-# Lock, design and bench of the patched copy
+# Lock, design and bench of the patched copy, and the re-acquisition thresholds
 eco2-ci: $(ECO2_DESIGN_JSON)
 	signoff run $(ECO2_CONFIG) --only lock,design,bench
+	@$(MAKE) --no-print-directory eco2-thresholds eco2-thresholds-bad
+
+# Unit cases at each threshold of the re-acquisition decision, on the patched copy
+ECO2_THRESHOLDS_DIR = build/eco2_thresholds
+eco2-thresholds: $(ECO2_COPY)
+	@tests/eco2_thresholds/run.sh --source $(ECO2_SRC) --build $(ECO2_THRESHOLDS_DIR)/test
+
+# Every threshold moved by one, or its comparison made strict, in a copy of the patched RTL must fail a case.
+eco2-thresholds-bad: $(ECO2_COPY)
+	@tests/eco2_thresholds/mutants.sh --source $(ECO2_SRC) --build $(ECO2_THRESHOLDS_DIR)/mutants
 
 # Frozen exceptions of ECO 2, written from the stage's cell report
 ECO2_EXCEPT = python3 scripts/eco_frozen_except.py --cells $(ECO2_CELL_REPORT) --start "Release 1.1"

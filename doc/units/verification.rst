@@ -711,3 +711,149 @@ Not covered in release 1.3: a frame without data blocks or without a
 header around a re-acquisition, the loop's clear meeting an open loop,
 ``snr_init`` of 0, a hold of the loop figures kept over a reset (which the
 ports cannot show), and gate-level runs of the ECO's netlist.
+
+Re-acquisition thresholds
+'''''''''''''''''''''''''
+
+The cases above re-acquire far from the limits of the decision, so they
+cannot tell a limit that is off by one. ``model/wu_thresholds.py`` writes
+14 unit cases into ``tests/cases/eco2_thresholds/``, each of which puts one
+condition of the decision exactly at its limit or one step short of it,
+with every other condition off. A case is two frames after a core reset
+(pilot A, pilot B, header and one data block each), with the loop figures
+at 0. Frame 0 is free of noise. In frame 1, the check frame, the generator
+turns a number of pilot bins by a quarter turn, shrinks observations to 1/4
+of their first value (beyond the half threshold) or to 5/8 (beyond the
+quarter threshold only), and adds noise in proportion to each bin's gain to
+the remaining bins. It then searches the noise scale until the model's
+latest SNR ``S`` of the check frame is the target. The generator stops with
+an error if a spread, a count or ``S`` lands anywhere but on its target, if
+another condition holds, or if the model decides otherwise than intended,
+and it prints the landed values.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Landed at the check of pilot B
+     - Model
+   * - ``spread_32_snr_64``
+     - Spread 32 in pilot A, ``S`` = 64
+     - Re-acquires
+   * - ``spread_32_snr_63``
+     - Spread 32 in pilot A, ``S`` = 63
+     - Keeps the estimates
+   * - ``spread_31_snr_64``
+     - Spread 31 in pilot A, ``S`` = 64
+     - Keeps the estimates
+   * - ``spread_12_snr_96``
+     - Spread 12 in pilot B, ``S`` = 96
+     - Re-acquires
+   * - ``spread_12_snr_95``
+     - Spread 12 in pilot B, ``S`` = 95
+     - Keeps the estimates
+   * - ``spread_11_snr_96``
+     - Spread 11 in pilot B, ``S`` = 96
+     - Keeps the estimates
+   * - ``halves_12_snr_112``
+     - 12 observations beyond the half threshold (6 in each pilot),
+       ``S`` = 112
+     - Re-acquires
+   * - ``halves_12_snr_111``
+     - 12 beyond the half threshold, ``S`` = 111
+     - Keeps the estimates
+   * - ``halves_11_snr_112``
+     - 11 beyond the half threshold, ``S`` = 112
+     - Keeps the estimates
+   * - ``halves_13_snr_112``
+     - 13 beyond the half threshold, ``S`` = 112
+     - Re-acquires
+   * - ``quarters_24_snr_116``
+     - 24 observations beyond the quarter threshold only (12 in each
+       pilot), ``S`` = 116
+     - Re-acquires
+   * - ``quarters_24_snr_115``
+     - 24 beyond the quarter threshold, ``S`` = 115
+     - Keeps the estimates
+   * - ``quarters_23_snr_116``
+     - 23 beyond the quarter threshold, ``S`` = 116
+     - Keeps the estimates
+   * - ``quarters_25_snr_116``
+     - 25 beyond the quarter threshold, ``S`` = 116
+     - Re-acquires
+
+Every case lands on the first seed. Below ``S`` = 112 the noise sets the
+outlier counts (up to 235 observations beyond the quarter threshold at
+``S`` = 63), which ``S`` keeps out of the decision. The cases with 13 and
+25 observations reach a count that the unit saturates, so a saturation
+limit that is moved shows there.
+
+``make eco2-thresholds`` runs ``tests/eco2_thresholds/run.sh`` on the
+patched copy. It writes the cases and runs each in the four-state
+simulator on the unit testbench of the patched copy, with
+``tests/eco2_thresholds/reacquire_check.sv`` bound into it. That check
+compares ``refresh_reacquire`` at every ``refresh_done`` with the model's
+decision in ``reacquire.hex``, and the number of decisions with the model's.
+Every check of the unit testbench also runs, so a wrong decision shows a
+second time in the ``eqbin`` beats and descriptors of frame 1's data block.
+A case fails on a mismatch, and the test also fails on a missing case file
+or a log without a verdict. The 14 cases take about 4 s.
+
+``make eco2-thresholds-bad`` copies the patched RTL into
+``build/eco2_thresholds/mutants/NAME/`` and applies one edit of
+``tests/eco2_thresholds/mutants.txt`` with sed to each copy. An edit must
+change exactly one line. It then runs the 14 cases on every copy and fails
+if a mutant passes them all. Both targets run in ``make eco2-ci``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Limit in ``fde_wu``
+     - Edits
+     - Caught by
+   * - ``check_snr >= 8'd64``
+     - ``>`` 64, ``>=`` 63, ``>=`` 65
+     - ``spread_32_snr_64``, ``spread_32_snr_63``, ``spread_32_snr_64``
+   * - ``check_snr >= 8'd96``
+     - ``>`` 96, ``>=`` 95, ``>=`` 97
+     - ``spread_12_snr_96``, ``spread_12_snr_95``, ``spread_12_snr_96``
+   * - ``check_snr >= 8'd112``
+     - ``>`` 112, ``>=`` 111, ``>=`` 113
+     - ``halves_12_snr_112`` and ``halves_13_snr_112``,
+       ``halves_12_snr_111``, the first two again
+   * - ``check_snr >= 8'd116``
+     - ``>`` 116, ``>=`` 115, ``>=`` 117
+     - ``quarters_24_snr_116`` and ``quarters_25_snr_116``,
+       ``quarters_24_snr_115``, the first two again
+   * - ``largest <= 8'd224``
+     - ``<`` 224, ``<=`` 223, ``<=`` 225
+     - ``spread_32_snr_64``, ``spread_32_snr_64``, ``spread_31_snr_64``
+   * - ``largest <= 8'd244``
+     - ``<`` 244, ``<=`` 243, ``<=`` 245
+     - ``spread_12_snr_96``, ``spread_12_snr_96``, ``spread_11_snr_96``
+   * - ``halves == 4'd12``
+     - 11, 13
+     - All three ``halves_*_snr_112`` cases, ``halves_12_snr_112`` and
+       ``halves_13_snr_112``
+   * - ``(halves_sum > 4'd12) ? 4'd12``
+     - Both 11, both 13, limit 13 alone, value 11 alone, value 13 alone
+     - ``halves_12_snr_112`` and ``halves_13_snr_112``, then
+       ``halves_13_snr_112`` for the other four
+   * - ``quarters == 5'd24``
+     - 23, 25
+     - All three ``quarters_*_snr_116`` cases, ``quarters_24_snr_116`` and
+       ``quarters_25_snr_116``
+   * - ``(quarters_sum > 5'd24) ? 5'd24``
+     - Both 23, both 25, limit 25 alone, value 23 alone, value 25 alone
+     - ``quarters_24_snr_116`` and ``quarters_25_snr_116``, then
+       ``quarters_25_snr_116`` for the other four
+
+All 32 mutants were caught, each on a ``reacquire`` mismatch, in 35 s with
+two mutants at a time, and the unchanged copy passed all 14 cases. The RTL
+agrees with the model at every limit. Lowering a saturation limit alone
+(``(halves_sum > 4'd11) ? 4'd12``, and 23 for the quarters) gives the same
+count for every sum, so that edit is not in the list.
+
+Not covered by these cases: the commonest turns of the two pilots
+differing, which has no limit, other ``cfg_wu`` settings, a check frame
+cut short, and runs in the two-state simulator or on the ECO's netlist.
