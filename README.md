@@ -127,10 +127,11 @@ no DEF hash of ECO 2 exist yet. What stays open in release 1.3:
   ending one frame later.
 - `snr_init` of 0 (`cfg_wu[15:8]`) makes the loop also clear its integrator
   without a re-acquisition, and the streams then differ from release 1.1's.
-- No bench case lies near a threshold of the decision (spreads of 32 and
-  12, the SNR limits 64, 96, 112 and 116, the outlier counts 12 and 24), so
-  an off-by-one of any of them passes the bench. The planted fault of a
-  decision bound off by one holds the refresh age at 1 instead of 2.
+- No top-level bench case lies near a threshold of the decision. Unit
+  cases at each limit and one step short of it (`make eco2-thresholds`, 14
+  cases, part of `make ci`) catch 32 of 32 off-by-one edits of the limits
+  (`make eco2-thresholds-bad`). Other `cfg_wu` settings and a check frame cut
+  short have no threshold case.
 - A frame without data blocks or without a header around a re-acquisition
   has no case, and no gate-level run covers the ECO's netlist.
 - One release 1.1 cell was shifted by legalization (within the frozen
@@ -359,9 +360,9 @@ step.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: sign-off of the lock, design, testbench, coverage and mutants, then the flow through placement with the floorplan check, equivalence and early sign-off, then the lock, design and testbench checks of release 1.1's and release 1.3's patched copies, then the grade's lock, design and testbench checks, its flow through placement with the early sign-off and the equivalence of its placed netlist |
+| `make ci` | The test command: sign-off of the lock, design, testbench, coverage and mutants, then the flow through placement with the floorplan check, equivalence and early sign-off, then the lock, design and testbench checks of release 1.1's and release 1.3's patched copies with release 1.3's threshold cases, then the grade's lock, design and testbench checks, its flow through placement with the early sign-off and the equivalence of its placed netlist |
 | `make gds` | Synthesis through routing, ECO, fill and the GDS merge |
-| `make signoff` | The lock comparison, then every result from a clean checkout to GDS, the whole sign-off, the project's own checks and the hand-off view check, for release 1.0, the ECO of release 1.1 and the 1250 MHz grade, with both releases' DEF hashes |
+| `make signoff` | The lock comparison, then every result from a clean checkout to GDS, the whole sign-off, the project's own checks and the hand-off view check, for release 1.0, the ECO of release 1.1, the ECO of release 1.3 and the 1250 MHz grade, with each one's final DEF hash |
 | `make views` | The hand-off views of release 1.0, release 1.1 and the 1250 MHz grade (see [doc/integration.rst](doc/integration.rst)) |
 | `make check-views`, `make check-views-bad` | The hand-off views read as the top level reads them, and the same on broken views |
 | `make checks`, `make checks-bad` | The project's own checks, and each of them on a bad input |
@@ -371,9 +372,10 @@ step.
 | `make eco1-src`, `make eco1-synth` | Release 1.1: the patched copy of the RTL and testbench, and its synthesis |
 | `make eco1-layout`, `make eco1-picture` | Release 1.1: the ECO on release 1.0's final database through fill and the GDS merge, and its picture with the changed cells marked |
 | `make eco1-signoff` | Release 1.1: the whole sign-off of `signoff/fde_rx_eco1.toml`, the project's checks and the hand-off view check on the ECO layout (part of `make signoff`) |
-| `make check-release-def`, `make check-eco1-def` | Release 1.0's and ECO 1's final DEFs against their hashes from runs `release-1.0` and `release-1.1` (part of `make signoff`) |
+| `make eco2-thresholds`, `make eco2-thresholds-bad` | Release 1.3: unit cases at each threshold of the re-acquisition decision on the patched copy, and the same cases against 32 copies with one threshold moved by one (both part of `make ci`) |
+| `make check-release-def`, `make check-eco1-def`, `make check-g1250-def`, `make check-eco2-def` | Release 1.0's, ECO 1's, the grade's and ECO 2's final DEFs against their hashes from runs `release-1.0`, `release-1.1`, `release-1.2` and `eco2-closure` (part of `make signoff`) |
 | `make eco2-src`, `make eco2-synth`, `make eco2-layout`, `make eco2-picture` | Release 1.3: the patched copy (ECO 1's patches, then ECO 2's), its synthesis, the ECO on release 1.1's final database through fill and the GDS merge, and its picture |
-| `make eco2-signoff` | Release 1.3: release 1.1's DEF hash, the frozen exceptions, the whole sign-off of `signoff/fde_rx_eco2.toml`, the project's checks and the hand-off view check on the ECO layout (part of `make signoff`) |
+| `make eco2-signoff` | Release 1.3: release 1.1's DEF hash, the frozen exceptions, the whole sign-off of `signoff/fde_rx_eco2.toml`, the project's checks, the hand-off view check on the ECO layout and ECO 2's DEF hash (part of `make signoff`) |
 | `make g1250-design`, `make g1250-gds` | The grade: its copy of the sources and design description, and its flow through the GDS merge in `build/g1250/` |
 | `make g1250-signoff` | The grade's whole sign-off with `signoff/fde_rx_1250.toml`, its checks (`g1250-checks`), views and their check, and the LEF against release 1.0's (part of `make signoff`) |
 | `make g1250-paths`, `make g1250-slvt-whatif`, `make g1250-pictures` | The grade's worst paths, the timing of the SLVT fallback, and its pictures |
