@@ -30,13 +30,15 @@ rebuilt the layout of run `g1250-closure` byte for byte.
 All are recorded in [runs/runs.rst](runs/runs.rst) and `runs/signoff.csv`.
 The last column names the part of the run that made a figure; for release
 1.1 the project's checks are the `eco1-` targets of the same names, and for
-the grade the `g1250-` targets. Release 1.3's come from run `eco2-closure` on commit
-`3f0e0e8`'s layout, with the `eco2-` targets; it has no clean-checkout release run.
+the grade the `g1250-` targets. Release 1.3's come from run `release-1.3`: `make signoff` and
+`signoff run signoff/fde_rx_eco2.toml --release` from a clean checkout of commit
+`433500c` with an empty build and the locked files beside it, which rebuilt the
+layout of run `eco2-closure` byte for byte; its checks are the `eco2-` targets.
 
-| Target | Limit | Release 1.0 | Release 1.1 | 1250 MHz grade, release 1.2 | Release 1.3, not released | From |
+| Target | Limit | Release 1.0 | Release 1.1 | 1250 MHz grade, release 1.2 | Release 1.3 | From |
 |---|---|---|---|---|---|---|
 | Core clock | | 1.125 GHz | 1.125 GHz | 1.25 GHz | 1.125 GHz | constraints |
-| Sign-off, both modes, SS, TT and FF | SIGNOFF PASS | SIGNOFF PASS, 30 checks, also with `--release` | SIGNOFF PASS, 29 checks, also with `--release` | SIGNOFF PASS, 31 checks, also with `--release` | SIGNOFF PASS, 30 checks (run `eco2-closure`) | `signoff` |
+| Sign-off, both modes, SS, TT and FF | SIGNOFF PASS | SIGNOFF PASS, 30 checks, also with `--release` | SIGNOFF PASS, 29 checks, also with `--release` | SIGNOFF PASS, 31 checks, also with `--release` | SIGNOFF PASS, 31 checks, also with `--release` | `signoff` |
 | Planted faults of the design | every one caught | 5 of 5 | none listed (see Release 1.1) | 7 of 7 | 10 of 10 | `signoff`, faults |
 | Throughput | 2 symbols per core cycle | 2.0 in both clk_half phases | 2.0 in both clk_half phases | 2.0 in both clk_half phases | 2.0 in both clk_half phases | bench `test=workload`, `test=workload_p1` |
 | Phase loop, decision to corrected rotation | 9 core cycles | 7 | 7 | 7 | 7 | bench `test=latency` |
@@ -103,10 +105,21 @@ the plan and what covers each case are in the design review, section
 Release 1.3 review. The hand-off views and what changes in them for the top
 level are in [doc/integration.rst](doc/integration.rst), section Release 1.3.
 
-Release 1.3 is not released. The clean-checkout runs that a release needs
-(`make signoff` with all four configurations, and `signoff run
-signoff/fde_rx_eco2.toml --release`) were not made, so no release commit and
-no DEF hash of ECO 2 exist yet. What stays open in release 1.3:
+Release 1.3 is commit `433500c`, the commit that run `release-1.3` was made
+on (there are no tags). On a clean checkout with an empty build and the
+locked files beside it:
+
+- `make signoff`: the lock comparison passed; release 1.0, ECO 1 and the
+  grade rebuilt with their final DEFs hashing as in their release runs and
+  all three signed off again; ECO 2 rebuilt byte for byte as in run
+  `eco2-closure` (`runs/release_1_3_def.sha256`), SIGNOFF PASS for
+  `signoff/fde_rx_eco2.toml` with 31 checks and its ten planted faults
+  caught, and ECO 2's frozen exceptions, floorplan, scan, four-state,
+  clock, Vt and hand-off view checks passed.
+- `signoff run signoff/fde_rx_eco2.toml --release`: SIGNOFF PASS with
+  nothing open (`signoff/pending` is absent).
+
+What stays open in release 1.3:
 
 - The 1250 MHz grade (release 1.2) still carries release 1.1's function,
   without the re-acquisition.
@@ -346,7 +359,8 @@ same final layouts. Release 1.1 is the released design at 1.125 GHz, and the
 1250 MHz grade is release 1.2, signed off in runs `g1250-closure` and
 `release-1.2`; releases 1.0 and 1.1 stay buildable as they were, and run
 `release-1.2` rebuilt both with the same final layouts. Release 1.3, the ECO of
-section Release 1.3, is signed off in run `eco2-closure` but not released. What stays open is listed in the release sections
+section Release 1.3, is signed off in runs `eco2-closure` and `release-1.3`, and that run rebuilt
+releases 1.0, 1.1 and 1.2 with the same final layouts. What stays open is listed in the release sections
 above, in the specification's verification section under Not covered, and
 in the run records under Not run.
 
