@@ -27,6 +27,7 @@ export PDN_MACRO_M5_WIDTH PDN_MACRO_M5_SPACING PDN_MACRO_M5_PITCH PDN_MACRO_M5_O
 export SETUP_MARGIN MIN_ROUTING_LAYER MAX_ROUTING_LAYER PLACE_DENSITY CELL_PAD_SITES LAYOUT_DONT_USE SCAN_CHAINS SCAN_BAND
 export NETLIST_REMOVE_CELLS NETLIST LIB_FILES_FF CTS_DIVIDER_GATE CTS_ROOT_BUFFER CTS_BUFFERS CTS_MAX_SKEW HOLD_MARGIN
 export MIN_CLOCK_LAYER GRT_ADJUSTMENT FILL_CELLS FINAL_REMOVE_CELLS PORT_BUFFER
+export SPARE_CELLS SPARE_TIE SPARE_ROWS SPARE_PITCH SPARE_MACRO_KEEPOUT SPARE_UNITS CHECK_SPARE_CLUSTERS CHECK_SPARE_REACH
 
 .PHONY: all synth floorplan place cts route final gds eco views check-views check-views-run check-views-bad signoff ci ci-flow signoff-function check check-bad flow-bad equivalence equivalence-bad early picture picture-final picture-units outline versions clean FORCE
 all: place
@@ -128,12 +129,26 @@ $(STAMPS)/scan_stitch: $(BUILD)/3_1_global_place.odb FORCE
 $(BUILD)/3_2_scan_stitch.odb: $(STAMPS)/scan_stitch
 	$(call layout_stage,scan_stitch.tcl,$(BUILD)/3_1_global_place.odb,$@,SCAN_REPORT=$(REPORTS)/scan_chains.tsv)
 
+# Spare-cell clusters
+# A layout whose settings name spare cells gets them between scan stitching and detailed placement.
+ifdef SPARE_CELLS
+DETAIL_PLACE_INPUT = $(BUILD)/3_2_1_spares.odb
+SPARE_SETTINGS = SPARE_CELLS SPARE_TIE SPARE_ROWS SPARE_PITCH SPARE_MACRO_KEEPOUT SPARE_UNITS
+$(STAMPS)/spares: $(BUILD)/3_2_scan_stitch.odb FORCE
+	$(call stamp_inputs,$@,$< $(SDC_FILES) $(COMMON) $(FLOW_DIR)/spares.tcl,$(SPARE_SETTINGS))
+
+$(BUILD)/3_2_1_spares.odb: $(STAMPS)/spares
+	$(call layout_stage,spares.tcl,$(BUILD)/3_2_scan_stitch.odb,$@,SPARE_REPORT=$(REPORTS)/spares.tsv)
+else
+DETAIL_PLACE_INPUT = $(BUILD)/3_2_scan_stitch.odb
+endif
+
 # Detailed placement
-$(STAMPS)/detail_place: $(BUILD)/3_2_scan_stitch.odb FORCE
+$(STAMPS)/detail_place: $(DETAIL_PLACE_INPUT) FORCE
 	$(call stamp_inputs,$@,$< $(SDC_FILES) $(COMMON) $(FLOW_DIR)/detail_place.tcl,$(DETAIL_SETTINGS))
 
 $(BUILD)/3_3_detail_place.odb: $(STAMPS)/detail_place
-	$(call layout_stage,detail_place.tcl,$(BUILD)/3_2_scan_stitch.odb,$@,OUTPUT_DEF=$(BUILD)/3_3_detail_place.def OUTPUT_NETLIST=$(BUILD)/3_3_detail_place.v)
+	$(call layout_stage,detail_place.tcl,$(DETAIL_PLACE_INPUT),$@,OUTPUT_DEF=$(BUILD)/3_3_detail_place.def OUTPUT_NETLIST=$(BUILD)/3_3_detail_place.v)
 
 place: $(BUILD)/3_3_detail_place.odb
 	@grep -E "^(Design area|Flavour|Setup|worst slack)" $(LOGS)/3_3_detail_place.log | tee $(REPORTS)/placed_summary.txt
@@ -227,7 +242,7 @@ $(VIEWS)/$(DESIGN)_%.sdc: $(VIEW_INPUTS)
 	$(call view_session,$*,VIEW_CORNER=SS VIEW_MODE=$* VIEW_SDC=$(MODE_SDC_$*) VIEW_LIBS="$(LIB_FILES)")
 
 views: $(VIEWS)/$(DESIGN)_SS.lib $(VIEWS)/$(DESIGN)_FF.lib $(VIEWS)/$(DESIGN)_func.sdc $(VIEWS)/$(DESIGN)_shift.sdc eco1-views eco2-views \
-  g1250-views
+  g1250-views g1250b-views
 	@ls -l $(VIEWS)
 
 # Hand-off view check
@@ -306,7 +321,7 @@ paths:
 	@cat $(PATHS)/func_SS.txt $(PATHS)/func_FF.txt $(PATHS)/shift_FF.txt
 
 # Sign-off of the final layouts
-# Release 1.0, ECO 1, ECO 2 and the 1250 MHz grade are signed off one after the other. The project's checks and the
+# Release 1.0, ECO 1, ECO 2 and both layouts of the 1250 MHz grade are signed off one after the other. The project's checks and the
 # hand-off view check run on each final database even when the sign-off command fails, and any failure fails the
 # target. The lock comparison runs first, so that the run shows whether the locked files were beside the checkout.
 FINAL_CHECKS = CTS_DEF=$(FINAL)/$(DESIGN).def CTS_NETLIST=$(FINAL)/$(DESIGN).v \
@@ -322,6 +337,7 @@ signoff: $(FINAL)/$(DESIGN).gds
 	$(MAKE) --no-print-directory check-eco1-def || status=1; \
 	$(MAKE) --no-print-directory eco2-signoff || status=1; \
 	$(MAKE) --no-print-directory g1250-signoff || status=1; \
+	$(MAKE) --no-print-directory g1250b-signoff || status=1; \
 	exit $$status
 
 # Outline and utilization at the floorplan
@@ -332,6 +348,7 @@ outline: $(BUILD)/2_1_floorplan.odb
 PLACED_DEF = $(BUILD)/3_3_detail_place.def
 CHECK_ENV = CHECK_DEF=$(PLACED_DEF) CHECK_UTILIZATION_MAX=$(CHECK_UTILIZATION_MAX)
 BAD_CASE = tests/cases/floorplan_check
+BAD_EDIT = bad_layout.tcl
 
 check: $(BUILD)/3_3_detail_place.odb
 	@$(CHECK_ENV) $(LAYOUT_RUN) scripts/check_floorplan.tcl | grep -E "^(pass|FAIL|Floorplan)"
@@ -339,7 +356,7 @@ check: $(BUILD)/3_3_detail_place.odb
 # The check must fail on a layout with a turned macro, a pin on the wrong edge and a cut chain.
 check-bad: $(BUILD)/3_3_detail_place.odb
 	@mkdir -p $(REPORTS)
-	@if $(CHECK_ENV) CHECK_EDIT=$(BAD_CASE)/bad_layout.tcl $(LAYOUT_RUN) scripts/check_floorplan.tcl \
+	@if $(CHECK_ENV) CHECK_EDIT=$(BAD_CASE)/$(BAD_EDIT) $(LAYOUT_RUN) scripts/check_floorplan.tcl \
 	    > $(REPORTS)/check_bad.txt 2>&1; then \
 	  echo "FAIL: the check passed a bad layout"; exit 1; fi
 	@grep "^FAIL" $(REPORTS)/check_bad.txt
@@ -449,7 +466,7 @@ signoff-function:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants
 
 # Continuous integration
-ci: signoff-function ci-flow eco1-ci eco2-ci g1250-ci
+ci: signoff-function ci-flow eco1-ci eco2-ci g1250-ci g1250b-ci
 ci-flow: place check check-bad flow-bad equivalence early
 
 # Tool versions
@@ -466,3 +483,4 @@ include eco/eco2.mk
 include eco/eco2_layout.mk
 include eco/eco2_checks.mk
 include g1250/g1250.mk
+include g1250b/g1250b.mk

@@ -89,13 +89,26 @@ global_connect
 foreach net {VDD VSS} { check_power_grid -net $net }
 
 # Check constraints
-# An endpoint without a check, or an SDC line that named nothing, stops the flow.
+# An endpoint without a check, or an SDC line that named nothing, stops the flow. A register whose clock pin is
+# tied to a constant, as a spare flip-flop's is, counts as clocked.
 estimate_parasitics -placement
 with_output_to_variable text { check_setup -verbose -unconstrained_endpoints -no_clock -generated_clocks -loops }
 puts $text
-if {[regexp {[1-9][0-9]* unconstrained endpoint|[1-9][0-9]* unclocked|not connected|combinational loop} $text]} {
+set tied 0
+foreach line [split $text \n] {
+  if {![regexp {^\s+(\S+)/CLK$} $line -> name]} continue
+  set inst [$block findInst $name]
+  if {$inst eq "NULL" || [set net [[$inst findITerm CLK] getNet]] eq "NULL"} continue
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match TIE* [[[$iterm getInst] getMaster] getName]]} { incr tied }
+  }
+}
+set unclocked 0
+regexp {([0-9]+) unclocked} $text -> unclocked
+if {$unclocked > $tied || [regexp {[1-9][0-9]* unconstrained endpoint|not connected|combinational loop} $text]} {
   stage_fail "constraints leave paths unchecked"
 }
+puts "Clock pins tied to a constant: $tied"
 
 # Report area and threshold flavours
 report_design_area

@@ -218,8 +218,10 @@ proc clock_port {inst} {
   return ""
 }
 
+# Spare flip-flops stay off the chains, and the spare check below holds them to that.
 set scan_flops [dict create]
 foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]]} continue
   if {[string match SDFH* [[$inst getMaster] getName]]} { dict set scan_flops [$inst getName] [clock_port $inst] }
 }
 set plain_flops 0
@@ -293,6 +295,88 @@ foreach name [dict keys $scan_flops] {
   if {$net eq "NULL" || [[lindex [$net getBTerms] 0] getName] ne "scan_en" || $inversions % 2} { incr unreached }
 }
 check [expr {$unreached == 0}] "scan_en reaches every scan enable through its buffer tree ($unreached not)"
+
+# Check the spare clusters
+# Each cluster must hold the stated cells, fixed, with every input tied low by the cluster's own tie cells and
+# every output open, so that no spare sits on a chain, a clock or a function net. Every standard cell must lie
+# within the stated reach of a cluster, measured between centres along the routing directions.
+set spares [dict create]
+foreach inst [$block getInsts] {
+  if {[regexp {^(spare_[0-9]+)_} [$inst getName] -> cluster]} { dict lappend spares $cluster $inst }
+}
+if {![info exists env(CHECK_SPARE_CLUSTERS)] || $env(CHECK_SPARE_CLUSTERS) eq ""} {
+  check [expr {[dict size $spares] == 0}] "no spare cells in a layout without spares ([dict size $spares] clusters)"
+} else {
+  check [expr {[dict size $spares] == $env(CHECK_SPARE_CLUSTERS)}] \
+    "[dict size $spares] spare clusters, $env(CHECK_SPARE_CLUSTERS) expected"
+  set mix [dict create $env(SPARE_TIE) 2]
+  foreach {name count} $env(SPARE_CELLS) { dict incr mix $name $count }
+  set mix [lsort -stride 2 $mix]
+  set wrong_mix 0
+  set untied 0
+  set loaded 0
+  set unfixed 0
+  set centres {}
+  dict for {cluster insts} $spares {
+    set have [dict create]
+    set x0 ""
+    foreach inst $insts {
+      set master [$inst getMaster]
+      dict incr have [$master getName]
+      set box [$inst getBBox]
+      if {$x0 eq ""} { lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x0 y0 x1 y1 }
+      set x0 [expr {min($x0, [$box xMin])}]
+      set y0 [expr {min($y0, [$box yMin])}]
+      set x1 [expr {max($x1, [$box xMax])}]
+      set y1 [expr {max($y1, [$box yMax])}]
+      if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} { incr unfixed }
+      foreach iterm [$inst getITerms] {
+        if {[$iterm getSigType] in {POWER GROUND}} continue
+        set net [$iterm getNet]
+        if {[$iterm isInputSignal]} {
+          set tied [expr {$net ne "NULL" && [llength [$net getBTerms]] == 0}]
+          if {$tied} {
+            foreach other [$net getITerms] {
+              set other_inst [$other getInst]
+              if {![string match "${cluster}_*" [$other_inst getName]]} { set tied 0 }
+              if {[$other isOutputSignal] && ![string match TIELO* [[$other_inst getMaster] getName]]} { set tied 0 }
+            }
+          }
+          if {!$tied} { incr untied }
+        } elseif {[$iterm isOutputSignal] && ![string match TIE* [$master getName]]} {
+          if {$net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0)} { incr loaded }
+        }
+      }
+    }
+    if {[lsort -stride 2 $have] ne $mix} { incr wrong_mix }
+    lappend centres [list [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]]
+  }
+  check [expr {$wrong_mix == 0}] "every spare cluster holds [dict size $mix] kinds of cell as stated ($wrong_mix differ)"
+  check [expr {$unfixed == 0}] "every spare cell is fixed ($unfixed not)"
+  check [expr {$untied == 0}] "every spare input is tied low inside its cluster, off every chain and clock ($untied not)"
+  check [expr {$loaded == 0}] "every spare output is open ($loaded drive a net)"
+
+  set farthest 0
+  set farthest_cell ""
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master isFiller] || [$master getType] ne "CORE" || [string match spare_* [$inst getName]]} continue
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set nearest ""
+    foreach centre $centres {
+      set distance [expr {abs($x - [lindex $centre 0]) + abs($y - [lindex $centre 1])}]
+      if {$nearest eq "" || $distance < $nearest} { set nearest $distance }
+    }
+    if {$nearest ne "" && $nearest > $farthest} {
+      set farthest $nearest
+      set farthest_cell [$inst getName]
+    }
+  }
+  check [expr {[um $farthest] <= $env(CHECK_SPARE_REACH)}] \
+    [format "every standard cell within %s um of a spare cluster (farthest %.1f um, %s)" $env(CHECK_SPARE_REACH) [um $farthest] $farthest_cell]
+}
 
 # Report the result
 if {$failures} {

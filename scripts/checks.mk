@@ -19,11 +19,11 @@ CLOCK_SDC ?= constraints/fde_rx_func.sdc
 VT_DEF ?= $(or $(call latest_view,def),$(CHECK_BUILD)/3_3_detail_place.def)
 VT_START_NETLIST ?= $(CHECK_BUILD)/synth/fde_rx.v
 
-.PHONY: checks checks-bad check-scan check-scan-bad check-x check-x-bad check-clocks check-clocks-bad check-clocks-multicycle-bad check-vt \
+.PHONY: checks checks-bad check-scan check-scan-bad check-scan-spares-bad check-x check-x-bad check-clocks check-clocks-bad check-clocks-multicycle-bad check-vt \
   check-vt-bad
 
 checks: check-scan check-x check-clocks check-vt
-checks-bad: check-scan-bad check-x-bad check-clocks-bad check-clocks-multicycle-bad check-vt-bad
+checks-bad: check-scan-bad check-scan-spares-bad check-x-bad check-clocks-bad check-clocks-multicycle-bad check-vt-bad
 
 # Expect a check to fail: log, command; the case folder's expected.txt lists lines that its output must hold
 define expect_failure
@@ -79,3 +79,9 @@ check-vt:
 check-vt-bad:
 	$(call expect_failure,$(CHECKS_DIR)/vt_bad.log,python3 scripts/check_vt.py \
 	  --def $(CHECK_CASES)/check_vt/too_many_slvt.def,$(CHECK_CASES)/check_vt)
+
+# The chain trace must fail on a small netlist whose chain runs through a spare flip-flop.
+check-scan-spares-bad:
+	$(call expect_failure,$(CHECKS_DIR)/scan_spares_bad.log,python3 scripts/scan_chains.py \
+	  --netlist $(CHECK_CASES)/check_scan_spares/netlist.v --report $(CHECK_CASES)/check_scan_spares/scan_chains.tsv, \
+	  $(CHECK_CASES)/check_scan_spares)

@@ -79,15 +79,23 @@ def clock_domain(net):
 
 
 # Sort the registers by clock
+# A spare flip-flop's clock pin is tied low until an ECO takes it into use, so it belongs to no domain.
 domain = {}
+tied = 0
 for name, (master, pins, _, _) in netlist.instances.items():
     pin = clock_pin(master)
     if pin is None:
         continue
     clock = clock_domain(pins.get(pin, ""))
     if clock is None:
+        driver = netlist.drivers.get(pins.get(pin, ""))
+        if name.startswith("spare_") and driver and netlist.instances.get(driver[0], ("",))[0].startswith("TIELO"):
+            tied += 1
+            continue
         fail("the clock of %s (%s) traces to no clock port or divider gate" % (name, master))
     domain[name] = clock
+if tied:
+    print("spare registers with a tied clock: %d" % tied)
 counts = {clock: list(domain.values()).count(clock) for clock in ("clk_core", "clk_half", "clk_qtr", "clk_ring")}
 print("registers: " + ", ".join("%s %d" % item for item in counts.items()))
 if counts["clk_half"] == 0 or counts["clk_qtr"] == 0:

@@ -36,13 +36,27 @@ foreach inst [$block getInsts] {
     lappend cells $inst
   }
   set top [lindex [split [$inst getName] .] 0]
-  if {$top in {u_clk u_rst}} {
+  if {[string match spare_* $top]} {
+    set label($inst) spare
+  } elseif {$top in {u_clk u_rst}} {
     set label($inst) clock
   } elseif {$top in $groups} {
     set label($inst) $top
   }
 }
 puts "[array size label] of [llength $cells] cells and macros named"
+
+# Add the spare clusters where the layout has them
+set clusters [dict create]
+foreach inst $cells {
+  if {[regexp {^(spare_[0-9]+)_} [$inst getName] -> cluster]} { dict lappend clusters $cluster $inst }
+}
+if {[dict size $clusters]} {
+  lappend groups spare
+  dict set highlight spare 6
+  dict set colour spare #ffffff
+  dict set legend spare "o  spare clusters ([dict size $clusters])"
+}
 
 # Find the driver of a net
 proc net_driver {net} {
@@ -294,6 +308,12 @@ gui::show {
       add_label -position [list $x $y] -color white -size 11 $word
       set y [expr {$y - 5.0}]
     }
+  }
+
+  # Mark the spare clusters
+  dict for {cluster insts} $clusters {
+    set box [[lindex $insts 0] getBBox]
+    add_label -position [list [um [$box xMin]] [um [$box yMin]]] -anchor "center" -color white -size 10 o
   }
 
   # Mark the divider gates and the die centre

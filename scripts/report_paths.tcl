@@ -162,6 +162,7 @@ if {$mode eq "func" && $corner eq "SS"} {
     report_worst setup $clock-clk_core -from [get_clocks $clock] -to [get_clocks clk_core]
   }
   report_worst setup profile_word -from [get_cells {u_hp.prof_word*}]
+  report_worst setup loop_filter -to [get_cells {u_pl.*integrator*}]
   report_worst setup inputs -from [all_inputs]
   report_worst setup outputs -to [all_outputs]
 }

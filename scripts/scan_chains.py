@@ -49,7 +49,10 @@ instances = netlist.instances
 loads = netlist.loads
 assigns = netlist.assigns
 scan_flops = {name for name, (master, _, _, _) in instances.items() if master.startswith("SDFH")}
-print("netlist: %d instances, %d scan flops" % (len(instances), len(scan_flops)))
+# Spare flip-flops stand off the chains with their inputs tied, so they are counted apart.
+spare_flops = {name for name in scan_flops if name.startswith("spare_")}
+scan_flops -= spare_flops
+print("netlist: %d instances, %d scan flops, %d spare flops" % (len(instances), len(scan_flops), len(spare_flops)))
 
 
 def next_stage(net, chain_number):
@@ -115,6 +118,11 @@ for chain in chains:
         number, chain["clock"], chain["length"], len(order), "inverted" if parity else "true", status))
 
 traced = sum(len(chain["order"]) for chain in chains)
+on_chains = [name for chain in chains for name in chain["order"] if name in spare_flops]
+if on_chains:
+    print("FAIL: %d spare flops lie on a chain, first %s" % (len(on_chains), on_chains[0]))
+    problems += 1
+    traced -= len(on_chains)
 if traced != len(scan_flops):
     print("FAIL: the chains hold %d of the netlist's %d scan flops" % (traced, len(scan_flops)))
     problems += 1
