@@ -3,10 +3,11 @@ Design review
 
 The plan was reviewed before design work against the requirements alone, by
 working concrete cases through it. A second set of cases was worked through
-the plan later, a third through the change of release 1.1, and a fourth
-through the speed grade 1250, each against the requirements and that change
-alone. Each row gives the failing case, its severity, the fix or the
-reason for none, and the test or run that covers it. Bench runs are named by
+the plan later, a third through the change of release 1.1, a fourth
+through the speed grade 1250, later ones through release 1.3 and the
+grade's second layout, each against the requirements and that change alone.
+Each row gives the failing case, its severity, the fix or the reason for
+none, and the test or run that covers it. Bench runs are named by
 their plusargs (``test=...``), model runs by their script.
 
 Plan review
@@ -503,3 +504,96 @@ those of ``model/check_reacquire.py`` after the fixes.
        descriptor names it.
      - Bench cases of release 1.3, whose descriptors are checked against
        the model
+
+Second layout review
+--------------------
+
+The cases were worked through the specification's section Speed grade 1250,
+second layout, as it first stood, against the requirements alone, with the
+kit's Liberty and LEF and the platform's wire values for the figures.
+These cases held: the cluster count, cells and area, the 16 um grid and its
+reach, the cell count (62,937 of 100,000 allowed), the utilization, the
+drop (the spares never switch and leak about 17 uW at SS), the SLVT share,
+open spare outputs in the four-state check and tied spares off the chains,
+and ECO 2's path at 800 ps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - The reach was derived for an x2 driver alone, with its delay slope
+       misquoted. An x1 driver loses about 30 ps over the 34 um detour, and
+       the spliced gate costs 45 to 65 ps on top, more than the worst slack
+       of +24.8 ps, so "without timing cost" did not hold.
+     - high
+     - The section derives the reach for an x1 driver, as the distance at
+       which the wire costs no more than the spliced gate, and states that a
+       fix needs about 60 ps of setup slack and that fixes on the endpoints
+       within 80 ps need new base layers.
+     - ``make g1250b-spare-whatif``: a select spliced 16.0 um from its
+       register cost 57.5 ps (run ``g1250b-closure``)
+   * - S2
+     - The loop filter's sum and limit, the likely place of a fix for phase
+       steps of 20 to 45 degrees, keep too little slack for a spliced
+       gate, and nothing else can be changed in metal.
+     - high
+     - The section states that a change of that cone needs new base layers,
+       and that the clusters near the phase loop serve its control logic.
+     - ``make g1250b-spare-whatif``: a select 1 um from the integrator's
+       worst register took its slack from +10.2 to -22.2 ps
+   * - S3
+     - The checks seemed to run before the spares existed, so CI's
+       equivalence, constraint and floorplan checks would not see them.
+     - medium
+     - The section states that CI's flow runs through detailed placement,
+       after the spares, and how equivalence treats the spare flip-flops.
+     - ``make g1250b-equivalence`` (equivalent with the 1,728 spares
+       placed) and ``make g1250b-check`` in CI
+   * - S4
+     - A spare flip-flop clocked from the nearest leaf may sit behind a
+       clock gate whose enable is low in reset, and the scan flip-flop has
+       no reset, so a new flag could stay unknown after reset.
+     - medium
+     - The section asks for an ungated leaf and a reset term from the
+       spare gates, and gives the distance to the ungated leaves.
+     - ``make g1250b-spare-whatif`` (182 ungated clk_core leaves, at most
+       67 um from a cluster). The four-state check and the bench on an ECO
+       netlist, when an ECO uses the spares
+   * - S5
+     - A blanket two-period multicycle into a new clk_half flip-flop hides a
+       source that changes every core cycle.
+     - medium
+     - The section allows the multicycle only from registers that change
+       once per clk_half period, with their reason written by name.
+     - The crossing report and the multicycle assertions on an ECO
+       netlist, when an ECO uses the spares
+   * - S6
+     - Hold at FF of a new scan link or data path can be repaired in metal
+       only with the two spare buffers of a cluster.
+     - medium
+     - The section asks for a scan neighbour on the same leaf, states the
+       29 ps of the two buffers and asks for hold at FF in both modes
+       before the ECO is taken.
+     - Sign-off's hold at FF in both modes and the scan shift check on an
+       ECO database, when an ECO uses the spares
+   * - S7
+     - The QN-only scan flip-flop inverts every bit behind it, which the
+       section did not say.
+     - low
+     - The section states it, and that the chain length in the chain
+       report sets the inversion.
+     - The scan shift check, which traced the inversions of ECO 1's and
+       ECO 2's longer chains
+   * - S8
+     - The trial's hold row gave the repair margin of 20 ps as the limit of
+       a slack of +16 ps.
+     - low
+     - The row gives the cause: repair holds 20 ps on estimates after
+       global routing, and routing and extraction take about 4 ps.
+     - The stage logs of run ``g1250b-trial``

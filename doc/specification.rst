@@ -1362,6 +1362,258 @@ to a copy of the RTL after ECO 1's patch: new cells are placed beside the
 logic that they join, new registers join the existing clock leaves and scan
 chains, and no macro, pin or release cell moves.
 
+Speed grade 1250, second layout
+-------------------------------
+
+The second layout of the 1250 MHz grade is release 1.3's function with
+clk_core at 1.25 GHz, laid out anew from its own netlist with spare-cell
+clusters for metal-only changes. It is released as 1.4. Like the first
+layout of the grade (release 1.2), it keeps release 1.0's die, core, pins
+and pin order, and its LEF has release 1.0's outline and pins. Its sign-off
+level is ``fde_rx_1250b``, with the grade's limits unchanged. Releases 1.0
+to 1.3 stay as released, and ``make signoff`` checks that their final DEFs
+hash as in their release runs.
+
+The layout builds a copy of ``rtl/`` and ``tb/`` with ECO 1's and then ECO
+2's patches, and its own patch in ``g1250b/`` where there is one. There is
+none, because the trial below needs no RTL change. The constraints are the
+grade's (section Speed grade 1250, Clocks and budgets), so the clocks, port
+budgets, delay limits, reset length and multicycle paths and their reasons
+are those of the first layout. The testbench is release 1.3's, with ECO 2's
+twelve runs at a core period of 0.8 ns.
+
+Trial
+~~~~~
+
+The trial synthesized the patched copy at 800 ps and laid it out with the
+grade's stage scripts, settings and constraints, without spares (run
+``g1250b-trial`` in the run records). Synthesis gave 61,209 cells, 645 (1.1%)
+more than release 1.1's RTL at the same period, and sign-off's timing group
+passed on the routed layout with +24.8 ps of setup at SS with 5% OCV and
++15.9 ps of hold at FF. The worst paths by class, from ``make g1250b-paths``
+with that run's parasitics:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Worst path
+     - Slack
+     - Limited by
+   * - clk_core, equalizer lanes
+     - ``u_eq.weight_odd[25]`` to ``u_eq.u_lane_odd.re_hi[17]``
+     - +24.8 ps
+     - Depth of the weight multiply (22 cells, 634 ps against 8 ps of wire),
+       with a fan-out of 23 on the weight's decoded bit
+   * - clk_core, phase loop
+     - phase loop products
+     - +30.7 ps
+     - Depth of the derotator's multiply
+   * - clk_core, loop filter (ECO 2's path)
+     - ``u_pl.g_lane[0].u_detector.error[1]`` to
+       ``u_pl.u_loop_filter.integrator[13]``
+     - +43.0 ps
+     - The integrator's sum and limit (18 cells, 606 ps)
+   * - clk_half, weight unit
+     - ``u_wu.u_bin_odd.est4_im[3]`` to ``u_wu.u_bin_odd.power5[33]``
+     - +37.5 ps
+     - Depth of the power estimate (37 cells)
+   * - Core to quarter
+     - ``u_ring.u_regs.snr_hysteresis[0]`` to ``u_hp.u_far_end.reach_up[1]``
+     - +98.7 ps
+     - Add and compare in one core period, 96 ps of clk_qtr uncertainty
+   * - Quarter to core
+     - ``u_hp.u_decode.check_valid`` to ``u_hp.prof_word[25]``
+     - +143.1 ps
+     - A fan-out of 32 on the check flag
+   * - Hold, every clock
+     - scan neighbours in ``u_wu`` and ``u_dm``
+     - +16.0 ps at FF (+15.9 ps in sign-off)
+     - Repair keeps 20 ps on the layout tool's estimates after global
+       routing, and routing and extraction take about 4 ps of it
+
+411 clk_core endpoints lie within 80 ps at SS, against 630 in the first
+layout: 240 in the phase loop, 98 in the equalizer, 63 in the demapper and
+10 in the weight unit. They are multiplier and accumulator stages, limited
+by logic depth, as in the first layout. No path is limited by wire, a
+macro's setup or a crossing.
+
+ECO 2's worst path in release 1.3 runs from a phase detector's error
+register (``u_pl.g_lane[1].u_detector.error[10]``) into the loop filter's
+integrator (``integrator[20]``), with +7.6 ps at 889 ps in sign-off. Read
+in the layout tool with the flow's parasitics, it has 22 cells and 673 ps
+of cell delay: the error's sign extension and the integrator's sum, a
+ripple of full adders and majority gates that synthesis kept from release
+1.1's netlist, then the limit and ECO 2's clear, as four AND-OR levels in
+front of the register. Carried to 800 ps unchanged it would miss by about
+80 ps. Synthesized anew at 800 ps, the same logic takes 18 cells and 606 ps
+and keeps +43.0 ps, so ECO 2's logic costs the grade 645 cells and no
+timing.
+
+Closure plan
+~~~~~~~~~~~~
+
+The trial meets every timing target with the grade's flow unchanged, so the
+second layout keeps that flow, adds the spares after global placement, and
+is closed on that layout. If the spares or a later step were to cost the
+margin, the fixes would come in this order, none of which is built:
+
+#. Physical. SLVT on the gates of the worst path of each near endpoint (the
+   first layout's what-if gained 14 ps for 4.5% SLVT), sizing and buffering
+   of the fan-outs of 23 to 32 loads, spares moved off a crowded cone, and
+   later clocks at the capture registers of the equalizer and phase loop
+   products within the skew target (41 ps of 80 ps used on clk_core).
+#. Synthesis. A shorter period for synthesis alone, so that the product
+   cones of the equalizer and phase loop are mapped for delay first.
+#. RTL. A second stage in the demapper's multiply, as an RTL patch in
+   ``g1250b/`` with its own cases and one more cycle of demapper latency. A
+   stage in the derotator or loop filter would spend the phase loop's
+   margin (7 of 9 cycles) and comes last.
+
+Spare cells
+~~~~~~~~~~~
+
+A metal-only change connects existing nets to cells that the base layers
+already hold. The layout therefore places clusters of spare cells over
+every region of standard cells, with inputs tied low and outputs left
+open, so that a small logic fix after tape-out changes only the metal and
+via masks.
+
+Each cluster holds 16 cells and two tie cells, in two rows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Count
+     - Serves
+   * - ``INVx2``
+     - 2
+     - Inversions, and a polarity change of a flip-flop's QN
+   * - ``BUFx2``
+     - 2
+     - Buffering of a longer ECO net, and hold delay
+   * - ``NAND2x1``, ``NOR2x1``
+     - 2 each
+     - Any two-input function, with the inverters
+   * - ``AND2x2``, ``OR2x2``
+     - 1 each
+     - Gating of an enable or a valid
+   * - ``AOI21x1``, ``OAI21x1``
+     - 1 each
+     - A set or clear term on a register's input
+   * - ``AO22x1``
+     - 1
+     - A two-way select (a mux with one inverter)
+   * - ``XOR2x1``
+     - 1
+     - A compare bit or a polarity fix
+   * - ``SDFHx1``
+     - 2
+     - A register bit of a new flag or count
+   * - ``TIELOx1``
+     - 2
+     - Ties: one for the gates, one for the flip-flops
+
+Every cell is LVT, so a spare is as fast as the near-critical logic around
+it. The flip-flop is the scan flip-flop that the flow uses elsewhere.
+
+The distance that a fix can reach without timing cost sets the spacing. A
+fix that takes a net out to a spare and back adds about twice the spare's
+distance of wire. On M3 that is 0.154 fF and 36 ohm per um (the platform's
+wire values). The gates that drive such nets are mostly x1 cells, whose
+LVT delay at SS rises by up to 5.1 ps per fF (x2 cells by 1.9 to 2.6 ps per
+fF, between 11.5 and 23 fF at 40 ps of input slew). At 17 um from the
+spare, the 34 um of wire add 5.2 fF and 1.2 kohm, about 27 ps through an x1
+driver and 3 ps in the wire. That is about what the spliced gate costs by
+itself (32 ps for a select 1 um away, in the what-if below), so the wire
+never costs more than the gate, and the reach is 17 um. The clusters
+therefore stand on a grid of 16 um pitch, which puts every point within
+16 um of a grid point along the routing directions, plus up to 1 um of
+rounding to rows and sites.
+
+A fix with one spliced gate at the reach therefore costs about 60 ps at
+SS. ``make g1250b-spare-whatif`` splices a spare select in front of a
+register in the timing session of the final layout, with placement
+estimates before and after. In front of the clk_core register farthest
+from every cluster (16.0 um) it cost 57.5 ps. A metal-only fix can go on a
+path with at least 60 ps of setup slack at SS, which every clk_core endpoint
+has except those within 80 ps of the period (411 in the trial). A fix on
+those needs new base layers.
+
+The grid has 96 points over the core. Those that fall on a macro or its
+2 um keep-out are moved to the nearest clear rows, in the channels between
+the macros or above the macro row, and 8 of them that land beside a
+cluster already placed are left out. Eight more clusters stand among the
+registers of the two units that the hazard list most likely changes, four
+each at the quartiles of their registers' places: the phase loop
+(``u_pl``, for phase steps of 20 to 45 degrees, which no release repairs)
+and the weight unit (``u_wu``, for the jumps near the ends of frame 0's
+pilots and in a check refresh). In the phase loop they serve its control
+logic (the clear and hold of the loop filter, the detector's decisions).
+The loop filter's sum and limit are near-critical: the what-if spliced a
+select 1 um from the integrator's worst register and its slack fell from
++10.2 to -22.2 ps on placement estimates. A change of that cone needs new
+base layers. The layout holds 96 clusters, 1,728 cells
+and 205.8 um2, 2.0% of the standard-cell area, which adds 0.9 points of
+utilization.
+
+The clusters are placed after global placement, by ``flow/spares.tcl``,
+which finds each place by query (rows, macros, taps and clusters already
+placed) and fixes the cells there, so that detailed placement legalizes
+the logic around them. The gates and their tie nets are marked so that
+repair leaves them. The flip-flops are fixed but not marked, because a
+marked flip-flop stops the clock tree builder. Their clock, data, scan
+input and scan enable pins are tied low, so they are no sink of any clock
+tree and hold no chain. The flow's constraint check counts a clock pin tied
+to a constant as clocked, and the floorplan and scan check holds the number
+of clusters, their cells, the ties, the open outputs and the reach of 17 um.
+Both run in CI, whose flow runs through detailed placement and so holds the
+spares, as does the placed netlist that equivalence proves against the RTL.
+The spare flip-flops have no fan-out, so they lie outside every compared
+cone. The chain trace of the scan check and the clock check count the spare
+flip-flops apart, and the four-state check runs on the synthesized netlist,
+which has no spares.
+
+Each cluster serves a fix of up to 14 gates and 2 flip-flops. A standard
+cell of the layout has 2.5 clusters within 17 um on average, and at least
+one, so a fix of up to about 30 gates and 4 flip-flops in one place can be
+made in metal where two clusters are in reach. ECO 1
+(2,081 cells, 124 registers) and ECO 2 (1,831 gates, 108 registers) are a
+hundred times larger, and so is any change that needs an adder, a
+multiplier or a compare of more than a few bits, a new macro, pin or clock,
+or more registers in one place than the clusters nearby hold. Such changes
+still need new base layers.
+
+A spare flip-flop taken into use gets its clock from the nearest leaf net
+of its domain that no clock gate of the logic stands in front of. The ECO
+cuts its clock pin from the tie net and joins it to that leaf, which then
+drives one more sink of 0.46 fF (a leaf drives about 26). The layout has
+182 such clk_core leaves, 13.5 um from a cluster on average and at most
+67 um. Its 59 ungated clk_half leaves lie in the weight unit, the only
+logic on clk_half (``make g1250b-spare-whatif``). The scan flip-flop has no
+reset, so a flag that must clear in reset takes a spare AND or AOI gate for
+its synchronous reset term.
+
+A flip-flop that joins clk_half logic takes a clk_half leaf. A path into it
+from a clk_core register may take the grade's multicycle of two core
+periods only where that register changes once in each clk_half period,
+with an enable on the aligned core cycle, as for the crossing registers
+today. The reason is written against the register's name, and every other
+source is timed in one core period.
+
+For scan, the ECO joins the flip-flop's scan input to the output of a
+neighbouring flip-flop of the same chain on the same clock leaf, its output
+to that neighbour's old successor, and its scan enable to the nearest
+branch of the ``scan_en`` tree, as ECO 1 and ECO 2 did with their new
+registers. The flip-flop has an inverting output, so every bit behind it
+in the chain is inverted once more. The chain report gives each chain's
+length, which sets the inversion, and the scan shift check traces it, as it
+did for ECO 1's and ECO 2's chains. Hold of the new scan link and of the
+new data paths must be timed at FF in both modes before the ECO is taken.
+The two buffers of a cluster add about 29 ps of hold delay, and a miss
+beyond that needs new base layers.
+
 .. include:: units/model_and_cases.rst
 
 .. include:: units/verification.rst

@@ -55,6 +55,7 @@ def read_def(path):
     flavours = {"R": 0, "L": 0, "SL": 0}
     slvt_units = {}
     hold = 0
+    spares = 0
     for name, master in re.findall(r"^\s*- (\S+) (\S+)", section.group(2), re.M):
         if master.startswith(("TAPCELL", "FILLER")):
             continue
@@ -64,10 +65,12 @@ def read_def(path):
         flavours[match.group(1)] += 1
         if name.startswith("hold"):
             hold += 1
+        if name.startswith("spare_"):
+            spares += 1
         if match.group(1) == "SL":
             unit = name.split(".")[0] if "." in name else "gates and buffers without a unit name"
             slvt_units[unit] = slvt_units.get(unit, 0) + 1
-    return flavours, slvt_units, hold
+    return flavours, slvt_units, hold, spares
 
 
 def row(label, before, after):
@@ -87,8 +90,8 @@ for index in range(2):
     print("compare_layouts: reading %s" % args.labels[index], file=sys.stderr)
     figures = read_report(args.reports[index])
     clocks, alignment = read_clocks(args.clocks[index])
-    flavours, slvt_units, hold = read_def(args.defs[index])
-    layouts.append((figures, clocks, alignment, flavours, slvt_units, hold))
+    flavours, slvt_units, hold, spares = read_def(args.defs[index])
+    layouts.append((figures, clocks, alignment, flavours, slvt_units, hold, spares))
 
 # build the rows
 rows = []
@@ -100,11 +103,13 @@ add("Synthesized cells", lambda f, *rest: "{:,}".format(int(f["synth_cells"])))
 add("Placed cells", lambda f, *rest: "{:,}".format(int(f["placed_cells"])))
 add("RVT, LVT, SLVT cells", lambda f, c, a, v, *rest: "{:,}, {:,}, {:,}".format(v["R"], v["L"], v["SL"]))
 add("SLVT share", lambda f, c, a, v, *rest: "%.1f%%" % (100.0 * v["SL"] / sum(v.values())))
-add("SLVT cells by unit", lambda f, c, a, v, units, h: ", ".join(
+add("LVT share", lambda f, c, a, v, *rest: "%.1f%%" % (100.0 * v["L"] / sum(v.values())))
+add("SLVT cells by unit", lambda f, c, a, v, units, *rest: ", ".join(
     "%s %d" % item for item in sorted(units.items())) or "none")
 add("Cell area", lambda f, *rest: "{:,.0f} um2".format(f["cell_area_um2"]))
 add("Utilization of the core", lambda f, *rest: "%.1f%%" % f["utilisation_pct"])
-add("Hold buffers", lambda f, c, a, v, units, h: "{:,}".format(h))
+add("Spare cells", lambda f, c, a, v, units, h, spares: "{:,}".format(spares))
+add("Hold buffers", lambda f, c, a, v, units, h, spares: "{:,}".format(h))
 for mode in ("func", "shift"):
     for corner in ("SS", "TT", "FF"):
         add("Setup, %s, %s" % (mode, corner), lambda f, *rest, m=mode, k=corner: "%+.1f ps" % (
