@@ -1614,6 +1614,28 @@ new data paths must be timed at FF in both modes before the ECO is taken.
 The two buffers of a cluster add about 29 ps of hold delay, and a miss
 beyond that needs new base layers.
 
+Results
+~~~~~~~
+
+The second layout is signed off as laid out with the spares (run
+``g1250b-closure``, SIGNOFF PASS, 30 checks, with all ten planted faults
+caught). Setup at SS with 5% OCV is +18.7 ps, 6.1 ps less than the trial
+without spares, and hold at FF is +15.4 ps in both modes. The worst setup
+path now runs in the phase loop from the loop filter's correction to the
+NCO (24 cells), and 661 clk_core endpoints lie within 80 ps, against 411 in
+the trial, because the clusters take rows among the products' cones. The
+loop filter's integrator keeps +20.7 ps.
+
+Synthesis gives 61,201 cells, and the layout 11,166 um2 of cells and 75,674
+placed cells, the 1,728 spares among them. The clock tree has 42.0 ps of
+skew and 283.7 ps of insertion on clk_core at SS, and the divided clocks'
+edges lie within 29.0 ps of clk_core's at SS and 24.2 ps at FF at the 757
+crossing registers. No cell is SLVT. Power on the workload at TT is
+71.5 mW, and the static drop 2.77% (19.4 mV of the 21 mV that 3% allows),
+against 2.59% in the first layout. Both are estimates, for the reasons
+given in section Speed grade 1250, Results. The run records compare the
+layout with release 1.2 figure by figure.
+
 .. include:: units/model_and_cases.rst
 
 .. include:: units/verification.rst

@@ -35,6 +35,24 @@ fde_rx_1250,setup_slack_ns,0.023161
 fde_rx_1250,synth_cells,60556
 fde_rx_1250,timed_endpoints,51142
 fde_rx_1250,wire_length_um,347776
+fde_rx_1250b,bench_cycles,17167
+fde_rx_1250b,bench_header_latency_cycles,14
+fde_rx_1250b,bench_loop_latency_cycles,7
+fde_rx_1250b,bench_symbols_per_cycle,2
+fde_rx_1250b,cell_area_um2,11166.1
+fde_rx_1250b,core_area_um2,23123.6
+fde_rx_1250b,die_area_um2,23803.5
+fde_rx_1250b,excepted_endpoints,1382
+fde_rx_1250b,exceptions,28
+fde_rx_1250b,hold_slack_ns,0.015401
+fde_rx_1250b,max_delays_ns,16.28
+fde_rx_1250b,multicycles,3
+fde_rx_1250b,period_ns,0.8
+fde_rx_1250b,power_mw,71.5132
+fde_rx_1250b,setup_slack_ns,0.018746
+fde_rx_1250b,synth_cells,61201
+fde_rx_1250b,timed_endpoints,51430
+fde_rx_1250b,wire_length_um,351305
 fde_rx_eco1,bench_cycles,17034
 fde_rx_eco1,bench_header_latency_cycles,14
 fde_rx_eco1,bench_loop_latency_cycles,7

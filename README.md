@@ -80,16 +80,25 @@ The RTL is frozen, with the outline above (specification, section RTL
 freeze). A level is signed off only when `signoff` ends with SIGNOFF PASS.
 Each of the four releases has that verdict with `--release` and nothing open,
 and run `release-1.3` rebuilt releases 1.0, 1.1 and 1.2 with the same final
-layouts, so every release stays buildable as it was. A second layout of the
-1250 MHz grade (level `fde_rx_1250b`, planned as release 1.4) is in progress
-and is not signed off.
+layouts, so every release stays buildable as it was. The second layout of the
+1250 MHz grade (level `fde_rx_1250b`, release 1.3's function at 1.25 GHz
+with spare-cell clusters for metal-only fixes, planned as release 1.4) has
+SIGNOFF PASS in run `g1250b-closure`, with 30 checks and all ten planted
+faults caught. Release 1.4 is made only by its release run, from a clean
+checkout.
 
 What stays open is listed with its figures under each release in the
 releases document, in the specification's verification section under Not
 covered, and in the run records under Not run. The main points are these:
 
-- The 1250 MHz grade carries release 1.1's function, without the
-  re-acquisition of release 1.3, and its scan chains are its own.
+- Release 1.2, the first layout of the 1250 MHz grade, carries release
+  1.1's function, without the re-acquisition of release 1.3. The second
+  layout carries release 1.3's. Each layout of the grade has scan chains of
+  its own.
+- The spares serve a fix of up to about 30 gates and 4 flip-flops in one
+  place, on paths with about 60 ps of setup slack. A change of the phase
+  loop's sum and limit, of a near-critical product cone, or of the size of
+  ECO 1 or ECO 2 still needs new base layers.
 - Some carrier jumps near either end of frame 0's pilots still leave symbol
   errors after frame 4, and phase steps of 20 to 45 degrees there are not
   re-acquired.
@@ -107,10 +116,10 @@ step.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: sign-off of the lock, design, testbench, coverage and mutants, then the flow through placement with the floorplan check, equivalence and early sign-off, then the lock, design and testbench checks of release 1.1's and release 1.3's patched copies with release 1.3's threshold cases, then the grade's lock, design and testbench checks, its flow through placement with the early sign-off and the equivalence of its placed netlist |
+| `make ci` | The test command: sign-off of the lock, design, testbench, coverage and mutants, then the flow through placement with the floorplan check, equivalence and early sign-off, then the lock, design and testbench checks of release 1.1's and release 1.3's patched copies with release 1.3's threshold cases, then each layout of the grade: its lock, design and testbench checks, its flow through placement with the early sign-off and the equivalence of its placed netlist, and for the second layout also release 1.3's threshold cases and the floorplan and scan check with its spares, on a good and a bad layout |
 | `make gds` | Synthesis through routing, ECO, fill and the GDS merge |
-| `make signoff` | The lock comparison, then every result from a clean checkout to GDS, the whole sign-off, the project's own checks and the hand-off view check, for release 1.0, the ECO of release 1.1, the ECO of release 1.3 and the 1250 MHz grade, with each one's final DEF hash |
-| `make views` | The hand-off views of release 1.0, ECO 1 (release 1.1), ECO 2 (release 1.3) and the 1250 MHz grade (release 1.2), which the [integration guide](doc/integration.rst) describes |
+| `make signoff` | The lock comparison, then every result from a clean checkout to GDS, the whole sign-off, the project's own checks and the hand-off view check, for release 1.0, the ECO of release 1.1, the ECO of release 1.3 and both layouts of the 1250 MHz grade, with the final DEF hash of each release |
+| `make views` | The hand-off views of release 1.0, ECO 1 (release 1.1), ECO 2 (release 1.3) and both layouts of the 1250 MHz grade (release 1.2 and the second layout), which the [integration guide](doc/integration.rst) describes |
 | `make check-views`, `make check-views-bad` | The hand-off views read as the top level reads them, and the same on broken views |
 | `make checks`, `make checks-bad` | The project's own checks, and each of them on a bad input |
 | `make equivalence-bad` | The equivalence job on a netlist with a planted fault, which it must refute |
@@ -126,6 +135,9 @@ step.
 | `make g1250-design`, `make g1250-gds` | The grade: its copy of the sources and design description, and its flow through the GDS merge in `build/g1250/` |
 | `make g1250-signoff` | The grade's whole sign-off with `signoff/fde_rx_1250.toml`, its checks (`g1250-checks`), views and their check, and the LEF against release 1.0's (part of `make signoff`) |
 | `make g1250-paths`, `make g1250-slvt-whatif`, `make g1250-pictures` | The grade's worst paths, the timing of the SLVT fallback, and its pictures |
+| `make g1250b-design`, `make g1250b-gds`, `make g1250b-bench` | The grade's second layout: its copy of the sources (ECO 1's and ECO 2's patches) and design description, its flow through the GDS merge in `build/g1250b/`, and every bench run of the copy in both simulators at 0.8 ns |
+| `make g1250b-signoff` | The second layout's whole sign-off with `signoff/fde_rx_1250b.toml`, its checks (`g1250b-checks`), views and their check, and the LEF against release 1.0's (part of `make signoff`) |
+| `make g1250b-paths`, `make g1250b-spare-whatif`, `make g1250b-pictures`, `make g1250b-check-spares-bad` | The second layout's worst paths, the timing of a metal-only fix with its spares, its picture by unit with the clusters marked, and the floorplan check on bad spares |
 
 `.ci/run` calls `make ci`. CI leaves out, to stay near 20 minutes: the
 layouts after placement, the whole sign-off runs and the project's checks on
