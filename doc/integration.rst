@@ -158,6 +158,79 @@ g1250-views`` writes its views into ``build/g1250/fde_rx/views/``, and
   from release 1.0's or 1.1's. ``fde_rx_scan_chains.tsv`` in the grade's
   views folder gives each chain's length, clock and end flip-flops.
 
+Speed grade 1250, second layout
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The second layout of the grade is release 1.3's function at 800 ps, laid
+out anew with spare-cell clusters on release 1.0's outline. ``make
+g1250b-views`` writes its views into ``build/g1250b/fde_rx/views/``, and
+``make g1250b-check-views`` reads them as ``make check-views`` reads release
+1.0's. Against release 1.2, the first layout of the grade, from run
+``g1250b-closure``:
+
+- Pins, outline, clocks, modes and port budgets: none change. ``make
+  g1250b-check-lef`` finds the outline and the 310 pins as in release 1.0,
+  and the hand-off SDC of each mode is the grade's.
+- Timing models: new values on the same arcs, within 2 ps or 2% of the flat
+  block on all 2,416 boundary times. The first port of each group at SS:
+
+  .. list-table::
+     :header-rows: 1
+
+     * - Port
+       - Time
+       - Release 1.2
+       - Second layout
+     * - ``fbin_data[0]``
+       - setup, hold
+       - -15.1 ps, 90.0 ps
+       - +12.4 ps, 81.8 ps
+     * - ``tsym_data[0]``
+       - setup, hold
+       - -12.3 ps, 91.8 ps
+       - -2.4 ps, 86.5 ps
+     * - ``llr_credit``
+       - setup, hold
+       - -26.6 ps, 97.3 ps
+       - -59.4 ps, 136.6 ps
+     * - ``eqbin_data[0]``
+       - clock to output, max and min
+       - 352.0 ps, 299.2 ps
+       - 374.7 ps, 319.1 ps
+     * - ``llr_data[0]``
+       - clock to output, max and min
+       - 365.4 ps, 314.3 ps
+       - 381.8 ps, 327.5 ps
+     * - ``prof_data[0]``
+       - clock to output, max and min
+       - 507.5 ps, 416.1 ps
+       - 502.7 ps, 430.6 ps
+     * - ``scan_in[0]``
+       - setup, hold
+       - -4.8 ps, 100.4 ps
+       - -52.1 ps, 145.8 ps
+
+  The times are the model columns of ``comparison.rst`` in each layout's
+  ``check_views`` folder. The engine's inputs need up to 28 ps more setup
+  and the outputs arrive up to 23 ps later, while ``llr_credit`` and the
+  scan inputs need up to 45 ps more hold, so time the boundary again at both
+  corners.
+- Netlist, SPEF and GDS: new. The netlist holds 96 spare clusters of 18
+  cells (``spare_*``), with every input tied low by the cluster's own tie
+  cells and every output open. ``fde_rx_spares.tsv`` in the views folder
+  gives each cluster's place. A metal-only change uses them as the
+  specification's section Speed grade 1250, second layout, Spare cells
+  says.
+- Scan chains: the same eight chains, ports, clocks and shift constraints,
+  with release 1.3's 12,535 flip-flops in this layout's own order. The 192
+  spare flip-flops are on no chain. Make the test patterns from this
+  layout's netlist and ``fde_rx_scan_chains.tsv`` in its views folder.
+- Power: 71.5 mW on the sign-off workload at TT, against 71.4 mW. The static
+  drop is 2.77% on the worst rail with the same supply points, against
+  2.59%, so the block takes 19.4 mV of the 21 mV that 3% allows and your
+  grid keeps 1.6 mV instead of 2.9 mV. Both are estimates, for the macro
+  reasons given above.
+
 Release 1.3
 ~~~~~~~~~~~
 
