@@ -117,7 +117,14 @@ g1250b-signoff: g1250b-gds g1250b-design
 	$(MAKE) --no-print-directory g1250b-checks || status=1; \
 	$(MAKE) --no-print-directory g1250b-check-views || status=1; \
 	$(MAKE) --no-print-directory g1250b-check-lef || status=1; \
+	$(MAKE) --no-print-directory check-g1250b-def || status=1; \
 	exit $$status
+
+# The final DEF must hash as in run g1250b-closure.
+G1250B_DEF_HASH = runs/release_1_4_def.sha256
+.PHONY: check-g1250b-def
+check-g1250b-def: g1250b-gds
+	@scripts/check_hash.sh $(G1250B_DEF_HASH) $(G1250B_FINAL)/$(DESIGN).def
 
 # The LEF must keep release 1.0's outline, pins and pin order.
 g1250b-check-lef: g1250b-views $(VIEWS)/$(DESIGN)_SS.lib

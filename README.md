@@ -129,7 +129,7 @@ step.
 | `make eco1-layout`, `make eco1-picture` | Release 1.1: the ECO on release 1.0's final database through fill and the GDS merge, and its picture with the changed cells marked |
 | `make eco1-signoff` | Release 1.1: the whole sign-off of `signoff/fde_rx_eco1.toml`, the project's checks and the hand-off view check on the ECO layout (part of `make signoff`) |
 | `make eco2-thresholds`, `make eco2-thresholds-bad` | Release 1.3: unit cases at each threshold of the re-acquisition decision on the patched copy, and the same cases against 32 copies with one threshold moved by one (both part of `make ci`) |
-| `make check-release-def`, `make check-eco1-def`, `make check-g1250-def`, `make check-eco2-def` | Release 1.0's, ECO 1's, the grade's and ECO 2's final DEFs against their hashes from runs `release-1.0`, `release-1.1`, `release-1.2` and `eco2-closure` (part of `make signoff`) |
+| `make check-release-def`, `make check-eco1-def`, `make check-g1250-def`, `make check-eco2-def`, `make check-g1250b-def` | Release 1.0's, ECO 1's, the grade's, ECO 2's and the grade's second final DEFs against their hashes from runs `release-1.0`, `release-1.1`, `release-1.2`, `eco2-closure` and `g1250b-closure` (part of `make signoff`) |
 | `make eco2-src`, `make eco2-synth`, `make eco2-layout`, `make eco2-picture` | Release 1.3: the patched copy (ECO 1's patches, then ECO 2's), its synthesis, the ECO on release 1.1's final database through fill and the GDS merge, and its picture |
 | `make eco2-signoff` | Release 1.3: release 1.1's DEF hash, the frozen exceptions, the whole sign-off of `signoff/fde_rx_eco2.toml`, the project's checks, the hand-off view check on the ECO layout and ECO 2's DEF hash (part of `make signoff`) |
 | `make g1250-design`, `make g1250-gds` | The grade: its copy of the sources and design description, and its flow through the GDS merge in `build/g1250/` |
