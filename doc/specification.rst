@@ -1441,8 +1441,7 @@ macro's setup or a crossing.
 ECO 2's worst path in release 1.3 runs from a phase detector's error
 register (``u_pl.g_lane[1].u_detector.error[10]``) into the loop filter's
 integrator (``integrator[20]``), with +7.6 ps at 889 ps in sign-off. Read
-in the layout tool with the flow's parasitics, it has 22 cells and 673 ps
-of cell delay: the error's sign extension and the integrator's sum, a
+with sign-off's parasitics, it has 22 cells and 668 ps of cell delay: the error's sign extension and the integrator's sum, a
 ripple of full adders and majority gates that synthesis kept from release
 1.1's netlist, then the limit and ECO 2's clear, as four AND-OR levels in
 front of the register. Carried to 800 ps unchanged it would miss by about
