@@ -1441,11 +1441,10 @@ macro's setup or a crossing.
 ECO 2's worst path in release 1.3 runs from a phase detector's error
 register (``u_pl.g_lane[1].u_detector.error[10]``) into the loop filter's
 integrator (``integrator[20]``), with +7.6 ps at 889 ps in sign-off. Read
-with sign-off's parasitics, it has 22 cells and 668 ps of cell delay: the error's sign extension and the integrator's sum, a
-ripple of full adders and majority gates that synthesis kept from release
-1.1's netlist, then the limit and ECO 2's clear, as four AND-OR levels in
-front of the register. Carried to 800 ps unchanged it would miss by about
-80 ps. Synthesized anew at 800 ps, the same logic takes 18 cells and 606 ps
+with sign-off's parasitics, it has 22 cells and 668 ps of cell delay: the
+integrator's sum as a carry chain of AND-OR gates in the form of release
+1.1's netlist, then the limit and ECO 2's clear as AND-OR levels in front of
+the register. Carried to 800 ps unchanged it would miss by about 81 ps. Synthesized anew at 800 ps, the same logic takes 18 cells and 606 ps
 and keeps +43.0 ps, so ECO 2's logic costs the grade 645 cells and no
 timing.
 
