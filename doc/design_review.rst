@@ -580,8 +580,12 @@ and ECO 2's path at 800 ps.
      - The section asks for a scan neighbour on the same leaf, states the
        29 ps of the two buffers and asks for hold at FF in both modes
        before the ECO is taken.
-     - Sign-off's hold at FF in both modes and the scan shift check on an
-       ECO database, when an ECO uses the spares
+     - ``make g1250b-spare-whatif``: a spare flip-flop taken onto an
+       ungated clk_half leaf behind a chain neighbour on that leaf held
+       +27.9 ps on its data, +26.8 ps on its scan input and +11.2 ps on its
+       successor's scan input at FF in both modes, on placement estimates.
+       Sign-off's hold and the scan shift check on an ECO database, when an
+       ECO uses the spares
    * - S7
      - The QN-only scan flip-flop inverts every bit behind it, which the
        section did not say.

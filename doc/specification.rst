@@ -1610,7 +1610,12 @@ length, which sets the inversion, and the scan shift check traces it, as it
 did for ECO 1's and ECO 2's chains. Hold of the new scan link and of the
 new data paths must be timed at FF in both modes before the ECO is taken.
 The two buffers of a cluster add about 29 ps of hold delay, and a miss
-beyond that needs new base layers.
+beyond that needs new base layers. ``make g1250b-spare-whatif`` takes the
+spare flip-flop nearest an ungated clk_half leaf (1.2 um away) onto that
+leaf, behind a weight unit register on the same leaf, in the timing
+session only. On placement estimates it holds +27.9 ps on its data,
++26.8 ps on its scan input and +11.2 ps on its successor's scan input at FF
+in both modes.
 
 Results
 ~~~~~~~

@@ -149,13 +149,21 @@ g1250b-pictures: g1250b-gds
 
 # What-if of a metal-only fix on the final layout
 # A spare select is spliced in front of the loop filter's worst register and of the register farthest from every
-# cluster, in the timing session only, with placement estimates before and after. The distance from each
-# cluster to an ungated clock leaf of each domain is measured too.
+# cluster, in the timing session only, with placement estimates before and after, and a spare flip-flop is taken
+# into clk_half logic and timed at SS and at FF in both modes. The distance from each cluster to an ungated clock
+# leaf of each domain is measured too.
 G1250B_WHATIF = $(G1250B_DIR)/spare_whatif
 .PHONY: g1250b-spare-whatif
 g1250b-spare-whatif: g1250b-final
 	@mkdir -p $(G1250B_WHATIF)
-	@INPUT_ODB=$(G1250B_BUILD)/6_final.odb FLOW_SDC=constraints/fde_rx_1250_func.sdc \
-	  $(LAYOUT_RUN) -log $(G1250B_WHATIF)/whatif.log scripts/spare_whatif.tcl > /dev/null \
-	  || { tail -20 $(G1250B_WHATIF)/whatif.log; exit 1; }
-	@grep "^whatif" $(G1250B_WHATIF)/whatif.log
+	$(call spare_whatif_session,func,SS,constraints/fde_rx_1250_func.sdc,$(LIB_FILES))
+	$(call spare_whatif_session,func,FF,constraints/fde_rx_1250_func.sdc,$(LIB_FILES_FF))
+	$(call spare_whatif_session,shift,FF,constraints/fde_rx_shift.sdc,$(LIB_FILES_FF))
+
+# Run one session of the what-if: mode, corner, constraints, libraries
+define spare_whatif_session
+	@INPUT_ODB=$(G1250B_BUILD)/6_final.odb FLOW_SDC=$(3) LIB_FILES="$(4)" WHATIF_MODE=$(1) WHATIF_CORNER=$(2) \
+	  $(LAYOUT_RUN) -log $(G1250B_WHATIF)/$(1)_$(2).log scripts/spare_whatif.tcl > /dev/null \
+	  || { tail -20 $(G1250B_WHATIF)/$(1)_$(2).log; exit 1; }
+	@grep "^whatif" $(G1250B_WHATIF)/$(1)_$(2).log
+endef

@@ -66,15 +66,15 @@ proc splice {register kind} {
   list $spare $spare_distance
 }
 
-proc endpoint_slack {register} {
-  set pin [get_pins [string map {[ \\[ ] \\]} "[$register getName]/D"]]
-  get_property $pin slack_max
-}
+proc sta_pin {inst pin} { get_pins [string map {[ \\[ ] \\]} "[$inst getName]/$pin"] }
+proc endpoint_slack {register {pin D} {side max}} { get_property [sta_pin $register $pin] slack_$side }
 
-# Pick the registers to change
+# Splice a select in front of two registers, at SS only
 # The first case is the worst register of the loop filter's integrator. The second is the clk_core register
 # farthest from every cluster among those with at least 80 ps of setup slack.
+set corner $env(WHATIF_CORNER)
 estimate_parasitics -placement
+if {$corner eq "SS"} {
 set worst_path [lindex [find_timing_paths -path_delay max -to [get_cells {u_pl.*integrator*}] -group_path_count 1] 0]
 set loop_register [$block findInst [regsub {/D$} [get_full_name [get_property $worst_path endpoint]] ""]]
 if {$loop_register eq "NULL"} { stage_fail "no loop filter register found" }
@@ -104,6 +104,7 @@ foreach {name register} $cases {
   puts [format "whatif %-11s %s: setup %.1f ps, with %s spliced in %.1f um away %.1f ps, cost %.1f ps" $name \
     [$register getName] $before($name) [$spare getName] $spare_distance $after [expr {$before($name) - $after}]]
 }
+}
 
 # Measure each cluster's distance to an ungated clock leaf of each domain
 # A leaf counts as ungated when its input reaches the clock port through buffers only, or through one divider
@@ -132,12 +133,16 @@ proc leaf_domain {inst} {
   return ""
 }
 set leaves [dict create]
+set leaf_insts [dict create]
 foreach inst [$block getInsts] {
   if {![string match clkbuf_leaf* [$inst getName]] && ![string match *clkbuf*leaf* [$inst getName]]} continue
   set domain [leaf_domain $inst]
-  if {$domain ne ""} { dict lappend leaves $domain [centre $inst] }
+  if {$domain ne ""} {
+    dict lappend leaves $domain [centre $inst]
+    dict lappend leaf_insts $domain $inst
+  }
 }
-foreach domain {clk_core clk_half} {
+foreach domain [expr {$corner eq "SS" ? {clk_core clk_half} : {}}] {
   if {![dict exists $leaves $domain]} {
     puts "whatif leaves $domain: no ungated leaf found"
     continue
@@ -152,4 +157,53 @@ foreach domain {clk_core clk_half} {
   }
   puts [format "whatif leaves %-8s %d ungated leaves, cluster to nearest: mean %.1f um, farthest %.1f um" $domain \
     [llength [dict get $leaves $domain]] [expr {$total / [dict size $clusters]}] $worst]
+}
+
+# Take a spare flip-flop into clk_half logic
+# The spare flip-flop nearest an ungated clk_half leaf takes that leaf as its clock and copies a register of the
+# leaf, and joins the scan chain behind that register, as a metal-only ECO would. Setup, and hold at FF in both
+# modes, are then read on its data and scan inputs and on its successor's scan input.
+set best ""
+foreach leaf [dict get $leaf_insts clk_half] {
+  lassign [nearest_spare [centre $leaf] SDFHx1] spare spare_distance
+  if {$best eq "" || $spare_distance < [lindex $best 2]} { set best [list $leaf $spare $spare_distance] }
+}
+lassign $best leaf spare spare_distance
+set clock_net [[$leaf findITerm Y] getNet]
+set source ""
+set successor ""
+foreach iterm [$clock_net getITerms] {
+  if {[[$iterm getMTerm] getName] ne "CLK" || ![string match SDFH* [[[$iterm getInst] getMaster] getName]]} continue
+  foreach load [[[$iterm getInst] findITerm QN] getNet] {
+    foreach other [$load getITerms] {
+      if {[[$other getMTerm] getName] eq "SI"} {
+        set source [$iterm getInst]
+        set successor [$other getInst]
+      }
+    }
+  }
+  if {$source ne ""} break
+}
+if {$source eq ""} { stage_fail "no register on leaf [$leaf getName] drives a scan input directly" }
+set source_out [[$source findITerm QN] getNet]
+
+# Connect the clock, data, scan input, scan enable and output
+$spare setDoNotTouch 0
+[[$spare findITerm CLK] getNet] setDoNotTouch 0
+foreach {pin net} [list CLK $clock_net D $source_out SI $source_out SE [[$source findITerm SE] getNet]] {
+  set iterm [$spare findITerm $pin]
+  $iterm disconnect
+  $iterm connect $net
+}
+set spare_out [odb::dbNet_create $block "whatif_[$spare getName]"]
+[$spare findITerm QN] connect $spare_out
+set successor_in [$successor findITerm SI]
+$successor_in disconnect
+$successor_in connect $spare_out
+estimate_parasitics -placement
+puts [format "whatif flop %s on leaf %s, %.1f um away, after %s" [$spare getName] [$leaf getName] $spare_distance \
+  [$source getName]]
+foreach {inst pin} [list $spare D $spare SI $successor SI] {
+  puts [format "whatif flop %-5s %s %-2s %s/%s: setup %.1f ps, hold %.1f ps" $env(WHATIF_MODE) $corner $pin \
+    [$inst getName] $pin [endpoint_slack $inst $pin max] [endpoint_slack $inst $pin min]]
 }
