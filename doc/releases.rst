@@ -1,13 +1,96 @@
 Gallarate-FDE releases
 ======================
 
-``fde_rx`` has four releases. Releases 1.0, 1.1 and 1.3 run at 1.125 GHz,
-and release 1.2 is the 1250 MHz speed grade. Releases 1.1 and 1.3 are
+``fde_rx`` has five releases. Releases 1.0, 1.1 and 1.3 run at 1.125 GHz,
+and releases 1.2 and 1.4 are the two layouts of the 1250 MHz speed grade. Releases 1.1 and 1.3 are
 functional ECOs, each on the routed database of the 1.125 GHz release before
 it, and every release stays buildable as it was. A release is the commit that
 its release run was made on, because the repository keeps no tags. Each
 release's figures against the specification's limits are in the targets
 table of the README.
+
+Release 1.4
+-----------
+
+Release 1.4 is the second layout of the 1250 MHz grade: release 1.3's
+function with ``clk_core`` at 1.25 GHz, laid out anew on release 1.0's
+die, pins and pin order, with 96 clusters of spare cells for metal-only
+fixes (specification, section Speed grade 1250, second layout). Its
+sign-off level is ``fde_rx_1250b``. It builds ECO 2's patched copy with
+the grade's constraints and the release's flow, adds the spares after
+global placement, and needs no RTL change and no SLVT cell. It removes
+the open case of release 1.2, which carried release 1.1's function.
+
+.. image:: g1250b_layout.png
+   :alt: Second layout of the 1250 MHz grade by unit, with the spare clusters marked
+   :width: 500px
+
+The layout by unit, in the colours of release 1.0's picture, with each
+spare cluster marked, drawn by ``make g1250b-pictures`` from the final
+layout of run ``g1250b-closure``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.2 (``so_1250_ref``)
+     - Release 1.4 (``g1250b-closure``)
+   * - Function
+     - Release 1.1's
+     - Release 1.3's
+   * - Sign-off
+     - SIGNOFF PASS, 7 of 7 planted faults caught
+     - SIGNOFF PASS, 10 of 10 planted faults caught
+   * - Synthesized cells, cell area, utilization
+     - 60,556, 10,892 um2, 62.9%
+     - 61,201, 11,166 um2, 64.1%
+   * - Spare cells, hold buffers, SLVT share
+     - 0, 8,529, 0%
+     - 1,728, 8,579, 0%
+   * - Setup at SS, hold at FF
+     - +23.2 ps, +12.4 ps
+     - +18.7 ps, +15.4 ps
+   * - Power on the workload (TT), static drop
+     - 71.4 mW, 2.59%
+     - 71.5 mW, 2.77%
+
+Release 1.4 is commit ``6a82b54``, the commit that run ``release-1.4`` was
+made on. It is signed off in runs ``g1250b-closure`` and ``release-1.4``. On
+a clean checkout with an empty build and the locked files beside it:
+
+- ``make signoff`` (171 minutes): the lock comparison passed.
+  Releases 1.0 to 1.3 rebuilt with their final DEFs hashing as in their
+  release runs and signed off again. The second layout rebuilt byte for byte
+  as in run ``g1250b-closure``, with SIGNOFF PASS for
+  ``signoff/fde_rx_1250b.toml`` and its ten planted faults caught, and its
+  floorplan and spare, scan, four-state, clock, Vt, hand-off view and LEF
+  checks passed.
+- ``signoff run signoff/fde_rx_1250b.toml --release`` (33 minutes):
+  SIGNOFF PASS with nothing open (``signoff/pending`` is absent).
+- The hand-off views (``make views``, in ``build/g1250b/fde_rx/views/``,
+  with the spare list beside the chain report), and what changes in them for
+  the top level (integration guide, section Speed grade 1250, second
+  layout).
+
+What stays open in release 1.4:
+
+- The function's open cases are release 1.3's (section Release 1.3).
+- The spares serve a fix of up to about 30 gates and 4 flip-flops in one
+  place, on paths with about 60 ps of setup slack at SS. The loop filter's
+  sum and limit, the other near-critical product cones (661 endpoints
+  within 80 ps) and any change of ECO 1's or ECO 2's size need new base
+  layers. No metal-only ECO was routed on the layout, so the cost of a fix
+  rests on the what-if's placement estimates.
+- The rules for taking a spare flip-flop into use (ungated leaf, reset
+  term, multicycle, scan neighbour, hold) are written, and one case was
+  timed, but no ECO netlist with spares in use has been through the
+  four-state check, the crossing report or the bench.
+- The drop is 2.77%, 1.3 mV deeper than release 1.2's in the same macro
+  channel, and its cause was not looked into.
+
+The before-and-after table, by mode and corner, is in the run records,
+section g1250b-closure. The review of the section and what covers each case
+are in the design review, section Second layout review.
 
 Release 1.3
 -----------

@@ -28,39 +28,40 @@ checkout of the release commit with an empty build.
 | Release 1.1 | `release-1.1` | `31346b1` | `signoff/fde_rx_eco1.toml` |
 | 1250 MHz grade, release 1.2 | `release-1.2` | `155139d` | `signoff/fde_rx_1250.toml` |
 | Release 1.3 | `release-1.3` | `433500c` | `signoff/fde_rx_eco2.toml` |
+| 1250 MHz grade, second layout, release 1.4 | `release-1.4` | `6a82b54` | `signoff/fde_rx_1250b.toml` |
 
-The runs of releases 1.2 and 1.3 had the locked files beside the checkout,
-and they rebuilt the layouts of runs `g1250-closure` and `eco2-closure` byte
-for byte. The runs are recorded in the run records ([Runs](runs/runs.rst))
+The runs of releases 1.2 to 1.4 had the locked files beside the checkout,
+and they rebuilt the layouts of runs `g1250-closure`, `eco2-closure` and
+`g1250b-closure` byte for byte. The runs are recorded in the run records ([Runs](runs/runs.rst))
 and in `runs/signoff.csv`. The last column below names the part of the run
 that made a figure. For release 1.1 the project's checks are the `eco1-`
-targets of the same names, for the grade the `g1250-` targets and for release
-1.3 the `eco2-` targets.
+targets of the same names, for the grade the `g1250-` targets, for release
+1.3 the `eco2-` targets and for release 1.4 the `g1250b-` targets.
 
-| Target | Limit | Release 1.0 | Release 1.1 | 1250 MHz grade, release 1.2 | Release 1.3 | From |
-|---|---|---|---|---|---|---|
-| Core clock | | 1.125 GHz | 1.125 GHz | 1.25 GHz | 1.125 GHz | constraints |
-| Sign-off, both modes, SS, TT and FF | SIGNOFF PASS | SIGNOFF PASS, 30 checks, also with `--release` | SIGNOFF PASS, 29 checks, also with `--release` | SIGNOFF PASS, 31 checks, also with `--release` | SIGNOFF PASS, 31 checks, also with `--release` | `signoff` |
-| Planted faults of the design | every one caught | 5 of 5 | none listed (see Release 1.1) | 7 of 7 | 10 of 10 | `signoff`, faults |
-| Throughput | 2 symbols per core cycle | 2.0 in both clk_half phases | 2.0 in both clk_half phases | 2.0 in both clk_half phases | 2.0 in both clk_half phases | bench `test=workload`, `test=workload_p1` |
-| Phase loop, decision to corrected rotation | 9 core cycles | 7 | 7 | 7 | 7 | bench `test=latency` |
-| Last header symbol to new profile | 28 core cycles | 11 to 14 | 11 to 14 | 11 to 14 | 11 to 14 | bench `test=latency` |
-| Cells | about 50,000 | 58,606 synthesized | 59,789 synthesized | 60,556 synthesized | 59,485 synthesized | `signoff` |
-| Starting utilization | 53% | 53.15% | 53.15%, the outline of release 1.0 (the patched netlist fills 53.83%) | 53.15%, the outline of release 1.0 (the grade's netlist fills 54.26%) | 53.15%, the outline of release 1.0 | `make check-vt` |
-| Setup at SS, func, 5% OCV | 0 ps | +35.8 ps | +12.9 ps | +23.2 ps at 800 ps | +7.6 ps | `signoff` |
-| Hold at FF, func and shift | 0 ps | +13.5 ps | +13.3 ps | +12.4 ps | +10.6 ps | `signoff` |
-| Skew in each domain, SS and FF | 80 ps | 39.7 ps (clk_core, SS) | 41.0 ps (clk_core, SS) | 40.8 ps (clk_core, SS) | 48.5 ps (clk_core, SS) | `make check-clocks` |
-| Insertion, clk_core | 350 ps | 279.4 ps (SS) | 280.8 ps (SS) | 281.1 ps (SS) | 282.3 ps (SS) | `make check-clocks` |
-| Insertion, clk_half and clk_qtr | 420 ps | 256.0 ps (SS) | 261.2 ps (SS) | 262.2 ps (SS) | 264.8 ps (SS) | `make check-clocks` |
-| Edge alignment at crossing registers, SS and FF | 80 ps | 36.8 ps (SS), 16.2 ps (FF) | 37.6 ps (SS), 16.4 ps (FF) | 27.7 ps (SS), 21.0 ps (FF) | 38.6 ps (SS), 19.2 ps (FF) | `make check-clocks` |
-| Static drop, each rail | 3% | 2.34% | 2.34% | 2.59% | 2.35% | `signoff` |
-| SLVT share | 32% | 0% | 0% | 0% | 0% | `make check-vt` |
-| Signal routing layers | M1 to M7 | M2 to M7 | M2 to M7 | M2 to M7 | M2 to M7 | `signoff` |
-| RTL line and branch coverage | 90% | 99.9% and 97.7% | 99.9% and 97.7% | 99.9% and 97.7% | 100% and 98.7% | `signoff` |
-| Mutants caught, all and control | 85% and 70% | 100% and 100% | 100% and 100% | 100% and 100% | 100% and 100% | `signoff` |
-| Scan shift through all eight chains | every chain | no mismatch | no mismatch | no mismatch, on the grade's own chains | no mismatch | `make check-scan` |
-| Control outputs after reset | none unknown | none | none, RTL and netlist | none, RTL and netlist | none, RTL and netlist | `make check-x` |
-| Timing models against the flat block, SS and FF | 2 ps or 2% | within 0.82 ps, all 2,416 times | within 0.82 ps, all 2,416 times | within 0.54 ps, all 2,416 times | within 0.82 ps, all 2,416 times | `make check-views` |
+| Target | Limit | Release 1.0 | Release 1.1 | 1250 MHz grade, release 1.2 | Release 1.3 | 1250 MHz grade, second layout, release 1.4 | From |
+|---|---|---|---|---|---|---|---|
+| Core clock | | 1.125 GHz | 1.125 GHz | 1.25 GHz | 1.125 GHz | 1.25 GHz | constraints |
+| Sign-off, both modes, SS, TT and FF | SIGNOFF PASS | SIGNOFF PASS, 30 checks, also with `--release` | SIGNOFF PASS, 29 checks, also with `--release` | SIGNOFF PASS, 31 checks, also with `--release` | SIGNOFF PASS, 31 checks, also with `--release` | SIGNOFF PASS, 31 checks, also with `--release` | `signoff` |
+| Planted faults of the design | every one caught | 5 of 5 | none listed (see Release 1.1) | 7 of 7 | 10 of 10 | 10 of 10 | `signoff`, faults |
+| Throughput | 2 symbols per core cycle | 2.0 in both clk_half phases | 2.0 in both clk_half phases | 2.0 in both clk_half phases | 2.0 in both clk_half phases | 2.0 in both clk_half phases | bench `test=workload`, `test=workload_p1` |
+| Phase loop, decision to corrected rotation | 9 core cycles | 7 | 7 | 7 | 7 | 7 | bench `test=latency` |
+| Last header symbol to new profile | 28 core cycles | 11 to 14 | 11 to 14 | 11 to 14 | 11 to 14 | 11 to 14 | bench `test=latency` |
+| Cells | about 50,000 | 58,606 synthesized | 59,789 synthesized | 60,556 synthesized | 59,485 synthesized | 61,201 synthesized, and 1,728 spares | `signoff` |
+| Starting utilization | 53% | 53.15% | 53.15%, the outline of release 1.0 (the patched netlist fills 53.83%) | 53.15%, the outline of release 1.0 (the grade's netlist fills 54.26%) | 53.15%, the outline of release 1.0 | 53.15%, the outline of release 1.0 | `make check-vt` |
+| Setup at SS, func, 5% OCV | 0 ps | +35.8 ps | +12.9 ps | +23.2 ps at 800 ps | +7.6 ps | +18.7 ps at 800 ps | `signoff` |
+| Hold at FF, func and shift | 0 ps | +13.5 ps | +13.3 ps | +12.4 ps | +10.6 ps | +15.4 ps | `signoff` |
+| Skew in each domain, SS and FF | 80 ps | 39.7 ps (clk_core, SS) | 41.0 ps (clk_core, SS) | 40.8 ps (clk_core, SS) | 48.5 ps (clk_core, SS) | 42.0 ps (clk_core, SS) | `make check-clocks` |
+| Insertion, clk_core | 350 ps | 279.4 ps (SS) | 280.8 ps (SS) | 281.1 ps (SS) | 282.3 ps (SS) | 283.7 ps (SS) | `make check-clocks` |
+| Insertion, clk_half and clk_qtr | 420 ps | 256.0 ps (SS) | 261.2 ps (SS) | 262.2 ps (SS) | 264.8 ps (SS) | 262.5 ps (SS) | `make check-clocks` |
+| Edge alignment at crossing registers, SS and FF | 80 ps | 36.8 ps (SS), 16.2 ps (FF) | 37.6 ps (SS), 16.4 ps (FF) | 27.7 ps (SS), 21.0 ps (FF) | 38.6 ps (SS), 19.2 ps (FF) | 29.0 ps (SS), 24.2 ps (FF) | `make check-clocks` |
+| Static drop, each rail | 3% | 2.34% | 2.34% | 2.59% | 2.35% | 2.77% | `signoff` |
+| SLVT share | 32% | 0% | 0% | 0% | 0% | 0% | `make check-vt` |
+| Signal routing layers | M1 to M7 | M2 to M7 | M2 to M7 | M2 to M7 | M2 to M7 | M2 to M7 | `signoff` |
+| RTL line and branch coverage | 90% | 99.9% and 97.7% | 99.9% and 97.7% | 99.9% and 97.7% | 100% and 98.7% | 100% and 98.7% | `signoff` |
+| Mutants caught, all and control | 85% and 70% | 100% and 100% | 100% and 100% | 100% and 100% | 100% and 100% | 100% and 100% | `signoff` |
+| Scan shift through all eight chains | every chain | no mismatch | no mismatch | no mismatch, on the grade's own chains | no mismatch | no mismatch, on its own chains | `make check-scan` |
+| Control outputs after reset | none unknown | none | none, RTL and netlist | none, RTL and netlist | none, RTL and netlist | none, RTL and netlist | `make check-x` |
+| Timing models against the flat block, SS and FF | 2 ps or 2% | within 0.82 ps, all 2,416 times | within 0.82 ps, all 2,416 times | within 0.54 ps, all 2,416 times | within 0.82 ps, all 2,416 times | within 0.88 ps, all 2,416 times | `make check-views` |
 
 The make targets in the last column ran on the final layout of the same run,
 as part of `make signoff`. The grade's port budgets and uncertainties are the
@@ -72,29 +73,28 @@ Releases 1.0, 1.1 and 1.3 run at 1.125 GHz. Release 1.1 is a functional ECO
 on release 1.0's routed database that recovers from a carrier phase jump
 inside a pilot block, and release 1.3 is one on release 1.1's that
 re-acquires the channel estimates after a jump in the first frame after a
-core reset. Release 1.2 is the 1250 MHz speed grade, with release 1.1's
-function. Each release, its sign-off and what stays open in it are described
+core reset. Releases 1.2 and 1.4 are the two layouts of the 1250 MHz
+speed grade, with release 1.1's and release 1.3's function. Each release, its sign-off and what stays open in it are described
 in [Gallarate-FDE releases](doc/releases.rst).
 
 The RTL is frozen, with the outline above (specification, section RTL
 freeze). A level is signed off only when `signoff` ends with SIGNOFF PASS.
-Each of the four releases has that verdict with `--release` and nothing open,
-and run `release-1.3` rebuilt releases 1.0, 1.1 and 1.2 with the same final
-layouts, so every release stays buildable as it was. The second layout of the
-1250 MHz grade (level `fde_rx_1250b`, release 1.3's function at 1.25 GHz
-with spare-cell clusters for metal-only fixes, planned as release 1.4) has
-SIGNOFF PASS in run `g1250b-closure`, with 30 checks and all ten planted
-faults caught. Release 1.4 is made only by its release run, from a clean
-checkout.
+Each of the five releases has that verdict with `--release` and nothing open,
+and run `release-1.4` rebuilt releases 1.0 to 1.3 with the same final
+layouts, so every release stays buildable as it was. Release 1.4 is the
+second layout of the 1250 MHz grade (level `fde_rx_1250b`): release 1.3's
+function at 1.25 GHz, with 96 spare-cell clusters for metal-only fixes.
 
 What stays open is listed with its figures under each release in the
 releases document, in the specification's verification section under Not
 covered, and in the run records under Not run. The main points are these:
 
-- Release 1.2, the first layout of the 1250 MHz grade, carries release
-  1.1's function, without the re-acquisition of release 1.3. The second
-  layout carries release 1.3's. Each layout of the grade has scan chains of
-  its own.
+- Release 1.2 carries release 1.1's function, without the re-acquisition
+  of release 1.3, which release 1.4 brings to the grade. Each layout of the
+  grade has scan chains of its own.
+- No metal-only ECO has been routed with the spares, and no ECO netlist
+  that uses them has been through the project's checks, so the cost of such
+  a fix rests on the what-if's placement estimates.
 - The spares serve a fix of up to about 30 gates and 4 flip-flops in one
   place, on paths with about 60 ps of setup slack. A change of the phase
   loop's sum and limit, of a near-critical product cone, or of the size of
