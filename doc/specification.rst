@@ -1639,6 +1639,210 @@ against 2.59% in the first layout. Both are estimates, for the reasons
 given in section Speed grade 1250, Results. The run records compare the
 layout with release 1.2 figure by figure.
 
+ECO 3, metal-only fix of release 1.4
+------------------------------------
+
+ECO 3 corrects the scale-0 case of release 1.3 (section Release 1.3,
+Hazards) in the second layout of the 1250 MHz grade, with the spare cells
+alone. Release 1.4's base layers are taken as taped out, so only metal and
+via masks change. The sign-off level is ``fde_rx_eco3``, with the grade's
+limits unchanged. Its sources are release 1.4's with the patch in
+``eco/eco3/``, and its layout starts from release 1.4's final database.
+Releases 1.0 to 1.4 stay as released. Release 1.3 (1.125 GHz, no spares)
+keeps the case.
+
+Function
+~~~~~~~~
+
+The phase loop clears its frequency integrator at the first block whose
+scale is not 0 after a block of scale 0 (section Release 1.3,
+Re-acquisition). Scale 0 is meant to mark the banks equalized with no
+weights, after a core reset or a re-acquisition. A bank of weights also
+carries scale 0 when its frame SNR is 0, with ``snr_init`` of 0 at the first
+refresh or in a frame near 0 dB. The loop then clears its integrator at the
+next bank of another scale and loses its frequency estimate, which at a
+20 kHz carrier offset gives symbol errors in the frames that follow.
+
+With ECO 3, a bank of weights whose frame SNR is 0 when its refresh ends is
+sent with scale 1. Scale 0 then marks exactly the banks equalized with no
+weights, and the restart rule is unchanged, so the loop restarts only at
+the first bank of new weights after a core reset or a re-acquisition. The
+demapper gives that bank's LLRs an exponent of 1 in place of 0, which makes
+them 2^(1/16) (4.4%) larger. ``sts_wu`` still reports the frame SNR of 0.
+Every other bank keeps its scale, so every case of release 1.4 gives the
+same port streams.
+
+The fix sits where the scale enters the equalizer and not in the phase
+loop, because the loop cannot tell the two kinds of bank apart. Its
+descriptor queue holds only the scale and the block type of eight blocks.
+A flag for a bank without weights would need eight more flip-flops and an
+eight-way select on the queue's read path, more than the clusters near
+``u_pl`` hold. The scale is the only field from the equalizer that reaches
+the restart, so the fix is on the restart's own cone, ahead of the queue
+(``refresh_scale`` into ``u_eq.shadow_scale``, then the descriptor, the
+queue and ``restart``). It never touches the loop filter's sum and limit.
+
+Gate list
+~~~~~~~~~
+
+The fix computes ``refresh_scale[0] = frame_snr[0] | ~|frame_snr[7:1]``
+from the weight unit's ``frame_snr`` register in six spare gates.
+``eco/eco3/gates.tcl`` holds the list, and the ECO stage finds each net by
+query. Bits 1 to 4 come from each flip-flop's QN, and bits 0, 5, 6 and 7
+from the inverter that release 1.4's netlist already has behind each QN.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gate
+     - Spare
+     - Inputs
+     - Output
+   * - ``any_1_2``
+     - ``NAND2x1``
+     - QN of ``frame_snr[1]`` and ``[2]``
+     - ``frame_snr[1] | frame_snr[2]``
+   * - ``any_3_4``
+     - ``NAND2x1``
+     - QN of ``frame_snr[3]`` and ``[4]``
+     - ``frame_snr[3] | frame_snr[4]``
+   * - ``any_5_6``
+     - ``OR2x2``
+     - ``frame_snr[5]``, ``frame_snr[6]``
+     - ``frame_snr[5] | frame_snr[6]``
+   * - ``none_1_4``
+     - ``NOR2x1``
+     - ``any_1_2``, ``any_3_4``
+     - bits 1 to 4 all 0
+   * - ``none_5_7``
+     - ``NOR2x1``
+     - ``any_5_6``, ``frame_snr[7]``
+     - bits 5 to 7 all 0
+   * - ``scale_0``
+     - ``AO22x1``
+     - ``none_1_4`` and ``none_5_7``, ``frame_snr[0]`` on both B inputs
+     - ``refresh_scale[0]``
+
+In release 1.4, ``frame_snr[0]`` reaches ``u_eq.shadow_scale[0]`` through
+one ``AO32`` select, which takes it on two inputs (A2 and A3) together
+with the load enable. Both inputs move to ``scale_0``. No other load of
+``frame_snr`` changes, so the status register and the far-end report keep
+the frame SNR as measured. No spare flip-flop is used.
+
+Spares in reach
+~~~~~~~~~~~~~~~
+
+The joined cells are the eight flip-flops or inverters that drive the
+fix's inputs and the select that it feeds. Their middle lies at (103.3,
+61.8) um, among the weight unit's registers. ``make eco3-reach`` ranks the
+clusters by their distance from it on release 1.4's final database. Every
+cluster holds the six kinds of gate, and the nearest one takes the fix.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cluster
+     - From the middle (um)
+     - To the farthest joined cell (um)
+   * - ``spare_34`` (used)
+     - 5.0
+     - 33.2
+   * - ``spare_46``
+     - 11.6
+     - 24.8
+   * - ``spare_22``
+     - 16.7
+     - 44.8
+   * - ``spare_33``
+     - 20.3
+     - 23.3
+   * - ``spare_35``
+     - 21.0
+     - 49.2
+
+The farthest joined cell of ``spare_34`` is the select in the equalizer.
+Its net ``refresh_scale[0]`` ran that far in release 1.4 too.
+
+Slack of the touched paths
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each net that the fix reads gains a load, and the select's two inputs move
+to the fix's output. The table gives the worst slack through each of those
+pins on release 1.4's final database, timed by ``make eco3-reach`` with the
+parasitics of run ``release-1.4``. Setup is at SS with 5% OCV, hold at FF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net (driver)
+     - Setup, func, SS (ps)
+     - Hold, func, FF (ps)
+     - Hold, shift, FF (ps)
+   * - ``frame_snr[0]`` (inverter)
+     - 450.0
+     - 68.3
+     - 64.7
+   * - ``frame_snr[1]`` (QN)
+     - 396.7
+     - 66.8
+     - 34.8
+   * - ``frame_snr[2]`` (QN)
+     - 399.3
+     - 69.3
+     - 35.5
+   * - ``frame_snr[3]`` (QN)
+     - 371.5
+     - 69.7
+     - 37.2
+   * - ``frame_snr[4]`` (QN)
+     - 367.8
+     - 66.2
+     - 35.8
+   * - ``frame_snr[5]`` (inverter)
+     - 441.6
+     - 69.8
+     - 69.1
+   * - ``frame_snr[6]`` (inverter)
+     - 325.7
+     - 46.7
+     - 44.9
+   * - ``frame_snr[7]`` (inverter)
+     - 367.5
+     - 42.9
+     - 28.9
+   * - Select inputs A2 and A3
+     - 450.0 and 453.8
+     - 68.3 and 70.1
+     - 68.3 and 70.1
+
+The least setup slack, 325.7 ps, is over five times the 60 ps that a
+spliced spare costs at the reach (section Speed grade 1250, second layout,
+Spare cells). The fix puts three gate levels and up to 2 x 33 um of wire
+on the path into ``shadow_scale[0]``. Hold can only improve, because the fix adds delay and
+load and takes none away. The paths from ``frame_snr`` to
+``shadow_scale[0]`` run from clk_half to clk_core, as release 1.4's path
+from ``frame_snr[0]`` does, under the same load enable (``refresh_done``
+while ``half_phase`` is low).
+
+The ECO stage
+~~~~~~~~~~~~~
+
+``make eco3-final`` runs ``flow/spare_eco.tcl`` on release 1.4's final
+database. The stage resolves the gate list, ranks the clusters and maps
+each gate onto a free spare of its kind in the nearest cluster that holds
+them all, so the mapping follows from the committed files alone. It takes
+each spare's inputs off the cluster's tie net, connects the gates, and
+moves the select's inputs. It then takes the wires off the touched nets
+(the fix's six nets, the eight that it reads or leaves, and the tie net)
+and routes them again in an incremental session. The fill stays, and the
+stage fails if any cell was added, removed, resized, turned or moved. It
+writes the mapping to ``reports/spares_used.tsv`` and the nets with new
+wires to ``reports/nets_rerouted.tsv``.
+
+If timing had needed it, the order of remedies would have been a spare in
+the next cluster, a spare buffer for hold, and a higher routing layer for
+the longest net. None was needed (section Results of ECO 3).
+
 .. include:: units/model_and_cases.rst
 
 .. include:: units/verification.rst
