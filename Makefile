@@ -29,7 +29,7 @@ export NETLIST_REMOVE_CELLS NETLIST LIB_FILES_FF CTS_DIVIDER_GATE CTS_ROOT_BUFFE
 export MIN_CLOCK_LAYER GRT_ADJUSTMENT FILL_CELLS FINAL_REMOVE_CELLS PORT_BUFFER
 export SPARE_CELLS SPARE_TIE SPARE_ROWS SPARE_PITCH SPARE_MACRO_KEEPOUT SPARE_UNITS CHECK_SPARE_CLUSTERS CHECK_SPARE_REACH
 
-.PHONY: all synth floorplan place cts route final gds eco views check-views check-views-run check-views-bad signoff ci ci-flow signoff-function check check-bad flow-bad equivalence equivalence-bad early picture picture-final picture-units outline versions clean FORCE
+.PHONY: all synth floorplan place cts route final gds eco views check-bad-run check-views check-views-run check-views-bad signoff ci ci-flow signoff-function check check-bad flow-bad equivalence equivalence-bad early picture picture-final picture-units outline versions clean FORCE
 all: place
 FORCE:
 
@@ -355,6 +355,9 @@ check: $(BUILD)/3_3_detail_place.odb
 
 # The check must fail on a layout with a turned macro, a pin on the wrong edge and a cut chain.
 check-bad: $(BUILD)/3_3_detail_place.odb
+	@$(MAKE) --no-print-directory check-bad-run
+
+check-bad-run:
 	@mkdir -p $(REPORTS)
 	@if $(CHECK_ENV) CHECK_EDIT=$(BAD_CASE)/$(BAD_EDIT) $(LAYOUT_RUN) scripts/check_floorplan.tcl \
 	    > $(REPORTS)/check_bad.txt 2>&1; then \
@@ -484,3 +487,5 @@ include eco/eco2_layout.mk
 include eco/eco2_checks.mk
 include g1250/g1250.mk
 include g1250b/g1250b.mk
+include eco/eco3.mk
+include eco/eco3_checks.mk

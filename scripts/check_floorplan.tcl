@@ -317,6 +317,20 @@ if {![info exists env(CHECK_SPARE_CLUSTERS)] || $env(CHECK_SPARE_CLUSTERS) eq ""
   set loaded 0
   set unfixed 0
   set centres {}
+
+  # Spares that an ECO took into use are counted apart
+  # They must be the ones that the ECO's list names, each with every input off the tie nets and its output driving
+  # a load. They still count as cells of their cluster for the mix and the reach, and the tie and open checks below
+  # cover the spares that stay free.
+  set used [dict create]
+  if {[info exists env(CHECK_SPARES_USED)] && $env(CHECK_SPARES_USED) ne ""} {
+    set listing [open $env(CHECK_SPARES_USED)]
+    gets $listing
+    while {[gets $listing line] >= 0} { dict set used [lindex [split $line \t] 2] 0 }
+    close $listing
+    if {![dict size $used]} { check 0 "the ECO's list $env(CHECK_SPARES_USED) names no spare" }
+  }
+  set used_bad 0
   dict for {cluster insts} $spares {
     set have [dict create]
     set x0 ""
@@ -330,6 +344,21 @@ if {![info exists env(CHECK_SPARE_CLUSTERS)] || $env(CHECK_SPARE_CLUSTERS) eq ""
       set x1 [expr {max($x1, [$box xMax])}]
       set y1 [expr {max($y1, [$box yMax])}]
       if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} { incr unfixed }
+      if {[dict exists $used [$inst getName]]} {
+        dict set used [$inst getName] 1
+        foreach iterm [$inst getITerms] {
+          if {[$iterm getSigType] in {POWER GROUND}} continue
+          set net [$iterm getNet]
+          if {$net eq "NULL"} {
+            incr used_bad
+          } elseif {[$iterm isInputSignal] && [string match spare_*_tie_* [$net getName]]} {
+            incr used_bad
+          } elseif {[$iterm isOutputSignal] && [llength [$net getITerms]] < 2 && ![llength [$net getBTerms]]} {
+            incr used_bad
+          }
+        }
+        continue
+      }
       foreach iterm [$inst getITerms] {
         if {[$iterm getSigType] in {POWER GROUND}} continue
         set net [$iterm getNet]
@@ -353,6 +382,11 @@ if {![info exists env(CHECK_SPARE_CLUSTERS)] || $env(CHECK_SPARE_CLUSTERS) eq ""
   }
   check [expr {$wrong_mix == 0}] "every spare cluster holds [dict size $mix] kinds of cell as stated ($wrong_mix differ)"
   check [expr {$unfixed == 0}] "every spare cell is fixed ($unfixed not)"
+  if {[dict size $used]} {
+    set missing [llength [lsearch -all [dict values $used] 0]]
+    check [expr {$missing == 0 && $used_bad == 0}] \
+      "[dict size $used] spares in use as the ECO lists them, joined to the fix ($missing not in the layout, $used_bad pins left tied or open)"
+  }
   check [expr {$untied == 0}] "every spare input is tied low inside its cluster, off every chain and clock ($untied not)"
   check [expr {$loaded == 0}] "every spare output is open ($loaded drive a net)"
 

@@ -1,0 +1,85 @@
+# Gallarate-FDE ECO 3 checks, views and sign-off
+
+# The project's own checks, the hand-off views and their check run on ECO 3's final database. None of these
+# targets rebuilds a layout stage of release 1.4.
+ECO3_CHECKS_DIR = $(ECO3_DIR)/checks
+ECO3_VIEWS = $(ECO3_BUILD)/views
+ECO3_CONFIG = signoff/$(DESIGN)_eco3.toml
+ECO3_CHECK_SETTINGS = CHECK_BUILD=$(ECO3_BUILD) CHECKS_DIR=$(ECO3_CHECKS_DIR) \
+  SCAN_NETLIST=$(ECO3_FINAL)/$(DESIGN).v SCAN_REPORT=$(ECO3_REPORTS)/scan_chains.tsv \
+  CTS_DEF=$(ECO3_FINAL)/$(DESIGN).def CTS_NETLIST=$(ECO3_FINAL)/$(DESIGN).v \
+  CTS_SPEF_SS=$(ECO3_FINAL)/$(DESIGN).spef CTS_SPEF_FF=$(ECO3_FINAL)/$(DESIGN).spef \
+  CLOCK_SDC=constraints/fde_rx_1250_func.sdc VT_DEF=$(ECO3_FINAL)/$(DESIGN).def VT_START_NETLIST=$(NETLIST)
+.PHONY: eco3-checks eco3-views eco3-check-views eco3-check-lef eco3-check-lef-bad eco3-signoff check-eco3-def \
+  check-eco3-start eco3-ci
+
+# Floorplan and scan with the spares in use, scan shift, four-state reset on the patched RTL and on the ECO's
+# final netlist, clocks and crossing registers at SS and FF, Vt share
+eco3-checks: eco3-layout $(ECO3_DESIGN_JSON)
+	@status=0; \
+	$(MAKE) --no-print-directory GRADE=1250b eco3-check-run || status=1; \
+	$(MAKE) --no-print-directory check-scan check-clocks check-vt $(ECO3_CHECK_SETTINGS) || status=1; \
+	scripts/check_x.sh --design $(ECO3_DESIGN_JSON) --work $(ECO3_CHECKS_DIR)/x_rtl || status=1; \
+	scripts/check_x.sh --design $(ECO3_DESIGN_JSON) --netlist $(ECO3_FINAL)/$(DESIGN).v \
+	  --work $(ECO3_CHECKS_DIR)/x_final || status=1; \
+	exit $$status
+
+# Hand-off views, each corner's timing model in a session of its own
+ECO3_VIEW_INPUTS = $(ECO3_BUILD)/6_final.odb $(ECO3_FINAL)/$(DESIGN).gds $(FLOW_DIR)/views.tcl $(wildcard constraints/*.sdc)
+ECO3_VIEW_ENV = INPUT_ODB=$(ECO3_BUILD)/6_final.odb VIEWS_DIR=$(ECO3_VIEWS) FINAL_SPEF=$(ECO3_FINAL)/$(DESIGN).spef \
+  FINAL_NETLIST=$(ECO3_FINAL)/$(DESIGN).v FINAL_GDS=$(ECO3_FINAL)/$(DESIGN).gds MODEL_SDC=constraints/fde_rx_1250_model.sdc
+ECO3_MODE_SDC_func = constraints/fde_rx_1250_func.sdc
+ECO3_MODE_SDC_shift = constraints/fde_rx_shift.sdc
+
+define eco3_view_session
+	@mkdir -p $(ECO3_VIEWS) $(ECO3_LOGS)
+	@echo "Writing the views of ECO 3: $(1)"
+	@$(ECO3_VIEW_ENV) $(2) $(LAYOUT_RUN) -log $(ECO3_LOGS)/views_$(1).log $(FLOW_DIR)/views.tcl > /dev/null \
+	  || { tail -20 $(ECO3_LOGS)/views_$(1).log; exit 1; }
+endef
+
+$(ECO3_VIEWS)/$(DESIGN)_SS.lib: $(ECO3_VIEW_INPUTS)
+	$(call eco3_view_session,SS,VIEW_CORNER=SS VIEW_MODE= VIEW_LIBS="$(LIB_FILES)")
+
+$(ECO3_VIEWS)/$(DESIGN)_FF.lib: $(ECO3_VIEW_INPUTS)
+	$(call eco3_view_session,FF,VIEW_CORNER=FF VIEW_MODE= VIEW_LIBS="$(LIB_FILES_FF)")
+
+$(ECO3_VIEWS)/$(DESIGN)_%.sdc: $(ECO3_VIEW_INPUTS)
+	$(call eco3_view_session,$*,VIEW_CORNER=SS VIEW_MODE=$* VIEW_SDC=$(ECO3_MODE_SDC_$*) VIEW_LIBS="$(LIB_FILES)")
+
+eco3-views: eco3-layout
+	@$(MAKE) --no-print-directory $(foreach view,SS.lib FF.lib func.sdc shift.sdc,$(ECO3_VIEWS)/$(DESIGN)_$(view))
+	@cp $(ECO3_REPORTS)/scan_chains.tsv $(ECO3_VIEWS)/$(DESIGN)_scan_chains.tsv
+	@cp $(ECO3_REPORTS)/spares.tsv $(ECO3_VIEWS)/$(DESIGN)_spares.tsv
+	@cp $(ECO3_REPORTS)/spares_used.tsv $(ECO3_VIEWS)/$(DESIGN)_spares_used.tsv
+	@ls -l $(ECO3_VIEWS)
+
+# Check the views against ECO 3's own final database
+eco3-check-views: eco3-views
+	@$(MAKE) --no-print-directory GRADE=1250b check-views-run BUILD=$(ECO3_BUILD) CHECK_VIEWS_SOURCE=$(ECO3_VIEWS) \
+	  CHECK_VIEWS_DIR=$(ECO3_BUILD)/check_views MODEL_SDC=constraints/fde_rx_1250_model.sdc
+
+# The LEF must keep release 1.0's outline, pins and pin order.
+eco3-check-lef: eco3-views $(VIEWS)/$(DESIGN)_SS.lib
+	@python3 scripts/check_lef_pins.py --reference $(VIEWS)/$(DESIGN).lef --lef $(ECO3_VIEWS)/$(DESIGN).lef
+
+# Sign-off of ECO 3, with its checks and views
+# Release 1.4's final DEF must first hash as in its release run, because the ECO starts from that layout.
+eco3-signoff: eco3-layout $(ECO3_DESIGN_JSON)
+	@status=0; \
+	$(MAKE) --no-print-directory check-eco3-start || status=1; \
+	signoff run $(ECO3_CONFIG) -j $(THREADS) || status=1; \
+	$(MAKE) --no-print-directory eco3-checks || status=1; \
+	$(MAKE) --no-print-directory eco3-check-views || status=1; \
+	$(MAKE) --no-print-directory eco3-check-lef || status=1; \
+	$(MAKE) --no-print-directory eco3-masks || status=1; \
+	$(MAKE) --no-print-directory check-eco3-def || status=1; \
+	exit $$status
+
+check-eco3-start: g1250b-gds
+	@scripts/check_hash.sh $(G1250B_DEF_HASH) $(G1250B_FINAL)/$(DESIGN).def
+
+# ECO 3's final DEF must hash as in run eco3-closure.
+ECO3_DEF_HASH = runs/release_1_5_def.sha256
+check-eco3-def: eco3-layout
+	@scripts/check_hash.sh $(ECO3_DEF_HASH) $(ECO3_FINAL)/$(DESIGN).def
