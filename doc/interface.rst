@@ -277,6 +277,16 @@ must wait at least 8 core cycles after ``rst_core_n`` rises before the first
 credit, because the block's reset synchronizer and the decoder's can release
 a few cycles apart. A credit that arrives while the block is in reset is lost.
 
+The LLRs of a data block are scaled by the SNR scale of the weight bank that
+equalized it, which the demapper takes as its exponent. A bank of weights
+whose frame SNR is 0 when its refresh ends is sent with scale 1, so its LLRs
+are 2^(1/16) times what scale 0 would give before rounding. This happens
+when ``snr_init`` (``cfg_wu[15:8]``) is 0 for the first refresh, or when a
+frame is measured near 0 dB. ``sts_wu[7:0]`` still reads the frame SNR of 0.
+Only blocks equalized with no weights carry scale 0. These are the blocks
+after a core reset or a re-acquisition until the next bank is swapped in,
+and their ``eqbin`` beats and LLRs are zero.
+
 Profile report
 ~~~~~~~~~~~~~~
 

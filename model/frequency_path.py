@@ -214,6 +214,7 @@ class FrequencyPath:
     QUARTER_TURN = True
     OUTLIER_TEST = False    # True from release 1.1 (gen_cases.set_release)
     REACQUIRE = False       # True from release 1.3 (gen_cases.set_release)
+    NONZERO_SCALE = False   # True with ECO 3 (gen_cases.set_release)
 
     def __init__(self, cfg_wu=CFG_WU_RESET):
         self.smooth = (cfg_wu >> CFG_SMOOTH_SHIFT) & 3
@@ -422,6 +423,11 @@ class FrequencyPath:
             self.latest_snr = self.latest_sum >> 9
             self.frame_snr_count += 1
             self.shadow_scale = self.frame_snr
+
+            # Scale 0 marks blocks equalized with no weights, so with ECO 3 a bank of weights whose frame SNR is 0
+            # is sent with scale 1, and frame_snr keeps 0.
+            if self.NONZERO_SCALE and self.shadow_scale == 0:
+                self.shadow_scale = 1
             self.pending = True
             self.refresh_count += 1
 

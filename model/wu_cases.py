@@ -15,7 +15,9 @@ With --release 1.1 (the default) the model rejects outlier observations, and
 each case goes to tests/cases/unit_frequency_path/eco1/NAME with est.hex, the
 bins whose estimate each refresh writes. --release 1.3 also re-acquires after a
 check refresh that disagrees with the first refreshes, and writes into eco2/NAME.
---release 1.0 writes the release's own cases, which have no est.hex.
+--release eco3 adds ECO 3, which sends a bank of weights whose frame SNR is 0 with
+scale 1, and writes into eco3/NAME. --release 1.0 writes the release's own cases,
+which have no est.hex.
 """
 
 import argparse
@@ -43,7 +45,7 @@ PHASE_MODULUS = 1 << 24
 ESTIMATE_ERROR_LIMIT = -40.0
 BINS = frames.BLOCK_SYMBOLS
 CASE_ROOT = HERE.parent / "tests" / "cases" / "unit_frequency_path"
-ECO_FOLDERS = {"1.1": "eco1", "1.3": "eco2"}
+ECO_FOLDERS = {"1.1": "eco1", "1.3": "eco2", "eco3": "eco3"}
 
 # name: (cfg_wu, echoes, echo level dB, SNR dB, carrier offset Hz, gains before and after the
 #        reset, data block gain, data blocks of the frames before and after the reset, where -1
@@ -51,10 +53,13 @@ ECO_FOLDERS = {"1.1": "eco1", "1.3": "eco2"}
 CASES = {
     "base": (CFG_WU_RESET, 6, -9.0, 30.0, 20e3, (1.0, 1.0), 1.0, [2, 3, 2, 4], [3, 2, 2, 3, 2]),
     "stress": (0xF003, 10, -3.0, 20.0, -45e3, (4.0, 0.2), 3.0, [3, -1, 2, 4], [2, 3]),
+    "snr_zero": (0x0002, 6, -9.0, 30.0, 20e3, (1.0, 1.0), 1.0, [2, 3, 2, 2], [2, 3]),
 }
 
-# carrier jumps before the reset: (block, symbol in the block, degrees)
-JUMPS = {"stress": [(12, 412, 90.0)]}
+# Carrier jumps before the reset: (block, symbol in the block, degrees). In snr_zero, snr_init is 0, so the
+# first refresh after the reset and after the re-acquisition that the turned pilot B of frame 0 causes has a
+# frame SNR of 0.
+JUMPS = {"stress": [(12, 412, 90.0)], "snr_zero": [(1, 0, 90.0)]}
 
 
 class Schedule:
@@ -297,8 +302,9 @@ def make_case(name, case, release):
     if release != "1.0":
         print(f"wu_cases: {name}: rejected observations in the {len(rejected)} checked refreshes {rejected}, "
               f"{sum(rejected)} in all")
-    if release == "1.3":
+    if release in ("1.3", "eco3"):
         print(f"wu_cases: {name}: {len(reacquisitions)} re-acquisitions {reacquisitions}")
+    print(f"wu_cases: {name}: descriptor scales {[word >> 3 for word in desc]}")
 
     # write the case
     params = [len(schedule.lines), len(eq), len(desc), len(snr), cfg_wu]
@@ -334,11 +340,13 @@ def estimate_error_db(rng):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("cases", nargs="*", default=list(CASES))
-    parser.add_argument("--release", default="1.1", choices=("1.0", "1.1", "1.3"),
-                        help="model behaviour of that release and the folder of its cases")
+    parser.add_argument("--release", default="1.1", choices=("1.0", "1.1", "1.3", "eco3"),
+                        help="model behaviour of that release, or eco3 for ECO 3 on release 1.3's, and the "
+                             "folder of its cases")
     args = parser.parse_args()
     FrequencyPath.OUTLIER_TEST = args.release != "1.0"
-    FrequencyPath.REACQUIRE = args.release == "1.3"
+    FrequencyPath.REACQUIRE = args.release in ("1.3", "eco3")
+    FrequencyPath.NONZERO_SCALE = args.release == "eco3"
     print(f"wu_cases: release {args.release}")
     error = estimate_error_db(np.random.default_rng(SEED))
     print(f"wu_cases: estimate error {error:.1f} dB with ten echoes at -6 dB inside the guard")
