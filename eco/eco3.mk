@@ -189,3 +189,33 @@ $(ECO3_PICTURE): $(ECO3_FINAL)/$(DESIGN).def $(ECO3_REPORTS)/spares_used.tsv $(E
 	  openroad -no_init -no_splash -threads $(THREADS) -exit scripts/spare_eco_picture.tcl > $(ECO3_LOGS)/picture.log 2>&1 \
 	  || { tail -20 $(ECO3_LOGS)/picture.log; exit 1; }
 	@grep "^ECO picture" $(ECO3_LOGS)/picture.log
+
+# ECO 3's top-level case on the copy, where it must pass, and on release 1.4's copy, where it must fail at the ports
+ECO3_CASES_DIR = $(ECO3_DIR)/cases
+.PHONY: eco3-cases eco3-cases-bad eco3-units eco3-units-bad
+eco3-cases: $(ECO3_COPY)
+	@bash tests/eco3/run_cases.sh --source $(ECO3_SRC) --build $(ECO3_CASES_DIR)/eco3 --expect pass
+
+eco3-cases-bad: $(ECO3_COPY)
+	@bash tests/eco3/run_cases.sh --source $(G1250B_SRC) --build $(ECO3_CASES_DIR)/release_1_4 --expect fail
+
+# Unit tests of the scale that the weight unit sends and of the phase loop's restart, in the copy
+eco3-units: $(ECO3_COPY)
+	@cd $(ECO3_SRC) && PROJECT_ROOT=$(CURDIR) BUILD_DIR=$(abspath $(ECO3_DIR))/units/frequency_path \
+	  bash tests/unit/frequency_path/run.sh
+	@cd $(ECO3_SRC) && PROJECT_ROOT=$(CURDIR) BUILD_DIR=$(abspath $(ECO3_DIR))/units/restart bash tests/unit/restart/run.sh
+
+# The weight unit's test must fail on release 1.4's RTL with ECO 3's testbench, which sends scale 0 where the model
+# sends 1.
+ECO3_UNITS_BAD = $(ECO3_DIR)/units_bad
+eco3-units-bad: $(ECO3_COPY)
+	@rm -rf $(ECO3_UNITS_BAD) && mkdir -p $(ECO3_UNITS_BAD) && cp -r $(G1250B_SRC) $(ECO3_UNITS_BAD)/src
+	@patch -d $(ECO3_UNITS_BAD)/src -p1 --fuzz=0 --batch --forward --no-backup-if-mismatch --reject-file=- -s \
+	  < $(ECO3_TB_PATCH)
+	@if cd $(ECO3_UNITS_BAD)/src && PROJECT_ROOT=$(CURDIR) BUILD_DIR=$(abspath $(ECO3_UNITS_BAD))/frequency_path \
+	    bash tests/unit/frequency_path/run.sh > $(abspath $(ECO3_UNITS_BAD))/frequency_path.log 2>&1; then \
+	  echo "FAIL: the weight unit's test passed release 1.4's RTL"; exit 1; fi
+	@while read -r line; do grep -qF -- "$$line" $(ECO3_UNITS_BAD)/frequency_path.log \
+	  || { echo "FAIL: missing '$$line' in $(ECO3_UNITS_BAD)/frequency_path.log"; exit 1; }; done < tests/cases/eco3_units/expected.txt
+	@grep -h "Assertion failed" $(ECO3_UNITS_BAD)/frequency_path.log | head -2
+	@echo "The weight unit's test failed release 1.4's RTL as expected"

@@ -83,3 +83,9 @@ check-eco3-start: g1250b-gds
 ECO3_DEF_HASH = runs/release_1_5_def.sha256
 check-eco3-def: eco3-layout
 	@scripts/check_hash.sh $(ECO3_DEF_HASH) $(ECO3_FINAL)/$(DESIGN).def
+
+# Continuous integration: lock, design and bench of the patched copy at the grade's period, ECO 3's case on the copy
+# and on release 1.4's, the unit tests and their check on release 1.4's RTL, and ECO 2's threshold cases on the copy
+eco3-ci: $(ECO3_DESIGN_JSON)
+	signoff run $(ECO3_CONFIG) --only lock,design,bench
+	@$(MAKE) --no-print-directory eco3-cases eco3-cases-bad eco3-units eco3-units-bad eco3-thresholds
