@@ -489,3 +489,4 @@ include g1250/g1250.mk
 include g1250b/g1250b.mk
 include eco/eco3.mk
 include eco/eco3_checks.mk
+include eco/eco3_gates.mk

@@ -72,6 +72,7 @@ eco3-signoff: eco3-layout $(ECO3_DESIGN_JSON)
 	$(MAKE) --no-print-directory eco3-checks || status=1; \
 	$(MAKE) --no-print-directory eco3-check-views || status=1; \
 	$(MAKE) --no-print-directory eco3-check-lef || status=1; \
+	$(MAKE) --no-print-directory eco3-gate-case eco3-gate-case-bad || status=1; \
 	$(MAKE) --no-print-directory eco3-masks || status=1; \
 	$(MAKE) --no-print-directory check-eco3-def || status=1; \
 	exit $$status

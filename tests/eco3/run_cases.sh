@@ -6,11 +6,15 @@ root=$(cd "$(dirname "$0")/../.." && pwd)
 source_dir=$root/build/eco3/src
 build=$root/build/eco3_cases
 expect=pass
+netlist=""
+time_limit=1200
 while [ $# -gt 0 ]; do
   case $1 in
     --source) source_dir=$2; shift 2 ;;
     --build) build=$2; shift 2 ;;
     --expect) expect=$2; shift 2 ;;
+    --netlist) netlist=$2; shift 2 ;;
+    --timeout) time_limit=$2; shift 2 ;;
     *) echo "eco3_cases: unknown option $1"; exit 2 ;;
   esac
 done
@@ -18,7 +22,11 @@ case $expect in
   pass|fail) ;;
   *) echo "eco3_cases: --expect takes pass or fail"; exit 2 ;;
 esac
-source_dir=$(cd "$source_dir" 2>/dev/null && pwd) || { echo "eco3_cases: no sources in $source_dir"; exit 1; }
+source_dir=$(cd "$source_dir" 2>/dev/null && pwd) || { echo "eco3_cases: ERROR, no sources in $source_dir"; exit 1; }
+if [ -n "$netlist" ]; then
+  [ -s "$netlist" ] || { echo "eco3_cases: ERROR, no netlist $netlist"; exit 1; }
+  netlist=$(cd "$(dirname "$netlist")" && pwd)/$(basename "$netlist")
+fi
 mkdir -p "$build"
 build=$(cd "$build" && pwd)
 
@@ -49,12 +57,28 @@ rm -rf "$build/run" && mkdir -p "$build/run/build"
 ln -s "$root/tests" "$build/run/tests"
 cd "$build/run"
 
-# list the copy's sources as the bench does without a design description
-python3 - "$source_dir" files.f <<'EOF'
+# make the kit's cell models for a netlist
+cells=""
+if [ -n "$netlist" ]; then
+  echo "eco3_cases: making the cell models in $build/cells"
+  python3 "$root/scripts/sim_cell_models.py" --kit "${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell" \
+    --out "$build/cells" || { echo "eco3_cases: ERROR, cannot make the cell models"; exit 1; }
+  cells=$build/cells/cells.f
+fi
+
+# List the copy's sources as the bench does without a design description. A netlist takes the place of the RTL,
+# with the cell models and every macro model.
+python3 - "$source_dir" files.f "$netlist" "$cells" <<'EOF'
 import glob, os, sys
-source, out = sys.argv[1], sys.argv[2]
-rtl = sorted(glob.glob(os.path.join(source, "rtl", "*.sv")))
+source, out, netlist, cells = sys.argv[1:5]
 bench = sorted(glob.glob(os.path.join(source, "tb", "*.sv")))
+if netlist:
+    files = open(cells).read().split()
+    files += sorted(glob.glob(os.path.join(source, "tb", "models", "*.sv")))
+    files.append(netlist)
+    open(out, "w").write("".join(name + "\n" for name in files + bench))
+    sys.exit(0)
+rtl = sorted(glob.glob(os.path.join(source, "rtl", "*.sv")))
 files = [f for f in rtl if f.endswith("_pkg.sv")] + [f for f in rtl if not f.endswith("_pkg.sv")]
 text = "".join(open(f).read() for f in files + bench)
 for model in sorted(glob.glob(os.path.join(source, "tb", "models", "*.sv"))):
@@ -66,35 +90,61 @@ with open(out, "w") as f:
     f.write("+incdir+%s\n" % os.path.join(source, "rtl"))
     f.write("".join(name + "\n" for name in files + bench))
 EOF
-[ $? -eq 0 ] || { echo "eco3_cases: cannot list the sources of $source_dir"; exit 1; }
+[ $? -eq 0 ] || { echo "eco3_cases: ERROR, cannot list the sources of $source_dir"; exit 1; }
 
-# run each case alone from reset in the four-state simulator at the grade's period
+# Run each case alone from reset in the four-state simulator at the grade's period. A netlist runs with zero
+# delays, and the cell models keep a small clock-to-output delay so that the ideal clock tree never races the data.
 period_ns=0.8
-bench=${TEAM_SIM_BENCH:-$root/tools/sim_bench.sh}
-echo "eco3_cases: ${#cases[@]} cases on $source_dir, expecting them to $expect"
+if [ -n "$netlist" ]; then
+  echo "eco3_cases: ${#cases[@]} cases on the netlist $netlist with the testbench of $source_dir, expecting them to $expect"
+else
+  echo "eco3_cases: ${#cases[@]} cases on $source_dir, expecting them to $expect"
+fi
 : > "$build/results.txt"
 for name in "${cases[@]}"; do
   log=$build/$name.log
+  echo "eco3_cases: $name, compiling and running, log $log"
   begin=$(date +%s.%N)
-  timeout 1200 "$bench" files.f fde_rx_tb 1 x +test=cases +then=$name +period_ns=$period_ns > "$log" 2>&1
-  status=$?
+  if [ -n "$netlist" ]; then
+    timeout "$time_limit" "${TEAM_SIM_CHECK:-$root/tools/sim_check.sh}" files.f fde_rx_tb "$build/sim" gates \
+      +test=cases +then=$name +period_ns=$period_ns 2>&1 | tee "$log" | grep --line-buffered '^\[[0-9]*\] ' | sed 's/^/      /'
+  else
+    timeout "$time_limit" "${TEAM_SIM_BENCH:-$root/tools/sim_bench.sh}" files.f fde_rx_tb 1 x \
+      +test=cases +then=$name +period_ns=$period_ns 2>&1 | tee "$log" | grep --line-buffered '^\[[0-9]*\] ' | sed 's/^/      /'
+  fi
+  status=${PIPESTATUS[0]}
   seconds=$(echo "$(date +%s.%N) - $begin" | bc)
+
+  # judge the log
   last=$(grep -v '^- ' "$log" | grep -v '^\s*$' | tail -n 1)
-  mismatches=$(grep -cE '^ERROR (llr: |tsym: |prof: )?cycle [0-9]+: .*(expected|carries data)' "$log")
-  if [ $status -eq 0 ] && [ "$last" = "BENCH PASS" ] && ! grep -q 'ERROR\|%Error' "$log"; then
+  mismatch='^ERROR (llr: |tsym: |prof: )?cycle [0-9]+: .*(expected|carries data)'
+  mismatches=$(grep -cE "$mismatch" "$log")
+  unknowns=$(grep -E "$mismatch|^ERROR .* unknown" "$log" \
+    | grep -ciE ' unknown|(seen|carries data) .*\b[0-9a-f]*[xz][0-9a-f]*\b')
+  cycles=$(grep -oE '^\[[0-9]+\]' "$log" | tail -n 1 | tr -d '[]')
+  if [ $status -eq 124 ]; then
+    result=ERROR
+    reason="stopped after $time_limit s"
+  elif [ $status -eq 0 ] && [ "$last" = "BENCH PASS" ] && ! grep -q 'ERROR\|%Error' "$log"; then
     result=PASS
-  elif [ "$last" = "BENCH FAIL" ] && [ "$mismatches" -gt 0 ] && ! grep -q '%Error\|ERROR case:' "$log"; then
+  elif [ "$last" = "BENCH FAIL" ] && [ "$mismatches" -gt 0 ] && [ "$unknowns" -eq 0 ] \
+      && ! grep -q '%Error\|ERROR case:' "$log"; then
     result=FAIL
+  elif [ "$unknowns" -gt 0 ]; then
+    result=ERROR
+    reason="$unknowns unknown values at the ports"
   else
     result=ERROR
+    reason="no verdict from the testbench (exit $status)"
   fi
-  printf 'eco3_cases: %-12s %-5s %6.1f s' "$name" "$result" "$seconds"
+  printf 'eco3_cases: %-12s %-5s %6.1f s, %s core cycles simulated (%s us)' "$name" "$result" "$seconds" \
+    "${cycles:-no}" "$(awk -v cycles="${cycles:-0}" -v period="$period_ns" 'BEGIN { printf "%.2f", cycles * period / 1000 }')"
   if [ "$result" = FAIL ]; then
     printf ', %s mismatching words or beats shown\n' "$mismatches"
     grep -m 3 -E '^ERROR (llr: |tsym: |prof: )?cycle [0-9]+: ' "$log" | cut -c1-160 | sed 's/^/      /'
   elif [ "$result" = ERROR ]; then
-    printf ', no verdict from the testbench (exit %s), see %s\n' "$status" "$log"
-    grep -m 5 'ERROR\|%Error\|rror' "$log" | sed 's/^/      /'
+    printf ', %s, see %s\n' "$reason" "$log"
+    grep -m 5 'ERROR\|%Error\|rror' "$log" | cut -c1-160 | sed 's/^/      /'
   else
     printf '\n'
   fi
