@@ -278,14 +278,17 @@ credit, because the block's reset synchronizer and the decoder's can release
 a few cycles apart. A credit that arrives while the block is in reset is lost.
 
 The LLRs of a data block are scaled by the SNR scale of the weight bank that
-equalized it, which the demapper takes as its exponent. A bank of weights
+equalized it, which the demapper adds to its exponent. A bank of weights
 whose frame SNR is 0 when its refresh ends is sent with scale 1, so its LLRs
-are 2^(1/16) times what scale 0 would give before rounding. This happens
-when ``snr_init`` (``cfg_wu[15:8]``) is 0 for the first refresh, or when a
-frame is measured near 0 dB. ``sts_wu[7:0]`` still reads the frame SNR of 0.
-Only blocks equalized with no weights carry scale 0. These are the blocks
-after a core reset or a re-acquisition until the next bank is swapped in,
-and their ``eqbin`` beats and LLRs are zero.
+are about 2^(1/16) times what scale 0 would give before rounding, or the
+same where the exponent is clamped at its floor (256-QAM with an
+``llr_shift`` of 3 or more). The frame SNR is the mean of each bin's SNR
+over eight refreshes, so it is 0 at a first refresh with ``snr_init``
+(``cfg_wu[15:8]``) of 0 and after several refreshes near 0 dB, but not after
+one bad frame between good ones. ``sts_wu[7:0]`` still reads the frame SNR
+of 0. Only blocks equalized with no weights carry scale 0. These are the
+blocks after a core reset or a re-acquisition until the next bank is swapped
+in, and their ``eqbin`` beats and LLRs are zero.
 
 Profile report
 ~~~~~~~~~~~~~~

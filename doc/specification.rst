@@ -1658,17 +1658,25 @@ The phase loop clears its frequency integrator at the first block whose
 scale is not 0 after a block of scale 0 (section Release 1.3,
 Re-acquisition). Scale 0 is meant to mark the banks equalized with no
 weights, after a core reset or a re-acquisition. A bank of weights also
-carries scale 0 when its frame SNR is 0, with ``snr_init`` of 0 at the first
-refresh or in a frame near 0 dB. The loop then clears its integrator at the
-next bank of another scale and loses its frequency estimate, which at a
-20 kHz carrier offset gives symbol errors in the frames that follow.
+carries scale 0 when its frame SNR is 0. The frame SNR is the mean over
+the bins of each bin's SNR history of eight refreshes, and a first refresh
+fills that history with ``snr_init``. It is therefore 0 at a first refresh
+with ``snr_init`` of 0 (after a core reset or a re-acquisition), in the
+next refreshes while the measured SNR is too low to lift the mean to 1,
+and after about eight refreshes near 0 dB. One bad frame between good ones
+does not bring it to 0. The loop then clears its integrator at the next
+bank of another scale and loses its frequency estimate, which at a 20 kHz
+carrier offset gives symbol errors in the frames that follow.
 
 With ECO 3, a bank of weights whose frame SNR is 0 when its refresh ends is
 sent with scale 1. Scale 0 then marks exactly the banks equalized with no
 weights, and the restart rule is unchanged, so the loop restarts only at
 the first bank of new weights after a core reset or a re-acquisition. The
-demapper gives that bank's LLRs an exponent of 1 in place of 0, which makes
-them 2^(1/16) (4.4%) larger. ``sts_wu`` still reports the frame SNR of 0.
+demapper adds the scale to its exponent, so that bank's LLRs are about
+2^(1/16) larger before rounding (4.1 to 4.9% with the mantissa table),
+except where the exponent is clamped at its floor, as for 256-QAM with an
+``llr_shift`` of 3 or more, where they do not change. ``sts_wu`` still
+reports the frame SNR of 0.
 Every other bank keeps its scale, so every case of release 1.4 gives the
 same port streams.
 
@@ -1690,6 +1698,8 @@ from the weight unit's ``frame_snr`` register in six spare gates.
 ``eco/eco3/gates.tcl`` holds the list, and the ECO stage finds each net by
 query. Bits 1 to 4 come from each flip-flop's QN, and bits 0, 5, 6 and 7
 from the inverter that release 1.4's netlist already has behind each QN.
+The six gates are of four kinds, and take both of the cluster's ``NAND2x1``
+and ``NOR2x1`` gates and its ``OR2x2`` and ``AO22x1``.
 
 .. list-table::
    :header-rows: 1
@@ -1735,8 +1745,12 @@ Spares in reach
 The joined cells are the eight flip-flops or inverters that drive the
 fix's inputs and the select that it feeds. Their middle lies at (103.3,
 61.8) um, among the weight unit's registers. ``make eco3-reach`` ranks the
-clusters by their distance from it on release 1.4's final database. Every
-cluster holds the six kinds of gate, and the nearest one takes the fix.
+clusters by their distance from it on release 1.4's final database, and
+the nearest cluster that holds the four kinds free takes the fix. The one
+select in the equalizer pulls the middle away from the registers, so
+``spare_46`` and ``spare_33`` would have kept every joined cell closer (24.8
+and 23.3 um against 33.2 um). The timing below leaves so much slack that
+the rule was kept as it stands.
 
 .. list-table::
    :header-rows: 1
@@ -1766,63 +1780,73 @@ Its net ``refresh_scale[0]`` ran that far in release 1.4 too.
 Slack of the touched paths
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Each net that the fix reads gains a load, and the select's two inputs move
-to the fix's output. The table gives the worst slack through each of those
-pins on release 1.4's final database, timed by ``make eco3-reach`` with the
-parasitics of run ``release-1.4``. Setup is at SS with 5% OCV, hold at FF.
+Each net that the fix reads gains a load, the select's two inputs move to
+the fix's output, and ``frame_snr[0]``'s net loses its branch to the
+select. The table gives the worst slack through the driver of each net,
+with its endpoint, on release 1.4's final database with the parasitics of
+run ``release-1.4`` (``make eco3-reach``). Setup is at SS with 5% OCV, hold
+at FF. Hold is the same in the func and shift modes on every row.
 
 .. list-table::
    :header-rows: 1
 
    * - Net (driver)
-     - Setup, func, SS (ps)
-     - Hold, func, FF (ps)
-     - Hold, shift, FF (ps)
+     - Setup, SS (ps)
+     - Hold, FF (ps)
+     - Worst hold endpoint
    * - ``frame_snr[0]`` (inverter)
      - 450.0
-     - 68.3
      - 64.7
+     - ``u_hp.u_far_end.history[0][0]``
    * - ``frame_snr[1]`` (QN)
      - 396.7
-     - 66.8
      - 34.8
+     - scan input of ``frame_snr[4]``
    * - ``frame_snr[2]`` (QN)
      - 399.3
-     - 69.3
      - 35.5
+     - scan input of ``frame_snr[3]``
    * - ``frame_snr[3]`` (QN)
      - 371.5
-     - 69.7
      - 37.2
+     - scan input of ``frame_snr[7]``
    * - ``frame_snr[4]`` (QN)
      - 367.8
-     - 66.2
      - 35.8
+     - scan input of ``snr_sum[16]``
    * - ``frame_snr[5]`` (inverter)
      - 441.6
-     - 69.8
      - 69.1
+     - ``u_hp.u_far_end.history[0][5]``
    * - ``frame_snr[6]`` (inverter)
      - 325.7
-     - 46.7
      - 44.9
+     - ``u_hp.u_far_end.history[0][6]``
    * - ``frame_snr[7]`` (inverter)
      - 367.5
-     - 42.9
      - 28.9
+     - ``u_hp.u_far_end.history[0][7]``
    * - Select inputs A2 and A3
      - 450.0 and 453.8
      - 68.3 and 70.1
-     - 68.3 and 70.1
+     - ``u_eq.shadow_scale[0]``
 
-The least setup slack, 325.7 ps, is over five times the 60 ps that a
-spliced spare costs at the reach (section Speed grade 1250, second layout,
-Spare cells). The fix puts three gate levels and up to 2 x 33 um of wire
-on the path into ``shadow_scale[0]``. Hold can only improve, because the fix adds delay and
-load and takes none away. The paths from ``frame_snr`` to
-``shadow_scale[0]`` run from clk_half to clk_core, as release 1.4's path
-from ``frame_snr[0]`` does, under the same load enable (``refresh_done``
-while ``half_phase`` is low).
+Every touched path has over 300 ps of setup slack, five times the 60 ps
+that one spliced spare costs at the reach (section Speed grade 1250, second
+layout, Spare cells). The fix is longer than one spliced gate: three gate
+levels, and 33.2 um from the cluster to the select, about twice the reach.
+The worst setup paths of the QN nets end at the ring's answer register
+(``u_ring.u_core_port.answer_data``), and the worst hold paths of the QN
+nets are the scan links to the next flip-flop, which the extra load only
+slows. The hold of ``frame_snr[0]``'s other loads can fall, because its net
+loses the 33 um branch to the select and is routed again. The paths from
+``frame_snr`` to ``shadow_scale[0]`` run from clk_half to clk_core, as
+release 1.4's path from ``frame_snr[0]`` does, under the same load enable
+(``refresh_done`` while ``half_phase`` is low). ``frame_snr`` is written
+nine clk_half cycles before ``refresh_done``, so it is stable at the load,
+and the constraints time the new paths as single-cycle paths of 800 ps,
+with no new exception. The results of the ECO below give the figures on
+the routed fix.
 
 The ECO stage
 ~~~~~~~~~~~~~
@@ -1841,7 +1865,7 @@ wires to ``reports/nets_rerouted.tsv``.
 
 If timing had needed it, the order of remedies would have been a spare in
 the next cluster, a spare buffer for hold, and a higher routing layer for
-the longest net. None was needed (section Results of ECO 3).
+the longest net. None was needed (subsection Results below).
 
 .. include:: units/model_and_cases.rst
 

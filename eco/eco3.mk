@@ -75,12 +75,22 @@ eco3-reach:
 	$(call eco3_reach_session,shift,FF,constraints/fde_rx_shift.sdc,$(LIB_FILES_FF))
 
 define eco3_reach_session
-	@INPUT_ODB=$(G1250B_BUILD)/6_final.odb REACH_SPEF=$(G1250B_SIGNOFF_SPEF)/$(2).spef FLOW_SDC=$(3) LIB_FILES="$(4)" \
-	  REACH_MODE=$(1) REACH_CORNER=$(2) ECO_GATES=$(ECO3_GATES) \
-	  $(LAYOUT_RUN) -log $(ECO3_REACH)/$(1)_$(2).log scripts/spare_reach.tcl > /dev/null \
-	  || { tail -20 $(ECO3_REACH)/$(1)_$(2).log; exit 1; }
-	@grep "^reach" $(ECO3_REACH)/$(1)_$(2).log | tee $(ECO3_REACH)/$(1)_$(2).txt
+	@INPUT_ODB=$(or $(5),$(G1250B_BUILD)/6_final.odb) REACH_SPEF=$(or $(6),$(G1250B_SIGNOFF_SPEF))/$(2).spef \
+	  FLOW_SDC=$(3) LIB_FILES="$(4)" REACH_MODE=$(1) REACH_CORNER=$(2) ECO_GATES=$(ECO3_GATES) REACH_AFTER=$(7) \
+	  REACH_NETS=$(wildcard $(ECO3_REPORTS)/nets_rerouted.tsv) \
+	  $(LAYOUT_RUN) -log $(ECO3_REACH)$(8)/$(1)_$(2).log scripts/spare_reach.tcl > /dev/null \
+	  || { tail -20 $(ECO3_REACH)$(8)/$(1)_$(2).log; exit 1; }
+	@grep "^reach" $(ECO3_REACH)$(8)/$(1)_$(2).log | tee $(ECO3_REACH)$(8)/$(1)_$(2).txt
 endef
+
+# The same paths on the ECO's final layout, with the parasitics of its last sign-off run
+ECO3_SIGNOFF_SPEF ?= build/signoff/fde_rx_eco3/parasitics
+.PHONY: eco3-reach-after
+eco3-reach-after:
+	@mkdir -p $(ECO3_REACH)_after
+	$(call eco3_reach_session,func,SS,constraints/fde_rx_1250_func.sdc,$(LIB_FILES),$(ECO3_BUILD)/6_final.odb,$(ECO3_SIGNOFF_SPEF),1,_after)
+	$(call eco3_reach_session,func,FF,constraints/fde_rx_1250_func.sdc,$(LIB_FILES_FF),$(ECO3_BUILD)/6_final.odb,$(ECO3_SIGNOFF_SPEF),1,_after)
+	$(call eco3_reach_session,shift,FF,constraints/fde_rx_shift.sdc,$(LIB_FILES_FF),$(ECO3_BUILD)/6_final.odb,$(ECO3_SIGNOFF_SPEF),1,_after)
 
 # Metal-only ECO on release 1.4's final database
 # The stage runs with the second layout's settings, so make calls itself with GRADE = 1250b. It joins spare cells

@@ -16,9 +16,13 @@ read_constraints
 set_propagated_clock [all_clocks]
 
 # Resolve the fix and rank the clusters
+# On the ECO's own layout the select already takes the fix's output, so only the inputs are resolved there.
 source $env(ECO_GATES)
+set after [expr {[info exists env(REACH_AFTER)] && $env(REACH_AFTER) eq "1"}]
+if {$after} { set eco_moves {} }
 resolve_fix
 set clusters [spare_clusters]
+if {!$after} {
 lassign [clusters_in_reach $clusters] middle ranked
 lassign [map_gates $clusters $ranked] chosen mapping
 set dbu [[ord::get_db_block] getDbUnitsPerMicron]
@@ -37,6 +41,7 @@ foreach entry $mapping {
   lassign $entry name spare
   puts "reach map $name [$spare getName]"
 }
+}
 
 # Time each touched path as the release's layout stands
 # Each net that the fix reads gains a load, and the moved select input sits on the path into its register.
@@ -44,9 +49,12 @@ proc sta_pin {iterm} {
   get_pins [string map {[ \\[ ] \\]} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
 }
 proc worst {side args} {
-  set path [lindex [find_timing_paths -path_delay $side -group_path_count 1 {*}$args] 0]
-  if {$path eq ""} { return "none" }
-  format "%.1f ps" [get_property $path slack]
+  set worst ""
+  foreach path [find_timing_paths -path_delay $side -group_path_count 1 {*}$args] {
+    if {$worst eq "" || [get_property $path slack] < [get_property $worst slack]} { set worst $path }
+  }
+  if {$worst eq ""} { return "none" }
+  format "%.1f ps to %s" [get_property $worst slack] [get_full_name [get_property $worst endpoint]]
 }
 set checks [expr {$corner eq "SS" ? {setup max} : {hold min}}]
 lassign $checks check side
@@ -60,4 +68,22 @@ foreach entry $eco_move_pins {
   lassign $entry iterm from to
   puts [format "reach %s %s %-6s %-16s at %-40s %s" $mode $corner $check $from->$to \
     "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" [worst $side -through [sta_pin $iterm]]]
+}
+
+# Time every net that the ECO routes again, by its driver
+if {[info exists env(REACH_NETS)] && $env(REACH_NETS) ne ""} {
+  set listing [open $env(REACH_NETS)]
+  foreach line [split [string trim [read $listing]] "\n"] {
+    set name [lindex [split $line "\t"] 1]
+    set net [[ord::get_db_block] findNet $name]
+    if {$net eq "NULL"} {
+      puts [format "reach %s %s %-6s net %-24s absent" $mode $corner $check $name]
+      continue
+    }
+    set driver ""
+    foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { set driver $iterm } }
+    if {$driver eq ""} { stage_fail "net $name has no driver" }
+    puts [format "reach %s %s %-6s net %-24s %s" $mode $corner $check $name [worst $side -through [sta_pin $driver]]]
+  }
+  close $listing
 }
