@@ -4,8 +4,8 @@ Design review
 The plan was reviewed before design work against the requirements alone, by
 working concrete cases through it. A second set of cases was worked through
 the plan later, a third through the change of release 1.1, a fourth
-through the speed grade 1250, later ones through release 1.3 and the
-grade's second layout, each against the requirements and that change alone.
+through the speed grade 1250, later ones through release 1.3, the
+grade's second layout and ECO 3, each against the requirements and that change alone.
 Each row gives the failing case, its severity, the fix or the reason for
 none, and the test or run that covers it. Bench runs are named by
 their plusargs (``test=...``), model runs by their script.
@@ -601,3 +601,115 @@ and ECO 2's path at 800 ps.
      - The row gives the cause: repair holds 20 ps on estimates after
        global routing, and routing and extraction take about 4 ps.
      - The stage logs of run ``g1250b-trial``
+
+ECO 3 review
+------------
+
+The cases were worked through the specification's section ECO 3,
+metal-only fix of release 1.4, as it first stood, against the requirements
+alone, with both final netlists, the Liberty functions of the cells, the
+model and timing sessions of both layouts. These cases held: the logic of
+the six gates against the RTL patch (QN polarity and the select included),
+the claim that the phase loop cannot tell the two kinds of bank apart (the
+descriptor queue holds ten bits), the stability of ``frame_snr`` at the
+load in either clk_half phase, the constraints of the new paths, a core
+reset before, during and after the refresh end of a bank whose frame SNR is
+0, the status register and the far-end report, and the use of no spare
+flip-flop. The ECO netlist differs from release 1.4's in exactly seven
+cells, the six spares and the select.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - M1
+     - The slack table took the first path group's path through each pin,
+       not the worst, so five hold figures were too high. The scan links
+       from the QN nets (34.8 to 37.2 ps) and the far-end report's
+       register behind ``frame_snr[7]`` (28.9 ps) bind.
+     - medium
+     - The reach script takes the least slack over all groups and names
+       the endpoint, and the table was timed again.
+     - ``make eco3-reach`` with the parasitics of run ``release-1.4``
+   * - M2
+     - The section gave no figure after the ECO and cited a results
+       section that did not exist.
+     - medium
+     - The section has a Results subsection with the slack of every
+       rerouted net before and after, and the run records hold the
+       comparison with release 1.4.
+     - ``make eco3-reach-after`` with the parasitics of run
+       ``eco3-closure``, and that run's sign-off
+   * - M3
+     - "Hold can only improve" was false. ``frame_snr[0]``'s net loses its
+       33 um branch to the select and is routed again, and its hold to
+       ``u_hp.u_far_end.history[0][0]`` falls from 64.7 to 53.3 ps at FF.
+     - medium
+     - The claim was replaced by the timed figures of every rerouted net,
+       in both modes.
+     - ``make eco3-reach-after`` (least hold through a touched net 31.1 ps,
+       func and shift), sign-off's hold in both modes at FF
+   * - M4
+     - The 60 ps yardstick was set against a path that the fix is not on.
+       The fix is three levels and 33.2 um long, and cost 98 ps on the
+       select's path (450.0 to 351.8 ps). The cluster nearest the middle
+       is pulled away by the one select, where ``spare_46`` or ``spare_33``
+       would have kept every joined cell closer.
+     - low
+     - The section states the fix's length and measured cost. The rule of
+       the cluster nearest the middle is kept, because every path keeps
+       over 300 ps.
+     - ``make eco3-reach`` and ``make eco3-reach-after``
+   * - M5
+     - "A frame SNR of 0 near 0 dB" was loose. The frame SNR is the mean of
+       each bin's SNR over eight refreshes, so one bad frame between good
+       ones never brings it to 0. It is 0 at a first refresh with
+       ``snr_init`` of 0, and after several refreshes near 0 dB.
+     - low
+     - The specification and the interface say so. A top-level case with
+       a measured frame SNR of 0 was tried and not made, because the
+       frames that bring it to 0 leave hundreds of symbol errors in both
+       functions, which hide the integrator's loss.
+     - The unit case ``snr_zero`` of the weight unit (frame SNR 0 at the
+       first refresh after a core reset and after a re-acquisition). No
+       top-level case of a measured frame SNR of 0
+   * - M6
+     - The LLR change was overstated. Scale 1 raises the exponent by one,
+       and where the exponent is clamped at its floor (256-QAM with an
+       ``llr_shift`` of 3 or more) the LLRs do not change.
+     - low
+     - The specification and the interface state the step and the clamp.
+     - Not run: a demapper model check of scale 0 against scale 1 over
+       every profile
+   * - M7
+     - The section did not say what the case leaves. With ``snr_init`` of
+       0, release 1.4 clears the integrator at frame 1's first data block
+       (8,236 LSB), ECO 3 at frame 0's (still 0), and frames 2 to 4 keep
+       symbol errors in both, because the low SNR history shrinks the
+       weights.
+     - low
+     - The Results subsection gives the restart and the symbol errors per
+       frame.
+     - Bench run ``test=cfo +then=qam256_cfo,snr_init_0``, the model's
+       ``--release eco3``
+   * - M8
+     - No top-level case combines ``snr_init`` of 0 with a re-acquisition
+       or with a core reset in mid-traffic.
+     - low
+     - None. The unit cases cover the restart's edges.
+     - ``tests/unit/restart`` (``after_reset``, ``reacquire``,
+       ``zero_banks``) and the unit case ``snr_zero``. Not covered at the
+       top level
+   * - M9
+     - The section said that every cluster holds the six kinds of gate.
+       The fix uses six gates of four kinds, every ``NAND2x1``, ``NOR2x1``,
+       ``OR2x2`` and ``AO22x1`` of ``spare_34``.
+     - low
+     - The section says so, and the Results list what the cluster has
+       left.
+     - ``reports/spares_used.tsv`` of the ECO stage

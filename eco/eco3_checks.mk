@@ -90,3 +90,18 @@ check-eco3-def: eco3-layout
 eco3-ci: $(ECO3_DESIGN_JSON)
 	signoff run $(ECO3_CONFIG) --only lock,design,bench
 	@$(MAKE) --no-print-directory eco3-cases eco3-cases-bad eco3-units eco3-units-bad eco3-thresholds
+
+# Masks to remake: a per-layer comparison of release 1.4's GDS and ECO 3's, which fails if a layer below the first
+# metal differs
+ECO3_MASKS = $(ECO3_CHECKS_DIR)/masks
+.PHONY: eco3-masks eco3-masks-bad
+eco3-masks: eco3-layout g1250b-gds
+	@mkdir -p $(ECO3_MASKS)
+	@$(PYTHON_EXE) scripts/gds_layer_diff.py $(G1250B_FINAL)/$(DESIGN).gds $(ECO3_FINAL)/$(DESIGN).gds \
+	  --report $(ECO3_MASKS)/layers.tsv > $(ECO3_MASKS)/layers.log 2>&1 || { tail -20 $(ECO3_MASKS)/layers.log; exit 1; }
+	@grep -E "^(PASS|FAIL)" $(ECO3_MASKS)/layers.log
+
+# The comparison must pass a copy of release 1.4's GDS with shapes added on M3 and V2, and fail one with a shape
+# added on the active layer.
+eco3-masks-bad: g1250b-gds
+	@PYTHON_EXE=$(PYTHON_EXE) bash tests/cases/gds_layers/run.sh $(G1250B_FINAL)/$(DESIGN).gds $(ECO3_MASKS)_bad
