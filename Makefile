@@ -242,7 +242,7 @@ $(VIEWS)/$(DESIGN)_%.sdc: $(VIEW_INPUTS)
 	$(call view_session,$*,VIEW_CORNER=SS VIEW_MODE=$* VIEW_SDC=$(MODE_SDC_$*) VIEW_LIBS="$(LIB_FILES)")
 
 views: $(VIEWS)/$(DESIGN)_SS.lib $(VIEWS)/$(DESIGN)_FF.lib $(VIEWS)/$(DESIGN)_func.sdc $(VIEWS)/$(DESIGN)_shift.sdc eco1-views eco2-views \
-  g1250-views g1250b-views
+  g1250-views g1250b-views eco3-views
 	@ls -l $(VIEWS)
 
 # Hand-off view check
@@ -321,7 +321,7 @@ paths:
 	@cat $(PATHS)/func_SS.txt $(PATHS)/func_FF.txt $(PATHS)/shift_FF.txt
 
 # Sign-off of the final layouts
-# Release 1.0, ECO 1, ECO 2 and both layouts of the 1250 MHz grade are signed off one after the other. The project's checks and the
+# Release 1.0, ECO 1, ECO 2, both layouts of the 1250 MHz grade and ECO 3 are signed off one after the other. The project's checks and the
 # hand-off view check run on each final database even when the sign-off command fails, and any failure fails the
 # target. The lock comparison runs first, so that the run shows whether the locked files were beside the checkout.
 FINAL_CHECKS = CTS_DEF=$(FINAL)/$(DESIGN).def CTS_NETLIST=$(FINAL)/$(DESIGN).v \
@@ -338,6 +338,7 @@ signoff: $(FINAL)/$(DESIGN).gds
 	$(MAKE) --no-print-directory eco2-signoff || status=1; \
 	$(MAKE) --no-print-directory g1250-signoff || status=1; \
 	$(MAKE) --no-print-directory g1250b-signoff || status=1; \
+	$(MAKE) --no-print-directory eco3-signoff || status=1; \
 	exit $$status
 
 # Outline and utilization at the floorplan

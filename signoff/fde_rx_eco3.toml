@@ -154,7 +154,7 @@ fails = "bench"
 
 [[fault]]
 patch = "tests/cases/faults/eco3/pilot_b_no_advance.patch"
-fails = "bench:run/test=cfo,then=qam256_cfo,period_ns=0.8"
+fails = "bench:run/test=cfo,then=qam256_cfo,snr_init_0,period_ns=0.8"
 
 [[fault]]
 patch = "tests/cases/faults/eco3/ring_request_unsynchronized.patch"
@@ -191,7 +191,7 @@ fails = "bench"
 
 [[fault]]
 patch = "tests/cases/faults/eco3/scale_zero_kept.patch"
-fails = "bench"
+fails = "bench:run/test=cfo,then=qam256_cfo,snr_init_0,period_ns=0.8"
 
 [[fault]]
 patch = "tests/cases/faults/eco3/spare_input_inverted.patch"
