@@ -231,6 +231,38 @@ g1250b-views`` writes its views into ``build/g1250b/fde_rx/views/``, and
   grid keeps 1.6 mV instead of 2.9 mV. Both are estimates, for the macro
   reasons given above.
 
+ECO 3
+~~~~~
+
+ECO 3 is a metal-only change of release 1.4, the second layout of the
+1250 MHz grade, and is released as 1.5. ``make eco3-views`` writes its
+views into ``build/eco3/fde_rx/views/``, and ``make eco3-check-views`` reads
+them as ``make check-views`` reads release 1.0's. What changes for the top
+level against release 1.4, from run ``eco3-closure``:
+
+- GDS: only metal and via layers. ``make eco3-masks`` found V1 to V5 and M2
+  to M6 different and every other layer equal, so the ten masks of those
+  layers are remade and the base layers stay as taped out. The per-layer
+  table is ``build/eco3/checks/masks/layers.tsv``.
+- Netlist: six spare cells of cluster ``spare_34`` are joined to the
+  function (``fde_rx_spares_used.tsv`` in the views folder), and two inputs
+  of one equalizer select move to them. No instance is added or removed.
+- SPEF: new, for the 15 nets with new wires and their neighbours.
+- Timing models: every table value lies within 0.07 ps (SS) and 0.03 ps
+  (FF) of release 1.4's, on the same arcs, and the models agree with the
+  flat ECO block within 2 ps or 2% on all 2,416 boundary times. The fix's
+  paths stay inside the block. The hand-off SDC of each mode is byte for
+  byte release 1.4's.
+- Behaviour at the ports: a bank of weights whose frame SNR is 0 carries
+  LLR scale 1 (interface, section LLRs out), and the phase loop keeps its
+  frequency estimate across it.
+
+What does not change: the LEF, the pins and their order, the outline
+(``make eco3-check-lef`` finds release 1.0's outline and 310 pins), the
+clocks, modes and hand-off SDC of each mode, the scan chains and their
+order (``fde_rx_scan_chains.tsv``), the clock tree, the power grid and the
+drop. Release 1.3, at 1.125 GHz and without spares, keeps the scale-0 case.
+
 Release 1.3
 ~~~~~~~~~~~
 

@@ -1867,6 +1867,109 @@ If timing had needed it, the order of remedies would have been a spare in
 the next cluster, a spare buffer for hold, and a higher routing layer for
 the longest net. None was needed (subsection Results below).
 
+Results
+~~~~~~~
+
+The ECO stage joined six spares of ``spare_34`` and gave 15 nets new wires
+in 12 s (run ``eco3-closure`` in the run records): the fix's six nets, the
+eight nets that it reads or leaves, and the cluster's tie net. No cell was
+added, removed, resized, turned or moved, and sign-off's frozen check
+found the base layers, ports, pins, pin order, outline and clock tree as
+in release 1.4. ``spare_34`` keeps two ``INVx2``, two ``BUFx2``, one
+``AND2x2``, ``AOI21x1``, ``OAI21x1`` and ``XOR2x1``, and its two flip-flops
+free.
+
+The slack of each rerouted net through its driver, before on release 1.4
+with the parasitics of run ``release-1.4`` (``make eco3-reach``) and after
+on ECO 3 with those of run ``eco3-closure`` (``make eco3-reach-after``).
+Hold is the same in the func and shift modes on every row.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - Setup, SS, before and after (ps)
+     - Hold, FF, before and after (ps)
+   * - ``frame_snr[0]`` (inverter)
+     - 450.0, 420.9
+     - 64.7, 53.3
+   * - ``frame_snr[1]`` to ``[4]`` (QN)
+     - 367.8 to 399.3, 356.7 to 385.5
+     - 34.8 to 37.2, 38.4 to 39.8
+   * - ``frame_snr[5]`` (inverter)
+     - 441.6, 351.8
+     - 69.1, 71.7
+   * - ``frame_snr[6]`` (inverter)
+     - 325.7, 316.0
+     - 44.9, 47.7
+   * - ``frame_snr[7]`` (inverter)
+     - 367.5, 356.3
+     - 28.9, 31.1
+   * - The fix's six nets
+     - 351.8 to 441.6 (after)
+     - 65.2 to 89.9 (after)
+
+The path into ``shadow_scale[0]`` lost 98 ps (450.0 to 351.8 ps), which is
+what three gate levels and the 33 um wire to the select cost. No remedy
+was needed. The block's worst paths are release 1.4's: sign-off gives
++18.7 ps of setup at SS and +15.4 ps of hold at FF, as in run
+``release-1.4``.
+
+On the case ``snr_init_0`` (256-QAM at 20 kHz, ``snr_init`` of 0), release
+1.4 clears the integrator at frame 1's first data block, when it held
+8,236 LSB, and ECO 3 at frame 0's, before it has integrated anything. The
+model gives these symbol errors by frame:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Frame
+     - 0 and 1
+     - 2
+     - 3
+     - 4
+     - 5
+   * - Release 1.4
+     - 0
+     - 1,269
+     - 1,132
+     - 848
+     - 2
+   * - ECO 3
+     - 0
+     - 1,264
+     - 1,060
+     - 725
+     - 0
+
+Frames 2 to 4 keep symbol errors in both functions, because the history of
+``snr_init`` of 0 shrinks the weights of the first refreshes. The case
+fails at the ports on release 1.4's RTL and final netlist and passes on
+ECO 3's (``make eco3-cases-bad``, ``make eco3-gate-case-bad`` and their
+passing twins). No top-level case has a measured frame SNR of 0, because
+the frames that bring the eight-refresh mean to 0 leave hundreds of
+symbol errors in both functions, which hide the loss of the integrator.
+
+``make eco3-masks`` compares the two GDS files layer by layer. V1 to V5 and
+M2 to M6 differ, so ten masks are remade. M1 and every layer below it are
+release 1.4's.
+
+Release 1.4's static drop stays as it is, because the grid does not
+change. Its worst point is 1.26 mV deeper than release 1.2's, in the
+channel between ``u_eq.u_wgt_even_a`` and ``u_eq.u_wgt_even_b``, because
+release 1.4's clock tree placed a ``BUFx12f`` leaf buffer
+(``clkbuf_leaf_80_clk_core``, 21.7 uW) on the last 5.2 um of a rail, beyond
+the last M3 landing that feeds it (x = 87.972 um), where release 1.2 had a
+``BUFx4`` (11.1 uW). The next strap of the grid would fall on the macro, so
+that end of each channel rail is fed through M1 and M2 alone. The drop at
+the landing is about the same in both layouts (16.06 and 15.54 mV), and
+the rise along the rail grows from 2.07 to 3.85 mV. The grid is identical,
+the cell power within 20 um differs by 1.4%, and no spare lies on that
+rail (``scripts/compare_drop.py`` on the sign-off results of both layouts
+of the grade in run ``release-1.4``). A
+VDD landing near the channel's east end, or a keep-out for large clock
+buffers there, would remove it. Neither was tried.
+
 .. include:: units/model_and_cases.rst
 
 .. include:: units/verification.rst

@@ -89,3 +89,21 @@ fde_rx_eco2,setup_slack_ns,0.007561
 fde_rx_eco2,synth_cells,59485
 fde_rx_eco2,timed_endpoints,51430
 fde_rx_eco2,wire_length_um,377439
+fde_rx_eco3,bench_cycles,17167
+fde_rx_eco3,bench_header_latency_cycles,14
+fde_rx_eco3,bench_loop_latency_cycles,7
+fde_rx_eco3,bench_symbols_per_cycle,2
+fde_rx_eco3,cell_area_um2,11166.1
+fde_rx_eco3,core_area_um2,23123.6
+fde_rx_eco3,die_area_um2,23803.5
+fde_rx_eco3,excepted_endpoints,1382
+fde_rx_eco3,exceptions,28
+fde_rx_eco3,hold_slack_ns,0.01538
+fde_rx_eco3,max_delays_ns,16.28
+fde_rx_eco3,multicycles,3
+fde_rx_eco3,period_ns,0.8
+fde_rx_eco3,power_mw,71.5132
+fde_rx_eco3,setup_slack_ns,0.018746
+fde_rx_eco3,synth_cells,60985
+fde_rx_eco3,timed_endpoints,51430
+fde_rx_eco3,wire_length_um,351326

@@ -71,7 +71,7 @@ gui::show {
   foreach {colour text} [list #00ff00 "[llength $spares] spare cells in use" \
       #ffff00 "[llength $nets] nets with new wires, [expr {[llength $nets] - $new_nets}] of them release nets" \
       #b0b0b0 "0 cells added, removed, resized or moved. Fill, other wires and layers are hidden."] {
-    add_label -position [list $x0 $y] -anchor "left center" -color $colour -size 12 $text
+    add_label -position [list $x0 $y] -anchor "left center" -color $colour -size 18 $text
     set y [expr {$y - $step}]
   }
   save_image -resolution $env(PICTURE_RESOLUTION) -area [list $x0 $y $x1 $y1] [file normalize $env(PICTURE)]
