@@ -64,8 +64,9 @@ eco3-check-lef: eco3-views $(VIEWS)/$(DESIGN)_SS.lib
 	@python3 scripts/check_lef_pins.py --reference $(VIEWS)/$(DESIGN).lef --lef $(ECO3_VIEWS)/$(DESIGN).lef
 
 # Sign-off of ECO 3, with its checks and views
-# Release 1.4's final DEF must first hash as in its release run, because the ECO starts from that layout.
-eco3-signoff: eco3-layout $(ECO3_DESIGN_JSON)
+# Release 1.4's final DEF must first hash as in its release run, because the ECO starts from that layout. The
+# patched copy's synthesis is sign-off's reference netlist (files.synth) and must be built first.
+eco3-signoff: eco3-layout eco3-synth $(ECO3_DESIGN_JSON)
 	@status=0; \
 	$(MAKE) --no-print-directory check-eco3-start || status=1; \
 	signoff run $(ECO3_CONFIG) -j $(THREADS) || status=1; \
