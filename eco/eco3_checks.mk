@@ -48,7 +48,7 @@ $(ECO3_VIEWS)/$(DESIGN)_%.sdc: $(ECO3_VIEW_INPUTS)
 	$(call eco3_view_session,$*,VIEW_CORNER=SS VIEW_MODE=$* VIEW_SDC=$(ECO3_MODE_SDC_$*) VIEW_LIBS="$(LIB_FILES)")
 
 eco3-views: eco3-layout
-	@$(MAKE) --no-print-directory $(foreach view,SS.lib FF.lib func.sdc shift.sdc,$(ECO3_VIEWS)/$(DESIGN)_$(view))
+	@$(MAKE) --no-print-directory GRADE=1250b $(foreach view,SS.lib FF.lib func.sdc shift.sdc,$(ECO3_VIEWS)/$(DESIGN)_$(view))
 	@cp $(ECO3_REPORTS)/scan_chains.tsv $(ECO3_VIEWS)/$(DESIGN)_scan_chains.tsv
 	@cp $(ECO3_REPORTS)/spares.tsv $(ECO3_VIEWS)/$(DESIGN)_spares.tsv
 	@cp $(ECO3_REPORTS)/spares_used.tsv $(ECO3_VIEWS)/$(DESIGN)_spares_used.tsv
