@@ -1,13 +1,108 @@
 Gallarate-FDE releases
 ======================
 
-``fde_rx`` has five releases. Releases 1.0, 1.1 and 1.3 run at 1.125 GHz,
-and releases 1.2 and 1.4 are the two layouts of the 1250 MHz speed grade. Releases 1.1 and 1.3 are
-functional ECOs, each on the routed database of the 1.125 GHz release before
-it, and every release stays buildable as it was. A release is the commit that
+``fde_rx`` has six releases. Releases 1.0, 1.1 and 1.3 run at 1.125 GHz,
+and releases 1.2, 1.4 and 1.5 at 1.25 GHz. Releases 1.2 and 1.4 are the two
+layouts of the 1250 MHz speed grade. Releases 1.1 and 1.3 are functional
+ECOs, each on the routed database of the 1.125 GHz release before it, and
+release 1.5 is a metal-only ECO on release 1.4's final layout. Every
+release stays buildable as it was. A release is the commit that
 its release run was made on, because the repository keeps no tags. Each
 release's figures against the specification's limits are in the targets
 table of the README.
+
+Release 1.5
+-----------
+
+Release 1.5 is ECO 3, a metal-only fix of release 1.4 (specification,
+section ECO 3, metal-only fix of release 1.4). Release 1.4's base layers are
+taken as taped out. A bank of weights whose frame SNR is 0 now carries
+scale 1, so scale 0 marks only the banks equalized with no weights, and the
+phase loop restarts only at the first bank of new weights after a core
+reset or a re-acquisition. Its sign-off level is ``fde_rx_eco3``, at
+1.25 GHz with the grade's limits. The RTL and testbench changes are patches
+in ``eco/eco3/``, applied to a copy of release 1.4's sources, and the ECO
+stage (``make eco3-layout``) joins six spare gates of one cluster to the
+fix on release 1.4's final database, with no cell added, removed, resized
+or moved. Release 1.3, at 1.125 GHz and without spares, keeps the case.
+
+.. image:: eco3_layout.png
+   :alt: ECO 3 around the fix, with the spares in use and the rerouted nets marked
+   :width: 560px
+
+The layout around the fix, with the six spares in use (green) and the 15
+nets with new wires (yellow) marked, drawn by ``make eco3-picture`` from
+ECO 3's final layout of run ``eco3-closure``. The counts are those of
+sign-off's frozen check: 0 cells added, removed, resized or moved, and 15
+nets rerouted.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.4 (``release-1.4``)
+     - Release 1.5 (``eco3-closure``)
+   * - Function
+     - Release 1.3's, a bank of weights may carry scale 0
+     - A bank of weights carries scale 1 or more
+   * - Sign-off
+     - SIGNOFF PASS, 10 of 10 planted faults caught
+     - SIGNOFF PASS, 12 of 12 planted faults caught
+   * - Cells changed, spares in use, nets rerouted
+     - none
+     - 0, 6, 15
+   * - Masks that differ
+     -
+     - V1 to V5, M2 to M6
+   * - Setup at SS, hold at FF
+     - +18.7 ps, +15.4 ps
+     - +18.7 ps, +15.4 ps
+   * - Power on the workload (TT), static drop
+     - 71.5 mW, 2.77%
+     - 71.5 mW, 2.77%
+
+Release 1.5 is commit ``3ad8f3b``, made in run ``release-1.5``, and signed
+off in runs ``eco3-closure`` and ``release-1.5``:
+
+- ``make signoff`` on a clean checkout of ``ec5c891`` with an empty build and
+  the locked files beside it (226 minutes): the lock comparison passed, and
+  releases 1.0 to 1.4 rebuilt with their final DEFs hashing as in their
+  release runs and signed off again. ECO 3's layout rebuilt byte for byte as
+  in run ``eco3-closure``, and its floorplan and spare, scan, four-state,
+  clock, Vt, hand-off view, LEF, gate-level case and mask checks passed. Its
+  sign-off failed on a reference netlist that no rule built, which commit
+  ``428e904`` fixes.
+- On the same checkout brought to ``3ad8f3b``, ``make eco3-synth`` and
+  ``signoff run signoff/fde_rx_eco3.toml --release`` (40 minutes): SIGNOFF
+  PASS, 31 checks, with nothing open (``signoff/pending`` is absent).
+  ``make signoff`` was not run whole again on that commit.
+- The hand-off views (``make eco3-views``, in ``build/eco3/fde_rx/views/``,
+  with the list of spares in use), and what changes in them for the top
+  level (integration guide, section ECO 3).
+
+What stays open in release 1.5:
+
+- The function's open cases are release 1.3's (section Release 1.3), apart
+  from the scale-0 case that ECO 3 removes.
+- The top-level case has few symbol errors of its own on release 1.4's
+  function (2 in frame 5), because the weights of the first frames after
+  ``snr_init`` of 0 are poor in both functions. It fails at the ports from
+  frame 2 on. No top-level case has a measured frame SNR of 0, and none
+  combines ``snr_init`` of 0 with a re-acquisition or a core reset in
+  mid-traffic. The unit cases cover those edges.
+- The LLR change of scale 1 against scale 0 was not checked over every
+  profile in the model.
+- The fix used no spare flip-flop, so the rules for taking one into use are
+  still covered only by the what-if of release 1.4.
+- ``spare_34`` has no ``NAND2x1``, ``NOR2x1``, ``OR2x2`` or ``AO22x1`` left. A
+  later fix near the weight unit's ``frame_snr`` starts from ``spare_46``.
+- The drop is release 1.4's. Its cause is now known (a large clock leaf
+  buffer at the unfed end of a channel rail, specification, section ECO 3,
+  Results), and no fix was tried.
+
+The before-and-after table is in the run records, section eco3-closure.
+The review of the section and what covers each case are in the design
+review, section ECO 3 review.
 
 Release 1.4
 -----------

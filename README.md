@@ -20,48 +20,54 @@ the north pin groups marked, is [doc/floorplan.png](doc/floorplan.png)
 
 Each release column comes from that release's run, in which `make signoff`
 and then `signoff run` of its configuration with `--release` ran on a clean
-checkout of the release commit with an empty build.
+checkout of the release commit with an empty build. For release 1.5,
+`make signoff` ran on `ec5c891` and failed only ECO 3's sign-off, on a
+reference netlist that no rule built. After the fix (`3ad8f3b`, which
+changes only ECO 3's make rules) that synthesis and the `--release` run
+passed on the same checkout (run records, section release-1.5).
 
 | Column | Run | Commit | Configuration |
-|---|---|---|---|
+|---|---|---|---|---|
 | Release 1.0 | `release-1.0` | `f830034` | `signoff/fde_rx.toml` |
 | Release 1.1 | `release-1.1` | `31346b1` | `signoff/fde_rx_eco1.toml` |
 | 1250 MHz grade, release 1.2 | `release-1.2` | `155139d` | `signoff/fde_rx_1250.toml` |
 | Release 1.3 | `release-1.3` | `433500c` | `signoff/fde_rx_eco2.toml` |
 | 1250 MHz grade, second layout, release 1.4 | `release-1.4` | `6a82b54` | `signoff/fde_rx_1250b.toml` |
+| ECO 3 on the second layout, release 1.5 | `release-1.5` | `3ad8f3b` | `signoff/fde_rx_eco3.toml` |
 
-The runs of releases 1.2 to 1.4 had the locked files beside the checkout,
-and they rebuilt the layouts of runs `g1250-closure`, `eco2-closure` and
-`g1250b-closure` byte for byte. The runs are recorded in the run records ([Runs](runs/runs.rst))
+The runs of releases 1.2 to 1.5 had the locked files beside the checkout,
+and they rebuilt the layouts of runs `g1250-closure`, `eco2-closure`,
+`g1250b-closure` and `eco3-closure` byte for byte. The runs are recorded in the run records ([Runs](runs/runs.rst))
 and in `runs/signoff.csv`. The last column below names the part of the run
 that made a figure. For release 1.1 the project's checks are the `eco1-`
 targets of the same names, for the grade the `g1250-` targets, for release
-1.3 the `eco2-` targets and for release 1.4 the `g1250b-` targets.
+1.3 the `eco2-` targets, for release 1.4 the `g1250b-` targets and for
+release 1.5 the `eco3-` targets.
 
-| Target | Limit | Release 1.0 | Release 1.1 | 1250 MHz grade, release 1.2 | Release 1.3 | 1250 MHz grade, second layout, release 1.4 | From |
-|---|---|---|---|---|---|---|---|
-| Core clock | | 1.125 GHz | 1.125 GHz | 1.25 GHz | 1.125 GHz | 1.25 GHz | constraints |
-| Sign-off, both modes, SS, TT and FF | SIGNOFF PASS | SIGNOFF PASS, 30 checks, also with `--release` | SIGNOFF PASS, 29 checks, also with `--release` | SIGNOFF PASS, 31 checks, also with `--release` | SIGNOFF PASS, 31 checks, also with `--release` | SIGNOFF PASS, 31 checks, also with `--release` | `signoff` |
-| Planted faults of the design | every one caught | 5 of 5 | none listed (see Release 1.1) | 7 of 7 | 10 of 10 | 10 of 10 | `signoff`, faults |
-| Throughput | 2 symbols per core cycle | 2.0 in both clk_half phases | 2.0 in both clk_half phases | 2.0 in both clk_half phases | 2.0 in both clk_half phases | 2.0 in both clk_half phases | bench `test=workload`, `test=workload_p1` |
-| Phase loop, decision to corrected rotation | 9 core cycles | 7 | 7 | 7 | 7 | 7 | bench `test=latency` |
-| Last header symbol to new profile | 28 core cycles | 11 to 14 | 11 to 14 | 11 to 14 | 11 to 14 | 11 to 14 | bench `test=latency` |
-| Cells | about 50,000 | 58,606 synthesized | 59,789 synthesized | 60,556 synthesized | 59,485 synthesized | 61,201 synthesized, and 1,728 spares | `signoff` |
-| Starting utilization | 53% | 53.15% | 53.15%, the outline of release 1.0 (the patched netlist fills 53.83%) | 53.15%, the outline of release 1.0 (the grade's netlist fills 54.26%) | 53.15%, the outline of release 1.0 | 53.15%, the outline of release 1.0 | `make check-vt` |
-| Setup at SS, func, 5% OCV | 0 ps | +35.8 ps | +12.9 ps | +23.2 ps at 800 ps | +7.6 ps | +18.7 ps at 800 ps | `signoff` |
-| Hold at FF, func and shift | 0 ps | +13.5 ps | +13.3 ps | +12.4 ps | +10.6 ps | +15.4 ps | `signoff` |
-| Skew in each domain, SS and FF | 80 ps | 39.7 ps (clk_core, SS) | 41.0 ps (clk_core, SS) | 40.8 ps (clk_core, SS) | 48.5 ps (clk_core, SS) | 42.0 ps (clk_core, SS) | `make check-clocks` |
-| Insertion, clk_core | 350 ps | 279.4 ps (SS) | 280.8 ps (SS) | 281.1 ps (SS) | 282.3 ps (SS) | 283.7 ps (SS) | `make check-clocks` |
-| Insertion, clk_half and clk_qtr | 420 ps | 256.0 ps (SS) | 261.2 ps (SS) | 262.2 ps (SS) | 264.8 ps (SS) | 262.5 ps (SS) | `make check-clocks` |
-| Edge alignment at crossing registers, SS and FF | 80 ps | 36.8 ps (SS), 16.2 ps (FF) | 37.6 ps (SS), 16.4 ps (FF) | 27.7 ps (SS), 21.0 ps (FF) | 38.6 ps (SS), 19.2 ps (FF) | 29.0 ps (SS), 24.2 ps (FF) | `make check-clocks` |
-| Static drop, each rail | 3% | 2.34% | 2.34% | 2.59% | 2.35% | 2.77% | `signoff` |
-| SLVT share | 32% | 0% | 0% | 0% | 0% | 0% | `make check-vt` |
-| Signal routing layers | M1 to M7 | M2 to M7 | M2 to M7 | M2 to M7 | M2 to M7 | M2 to M7 | `signoff` |
-| RTL line and branch coverage | 90% | 99.9% and 97.7% | 99.9% and 97.7% | 99.9% and 97.7% | 100% and 98.7% | 100% and 98.7% | `signoff` |
-| Mutants caught, all and control | 85% and 70% | 100% and 100% | 100% and 100% | 100% and 100% | 100% and 100% | 100% and 100% | `signoff` |
-| Scan shift through all eight chains | every chain | no mismatch | no mismatch | no mismatch, on the grade's own chains | no mismatch | no mismatch, on its own chains | `make check-scan` |
-| Control outputs after reset | none unknown | none | none, RTL and netlist | none, RTL and netlist | none, RTL and netlist | none, RTL and netlist | `make check-x` |
-| Timing models against the flat block, SS and FF | 2 ps or 2% | within 0.82 ps, all 2,416 times | within 0.82 ps, all 2,416 times | within 0.54 ps, all 2,416 times | within 0.82 ps, all 2,416 times | within 0.88 ps, all 2,416 times | `make check-views` |
+| Target | Limit | Release 1.0 | Release 1.1 | 1250 MHz grade, release 1.2 | Release 1.3 | 1250 MHz grade, second layout, release 1.4 | Release 1.5 | From |
+|---|---|---|---|---|---|---|---|---|
+| Core clock | | 1.125 GHz | 1.125 GHz | 1.25 GHz | 1.125 GHz | 1.25 GHz | 1.25 GHz | constraints |
+| Sign-off, both modes, SS, TT and FF | SIGNOFF PASS | SIGNOFF PASS, 30 checks, also with `--release` | SIGNOFF PASS, 29 checks, also with `--release` | SIGNOFF PASS, 31 checks, also with `--release` | SIGNOFF PASS, 31 checks, also with `--release` | SIGNOFF PASS, 31 checks, also with `--release` | SIGNOFF PASS, 31 checks, also with `--release` | `signoff` |
+| Planted faults of the design | every one caught | 5 of 5 | none listed (see Release 1.1) | 7 of 7 | 10 of 10 | 10 of 10 | 12 of 12 | `signoff`, faults |
+| Throughput | 2 symbols per core cycle | 2.0 in both clk_half phases | 2.0 in both clk_half phases | 2.0 in both clk_half phases | 2.0 in both clk_half phases | 2.0 in both clk_half phases | 2.0 in both clk_half phases | bench `test=workload`, `test=workload_p1` |
+| Phase loop, decision to corrected rotation | 9 core cycles | 7 | 7 | 7 | 7 | 7 | 7 | bench `test=latency` |
+| Last header symbol to new profile | 28 core cycles | 11 to 14 | 11 to 14 | 11 to 14 | 11 to 14 | 11 to 14 | 11 to 14 | bench `test=latency` |
+| Cells | about 50,000 | 58,606 synthesized | 59,789 synthesized | 60,556 synthesized | 59,485 synthesized | 61,201 synthesized, and 1,728 spares | release 1.4's, 6 spares in use, none added | `signoff` |
+| Starting utilization | 53% | 53.15% | 53.15%, the outline of release 1.0 (the patched netlist fills 53.83%) | 53.15%, the outline of release 1.0 (the grade's netlist fills 54.26%) | 53.15%, the outline of release 1.0 | 53.15%, the outline of release 1.0 | 53.15%, the outline of release 1.0 | `make check-vt` |
+| Setup at SS, func, 5% OCV | 0 ps | +35.8 ps | +12.9 ps | +23.2 ps at 800 ps | +7.6 ps | +18.7 ps at 800 ps | +18.7 ps at 800 ps | `signoff` |
+| Hold at FF, func and shift | 0 ps | +13.5 ps | +13.3 ps | +12.4 ps | +10.6 ps | +15.4 ps | +15.4 ps | `signoff` |
+| Skew in each domain, SS and FF | 80 ps | 39.7 ps (clk_core, SS) | 41.0 ps (clk_core, SS) | 40.8 ps (clk_core, SS) | 48.5 ps (clk_core, SS) | 42.0 ps (clk_core, SS) | 42.0 ps (clk_core, SS) | `make check-clocks` |
+| Insertion, clk_core | 350 ps | 279.4 ps (SS) | 280.8 ps (SS) | 281.1 ps (SS) | 282.3 ps (SS) | 283.7 ps (SS) | 283.7 ps (SS) | `make check-clocks` |
+| Insertion, clk_half and clk_qtr | 420 ps | 256.0 ps (SS) | 261.2 ps (SS) | 262.2 ps (SS) | 264.8 ps (SS) | 262.5 ps (SS) | 262.5 ps (SS) | `make check-clocks` |
+| Edge alignment at crossing registers, SS and FF | 80 ps | 36.8 ps (SS), 16.2 ps (FF) | 37.6 ps (SS), 16.4 ps (FF) | 27.7 ps (SS), 21.0 ps (FF) | 38.6 ps (SS), 19.2 ps (FF) | 29.0 ps (SS), 24.2 ps (FF) | 29.0 ps (SS), 24.2 ps (FF) | `make check-clocks` |
+| Static drop, each rail | 3% | 2.34% | 2.34% | 2.59% | 2.35% | 2.77% | 2.77% | `signoff` |
+| SLVT share | 32% | 0% | 0% | 0% | 0% | 0% | 0% | `make check-vt` |
+| Signal routing layers | M1 to M7 | M2 to M7 | M2 to M7 | M2 to M7 | M2 to M7 | M2 to M7 | M2 to M7 | `signoff` |
+| RTL line and branch coverage | 90% | 99.9% and 97.7% | 99.9% and 97.7% | 99.9% and 97.7% | 100% and 98.7% | 100% and 98.7% | 100% and 98.7% | `signoff` |
+| Mutants caught, all and control | 85% and 70% | 100% and 100% | 100% and 100% | 100% and 100% | 100% and 100% | 100% and 100% | 100% and 100% | `signoff` |
+| Scan shift through all eight chains | every chain | no mismatch | no mismatch | no mismatch, on the grade's own chains | no mismatch | no mismatch, on its own chains | no mismatch, on release 1.4's chains | `make check-scan` |
+| Control outputs after reset | none unknown | none | none, RTL and netlist | none, RTL and netlist | none, RTL and netlist | none, RTL and netlist | none, RTL and the final netlist with its spares in use | `make check-x` |
+| Timing models against the flat block, SS and FF | 2 ps or 2% | within 0.82 ps, all 2,416 times | within 0.82 ps, all 2,416 times | within 0.54 ps, all 2,416 times | within 0.82 ps, all 2,416 times | within 0.88 ps, all 2,416 times | within 0.89 ps, all 2,416 times | `make check-views` |
 
 The make targets in the last column ran on the final layout of the same run,
 as part of `make signoff`. The grade's port budgets and uncertainties are the
@@ -74,16 +80,21 @@ on release 1.0's routed database that recovers from a carrier phase jump
 inside a pilot block, and release 1.3 is one on release 1.1's that
 re-acquires the channel estimates after a jump in the first frame after a
 core reset. Releases 1.2 and 1.4 are the two layouts of the 1250 MHz
-speed grade, with release 1.1's and release 1.3's function. Each release, its sign-off and what stays open in it are described
+speed grade, with release 1.1's and release 1.3's function, and release 1.5
+is a metal-only ECO on release 1.4's final layout (ECO 3, level
+`fde_rx_eco3`): a bank of weights whose frame SNR is 0 now carries scale 1,
+so the phase loop no longer loses its frequency estimate at the next bank.
+Release 1.3 keeps that case, because it runs at 1.125 GHz on a layout
+without spares. Each release, its sign-off and what stays open in it are described
 in [Gallarate-FDE releases](doc/releases.rst).
 
 The RTL is frozen, with the outline above (specification, section RTL
 freeze). A level is signed off only when `signoff` ends with SIGNOFF PASS.
-Each of the five releases has that verdict with `--release` and nothing open,
-and run `release-1.4` rebuilt releases 1.0 to 1.3 with the same final
-layouts, so every release stays buildable as it was. Release 1.4 is the
-second layout of the 1250 MHz grade (level `fde_rx_1250b`): release 1.3's
-function at 1.25 GHz, with 96 spare-cell clusters for metal-only fixes.
+Each of the six releases has that verdict with `--release` and nothing open,
+and run `release-1.5` rebuilt releases 1.0 to 1.4 with the same final
+layouts, so every release stays buildable as it was. Release 1.5 joins six
+spare cells of release 1.4 to the fix and changes only the masks of V1 to V5
+and M2 to M6.
 
 What stays open is listed with its figures under each release in the
 releases document, in the specification's verification section under Not
@@ -92,9 +103,10 @@ covered, and in the run records under Not run. The main points are these:
 - Release 1.2 carries release 1.1's function, without the re-acquisition
   of release 1.3, which release 1.4 brings to the grade. Each layout of the
   grade has scan chains of its own.
-- No metal-only ECO has been routed with the spares, and no ECO netlist
-  that uses them has been through the project's checks, so the cost of such
-  a fix rests on the what-if's placement estimates.
+- ECO 3's top-level case shows only a few symbol errors of its own on
+  release 1.4's function (it fails at the ports from frame 2), and no
+  top-level case has a measured frame SNR of 0. ECO 3 used no spare
+  flip-flop, so the rules for one rest on release 1.4's what-if.
 - The spares serve a fix of up to about 30 gates and 4 flip-flops in one
   place, on paths with about 60 ps of setup slack. A change of the phase
   loop's sum and limit, of a near-critical product cone, or of the size of
@@ -115,11 +127,11 @@ parts that are specific to those four tools are in `tools/`, and its guide
 step.
 
 | Command | What it does |
-|---|---|
-| `make ci` | The test command: sign-off of the lock, design, testbench, coverage and mutants, then the flow through placement with the floorplan check, equivalence and early sign-off, then the lock, design and testbench checks of release 1.1's and release 1.3's patched copies with release 1.3's threshold cases, then each layout of the grade: its lock, design and testbench checks, its flow through placement with the early sign-off and the equivalence of its placed netlist, and for the second layout also release 1.3's threshold cases and the floorplan and scan check with its spares, on a good and a bad layout |
+|---|---|---|
+| `make ci` | The test command: sign-off of the lock, design, testbench, coverage and mutants, then the flow through placement with the floorplan check, equivalence and early sign-off, then the lock, design and testbench checks of release 1.1's and release 1.3's patched copies with release 1.3's threshold cases, then each layout of the grade: its lock, design and testbench checks, its flow through placement with the early sign-off and the equivalence of its placed netlist, and for the second layout also release 1.3's threshold cases and the floorplan and scan check with its spares, on a good and a bad layout, then release 1.5's lock, design and testbench checks, its case on its copy and on release 1.4's, its unit tests and release 1.3's threshold cases on its copy |
 | `make gds` | Synthesis through routing, ECO, fill and the GDS merge |
-| `make signoff` | The lock comparison, then every result from a clean checkout to GDS, the whole sign-off, the project's own checks and the hand-off view check, for release 1.0, the ECO of release 1.1, the ECO of release 1.3 and both layouts of the 1250 MHz grade, with the final DEF hash of each release |
-| `make views` | The hand-off views of release 1.0, ECO 1 (release 1.1), ECO 2 (release 1.3) and both layouts of the 1250 MHz grade (release 1.2 and the second layout), which the [integration guide](doc/integration.rst) describes |
+| `make signoff` | The lock comparison, then every result from a clean checkout to GDS, the whole sign-off, the project's own checks and the hand-off view check, for release 1.0, the ECO of release 1.1, the ECO of release 1.3, both layouts of the 1250 MHz grade and the ECO of release 1.5, with the final DEF hash of each release |
+| `make views` | The hand-off views of release 1.0, ECO 1 (release 1.1), ECO 2 (release 1.3), both layouts of the 1250 MHz grade (release 1.2 and the second layout) and ECO 3 (release 1.5), which the [integration guide](doc/integration.rst) describes |
 | `make check-views`, `make check-views-bad` | The hand-off views read as the top level reads them, and the same on broken views |
 | `make checks`, `make checks-bad` | The project's own checks, and each of them on a bad input |
 | `make equivalence-bad` | The equivalence job on a netlist with a planted fault, which it must refute |
@@ -129,7 +141,7 @@ step.
 | `make eco1-layout`, `make eco1-picture` | Release 1.1: the ECO on release 1.0's final database through fill and the GDS merge, and its picture with the changed cells marked |
 | `make eco1-signoff` | Release 1.1: the whole sign-off of `signoff/fde_rx_eco1.toml`, the project's checks and the hand-off view check on the ECO layout (part of `make signoff`) |
 | `make eco2-thresholds`, `make eco2-thresholds-bad` | Release 1.3: unit cases at each threshold of the re-acquisition decision on the patched copy, and the same cases against 32 copies with one threshold moved by one (both part of `make ci`) |
-| `make check-release-def`, `make check-eco1-def`, `make check-g1250-def`, `make check-eco2-def`, `make check-g1250b-def` | Release 1.0's, ECO 1's, the grade's, ECO 2's and the grade's second final DEFs against their hashes from runs `release-1.0`, `release-1.1`, `release-1.2`, `eco2-closure` and `g1250b-closure` (part of `make signoff`) |
+| `make check-release-def`, `make check-eco1-def`, `make check-g1250-def`, `make check-eco2-def`, `make check-g1250b-def`, `make check-eco3-def` | Release 1.0's, ECO 1's, the grade's, ECO 2's, the grade's second and ECO 3's final DEFs against their hashes from runs `release-1.0`, `release-1.1`, `release-1.2`, `eco2-closure`, `g1250b-closure` and `eco3-closure` (part of `make signoff`) |
 | `make eco2-src`, `make eco2-synth`, `make eco2-layout`, `make eco2-picture` | Release 1.3: the patched copy (ECO 1's patches, then ECO 2's), its synthesis, the ECO on release 1.1's final database through fill and the GDS merge, and its picture |
 | `make eco2-signoff` | Release 1.3: release 1.1's DEF hash, the frozen exceptions, the whole sign-off of `signoff/fde_rx_eco2.toml`, the project's checks, the hand-off view check on the ECO layout and ECO 2's DEF hash (part of `make signoff`) |
 | `make g1250-design`, `make g1250-gds` | The grade: its copy of the sources and design description, and its flow through the GDS merge in `build/g1250/` |
@@ -138,10 +150,14 @@ step.
 | `make g1250b-design`, `make g1250b-gds`, `make g1250b-bench` | The grade's second layout: its copy of the sources (ECO 1's and ECO 2's patches) and design description, its flow through the GDS merge in `build/g1250b/`, and every bench run of the copy in both simulators at 0.8 ns |
 | `make g1250b-signoff` | The second layout's whole sign-off with `signoff/fde_rx_1250b.toml`, its checks (`g1250b-checks`), views and their check, and the LEF against release 1.0's (part of `make signoff`) |
 | `make g1250b-paths`, `make g1250b-spare-whatif`, `make g1250b-pictures`, `make g1250b-check-spares-bad` | The second layout's worst paths, the timing of a metal-only fix with its spares, its picture by unit with the clusters marked, and the floorplan check on bad spares |
+| `make eco3-src`, `make eco3-reach`, `make eco3-layout`, `make eco3-picture` | Release 1.5: the patched copy of release 1.4's sources, the spares in reach and the slack of every touched path, the metal-only ECO on release 1.4's final database through the GDS merge, and its picture |
+| `make eco3-signoff` | Release 1.5: release 1.4's DEF hash, the whole sign-off of `signoff/fde_rx_eco3.toml`, the project's checks (`eco3-checks`), views and their check, the LEF against release 1.0's, the case on both final netlists, the masks that differ and ECO 3's DEF hash (part of `make signoff`) |
+| `make eco3-cases`, `make eco3-units`, `make eco3-masks-bad`, `make eco3-check-spares-bad` | Release 1.5: the case on the copy and on release 1.4's copy, the unit tests and the weight unit's on release 1.4's RTL, the layer comparison on good and bad copies, and the floorplan check on bad used spares |
 
 `.ci/run` calls `make ci`. CI leaves out, to stay near 20 minutes: the
-layouts after placement, the whole sign-off runs and the project's checks on
-final layouts, the coverage and mutants of the patched copies (run
+layouts after placement, so also ECO 3's stage, its case on the final
+netlists and its mask comparison, which need release 1.4's routed layout,
+the whole sign-off runs and the project's checks on final layouts, the coverage and mutants of the patched copies (run
 `eco2-closure` and the release runs cover them), and the model checks
 (`model/check_reacquire.py` takes about 80 s on 12 processes and
 `model/check_slip.py --variants` several minutes). Make `build/` a link to a
