@@ -587,9 +587,12 @@ assert and release them at any time. Inside the block the reset pin is bounded
 by a delay of 533 ps (``rst_core_n``) and 5 ns (``rst_ring_n``) to its
 synchronizer, and its hold is not checked. Hold ``rst_core_n`` low for at
 least 64 core cycles and ``rst_ring_n`` for at least 4 ring cycles. The LLR
-input of the decoder must be reset with ``rst_core_n``, and the transform
-engine must wait at least 8 core cycles after ``rst_core_n`` rises before it
-sends the first block (interface specification, section Resets).
+input of the decoder must be reset with ``rst_core_n``. The decoder must
+wait at least 8 core cycles after ``rst_core_n`` rises before its first
+credit (interface specification, section LLRs out). Beats of the transform
+engine are ignored for 1024 core cycles from the first cycle with
+``rst_core`` low and then until the next ``fbin_sof``, so a frame that starts
+1030 or more core cycles after the rise is always taken (section Bins in).
 
 Test
 ----

@@ -232,11 +232,12 @@ with ``fbin_sob``. Blocks may follow each other directly or after any number
 of idle cycles. The block cannot stall the stream. A frame starts with a beat
 that has both ``fbin_sob`` and ``fbin_sof``. After a core reset, every beat is
 ignored for the transform engine's longest round trip (1024 core cycles from
-the end of the synchronized reset, the same window in which ``tsym`` is
-dropped) and then until the next ``fbin_sof``. No block can therefore return
-through ``tsym`` while that port still drops blocks. The end of the
-synchronized reset comes 4 or 5 core cycles after ``rst_core_n`` rises, so a
-frame that starts 1030 or more core cycles after the rise is always taken.
+the first cycle in which ``rst_core`` is low, the same window in which
+``tsym`` is dropped) and then until the next ``fbin_sof``. No block can
+therefore return through ``tsym`` while that port still drops blocks.
+``rst_core`` is low from the third or fourth core cycle after the one in
+which ``rst_core_n`` rises, so a frame that starts 1030 or more core cycles
+after the rise is always taken.
 
 Equalized bins out
 ~~~~~~~~~~~~~~~~~~
@@ -250,9 +251,9 @@ Time-domain symbols back
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 The transform engine returns every block that left through ``eqbin``, in
-order, as 256 consecutive beats with ``tsym_sob`` on the first. Its longest
-round trip, from the first ``eqbin`` beat of a block to the first ``tsym``
-beat of the same block, is 1024 core cycles. After a core reset, ``tsym``
+order, as 256 consecutive beats with ``tsym_sob`` on the first. Its round
+trip, from the first ``eqbin`` beat of a block to the first ``tsym`` beat of
+the same block, is 256 to 1024 core cycles. After a core reset, ``tsym``
 beats are dropped for 1024 core cycles, so no block from before the reset
 is taken for a new one.
 

@@ -661,7 +661,8 @@ Release 1.1
 
 Release 1.1 is a functional ECO on the routed database of release 1.0. It
 makes the receiver recover from a carrier phase jump of a quarter or a half
-turn inside a pilot block, which release 1.0 does only at 64-QAM. In the
+turn inside a pilot block, which release 1.0 does only in part: even at
+64-QAM, symbol errors can remain in the frames after the jump. In the
 ``slip`` case's frames at 256-QAM and 44 dB, release 1.0 leaves 2, 4 and 12
 symbol errors in the frame after a quarter turn at symbol 200 of pilot B
 (three seeds), and it recovers from 22 of the 60 jumps of
@@ -1193,7 +1194,8 @@ refresh, at the bank swap that the check refresh would have made:
   block whose scale is not 0 after a block of scale 0, the first block of
   the new weights. The integrator wound up on the blocks of the failed
   frames (up to 198 LSB at 5 kHz, whose offset is 37 LSB). The clear wins
-  over an open loop (``cfg_pl[6]``).
+  over an open loop (``cfg_pl[6]``). The clear acts at the end of the cycle
+  in which that block's first beat is in the ``tsym`` port registers.
 
 The header of the frame of the new first refreshes meets the zero weights,
 as frame 0's header does after a core reset, so it fails its CRC and that
@@ -1224,9 +1226,13 @@ The new state and its reset:
    * - Decision, commonest turn and spread flags of pilot A
      - ``rst_half``
      - 0
-   * - Turn and outlier counts
+   * - Turn counts
      - none
      - cleared by the first pair of each check refresh
+   * - Outlier counts
+     - none
+     - cleared by the first pair of pilot A's check refresh, so they count
+       both pilots' observations
    * - Scale of the loop's last block
      - ``rst_core`` (existing)
      - 0

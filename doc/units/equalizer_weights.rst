@@ -63,10 +63,10 @@ scales asks.
 Block position
 ~~~~~~~~~~~~~~
 
-After a core reset the equalizer ignores every ``fbin`` beat for
-``ROUND_TRIP_MAX`` + 1 = 1025 core cycles, counted from the cycle in which
-``rst_core`` falls, and then until the first beat with ``fbin_sof``. That
-window is the one in which the phase loop drops ``tsym`` blocks after a reset,
+After a core reset the equalizer ignores every beat on the ``fbin`` ports
+in the 1024 cycles (``ROUND_TRIP_MAX``) that begin with the first cycle in
+which ``rst_core`` is low, the phase loop's window, and then until the first
+beat with ``fbin_sof``. In that window the phase loop drops ``tsym`` blocks,
 so a block that enters ``fbin`` after a reset can never come back while
 ``tsym`` still drops blocks, and the descriptor FIFO and the block counts of
 both units stay in step (finding R10 of the design review). From then on it
@@ -398,7 +398,8 @@ antilog, and the denominator is the power plus the noise:
    W_r = \mathrm{sat16}(\mathrm{rs}(E'_r R, n - 13)), \quad
    W_i = \mathrm{sat16}(\mathrm{rs}(-E'_i R, n - 13)),
 
-with ``rs`` as above and a left shift for a negative count. This is
+with ``rs`` as above and a left shift for a negative count, and with
+``sat16`` a clip to -32768 and 32767. This is
 ``2^25 conj(E') / D``, which gives ``W`` near 2048 (unity) for a pilot of
 magnitude 256 through a unit channel. ``sat16`` keeps weights up to 16 times
 unity for faded bins.

@@ -267,7 +267,10 @@ after a core reset.
      - Field
    * - 3:0
      - Profile index in effect for this frame's data blocks: the header's
-       index if its CRC is good, else the previous profile
+       index if its CRC is good, else the previous profile. Until the first
+       good header after a core reset, the data blocks use the reset
+       profile (QPSK, ``step`` 724, ``gain`` 91, both shifts 0), whatever
+       ``PROFILE[0]`` holds, and this field reads 0.
    * - 7:4
      - Far-end choice, as it stood before the report edge
    * - 8

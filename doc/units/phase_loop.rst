@@ -284,7 +284,9 @@ the outputs are the same whichever clk_half phase the stream starts in. The
 weight unit samples ``pl_freq``, ``pl_ref`` and ``pl_blocks`` on
 ``clk_core``. ``cfg_pl[6]`` opens the loop:
 ``U`` is held at 0 and ``I`` keeps its value, while the NCO goes on
-advancing by ``pl_freq``.
+advancing by ``pl_freq``. ``kp`` and ``ki`` are registered with the error,
+so a ``CFG_PL`` write reaches ``U`` and ``I`` through ``kp`` and ``ki`` one
+cycle later than through ``open``.
 
 With the data-aided gain, the proportional path corrects about
 ``2^-(3.35 + kp)`` of the phase error per beat, and the integral path adds

@@ -53,7 +53,8 @@ significant byte first.
 You must start packets at least 12 ring cycles apart (8 bytes and at least 4
 idle cycles) on every node's input. The node forwards a longer burst, but
 bytes 8 and on of a burst are forwarded unchanged and start no packet. A
-burst of fewer than 8 bytes is forwarded as it is. A read in it is
+burst of fewer than 8 bytes is forwarded with the changes that a packet
+gets, in the bytes that it has. A read in it is
 performed if the burst reaches byte 2, a write if it reaches byte 6, and the
 answer that it has no room for is lost.
 
@@ -190,7 +191,10 @@ Addresses count 32-bit registers. Bits that a register does not list read as
    * - 0x0007
      - ``HP_STATUS``
      - 3:0
-     - Profile index in effect (the last header with a good CRC)
+     - Profile index in effect (the last header with a good CRC). Until the
+       first good header after a core reset, the data blocks use the reset
+       profile (QPSK, ``step`` 724, ``gain`` 91, both shifts 0), whatever
+       ``PROFILE[0]`` holds, and this field reads 0.
      - RO
      - 0
    * -
@@ -232,7 +236,8 @@ Addresses count 32-bit registers. Bits that a register does not list read as
    * -
      -
      - 15:8
-     - Minimum of the SNR history
+     - Minimum of the SNR history, from the minimum stage of the far-end
+       choice, one quarter-rate cycle behind bits 7:0
      - RO
      - 0
    * - 0x000A
