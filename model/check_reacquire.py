@@ -9,8 +9,10 @@ import numpy as np
 
 try:
     from model import gen_cases
+    from model.phase_loop import PhaseLoop, CFG_PL_RESET
 except ImportError:
     import gen_cases
+    from phase_loop import PhaseLoop, CFG_PL_RESET
 
 QUARTER = np.pi / 2
 HALF = np.pi
@@ -55,12 +57,35 @@ SWEEP = (("QPSK", gen_cases.QPSK, (18.0, 20.0, 22.0, 24.0, 26.0)),
 # every frame
 LOW_CHANNEL_SNR_DB = 12.0
 
+# Runs without a jump in QPSK through fading channels around the SNRs where the latest SNR of the check frame
+# passes the limits of the counts, at the case loop setting with two data blocks a frame and at the reset loop
+# setting with one. A frame of one data block needs a round trip of 500 cycles in the model.
+FADE_CHANNELS = (("one echo at -0.5 dB", (1, -0.5)), ("one echo at -1 dB", (1, -1.0)),
+                 ("one echo at -3 dB", (1, -3.0)), ("two echoes at -1 dB", (2, -1.0)),
+                 ("three echoes at -6 dB", (3, -6.0)))
+FADE_SNR_DB = (20.0, 22.0, 24.0, 25.0, 26.0, 27.0, 28.0, 32.0)
+FADE_SEEDS = (1, 2, 3)
+FADE_SETTINGS = ((2, 768, gen_cases.CFG_PL), (1, 500, CFG_PL_RESET))
+
+# Half turn at symbol 200 of frame 0's pilot B, frames 0 and 1 in QPSK and the rest in 256-QAM at 44 dB, no
+# offset, with one data block a frame and with three, each seed a noise draw
+SHORT_FRAME_SEEDS = {1: range(1, 65), 3: range(1, 129)}
+SHORT_FRAME_COUNT = 10
+
+# Slips outside the pilots: a quarter or half turn at a random symbol of the header or a data block of frame 3
+# or 4, with an offset of up to 3 kHz, one or three data blocks and either loop setting, in 256-QAM at 44 dB.
+# None may leave a symbol error after its own frame.
+SLIP_COUNT = 192
+SLIP_DRAW_SEED = 5
+
 
 def simulate(job):
-    """One run: (title, case, overrides) to (title, symbol errors by frame, re-acquisitions, checks)."""
-    title, name, overrides, release = job
+    """One run: (title, case, overrides, release[, cfg_pl]) to (title, symbol errors by frame, re-acquisitions,
+    checks)."""
+    title, name, overrides, release = job[:4]
     gen_cases.set_release(release)
-    scenario, result, rx = gen_cases.simulate(name, dict(overrides))
+    options = {"phase_loop": PhaseLoop(cfg_pl=job[4])} if len(job) > 4 else {}
+    scenario, result, rx = gen_cases.simulate(name, dict(overrides), **options)
     _, symbol_errors, _ = gen_cases.summary(scenario, result)
     return (title, [symbol_errors.get(n, 0) for n in range(len(scenario.frames))],
             list(rx.fp.reacquisitions), list(rx.fp.spreads))
@@ -136,6 +161,52 @@ def quiet_jobs(release):
     return jobs
 
 
+def fade_jobs(release):
+    jobs = []
+    for title, echoes in FADE_CHANNELS:
+        for snr_db in FADE_SNR_DB:
+            for seed in FADE_SEEDS:
+                for blocks, round_trip, cfg_pl in FADE_SETTINGS:
+                    jobs.append((f"QPSK at {snr_db:.0f} dB, {title}, {blocks} data blocks, cfg_pl 0x{cfg_pl:02x}, "
+                                 f"seed {seed}", "slip",
+                                 dict(seed=seed, modulations=[gen_cases.QPSK] * 3, data_blocks=blocks,
+                                      round_trip=round_trip, snr_db=snr_db, echoes=echoes, slip=(2, 1, 0, 0.0)),
+                                 release, cfg_pl))
+    return jobs
+
+
+def short_frame_jobs(release):
+    jobs = []
+    modulations = [gen_cases.QPSK] * 2 + [gen_cases.QAM256] * (SHORT_FRAME_COUNT - 2)
+    for blocks, seeds in SHORT_FRAME_SEEDS.items():
+        for seed in seeds:
+            jobs.append((f"{blocks} data blocks a frame, seed {seed}, half turn at symbol 200 of pilot B of frame 0",
+                         "pilot_b_jump", dict(seed=seed, data_blocks=blocks, round_trip=768 if blocks > 1 else 500,
+                                              modulations=modulations, snr_db=44.0, cfo_hz=0.0,
+                                              slip=(0, 1, 200, HALF)), release))
+    return jobs
+
+
+def slip_jobs(release):
+    rng = np.random.default_rng(SLIP_DRAW_SEED)
+    jobs = []
+    for draw in range(SLIP_COUNT):
+        blocks = int(rng.choice([1, 3]))
+        cfg_pl = int(rng.choice([gen_cases.CFG_PL, CFG_PL_RESET]))
+        cfo_hz = float(rng.uniform(-3e3, 3e3))
+        frame = int(rng.choice([3, 4]))
+        position = int(rng.choice([2] + list(range(3, 3 + blocks))))
+        symbol = int(rng.integers(0, 512))
+        radians = float(rng.choice([QUARTER, HALF, -QUARTER]))
+        title = (f"slip {draw}: {radians * 180 / np.pi:.0f} deg at symbol {symbol} of block {position} of frame "
+                 f"{frame}, {blocks} data blocks, {cfo_hz / 1e3:.2f} kHz, cfg_pl 0x{cfg_pl:02x}, seed {1000 + draw}")
+        jobs.append((title, "slip", dict(seed=1000 + draw, data_blocks=blocks, round_trip=768 if blocks > 1 else 500,
+                                         modulations=[gen_cases.QPSK] + [gen_cases.QAM256] * 7, snr_db=44.0,
+                                         cfo_hz=cfo_hz, slip=(frame, position, symbol, radians)),
+                     release, cfg_pl))
+    return jobs
+
+
 def last_error_frame(errors):
     late = [n for n, count in enumerate(errors) if count]
     return late[-1] if late else -1
@@ -201,8 +272,47 @@ def main():
         print(f"check_reacquire: {alarms} re-acquisitions in {quiet} runs without a jump")
         failed |= alarms != 0
 
-    print("check_reacquire: FAIL, symbol errors from the bound on, or a re-acquisition without a jump" if failed
-          else "check_reacquire: PASS")
+        # runs without a jump through fading channels
+        faded = 0
+        runs = 0
+        for title, errors, reacquisitions, checks in pool.imap(simulate, fade_jobs(args.release)):
+            print(f"check_reacquire: {title}, no jump: {len(reacquisitions)} re-acquisitions, "
+                  f"check figures {checks}", flush=True)
+            faded += len(reacquisitions) != 0
+            runs += 1
+        print(f"check_reacquire: {faded} of {runs} runs without a jump through fading channels re-acquire")
+        failed |= faded != 0
+
+        # a jump in frame 0 with short frames
+        late = 0
+        runs = 0
+        for title, errors, reacquisitions, checks in pool.imap(simulate, short_frame_jobs(args.release)):
+            last = last_error_frame(errors)
+            print(f"check_reacquire: {title}: symbol errors by frame {errors}, {len(reacquisitions)} "
+                  f"re-acquisitions{', LATE' if last >= BOUND_FRAME_0 else ''}", flush=True)
+            late += last >= BOUND_FRAME_0
+            runs += 1
+        print(f"check_reacquire: {runs - late} of {runs} jumps in frame 0 with one or three data blocks a frame free "
+              f"of symbol errors from frame {BOUND_FRAME_0} on")
+        failed |= late != 0
+
+        # slips outside the pilots
+        late = 0
+        runs = 0
+        for (title, errors, reacquisitions, _), job in zip(pool.imap(simulate, slip_jobs(args.release)),
+                                                           slip_jobs(args.release)):
+            frame = job[2]["slip"][0]
+            after = sum(errors[frame + 1:])
+            print(f"check_reacquire: {title}: symbol errors by frame {errors}"
+                  f"{', LATE' if after else ''}", flush=True)
+            late += after != 0
+            runs += 1
+        print(f"check_reacquire: {runs - late} of {runs} slips outside the pilots free of symbol errors after "
+              f"their frame")
+        failed |= late != 0
+
+    print("check_reacquire: FAIL, symbol errors from the bound on or after a slip's frame, or a re-acquisition "
+          "without a jump" if failed else "check_reacquire: PASS")
     return 1 if failed else 0
 
 

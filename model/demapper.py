@@ -91,6 +91,7 @@ class Demapper:
     """
 
     L_DM = L_DM
+    ZERO_SCALE_0 = False    # True from release 1.7 (gen_cases.set_release)
 
     def __init__(self):
         self.reset()
@@ -120,7 +121,10 @@ class Demapper:
             mantissa, shift = gain(dm_scale, modulation, llr_shift)
             if dm_first:
                 self.sof_pending = True
-            self.pending.extend(beat_llrs(dm_sym, modulation, mantissa, shift))
+            llrs = beat_llrs(dm_sym, modulation, mantissa, shift)
+            if self.ZERO_SCALE_0 and dm_scale == 0:
+                llrs = [0] * len(llrs)
+            self.pending.extend(llrs)
             if len(self.pending) >= LLR_PER_WORD:
                 words.append((int(self.sof_pending), pack_word(self.pending[:LLR_PER_WORD])))
                 self.pending = self.pending[LLR_PER_WORD:]

@@ -49,6 +49,9 @@ REACQUIRE_HALF = 12         # observations of both check refreshes beyond the ha
 REACQUIRE_HALF_SNR = 112    # latest SNR from which they count
 REACQUIRE_QUARTER = 24      # observations of both check refreshes beyond the quarter threshold that re-acquire
 REACQUIRE_QUARTER_SNR = 116 # latest SNR from which they count
+REACQUIRE_FULL_SNR = 64     # latest SNR from which a tight spread with both counts at their limits re-acquires (1.7)
+REACQUIRE_SIZE_MIN = 24     # coarse estimate size A from which a bin of a check refresh counts (release 1.7)
+REACQUIRE_AGAIN_SHIFT = 1   # S of the last re-acquisition, shifted right by this, below which a check re-acquires
 
 # blocks are counted modulo 16 on both sides of the transform engine
 BLOCK_COUNT = 16
@@ -123,7 +126,7 @@ class BinUpdate:
     """Every intermediate value of one bin's refresh, named as in the RTL."""
 
     def __init__(self, y, cs, est_old, hist_old, first, smooth, snr_init, turn=True,
-                 test_shift=None):
+                 test_shift=None, size_min=0):
         yi, yq = y
         c, s = cs
 
@@ -136,6 +139,7 @@ class BinUpdate:
         # Turn the observation by the quarter turn that brings it nearest the
         # stored estimate, judged on coarse values by the L1 distance.
         self.quadrant = 0
+        self.check_turn = 0
         self.rejected = False
         self.outlier = False
         self.outlier_quarter = False
@@ -152,6 +156,13 @@ class BinUpdate:
             size = abs(old[0]) + abs(old[1])
             self.outlier = distances[self.quadrant] > (size >> 1) + OUTLIER_ROUNDING
             self.outlier_quarter = distances[self.quadrant] > (size >> 2) + OUTLIER_ROUNDING
+
+            # Noise alone sets the turn and the distance of a faded bin, so from release 1.7 a bin whose estimate
+            # is smaller than size_min counts as turn 0 and as no outlier in a check refresh.
+            self.check_turn = self.quadrant
+            if size < size_min:
+                self.check_turn = 0
+                self.outlier = self.outlier_quarter = False
 
             # reject an observation that lies too far from the estimate after its turn
             if test_shift is not None:
@@ -215,6 +226,8 @@ class FrequencyPath:
     OUTLIER_TEST = False    # True from release 1.1 (gen_cases.set_release)
     REACQUIRE = False       # True from release 1.3 (gen_cases.set_release)
     NONZERO_SCALE = False   # True with ECO 3 (gen_cases.set_release)
+    REFINED_CHECK = False   # True from release 1.7 (gen_cases.set_release)
+    FULL_COUNTS = False     # True from release 1.7 (gen_cases.set_release)
 
     def __init__(self, cfg_wu=CFG_WU_RESET):
         self.smooth = (cfg_wu >> CFG_SMOOTH_SHIFT) & 3
@@ -258,6 +271,7 @@ class FrequencyPath:
         self.age = [0, 0]
         self.reacquire_pending = False
         self.reacquisitions = []
+        self.reacquire_snr = 0
         self.spreads = []
         self.check_a = (0, 0, 0)
         self.first_sample = None
@@ -370,12 +384,20 @@ class FrequencyPath:
         if not self.REACQUIRE:
             return
         widest = max(spread_a, spread)
+
+        # A late jump in the first refresh of pilot B leaves a spread under REACQUIRE_SPREAD and an SNR under
+        # REACQUIRE_TIGHT_SNR, but fills both outlier counts (release 1.7).
+        full = (self.FULL_COUNTS and snr >= REACQUIRE_FULL_SNR and widest >= REACQUIRE_SPREAD_TIGHT
+                and half >= REACQUIRE_HALF and quarter >= REACQUIRE_QUARTER)
         if ((snr >= REACQUIRE_SPREAD_SNR and widest >= REACQUIRE_SPREAD)
+                or full
                 or (snr >= REACQUIRE_TIGHT_SNR and widest >= REACQUIRE_SPREAD_TIGHT) or common != common_a
                 or (snr >= REACQUIRE_HALF_SNR and half >= REACQUIRE_HALF)
-                or (snr >= REACQUIRE_QUARTER_SNR and quarter >= REACQUIRE_QUARTER)):
+                or (snr >= REACQUIRE_QUARTER_SNR and quarter >= REACQUIRE_QUARTER)
+                or (self.REFINED_CHECK and snr < self.reacquire_snr >> REACQUIRE_AGAIN_SHIFT)):
             self.reacquire_pending = True
             self.reacquisitions.append(figures)
+            self.reacquire_snr = snr
 
     def refresh(self, bins, pilot, state):
         phase10 = self.phase_index()
@@ -395,14 +417,15 @@ class FrequencyPath:
                 k = 2 * beat + lane
                 cs = rom(unsigned(-pilot_index(k) - phase10, 10))
                 update = BinUpdate(bins[k], cs, self.est[k], self.hist[k], first,
-                                   self.smooth, self.snr_init, self.QUARTER_TURN, shift)
+                                   self.smooth, self.snr_init, self.QUARTER_TURN, shift,
+                                   REACQUIRE_SIZE_MIN if self.REFINED_CHECK else 0)
                 self.est[k] = update.est
                 self.hist[k] = update.hist
                 shadow[k] = update.weight
                 self.snr_sum += update.snr_mean
                 self.latest_sum += 0 if first else update.snr
                 self.quarter_turns += int(update.quadrant != 0)
-                turns[update.quadrant] += 1
+                turns[update.check_turn] += 1
                 outliers += int(update.outlier)
                 quarter += int(update.outlier_quarter)
                 if update.rejected:

@@ -2,6 +2,8 @@
 # Top-level case generator
 
 import argparse
+import importlib.util
+import json
 import pathlib
 import sys
 import tempfile
@@ -15,6 +17,7 @@ try:
     from model.header_profile import HeaderProfile, RESET_PROFILE_TABLE, encode_header
     from model.phase_loop import PhaseLoop, KNOWN_ERROR_LIMIT
     from model.frequency_path import FrequencyPath, OUTLIER_COUNT, OUTLIER_STREAK, CFG_SMOOTH_SHIFT, CFG_SNR_INIT
+    from model.demapper import Demapper
 except ImportError:
     import frames
     import channel
@@ -23,6 +26,7 @@ except ImportError:
     from header_profile import HeaderProfile, RESET_PROFILE_TABLE, encode_header
     from phase_loop import PhaseLoop, KNOWN_ERROR_LIMIT
     from frequency_path import FrequencyPath, OUTLIER_COUNT, OUTLIER_STREAK, CFG_SMOOTH_SHIFT, CFG_SNR_INIT
+    from demapper import Demapper
 
 ROOT = pathlib.Path(__file__).resolve().parent.parent
 BEATS = 256
@@ -35,6 +39,7 @@ QPSK, QAM16, QAM64, QAM256 = range(4)
 # register writes ahead of traffic
 CFG_WU_ADDRESS = 0x0001
 CFG_PL_ADDRESS = 0x0002
+PROFILE_ADDRESS = 0x0010
 
 # Loop shifts kp 0 and ki 6. The weight unit extrapolates the loop's phase by
 # pl_freq over the blocks in flight, and a larger integral gain leaves too
@@ -96,12 +101,16 @@ ECO_FOLDER = "eco1"
 
 # Cases of release 1.3. A case names the re-acquisitions that the model must make and the first frame from which
 # it must be free of symbol errors. first_pilot_b is the failing case of release 1.1 with the figures of the
-# specification's row for seed 22, and first_pilot_b_p1 must give its streams word for word.
+# specification's row for seed 22, and first_pilot_b_p1 must give its streams word for word. figures_1_7 gives
+# the figures of release 1.7 where they differ, whose check refresh re-acquires again when its SNR falls below half
+# that of the last re-acquisition.
 ECO2_CASES = {
-    "first_pilot_b": dict(JUMP_FRAMES, seed=22, slip=(0, 1, 200, np.pi / 2), reacquisitions=1, clean_from=3),
+    "first_pilot_b": dict(JUMP_FRAMES, seed=22, slip=(0, 1, 200, np.pi / 2), reacquisitions=1, clean_from=3,
+                          figures_1_7=dict(clean_from=4)),
     "first_pilot_b_p1": dict(JUMP_FRAMES, seed=22, slip=(0, 1, 200, np.pi / 2), reacquisitions=1, clean_from=3,
-                             divider_phase=1, same_as="first_pilot_b"),
-    "first_pilot_a": dict(JUMP_FRAMES, seed=22, slip=(0, 0, 200, np.pi), reacquisitions=1, clean_from=4),
+                             divider_phase=1, same_as="first_pilot_b", figures_1_7=dict(clean_from=4)),
+    "first_pilot_a": dict(JUMP_FRAMES, seed=22, slip=(0, 0, 200, np.pi), reacquisitions=1, clean_from=4,
+                          figures_1_7=dict(reacquisitions=2)),
     "check_pilot_b": dict(JUMP_FRAMES, seed=22, modulations=[QPSK] + [QAM256] * 3, slip=(1, 1, 200, np.pi / 2),
                           reacquisitions=1, clean_from=2),
 }
@@ -123,7 +132,7 @@ ECO2_CASES["pilot_a_cut"] = dict(JUMP_FRAMES, seed=22, modulations=[QPSK] + [QAM
 ECO2_CASES["first_cut_a"] = dict(JUMP_FRAMES, seed=22, cut_frames={0: 1}, slip=(0, 0, 200, np.pi / 2),
                                  reacquisitions=1, clean_from=4)
 ECO2_CASES["check_cut_b"] = dict(JUMP_FRAMES, seed=22, cut_frames={1: 2}, slip=(0, 1, 200, np.pi / 2),
-                                 reacquisitions=1, clean_from=5)
+                                 reacquisitions=1, clean_from=5, figures_1_7=dict(reacquisitions=2))
 ECO2_FOLDER = "eco2"
 
 # Cases of ECO 3. snr_init_0 is qam256_cfo with snr_init at 0, so frame 0's bank has a frame SNR of 0. Release
@@ -134,22 +143,79 @@ ECO3_CASES = {
     "snr_init_0": dict(ECO_CASES["qam256_cfo"], cfg_wu=(0 << CFG_SNR_INIT) | (2 << CFG_SMOOTH_SHIFT), clean_from=5,
                        restart_errors=True),
 }
+
+# Cases of ECO 4, each with the demand of its fault's rule in "should", to which tests/eco4/judge_ports.py holds the
+# LLRs and reports seen at the ports apart from the model's streams:
+#   clean_from: no symbol error in the frames from this one on
+#   good_headers_from: a good CRC in every report from this frame on
+#   nonzero_from: no data block of zero LLRs from this frame on, so no re-acquisition
+#   zero_frames: frames whose LLRs must all be zero
+# A case with "miss" is a listed miss: release 1.7 does not meet its demand, for the reason given, and the case
+# stays in so that it shows when that changes.
+# Each case was chosen with release 1.6's function (release eco3 of the model), whose streams the judge must fail,
+# and is kept as short as its fault allows. A frame of one data block needs the shortest round trip, so that no
+# header ends while the next frame's SNR summary is written. CFG_PL 0x0009 is the register's reset value.
+ECO4_HELD = dict(JUMP_FRAMES, cfo_hz=0.0, data_blocks=5, modulations=[QPSK] + [QAM256] * 5,
+                 should=dict(clean_from=5, good_headers_from=5))
+ECO4_FIRST_JUMP = dict(JUMP_FRAMES, cfo_hz=0.0, modulations=[QPSK] * 2 + [QAM256] * 4, slip=(0, 1, 200, np.pi),
+                       should=dict(clean_from=5))
+ECO4_FRAME_0 = dict(JUMP_FRAMES, cfo_hz=0.0, cfg_pl=0x0009, modulations=[QAM256] * 2, profile_indices=[7] * 2,
+                    profiles={index: 0x0013CCFB for index in range(1, 16)},
+                    should=dict(clean_from=1, good_headers_from=1))
+ECO4_ZERO_SCALE = dict(JUMP_FRAMES, seed=22, snr_db=42.0, cfo_hz=0.0, cfg_pl=0x0009, data_blocks=2, round_trip=256,
+                       cut_frames={0: 4}, slip=(1, 1, 200, np.pi / 2), should=dict(zero_frames=[1]))
+
+# Offsets of -1.2e-6 and +7.2e-7 turn a symbol at 2.25 GBd
+ECO4_SLIP = dict(JUMP_FRAMES, cfo_hz=-2700.0, data_blocks=1, round_trip=256, modulations=[QPSK] + [QAM256] * 4,
+                 should=dict(clean_from=4))
+ECO4_CASES = {
+    "pilot_b_held": dict(ECO4_HELD, seed=21, slip=(0, 1, 350, np.pi)),
+    "pilot_a_held": dict(ECO4_HELD, seed=21, slip=(0, 0, 180, np.pi)),
+    "pilot_a_end": dict(ECO4_HELD, seed=21, slip=(0, 0, 510, -np.pi / 2)),
+    "echo_quiet": dict(JUMP_FRAMES, seed=1, snr_db=25.0, cfo_hz=0.0, echoes=(1, -1.0), cfg_pl=0x0009,
+                       data_blocks=1, round_trip=256, modulations=[QPSK] * 3, should=dict(nonzero_from=1)),
+    "one_block_jump": dict(ECO4_FIRST_JUMP, seed=119, data_blocks=1, round_trip=256),
+    "three_block_jump": dict(ECO4_FIRST_JUMP, seed=124),
+    "frame_0_qam256": dict(ECO4_FRAME_0, seed=17, data_blocks=1, round_trip=256),
+    "frame_0_qam256_long": dict(ECO4_FRAME_0, seed=2, data_blocks=4),
+    "frame_0_qam64": dict(ECO4_FRAME_0, seed=10, snr_db=38.0, data_blocks=3, modulations=[QAM64] * 2,
+                          profile_indices=[6] * 2, profiles={index: 0x0027867E for index in range(1, 16)}),
+    "slip_one_block": dict(ECO4_SLIP, seed=206, slip=(3, 2, 89, np.pi)),
+    "slip_uw": dict(ECO4_SLIP, seed=67, slip=(3, 2, 471, -np.pi / 2),
+                    miss="the slip's pull-in kicks the integrator, and the weight unit extrapolates the kick into the "
+                         "next frame's pilot references, which release 1.7 does not repair"),
+    "slip_default_loop": dict(ECO4_SLIP, seed=215, cfo_hz=1620.0, cfg_pl=0x0009, data_blocks=3, round_trip=768,
+                              slip=(3, 2, 18, np.pi)),
+    "zero_scale_llr": dict(ECO4_ZERO_SCALE, modulations=[QPSK, QAM16, QAM16], profile_indices=[0, 5, 5],
+                           profiles={5: 0x00510329}),
+    "zero_scale_llr_64": dict(ECO4_ZERO_SCALE, modulations=[QPSK, QAM64, QAM64], profile_indices=[0, 6, 6],
+                              profiles={6: 0x0027867E}),
+}
+ECO4_FOLDER = "eco4"
+
 ECO3_FOLDER = "eco3"
 
 
-RELEASES = ("1.0", "1.1", "1.3", "eco3")
+RELEASES = ("1.0", "1.1", "1.3", "eco3", "1.7")
+release = "1.1"
 
 
 def set_release(version):
-    """Give the model the behaviour of release 1.0, 1.1 or 1.3, or of ECO 3 on release 1.3's function."""
+    """Give the model the behaviour of release 1.0, 1.1 or 1.3, of ECO 3 on release 1.3's function, or of 1.7."""
+    global release
     if version not in RELEASES:
         raise ValueError(f"no release {version}")
-    reacquire = version in ("1.3", "eco3")
+    release = version
+    reacquire = version in ("1.3", "eco3", "1.7")
     FrequencyPath.OUTLIER_TEST = version != "1.0"
     FrequencyPath.REACQUIRE = reacquire
-    FrequencyPath.NONZERO_SCALE = version == "eco3"
+    FrequencyPath.NONZERO_SCALE = version in ("eco3", "1.7")
+    FrequencyPath.REFINED_CHECK = version == "1.7"
+    Demapper.ZERO_SCALE_0 = version == "1.7"
     PhaseLoop.CLEAR_AFTER_SCALE_0 = reacquire
     PhaseLoop.INTEGRATOR_LIMIT = None if version == "1.0" else KNOWN_ERROR_LIMIT
+    PhaseLoop.HOLD_DATA = version == "1.7"
+    FrequencyPath.FULL_COUNTS = version == "1.7"
 
 
 def profile_index(modulation):
@@ -174,6 +240,10 @@ class Scenario:
         previous = None
         for number, modulation in enumerate(params["modulations"]):
             index = profile_index(modulation)
+            if "profile_indices" in params:
+                index = params["profile_indices"][number]
+                if profile_table(params)[index] & 3 != modulation:
+                    raise ValueError(f"frame {number} sent with profile {index} of another modulation")
             bits = list(encode_header(index, sequence=number))
             data_modulation = modulation
             if params.get("bad_header") == number:
@@ -249,16 +319,37 @@ def receiver(round_trip, cfg_wu=None, **model_options):
     return FdeRx(round_trip, **model_options)
 
 
+def profile_table(params):
+    """Profile table of a case after its register writes."""
+    table = list(PROFILE_TABLE)
+    for index, word in params.get("profiles", {}).items():
+        table[index] = word
+    return table
+
+
 def case_params(name):
-    for table in (CASES, ECO_CASES, ECO2_CASES, ECO3_CASES):
+    for table in (CASES, ECO_CASES, ECO2_CASES, ECO3_CASES, ECO4_CASES):
         if name in table:
             return table[name]
     raise KeyError(f"no case named {name}")
 
 
+def case_figures(name):
+    """Figures that a case asks for in the model's release: its own, with release 1.7's where the case gives them."""
+    params = dict(case_params(name))
+    if release == "1.7":
+        params.update(params.get("figures_1_7", {}))
+    return params
+
+
 def simulate(name, overrides=None, **model_options):
     round_trip = (overrides or {}).get("round_trip", case_params(name)["round_trip"])
     model_options.setdefault("divider_phase", case_params(name).get("divider_phase", 0))
+    params = dict(case_params(name), **(overrides or {}))
+    if "cfg_pl" in params:
+        model_options.setdefault("phase_loop", PhaseLoop(cfg_pl=params["cfg_pl"]))
+    if "profiles" in params:
+        model_options.setdefault("header_profile", HeaderProfile(table=profile_table(params)))
     rx = receiver(round_trip, cfg_wu=case_params(name).get("cfg_wu"), **model_options)
     scenario = Scenario(name, overrides, latency=rx.fp.L_EQ)
     blocks = scenario.schedule()
@@ -319,9 +410,12 @@ def grid_errors(scenario, result):
 
 def ring_writes(params):
     """Register writes of a case, cfg_wu first where the case sets it."""
+    writes = [(CFG_PL_ADDRESS, params["cfg_pl"])] if "cfg_pl" in params else RING_WRITES
     if "cfg_wu" in params:
-        return [(CFG_WU_ADDRESS, params["cfg_wu"])] + RING_WRITES
-    return RING_WRITES
+        writes = [(CFG_WU_ADDRESS, params["cfg_wu"])] + writes
+
+    # write the case's profiles last
+    return writes + [(PROFILE_ADDRESS + index, word) for index, word in sorted(params.get("profiles", {}).items())]
 
 
 def hex_lines(values, digits):
@@ -354,6 +448,22 @@ def write_case(scenario, result, folder, divider_phase=0):
     return params
 
 
+def write_sent(scenario, folder, release):
+    """Sent frames and the demand of the case's item, for the port judge."""
+    frames_sent = []
+    for frame in scenario.frames:
+        data = []
+        for bits in frame.data_bits[:max(len(frame.blocks) - 3, 0)]:
+            data.append(f"{int(''.join(str(int(bit)) for bit in bits), 2):0{len(bits) // 4}x}")
+        frames_sent.append({"profile": int(sum(int(frame.header_bits[i]) << i for i in range(4))),
+                            "modulation": frame.modulation, "header": len(frame.blocks) > 2,
+                            "header_good": frame.header_good, "data": data})
+    sent = {"case": scenario.name, "release": release, "should": scenario.params["should"], "frames": frames_sent}
+    if "miss" in scenario.params:
+        sent["miss"] = scenario.params["miss"]
+    (folder / "sent.json").write_text(json.dumps(sent, indent=1) + "\n")
+
+
 def summary(scenario, result):
     rows = grid_errors(scenario, result)
     symbol_errors = {}
@@ -381,7 +491,8 @@ def same_files(folder, reference):
 
 def case_folder(out, name):
     """Folder of a case as the bench finds it: its own release's, else the one before."""
-    for folder in (out / ECO3_FOLDER / name, out / ECO2_FOLDER / name, out / ECO_FOLDER / name, out / name):
+    for folder in (out / ECO4_FOLDER / name, out / ECO3_FOLDER / name, out / ECO2_FOLDER / name,
+                   out / ECO_FOLDER / name, out / name):
         if (folder / "params.hex").is_file():
             return folder
     return out / name
@@ -400,7 +511,7 @@ def held_counts(rx):
 
 def check_release_13(name, rx, folder, out):
     """Judge a case of release 1.3 by the figures that its table asks for; True where it fails."""
-    params = case_params(name)
+    params = case_figures(name)
     failed = False
 
     # count re-acquisitions, none in a case of an earlier release
@@ -428,7 +539,7 @@ def check_release_13(name, rx, folder, out):
 
     # compare a case in the other clk_half phase with its twin
     if "same_as" in params:
-        changed = [file for file in same_files(folder, out / ECO2_FOLDER / params["same_as"]) if file != "params.hex"]
+        changed = [file for file in same_files(folder, case_folder(out, params["same_as"])) if file != "params.hex"]
         if changed:
             print(f"gen_cases: {name}: FAIL, {', '.join(changed)} differ from {params['same_as']}")
             failed = True
@@ -456,6 +567,45 @@ def check_restart(name, symbol_errors):
     return False
 
 
+def judge_model(scenario, result, folder):
+    """The port judge of ECO 4 on the model's own streams: (passed, lines)."""
+    spec = importlib.util.spec_from_file_location("judge_ports", ROOT / "tests" / "eco4" / "judge_ports.py")
+    judge_ports = importlib.util.module_from_spec(spec)
+    spec.loader.exec_module(judge_ports)
+    sent = judge_ports.read_sent(folder / "sent.json")
+    words = [(word >> 80 & 1, word & ((1 << 80) - 1)) for word in result.llr]
+    passed, lines, failures = judge_ports.judge(sent, words, result.prof)
+    return passed, lines + failures
+
+
+def write_eco4_case(name, scenario, result, rx, out, release):
+    """Write an ECO 4 case at any release; release 1.7 must meet its demand and an earlier one must not."""
+    folder = out / ECO4_FOLDER / name
+    params = write_case(scenario, result, folder, rx.divider_phase)
+    write_sent(scenario, folder, release)
+    print(f"gen_cases: {name}: {params[0]} cycles, R {params[1]}, {params[2]} eqbin, {params[3]} tsym, "
+          f"{params[4]} llr words, {params[5]} reports, written to {folder}")
+    reacquired = [figures[0] for figures in rx.fp.reacquisitions]
+    print(f"gen_cases: {name}: re-acquisitions {reacquired or 'none'}, check figures {rx.fp.spreads}")
+    passed, lines = judge_model(scenario, result, folder)
+    for line in lines:
+        print(f"gen_cases: {name}: {line}")
+    wanted = release == "1.7"
+    print(f"gen_cases: {name}: the port judge {'passes' if passed else 'fails'} release {release}'s streams")
+    miss = case_params(name).get("miss")
+    if wanted and miss:
+        if passed:
+            print(f"gen_cases: {name}: FAIL, a listed miss meets its demand, so its listing is out of date")
+            return True
+        print(f"gen_cases: {name}: MISS, listed: {miss}")
+        return False
+    if passed != wanted:
+        print(f"gen_cases: {name}: FAIL, release {release} must {'meet' if wanted else 'miss'} the case's demand "
+              f"{case_params(name)['should']}")
+        return True
+    return False
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("cases", nargs="*")
@@ -467,7 +617,9 @@ def main():
     set_release(args.release)
     names = args.cases or list(CASES) + {"1.0": [], "1.1": list(ECO_CASES),
                                          "1.3": list(ECO_CASES) + list(ECO2_CASES),
-                                         "eco3": list(ECO_CASES) + list(ECO2_CASES) + list(ECO3_CASES)}[args.release]
+                                         "eco3": list(ECO_CASES) + list(ECO2_CASES) + list(ECO3_CASES),
+                                         "1.7": list(ECO_CASES) + list(ECO2_CASES) + list(ECO3_CASES)
+                                         + list(ECO4_CASES)}[args.release]
     out = pathlib.Path(args.out)
 
     failed = False
@@ -475,6 +627,9 @@ def main():
         began = time.time()
         print(f"gen_cases: {name}: simulating release {args.release}", flush=True)
         scenario, result, rx = simulate(name)
+        if name in ECO4_CASES:
+            failed |= write_eco4_case(name, scenario, result, rx, out, args.release)
+            continue
 
         # Release 1.1 keeps a case of release 1.0 where its streams did not change.
         folder = out / name
@@ -504,6 +659,19 @@ def main():
                 print(f"gen_cases: {name}: FAIL, {', '.join(changed)} differ from release 1.1 in {reference}")
                 failed = True
 
+        # Release 1.7 keeps an earlier case where its streams did not change.
+        if args.release == "1.7":
+            folder = out / ECO4_FOLDER / name
+            reference = case_folder(out, name)
+            with tempfile.TemporaryDirectory() as scratch:
+                write_case(scenario, result, pathlib.Path(scratch), rx.divider_phase)
+                changed = same_files(pathlib.Path(scratch), reference)
+            if not changed:
+                print(f"gen_cases: {name}: same streams as release 1.6, kept in {reference}")
+                failed |= check_release_13(name, rx, reference, out)
+                continue
+            print(f"gen_cases: {name}: {', '.join(changed)} differ from release 1.6 in {reference}")
+
         # ECO 3 must give every case of release 1.3 word for word.
         if args.release == "eco3":
             folder = out / ECO3_FOLDER / name
@@ -526,8 +694,8 @@ def main():
               f"divider phase {params[8]}, "
               f"{time.time() - began:.1f} s", flush=True)
         allowed = set(range(len(scenario.frames))) if case_params(name).get("not_covered") else jump_frames(name)
-        if "clean_from" in case_params(name):
-            allowed = set(range(case_params(name)["clean_from"]))
+        if "clean_from" in case_figures(name):
+            allowed = set(range(case_figures(name)["clean_from"]))
         for number, frame in enumerate(scenario.frames):
             if number == 0:
                 continue
@@ -540,10 +708,11 @@ def main():
                   f"header {'good' if frame.header_good else 'bad '} "
                   f"worst MER {mer[number]:5.1f} dB, symbol errors {errors}", flush=True)
             if errors and number not in allowed:
+                print(f"gen_cases: {name}: FAIL, symbol errors in frame {number}")
                 failed = True
         rejected = [(number, "AB"[pilot], count) for number, pilot, _, count in rx.fp.rejections if count]
         print(f"gen_cases: {name}: rejected observations (frame, pilot, count): {rejected or 'none'}")
-        if args.release in ("1.3", "eco3"):
+        if args.release in ("1.3", "eco3", "1.7"):
             failed |= check_release_13(name, rx, folder, out)
         if args.release == "eco3" and case_params(name).get("restart_errors"):
             failed |= check_restart(name, symbol_errors)

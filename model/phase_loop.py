@@ -82,6 +82,9 @@ class PhaseLoop:
     INTEGRATOR_LIMIT = None
     # From release 1.3 the first block after blocks of scale 0 clears the integrator (gen_cases.set_release)
     CLEAR_AFTER_SCALE_0 = False
+    # From release 1.7 the data blocks of the first bank after a reset drive no loop error, and data payload none
+    # from a block of scale 0 to the next good header (gen_cases.set_release)
+    HOLD_DATA = False
 
     L_PL = L_PL
     L_HDR = L_HDR
@@ -113,6 +116,8 @@ class PhaseLoop:
         self.blk_type = PILOT_A
         self.blk_scale = 0
         self.last_type = PILOT_A
+        self.data_held = 1
+        self.first_bank = 1
 
         # NCO and beat control
         self.phase = 0
@@ -300,7 +305,9 @@ class PhaseLoop:
                 ai = -(2 * ji + 1) if ni else 2 * ji + 1
                 aq = -(2 * jq + 1) if nq else 2 * jq + 1
                 e = yq * ai - yi * aq
-            err_next.append(e if s1.valid else 0)
+            held = (self.HOLD_DATA and s1.block_type == DATA
+                    and (self.first_bank or (self.data_held and not s1.known)))
+            err_next.append(e if s1.valid and not held else 0)
         if s1.known:
             shift = 0
         elif s1.block_type == DATA:
@@ -365,6 +372,18 @@ class PhaseLoop:
             self.data_shift = MODULATION_SHIFT[shadow["modulation"]] + shadow["pd_shift"]
         if prof_load:
             self.shadow = profile_fields(prof_word)
+
+        # Data payload between a block of scale 0 and the next good header is sliced with the levels of an older
+        # profile. The data blocks of the first bank after a reset, up to the next pilot or header, are equalized
+        # with estimates that no check refresh has tested, and the check refresh refers to the loop's phase, so
+        # they hold the loop on their unique words too. A good header ends both holds, although frame 0's header
+        # meets zero weights and fails.
+        if start and head_scale == 0:
+            self.data_held = 1
+        elif prof_load:
+            self.data_held = 0
+        if (start and head_scale != 0 and head_type != DATA) or prof_load:
+            self.first_bank = 0
 
         # descriptor FIFO
         if start:
