@@ -147,8 +147,13 @@ foreach line $lines {
   } elseif {![dict exists $periods $clock]} {
     views_fail "a budget on $clock, which the top does not have: $line"
   }
-  foreach prefix $carriers {
-    $command $value -clock [get_clocks $top_clock] -$side -add_delay [port_named $prefix$port]
+  # put a budget of a shared test pin on the top's own port
+  if {$port in {test_mode scan_en}} {
+    $command $value -clock [get_clocks $top_clock] -$side -add_delay [get_ports $port]
+  } else {
+    foreach prefix $carriers {
+      $command $value -clock [get_clocks $top_clock] -$side -add_delay [port_named $prefix$port]
+    }
   }
   incr budgets
 }
