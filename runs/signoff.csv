@@ -71,6 +71,24 @@ fde_rx_1250c,setup_slack_ns,0.023556
 fde_rx_1250c,synth_cells,60985
 fde_rx_1250c,timed_endpoints,51430
 fde_rx_1250c,wire_length_um,347120
+fde_rx_1250d,bench_cycles,17167
+fde_rx_1250d,bench_header_latency_cycles,14
+fde_rx_1250d,bench_loop_latency_cycles,7
+fde_rx_1250d,bench_symbols_per_cycle,2
+fde_rx_1250d,cell_area_um2,11223.8
+fde_rx_1250d,core_area_um2,23123.6
+fde_rx_1250d,die_area_um2,23803.5
+fde_rx_1250d,excepted_endpoints,26620
+fde_rx_1250d,exceptions,27
+fde_rx_1250d,hold_slack_ns,0.012331
+fde_rx_1250d,max_delays_ns,16.28
+fde_rx_1250d,multicycles,3
+fde_rx_1250d,period_ns,0.8
+fde_rx_1250d,power_mw,70.5202
+fde_rx_1250d,setup_slack_ns,0.029102
+fde_rx_1250d,synth_cells,60831
+fde_rx_1250d,timed_endpoints,64094
+fde_rx_1250d,wire_length_um,345080
 fde_rx_eco1,bench_cycles,17034
 fde_rx_eco1,bench_header_latency_cycles,14
 fde_rx_eco1,bench_loop_latency_cycles,7

@@ -58,24 +58,26 @@ stage = "layout"
 reason = "scan flip-flops and chains are added after synthesis"
 
 # Crossings
+# The shift mode times scan_en and so searches the capture paths as well, where the reset synchronizers take
+# their functional inputs, so the three reset crossings stand in both modes.
 [[crossing]]
 scheme = "reset"
 from = ["rst_core_n"]
 to = ["u_rst.u_core_sync.first"]
-modes = ["func"]
+modes = ["func", "shift"]
 reason = "the core reset input is asynchronous and enters through its two-flop synchronizer in clk_core"
 
 [[crossing]]
 scheme = "reset"
 from = ["rst_ring_n"]
 to = ["u_rst.u_ring_sync.first"]
-modes = ["func"]
+modes = ["func", "shift"]
 reason = "the ring reset input is asynchronous and enters through its two-flop synchronizer in clk_ring"
 
 [[crossing]]
 scheme = "reset"
 from = ["u_rst.rst_core"]
-modes = ["func"]
+modes = ["func", "shift"]
 reason = "the registered core reset reaches the ring node only through u_ring.u_core_reset_sync, so that the node can answer an access with a reset status"
 
 [[crossing]]
