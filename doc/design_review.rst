@@ -5,7 +5,9 @@ The plan was reviewed before design work against the requirements alone, by
 working concrete cases through it. A second set of cases was worked through
 the plan later, a third through the change of release 1.1, a fourth
 through the speed grade 1250, later ones through release 1.3, the
-grade's second layout and ECO 3, each against the requirements and that change alone.
+grade's second layout, ECO 3 and the third layout, each against the
+requirements and that change alone. The last set holds the faults that
+release 1.7 repairs.
 Each row gives the failing case, its severity, the fix or the reason for
 none, and the test or run that covers it. Bench runs are named by
 their plusargs (``test=...``), model runs by their script.
@@ -361,7 +363,9 @@ netlist and parasitics where a case needed a figure.
        alignment figure was quoted.
      - low
      - The section names the ``scan_en`` exception (12 core periods at
-       800 ps) and quotes the alignment.
+       800 ps) and quotes the alignment. That exception of the layout flow
+       was the only timing of ``scan_en`` until release 1.7, whose shift
+       mode times it (row H7).
      - ``make g1250-checks``: 27.7 ps at SS and 21.0 ps at FF, against 80 ps
    * - G9
      - The ring crossing's reason counted the synchronized request's
@@ -823,3 +827,98 @@ arrays meet the minimum-cut rule, and neighbouring M8 straps are exactly
      - low
      - The specification gives the measured distances.
      - ``make g1250c-check-grid`` (every channel edge within 2.7 um)
+
+Release 1.7 review
+------------------
+
+The cases below were found on release 1.6's RTL at the ports and worked
+through the model of release 1.6's function (release ``eco3`` of
+``model/gen_cases.py``) before the change of release 1.7. Each row's case
+of ECO 4 (``tests/cases/eco4``) fails the port judge on release 1.6's RTL
+(``make eco4-cases-bad``) and passes it on release 1.7's (``make
+eco4-cases``), unless the row says otherwise.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - H1
+     - A half or quarter turn at symbols 300 to 450 of frame 0's pilot B,
+       with five or six data blocks a frame, is not re-acquired (26 of 48
+       such jumps in the model). Frame 0's data blocks, equalized with the
+       mixed first bank, move the decision-directed loop, and frame 1's
+       check refresh sees a low SNR that no condition takes. The same cause
+       shows in pilot A.
+     - high
+     - The loop takes no error from any beat of the first bank's data
+       blocks after a core reset. A spread of 12 or more with both outlier
+       counts full re-acquires from an SNR of 64.
+     - ``model/check_first_frame.py`` (0 of 48), cases ``pilot_b_held``,
+       ``pilot_a_held`` and ``pilot_a_end``
+   * - H2
+     - The check refresh re-acquires without a jump through one echo at
+       -1 dB at 22 to 28 dB (33 of 240 fading runs in the model). Noise in
+       faded bins, whose estimate size is small, passes the outlier
+       thresholds and sets their quarter turns.
+     - high
+     - A bin whose coarse estimate size is below 24 counts as turn 0 and as
+       no outlier in a check refresh.
+     - ``model/check_reacquire.py`` (0 of 240), case ``echo_quiet``, fault
+       ``faded_bins_counted``
+   * - H3
+     - After a re-acquired jump in frame 0, symbol errors last past frame 4
+       with one or three data blocks a frame (6 of 192 in the model). The
+       check frame's header, equalized with the failed bank, still moves the
+       loop when the new first refreshes take its phase, and the next check
+       sees a common rotation at a low SNR.
+     - medium
+     - A check refresh re-acquires again when its SNR falls below half that
+       of the last re-acquisition.
+     - ``model/check_reacquire.py`` (192 of 192), cases
+       ``one_block_jump`` and ``three_block_jump``
+   * - H4
+     - After a core reset, a frame 0 in a QAM profile is sliced as QPSK,
+       and its errors kick the integrator into frame 1's pilot reference
+       (17 of 112 restarts in the model).
+     - high
+     - The loop takes no error from data payload from a block of scale 0,
+       a core reset included, to the next good header.
+     - ``model/check_first_frame.py`` (0 of 112), cases ``frame_0_qam256``,
+       ``frame_0_qam256_long`` and ``frame_0_qam64``, fault
+       ``loop_runs_on_first_bank``
+   * - H5
+     - A carrier slip outside the pilots can leave bit errors one or two
+       frames later (2 of 192 random slips in the model). The slip's pull-in
+       kicks the integrator, and the weight unit extrapolates the kick into
+       the next frame's pilot references.
+     - low
+     - None in release 1.7. Two trials (pilot B taking pilot A's loop
+       figures, and a limit on decided errors into the integrator) left 2
+       and 3 of 400 and moved the hazard figures, so neither was kept.
+     - Open. ``model/check_reacquire.py`` fails its slips (190 of 192), and
+       case ``slip_uw`` is a listed miss. Cases ``slip_one_block`` and
+       ``slip_default_loop`` pass.
+   * - H6
+     - A data block of scale 0 gives nonzero LLRs (label bit 1 at -2 for
+       16-QAM and -1 for 64-QAM).
+     - low
+     - The demapper takes the exponent's floor for a block of scale 0, at
+       which every LLR rounds to 0.
+     - Cases ``zero_scale_llr`` and ``zero_scale_llr_64``, the demapper's
+       ``scale_zero`` vectors (``make eco4-units``, and ``make
+       eco4-units-bad`` on release 1.6's demapper), fault
+       ``scale_zero_llr_nonzero``
+   * - H7
+     - No sign-off mode times ``scan_en``, whose shift mode holds it at 1.
+     - medium
+     - Release 1.7's shift mode times it as an input with the 40% port
+       budget on both shift clocks, and the flow bounds and repairs it to
+       the same checks.
+     - Sign-off's timing in the shift mode; on release 1.6's layout, hold
+       +33.0 ps at FF over 12,599 endpoints, and -69.0 ps with the port's
+       minimum delay at -100 ps

@@ -231,6 +231,42 @@ g1250b-views`` writes its views into ``build/g1250b/fde_rx/views/``, and
   grid keeps 1.6 mV instead of 2.9 mV. Both are estimates, for the macro
   reasons given above.
 
+Speed grade 1250, fourth layout
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The fourth layout of the grade is release 1.6's function with ECO 4's
+repairs, laid out anew with the third layout's settings and power grid, and
+is released as 1.7. ``make g1250d-views`` writes its views into
+``build/g1250d/fde_rx/views/``, and ``make g1250d-check-views`` reads them
+as ``make check-views`` reads release 1.0's. Against release 1.6, from run
+``g1250d-closure``:
+
+- Supply pins, signal pins, outline and clocks: none change. The LEF has
+  release 1.0's outline and 310 pins in their order, and the M8 and M9
+  supply pins are release 1.6's.
+- Shift mode: the hand-off shift SDC no longer holds ``scan_en`` at 1. It
+  gives ``scan_en`` the scan ports' 40% budget on both clk_core and
+  clk_ring, so time it at the top level as an input of both shift clocks.
+  The functional SDC is the grade's.
+- Drop: the block takes 0.94% on VDD (6.56 mV) and 1.08% on VSS (7.54 mV)
+  at 70.5 mW, so your grid and bumps keep 14.4 mV of VDD's 21 mV and
+  13.5 mV of VSS's, with release 1.0's feed points.
+- Timing models: new values on the same arcs, within 0.76 ps of the flat
+  block on all 2,416 boundary times. The models are written from the
+  functional constraints and have no ``scan_en`` arcs. Time the boundary
+  again at both corners.
+- Netlist, SPEF and GDS: new. The 96 spare clusters are all free, in this
+  layout's own places (``fde_rx_spares.tsv`` in the views folder).
+- Scan chains: the same eight chains, ports and clocks, with 12,548
+  flip-flops in this layout's own order. Make the test patterns from this
+  layout's netlist and ``fde_rx_scan_chains.tsv``.
+- Behaviour at the ports: every LLR of a data block of scale 0 is 0. After
+  a jump in frame 0's pilots the block can re-acquire twice, which sends
+  one more frame as zero LLRs and fails one more header. A frame 0 in a
+  QAM profile after a core reset no longer spoils the frames after it. The
+  specification's section Release 1.7 gives the rules and the cases that
+  stay open.
+
 Speed grade 1250, third layout
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -602,6 +638,14 @@ shift, set both to 1 and run ``clk_core`` and ``clk_ring`` at 10 ns. Chains 0
 to 6 shift on clk_core and chain 7 on clk_ring. Every scan flop inverts its
 data (``SDFH`` has only ``QN``), so a chain of odd length inverts the pattern.
 Chains 0 to 6 hold 1,736 or 1,737 flops each and chain 7 holds 181.
+
+Change ``scan_en`` only between shifts, with the scan ports' 40% budget on
+both shift clocks. Release 1.7 signs that off: its shift mode times
+``scan_en`` into every scan flop and every FIFO row gate's test enable at
+SS, TT and FF. In releases 1.0 to 1.6 no sign-off mode times ``scan_en``,
+because their shift mode holds it at 1, so give it at least the same
+margin at the top level. Release 1.6's layout meets release 1.7's shift mode
+with 33.0 ps of hold slack at FF.
 
 Power
 -----

@@ -45,8 +45,8 @@ Ports
    * - ``scan_en``
      - in
      - 1
-     - clk_core
-     - Scan shift enable
+     - clk_core and clk_ring
+     - Scan shift enable, to the flops of both clocks
    * - ``scan_in``
      - in
      - 8
@@ -289,7 +289,16 @@ over eight refreshes, so it is 0 at a first refresh with ``snr_init``
 one bad frame between good ones. ``sts_wu[7:0]`` still reads the frame SNR
 of 0. Only blocks equalized with no weights carry scale 0. These are the
 blocks after a core reset or a re-acquisition until the next bank is swapped
-in, and their ``eqbin`` beats and LLRs are zero.
+in, and their ``eqbin`` beats are zero.
+
+From release 1.7 a data block of scale 0 still gives its full count of words,
+and every LLR in them is 0, whatever the modulation and ``llr_shift`` of its
+profile. The first word of a frame's first data block carries ``llr_sof`` as
+usual, so your decoder can treat the frame as erasures without losing its
+place in the stream. Releases before 1.7 give label bit 1 of each axis an LLR
+of -2 or -1 in such a block where its profile is 16-QAM with an
+``llr_shift`` of 0 or 1, or 64-QAM with an ``llr_shift`` of 0, and 0 in
+every other LLR (specification, section Demapper, LLR arithmetic).
 
 Profile report
 ~~~~~~~~~~~~~~

@@ -360,13 +360,17 @@ Modes
      - ``test_mode`` 0, ``scan_en`` 0
      - clk_core, clk_half, clk_qtr, clk_ring
    * - shift
-     - ``test_mode`` 1, ``scan_en`` 1
+     - ``test_mode`` 1, and ``scan_en`` 1 in releases 1.0 to 1.6
      - clk_core at 10 ns with the divider gates open, clk_ring at 10 ns
 
 Scan uses eight chains. Chains 0 to 6 hold the core, half and quarter
 flip-flops, and chain 7 the ring flip-flops, so no chain crosses clk_ring. No
 chain ends on a synchronizer's first stage. Functional clock gates take
 ``scan_en`` on their test enable.
+
+Because releases 1.0 to 1.6 hold ``scan_en`` at a constant in both sign-off
+modes, none of them times it. Release 1.7's shift mode leaves it free and
+times it as an input (section Release 1.7, Scan enable in the shift mode).
 
 Sizes and margins
 -----------------
@@ -967,7 +971,10 @@ These stay as in release 1.1:
   SS and 21.0 ps at FF (``make g1250-checks``), against 80 ps. The one
   exception that follows the core period is the layout's own multicycle on
   ``scan_en``. It takes the whole core periods in one 10 ns shift period,
-  12 at 800 ps, and sign-off's shift mode times ``scan_en`` at 10 ns.
+  12 at 800 ps. Up to release 1.6, sign-off's shift mode holds ``scan_en``
+  at 1 (section Modes). The fourth layout replaces the multicycle with a
+  delay bound and times ``scan_en`` in the shift mode (section Release 1.7,
+  Scan enable in the shift mode).
 * The outline, pins, macro places, power grid and unit placement, the scan
   chain count, clocks and ports, the clock tree settings, and the targets
   for skew (80 ps), insertion (350 and 420 ps), edge alignment (80 ps),
@@ -1179,7 +1186,9 @@ refresh, at the bank swap that the check refresh would have made:
 * The swap is not made, and the active bank stays selected. Every
   ``eqbin`` beat is zero and every descriptor carries scale 0 until the next
   swap, as after a core reset, so the demapper sends zero LLRs for these
-  blocks. The descriptor's bank bit names the active bank.
+  blocks. Releases before 1.7 send small nonzero LLRs there in some 16-QAM
+  and 64-QAM profiles (section Release 1.7, Zero LLRs at scale 0). The
+  descriptor's bank bit names the active bank.
 * Both refresh ages return to 0, so both pilots of the next frame are
   first refreshes. Their bank is swapped in at that frame's first data
   block.
@@ -2265,6 +2274,585 @@ clk_core endpoints lie within 80 ps of setup at SS, against 660 in release
 the new grid falls on one, so no point moved, and the clusters were placed
 after global placement as in release 1.4, because the timing did not need
 more.
+
+Release 1.7
+-----------
+
+Release 1.7 is the fourth layout of the 1250 MHz grade. Its function repairs
+five faults that were found in release 1.6 and leaves a sixth open, and its
+shift mode times ``scan_en``, which no sign-off mode of release 1.6 times.
+The sign-off level is ``fde_rx_1250d``, with the grade's limits unchanged.
+Releases 1.0 to 1.6 stay as released.
+
+The sources are ECO 3's patched sources with ECO 4's two patches,
+``eco/eco4/rtl.patch`` for the RTL and ``eco/eco4/tb.patch`` for the
+testbench and the unit tests. ``make eco4-src`` applies them to a copy in
+``build/eco4/src`` and stops on any hunk that does not apply exactly. The
+fourth layout (``g1250d/``) copies that tree and synthesizes it anew with the
+third layout's settings, so the die, pins, pin order, spare plan, clock tree
+and power grid are those of release 1.6 (section Speed grade 1250, third
+layout). Only the constraints of ``scan_en`` differ.
+
+The model gives release 1.7's function with ``--release 1.7`` and release
+1.6's with ``--release eco3``. ``gen_cases.set_release("1.7")`` turns on four
+flags on top of release 1.6's: ``PhaseLoop.HOLD_DATA``,
+``FrequencyPath.FULL_COUNTS``, ``FrequencyPath.REFINED_CHECK`` and
+``Demapper.ZERO_SCALE_0``.
+
+Faults of release 1.6
+~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault in release 1.6
+     - Cause
+     - Release 1.7
+   * - 1. A jump inside frame 0's pilot B (symbols 300 to 450), with 5 or 6
+       data blocks a frame, is not re-acquired
+     - Frame 0's data blocks, equalized with the mixed first bank, drive the
+       decision-directed loop. Frame 1's check refresh then sees large
+       deviations and a low ``S``, and no condition of the decision holds
+     - The loop holds on the first bank's data blocks, and a new condition
+       of the decision takes the jumps that are left
+   * - 2. The check refresh re-acquires without a jump on a fading channel
+       (one echo at -1 dB, 22 to 28 dB)
+     - Noise in faded bins, whose estimate size ``A`` is small, passes the
+       outlier thresholds and sets their quarter turns
+     - Faded bins are left out of the check's counts
+   * - 3. After a jump in frame 0, symbol errors last past frame 4 in frames
+       of one or three data blocks
+     - The new first refreshes are referred to a loop that the failed bank
+       has still moved, and the check refresh after them sees a rotation
+       with a low ``S``
+     - The check refresh re-acquires again
+   * - 4. After a core reset, a frame 0 in a QAM profile is sliced as QPSK
+       by the reset profile. Frames 1 to 7 are spoiled, or the block
+       re-acquires for nothing
+     - The wrong decisions kick the loop's integrator, and the weight unit
+       extrapolates the kick into frame 1's pilot reference
+     - The loop takes no error from data payload until a good header has
+       loaded its profile
+   * - 5. A carrier slip outside the pilots can leave symbol errors one or
+       two frames later (2 of 192 random slips)
+     - The slip's pull-in kicks the integrator, and the weight unit
+       extrapolates the kick into the next frame's pilot references
+     - Not repaired (subsection Open points)
+   * - 6. Blocks of scale 0, equalized with no weights, give nonzero LLRs
+       (label bit 1 at -2 or -1)
+     - The demapper scales them as it scales any other block
+     - Every LLR of a block of scale 0 is 0
+   * - 7. ``scan_en`` is timed in no sign-off mode
+     - The shift mode holds it at 1 by case analysis, and the functional
+       mode at 0
+     - The shift mode times it as an input on both shift clocks
+
+Phase loop before the first good header
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Until the first good header after a core reset, the slicer uses the reset
+profile's QPSK levels. With frame 0 in a QAM profile its decisions are wrong,
+and at the reset gains (``CFG_PL`` = 0x0009) they kick the integrator far
+enough to turn frame 1's pilot reference (fault 4). Frame 0's data blocks are
+also the only blocks that the first bank equalizes before any check refresh
+has tested it. After a jump inside frame 0's pilot B that bank is mixed, and
+the loop, locked to its output, moves the reference against which frame 1's
+check refresh measures (fault 1).
+
+From release 1.7 two flags keep such beats out of the loop's error. Both are
+set by the core reset.
+
+* ``first_bank`` holds every beat of a data block, payload and unique word
+  alike. It is cleared at the start of the first block of nonzero scale that
+  is not a data block, which is frame 1's pilot A, or by a profile load.
+* ``data_held`` holds the payload of data blocks (beats 0 to 223). It is also
+  set at the start of every block of scale 0, and cleared by the next profile
+  load, which only a good header gives.
+
+A held beat gives the loop no error, as a dropped beat does. Derotation,
+slicing, the header decisions and the LLRs are unchanged, and the NCO goes on
+advancing by ``pl_freq``. After a core reset the flags hold frame 0's data
+blocks whole, and ``data_held`` ends at frame 1's header where that header is
+good. After a re-acquisition, the frame of the new first refreshes has a
+failed header, so ``data_held`` holds its data payload, which is sliced with
+the profile of the last good header. Section Phase loop, Hold before a good
+header, gives the cycle at which each flag acts.
+
+Holding the payload alone was not enough. The model then still failed 23 of
+the 48 pilot B jumps of ``model/check_first_frame.py`` (26 in release 1.6),
+because the unique words of frame 0's data blocks, equalized with the mixed
+bank, also moved the loop. The hold of unique words is kept to the first bank
+after a core reset. A first version also held them after a re-acquisition,
+and that left one of the 332 jumps of ``model/check_reacquire.py`` late
+(256-QAM, seed 22, half turn at symbol 200 of pilot B, symbol errors in frame
+5).
+
+Check refresh
+~~~~~~~~~~~~~
+
+Release 1.7 changes the check refresh of section Release 1.3, Check
+refreshes, in three ways. Each acts in check refreshes only, and the
+decision is still made at the end of pilot B's check refresh.
+
+**Faded bins.** A bin whose stored estimate has a coarse L1 size ``A``
+below 24 counts as turn 0 in the turn counts and is counted beyond neither
+threshold. Its observation is turned, tested and smoothed in as before. An
+unfaded bin has an ``A`` of about 72 to 91. Through one echo at -1 dB at
+25 dB, the 30 smallest estimates of the bins that pass the quarter threshold
+without a jump have an ``A`` of 3 to 23, and the bins that pass the half
+threshold 3 to 26. In release 1.6
+they fill the quarter count in every run and the half count to 7 to 12. Noise
+also sets the quarter turns of faded bins. Through one echo at -0.5 dB at
+22 dB the spreads were 12 and 10 at ``S`` = 100, which meets the condition of
+a spread of 12 from ``S`` 96. The floor therefore covers the turns as well as
+the outlier counts.
+
+The floor was chosen by running the model of release 1.6 once and
+recomputing every decision for each floor. The fading runs are QPSK at 16 to
+36 dB through one echo at -0.5, -1, -2 or -3 dB, two at -1 and -3 dB, or
+three at -6 dB, with six seeds, once with ``CFG_PL`` 0x0030 and two data
+blocks a frame and once with 0x0009 and one. The jump runs are those of
+``model/check_reacquire.py``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Floor on ``A``
+     - False re-acquisitions in 1,764 fading runs
+     - Decisions changed in the 332 jump runs
+     - Decisions changed in the 621 near-end jumps
+   * - 0 (release 1.6)
+     - 56
+     - 0
+     - 0
+   * - 12
+     - 9
+     - 0
+     - 0
+   * - 16
+     - 3
+     - 0
+     - 0
+   * - 20
+     - 0
+     - 0
+     - 0
+   * - 24 (release 1.7)
+     - 0
+     - 0
+     - 0
+   * - 28
+     - 0
+     - 0
+     - 5
+   * - 32
+     - 0
+     - 0
+     - 7
+
+A floor on the counts alone, without the turns, still met the spread
+condition in the run through the echo at -0.5 dB at every floor from 20.
+
+**Full counts.** A fifth condition re-acquires on a spread of 12 or more
+with both outlier counts at their limits (12 beyond the half threshold and 24
+beyond the quarter threshold), from ``S`` 64. With the hold above, 4 of the 48
+pilot B jumps still failed. They are quarter turns at symbol 450 at 10 kHz,
+which give spreads of 0 and 29 to 30, agreeing commonest turns, full counts and ``S`` of
+89 to 95. The spread is under 32 and ``S`` under 96, so no condition of
+release 1.3 holds there. In the 110 runs without a jump of section Release
+1.3, Recovery, the largest spread at ``S`` of 64 or more is 9.
+
+**Re-acquiring again.** A sixth condition re-acquires when ``S`` is below
+half the ``S`` of the check refresh that made the last re-acquisition. The
+weight unit keeps that figure in a new register, which the core reset
+clears, so the condition cannot hold before the first re-acquisition. It
+finds fault 3, which the model shows in the ``pilot_b_jump`` frames with one
+or three data blocks. There the check frame's header is still equalized with
+the failed bank and moves the loop's phase while the new first refresh of
+pilot A takes its loop figures. Frame 2's data pulls the loop back, but
+frame 3's pilots were sampled before that, so frame 3's check refresh sees a
+common rotation of about 38 degrees with an ``S`` of 8 to 21, against 155 to
+158 at the re-acquisition. Every limit of
+``S`` keeps the other conditions off, and the smoothing takes 4 to 6 frames
+to remove the rotation. A second re-acquisition starts again from pilots that
+the failed bank no longer reaches.
+
+The new conditions join the table of section Release 1.3, Check refreshes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Condition
+     - From ``S``
+     - What it finds
+   * - A spread of 12 or more, 12 observations beyond the half threshold
+       and 24 beyond the quarter threshold
+     - 64
+     - A late jump in frame 0's pilot B
+   * - ``S`` below half the ``S`` of the last re-acquisition
+     - any
+     - New first refreshes that were referred to a loop that the failed
+       bank moved
+
+The price of the sixth condition is a second re-acquisition in many runs
+with a jump in frame 0, which costs one more frame of zero LLRs and one more
+failed header (subsection Model figures). No run of the model is pushed past
+its bound by it.
+
+Zero LLRs at scale 0
+~~~~~~~~~~~~~~~~~~~~
+
+Only blocks equalized with no weights carry scale 0 (section ECO 3,
+metal-only fix of release 1.4). From release 1.7 the demapper takes the gain
+exponent's floor for a beat of scale 0, whatever the modulation and
+``llr_shift``, so every LLR of the block is 0 for any sample. Release 1.6
+scales such a block like any other, and its zero samples give label bit 1 a
+small negative LLR in some 16-QAM and 64-QAM profiles (demapper, section LLR
+arithmetic). With the profile word 0x00510329 (16-QAM, ``llr_shift`` 0)
+every word of such a block holds the LLRs 0 and -2 in turn. The interface
+specification gives what you see at the ``llr`` port (section LLRs out).
+
+Scan enable in the shift mode
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Releases 1.0 to 1.6 time ``scan_en`` only in their layout flow, as a
+functional input under a multicycle of the core periods in one shift period
+(section Speed grade 1250, Clocks and budgets). On release 1.6's database
+after the clock tree, that flow timed and repaired the hold of ``scan_en``
+into the clk_core, clk_half and clk_qtr registers, but found no path into the
+181 clk_ring registers, whose hold the ring crossings' exception hides. It
+also allowed 12 core periods for setup, looser than the shift mode's budget.
+
+Release 1.7's shift mode (``constraints/fde_rx_1250d_shift.sdc``) keeps
+``test_mode`` at 1 and leaves ``scan_en`` free. ``scan_en`` takes the shift
+mode's port budget of 40% outside (4 ns, minimum 0) on both shift clocks,
+from the mean clock arrival, at SS, TT and FF. Each register's own clock
+times its setup and hold, and the ring crossings' bound of one shift period,
+without a hold check, covers the launch on the other clock. The layout flow
+(``constraints/fde_rx_1250d_flow.sdc``) gives ``scan_en`` a minimum input
+delay on clk_ring too, so that its hold into chain 7 is repaired, and bounds
+its setup into every register by 6 ns, the 60% of the shift period that the
+block has, in place of the multicycle.
+
+The new shift mode was first run on release 1.6's layout unchanged and on a
+trial layout of release 1.6's sources with the new flow constraints. In both,
+``scan_en`` reaches 12,599 endpoints: the scan enables of 12,535 scan
+flip-flops (12,354 on clk_core and 181 on clk_ring) and of the 64 FIFO row
+clock gates. Sign-off's timing group passed all eight checks in both modes on
+both layouts, and the slack of every endpoint that the old shift mode timed
+stayed within 0.1 ps at FF. The worst paths from ``scan_en`` were:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout
+     - Corner
+     - Setup
+     - Hold
+   * - Release 1.6, unchanged
+     - SS
+     - +3584.6 ps
+     - +71.9 ps
+   * -
+     - TT
+     - +4296.8 ps
+     - +48.9 ps
+   * -
+     - FF
+     - +4679.4 ps
+     - +33.0 ps
+   * - Trial, new flow constraints
+     - SS
+     - +3865.9 ps
+     - +77.2 ps
+   * -
+     - TT
+     - +4480.3 ps
+     - +50.0 ps
+   * -
+     - FF
+     - +4806.0 ps
+     - +31.0 ps
+
+The worst hold on release 1.6's layout was into the scan enable of
+``u_ring.u_core_reset_sync.first`` on clk_ring, a path that the old flow
+never timed. A copy of the shift constraints with a minimum input delay of
+-100 ps on clk_core failed hold at ``scan_en`` (-69.0 ps at FF), so the mode
+does check it.
+
+Model figures
+~~~~~~~~~~~~~
+
+Two model checks judge the repairs, and the tables give their figures with
+each release flag. Each check prints every run and exits with 1 when the
+release that it judges fails. ``model/check_first_frame.py``
+covers the frames after a core reset (faults 1 and 4). A restart fails on a
+bad header, a re-acquisition, a symbol error in frame 1 or more than 2 in a
+later frame, and a jump fails on a bad header or a symbol error from frame 5
+on. The strict count in brackets fails a run on any bad header or symbol
+error from its first judged frame on. A row without brackets has no strict
+failure.
+
+.. list-table:: ``python3 model/check_first_frame.py --release eco3`` and ``--release 1.7``
+   :header-rows: 1
+
+   * - Runs
+     - Release 1.6, failed
+     - Release 1.7, failed
+   * - Half and quarter turns at symbols 300, 375 and 450 of frame 0's
+       pilot B, 5 and 6 data blocks, 0 and 10 kHz, frames 0 and 1 in QPSK or
+       256-QAM, ``CFG_PL`` 0x0030 (48)
+     - 26
+     - 0
+   * - The ``pilot_b_jump`` frames with 6 data blocks, half turns at symbols
+       350, 400 and 440, seeds 15, 21, 22 and 23 (12)
+     - 6
+     - 0
+   * - The same with 3 data blocks (12)
+     - 0
+     - 0
+   * - Half turns at symbols 13 to 223 of frame 0's pilot A, 6 data blocks
+       (20)
+     - 5
+     - 0
+   * - Quarter turns at symbols 508 to 511 of frame 0's pilot A, 6 data
+       blocks (16)
+     - 0
+     - 0
+   * - Restarts at ``CFG_PL`` 0x0009 with frame 0 in the frames' QAM profile,
+       256-QAM at 44 dB, 64-QAM and 16-QAM at 38 dB, 1 to 6 data blocks,
+       8 seeds (112)
+     - 17 (19)
+     - 0 (1)
+   * - The same restarts with frame 0 in QPSK (160)
+     - 0 (4)
+     - 0 (4)
+   * - Restarts at ``CFG_PL`` 0x0030, frame 0 in 256-QAM (48)
+     - 0 (1)
+     - 0 (1)
+   * - Restarts at 10 kHz, reported only, frame 0 in QAM and in QPSK
+       (24 each)
+     - 12 (16) and 0 (2)
+     - 1 (7) and 2 (5)
+
+Of release 1.6's 17 failed restarts, 10 have symbol errors from frame 1 on
+and 7 re-acquire without a jump, so frame 1 goes out as zero LLRs. The runs
+that fail only the strict count have a single symbol error in frame 3 at
+44 dB, where the MER dips to 32.5 dB, in both releases and with frame 0 in
+QPSK as well as in QAM. In release 1.7 the quarter turns at symbol 450 of
+pilot B at 10 kHz re-acquire on full counts.
+
+``model/check_reacquire.py`` covers the re-acquisition (section Release
+1.3, Recovery) and faults 2, 3 and 5. Release 1.7 adds three judged groups:
+240 runs without a jump through fading channels (QPSK at 20 to 32 dB through
+one echo at -0.5, -1 or -3 dB, two at -1 dB or three at -6 dB, three seeds,
+in the two loop settings above), 192 half turns at symbol 200 of frame 0's
+pilot B with one data block a frame (64 seeds, ``R`` 500) or three (128
+seeds), and 192 quarter and half turns at random symbols of the header or a
+data block of frame 3 or 4, with up to 3 kHz of offset, one or three data
+blocks and either loop setting.
+
+.. list-table:: ``python3 model/check_reacquire.py --release eco3`` and ``--release 1.7``
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.6
+     - Release 1.7
+   * - Jumps of section Release 1.3, Recovery, free of symbol errors from
+       their bound
+     - 332 of 332
+     - 332 of 332
+   * - Re-acquisitions in the 110 runs without a jump of release 1.3
+     - 0
+     - 0
+   * - Runs without a jump through fading channels that re-acquire
+     - 33 of 240
+     - 0 of 240
+   * - Jumps in frame 0 with one or three data blocks a frame, free of
+       symbol errors from frame 5
+     - 186 of 192
+     - 192 of 192
+   * - Slips outside the pilots, free of symbol errors after their frame
+     - 190 of 192
+     - 190 of 192
+   * - Last frame with symbol errors after a jump in frame 0, 256-QAM,
+       64-QAM and ``workload``
+     - 4, 3 and 4
+     - 3, 3 and 4
+   * - Jumps near the ends of frame 0's pilots free of symbol errors from
+       frame 5 (reported only), 256-QAM at 44 dB, 64-QAM at 38 dB and QPSK
+       at 18 dB
+     - 194, 207 and 188 of 207
+     - 194, 207 and 202 of 207
+   * - Runs that re-acquire twice, of the 292 jumps in frame 0 and of the
+       621 near its pilots' ends
+     - 0 and 2
+     - 106 and 86
+
+Both releases fail the check, release 1.6 on three groups and release 1.7 on
+the slips alone. In release 1.7 the two late slips (seeds 1015 and 1147)
+leave 1 symbol error each in the frame after the slip's.
+
+``make eco4-model`` runs both checks with ``--release 1.7``, so it fails on
+the slips until fault 5 is repaired. ``make eco4-model-bad`` requires
+``check_first_frame.py`` to fail release 1.6's function.
+
+Case figures
+~~~~~~~~~~~~
+
+Four cases of release 1.3 change their figures. A case's ``figures_1_7``
+entry in ``model/gen_cases.py`` gives the figures that the model must show
+in release 1.7, where they differ.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Release 1.6
+     - Release 1.7
+   * - ``first_pilot_b``, ``first_pilot_b_p1``
+     - One re-acquisition, clean from frame 3
+     - One re-acquisition, 3 symbol errors in frame 3, clean from frame 4
+   * - ``first_pilot_a``
+     - One re-acquisition, clean from frame 4
+     - Two re-acquisitions, clean from frame 4
+   * - ``check_cut_b``
+     - One re-acquisition, clean from frame 5
+     - Two re-acquisitions, clean from frame 5
+
+In ``first_pilot_b`` the headers of frames 1 and 2 fail, so from release
+1.7 ``data_held`` keeps frame 2's payload out of the loop. In release 1.6
+those decisions, made with the reset profile's QPSK levels on 256-QAM,
+happened to help the loop. Frame 3's check refresh gives an ``S`` of 65,
+above half of the 123 of the re-acquisition, so it keeps the estimates, and
+the smoothing leaves the 3 symbol errors in frame 3 at a worst MER of
+33.8 dB. The bound of frame 5 of section
+Release 1.3, Recovery, still holds. In ``first_pilot_a`` the check refresh of
+frame 3 gives an ``S`` of 26 against 116 at the first re-acquisition, and in
+``check_cut_b`` the check of frame 4 gives 59 against 123. Each of them
+re-acquires again, sends that frame as zero LLRs, fails one more header, and
+is still clean from its frame of release 1.6.
+
+The streams of every case change except those of ``slip``, which release 1.7
+gives word for word. ``ring.hex`` and ``fbin.hex`` never change.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cases
+     - Files that change
+   * - ``multipath``, ``workload``, ``workload_p1``, ``workload_jump``,
+       ``pilot_b_jump``, ``pilot_b_last``, ``pilot_b_repeat``,
+       ``pilot_a_cut``, ``snr_init_0``
+     - ``llr.hex``
+   * - ``short``
+     - ``eqbin.hex``, ``tsym.hex``
+   * - ``badcrc``, ``both_pilots``, ``cfo``, ``cfo_p1``, ``qam256_cfo``,
+       ``first_pilot_b``, ``first_pilot_b_p1``, ``check_pilot_b``,
+       ``first_cut_a``
+     - ``eqbin.hex``, ``tsym.hex``, ``llr.hex``
+   * - ``first_pilot_a``, ``check_cut_b``
+     - ``eqbin.hex``, ``tsym.hex``, ``llr.hex``, ``prof.hex``
+
+Every case sends frame 0 in QPSK, and frame 0's data blocks are the first
+bank after the reset, so from release 1.7 they no longer drive the loop. The
+derotation of frame 0's data blocks changes, and with it their LLRs. Where
+the loop's phase or frequency differs when the weight unit samples it for a
+pilot, the new bank and therefore ``eqbin`` change too, and ``tsym``, the
+model's inverse transform of ``eqbin``, with it. In the re-acquiring cases
+the payload is also held until the next good header, and the second
+re-acquisitions of ``first_pilot_a`` and ``check_cut_b`` add a failed report
+each. The floor of faded bins and the demapper's rule change no stream of an
+earlier case, because no decision of theirs moves with the floor, and their
+blocks of scale 0 are QPSK or 256-QAM, whose zero samples already give zero
+LLRs.
+
+Open points
+~~~~~~~~~~~
+
+**Fault 5 is not repaired.** In both releases a few of the random slips
+outside the pilots of ``model/check_reacquire.py`` leave symbol errors in
+the frame after the slip's (subsection Model figures). The
+top-level case ``slip_uw`` is a listed miss for the same reason (verification,
+section Release 1.7). The cause is the one that release 1.1 removed for known
+symbols. Pulling the slip back kicks the integrator, because decided errors
+are not limited, and the weight unit extrapolates the kick over the blocks in
+flight. In one traced run the pull drove ``pl_freq`` to -1482, pilot B of
+the next frame was sampled mid-pull, and its bins were smoothed a quarter of
+the way toward a rotation of about 15 degrees, which left them inconsistent
+with pilot A's. Two changes were tried on 400 random slips, where release 1.6
+leaves 5 late. Letting pilot B take pilot A's loop figures in every frame left
+2, but it changes every case's streams and moves figures of the hazard table
+of release 1.1. Limiting the decided errors into the integrator left 3 alone
+and 0 with the first change, but it was not tried on the acquisition of an
+offset. Neither is in release 1.7. The repair belongs in the loop filter's
+integrator input or in the weight unit's extrapolation.
+
+**Margin of the full-counts condition.** Its spread of 12 lies close to the
+largest spread that the runs without a jump give (subsection Check refresh),
+and it rests on those runs and on the fading runs above. No other sweep of
+fading or low SNR was run for it.
+
+**Floor of faded bins.** The floor of 24 rests on the model's sweeps alone,
+QPSK at 16 to 36 dB through up to three echoes. No 0 dB echo was run, and
+nothing at 38 to 44 dB through the echo at -0.5 dB.
+
+**Re-acquiring again** detects a stale reference. It does not remove it, so
+a check refresh whose ``S`` stays just above half can leave the smoothing to
+take the rotation out over several frames, as in ``first_pilot_b``.
+
+**Restarts at 10 kHz** at the reset gains keep symbol errors after frame 1
+in both releases (subsection Model figures). They are reported and not
+judged. With frame 0 in QPSK, release 1.7 is worse in one run: seed 32 with
+one data block a frame keeps 150, 40 and 3 symbol errors in frames 4 to 6,
+where release 1.6 keeps none. Its cause was not traced.
+
+**Full counts in the cases.** No top-level case reaches the full-counts
+condition. Only the model's quarter turns at symbol 450 of pilot B at 10 kHz
+do.
+
+**Scan enable.** A capture between clk_core and clk_ring registers, and the
+launch of ``scan_en`` on the other shift clock, have only the one-period
+bound and no hold check, as before. This holds only while a capture never
+pulses both clocks together across the ring handshake. The Liberty timing
+model is still written from the functional constraints with ``scan_en`` at
+0, so it has no ``scan_en`` arcs.
+
+**Model limits.** The model refuses frames of one data block at a round trip
+of 768 cycles, so its one-block runs use 500 and its one-block cases 256. It
+does not reproduce fault 1 with quarter turns at symbols 508 to 511 of pilot
+A, which pass in release 1.6 as well.
+
+**What was run.** The figures of this section come from the model and from
+simulation of the RTL. No new case was run on a netlist for it, and the
+fourth layout's netlist is checked by its own sign-off.
+
+Cost
+~~~~
+
+Release 1.7 needs no port, macro, pin or clock, and no pipeline stage. It
+adds 10 registers, ``first_bank`` and ``data_held`` in ``fde_pl`` and the 8
+bits of ``reacquire_snr`` in ``fde_wu``. The gates are small:
+
+* in ``fde_pl``, the hold's gate on the detectors' valid,
+* in each ``wu_bin``, a compare of ``A`` with 24, the gates on the two
+  outlier flags and a 2-bit multiplexer in front of the turn register,
+* in ``fde_wu``, the full-counts term on the existing flags and counts, and
+  one 8-bit compare for the second new term,
+* in ``fde_dm``, a zero test of ``dm_scale`` in front of the exponent's
+  clamp.
+
+Synthesis of the fourth layout's sources gives 60,831 cells by sign-off's
+count, 154 fewer than
+release 1.6's. Both fixed latencies and the throughput are unchanged. On the
+repaired RTL the bench measured a loop latency of 7 cycles and a header
+latency of 14 cycles.
+
+Layout and sign-off
+~~~~~~~~~~~~~~~~~~~
+
+The fourth layout's results and its sign-off are given in the releases
+document and in the README.
 
 .. include:: units/model_and_cases.rst
 

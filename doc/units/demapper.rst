@@ -206,6 +206,17 @@ changes no result. At ``E`` = 175 every nonzero ``a_i`` (a multiple of
 ``m``, so at least 128) gives at least 16 before saturation, and at
 ``E`` = -112 every ``|a_i|`` is below ``2^19`` and rounds to 0 with ``r`` = 20.
 
+A block of scale 0 was equalized with no weights, after a core reset or a
+re-acquisition and until the next bank swap. From release 1.7 every beat with
+``dm_scale`` 0 is demapped at the exponent's floor, ``E`` = -112, whatever
+the modulation and ``llr_shift``, so every LLR of the block is 0 for any
+sample. The block still gives its full number of words, and ``llr_sof``
+where it is due. Releases before 1.7 demap such a block with
+``E = s + K_q - 16 llr_shift`` like any other. Its samples are zero, which
+gives label bit 1 of each axis an LLR of -2 in 16-QAM with ``llr_shift`` 0,
+-1 in 16-QAM with ``llr_shift`` 1 and -1 in 64-QAM with ``llr_shift`` 0.
+Every other LLR of such a block rounds to 0.
+
 As an example, 256-QAM at ``dm_scale`` 159 (30 dB) and ``llr_shift`` 0 gives
 ``E`` = 88, ``m`` = 181 and ``r`` = 8, so the gain is 45 LSB per
 half-spacing and only samples within a third of a half-spacing of a bit's
@@ -393,6 +404,18 @@ into ``tests/cases/unit_demapper`` and compares ``llr_valid``, ``llr_sof``,
   released in cycle 5, a stray credit in the last reset cycle, and a data
   block or a profile load in the first cycle after the reset.
 
+Release 1.7's vectors are in ``tests/cases/unit_demapper/release_1_7/``.
+Its ``base`` set is the set above, written with the model of release 1.7, so
+its blocks of scale 0 give zero words. A second set
+(``scale_zero``, 17,052 cycles, 6,720 words) sends data blocks of scale 0 in
+every modulation, with zero samples and with every 12-bit sample value,
+directly before and after blocks of scale 1 and 255. It uses five profiles:
+0x00510329 (16-QAM, ``llr_shift`` 0), 64-QAM, 256-QAM and QPSK with
+``llr_shift`` 0, and 16-QAM with ``llr_shift`` 7. Every word of these blocks
+must be 0. The vector writer stops without writing if a word of a block of
+scale 0 is not 0, or if the same blocks without the rule give no nonzero
+word.
+
 After the vectors, ``tb_demapper`` runs 80,000 cycles of 256-QAM without
 credits and requires ``llr_overflows`` to rise and stop at 65535. The second
 testbench, ``tb_credit_wait``, puts the block's reset synchronizer
@@ -410,6 +433,14 @@ start, in about 15 seconds. To show that the checks can fail, it writes the
 vectors with a credit wait of 4 cycles, which the vector writer must refuse,
 and feeds both simulators a copy of the vectors with one flipped bit, which
 the testbench must reject.
+
+ECO 4's copy of ``tests/unit/demapper/run.sh`` writes both sets of release
+1.7 and runs each in both simulators, with the short credit wait and the
+corrupted word as before (``make eco4-units``). With release 1.7's
+``fde_dm.sv`` all 13 checks pass. With release 1.6's ``fde_dm.sv`` in its
+place, the ``base`` and ``scale_zero`` sets fail in both simulators, with 393
+and 3,114 mismatching cycles, and ``make eco4-units-bad`` requires that
+failure.
 
 The netlist of the trial synthesis was proved equal to the RTL by the
 equivalence checker for the multiplexer form. The clock-gated form passes

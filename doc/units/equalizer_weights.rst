@@ -357,6 +357,50 @@ changes neither.
 In release 1.0 no observation is rejected, and every estimate and SNR
 address is written once per frame.
 
+Check refresh
+^^^^^^^^^^^^^
+
+From release 1.3 the check refresh of each pilot also counts the bins' quarter
+turns and the observations beyond the half and the quarter threshold, and
+pilot B's check refresh decides whether to re-acquire (specification,
+section Release 1.3, Check refreshes). Release 1.7 changes what the counts
+take and adds two terms to the decision (specification, section Release 1.7,
+Check refresh).
+
+Each ``wu_bin`` flags a bin as faded in half-rate stage 2, beside the
+quarter-turn choice, when the coarse size ``A`` of its stored estimate is
+below 24 (``faded``). A faded bin passes turn 0 to the turn counts and is
+flagged beyond neither threshold. Both flags and the turn are registered with
+the stage-3 registers as before, and they feed only the check's counters.
+The quadrant that turns the observation, the rejection test and the
+estimate update do not change, so a faded bin is refreshed exactly as in
+release 1.6.
+
+``fde_wu`` forms the decision at the end of pilot B's check refresh, with
+``S`` the latest SNR of that refresh (``check_snr``). It adds two terms:
+
+* ``full_counts``: the spread flag of 12 (``turns_tight``), a half-threshold
+  count of 12 and a quarter-threshold count of 24, with ``S`` of 64 or more.
+* ``S`` below ``reacquire_snr`` shifted right by one.
+
+``reacquire_snr`` is an 8-bit clk_half register that loads the latest SNR in
+every half-rate cycle in which ``reacquire`` is high. ``reacquire`` holds
+from one end of pilot B's refresh to the next, so the register keeps the
+``S`` of the last check refresh that re-acquired. The next check refresh,
+which comes after the two new first refreshes, compares its own ``S`` with
+half of it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - State
+     - Reset
+     - Value
+   * - ``reacquire_snr``
+     - ``rst_half``
+     - 0, so the second term cannot hold before the first re-acquisition
+       after a core reset
+
 SNR and history
 ^^^^^^^^^^^^^^^
 
@@ -725,3 +769,11 @@ The testbench models the divider and the half-rate reset as ``fde_clk`` and
 
 Not checked here: timing after layout, the units inside ``fde_rx``, a frame
 cut after pilot A, and a ``cfg_wu`` change during traffic.
+
+The two cases do not reach release 1.7's check refresh, because their
+vectors from the model of release 1.7 are byte for byte those of release
+1.6, so ``model/wu_cases.py`` writes no vectors of release 1.7. Release 1.7's
+top-level cases reach the floor (``echo_quiet``) and the second term
+(``one_block_jump`` and ``three_block_jump``). No case of the project
+reaches ``full_counts``, which only the model's jump runs in
+``model/check_first_frame.py`` take (verification, section Release 1.7).

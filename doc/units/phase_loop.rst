@@ -328,6 +328,54 @@ changes how the integrator pulls in: with QPSK at 10 dB and 20 kHz (149 LSB),
 ``pl_freq`` stood at 163 after six frames, against 62 in release 1.0
 (``model/check_jumps.py``).
 
+Hold before a good header
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+From release 1.7 two flags in ``fde_pl`` keep beats of data blocks out of
+the loop's error while their weights have not been checked or their slicer
+levels belong to an older profile (specification, section Release 1.7).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Flag
+     - Set by
+     - Cleared by
+     - Beats it holds
+   * - ``first_bank``
+     - ``rst_core``
+     - The start of a block of nonzero scale that is not a data block, or
+       ``prof_load``
+     - Every beat of a data block, payload and UW
+   * - ``data_held``
+     - ``rst_core``, and the start of a block of scale 0
+     - ``prof_load``, unless a block of scale 0 starts in the same cycle
+     - The payload beats of a data block (beats 0 to 223)
+
+A block starts in the cycle in which its first beat is in the port registers
+with a descriptor to read, and its scale is the SNR scale of that descriptor.
+Both flags change at the end of that cycle, or of the cycle with
+``prof_load``. The detectors judge a beat by the flags as they stand when the
+beat is in the slicer stage (cycle 6 of the pipeline). When blocks follow back
+to back, the last four beats of a block are therefore judged by the flags that
+the next block's start has set. They are UW beats, which only ``first_bank``
+holds, so the last four beats of frame 0's last data block drive the loop when
+frame 1's pilot A follows directly.
+
+A held beat enters both detectors without its valid, so its lane errors and
+their clipped copies are 0, as for a dropped beat, and neither ``U`` nor
+``I`` moves for it. The derotator, the slicer, the gain, ``hdr_*`` and
+``dm_*`` do not see the flags, and the NCO goes on advancing by
+``pl_freq``.
+
+In traffic that follows the frame format, frame 0's header meets the zero
+weights of the reset bank and fails its CRC, so no ``prof_load`` comes before
+frame 1's header, and a good header always follows the start of a block of
+nonzero scale. ``prof_load`` clears ``first_bank`` for streams that pass
+``tsym`` around the equalizer, such as the testbench's own frames in the
+``latency`` and ``slip`` runs, whose first good header comes while the bank
+is still the first.
+
 Loop latency
 ~~~~~~~~~~~~
 
@@ -455,7 +503,8 @@ Reset
 The core reset clears the FIFO, the block control, the NCO, the loop filter,
 ``pl_freq``, ``pl_ref``, ``pl_blocks``, the status flags and the beat
 control of every stage, and sets the profile copies to their reset values. It opens the window in which
-``tsym`` beats are dropped. The datapath registers (samples, table outputs,
+``tsym`` beats are dropped. From release 1.7 it also sets ``first_bank``
+and ``data_held``. The datapath registers (samples, table outputs,
 products and ``dm_sym``) have no reset, and ``dm_sym`` and ``hdr_bits`` are
 meaningful only with ``dm_valid`` and ``hdr_valid``. Every control output is
 known in the first cycle after a reset of one cycle or more.
@@ -511,3 +560,11 @@ The model was also run at frequency offsets of 5e-5 to 4e-4 turn per symbol
 with no symbol error. A four-state run of the same testbench showed no
 unknown output after the initial reset. Not run at unit level: blocks with
 gaps inside a block, ``LANES`` = 1, and a gate-level simulation.
+
+The model holds the loop as release 1.7 does when ``PhaseLoop.HOLD_DATA`` is
+set. The cases above are written with release 1.0's model and run on the
+release RTL, so they do not reach the hold. The ECO copies run the restart
+test of ``tests/unit/restart`` instead, in the four-state simulator. For
+release 1.7 its three cases are written with the hold into
+``tests/cases/unit_restart/release_1_7/``, and ``make eco4-units`` runs them
+on ECO 4's copy.

@@ -857,3 +857,176 @@ count for every sum, so that edit is not in the list.
 Not covered by these cases: the commonest turns of the two pilots
 differing, which has no limit, other ``cfg_wu`` settings, a check frame
 cut short, and runs in the two-state simulator or on the ECO's netlist.
+
+Release 1.7
+~~~~~~~~~~~
+
+Release 1.7's bench is ECO 3's with the patch ``eco/eco4/tb.patch``. It reads
+a case from ``tests/cases/eco4/`` first, then from the folders of the
+earlier releases, and its twelve runs (``eco/eco4/runs.txt``) play ECO 4's
+fourteen cases after the earlier cases with ``+then=``. The model of release
+1.7 writes into ``tests/cases/eco4/`` every case whose streams change, which
+is every earlier case but ``slip`` (specification, section Release 1.7, Case
+figures), and the new cases.
+
+The new cases are judged twice. The testbench compares every port word with
+the model's streams, as in every run. The port judge
+(``tests/eco4/judge_ports.py``) then holds what the bench saw at the ``llr``
+and profile report ports to the demand of the case's fault, apart from the
+model. With ``+observe=DIR`` the bench writes each LLR word and report of a
+case into ``DIR/NAME.observed``, and each case folder holds the sent frames
+and the demand in ``sent.json``. The judge finds each frame's modulation from
+its word count, counts the wrong signs of each bit and symbol against the
+sent bits, and reads the CRC bit of each report. A zero LLR is no error by
+itself, but a data block whose LLRs are all zero is lost. A demand names one
+or more of these:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Demand
+     - Meaning
+   * - ``clean_from``
+     - No symbol error from this frame on
+   * - ``good_headers_from``
+     - A good CRC in every report from this frame on
+   * - ``nonzero_from``
+     - No data block of zero LLRs from this frame on, so no re-acquisition
+   * - ``zero_frames``
+     - Frames whose LLRs must all be zero
+
+A missing file or an unknown bit in a word makes the judge fail.
+``tests/eco4/judge_bad.py`` checks the judge itself. The sent frames as
+ideal streams must pass for every case, and each of 31 damaged copies (one
+wrong sign, a missing last frame, a bad CRC, a block of zero LLRs, a nonzero
+LLR in a zero frame, a missing file) must fail.
+
+Each case was chosen with the model of release 1.6 so that the judge fails
+its streams, and is as short as its fault allows. The faults are numbered as
+in the specification, section Release 1.7, Faults of release 1.6. The cases
+run at 44 dB
+with frame 0 in QPSK unless the table says otherwise. A frame of one data
+block needs the shortest round trip (``R`` = 256), so that no header ends
+while the next frame's SNR summary is written.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Fault
+     - Frames and event
+     - Demand
+   * - ``pilot_b_held``
+     - 1
+     - Seed 21, 6 frames of 5 data blocks (QPSK, then 256-QAM), no offset,
+       ``CFG_PL`` 0x0030, half turn at symbol 350 of frame 0's pilot B
+     - Clean and good headers from frame 5
+   * - ``pilot_a_held``
+     - 1
+     - As ``pilot_b_held``, half turn at symbol 180 of frame 0's pilot A
+     - The same
+   * - ``pilot_a_end``
+     - 1
+     - As ``pilot_b_held``, quarter turn of -90 degrees at symbol 510 of
+       frame 0's pilot A
+     - The same
+   * - ``echo_quiet``
+     - 2
+     - Seed 1, 3 QPSK frames of 1 data block, 25 dB, one echo at -1 dB, no
+       offset, ``CFG_PL`` 0x0009, no jump
+     - No block of zero LLRs from frame 1
+   * - ``one_block_jump``
+     - 3
+     - Seed 119, 6 frames of 1 data block (QPSK twice, then 256-QAM), half
+       turn at symbol 200 of frame 0's pilot B, no offset, ``CFG_PL`` 0x0030
+     - Clean from frame 5
+   * - ``three_block_jump``
+     - 3
+     - As ``one_block_jump`` with seed 124 and 3 data blocks, ``R`` 768
+     - Clean from frame 5
+   * - ``frame_0_qam256``
+     - 4
+     - Seed 17, 2 frames of 1 data block, both 256-QAM in profile 7,
+       ``PROFILE[1]`` to ``[15]`` = 0x0013CCFB, ``CFG_PL`` 0x0009, no offset
+     - Clean and good headers from frame 1
+   * - ``frame_0_qam256_long``
+     - 4
+     - As ``frame_0_qam256`` with seed 2 and 4 data blocks, ``R`` 768
+     - The same
+   * - ``frame_0_qam64``
+     - 4
+     - Seed 10, 2 frames of 3 data blocks in 64-QAM profile 6,
+       ``PROFILE[1]`` to ``[15]`` = 0x0027867E, 38 dB, ``R`` 768
+     - The same
+   * - ``slip_one_block``
+     - 5
+     - Seed 206, 5 frames of 1 data block (QPSK, then 256-QAM), -2.7 kHz,
+       ``CFG_PL`` 0x0030, half turn at symbol 89 of frame 3's header block
+     - Clean from frame 4
+   * - ``slip_uw``
+     - 5
+     - As ``slip_one_block`` with seed 67, quarter turn of -90 degrees at
+       symbol 471 (in the UW) of frame 3's header block
+     - Clean from frame 4. A listed miss
+   * - ``slip_default_loop``
+     - 5
+     - Seed 215, 5 frames of 3 data blocks, +1.62 kHz, ``CFG_PL`` 0x0009,
+       ``R`` 768, half turn at symbol 18 of frame 3's header block
+     - Clean from frame 4
+   * - ``zero_scale_llr``
+     - 6
+     - Seed 22, 42 dB, no offset, ``CFG_PL`` 0x0009, ``R`` 256, frame 0 in
+       profile 0 and cut after its first data block, frames 1 and 2 of 2
+       data blocks in profile 5 (``PROFILE[5]`` = 0x00510329, 16-QAM),
+       quarter turn at symbol 200 of frame 1's pilot B
+     - Every LLR of frame 1 zero
+   * - ``zero_scale_llr_64``
+     - 6
+     - As ``zero_scale_llr`` in profile 6 (``PROFILE[6]`` = 0x0027867E,
+       64-QAM)
+     - The same
+
+A case with a ``miss`` entry in ``ECO4_CASES`` is a listed miss. Release 1.7
+does not meet its demand, and the case stays so that it shows when that
+changes. ``model/gen_cases.py --release 1.7`` writes the new cases, runs the
+judge on the model's own streams and requires it to pass every case but a
+listed miss, and to fail a listed miss. Under any earlier release it requires
+the judge to fail every case.
+
+``make eco4-cases`` runs the fourteen cases on ECO 4's copy
+(``tests/eco4/run_cases.sh --expect pass``), each in the bench with
+``+observe`` and then through the judge. ``make eco4-cases-bad`` writes the
+cases' streams with the model of release 1.6 and runs them on release 1.6's
+copy, where the judge must fail every case while the bench passes, so each
+failure is the RTL's own behaviour and not a mismatch with the model. The
+transform engine model replays the case's ``tsym`` blocks, so the judge's
+verdict holds only while the copy's ``eqbin`` beats equal the case's, and
+``run_cases.sh`` gives no verdict otherwise.
+
+These results come from the repaired RTL and the model, merged from the
+repairs before ECO 4's patches were written:
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL and streams
+     - Testbench
+     - Port judge
+   * - Release 1.6's RTL, streams of release 1.6
+     - 14 of 14 pass
+     - 14 of 14 fail, as required. Faults 1 and 4 leave hundreds to
+       thousands of symbol errors in the judged frames, fault 3 leaves 87
+       and 207, fault 5 leaves 1, 1 and 12, fault 6 leaves 1,792 nonzero
+       LLRs, and ``echo_quiet`` re-acquires at frame 1
+   * - Repaired RTL, streams of release 1.7
+     - 14 of 14 pass
+     - 13 of 14 pass. ``slip_uw`` keeps 1 symbol error in frame 4 (fault
+       5, not repaired)
+
+The full regression of the twelve runs on the repaired RTL, in both
+simulators and with the random starts of ``core_reset`` and ``ring``, gave
+28 passed and 0 failed. No run of the new cases on a netlist is recorded,
+although ``run_cases.sh`` takes one with ``--netlist``.
+
+Not covered in release 1.7: ``full_counts``, which no case of the project
+reaches, and the hold of the loop in the phase loop's own unit test.
