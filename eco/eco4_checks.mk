@@ -46,6 +46,6 @@ eco4-model-bad:
 
 # Continuous integration: lock, design and bench of the copy at the grade's period, ECO 4's cases on the copy and
 # on release 1.6's, and the unit tests and their check on release 1.6's demapper
-eco4-ci: $(G1250D_DESIGN_JSON)
+eco4-ci: g1250d-design
 	signoff run $(G1250D_CONFIG) --only lock,design,bench
 	@$(MAKE) --no-print-directory eco4-cases eco4-cases-bad eco4-units eco4-units-bad
