@@ -1,16 +1,164 @@
 Gallarate-FDE releases
 ======================
 
-``fde_rx`` has seven releases. Releases 1.0, 1.1 and 1.3 run at 1.125 GHz,
-and releases 1.2, 1.4, 1.5 and 1.6 at 1.25 GHz. Releases 1.2, 1.4 and 1.6
-are the three layouts of the 1250 MHz speed grade, and release 1.6 is the
-first whose block takes at most 2.0% of the supply in static drop. Releases 1.1 and 1.3 are functional
-ECOs, each on the routed database of the 1.125 GHz release before it, and
-release 1.5 is a metal-only ECO on release 1.4's final layout. Every
+``fde_rx`` has eight releases. Releases 1.0, 1.1 and 1.3 run at 1.125 GHz,
+and releases 1.2, 1.4, 1.5, 1.6 and 1.7 at 1.25 GHz. Releases 1.2, 1.4, 1.6
+and 1.7 are the four layouts of the 1250 MHz speed grade, and release 1.6 is
+the first whose block takes at most 2.0% of the supply in static drop.
+Releases 1.1 and 1.3 are functional ECOs, each on the routed database of the
+1.125 GHz release before it, release 1.5 is a metal-only ECO on release
+1.4's final layout, and release 1.7 repairs faults of release 1.6's function
+on a layout of its own. Every
 release stays buildable as it was. A release is the commit that
 its release run was made on, because the repository keeps no tags. Each
 release's figures against the specification's limits are in the targets
 table of the README.
+
+Release 1.7
+-----------
+
+Release 1.7 is the fourth layout of the 1250 MHz grade: release 1.6's
+function with ECO 4's repairs, synthesized anew and laid out with the third
+layout's settings, spare plan and power grid on release 1.0's die, signal
+pins and pin order (specification, section Release 1.7). Its sign-off level
+is ``fde_rx_1250d``, with the grade's limits and release 1.6's drop goal.
+ECO 4 holds the phase loop on the first bank's data blocks after a core
+reset and on data payload until the next good header, leaves faded bins out
+of the check refresh's counts, re-acquires on full outlier counts from an
+SNR of 64 and again when the SNR falls below half that of the last
+re-acquisition, and zeroes every LLR of a block of scale 0. Its shift mode
+times ``scan_en``. It repairs every fault of section Faults found after
+release 1.6 except the slip outside the pilots.
+
+.. image:: g1250d_layout.png
+   :alt: Routed fourth layout of the 1250 MHz grade
+   :width: 409px
+
+The routed layout, drawn by ``make g1250d-picture-final`` from run
+``g1250d-closure``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.6 (``g1250c-closure``)
+     - Release 1.7 (``g1250d-closure``)
+   * - Function
+     - Release 1.5's
+     - ECO 4's repairs on release 1.6's function
+   * - Sign-off
+     - SIGNOFF PASS, 12 of 12 planted faults caught
+     - 29 checks passed and crossings failed on three reset entries of the
+       functional mode alone, which now name both modes (crossings 10 of 10
+       on its own), 15 of 15 planted faults caught
+   * - ``scan_en`` in the shift mode
+     - not timed
+     - timed at SS, TT and FF
+   * - Static drop, VDD and VSS
+     - 0.93%, 1.08%
+     - 0.94%, 1.08%
+   * - Setup at SS, hold at FF
+     - +23.6 ps, +16.9 ps
+     - +29.1 ps, +12.3 ps
+   * - Power on the workload (TT)
+     - 71.65 mW
+     - 70.52 mW
+   * - Synthesized cells, cell area
+     - 60,985, 11,193 um2
+     - 60,831, 11,224 um2
+   * - RTL lines and branches covered, mutants caught
+     - 100%, 98.7%, 100%
+     - 100%, 99.1%, 100% (30 of 30, control 20 of 20)
+
+Release 1.7 is commit ``bbd181b``, made and signed off in run
+``release-1.7``. On a clean checkout with an empty build and the locked
+files beside it:
+
+- ``make signoff`` (199 minutes, builds one after the other, then the
+  sign-off runs in three lanes): the lock comparison passed, every one of
+  the eight levels gave SIGNOFF PASS, and every final DEF hashed as
+  recorded, releases 1.0 to 1.6 as released and the fourth layout as in run
+  ``g1250d-closure``. Every project check passed on every layout.
+- ``signoff run signoff/fde_rx_1250d.toml --release`` on the same checkout:
+  SIGNOFF PASS, 31 checks (54 minutes), with nothing open (``signoff/pending`` is absent).
+- The hand-off views (``make g1250d-views``, in
+  ``build/g1250d/fde_rx/views/``), and what changes in them for the top
+  level (integration guide, section Speed grade 1250, fourth layout).
+- Commit ``9416875`` after the release changes only the make rule of
+  ``eco4-ci``, which failed CI on ``bbd181b``.
+
+What stays open in release 1.7:
+
+- The slip outside the pilots (section Faults found after release 1.6).
+  ``model/check_reacquire.py`` leaves 2 of 192 random slips with one symbol
+  error in the frame after the slip's, and the top-level case ``slip_uw``
+  is a listed miss. The cause is known and not repaired.
+- At 10 kHz with the reset loop gains, which the model reports and does not
+  judge, one restart with a QPSK frame 0 and one data block a frame keeps
+  150, 40 and 3 symbol errors in frames 4 to 6, where release 1.6 keeps
+  none. Its cause was not traced.
+- In ``first_pilot_b`` frame 3 keeps 3 symbol errors (release 1.6: none).
+  The bound of frame 5 holds, and the specification's table lists the
+  figure.
+- No top-level case reaches the full-counts condition. Only the model's
+  quarter turns at symbol 450 of pilot B at 10 kHz do.
+- The floor of faded bins (24) and the full-counts condition rest on the
+  model's sweeps alone.
+- A capture between clk_core and clk_ring registers in the shift mode has
+  only the one-period bound and no hold check, as before, and the Liberty
+  model has no ``scan_en`` arcs.
+- No top-level DRC was run with the transform engine abutted, no
+  metal-only ECO was tried on this layout, and power and drop are estimates,
+  as in release 1.6.
+
+The review of the faults and what covers each are in the design review,
+section Release 1.7 review.
+
+Faults found after release 1.6
+------------------------------
+
+These faults were found on release 1.6 at the ports and, for the first
+four, in the model. Release 1.7 repairs every one of them except the slip
+outside the pilots (section Release 1.7). Each stays open in the earlier
+releases that the table marks, which stay as released.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault
+     - Open in
+   * - A jump of a quarter or half turn inside frame 0's pilots, with five or
+       six data blocks a frame, is not re-acquired, and the link stays down
+       until the next core reset. Frame 0's data blocks, equalized with the
+       mixed first bank, move the decision-directed loop, so frame 1's check
+       refresh sees a low SNR that no condition of the decision takes.
+     - 1.3, 1.4, 1.5 and 1.6. Releases 1.0, 1.1 and 1.2 re-acquire no jump
+       in frame 0 at all (design review, row E1).
+   * - The check refresh re-acquires without a jump through a fading channel
+       (one echo at -1 dB, 22 to 28 dB), because noise in faded bins passes
+       the outlier thresholds and sets their quarter turns.
+     - 1.3, 1.4, 1.5 and 1.6
+   * - After a jump in frame 0 that is re-acquired, symbol errors last past
+       frame 4 with frames of one or three data blocks.
+     - 1.3, 1.4, 1.5 and 1.6
+   * - After a core reset, a frame 0 in a QAM profile is sliced as QPSK, and
+       its errors kick the loop's integrator into frame 1's pilot reference,
+       so frames 1 to 7 carry bit errors or frame 1 is re-acquired.
+     - 1.0 to 1.6
+   * - A carrier slip outside the pilots can leave bit errors one or two
+       frames after the frame of the slip (2 of 192 random slips in the
+       model at release 1.6's function).
+     - 1.0 to 1.6, and still open in 1.7
+   * - A data block of scale 0 gives nonzero LLRs (label bit 1 at -2 for
+       16-QAM and -1 for 64-QAM), where the interface promises zero LLRs.
+       Such blocks follow a re-acquisition (1.3 to 1.6) or a bank whose
+       frame SNR is 0 (1.0 to 1.4).
+     - 1.0 to 1.6
+   * - No sign-off mode times ``scan_en``. The shift mode holds it at 1 and
+       the functional modes at 0, so no setup or hold check covers it into
+       the 12,599 scan enables and FIFO row gates' test enables. Release
+       1.6's own layout meets release 1.7's shift mode (hold +33.0 ps at FF).
+     - 1.0 to 1.6
 
 Release 1.6
 -----------
@@ -90,6 +238,8 @@ an empty build and the locked files beside it:
 
 What stays open in release 1.6:
 
+- The faults of section Faults found after release 1.6 that the table
+  marks for this release.
 - The function's open cases are release 1.5's (section Release 1.5), apart
   from the LLR check of scale 1, which now runs over every profile
   (``make eco3-scale-one``).
@@ -185,6 +335,8 @@ off in runs ``eco3-closure`` and ``release-1.5``:
 
 What stays open in release 1.5:
 
+- The faults of section Faults found after release 1.6 that the table
+  marks for this release.
 - The function's open cases are release 1.3's (section Release 1.3), apart
   from the scale-0 case that ECO 3 removes.
 - The top-level case has few symbol errors of its own on release 1.4's
@@ -273,6 +425,8 @@ a clean checkout with an empty build and the locked files beside it:
 
 What stays open in release 1.4:
 
+- The faults of section Faults found after release 1.6 that the table
+  marks for this release.
 - The function's open cases are release 1.3's (section Release 1.3).
 - The spares serve a fix of up to about 30 gates and 4 flip-flops in one
   place, on paths with about 60 ps of setup slack at SS. The loop filter's
@@ -380,6 +534,8 @@ clean checkout with an empty build and the locked files beside it:
 
 What stays open in release 1.3:
 
+- The faults of section Faults found after release 1.6 that the table
+  marks for this release.
 - The 1250 MHz grade (release 1.2) still carries release 1.1's function,
   without the re-acquisition.
 - Jumps within 12 symbols of either end of frame 0's pilots: 13 of 207 at
@@ -484,6 +640,8 @@ case are in the design review, section Speed grade 1250 review.
 What stays open in the grade, besides release 1.1's open items below, which
 it carries unchanged:
 
+- The faults of section Faults found after release 1.6 that the table
+  marks for this release.
 - The drop. The block takes 2.59% (18.1 mV) of the 3%, so the top level's
   grid keeps 2.9 mV instead of the 4.6 mV of release 1.1. Power and drop are
   estimates, because the macros' 48 mW come from their typical view and the
@@ -590,6 +748,8 @@ The records are in the run records, sections ECO 1 closure and release-1.1.
 
 What stays open in release 1.1:
 
+- The faults of section Faults found after release 1.6 that the table
+  marks for this release.
 - A jump inside frame 0's pilots after a core reset, already in release 1.0.
   With no earlier estimate there is nothing to test against, and about 1,340
   symbol errors per frame follow until the next reset (design review, row
@@ -635,6 +795,8 @@ build:
 
 What is open, each with its figure and reason:
 
+- The faults of section Faults found after release 1.6 that the table
+  marks for this release.
 - A phase jump inside pilot B at 256-QAM. In the model's 256-QAM frames at
   44 dB SNR, a jump at symbol 200 of pilot B leaves 2, 4 and 12 symbol
   errors in the next frame for the three seeds, because it mixes both
