@@ -30,10 +30,10 @@ class RecordingPath(FrequencyPath):
         super().__init__()
         self.residuals = []
 
-    def block(self, bins, is_sof, freq, ref=0, blocks=0):
+    def block(self, bins, is_sof, freq, ref=0, blocks=0, pull=0):
         if not self.reference:
             freq = ref = 0
-        beats, descriptor = super().block(bins, is_sof, freq, ref, blocks)
+        beats, descriptor = super().block(bins, is_sof, freq, ref, blocks, pull)
         if descriptor & 3 == frames.PILOT_B:
             self.residuals.append(reference_residual(self))
         return beats, descriptor

@@ -39,10 +39,10 @@ class EstimatePath(FrequencyPath):
         self.snapshots = []
         self.coverage = []
 
-    def block(self, bins, is_sof, freq, ref=0, blocks=0):
+    def block(self, bins, is_sof, freq, ref=0, blocks=0, pull=0):
         if is_sof:
             self.last_updates = CountingDict()
-        beats, descriptor = super().block(bins, is_sof, freq, ref, blocks)
+        beats, descriptor = super().block(bins, is_sof, freq, ref, blocks, pull)
         if descriptor & 3 == frames.PILOT_B:
             self.snapshots.append([complex(*value) for value in self.est])
             self.coverage.append((len(self.last_updates), self.last_updates.writes))

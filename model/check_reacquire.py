@@ -81,14 +81,14 @@ SLIP_DRAW_SEED = 5
 
 def simulate(job):
     """One run: (title, case, overrides, release[, cfg_pl]) to (title, symbol errors by frame, re-acquisitions,
-    checks)."""
+    checks, refreshes that kept their estimates)."""
     title, name, overrides, release = job[:4]
     gen_cases.set_release(release)
     options = {"phase_loop": PhaseLoop(cfg_pl=job[4])} if len(job) > 4 else {}
     scenario, result, rx = gen_cases.simulate(name, dict(overrides), **options)
     _, symbol_errors, _ = gen_cases.summary(scenario, result)
     return (title, [symbol_errors.get(n, 0) for n in range(len(scenario.frames))],
-            list(rx.fp.reacquisitions), list(rx.fp.spreads))
+            list(rx.fp.reacquisitions), list(rx.fp.spreads), list(rx.fp.keeps))
 
 
 def jump_jobs(release):
@@ -212,17 +212,46 @@ def last_error_frame(errors):
     return late[-1] if late else -1
 
 
+def check_slips(pool, release):
+    """Run the slips outside the pilots; True where one leaves a symbol error after its frame."""
+    late = 0
+    runs = 0
+    jobs = slip_jobs(release)
+    for (title, errors, reacquisitions, _, keeps), job in zip(pool.imap(simulate, jobs), jobs):
+        frame = job[2]["slip"][0]
+        after = sum(errors[frame + 1:])
+        print(f"check_reacquire: {title}: symbol errors by frame {errors}, refreshes that kept their estimates "
+              f"{keeps}{', LATE' if after else ''}", flush=True)
+        late += after != 0
+        runs += 1
+    print(f"check_reacquire: {runs - late} of {runs} slips outside the pilots free of symbol errors after "
+          f"their frame")
+    return late != 0
+
+
 def main():
+    global SEEDS, FALSE_ALARM_SEEDS, SLIP_COUNT, SLIP_DRAW_SEED
     parser = argparse.ArgumentParser()
     parser.add_argument("--release", default="1.3", choices=gen_cases.RELEASES,
                         help="model behaviour of that release; 1.1 shows the check failing")
     parser.add_argument("--jobs", type=int, default=4, help="runs side by side")
     parser.add_argument("--quick", action="store_true", help="the first seed only")
+    parser.add_argument("--only", choices=("slips",), help="the slips outside the pilots alone")
+    parser.add_argument("--slips", type=int, default=SLIP_COUNT, help="slips outside the pilots")
+    parser.add_argument("--slip-seed", type=int, default=SLIP_DRAW_SEED, help="seed of the slips' draw")
     args = parser.parse_args()
-    global SEEDS, FALSE_ALARM_SEEDS
+    SLIP_COUNT = args.slips
+    SLIP_DRAW_SEED = args.slip_seed
     if args.quick:
         SEEDS = SEEDS[:1]
         FALSE_ALARM_SEEDS = FALSE_ALARM_SEEDS[:1]
+
+    if args.only == "slips":
+        with multiprocessing.Pool(args.jobs) as pool:
+            failed = check_slips(pool, args.release)
+        print("check_reacquire: FAIL, a slip leaves a symbol error after its frame" if failed
+              else "check_reacquire: PASS, slips")
+        return 1 if failed else 0
 
     failed = False
     with multiprocessing.Pool(args.jobs) as pool:
@@ -232,7 +261,7 @@ def main():
         edge_runs = {}
         misses = 0
         runs = 0
-        for title, errors, reacquisitions, _ in pool.imap(simulate, jump_jobs(args.release)):
+        for title, errors, reacquisitions, _, _ in pool.imap(simulate, jump_jobs(args.release)):
             frame = 0 if title.endswith("of frame 0") else 1
             bound = BOUND_FRAME_0 if frame == 0 else BOUND_FRAME_1
             last = last_error_frame(errors)
@@ -243,7 +272,7 @@ def main():
                   f"{len(reacquisitions)} re-acquisitions{', LATE' if late else ''}", flush=True)
             misses += late
             runs += 1
-        for title, errors, reacquisitions, checks in pool.imap(simulate, edge_jobs(args.release)):
+        for title, errors, reacquisitions, checks, _ in pool.imap(simulate, edge_jobs(args.release)):
             last = last_error_frame(errors)
             key = (title.split(",")[0], "edge")
             worst[key] = max(worst.get(key, -1), last)
@@ -264,29 +293,37 @@ def main():
         # runs without a jump
         alarms = 0
         quiet = 0
-        for title, errors, reacquisitions, checks in pool.imap(simulate, quiet_jobs(args.release)):
+        kept = 0
+        for title, errors, reacquisitions, checks, keeps in pool.imap(simulate, quiet_jobs(args.release)):
             print(f"check_reacquire: {title}, no jump: {len(reacquisitions)} re-acquisitions, "
-                  f"check figures {checks}", flush=True)
+                  f"check figures {checks}, refreshes that kept their estimates {keeps}", flush=True)
             alarms += len(reacquisitions)
+            kept += len(keeps)
             quiet += 1
         print(f"check_reacquire: {alarms} re-acquisitions in {quiet} runs without a jump")
+        print(f"check_reacquire: {kept} refreshes that kept their estimates in {quiet} runs without a jump "
+              f"(reported only)")
         failed |= alarms != 0
 
         # runs without a jump through fading channels
         faded = 0
         runs = 0
-        for title, errors, reacquisitions, checks in pool.imap(simulate, fade_jobs(args.release)):
+        kept = 0
+        for title, errors, reacquisitions, checks, keeps in pool.imap(simulate, fade_jobs(args.release)):
             print(f"check_reacquire: {title}, no jump: {len(reacquisitions)} re-acquisitions, "
-                  f"check figures {checks}", flush=True)
+                  f"check figures {checks}, refreshes that kept their estimates {keeps}", flush=True)
             faded += len(reacquisitions) != 0
+            kept += len(keeps)
             runs += 1
         print(f"check_reacquire: {faded} of {runs} runs without a jump through fading channels re-acquire")
+        print(f"check_reacquire: {kept} refreshes that kept their estimates in {runs} runs through fading channels "
+              f"(reported only)")
         failed |= faded != 0
 
         # a jump in frame 0 with short frames
         late = 0
         runs = 0
-        for title, errors, reacquisitions, checks in pool.imap(simulate, short_frame_jobs(args.release)):
+        for title, errors, reacquisitions, checks, _ in pool.imap(simulate, short_frame_jobs(args.release)):
             last = last_error_frame(errors)
             print(f"check_reacquire: {title}: symbol errors by frame {errors}, {len(reacquisitions)} "
                   f"re-acquisitions{', LATE' if last >= BOUND_FRAME_0 else ''}", flush=True)
@@ -297,19 +334,7 @@ def main():
         failed |= late != 0
 
         # slips outside the pilots
-        late = 0
-        runs = 0
-        for (title, errors, reacquisitions, _), job in zip(pool.imap(simulate, slip_jobs(args.release)),
-                                                           slip_jobs(args.release)):
-            frame = job[2]["slip"][0]
-            after = sum(errors[frame + 1:])
-            print(f"check_reacquire: {title}: symbol errors by frame {errors}"
-                  f"{', LATE' if after else ''}", flush=True)
-            late += after != 0
-            runs += 1
-        print(f"check_reacquire: {runs - late} of {runs} slips outside the pilots free of symbol errors after "
-              f"their frame")
-        failed |= late != 0
+        failed |= check_slips(pool, args.release)
 
     print("check_reacquire: FAIL, symbol errors from the bound on or after a slip's frame, or a re-acquisition "
           "without a jump" if failed else "check_reacquire: PASS")

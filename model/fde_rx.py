@@ -129,7 +129,8 @@ class FdeRx:
                 start, bins, sof = blocks[index]
                 freq = out["pl_freq"]
                 beats, descriptor = fp.block([tuple(int(v) for v in pair) for pair in bins],
-                                             bool(sof), freq, out["pl_ref"], out["pl_blocks"])
+                                             bool(sof), freq, out["pl_ref"], out["pl_blocks"],
+                                             out["pl_pull"])
                 result.freq_samples.append(freq)
                 if descriptor & 3 == 1:
                     pilot_b_cycle = cycle

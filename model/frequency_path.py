@@ -126,7 +126,7 @@ class BinUpdate:
     """Every intermediate value of one bin's refresh, named as in the RTL."""
 
     def __init__(self, y, cs, est_old, hist_old, first, smooth, snr_init, turn=True,
-                 test_shift=None, size_min=0):
+                 test_shift=None, size_min=0, keep=False):
         yi, yq = y
         c, s = cs
 
@@ -168,6 +168,11 @@ class BinUpdate:
             if test_shift is not None:
                 self.rejected = (distances[self.quadrant]
                                  > ((abs(old[0]) + abs(old[1])) >> test_shift) + OUTLIER_ROUNDING)
+
+            # A refresh that keeps its estimates rejects every observation (release 1.8).
+            if keep:
+                self.rejected = True
+        self.kept = keep and turn and not first
         self.obs = quarter_turn(obs, self.quadrant)
 
         # smooth the estimate
@@ -228,6 +233,7 @@ class FrequencyPath:
     NONZERO_SCALE = False   # True with ECO 3 (gen_cases.set_release)
     REFINED_CHECK = False   # True from release 1.7 (gen_cases.set_release)
     FULL_COUNTS = False     # True from release 1.7 (gen_cases.set_release)
+    KEEP_ON_PULL = False    # True from release 1.8 (gen_cases.set_release)
 
     def __init__(self, cfg_wu=CFG_WU_RESET):
         self.smooth = (cfg_wu >> CFG_SMOOTH_SHIFT) & 3
@@ -276,11 +282,16 @@ class FrequencyPath:
         self.check_a = (0, 0, 0)
         self.first_sample = None
 
+        # refreshes that kept their estimates, and whether each pilot's last refresh did
+        self.keep = False
+        self.kept = [False, False]
+        self.keeps = []
+
     def phase_index(self):
         """Rounded 10-bit phase of the current block."""
         return unsigned((self.phase + (1 << 13)) >> 14, 10)
 
-    def block(self, bins, is_sof, freq, ref=0, blocks=0):
+    def block(self, bins, is_sof, freq, ref=0, blocks=0, pull=0):
         if len(bins) != BINS:
             raise ValueError("a block has 512 bins")
         if not is_sof and not self.synced:
@@ -327,8 +338,15 @@ class FrequencyPath:
         # which every refresh but that block's own has passed.
         state = self.lagged
         self.lagged = (self.latest_snr, tuple(self.streak))
+        # A pilot sampled while the loop pulls a slip back is referred to a phase between the old and the new
+        # one, so a refresh after the first two keeps its estimates, though never twice in a row (release 1.8).
         if self.block_index in (PILOT_A, PILOT_B):
-            self.refresh(bins, self.block_index, state)
+            pilot = self.block_index
+            self.keep = (self.KEEP_ON_PULL and bool(pull) and self.age[pilot] == 2 and not self.kept[pilot])
+            self.kept[pilot] = self.keep
+            if self.keep:
+                self.keeps.append((self.refresh_count, pilot))
+            self.refresh(bins, pilot, state)
         return beats, desc
 
     def equalize(self, bins):
@@ -418,7 +436,7 @@ class FrequencyPath:
                 cs = rom(unsigned(-pilot_index(k) - phase10, 10))
                 update = BinUpdate(bins[k], cs, self.est[k], self.hist[k], first,
                                    self.smooth, self.snr_init, self.QUARTER_TURN, shift,
-                                   REACQUIRE_SIZE_MIN if self.REFINED_CHECK else 0)
+                                   REACQUIRE_SIZE_MIN if self.REFINED_CHECK else 0, self.keep)
                 self.est[k] = update.est
                 self.hist[k] = update.hist
                 shadow[k] = update.weight
@@ -428,7 +446,7 @@ class FrequencyPath:
                 turns[update.check_turn] += 1
                 outliers += int(update.outlier)
                 quarter += int(update.outlier_quarter)
-                if update.rejected:
+                if update.rejected and not update.kept:
                     self.last_rejected.add(k)
                 else:
                     self.last_updates[k] = update

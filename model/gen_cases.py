@@ -150,8 +150,8 @@ ECO3_CASES = {
 #   good_headers_from: a good CRC in every report from this frame on
 #   nonzero_from: no data block of zero LLRs from this frame on, so no re-acquisition
 #   zero_frames: frames whose LLRs must all be zero
-# A case with "miss" is a listed miss: release 1.7 does not meet its demand, for the reason given, and the case
-# stays in so that it shows when that changes.
+# A case with "miss_1_7" is a listed miss of release 1.7, which does not meet its demand for the reason given. The
+# case stays in so that it shows when that changes.
 # Each case was chosen with release 1.6's function (release eco3 of the model), whose streams the judge must fail,
 # and is kept as short as its fault allows. A frame of one data block needs the shortest round trip, so that no
 # header ends while the next frame's SNR summary is written. CFG_PL 0x0009 is the register's reset value.
@@ -182,8 +182,8 @@ ECO4_CASES = {
                           profile_indices=[6] * 2, profiles={index: 0x0027867E for index in range(1, 16)}),
     "slip_one_block": dict(ECO4_SLIP, seed=206, slip=(3, 2, 89, np.pi)),
     "slip_uw": dict(ECO4_SLIP, seed=67, slip=(3, 2, 471, -np.pi / 2),
-                    miss="the slip's pull-in kicks the integrator, and the weight unit extrapolates the kick into the "
-                         "next frame's pilot references, which release 1.7 does not repair"),
+                    miss_1_7="the slip's pull-in kicks the integrator, and the weight unit extrapolates the kick into "
+                             "the next frame's pilot references, which release 1.7 does not repair"),
     "slip_default_loop": dict(ECO4_SLIP, seed=215, cfo_hz=1620.0, cfg_pl=0x0009, data_blocks=3, round_trip=768,
                               slip=(3, 2, 18, np.pi)),
     "zero_scale_llr": dict(ECO4_ZERO_SCALE, modulations=[QPSK, QAM16, QAM16], profile_indices=[0, 5, 5],
@@ -193,29 +193,42 @@ ECO4_CASES = {
 }
 ECO4_FOLDER = "eco4"
 
+# Cases of ECO 5, each a slip in the header block of frame 3 after which release 1.7 leaves symbol errors in frame 4.
+# Each is held at the ports to no symbol error from frame 4 on by the port judge, which release 1.7's streams must
+# fail and release 1.8's must pass.
+ECO5_CASES = {
+    "slip_header_three": dict(ECO4_SLIP, seed=1595, cfo_hz=1487.3, cfg_pl=0x0009, data_blocks=3, round_trip=768,
+                              slip=(3, 2, 431, np.pi)),
+    "slip_header_filler": dict(ECO4_SLIP, seed=2479, cfo_hz=1241.1, cfg_pl=0x0030, slip=(3, 2, 102, np.pi)),
+}
+ECO5_FOLDER = "eco5"
+
 ECO3_FOLDER = "eco3"
 
 
-RELEASES = ("1.0", "1.1", "1.3", "eco3", "1.7")
+RELEASES = ("1.0", "1.1", "1.3", "eco3", "1.7", "1.8")
 release = "1.1"
 
 
 def set_release(version):
-    """Give the model the behaviour of release 1.0, 1.1 or 1.3, of ECO 3 on release 1.3's function, or of 1.7."""
+    """Give the model the behaviour of release 1.0, 1.1 or 1.3, of ECO 3 on release 1.3's function, or of 1.7 or 1.8."""
     global release
     if version not in RELEASES:
         raise ValueError(f"no release {version}")
     release = version
-    reacquire = version in ("1.3", "eco3", "1.7")
+    reacquire = version in ("1.3", "eco3", "1.7", "1.8")
+    from_1_7 = version in ("1.7", "1.8")
     FrequencyPath.OUTLIER_TEST = version != "1.0"
     FrequencyPath.REACQUIRE = reacquire
-    FrequencyPath.NONZERO_SCALE = version in ("eco3", "1.7")
-    FrequencyPath.REFINED_CHECK = version == "1.7"
-    Demapper.ZERO_SCALE_0 = version == "1.7"
+    FrequencyPath.NONZERO_SCALE = version in ("eco3", "1.7", "1.8")
+    FrequencyPath.REFINED_CHECK = from_1_7
+    Demapper.ZERO_SCALE_0 = from_1_7
     PhaseLoop.CLEAR_AFTER_SCALE_0 = reacquire
     PhaseLoop.INTEGRATOR_LIMIT = None if version == "1.0" else KNOWN_ERROR_LIMIT
-    PhaseLoop.HOLD_DATA = version == "1.7"
-    FrequencyPath.FULL_COUNTS = version == "1.7"
+    PhaseLoop.HOLD_DATA = from_1_7
+    FrequencyPath.FULL_COUNTS = from_1_7
+    PhaseLoop.PULL_FLAG = version == "1.8"
+    FrequencyPath.KEEP_ON_PULL = version == "1.8"
 
 
 def profile_index(modulation):
@@ -328,7 +341,7 @@ def profile_table(params):
 
 
 def case_params(name):
-    for table in (CASES, ECO_CASES, ECO2_CASES, ECO3_CASES, ECO4_CASES):
+    for table in (CASES, ECO_CASES, ECO2_CASES, ECO3_CASES, ECO4_CASES, ECO5_CASES):
         if name in table:
             return table[name]
     raise KeyError(f"no case named {name}")
@@ -337,7 +350,7 @@ def case_params(name):
 def case_figures(name):
     """Figures that a case asks for in the model's release: its own, with release 1.7's where the case gives them."""
     params = dict(case_params(name))
-    if release == "1.7":
+    if release in ("1.7", "1.8"):
         params.update(params.get("figures_1_7", {}))
     return params
 
@@ -459,8 +472,9 @@ def write_sent(scenario, folder, release):
                             "modulation": frame.modulation, "header": len(frame.blocks) > 2,
                             "header_good": frame.header_good, "data": data})
     sent = {"case": scenario.name, "release": release, "should": scenario.params["should"], "frames": frames_sent}
-    if "miss" in scenario.params:
-        sent["miss"] = scenario.params["miss"]
+    miss = scenario.params.get(f"miss_{release.replace('.', '_')}")
+    if miss:
+        sent["miss"] = miss
     (folder / "sent.json").write_text(json.dumps(sent, indent=1) + "\n")
 
 
@@ -489,10 +503,11 @@ def same_files(folder, reference):
             or (reference / path.name).read_bytes() != path.read_bytes()]
 
 
-def case_folder(out, name):
-    """Folder of a case as the bench finds it: its own release's, else the one before."""
-    for folder in (out / ECO4_FOLDER / name, out / ECO3_FOLDER / name, out / ECO2_FOLDER / name,
-                   out / ECO_FOLDER / name, out / name):
+def case_folder(out, name, before_1_8=False):
+    """Folder of a case as the bench finds it: its own release's, else the one before. Release 1.7's bench does not
+    look in ECO 5's folder."""
+    for folder in ((() if before_1_8 else (out / ECO5_FOLDER / name,)) + (out / ECO4_FOLDER / name, out / ECO3_FOLDER / name, out / ECO2_FOLDER / name,
+                   out / ECO_FOLDER / name, out / name)):
         if (folder / "params.hex").is_file():
             return folder
     return out / name
@@ -579,8 +594,9 @@ def judge_model(scenario, result, folder):
 
 
 def write_eco4_case(name, scenario, result, rx, out, release):
-    """Write an ECO 4 case at any release; release 1.7 must meet its demand and an earlier one must not."""
-    folder = out / ECO4_FOLDER / name
+    """Write an ECO 4 or ECO 5 case at any release. Release 1.8, and release 1.7 for an ECO 4 case, must meet its
+    demand, and an earlier release must not."""
+    folder = out / (ECO5_FOLDER if release == "1.8" or name in ECO5_CASES else ECO4_FOLDER) / name
     params = write_case(scenario, result, folder, rx.divider_phase)
     write_sent(scenario, folder, release)
     print(f"gen_cases: {name}: {params[0]} cycles, R {params[1]}, {params[2]} eqbin, {params[3]} tsym, "
@@ -590,9 +606,9 @@ def write_eco4_case(name, scenario, result, rx, out, release):
     passed, lines = judge_model(scenario, result, folder)
     for line in lines:
         print(f"gen_cases: {name}: {line}")
-    wanted = release == "1.7"
+    wanted = release == "1.8" or (release == "1.7" and name in ECO4_CASES)
     print(f"gen_cases: {name}: the port judge {'passes' if passed else 'fails'} release {release}'s streams")
-    miss = case_params(name).get("miss")
+    miss = case_params(name).get(f"miss_{release.replace('.', '_')}")
     if wanted and miss:
         if passed:
             print(f"gen_cases: {name}: FAIL, a listed miss meets its demand, so its listing is out of date")
@@ -619,7 +635,9 @@ def main():
                                          "1.3": list(ECO_CASES) + list(ECO2_CASES),
                                          "eco3": list(ECO_CASES) + list(ECO2_CASES) + list(ECO3_CASES),
                                          "1.7": list(ECO_CASES) + list(ECO2_CASES) + list(ECO3_CASES)
-                                         + list(ECO4_CASES)}[args.release]
+                                         + list(ECO4_CASES),
+                                         "1.8": list(ECO_CASES) + list(ECO2_CASES) + list(ECO3_CASES)
+                                         + list(ECO4_CASES) + list(ECO5_CASES)}[args.release]
     out = pathlib.Path(args.out)
 
     failed = False
@@ -627,7 +645,7 @@ def main():
         began = time.time()
         print(f"gen_cases: {name}: simulating release {args.release}", flush=True)
         scenario, result, rx = simulate(name)
-        if name in ECO4_CASES:
+        if name in ECO4_CASES or name in ECO5_CASES:
             failed |= write_eco4_case(name, scenario, result, rx, out, args.release)
             continue
 
@@ -662,7 +680,7 @@ def main():
         # Release 1.7 keeps an earlier case where its streams did not change.
         if args.release == "1.7":
             folder = out / ECO4_FOLDER / name
-            reference = case_folder(out, name)
+            reference = case_folder(out, name, before_1_8=True)
             with tempfile.TemporaryDirectory() as scratch:
                 write_case(scenario, result, pathlib.Path(scratch), rx.divider_phase)
                 changed = same_files(pathlib.Path(scratch), reference)
@@ -671,6 +689,19 @@ def main():
                 failed |= check_release_13(name, rx, reference, out)
                 continue
             print(f"gen_cases: {name}: {', '.join(changed)} differ from release 1.6 in {reference}")
+
+        # Release 1.8 keeps an earlier case where its streams did not change.
+        if args.release == "1.8":
+            folder = out / ECO5_FOLDER / name
+            reference = case_folder(out, name)
+            with tempfile.TemporaryDirectory() as scratch:
+                write_case(scenario, result, pathlib.Path(scratch), rx.divider_phase)
+                changed = same_files(pathlib.Path(scratch), reference)
+            if not changed:
+                print(f"gen_cases: {name}: same streams as release 1.7, kept in {reference}")
+                failed |= check_release_13(name, rx, reference, out)
+                continue
+            print(f"gen_cases: {name}: {', '.join(changed)} differ from release 1.7 in {reference}")
 
         # ECO 3 must give every case of release 1.3 word for word.
         if args.release == "eco3":
@@ -712,7 +743,7 @@ def main():
                 failed = True
         rejected = [(number, "AB"[pilot], count) for number, pilot, _, count in rx.fp.rejections if count]
         print(f"gen_cases: {name}: rejected observations (frame, pilot, count): {rejected or 'none'}")
-        if args.release in ("1.3", "eco3", "1.7"):
+        if args.release in ("1.3", "eco3", "1.7", "1.8"):
             failed |= check_release_13(name, rx, folder, out)
         if args.release == "eco3" and case_params(name).get("restart_errors"):
             failed |= check_restart(name, symbol_errors)

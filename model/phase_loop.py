@@ -76,6 +76,12 @@ class Beat:
 # largest error of a known symbol in one lane that the integrator takes from release 1.1
 KNOWN_ERROR_LIMIT = 32
 
+# Pull flag from release 1.8: known beats in a test, lanes of a test that must lie outside the sector of 45 degrees
+# around the I axis, and beats for which the flag stays up after the last test that raised it
+PULL_TEST_BEATS = 4
+PULL_OUTSIDE_MIN = 7
+PULL_HOLD_BEATS = 255
+
 
 class PhaseLoop:
     # None in release 1.0, KNOWN_ERROR_LIMIT from release 1.1 (gen_cases.set_release)
@@ -85,6 +91,8 @@ class PhaseLoop:
     # From release 1.7 the data blocks of the first bank after a reset drive no loop error, and data payload none
     # from a block of scale 0 to the next good header (gen_cases.set_release)
     HOLD_DATA = False
+    # From release 1.8 the loop flags a pull of a slip that known symbols show (gen_cases.set_release)
+    PULL_FLAG = False
 
     L_PL = L_PL
     L_HDR = L_HDR
@@ -143,6 +151,11 @@ class PhaseLoop:
         self.hdr_last = 0
         self.err = [0, 0]
         self.err_known = 0
+        self.err_valid = 0
+        self.outside = 0
+        self.pull_beats = 0
+        self.pull_count = 0
+        self.pull_hold = 0
         self.kp_eff = 0
         self.ki_eff = 0
         self.correction = 0
@@ -183,6 +196,7 @@ class PhaseLoop:
             "hdr_valid": self.hdr_valid, "hdr_first": self.hdr_first,
             "hdr_last": self.hdr_last, "hdr_bits": self.hdr_bits,
             "pl_freq": self.pl_freq, "pl_ref": self.pl_ref, "pl_blocks": self.pl_blocks,
+            "pl_pull": int(self.pull_hold != 0),
             "sts_pl": self.sts_pl(),
         }
 
@@ -292,11 +306,13 @@ class PhaseLoop:
         # phase detector
         s1 = self.s1
         err_next = []
+        outside_next = 0
         for lane in range(2):
             yi, yq = self.s1_ypd[lane]
             if s1.known:
                 mi = yi if yi >= 0 else ~yi
                 mq = yq if yq >= 0 else ~yq
+                outside_next += int(yi < 0 or mq > mi)
                 total = mi + mq
                 e = yq if yi >= 0 else (total if yq >= 0 else ~total)
             else:
@@ -424,7 +440,22 @@ class PhaseLoop:
         self.freq_acc = freq_acc_next
         self.pl_freq = pl_freq_next
         self.err = err_next
+        # A slip that known symbols show turns them out of the sector around the I axis while the loop pulls
+        # it back. The flag stays up for a block's beats after the last test that found nearly every lane there.
+        if self.PULL_FLAG and self.err_valid:
+            pulled = False
+            if self.err_known:
+                count = self.pull_count + self.outside
+                if self.pull_beats == PULL_TEST_BEATS - 1:
+                    pulled = count >= PULL_OUTSIDE_MIN
+                    count = 0
+                self.pull_count = count
+                self.pull_beats = (self.pull_beats + 1) % PULL_TEST_BEATS
+            self.pull_hold = PULL_HOLD_BEATS if pulled else max(self.pull_hold - 1, 0)
+
         self.err_known = s1.known
+        self.err_valid = s1.valid
+        self.outside = outside_next if s1.valid and s1.known else 0
         self.kp_eff = kp_next
         self.ki_eff = ki_next
 
