@@ -511,7 +511,7 @@ signoff-function:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants
 
 # Continuous integration
-ci: signoff-function ci-flow eco1-ci eco2-ci g1250-ci g1250b-ci eco3-ci g1250c-ci eco4-ci g1250d-ci
+ci: signoff-function ci-flow eco1-ci eco2-ci g1250-ci g1250b-ci eco3-ci g1250c-ci eco4-ci g1250d-ci eco5-ci g1250e-ci
 ci-flow: place check check-bad flow-bad equivalence early
 
 # Tool versions
@@ -536,4 +536,7 @@ include eco/eco3_gates.mk
 include eco/eco4.mk
 include eco/eco4_checks.mk
 include g1250d/g1250d.mk
+include eco/eco5.mk
+include eco/eco5_checks.mk
+include g1250e/g1250e.mk
 include flow/drop.mk
