@@ -325,8 +325,8 @@ paths:
 	@cat $(PATHS)/func_SS.txt $(PATHS)/func_FF.txt $(PATHS)/shift_FF.txt
 
 # Sign-off of the final layouts
-# Every layout of releases 1.0 to 1.7 and its views are built first, one after the other at the stamped thread
-# count, so that the layouts repeat byte for byte. The sign-off runs of the eight levels then go in three lanes
+# Every layout of releases 1.0 to 1.8 and its views are built first, one after the other at the stamped thread
+# count, so that the layouts repeat byte for byte. The sign-off runs of the nine levels then go in three lanes
 # side by side, each run with four threads, because one after the other they took 226 minutes for six levels. The
 # sign-off command holds 5 to 7 GB through a run and its timing sessions add more, so four lanes filled the
 # machine's 47 GB in run release-1.6. The lanes also start five minutes apart to keep their peaks apart.
@@ -341,10 +341,11 @@ SIGNOFF_LANE_STAGGER = 300
 SIGNOFF_LANES_DIR = build/signoff_lanes
 SIGNOFF_LANE_1 = signoff-release eco1-signoff check-eco1-def eco2-signoff
 SIGNOFF_LANE_2 = g1250d-signoff g1250-signoff g1250b-signoff
-SIGNOFF_LANE_3 = eco3-signoff g1250c-signoff
+SIGNOFF_LANE_3 = eco3-signoff g1250c-signoff g1250e-signoff
 SIGNOFF_BUILDS = $(FINAL)/$(DESIGN).gds $(ECO1_FINAL)/$(DESIGN).gds $(ECO1_DESIGN_JSON) $(ECO2_FINAL)/$(DESIGN).gds \
   $(ECO2_DESIGN_JSON) g1250-gds g1250-design g1250b-gds g1250b-design eco3-layout eco3-synth $(ECO3_DESIGN_JSON) \
-  g1250c-gds g1250c-design views g1250c-views g1250d-gds g1250d-design g1250d-views
+  g1250c-gds g1250c-design views g1250c-views g1250d-gds g1250d-design g1250d-views g1250e-gds g1250e-design \
+  g1250e-views
 
 .PHONY: signoff-builds signoff-release
 signoff-builds:

@@ -89,6 +89,24 @@ fde_rx_1250d,setup_slack_ns,0.029102
 fde_rx_1250d,synth_cells,60831
 fde_rx_1250d,timed_endpoints,64094
 fde_rx_1250d,wire_length_um,345080
+fde_rx_1250e,bench_cycles,17167
+fde_rx_1250e,bench_header_latency_cycles,14
+fde_rx_1250e,bench_loop_latency_cycles,7
+fde_rx_1250e,bench_symbols_per_cycle,2
+fde_rx_1250e,cell_area_um2,11217.9
+fde_rx_1250e,core_area_um2,23123.6
+fde_rx_1250e,die_area_um2,23803.5
+fde_rx_1250e,excepted_endpoints,26678
+fde_rx_1250e,exceptions,27
+fde_rx_1250e,hold_slack_ns,0.014511
+fde_rx_1250e,max_delays_ns,16.28
+fde_rx_1250e,multicycles,3
+fde_rx_1250e,period_ns,0.8
+fde_rx_1250e,power_mw,70.6914
+fde_rx_1250e,setup_slack_ns,0.029649
+fde_rx_1250e,synth_cells,61781
+fde_rx_1250e,timed_endpoints,64254
+fde_rx_1250e,wire_length_um,353050
 fde_rx_eco1,bench_cycles,17034
 fde_rx_eco1,bench_header_latency_cycles,14
 fde_rx_eco1,bench_loop_latency_cycles,7

@@ -197,4 +197,5 @@ fails = "bench:run/test=workload_p1,then=echo_quiet,zero_scale_llr,zero_scale_ll
 
 [[fault]]
 patch = "tests/cases/faults/g1250e/pull_never_flagged.patch"
-fails = "bench:run/test=multipath,then=workload_jump,check_pilot_b,slip_one_block,slip_uw,slip_default_loop,slip_header_three,slip_header_filler,period_ns=0.8"
+# The bench names a run by its first 100 characters, which cut this one's name after "slip_header".
+fails = "bench:run/test=multipath,then=workload_jump,check_pilot_b,slip_one_block,slip_uw,slip_default_loop,slip_header"
