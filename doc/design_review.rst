@@ -897,12 +897,16 @@ eco4-cases``), unless the row says otherwise.
        kicks the integrator, and the weight unit extrapolates the kick into
        the next frame's pilot references.
      - low
-     - None in release 1.7. Two trials (pilot B taking pilot A's loop
-       figures, and a limit on decided errors into the integrator) left 2
-       and 3 of 400 and moved the hazard figures, so neither was kept.
-     - Open. ``model/check_reacquire.py`` fails its slips (190 of 192), and
-       case ``slip_uw`` is a listed miss. Cases ``slip_one_block`` and
-       ``slip_default_loop`` pass.
+     - None in release 1.7. Release 1.8 flags the loop's pull of a slip,
+       and a pilot sampled under the flag keeps its estimates
+       (specification, section Release 1.8).
+     - Release 1.7: ``model/check_reacquire.py`` fails its slips (190 of
+       192), and case ``slip_uw`` is a listed miss. Release 1.8:
+       ``check_reacquire.py --release 1.8`` (192 of 192, and 3,000 of 3,000
+       on a second draw), cases ``slip_uw``, ``slip_header_three`` and
+       ``slip_header_filler`` (``make eco5-cases``, and ``make
+       eco5-cases-bad`` on release 1.7's copy), fault
+       ``pull_never_flagged``
    * - H6
      - A data block of scale 0 gives nonzero LLRs (label bit 1 at -2 for
        16-QAM and -1 for 64-QAM).

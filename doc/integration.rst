@@ -231,6 +231,37 @@ g1250b-views`` writes its views into ``build/g1250b/fde_rx/views/``, and
   grid keeps 1.6 mV instead of 2.9 mV. Both are estimates, for the macro
   reasons given above.
 
+Speed grade 1250, fifth layout
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The fifth layout of the grade is release 1.7's function with ECO 5's repair,
+laid out anew with the fourth layout's settings, constraints and power grid,
+and is released as 1.8. ``make g1250e-views`` writes its views into
+``build/g1250e/fde_rx/views/``, and ``make g1250e-check-views`` reads them
+as ``make check-views`` reads release 1.0's. Against release 1.7, from run
+``g1250e-closure``:
+
+- Supply pins, signal pins, outline, clocks and both modes' constraints:
+  none change. The LEF has release 1.0's outline and 310 pins in their
+  order, and the M8 and M9 supply pins are release 1.6's.
+- Drop: the block takes 0.99% on VDD (6.9 mV) and 1.11% on VSS (7.8 mV)
+  at 70.7 mW, so your grid and bumps keep 14.1 mV of VDD's 21 mV and
+  13.2 mV of VSS's, with release 1.0's feed points.
+- Timing models: new values on the same arcs, within 0.87 ps of the flat
+  block on all 2,416 boundary times. Time the boundary again at both
+  corners.
+- Netlist, SPEF and GDS: new. The 96 spare clusters are all free, in this
+  layout's own places (``fde_rx_spares.tsv`` in the views folder).
+- Scan chains: the same eight chains, ports and clocks, in this layout's own
+  order. Make the test patterns from this layout's netlist and
+  ``fde_rx_scan_chains.tsv``.
+- Behaviour at the ports: after a slip of a quarter or half turn outside the
+  pilots, the frame after the slip's carries no symbol error, where release
+  1.7 could leave one or a few. A refresh that keeps its estimates counts
+  in ``STS_WU`` as any other, and its bins enter ``FRAME_SNR`` with their
+  previous mean SNR. The specification's section Release 1.8 gives the
+  rule.
+
 Speed grade 1250, fourth layout
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

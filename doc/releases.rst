@@ -1,18 +1,92 @@
 Gallarate-FDE releases
 ======================
 
-``fde_rx`` has eight releases. Releases 1.0, 1.1 and 1.3 run at 1.125 GHz,
-and releases 1.2, 1.4, 1.5, 1.6 and 1.7 at 1.25 GHz. Releases 1.2, 1.4, 1.6
-and 1.7 are the four layouts of the 1250 MHz speed grade, and release 1.6 is
-the first whose block takes at most 2.0% of the supply in static drop.
-Releases 1.1 and 1.3 are functional ECOs, each on the routed database of the
-1.125 GHz release before it, release 1.5 is a metal-only ECO on release
-1.4's final layout, and release 1.7 repairs faults of release 1.6's function
-on a layout of its own. Every
+``fde_rx`` has nine releases. Releases 1.0, 1.1 and 1.3 run at 1.125 GHz,
+and releases 1.2, 1.4, 1.5, 1.6, 1.7 and 1.8 at 1.25 GHz. Releases 1.2, 1.4,
+1.6, 1.7 and 1.8 are the five layouts of the 1250 MHz speed grade, and
+release 1.6 is the first whose block takes at most 2.0% of the supply in
+static drop. Releases 1.1 and 1.3 are functional ECOs, each on the routed
+database of the 1.125 GHz release before it, release 1.5 is a metal-only ECO
+on release 1.4's final layout, release 1.7 repairs faults of release 1.6's
+function on a layout of its own, and release 1.8 repairs the one that
+release 1.7 leaves open. Every
 release stays buildable as it was. A release is the commit that
 its release run was made on, because the repository keeps no tags. Each
 release's figures against the specification's limits are in the targets
 table of the README.
+
+Release 1.8
+-----------
+
+Release 1.8 is the fifth layout of the 1250 MHz grade: release 1.7's
+function with ECO 5's repair, synthesized anew and laid out with the fourth
+layout's settings, constraints, spare plan and power grid on release 1.0's
+die, signal pins and pin order (specification, section Release 1.8). Its
+sign-off level is ``fde_rx_1250e``, with the grade's limits and release
+1.6's drop goal. ECO 5 repairs the slip outside the pilots (section Faults
+found after release 1.6): the phase loop flags the pull of a slip on known
+symbols, and a pilot refreshed under the flag keeps its estimates.
+
+.. image:: g1250e_layout.png
+   :alt: Routed fifth layout of the 1250 MHz grade
+   :width: 409px
+
+The routed layout, drawn by ``make g1250e-picture-final`` from run
+``g1250e-closure``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.7 (``g1250d-closure``)
+     - Release 1.8 (``g1250e-closure``)
+   * - Function
+     - ECO 4's repairs on release 1.6's function
+     - ECO 5's repair on release 1.7's function
+   * - Sign-off
+     - 29 checks passed and crossings failed on three reset entries of the
+       functional mode alone, 15 of 15 planted faults caught
+     - 29 checks passed and faults failed on the name of one bench run,
+       which the bench cuts at 100 characters, 15 of 16 planted faults
+       caught (16 of 16 with the name corrected, ``--only faults``)
+   * - Static drop, VDD and VSS
+     - 0.94%, 1.08%
+     - 0.99%, 1.11%
+   * - Setup at SS, hold at FF
+     - +29.1 ps, +12.3 ps
+     - +29.6 ps, +14.5 ps
+   * - Power on the workload (TT)
+     - 70.52 mW
+     - 70.69 mW
+   * - Synthesized cells, cell area
+     - 60,831, 11,224 um2
+     - 61,781, 11,218 um2
+   * - RTL lines and branches covered, mutants caught
+     - 100%, 99.1%, 100% (30 of 30, control 20 of 20)
+     - 100% of 1,694, 99.1% of 903, 100% (30 of 30, control 20 of 20)
+
+What stays open in release 1.8:
+
+- The pull flag's test and hold rest on the model's slips and jumps alone,
+  and a slip of less than a quarter turn is not flagged (specification,
+  section Release 1.8, Open points).
+- Of the jumps near the ends of frame 0's pilots that the model reports
+  and does not judge, 201 of 207 QPSK runs at 18 dB are clean from frame 5
+  (release 1.7: 202).
+- ``make signoff`` was not run whole on release 1.8's commit. Its release
+  run signed off the fifth layout alone, and the eight earlier levels, whose
+  sources and rules release 1.8 does not change, were last run whole in run
+  ``release-1.7``.
+- The other points of release 1.7 below, except the slip outside the
+  pilots and the restart at 10 kHz with one data block, which release 1.8
+  leaves clean. No top-level case reaches the full-counts condition, the
+  floor of faded bins rests on the model, the shift mode has no hold check
+  between clk_core and clk_ring captures, the Liberty model has no
+  ``scan_en`` arcs, no top-level DRC was run with the transform engine
+  abutted, and power and drop are estimates.
+
+The review of the fault and what covers it are in the design review,
+section Release 1.7 review, row H5.
 
 Release 1.7
 -----------
@@ -119,8 +193,9 @@ Faults found after release 1.6
 
 These faults were found on release 1.6 at the ports and, for the first
 four, in the model. Release 1.7 repairs every one of them except the slip
-outside the pilots (section Release 1.7). Each stays open in the earlier
-releases that the table marks, which stay as released.
+outside the pilots (section Release 1.7), which release 1.8 repairs (section
+Release 1.8). Each stays open in the earlier releases that the table marks,
+which stay as released.
 
 .. list-table::
    :header-rows: 1
@@ -148,7 +223,7 @@ releases that the table marks, which stay as released.
    * - A carrier slip outside the pilots can leave bit errors one or two
        frames after the frame of the slip (2 of 192 random slips in the
        model at release 1.6's function).
-     - 1.0 to 1.6, and still open in 1.7
+     - 1.0 to 1.7
    * - A data block of scale 0 gives nonzero LLRs (label bit 1 at -2 for
        16-QAM and -1 for 64-QAM), where the interface promises zero LLRs.
        Such blocks follow a re-acquisition (1.3 to 1.6) or a bank whose

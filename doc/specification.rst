@@ -2337,7 +2337,7 @@ Faults of release 1.6
        two frames later (2 of 192 random slips)
      - The slip's pull-in kicks the integrator, and the weight unit
        extrapolates the kick into the next frame's pilot references
-     - Not repaired (subsection Open points)
+     - Not repaired. Release 1.8 repairs it (section Release 1.8)
    * - 6. Blocks of scale 0, equalized with no weights, give nonzero LLRs
        (label bit 1 at -2 or -1)
      - The demapper scales them as it scales any other block
@@ -2694,7 +2694,7 @@ the slips alone. In release 1.7 the two late slips (seeds 1015 and 1147)
 leave 1 symbol error each in the frame after the slip's.
 
 ``make eco4-model`` runs both checks with ``--release 1.7``, so it fails on
-the slips until fault 5 is repaired. ``make eco4-model-bad`` requires
+the slips, which release 1.8 repairs. ``make eco4-model-bad`` requires
 ``check_first_frame.py`` to fail release 1.6's function.
 
 Case figures
@@ -2770,23 +2770,11 @@ LLRs.
 Open points
 ~~~~~~~~~~~
 
-**Fault 5 is not repaired.** In both releases a few of the random slips
+**Fault 5 is not repaired in release 1.7.** A few of the random slips
 outside the pilots of ``model/check_reacquire.py`` leave symbol errors in
-the frame after the slip's (subsection Model figures). The
-top-level case ``slip_uw`` is a listed miss for the same reason (verification,
-section Release 1.7). The cause is the one that release 1.1 removed for known
-symbols. Pulling the slip back kicks the integrator, because decided errors
-are not limited, and the weight unit extrapolates the kick over the blocks in
-flight. In one traced run the pull drove ``pl_freq`` to -1482, pilot B of
-the next frame was sampled mid-pull, and its bins were smoothed a quarter of
-the way toward a rotation of about 15 degrees, which left them inconsistent
-with pilot A's. Two changes were tried on 400 random slips, where release 1.6
-leaves 5 late. Letting pilot B take pilot A's loop figures in every frame left
-2, but it changes every case's streams and moves figures of the hazard table
-of release 1.1. Limiting the decided errors into the integrator left 3 alone
-and 0 with the first change, but it was not tried on the acquisition of an
-offset. Neither is in release 1.7. The repair belongs in the loop filter's
-integrator input or in the weight unit's extrapolation.
+the frame after the slip's (subsection Model figures), and the top-level
+case ``slip_uw`` is a listed miss of release 1.7 (verification, section
+Release 1.7). Release 1.8 repairs the fault, and its section gives the cause.
 
 **Margin of the full-counts condition.** Its spread of 12 lies close to the
 largest spread that the runs without a jump give (subsection Check refresh),
@@ -2853,6 +2841,150 @@ Layout and sign-off
 
 The fourth layout's results and its sign-off are given in the releases
 document and in the README.
+
+Release 1.8
+-----------
+
+Release 1.8 is the fifth layout of the 1250 MHz grade. Its function repairs
+the one fault of release 1.6 that release 1.7 leaves open, the slip outside
+the pilots (fault 5 of section Release 1.7). The sign-off level is
+``fde_rx_1250e``, with the grade's limits, modes and goals unchanged.
+Releases 1.0 to 1.7 stay as released.
+
+The sources are ECO 4's patched sources with ECO 5's two patches,
+``eco/eco5/rtl.patch`` and ``eco/eco5/tb.patch``, which ``make eco5-src``
+applies to a copy in ``build/eco5/src``. The fifth layout (``g1250e/``)
+synthesizes that copy anew with the fourth layout's settings and
+constraints, on release 1.0's die, pins and pin order. The model gives
+release 1.8's function with ``--release 1.8``, which turns on
+``PhaseLoop.PULL_FLAG`` and ``FrequencyPath.KEEP_ON_PULL`` on top of release
+1.7's flags.
+
+Cause of the late errors
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+A slip in a header or data block is pulled back on the next known symbols,
+and the pull takes about half a block. Each pilot is rotated back by the
+loop's phase extrapolated to it (section Equalizer and weight unit, Phase
+reference), and the weight unit samples the loop while the loop works
+through blocks one to four behind the pilot. A pilot sampled before the loop
+meets the slip is rotated by the old phase, and one sampled after the pull
+by the new phase. Both differ from the carrier by a whole number of quarter
+turns, which the quarter-turn choice removes. A pilot sampled during the pull
+is rotated by a phase in between, and the integrator's kick, up to about
+1,500 LSB of ``pl_freq`` after a half turn, adds about 16 degrees for each
+block of the extrapolation. Smoothing then turns that pilot's bins by a few
+degrees against the other pilot's, and at 256-QAM the next frame carries
+symbol errors.
+
+
+Repair
+~~~~~~
+
+The phase loop flags a pull (section Phase loop, Pull flag): a test of four
+known beats that finds 7 or 8 of their 8 symbols outside the sector of 45
+degrees around the I axis raises ``pl_pull`` for the next 255 beats. A
+refresh after a pilot's check refresh whose sample finds the flag up keeps
+its estimates (section Equalizer and weight unit, Refreshes that keep their
+estimates). It rejects every observation without counting them, so the bank
+takes that pilot's previous weights, which lie on the same reference as the
+other pilot's. No pilot keeps twice in a row, so a bin is refreshed at least
+every second frame whatever the flag does. The loop itself, the first
+refreshes, the check refreshes and the decision to re-acquire are unchanged.
+The test counts symbols outside the sector instead of summing their errors,
+because after a jump near either end of frame 0's pilots the residual errors
+are large for frames without any slip, and a refresh held on them would keep
+estimates that need the refresh.
+
+Model figures
+~~~~~~~~~~~~~
+
+.. list-table:: Model checks at ``--release 1.7`` and ``--release 1.8``
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.7
+     - Release 1.8
+   * - Slips outside the pilots free of symbol errors after their frame
+       (``check_reacquire.py``)
+     - 190 of 192
+     - 192 of 192
+   * - The same on a second draw of 3,000 slips (``--only slips --slips
+       3000 --slip-seed 11``) and on a third of 2,000 (seed 7)
+     - 1,978 of 2,000 (seed 7)
+     - 3,000 of 3,000 and 2,000 of 2,000
+   * - Jumps of section Release 1.3, Recovery, free of symbol errors from
+       their bound, and re-acquisitions in its 110 runs without a jump
+     - 332 of 332, 0
+     - 332 of 332, 0
+   * - Runs without a jump through fading channels that re-acquire
+     - 0 of 240
+     - 0 of 240
+   * - Jumps in frame 0 with one or three data blocks a frame free of
+       symbol errors from frame 5
+     - 192 of 192
+     - 192 of 192
+   * - Jumps near the ends of frame 0's pilots free of symbol errors from
+       frame 5 (reported only), 256-QAM, 64-QAM and QPSK
+     - 194, 207 and 202 of 207
+     - 194, 207 and 201 of 207
+   * - Refreshes that keep their estimates in the 110 runs without a jump
+       and in the 240 fading runs (reported only)
+     - none
+     - 3 (QPSK at 5 dB once, and ``pilot_b_last``) and 0
+   * - ``check_slip.py --variants``, with and without ``--qam256``
+     - 60 of 60
+     - 60 of 60
+   * - ``check_jumps.py``, ``check_cfo.py``
+     - PASS, PASS
+     - PASS, PASS
+
+The figures of ``check_first_frame.py`` are in the run record
+``model-1.8``. Release 1.8 keeps its estimates in about half of the slips, so
+the flag acts well beyond the few slips that failed.
+
+Cases
+~~~~~
+
+Two cases are added in ``tests/cases/eco5``: ``slip_header_three`` (a half
+turn at symbol 431 of frame 3's header, three data blocks, ``CFG_PL``
+0x0009, 1,487.3 Hz) and ``slip_header_filler`` (a half turn at symbol 102 of
+frame 3's header, one data block, ``CFG_PL`` 0x0030, 1,241.1 Hz). Each is held
+by the port judge to no symbol error from frame 4. Both fail it with release
+1.7's streams and pass with release 1.8's, and ``slip_uw``, release 1.7's
+listed miss, now passes too. The offsets are those of the random draw that
+found them, because release 1.7 keeps its errors only near them. Of the
+earlier cases, only ``pilot_b_last`` changes its streams: frame 4's pilots
+keep their estimates, and frame 3 keeps its 6 symbol errors as in release
+1.7. The ECO 4 cases are written again in ``tests/cases/eco5`` because their
+``sent.json`` names the release.
+
+Open points
+~~~~~~~~~~~
+
+**A slip of less than a quarter turn** is not flagged, because its known
+symbols stay inside the sector. Such a slip is no lock point of the
+decision-directed loop, which pulls it in on the payload.
+
+**The test and its hold** were chosen on the model's slips and jumps alone.
+A slip whose pull ends with fewer than 7 of 8 symbols outside in every test
+is not flagged, and 255 beats were enough in every run of the model.
+
+**What was run.** The figures of this section come from the model and from
+simulation of the RTL. No case was run on the fifth layout's netlist apart
+from its sign-off.
+
+Cost
+~~~~
+
+Release 1.8 needs no port, macro, pin or clock, and no pipeline stage. It
+adds 32 registers: 17 in ``fde_pl`` for the flag, 9 in ``fde_wu`` (the
+sampled flag, the block's decision, the two last decisions, ``hold_keep``
+and four stages of its copy for the count of rejections), 2 bits in the pair
+and spare registers, and 2 in each of the two ``wu_bin`` instances. Synthesis of the fifth
+layout's sources gives 61,781 cells by sign-off's count, 950 more than
+release 1.7's. Both fixed latencies and the throughput are unchanged, and
+the bench measured a loop latency of 7 cycles and a header latency of 14.
 
 .. include:: units/model_and_cases.rst
 

@@ -357,6 +357,39 @@ changes neither.
 In release 1.0 no observation is rejected, and every estimate and SNR
 address is written once per frame.
 
+Refreshes that keep their estimates
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+A pilot whose loop values were sampled while the phase loop pulled a slip
+back is rotated by a phase between the old and the new one, which no quarter
+turn matches, and its smoothed estimates would stay turned against those of
+the other pilot. From release 1.8 such a refresh keeps its estimates. The unit
+registers ``pl_pull`` (section Phase loop, Pull flag) on ``clk_core`` in
+every cycle, as it registers ``pl_freq``, and decides for each pilot block
+at its first beat.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Refresh
+     - Keeps its estimates where
+   * - First refresh or check refresh
+     - Never
+   * - Any later refresh
+     - ``pl_pull`` was 1 in the cycle whose ``pl_freq`` the block takes
+       (cycle ``t + 1`` of subsection Phase reference), and the pilot's
+       last refresh did not keep its estimates
+
+A refresh that keeps its estimates rejects every observation, as the outlier
+test does, and adds none of them to the pilot's count of rejections. Its
+estimates, histories and mean SNRs stay as they are, the weights of the
+bank are those of the bins' previous refreshes, and the bank swap, ``S``,
+``frame_snr`` and the turns are formed as for any other refresh. Because a
+pilot never keeps twice in a row, every bin is refreshed at least every
+second frame, so a flag that stays up cannot freeze the estimates. The
+decision travels with the pair through the holding register (``hold_keep``)
+and enters ``wu_bin`` at stage 2, beside the outlier test.
+
 Check refresh
 ^^^^^^^^^^^^^
 

@@ -376,6 +376,50 @@ nonzero scale. ``prof_load`` clears ``first_bank`` for streams that pass
 ``latency`` and ``slip`` runs, whose first good header comes while the bank
 is still the first.
 
+Pull flag
+~~~~~~~~~
+
+From release 1.8 the loop tells the weight unit when it is pulling a slip
+back (specification, section Release 1.8). The output ``pl_pull`` goes only
+to ``u_wu``.
+
+While the loop pulls a quarter or half turn in, the known symbols leave the
+sector of 45 degrees around the positive I axis. A lane of a known beat
+counts as outside where its coarse I sample is negative or the magnitude of
+its coarse Q sample exceeds that of I, on the same ones' complement
+magnitudes as the detector. The flag logic takes the beat in the cycle after
+the slicer stage, with the lane flags in registers of their own, so that it
+adds nothing to the detector's paths.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Width
+     - Function
+   * - ``pull_beats``
+     - 2
+     - Known beats of the current test, counted modulo 4
+   * - ``pull_count``
+     - 3
+     - Lanes outside the sector in the test's first three beats
+   * - ``pull_hold``
+     - 8
+     - Loaded with 255 when a test finds 7 or 8 of its 8 lanes outside,
+       then counted down by every valid beat
+
+``pl_pull`` is 1 while ``pull_hold`` is not 0. A test spans four known
+beats, which need not follow one another, since the count only moves on
+known beats. Dropped and held beats count as any other, so the flag also
+works while ``first_bank`` or ``data_held`` keep a beat out of the loop's
+error. The flag does not change the loop itself, and ``rst_core`` clears
+every register of it.
+
+At 44 dB, or at 18 dB in QPSK, noise alone never puts 7 of 8 known symbols
+outside the sector, and a slip being pulled in from a quarter turn or more
+puts all of them there. The 255 beats after the last test cover the rest of
+the pull and the integrator's kick, about one block.
+
 Loop latency
 ~~~~~~~~~~~~
 

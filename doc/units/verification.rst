@@ -986,9 +986,9 @@ while the next frame's SNR summary is written.
        64-QAM)
      - The same
 
-A case with a ``miss`` entry in ``ECO4_CASES`` is a listed miss. Release 1.7
-does not meet its demand, and the case stays so that it shows when that
-changes. ``model/gen_cases.py --release 1.7`` writes the new cases, runs the
+A case with a ``miss_1_7`` entry in ``ECO4_CASES`` is a listed miss of
+release 1.7, which does not meet its demand, and the case stays so that it
+shows when that changes. ``model/gen_cases.py --release 1.7`` writes the new cases, runs the
 judge on the model's own streams and requires it to pass every case but a
 listed miss, and to fail a listed miss. Under any earlier release it requires
 the judge to fail every case.
@@ -1030,3 +1030,34 @@ although ``run_cases.sh`` takes one with ``--netlist``.
 
 Not covered in release 1.7: ``full_counts``, which no case of the project
 reaches, and the hold of the loop in the phase loop's own unit test.
+
+Release 1.8
+~~~~~~~~~~~
+
+Release 1.8 repairs fault 5 (specification, section Release 1.8), and two
+cases join ``slip_uw`` in ``tests/cases/eco5``. Each runs at 44 dB with five
+frames (QPSK, then 256-QAM) and a half turn in frame 3's header block, and
+must be clean from frame 4.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Frames and event
+   * - ``slip_header_three``
+     - Seed 1595, 3 data blocks, ``R`` 768, +1,487.3 Hz, ``CFG_PL`` 0x0009,
+       half turn at symbol 431 (header bits)
+   * - ``slip_header_filler``
+     - Seed 2479, 1 data block, ``R`` 256, +1,241.1 Hz, ``CFG_PL`` 0x0030,
+       half turn at symbol 102 (filler)
+
+``model/gen_cases.py --release 1.8`` writes every ECO 4 and ECO 5 case to
+``tests/cases/eco5`` and requires the judge to pass each on the model's
+streams. Under release 1.7 it requires the judge to fail the two new cases.
+``make eco5-cases`` runs the three slips on ECO 5's copy with
+``tests/eco5/run_cases.sh``, and ``make eco5-cases-bad`` runs them on ECO 4's
+copy with release 1.7's streams, where the judge must fail each while the
+bench passes. The multipath run of ``eco/eco5/runs.txt`` takes both new
+cases, so the bench of sign-off level ``fde_rx_1250e`` compares them with the
+model's streams, and the level's fault ``pull_never_flagged`` must fail that
+run.
