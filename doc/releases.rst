@@ -65,6 +65,19 @@ The routed layout, drawn by ``make g1250e-picture-final`` from run
      - 100%, 99.1%, 100% (30 of 30, control 20 of 20)
      - 100% of 1,694, 99.1% of 903, 100% (30 of 30, control 20 of 20)
 
+Release 1.8 is commit ``1497345``, signed off in run ``release-1.8``. On a
+clean checkout with an empty build and the locked files beside it:
+
+- ``signoff run signoff/fde_rx_1250e.toml --release``: SIGNOFF PASS, 31
+  checks (35 minutes), with nothing open (``signoff/pending`` is absent),
+  and 16 of 16 planted faults caught.
+- The fifth layout's project checks (``g1250e-checks``, its views, the LEF
+  against release 1.0's) passed, and its final DEF and release 1.0's hashed
+  as recorded.
+- The hand-off views (``make g1250e-views``, in
+  ``build/g1250e/fde_rx/views/``), and what changes in them for the top
+  level (integration guide, section Speed grade 1250, fifth layout).
+
 What stays open in release 1.8:
 
 - The pull flag's test and hold rest on the model's slips and jumps alone,
@@ -75,8 +88,9 @@ What stays open in release 1.8:
   (release 1.7: 202).
 - ``make signoff`` was not run whole on release 1.8's commit. Its release
   run signed off the fifth layout alone, and the eight earlier levels, whose
-  sources and rules release 1.8 does not change, were last run whole in run
-  ``release-1.7``.
+  RTL, constraints and layouts release 1.8 leaves as they are, were last
+  run whole in run ``release-1.7``. CI ran their lock, design and bench
+  checks on the release commit.
 - The other points of release 1.7 below, except the slip outside the
   pilots and the restart at 10 kHz with one data block, which release 1.8
   leaves clean. No top-level case reaches the full-counts condition, the

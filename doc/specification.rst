@@ -2877,7 +2877,6 @@ block of the extrapolation. Smoothing then turns that pilot's bins by a few
 degrees against the other pilot's, and at 256-QAM the next frame carries
 symbol errors.
 
-
 Repair
 ~~~~~~
 
@@ -2930,7 +2929,7 @@ Model figures
      - 194, 207 and 201 of 207
    * - Refreshes that keep their estimates in the 110 runs without a jump
        and in the 240 fading runs (reported only)
-     - none
+     - no such refresh
      - 3 (QPSK at 5 dB once, and ``pilot_b_last``) and 0
    * - ``check_slip.py --variants``, with and without ``--qam256``
      - 60 of 60
@@ -2940,8 +2939,9 @@ Model figures
      - PASS, PASS
 
 The figures of ``check_first_frame.py`` are in the run record
-``model-1.8``. Release 1.8 keeps its estimates in about half of the slips, so
-the flag acts well beyond the few slips that failed.
+``model-1.8``. In the second draw a refresh keeps its estimates in 1,510 of
+the 3,000 slips, so the flag acts well beyond the few slips that failed in
+release 1.7.
 
 Cases
 ~~~~~
@@ -2967,8 +2967,9 @@ symbols stay inside the sector. Such a slip is no lock point of the
 decision-directed loop, which pulls it in on the payload.
 
 **The test and its hold** were chosen on the model's slips and jumps alone.
-A slip whose pull ends with fewer than 7 of 8 symbols outside in every test
-is not flagged, and 255 beats were enough in every run of the model.
+A slip whose known symbols never put 7 of 8 of one test outside the sector
+is not flagged, and a hold of 255 beats was enough in every run of the
+model.
 
 **What was run.** The figures of this section come from the model and from
 simulation of the RTL. No case was run on the fifth layout's netlist apart
@@ -2981,8 +2982,8 @@ Release 1.8 needs no port, macro, pin or clock, and no pipeline stage. It
 adds 32 registers: 17 in ``fde_pl`` for the flag, 9 in ``fde_wu`` (the
 sampled flag, the block's decision, the two last decisions, ``hold_keep``
 and four stages of its copy for the count of rejections), 2 bits in the pair
-and spare registers, and 2 in each of the two ``wu_bin`` instances. Synthesis of the fifth
-layout's sources gives 61,781 cells by sign-off's count, 950 more than
+and spare registers, and 2 in each of the two ``wu_bin`` instances.
+Synthesis of the fifth layout's sources gives 61,781 cells by sign-off's count, 950 more than
 release 1.7's. Both fixed latencies and the throughput are unchanged, and
 the bench measured a loop latency of 7 cycles and a header latency of 14.
 

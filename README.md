@@ -47,6 +47,7 @@ section release-1.8).
 | ECO 3 on the second layout, release 1.5 | `release-1.5` | `3ad8f3b` | `signoff/fde_rx_eco3.toml` |
 | 1250 MHz grade, third layout, release 1.6 | `release-1.6` | `68e3c38` | `signoff/fde_rx_1250c.toml` |
 | 1250 MHz grade, fourth layout, release 1.7 | `release-1.7` | `bbd181b` | `signoff/fde_rx_1250d.toml` |
+| 1250 MHz grade, fifth layout, release 1.8 | `release-1.8` | `1497345` | `signoff/fde_rx_1250e.toml` |
 
 The runs of releases 1.2 to 1.8 had the locked files beside the checkout,
 and they rebuilt the layouts of runs `g1250-closure`, `eco2-closure`,
@@ -70,7 +71,7 @@ the block from 2.77% to 0.93% on VDD and from 2.10% to 1.08% on VSS
 | Target | Limit | Release 1.0 | Release 1.1 | 1250 MHz grade, release 1.2 | Release 1.3 | 1250 MHz grade, second layout, release 1.4 | Release 1.5 | 1250 MHz grade, third layout, release 1.6 | 1250 MHz grade, fourth layout, release 1.7 | 1250 MHz grade, fifth layout, release 1.8 | From |
 |---|---|---|---|---|---|---|---|---|---|---|---|
 | Core clock | | 1.125 GHz | 1.125 GHz | 1.25 GHz | 1.125 GHz | 1.25 GHz | 1.25 GHz | 1.25 GHz | 1.25 GHz | 1.25 GHz | constraints |
-| Sign-off, both modes, SS, TT and FF | SIGNOFF PASS | SIGNOFF PASS, 30 checks, also with `--release` | SIGNOFF PASS, 29 checks, also with `--release` | SIGNOFF PASS, 31 checks, also with `--release` | SIGNOFF PASS, 31 checks, also with `--release` | SIGNOFF PASS, 31 checks, also with `--release` | SIGNOFF PASS, 31 checks, also with `--release` | SIGNOFF PASS, 30 checks, also with `--release` | SIGNOFF PASS, 31 checks, also with `--release` | 29 checks passed in run `g1250e-closure`, and faults 16 of 16 once the entry of one fault named its run as the bench cuts it; the release run follows | `signoff` |
+| Sign-off, both modes, SS, TT and FF | SIGNOFF PASS | SIGNOFF PASS, 30 checks, also with `--release` | SIGNOFF PASS, 29 checks, also with `--release` | SIGNOFF PASS, 31 checks, also with `--release` | SIGNOFF PASS, 31 checks, also with `--release` | SIGNOFF PASS, 31 checks, also with `--release` | SIGNOFF PASS, 31 checks, also with `--release` | SIGNOFF PASS, 30 checks, also with `--release` | SIGNOFF PASS, 31 checks, also with `--release` | SIGNOFF PASS, 31 checks, with `--release` | `signoff` |
 | Planted faults of the design | every one caught | 5 of 5 | none listed (see Release 1.1) | 7 of 7 | 10 of 10 | 10 of 10 | 12 of 12 | 12 of 12 (11 of the function and the grid fault, caught by the grid check) | 15 of 15 (the third layout's twelve and three of ECO 4's repairs) | 16 of 16 (the fourth layout's fifteen and one of ECO 5's repair) | `signoff`, faults |
 | Throughput | 2 symbols per core cycle | 2.0 in both clk_half phases | 2.0 in both clk_half phases | 2.0 in both clk_half phases | 2.0 in both clk_half phases | 2.0 in both clk_half phases | 2.0 in both clk_half phases | 2.0 in both clk_half phases | 2.0 in both clk_half phases | 2.0 in both clk_half phases | bench `test=workload`, `test=workload_p1` |
 | Phase loop, decision to corrected rotation | 9 core cycles | 7 | 7 | 7 | 7 | 7 | 7 | 7 | 7 | 7 | bench `test=latency` |
