@@ -68,8 +68,10 @@ FADE_SEEDS = (1, 2, 3)
 FADE_SETTINGS = ((2, 768, gen_cases.CFG_PL), (1, 500, CFG_PL_RESET))
 
 # Half turn at symbol 200 of frame 0's pilot B, frames 0 and 1 in QPSK and the rest in 256-QAM at 44 dB, no
-# offset, with one data block a frame and with three, each seed a noise draw
+# offset, with one data block a frame and with three, at every round trip from 256 to 1024 cycles in steps of 64,
+# each seed a noise draw
 SHORT_FRAME_SEEDS = {1: range(1, 65), 3: range(1, 129)}
+SHORT_FRAME_ROUND_TRIPS = range(256, 1025, 64)
 SHORT_FRAME_COUNT = 10
 
 # Slips outside the pilots: a quarter or half turn at a random symbol of the header or a data block of frame 3
@@ -84,7 +86,10 @@ def simulate(job):
     checks, refreshes that kept their estimates)."""
     title, name, overrides, release = job[:4]
     gen_cases.set_release(release)
-    options = {"phase_loop": PhaseLoop(cfg_pl=job[4])} if len(job) > 4 else {}
+    options = {"phase_loop": PhaseLoop(cfg_pl=job[4])} if len(job) > 4 and job[4] is not None else {}
+    # A header may end while a frame SNR summary is written, which only the report shows
+    if len(job) > 5 and job[5]:
+        options["strict_summary"] = False
     scenario, result, rx = gen_cases.simulate(name, dict(overrides), **options)
     _, symbol_errors, _ = gen_cases.summary(scenario, result)
     return (title, [symbol_errors.get(n, 0) for n in range(len(scenario.frames))],
@@ -179,11 +184,12 @@ def short_frame_jobs(release):
     jobs = []
     modulations = [gen_cases.QPSK] * 2 + [gen_cases.QAM256] * (SHORT_FRAME_COUNT - 2)
     for blocks, seeds in SHORT_FRAME_SEEDS.items():
-        for seed in seeds:
-            jobs.append((f"{blocks} data blocks a frame, seed {seed}, half turn at symbol 200 of pilot B of frame 0",
-                         "pilot_b_jump", dict(seed=seed, data_blocks=blocks, round_trip=768 if blocks > 1 else 500,
-                                              modulations=modulations, snr_db=44.0, cfo_hz=0.0,
-                                              slip=(0, 1, 200, HALF)), release))
+        for round_trip in SHORT_FRAME_ROUND_TRIPS:
+            for seed in seeds:
+                jobs.append((f"{blocks} data blocks a frame, round trip {round_trip}, seed {seed}, half turn at symbol "
+                             f"200 of pilot B of frame 0", "pilot_b_jump",
+                             dict(seed=seed, data_blocks=blocks, round_trip=round_trip, modulations=modulations,
+                                  snr_db=44.0, cfo_hz=0.0, slip=(0, 1, 200, HALF)), release, None, True))
     return jobs
 
 
@@ -229,6 +235,28 @@ def check_slips(pool, release):
     return late != 0
 
 
+def check_short(pool, release):
+    """Run the jumps in frame 0 with short frames; True where one leaves a symbol error from the bound on."""
+    late = 0
+    runs = 0
+    by_setting = {}
+    for title, errors, reacquisitions, checks, _ in pool.imap(simulate, short_frame_jobs(release)):
+        last = last_error_frame(errors)
+        print(f"check_reacquire: {title}: symbol errors by frame {errors}, {len(reacquisitions)} "
+              f"re-acquisitions{', LATE' if last >= BOUND_FRAME_0 else ''}", flush=True)
+        late += last >= BOUND_FRAME_0
+        runs += 1
+        setting = title.split(", seed")[0]
+        count, missed = by_setting.get(setting, (0, 0))
+        by_setting[setting] = (count + 1, missed + (last >= BOUND_FRAME_0))
+    for setting, (count, missed) in by_setting.items():
+        print(f"check_reacquire: {setting}: {count - missed} of {count} free of symbol errors from frame "
+              f"{BOUND_FRAME_0} on")
+    print(f"check_reacquire: {runs - late} of {runs} jumps in frame 0 with one or three data blocks a frame free "
+          f"of symbol errors from frame {BOUND_FRAME_0} on")
+    return late != 0
+
+
 def main():
     global SEEDS, FALSE_ALARM_SEEDS, SLIP_COUNT, SLIP_DRAW_SEED
     parser = argparse.ArgumentParser()
@@ -236,7 +264,8 @@ def main():
                         help="model behaviour of that release; 1.1 shows the check failing")
     parser.add_argument("--jobs", type=int, default=4, help="runs side by side")
     parser.add_argument("--quick", action="store_true", help="the first seed only")
-    parser.add_argument("--only", choices=("slips",), help="the slips outside the pilots alone")
+    parser.add_argument("--only", choices=("slips", "short"),
+                        help="the slips outside the pilots alone, or the jumps in frame 0 with short frames alone")
     parser.add_argument("--slips", type=int, default=SLIP_COUNT, help="slips outside the pilots")
     parser.add_argument("--slip-seed", type=int, default=SLIP_DRAW_SEED, help="seed of the slips' draw")
     args = parser.parse_args()
@@ -251,6 +280,12 @@ def main():
             failed = check_slips(pool, args.release)
         print("check_reacquire: FAIL, a slip leaves a symbol error after its frame" if failed
               else "check_reacquire: PASS, slips")
+        return 1 if failed else 0
+    if args.only == "short":
+        with multiprocessing.Pool(args.jobs) as pool:
+            failed = check_short(pool, args.release)
+        print("check_reacquire: FAIL, a jump in frame 0 leaves a symbol error from the bound on" if failed
+              else "check_reacquire: PASS, short frames")
         return 1 if failed else 0
 
     failed = False
@@ -320,18 +355,8 @@ def main():
               f"(reported only)")
         failed |= faded != 0
 
-        # a jump in frame 0 with short frames
-        late = 0
-        runs = 0
-        for title, errors, reacquisitions, checks, _ in pool.imap(simulate, short_frame_jobs(args.release)):
-            last = last_error_frame(errors)
-            print(f"check_reacquire: {title}: symbol errors by frame {errors}, {len(reacquisitions)} "
-                  f"re-acquisitions{', LATE' if last >= BOUND_FRAME_0 else ''}", flush=True)
-            late += last >= BOUND_FRAME_0
-            runs += 1
-        print(f"check_reacquire: {runs - late} of {runs} jumps in frame 0 with one or three data blocks a frame free "
-              f"of symbol errors from frame {BOUND_FRAME_0} on")
-        failed |= late != 0
+        # a jump in frame 0 with short frames, at every round trip
+        failed |= check_short(pool, args.release)
 
         # slips outside the pilots
         failed |= check_slips(pool, args.release)

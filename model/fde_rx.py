@@ -22,9 +22,15 @@ BEATS = 256
 # the reset on, so no frame may start before this line.
 FIRST_SOF_LINE = 1100
 
-# The model adds a frame's SNR summary when it runs pilot B, and the RTL about
-# a block later, so no header may end inside this window after a pilot B.
-SUMMARY_WINDOW = 2 * BEATS
+# The model adds a frame's SNR summary when it runs pilot B. The RTL adds it
+# when pilot B's last pair leaves the weight unit's 16 clk_half stages, about
+# 300 cycles later, and the far-end history takes it on the next clk_qtr edges,
+# so no header may end inside this window after a pilot B. The window keeps
+# about 80 cycles beyond that figure, which comes from the pipeline's depth and
+# not from a measurement. A receiver made with strict_summary off runs such a
+# schedule and counts the reports that may differ from the RTL's; the frame SNR
+# history feeds only the report, so the symbol decisions and LLRs stay exact.
+SUMMARY_WINDOW = 3 * BEATS // 2
 
 # Divider count in the cycle of schedule line 0. The testbench starts line 0
 # in the cycle after a prof_phase cycle, where the count is 0, plus this value.
@@ -52,6 +58,8 @@ class Result:
         self.freq_samples = []
         self.llr_blocks = []
         self.cycles = 0
+        # reports whose frame SNR history may differ from the RTL's, counted where strict_summary is off
+        self.unsure_reports = 0
 
 
 class FdeRx:
@@ -61,7 +69,7 @@ class FdeRx:
     """
 
     def __init__(self, round_trip, frequency_path=None, phase_loop=None, demapper=None,
-                 header_profile=None, divider_phase=DIVIDER_PHASE, prof_load_delay=None):
+                 header_profile=None, divider_phase=DIVIDER_PHASE, prof_load_delay=None, strict_summary=True):
         self.round_trip = round_trip
         self.fp = frequency_path or FrequencyPath()
         self.pl = phase_loop or PhaseLoop()
@@ -72,6 +80,7 @@ class FdeRx:
         self.divider_phase = divider_phase
         self.fixed_load_delay = prof_load_delay
         self.pending_word = 0
+        self.strict_summary = strict_summary
 
     def end_cycle(self, blocks):
         """First cycle after the last LLR of the last block can have left."""
@@ -85,7 +94,7 @@ class FdeRx:
         sample_offset = fp.FREQ_SAMPLE_OFFSET
         if sample_offset >= latency:
             raise ValueError("pl_freq sample falls after the descriptor write")
-        if self.round_trip < BEATS or self.round_trip > 1024 - BEATS:
+        if self.round_trip < BEATS or self.round_trip > 1024:
             raise ValueError("round trip out of range")
 
         # index the schedule
@@ -158,7 +167,9 @@ class FdeRx:
                     header.append((out["hdr_bits"] >> bit) & 1)
                 if out["hdr_last"]:
                     if pilot_b_cycle is not None and cycle - pilot_b_cycle < SUMMARY_WINDOW:
-                        raise ValueError("header ends while a frame SNR summary is written")
+                        if self.strict_summary:
+                            raise ValueError("header ends while a frame SNR summary is written")
+                        result.unsure_reports += 1
                     decoded = self.decode(header)
                     if decoded["report"] is not None:
                         result.prof.append(decoded["report"])

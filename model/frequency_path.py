@@ -260,6 +260,7 @@ class FrequencyPath:
         self.snr_sum = 0
         self.frame_snr = 0
         self.frame_snr_count = 0
+        self.frame_snrs = []
         self.refresh_count = 0
         self.quarter_turns = 0
         self.last_updates = {}
@@ -463,6 +464,7 @@ class FrequencyPath:
             self.frame_snr = self.snr_sum >> 9
             self.latest_snr = self.latest_sum >> 9
             self.frame_snr_count += 1
+            self.frame_snrs.append(self.frame_snr)
             self.shadow_scale = self.frame_snr
 
             # Scale 0 marks blocks equalized with no weights, so with ECO 3 a bank of weights whose frame SNR is 0

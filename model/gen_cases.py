@@ -103,14 +103,16 @@ ECO_FOLDER = "eco1"
 # it must be free of symbol errors. first_pilot_b is the failing case of release 1.1 with the figures of the
 # specification's row for seed 22, and first_pilot_b_p1 must give its streams word for word. figures_1_7 gives
 # the figures of release 1.7 where they differ, whose check refresh re-acquires again when its SNR falls below half
-# that of the last re-acquisition.
+# that of the last re-acquisition, and the figures of release 1.9 where they differ from those, whose first
+# refreshes after a re-acquisition are referred to the phase at which the loop starts their first block, so that
+# one re-acquisition suffices.
 ECO2_CASES = {
     "first_pilot_b": dict(JUMP_FRAMES, seed=22, slip=(0, 1, 200, np.pi / 2), reacquisitions=1, clean_from=3,
                           figures_1_7=dict(clean_from=4)),
     "first_pilot_b_p1": dict(JUMP_FRAMES, seed=22, slip=(0, 1, 200, np.pi / 2), reacquisitions=1, clean_from=3,
                              divider_phase=1, same_as="first_pilot_b", figures_1_7=dict(clean_from=4)),
     "first_pilot_a": dict(JUMP_FRAMES, seed=22, slip=(0, 0, 200, np.pi), reacquisitions=1, clean_from=4,
-                          figures_1_7=dict(reacquisitions=2)),
+                          figures_1_7=dict(reacquisitions=2), figures_1_9=dict(reacquisitions=1)),
     "check_pilot_b": dict(JUMP_FRAMES, seed=22, modulations=[QPSK] + [QAM256] * 3, slip=(1, 1, 200, np.pi / 2),
                           reacquisitions=1, clean_from=2),
 }
@@ -132,7 +134,8 @@ ECO2_CASES["pilot_a_cut"] = dict(JUMP_FRAMES, seed=22, modulations=[QPSK] + [QAM
 ECO2_CASES["first_cut_a"] = dict(JUMP_FRAMES, seed=22, cut_frames={0: 1}, slip=(0, 0, 200, np.pi / 2),
                                  reacquisitions=1, clean_from=4)
 ECO2_CASES["check_cut_b"] = dict(JUMP_FRAMES, seed=22, cut_frames={1: 2}, slip=(0, 1, 200, np.pi / 2),
-                                 reacquisitions=1, clean_from=5, figures_1_7=dict(reacquisitions=2))
+                                 reacquisitions=1, clean_from=5, figures_1_7=dict(reacquisitions=2),
+                                 figures_1_9=dict(reacquisitions=1))
 ECO2_FOLDER = "eco2"
 
 # Cases of ECO 3. snr_init_0 is qam256_cfo with snr_init at 0, so frame 0's bank has a frame SNR of 0. Release
@@ -203,32 +206,50 @@ ECO5_CASES = {
 }
 ECO5_FOLDER = "eco5"
 
+# Cases of ECO 6, each a half turn at symbol 200 of frame 0's pilot B at a round trip where release 1.8 leaves symbol
+# errors from frame 5 on: one data block a frame at a round trip of 1024 cycles, and three at 640. Frames 0 and 1
+# are QPSK in profile 0 and the rest 256-QAM in profiles 1 to 8. Each is held at the ports to no symbol error from
+# frame 5 on by the port judge, which release 1.8's streams must fail and release 1.9's must pass.
+ECO6_JUMP = dict(ECO4_FIRST_JUMP, cfg_pl=0x0030, modulations=[QPSK] * 2 + [QAM256] * 8,
+                 profile_indices=[0, 0] + list(range(1, 9)), profiles={index: 0x0013CCFB for index in range(1, 16)})
+ECO6_CASES = {
+    "jump_one_block_1024": dict(ECO6_JUMP, seed=12, data_blocks=1, round_trip=1024),
+    "jump_three_blocks_640": dict(ECO6_JUMP, seed=15, data_blocks=3, round_trip=640),
+}
+ECO6_FOLDER = "eco6"
+
+# Release of the function that each table's cases were made for, which the model's later releases must meet too
+CASE_RELEASES = (("1.7", "ECO4_CASES"), ("1.8", "ECO5_CASES"), ("1.9", "ECO6_CASES"))
+
 ECO3_FOLDER = "eco3"
 
 
-RELEASES = ("1.0", "1.1", "1.3", "eco3", "1.7", "1.8")
+RELEASES = ("1.0", "1.1", "1.3", "eco3", "1.7", "1.8", "1.9")
 release = "1.1"
 
 
 def set_release(version):
-    """Give the model the behaviour of release 1.0, 1.1 or 1.3, of ECO 3 on release 1.3's function, or of 1.7 or 1.8."""
+    """Give the model the behaviour of release 1.0, 1.1 or 1.3, of ECO 3 on release 1.3's function, or of 1.7, 1.8
+    or 1.9."""
     global release
     if version not in RELEASES:
         raise ValueError(f"no release {version}")
     release = version
-    reacquire = version in ("1.3", "eco3", "1.7", "1.8")
-    from_1_7 = version in ("1.7", "1.8")
+    reacquire = version in ("1.3", "eco3", "1.7", "1.8", "1.9")
+    from_1_7 = version in ("1.7", "1.8", "1.9")
+    from_1_8 = version in ("1.8", "1.9")
     FrequencyPath.OUTLIER_TEST = version != "1.0"
     FrequencyPath.REACQUIRE = reacquire
-    FrequencyPath.NONZERO_SCALE = version in ("eco3", "1.7", "1.8")
+    FrequencyPath.NONZERO_SCALE = version in ("eco3", "1.7", "1.8", "1.9")
     FrequencyPath.REFINED_CHECK = from_1_7
     Demapper.ZERO_SCALE_0 = from_1_7
     PhaseLoop.CLEAR_AFTER_SCALE_0 = reacquire
     PhaseLoop.INTEGRATOR_LIMIT = None if version == "1.0" else KNOWN_ERROR_LIMIT
     PhaseLoop.HOLD_DATA = from_1_7
     FrequencyPath.FULL_COUNTS = from_1_7
-    PhaseLoop.PULL_FLAG = version == "1.8"
-    FrequencyPath.KEEP_ON_PULL = version == "1.8"
+    PhaseLoop.PULL_FLAG = from_1_8
+    FrequencyPath.KEEP_ON_PULL = from_1_8
+    PhaseLoop.COAST = version == "1.9"
 
 
 def profile_index(modulation):
@@ -341,17 +362,20 @@ def profile_table(params):
 
 
 def case_params(name):
-    for table in (CASES, ECO_CASES, ECO2_CASES, ECO3_CASES, ECO4_CASES, ECO5_CASES):
+    for table in (CASES, ECO_CASES, ECO2_CASES, ECO3_CASES, ECO4_CASES, ECO5_CASES, ECO6_CASES):
         if name in table:
             return table[name]
     raise KeyError(f"no case named {name}")
 
 
 def case_figures(name):
-    """Figures that a case asks for in the model's release: its own, with release 1.7's where the case gives them."""
+    """Figures that a case asks for in the model's release: its own, with release 1.7's and then release 1.9's where the
+    case gives them."""
     params = dict(case_params(name))
-    if release in ("1.7", "1.8"):
+    if release in ("1.7", "1.8", "1.9"):
         params.update(params.get("figures_1_7", {}))
+    if release == "1.9":
+        params.update(params.get("figures_1_9", {}))
     return params
 
 
@@ -503,10 +527,12 @@ def same_files(folder, reference):
             or (reference / path.name).read_bytes() != path.read_bytes()]
 
 
-def case_folder(out, name, before_1_8=False):
+def case_folder(out, name, before_1_8=False, before_1_9=False):
     """Folder of a case as the bench finds it: its own release's, else the one before. Release 1.7's bench does not
-    look in ECO 5's folder."""
-    for folder in ((() if before_1_8 else (out / ECO5_FOLDER / name,)) + (out / ECO4_FOLDER / name, out / ECO3_FOLDER / name, out / ECO2_FOLDER / name,
+    look in ECO 5's folder, and neither release 1.7's nor release 1.8's in ECO 6's."""
+    newer = (() if before_1_8 or before_1_9 else (out / ECO6_FOLDER / name,))
+    newer += () if before_1_8 else (out / ECO5_FOLDER / name,)
+    for folder in (newer + (out / ECO4_FOLDER / name, out / ECO3_FOLDER / name, out / ECO2_FOLDER / name,
                    out / ECO_FOLDER / name, out / name)):
         if (folder / "params.hex").is_file():
             return folder
@@ -593,10 +619,22 @@ def judge_model(scenario, result, folder):
     return passed, lines + failures
 
 
+def case_release(name):
+    """Release of the function that an ECO 4, 5 or 6 case was made for."""
+    for version, table in CASE_RELEASES:
+        if name in globals()[table]:
+            return version
+    raise KeyError(f"{name} is no case of ECO 4, 5 or 6")
+
+
 def write_eco4_case(name, scenario, result, rx, out, release):
-    """Write an ECO 4 or ECO 5 case at any release. Release 1.8, and release 1.7 for an ECO 4 case, must meet its
-    demand, and an earlier release must not."""
-    folder = out / (ECO5_FOLDER if release == "1.8" or name in ECO5_CASES else ECO4_FOLDER) / name
+    """Write an ECO 4, 5 or 6 case at any release. The case's own release and every later one must meet its demand,
+    and an earlier release must not."""
+    folder = out / ECO4_FOLDER / name
+    if release == "1.8" or name in ECO5_CASES:
+        folder = out / ECO5_FOLDER / name
+    if release == "1.9" or name in ECO6_CASES:
+        folder = out / ECO6_FOLDER / name
     params = write_case(scenario, result, folder, rx.divider_phase)
     write_sent(scenario, folder, release)
     print(f"gen_cases: {name}: {params[0]} cycles, R {params[1]}, {params[2]} eqbin, {params[3]} tsym, "
@@ -606,7 +644,8 @@ def write_eco4_case(name, scenario, result, rx, out, release):
     passed, lines = judge_model(scenario, result, folder)
     for line in lines:
         print(f"gen_cases: {name}: {line}")
-    wanted = release == "1.8" or (release == "1.7" and name in ECO4_CASES)
+    order = [version for version, _ in CASE_RELEASES]
+    wanted = release in order and order.index(release) >= order.index(case_release(name))
     print(f"gen_cases: {name}: the port judge {'passes' if passed else 'fails'} release {release}'s streams")
     miss = case_params(name).get(f"miss_{release.replace('.', '_')}")
     if wanted and miss:
@@ -637,7 +676,9 @@ def main():
                                          "1.7": list(ECO_CASES) + list(ECO2_CASES) + list(ECO3_CASES)
                                          + list(ECO4_CASES),
                                          "1.8": list(ECO_CASES) + list(ECO2_CASES) + list(ECO3_CASES)
-                                         + list(ECO4_CASES) + list(ECO5_CASES)}[args.release]
+                                         + list(ECO4_CASES) + list(ECO5_CASES),
+                                         "1.9": list(ECO_CASES) + list(ECO2_CASES) + list(ECO3_CASES)
+                                         + list(ECO4_CASES) + list(ECO5_CASES) + list(ECO6_CASES)}[args.release]
     out = pathlib.Path(args.out)
 
     failed = False
@@ -645,7 +686,24 @@ def main():
         began = time.time()
         print(f"gen_cases: {name}: simulating release {args.release}", flush=True)
         scenario, result, rx = simulate(name)
-        if name in ECO4_CASES or name in ECO5_CASES:
+
+        # Release 1.9 keeps an earlier case where its streams did not change, and must still meet its figures.
+        if args.release == "1.9" and name not in ECO6_CASES:
+            reference = case_folder(out, name, before_1_9=True)
+            with tempfile.TemporaryDirectory() as scratch:
+                write_case(scenario, result, pathlib.Path(scratch), rx.divider_phase)
+                changed = same_files(pathlib.Path(scratch), reference)
+            if not changed:
+                print(f"gen_cases: {name}: same streams as release 1.8, kept in {reference}")
+                if name in ECO4_CASES or name in ECO5_CASES:
+                    passed, lines = judge_model(scenario, result, reference)
+                    print(f"gen_cases: {name}: the port judge {'passes' if passed else 'fails'} release 1.9's streams")
+                    failed |= not passed
+                else:
+                    failed |= check_release_13(name, rx, reference, out)
+                continue
+            print(f"gen_cases: {name}: {', '.join(changed)} differ from release 1.8 in {reference}")
+        if name in ECO4_CASES or name in ECO5_CASES or name in ECO6_CASES:
             failed |= write_eco4_case(name, scenario, result, rx, out, args.release)
             continue
 
@@ -693,7 +751,7 @@ def main():
         # Release 1.8 keeps an earlier case where its streams did not change.
         if args.release == "1.8":
             folder = out / ECO5_FOLDER / name
-            reference = case_folder(out, name)
+            reference = case_folder(out, name, before_1_9=True)
             with tempfile.TemporaryDirectory() as scratch:
                 write_case(scenario, result, pathlib.Path(scratch), rx.divider_phase)
                 changed = same_files(pathlib.Path(scratch), reference)
@@ -718,6 +776,8 @@ def main():
                 print(f"gen_cases: {name}: FAIL, {', '.join(changed)} differ from release 1.3 in {reference}")
                 failed = True
 
+        if args.release == "1.9":
+            folder = out / ECO6_FOLDER / name
         params = write_case(scenario, result, folder, rx.divider_phase)
         rows, symbol_errors, mer = summary(scenario, result)
         print(f"gen_cases: {name}: {params[0]} cycles, R {params[1]}, {params[2]} eqbin, "
@@ -743,7 +803,7 @@ def main():
                 failed = True
         rejected = [(number, "AB"[pilot], count) for number, pilot, _, count in rx.fp.rejections if count]
         print(f"gen_cases: {name}: rejected observations (frame, pilot, count): {rejected or 'none'}")
-        if args.release in ("1.3", "eco3", "1.7", "1.8"):
+        if args.release in ("1.3", "eco3", "1.7", "1.8", "1.9"):
             failed |= check_release_13(name, rx, folder, out)
         if args.release == "eco3" and case_params(name).get("restart_errors"):
             failed |= check_restart(name, symbol_errors)

@@ -129,10 +129,10 @@ class HeaderProfile:
 
     def decode_frame(self, bits, frequency_path):
         """Decode with the summaries the frequency path wrote since the last header."""
-        summaries = []
-        if frequency_path.frame_snr_count > self.snr_seen:
-            summaries.append(frequency_path.frame_snr)
-            self.snr_seen = frequency_path.frame_snr_count
+        # every summary since the last header, in order: at a long round trip a header can end after the next
+        # frame's pilot B
+        summaries = frequency_path.frame_snrs[self.snr_seen:]
+        self.snr_seen = frequency_path.frame_snr_count
         word, report, crc_ok = self.decode(bits, summaries)
         return {"prof_word": word, "report": report, "crc_ok": crc_ok,
                 "profile": self.profile, "far_end": self.far_end}

@@ -93,6 +93,9 @@ class PhaseLoop:
     HOLD_DATA = False
     # From release 1.8 the loop flags a pull of a slip that known symbols show (gen_cases.set_release)
     PULL_FLAG = False
+    # From release 1.9 the loop hands out a coasting phase from the write of a descriptor of scale 0 to the first block
+    # of the new weights, and starts that block at it (gen_cases.set_release)
+    COAST = False
 
     L_PL = L_PL
     L_HDR = L_HDR
@@ -163,6 +166,8 @@ class PhaseLoop:
         self.pl_freq = 0
         self.pl_ref = 0
         self.pl_blocks = 0
+        self.zero_count = 0
+        self.coast_phase = 0
 
         # demapper stream control
         self.dm_valid = 0
@@ -189,13 +194,21 @@ class PhaseLoop:
         self.g1_lo = [(0, 0), (0, 0)]
         self.dm_sym = 0
 
+    def coasting(self):
+        """The loop coasts while a descriptor of scale 0 waits in the FIFO and while a block of scale 0 is the last one
+        started (release 1.9)."""
+        return self.COAST and (self.zero_count != 0 or self.blk_scale == 0)
+
     def outputs(self):
+        # While the loop coasts, the weight unit takes the coasting phase and no frequency (release 1.9).
+        coast = self.coasting()
         return {
             "dm_valid": self.dm_valid, "dm_sob": self.dm_sob, "dm_type": self.dm_type,
             "dm_first": self.dm_first, "dm_sym": self.dm_sym, "dm_scale": self.dm_scale,
             "hdr_valid": self.hdr_valid, "hdr_first": self.hdr_first,
             "hdr_last": self.hdr_last, "hdr_bits": self.hdr_bits,
-            "pl_freq": self.pl_freq, "pl_ref": self.pl_ref, "pl_blocks": self.pl_blocks,
+            "pl_freq": 0 if coast else self.pl_freq, "pl_ref": self.coast_phase if coast else self.pl_ref,
+            "pl_blocks": self.pl_blocks,
             "pl_pull": int(self.pull_hold != 0),
             "sts_pl": self.sts_pl(),
         }
@@ -248,15 +261,22 @@ class PhaseLoop:
         chu0 = (sq0 << 2) if known else 0
         chu1 = ((sq1 << 2) | 1) if known else 0
 
-        # NCO, and the phase of symbol 0 of each block started
+        # NCO, and the phase of symbol 0 of each block started. The first block of new weights after blocks of scale
+        # 0 starts at the coasting phase, which the first refreshes of its weights took as their reference, and the
+        # coasting phase follows the NCO while the loop does not coast (release 1.9).
+        coast = self.coasting()
+        restart = start and head_scale != 0 and self.blk_scale == 0
+        base = self.coast_phase if self.COAST and restart else unsigned(self.phase + self.correction, 24)
+        if not coast:
+            self.coast_phase = base
         freq = self.pl_freq
         advance = 2 * freq if accept else 0
-        phase_next = unsigned(self.phase + self.correction + advance, 24)
+        phase_next = unsigned(base + advance, 24)
         if start:
-            self.pl_ref = unsigned(self.phase + self.correction, 24)
+            self.pl_ref = base
             self.pl_blocks = (self.pl_blocks + 1) % 16
-        idx_next = [unsigned(self.phase + self.correction + (chu0 << 14), 24) >> 14,
-                    unsigned(self.phase + self.correction + freq + (chu1 << 14), 24) >> 14]
+        idx_next = [unsigned(base + (chu0 << 14), 24) >> 14,
+                    unsigned(base + freq + (chu1 << 14), 24) >> 14]
 
         # table
         rom_next = [rom(self.idx[0]), rom(self.idx[1])]
@@ -352,7 +372,7 @@ class PhaseLoop:
         # Blocks of scale 0 were equalized with no weights, after a core reset or a re-acquisition of the
         # estimates, and the loop coasted through them. The first block of the new weights drops the frequency
         # learnt before them.
-        if self.CLEAR_AFTER_SCALE_0 and start and head_scale != 0 and self.blk_scale == 0:
+        if self.CLEAR_AFTER_SCALE_0 and restart:
             freq_acc_next = 0
         pl_freq_next = signed(self.freq_acc >> 8, 24)
 
@@ -409,6 +429,7 @@ class PhaseLoop:
             self.fifo[self.wr_ptr] = ((desc_data >> 3) << 2) | (desc_data & 3)
             self.wr_ptr = (self.wr_ptr + 1) % DESCRIPTOR_DEPTH
         self.count += int(write) - int(start)
+        self.zero_count += int(write and desc_data >> 3 == 0) - int(start and head_scale == 0)
         self.overflow |= int(bool(desc_write) and not write)
         self.missing |= int(missing)
 
