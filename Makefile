@@ -325,12 +325,12 @@ paths:
 	@cat $(PATHS)/func_SS.txt $(PATHS)/func_FF.txt $(PATHS)/shift_FF.txt
 
 # Sign-off of the final layouts
-# Every layout of releases 1.0 to 1.8 and its views are built first, one after the other at the stamped thread
-# count, so that the layouts repeat byte for byte. The sign-off runs of the nine levels then go in three lanes
+# Every layout of releases 1.0 to 1.9 and its views are built first, one after the other at the stamped thread
+# count, so that the layouts repeat byte for byte. The sign-off runs of the ten levels then go in three lanes
 # side by side, each run with four threads, because one after the other they took 226 minutes for six levels. The
 # sign-off command holds 5 to 7 GB through a run and its timing sessions add more, so four lanes filled the
 # machine's 47 GB in run release-1.6. The lanes also start five minutes apart to keep their peaks apart.
-# A lane only reads what the first step built. The project's checks and the hand-off view check run on each final
+# The newest level runs first in the lane of four levels. A lane only reads what the first step built. The project's checks and the hand-off view check run on each final
 # database even when the sign-off command fails, and any failure fails the target. The lock comparison runs first,
 # so that the run shows whether the locked files were beside the checkout.
 FINAL_CHECKS = CTS_DEF=$(FINAL)/$(DESIGN).def CTS_NETLIST=$(FINAL)/$(DESIGN).v \
@@ -339,13 +339,13 @@ SIGNOFF_JOBS ?= $(THREADS)
 SIGNOFF_LANE_JOBS = 4
 SIGNOFF_LANE_STAGGER = 300
 SIGNOFF_LANES_DIR = build/signoff_lanes
-SIGNOFF_LANE_1 = signoff-release eco1-signoff check-eco1-def eco2-signoff
+SIGNOFF_LANE_1 = g1250f-signoff signoff-release eco1-signoff check-eco1-def eco2-signoff
 SIGNOFF_LANE_2 = g1250d-signoff g1250-signoff g1250b-signoff
 SIGNOFF_LANE_3 = eco3-signoff g1250c-signoff g1250e-signoff
 SIGNOFF_BUILDS = $(FINAL)/$(DESIGN).gds $(ECO1_FINAL)/$(DESIGN).gds $(ECO1_DESIGN_JSON) $(ECO2_FINAL)/$(DESIGN).gds \
   $(ECO2_DESIGN_JSON) g1250-gds g1250-design g1250b-gds g1250b-design eco3-layout eco3-synth $(ECO3_DESIGN_JSON) \
   g1250c-gds g1250c-design views g1250c-views g1250d-gds g1250d-design g1250d-views g1250e-gds g1250e-design \
-  g1250e-views
+  g1250e-views g1250f-gds g1250f-design g1250f-views
 
 .PHONY: signoff-builds signoff-release
 signoff-builds:
@@ -512,7 +512,7 @@ signoff-function:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants
 
 # Continuous integration
-ci: signoff-function ci-flow eco1-ci eco2-ci g1250-ci g1250b-ci eco3-ci g1250c-ci eco4-ci g1250d-ci eco5-ci g1250e-ci
+ci: signoff-function ci-flow eco1-ci eco2-ci g1250-ci g1250b-ci eco3-ci g1250c-ci eco4-ci g1250d-ci eco5-ci g1250e-ci eco6-ci g1250f-ci
 ci-flow: place check check-bad flow-bad equivalence early
 
 # Tool versions
@@ -540,4 +540,7 @@ include g1250d/g1250d.mk
 include eco/eco5.mk
 include eco/eco5_checks.mk
 include g1250e/g1250e.mk
+include eco/eco6.mk
+include eco/eco6_checks.mk
+include g1250f/g1250f.mk
 include flow/drop.mk
