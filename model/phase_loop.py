@@ -168,6 +168,7 @@ class PhaseLoop:
         self.pl_blocks = 0
         self.zero_count = 0
         self.coast_phase = 0
+        self.settle = 0
 
         # demapper stream control
         self.dm_valid = 0
@@ -353,18 +354,27 @@ class PhaseLoop:
         kp_next = kp + shift
         ki_next = ki + shift
 
+        # The errors of the beats still in the pipeline when the first block of new weights starts at the coasting
+        # phase were taken at the NCO's phase before the load, so the loop filter takes none for six cycles
+        # (release 1.9).
+        stale = self.COAST and (restart or self.settle != 0)
+        if self.COAST:
+            self.settle = 5 if restart else max(self.settle - 1, 0)
+
         # loop filter
         if loop_open:
             correction_next = 0
             freq_acc_next = self.freq_acc
         else:
-            error = self.err[0] + self.err[1]
+            error = 0 if stale else self.err[0] + self.err[1]
             correction_next = unsigned((error << 8) >> self.kp_eff, 24)
 
             # A slip pulled back on known symbols is a phase step, so its error enters the
             # integrator only up to the limit.
             integrated = error
-            if self.INTEGRATOR_LIMIT is not None and self.err_known:
+            if stale:
+                integrated = 0
+            elif self.INTEGRATOR_LIMIT is not None and self.err_known:
                 limit = self.INTEGRATOR_LIMIT
                 integrated = sum(max(-limit, min(limit, lane)) for lane in self.err)
             freq_acc_next = unsigned(self.freq_acc + ((integrated << 8) >> self.ki_eff), 32)

@@ -75,22 +75,54 @@ diff -ruN a/rtl/fde_pl.sv b/rtl/fde_pl.sv
    );
  
    // pass the beat control on
-@@ -441,12 +484,8 @@
+@@ -441,11 +484,31 @@
      end
    end
  
 -  // Drop the frequency at the first block of new weights after blocks of scale 0, which were equalized with no
 -  // weights after a reset or a re-acquisition of the estimates.
 -  logic restart;
--
--  assign restart = start && head.snr_scale != '0 && block_scale == '0;
--
 +  // Drop the frequency at the first block of new weights after blocks of scale 0 (restart), which were equalized with
 +  // no weights after a reset or a re-acquisition of the estimates.
++  // Drop the errors of the beats still in the pipeline when the first block of new weights starts at the coasting
++  // phase. They were derotated at the NCO's phase before the load, so they would pull the loaded phase away.
++  logic [2:0]         settle;
++  logic               stale;
++  logic signed [18:0] loop_error [LANES];
++  logic signed [18:0] loop_full [LANES];
+ 
+-  assign restart = start && head.snr_scale != '0 && block_scale == '0;
++  always_ff @(posedge clk_core) begin
++    if (rst_core) begin
++      settle <= '0;
++    end else if (restart) begin
++      settle <= 3'd5;
++    end else if (settle != '0) begin
++      settle <= settle - 3'd1;
++    end
++  end
++
++  assign stale = restart || settle != '0;
++
++  for (genvar lane = 0; lane < LANES; lane++) begin : g_loop_error
++    assign loop_error[lane] = stale ? '0 : error[lane];
++    assign loop_full[lane] = stale ? '0 : error_full[lane];
++  end
+ 
    // filter the error
    pl_loop_filter u_loop_filter (
-     .clk(clk_core),
-@@ -460,7 +499,7 @@
+@@ -453,14 +516,14 @@
+     .rst(rst_core),
+     .loop_open(cfg_pl[6]),
+     .restart(restart),
+-    .error_0(error[0]),
+-    .error_1(error[1]),
+-    .full_0(error_full[0]),
+-    .full_1(error_full[1]),
++    .error_0(loop_error[0]),
++    .error_1(loop_error[1]),
++    .full_0(loop_full[0]),
++    .full_1(loop_full[1]),
      .proportional_shift(proportional_shift),
      .integral_shift(integral_shift),
      .correction(correction),
