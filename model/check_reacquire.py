@@ -68,9 +68,10 @@ FADE_SEEDS = (1, 2, 3)
 FADE_SETTINGS = ((2, 768, gen_cases.CFG_PL), (1, 500, CFG_PL_RESET))
 
 # Half turn at symbol 200 of frame 0's pilot B, frames 0 and 1 in QPSK and the rest in 256-QAM at 44 dB, no
-# offset, with one data block a frame and with three, at every round trip from 256 to 1024 cycles in steps of 64,
-# each seed a noise draw
-SHORT_FRAME_SEEDS = {1: range(1, 65), 3: range(1, 129)}
+# offset, with one to six data blocks a frame, at every round trip from 256 to 1024 cycles in steps of 64, each
+# seed a noise draw
+SHORT_FRAME_SEEDS = {1: range(1, 65), 2: range(1, 17), 3: range(1, 129), 4: range(1, 17), 5: range(1, 17),
+                     6: range(1, 17)}
 SHORT_FRAME_ROUND_TRIPS = range(256, 1025, 64)
 SHORT_FRAME_COUNT = 10
 
@@ -236,7 +237,7 @@ def check_slips(pool, release):
 
 
 def check_short(pool, release):
-    """Run the jumps in frame 0 with short frames; True where one leaves a symbol error from the bound on."""
+    """Run the jumps in frame 0 over the round trips; True where one leaves a symbol error from the bound on."""
     late = 0
     runs = 0
     by_setting = {}
@@ -252,7 +253,7 @@ def check_short(pool, release):
     for setting, (count, missed) in by_setting.items():
         print(f"check_reacquire: {setting}: {count - missed} of {count} free of symbol errors from frame "
               f"{BOUND_FRAME_0} on")
-    print(f"check_reacquire: {runs - late} of {runs} jumps in frame 0 with one or three data blocks a frame free "
+    print(f"check_reacquire: {runs - late} of {runs} jumps in frame 0 with one to six data blocks a frame free "
           f"of symbol errors from frame {BOUND_FRAME_0} on")
     return late != 0
 
@@ -265,7 +266,7 @@ def main():
     parser.add_argument("--jobs", type=int, default=4, help="runs side by side")
     parser.add_argument("--quick", action="store_true", help="the first seed only")
     parser.add_argument("--only", choices=("slips", "short"),
-                        help="the slips outside the pilots alone, or the jumps in frame 0 with short frames alone")
+                        help="the slips outside the pilots alone, or the jumps in frame 0 over the round trips alone")
     parser.add_argument("--slips", type=int, default=SLIP_COUNT, help="slips outside the pilots")
     parser.add_argument("--slip-seed", type=int, default=SLIP_DRAW_SEED, help="seed of the slips' draw")
     args = parser.parse_args()
@@ -285,7 +286,7 @@ def main():
         with multiprocessing.Pool(args.jobs) as pool:
             failed = check_short(pool, args.release)
         print("check_reacquire: FAIL, a jump in frame 0 leaves a symbol error from the bound on" if failed
-              else "check_reacquire: PASS, short frames")
+              else "check_reacquire: PASS, jumps in frame 0 over the round trips")
         return 1 if failed else 0
 
     failed = False
@@ -355,7 +356,7 @@ def main():
               f"(reported only)")
         failed |= faded != 0
 
-        # a jump in frame 0 with short frames, at every round trip
+        # a jump in frame 0 at every round trip
         failed |= check_short(pool, args.release)
 
         # slips outside the pilots
