@@ -7,7 +7,7 @@ the plan later, a third through the change of release 1.1, a fourth
 through the speed grade 1250, later ones through release 1.3, the
 grade's second layout, ECO 3 and the third layout, each against the
 requirements and that change alone. The last set holds the faults that
-release 1.7 repairs.
+releases 1.7 to 1.9 repair.
 Each row gives the failing case, its severity, the fix or the reason for
 none, and the test or run that covers it. Bench runs are named by
 their plusargs (``test=...``), model runs by their script.
@@ -879,8 +879,9 @@ eco4-cases``), unless the row says otherwise.
      - medium
      - A check refresh re-acquires again when its SNR falls below half that
        of the last re-acquisition.
-     - ``model/check_reacquire.py`` (192 of 192), cases
-       ``one_block_jump`` and ``three_block_jump``
+     - ``model/check_reacquire.py`` (192 of 192, one data block at a round
+       trip of 500 cycles and three at 768), cases ``one_block_jump`` and
+       ``three_block_jump``. Other round trips: row H8
    * - H4
      - After a core reset, a frame 0 in a QAM profile is sliced as QPSK,
        and its errors kick the integrator into frame 1's pilot reference
@@ -926,3 +927,27 @@ eco4-cases``), unless the row says otherwise.
      - Sign-off's timing in the shift mode; on release 1.6's layout, hold
        +33.0 ps at FF over 12,599 endpoints, and -69.0 ps with the port's
        minimum delay at -100 ps
+   * - H8
+     - Row H3's fault at other round trips, found at the ports of release
+       1.8: after a re-acquired jump in frame 0, symbol errors last past
+       frame 4 with three data blocks a frame at round trips of 512 to 704
+       cycles and with one at 1024 (releases 1.7 and 1.8), and in the model
+       also with two, four and five at other round trips. The first
+       refreshes are referred to the loop's phase while the loop still takes
+       its error from blocks that the failed bank equalized, so the first
+       block of the new weights meets the loop at another phase. The model
+       refused round trips above 768 cycles, so no check reached it.
+     - medium
+     - None in releases 1.7 and 1.8. Release 1.9's phase loop coasts from
+       the write of a block of scale 0 to the first block of the new
+       weights: the weight unit takes the coasting phase and no frequency,
+       and that block starts at the coasting phase (specification, section
+       Release 1.9). The model and the testbench take every round trip from
+       256 to 1024 cycles.
+     - ``check_reacquire.py --release 1.9`` (3,328 of 3,328 over round trips
+       of 256 to 1024 cycles, with one to six data blocks), and ``--only
+       short`` at release 1.8, which must fail (3,163 of 3,328, ``make
+       eco6-model-bad``),
+       cases ``jump_one_block_1024`` and ``jump_three_blocks_640`` (``make
+       eco6-cases``, and ``make eco6-cases-bad`` on release 1.8's copy),
+       fault ``loop_never_coasts``

@@ -231,6 +231,38 @@ g1250b-views`` writes its views into ``build/g1250b/fde_rx/views/``, and
   grid keeps 1.6 mV instead of 2.9 mV. Both are estimates, for the macro
   reasons given above.
 
+Speed grade 1250, sixth layout
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The sixth layout of the grade is release 1.8's function with ECO 6's repair,
+laid out anew with the fourth layout's settings, constraints and power grid,
+and is released as 1.9. ``make g1250f-views`` writes its views into
+``build/g1250f/fde_rx/views/``, and ``make g1250f-check-views`` reads them
+as ``make check-views`` reads release 1.0's. Against release 1.8, from run
+``g1250f-closure``:
+
+- Supply pins, signal pins, outline, clocks and both modes' constraints:
+  none change. The LEF has release 1.0's outline and 310 pins in their
+  order, and the M8 and M9 supply pins are release 1.6's.
+- Drop: the block takes 1.00% on VDD (7.0 mV) and 1.09% on VSS (7.6 mV)
+  at 70.4 mW, so your grid and bumps keep 14.0 mV of VDD's 21 mV and
+  13.4 mV of VSS's, with release 1.0's feed points.
+- Timing models: new values on the same arcs, within 0.66 ps of the flat
+  block on all 2,416 boundary times. Time the boundary again at both
+  corners.
+- Netlist, SPEF and GDS: new. The 96 spare clusters are all free, in this
+  layout's own places (``fde_rx_spares.tsv`` in the views folder).
+- Scan chains: the same eight chains, ports and clocks, in this layout's own
+  order. Make the test patterns from this layout's netlist and
+  ``fde_rx_scan_chains.tsv``.
+- Behaviour at the ports: after a jump in frame 0's pilots that is
+  re-acquired, frame 5 and every later frame carry no symbol error at any
+  round trip of the transform engine from 256 to 1024 cycles. Release 1.8
+  could keep symbol errors in frame 5 and later with three data blocks a
+  frame at round trips of 512 to 704 cycles and with one at 1024. No
+  register or status bit changes. The specification's section
+  Release 1.9 gives the rule.
+
 Speed grade 1250, fifth layout
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

@@ -1,19 +1,93 @@
 Gallarate-FDE releases
 ======================
 
-``fde_rx`` has nine releases. Releases 1.0, 1.1 and 1.3 run at 1.125 GHz,
-and releases 1.2, 1.4, 1.5, 1.6, 1.7 and 1.8 at 1.25 GHz. Releases 1.2, 1.4,
-1.6, 1.7 and 1.8 are the five layouts of the 1250 MHz speed grade, and
-release 1.6 is the first whose block takes at most 2.0% of the supply in
-static drop. Releases 1.1 and 1.3 are functional ECOs, each on the routed
-database of the 1.125 GHz release before it, release 1.5 is a metal-only ECO
-on release 1.4's final layout, release 1.7 repairs faults of release 1.6's
-function on a layout of its own, and release 1.8 repairs the one that
-release 1.7 leaves open. Every
+``fde_rx`` has ten releases. Releases 1.0, 1.1 and 1.3 run at 1.125 GHz,
+and releases 1.2, 1.4, 1.5, 1.6, 1.7, 1.8 and 1.9 at 1.25 GHz. Releases
+1.2, 1.4, 1.6, 1.7, 1.8 and 1.9 are the six layouts of the 1250 MHz speed
+grade, and release 1.6 is the first whose block takes at most 2.0% of the
+supply in static drop. Releases 1.1 and 1.3 are functional ECOs, each on the
+routed database of the 1.125 GHz release before it, release 1.5 is a
+metal-only ECO on release 1.4's final layout, release 1.7 repairs faults of
+release 1.6's function on a layout of its own, release 1.8 repairs the one
+that release 1.7 leaves open, and release 1.9 repairs one that releases 1.7
+and 1.8 meet only at some round trips. Every
 release stays buildable as it was. A release is the commit that
 its release run was made on, because the repository keeps no tags. Each
 release's figures against the specification's limits are in the targets
 table of the README.
+
+Release 1.9
+-----------
+
+Release 1.9 is the sixth layout of the 1250 MHz grade: release 1.8's
+function with ECO 6's repair, synthesized anew and laid out with the fourth
+layout's settings, constraints, spare plan and power grid on release 1.0's
+die, signal pins and pin order (specification, section Release 1.9). Its
+sign-off level is ``fde_rx_1250f``, with the grade's limits and release
+1.6's drop goal. ECO 6 repairs the recovery after a jump in frame 0's
+pilots at every round trip of the interface (fault 3 of section Faults found
+after release 1.6): while the first refreshes after a re-acquisition take
+their reference, the phase loop hands the weight unit a coasting phase and
+starts the first block of the new weights at it.
+
+.. image:: g1250f_layout.png
+   :alt: Routed sixth layout of the 1250 MHz grade
+   :width: 409px
+
+The routed layout, drawn by ``make g1250f-picture-final`` from run
+``g1250f-closure``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.8 (``g1250e-closure``)
+     - Release 1.9 (``g1250f-closure``)
+   * - Function
+     - ECO 5's repair on release 1.7's function
+     - ECO 6's repair on release 1.8's function
+   * - Sign-off
+     - 29 checks passed and faults failed on the name of one bench run,
+       which the bench cuts at 100 characters, 15 of 16 planted faults
+       caught (16 of 16 with the name corrected, ``--only faults``)
+     - SIGNOFF PASS, 17 of 17 planted faults caught
+   * - Static drop, VDD and VSS
+     - 0.99%, 1.11%
+     - 1.00%, 1.09%
+   * - Setup at SS, hold at FF
+     - +29.6 ps, +14.5 ps
+     - +25.5 ps, +15.9 ps
+   * - Power on the workload (TT)
+     - 70.69 mW
+     - 70.40 mW
+   * - Synthesized cells, cell area
+     - 61,781, 11,218 um2
+     - 61,859, 11,270 um2
+   * - RTL lines and branches covered, mutants caught
+     - 100% of 1,694, 99.1% of 903, 100% (30 of 30, control 20 of 20)
+     - 100% of 1,717, 99.1% of 925, 100% (30 of 30, control 20 of 20)
+
+What stays open in release 1.9:
+
+- The round trips were swept in the model with one to six data blocks,
+  one place of the jump, no offset and 256-QAM. The other groups of the
+  re-acquisition check keep their round trips (specification, section
+  Release 1.9, Open points).
+- While the loop coasts its phase does not advance, so a carrier offset
+  turns the frames up to the check frame as release 1.3's drop of the
+  integrator does.
+- Of the jumps near the ends of frame 0's pilots that the model reports
+  and does not judge, 201 of 207 QPSK runs at 18 dB are clean from frame 5,
+  as in release 1.8.
+- The other points of release 1.8 below: the pull flag rests on the model,
+  a slip under a quarter turn is not flagged, no top-level case reaches the
+  full-counts condition, the shift mode has no hold check between clk_core
+  and clk_ring captures, the Liberty model has no ``scan_en`` arcs, no
+  top-level DRC was run with the transform engine abutted, and power and
+  drop are estimates.
+
+The review of the fault and what covers it are in the design review,
+section Release 1.7 review, row H6.
 
 Release 1.8
 -----------
@@ -80,6 +154,10 @@ clean checkout with an empty build and the locked files beside it:
 
 What stays open in release 1.8:
 
+- The recovery after a jump in frame 0's pilots misses its bound of frame
+  5 with three data blocks a frame at round trips of 512 to 704 cycles and
+  with one at 1024 (fault 3 of section Faults found after release 1.6),
+  which release 1.9 repairs.
 - The pull flag's test and hold rest on the model's slips and jumps alone,
   and a slip of less than a quarter turn is not flagged (specification,
   section Release 1.8, Open points).
@@ -177,6 +255,11 @@ files beside it:
 
 What stays open in release 1.7:
 
+- ECO 4's repair of fault 3 holds only at the model's round trips, one data
+  block a frame at 500 cycles and three at 768. With three data blocks at
+  round trips of 512 to 704 cycles and with one at 1024 symbol errors last
+  past frame 4 (section Faults found after release 1.6), which release 1.9
+  repairs.
 - The slip outside the pilots (section Faults found after release 1.6).
   ``model/check_reacquire.py`` leaves 2 of 192 random slips with one symbol
   error in the frame after the slip's, and the top-level case ``slip_uw``
@@ -208,8 +291,10 @@ Faults found after release 1.6
 These faults were found on release 1.6 at the ports and, for the first
 four, in the model. Release 1.7 repairs every one of them except the slip
 outside the pilots (section Release 1.7), which release 1.8 repairs (section
-Release 1.8). Each stays open in the earlier releases that the table marks,
-which stay as released.
+Release 1.8). Release 1.7's repair of the third holds only at some round
+trips, and release 1.9 repairs it at every one (section Release 1.9). Each
+stays open in the earlier releases that the table marks, which stay as
+released.
 
 .. list-table::
    :header-rows: 1
@@ -228,8 +313,11 @@ which stay as released.
        the outlier thresholds and sets their quarter turns.
      - 1.3, 1.4, 1.5 and 1.6
    * - After a jump in frame 0 that is re-acquired, symbol errors last past
-       frame 4 with frames of one or three data blocks.
-     - 1.3, 1.4, 1.5 and 1.6
+       frame 4 with frames of one or three data blocks. Releases 1.7 and 1.8
+       meet the bound with one data block at a round trip of 500 cycles and
+       with three at 768, and miss it with three at 512 to 704 cycles and
+       with one at 1024.
+     - 1.3 to 1.8
    * - After a core reset, a frame 0 in a QAM profile is sliced as QPSK, and
        its errors kick the loop's integrator into frame 1's pilot reference,
        so frames 1 to 7 carry bit errors or frame 1 is re-acquired.

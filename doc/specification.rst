@@ -2648,7 +2648,7 @@ pilot B at 10 kHz re-acquire on full counts.
 one echo at -0.5, -1 or -3 dB, two at -1 dB or three at -6 dB, three seeds,
 in the two loop settings above), 192 half turns at symbol 200 of frame 0's
 pilot B with one data block a frame (64 seeds, ``R`` 500) or three (128
-seeds), and 192 quarter and half turns at random symbols of the header or a
+seeds, ``R`` 768), and 192 quarter and half turns at random symbols of the header or a
 data block of frame 3 or 4, with up to 3 kHz of offset, one or three data
 blocks and either loop setting.
 
@@ -2669,7 +2669,8 @@ blocks and either loop setting.
      - 33 of 240
      - 0 of 240
    * - Jumps in frame 0 with one or three data blocks a frame, free of
-       symbol errors from frame 5
+       symbol errors from frame 5, one data block at ``R`` 500 and three at
+       ``R`` 768
      - 186 of 192
      - 192 of 192
    * - Slips outside the pilots, free of symbol errors after their frame
@@ -2789,6 +2790,14 @@ nothing at 38 to 44 dB through the echo at -0.5 dB.
 a check refresh whose ``S`` stays just above half can leave the smoothing to
 take the rotation out over several frames, as in ``first_pilot_b``.
 
+**Fault 3 is repaired only at the model's round trips.** The bound of frame
+5 after a jump in frame 0 holds with one data block a frame at ``R`` 500 and
+with three at ``R`` 768, the round trips of the figures above. Release 1.7
+misses it with three data blocks at round trips of 512 to 704 cycles, with
+one at 1024, and with two, four and five at other round trips (run record
+``model-1.9``), which the model of release 1.7 could not run. Release 1.9
+repairs the fault at every round trip.
+
 **Restarts at 10 kHz** at the reset gains keep symbol errors after frame 1
 in both releases (subsection Model figures). They are reported and not
 judged. With frame 0 in QPSK, release 1.7 is worse in one run: seed 32 with
@@ -2806,10 +2815,11 @@ pulses both clocks together across the ring handshake. The Liberty timing
 model is still written from the functional constraints with ``scan_en`` at
 0, so it has no ``scan_en`` arcs.
 
-**Model limits.** The model refuses frames of one data block at a round trip
-of 768 cycles, so its one-block runs use 500 and its one-block cases 256. It
-does not reproduce fault 1 with quarter turns at symbols 508 to 511 of pilot
-A, which pass in release 1.6 as well.
+**Model limits.** The model of release 1.7 refused round trips above 768
+cycles and frames of one data block from about 540, so its one-block runs
+used 500 and its one-block cases 256. Release 1.9's model lifts both limits
+(section Release 1.9, Model). It does not reproduce fault 1 with quarter
+turns at symbols 508 to 511 of pilot A, which pass in release 1.6 as well.
 
 **What was run.** The figures of this section come from the model and from
 simulation of the RTL. No new case was run on a netlist for it, and the
@@ -2920,7 +2930,8 @@ Model figures
      - 0 of 240
      - 0 of 240
    * - Jumps in frame 0 with one or three data blocks a frame free of
-       symbol errors from frame 5
+       symbol errors from frame 5, one data block at ``R`` 500 and three at
+       ``R`` 768
      - 192 of 192
      - 192 of 192
    * - Jumps near the ends of frame 0's pilots free of symbol errors from
@@ -2971,6 +2982,14 @@ A slip whose known symbols never put 7 of 8 of one test outside the sector
 is not flagged, and a hold of 255 beats was enough in every run of the
 model.
 
+**Fault 3 at other round trips.** Like release 1.7, release 1.8 meets the
+bound of frame 5 after a jump in frame 0 only at the round trips of the
+figures above. With three data blocks at round trips of 512 to 704 cycles
+and with one at 1024 it misses it, and with two, four and five data blocks
+at other round trips (section Release 1.9, Cause). The slips'
+figures are taken at the same round trips, one data block at ``R`` 500 and
+three at ``R`` 768.
+
 **What was run.** The figures of this section come from the model and from
 simulation of the RTL. No case was run on the fifth layout's netlist apart
 from its sign-off.
@@ -2986,6 +3005,206 @@ and spare registers, and 2 in each of the two ``wu_bin`` instances.
 Synthesis of the fifth layout's sources gives 61,781 cells by sign-off's count, 950 more than
 release 1.7's. Both fixed latencies and the throughput are unchanged, and
 the bench measured a loop latency of 7 cycles and a header latency of 14.
+
+Release 1.9
+-----------
+
+Release 1.9 is the sixth layout of the 1250 MHz grade. Its function repairs
+fault 3 of section Release 1.7, symbol errors after a jump in frame 0's
+pilots that last past frame 4 with frames of one or three data blocks, at
+every round trip that the interface allows (section Interface, Time-domain
+symbols back: 256 to 1024 core cycles). Releases 1.7 and 1.8 meet the bound
+only at the round trips that their model figures use. The sign-off level is
+``fde_rx_1250f``, with the grade's limits, modes and goals unchanged.
+Releases 1.0 to 1.8 stay as released.
+
+The sources are ECO 5's patched sources with ECO 6's two patches,
+``eco/eco6/rtl.patch`` and ``eco/eco6/tb.patch``, which ``make eco6-src``
+applies to a copy in ``build/eco6/src``. The sixth layout (``g1250f/``)
+synthesizes that copy anew with the fourth layout's settings and
+constraints, on release 1.0's die, pins and pin order. The model gives
+release 1.9's function with ``--release 1.9``, which turns on
+``PhaseLoop.COAST`` on top of release 1.8's flags.
+
+Cause
+~~~~~
+
+A re-acquisition takes effect at the check frame's first data block. From
+there the equalizer sends blocks of scale 0 until the next frame's pilots,
+the first refreshes of the new estimates, have filled a bank, which is
+swapped in at that frame's first data block (section Release 1.3,
+Re-acquisition). Each first refresh is referred to the loop's phase
+extrapolated to its pilot (section Equalizer and weight unit, Phase
+reference). At a long round trip the loop still takes its error from blocks
+that the failed bank equalized, the check frame's pilots and header and the
+blocks in flight, after the weight unit has sampled it, and it keeps the
+frequency that those blocks wound up until release 1.3 drops it at the first
+block of the new weights. That block therefore reaches the loop at another
+phase than the one to which its weights were referred. The estimates and the
+loop differ by a common rotation, which the next check refresh sees. Release
+1.7's second re-acquisition acts only where the check's ``S`` falls below
+half of the re-acquisition's. Above that the smoothing takes the rotation
+out over several frames, and a second re-acquisition's first refreshes are
+referred in the same way.
+
+In the model of release 1.8, a half turn at symbol 200 of frame 0's pilot B
+at 44 dB, frames 0 and 1 in QPSK and the rest in 256-QAM, leaves symbol
+errors from frame 5 on in 165 of 3,328 runs over the round trips of 256 to
+1024 cycles in steps of 64 with one to six data blocks a frame (subsection
+Model figures). With ``D`` data blocks the misses lie where the round trip,
+counted in blocks, is at least ``D - 1`` and below ``D``, modulo the frame's
+``D + 3`` blocks: one data block at 1024 cycles, two at 256 to 448, three
+at 512 to 704, four at 768 to 960 and five at 1024. Six data blocks were
+clean at every round trip.
+
+Repair
+~~~~~~
+
+The phase loop coasts from the write of a descriptor of scale 0 to the start
+of the first block of the new weights (section Phase loop, Coast). While it
+coasts, ``pl_ref`` gives the coasting phase, the NCO's phase in the last
+cycle before the coast, and ``pl_freq`` gives 0, so both first refreshes are
+referred to that one phase. The first block of the new weights starts at the
+coasting phase, and the integrator is dropped there as in release 1.3. The
+errors of the beats that were derotated before that load are dropped too. The
+loop itself goes on tracking the blocks of the failed bank, so the check
+frame's header is decoded as before, and the blocks of scale 0 give it no
+error. The new weights and the loop therefore start from the same phase
+whatever the round trip, the frame length or the number of blocks in flight,
+and a second re-acquisition is referred in the same way as the first.
+
+After a core reset the loop coasts until the first block of weights. The
+NCO does not move in that time, because every block is 0, so the outputs are
+those of release 1.8. The streams of a case change only where it
+re-acquires.
+
+Model
+~~~~~
+
+The model of release 1.9 runs every round trip from 256 to 1024 cycles, with
+any number of data blocks a frame. It refused round trips above 768 cycles
+before. It adds the frame SNR summary when it runs pilot B, and the RTL
+adds it when pilot B's last pair leaves the weight unit, about 300 cycles
+later, so no header of a case may end within 384 cycles after a pilot B
+(512 before). A check that judges only symbols and LLRs may pass such a
+schedule, because the summary feeds only the far-end field of the report,
+and ``check_reacquire.py`` does so for its jumps over the round trips. At a round trip of
+1024 cycles with one data block a header ends after the next frame's pilot
+B, and the model now adds every summary since the last header in order, as
+the RTL does, where it added only the latest. No case of an earlier release
+changes its streams by either change.
+
+Model figures
+~~~~~~~~~~~~~
+
+``check_reacquire.py`` now runs its jumps in frame 0 at every round trip
+from 256 to 1024 cycles in steps of 64, with one data block a frame (64
+seeds), three (128 seeds), and two, four, five and six (16 seeds each),
+3,328 runs. Its other groups keep their round trips (one data block at
+``R`` 500, three at ``R`` 768).
+
+.. list-table:: Model checks at ``--release 1.8`` and ``--release 1.9``
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.8
+     - Release 1.9
+   * - Jumps in frame 0 over the round trips free of symbol errors from
+       frame 5 (3,328 runs)
+     - 3,163 of 3,328
+     - 3,328 of 3,328
+   * - The same with one data block at 1024 cycles, and with three at 512
+       to 704 cycles
+     - 34 of 64, and 415 of 512
+     - 64 of 64, and 512 of 512
+   * - Jumps of section Release 1.3, Recovery, free of symbol errors from
+       their bound, and re-acquisitions in its 110 runs without a jump
+     - 332 of 332, 0
+     - 332 of 332, 0
+   * - Runs without a jump through fading channels that re-acquire
+     - 0 of 240
+     - 0 of 240
+   * - Slips outside the pilots free of symbol errors after their frame, and
+       on the draws of 3,000 (seed 11) and 2,000 (seed 7)
+     - 192 of 192, 3,000 of 3,000 and 2,000 of 2,000
+     - 192 of 192, 3,000 of 3,000 and 2,000 of 2,000
+   * - Jumps near the ends of frame 0's pilots free of symbol errors from
+       frame 5 (reported only), 256-QAM, 64-QAM and QPSK
+     - 194, 207 and 201 of 207
+     - 194, 207 and 201 of 207
+   * - Refreshes that keep their estimates in the 110 runs without a jump
+       and in the 240 fading runs (reported only)
+     - 3 and 0
+     - 3 and 0
+   * - ``check_first_frame.py``, judged groups and restarts at 10 kHz
+       (reported only)
+     - 0 failures, 0 and 1 of 24
+     - 0 failures, 0 and 1 of 24
+   * - ``check_slip.py --variants``, with and without ``--qam256``
+     - 60 of 60
+     - 60 of 60
+   * - ``check_jumps.py``, ``check_cfo.py``
+     - PASS, PASS
+     - PASS, PASS
+
+The figures come from run record ``model-1.9``. Release 1.9 changes no
+figure of the other groups.
+
+Cases
+~~~~~
+
+Two cases are added in ``tests/cases/eco6``, each a half turn at symbol 200
+of frame 0's pilot B at 44 dB without offset, ``CFG_PL`` 0x0030, frames 0
+and 1 in QPSK in profile 0 and frames 2 to 9 in 256-QAM in profiles 1 to 8:
+``jump_one_block_1024`` (one data block a frame, round trip 1024 cycles,
+seed 12) and ``jump_three_blocks_640`` (three data blocks, round trip 640
+cycles, seed 15). Each is held by the port judge to no symbol error from
+frame 5. Both fail it with release 1.8's streams and pass with release
+1.9's. Release 1.8 re-acquires twice in ``jump_one_block_1024`` and keeps
+339 symbol errors in frame 5, and keeps 35 and 1 symbol errors in frames 5
+and 6 of ``jump_three_blocks_640``. The testbench took round trips up to 768
+cycles only and now takes the interface's 256 to 1024.
+
+Thirteen earlier cases change their streams, each of them a case that
+re-acquires, and are written again in ``tests/cases/eco6``. In
+``first_pilot_a`` and ``check_cut_b`` one re-acquisition now suffices where
+release 1.7 needed two (a case's ``figures_1_9`` entry), and each is clean
+one frame earlier than in release 1.8, from frame 3 and frame 4. In
+``first_pilot_b`` and ``first_pilot_b_p1`` the 3 symbol errors of frame 3
+are gone. Every other case gives release 1.8's streams word for word.
+
+Open points
+~~~~~~~~~~~
+
+**The figures rest on the model's frames.** The round trips were swept with
+one to six data blocks, a half turn at one place, no offset and 256-QAM,
+and the other groups of ``check_reacquire.py`` at their own round trips
+alone.
+
+**Carrier offset while the loop coasts.** The coasting phase does not
+advance, so the carrier turns against it from the coast's start to the first
+block of the new weights, up to about 8 blocks at 20 kHz and a round trip of
+1024 cycles. The first refreshes take the carrier's phase at their pilots,
+and the frames up to the check frame carry what is left, as release 1.3's
+drop of the integrator does.
+
+**What was run.** The figures of this section come from the model and from
+simulation of the RTL. No case was run on the sixth layout's netlist apart
+from its sign-off.
+
+Cost
+~~~~
+
+Release 1.9 needs no port, macro, pin or clock, and no pipeline stage. It
+adds 31 registers to ``fde_pl``: the 4-bit count of descriptors of scale 0
+in the FIFO, the 24-bit coasting phase and a 3-bit count of the cycles whose
+errors are dropped after the load. A multiplexer in front of the NCO's
+adders loads the coasting phase, two others choose ``pl_ref`` and
+``pl_freq``, and gates drop the loop filter's errors. Synthesis of the sixth
+layout's sources gives 61,859 cells by sign-off's count, 78 more than release
+1.8's. Both fixed latencies and the throughput are unchanged, and the bench
+measured a loop latency of 7 cycles and a header latency of 14 (run
+``g1250f-closure``).
 
 .. include:: units/model_and_cases.rst
 

@@ -107,6 +107,24 @@ fde_rx_1250e,setup_slack_ns,0.029649
 fde_rx_1250e,synth_cells,61781
 fde_rx_1250e,timed_endpoints,64254
 fde_rx_1250e,wire_length_um,353050
+fde_rx_1250f,bench_cycles,17167
+fde_rx_1250f,bench_header_latency_cycles,14
+fde_rx_1250f,bench_loop_latency_cycles,7
+fde_rx_1250f,bench_symbols_per_cycle,2
+fde_rx_1250f,cell_area_um2,11269.8
+fde_rx_1250f,core_area_um2,23123.6
+fde_rx_1250f,die_area_um2,23803.5
+fde_rx_1250f,excepted_endpoints,26754
+fde_rx_1250f,exceptions,27
+fde_rx_1250f,hold_slack_ns,0.015906
+fde_rx_1250f,max_delays_ns,16.28
+fde_rx_1250f,multicycles,3
+fde_rx_1250f,period_ns,0.8
+fde_rx_1250f,power_mw,70.4046
+fde_rx_1250f,setup_slack_ns,0.025494
+fde_rx_1250f,synth_cells,61859
+fde_rx_1250f,timed_endpoints,64409
+fde_rx_1250f,wire_length_um,354435
 fde_rx_eco1,bench_cycles,17034
 fde_rx_eco1,bench_header_latency_cycles,14
 fde_rx_eco1,bench_loop_latency_cycles,7

@@ -186,7 +186,11 @@ gave in cycle ``t + 1`` (``FREQ_SAMPLE_OFFSET`` = 1) and forms
 
 ``n`` is the number of blocks from the last block that the phase loop
 started to this one. They are in the equalizer, the transform engine or
-on their way back, four at most for a round trip of 768 cycles. The three
+on their way back, five at most for a round trip of 1024 cycles. From
+release 1.9 the phase loop gives the coasting phase as ``R`` and 0 as ``F``
+from a re-acquisition to the first block of the new weights, so the first
+refreshes of those weights take :math:`\psi = R` whatever ``n`` is (section Phase
+loop, Coast). The three
 loop values are registered before the extrapolation so that the product
 stays off the paths from ``u_pl``. The rounded 10-bit phase is
 

@@ -36,10 +36,19 @@ the only place where the model uses the divider. The expected ``eqbin``,
 ``llr`` and profile report streams are compared in order, not by cycle.
 
 The weight unit model writes a frame's SNR summary when it runs pilot B,
-about a block before the RTL does, and the header unit takes the summaries
-written before ``hdr_last``. The model therefore refuses a schedule in which
-a header ends less than 512 cycles after a pilot B starts. Frames of 3 data
-blocks stay clear of that for every ``R``.
+about 300 cycles before the RTL does, when pilot B's last pair leaves the
+weight unit's 16 clk_half stages, and the header unit takes every summary
+written before ``hdr_last``, in order. The model therefore refuses a schedule
+in which a header ends less than 384 cycles after a pilot B starts
+(``SUMMARY_WINDOW``), which keeps about 80 cycles beyond the pipeline's
+figure. That figure comes from the pipeline's depth, not from a measurement.
+Frames of 3 data blocks stay clear of the window for every ``R``, and frames
+of one data block at ``R`` up to about 520 and from about 920. A receiver
+made with ``strict_summary=False`` runs such a schedule and counts the
+reports that may differ from the RTL's. The summaries feed only the far-end
+field of the report, so its symbols and LLRs stay exact, and
+``check_reacquire.py`` runs its short frames that way. ``R`` may be 256 to
+1024 cycles (768 up to release 1.8's model).
 
 After a core reset the equalizer ignores every ``fbin`` beat for 1024 core
 cycles, and the testbench may start a case in any cycle from the reset on.
@@ -136,7 +145,8 @@ table entries, and its ``ring.hex`` then writes them, with the profiles last.
 Its folder also holds ``sent.json``, with the sent frames and the demand that
 the port judge holds the ports to (verification, sections Release 1.7 and
 Release 1.8). Release 1.8's streams are in ``tests/cases/eco5``, which the
-testbench of release 1.8 reads before ``tests/cases/eco4``.
+testbench of release 1.8 reads before ``tests/cases/eco4``, and release 1.9's
+in ``tests/cases/eco6``, which the testbench of release 1.9 reads first.
 
 Cases
 ~~~~~

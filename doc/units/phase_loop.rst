@@ -80,19 +80,22 @@ Ports
    * - ``pl_freq``
      - out
      - 24
-     - Frequency integrator, signed, 2^-24 turn per symbol
+     - Frequency integrator, signed, 2^-24 turn per symbol, and 0 while the
+       loop coasts (from release 1.9)
    * - ``pl_ref``
      - out
      - 24
-     - NCO phase applied to symbol 0 of the last block started, 2^-24 turn
+     - NCO phase applied to symbol 0 of the last block started, 2^-24 turn,
+       and the coasting phase while the loop coasts (from release 1.9)
    * - ``pl_blocks``
      - out
      - 4
      - Blocks started since the core reset, modulo 16
 
 Every output comes straight from a register, except ``hdr_bits``, which is
-the inverted sign bit of a register, and ``sts_pl``, which is made from
-registers and one compare.
+the inverted sign bit of a register, ``sts_pl``, which is made from
+registers and one compare, and from release 1.9 ``pl_freq`` and ``pl_ref``,
+which a multiplexer on registers chooses (section Coast).
 
 Pipeline
 ~~~~~~~~
@@ -181,7 +184,10 @@ indices of its two symbols, with ``U`` the loop filter's correction:
    k_1 = \lfloor ((P + U + F + 2^{14}\kappa_{2b+1}) \bmod 2^{24}) / 2^{14} \rfloor
 
 and updates ``P`` to ``P + U + 2F``. In a cycle without an accepted beat,
-``P`` becomes ``P + U``, so every correction is applied once. The Chu phase
+``P`` becomes ``P + U``, so every correction is applied once. From release
+1.9, in the cycle in which the first block of new weights starts, the
+coasting phase takes the place of ``P + U`` in both indices and in the
+update (section Coast). The Chu phase
 :math:`\kappa_n` is :math:`n^2 \bmod 1024` on a known symbol and 0
 otherwise. Known symbols are all of a pilot block and beats 224 to 255 (the
 UW) of every block. Two running squares, :math:`b^2` and :math:`b^2 + b`
@@ -200,7 +206,8 @@ holds every correction and every slip that the loop has taken up, but not
 the Chu phase, which goes only into the table indices. A block that is
 dropped (no descriptor, or inside the window after reset) is not counted,
 and neither output changes. Both hold until the next block starts and reset
-to 0.
+to 0. From release 1.9 ``pl_ref`` gives the coasting phase instead while the
+loop coasts (section Coast).
 
 ``sincos_rom`` has the ports ``clk``, ``index[9:0]``, ``cos[11:0]`` and
 ``sin[11:0]``. Its registered outputs are, one cycle after the index,
@@ -419,6 +426,52 @@ At 44 dB, or at 18 dB in QPSK, noise alone never puts 7 of 8 known symbols
 outside the sector, and a slip being pulled in from a quarter turn or more
 puts all of them there. The 255 beats after the last test cover the rest of
 the pull and the integrator's kick, about one block.
+
+Coast
+~~~~~
+
+From release 1.9 the loop coasts while the first refreshes of new weights
+take their reference (specification, section Release 1.9). It coasts while
+a descriptor of scale 0 waits in the FIFO and while the last block started
+has scale 0, that is from the write of the first block that a re-acquisition
+or a core reset leaves without weights to the start of the first block of
+the new weights.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Width
+     - Function
+   * - ``zero_count``
+     - 4
+     - Descriptors of scale 0 in the FIFO: up by one when one is written, down
+       by one when a block of scale 0 starts
+   * - ``coast_phase``
+     - 24
+     - Takes ``P + U`` in every cycle in which the loop does not coast, so
+       that it holds the NCO's phase of the last cycle before the coast
+   * - ``settle``
+     - 3
+     - Loaded with 5 when the first block of new weights starts, then counted
+       down to 0
+
+While the loop coasts, ``pl_ref`` gives ``coast_phase`` and ``pl_freq``
+gives 0, so the weight unit extrapolates nothing and refers both first
+refreshes to ``coast_phase``. The block that ends the coast, the first with
+a scale other than 0 after one of scale 0 (``restart``), starts at
+``coast_phase``: the NCO takes it in place of ``P + U``, ``pl_ref`` takes it
+as that block's phase, and the integrator is cleared as from release 1.3.
+The loop filter takes no error in that cycle and while ``settle`` is not 0,
+because the six errors that reach it then come from beats that were
+derotated at the NCO's phase before the load. The loop itself is not held. It goes on taking the errors of the blocks of
+the failed bank that are still in flight, so the check frame's header is
+decided as before, and the blocks of scale 0, which are 0, give no error.
+``sts_pl`` shows the integrator whether the loop coasts or not.
+
+After a core reset the loop coasts until the first block of weights, and
+the NCO stands still in that time, because every block is 0. ``rst_core``
+clears both registers, and ``coast_phase`` then holds the NCO's phase of 0.
 
 Loop latency
 ~~~~~~~~~~~~

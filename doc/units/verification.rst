@@ -1061,3 +1061,50 @@ bench passes. The multipath run of ``eco/eco5/runs.txt`` takes both new
 cases, so the bench of sign-off level ``fde_rx_1250e`` compares them with the
 model's streams, and the level's fault ``pull_never_flagged`` must fail that
 run.
+
+Release 1.9
+~~~~~~~~~~~
+
+Release 1.9 repairs the recovery after a jump in frame 0's pilots at every
+round trip (specification, section Release 1.9), and two cases go to
+``tests/cases/eco6``. Each runs at 44 dB without offset with ten frames,
+QPSK in frames 0 and 1 and 256-QAM in profiles 1 to 8 after them, ``CFG_PL``
+0x0030 and a half turn at symbol 200 of frame 0's pilot B, and must be clean
+from frame 5.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Frames and round trip
+   * - ``jump_one_block_1024``
+     - Seed 12, 1 data block, ``R`` 1024
+   * - ``jump_three_blocks_640``
+     - Seed 15, 3 data blocks, ``R`` 640
+
+Release 1.9's bench is ECO 5's with the patch ``eco/eco6/tb.patch``. It
+reads a case from ``tests/cases/eco6`` first and takes round trips of 256 to
+1024 cycles, where ECO 5's took 256 to 768. ``model/gen_cases.py --release
+1.9`` keeps every earlier case whose streams do not change and writes the
+others, the thirteen cases that re-acquire and the two new ones, to
+``tests/cases/eco6``. It requires the judge to pass every ECO 4, ECO 5 and
+ECO 6 case on the model's streams, and under release 1.8 it requires the
+judge to fail the two new cases. ``make eco6-cases`` runs the two new cases
+on ECO 6's copy with ``tests/eco6/run_cases.sh``, and ``make eco6-cases-bad``
+runs them on ECO 5's copy with release 1.8's streams, where the judge must
+fail each while the bench passes. The latency run of ``eco/eco6/runs.txt``
+takes both new cases, so the bench of sign-off level ``fde_rx_1250f``
+compares them with the model's streams, and the level's fault
+``loop_never_coasts``, release 1.8's phase reference, must fail that run.
+
+On the repaired RTL the sign-off bench of run ``g1250f-closure`` passed every
+run of ``eco/eco6/runs.txt`` at 0.8 ns, and ``make eco6-cases`` passed both
+new cases. On release 1.8's RTL with release 1.8's streams the bench passed
+both new cases and the port judge failed both (``make eco6-cases-bad``). The
+synthetic frame of ``test=profile`` returns real symbols for blocks of scale
+0, so it is the run that sees the loop drop the errors of beats derotated
+before the coasting phase is loaded.
+
+Not covered in release 1.9: the coast in the phase loop's own unit test
+(``tests/unit/phase_loop``), whose model runs with release 1.0's flags and
+which was not run on ECO 6's copy, and a run of the new cases on a netlist.
