@@ -67,6 +67,25 @@ The routed layout, drawn by ``make g1250f-picture-final`` from run
      - 100% of 1,694, 99.1% of 903, 100% (30 of 30, control 20 of 20)
      - 100% of 1,717, 99.1% of 925, 100% (30 of 30, control 20 of 20)
 
+Release 1.9 is commit ``c5e57a4``, signed off in run ``release-1.9``. On a
+clean checkout with an empty build and the locked files beside it:
+
+- ``make signoff`` (250 minutes, builds one after the other, then the
+  sign-off runs in three lanes): the lock comparison passed, eight of the
+  ten levels gave SIGNOFF PASS, and every final DEF hashed as recorded,
+  releases 1.0 to 1.8 as released and the sixth layout as in run
+  ``g1250f-closure``. The fifth layout's faults and release 1.3's DRC failed
+  on writes to a full disk, and both levels gave SIGNOFF PASS when run
+  again in the same checkout with their own targets (``make
+  g1250e-signoff``, ``make eco2-signoff``). Every project check passed on
+  every layout.
+- ``signoff run signoff/fde_rx_1250f.toml --release`` on the same checkout:
+  SIGNOFF PASS, 31 checks, with nothing open (``signoff/pending`` is
+  absent), and 17 of 17 planted faults caught.
+- The hand-off views (``make g1250f-views``, in
+  ``build/g1250f/fde_rx/views/``), and what changes in them for the top
+  level (integration guide, section Speed grade 1250, sixth layout).
+
 What stays open in release 1.9:
 
 - The round trips were swept in the model with one to six data blocks,
@@ -76,6 +95,9 @@ What stays open in release 1.9:
 - While the loop coasts its phase does not advance, so a carrier offset
   turns the frames up to the check frame as release 1.3's drop of the
   integrator does.
+- No single run of ``make signoff`` passed every level on release 1.9's
+  commit. Two levels failed on a full disk and passed when run again in the
+  same checkout.
 - Of the jumps near the ends of frame 0's pilots that the model reports
   and does not judge, 201 of 207 QPSK runs at 18 dB are clean from frame 5,
   as in release 1.8.

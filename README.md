@@ -35,7 +35,11 @@ and the `--release` run followed on the same checkout (run records, section
 release-1.7). For release 1.8, the release run signed off the fifth layout
 alone: its `--release` run and its project checks ran on a clean checkout of
 the release commit, and `make signoff` was not run whole on it (run records,
-section release-1.8). Release 1.9's column comes from run `g1250f-closure` on the release's sources.
+section release-1.8). For release 1.9, `make signoff` ran whole on a
+clean checkout of the release commit and failed two levels, the fifth
+layout's faults and release 1.3's DRC, on writes to a full disk. Both levels
+passed when run again in the same checkout, and the sixth layout's
+`--release` run passed there too (run records, section release-1.9).
 
 | Column | Run | Commit | Configuration |
 |---|---|---|---|---|
@@ -48,6 +52,7 @@ section release-1.8). Release 1.9's column comes from run `g1250f-closure` on th
 | 1250 MHz grade, third layout, release 1.6 | `release-1.6` | `68e3c38` | `signoff/fde_rx_1250c.toml` |
 | 1250 MHz grade, fourth layout, release 1.7 | `release-1.7` | `bbd181b` | `signoff/fde_rx_1250d.toml` |
 | 1250 MHz grade, fifth layout, release 1.8 | `release-1.8` | `1497345` | `signoff/fde_rx_1250e.toml` |
+| 1250 MHz grade, sixth layout, release 1.9 | `release-1.9` | `c5e57a4` | `signoff/fde_rx_1250f.toml` |
 
 The runs of releases 1.2 to 1.9 had the locked files beside the checkout,
 and they rebuilt the layouts of runs `g1250-closure`, `eco2-closure`,
@@ -71,7 +76,7 @@ the block from 2.77% to 0.93% on VDD and from 2.10% to 1.08% on VSS
 | Target | Limit | Release 1.0 | Release 1.1 | 1250 MHz grade, release 1.2 | Release 1.3 | 1250 MHz grade, second layout, release 1.4 | Release 1.5 | 1250 MHz grade, third layout, release 1.6 | 1250 MHz grade, fourth layout, release 1.7 | 1250 MHz grade, fifth layout, release 1.8 | 1250 MHz grade, sixth layout, release 1.9 | From |
 |---|---|---|---|---|---|---|---|---|---|---|---|---|
 | Core clock | | 1.125 GHz | 1.125 GHz | 1.25 GHz | 1.125 GHz | 1.25 GHz | 1.25 GHz | 1.25 GHz | 1.25 GHz | 1.25 GHz | 1.25 GHz | constraints |
-| Sign-off, both modes, SS, TT and FF | SIGNOFF PASS | SIGNOFF PASS, 30 checks, also with `--release` | SIGNOFF PASS, 29 checks, also with `--release` | SIGNOFF PASS, 31 checks, also with `--release` | SIGNOFF PASS, 31 checks, also with `--release` | SIGNOFF PASS, 31 checks, also with `--release` | SIGNOFF PASS, 31 checks, also with `--release` | SIGNOFF PASS, 30 checks, also with `--release` | SIGNOFF PASS, 31 checks, also with `--release` | SIGNOFF PASS, 31 checks, with `--release` | SIGNOFF PASS, 30 checks in run `g1250f-closure` | `signoff` |
+| Sign-off, both modes, SS, TT and FF | SIGNOFF PASS | SIGNOFF PASS, 30 checks, also with `--release` | SIGNOFF PASS, 29 checks, also with `--release` | SIGNOFF PASS, 31 checks, also with `--release` | SIGNOFF PASS, 31 checks, also with `--release` | SIGNOFF PASS, 31 checks, also with `--release` | SIGNOFF PASS, 31 checks, also with `--release` | SIGNOFF PASS, 30 checks, also with `--release` | SIGNOFF PASS, 31 checks, also with `--release` | SIGNOFF PASS, 31 checks, with `--release` | SIGNOFF PASS, 31 checks, also with `--release` | `signoff` |
 | Planted faults of the design | every one caught | 5 of 5 | none listed (see Release 1.1) | 7 of 7 | 10 of 10 | 10 of 10 | 12 of 12 | 12 of 12 (11 of the function and the grid fault, caught by the grid check) | 15 of 15 (the third layout's twelve and three of ECO 4's repairs) | 16 of 16 (the fourth layout's fifteen and one of ECO 5's repair) | 17 of 17 (the fifth layout's sixteen and one of ECO 6's repair) | `signoff`, faults |
 | Throughput | 2 symbols per core cycle | 2.0 in both clk_half phases | 2.0 in both clk_half phases | 2.0 in both clk_half phases | 2.0 in both clk_half phases | 2.0 in both clk_half phases | 2.0 in both clk_half phases | 2.0 in both clk_half phases | 2.0 in both clk_half phases | 2.0 in both clk_half phases | 2.0 in both clk_half phases | bench `test=workload`, `test=workload_p1` |
 | Phase loop, decision to corrected rotation | 9 core cycles | 7 | 7 | 7 | 7 | 7 | 7 | 7 | 7 | 7 | 7 | bench `test=latency` |
@@ -138,10 +143,9 @@ release 1.6 in every earlier release that has it.
 
 The RTL is frozen, with the outline above (specification, section RTL
 freeze). A level is signed off only when `signoff` ends with SIGNOFF PASS.
-Each of the nine releases up to 1.8 has that verdict with `--release` and
-nothing open, run `release-1.7` rebuilt releases 1.0 to 1.6 with the same
-final layouts, and run `release-1.8` rebuilt the fifth layout, so every
-release stays buildable as it was. Release 1.5 joins six
+Each of the ten releases has that verdict with `--release` and nothing
+open, and run `release-1.9` rebuilt releases 1.0 to 1.8 with the same final
+layouts, so every release stays buildable as it was. Release 1.5 joins six
 spare cells of release 1.4 to the fix and changes only the masks of V1 to V5
 and M2 to M6.
 
@@ -190,6 +194,10 @@ covered, and in the run records under Not run. The main points are these:
   data blocks a frame, for example three at 512 to 704 cycles and one at
   1024). Release 1.9 meets the bound at every round trip in the model, swept
   with one to six data blocks, one place of the jump and no offset.
+- `make signoff` on release 1.9's commit failed the fifth layout's faults
+  and release 1.3's DRC when the build's disk filled up. Both levels passed
+  when run again in the same checkout, so every level passed on that
+  checkout, though not in one run of `make signoff`.
 - In releases 1.0 to 1.6 no sign-off mode times `scan_en`. Release 1.6's
   layout meets release 1.7's shift mode with 33.0 ps of hold slack at FF.
 
