@@ -75,6 +75,14 @@ SHORT_FRAME_SEEDS = {1: range(1, 65), 2: range(1, 17), 3: range(1, 129), 4: rang
 SHORT_FRAME_ROUND_TRIPS = range(256, 1025, 64)
 SHORT_FRAME_COUNT = 10
 
+# Quarter and half turns a few symbols into frame 0's pilot A, where the first refresh mixes the two phases in a
+# few bins and leaves their estimates small (release 1.10): flat, in both constellations with their seeds, and
+# through the multipath case's channel (its seed, ten echoes at -20 dB) at 10 kHz with three data blocks at 768
+# cycles and five at 512
+PILOT_A_SYMBOLS = range(13, 41)
+PILOT_A_MULTIPATH = ((3, 768), (5, 512))
+PILOT_A_OFFSET_HZ = 10e3
+
 # Slips outside the pilots: a quarter or half turn at a random symbol of the header or a data block of frame 3
 # or 4, with an offset of up to 3 kHz, one or three data blocks and either loop setting, in 256-QAM at 44 dB.
 # None may leave a symbol error after its own frame.
@@ -194,6 +202,26 @@ def short_frame_jobs(release):
     return jobs
 
 
+def pilot_a_jobs(release):
+    jobs = []
+    for name, modulation, snr_db in CONSTELLATIONS:
+        frames = dict(modulations=[gen_cases.QPSK] + [modulation] * (FRAME_COUNT - 1), snr_db=snr_db)
+        for seed in SEEDS:
+            for turn, radians in TURNS:
+                for symbol in PILOT_A_SYMBOLS:
+                    jobs.append((f"{name}, seed {seed}, {turn} turn at symbol {symbol} of pilot A of frame 0",
+                                 "pilot_b_jump", dict(frames, seed=seed, slip=(0, 0, symbol, radians)), release))
+    for blocks, round_trip in PILOT_A_MULTIPATH:
+        for turn, radians in TURNS:
+            for symbol in PILOT_A_SYMBOLS:
+                jobs.append((f"multipath at {PILOT_A_OFFSET_HZ / 1e3:.0f} kHz, {blocks} data blocks, round trip "
+                             f"{round_trip}, {turn} turn at symbol {symbol} of pilot A of frame 0", "multipath",
+                             dict(data_blocks=blocks, round_trip=round_trip, cfo_hz=PILOT_A_OFFSET_HZ,
+                                  modulations=[gen_cases.QPSK] + [gen_cases.QAM256] * (FRAME_COUNT - 1),
+                                  slip=(0, 0, symbol, radians)), release))
+    return jobs
+
+
 def slip_jobs(release):
     rng = np.random.default_rng(SLIP_DRAW_SEED)
     jobs = []
@@ -236,6 +264,21 @@ def check_slips(pool, release):
     return late != 0
 
 
+def check_pilot_a(pool, release):
+    """Run the jumps a few symbols into frame 0's pilot A; True where one leaves a symbol error from the bound on."""
+    late = 0
+    runs = 0
+    for title, errors, reacquisitions, checks, _ in pool.imap(simulate, pilot_a_jobs(release)):
+        last = last_error_frame(errors)
+        print(f"check_reacquire: {title}: symbol errors by frame {errors}, {len(reacquisitions)} re-acquisitions, "
+              f"check figures {checks[:1]}{', LATE' if last >= BOUND_FRAME_0 else ''}", flush=True)
+        late += last >= BOUND_FRAME_0
+        runs += 1
+    print(f"check_reacquire: {runs - late} of {runs} jumps at symbols {PILOT_A_SYMBOLS[0]} to {PILOT_A_SYMBOLS[-1]} "
+          f"of frame 0's pilot A free of symbol errors from frame {BOUND_FRAME_0} on")
+    return late != 0
+
+
 def check_short(pool, release):
     """Run the jumps in frame 0 over the round trips; True where one leaves a symbol error from the bound on."""
     late = 0
@@ -265,8 +308,9 @@ def main():
                         help="model behaviour of that release; 1.1 shows the check failing")
     parser.add_argument("--jobs", type=int, default=4, help="runs side by side")
     parser.add_argument("--quick", action="store_true", help="the first seed only")
-    parser.add_argument("--only", choices=("slips", "short"),
-                        help="the slips outside the pilots alone, or the jumps in frame 0 over the round trips alone")
+    parser.add_argument("--only", choices=("slips", "short", "pilot-a"),
+                        help="the slips outside the pilots alone, the jumps in frame 0 over the round trips alone, "
+                             "or the jumps a few symbols into frame 0's pilot A alone")
     parser.add_argument("--slips", type=int, default=SLIP_COUNT, help="slips outside the pilots")
     parser.add_argument("--slip-seed", type=int, default=SLIP_DRAW_SEED, help="seed of the slips' draw")
     args = parser.parse_args()
@@ -281,6 +325,12 @@ def main():
             failed = check_slips(pool, args.release)
         print("check_reacquire: FAIL, a slip leaves a symbol error after its frame" if failed
               else "check_reacquire: PASS, slips")
+        return 1 if failed else 0
+    if args.only == "pilot-a":
+        with multiprocessing.Pool(args.jobs) as pool:
+            failed = check_pilot_a(pool, args.release)
+        print("check_reacquire: FAIL, a jump in frame 0's pilot A leaves a symbol error from the bound on" if failed
+              else "check_reacquire: PASS, jumps a few symbols into frame 0's pilot A")
         return 1 if failed else 0
     if args.only == "short":
         with multiprocessing.Pool(args.jobs) as pool:
@@ -358,6 +408,9 @@ def main():
 
         # a jump in frame 0 at every round trip
         failed |= check_short(pool, args.release)
+
+        # a jump a few symbols into frame 0's pilot A
+        failed |= check_pilot_a(pool, args.release)
 
         # slips outside the pilots
         failed |= check_slips(pool, args.release)

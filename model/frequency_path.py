@@ -51,6 +51,7 @@ REACQUIRE_QUARTER = 24      # observations of both check refreshes beyond the qu
 REACQUIRE_QUARTER_SNR = 116 # latest SNR from which they count
 REACQUIRE_FULL_SNR = 64     # latest SNR from which a tight spread with both counts at their limits re-acquires (1.7)
 REACQUIRE_SIZE_MIN = 24     # coarse estimate size A from which a bin of a check refresh counts (release 1.7)
+REACQUIRE_FADED_OBS = 40    # coarse observation size from which a bin below REACQUIRE_SIZE_MIN counts (release 1.10)
 REACQUIRE_AGAIN_SHIFT = 1   # S of the last re-acquisition, shifted right by this, below which a check re-acquires
 
 # blocks are counted modulo 16 on both sides of the transform engine
@@ -126,7 +127,7 @@ class BinUpdate:
     """Every intermediate value of one bin's refresh, named as in the RTL."""
 
     def __init__(self, y, cs, est_old, hist_old, first, smooth, snr_init, turn=True,
-                 test_shift=None, size_min=0, keep=False):
+                 test_shift=None, size_min=0, keep=False, faded_obs=None):
         yi, yq = y
         c, s = cs
 
@@ -158,9 +159,12 @@ class BinUpdate:
             self.outlier_quarter = distances[self.quadrant] > (size >> 2) + OUTLIER_ROUNDING
 
             # Noise alone sets the turn and the distance of a faded bin, so from release 1.7 a bin whose estimate
-            # is smaller than size_min counts as turn 0 and as no outlier in a check refresh.
+            # is smaller than size_min counts as turn 0 and as no outlier in a check refresh. From release 1.10 the
+            # floor takes only a bin whose observation is also smaller than faded_obs: the channel fades both, and
+            # a jump in the first refresh leaves a small estimate beside a whole observation.
             self.check_turn = self.quadrant
-            if size < size_min:
+            self.obs_size = abs(coarse[0]) + abs(coarse[1])
+            if size < size_min and (faded_obs is None or self.obs_size < faded_obs):
                 self.check_turn = 0
                 self.outlier = self.outlier_quarter = False
 
@@ -234,6 +238,7 @@ class FrequencyPath:
     REFINED_CHECK = False   # True from release 1.7 (gen_cases.set_release)
     FULL_COUNTS = False     # True from release 1.7 (gen_cases.set_release)
     KEEP_ON_PULL = False    # True from release 1.8 (gen_cases.set_release)
+    FADED_OBS = False       # True from release 1.10 (gen_cases.set_release)
 
     def __init__(self, cfg_wu=CFG_WU_RESET):
         self.smooth = (cfg_wu >> CFG_SMOOTH_SHIFT) & 3
@@ -437,7 +442,8 @@ class FrequencyPath:
                 cs = rom(unsigned(-pilot_index(k) - phase10, 10))
                 update = BinUpdate(bins[k], cs, self.est[k], self.hist[k], first,
                                    self.smooth, self.snr_init, self.QUARTER_TURN, shift,
-                                   REACQUIRE_SIZE_MIN if self.REFINED_CHECK else 0, self.keep)
+                                   REACQUIRE_SIZE_MIN if self.REFINED_CHECK else 0, self.keep,
+                                   REACQUIRE_FADED_OBS if self.FADED_OBS else None)
                 self.est[k] = update.est
                 self.hist[k] = update.hist
                 shadow[k] = update.weight

@@ -218,29 +218,45 @@ ECO6_CASES = {
 }
 ECO6_FOLDER = "eco6"
 
+# Cases of ECO 7, each a quarter turn at symbol 16 of frame 0's pilot A, a few symbols past the start, on a flat
+# channel without offset, with three data blocks a frame at a round trip of 448 cycles: in 64-QAM at 38 dB and in
+# 256-QAM at 44 dB. Frames 0 and 1 are QPSK in profile 0 and the rest in profiles 1 to 6. Release 1.9's check refresh
+# does not re-acquire, since the floor of faded bins drops the bins that the jump mixed. Each is held at the ports to
+# no symbol error and no bad header from frame 5 on by the port judge, which release 1.9's streams must fail and
+# release 1.10's must pass.
+ECO7_JUMP = dict(ECO4_FIRST_JUMP, cfg_pl=0x0030, data_blocks=3, round_trip=448, slip=(0, 0, 16, np.pi / 2),
+                 profile_indices=[0, 0] + list(range(1, 7)), should=dict(clean_from=5, good_headers_from=5))
+ECO7_CASES = {
+    "quarter_a16_qam64": dict(ECO7_JUMP, seed=21, snr_db=38.0, modulations=[QPSK] * 2 + [QAM64] * 6,
+                              profiles={index: 0x0027867E for index in range(1, 16)}),
+    "quarter_a16_qam256": dict(ECO7_JUMP, seed=21, snr_db=44.0, modulations=[QPSK] * 2 + [QAM256] * 6,
+                               profiles={index: 0x0013CCFB for index in range(1, 16)}),
+}
+ECO7_FOLDER = "eco7"
+
 # Release of the function that each table's cases were made for, which the model's later releases must meet too
-CASE_RELEASES = (("1.7", "ECO4_CASES"), ("1.8", "ECO5_CASES"), ("1.9", "ECO6_CASES"))
+CASE_RELEASES = (("1.7", "ECO4_CASES"), ("1.8", "ECO5_CASES"), ("1.9", "ECO6_CASES"), ("1.10", "ECO7_CASES"))
 
 ECO3_FOLDER = "eco3"
 
 
-RELEASES = ("1.0", "1.1", "1.3", "eco3", "1.7", "1.8", "1.9")
+RELEASES = ("1.0", "1.1", "1.3", "eco3", "1.7", "1.8", "1.9", "1.10")
 release = "1.1"
 
 
 def set_release(version):
-    """Give the model the behaviour of release 1.0, 1.1 or 1.3, of ECO 3 on release 1.3's function, or of 1.7, 1.8
-    or 1.9."""
+    """Give the model the behaviour of release 1.0, 1.1 or 1.3, of ECO 3 on release 1.3's function, or of 1.7, 1.8,
+    1.9 or 1.10."""
     global release
     if version not in RELEASES:
         raise ValueError(f"no release {version}")
     release = version
-    reacquire = version in ("1.3", "eco3", "1.7", "1.8", "1.9")
-    from_1_7 = version in ("1.7", "1.8", "1.9")
-    from_1_8 = version in ("1.8", "1.9")
+    reacquire = version in ("1.3", "eco3", "1.7", "1.8", "1.9", "1.10")
+    from_1_7 = version in ("1.7", "1.8", "1.9", "1.10")
+    from_1_8 = version in ("1.8", "1.9", "1.10")
     FrequencyPath.OUTLIER_TEST = version != "1.0"
     FrequencyPath.REACQUIRE = reacquire
-    FrequencyPath.NONZERO_SCALE = version in ("eco3", "1.7", "1.8", "1.9")
+    FrequencyPath.NONZERO_SCALE = version in ("eco3", "1.7", "1.8", "1.9", "1.10")
     FrequencyPath.REFINED_CHECK = from_1_7
     Demapper.ZERO_SCALE_0 = from_1_7
     PhaseLoop.CLEAR_AFTER_SCALE_0 = reacquire
@@ -249,7 +265,8 @@ def set_release(version):
     FrequencyPath.FULL_COUNTS = from_1_7
     PhaseLoop.PULL_FLAG = from_1_8
     FrequencyPath.KEEP_ON_PULL = from_1_8
-    PhaseLoop.COAST = version == "1.9"
+    PhaseLoop.COAST = version in ("1.9", "1.10")
+    FrequencyPath.FADED_OBS = version == "1.10"
 
 
 def profile_index(modulation):
@@ -362,7 +379,7 @@ def profile_table(params):
 
 
 def case_params(name):
-    for table in (CASES, ECO_CASES, ECO2_CASES, ECO3_CASES, ECO4_CASES, ECO5_CASES, ECO6_CASES):
+    for table in (CASES, ECO_CASES, ECO2_CASES, ECO3_CASES, ECO4_CASES, ECO5_CASES, ECO6_CASES, ECO7_CASES):
         if name in table:
             return table[name]
     raise KeyError(f"no case named {name}")
@@ -372,9 +389,9 @@ def case_figures(name):
     """Figures that a case asks for in the model's release: its own, with release 1.7's and then release 1.9's where the
     case gives them."""
     params = dict(case_params(name))
-    if release in ("1.7", "1.8", "1.9"):
+    if release in ("1.7", "1.8", "1.9", "1.10"):
         params.update(params.get("figures_1_7", {}))
-    if release == "1.9":
+    if release in ("1.9", "1.10"):
         params.update(params.get("figures_1_9", {}))
     return params
 
@@ -527,10 +544,12 @@ def same_files(folder, reference):
             or (reference / path.name).read_bytes() != path.read_bytes()]
 
 
-def case_folder(out, name, before_1_8=False, before_1_9=False):
+def case_folder(out, name, before_1_8=False, before_1_9=False, before_1_10=False):
     """Folder of a case as the bench finds it: its own release's, else the one before. Release 1.7's bench does not
-    look in ECO 5's folder, and neither release 1.7's nor release 1.8's in ECO 6's."""
-    newer = (() if before_1_8 or before_1_9 else (out / ECO6_FOLDER / name,))
+    look in ECO 5's folder, neither release 1.7's nor release 1.8's in ECO 6's, and no bench before release 1.10's in
+    ECO 7's."""
+    newer = (() if before_1_8 or before_1_9 or before_1_10 else (out / ECO7_FOLDER / name,))
+    newer += (() if before_1_8 or before_1_9 else (out / ECO6_FOLDER / name,))
     newer += () if before_1_8 else (out / ECO5_FOLDER / name,)
     for folder in (newer + (out / ECO4_FOLDER / name, out / ECO3_FOLDER / name, out / ECO2_FOLDER / name,
                    out / ECO_FOLDER / name, out / name)):
@@ -620,21 +639,23 @@ def judge_model(scenario, result, folder):
 
 
 def case_release(name):
-    """Release of the function that an ECO 4, 5 or 6 case was made for."""
+    """Release of the function that an ECO 4, 5, 6 or 7 case was made for."""
     for version, table in CASE_RELEASES:
         if name in globals()[table]:
             return version
-    raise KeyError(f"{name} is no case of ECO 4, 5 or 6")
+    raise KeyError(f"{name} is no case of ECO 4, 5, 6 or 7")
 
 
 def write_eco4_case(name, scenario, result, rx, out, release):
-    """Write an ECO 4, 5 or 6 case at any release. The case's own release and every later one must meet its demand,
+    """Write an ECO 4, 5, 6 or 7 case at any release. The case's own release and every later one must meet its demand,
     and an earlier release must not."""
     folder = out / ECO4_FOLDER / name
     if release == "1.8" or name in ECO5_CASES:
         folder = out / ECO5_FOLDER / name
     if release == "1.9" or name in ECO6_CASES:
         folder = out / ECO6_FOLDER / name
+    if release == "1.10" or name in ECO7_CASES:
+        folder = out / ECO7_FOLDER / name
     params = write_case(scenario, result, folder, rx.divider_phase)
     write_sent(scenario, folder, release)
     print(f"gen_cases: {name}: {params[0]} cycles, R {params[1]}, {params[2]} eqbin, {params[3]} tsym, "
@@ -678,7 +699,10 @@ def main():
                                          "1.8": list(ECO_CASES) + list(ECO2_CASES) + list(ECO3_CASES)
                                          + list(ECO4_CASES) + list(ECO5_CASES),
                                          "1.9": list(ECO_CASES) + list(ECO2_CASES) + list(ECO3_CASES)
-                                         + list(ECO4_CASES) + list(ECO5_CASES) + list(ECO6_CASES)}[args.release]
+                                         + list(ECO4_CASES) + list(ECO5_CASES) + list(ECO6_CASES),
+                                         "1.10": list(ECO_CASES) + list(ECO2_CASES) + list(ECO3_CASES)
+                                         + list(ECO4_CASES) + list(ECO5_CASES) + list(ECO6_CASES)
+                                         + list(ECO7_CASES)}[args.release]
     out = pathlib.Path(args.out)
 
     failed = False
@@ -687,23 +711,28 @@ def main():
         print(f"gen_cases: {name}: simulating release {args.release}", flush=True)
         scenario, result, rx = simulate(name)
 
-        # Release 1.9 keeps an earlier case where its streams did not change, and must still meet its figures.
-        if args.release == "1.9" and name not in ECO6_CASES:
-            reference = case_folder(out, name, before_1_9=True)
+        # Releases 1.9 and 1.10 keep an earlier case where its streams did not change, and must still meet its
+        # figures.
+        own = {"1.9": ECO6_CASES, "1.10": ECO7_CASES}.get(args.release)
+        if own is not None and name not in own:
+            before = "1.8" if args.release == "1.9" else "1.9"
+            reference = (case_folder(out, name, before_1_9=True) if args.release == "1.9"
+                         else case_folder(out, name, before_1_10=True))
             with tempfile.TemporaryDirectory() as scratch:
                 write_case(scenario, result, pathlib.Path(scratch), rx.divider_phase)
                 changed = same_files(pathlib.Path(scratch), reference)
             if not changed:
-                print(f"gen_cases: {name}: same streams as release 1.8, kept in {reference}")
-                if name in ECO4_CASES or name in ECO5_CASES:
+                print(f"gen_cases: {name}: same streams as release {before}, kept in {reference}")
+                if name in ECO4_CASES or name in ECO5_CASES or name in ECO6_CASES:
                     passed, lines = judge_model(scenario, result, reference)
-                    print(f"gen_cases: {name}: the port judge {'passes' if passed else 'fails'} release 1.9's streams")
+                    print(f"gen_cases: {name}: the port judge {'passes' if passed else 'fails'} release "
+                          f"{args.release}'s streams")
                     failed |= not passed
                 else:
                     failed |= check_release_13(name, rx, reference, out)
                 continue
-            print(f"gen_cases: {name}: {', '.join(changed)} differ from release 1.8 in {reference}")
-        if name in ECO4_CASES or name in ECO5_CASES or name in ECO6_CASES:
+            print(f"gen_cases: {name}: {', '.join(changed)} differ from release {before} in {reference}")
+        if name in ECO4_CASES or name in ECO5_CASES or name in ECO6_CASES or name in ECO7_CASES:
             failed |= write_eco4_case(name, scenario, result, rx, out, args.release)
             continue
 
@@ -778,6 +807,8 @@ def main():
 
         if args.release == "1.9":
             folder = out / ECO6_FOLDER / name
+        if args.release == "1.10":
+            folder = out / ECO7_FOLDER / name
         params = write_case(scenario, result, folder, rx.divider_phase)
         rows, symbol_errors, mer = summary(scenario, result)
         print(f"gen_cases: {name}: {params[0]} cycles, R {params[1]}, {params[2]} eqbin, "
@@ -803,7 +834,7 @@ def main():
                 failed = True
         rejected = [(number, "AB"[pilot], count) for number, pilot, _, count in rx.fp.rejections if count]
         print(f"gen_cases: {name}: rejected observations (frame, pilot, count): {rejected or 'none'}")
-        if args.release in ("1.3", "eco3", "1.7", "1.8", "1.9"):
+        if args.release in ("1.3", "eco3", "1.7", "1.8", "1.9", "1.10"):
             failed |= check_release_13(name, rx, folder, out)
         if args.release == "eco3" and case_params(name).get("restart_errors"):
             failed |= check_restart(name, symbol_errors)
