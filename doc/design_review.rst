@@ -867,7 +867,8 @@ eco4-cases``), unless the row says otherwise.
        thresholds and sets their quarter turns.
      - high
      - A bin whose coarse estimate size is below 24 counts as turn 0 and as
-       no outlier in a check refresh.
+       no outlier in a check refresh. From release 1.10 only where its
+       observation is below 40 too: row H9.
      - ``model/check_reacquire.py`` (0 of 240), case ``echo_quiet``, fault
        ``faded_bins_counted``
    * - H3
@@ -951,3 +952,26 @@ eco4-cases``), unless the row says otherwise.
        cases ``jump_one_block_1024`` and ``jump_three_blocks_640`` (``make
        eco6-cases``, and ``make eco6-cases-bad`` on release 1.8's copy),
        fault ``loop_never_coasts``
+   * - H9
+     - Row H2's floor at a jump a few symbols into frame 0's pilot A, found
+       at the ports of release 1.9: a quarter or half turn at symbols 14 to
+       18 of that pilot is never re-acquired, and every later header fails
+       until a core reset. The jump mixes the two phases in the first
+       refresh, a few bins' parts nearly cancel, and the floor counts those
+       small estimates as turn 0 and as no outlier, so frame 1's check
+       falls just short of its limits. The model's jump places stepped over
+       symbols 13 to 29.
+     - high
+     - None in releases 1.7 to 1.9. Release 1.10 counts a bin as faded only
+       where its observation is small as well, below 40 (specification,
+       section Release 1.10). Nine quarter turns through the multipath
+       case's channel at 10 kHz stay late, at a check SNR under the counts'
+       limits; release 1.3 misses eight of them too. They are listed
+       misses.
+     - ``check_reacquire.py --release 1.10 --only pilot-a`` (336 of 336
+       flat, 103 of 112 through multipath with the 9 listed misses), and at
+       release 1.9, which must fail (``make eco7-model-bad``),
+       ``check_faded.py`` (0 of 1,764 fading runs re-acquire), cases
+       ``quarter_a16_qam64`` and ``quarter_a16_qam256`` (``make
+       eco7-cases``, and ``make eco7-cases-bad`` on release 1.9's copy),
+       fault ``faded_observation_ignored``

@@ -231,6 +231,38 @@ g1250b-views`` writes its views into ``build/g1250b/fde_rx/views/``, and
   grid keeps 1.6 mV instead of 2.9 mV. Both are estimates, for the macro
   reasons given above.
 
+Speed grade 1250, seventh layout
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The seventh layout of the grade is release 1.9's function with ECO 7's
+repair, laid out anew with the fourth layout's settings, constraints and
+power grid, and is released as 1.10. ``make g1250g-views`` writes its views
+into ``build/g1250g/fde_rx/views/``, and ``make g1250g-check-views`` reads
+them as ``make check-views`` reads release 1.0's. Against release 1.9, from
+run ``g1250g-closure``:
+
+- Supply pins, signal pins, outline, clocks and both modes' constraints:
+  none change. The LEF has release 1.0's outline and 310 pins in their
+  order, and the M8 and M9 supply pins are release 1.6's.
+- Drop: the block takes 0.94% on VDD (6.6 mV) and 1.08% on VSS (7.6 mV)
+  at 70.7 mW, so your grid and bumps keep 14.4 mV of VDD's 21 mV and
+  13.4 mV of VSS's, with release 1.0's feed points.
+- Timing models: new values on the same arcs, within 0.52 ps of the flat
+  block on all 2,416 boundary times. Time the boundary again at both
+  corners.
+- Netlist, SPEF and GDS: new. The 96 spare clusters are all free, in this
+  layout's own places (``fde_rx_spares.tsv`` in the views folder).
+- Scan chains: the same eight chains, ports and clocks, in this layout's own
+  order. Make the test patterns from this layout's netlist and
+  ``fde_rx_scan_chains.tsv``.
+- Behaviour at the ports: after a quarter or half turn a few symbols into
+  frame 0's pilot A on a flat channel, frame 1 is re-acquired and frame 5
+  and every later frame carry no symbol error and a good header. Release
+  1.9 could miss the jump for good, so that every later header failed until
+  a core reset. Through a multipath channel at a low check SNR some quarter
+  turns are still missed (specification, section Release 1.10, Open
+  points). No register or status bit changes.
+
 Speed grade 1250, sixth layout
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

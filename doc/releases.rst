@@ -1,20 +1,99 @@
 Gallarate-FDE releases
 ======================
 
-``fde_rx`` has ten releases. Releases 1.0, 1.1 and 1.3 run at 1.125 GHz,
-and releases 1.2, 1.4, 1.5, 1.6, 1.7, 1.8 and 1.9 at 1.25 GHz. Releases
-1.2, 1.4, 1.6, 1.7, 1.8 and 1.9 are the six layouts of the 1250 MHz speed
-grade, and release 1.6 is the first whose block takes at most 2.0% of the
-supply in static drop. Releases 1.1 and 1.3 are functional ECOs, each on the
-routed database of the 1.125 GHz release before it, release 1.5 is a
-metal-only ECO on release 1.4's final layout, release 1.7 repairs faults of
-release 1.6's function on a layout of its own, release 1.8 repairs the one
-that release 1.7 leaves open, and release 1.9 repairs one that releases 1.7
-and 1.8 meet only at some round trips. Every
-release stays buildable as it was. A release is the commit that
-its release run was made on, because the repository keeps no tags. Each
-release's figures against the specification's limits are in the targets
-table of the README.
+``fde_rx`` has eleven releases. Releases 1.0, 1.1 and 1.3 run at 1.125
+GHz, and releases 1.2, 1.4, 1.5, 1.6, 1.7, 1.8, 1.9 and 1.10 at 1.25 GHz.
+Releases 1.2, 1.4, 1.6, 1.7, 1.8, 1.9 and 1.10 are the seven layouts of the
+1250 MHz speed grade, and release 1.6 is the first whose block takes at most
+2.0% of the supply in static drop. Releases 1.1 and 1.3 are functional ECOs,
+each on the routed database of the 1.125 GHz release before it, release 1.5
+is a metal-only ECO on release 1.4's final layout, release 1.7 repairs
+faults of release 1.6's function on a layout of its own, release 1.8
+repairs the one that release 1.7 leaves open, release 1.9 repairs one that
+releases 1.7 and 1.8 meet only at some round trips, and release 1.10
+repairs a jump just past the start of frame 0's pilot A that releases 1.7
+to 1.9 never re-acquire. Every release stays buildable as it was. A release
+is the commit that its release run was made on, because the repository
+keeps no tags. Each release's figures against the specification's limits
+are in the targets table of the README.
+
+Release 1.10
+------------
+
+Release 1.10 is the seventh layout of the 1250 MHz grade: release 1.9's
+function with ECO 7's repair, synthesized anew and laid out with the fourth
+layout's settings, constraints, spare plan and power grid on release 1.0's
+die, signal pins and pin order (specification, section Release 1.10). Its
+sign-off level is ``fde_rx_1250g``, with the grade's limits and release
+1.6's drop goal. ECO 7 repairs the recovery after a quarter or half turn a
+few symbols into frame 0's pilot A (section Fault found after release 1.9):
+the check refresh's floor of faded bins takes only the bins whose
+observation is small as well as their estimate.
+
+.. image:: g1250g_layout.png
+   :alt: Routed seventh layout of the 1250 MHz grade
+   :width: 409px
+
+The routed layout, drawn by ``make g1250g-picture-final`` from run
+``g1250g-closure``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.9 (``g1250f-closure``)
+     - Release 1.10 (``g1250g-closure``)
+   * - Function
+     - ECO 6's repair on release 1.8's function
+     - ECO 7's repair on release 1.9's function
+   * - Sign-off
+     - SIGNOFF PASS, 17 of 17 planted faults caught
+     - SIGNOFF PASS, 18 of 18 planted faults caught
+   * - Static drop, VDD and VSS
+     - 1.00%, 1.09%
+     - 0.94%, 1.08%
+   * - Setup at SS, hold at FF
+     - +25.5 ps, +15.9 ps
+     - +20.9 ps, +12.9 ps (shift mode; +16.1 ps in the functional)
+   * - Power on the workload (TT)
+     - 70.40 mW
+     - 70.72 mW
+   * - Synthesized cells, cell area
+     - 61,859, 11,270 um2
+     - 60,955, 11,316 um2
+   * - RTL lines and branches covered, mutants caught
+     - 100% of 1,717, 99.1% of 925, 100% (30 of 30, control 20 of 20)
+     - 100% of 1,717, 99.1% of 925, 100% (30 of 30, control 20 of 20)
+
+Release 1.10 is not signed off yet. Its level gave SIGNOFF PASS in run
+``g1250g-closure`` (``--record``, on commit ``91d4782``), and every project
+check of the layout passed there, but one whole ``make signoff`` on a clean
+checkout of the release commit, in which every level passes, and the
+level's ``--release`` run have not been made.
+
+What stays open in release 1.10:
+
+- Nine quarter turns a few symbols into frame 0's pilot A through the
+  multipath case's channel at 10 kHz are never re-acquired in the model.
+  Their check frame's ``S`` lies under the limits of both outlier counts and
+  their spread under 12, and release 1.3 misses eight of them too (specification,
+  section Release 1.10, Open points).
+- The observation floor of faded bins rests on the model's QPSK fading runs
+  and the jumps into pilot A.
+- The round trips were swept in the model with one to six data blocks,
+  one place of the jump, no offset and 256-QAM, and while the loop coasts
+  its phase does not advance (section Release 1.9).
+- Of the jumps near the ends of frame 0's pilots that the model reports
+  and does not judge, 202 of 207 QPSK runs at 18 dB are clean from frame 5.
+- The other points of release 1.8 below: the pull flag rests on the model,
+  a slip under a quarter turn is not flagged, no top-level case reaches the
+  full-counts condition, the shift mode has no hold check between clk_core
+  and clk_ring captures, the Liberty model has no ``scan_en`` arcs, no
+  top-level DRC was run with the transform engine abutted, and power and
+  drop are estimates.
+
+The review of the fault and what covers it are in the design review,
+section Release 1.7 review, row H9.
 
 Release 1.9
 -----------
@@ -88,6 +167,9 @@ clean checkout with an empty build and the locked files beside it:
 
 What stays open in release 1.9:
 
+- A quarter or half turn a few symbols into frame 0's pilot A can leave the
+  block without a good header until a core reset (section Fault found after
+  release 1.9), which release 1.10 repairs.
 - The round trips were swept in the model with one to six data blocks,
   one place of the jump, no offset and 256-QAM. The other groups of the
   re-acquisition check keep their round trips (specification, section
@@ -176,6 +258,9 @@ clean checkout with an empty build and the locked files beside it:
 
 What stays open in release 1.8:
 
+- A quarter or half turn a few symbols into frame 0's pilot A can leave the
+  block without a good header until a core reset (section Fault found after
+  release 1.9), which release 1.10 repairs.
 - The recovery after a jump in frame 0's pilots misses its bound of frame
   5 with three data blocks a frame at round trips of 512 to 704 cycles and
   with one at 1024 (fault 3 of section Faults found after release 1.6),
@@ -277,6 +362,9 @@ files beside it:
 
 What stays open in release 1.7:
 
+- A quarter or half turn a few symbols into frame 0's pilot A can leave the
+  block without a good header until a core reset (section Fault found after
+  release 1.9), which release 1.10 repairs.
 - ECO 4's repair of fault 3 holds only at the model's round trips, one data
   block a frame at 500 cycles and three at 768. With three data blocks at
   round trips of 512 to 704 cycles and with one at 1024 symbol errors last
@@ -306,6 +394,29 @@ What stays open in release 1.7:
 
 The review of the faults and what covers each are in the design review,
 section Release 1.7 review.
+
+Fault found after release 1.9
+-----------------------------
+
+This fault was found on release 1.9 at the ports and in the model. Release
+1.10 repairs it (section Release 1.10). It stays open in the earlier
+releases that the table marks, which stay as released.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault
+     - Open in
+   * - A quarter or half turn a few symbols into frame 0's pilot A (at the
+       ports, symbols 14 to 18 on a flat channel in some draws, and half
+       turns at symbols 13 to 17, 26, 27, 33 and 34 through the multipath
+       case's channel) is never re-acquired: the floor of faded bins drops
+       the bins that the jump mixed, frame 1's check falls short of its
+       limits, and every later header fails until a core reset.
+     - 1.7 to 1.9. Releases 1.3 to 1.6 have no floor of faded bins. Release
+       1.3's model re-acquires every flat jump of the model's group at
+       symbols 13 to 40 (run record ``model-1.10``); release 1.6's model
+       was not run on it.
 
 Faults found after release 1.6
 ------------------------------

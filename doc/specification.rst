@@ -2396,7 +2396,8 @@ decision is still made at the end of pilot B's check refresh.
 
 **Faded bins.** A bin whose stored estimate has a coarse L1 size ``A``
 below 24 counts as turn 0 in the turn counts and is counted beyond neither
-threshold. Its observation is turned, tested and smoothed in as before. An
+threshold. This is the floor of releases 1.7 to 1.9. Release 1.10 takes only
+the bins whose observation is small as well (section Release 1.10). Its observation is turned, tested and smoothed in as before. An
 unfaded bin has an ``A`` of about 72 to 91. Through one echo at -1 dB at
 25 dB, the 30 smallest estimates of the bins that pass the quarter threshold
 without a jump have an ``A`` of 3 to 23, and the bins that pass the half
@@ -2452,6 +2453,11 @@ blocks a frame and once with 0x0009 and one. The jump runs are those of
 
 A floor on the counts alone, without the turns, still met the spread
 condition in the run through the echo at -0.5 dB at every floor from 20.
+
+The table and the figures above hold for the floor of releases 1.7 to 1.9 on
+the runs named there. None of those runs has a jump a few symbols into frame
+0's pilot A, whose mixed bins this floor drops, so that the check of frame 1
+can miss the jump for good (section Release 1.10).
 
 **Full counts.** A fifth condition re-acquires on a spread of 12 or more
 with both outlier counts at their limits (12 beyond the half threshold and 24
@@ -3205,6 +3211,217 @@ layout's sources gives 61,859 cells by sign-off's count, 78 more than release
 1.8's. Both fixed latencies and the throughput are unchanged, and the bench
 measured a loop latency of 7 cycles and a header latency of 14 (run
 ``g1250f-closure``).
+
+Release 1.10
+------------
+
+Release 1.10 is the seventh layout of the 1250 MHz grade. Its function
+repairs the recovery after a quarter or half turn a few symbols into frame
+0's pilot A, which releases 1.7 to 1.9 may never re-acquire: the check
+refresh of frame 1 keeps the mixed estimates, and every later header fails
+until a core reset. The sign-off level is ``fde_rx_1250g``, with the grade's
+limits, modes and goals unchanged. Releases 1.0 to 1.9 stay as released.
+
+The sources are ECO 6's patched sources with ECO 7's two patches,
+``eco/eco7/rtl.patch`` and ``eco/eco7/tb.patch``, which ``make eco7-src``
+applies to a copy in ``build/eco7/src``. The seventh layout (``g1250g/``)
+synthesizes that copy anew with the fourth layout's settings and
+constraints, on release 1.0's die, pins and pin order. The model gives
+release 1.10's function with ``--release 1.10``, which turns on
+``FrequencyPath.FADED_OBS`` on top of release 1.9's flags.
+
+Cause
+~~~~~
+
+Release 1.7's floor of faded bins (section Release 1.7, Check refresh)
+counts a bin whose stored estimate has an ``A`` below 24 as turn 0 and
+beyond neither threshold. A jump a few symbols into frame 0's pilot A mixes
+the old and the new phase in the first refresh, and in a few bins the two
+parts nearly cancel, so their estimates are small. Those are the mixed bins
+that the check exists to count. The floor drops them, and the spread and
+both outlier counts of frame 1's check fall just short of their limits. In
+the model, a quarter turn at symbol 16 (``pilot_b_jump`` frames at 5 kHz,
+256-QAM at 44 dB, seed 22) gives a spread of 9, 10 observations beyond the
+half threshold and 18 beyond the quarter threshold at ``S`` 130. The check runs
+only in frame 1, so the block keeps the mixed estimates. Every later header
+fails its CRC, and the data are demapped with the profile of the last good
+header, the reset profile.
+
+Without the floor those runs re-acquire, but then the fading runs of release
+1.6's fault 2 (section Release 1.7, Faults) re-acquire again without a jump.
+
+Repair
+~~~~~~
+
+A bin counts as faded only where the coarse L1 size of its observation, the
+same coarse values that choose its quarter turn, is below 40 as well. A
+faded channel makes both the estimate and the observation small, while a
+jump leaves a small estimate beside an observation of the channel's full
+size. A faded bin is counted as in release 1.7. Any other bin whose
+estimate is small counts with its own turn and outlier flags. The
+observation is turned, tested and smoothed in as before.
+
+The observation floor was chosen by running the model at each floor on the
+1,764 fading runs of section Release 1.7, Check refresh (QPSK at 16 to
+36 dB through one echo at -0.5, -1, -2 or -3 dB, two at -1 and -3 dB, or
+three at -6 dB, six seeds, both loop settings) and on the 448 jumps of
+``check_reacquire.py``'s group of pilot A (symbols 13 to 40, quarter and
+half turns, flat in 256-QAM at 44 dB and 64-QAM at 38 dB with three seeds,
+and through the multipath case's channel at 10 kHz with three data blocks at
+768 cycles and five at 512):
+
+.. list-table:: ``model/check_faded.py --sweep`` (run ``model-1.10``)
+   :header-rows: 1
+
+   * - Observation floor
+     - Re-acquisitions in the 1,764 fading runs
+     - Jumps into pilot A late (flat, multipath)
+   * - None, the estimate floor alone (release 1.9)
+     - 0
+     - 36 of 448 (11, 25)
+   * - 24
+     - 3
+     - 9 (0, 9)
+   * - 32
+     - 0
+     - 9 (0, 9)
+   * - 40 (release 1.10)
+     - 0
+     - 9 (0, 9)
+   * - 48
+     - 0
+     - 11 (0, 11)
+   * - 56
+     - 0
+     - 15 (0, 15)
+   * - 64
+     - 0
+     - 17 (0, 17)
+   * - 80
+     - 0
+     - 29 (8, 21)
+
+40 is the largest floor that loses no more jumps than 32, and one step of 8
+above the first floor at which every fading run stays quiet. From 48 the
+floor takes mixed bins again, first through the multipath case's channel and
+from 80 on the flat channel too.
+
+Model figures
+~~~~~~~~~~~~~
+
+``check_reacquire.py`` gains the group of pilot A above (``--only
+pilot-a``), judged by section Release 1.3, Recovery: no symbol error from
+frame 5.
+
+.. list-table:: Model checks at ``--release 1.9`` and ``--release 1.10``
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.9
+     - Release 1.10
+   * - Jumps at symbols 13 to 40 of frame 0's pilot A free of symbol errors
+       from frame 5: flat (336 runs), through the multipath case's channel
+       (112 runs)
+     - 325 of 336, 87 of 112
+     - 336 of 336, 103 of 112 (9 listed misses)
+   * - Jumps in frame 0 over the round trips free of symbol errors from
+       frame 5 (3,328 runs)
+     - 3,328 of 3,328
+     - 3,328 of 3,328
+   * - Jumps of section Release 1.3, Recovery, free of symbol errors from
+       their bound, and re-acquisitions in its 110 runs without a jump
+     - 332 of 332, 0
+     - 332 of 332, 0
+   * - Runs without a jump through fading channels that re-acquire, in
+       ``check_reacquire.py`` and in ``check_faded.py``
+     - 0 of 240, 0 of 1,764
+     - 0 of 240, 0 of 1,764
+   * - Slips outside the pilots free of symbol errors after their frame, and
+       on the draws of 3,000 (seed 11) and 2,000 (seed 7)
+     - 192 of 192, 3,000 of 3,000 and 2,000 of 2,000
+     - 192 of 192, 3,000 of 3,000 and 2,000 of 2,000
+   * - Jumps near the ends of frame 0's pilots free of symbol errors from
+       frame 5 (reported only), 256-QAM, 64-QAM and QPSK
+     - 194, 207 and 201 of 207
+     - 194, 207 and 202 of 207
+   * - Refreshes that keep their estimates in the 110 runs without a jump
+       and in the 240 fading runs (reported only)
+     - 3 and 0
+     - 3 and 0
+   * - ``check_first_frame.py``, judged groups and restarts at 10 kHz
+       (reported only)
+     - 0 failures, 0 and 1 of 24
+     - 0 failures, 0 and 1 of 24
+   * - ``check_slip.py --variants``, with and without ``--qam256``
+     - 60 of 60
+     - 60 of 60
+   * - ``check_jumps.py``, ``check_cfo.py``
+     - PASS, PASS
+     - PASS, PASS
+
+The figures of release 1.10 come from run record ``model-1.10``, and those
+of release 1.9 from ``model-1.9`` and, for the group of pilot A and
+``check_faded.py``, from ``model-1.10``.
+
+The nine listed misses are quarter turns through the multipath case's
+channel, with three data blocks at symbols 13, 14, 17 and 18 and with five
+at 13 to 17. Their check frame fills both outlier counts, but its ``S`` of
+93 to 105 lies under both counts' limits (112 and 116) and its spread of 4
+to 11 under the 12 of the full-counts condition, so no condition of
+sections Release 1.3 and Release 1.7 holds. Release 1.3's model, which has
+no floor of faded bins, leaves eight of the nine late too (all but five data
+blocks at symbol 13) and 22 runs of this group through that channel in all,
+so the floor is not their main cause. ``check_reacquire.py`` lists them by
+name: a listed miss must stay late, and any other late run fails the
+check.
+
+Cases
+~~~~~
+
+Two cases are added in ``tests/cases/eco7``, each a quarter turn at symbol
+16 of frame 0's pilot A on a flat channel without offset, ``CFG_PL`` 0x0030,
+three data blocks a frame at a round trip of 448 cycles, frames 0 and 1 in
+QPSK in profile 0 and frames 2 to 7 in profiles 1 to 6, seed 21:
+``quarter_a16_qam64`` (64-QAM at 38 dB) and ``quarter_a16_qam256`` (256-QAM
+at 44 dB). Each is held by the port judge to no symbol error and no bad
+header from frame 5. Both fail it with release 1.9's streams, which never
+re-acquire, and pass with release 1.10's, which re-acquire in frame 1 and
+are clean from frame 3. Every earlier case gives release 1.9's streams word
+for word.
+
+Open points
+~~~~~~~~~~~
+
+**Quarter turns through multipath at a low check SNR.** The nine listed
+misses above keep the block without a good header until a core reset, and
+release 1.3 misses eight of them too. Repairing them needs a condition of the decision
+that holds with a spread under 12 below an ``S`` of 112. In six of
+``check_reacquire.py``'s runs without a jump, QPSK and 16-QAM at 18 dB
+through three echoes at -6 dB and QPSK at 20 dB through one echo at -3 dB,
+both counts are full at ``S`` of 81 to 94 with spreads of up to 2, so the
+counts cannot tell the two apart there. Release 1.10 does not change the
+decision.
+
+**The floor rests on the model.** The observation floor of 40 rests on the
+sweep above: QPSK fading runs at 16 to 36 dB and the jumps of the group of
+pilot A. No fading run above 36 dB or in a QAM profile was swept for it.
+
+**What was run.** The figures of this section come from the model and from
+simulation of the RTL. No case was run on the seventh layout's netlist apart
+from its sign-off.
+
+Cost
+~~~~
+
+Release 1.10 needs no port, macro, pin or clock, and no pipeline stage. Each
+``wu_bin`` adds a 14-bit sum of the observation's coarse magnitudes and a
+compare, in front of the register that takes the turn and the outlier
+flags. Synthesis of the seventh layout's sources gives 60,955 cells by
+sign-off's count, 904 fewer than release 1.9's. That is more than the change
+itself, and the rest comes from synthesis's choices elsewhere, which were not
+traced. Both fixed latencies and the
+throughput are unchanged, and the bench measured a loop latency of 7 cycles
+and a header latency of 14 (run ``g1250g-closure``).
 
 .. include:: units/model_and_cases.rst
 

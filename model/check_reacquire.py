@@ -85,8 +85,8 @@ PILOT_A_OFFSET_HZ = 10e3
 
 # Listed misses of release 1.10 in that group, (data blocks, turn, symbol) through the multipath case's channel:
 # the check frame's S is 93 to 105, under the limits of both outlier counts, and the spread 4 to 11, under the 12
-# of the full-counts condition, so no condition re-acquires. Release 1.3 already misses them; the floor of faded
-# bins is not their cause, since they stay late without any floor.
+# of the full-counts condition, so no condition re-acquires. Release 1.3, which has no floor of faded bins, misses
+# eight of them too.
 PILOT_A_MISSES = {"1.10": {(3, "quarter", 13), (3, "quarter", 14), (3, "quarter", 17), (3, "quarter", 18),
                            (5, "quarter", 13), (5, "quarter", 14), (5, "quarter", 15), (5, "quarter", 16),
                            (5, "quarter", 17)}}

@@ -125,6 +125,24 @@ fde_rx_1250f,setup_slack_ns,0.025494
 fde_rx_1250f,synth_cells,61859
 fde_rx_1250f,timed_endpoints,64409
 fde_rx_1250f,wire_length_um,354435
+fde_rx_1250g,bench_cycles,17167
+fde_rx_1250g,bench_header_latency_cycles,14
+fde_rx_1250g,bench_loop_latency_cycles,7
+fde_rx_1250g,bench_symbols_per_cycle,2
+fde_rx_1250g,cell_area_um2,11316.1
+fde_rx_1250g,core_area_um2,23123.6
+fde_rx_1250g,die_area_um2,23803.5
+fde_rx_1250g,excepted_endpoints,26758
+fde_rx_1250g,exceptions,27
+fde_rx_1250g,hold_slack_ns,0.012856
+fde_rx_1250g,max_delays_ns,16.28
+fde_rx_1250g,multicycles,3
+fde_rx_1250g,period_ns,0.8
+fde_rx_1250g,power_mw,70.715
+fde_rx_1250g,setup_slack_ns,0.020886
+fde_rx_1250g,synth_cells,60955
+fde_rx_1250g,timed_endpoints,64409
+fde_rx_1250g,wire_length_um,352498
 fde_rx_eco1,bench_cycles,17034
 fde_rx_eco1,bench_header_latency_cycles,14
 fde_rx_eco1,bench_loop_latency_cycles,7

@@ -406,8 +406,11 @@ Check refresh).
 
 Each ``wu_bin`` flags a bin as faded in half-rate stage 2, beside the
 quarter-turn choice, when the coarse size ``A`` of its stored estimate is
-below 24 (``faded``). A faded bin passes turn 0 to the turn counts and is
-flagged beyond neither threshold. Both flags and the turn are registered with
+below 24 and the coarse L1 size of its observation, the same quarter-turn
+inputs summed as for ``A``, is below 40 (``faded``). A faded bin passes turn
+0 to the turn counts and is flagged beyond neither threshold. Releases 1.7
+to 1.9 flag every bin whose ``A`` is below 24, whatever its observation
+(specification, section Release 1.10). Both flags and the turn are registered with
 the stage-3 registers as before, and they feed only the check's counters.
 The quadrant that turns the observation, the rejection test and the
 estimate update do not change, so a faded bin is refreshed exactly as in

@@ -145,8 +145,10 @@ table entries, and its ``ring.hex`` then writes them, with the profiles last.
 Its folder also holds ``sent.json``, with the sent frames and the demand that
 the port judge holds the ports to (verification, sections Release 1.7 and
 Release 1.8). Release 1.8's streams are in ``tests/cases/eco5``, which the
-testbench of release 1.8 reads before ``tests/cases/eco4``, and release 1.9's
-in ``tests/cases/eco6``, which the testbench of release 1.9 reads first.
+testbench of release 1.8 reads before ``tests/cases/eco4``, release 1.9's
+in ``tests/cases/eco6``, which the testbench of release 1.9 reads first, and
+release 1.10's in ``tests/cases/eco7``, which the testbench of release 1.10
+reads first.
 
 Cases
 ~~~~~

@@ -1108,3 +1108,46 @@ before the coasting phase is loaded.
 Not covered in release 1.9: the coast in the phase loop's own unit test
 (``tests/unit/phase_loop``), whose model runs with release 1.0's flags and
 which was not run on ECO 6's copy, and a run of the new cases on a netlist.
+
+Release 1.10
+~~~~~~~~~~~~
+
+Release 1.10 repairs the recovery after a jump a few symbols into frame 0's
+pilot A (specification, section Release 1.10), and two cases go to
+``tests/cases/eco7``. Each runs on a flat channel without offset with eight
+frames of three data blocks at ``R`` 448, ``CFG_PL`` 0x0030, QPSK in profile
+0 in frames 0 and 1 and the case's constellation in profiles 1 to 6 after
+them, and a quarter turn at symbol 16 of frame 0's pilot A. Each must have no
+symbol error and no bad header from frame 5.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Constellation
+   * - ``quarter_a16_qam64``
+     - Seed 21, 64-QAM at 38 dB
+   * - ``quarter_a16_qam256``
+     - Seed 21, 256-QAM at 44 dB
+
+Release 1.10's bench is ECO 6's with the patch ``eco/eco7/tb.patch``, which
+makes it read a case from ``tests/cases/eco7`` first. ``model/gen_cases.py
+--release 1.10`` keeps every earlier case, whose streams do not change, and
+writes the two new ones to ``tests/cases/eco7``. Under release 1.9 it
+requires the judge to fail both. ``make eco7-cases`` runs them on ECO 7's
+copy with ``tests/eco7/run_cases.sh``, and ``make eco7-cases-bad`` runs them
+on ECO 6's copy with release 1.9's streams, where the judge must fail each
+while the bench passes. The profile run of ``eco/eco7/runs.txt`` takes both
+new cases, so the bench of sign-off level ``fde_rx_1250g`` compares them with
+the model's streams, and the level's fault ``faded_observation_ignored``,
+release 1.9's floor, must fail that run.
+
+On the repaired RTL ``make eco7-cases`` passed both new cases, bench and
+judge. On release 1.9's RTL with release 1.9's streams the bench passed both
+and the port judge failed both (``make eco7-cases-bad``). Release 1.9 does
+not re-acquire, and frames 5 to 7 have bad headers and are demapped with
+profile 0, every symbol in error.
+
+Not covered in release 1.10: a run of the new cases on a netlist, and a case
+through a multipath channel; the jumps through the multipath case's channel
+run in the model only (``check_reacquire.py``, group of pilot A).
