@@ -3247,8 +3247,11 @@ only in frame 1, so the block keeps the mixed estimates. Every later header
 fails its CRC, and the data are demapped with the profile of the last good
 header, the reset profile.
 
-Without the floor those runs re-acquire, but then the fading runs of release
-1.6's fault 2 (section Release 1.7, Faults) re-acquire again without a jump.
+Release 1.3's model, which has no floor, re-acquires every flat run of the
+group of pilot A below (run record ``model-1.10``). Without the floor,
+though, the fading runs of release 1.6's fault 2 re-acquire again without a
+jump (section Release 1.7, Check refresh: 56 of 1,764 in release 1.6's
+model).
 
 Repair
 ~~~~~~
@@ -3261,13 +3264,14 @@ size. A faded bin is counted as in release 1.7. Any other bin whose
 estimate is small counts with its own turn and outlier flags. The
 observation is turned, tested and smoothed in as before.
 
-The observation floor was chosen by running the model at each floor on the
-1,764 fading runs of section Release 1.7, Check refresh (QPSK at 16 to
+The observation floor was chosen by running the model at each floor on
+1,764 fading runs set up as in section Release 1.7, Check refresh (QPSK at 16 to
 36 dB through one echo at -0.5, -1, -2 or -3 dB, two at -1 and -3 dB, or
 three at -6 dB, six seeds, both loop settings) and on the 448 jumps of
 ``check_reacquire.py``'s group of pilot A (symbols 13 to 40, quarter and
-half turns, flat in 256-QAM at 44 dB and 64-QAM at 38 dB with three seeds,
-and through the multipath case's channel at 10 kHz with three data blocks at
+half turns, flat in 256-QAM at 44 dB and 64-QAM at 38 dB with three seeds
+in ``pilot_b_jump``'s frames (5 kHz, three data blocks at 768 cycles), and
+through the multipath case's channel at 10 kHz with three data blocks at
 768 cycles and five at 512):
 
 .. list-table:: ``model/check_faded.py --sweep`` (run ``model-1.10``)
@@ -3407,8 +3411,8 @@ sweep above: QPSK fading runs at 16 to 36 dB and the jumps of the group of
 pilot A. No fading run above 36 dB or in a QAM profile was swept for it.
 
 **What was run.** The figures of this section come from the model and from
-simulation of the RTL. No case was run on the seventh layout's netlist apart
-from its sign-off.
+simulation of the RTL. Of the cases, only the two new ones ran on the
+seventh layout's final netlist outside its sign-off, and both passed.
 
 Cost
 ~~~~

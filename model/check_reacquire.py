@@ -76,9 +76,9 @@ SHORT_FRAME_ROUND_TRIPS = range(256, 1025, 64)
 SHORT_FRAME_COUNT = 10
 
 # Quarter and half turns a few symbols into frame 0's pilot A, where the first refresh mixes the two phases in a
-# few bins and leaves their estimates small (release 1.10): flat, in both constellations with their seeds, and
-# through the multipath case's channel (its seed, ten echoes at -20 dB) at 10 kHz with three data blocks at 768
-# cycles and five at 512
+# few bins and leaves their estimates small (release 1.10): flat, in both constellations with their seeds in
+# pilot_b_jump's frames (5 kHz, three data blocks at 768 cycles), and through the multipath case's channel (its
+# seed, ten echoes at -20 dB) at 10 kHz with three data blocks at 768 cycles and five at 512
 PILOT_A_SYMBOLS = range(13, 41)
 PILOT_A_MULTIPATH = ((3, 768), (5, 512))
 PILOT_A_OFFSET_HZ = 10e3

@@ -1148,6 +1148,10 @@ and the port judge failed both (``make eco7-cases-bad``). Release 1.9 does
 not re-acquire, and frames 5 to 7 have bad headers and are demapped with
 profile 0, every symbol in error.
 
-Not covered in release 1.10: a run of the new cases on a netlist, and a case
-through a multipath channel; the jumps through the multipath case's channel
-run in the model only (``check_reacquire.py``, group of pilot A).
+Both new cases also passed the bench and the judge on the seventh layout's
+final netlist (``tests/eco7/run_cases.sh --netlist``, run record
+``eco7-bench``).
+
+Not covered in release 1.10: a case through a multipath channel; the jumps
+through the multipath case's channel run in the model only
+(``check_reacquire.py``, group of pilot A).
