@@ -65,11 +65,20 @@ The routed layout, drawn by ``make g1250g-picture-final`` from run
      - 100% of 1,717, 99.1% of 925, 100% (30 of 30, control 20 of 20)
      - 100% of 1,717, 99.1% of 925, 100% (30 of 30, control 20 of 20)
 
-Release 1.10 is not signed off yet. Its level gave SIGNOFF PASS in run
-``g1250g-closure`` (``--record``, on commit ``91d4782``), and every project
-check of the layout passed there, but one whole ``make signoff`` on a clean
-checkout of the release commit, in which every level passes, and the
-level's ``--release`` run have not been made.
+Release 1.10 is commit ``45d8f9b``, signed off in run ``release-1.10``. On
+a clean checkout with an empty build and the locked files beside it:
+
+- ``make signoff`` (258 minutes, builds one after the other, then the
+  sign-off runs in three lanes): the lock comparison passed, all eleven
+  levels gave SIGNOFF PASS in that one run, and every final DEF hashed as
+  recorded, releases 1.0 to 1.9 as released and the seventh layout as in
+  run ``g1250g-closure``. Every project check passed on every layout.
+- ``signoff run signoff/fde_rx_1250g.toml --release`` on the same checkout:
+  SIGNOFF PASS, 31 checks (44 minutes), with nothing open
+  (``signoff/pending`` is absent), and 18 of 18 planted faults caught.
+- The hand-off views (``make g1250g-views``, in
+  ``build/g1250g/fde_rx/views/``), and what changes in them for the top
+  level (integration guide, section Speed grade 1250, seventh layout).
 
 What stays open in release 1.10:
 

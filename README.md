@@ -40,11 +40,10 @@ clean checkout of the release commit and failed two levels, the fifth
 layout's faults and release 1.3's DRC, on writes to a full disk. Both levels
 passed when run again in the same checkout, and the sixth layout's
 `--release` run passed there too (run records, section release-1.9).
-Release 1.10 is not signed off yet. Its column comes from run
-`g1250g-closure`, the seventh layout's sign-off with `--record` and its
-project checks on commit `91d4782`. One whole `make signoff` on a clean
-checkout of the release commit, in which every level passes, and the
-level's `--release` run have not been made.
+For release 1.10, `make signoff` ran whole on a clean checkout of the
+release commit and every one of its eleven levels gave SIGNOFF PASS, and
+the seventh layout's `--release` run passed on the same checkout (run
+records, section release-1.10).
 
 | Column | Run | Commit | Configuration |
 |---|---|---|---|---|
@@ -58,12 +57,12 @@ level's `--release` run have not been made.
 | 1250 MHz grade, fourth layout, release 1.7 | `release-1.7` | `bbd181b` | `signoff/fde_rx_1250d.toml` |
 | 1250 MHz grade, fifth layout, release 1.8 | `release-1.8` | `1497345` | `signoff/fde_rx_1250e.toml` |
 | 1250 MHz grade, sixth layout, release 1.9 | `release-1.9` | `c5e57a4` | `signoff/fde_rx_1250f.toml` |
-| 1250 MHz grade, seventh layout, release 1.10 (not signed off) | `g1250g-closure` | `91d4782` | `signoff/fde_rx_1250g.toml` |
+| 1250 MHz grade, seventh layout, release 1.10 | `release-1.10` | `45d8f9b` | `signoff/fde_rx_1250g.toml` |
 
-The runs of releases 1.2 to 1.9 had the locked files beside the checkout,
+The runs of releases 1.2 to 1.10 had the locked files beside the checkout,
 and they rebuilt the layouts of runs `g1250-closure`, `eco2-closure`,
 `g1250b-closure`, `eco3-closure`, `g1250c-closure`, `g1250d-closure`,
-`g1250e-closure` and `g1250f-closure` byte for byte. The runs are recorded in the run records ([Runs](runs/runs.rst))
+`g1250e-closure`, `g1250f-closure` and `g1250g-closure` byte for byte. The runs are recorded in the run records ([Runs](runs/runs.rst))
 and in `runs/signoff.csv`. The last column below names the part of the run
 that made a figure. For release 1.1 the project's checks are the `eco1-`
 targets of the same names, for the grade the `g1250-` targets, for release
@@ -82,7 +81,7 @@ the block from 2.77% to 0.93% on VDD and from 2.10% to 1.08% on VSS
 | Target | Limit | Release 1.0 | Release 1.1 | 1250 MHz grade, release 1.2 | Release 1.3 | 1250 MHz grade, second layout, release 1.4 | Release 1.5 | 1250 MHz grade, third layout, release 1.6 | 1250 MHz grade, fourth layout, release 1.7 | 1250 MHz grade, fifth layout, release 1.8 | 1250 MHz grade, sixth layout, release 1.9 | 1250 MHz grade, seventh layout, release 1.10 | From |
 |---|---|---|---|---|---|---|---|---|---|---|---|---|---|
 | Core clock | | 1.125 GHz | 1.125 GHz | 1.25 GHz | 1.125 GHz | 1.25 GHz | 1.25 GHz | 1.25 GHz | 1.25 GHz | 1.25 GHz | 1.25 GHz | 1.25 GHz | constraints |
-| Sign-off, both modes, SS, TT and FF | SIGNOFF PASS | SIGNOFF PASS, 30 checks, also with `--release` | SIGNOFF PASS, 29 checks, also with `--release` | SIGNOFF PASS, 31 checks, also with `--release` | SIGNOFF PASS, 31 checks, also with `--release` | SIGNOFF PASS, 31 checks, also with `--release` | SIGNOFF PASS, 31 checks, also with `--release` | SIGNOFF PASS, 30 checks, also with `--release` | SIGNOFF PASS, 31 checks, also with `--release` | SIGNOFF PASS, 31 checks, with `--release` | SIGNOFF PASS, 31 checks, also with `--release` | SIGNOFF PASS, 30 checks, with `--record` (run `g1250g-closure`); `--release` and the whole `make signoff` not yet run | `signoff` |
+| Sign-off, both modes, SS, TT and FF | SIGNOFF PASS | SIGNOFF PASS, 30 checks, also with `--release` | SIGNOFF PASS, 29 checks, also with `--release` | SIGNOFF PASS, 31 checks, also with `--release` | SIGNOFF PASS, 31 checks, also with `--release` | SIGNOFF PASS, 31 checks, also with `--release` | SIGNOFF PASS, 31 checks, also with `--release` | SIGNOFF PASS, 30 checks, also with `--release` | SIGNOFF PASS, 31 checks, also with `--release` | SIGNOFF PASS, 31 checks, with `--release` | SIGNOFF PASS, 31 checks, also with `--release` | SIGNOFF PASS, 31 checks, also with `--release` | `signoff` |
 | Planted faults of the design | every one caught | 5 of 5 | none listed (see Release 1.1) | 7 of 7 | 10 of 10 | 10 of 10 | 12 of 12 | 12 of 12 (11 of the function and the grid fault, caught by the grid check) | 15 of 15 (the third layout's twelve and three of ECO 4's repairs) | 16 of 16 (the fourth layout's fifteen and one of ECO 5's repair) | 17 of 17 (the fifth layout's sixteen and one of ECO 6's repair) | 18 of 18 (the sixth layout's seventeen and one of ECO 7's repair) | `signoff`, faults |
 | Throughput | 2 symbols per core cycle | 2.0 in both clk_half phases | 2.0 in both clk_half phases | 2.0 in both clk_half phases | 2.0 in both clk_half phases | 2.0 in both clk_half phases | 2.0 in both clk_half phases | 2.0 in both clk_half phases | 2.0 in both clk_half phases | 2.0 in both clk_half phases | 2.0 in both clk_half phases | 2.0 in both clk_half phases | bench `test=workload`, `test=workload_p1` |
 | Phase loop, decision to corrected rotation | 9 core cycles | 7 | 7 | 7 | 7 | 7 | 7 | 7 | 7 | 7 | 7 | 7 | bench `test=latency` |
@@ -155,10 +154,9 @@ release 1.6 in every earlier release that has it.
 
 The RTL is frozen, with the outline above (specification, section RTL
 freeze). A level is signed off only when `signoff` ends with SIGNOFF PASS.
-Each of releases 1.0 to 1.9 has that verdict with `--release` and nothing
-open, and run `release-1.9` rebuilt releases 1.0 to 1.8 with the same final
-layouts, so every release stays buildable as it was. Release 1.10 is not
-signed off yet (section Targets and results). Release 1.5 joins six
+Each of releases 1.0 to 1.10 has that verdict with `--release` and nothing
+open, and run `release-1.10` rebuilt releases 1.0 to 1.9 with the same final
+layouts, so every release stays buildable as it was. Release 1.5 joins six
 spare cells of release 1.4 to the fix and changes only the masks of V1 to V5
 and M2 to M6.
 
@@ -211,7 +209,9 @@ covered, and in the run records under Not run. The main points are these:
   and release 1.3's DRC when the build's disk filled up. Both levels passed
   when run again in the same checkout, so every level passed on that
   checkout, though not in one run of `make signoff`. `make signoff` now
-  stops at once with less than 90 GB free where the build goes.
+  stops at once with less than 90 GB free where the build goes, and run
+  `release-1.10` passed all eleven levels, release 1.9's among them, in one
+  run.
 - After a quarter or half turn a few symbols into frame 0's pilot A,
   releases 1.7 to 1.9 may never re-acquire and lose every later header until
   a core reset. Release 1.10 re-acquires every such jump of the model's
