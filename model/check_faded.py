@@ -58,7 +58,7 @@ def run(pool, floor, release):
     """False re-acquisitions in the fading runs and late jumps of pilot A at one floor."""
     fades = [(floor, job) for job in fade_jobs(release)]
     false = sum(1 for _, _, reacquisitions in pool.imap(simulate, fades) if reacquisitions)
-    jumps = [(floor, job) for job in check_reacquire.pilot_a_jobs(release)]
+    jumps = [(floor, job) for job in check_reacquire.pilot_a_jobs(release, check_reacquire.TURNS)]
     late = [title for title, errors, _ in pool.imap(simulate, jumps)
             if check_reacquire.last_error_frame(errors) >= check_reacquire.BOUND_FRAME_0]
     return false, len(fades), late, len(jumps)
@@ -72,7 +72,8 @@ def main():
     args = parser.parse_args()
     if args.sweep and args.release != "1.10":
         parser.error("the sweep runs release 1.10's model")
-    floors = SWEEP if args.sweep else (frequency_path.REACQUIRE_FADED_OBS if args.release == "1.10" else None,)
+    own_floor = args.release in ("1.10", "1.11")
+    floors = SWEEP if args.sweep else (frequency_path.REACQUIRE_FADED_OBS if own_floor else None,)
     failed = False
     with multiprocessing.Pool(args.jobs) as pool:
         for floor in floors:

@@ -80,22 +80,40 @@ SHORT_FRAME_COUNT = 10
 # pilot_b_jump's frames (5 kHz, three data blocks at 768 cycles), and through the multipath case's channel (its
 # seed, ten echoes at -20 dB) at 10 kHz with three data blocks at 768 cycles and five at 512
 PILOT_A_SYMBOLS = range(13, 41)
+PILOT_A_TURNS = TURNS + (("minus quarter", -QUARTER),)
 PILOT_A_MULTIPATH = ((3, 768), (5, 512))
 PILOT_A_OFFSET_HZ = 10e3
 
 # Listed misses of release 1.10 in that group, (data blocks, turn, symbol) through the multipath case's channel:
-# the check frame's S is 93 to 105, under the limits of both outlier counts, and the spread 4 to 11, under the 12
+# the check frame's S is 93 to 106, under the limits of both outlier counts, and the spread 2 to 11, under the 12
 # of the full-counts condition, so no condition re-acquires. Release 1.3, which has no floor of faded bins, misses
-# eight of them too.
+# eight of the quarter turns too.
 PILOT_A_MISSES = {"1.10": {(3, "quarter", 13), (3, "quarter", 14), (3, "quarter", 17), (3, "quarter", 18),
                            (5, "quarter", 13), (5, "quarter", 14), (5, "quarter", 15), (5, "quarter", 16),
-                           (5, "quarter", 17)}}
+                           (5, "quarter", 17)}
+                  | {(blocks, "minus quarter", symbol) for blocks in (3, 5) for symbol in range(13, 23)}}
 
 # Slips outside the pilots: a quarter or half turn at a random symbol of the header or a data block of frame 3
 # or 4, with an offset of up to 3 kHz, one or three data blocks and either loop setting, in 256-QAM at 44 dB.
 # None may leave a symbol error after its own frame.
 SLIP_COUNT = 192
 SLIP_DRAW_SEED = 5
+
+# Slips outside the pilots over the wider set of release 1.11, judged as above: a quarter or half turn at a random
+# symbol of the header or a data block of frame 3 or 4, with one to six data blocks a frame, a round trip of 256 to
+# 1024 cycles for the run or drawn for each block, an offset of up to 6.5 kHz and either loop setting, in 256-QAM at
+# 44 dB. The full check runs them from release 1.11, and --only wide-slips at any release.
+WIDE_SLIP_COUNT = 384
+WIDE_SLIP_DRAW_SEED = 6
+WIDE_SLIP_OFFSET_HZ = 6.5e3
+WIDE_SLIP_RELEASES = ("1.11",)
+
+# The slips of release 1.10's fault at the reset loop setting, with 48 noise draws each: (name, data blocks, round
+# trip or the range of a round trip drawn for each block, offset in turns a symbol, slip)
+FAULT_SLIPS = (("A", 4, 859, 1.4e-6, (4, 2, 429, -QUARTER)),
+               ("B", 2, 511, 0.0, (3, 2, 119, QUARTER)),
+               ("C", 1, (256, 1024), -2.8e-6, (3, 3, 239, QUARTER)))
+FAULT_SEEDS = range(1, 49)
 
 
 def simulate(job):
@@ -210,17 +228,17 @@ def short_frame_jobs(release):
     return jobs
 
 
-def pilot_a_jobs(release):
+def pilot_a_jobs(release, turns=PILOT_A_TURNS):
     jobs = []
     for name, modulation, snr_db in CONSTELLATIONS:
         frames = dict(modulations=[gen_cases.QPSK] + [modulation] * (FRAME_COUNT - 1), snr_db=snr_db)
         for seed in SEEDS:
-            for turn, radians in TURNS:
+            for turn, radians in turns:
                 for symbol in PILOT_A_SYMBOLS:
                     jobs.append((f"{name}, seed {seed}, {turn} turn at symbol {symbol} of pilot A of frame 0",
                                  "pilot_b_jump", dict(frames, seed=seed, slip=(0, 0, symbol, radians)), release))
     for blocks, round_trip in PILOT_A_MULTIPATH:
-        for turn, radians in TURNS:
+        for turn, radians in turns:
             for symbol in PILOT_A_SYMBOLS:
                 jobs.append((f"multipath at {PILOT_A_OFFSET_HZ / 1e3:.0f} kHz, {blocks} data blocks, round trip "
                              f"{round_trip}, {turn} turn at symbol {symbol} of pilot A of frame 0", "multipath",
@@ -250,6 +268,51 @@ def slip_jobs(release):
     return jobs
 
 
+def wide_slip_jobs(release):
+    jobs = []
+    modulations = [gen_cases.QPSK] + [gen_cases.QAM256] * 7
+    for name, blocks, round_trip, turns, slip in FAULT_SLIPS:
+        cfo_hz = turns * gen_cases.channel.SYMBOL_RATE
+        for seed in FAULT_SEEDS:
+            overrides = dict(seed=seed, data_blocks=blocks, modulations=modulations, snr_db=44.0, cfo_hz=cfo_hz,
+                             slip=slip)
+            if isinstance(round_trip, tuple):
+                overrides["round_trip_draw"] = round_trip
+                trip = f"round trips {round_trip[0]} to {round_trip[1]} by block"
+            else:
+                overrides["round_trip"] = round_trip
+                trip = f"round trip {round_trip}"
+            title = (f"case {name}: {slip[3] * 180 / np.pi:.0f} deg at symbol {slip[2]} of block {slip[1]} of frame "
+                     f"{slip[0]}, {blocks} data block{'s' if blocks > 1 else ''}, {trip}, {cfo_hz / 1e3:.2f} kHz, "
+                     f"cfg_pl 0x{CFG_PL_RESET:02x}, seed {seed}")
+            jobs.append((title, "slip", overrides, release, CFG_PL_RESET, True))
+
+    rng = np.random.default_rng(WIDE_SLIP_DRAW_SEED)
+    for draw in range(WIDE_SLIP_COUNT):
+        blocks = int(rng.integers(1, 7))
+        by_block = bool(rng.integers(0, 2))
+        round_trip = int(rng.integers(256, 1025))
+        cfg_pl = int(rng.choice([gen_cases.CFG_PL, CFG_PL_RESET]))
+        cfo_hz = float(rng.uniform(-WIDE_SLIP_OFFSET_HZ, WIDE_SLIP_OFFSET_HZ))
+        frame = int(rng.choice([3, 4]))
+        position = int(rng.choice([2] + list(range(3, 3 + blocks))))
+        symbol = int(rng.integers(0, 512))
+        radians = float(rng.choice([QUARTER, HALF, -QUARTER]))
+        overrides = dict(seed=2000 + draw, data_blocks=blocks, modulations=modulations, snr_db=44.0, cfo_hz=cfo_hz,
+                         slip=(frame, position, symbol, radians))
+        if by_block:
+            overrides["round_trip_draw"] = (256, 1024)
+            trip = "round trips 256 to 1024 by block"
+        else:
+            overrides["round_trip"] = round_trip
+            trip = f"round trip {round_trip}"
+        title = (f"wide slip {draw}: {radians * 180 / np.pi:.0f} deg at symbol {symbol} of block {position} of frame "
+                 f"{frame}, {blocks} data block{'s' if blocks > 1 else ''}, {trip}, {cfo_hz / 1e3:.2f} kHz, "
+                 f"cfg_pl 0x{cfg_pl:02x}, seed {2000 + draw}")
+        jobs.append((title, "slip", overrides, release, cfg_pl, True))
+    return jobs
+
+
 def last_error_frame(errors):
     late = [n for n, count in enumerate(errors) if count]
     return late[-1] if late else -1
@@ -272,6 +335,33 @@ def check_slips(pool, release):
     return late != 0
 
 
+def check_wide_slips(pool, release):
+    """Run the slips of release 1.10's fault and the wider draw; True where one leaves a symbol error after its
+    frame."""
+    counts = {}
+    late_titles = []
+    jobs = wide_slip_jobs(release)
+    for (title, errors, reacquisitions, _, keeps), job in zip(pool.imap(simulate, jobs), jobs):
+        frame = job[2]["slip"][0]
+        after = sum(errors[frame + 1:])
+        print(f"check_reacquire: {title}: symbol errors by frame {errors}, refreshes that kept their estimates "
+              f"{keeps}{', LATE' if after else ''}", flush=True)
+        group = title.split(":")[0] if title.startswith("case") else f"cfg_pl {title.split('cfg_pl ')[1][:4]}"
+        runs, late = counts.get(group, (0, 0))
+        counts[group] = (runs + 1, late + (after != 0))
+        if after:
+            late_titles.append(title)
+    for group, (runs, late) in counts.items():
+        what = f"{group}'s noise draws" if group.startswith("case") else f"wide slips at {group}"
+        print(f"check_reacquire: {runs - late} of {runs} {what} free of symbol errors after their frame")
+    for title in late_titles:
+        print(f"check_reacquire: late: {title}")
+    runs = sum(count for count, _ in counts.values())
+    print(f"check_reacquire: {runs - len(late_titles)} of {runs} slips of the wider set free of symbol errors after "
+          f"their frame")
+    return len(late_titles) != 0
+
+
 def check_pilot_a(pool, release):
     """Run the jumps a few symbols into frame 0's pilot A; True where one leaves a symbol error from the bound on
     and is no listed miss of the release, or where a listed miss meets the bound."""
@@ -291,7 +381,7 @@ def check_pilot_a(pool, release):
             verdict = ", FAIL, a listed miss meets the bound" if miss else ""
             failed |= miss
         print(f"check_reacquire: {title}: symbol errors by frame {errors}, {len(reacquisitions)} re-acquisitions, "
-              f"check figures {checks[:1]}{verdict}", flush=True)
+              f"check figures {checks[:2]}{verdict}", flush=True)
         late += last >= BOUND_FRAME_0
         runs += 1
     print(f"check_reacquire: {runs - late} of {runs} jumps at symbols {PILOT_A_SYMBOLS[0]} to {PILOT_A_SYMBOLS[-1]} "
@@ -323,20 +413,25 @@ def check_short(pool, release):
 
 
 def main():
-    global SEEDS, FALSE_ALARM_SEEDS, SLIP_COUNT, SLIP_DRAW_SEED
+    global SEEDS, FALSE_ALARM_SEEDS, SLIP_COUNT, SLIP_DRAW_SEED, WIDE_SLIP_COUNT, WIDE_SLIP_DRAW_SEED
     parser = argparse.ArgumentParser()
     parser.add_argument("--release", default="1.3", choices=gen_cases.RELEASES,
                         help="model behaviour of that release; 1.1 shows the check failing")
     parser.add_argument("--jobs", type=int, default=4, help="runs side by side")
     parser.add_argument("--quick", action="store_true", help="the first seed only")
-    parser.add_argument("--only", choices=("slips", "short", "pilot-a"),
-                        help="the slips outside the pilots alone, the jumps in frame 0 over the round trips alone, "
-                             "or the jumps a few symbols into frame 0's pilot A alone")
+    parser.add_argument("--only", choices=("slips", "wide-slips", "short", "pilot-a"),
+                        help="the slips outside the pilots alone, those of the wider set of release 1.11 alone, the "
+                             "jumps in frame 0 over the round trips alone, or the jumps a few symbols into frame 0's "
+                             "pilot A alone")
     parser.add_argument("--slips", type=int, default=SLIP_COUNT, help="slips outside the pilots")
     parser.add_argument("--slip-seed", type=int, default=SLIP_DRAW_SEED, help="seed of the slips' draw")
+    parser.add_argument("--wide-slips", type=int, default=WIDE_SLIP_COUNT, help="slips of the wider set")
+    parser.add_argument("--wide-seed", type=int, default=WIDE_SLIP_DRAW_SEED, help="seed of the wider set's draw")
     args = parser.parse_args()
     SLIP_COUNT = args.slips
     SLIP_DRAW_SEED = args.slip_seed
+    WIDE_SLIP_COUNT = args.wide_slips
+    WIDE_SLIP_DRAW_SEED = args.wide_seed
     if args.quick:
         SEEDS = SEEDS[:1]
         FALSE_ALARM_SEEDS = FALSE_ALARM_SEEDS[:1]
@@ -346,6 +441,12 @@ def main():
             failed = check_slips(pool, args.release)
         print("check_reacquire: FAIL, a slip leaves a symbol error after its frame" if failed
               else "check_reacquire: PASS, slips")
+        return 1 if failed else 0
+    if args.only == "wide-slips":
+        with multiprocessing.Pool(args.jobs) as pool:
+            failed = check_wide_slips(pool, args.release)
+        print("check_reacquire: FAIL, a slip of the wider set leaves a symbol error after its frame" if failed
+              else "check_reacquire: PASS, slips of the wider set")
         return 1 if failed else 0
     if args.only == "pilot-a":
         with multiprocessing.Pool(args.jobs) as pool:
@@ -436,6 +537,8 @@ def main():
 
         # slips outside the pilots
         failed |= check_slips(pool, args.release)
+        if args.release in WIDE_SLIP_RELEASES:
+            failed |= check_wide_slips(pool, args.release)
 
     print("check_reacquire: FAIL, symbol errors from the bound on or after a slip's frame, or a re-acquisition "
           "without a jump" if failed else "check_reacquire: PASS")

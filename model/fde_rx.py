@@ -71,6 +71,7 @@ class FdeRx:
     def __init__(self, round_trip, frequency_path=None, phase_loop=None, demapper=None,
                  header_profile=None, divider_phase=DIVIDER_PHASE, prof_load_delay=None, strict_summary=True):
         self.round_trip = round_trip
+        self.round_trips = None
         self.fp = frequency_path or FrequencyPath()
         self.pl = phase_loop or PhaseLoop()
         self.dm = demapper or Demapper()
@@ -121,6 +122,7 @@ class FdeRx:
         dm_block = None
         llr_block = None
         pilot_b_cycle = None
+        last_back = -BEATS
 
         for cycle in range(cycles):
             tsym = tsym_at.pop(cycle, None)
@@ -147,11 +149,16 @@ class FdeRx:
                 desc_at[first] = descriptor
                 for beat, word in enumerate(beats):
                     eqbin_at[first + beat] = word
+                # A block with a round trip of its own returns after it, but never before the end of the block ahead.
+                back = first + self.round_trip
+                if self.round_trips is not None:
+                    back = max(first + self.round_trips[index], last_back + BEATS)
+                    last_back = back
                 returned = transform.inverse(beats)
                 for beat, word in enumerate(returned):
-                    if first + self.round_trip + beat in tsym_at:
+                    if back + beat in tsym_at:
                         raise ValueError("tsym blocks overlap")
-                    tsym_at[first + self.round_trip + beat] = word
+                    tsym_at[back + beat] = word
 
             word = eqbin_at.pop(cycle, None)
             if word is not None:

@@ -53,6 +53,8 @@ REACQUIRE_FULL_SNR = 64     # latest SNR from which a tight spread with both cou
 REACQUIRE_SIZE_MIN = 24     # coarse estimate size A from which a bin of a check refresh counts (release 1.7)
 REACQUIRE_FADED_OBS = 40    # coarse observation size from which a bin below REACQUIRE_SIZE_MIN counts (release 1.10)
 REACQUIRE_AGAIN_SHIFT = 1   # S of the last re-acquisition, shifted right by this, below which a check re-acquires
+REACQUIRE_PILOT_HALF = 12   # observations of one pilot's check refresh beyond the half threshold (release 1.11)
+REACQUIRE_CLEAN_QUARTER = 8 # observations of the other pilot beyond the quarter threshold below which it is clean
 
 # blocks are counted modulo 16 on both sides of the transform engine
 BLOCK_COUNT = 16
@@ -239,6 +241,7 @@ class FrequencyPath:
     FULL_COUNTS = False     # True from release 1.7 (gen_cases.set_release)
     KEEP_ON_PULL = False    # True from release 1.8 (gen_cases.set_release)
     FADED_OBS = False       # True from release 1.10 (gen_cases.set_release)
+    PILOT_COUNTS = False    # True from release 1.11 (gen_cases.set_release)
 
     def __init__(self, cfg_wu=CFG_WU_RESET):
         self.smooth = (cfg_wu >> CFG_SMOOTH_SHIFT) & 3
@@ -285,6 +288,7 @@ class FrequencyPath:
         self.reacquisitions = []
         self.reacquire_snr = 0
         self.spreads = []
+        self.pilot_figures = []
         self.check_a = (0, 0, 0)
         self.first_sample = None
 
@@ -400,11 +404,13 @@ class FrequencyPath:
             self.check_a = (common, spread, outliers, quarter)
             return
         common_a, spread_a, outliers_a, quarter_a = self.check_a
+        outliers_b, quarter_b = outliers, quarter
         half = min(outliers_a + outliers, REACQUIRE_HALF)
         quarter = min(quarter_a + quarter, REACQUIRE_QUARTER)
         snr = self.latest_snr
         figures = (self.refresh_count - 1, spread_a, spread, common_a, common, half, quarter, snr)
         self.spreads.append(figures)
+        self.pilot_figures.append((self.refresh_count - 1, outliers_a, quarter_a, outliers_b, quarter_b, snr))
         if not self.REACQUIRE:
             return
         widest = max(spread_a, spread)
@@ -413,8 +419,15 @@ class FrequencyPath:
         # REACQUIRE_TIGHT_SNR, but fills both outlier counts (release 1.7).
         full = (self.FULL_COUNTS and snr >= REACQUIRE_FULL_SNR and widest >= REACQUIRE_SPREAD_TIGHT
                 and half >= REACQUIRE_HALF and quarter >= REACQUIRE_QUARTER)
+
+        # A jump a few symbols into the first refresh of pilot A mixes a few of its bins, whose observations fill
+        # the half count from that pilot alone while the other pilot is clean. Noise that fills it in one pilot
+        # puts dozens of observations of the other beyond the quarter threshold (release 1.11).
+        one_pilot = (self.PILOT_COUNTS and snr >= REACQUIRE_FULL_SNR
+                     and ((outliers_a >= REACQUIRE_PILOT_HALF and quarter_b < REACQUIRE_CLEAN_QUARTER)
+                          or (outliers_b >= REACQUIRE_PILOT_HALF and quarter_a < REACQUIRE_CLEAN_QUARTER)))
         if ((snr >= REACQUIRE_SPREAD_SNR and widest >= REACQUIRE_SPREAD)
-                or full
+                or full or one_pilot
                 or (snr >= REACQUIRE_TIGHT_SNR and widest >= REACQUIRE_SPREAD_TIGHT) or common != common_a
                 or (snr >= REACQUIRE_HALF_SNR and half >= REACQUIRE_HALF)
                 or (snr >= REACQUIRE_QUARTER_SNR and quarter >= REACQUIRE_QUARTER)

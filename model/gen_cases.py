@@ -234,29 +234,48 @@ ECO7_CASES = {
 }
 ECO7_FOLDER = "eco7"
 
+# Cases of ECO 8, each on a fault of release 1.10 that its port judge must fail with release 1.10's streams and pass
+# with release 1.11's. quarter_a13_multipath takes the multipath case's frames and channel at 10 kHz with a quarter
+# turn at symbol 13 of frame 0's pilot A, which release 1.10's check refresh never re-acquires, and is held to no
+# symbol error and no bad header from frame 5 on. slip_reset_loop is a minus quarter turn at symbol 429 of frame 4's
+# header at the reset loop setting, with four data blocks at a round trip of 859 cycles and an offset of 1.4e-6 turn a
+# symbol. Release 1.10's pilot B refresh after it takes the loop's overshoot, and its seed is one of the noise draws
+# that leave symbol errors in frame 5. It is held to no symbol error after frame 4. Frames 0 and 1 are QPSK in profile
+# 0 and the rest 256-QAM in profiles 1 to 6.
+ECO8_FRAMES = dict(modulations=[QPSK] * 2 + [QAM256] * 6, profile_indices=[0, 0] + list(range(1, 7)),
+                   profiles={index: 0x0013CCFB for index in range(1, 16)})
+ECO8_CASES = {
+    "quarter_a13_multipath": dict(CASES["multipath"], **ECO8_FRAMES, cfg_pl=0x0030, cfo_hz=10e3,
+                                  slip=(0, 0, 13, np.pi / 2), should=dict(clean_from=5, good_headers_from=5)),
+    "slip_reset_loop": dict(JUMP_FRAMES, **ECO8_FRAMES, cfg_pl=0x0009, seed=25, cfo_hz=1.4e-6 * 2.25e9,
+                            data_blocks=4, round_trip=859, slip=(4, 2, 429, -np.pi / 2), should=dict(clean_from=5)),
+}
+ECO8_FOLDER = "eco8"
+
 # Release of the function that each table's cases were made for, which the model's later releases must meet too
-CASE_RELEASES = (("1.7", "ECO4_CASES"), ("1.8", "ECO5_CASES"), ("1.9", "ECO6_CASES"), ("1.10", "ECO7_CASES"))
+CASE_RELEASES = (("1.7", "ECO4_CASES"), ("1.8", "ECO5_CASES"), ("1.9", "ECO6_CASES"), ("1.10", "ECO7_CASES"),
+                 ("1.11", "ECO8_CASES"))
 
 ECO3_FOLDER = "eco3"
 
 
-RELEASES = ("1.0", "1.1", "1.3", "eco3", "1.7", "1.8", "1.9", "1.10")
+RELEASES = ("1.0", "1.1", "1.3", "eco3", "1.7", "1.8", "1.9", "1.10", "1.11")
 release = "1.1"
 
 
 def set_release(version):
     """Give the model the behaviour of release 1.0, 1.1 or 1.3, of ECO 3 on release 1.3's function, or of 1.7, 1.8,
-    1.9 or 1.10."""
+    1.9, 1.10 or 1.11."""
     global release
     if version not in RELEASES:
         raise ValueError(f"no release {version}")
     release = version
-    reacquire = version in ("1.3", "eco3", "1.7", "1.8", "1.9", "1.10")
-    from_1_7 = version in ("1.7", "1.8", "1.9", "1.10")
-    from_1_8 = version in ("1.8", "1.9", "1.10")
+    reacquire = version in ("1.3", "eco3", "1.7", "1.8", "1.9", "1.10", "1.11")
+    from_1_7 = version in ("1.7", "1.8", "1.9", "1.10", "1.11")
+    from_1_8 = version in ("1.8", "1.9", "1.10", "1.11")
     FrequencyPath.OUTLIER_TEST = version != "1.0"
     FrequencyPath.REACQUIRE = reacquire
-    FrequencyPath.NONZERO_SCALE = version in ("eco3", "1.7", "1.8", "1.9", "1.10")
+    FrequencyPath.NONZERO_SCALE = version in ("eco3", "1.7", "1.8", "1.9", "1.10", "1.11")
     FrequencyPath.REFINED_CHECK = from_1_7
     Demapper.ZERO_SCALE_0 = from_1_7
     PhaseLoop.CLEAR_AFTER_SCALE_0 = reacquire
@@ -265,8 +284,10 @@ def set_release(version):
     FrequencyPath.FULL_COUNTS = from_1_7
     PhaseLoop.PULL_FLAG = from_1_8
     FrequencyPath.KEEP_ON_PULL = from_1_8
-    PhaseLoop.COAST = version in ("1.9", "1.10")
-    FrequencyPath.FADED_OBS = version == "1.10"
+    PhaseLoop.COAST = version in ("1.9", "1.10", "1.11")
+    FrequencyPath.FADED_OBS = version in ("1.10", "1.11")
+    FrequencyPath.PILOT_COUNTS = version == "1.11"
+    PhaseLoop.PULL_KICK = version == "1.11"
 
 
 def profile_index(modulation):
@@ -309,8 +330,18 @@ class Scenario:
         for number, kept in params.get("cut_frames", {}).items():
             self.frames[number].blocks = self.frames[number].blocks[:kept]
 
-        # place blocks on the fbin schedule, the first one after the window that follows a core reset
+        # Draw a round trip for each block where the case gives a range, from a generator of its own so that the noise
+        # stays that of the same seed at a fixed round trip. The case's round trip is then the range's top.
         self.round_trip = params["round_trip"]
+        self.round_trips = None
+        if "round_trip_draw" in params:
+            low, high = params["round_trip_draw"]
+            self.round_trip = high
+            count = sum(len(frame.blocks) for frame in self.frames)
+            self.round_trips = [int(value) for value in
+                                np.random.default_rng([params["seed"], 1]).integers(low, high + 1, count)]
+
+        # place blocks on the fbin schedule, the first one after the window that follows a core reset
         latency = 0 if latency is None else latency
         start = max(params.get("first_line", FIRST_SOF_LINE),
                     ROUND_TRIP_MAX + 16 - latency - self.round_trip)
@@ -379,7 +410,8 @@ def profile_table(params):
 
 
 def case_params(name):
-    for table in (CASES, ECO_CASES, ECO2_CASES, ECO3_CASES, ECO4_CASES, ECO5_CASES, ECO6_CASES, ECO7_CASES):
+    for table in (CASES, ECO_CASES, ECO2_CASES, ECO3_CASES, ECO4_CASES, ECO5_CASES, ECO6_CASES, ECO7_CASES,
+                  ECO8_CASES):
         if name in table:
             return table[name]
     raise KeyError(f"no case named {name}")
@@ -389,15 +421,17 @@ def case_figures(name):
     """Figures that a case asks for in the model's release: its own, with release 1.7's and then release 1.9's where the
     case gives them."""
     params = dict(case_params(name))
-    if release in ("1.7", "1.8", "1.9", "1.10"):
+    if release in ("1.7", "1.8", "1.9", "1.10", "1.11"):
         params.update(params.get("figures_1_7", {}))
-    if release in ("1.9", "1.10"):
+    if release in ("1.9", "1.10", "1.11"):
         params.update(params.get("figures_1_9", {}))
     return params
 
 
 def simulate(name, overrides=None, **model_options):
     round_trip = (overrides or {}).get("round_trip", case_params(name)["round_trip"])
+    if "round_trip_draw" in (overrides or {}):
+        round_trip = overrides["round_trip_draw"][1]
     model_options.setdefault("divider_phase", case_params(name).get("divider_phase", 0))
     params = dict(case_params(name), **(overrides or {}))
     if "cfg_pl" in params:
@@ -406,6 +440,7 @@ def simulate(name, overrides=None, **model_options):
         model_options.setdefault("header_profile", HeaderProfile(table=profile_table(params)))
     rx = receiver(round_trip, cfg_wu=case_params(name).get("cfg_wu"), **model_options)
     scenario = Scenario(name, overrides, latency=rx.fp.L_EQ)
+    rx.round_trips = scenario.round_trips
     blocks = scenario.schedule()
     result = rx.run(blocks, rx.end_cycle(blocks))
     return scenario, result, rx
@@ -477,6 +512,8 @@ def hex_lines(values, digits):
 
 
 def write_case(scenario, result, folder, divider_phase=0):
+    if scenario.round_trips is not None:
+        raise ValueError("the testbench takes one round trip a case")
     folder.mkdir(parents=True, exist_ok=True)
 
     # build the fbin schedule, idle where no block is
@@ -544,11 +581,12 @@ def same_files(folder, reference):
             or (reference / path.name).read_bytes() != path.read_bytes()]
 
 
-def case_folder(out, name, before_1_8=False, before_1_9=False, before_1_10=False):
+def case_folder(out, name, before_1_8=False, before_1_9=False, before_1_10=False, before_1_11=False):
     """Folder of a case as the bench finds it: its own release's, else the one before. Release 1.7's bench does not
-    look in ECO 5's folder, neither release 1.7's nor release 1.8's in ECO 6's, and no bench before release 1.10's in
-    ECO 7's."""
-    newer = (() if before_1_8 or before_1_9 or before_1_10 else (out / ECO7_FOLDER / name,))
+    look in ECO 5's folder, neither release 1.7's nor release 1.8's in ECO 6's, no bench before release 1.10's in
+    ECO 7's and none before release 1.11's in ECO 8's."""
+    newer = (() if before_1_8 or before_1_9 or before_1_10 or before_1_11 else (out / ECO8_FOLDER / name,))
+    newer += (() if before_1_8 or before_1_9 or before_1_10 else (out / ECO7_FOLDER / name,))
     newer += (() if before_1_8 or before_1_9 else (out / ECO6_FOLDER / name,))
     newer += () if before_1_8 else (out / ECO5_FOLDER / name,)
     for folder in (newer + (out / ECO4_FOLDER / name, out / ECO3_FOLDER / name, out / ECO2_FOLDER / name,
@@ -639,15 +677,15 @@ def judge_model(scenario, result, folder):
 
 
 def case_release(name):
-    """Release of the function that an ECO 4, 5, 6 or 7 case was made for."""
+    """Release of the function that a case of ECO 4 to 8 was made for."""
     for version, table in CASE_RELEASES:
         if name in globals()[table]:
             return version
-    raise KeyError(f"{name} is no case of ECO 4, 5, 6 or 7")
+    raise KeyError(f"{name} is no case of ECO 4 to 8")
 
 
 def write_eco4_case(name, scenario, result, rx, out, release):
-    """Write an ECO 4, 5, 6 or 7 case at any release. The case's own release and every later one must meet its demand,
+    """Write a case of ECO 4 to 8 at any release. The case's own release and every later one must meet its demand,
     and an earlier release must not."""
     folder = out / ECO4_FOLDER / name
     if release == "1.8" or name in ECO5_CASES:
@@ -656,6 +694,8 @@ def write_eco4_case(name, scenario, result, rx, out, release):
         folder = out / ECO6_FOLDER / name
     if release == "1.10" or name in ECO7_CASES:
         folder = out / ECO7_FOLDER / name
+    if release == "1.11" or name in ECO8_CASES:
+        folder = out / ECO8_FOLDER / name
     params = write_case(scenario, result, folder, rx.divider_phase)
     write_sent(scenario, folder, release)
     print(f"gen_cases: {name}: {params[0]} cycles, R {params[1]}, {params[2]} eqbin, {params[3]} tsym, "
@@ -702,7 +742,10 @@ def main():
                                          + list(ECO4_CASES) + list(ECO5_CASES) + list(ECO6_CASES),
                                          "1.10": list(ECO_CASES) + list(ECO2_CASES) + list(ECO3_CASES)
                                          + list(ECO4_CASES) + list(ECO5_CASES) + list(ECO6_CASES)
-                                         + list(ECO7_CASES)}[args.release]
+                                         + list(ECO7_CASES),
+                                         "1.11": list(ECO_CASES) + list(ECO2_CASES) + list(ECO3_CASES)
+                                         + list(ECO4_CASES) + list(ECO5_CASES) + list(ECO6_CASES)
+                                         + list(ECO7_CASES) + list(ECO8_CASES)}[args.release]
     out = pathlib.Path(args.out)
 
     failed = False
@@ -711,19 +754,18 @@ def main():
         print(f"gen_cases: {name}: simulating release {args.release}", flush=True)
         scenario, result, rx = simulate(name)
 
-        # Releases 1.9 and 1.10 keep an earlier case where its streams did not change, and must still meet its
+        # Releases 1.9 to 1.11 keep an earlier case where its streams did not change, and must still meet its
         # figures.
-        own = {"1.9": ECO6_CASES, "1.10": ECO7_CASES}.get(args.release)
+        own = {"1.9": ECO6_CASES, "1.10": ECO7_CASES, "1.11": ECO8_CASES}.get(args.release)
         if own is not None and name not in own:
-            before = "1.8" if args.release == "1.9" else "1.9"
-            reference = (case_folder(out, name, before_1_9=True) if args.release == "1.9"
-                         else case_folder(out, name, before_1_10=True))
+            before = {"1.9": "1.8", "1.10": "1.9", "1.11": "1.10"}[args.release]
+            reference = case_folder(out, name, **{"before_" + args.release.replace(".", "_"): True})
             with tempfile.TemporaryDirectory() as scratch:
                 write_case(scenario, result, pathlib.Path(scratch), rx.divider_phase)
                 changed = same_files(pathlib.Path(scratch), reference)
             if not changed:
                 print(f"gen_cases: {name}: same streams as release {before}, kept in {reference}")
-                if name in ECO4_CASES or name in ECO5_CASES or name in ECO6_CASES:
+                if name in ECO4_CASES or name in ECO5_CASES or name in ECO6_CASES or name in ECO7_CASES:
                     passed, lines = judge_model(scenario, result, reference)
                     print(f"gen_cases: {name}: the port judge {'passes' if passed else 'fails'} release "
                           f"{args.release}'s streams")
@@ -732,7 +774,8 @@ def main():
                     failed |= check_release_13(name, rx, reference, out)
                 continue
             print(f"gen_cases: {name}: {', '.join(changed)} differ from release {before} in {reference}")
-        if name in ECO4_CASES or name in ECO5_CASES or name in ECO6_CASES or name in ECO7_CASES:
+        if (name in ECO4_CASES or name in ECO5_CASES or name in ECO6_CASES or name in ECO7_CASES
+                or name in ECO8_CASES):
             failed |= write_eco4_case(name, scenario, result, rx, out, args.release)
             continue
 
@@ -809,6 +852,8 @@ def main():
             folder = out / ECO6_FOLDER / name
         if args.release == "1.10":
             folder = out / ECO7_FOLDER / name
+        if args.release == "1.11":
+            folder = out / ECO8_FOLDER / name
         params = write_case(scenario, result, folder, rx.divider_phase)
         rows, symbol_errors, mer = summary(scenario, result)
         print(f"gen_cases: {name}: {params[0]} cycles, R {params[1]}, {params[2]} eqbin, "
@@ -834,7 +879,7 @@ def main():
                 failed = True
         rejected = [(number, "AB"[pilot], count) for number, pilot, _, count in rx.fp.rejections if count]
         print(f"gen_cases: {name}: rejected observations (frame, pilot, count): {rejected or 'none'}")
-        if args.release in ("1.3", "eco3", "1.7", "1.8", "1.9", "1.10"):
+        if args.release in ("1.3", "eco3", "1.7", "1.8", "1.9", "1.10", "1.11"):
             failed |= check_release_13(name, rx, folder, out)
         if args.release == "eco3" and case_params(name).get("restart_errors"):
             failed |= check_restart(name, symbol_errors)

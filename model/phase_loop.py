@@ -82,6 +82,11 @@ PULL_TEST_BEATS = 4
 PULL_OUTSIDE_MIN = 7
 PULL_HOLD_BEATS = 255
 
+# From release 1.11 the flag also stays up while the integrator lies this far or farther from its value before the
+# pull, in LSB of pl_freq, though for no more than PULL_WAIT_BEATS beats
+PULL_KICK_LIMIT = 64
+PULL_WAIT_BEATS = 1023
+
 
 class PhaseLoop:
     # None in release 1.0, KNOWN_ERROR_LIMIT from release 1.1 (gen_cases.set_release)
@@ -96,6 +101,9 @@ class PhaseLoop:
     # From release 1.9 the loop hands out a coasting phase from the write of a descriptor of scale 0 to the first block
     # of the new weights, and starts that block at it (gen_cases.set_release)
     COAST = False
+    # From release 1.11 the flag stays up while the integrator's kick lasts, and the weight unit takes the frequency
+    # from before the pull while the flag is up (gen_cases.set_release)
+    PULL_KICK = False
 
     L_PL = L_PL
     L_HDR = L_HDR
@@ -159,6 +167,8 @@ class PhaseLoop:
         self.pull_beats = 0
         self.pull_count = 0
         self.pull_hold = 0
+        self.pull_freq = 0
+        self.pull_wait = 0
         self.kp_eff = 0
         self.ki_eff = 0
         self.correction = 0
@@ -203,12 +213,13 @@ class PhaseLoop:
     def outputs(self):
         # While the loop coasts, the weight unit takes the coasting phase and no frequency (release 1.9).
         coast = self.coasting()
+        freq = self.pull_freq if self.PULL_KICK and self.pull_hold != 0 else self.pl_freq
         return {
             "dm_valid": self.dm_valid, "dm_sob": self.dm_sob, "dm_type": self.dm_type,
             "dm_first": self.dm_first, "dm_sym": self.dm_sym, "dm_scale": self.dm_scale,
             "hdr_valid": self.hdr_valid, "hdr_first": self.hdr_first,
             "hdr_last": self.hdr_last, "hdr_bits": self.hdr_bits,
-            "pl_freq": 0 if coast else self.pl_freq, "pl_ref": self.coast_phase if coast else self.pl_ref,
+            "pl_freq": 0 if coast else freq, "pl_ref": self.coast_phase if coast else self.pl_ref,
             "pl_blocks": self.pl_blocks,
             "pl_pull": int(self.pull_hold != 0),
             "sts_pl": self.sts_pl(),
@@ -234,6 +245,7 @@ class PhaseLoop:
     def _clock(self, tsym_valid, tsym_sob, tsym_data, desc_write, desc_data,
                prof_word, prof_load):
         cfg = self.cfg_pl
+        frequency = self.pl_freq
         kp = (cfg >> CFG_KP_SHIFT) & 7
         ki = (cfg >> CFG_KI_SHIFT) & 7
         loop_open = (cfg >> CFG_OPEN) & 1
@@ -473,16 +485,28 @@ class PhaseLoop:
         self.err = err_next
         # A slip that known symbols show turns them out of the sector around the I axis while the loop pulls
         # it back. The flag stays up for a block's beats after the last test that found nearly every lane there.
+        # From release 1.11 it waits at its last beat, for up to PULL_WAIT_BEATS beats, while the integrator lies
+        # PULL_KICK_LIMIT or more from the frequency before the pull, which a test with every lane inside the sector
+        # takes while the flag is down.
         if self.PULL_FLAG and self.err_valid:
+            kicked = self.PULL_KICK and abs(frequency - self.pull_freq) >= PULL_KICK_LIMIT
             pulled = False
             if self.err_known:
                 count = self.pull_count + self.outside
                 if self.pull_beats == PULL_TEST_BEATS - 1:
                     pulled = count >= PULL_OUTSIDE_MIN
+                    if self.PULL_KICK and count == 0 and self.pull_hold == 0:
+                        self.pull_freq = frequency
                     count = 0
                 self.pull_count = count
                 self.pull_beats = (self.pull_beats + 1) % PULL_TEST_BEATS
-            self.pull_hold = PULL_HOLD_BEATS if pulled else max(self.pull_hold - 1, 0)
+            if pulled:
+                self.pull_hold = PULL_HOLD_BEATS
+                self.pull_wait = 0
+            elif self.pull_hold > 1 or (self.pull_hold == 1 and (not kicked or self.pull_wait == PULL_WAIT_BEATS)):
+                self.pull_hold -= 1
+            elif self.pull_hold == 1:
+                self.pull_wait += 1
 
         self.err_known = s1.known
         self.err_valid = s1.valid

@@ -1,0 +1,114 @@
+#!/usr/bin/env python3
+# Outlier counts of each pilot in frame 1's check refresh (release 1.11)
+
+import argparse
+import multiprocessing
+import sys
+
+try:
+    from model import check_faded, check_reacquire, frequency_path, gen_cases
+    from model.phase_loop import PhaseLoop
+except ImportError:
+    import check_faded
+    import check_reacquire
+    import frequency_path
+    import gen_cases
+    from phase_loop import PhaseLoop
+
+# Runs without a jump beyond those of check_reacquire.py and check_faded.py: flat QPSK and 16-QAM at 12 to 22 dB,
+# and 16-QAM and 64-QAM at 20 to 40 dB through five fading channels, four seeds each
+FLAT_SNR_DB = range(12, 23)
+FADE_CHANNELS = ((1, -0.5), (1, -1.0), (1, -3.0), (2, -1.0), (3, -6.0))
+FADE_SNR_DB = (20, 24, 28, 32, 36, 40)
+SEEDS = (1, 2, 3, 4)
+
+
+def extra_jobs(release):
+    jobs = []
+    for seed in SEEDS:
+        for snr_db in FLAT_SNR_DB:
+            for name, modulation in (("QPSK", gen_cases.QPSK), ("16-QAM", gen_cases.QAM16)):
+                jobs.append((f"{name} at {snr_db} dB, flat, seed {seed}", "slip",
+                             dict(seed=seed, modulations=[modulation] * 3, snr_db=float(snr_db),
+                                  slip=(2, 1, 0, 0.0)), release))
+        for count, level in FADE_CHANNELS:
+            for snr_db in FADE_SNR_DB:
+                for name, modulation in (("16-QAM", gen_cases.QAM16), ("64-QAM", gen_cases.QAM64)):
+                    jobs.append((f"{name} at {snr_db} dB, {count} echoes at {level} dB, seed {seed}", "slip",
+                                 dict(seed=seed, modulations=[gen_cases.QPSK] + [modulation] * 2,
+                                      snr_db=float(snr_db), echoes=(count, level), slip=(2, 1, 0, 0.0)), release))
+    return jobs
+
+
+def simulate(job):
+    """One run to (title, the first check's figures of each pilot, symbol errors by frame)."""
+    title, name, overrides, release = job[:4]
+    gen_cases.set_release(release)
+    options = {"phase_loop": PhaseLoop(cfg_pl=job[4])} if len(job) > 4 and job[4] is not None else {}
+    scenario, result, rx = gen_cases.simulate(name, dict(overrides), **options)
+    _, symbol_errors, _ = gen_cases.summary(scenario, result)
+    figures = rx.fp.pilot_figures[0] if rx.fp.pilot_figures else None
+    return title, figures, [symbol_errors.get(n, 0) for n in range(len(scenario.frames))]
+
+
+def one_pilot(figures, half, clean):
+    """Whether a check's figures meet the condition of one pilot from the release's S."""
+    _, half_a, quarter_a, half_b, quarter_b, snr = figures
+    return (snr >= frequency_path.REACQUIRE_FULL_SNR
+            and ((half_a >= half and quarter_b < clean) or (half_b >= half and quarter_a < clean)))
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--release", default="1.11", choices=gen_cases.RELEASES)
+    parser.add_argument("--jobs", type=int, default=4, help="runs side by side")
+    parser.add_argument("--pilot-half", type=int, default=frequency_path.REACQUIRE_PILOT_HALF,
+                        help="observations of one pilot beyond the half threshold")
+    parser.add_argument("--clean-quarter", type=int, default=frequency_path.REACQUIRE_CLEAN_QUARTER,
+                        help="observations of the other pilot beyond the quarter threshold below which it is clean")
+    args = parser.parse_args()
+
+    quiet = (check_reacquire.quiet_jobs(args.release) + check_reacquire.fade_jobs(args.release)
+             + check_faded.fade_jobs(args.release) + extra_jobs(args.release))
+    jumps = check_reacquire.pilot_a_jobs(args.release)
+    failed = False
+    with multiprocessing.Pool(args.jobs) as pool:
+        # runs without a jump
+        met = 0
+        nearest = None
+        checked = 0
+        for title, figures, _ in pool.imap(simulate, quiet):
+            if figures is None:
+                continue
+            checked += 1
+            _, half_a, quarter_a, half_b, quarter_b, snr = figures
+            for half, other in ((half_a, quarter_b), (half_b, quarter_a)):
+                if half >= args.pilot_half and (nearest is None or other < nearest[0]):
+                    nearest = (other, title, figures)
+            if one_pilot(figures, args.pilot_half, args.clean_quarter):
+                met += 1
+                print(f"check_pilot_counts: {title}, no jump: meets the condition, figures {figures}", flush=True)
+        print(f"check_pilot_counts: {met} of {checked} check refreshes without a jump meet the condition of one "
+              f"pilot ({args.pilot_half} beyond the half threshold, the other under {args.clean_quarter} beyond the "
+              f"quarter threshold)")
+        if nearest is not None:
+            print(f"check_pilot_counts: fewest observations of the other pilot beyond the quarter threshold where one "
+                  f"pilot reaches {args.pilot_half}: {nearest[0]} ({nearest[1]}, figures {nearest[2]})")
+        failed |= met != 0
+
+        # jumps a few symbols into frame 0's pilot A
+        met = 0
+        for title, figures, _ in pool.imap(simulate, jumps):
+            hit = figures is not None and one_pilot(figures, args.pilot_half, args.clean_quarter)
+            met += hit
+            print(f"check_pilot_counts: {title}: figures {figures}{'' if hit else ', condition not met'}", flush=True)
+        print(f"check_pilot_counts: {met} of {len(jumps)} jumps a few symbols into frame 0's pilot A meet the "
+              f"condition of one pilot (reported only)")
+
+    print("check_pilot_counts: FAIL, a check refresh without a jump meets the condition of one pilot" if failed
+          else "check_pilot_counts: PASS")
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
