@@ -362,13 +362,13 @@ def check_wide_slips(pool, release):
     return len(late_titles) != 0
 
 
-def check_pilot_a(pool, release):
+def check_pilot_a(pool, release, listed_misses=True):
     """Run the jumps a few symbols into frame 0's pilot A; True where one leaves a symbol error from the bound on
     and is no listed miss of the release, or where a listed miss meets the bound."""
     late = 0
     runs = 0
     failed = False
-    listed = PILOT_A_MISSES.get(release, set())
+    listed = PILOT_A_MISSES.get(release, set()) if listed_misses else set()
     for (title, errors, reacquisitions, checks, _), job in zip(pool.imap(simulate, pilot_a_jobs(release)),
                                                                 pilot_a_jobs(release)):
         last = last_error_frame(errors)
@@ -427,6 +427,8 @@ def main():
     parser.add_argument("--slip-seed", type=int, default=SLIP_DRAW_SEED, help="seed of the slips' draw")
     parser.add_argument("--wide-slips", type=int, default=WIDE_SLIP_COUNT, help="slips of the wider set")
     parser.add_argument("--wide-seed", type=int, default=WIDE_SLIP_DRAW_SEED, help="seed of the wider set's draw")
+    parser.add_argument("--no-listed-misses", action="store_true",
+                        help="judge the jumps into pilot A by the bound alone, without the release's listed misses")
     args = parser.parse_args()
     SLIP_COUNT = args.slips
     SLIP_DRAW_SEED = args.slip_seed
@@ -450,10 +452,10 @@ def main():
         return 1 if failed else 0
     if args.only == "pilot-a":
         with multiprocessing.Pool(args.jobs) as pool:
-            failed = check_pilot_a(pool, args.release)
+            failed = check_pilot_a(pool, args.release, not args.no_listed_misses)
         print("check_reacquire: FAIL, a jump in frame 0's pilot A leaves a symbol error from the bound on" if failed
               else f"check_reacquire: PASS, jumps a few symbols into frame 0's pilot A, "
-                   f"{len(PILOT_A_MISSES.get(args.release, ()))} listed misses")
+                   f"{0 if args.no_listed_misses else len(PILOT_A_MISSES.get(args.release, ()))} listed misses")
         return 1 if failed else 0
     if args.only == "short":
         with multiprocessing.Pool(args.jobs) as pool:
