@@ -44,6 +44,20 @@ eco8-model-bad:
 eco8-faded:
 	@cd model && python3 check_faded.py --release 1.11 --jobs $(ECO8_MODEL_JOBS)
 
+# The condition of one pilot against the check refreshes without a jump, and the same check with the other pilot's
+# clean limit moved to 40 observations, which must fail
+.PHONY: eco8-pilot-counts eco8-pilot-counts-bad
+eco8-pilot-counts:
+	@cd model && python3 check_pilot_counts.py --jobs $(ECO8_MODEL_JOBS)
+
+eco8-pilot-counts-bad:
+	@if (cd model && python3 check_pilot_counts.py --jobs $(ECO8_MODEL_JOBS) --clean-quarter 40) \
+	    > $(ECO8_DIR)/pilot_counts_bad.log 2>&1; then \
+	  echo "FAIL: check_pilot_counts passed a clean limit of 40"; exit 1; fi
+	@grep -q '^check_pilot_counts: FAIL' $(ECO8_DIR)/pilot_counts_bad.log \
+	  || { tail -n 5 $(ECO8_DIR)/pilot_counts_bad.log; echo "FAIL: check_pilot_counts gave no verdict"; exit 1; }
+	@echo "check_pilot_counts failed a clean limit of 40 as expected"
+
 # Continuous integration: lock, design and bench of the copy at the grade's period, and the two cases on the copy and
 # on release 1.10's
 eco8-ci: g1250h-design
