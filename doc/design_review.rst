@@ -901,7 +901,8 @@ eco4-cases``), unless the row says otherwise.
      - low
      - None in release 1.7. Release 1.8 flags the loop's pull of a slip,
        and a pilot sampled under the flag keeps its estimates
-       (specification, section Release 1.8).
+       (specification, section Release 1.8). At the reset loop setting the
+       flag ends too early until release 1.11: row H11.
      - Release 1.7: ``model/check_reacquire.py`` fails its slips (190 of
        192), and case ``slip_uw`` is a listed miss. Release 1.8:
        ``check_reacquire.py --release 1.8`` (192 of 192, and 3,000 of 3,000
@@ -967,7 +968,7 @@ eco4-cases``), unless the row says otherwise.
        section Release 1.10). Nine quarter turns through the multipath
        case's channel at 10 kHz stay late, at a check SNR under the counts'
        limits; release 1.3 misses eight of them too. They are listed
-       misses.
+       misses of release 1.10, and release 1.11 re-acquires them: row H10.
      - ``check_reacquire.py --release 1.10 --only pilot-a`` (336 of 336
        flat, 103 of 112 through multipath with the 9 listed misses), and at
        release 1.9, which must fail (``make eco7-model-bad``),
@@ -975,3 +976,46 @@ eco4-cases``), unless the row says otherwise.
        ``quarter_a16_qam64`` and ``quarter_a16_qam256`` (``make
        eco7-cases``, and ``make eco7-cases-bad`` on release 1.9's copy),
        fault ``faded_observation_ignored``
+   * - H10
+     - Row H9's jump through a multipath channel, found at the ports of
+       release 1.10: a quarter turn of either sign at symbols 13 to 22 of
+       frame 0's pilot A, through the multipath case's channel at 10 kHz, is
+       never re-acquired, and every later frame is lost until a core reset.
+       After the minus quarter turns the headers come back good while 900 to
+       2,300 of each frame's 10,752 bits are wrong. The mixed bins fill both
+       summed counts from pilot A alone, but at a check ``S`` of 93 to 106
+       and a spread under 12 no condition holds. The model's group of pilot
+       A took no minus quarter turn, and its nine quarter turns were listed
+       misses.
+     - high
+     - None in releases 1.3 to 1.10. Release 1.11 re-acquires from ``S`` =
+       64 when one pilot's check has 12 observations beyond the half
+       threshold and the other fewer than 8 beyond the quarter threshold
+       (specification, section Release 1.11).
+     - ``check_reacquire.py --release 1.11 --only pilot-a`` (672 of 672,
+       minus quarter turns included, no listed miss), and at release 1.10,
+       which must fail (``make eco8-model-bad``), ``check_pilot_counts.py``
+       (no check without a jump meets the condition in 2,442), case
+       ``quarter_a13_multipath`` (``make eco8-cases``, and ``make
+       eco8-cases-bad`` on release 1.10's copy), fault
+       ``one_pilot_never_taken``
+   * - H11
+     - Row H5's slip at the reset loop setting, found at the ports of
+       release 1.10: after a slip outside the pilots with ``CFG_PL`` at
+       0x0009, a frame after the slip's carries bit errors (in the model, 9,
+       2 and 11 of 48 noise draws of three settings). The integrator's kick
+       outlasts the pull flag's 255 beats, and the next pilot's capture is
+       extrapolated with it, 12 to 17 degrees off. The model's slips took
+       one or three data blocks at two round trips.
+     - medium
+     - None in releases 1.8 to 1.10. Release 1.11's flag waits, for up to
+       1,023 beats, until the integrator is back within 64 LSB of its value
+       before the pull, and while the flag is up the weight unit takes that
+       value as ``pl_freq`` (specification, section Release 1.11).
+     - ``check_reacquire.py --release 1.11`` with its wider slips (528 of
+       528: cases A to C with 48 noise draws each, and 384 draws with one to
+       six data blocks, round trips of 256 to 1024 cycles and offsets up to
+       6.5 kHz), and ``--only wide-slips`` at release 1.10, which must fail
+       (``make eco8-model-bad``), case ``slip_reset_loop`` (``make
+       eco8-cases``, and ``make eco8-cases-bad`` on release 1.10's copy),
+       fault ``pull_hold_not_extended``

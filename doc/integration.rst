@@ -231,6 +231,38 @@ g1250b-views`` writes its views into ``build/g1250b/fde_rx/views/``, and
   grid keeps 1.6 mV instead of 2.9 mV. Both are estimates, for the macro
   reasons given above.
 
+Speed grade 1250, eighth layout
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The eighth layout of the grade is release 1.10's function with ECO 8's
+repairs, laid out anew with the fourth layout's settings, constraints and
+power grid, and is released as 1.11. ``make g1250h-views`` writes its views
+into ``build/g1250h/fde_rx/views/``, and ``make g1250h-check-views`` reads
+them as ``make check-views`` reads release 1.0's. Against release 1.10, from
+run ``g1250h-closure``:
+
+- Supply pins, signal pins, outline, clocks and both modes' constraints:
+  none change. The LEF has release 1.0's outline and 310 pins in their
+  order, and the M8 and M9 supply pins are release 1.6's.
+- Drop: the block takes 1.02% on VDD (7.1 mV) and 1.18% on VSS (8.2 mV)
+  at 70.8 mW, so your grid and bumps keep 13.9 mV of VDD's 21 mV and
+  12.8 mV of VSS's, with release 1.0's feed points.
+- Timing models: new values on the same arcs, within 0.56 ps of the flat
+  block on all 2,416 boundary times. Time the boundary again at both
+  corners.
+- Netlist, SPEF and GDS: new. The 96 spare clusters are all free, in this
+  layout's own places (``fde_rx_spares.tsv`` in the views folder).
+- Scan chains: the same eight chains, ports and clocks, in this layout's own
+  order. Make the test patterns from this layout's netlist and
+  ``fde_rx_scan_chains.tsv``.
+- Behaviour at the ports: after a quarter turn of either sign a few symbols
+  into frame 0's pilot A through a multipath channel, frame 1 is
+  re-acquired and frame 5 and every later frame carry no symbol error and a
+  good header, where release 1.10 could lose every later frame. After a
+  slip outside the pilots at the reset loop setting, the frames after the
+  slip's carry no symbol error in the model's slips. No register or status
+  bit changes.
+
 Speed grade 1250, seventh layout
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

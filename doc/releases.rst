@@ -1,21 +1,95 @@
 Gallarate-FDE releases
 ======================
 
-``fde_rx`` has eleven releases. Releases 1.0, 1.1 and 1.3 run at 1.125
-GHz, and releases 1.2, 1.4, 1.5, 1.6, 1.7, 1.8, 1.9 and 1.10 at 1.25 GHz.
-Releases 1.2, 1.4, 1.6, 1.7, 1.8, 1.9 and 1.10 are the seven layouts of the
-1250 MHz speed grade, and release 1.6 is the first whose block takes at most
-2.0% of the supply in static drop. Releases 1.1 and 1.3 are functional ECOs,
-each on the routed database of the 1.125 GHz release before it, release 1.5
-is a metal-only ECO on release 1.4's final layout, release 1.7 repairs
-faults of release 1.6's function on a layout of its own, release 1.8
-repairs the one that release 1.7 leaves open, release 1.9 repairs one that
-releases 1.7 and 1.8 meet only at some round trips, and release 1.10
-repairs a jump just past the start of frame 0's pilot A that releases 1.7
-to 1.9 never re-acquire. Every release stays buildable as it was. A release
+``fde_rx`` has twelve releases. Releases 1.0, 1.1 and 1.3 run at 1.125
+GHz, and releases 1.2 and 1.4 to 1.11 at 1.25 GHz. Releases 1.2, 1.4 and
+1.6 to 1.11 are the eight layouts of the 1250 MHz speed grade, and release
+1.6 is the first whose block takes at most 2.0% of the supply in static
+drop. Releases 1.1 and 1.3 are functional ECOs, each on the routed database
+of the 1.125 GHz release before it, release 1.5 is a metal-only ECO on
+release 1.4's final layout, release 1.7 repairs faults of release 1.6's
+function on a layout of its own, release 1.8 repairs the one that release
+1.7 leaves open, release 1.9 repairs one that releases 1.7 and 1.8 meet only
+at some round trips, release 1.10 repairs a jump just past the start of
+frame 0's pilot A that releases 1.7 to 1.9 never re-acquire, and release
+1.11 repairs the same jump through a multipath channel and a slip at the
+reset loop setting. Every release stays buildable as it was. A release
 is the commit that its release run was made on, because the repository
 keeps no tags. Each release's figures against the specification's limits
 are in the targets table of the README.
+
+Release 1.11
+------------
+
+Release 1.11 is the eighth layout of the 1250 MHz grade: release 1.10's
+function with ECO 8's two repairs, synthesized anew and laid out with the
+fourth layout's settings, constraints, spare plan and power grid on release
+1.0's die, signal pins and pin order (specification, section Release 1.11).
+Its sign-off level is ``fde_rx_1250h``, with the grade's limits and release
+1.6's drop goal. ECO 8 repairs the two faults of section Faults found after
+release 1.10. Frame 1's check re-acquires when one pilot's observations
+alone fill the half count while the other pilot is clean, and the phase
+loop's pull flag waits out the integrator's kick and hands the weight unit
+the frequency from before the pull.
+
+.. image:: g1250h_layout.png
+   :alt: Routed eighth layout of the 1250 MHz grade
+   :width: 409px
+
+The routed layout, drawn by ``make g1250h-picture-final`` from run
+``g1250h-closure``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.10 (``g1250g-closure``)
+     - Release 1.11 (``g1250h-closure``)
+   * - Function
+     - ECO 7's repair on release 1.9's function
+     - ECO 8's repairs on release 1.10's function
+   * - Sign-off
+     - SIGNOFF PASS, 18 of 18 planted faults caught
+     - SIGNOFF PASS, 20 of 20 planted faults caught
+   * - Static drop, VDD and VSS
+     - 0.94%, 1.08%
+     - 1.02%, 1.18%
+   * - Setup at SS, hold at FF
+     - +20.9 ps, +12.9 ps (shift mode; +16.1 ps in the functional)
+     - +16.9 ps, +9.4 ps (shift mode; +9.6 ps in the functional)
+   * - Power on the workload (TT)
+     - 70.72 mW
+     - 70.76 mW
+   * - Synthesized cells, cell area
+     - 60,955, 11,316 um2
+     - 61,370, 11,354 um2
+   * - RTL lines and branches covered, mutants caught
+     - 100% of 1,717, 99.1% of 925, 100% (30 of 30, control 20 of 20)
+     - 100% of 1,734, 99.1% of 935, 100% (30 of 30, control 20 of 20)
+
+Release 1.11 is not signed off. Its level passed sign-off in run
+``g1250h-closure``, and ``make signoff`` has not run on a clean checkout of
+its commit. The release run is recorded in the run records, section
+release-1.11.
+
+What stays open in release 1.11:
+
+- The condition of one pilot and the flag's wait rest on the model: the
+  2,442 check refreshes without a jump and the group of pilot A, and the
+  slips of the wider set (specification, section Release 1.11, Open
+  points).
+- A carrier whose frequency moves by 64 LSB (about 8.6 kHz) during a pull
+  keeps the flag up for its whole wait of 1,023 beats.
+- One slip of a further draw of 2,000 at the reset loop setting and -6.15
+  kHz leaves 1 symbol error two frames later, as release 1.10 does. Its
+  cause was not traced.
+- The other points of release 1.10 below: the observation floor of faded
+  bins rests on the model's QPSK fading runs, the round trips were swept
+  with one place of the jump, 202 of 207 QPSK jumps near the ends of frame
+  0's pilots are clean from frame 5, and the points of release 1.8.
+
+The review of the faults and what covers each are in the design review,
+section Release 1.7 review, rows H10 and H11.
 
 Release 1.10
 ------------
@@ -82,11 +156,14 @@ a clean checkout with an empty build and the locked files beside it:
 
 What stays open in release 1.10:
 
+- The faults of section Faults found after release 1.10 that the table
+  marks for this release.
 - Nine quarter turns a few symbols into frame 0's pilot A through the
-  multipath case's channel at 10 kHz are never re-acquired in the model.
-  Their check frame's ``S`` lies under the limits of both outlier counts and
-  their spread under 12, and release 1.3 misses eight of them too (specification,
-  section Release 1.10, Open points).
+  multipath case's channel at 10 kHz are never re-acquired in the model,
+  and twenty minus quarter turns there, which the group took only from
+  release 1.11. Their check frame's ``S`` lies under the limits of both
+  outlier counts and their spread under 12, and release 1.3 misses eight
+  of the nine too (specification, section Release 1.10, Open points).
 - The observation floor of faded bins rests on the model's QPSK fading runs
   and the jumps into pilot A.
 - The round trips were swept in the model with one to six data blocks,
@@ -176,6 +253,8 @@ clean checkout with an empty build and the locked files beside it:
 
 What stays open in release 1.9:
 
+- The faults of section Faults found after release 1.10 that the table
+  marks for this release.
 - A quarter or half turn a few symbols into frame 0's pilot A can leave the
   block without a good header until a core reset (section Fault found after
   release 1.9), which release 1.10 repairs.
@@ -267,6 +346,8 @@ clean checkout with an empty build and the locked files beside it:
 
 What stays open in release 1.8:
 
+- The faults of section Faults found after release 1.10 that the table
+  marks for this release.
 - A quarter or half turn a few symbols into frame 0's pilot A can leave the
   block without a good header until a core reset (section Fault found after
   release 1.9), which release 1.10 repairs.
@@ -371,6 +452,8 @@ files beside it:
 
 What stays open in release 1.7:
 
+- The faults of section Faults found after release 1.10 that the table
+  marks for this release.
 - A quarter or half turn a few symbols into frame 0's pilot A can leave the
   block without a good header until a core reset (section Fault found after
   release 1.9), which release 1.10 repairs.
@@ -403,6 +486,40 @@ What stays open in release 1.7:
 
 The review of the faults and what covers each are in the design review,
 section Release 1.7 review.
+
+Faults found after release 1.10
+-------------------------------
+
+These faults were found on release 1.10 at the ports and in the model.
+Release 1.11 repairs both (section Release 1.11). Each stays open in the
+earlier releases that the table marks, which stay as released. The model's
+figures come from run record ``model-1.11``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault
+     - Open in
+   * - Through the multipath case's channel at 10 kHz, a quarter turn of
+       either sign a few symbols into frame 0's pilot A is never
+       re-acquired, and every later frame is lost until a core reset. After
+       a minus quarter turn the headers come back good while the data carry
+       bit errors. Frame 1's check fills both summed counts from pilot A's
+       mixed bins alone, but its ``S`` and spread lie under the limits of
+       every condition.
+     - 1.0 to 1.10. Releases 1.0 to 1.2 re-acquire no jump in frame 0 at
+       all, and their model misses all 168 runs of the group through that
+       channel. In the model releases 1.3 to 1.6 miss 36 of them, 1.7 to 1.9
+       51 and 1.10 29.
+   * - After a carrier slip outside the pilots at the reset loop setting, a
+       later pilot refresh takes the loop's overshoot and a frame after the
+       slip's carries bit errors. The integrator's kick outlasts the pull
+       flag's 255 beats, and the weight unit extrapolates the pilot's
+       reference with it.
+     - 1.0 to 1.10. Of the model's 528 slips of the wider set release 1.0
+       leaves 313 late, releases 1.1 to 1.6 31, release 1.7 35 and releases
+       1.8 to 1.10 25. Releases before 1.8 have no pull flag (design review,
+       row H5).
 
 Fault found after release 1.9
 -----------------------------
@@ -557,6 +674,8 @@ an empty build and the locked files beside it:
 
 What stays open in release 1.6:
 
+- The faults of section Faults found after release 1.10 that the table
+  marks for this release.
 - The faults of section Faults found after release 1.6 that the table
   marks for this release.
 - The function's open cases are release 1.5's (section Release 1.5), apart
@@ -654,6 +773,8 @@ off in runs ``eco3-closure`` and ``release-1.5``:
 
 What stays open in release 1.5:
 
+- The faults of section Faults found after release 1.10 that the table
+  marks for this release.
 - The faults of section Faults found after release 1.6 that the table
   marks for this release.
 - The function's open cases are release 1.3's (section Release 1.3), apart
@@ -744,6 +865,8 @@ a clean checkout with an empty build and the locked files beside it:
 
 What stays open in release 1.4:
 
+- The faults of section Faults found after release 1.10 that the table
+  marks for this release.
 - The faults of section Faults found after release 1.6 that the table
   marks for this release.
 - The function's open cases are release 1.3's (section Release 1.3).
@@ -853,6 +976,8 @@ clean checkout with an empty build and the locked files beside it:
 
 What stays open in release 1.3:
 
+- The faults of section Faults found after release 1.10 that the table
+  marks for this release.
 - The faults of section Faults found after release 1.6 that the table
   marks for this release.
 - The 1250 MHz grade (release 1.2) still carries release 1.1's function,
@@ -959,6 +1084,8 @@ case are in the design review, section Speed grade 1250 review.
 What stays open in the grade, besides release 1.1's open items below, which
 it carries unchanged:
 
+- The faults of section Faults found after release 1.10 that the table
+  marks for this release.
 - The faults of section Faults found after release 1.6 that the table
   marks for this release.
 - The drop. The block takes 2.59% (18.1 mV) of the 3%, so the top level's
@@ -1067,6 +1194,8 @@ The records are in the run records, sections ECO 1 closure and release-1.1.
 
 What stays open in release 1.1:
 
+- The faults of section Faults found after release 1.10 that the table
+  marks for this release.
 - The faults of section Faults found after release 1.6 that the table
   marks for this release.
 - A jump inside frame 0's pilots after a core reset, already in release 1.0.
@@ -1114,6 +1243,8 @@ build:
 
 What is open, each with its figure and reason:
 
+- The faults of section Faults found after release 1.10 that the table
+  marks for this release.
 - The faults of section Faults found after release 1.6 that the table
   marks for this release.
 - A phase jump inside pilot B at 256-QAM. In the model's 256-QAM frames at

@@ -2985,8 +2985,13 @@ decision-directed loop, which pulls it in on the payload.
 
 **The test and its hold** were chosen on the model's slips and jumps alone.
 A slip whose known symbols never put 7 of 8 of one test outside the sector
-is not flagged, and a hold of 255 beats was enough in every run of the
-model.
+is not flagged. The hold of 255 beats was enough in every slip of the model
+of release 1.8, which took one data block at ``R`` 500 or three at 768 and
+offsets up to 3 kHz. At the reset loop setting and other frame lengths and
+round trips the integrator's kick outlasts it, and releases 1.8 to 1.10 leave
+bit errors in a frame after the slip's (section Release 1.11, Pull of a slip
+at the reset loop setting). Release 1.11 holds the flag while the kick
+lasts.
 
 **Fault 3 at other round trips.** Like release 1.7, release 1.8 meets the
 bound of frame 5 after a jump in frame 0 only at the round trips of the
@@ -3377,7 +3382,10 @@ no floor of faded bins, leaves eight of the nine late too (all but five data
 blocks at symbol 13) and 22 runs of this group through that channel in all,
 so the floor is not their main cause. ``check_reacquire.py`` lists them by
 name: a listed miss must stay late, and any other late run fails the
-check.
+check. From release 1.11 the group takes minus quarter turns too (672 runs),
+and release 1.10 misses 20 of them, at symbols 13 to 22 with both frame
+lengths through that channel. Its list holds those as well, 29 in all, and
+release 1.11 has none (section Release 1.11).
 
 Cases
 ~~~~~
@@ -3397,14 +3405,14 @@ Open points
 ~~~~~~~~~~~
 
 **Quarter turns through multipath at a low check SNR.** The nine listed
-misses above keep the block without a good header until a core reset, and
-release 1.3 misses eight of them too. Repairing them needs a condition of the decision
-that holds with a spread under 12 below an ``S`` of 112. In six of
-``check_reacquire.py``'s runs without a jump, QPSK and 16-QAM at 18 dB
-through three echoes at -6 dB and QPSK at 20 dB through one echo at -3 dB,
-both counts are full at ``S`` of 81 to 94 with spreads of up to 2, so the
-counts cannot tell the two apart there. Release 1.10 does not change the
-decision.
+misses above, and 20 minus quarter turns at symbols 13 to 22 that the group
+took only from release 1.11, keep the block without a good header until a
+core reset, or with good headers and wrong data. Release 1.3 misses eight
+of the nine too. The summed counts cannot tell them from noise, because
+runs without a jump fill both at ``S`` of 81 to 94 with spreads of up to 2.
+Release 1.10 does not change the decision, and release 1.11 repairs them
+with a condition on each pilot's own counts (section Release 1.11, Check of
+one pilot).
 
 **The floor rests on the model.** The observation floor of 40 rests on the
 sweep above: QPSK fading runs at 16 to 36 dB and the jumps of the group of
@@ -3426,6 +3434,256 @@ itself, and the rest comes from synthesis's choices elsewhere, which were not
 traced. Both fixed latencies and the
 throughput are unchanged, and the bench measured a loop latency of 7 cycles
 and a header latency of 14 (run ``g1250g-closure``).
+
+Release 1.11
+------------
+
+Release 1.11 is the eighth layout of the 1250 MHz grade. Its function
+repairs two faults of release 1.10. Through a multipath channel, a quarter
+turn of either sign a few symbols into frame 0's pilot A is never
+re-acquired, and every later frame is lost until a core reset. After a slip
+outside the pilots at the reset loop setting, a later pilot refresh takes
+the loop's overshoot, and a frame after the slip's carries bit errors. The
+sign-off level is ``fde_rx_1250h``, with the grade's limits, modes and goals
+unchanged. Releases 1.0 to 1.10 stay as released.
+
+The sources are ECO 7's patched sources with ECO 8's two patches,
+``eco/eco8/rtl.patch`` and ``eco/eco8/tb.patch``, which ``make eco8-src``
+applies to a copy in ``build/eco8/src``. The eighth layout (``g1250h/``)
+synthesizes that copy anew with the fourth layout's settings and
+constraints, on release 1.0's die, pins and pin order. The model gives
+release 1.11's function with ``--release 1.11``, which turns on
+``FrequencyPath.PILOT_COUNTS`` and ``PhaseLoop.PULL_KICK`` on top of release
+1.10's flags.
+
+Check of one pilot
+~~~~~~~~~~~~~~~~~~
+
+A jump a few symbols into frame 0's pilot A mixes the two phases in the
+first refresh of that pilot alone. Through the multipath case's channel
+(ten echoes at -20 dB with delays of 1 to 40 symbols, 40 dB, 10 kHz), a
+quarter turn of either sign at symbols 13 to 22 leaves frame 1's check with
+13 to 21 observations of pilot A beyond the half threshold and 28 to 47
+beyond the quarter threshold, while pilot B has none beyond either and a
+spread of 0. Both summed counts are full, but the check's ``S`` of 93 to
+106 lies under their limits of 112 and 116, and pilot A's spread of 2 to 11
+under the 12 of the full-counts condition, so no condition of sections
+Release 1.3 and Release 1.7 holds. The next refresh of pilot A rejects the
+mixed bins' observations, and the block never re-acquires. Release 1.10's
+model misses 29 runs of the group of pilot A below, all of them through
+that channel: nine quarter turns and twenty minus quarter turns, at
+symbols 13 to 22.
+
+The check refresh now also counts each pilot's own observations, those
+beyond the half threshold up to 12 and those beyond the quarter threshold
+up to 8. From ``S`` = 64 it re-acquires when one pilot has 12 observations
+beyond the half threshold and the other fewer than 8 beyond the quarter
+threshold. Noise and fading spread their outliers over both pilots. In
+2,442 check refreshes without a jump, every one in which a pilot had 12 or
+more beyond the half threshold had at least 30 of the other pilot beyond
+the quarter threshold (``model/check_pilot_counts.py``, run
+``model-1.11``). The runs are the 110 and the 240 of ``check_reacquire.py``,
+the 1,764 of ``check_faded.py``, and 328 more: flat QPSK and 16-QAM at 12 to
+22 dB, and 16-QAM and 64-QAM at 20 to 40 dB through five fading channels.
+Every late jump of release 1.10 had 0.
+
+Pull of a slip at the reset loop setting
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+At the reset loop setting (``CFG_PL`` 0x0009, ``kp`` 1 and ``ki`` 1) the
+known symbols of a slip kick the integrator by more than a thousand LSB of
+``pl_freq``, and the frequency takes more than a block to come back, well
+after the loop's phase has settled. The weight unit extrapolates the loop's
+phase with ``pl_freq`` over the three or four blocks in flight (section
+Equalizer and weight unit, Phase reference), so a pilot captured while the
+kick lasts is referred to a phase 12 to 17 degrees from the carrier's. The
+first pilot refresh after the slip finds the pull flag up and keeps its
+estimates, but the flag's 255 beats have run out by the next pilot's capture.
+Its outlier test rejects only some observations at that angle, the refresh
+takes part of the turn into the estimates and the SNR of half the bins, and
+the next frame's refreshes go untested at the fallen ``S``. A probe of
+release 1.10's model in case A below (seed 7), not kept in the repository,
+found the integrator at about -1,450 LSB after the slip, the capture of
+frame 5's pilot B 16 degrees off and 6 of its observations rejected.
+
+The phase loop now keeps the frequency from before a pull. Every test of
+four known beats that finds all 8 symbols inside the sector while the flag
+is down loads ``pull_freq`` with ``pl_freq``'s source. When the flag's 255
+beats have run out, it waits at its last beat while the integrator lies 64
+LSB or more from ``pull_freq``, for at most 1,023 beats. While the flag is
+up, ``pl_freq`` gives ``pull_freq``, so a refresh that may not keep its
+estimates is still referred to a phase without the kick. The keep rule of
+release 1.8, the loop itself and the coast are unchanged, and the coast
+still sets ``pl_freq`` to 0.
+
+In the same probe of release 1.11's model both pilots of the frame after
+the slip keep their estimates, and the next pilot A is referred to within
+0.4 degrees of the carrier.
+
+Model
+~~~~~
+
+The model can now give each block of a run its own round trip, drawn from a
+range with a generator of its own, so that a run's noise is that of its
+seed whatever the draw. A block never returns before the end of the block
+ahead of it. The testbench takes one round trip for a whole case, so
+``gen_cases.py`` refuses to write a case whose blocks have their own.
+
+``check_reacquire.py`` gains two groups. The group of pilot A takes minus
+quarter turns as well (672 runs), and from release 1.11 it judges every run
+by the bound, with no listed miss. Release 1.10 lists the 29 runs that it
+misses, and ``--no-listed-misses`` judges it without them. The wider set of
+slips outside the pilots takes cases A to C below with 48 noise draws each,
+and 384 draws with one to six data blocks a frame, a round trip of 256 to
+1024 cycles for the run or for each block, an offset of up to 6.5 kHz,
+either loop setting and a quarter, half or minus quarter turn at a random
+symbol of the header or a data block of frame 3 or 4 (``--only
+wide-slips``). The full check runs it from release 1.11. Its three cases,
+all at ``CFG_PL`` 0x0009 in 256-QAM at 44 dB:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Data blocks, round trip
+     - Offset
+     - Slip
+   * - A
+     - four, 859 cycles
+     - +1.4e-6 turn per symbol
+     - -90 degrees at symbol 429 of frame 4's header
+   * - B
+     - two, 511 cycles
+     - none
+     - +90 degrees at symbol 119 of frame 3's header
+   * - C
+     - one, 256 to 1024 cycles drawn for each block
+     - -2.8e-6 turn per symbol
+     - +90 degrees at symbol 239 of frame 3's data block
+
+``model/check_pilot_counts.py`` runs the 2,442 check refreshes without a jump
+and the group of pilot A, and fails where a check without a jump meets the
+condition of one pilot.
+
+Model figures
+~~~~~~~~~~~~~
+
+.. list-table:: Model checks at ``--release 1.10`` and ``--release 1.11``
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.10
+     - Release 1.11
+   * - Jumps at symbols 13 to 40 of frame 0's pilot A free of symbol errors
+       from frame 5, quarter, half and minus quarter turns: flat (504 runs),
+       through the multipath case's channel (168 runs)
+     - 504 of 504, 139 of 168 (29 listed misses)
+     - 504 of 504, 168 of 168
+   * - Slips of the wider set free of symbol errors after their frame: cases
+       A, B and C (48 draws each), the draws at ``CFG_PL`` 0x0030 and
+       0x0009
+     - 39, 46 and 37 of 48, 191 of 191 and 190 of 193
+     - 48, 48 and 48 of 48, 191 of 191 and 193 of 193
+   * - Check refreshes without a jump that meet the condition of one pilot
+       (``check_pilot_counts.py``, 2,442)
+     - not a condition
+     - 0
+   * - Jumps in frame 0 over the round trips free of symbol errors from
+       frame 5 (3,328 runs)
+     - 3,328 of 3,328
+     - 3,328 of 3,328
+   * - Jumps of section Release 1.3, Recovery, free of symbol errors from
+       their bound, and re-acquisitions in its 110 runs without a jump
+     - 332 of 332, 0
+     - 332 of 332, 0
+   * - Runs without a jump through fading channels that re-acquire, in
+       ``check_reacquire.py`` and in ``check_faded.py``
+     - 0 of 240, 0 of 1,764
+     - 0 of 240, 0 of 1,764
+   * - Slips outside the pilots free of symbol errors after their frame, and
+       on the draws of 3,000 (seed 11) and 2,000 (seed 7)
+     - 192 of 192, 3,000 of 3,000 and 2,000 of 2,000
+     - 192 of 192, 3,000 of 3,000 and 2,000 of 2,000
+   * - Jumps near the ends of frame 0's pilots free of symbol errors from
+       frame 5 (reported only), 256-QAM, 64-QAM and QPSK
+     - 194, 207 and 202 of 207
+     - 194, 207 and 202 of 207
+   * - Refreshes that keep their estimates in the 110 runs without a jump
+       and in the 240 fading runs (reported only)
+     - 3 and 0
+     - 5 and 0
+   * - ``check_first_frame.py``, judged groups and restarts at 10 kHz
+       (reported only)
+     - 0 failures, 0 and 1 of 24
+     - 0 failures, 0 and 1 of 24
+   * - ``check_slip.py --variants``, with and without ``--qam256``
+     - 60 of 60
+     - 60 of 60
+   * - ``check_jumps.py``, ``check_cfo.py``
+     - PASS, PASS
+     - PASS, PASS
+
+The figures come from run record ``model-1.11``. The two further refreshes
+that keep their estimates are in QPSK at 3 dB (seed 31), where noise alone
+puts 7 of 8 known symbols outside the sector.
+
+Cases
+~~~~~
+
+Two cases are added in ``tests/cases/eco8``, each with ``PROFILE[1]`` to
+``[15]`` at 0x0013CCFB (256-QAM), frames 0 and 1 in QPSK in profile 0 and
+frames 2 to 7 in profiles 1 to 6:
+
+* ``quarter_a13_multipath``: the multipath case's frames and channel (seed
+  14) at 10 kHz, ``CFG_PL`` 0x0030, three data blocks a frame at a round
+  trip of 768 cycles, and a quarter turn at symbol 13 of frame 0's pilot A.
+  The port judge holds it to no symbol error and no bad header from frame 5.
+* ``slip_reset_loop``: case A above with noise seed 25, flat at 44 dB. The
+  port judge holds it to no symbol error after frame 4.
+
+Both fail the judge with release 1.10's streams on release 1.10's copy, and
+pass with release 1.11's. Release 1.10 keeps 1,344 symbol errors and a bad
+header in each of frames 5 to 7 of ``quarter_a13_multipath`` and 4 symbol
+errors in frame 5 of ``slip_reset_loop``. Every earlier case gives release
+1.10's streams word for word.
+
+Open points
+~~~~~~~~~~~
+
+**The condition of one pilot rests on the model.** Its limits rest on 2,442
+check refreshes without a jump and the group of pilot A. A jump that mixes
+bins of both first refreshes, or a pilot B that noise leaves with 8 or more
+observations beyond the quarter threshold, is left to the other conditions.
+
+**The flag's wait rests on the model too.** The limit of 64 LSB and the
+wait of at most 1,023 beats were chosen on the slips of the wider set. A
+carrier whose frequency moves by 64 LSB (about 8.6 kHz) during a pull keeps
+the flag up for the whole wait. While the flag is up, ``pl_freq`` gives the
+frequency from before the pull, and a pilot keeps its estimates at most
+every second frame.
+
+**A late slip at the reset setting and a large offset.** In a draw of 2,000
+further slips of the wider set (``--wide-slips 2000 --wide-seed 11``), one
+at the reset setting leaves 1 symbol error two frames after the slip's
+(three data blocks at a round trip of 956 cycles, -6.15 kHz). Release 1.10
+gives the same symbol errors in every frame of that run. Its cause was not
+traced, and it is no part of the judged set.
+
+**What was run.** The figures of this section come from the model and from
+simulation of the RTL. Of the cases, only the two new ones ran on the
+eighth layout's final netlist outside its sign-off, and both passed.
+
+Cost
+~~~~
+
+Release 1.11 needs no port, macro, pin or clock, and no pipeline stage. It
+adds 10 registers to ``fde_wu`` (each pilot's two counts and pilot A's two
+flags) and 34 to ``fde_pl`` (``pull_freq`` and the 10-bit wait), a 25-bit
+subtractor and compare and a multiplexer in front of ``pl_freq``. Synthesis
+of the eighth layout's sources gives 61,370 cells by sign-off's count, 415
+more than release 1.10's. Both fixed latencies and the throughput are
+unchanged, and the bench measured a loop latency of 7 cycles and a header
+latency of 14 (run ``g1250h-closure``).
 
 .. include:: units/model_and_cases.rst
 

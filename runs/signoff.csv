@@ -143,6 +143,24 @@ fde_rx_1250g,setup_slack_ns,0.020886
 fde_rx_1250g,synth_cells,60955
 fde_rx_1250g,timed_endpoints,64409
 fde_rx_1250g,wire_length_um,352498
+fde_rx_1250h,bench_cycles,17167
+fde_rx_1250h,bench_header_latency_cycles,14
+fde_rx_1250h,bench_loop_latency_cycles,7
+fde_rx_1250h,bench_symbols_per_cycle,2
+fde_rx_1250h,cell_area_um2,11353.8
+fde_rx_1250h,core_area_um2,23123.6
+fde_rx_1250h,die_area_um2,23803.5
+fde_rx_1250h,excepted_endpoints,26856
+fde_rx_1250h,exceptions,27
+fde_rx_1250h,hold_slack_ns,0.009383
+fde_rx_1250h,max_delays_ns,16.28
+fde_rx_1250h,multicycles,3
+fde_rx_1250h,period_ns,0.8
+fde_rx_1250h,power_mw,70.7639
+fde_rx_1250h,setup_slack_ns,0.01692
+fde_rx_1250h,synth_cells,61370
+fde_rx_1250h,timed_endpoints,64629
+fde_rx_1250h,wire_length_um,359890
 fde_rx_eco1,bench_cycles,17034
 fde_rx_eco1,bench_header_latency_cycles,14
 fde_rx_eco1,bench_loop_latency_cycles,7

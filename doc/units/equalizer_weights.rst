@@ -417,11 +417,24 @@ estimate update do not change, so a faded bin is refreshed exactly as in
 release 1.6.
 
 ``fde_wu`` forms the decision at the end of pilot B's check refresh, with
-``S`` the latest SNR of that refresh (``check_snr``). It adds two terms:
+``S`` the latest SNR of that refresh (``check_snr``). Release 1.7 adds two
+terms:
 
 * ``full_counts``: the spread flag of 12 (``turns_tight``), a half-threshold
   count of 12 and a quarter-threshold count of 24, with ``S`` of 64 or more.
 * ``S`` below ``reacquire_snr`` shifted right by one.
+
+From release 1.11 the stage-3 counters also count each pilot's own
+observations, those beyond the half threshold up to 12 (``own_halves``) and
+those beyond the quarter threshold up to 8 (``own_quarters``), cleared by
+the first pair of each check refresh. At the end of pilot A's check refresh
+``full_a`` takes whether its half count reached 12 and ``clean_a`` whether
+its quarter count stayed under 8. The decision adds a third term,
+``one_pilot``: pilot A full and pilot B's quarter count under 8, or pilot
+B's half count at 12 and pilot A clean, with ``S`` of 64 or more
+(specification, section Release 1.11). ``full_a`` and ``clean_a`` are
+cleared by ``rst_half``, and the two counts have no reset, as the summed
+counts.
 
 ``reacquire_snr`` is an 8-bit clk_half register that loads the latest SNR in
 every half-rate cycle in which ``reacquire`` is high. ``reacquire`` holds

@@ -148,7 +148,10 @@ Release 1.8). Release 1.8's streams are in ``tests/cases/eco5``, which the
 testbench of release 1.8 reads before ``tests/cases/eco4``, release 1.9's
 in ``tests/cases/eco6``, which the testbench of release 1.9 reads first, and
 release 1.10's in ``tests/cases/eco7``, which the testbench of release 1.10
-reads first.
+reads first, and release 1.11's in ``tests/cases/eco8``, which the testbench
+of release 1.11 reads first. A run of the model may give each block its own
+round trip (``round_trip_draw``), which no case may do, because the
+testbench takes one round trip for a case.
 
 Cases
 ~~~~~

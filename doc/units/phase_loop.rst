@@ -80,8 +80,9 @@ Ports
    * - ``pl_freq``
      - out
      - 24
-     - Frequency integrator, signed, 2^-24 turn per symbol, and 0 while the
-       loop coasts (from release 1.9)
+     - Frequency integrator, signed, 2^-24 turn per symbol, 0 while the
+       loop coasts (from release 1.9), and the frequency from before a pull
+       while ``pl_pull`` is 1 (from release 1.11)
    * - ``pl_ref``
      - out
      - 24
@@ -95,7 +96,7 @@ Ports
 Every output comes straight from a register, except ``hdr_bits``, which is
 the inverted sign bit of a register, ``sts_pl``, which is made from
 registers and one compare, and from release 1.9 ``pl_freq`` and ``pl_ref``,
-which a multiplexer on registers chooses (section Coast).
+which a multiplexer on registers chooses (sections Coast and Pull flag).
 
 Pipeline
 ~~~~~~~~
@@ -414,6 +415,15 @@ adds nothing to the detector's paths.
      - 8
      - Loaded with 255 when a test finds 7 or 8 of its 8 lanes outside,
        then counted down by every valid beat
+   * - ``pull_freq``
+     - 24
+     - From release 1.11, loaded with the integrator's frequency (the
+       source of ``pl_freq``) by every test that finds all 8 lanes inside
+       while ``pull_hold`` is 0
+   * - ``pull_wait``
+     - 10
+     - From release 1.11, cleared when a test raises the flag, then counted
+       up by every valid beat that ``pull_hold`` waits at 1
 
 ``pl_pull`` is 1 while ``pull_hold`` is not 0. A test spans four known
 beats, which need not follow one another, since the count only moves on
@@ -424,8 +434,16 @@ every register of it.
 
 At 44 dB, or at 18 dB in QPSK, noise alone never puts 7 of 8 known symbols
 outside the sector, and a slip being pulled in from a quarter turn or more
-puts all of them there. The 255 beats after the last test cover the rest of
-the pull and the integrator's kick, about one block.
+puts all of them there. At ``CFG_PL`` 0x0030 the 255 beats after the last
+test cover the rest of the pull and the integrator's kick, about one block.
+At the reset setting the kick outlasts them (specification, section Release
+1.11), so from release 1.11 ``pull_hold`` waits at 1 while the integrator's
+frequency lies 64 LSB or more from ``pull_freq``, for at most 1,023 beats.
+The compare takes the 25-bit signed difference of the two. While the flag
+is up, ``pl_freq`` gives ``pull_freq`` instead of the integrator's
+frequency, because the weight unit extrapolates the loop's phase with it and
+the kick is no part of the carrier's frequency. The coast still wins and
+gives 0.
 
 Coast
 ~~~~~

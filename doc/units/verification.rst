@@ -1155,3 +1155,54 @@ final netlist (``tests/eco7/run_cases.sh --netlist``, run record
 Not covered in release 1.10: a case through a multipath channel; the jumps
 through the multipath case's channel run in the model only
 (``check_reacquire.py``, group of pilot A).
+
+Release 1.11
+~~~~~~~~~~~~
+
+Release 1.11 repairs the check after a jump a few symbols into frame 0's
+pilot A through a multipath channel and the pull flag after a slip at the
+reset loop setting (specification, section Release 1.11), and two cases go
+to ``tests/cases/eco8``. Both take ``PROFILE[1]`` to ``[15]`` at 0x0013CCFB
+(256-QAM), eight frames, QPSK in profile 0 in frames 0 and 1 and profiles 1
+to 6 after them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Frames, channel and jump
+     - Demand
+   * - ``quarter_a13_multipath``
+     - The multipath case's frames and channel (seed 14, ten echoes at
+       -20 dB, 40 dB) at 10 kHz, three data blocks at ``R`` 768, ``CFG_PL``
+       0x0030, a quarter turn at symbol 13 of frame 0's pilot A
+     - No symbol error and no bad header from frame 5
+   * - ``slip_reset_loop``
+     - Seed 25, flat at 44 dB, +1.4e-6 turn per symbol, four data blocks at
+       ``R`` 859, ``CFG_PL`` 0x0009, a minus quarter turn at symbol 429 of
+       frame 4's header
+     - No symbol error after frame 4
+
+Release 1.11's bench is ECO 7's with the patch ``eco/eco8/tb.patch``, which
+makes it read a case from ``tests/cases/eco8`` first. ``model/gen_cases.py
+--release 1.11`` keeps every earlier case, whose streams do not change, and
+writes the two new ones. ``make eco8-cases`` runs them on ECO 8's copy with
+``tests/eco8/run_cases.sh``, and ``make eco8-cases-bad`` runs them on ECO
+7's copy with release 1.10's streams, where the judge must fail each while
+the bench passes. The profile run of ``eco/eco8/runs.txt`` takes
+``quarter_a13_multipath`` and the latency run ``slip_reset_loop``, so the
+bench of sign-off level ``fde_rx_1250h`` compares both with the model's
+streams. The level's faults ``one_pilot_never_taken`` (the condition of one
+pilot held at 0) and ``pull_hold_not_extended`` (the flag dropping 255 beats
+after the last test, as in release 1.10) must fail those runs.
+
+On the repaired RTL ``make eco8-cases`` passed both cases, bench and judge,
+and both passed on the eighth layout's final netlist too. On release 1.10's
+RTL with release 1.10's streams the bench passed both and the port judge
+failed both (``make eco8-cases-bad``): ``quarter_a13_multipath`` with a bad
+header and every symbol in error in frames 5 to 7, and ``slip_reset_loop``
+with 4 symbol errors in frame 5 (run record ``eco8-bench``).
+
+Not covered in release 1.11: a top-level case of a slip in cases B and C, or
+of a minus quarter turn into pilot A, which run in the model only
+(``check_reacquire.py``).

@@ -43,7 +43,11 @@ passed when run again in the same checkout, and the sixth layout's
 For release 1.10, `make signoff` ran whole on a clean checkout of the
 release commit and every one of its eleven levels gave SIGNOFF PASS, and
 the seventh layout's `--release` run passed on the same checkout (run
-records, section release-1.10).
+records, section release-1.10). Release 1.11's column comes from run
+`g1250h-closure` and from its `--release` run on a clean checkout of the
+release commit (run records, section release-1.11). `make signoff` has not
+run on that commit, so release 1.11 is not signed off, and the last release
+that is signed off is release 1.10 (`45d8f9b`).
 
 | Column | Run | Commit | Configuration |
 |---|---|---|---|---|
@@ -67,7 +71,7 @@ and in `runs/signoff.csv`. The last column below names the part of the run
 that made a figure. For release 1.1 the project's checks are the `eco1-`
 targets of the same names, for the grade the `g1250-` targets, for release
 1.3 the `eco2-` targets, for release 1.4 the `g1250b-` targets and for
-release 1.5 the `eco3-` targets, for release 1.6 the `g1250c-` targets, for release 1.7 the `g1250d-` targets, for release 1.8 the `g1250e-` targets, for release 1.9 the `g1250f-` targets and for release 1.10 the `g1250g-` targets.
+release 1.5 the `eco3-` targets, for release 1.6 the `g1250c-` targets, for release 1.7 the `g1250d-` targets, for release 1.8 the `g1250e-` targets, for release 1.9 the `g1250f-` targets, for release 1.10 the `g1250g-` targets and for release 1.11 the `g1250h-` targets.
 
 <img src="doc/drop_1250c_vdd.png" alt="Static VDD drop of releases 1.5 and 1.6" width="800">
 
@@ -78,31 +82,31 @@ the block from 2.77% to 0.93% on VDD and from 2.10% to 1.08% on VSS
 ([the VSS picture](doc/drop_1250c_vss.png)), below the block's share of
 2.0% (specification, section Speed grade 1250, third layout).
 
-| Target | Limit | Release 1.0 | Release 1.1 | 1250 MHz grade, release 1.2 | Release 1.3 | 1250 MHz grade, second layout, release 1.4 | Release 1.5 | 1250 MHz grade, third layout, release 1.6 | 1250 MHz grade, fourth layout, release 1.7 | 1250 MHz grade, fifth layout, release 1.8 | 1250 MHz grade, sixth layout, release 1.9 | 1250 MHz grade, seventh layout, release 1.10 | From |
-|---|---|---|---|---|---|---|---|---|---|---|---|---|---|
-| Core clock | | 1.125 GHz | 1.125 GHz | 1.25 GHz | 1.125 GHz | 1.25 GHz | 1.25 GHz | 1.25 GHz | 1.25 GHz | 1.25 GHz | 1.25 GHz | 1.25 GHz | constraints |
-| Sign-off, both modes, SS, TT and FF | SIGNOFF PASS | SIGNOFF PASS, 30 checks, also with `--release` | SIGNOFF PASS, 29 checks, also with `--release` | SIGNOFF PASS, 31 checks, also with `--release` | SIGNOFF PASS, 31 checks, also with `--release` | SIGNOFF PASS, 31 checks, also with `--release` | SIGNOFF PASS, 31 checks, also with `--release` | SIGNOFF PASS, 30 checks, also with `--release` | SIGNOFF PASS, 31 checks, also with `--release` | SIGNOFF PASS, 31 checks, with `--release` | SIGNOFF PASS, 31 checks, also with `--release` | SIGNOFF PASS, 31 checks, also with `--release` | `signoff` |
-| Planted faults of the design | every one caught | 5 of 5 | none listed (see Release 1.1) | 7 of 7 | 10 of 10 | 10 of 10 | 12 of 12 | 12 of 12 (11 of the function and the grid fault, caught by the grid check) | 15 of 15 (the third layout's twelve and three of ECO 4's repairs) | 16 of 16 (the fourth layout's fifteen and one of ECO 5's repair) | 17 of 17 (the fifth layout's sixteen and one of ECO 6's repair) | 18 of 18 (the sixth layout's seventeen and one of ECO 7's repair) | `signoff`, faults |
-| Throughput | 2 symbols per core cycle | 2.0 in both clk_half phases | 2.0 in both clk_half phases | 2.0 in both clk_half phases | 2.0 in both clk_half phases | 2.0 in both clk_half phases | 2.0 in both clk_half phases | 2.0 in both clk_half phases | 2.0 in both clk_half phases | 2.0 in both clk_half phases | 2.0 in both clk_half phases | 2.0 in both clk_half phases | bench `test=workload`, `test=workload_p1` |
-| Phase loop, decision to corrected rotation | 9 core cycles | 7 | 7 | 7 | 7 | 7 | 7 | 7 | 7 | 7 | 7 | 7 | bench `test=latency` |
-| Last header symbol to new profile | 28 core cycles | 11 to 14 | 11 to 14 | 11 to 14 | 11 to 14 | 11 to 14 | 11 to 14 | 11 to 14 | 11 to 14 | 11 to 14 | 11 to 14 | 11 to 14 | bench `test=latency` |
-| Cells | about 50,000 | 58,606 synthesized | 59,789 synthesized | 60,556 synthesized | 59,485 synthesized | 61,201 synthesized, and 1,728 spares | release 1.4's, 6 spares in use, none added | 60,985 synthesized, with ECO 3's fix, and 1,728 spares | 60,831 synthesized, with ECO 4's repairs, and 1,728 spares | 61,781 synthesized, with ECO 5's repair, and 1,728 spares | 61,859 synthesized, with ECO 6's repair, and 1,728 spares | 60,955 synthesized, with ECO 7's repair, and 1,728 spares | `signoff` |
-| Starting utilization | 53% | 53.15% | 53.15%, the outline of release 1.0 (the patched netlist fills 53.83%) | 53.15%, the outline of release 1.0 (the grade's netlist fills 54.26%) | 53.15%, the outline of release 1.0 | 53.15%, the outline of release 1.0 | 53.15%, the outline of release 1.0 | 53.15%, the outline of release 1.0 | 53.15%, the outline of release 1.0 | 53.15%, the outline of release 1.0 | 53.15%, the outline of release 1.0 | 53.15%, the outline of release 1.0 | `make check-vt` |
-| Setup at SS, func, 5% OCV | 0 ps | +35.8 ps | +12.9 ps | +23.2 ps at 800 ps | +7.6 ps | +18.7 ps at 800 ps | +18.7 ps at 800 ps | +23.6 ps at 800 ps | +29.1 ps at 800 ps | +29.6 ps at 800 ps | +25.5 ps at 800 ps | +20.9 ps at 800 ps | `signoff` |
-| Hold at FF, func and shift | 0 ps | +13.5 ps | +13.3 ps | +12.4 ps | +10.6 ps | +15.4 ps | +15.4 ps | +16.9 ps | +12.3 ps, with `scan_en` timed in shift | +14.5 ps, with `scan_en` timed in shift | +15.9 ps, with `scan_en` timed in shift | +12.9 ps, with `scan_en` timed in shift | `signoff` |
-| Skew in each domain, SS and FF | 80 ps | 39.7 ps (clk_core, SS) | 41.0 ps (clk_core, SS) | 40.8 ps (clk_core, SS) | 48.5 ps (clk_core, SS) | 42.0 ps (clk_core, SS) | 42.0 ps (clk_core, SS) | 49.8 ps (clk_core, SS) | 39.0 ps (clk_core, SS) | 38.8 ps (clk_core, SS) | 53.4 ps (clk_core, SS) | 50.1 ps (clk_core, SS) | `make check-clocks` |
-| Insertion, clk_core | 350 ps | 279.4 ps (SS) | 280.8 ps (SS) | 281.1 ps (SS) | 282.3 ps (SS) | 283.7 ps (SS) | 283.7 ps (SS) | 287.5 ps (SS) | 276.4 ps (SS) | 282.2 ps (SS) | 295.8 ps (SS) | 284.7 ps (SS) | `make check-clocks` |
-| Insertion, clk_half and clk_qtr | 420 ps | 256.0 ps (SS) | 261.2 ps (SS) | 262.2 ps (SS) | 264.8 ps (SS) | 262.5 ps (SS) | 262.5 ps (SS) | 254.6 ps (SS) | 261.6 ps (SS) | 264.0 ps (SS) | 260.4 ps (SS) | 256.7 ps (SS) | `make check-clocks` |
-| Edge alignment at crossing registers, SS and FF | 80 ps | 36.8 ps (SS), 16.2 ps (FF) | 37.6 ps (SS), 16.4 ps (FF) | 27.7 ps (SS), 21.0 ps (FF) | 38.6 ps (SS), 19.2 ps (FF) | 29.0 ps (SS), 24.2 ps (FF) | 29.0 ps (SS), 24.2 ps (FF) | 45.0 ps (SS), 22.5 ps (FF) | 33.1 ps (SS), 14.1 ps (FF) | 34.1 ps (SS), 20.1 ps (FF) | 47.7 ps (SS), 21.1 ps (FF) | 41.0 ps (SS), 20.3 ps (FF) | `make check-clocks` |
-| Static drop, each rail | 3% | 2.34% | 2.34% | 2.59% | 2.35% | 2.77% | 2.77% | 1.08% (VSS), 0.93% (VDD) | 1.08% (VSS), 0.94% (VDD) | 1.11% (VSS), 0.99% (VDD) | 1.09% (VSS), 1.00% (VDD) | 1.08% (VSS), 0.94% (VDD) | `signoff` |
-| Block's share of the drop, worst rail, and what the top level keeps of 21 mV | 2.0% from release 1.6 | 2.34%, 4.6 mV | 2.34%, 4.6 mV | 2.59%, 2.9 mV | 2.35%, 4.5 mV | 2.77%, 1.6 mV | 2.77%, 1.6 mV | 1.08%, 13.4 mV | 1.08%, 13.5 mV | 1.11%, 13.2 mV | 1.09%, 13.4 mV | 1.08%, 13.4 mV | `signoff` |
-| SLVT share | 32% | 0% | 0% | 0% | 0% | 0% | 0% | 0% | 0% | 0% | 0% | 0% | `make check-vt` |
-| Signal routing layers | M1 to M7 | M2 to M7 | M2 to M7 | M2 to M7 | M2 to M7 | M2 to M7 | M2 to M7 | M2 to M7 | M2 to M7 | M2 to M7 | M2 to M7 | M2 to M7 | `signoff` |
-| RTL line and branch coverage | 90% | 99.9% and 97.7% | 99.9% and 97.7% | 99.9% and 97.7% | 100% and 98.7% | 100% and 98.7% | 100% and 98.7% | 100% and 98.7% | 100% and 99.1% | 100% and 99.1% | 100% and 99.1% | 100% and 99.1% | `signoff` |
-| Mutants caught, all and control | 85% and 70% | 100% and 100% | 100% and 100% | 100% and 100% | 100% and 100% | 100% and 100% | 100% and 100% | 100% and 100% | 100% and 100% | 100% and 100% | 100% and 100% | 100% and 100% | `signoff` |
-| Scan shift through all eight chains | every chain | no mismatch | no mismatch | no mismatch, on the grade's own chains | no mismatch | no mismatch, on its own chains | no mismatch, on release 1.4's chains | no mismatch, on its own chains | no mismatch, on its own chains | no mismatch, on its own chains | no mismatch, on its own chains | no mismatch, on its own chains | `make check-scan` |
-| Control outputs after reset | none unknown | none | none, RTL and netlist | none, RTL and netlist | none, RTL and netlist | none, RTL and netlist | none, RTL and the final netlist with its spares in use | none, RTL and the final netlist | none, RTL and the final netlist | none, RTL and the final netlist | none, RTL and the final netlist | none, RTL and the final netlist | `make check-x` |
-| Timing models against the flat block, SS and FF | 2 ps or 2% | within 0.82 ps, all 2,416 times | within 0.82 ps, all 2,416 times | within 0.54 ps, all 2,416 times | within 0.82 ps, all 2,416 times | within 0.88 ps, all 2,416 times | within 0.89 ps, all 2,416 times | within 0.60 ps, all 2,416 times | within 0.76 ps, all 2,416 times | within 0.87 ps, all 2,416 times | within 0.66 ps, all 2,416 times | within 0.52 ps, all 2,416 times | `make check-views` |
+| Target | Limit | Release 1.0 | Release 1.1 | 1250 MHz grade, release 1.2 | Release 1.3 | 1250 MHz grade, second layout, release 1.4 | Release 1.5 | 1250 MHz grade, third layout, release 1.6 | 1250 MHz grade, fourth layout, release 1.7 | 1250 MHz grade, fifth layout, release 1.8 | 1250 MHz grade, sixth layout, release 1.9 | 1250 MHz grade, seventh layout, release 1.10 | 1250 MHz grade, eighth layout, release 1.11 | From |
+|---|---|---|---|---|---|---|---|---|---|---|---|---|---|---|
+| Core clock | | 1.125 GHz | 1.125 GHz | 1.25 GHz | 1.125 GHz | 1.25 GHz | 1.25 GHz | 1.25 GHz | 1.25 GHz | 1.25 GHz | 1.25 GHz | 1.25 GHz | 1.25 GHz | constraints |
+| Sign-off, both modes, SS, TT and FF | SIGNOFF PASS | SIGNOFF PASS, 30 checks, also with `--release` | SIGNOFF PASS, 29 checks, also with `--release` | SIGNOFF PASS, 31 checks, also with `--release` | SIGNOFF PASS, 31 checks, also with `--release` | SIGNOFF PASS, 31 checks, also with `--release` | SIGNOFF PASS, 31 checks, also with `--release` | SIGNOFF PASS, 30 checks, also with `--release` | SIGNOFF PASS, 31 checks, also with `--release` | SIGNOFF PASS, 31 checks, with `--release` | SIGNOFF PASS, 31 checks, also with `--release` | SIGNOFF PASS, 31 checks, also with `--release` | SIGNOFF PASS, 30 checks (run `g1250h-closure`); `make signoff` not run, so not signed off | `signoff` |
+| Planted faults of the design | every one caught | 5 of 5 | none listed (see Release 1.1) | 7 of 7 | 10 of 10 | 10 of 10 | 12 of 12 | 12 of 12 (11 of the function and the grid fault, caught by the grid check) | 15 of 15 (the third layout's twelve and three of ECO 4's repairs) | 16 of 16 (the fourth layout's fifteen and one of ECO 5's repair) | 17 of 17 (the fifth layout's sixteen and one of ECO 6's repair) | 18 of 18 (the sixth layout's seventeen and one of ECO 7's repair) | 20 of 20 (the seventh layout's eighteen and one of each of ECO 8's two repairs) | `signoff`, faults |
+| Throughput | 2 symbols per core cycle | 2.0 in both clk_half phases | 2.0 in both clk_half phases | 2.0 in both clk_half phases | 2.0 in both clk_half phases | 2.0 in both clk_half phases | 2.0 in both clk_half phases | 2.0 in both clk_half phases | 2.0 in both clk_half phases | 2.0 in both clk_half phases | 2.0 in both clk_half phases | 2.0 in both clk_half phases | 2.0 in both clk_half phases | bench `test=workload`, `test=workload_p1` |
+| Phase loop, decision to corrected rotation | 9 core cycles | 7 | 7 | 7 | 7 | 7 | 7 | 7 | 7 | 7 | 7 | 7 | 7 | bench `test=latency` |
+| Last header symbol to new profile | 28 core cycles | 11 to 14 | 11 to 14 | 11 to 14 | 11 to 14 | 11 to 14 | 11 to 14 | 11 to 14 | 11 to 14 | 11 to 14 | 11 to 14 | 11 to 14 | 11 to 14 | bench `test=latency` |
+| Cells | about 50,000 | 58,606 synthesized | 59,789 synthesized | 60,556 synthesized | 59,485 synthesized | 61,201 synthesized, and 1,728 spares | release 1.4's, 6 spares in use, none added | 60,985 synthesized, with ECO 3's fix, and 1,728 spares | 60,831 synthesized, with ECO 4's repairs, and 1,728 spares | 61,781 synthesized, with ECO 5's repair, and 1,728 spares | 61,859 synthesized, with ECO 6's repair, and 1,728 spares | 60,955 synthesized, with ECO 7's repair, and 1,728 spares | 61,370 synthesized, with ECO 8's repairs, and 1,728 spares | `signoff` |
+| Starting utilization | 53% | 53.15% | 53.15%, the outline of release 1.0 (the patched netlist fills 53.83%) | 53.15%, the outline of release 1.0 (the grade's netlist fills 54.26%) | 53.15%, the outline of release 1.0 | 53.15%, the outline of release 1.0 | 53.15%, the outline of release 1.0 | 53.15%, the outline of release 1.0 | 53.15%, the outline of release 1.0 | 53.15%, the outline of release 1.0 | 53.15%, the outline of release 1.0 | 53.15%, the outline of release 1.0 | 53.15%, the outline of release 1.0 | `make check-vt` |
+| Setup at SS, func, 5% OCV | 0 ps | +35.8 ps | +12.9 ps | +23.2 ps at 800 ps | +7.6 ps | +18.7 ps at 800 ps | +18.7 ps at 800 ps | +23.6 ps at 800 ps | +29.1 ps at 800 ps | +29.6 ps at 800 ps | +25.5 ps at 800 ps | +20.9 ps at 800 ps | +16.9 ps at 800 ps | `signoff` |
+| Hold at FF, func and shift | 0 ps | +13.5 ps | +13.3 ps | +12.4 ps | +10.6 ps | +15.4 ps | +15.4 ps | +16.9 ps | +12.3 ps, with `scan_en` timed in shift | +14.5 ps, with `scan_en` timed in shift | +15.9 ps, with `scan_en` timed in shift | +12.9 ps, with `scan_en` timed in shift | +9.4 ps, with `scan_en` timed in shift | `signoff` |
+| Skew in each domain, SS and FF | 80 ps | 39.7 ps (clk_core, SS) | 41.0 ps (clk_core, SS) | 40.8 ps (clk_core, SS) | 48.5 ps (clk_core, SS) | 42.0 ps (clk_core, SS) | 42.0 ps (clk_core, SS) | 49.8 ps (clk_core, SS) | 39.0 ps (clk_core, SS) | 38.8 ps (clk_core, SS) | 53.4 ps (clk_core, SS) | 50.1 ps (clk_core, SS) | 52.7 ps (clk_core, SS) | `make check-clocks` |
+| Insertion, clk_core | 350 ps | 279.4 ps (SS) | 280.8 ps (SS) | 281.1 ps (SS) | 282.3 ps (SS) | 283.7 ps (SS) | 283.7 ps (SS) | 287.5 ps (SS) | 276.4 ps (SS) | 282.2 ps (SS) | 295.8 ps (SS) | 284.7 ps (SS) | 290.5 ps (SS) | `make check-clocks` |
+| Insertion, clk_half and clk_qtr | 420 ps | 256.0 ps (SS) | 261.2 ps (SS) | 262.2 ps (SS) | 264.8 ps (SS) | 262.5 ps (SS) | 262.5 ps (SS) | 254.6 ps (SS) | 261.6 ps (SS) | 264.0 ps (SS) | 260.4 ps (SS) | 256.7 ps (SS) | 268.8 ps (SS) | `make check-clocks` |
+| Edge alignment at crossing registers, SS and FF | 80 ps | 36.8 ps (SS), 16.2 ps (FF) | 37.6 ps (SS), 16.4 ps (FF) | 27.7 ps (SS), 21.0 ps (FF) | 38.6 ps (SS), 19.2 ps (FF) | 29.0 ps (SS), 24.2 ps (FF) | 29.0 ps (SS), 24.2 ps (FF) | 45.0 ps (SS), 22.5 ps (FF) | 33.1 ps (SS), 14.1 ps (FF) | 34.1 ps (SS), 20.1 ps (FF) | 47.7 ps (SS), 21.1 ps (FF) | 41.0 ps (SS), 20.3 ps (FF) | 42.4 ps (SS), 20.0 ps (FF) | `make check-clocks` |
+| Static drop, each rail | 3% | 2.34% | 2.34% | 2.59% | 2.35% | 2.77% | 2.77% | 1.08% (VSS), 0.93% (VDD) | 1.08% (VSS), 0.94% (VDD) | 1.11% (VSS), 0.99% (VDD) | 1.09% (VSS), 1.00% (VDD) | 1.08% (VSS), 0.94% (VDD) | 1.18% (VSS), 1.02% (VDD) | `signoff` |
+| Block's share of the drop, worst rail, and what the top level keeps of 21 mV | 2.0% from release 1.6 | 2.34%, 4.6 mV | 2.34%, 4.6 mV | 2.59%, 2.9 mV | 2.35%, 4.5 mV | 2.77%, 1.6 mV | 2.77%, 1.6 mV | 1.08%, 13.4 mV | 1.08%, 13.5 mV | 1.11%, 13.2 mV | 1.09%, 13.4 mV | 1.08%, 13.4 mV | 1.18%, 12.8 mV | `signoff` |
+| SLVT share | 32% | 0% | 0% | 0% | 0% | 0% | 0% | 0% | 0% | 0% | 0% | 0% | 0% | `make check-vt` |
+| Signal routing layers | M1 to M7 | M2 to M7 | M2 to M7 | M2 to M7 | M2 to M7 | M2 to M7 | M2 to M7 | M2 to M7 | M2 to M7 | M2 to M7 | M2 to M7 | M2 to M7 | M2 to M7 | `signoff` |
+| RTL line and branch coverage | 90% | 99.9% and 97.7% | 99.9% and 97.7% | 99.9% and 97.7% | 100% and 98.7% | 100% and 98.7% | 100% and 98.7% | 100% and 98.7% | 100% and 99.1% | 100% and 99.1% | 100% and 99.1% | 100% and 99.1% | 100% and 99.1% | `signoff` |
+| Mutants caught, all and control | 85% and 70% | 100% and 100% | 100% and 100% | 100% and 100% | 100% and 100% | 100% and 100% | 100% and 100% | 100% and 100% | 100% and 100% | 100% and 100% | 100% and 100% | 100% and 100% | 100% and 100% | `signoff` |
+| Scan shift through all eight chains | every chain | no mismatch | no mismatch | no mismatch, on the grade's own chains | no mismatch | no mismatch, on its own chains | no mismatch, on release 1.4's chains | no mismatch, on its own chains | no mismatch, on its own chains | no mismatch, on its own chains | no mismatch, on its own chains | no mismatch, on its own chains | no mismatch, on its own chains | `make check-scan` |
+| Control outputs after reset | none unknown | none | none, RTL and netlist | none, RTL and netlist | none, RTL and netlist | none, RTL and netlist | none, RTL and the final netlist with its spares in use | none, RTL and the final netlist | none, RTL and the final netlist | none, RTL and the final netlist | none, RTL and the final netlist | none, RTL and the final netlist | none, RTL and the final netlist | `make check-x` |
+| Timing models against the flat block, SS and FF | 2 ps or 2% | within 0.82 ps, all 2,416 times | within 0.82 ps, all 2,416 times | within 0.54 ps, all 2,416 times | within 0.82 ps, all 2,416 times | within 0.88 ps, all 2,416 times | within 0.89 ps, all 2,416 times | within 0.60 ps, all 2,416 times | within 0.76 ps, all 2,416 times | within 0.87 ps, all 2,416 times | within 0.66 ps, all 2,416 times | within 0.52 ps, all 2,416 times | within 0.56 ps, all 2,416 times | `make check-views` |
 
 The make targets in the last column ran on the final layout of the same run,
 as part of `make signoff`. The grade's port budgets and uncertainties are the
@@ -147,7 +151,15 @@ fourth layout's settings). Releases 1.7 to 1.9 may never re-acquire a
 quarter or half turn a few symbols into frame 0's pilot A, because the check
 refresh's floor of faded bins drops the bins that the jump mixed, and then
 every later header fails until a core reset. Release 1.10's floor takes only
-the bins whose observation is small as well. Each
+the bins whose observation is small as well. Release 1.11 is the grade's
+eighth layout (level `fde_rx_1250h`, ECO 8's function on the fourth layout's
+settings). Through a multipath channel, releases up to 1.10 may never
+re-acquire a quarter turn of either sign a few symbols into frame 0's pilot
+A, and release 1.11's check re-acquires when one pilot's observations alone
+fill the half count. At the reset loop setting, the integrator's kick after a
+slip outlasts the pull flag of releases 1.8 to 1.10, and a later frame
+carries bit errors. Release 1.11's flag waits until the kick has gone, and
+the weight unit extrapolates with the frequency from before the pull. Each
 release, its sign-off and what stays open in it are described in
 [Gallarate-FDE releases](doc/releases.rst), which also names each fault of
 release 1.6 in every earlier release that has it.
@@ -156,7 +168,9 @@ The RTL is frozen, with the outline above (specification, section RTL
 freeze). A level is signed off only when `signoff` ends with SIGNOFF PASS.
 Each of releases 1.0 to 1.10 has that verdict with `--release` and nothing
 open, and run `release-1.10` rebuilt releases 1.0 to 1.9 with the same final
-layouts, so every release stays buildable as it was. Release 1.5 joins six
+layouts, so every release stays buildable as it was. Release 1.11 is not
+signed off until one run of `make signoff` on a clean checkout of its commit
+passes every level, and that run has not been made. Release 1.5 joins six
 spare cells of release 1.4 to the fix and changes only the masks of V1 to V5
 and M2 to M6.
 
@@ -209,15 +223,21 @@ covered, and in the run records under Not run. The main points are these:
   and release 1.3's DRC when the build's disk filled up. Both levels passed
   when run again in the same checkout, so every level passed on that
   checkout, though not in one run of `make signoff`. `make signoff` now
-  stops at once with less than 90 GB free where the build goes, and run
-  `release-1.10` passed all eleven levels, release 1.9's among them, in one
-  run.
+  stops at once with less than 100 GB free where the build goes (90 GB up
+  to release 1.10), and run `release-1.10` passed all eleven levels,
+  release 1.9's among them, in one run.
 - After a quarter or half turn a few symbols into frame 0's pilot A,
   releases 1.7 to 1.9 may never re-acquire and lose every later header until
   a core reset. Release 1.10 re-acquires every such jump of the model's
   group on a flat channel. Through the multipath case's channel at 10 kHz,
-  nine quarter turns at a low check SNR stay late, and release 1.3 misses
-  eight of them too; they are listed misses of the model's check.
+  releases 1.0 to 1.10 miss quarter turns of either sign at symbols 13 to
+  22 (release 1.10 29 of the group's 168 runs there), and release 1.11 meets
+  the bound in all 672 runs of the group.
+- After a slip outside the pilots at the reset loop setting, releases 1.0
+  to 1.10 can leave bit errors in a frame after the slip's (release 1.10 in
+  25 of the model's 528 slips of the wider set). Release 1.11 meets the bound
+  in all 528, and one slip of a further draw of 2,000 stays late, as in
+  release 1.10.
 - In releases 1.0 to 1.6 no sign-off mode times `scan_en`. Release 1.6's
   layout meets release 1.7's shift mode with 33.0 ps of hold slack at FF.
 
@@ -232,9 +252,9 @@ step.
 
 | Command | What it does |
 |---|---|---|
-| `make ci` | The test command: sign-off of the lock, design, testbench, coverage and mutants, then the flow through placement with the floorplan check, equivalence and early sign-off, then the lock, design and testbench checks of release 1.1's and release 1.3's patched copies with release 1.3's threshold cases, then each layout of the grade: its lock, design and testbench checks, its flow through placement with the early sign-off and the equivalence of its placed netlist, and for the second layout also release 1.3's threshold cases and the floorplan and scan check with its spares, on a good and a bad layout, then release 1.5's lock, design and testbench checks, its case on its copy and on release 1.4's, its unit tests, release 1.3's threshold cases on its copy and the LLR check of scale 1 over every profile, then the third layout's lock, its flow through placement with the floorplan check, the early sign-off and the router's drop analysis, and the drop scripts on bad inputs, then release 1.7's lock, design and testbench checks of ECO 4's copy at the grade's period, ECO 4's cases on its copy and on release 1.6's with the port judge, its unit tests and the demapper's on release 1.6's RTL, and the fourth layout's flow through placement with the floorplan check and the early sign-off, then release 1.8's lock, design and testbench checks of ECO 5's copy, the three slips outside the pilots on its copy and on release 1.7's with the port judge, and the fifth layout's flow through placement with the floorplan check and the early sign-off, then release 1.9's lock, design and testbench checks of ECO 6's copy, the two jumps at long round trips on its copy and on release 1.8's with the port judge, and the sixth layout's flow through placement with the floorplan check and the early sign-off, then release 1.10's lock, design and testbench checks of ECO 7's copy, the two quarter turns into frame 0's pilot A on its copy and on release 1.9's with the port judge, and the seventh layout's flow through placement with the floorplan check and the early sign-off |
+| `make ci` | The test command: sign-off of the lock, design, testbench, coverage and mutants, then the flow through placement with the floorplan check, equivalence and early sign-off, then the lock, design and testbench checks of release 1.1's and release 1.3's patched copies with release 1.3's threshold cases, then each layout of the grade: its lock, design and testbench checks, its flow through placement with the early sign-off and the equivalence of its placed netlist, and for the second layout also release 1.3's threshold cases and the floorplan and scan check with its spares, on a good and a bad layout, then release 1.5's lock, design and testbench checks, its case on its copy and on release 1.4's, its unit tests, release 1.3's threshold cases on its copy and the LLR check of scale 1 over every profile, then the third layout's lock, its flow through placement with the floorplan check, the early sign-off and the router's drop analysis, and the drop scripts on bad inputs, then release 1.7's lock, design and testbench checks of ECO 4's copy at the grade's period, ECO 4's cases on its copy and on release 1.6's with the port judge, its unit tests and the demapper's on release 1.6's RTL, and the fourth layout's flow through placement with the floorplan check and the early sign-off, then release 1.8's lock, design and testbench checks of ECO 5's copy, the three slips outside the pilots on its copy and on release 1.7's with the port judge, and the fifth layout's flow through placement with the floorplan check and the early sign-off, then release 1.9's lock, design and testbench checks of ECO 6's copy, the two jumps at long round trips on its copy and on release 1.8's with the port judge, and the sixth layout's flow through placement with the floorplan check and the early sign-off, then release 1.10's lock, design and testbench checks of ECO 7's copy, the two quarter turns into frame 0's pilot A on its copy and on release 1.9's with the port judge, and the seventh layout's flow through placement with the floorplan check and the early sign-off, then release 1.11's lock, design and testbench checks of ECO 8's copy, its two cases on its copy and on release 1.10's with the port judge, and the eighth layout's flow through placement with the floorplan check and the early sign-off |
 | `make gds` | Synthesis through routing, ECO, fill and the GDS merge |
-| `make signoff` | The free-space check, the lock comparison, then every layout from a clean checkout to GDS and its views, one after the other, then in three lanes side by side the whole sign-off, the project's own checks and the hand-off view check, for release 1.0, the ECO of release 1.1, the ECO of release 1.3, the seven layouts of the 1250 MHz grade and the ECO of release 1.5, with the final DEF hash of each release |
+| `make signoff` | The free-space check, the lock comparison, then every layout from a clean checkout to GDS and its views, one after the other, then in three lanes side by side the whole sign-off, the project's own checks and the hand-off view check, for release 1.0, the ECO of release 1.1, the ECO of release 1.3, the eight layouts of the 1250 MHz grade and the ECO of release 1.5, with the final DEF hash of each release |
 | `make views` | The hand-off views of release 1.0, ECO 1 (release 1.1), ECO 2 (release 1.3), both layouts of the 1250 MHz grade (release 1.2 and the second layout) and ECO 3 (release 1.5), which the [integration guide](doc/integration.rst) describes |
 | `make check-views`, `make check-views-bad` | The hand-off views read as the top level reads them, and the same on broken views |
 | `make checks`, `make checks-bad` | The project's own checks, and each of them on a bad input |
@@ -245,7 +265,7 @@ step.
 | `make eco1-layout`, `make eco1-picture` | Release 1.1: the ECO on release 1.0's final database through fill and the GDS merge, and its picture with the changed cells marked |
 | `make eco1-signoff` | Release 1.1: the whole sign-off of `signoff/fde_rx_eco1.toml`, the project's checks and the hand-off view check on the ECO layout (part of `make signoff`) |
 | `make eco2-thresholds`, `make eco2-thresholds-bad` | Release 1.3: unit cases at each threshold of the re-acquisition decision on the patched copy, and the same cases against 32 copies with one threshold moved by one (both part of `make ci`) |
-| `make check-release-def`, `make check-eco1-def`, `make check-g1250-def`, `make check-eco2-def`, `make check-g1250b-def`, `make check-eco3-def`, `make check-g1250c-def`, `make check-g1250d-def`, `make check-g1250e-def`, `make check-g1250f-def`, `make check-g1250g-def` | Release 1.0's, ECO 1's, the grade's, ECO 2's, the grade's second, ECO 3's, the grade's third, fourth, fifth, sixth and seventh final DEFs against their hashes from runs `release-1.0`, `release-1.1`, `release-1.2`, `eco2-closure`, `g1250b-closure`, `eco3-closure`, `g1250c-closure`, `g1250d-closure`, `g1250e-closure`, `g1250f-closure` and `g1250g-closure` (part of `make signoff`) |
+| `make check-release-def`, `make check-eco1-def`, `make check-g1250-def`, `make check-eco2-def`, `make check-g1250b-def`, `make check-eco3-def`, `make check-g1250c-def`, `make check-g1250d-def`, `make check-g1250e-def`, `make check-g1250f-def`, `make check-g1250g-def`, `make check-g1250h-def` | Release 1.0's, ECO 1's, the grade's, ECO 2's, the grade's second, ECO 3's, the grade's third, fourth, fifth, sixth, seventh and eighth final DEFs against their hashes from runs `release-1.0`, `release-1.1`, `release-1.2`, `eco2-closure`, `g1250b-closure`, `eco3-closure`, `g1250c-closure`, `g1250d-closure`, `g1250e-closure`, `g1250f-closure`, `g1250g-closure` and `g1250h-closure` (part of `make signoff`) |
 | `make eco2-src`, `make eco2-synth`, `make eco2-layout`, `make eco2-picture` | Release 1.3: the patched copy (ECO 1's patches, then ECO 2's), its synthesis, the ECO on release 1.1's final database through fill and the GDS merge, and its picture |
 | `make eco2-signoff` | Release 1.3: release 1.1's DEF hash, the frozen exceptions, the whole sign-off of `signoff/fde_rx_eco2.toml`, the project's checks, the hand-off view check on the ECO layout and ECO 2's DEF hash (part of `make signoff`) |
 | `make g1250-design`, `make g1250-gds` | The grade: its copy of the sources and design description, and its flow through the GDS merge in `build/g1250/` |
@@ -282,19 +302,24 @@ step.
 | `make eco7-model`, `make eco7-model-bad`, `make eco7-faded` | Release 1.10: `model/check_first_frame.py` and `model/check_reacquire.py` at release 1.10, the jumps into frame 0's pilot A of the second at release 1.9, which must fail, and `model/check_faded.py`, the fading runs without a jump at release 1.10's floor |
 | `make g1250g-design`, `make g1250g-gds` | Release 1.10: the copy of ECO 7's sources and its design description, and the seventh layout's flow through the GDS merge in `build/g1250g/` |
 | `make g1250g-signoff` | Release 1.10: the whole sign-off with `signoff/fde_rx_1250g.toml`, its checks (`g1250g-checks`, with the third layout's grid check), views and their check, the LEF against release 1.0's and the DEF hash (part of `make signoff`) |
-| `make signoff-disk` | The free space where the build goes, which `make signoff` requires to be at least 90 GB before it starts |
+| `make eco8-src`, `make eco8-bench` | Release 1.11: ECO 8's patched copy of ECO 7's sources, and every bench run of the copy in both simulators at 0.8 ns |
+| `make eco8-cases`, `make eco8-cases-bad` | Release 1.11: the quarter turn at symbol 13 of frame 0's pilot A through the multipath case's channel (`quarter_a13_multipath`), held at the ports to no symbol error and no bad header from frame 5, and the slip in frame 4's header at the reset loop setting (`slip_reset_loop`), held to no symbol error after frame 4, on the copy, and on release 1.10's copy with release 1.10's streams, where each must fail the port judge |
+| `make eco8-model`, `make eco8-model-bad`, `make eco8-faded`, `make eco8-pilot-counts`, `make eco8-pilot-counts-bad` | Release 1.11: `model/check_first_frame.py` and `model/check_reacquire.py` at release 1.11, the jumps into frame 0's pilot A without listed misses and the wider set of slips of the second at release 1.10, each of which must fail, `model/check_faded.py` at release 1.11, and `model/check_pilot_counts.py`, with and without a clean limit of 40, which must fail |
+| `make g1250h-design`, `make g1250h-gds` | Release 1.11: the copy of ECO 8's sources and its design description, and the eighth layout's flow through the GDS merge in `build/g1250h/` |
+| `make g1250h-signoff` | Release 1.11: the whole sign-off with `signoff/fde_rx_1250h.toml`, its checks (`g1250h-checks`, with the third layout's grid check), views and their check, the LEF against release 1.0's and the DEF hash (part of `make signoff`) |
+| `make signoff-disk` | The free space where the build goes, which `make signoff` requires to be at least 100 GB before it starts |
 
 `.ci/run` calls `make ci`. CI leaves out, to stay near 20 minutes: the
 layouts after placement, so also ECO 3's stage, its case on the final
 netlists and its mask comparison, which need release 1.4's routed layout,
 the whole sign-off runs and the project's checks on final layouts, the coverage and mutants of the patched copies (run
 `eco2-closure` and the release runs cover them), and the model checks
-(`model/check_reacquire.py` takes about 6 minutes on 4 processes,
+(`model/check_reacquire.py --release 1.11` takes about 10 minutes on 8 processes,
 `model/check_first_frame.py` about 5 and `model/check_slip.py --variants`
 several). Make `build/` a link to a scratch folder before the first run if
 you want the outputs elsewhere.
 
-The fourth to seventh layouts are laid out anew and need none of the ECO stages. The
+The fourth to eighth layouts are laid out anew and need none of the ECO stages. The
 functional ECOs' stages on routed databases (`flow/eco1.tcl`,
 `eco/eco1_layout.mk`, `eco/eco2_layout.mk`, `scripts/eco_picture.tcl`) and
 ECO 3's metal-only fix (`eco/eco3/gates.tcl`, `eco/eco3_gates.mk`,
