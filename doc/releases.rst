@@ -67,13 +67,27 @@ The routed layout, drawn by ``make g1250h-picture-final`` from run
      - 100% of 1,717, 99.1% of 925, 100% (30 of 30, control 20 of 20)
      - 100% of 1,734, 99.1% of 935, 100% (30 of 30, control 20 of 20)
 
-Release 1.11 is not signed off. Its level passed sign-off in run
-``g1250h-closure``, and ``make signoff`` has not run on a clean checkout of
-its commit. The release run is recorded in the run records, section
-release-1.11.
+Release 1.11 is commit ``0e2f0af``, and it is not signed off, because
+``make signoff`` has not run on a clean checkout of it. In run
+``release-1.11``, on a clean checkout with an empty build and the locked
+files beside it:
+
+- The eighth layout rebuilt byte for byte as in run ``g1250h-closure``, and
+  release 1.0's final DEF, the reference of its frozen check, as released.
+- ``signoff run signoff/fde_rx_1250h.toml --release``: SIGNOFF PASS, 31
+  checks (28 minutes), with nothing open (``signoff/pending`` is absent),
+  and 20 of 20 planted faults caught.
+- The eighth layout's project checks passed, each bad case failing as it
+  must.
+- The hand-off views (``make g1250h-views``, in
+  ``build/g1250h/fde_rx/views/``), and what changes in them for the top
+  level (integration guide, section Speed grade 1250, eighth layout).
 
 What stays open in release 1.11:
 
+- ``make signoff`` has not run on a clean checkout of ``0e2f0af``, so the
+  release is not signed off, and the last release that is signed off is
+  release 1.10.
 - The condition of one pilot and the flag's wait rest on the model: the
   2,442 check refreshes without a jump and the group of pilot A, and the
   slips of the wider set (specification, section Release 1.11, Open

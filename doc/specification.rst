@@ -3529,11 +3529,11 @@ seed whatever the draw. A block never returns before the end of the block
 ahead of it. The testbench takes one round trip for a whole case, so
 ``gen_cases.py`` refuses to write a case whose blocks have their own.
 
-``check_reacquire.py`` gains two groups. The group of pilot A takes minus
-quarter turns as well (672 runs), and from release 1.11 it judges every run
-by the bound, with no listed miss. Release 1.10 lists the 29 runs that it
-misses, and ``--no-listed-misses`` judges it without them. The wider set of
-slips outside the pilots takes cases A to C below with 48 noise draws each,
+In ``check_reacquire.py`` the group of pilot A takes minus quarter turns as
+well (672 runs), and from release 1.11 it judges every run by the bound,
+with no listed miss. Release 1.10 lists the 29 runs that it misses, and
+``--no-listed-misses`` judges it without them. A new group, the wider set of
+slips outside the pilots, takes cases A to C below with 48 noise draws each,
 and 384 draws with one to six data blocks a frame, a round trip of 256 to
 1024 cycles for the run or for each block, an offset of up to 6.5 kHz,
 either loop setting and a quarter, half or minus quarter turn at a random

@@ -62,6 +62,7 @@ that is signed off is release 1.10 (`45d8f9b`).
 | 1250 MHz grade, fifth layout, release 1.8 | `release-1.8` | `1497345` | `signoff/fde_rx_1250e.toml` |
 | 1250 MHz grade, sixth layout, release 1.9 | `release-1.9` | `c5e57a4` | `signoff/fde_rx_1250f.toml` |
 | 1250 MHz grade, seventh layout, release 1.10 | `release-1.10` | `45d8f9b` | `signoff/fde_rx_1250g.toml` |
+| 1250 MHz grade, eighth layout, release 1.11, not signed off | `release-1.11` (`--release` only) | `0e2f0af` | `signoff/fde_rx_1250h.toml` |
 
 The runs of releases 1.2 to 1.10 had the locked files beside the checkout,
 and they rebuilt the layouts of runs `g1250-closure`, `eco2-closure`,
@@ -85,7 +86,7 @@ the block from 2.77% to 0.93% on VDD and from 2.10% to 1.08% on VSS
 | Target | Limit | Release 1.0 | Release 1.1 | 1250 MHz grade, release 1.2 | Release 1.3 | 1250 MHz grade, second layout, release 1.4 | Release 1.5 | 1250 MHz grade, third layout, release 1.6 | 1250 MHz grade, fourth layout, release 1.7 | 1250 MHz grade, fifth layout, release 1.8 | 1250 MHz grade, sixth layout, release 1.9 | 1250 MHz grade, seventh layout, release 1.10 | 1250 MHz grade, eighth layout, release 1.11 | From |
 |---|---|---|---|---|---|---|---|---|---|---|---|---|---|---|
 | Core clock | | 1.125 GHz | 1.125 GHz | 1.25 GHz | 1.125 GHz | 1.25 GHz | 1.25 GHz | 1.25 GHz | 1.25 GHz | 1.25 GHz | 1.25 GHz | 1.25 GHz | 1.25 GHz | constraints |
-| Sign-off, both modes, SS, TT and FF | SIGNOFF PASS | SIGNOFF PASS, 30 checks, also with `--release` | SIGNOFF PASS, 29 checks, also with `--release` | SIGNOFF PASS, 31 checks, also with `--release` | SIGNOFF PASS, 31 checks, also with `--release` | SIGNOFF PASS, 31 checks, also with `--release` | SIGNOFF PASS, 31 checks, also with `--release` | SIGNOFF PASS, 30 checks, also with `--release` | SIGNOFF PASS, 31 checks, also with `--release` | SIGNOFF PASS, 31 checks, with `--release` | SIGNOFF PASS, 31 checks, also with `--release` | SIGNOFF PASS, 31 checks, also with `--release` | SIGNOFF PASS, 30 checks (run `g1250h-closure`); `make signoff` not run, so not signed off | `signoff` |
+| Sign-off, both modes, SS, TT and FF | SIGNOFF PASS | SIGNOFF PASS, 30 checks, also with `--release` | SIGNOFF PASS, 29 checks, also with `--release` | SIGNOFF PASS, 31 checks, also with `--release` | SIGNOFF PASS, 31 checks, also with `--release` | SIGNOFF PASS, 31 checks, also with `--release` | SIGNOFF PASS, 31 checks, also with `--release` | SIGNOFF PASS, 30 checks, also with `--release` | SIGNOFF PASS, 31 checks, also with `--release` | SIGNOFF PASS, 31 checks, with `--release` | SIGNOFF PASS, 31 checks, also with `--release` | SIGNOFF PASS, 31 checks, also with `--release` | SIGNOFF PASS, 31 checks with `--release`; `make signoff` not run, so not signed off | `signoff` |
 | Planted faults of the design | every one caught | 5 of 5 | none listed (see Release 1.1) | 7 of 7 | 10 of 10 | 10 of 10 | 12 of 12 | 12 of 12 (11 of the function and the grid fault, caught by the grid check) | 15 of 15 (the third layout's twelve and three of ECO 4's repairs) | 16 of 16 (the fourth layout's fifteen and one of ECO 5's repair) | 17 of 17 (the fifth layout's sixteen and one of ECO 6's repair) | 18 of 18 (the sixth layout's seventeen and one of ECO 7's repair) | 20 of 20 (the seventh layout's eighteen and one of each of ECO 8's two repairs) | `signoff`, faults |
 | Throughput | 2 symbols per core cycle | 2.0 in both clk_half phases | 2.0 in both clk_half phases | 2.0 in both clk_half phases | 2.0 in both clk_half phases | 2.0 in both clk_half phases | 2.0 in both clk_half phases | 2.0 in both clk_half phases | 2.0 in both clk_half phases | 2.0 in both clk_half phases | 2.0 in both clk_half phases | 2.0 in both clk_half phases | 2.0 in both clk_half phases | bench `test=workload`, `test=workload_p1` |
 | Phase loop, decision to corrected rotation | 9 core cycles | 7 | 7 | 7 | 7 | 7 | 7 | 7 | 7 | 7 | 7 | 7 | 7 | bench `test=latency` |
