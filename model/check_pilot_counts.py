@@ -41,14 +41,13 @@ def extra_jobs(release):
 
 
 def simulate(job):
-    """One run to (title, the first check's figures of each pilot, symbol errors by frame)."""
+    """One run to (title, the first check's figures of each pilot, re-acquisitions)."""
     title, name, overrides, release = job[:4]
     gen_cases.set_release(release)
     options = {"phase_loop": PhaseLoop(cfg_pl=job[4])} if len(job) > 4 and job[4] is not None else {}
     scenario, result, rx = gen_cases.simulate(name, dict(overrides), **options)
-    _, symbol_errors, _ = gen_cases.summary(scenario, result)
     figures = rx.fp.pilot_figures[0] if rx.fp.pilot_figures else None
-    return title, figures, [symbol_errors.get(n, 0) for n in range(len(scenario.frames))]
+    return title, figures, len(rx.fp.reacquisitions)
 
 
 def one_pilot(figures, half, clean):
@@ -77,7 +76,9 @@ def main():
         met = 0
         nearest = None
         checked = 0
-        for title, figures, _ in pool.imap(simulate, quiet):
+        alarms = 0
+        for title, figures, reacquisitions in pool.imap(simulate, quiet):
+            alarms += reacquisitions != 0
             if figures is None:
                 continue
             checked += 1
@@ -91,6 +92,8 @@ def main():
         print(f"check_pilot_counts: {met} of {checked} check refreshes without a jump meet the condition of one "
               f"pilot ({args.pilot_half} beyond the half threshold, the other under {args.clean_quarter} beyond the "
               f"quarter threshold)")
+        print(f"check_pilot_counts: {alarms} of {len(quiet)} runs without a jump re-acquire at release {args.release} "
+              f"(reported only)")
         if nearest is not None:
             print(f"check_pilot_counts: fewest observations of the other pilot beyond the quarter threshold where one "
                   f"pilot reaches {args.pilot_half}: {nearest[0]} ({nearest[1]}, figures {nearest[2]})")
