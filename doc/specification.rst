@@ -3654,6 +3654,9 @@ Open points
 check refreshes without a jump and the group of pilot A. A jump that mixes
 bins of both first refreshes, or a pilot B that noise leaves with 8 or more
 observations beyond the quarter threshold, is left to the other conditions.
+None of the 2,442 runs re-acquires at release 1.11, among them 240 in
+16-QAM and 64-QAM through five fading channels at 20 to 40 dB, which the
+observation floor of release 1.10 was not swept on.
 
 **The flag's wait rests on the model too.** The limit of 64 LSB and the
 wait of at most 1,023 beats were chosen on the slips of the wider set. A
