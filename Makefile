@@ -29,7 +29,7 @@ export NETLIST_REMOVE_CELLS NETLIST LIB_FILES_FF CTS_DIVIDER_GATE CTS_ROOT_BUFFE
 export MIN_CLOCK_LAYER GRT_ADJUSTMENT FILL_CELLS FINAL_REMOVE_CELLS PORT_BUFFER
 export SPARE_CELLS SPARE_TIE SPARE_ROWS SPARE_PITCH SPARE_MACRO_KEEPOUT SPARE_UNITS CHECK_SPARE_CLUSTERS CHECK_SPARE_REACH
 
-.PHONY: all synth floorplan place cts route final gds eco views check-bad-run check-views check-views-run check-views-bad signoff ci ci-flow signoff-function check check-bad flow-bad equivalence equivalence-bad early picture picture-final picture-units outline versions clean FORCE
+.PHONY: all synth floorplan place cts route final gds eco views check-bad-run check-views check-views-run check-views-bad signoff ci ci-flow signoff-function case-status check check-bad flow-bad equivalence equivalence-bad early picture picture-final picture-units outline versions clean FORCE
 all: place
 FORCE:
 
@@ -528,8 +528,13 @@ $(UNITS_PICTURE): $(FINAL)/$(DESIGN).def scripts/floorplan_picture.tcl
 signoff-function:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants
 
+# The status registers after case workload_p1: the committed registers against the model's, the same check on a bad
+# file, and the status bench on the RTL, on bad case files and on a copy with a fault in the SNR history minimum
+case-status:
+	bash tests/case_status/run.sh
+
 # Continuous integration
-ci: signoff-function ci-flow eco1-ci eco2-ci g1250-ci g1250b-ci eco3-ci g1250c-ci eco4-ci g1250d-ci eco5-ci g1250e-ci eco6-ci g1250f-ci eco7-ci g1250g-ci \
+ci: signoff-function case-status ci-flow eco1-ci eco2-ci g1250-ci g1250b-ci eco3-ci g1250c-ci eco4-ci g1250d-ci eco5-ci g1250e-ci eco6-ci g1250f-ci eco7-ci g1250g-ci \
   eco8-ci g1250h-ci
 ci-flow: place check check-bad flow-bad equivalence early
 

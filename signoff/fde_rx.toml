@@ -78,6 +78,14 @@ from = ["u_ring.u_core_port.answer_data", "u_ring.u_core_port.answer_address_err
 to = ["u_ring.u_node.answer_word", "u_ring.u_node.answer_status"]
 reason = "the answer is held while ack is high, and the ring node loads it only with req high and the synchronized acknowledge high"
 
+# The status bench plays case workload_p1 through the ports and reads HP_STATUS, HEADER_COUNT and FRAME_SNR after it,
+# against the model's registers in the case's status.hex. Its run counts for coverage and mutants.
+[[extra_bench]]
+top = "fde_rx_status_tb"
+files = ["tb/fde_te_model.sv", "tb/fde_decoder_model.sv", "tb/fde_ring_bfm.sv", "tb/fde_prof_monitor.sv",
+         "tests/case_status/fde_rx_status_tb.sv"]
+plusargs = ["+case=workload_p1"]
+
 # Outline, fixed at RTL freeze
 [[goal]]
 figure = "die_width_um"
