@@ -342,6 +342,40 @@ because a header with other bits moves the loop by a few LSB through its own
 decisions. ``STS_PL`` must read 0x10 afterwards (FIFO empty, a descriptor
 lost).
 
+Status registers after a case
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The testbench reads ``FRAME_SNR`` only after its own frame, where the
+history minimum is 0, and after a case it compares ``HP_STATUS`` without its
+far-end field. A second bench, the status bench (``tests/case_status/fde_rx_status_tb.sv``),
+plays case ``workload_p1`` from reset through the ports of ``fde_rx`` with
+the transform engine, decoder, report and ring models of ``tb/``. It compares
+every ``eqbin`` beat, LLR word and profile report with the case, then reads
+``HP_STATUS``, ``HEADER_COUNT`` and ``FRAME_SNR`` over the ring and compares
+each whole register with the model's. The model's registers are in the
+case's ``status.hex``, which ``model/case_status.py`` writes after it has run
+the case in each of the model's nine releases. The three registers are the
+same in all nine, and the script fails where they are not. With ``--check``
+it compares the committed file with the model and writes nothing.
+
+The case's eight frame SNR summaries, from the newest to the oldest, are
+159, 154, 145, 137, 130, 133, 134 and 133, so ``FRAME_SNR`` reads 0x829F and
+its minimum comes from the fifth newest summary alone. A minimum stage that
+leaves out the fifth and sixth summaries reads 0x859F. The far-end choice is
+profile 2 at either minimum with the case's thresholds, so ``FRAME_SNR`` is
+the only port that shows such a fault.
+
+``make case-status`` runs the script's check, the same check on a
+``status.hex`` whose minimum is moved by one, which must fail, and the status
+bench in the team simulator and in Verilator. The bench must pass on the
+RTL, stop on a ``status.hex`` of two registers, fail on an ``eqbin.hex`` with
+one bit of beat 3000 inverted, and fail on ``FRAME_SNR`` alone on a copy of
+the RTL with the fault of ``tests/cases/case_status/history_min.patch``, in
+which the minimum's second group of four compares ``pair_min[3]`` with
+itself. Run ``case-status`` in the run records gives the results. Sign-off
+counts the status bench's run for coverage and mutants of release 1.0's
+level (``extra_bench`` in ``signoff/fde_rx.toml``), but not at a release.
+
 Running
 ~~~~~~~
 
@@ -468,6 +502,14 @@ Not covered
 * The far-end profile choice is checked through the reports of the cases,
   in which it changes once (from the eighth frame of ``workload`` on), and
   with register writes alone at an SNR minimum of 0.
+* The status registers are compared with the model's after one case,
+  ``workload_p1``, and on the RTL of ``rtl/`` alone: not on a netlist and not
+  on the copies of later releases. The model gives other registers after
+  ``cfo``, ``badcrc``, ``slip`` and ``short`` in different releases, and the
+  other cases end with fewer than eight summaries. In ``workload_p1`` the
+  minimum is the fifth newest summary alone, so a fault of the minimum stage
+  that loses another summary, or compares another pair wrongly, leaves
+  ``FRAME_SNR`` at 0x829F and passes.
 * The equivalence job is seen to refute a broken control output of the
   placed netlist (``make equivalence-bad``, an inverted data input of the
   ``eqbin_valid`` register, in about 2 minutes), but not a broken data bit. With

@@ -239,6 +239,10 @@ covered, and in the run records under Not run. The main points are these:
   25 of the model's 528 slips of the wider set). Release 1.11 meets the bound
   in all 528, and one slip of a further draw of 2,000 stays late, as in
   release 1.10.
+- The status registers after a case are compared with the model's after
+  case `workload_p1` alone, on the RTL, whose SNR history has its minimum
+  in the fifth newest summary. A fault of the history minimum that drops
+  another summary passes (verification, section Not covered).
 - In releases 1.0 to 1.6 no sign-off mode times `scan_en`. Release 1.6's
   layout meets release 1.7's shift mode with 33.0 ps of hold slack at FF.
 
@@ -253,7 +257,8 @@ step.
 
 | Command | What it does |
 |---|---|---|
-| `make ci` | The test command: sign-off of the lock, design, testbench, coverage and mutants, then the flow through placement with the floorplan check, equivalence and early sign-off, then the lock, design and testbench checks of release 1.1's and release 1.3's patched copies with release 1.3's threshold cases, then each layout of the grade: its lock, design and testbench checks, its flow through placement with the early sign-off and the equivalence of its placed netlist, and for the second layout also release 1.3's threshold cases and the floorplan and scan check with its spares, on a good and a bad layout, then release 1.5's lock, design and testbench checks, its case on its copy and on release 1.4's, its unit tests, release 1.3's threshold cases on its copy and the LLR check of scale 1 over every profile, then the third layout's lock, its flow through placement with the floorplan check, the early sign-off and the router's drop analysis, and the drop scripts on bad inputs, then release 1.7's lock, design and testbench checks of ECO 4's copy at the grade's period, ECO 4's cases on its copy and on release 1.6's with the port judge, its unit tests and the demapper's on release 1.6's RTL, and the fourth layout's flow through placement with the floorplan check and the early sign-off, then release 1.8's lock, design and testbench checks of ECO 5's copy, the three slips outside the pilots on its copy and on release 1.7's with the port judge, and the fifth layout's flow through placement with the floorplan check and the early sign-off, then release 1.9's lock, design and testbench checks of ECO 6's copy, the two jumps at long round trips on its copy and on release 1.8's with the port judge, and the sixth layout's flow through placement with the floorplan check and the early sign-off, then release 1.10's lock, design and testbench checks of ECO 7's copy, the two quarter turns into frame 0's pilot A on its copy and on release 1.9's with the port judge, and the seventh layout's flow through placement with the floorplan check and the early sign-off, then release 1.11's lock, design and testbench checks of ECO 8's copy, its two cases on its copy and on release 1.10's with the port judge, and the eighth layout's flow through placement with the floorplan check and the early sign-off |
+| `make ci` | The test command: sign-off of the lock, design, testbench, coverage and mutants, then the status registers after case `workload_p1` against the model's, then the flow through placement with the floorplan check, equivalence and early sign-off, then the lock, design and testbench checks of release 1.1's and release 1.3's patched copies with release 1.3's threshold cases, then each layout of the grade: its lock, design and testbench checks, its flow through placement with the early sign-off and the equivalence of its placed netlist, and for the second layout also release 1.3's threshold cases and the floorplan and scan check with its spares, on a good and a bad layout, then release 1.5's lock, design and testbench checks, its case on its copy and on release 1.4's, its unit tests, release 1.3's threshold cases on its copy and the LLR check of scale 1 over every profile, then the third layout's lock, its flow through placement with the floorplan check, the early sign-off and the router's drop analysis, and the drop scripts on bad inputs, then release 1.7's lock, design and testbench checks of ECO 4's copy at the grade's period, ECO 4's cases on its copy and on release 1.6's with the port judge, its unit tests and the demapper's on release 1.6's RTL, and the fourth layout's flow through placement with the floorplan check and the early sign-off, then release 1.8's lock, design and testbench checks of ECO 5's copy, the three slips outside the pilots on its copy and on release 1.7's with the port judge, and the fifth layout's flow through placement with the floorplan check and the early sign-off, then release 1.9's lock, design and testbench checks of ECO 6's copy, the two jumps at long round trips on its copy and on release 1.8's with the port judge, and the sixth layout's flow through placement with the floorplan check and the early sign-off, then release 1.10's lock, design and testbench checks of ECO 7's copy, the two quarter turns into frame 0's pilot A on its copy and on release 1.9's with the port judge, and the seventh layout's flow through placement with the floorplan check and the early sign-off, then release 1.11's lock, design and testbench checks of ECO 8's copy, its two cases on its copy and on release 1.10's with the port judge, and the eighth layout's flow through placement with the floorplan check and the early sign-off |
+| `make case-status` | The status registers after case `workload_p1`: the committed `status.hex` against the model (`model/case_status.py --check`) and on a changed file, then the status bench (`tests/case_status/fde_rx_status_tb.sv`) in both simulators on the RTL, on bad case files and on a copy with a fault in the SNR history minimum, where it must fail on `FRAME_SNR` alone (part of `make ci`; sign-off also counts the bench's run for coverage and mutants) |
 | `make gds` | Synthesis through routing, ECO, fill and the GDS merge |
 | `make signoff` | The free-space check, the lock comparison, then every layout from a clean checkout to GDS and its views, one after the other, then in three lanes side by side the whole sign-off, the project's own checks and the hand-off view check, for release 1.0, the ECO of release 1.1, the ECO of release 1.3, the eight layouts of the 1250 MHz grade and the ECO of release 1.5, with the final DEF hash of each release |
 | `make views` | The hand-off views of release 1.0, ECO 1 (release 1.1), ECO 2 (release 1.3), both layouts of the 1250 MHz grade (release 1.2 and the second layout) and ECO 3 (release 1.5), which the [integration guide](doc/integration.rst) describes |
