@@ -443,7 +443,7 @@ The compare takes the 25-bit signed difference of the two. While the flag
 is up, ``pl_freq`` gives ``pull_freq`` instead of the integrator's
 frequency, because the weight unit extrapolates the loop's phase with it and
 the kick is no part of the carrier's frequency. The coast still wins and
-gives 0.
+gives 0. ``sts_pl`` shows the integrator throughout.
 
 Coast
 ~~~~~
@@ -608,7 +608,9 @@ Registers
    * - 7
      - 0
    * - 15:8
-     - ``pl_freq[23:16]``
+     - Bits 23:16 of the integrator's frequency ``I[31:8]``, registered as
+       ``pl_freq`` is; ``pl_freq[23:16]`` equals them while the loop neither
+       coasts nor holds the pull flag
 
 Bits 4 and 5 stay set until the next core reset.
 
