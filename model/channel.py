@@ -19,6 +19,18 @@ def echo_taps(rng, count, level_db, span=UW_SYMBOLS):
     return taps / np.sqrt(np.sum(np.abs(taps) ** 2))
 
 
+def two_path_taps(rng, delay, level_db, span=UW_SYMBOLS):
+    """A first path and a second one delay symbols later at level_db against it, of random phase."""
+    if not 0 < delay < span:
+        raise ValueError("second path outside the guard interval")
+    taps = np.zeros(span, dtype=complex)
+    taps[0] = 1.0
+    taps[delay] = 10.0 ** (level_db / 20.0) * np.exp(2j * np.pi * rng.random())
+
+    # normalize total power, as the AGC does
+    return taps / np.sqrt(np.sum(np.abs(taps) ** 2))
+
+
 class Channel:
     def __init__(self, rng, snr_db=None, cfo_hz=0.0, phase0=0.0, linewidth_hz=0.0,
                  jumps=(), taps=None, gain_steps=()):

@@ -72,7 +72,7 @@ def main():
     args = parser.parse_args()
     if args.sweep and args.release != "1.10":
         parser.error("the sweep runs release 1.10's model")
-    own_floor = args.release in ("1.10", "1.11")
+    own_floor = args.release in ("1.10", "1.11", "1.12")
     floors = SWEEP if args.sweep else (frequency_path.REACQUIRE_FADED_OBS if own_floor else None,)
     failed = False
     with multiprocessing.Pool(args.jobs) as pool:

@@ -63,6 +63,13 @@ LOW_CHANNEL_SNR_DB = 12.0
 FADE_CHANNELS = (("one echo at -0.5 dB", (1, -0.5)), ("one echo at -1 dB", (1, -1.0)),
                  ("one echo at -3 dB", (1, -3.0)), ("two echoes at -1 dB", (2, -1.0)),
                  ("three echoes at -6 dB", (3, -6.0)))
+# From release 1.12 they also take two-path channels whose second path is the stronger, by (delay in symbols, level
+# in dB against the first path), among them the channel of release 1.11's fault
+TWO_PATH_CHANNELS = ((5, 0.5), (17, 1.0), (29, 2.0), (38, 2.8), (21, 3.0))
+TWO_PATH_RELEASES = ("1.12",)
+# The noise draws of release 1.11's fault at 24 dB, in four frames without an offset as case two_path_quarter sends
+# them
+TWO_PATH_FAULT_DRAWS = ((38, 2.8, 24.0, 1537), (38, 2.8, 24.0, 1966))
 FADE_SNR_DB = (20.0, 22.0, 24.0, 25.0, 26.0, 27.0, 28.0, 32.0)
 FADE_SEEDS = (1, 2, 3)
 FADE_SETTINGS = ((2, 768, gen_cases.CFG_PL), (1, 500, CFG_PL_RESET))
@@ -106,7 +113,7 @@ SLIP_DRAW_SEED = 5
 WIDE_SLIP_COUNT = 384
 WIDE_SLIP_DRAW_SEED = 6
 WIDE_SLIP_OFFSET_HZ = 6.5e3
-WIDE_SLIP_RELEASES = ("1.11",)
+WIDE_SLIP_RELEASES = ("1.11", "1.12")
 
 # The slips of release 1.10's fault at the reset loop setting, with 48 noise draws each: (name, data blocks, round
 # trip or the range of a round trip drawn for each block, offset in turns a symbol, slip)
@@ -203,15 +210,26 @@ def quiet_jobs(release):
 
 def fade_jobs(release):
     jobs = []
-    for title, echoes in FADE_CHANNELS:
+    channels = [(title, dict(echoes=echoes)) for title, echoes in FADE_CHANNELS]
+    if release in TWO_PATH_RELEASES:
+        channels += [(f"a second path {level:.1f} dB stronger {delay} symbols later",
+                      dict(echoes=None, second_path=(delay, level))) for delay, level in TWO_PATH_CHANNELS]
+    for title, channel in channels:
         for snr_db in FADE_SNR_DB:
             for seed in FADE_SEEDS:
                 for blocks, round_trip, cfg_pl in FADE_SETTINGS:
                     jobs.append((f"QPSK at {snr_db:.0f} dB, {title}, {blocks} data blocks, cfg_pl 0x{cfg_pl:02x}, "
                                  f"seed {seed}", "slip",
                                  dict(seed=seed, modulations=[gen_cases.QPSK] * 3, data_blocks=blocks,
-                                      round_trip=round_trip, snr_db=snr_db, echoes=echoes, slip=(2, 1, 0, 0.0)),
+                                      round_trip=round_trip, snr_db=snr_db, slip=(2, 1, 0, 0.0), **channel),
                                  release, cfg_pl))
+    if release in TWO_PATH_RELEASES:
+        for delay, level, snr_db, seed in TWO_PATH_FAULT_DRAWS:
+            jobs.append((f"QPSK at {snr_db:.0f} dB, a second path {level:.1f} dB stronger {delay} symbols later, 1 "
+                         f"data blocks, four frames, no offset, cfg_pl 0x09, seed {seed}", "slip",
+                         dict(seed=seed, modulations=[gen_cases.QPSK] * 4, data_blocks=1, round_trip=500, cfo_hz=0.0,
+                              snr_db=snr_db, slip=(2, 1, 0, 0.0), echoes=None, second_path=(delay, level)),
+                         release, CFG_PL_RESET))
     return jobs
 
 

@@ -49,6 +49,7 @@ REACQUIRE_HALF = 12         # observations of both check refreshes beyond the ha
 REACQUIRE_HALF_SNR = 112    # latest SNR from which they count
 REACQUIRE_QUARTER = 24      # observations of both check refreshes beyond the quarter threshold that re-acquire
 REACQUIRE_QUARTER_SNR = 116 # latest SNR from which they count
+REACQUIRE_QUARTER_SNR_1_12 = 120  # the same from release 1.12, above noise alone through a two-path channel
 REACQUIRE_FULL_SNR = 64     # latest SNR from which a tight spread with both counts at their limits re-acquires (1.7)
 REACQUIRE_SIZE_MIN = 24     # coarse estimate size A from which a bin of a check refresh counts (release 1.7)
 REACQUIRE_FADED_OBS = 40    # coarse observation size from which a bin below REACQUIRE_SIZE_MIN counts (release 1.10)
@@ -242,6 +243,7 @@ class FrequencyPath:
     KEEP_ON_PULL = False    # True from release 1.8 (gen_cases.set_release)
     FADED_OBS = False       # True from release 1.10 (gen_cases.set_release)
     PILOT_COUNTS = False    # True from release 1.11 (gen_cases.set_release)
+    QUARTER_SNR = REACQUIRE_QUARTER_SNR  # REACQUIRE_QUARTER_SNR_1_12 from release 1.12 (gen_cases.set_release)
 
     def __init__(self, cfg_wu=CFG_WU_RESET):
         self.smooth = (cfg_wu >> CFG_SMOOTH_SHIFT) & 3
@@ -430,7 +432,7 @@ class FrequencyPath:
                 or full or one_pilot
                 or (snr >= REACQUIRE_TIGHT_SNR and widest >= REACQUIRE_SPREAD_TIGHT) or common != common_a
                 or (snr >= REACQUIRE_HALF_SNR and half >= REACQUIRE_HALF)
-                or (snr >= REACQUIRE_QUARTER_SNR and quarter >= REACQUIRE_QUARTER)
+                or (snr >= self.QUARTER_SNR and quarter >= REACQUIRE_QUARTER)
                 or (self.REFINED_CHECK and snr < self.reacquire_snr >> REACQUIRE_AGAIN_SHIFT)):
             self.reacquire_pending = True
             self.reacquisitions.append(figures)

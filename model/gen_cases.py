@@ -16,7 +16,8 @@ try:
     from model.fde_rx import FdeRx, FIRST_SOF_LINE
     from model.header_profile import HeaderProfile, RESET_PROFILE_TABLE, encode_header
     from model.phase_loop import PhaseLoop, KNOWN_ERROR_LIMIT
-    from model.frequency_path import FrequencyPath, OUTLIER_COUNT, OUTLIER_STREAK, CFG_SMOOTH_SHIFT, CFG_SNR_INIT
+    from model.frequency_path import (FrequencyPath, OUTLIER_COUNT, OUTLIER_STREAK, CFG_SMOOTH_SHIFT, CFG_SNR_INIT,
+                                      REACQUIRE_QUARTER_SNR, REACQUIRE_QUARTER_SNR_1_12)
     from model.demapper import Demapper
 except ImportError:
     import frames
@@ -25,7 +26,8 @@ except ImportError:
     from fde_rx import FdeRx, FIRST_SOF_LINE
     from header_profile import HeaderProfile, RESET_PROFILE_TABLE, encode_header
     from phase_loop import PhaseLoop, KNOWN_ERROR_LIMIT
-    from frequency_path import FrequencyPath, OUTLIER_COUNT, OUTLIER_STREAK, CFG_SMOOTH_SHIFT, CFG_SNR_INIT
+    from frequency_path import (FrequencyPath, OUTLIER_COUNT, OUTLIER_STREAK, CFG_SMOOTH_SHIFT, CFG_SNR_INIT,
+                                REACQUIRE_QUARTER_SNR, REACQUIRE_QUARTER_SNR_1_12)
     from demapper import Demapper
 
 ROOT = pathlib.Path(__file__).resolve().parent.parent
@@ -252,30 +254,49 @@ ECO8_CASES = {
 }
 ECO8_FOLDER = "eco8"
 
+# Cases of ECO 9, each on a fault of release 1.11 that its port judge must fail with release 1.11's streams and pass
+# with release 1.12's. reset_loop_offset takes frames of three data blocks at a round trip of 956 cycles at the reset
+# loop setting and an offset of -4.44e-6 turn a symbol (-10 kHz), with frames 0 and 1 in QPSK in profile 0 and the rest
+# in 256-QAM in profiles 1 to 6, flat at 44 dB. Release 1.11 refers the pilots of a frame to phases several degrees
+# apart, and its seed is one of the noise draws that leave symbol errors. It is held to no symbol error and no bad
+# header from frame 1 on. two_path_quarter takes QPSK frames of one data block at the reset loop setting through a
+# channel whose second path arrives 38 symbols after the first and 2.8 dB stronger, at 24 dB. Release 1.11's check
+# refresh in frame 1 finds 24 observations beyond the quarter threshold at an S of 116 and re-acquires. Its seed is one
+# of the noise draws that do. It is held to no block of zero LLRs and no bad header from frame 1 on.
+ECO9_CASES = {
+    "reset_loop_offset": dict(JUMP_FRAMES, **ECO8_FRAMES, cfg_pl=0x0009, seed=6,
+                              cfo_hz=-4.44e-6 * 2.25e9, data_blocks=3, round_trip=956,
+                              should=dict(clean_from=1, good_headers_from=1)),
+    "two_path_quarter": dict(JUMP_FRAMES, cfg_pl=0x0009, seed=1537, modulations=[QPSK] * 4, data_blocks=1,
+                             round_trip=500, snr_db=24.0, cfo_hz=0.0, second_path=(38, 2.8),
+                             should=dict(good_headers_from=1, nonzero_from=1)),
+}
+ECO9_FOLDER = "eco9"
+
 # Release of the function that each table's cases were made for, which the model's later releases must meet too
 CASE_RELEASES = (("1.7", "ECO4_CASES"), ("1.8", "ECO5_CASES"), ("1.9", "ECO6_CASES"), ("1.10", "ECO7_CASES"),
-                 ("1.11", "ECO8_CASES"))
+                 ("1.11", "ECO8_CASES"), ("1.12", "ECO9_CASES"))
 
 ECO3_FOLDER = "eco3"
 
 
-RELEASES = ("1.0", "1.1", "1.3", "eco3", "1.7", "1.8", "1.9", "1.10", "1.11")
+RELEASES = ("1.0", "1.1", "1.3", "eco3", "1.7", "1.8", "1.9", "1.10", "1.11", "1.12")
 release = "1.1"
 
 
 def set_release(version):
     """Give the model the behaviour of release 1.0, 1.1 or 1.3, of ECO 3 on release 1.3's function, or of 1.7, 1.8,
-    1.9, 1.10 or 1.11."""
+    1.9, 1.10, 1.11 or 1.12."""
     global release
     if version not in RELEASES:
         raise ValueError(f"no release {version}")
     release = version
-    reacquire = version in ("1.3", "eco3", "1.7", "1.8", "1.9", "1.10", "1.11")
-    from_1_7 = version in ("1.7", "1.8", "1.9", "1.10", "1.11")
-    from_1_8 = version in ("1.8", "1.9", "1.10", "1.11")
+    reacquire = version in ("1.3", "eco3", "1.7", "1.8", "1.9", "1.10", "1.11", "1.12")
+    from_1_7 = version in ("1.7", "1.8", "1.9", "1.10", "1.11", "1.12")
+    from_1_8 = version in ("1.8", "1.9", "1.10", "1.11", "1.12")
     FrequencyPath.OUTLIER_TEST = version != "1.0"
     FrequencyPath.REACQUIRE = reacquire
-    FrequencyPath.NONZERO_SCALE = version in ("eco3", "1.7", "1.8", "1.9", "1.10", "1.11")
+    FrequencyPath.NONZERO_SCALE = version in ("eco3", "1.7", "1.8", "1.9", "1.10", "1.11", "1.12")
     FrequencyPath.REFINED_CHECK = from_1_7
     Demapper.ZERO_SCALE_0 = from_1_7
     PhaseLoop.CLEAR_AFTER_SCALE_0 = reacquire
@@ -284,10 +305,12 @@ def set_release(version):
     FrequencyPath.FULL_COUNTS = from_1_7
     PhaseLoop.PULL_FLAG = from_1_8
     FrequencyPath.KEEP_ON_PULL = from_1_8
-    PhaseLoop.COAST = version in ("1.9", "1.10", "1.11")
-    FrequencyPath.FADED_OBS = version in ("1.10", "1.11")
-    FrequencyPath.PILOT_COUNTS = version == "1.11"
-    PhaseLoop.PULL_KICK = version == "1.11"
+    PhaseLoop.COAST = version in ("1.9", "1.10", "1.11", "1.12")
+    FrequencyPath.FADED_OBS = version in ("1.10", "1.11", "1.12")
+    FrequencyPath.PILOT_COUNTS = version in ("1.11", "1.12")
+    PhaseLoop.PULL_KICK = version in ("1.11", "1.12")
+    PhaseLoop.AVERAGE_FREQ = version == "1.12"
+    FrequencyPath.QUARTER_SNR = REACQUIRE_QUARTER_SNR_1_12 if version == "1.12" else REACQUIRE_QUARTER_SNR
 
 
 def profile_index(modulation):
@@ -367,6 +390,9 @@ class Scenario:
         if params["echoes"]:
             count, level = params["echoes"]
             taps = channel.echo_taps(rng, count, level)
+        if params.get("second_path"):
+            delay, level = params["second_path"]
+            taps = channel.two_path_taps(rng, delay, level)
         jumps = []
         slips = list(params.get("slips", ()))
         if "slip" in params:
@@ -411,7 +437,7 @@ def profile_table(params):
 
 def case_params(name):
     for table in (CASES, ECO_CASES, ECO2_CASES, ECO3_CASES, ECO4_CASES, ECO5_CASES, ECO6_CASES, ECO7_CASES,
-                  ECO8_CASES):
+                  ECO8_CASES, ECO9_CASES):
         if name in table:
             return table[name]
     raise KeyError(f"no case named {name}")
@@ -421,9 +447,9 @@ def case_figures(name):
     """Figures that a case asks for in the model's release: its own, with release 1.7's and then release 1.9's where the
     case gives them."""
     params = dict(case_params(name))
-    if release in ("1.7", "1.8", "1.9", "1.10", "1.11"):
+    if release in ("1.7", "1.8", "1.9", "1.10", "1.11", "1.12"):
         params.update(params.get("figures_1_7", {}))
-    if release in ("1.9", "1.10", "1.11"):
+    if release in ("1.9", "1.10", "1.11", "1.12"):
         params.update(params.get("figures_1_9", {}))
     return params
 
@@ -581,11 +607,14 @@ def same_files(folder, reference):
             or (reference / path.name).read_bytes() != path.read_bytes()]
 
 
-def case_folder(out, name, before_1_8=False, before_1_9=False, before_1_10=False, before_1_11=False):
+def case_folder(out, name, before_1_8=False, before_1_9=False, before_1_10=False, before_1_11=False,
+                before_1_12=False):
     """Folder of a case as the bench finds it: its own release's, else the one before. Release 1.7's bench does not
     look in ECO 5's folder, neither release 1.7's nor release 1.8's in ECO 6's, no bench before release 1.10's in
-    ECO 7's and none before release 1.11's in ECO 8's."""
-    newer = (() if before_1_8 or before_1_9 or before_1_10 or before_1_11 else (out / ECO8_FOLDER / name,))
+    ECO 7's, none before release 1.11's in ECO 8's and none before release 1.12's in ECO 9's."""
+    newer = (() if before_1_8 or before_1_9 or before_1_10 or before_1_11 or before_1_12
+             else (out / ECO9_FOLDER / name,))
+    newer += (() if before_1_8 or before_1_9 or before_1_10 or before_1_11 else (out / ECO8_FOLDER / name,))
     newer += (() if before_1_8 or before_1_9 or before_1_10 else (out / ECO7_FOLDER / name,))
     newer += (() if before_1_8 or before_1_9 else (out / ECO6_FOLDER / name,))
     newer += () if before_1_8 else (out / ECO5_FOLDER / name,)
@@ -681,11 +710,11 @@ def case_release(name):
     for version, table in CASE_RELEASES:
         if name in globals()[table]:
             return version
-    raise KeyError(f"{name} is no case of ECO 4 to 8")
+    raise KeyError(f"{name} is no case of ECO 4 to 9")
 
 
 def write_eco4_case(name, scenario, result, rx, out, release):
-    """Write a case of ECO 4 to 8 at any release. The case's own release and every later one must meet its demand,
+    """Write a case of ECO 4 to 9 at any release. The case's own release and every later one must meet its demand,
     and an earlier release must not."""
     folder = out / ECO4_FOLDER / name
     if release == "1.8" or name in ECO5_CASES:
@@ -696,6 +725,8 @@ def write_eco4_case(name, scenario, result, rx, out, release):
         folder = out / ECO7_FOLDER / name
     if release == "1.11" or name in ECO8_CASES:
         folder = out / ECO8_FOLDER / name
+    if release == "1.12" or name in ECO9_CASES:
+        folder = out / ECO9_FOLDER / name
     params = write_case(scenario, result, folder, rx.divider_phase)
     write_sent(scenario, folder, release)
     print(f"gen_cases: {name}: {params[0]} cycles, R {params[1]}, {params[2]} eqbin, {params[3]} tsym, "
@@ -745,7 +776,10 @@ def main():
                                          + list(ECO7_CASES),
                                          "1.11": list(ECO_CASES) + list(ECO2_CASES) + list(ECO3_CASES)
                                          + list(ECO4_CASES) + list(ECO5_CASES) + list(ECO6_CASES)
-                                         + list(ECO7_CASES) + list(ECO8_CASES)}[args.release]
+                                         + list(ECO7_CASES) + list(ECO8_CASES),
+                                         "1.12": list(ECO_CASES) + list(ECO2_CASES) + list(ECO3_CASES)
+                                         + list(ECO4_CASES) + list(ECO5_CASES) + list(ECO6_CASES)
+                                         + list(ECO7_CASES) + list(ECO8_CASES) + list(ECO9_CASES)}[args.release]
     out = pathlib.Path(args.out)
 
     failed = False
@@ -754,18 +788,19 @@ def main():
         print(f"gen_cases: {name}: simulating release {args.release}", flush=True)
         scenario, result, rx = simulate(name)
 
-        # Releases 1.9 to 1.11 keep an earlier case where its streams did not change, and must still meet its
+        # Releases 1.9 to 1.12 keep an earlier case where its streams did not change, and must still meet its
         # figures.
-        own = {"1.9": ECO6_CASES, "1.10": ECO7_CASES, "1.11": ECO8_CASES}.get(args.release)
+        own = {"1.9": ECO6_CASES, "1.10": ECO7_CASES, "1.11": ECO8_CASES, "1.12": ECO9_CASES}.get(args.release)
         if own is not None and name not in own:
-            before = {"1.9": "1.8", "1.10": "1.9", "1.11": "1.10"}[args.release]
+            before = {"1.9": "1.8", "1.10": "1.9", "1.11": "1.10", "1.12": "1.11"}[args.release]
             reference = case_folder(out, name, **{"before_" + args.release.replace(".", "_"): True})
             with tempfile.TemporaryDirectory() as scratch:
                 write_case(scenario, result, pathlib.Path(scratch), rx.divider_phase)
                 changed = same_files(pathlib.Path(scratch), reference)
             if not changed:
                 print(f"gen_cases: {name}: same streams as release {before}, kept in {reference}")
-                if name in ECO4_CASES or name in ECO5_CASES or name in ECO6_CASES or name in ECO7_CASES:
+                if (name in ECO4_CASES or name in ECO5_CASES or name in ECO6_CASES or name in ECO7_CASES
+                        or name in ECO8_CASES):
                     passed, lines = judge_model(scenario, result, reference)
                     print(f"gen_cases: {name}: the port judge {'passes' if passed else 'fails'} release "
                           f"{args.release}'s streams")
@@ -775,7 +810,7 @@ def main():
                 continue
             print(f"gen_cases: {name}: {', '.join(changed)} differ from release {before} in {reference}")
         if (name in ECO4_CASES or name in ECO5_CASES or name in ECO6_CASES or name in ECO7_CASES
-                or name in ECO8_CASES):
+                or name in ECO8_CASES or name in ECO9_CASES):
             failed |= write_eco4_case(name, scenario, result, rx, out, args.release)
             continue
 
@@ -854,6 +889,8 @@ def main():
             folder = out / ECO7_FOLDER / name
         if args.release == "1.11":
             folder = out / ECO8_FOLDER / name
+        if args.release == "1.12":
+            folder = out / ECO9_FOLDER / name
         params = write_case(scenario, result, folder, rx.divider_phase)
         rows, symbol_errors, mer = summary(scenario, result)
         print(f"gen_cases: {name}: {params[0]} cycles, R {params[1]}, {params[2]} eqbin, "
@@ -879,7 +916,7 @@ def main():
                 failed = True
         rejected = [(number, "AB"[pilot], count) for number, pilot, _, count in rx.fp.rejections if count]
         print(f"gen_cases: {name}: rejected observations (frame, pilot, count): {rejected or 'none'}")
-        if args.release in ("1.3", "eco3", "1.7", "1.8", "1.9", "1.10", "1.11"):
+        if args.release in ("1.3", "eco3", "1.7", "1.8", "1.9", "1.10", "1.11", "1.12"):
             failed |= check_release_13(name, rx, folder, out)
         if args.release == "eco3" and case_params(name).get("restart_errors"):
             failed |= check_restart(name, symbol_errors)

@@ -87,6 +87,10 @@ PULL_HOLD_BEATS = 255
 PULL_KICK_LIMIT = 64
 PULL_WAIT_BEATS = 1023
 
+# From release 1.12 the weight unit takes an average of the loop's frequency, which moves by 2^-AVERAGE_SHIFT of its
+# distance to pl_freq in each cycle in which the loop filter takes a beat's error
+AVERAGE_SHIFT = 8
+
 
 class PhaseLoop:
     # None in release 1.0, KNOWN_ERROR_LIMIT from release 1.1 (gen_cases.set_release)
@@ -104,6 +108,10 @@ class PhaseLoop:
     # From release 1.11 the flag stays up while the integrator's kick lasts, and the weight unit takes the frequency
     # from before the pull while the flag is up (gen_cases.set_release)
     PULL_KICK = False
+    # From release 1.12 the weight unit takes the average of the loop's frequency, which stands still while the pull
+    # flag is up or the loop coasts, and the first block of new weights after blocks of scale 0 clears with the
+    # integrator (gen_cases.set_release)
+    AVERAGE_FREQ = False
 
     L_PL = L_PL
     L_HDR = L_HDR
@@ -174,6 +182,7 @@ class PhaseLoop:
         self.correction = 0
         self.freq_acc = 0
         self.pl_freq = 0
+        self.freq_average = 0
         self.pl_ref = 0
         self.pl_blocks = 0
         self.zero_count = 0
@@ -213,7 +222,11 @@ class PhaseLoop:
     def outputs(self):
         # While the loop coasts, the weight unit takes the coasting phase and no frequency (release 1.9).
         coast = self.coasting()
-        freq = self.pull_freq if self.PULL_KICK and self.pull_hold != 0 else self.pl_freq
+        freq = self.pl_freq
+        if self.AVERAGE_FREQ:
+            freq = unsigned(self.freq_average >> 8, 24)
+        if self.PULL_KICK and self.pull_hold != 0:
+            freq = self.pull_freq
         return {
             "dm_valid": self.dm_valid, "dm_sob": self.dm_sob, "dm_type": self.dm_type,
             "dm_first": self.dm_first, "dm_sym": self.dm_sym, "dm_scale": self.dm_scale,
@@ -398,6 +411,19 @@ class PhaseLoop:
             freq_acc_next = 0
         pl_freq_next = signed(self.freq_acc >> 8, 24)
 
+        # The integrator kicks where the loop pulls in the phase step of a new bank or the start of a pilot, most at
+        # the reset loop setting, and the weight unit extrapolates the loop's phase by its frequency over up to four
+        # blocks. From release 1.12 it takes an average over about a block instead, which the kicks barely move. The
+        # average holds while the pull flag is up, when the weight unit takes the frequency from before the pull, and
+        # while the loop coasts, and clears with the integrator at the first block of new weights.
+        average_next = self.freq_average
+        if self.AVERAGE_FREQ:
+            if self.CLEAR_AFTER_SCALE_0 and restart:
+                average_next = 0
+            elif self.err_valid and self.pull_hold == 0 and not coast:
+                average_next = self.freq_average + (((signed(self.pl_freq, 24) << 8) - self.freq_average)
+                                                    >> AVERAGE_SHIFT)
+
         # gain, first stage
         g_hi, g_lo = self.gain >> 6, self.gain & 63
         g1_hi_next = []
@@ -481,6 +507,7 @@ class PhaseLoop:
 
         self.correction = correction_next
         self.freq_acc = freq_acc_next
+        self.freq_average = average_next
         self.pl_freq = pl_freq_next
         self.err = err_next
         # A slip that known symbols show turns them out of the sector around the I axis while the loop pulls
