@@ -271,6 +271,21 @@ ECO9_CASES = {
                              round_trip=500, snr_db=24.0, cfo_hz=0.0, second_path=(38, 2.8),
                              should=dict(good_headers_from=1, nonzero_from=1)),
 }
+
+# Cases of ECO 9 that no release before it fails, which hold repairs of earlier releases to the ports at release 1.12.
+# two_path_floor is one of the fading runs of check_reacquire.py, QPSK frames of one data block at the reset loop
+# setting through a second path 0.5 dB stronger 5 symbols after the first, at 26 dB and 5 kHz, in which the check
+# refresh re-acquires without the observation floor of faded bins. Frame 1's header fails its CRC through that
+# channel, so it is held to no block of zero LLRs from frame 1 and no bad header from frame 2 on.
+ECO9_REPAIR_CASES = {
+    "two_path_floor": dict(JUMP_FRAMES, cfg_pl=0x0009, seed=1, modulations=[QPSK] * 3, data_blocks=1,
+                           round_trip=500, snr_db=26.0, second_path=(5, 0.5), since="1.7",
+                           should=dict(good_headers_from=2, nonzero_from=1)),
+}
+# slip_reset_loop_12 is case slip_reset_loop with noise seed 12, which release 1.12 keeps free of symbol errors after
+# frame 4 only while the pull flag waits for the loop's frequency.
+ECO9_REPAIR_CASES["slip_reset_loop_12"] = dict(ECO8_CASES["slip_reset_loop"], seed=12, since="1.11")
+ECO9_CASES.update(ECO9_REPAIR_CASES)
 ECO9_FOLDER = "eco9"
 
 # Release of the function that each table's cases were made for, which the model's later releases must meet too
@@ -737,7 +752,8 @@ def write_eco4_case(name, scenario, result, rx, out, release):
     for line in lines:
         print(f"gen_cases: {name}: {line}")
     order = [version for version, _ in CASE_RELEASES]
-    wanted = release in order and order.index(release) >= order.index(case_release(name))
+    since = case_params(name).get("since", case_release(name))
+    wanted = release in order and order.index(release) >= order.index(since)
     print(f"gen_cases: {name}: the port judge {'passes' if passed else 'fails'} release {release}'s streams")
     miss = case_params(name).get(f"miss_{release.replace('.', '_')}")
     if wanted and miss:
