@@ -325,33 +325,33 @@ paths:
 	@cat $(PATHS)/func_SS.txt $(PATHS)/func_FF.txt $(PATHS)/shift_FF.txt
 
 # Sign-off of the final layouts
-# Every layout of releases 1.0 to 1.11 and its views are built first, one after the other at the stamped thread
-# count, so that the layouts repeat byte for byte. The sign-off runs of the twelve levels then go in three lanes
+# Every layout of releases 1.0 to 1.12 and its views are built first, one after the other at the stamped thread
+# count, so that the layouts repeat byte for byte. The sign-off runs of the thirteen levels then go in three lanes
 # side by side, each run with four threads, because one after the other they took 226 minutes for six levels. The
 # sign-off command holds 5 to 7 GB through a run and its timing sessions add more, so four lanes filled the
 # machine's 47 GB in run release-1.6. The lanes also start five minutes apart to keep their peaks apart.
-# The three newest levels run first, one in each lane, and each lane holds four levels. In run release-1.10 the
-# lanes took 212, 227 and 173 minutes, so the eighth layout's level joins the third. A lane only reads what the
-# first step built. The project's checks and the hand-off view check run on each final database even when the
-# sign-off command fails, and any failure fails the target. The lock comparison runs first, so that the run shows
+# The newest levels run first, and each lane holds four levels, the first lane five. In run release-1.10 the lanes
+# took 212, 227 and 173 minutes, so the eighth layout's level joins the third lane and the ninth's the first. A lane
+# only reads what the first step built. The project's checks and the hand-off view check run on each final database
+# even when the sign-off command fails, and any failure fails the target. The lock comparison runs first, so that the run shows
 # whether the locked files were beside the checkout.
 # The ten levels' sign-off folders alone took 49 GB in run release-1.9, whose disk filled up, so the run stops at
 # once where the build folder's disk has less than SIGNOFF_DISK_GB free. Run release-1.10 used 87 GB for eleven
-# levels, so twelve need about 95 GB.
+# levels, so thirteen need about 103 GB.
 FINAL_CHECKS = CTS_DEF=$(FINAL)/$(DESIGN).def CTS_NETLIST=$(FINAL)/$(DESIGN).v \
   CTS_SPEF_SS=$(FINAL)/$(DESIGN).spef CTS_SPEF_FF=$(FINAL)/$(DESIGN).spef VT_DEF=$(FINAL)/$(DESIGN).def
 SIGNOFF_JOBS ?= $(THREADS)
 SIGNOFF_LANE_JOBS = 4
 SIGNOFF_LANE_STAGGER = 300
 SIGNOFF_LANES_DIR = build/signoff_lanes
-SIGNOFF_LANE_1 = g1250g-signoff signoff-release eco1-signoff check-eco1-def eco2-signoff
+SIGNOFF_LANE_1 = g1250i-signoff g1250g-signoff signoff-release eco1-signoff check-eco1-def eco2-signoff
 SIGNOFF_LANE_2 = g1250f-signoff g1250d-signoff g1250-signoff g1250b-signoff
 SIGNOFF_LANE_3 = g1250h-signoff eco3-signoff g1250c-signoff g1250e-signoff
 SIGNOFF_BUILDS = $(FINAL)/$(DESIGN).gds $(ECO1_FINAL)/$(DESIGN).gds $(ECO1_DESIGN_JSON) $(ECO2_FINAL)/$(DESIGN).gds \
   $(ECO2_DESIGN_JSON) g1250-gds g1250-design g1250b-gds g1250b-design eco3-layout eco3-synth $(ECO3_DESIGN_JSON) \
   g1250c-gds g1250c-design views g1250c-views g1250d-gds g1250d-design g1250d-views g1250e-gds g1250e-design \
   g1250e-views g1250f-gds g1250f-design g1250f-views g1250g-gds g1250g-design g1250g-views g1250h-gds g1250h-design \
-  g1250h-views
+  g1250h-views g1250i-gds g1250i-design g1250i-views
 
 .PHONY: signoff-builds signoff-release
 signoff-builds:
@@ -365,7 +365,7 @@ signoff-release: $(FINAL)/$(DESIGN).gds
 	$(MAKE) --no-print-directory check-release-def || status=1; \
 	exit $$status
 
-SIGNOFF_DISK_GB = 100
+SIGNOFF_DISK_GB = 105
 .PHONY: signoff-disk
 signoff-disk:
 	@mkdir -p $(dir $(SIGNOFF_LANES_DIR))
@@ -535,7 +535,7 @@ case-status:
 
 # Continuous integration
 ci: signoff-function case-status ci-flow eco1-ci eco2-ci g1250-ci g1250b-ci eco3-ci g1250c-ci eco4-ci g1250d-ci eco5-ci g1250e-ci eco6-ci g1250f-ci eco7-ci g1250g-ci \
-  eco8-ci g1250h-ci
+  eco8-ci g1250h-ci eco9-ci g1250i-ci
 ci-flow: place check check-bad flow-bad equivalence early
 
 # Tool versions
@@ -572,4 +572,7 @@ include g1250g/g1250g.mk
 include eco/eco8.mk
 include eco/eco8_checks.mk
 include g1250h/g1250h.mk
+include eco/eco9.mk
+include eco/eco9_checks.mk
+include g1250i/g1250i.mk
 include flow/drop.mk
