@@ -1019,3 +1019,39 @@ eco4-cases``), unless the row says otherwise.
        (``make eco8-model-bad``), case ``slip_reset_loop`` (``make
        eco8-cases``, and ``make eco8-cases-bad`` on release 1.10's copy),
        fault ``pull_hold_not_extended``
+   * - H12
+     - Found at the ports of release 1.11: at the reset loop setting and
+       about 10 kHz, with a round trip of 912 to 992 cycles, the two pilots
+       of a frame are referred to phases up to 10 degrees apart and 256-QAM
+       frames carry bit errors frame after frame with good headers. The
+       integrator kicks at the first data block of every bank and at the
+       start of every pilot, and the weight unit extrapolates the kick over
+       up to four blocks. The model's runs at the reset gains took no offset
+       near 10 kHz at those round trips.
+     - high
+     - None in releases 1.0 to 1.11. Release 1.12's weight unit takes an
+       average of the loop's frequency over about a block (specification,
+       section Release 1.12).
+     - ``check_offset.py --release 1.12`` (1,188 of 1,188), and at release
+       1.11, which must fail (``make eco9-model-bad``), case
+       ``reset_loop_offset`` (``make eco9-cases``, and ``make eco9-cases-bad``
+       on release 1.11's copy), fault ``frequency_not_averaged``, and case
+       ``slip_reset_loop_12`` with fault ``pull_hold_not_extended`` for row
+       H11's wait
+   * - H13
+     - Row H2's re-acquisition without a jump through a two-path channel,
+       found at the ports of release 1.11: with the second path 2 to 2.8 dB
+       stronger than the first, noise alone fills frame 1's quarter count at an ``S`` of 116 or
+       117, and the block re-acquires without a jump and loses a frame. The
+       noise figures behind the limit came from echoes weaker than the first
+       path.
+     - medium
+     - None in releases 1.3 to 1.11. Release 1.12's quarter count
+       re-acquires from ``S`` = 120 (specification, section Release 1.12).
+     - ``check_pilot_counts.py --two-path`` at release 1.12 (none of 1,602
+       runs re-acquires) and at release 1.11, which must fail (``make
+       eco9-model-bad``), the two-path fading runs of ``check_reacquire.py``
+       (0 of 482 re-acquire), case ``two_path_quarter`` (``make eco9-cases``,
+       and ``make eco9-cases-bad`` on release 1.11's copy), fault
+       ``quarter_limit_116``, and case ``two_path_floor`` with fault
+       ``faded_bins_counted`` for the floor of faded bins

@@ -1,9 +1,9 @@
 Gallarate-FDE releases
 ======================
 
-``fde_rx`` has twelve releases. Releases 1.0, 1.1 and 1.3 run at 1.125
-GHz, and releases 1.2 and 1.4 to 1.11 at 1.25 GHz. Releases 1.2, 1.4 and
-1.6 to 1.11 are the eight layouts of the 1250 MHz speed grade, and release
+``fde_rx`` has thirteen releases. Releases 1.0, 1.1 and 1.3 run at 1.125
+GHz, and releases 1.2 and 1.4 to 1.12 at 1.25 GHz. Releases 1.2, 1.4 and
+1.6 to 1.12 are the nine layouts of the 1250 MHz speed grade, and release
 1.6 is the first whose block takes at most 2.0% of the supply in static
 drop. Releases 1.1 and 1.3 are functional ECOs, each on the routed database
 of the 1.125 GHz release before it, release 1.5 is a metal-only ECO on
@@ -13,10 +13,103 @@ function on a layout of its own, release 1.8 repairs the one that release
 at some round trips, release 1.10 repairs a jump just past the start of
 frame 0's pilot A that releases 1.7 to 1.9 never re-acquire, and release
 1.11 repairs the same jump through a multipath channel and a slip at the
-reset loop setting. Every release stays buildable as it was. A release
+reset loop setting, and release 1.12 repairs the pilots' references at the
+reset loop setting with an offset and a re-acquisition without a jump
+through a two-path channel. Every release stays buildable as it was. A release
 is the commit that its release run was made on, because the repository
 keeps no tags. Each release's figures against the specification's limits
 are in the targets table of the README.
+
+Release 1.12
+------------
+
+Release 1.12 is the ninth layout of the 1250 MHz grade: release 1.11's
+function with ECO 9's two repairs, synthesized anew and laid out with the
+fourth layout's settings, constraints, spare plan and power grid on release
+1.0's die, signal pins and pin order (specification, section Release 1.12).
+Its sign-off level is ``fde_rx_1250i``, with the grade's limits and release
+1.6's drop goal. ECO 9 repairs the two faults of section Faults found after
+release 1.11. The weight unit takes an average of the phase loop's
+frequency, and the check refresh's quarter count re-acquires from an ``S``
+of 120.
+
+.. image:: g1250i_layout.png
+   :alt: Routed ninth layout of the 1250 MHz grade
+   :width: 409px
+
+The routed layout, drawn by ``make g1250i-picture-final`` from run
+``g1250i-closure``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.11 (``g1250h-closure``)
+     - Release 1.12 (``g1250i-closure``)
+   * - Function
+     - ECO 8's repairs on release 1.10's function
+     - ECO 9's repairs on release 1.11's function
+   * - Sign-off
+     - SIGNOFF PASS, 20 of 20 planted faults caught
+     - SIGNOFF PASS in run ``g1250i-closure`` (30 checks), 22 of 22 planted faults caught
+   * - Static drop, VDD and VSS
+     - 1.02%, 1.18%
+     - not copied into this table, see ``runs/signoff.csv``
+   * - Setup at SS, hold at FF
+     - +16.9 ps, +9.4 ps (shift mode; +9.6 ps in the functional)
+     - +7.7 ps, +14.5 ps
+   * - Power on the workload (TT)
+     - 70.76 mW
+     - 70.68 mW
+   * - Synthesized cells, cell area
+     - 61,370, 11,354 um2
+     - 61,432, 11,310 um2
+   * - RTL lines and branches covered, mutants caught
+     - 100% of 1,734, 99.1% of 935, 100% (30 of 30, control 20 of 20)
+     - coverage and mutants passed, figures in ``runs/signoff.csv``
+
+Release 1.12 has no release commit yet, and it is not signed off, because
+``make signoff`` has not run on a clean checkout of it. The last release that
+is signed off is release 1.10.
+
+What stays open in release 1.12:
+
+- ``make signoff`` has not run on a clean checkout of the release commit,
+  and no ``--release`` run of the ninth layout was made on a clean checkout.
+- The average's time constant and the quarter count's limit of 120 rest on
+  the model (specification, section Release 1.12, Open points).
+- A jump that fills only the quarter count at an ``S`` of 116 to 119 is no
+  longer re-acquired on it. None of the model's jump groups has one.
+- The other points of release 1.11 above, but for the late slip at -6.15
+  kHz, which release 1.12 leaves free of symbol errors.
+
+Faults found after release 1.11
+-------------------------------
+
+These faults were found on release 1.11 at the ports and in the model.
+Release 1.12 repairs both (section Release 1.12). Each stays open in the
+earlier releases that the table marks, which stay as released. The model's
+figures come from run record ``model-1.12``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault
+     - Open in
+   * - At the reset loop setting and a carrier offset near 10 kHz, with a
+       round trip of about 912 to 992 cycles, the two pilots of a frame are
+       referred to phases several degrees apart and 256-QAM frames carry
+       bit errors frame after frame, with good headers. The weight unit
+       extrapolates the integrator's kicks at the start of each bank and
+       each pilot over the blocks in flight.
+     - 1.0 to 1.11. Of the 1,188 runs of ``check_offset.py`` release 1.11
+       fails 42 and release 1.0 3.
+   * - Through a two-path channel whose second path is the stronger, noise
+       alone can fill frame 1's quarter count at an ``S`` of 116 or more,
+       the block re-acquires without a jump and a frame's data are lost.
+     - 1.3 to 1.11. Releases before 1.3 do not re-acquire. Release 1.11
+       re-acquires in 2 of the 1,602 runs of ``check_pilot_counts.py
+       --two-path``.
 
 Release 1.11
 ------------

@@ -1167,15 +1167,18 @@ gives:
      - 112
      - The 20 to 60 mixed bins of a jump
    * - 24 observations beyond the quarter threshold
-     - 116
+     - 116, and 120 from release 1.12
      - The same, where the jump mixes its bins less
 
 Each limit of ``S`` lies where noise alone keeps the count below its
 threshold. In runs without a jump through three echoes at -6 dB, noise
 spreads reach 9 at ``S`` = 80 and 5 from 96, half-threshold counts reach 14
 at ``S`` = 100 and 6 from 116, and quarter-threshold counts reach 27 at
-``S`` = 112 and 21 from 116. Flat QPSK spreads its turns by 32 or more below
-about 7 dB (``S`` near 35).
+``S`` = 112 and 21 from 116. Through a two-path channel whose second path is
+0.5 to 3 dB stronger than the first, quarter-threshold counts reach 24 at
+``S`` = 116 and 16 from 120 (section Release 1.12), so from release 1.12 the
+quarter count re-acquires from ``S`` = 120. Flat QPSK spreads its turns by 32
+or more below about 7 dB (``S`` near 35).
 
 Re-acquisition
 ~~~~~~~~~~~~~~
@@ -3669,8 +3672,10 @@ every second frame.
 further slips of the wider set (``--wide-slips 2000 --wide-seed 11``), one
 at the reset setting leaves 1 symbol error two frames after the slip's
 (three data blocks at a round trip of 956 cycles, -6.15 kHz). Release 1.10
-gives the same symbol errors in every frame of that run. Its cause was not
-traced, and it is no part of the judged set.
+gives the same symbol errors in every frame of that run. The run is one of
+the reset loop setting's runs with an offset whose pilots take the
+integrator's kicks, and release 1.12 leaves no symbol error in it (section
+Release 1.12).
 
 **What was run.** The figures of this section come from the model and from
 simulation of the RTL. Of the cases, only the two new ones ran on the
@@ -3687,6 +3692,220 @@ of the eighth layout's sources gives 61,370 cells by sign-off's count, 415
 more than release 1.10's. Both fixed latencies and the throughput are
 unchanged, and the bench measured a loop latency of 7 cycles and a header
 latency of 14 (run ``g1250h-closure``).
+
+Release 1.12
+------------
+
+Release 1.12 is the ninth layout of the 1250 MHz grade. Its function
+repairs two faults of release 1.11. At the reset loop setting and a carrier
+offset near 10 kHz, with a round trip of about 912 to 992 cycles, the two
+pilots of a frame are referred to phases up to 10 degrees apart and 256-QAM
+frames carry bit errors frame after frame. Through a two-path channel whose
+second path is the stronger, noise alone can fill frame 1's quarter count
+at an ``S`` of 116 or more, and the block re-acquires without a jump. The
+sign-off level is ``fde_rx_1250i``, with the grade's limits, modes and goals
+unchanged. Releases 1.0 to 1.11 stay as released.
+
+The sources are ECO 8's patched sources with ECO 9's two patches,
+``eco/eco9/rtl.patch`` and ``eco/eco9/tb.patch``, which ``make eco9-src``
+applies to a copy in ``build/eco9/src``. The ninth layout (``g1250i/``)
+synthesizes that copy anew with the fourth layout's settings and
+constraints, on release 1.0's die, pins and pin order. The model gives
+release 1.12's function with ``--release 1.12``, which turns on
+``PhaseLoop.AVERAGE_FREQ`` and sets ``FrequencyPath.QUARTER_SNR`` to 120 on
+top of release 1.11's flags.
+
+Average of the loop's frequency
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+At the reset loop setting the integrator is fast, and it kicks wherever the
+loop pulls in a phase step. Such steps come at the first data block of
+every new bank and in the first beats of every pilot block. In a run of the
+fault's frames at -10 kHz (-74 LSB of ``pl_freq``, noise seed 6) the
+integrator rose by about 130 LSB within 32 beats of each first data block
+and fell to about -150 LSB within 50 beats of each pilot's start. The weight unit extrapolates the loop's phase
+by ``pl_freq`` over up to four blocks (section Equalizer and weight unit,
+Phase reference), so 100 LSB in the captured frequency become about 12 of
+the 1,024 steps of the rounded phase ``p`` (4.4 degrees). With four blocks in
+flight pilot A's capture falls in the header block at ``tsym`` and pilot B's
+in the first data block, in the kick. In that run pilot B took 20 to 111
+LSB and pilot A -64 to -139, and the two pilots of frames 2 to 9 were
+referred to phases 7 to 24 steps apart beyond the carrier's advance. Bins ``4k`` and ``4k+1`` carry another residual rotation than ``4k+2`` and
+``4k+3``, and each new bank brings the next step. With one data block a
+frame both captures fall in the pilots' own kicks instead. Release 1.0 has
+the fault too. At ``CFG_PL`` 0x0030 the integrator moves too slowly to kick.
+
+From release 1.12 the weight unit takes an average of the integrator's
+frequency, whose time constant is one block (section Phase loop,
+Frequency average). It stands still while the pull flag is up and while
+the loop coasts, and clears with the integrator at the first block of new
+weights. While the pull flag is up ``pl_freq`` still gives ``pull_freq``, and
+while the loop coasts 0. The NCO and the loop filter are unchanged. In the
+same run both pilots then take -63 to -70 LSB from frame 3 on, and the two
+pilots of a frame lie within 1 step of the carrier's advance.
+
+Quarter count through a two-path channel
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A channel of two paths whose second path is the stronger has the magnitude
+of a path with an echo 0.5 to 3 dB below it, and notches 16 to 19 dB deep.
+Noise in the notched bins puts observations beyond the quarter threshold in
+both pilots. With the second path 2.8 dB stronger 38 symbols after the
+first, at 24 dB, two of 3,000 noise draws leave frame 1's check with 24
+observations beyond the quarter threshold at ``S`` = 116, no spread and 0 or
+1 beyond the half threshold, and the block re-acquires. The noise figures
+of section Release 1.3, Check refreshes came from three echoes at -6 dB,
+which notch less.
+
+From release 1.12 the quarter count re-acquires from ``S`` = 120. In 1,602
+runs without a jump through such channels (``check_pilot_counts.py
+--two-path``: second paths 0.5 to 3 dB stronger, 1 to 40 symbols later, 22
+to 28 dB, and the two draws above), the count reaches 24 at ``S`` = 116 to
+119 and at most 16 from ``S`` = 120. In the jump groups of
+``check_reacquire.py`` at release 1.11, every check refresh that re-acquires
+on the quarter count alone has an ``S`` of 123 or more, and every one under
+120 that fills the count meets another condition too, so no jump that
+release 1.11 recovers from depends on the old limit.
+
+Model
+~~~~~
+
+``model/check_offset.py`` runs frames at the reset loop setting, frames 0
+and 1 in QPSK in profile 0 and frames 2 to 9 in 256-QAM at 44 dB in
+profiles 1 to 8, flat and without a jump. It judges every run with the port
+judge to no symbol error and no bad header from frame 1:
+
+* the fault's frames, three data blocks at a round trip of 956 cycles and
+  -10 kHz or +10 kHz, 48 noise draws each,
+* offsets of -10, -6.15, -3, +3, +6.15 and +10 kHz with one to six data
+  blocks a frame at round trips of 256 to 1024 cycles in steps of 64, two
+  draws each,
+* the same blocks and round trips at ``CFG_PL`` 0x0030 and 10 kHz of either
+  sign, one draw each.
+
+The scenario takes a second path (``second_path``, delay and level against
+the first path, of random phase). The fading runs of ``check_reacquire.py``
+take five two-path channels whose second path is 0.5 to 3 dB stronger from
+release 1.12, and the two draws of the fault. ``check_pilot_counts.py
+--two-path`` runs the two-path channels above and fails where one
+re-acquires or fills the quarter count from the release's limit.
+
+Model figures
+~~~~~~~~~~~~~
+
+.. list-table:: Model checks at ``--release 1.11`` and ``--release 1.12``
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.11
+     - Release 1.12
+   * - Runs of ``check_offset.py`` with every header good and every symbol
+       right from frame 1: the fault's frames (96), the sweep at 0x0009
+       (936), the sweep at 0x0030 (156)
+     - 61 of 96, 929 of 936, 156 of 156
+     - 96 of 96, 936 of 936, 156 of 156
+   * - Runs through two-path channels that re-acquire
+       (``check_pilot_counts.py --two-path``, 1,602)
+     - 2
+     - 0
+   * - Jumps of section Release 1.3, Recovery, free of symbol errors from
+       their bound, and re-acquisitions in its 110 runs without a jump
+     - 332 of 332, 0
+     - 332 of 332, 0
+   * - Jumps in frame 0 over the round trips free of symbol errors from
+       frame 5 (3,328 runs)
+     - 3,328 of 3,328
+     - 3,328 of 3,328
+   * - Jumps at symbols 13 to 40 of frame 0's pilot A free of symbol errors
+       from frame 5 (672 runs)
+     - 672 of 672
+     - 672 of 672
+   * - Slips outside the pilots free of symbol errors after their frame, and
+       the slips of the wider set
+     - 192 of 192, 528 of 528
+     - 192 of 192, 528 of 528
+   * - Runs without a jump through fading channels that re-acquire, in
+       ``check_reacquire.py``, five two-path channels and the two draws
+       above among them from release 1.12, and in ``check_faded.py``
+     - 0 of 240, 0 of 1,764
+     - 0 of 482, 0 of 1,764
+   * - The draw of 2,000 slips of the wider set (seed 11) at ``CFG_PL``
+       0x0009 free of symbol errors after their frame
+     - 969 of 970
+     - 970 of 970
+   * - ``check_first_frame.py`` failures, ``check_slip.py --variants`` with
+       and without ``--qam256``, ``check_jumps.py``, ``check_cfo.py``
+     - 0, 60 of 60, PASS, PASS
+     - 0, 60 of 60, PASS, PASS
+
+The figures come from run record ``model-1.12``.
+
+Cases
+~~~~~
+
+Two cases are added in ``tests/cases/eco9``:
+
+* ``reset_loop_offset``: frames of three data blocks at a round trip of 956
+  cycles, ``CFG_PL`` 0x0009, -4.44e-6 turn per symbol (-10 kHz), flat at 44
+  dB, noise seed 6, frames 0 and 1 in QPSK in profile 0 and frames 2 to 7
+  in 256-QAM in profiles 1 to 6. The port judge holds it to no symbol error
+  and no bad header from frame 1. Release 1.11 leaves 1, 13, 13, 20 and 22
+  symbol errors in frames 3 to 7.
+* ``two_path_quarter``: four QPSK frames of one data block at ``CFG_PL``
+  0x0009 through a second path 2.8 dB stronger 38 symbols after the first,
+  at 24 dB, noise seed 1537. The port judge holds it to no block of zero
+  LLRs and no bad header from frame 1. Release 1.11 re-acquires at frame 1's
+  check, sends frame 1's data block as zero LLRs and fails frame 2's header.
+
+Both fail the judge with release 1.11's streams on release 1.11's copy, and
+pass with release 1.12's. With release 1.12's streams no earlier case shows
+the floor of faded bins (release 1.10) or the pull flag's wait (release
+1.11), so the planted faults of those repairs passed the testbench. Two
+more cases hold them, and release 1.12 passes both:
+
+* ``two_path_floor``: three QPSK frames of one data block at ``CFG_PL``
+  0x0009 and 5 kHz through a second path 0.5 dB stronger 5 symbols after
+  the first, at 26 dB, noise seed 1, one of the fading runs of
+  ``check_reacquire.py``. Without the floor its check refresh re-acquires.
+  The port judge holds it to no block of zero LLRs from frame 1 and no bad
+  header from frame 2, since frame 1's header fails its CRC through that
+  channel in every release.
+* ``slip_reset_loop_12``: case ``slip_reset_loop`` with noise seed 12,
+  which keeps 1 symbol error in frame 5 without the wait.
+
+The average changes the streams of 26 earlier
+cases, which release 1.12 writes to ``tests/cases/eco9``, and every one of
+them meets its figures. The other earlier cases give release 1.11's streams
+word for word.
+
+Open points
+~~~~~~~~~~~
+
+**The average rests on the model.** Its time constant of one block was
+chosen on probes of the fault's round trips, in which time constants of one
+and four blocks both cleared the sweep. At ``CFG_PL`` 0x0030 and 20 kHz,
+where the slow integrator is still far from the offset in the first frames,
+a probe of 1,200 runs with a form of the average that also took the
+integrator's fraction bits left a single symbol error in frame 2 or 3 in 6
+runs, and release 1.11 in 1. Those probes are not kept in the repository,
+and ``check_offset.py`` sweeps 10 kHz at 0x0030.
+
+**The quarter limit rests on the model too.** The two-path runs reach 16
+from ``S`` = 120 in 1,602 runs, and a probe of 21,760 further runs of
+release 1.11's model, not kept, reached 19. A jump that fills only the quarter count at an ``S`` of 116 to
+119 is no longer re-acquired on it. None of the jump groups has one.
+
+**What was run.** The figures of this section come from the model and from
+simulation of the RTL. No case ran on the ninth layout's final netlist
+outside its sign-off.
+
+Cost
+~~~~
+
+Release 1.12 needs no port, macro, pin or clock, and no pipeline stage. It
+adds 32 registers to ``fde_pl`` (the average), a 33-bit subtractor and an
+adder, and changes one constant in ``fde_wu``. Both fixed latencies and the
+throughput are unchanged.
 
 .. include:: units/model_and_cases.rst
 

@@ -161,6 +161,24 @@ fde_rx_1250h,setup_slack_ns,0.01692
 fde_rx_1250h,synth_cells,61370
 fde_rx_1250h,timed_endpoints,64629
 fde_rx_1250h,wire_length_um,359890
+fde_rx_1250i,bench_cycles,17167
+fde_rx_1250i,bench_header_latency_cycles,14
+fde_rx_1250i,bench_loop_latency_cycles,7
+fde_rx_1250i,bench_symbols_per_cycle,2
+fde_rx_1250i,cell_area_um2,11309.7
+fde_rx_1250i,core_area_um2,23123.6
+fde_rx_1250i,die_area_um2,23803.5
+fde_rx_1250i,excepted_endpoints,26922
+fde_rx_1250i,exceptions,27
+fde_rx_1250i,hold_slack_ns,0.014469
+fde_rx_1250i,max_delays_ns,16.28
+fde_rx_1250i,multicycles,3
+fde_rx_1250i,period_ns,0.8
+fde_rx_1250i,power_mw,70.6842
+fde_rx_1250i,setup_slack_ns,0.007656
+fde_rx_1250i,synth_cells,61432
+fde_rx_1250i,timed_endpoints,64789
+fde_rx_1250i,wire_length_um,359496
 fde_rx_eco1,bench_cycles,17034
 fde_rx_eco1,bench_header_latency_cycles,14
 fde_rx_eco1,bench_loop_latency_cycles,7

@@ -190,7 +190,10 @@ on their way back, five at most for a round trip of 1024 cycles. From
 release 1.9 the phase loop gives the coasting phase as ``R`` and 0 as ``F``
 from a re-acquisition to the first block of the new weights, so the first
 refreshes of those weights take :math:`\psi = R` whatever ``n`` is (section Phase
-loop, Coast). The three
+loop, Coast). From release 1.12 ``F`` is the phase loop's average of its
+frequency over about a block (section Phase loop, Frequency average), so
+the integrator's kicks at the reset loop setting stay out of :math:`\psi`.
+The three
 loop values are registered before the extrapolation so that the product
 stays off the paths from ``u_pl``. The rounded 10-bit phase is
 

@@ -81,8 +81,9 @@ Ports
      - out
      - 24
      - Frequency integrator, signed, 2^-24 turn per symbol, 0 while the
-       loop coasts (from release 1.9), and the frequency from before a pull
-       while ``pl_pull`` is 1 (from release 1.11)
+       loop coasts (from release 1.9), the frequency from before a pull
+       while ``pl_pull`` is 1 (from release 1.11), and otherwise the
+       integrator's average from release 1.12
    * - ``pl_ref``
      - out
      - 24
@@ -417,9 +418,8 @@ adds nothing to the detector's paths.
        then counted down by every valid beat
    * - ``pull_freq``
      - 24
-     - From release 1.11, loaded with the integrator's frequency (the
-       source of ``pl_freq``) by every test that finds all 8 lanes inside
-       while ``pull_hold`` is 0
+     - From release 1.11, loaded with the integrator's frequency by every
+       test that finds all 8 lanes inside while ``pull_hold`` is 0
    * - ``pull_wait``
      - 10
      - From release 1.11, cleared when a test raises the flag, then counted
@@ -490,6 +490,31 @@ decided as before, and the blocks of scale 0, which are 0, give no error.
 After a core reset the loop coasts until the first block of weights, and
 the NCO stands still in that time, because every block is 0. ``rst_core``
 clears both registers, and ``coast_phase`` then holds the NCO's phase of 0.
+
+Frequency average
+~~~~~~~~~~~~~~~~~
+
+From release 1.12 ``pl_freq`` gives the weight unit an average of the
+integrator's frequency instead of the frequency itself. At the reset loop
+setting the integrator kicks by 100 LSB or more wherever the loop pulls in a
+phase step, at the first data block of each new bank and in the first beats
+of each pilot, and the weight unit extrapolates the loop's phase by
+``pl_freq`` over up to four blocks (specification, section Release 1.12).
+The average is a 32-bit register ``A`` on the scale of ``I``. In every
+cycle in which the loop filter takes a beat's error (the cycle after the
+beat's detector stage), while ``pull_hold`` is 0 and the loop does not coast,
+
+.. math::
+
+   A \leftarrow A + ((2^8 F - A) \gg 8)
+
+where ``F`` is the registered frequency that drives the NCO. Its time
+constant is 256 beats, one block, so a kick of a few dozen beats moves it by
+a few LSB. ``A`` stands still while the pull flag is up, when ``pl_freq``
+gives ``pull_freq``, and while the loop coasts, when ``pl_freq`` gives 0.
+``rst_core`` and ``restart`` clear it with the integrator. ``pl_freq`` gives
+``A[31:8]`` otherwise. The NCO, the loop filter and ``sts_pl`` still take the
+integrator's frequency.
 
 Loop latency
 ~~~~~~~~~~~~
@@ -609,8 +634,9 @@ Registers
      - 0
    * - 15:8
      - Bits 23:16 of the integrator's frequency ``I[31:8]``, registered as
-       ``pl_freq`` is; ``pl_freq[23:16]`` equals them while the loop neither
-       coasts nor holds the pull flag
+       ``pl_freq`` is. Up to release 1.11 ``pl_freq[23:16]`` equals them
+       while the loop neither coasts nor holds the pull flag, and from
+       release 1.12 ``pl_freq`` gives the average instead
 
 Bits 4 and 5 stay set until the next core reset.
 

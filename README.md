@@ -47,7 +47,13 @@ records, section release-1.10). Release 1.11's column comes from run
 `g1250h-closure` and from its `--release` run on a clean checkout of the
 release commit (run records, section release-1.11). `make signoff` has not
 run on that commit, so release 1.11 is not signed off, and the last release
-that is signed off is release 1.10 (`45d8f9b`).
+that is signed off is release 1.10 (`45d8f9b`). Release 1.12 (ECO 9, the
+grade's ninth layout, level `fde_rx_1250i`) passed `signoff run
+signoff/fde_rx_1250i.toml --record` in run `g1250i-closure` with 22 of 22
+planted faults caught, but it has had no `--release` run and no `make
+signoff` on a clean checkout, so release 1.12 is not signed off, and its
+column is not yet in the table below (releases document, section Release
+1.12).
 
 | Column | Run | Commit | Configuration |
 |---|---|---|---|---|
