@@ -89,10 +89,11 @@ g1250i-checks: g1250i-gds g1250i-design
 g1250i-check-grid: g1250i-final
 	@$(G1250C_CHECK_GRID) --config $(G1250I_CONFIG) --def $(G1250I_FINAL)/$(DESIGN).def
 
-# Sign-off of the layout, with its checks and views
+# Sign-off of the layout at the release bars (nothing may be open), with its checks and views. As the newest
+# release's level, make signoff runs it with --release.
 g1250i-signoff: g1250i-gds g1250i-design
 	@status=0; \
-	signoff run $(G1250I_CONFIG) -j $(SIGNOFF_JOBS) || status=1; \
+	signoff run $(G1250I_CONFIG) --release -j $(SIGNOFF_JOBS) || status=1; \
 	$(MAKE) --no-print-directory g1250i-checks || status=1; \
 	$(MAKE) --no-print-directory g1250i-check-views || status=1; \
 	$(MAKE) --no-print-directory g1250i-check-lef g1250i-check-lef-bad || status=1; \
