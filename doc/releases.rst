@@ -188,8 +188,9 @@ What stays open in release 1.11:
 - A carrier whose frequency moves by 64 LSB (about 8.6 kHz) during a pull
   keeps the flag up for its whole wait of 1,023 beats.
 - One slip of a further draw of 2,000 at the reset loop setting and -6.15
-  kHz leaves 1 symbol error two frames later, as release 1.10 does. Its
-  cause was not traced.
+  kHz leaves 1 symbol error two frames later, as release 1.10 does. It is
+  a run of the first fault of section Faults found after release 1.11.
+- Both faults of section Faults found after release 1.11.
 - The other points of release 1.10 below: the observation floor of faded
   bins rests on the model's QPSK fading runs, the round trips were swept
   with one place of the jump, 202 of 207 QPSK jumps near the ends of frame
@@ -264,6 +265,8 @@ a clean checkout with an empty build and the locked files beside it:
 What stays open in release 1.10:
 
 - The faults of section Faults found after release 1.10 that the table
+  marks for this release.
+- The faults of section Faults found after release 1.11 that the table
   marks for this release.
 - Nine quarter turns a few symbols into frame 0's pilot A through the
   multipath case's channel at 10 kHz are never re-acquired in the model,
@@ -362,6 +365,8 @@ What stays open in release 1.9:
 
 - The faults of section Faults found after release 1.10 that the table
   marks for this release.
+- The faults of section Faults found after release 1.11 that the table
+  marks for this release.
 - A quarter or half turn a few symbols into frame 0's pilot A can leave the
   block without a good header until a core reset (section Fault found after
   release 1.9), which release 1.10 repairs.
@@ -454,6 +459,8 @@ clean checkout with an empty build and the locked files beside it:
 What stays open in release 1.8:
 
 - The faults of section Faults found after release 1.10 that the table
+  marks for this release.
+- The faults of section Faults found after release 1.11 that the table
   marks for this release.
 - A quarter or half turn a few symbols into frame 0's pilot A can leave the
   block without a good header until a core reset (section Fault found after
@@ -560,6 +567,8 @@ files beside it:
 What stays open in release 1.7:
 
 - The faults of section Faults found after release 1.10 that the table
+  marks for this release.
+- The faults of section Faults found after release 1.11 that the table
   marks for this release.
 - A quarter or half turn a few symbols into frame 0's pilot A can leave the
   block without a good header until a core reset (section Fault found after
@@ -783,6 +792,8 @@ What stays open in release 1.6:
 
 - The faults of section Faults found after release 1.10 that the table
   marks for this release.
+- The faults of section Faults found after release 1.11 that the table
+  marks for this release.
 - The faults of section Faults found after release 1.6 that the table
   marks for this release.
 - The function's open cases are release 1.5's (section Release 1.5), apart
@@ -882,6 +893,8 @@ What stays open in release 1.5:
 
 - The faults of section Faults found after release 1.10 that the table
   marks for this release.
+- The faults of section Faults found after release 1.11 that the table
+  marks for this release.
 - The faults of section Faults found after release 1.6 that the table
   marks for this release.
 - The function's open cases are release 1.3's (section Release 1.3), apart
@@ -973,6 +986,8 @@ a clean checkout with an empty build and the locked files beside it:
 What stays open in release 1.4:
 
 - The faults of section Faults found after release 1.10 that the table
+  marks for this release.
+- The faults of section Faults found after release 1.11 that the table
   marks for this release.
 - The faults of section Faults found after release 1.6 that the table
   marks for this release.
@@ -1085,6 +1100,8 @@ What stays open in release 1.3:
 
 - The faults of section Faults found after release 1.10 that the table
   marks for this release.
+- The faults of section Faults found after release 1.11 that the table
+  marks for this release.
 - The faults of section Faults found after release 1.6 that the table
   marks for this release.
 - The 1250 MHz grade (release 1.2) still carries release 1.1's function,
@@ -1192,6 +1209,8 @@ What stays open in the grade, besides release 1.1's open items below, which
 it carries unchanged:
 
 - The faults of section Faults found after release 1.10 that the table
+  marks for this release.
+- The faults of section Faults found after release 1.11 that the table
   marks for this release.
 - The faults of section Faults found after release 1.6 that the table
   marks for this release.
@@ -1303,6 +1322,8 @@ What stays open in release 1.1:
 
 - The faults of section Faults found after release 1.10 that the table
   marks for this release.
+- The faults of section Faults found after release 1.11 that the table
+  marks for this release.
 - The faults of section Faults found after release 1.6 that the table
   marks for this release.
 - A jump inside frame 0's pilots after a core reset, already in release 1.0.
@@ -1351,6 +1372,8 @@ build:
 What is open, each with its figure and reason:
 
 - The faults of section Faults found after release 1.10 that the table
+  marks for this release.
+- The faults of section Faults found after release 1.11 that the table
   marks for this release.
 - The faults of section Faults found after release 1.6 that the table
   marks for this release.

@@ -3837,8 +3837,14 @@ Model figures
        and without ``--qam256``, ``check_jumps.py``, ``check_cfo.py``
      - 0, 60 of 60, PASS, PASS
      - 0, 60 of 60, PASS, PASS
+   * - ``check_first_frame.py``, restarts at 10 kHz over the bound of two
+       symbol errors in a frame, frame 0 in QAM and in QPSK (reported only)
+     - 0 and 1 of 24
+     - 0 and 0 of 24
 
-The figures come from run record ``model-1.12``.
+The figures come from run record ``model-1.12``. Restarts at 10 kHz still
+keep a single symbol error, or two, in frame 3 in 6 and 2 of those 24 runs
+at 44 dB, where the MER dips after a restart (section Release 1.7).
 
 Cases
 ~~~~~
@@ -3849,8 +3855,8 @@ Two cases are added in ``tests/cases/eco9``:
   cycles, ``CFG_PL`` 0x0009, -4.44e-6 turn per symbol (-10 kHz), flat at 44
   dB, noise seed 6, frames 0 and 1 in QPSK in profile 0 and frames 2 to 7
   in 256-QAM in profiles 1 to 6. The port judge holds it to no symbol error
-  and no bad header from frame 1. Release 1.11 leaves 1, 13, 13, 20 and 22
-  symbol errors in frames 3 to 7.
+  and no bad header from frame 1. Release 1.11 leaves 9, 8, 14 and 18 symbol
+  errors in frames 4 to 7.
 * ``two_path_quarter``: four QPSK frames of one data block at ``CFG_PL``
   0x0009 through a second path 2.8 dB stronger 38 symbols after the first,
   at 24 dB, noise seed 1537. The port judge holds it to no block of zero

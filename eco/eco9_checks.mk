@@ -16,14 +16,15 @@ eco9-cases-bad: $(ECO8_COPY)
 	@bash tests/eco9/run_cases.sh --source $(ECO8_SRC) --build $(ECO9_CASES_DIR)/release_1_11 \
 	  --cases $(ECO9_CASES_DIR)/streams_1_11/eco9 --expect fail
 
-# The model's checks at release 1.12, and at release 1.11 the runs at the reset loop setting with an offset and the
-# runs through two-path channels, each of which must fail
+# The model's checks at release 1.12, the runs through two-path channels among them, and at release 1.11 the runs at
+# the reset loop setting with an offset and the runs through two-path channels, each of which must fail
 ECO9_MODEL_JOBS = 4
 eco9-model:
 	@cd model && python3 check_first_frame.py --release 1.12 --jobs $(ECO9_MODEL_JOBS)
 	@cd model && python3 check_reacquire.py --release 1.12 --jobs $(ECO9_MODEL_JOBS)
 	@cd model && python3 check_offset.py --release 1.12 --jobs $(ECO9_MODEL_JOBS)
 	@cd model && python3 check_pilot_counts.py --release 1.12 --jobs $(ECO9_MODEL_JOBS)
+	@cd model && python3 check_pilot_counts.py --release 1.12 --two-path --jobs $(ECO9_MODEL_JOBS)
 
 # Each check must fail on its verdict line, so that a crash is no expected failure.
 eco9-model-bad:

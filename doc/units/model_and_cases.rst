@@ -83,7 +83,9 @@ this order:
      - Model
    * - Multipath
      - Main tap at delay 0 and echoes at distinct random delays 1 to 63 with
-       random phase, the whole response scaled to unit power
+       random phase, the whole response scaled to unit power. Or two paths
+       (``second_path``): the second at a given delay and a given level
+       against the first, of random phase, which may be the stronger
    * - Carrier
      - Random start phase, a frequency offset at 2.25 GBd, Wiener phase noise
        of the given linewidth, and phase jumps at given symbols
@@ -155,8 +157,9 @@ Release 1.8). Release 1.8's streams are in ``tests/cases/eco5``, which the
 testbench of release 1.8 reads before ``tests/cases/eco4``, release 1.9's
 in ``tests/cases/eco6``, which the testbench of release 1.9 reads first, and
 release 1.10's in ``tests/cases/eco7``, which the testbench of release 1.10
-reads first, and release 1.11's in ``tests/cases/eco8``, which the testbench
-of release 1.11 reads first. A run of the model may give each block its own
+reads first, release 1.11's in ``tests/cases/eco8``, which the testbench
+of release 1.11 reads first, and release 1.12's in ``tests/cases/eco9``,
+which the testbench of release 1.12 reads first. A run of the model may give each block its own
 round trip (``round_trip_draw``), which no case may do, because the
 testbench takes one round trip for a case.
 

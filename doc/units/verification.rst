@@ -354,9 +354,13 @@ every ``eqbin`` beat, LLR word and profile report with the case, then reads
 ``HP_STATUS``, ``HEADER_COUNT`` and ``FRAME_SNR`` over the ring and compares
 each whole register with the model's. The model's registers are in the
 case's ``status.hex``, which ``model/case_status.py`` writes after it has run
-the case in each of the model's nine releases. The three registers are the
-same in all nine, and the script fails where they are not. With ``--check``
-it compares the committed file with the model and writes nothing.
+the case in each of the model's releases up to 1.11. The three registers
+are the same in all of them, and the script fails where they are not.
+Release 1.12's average of the loop's frequency changes the case's streams
+and its ``FRAME_SNR`` (0x82A0), which the script reports and does not
+compare, and the status bench does not run on ECO 9's copy. With
+``--check`` it compares the committed file with the model and writes
+nothing.
 
 The case's eight frame SNR summaries, from the newest to the oldest, are
 159, 154, 145, 137, 130, 133, 134 and 133, so ``FRAME_SNR`` reads 0x829F and
@@ -1248,3 +1252,67 @@ with 4 symbol errors in frame 5 (run record ``eco8-bench``).
 Not covered in release 1.11: a top-level case of a slip in cases B and C, or
 of a minus quarter turn into pilot A, which run in the model only
 (``check_reacquire.py``).
+
+Release 1.12
+~~~~~~~~~~~~
+
+Release 1.12 repairs the pilots' phase reference at the reset loop setting
+with a carrier offset and the quarter count of the check through a two-path
+channel (specification, section Release 1.12), and four cases go to
+``tests/cases/eco9``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Frames, channel and jump
+     - Demand
+   * - ``reset_loop_offset``
+     - Seed 6, flat at 44 dB, -4.44e-6 turn per symbol (-10 kHz), three
+       data blocks at ``R`` 956, ``CFG_PL`` 0x0009, frames 0 and 1 in QPSK
+       in profile 0 and frames 2 to 7 in 256-QAM in profiles 1 to 6, no jump
+     - No symbol error and no bad header from frame 1
+   * - ``two_path_quarter``
+     - Seed 1537, four QPSK frames of one data block, ``CFG_PL`` 0x0009, a
+       second path 2.8 dB stronger 38 symbols after the first, 24 dB, no
+       jump
+     - No block of zero LLRs and no bad header from frame 1
+   * - ``two_path_floor``
+     - Seed 1, three QPSK frames of one data block, ``CFG_PL`` 0x0009, 5
+       kHz, a second path 0.5 dB stronger 5 symbols after the first, 26 dB,
+       no jump
+     - No block of zero LLRs from frame 1, no bad header from frame 2
+   * - ``slip_reset_loop_12``
+     - ``slip_reset_loop`` with noise seed 12
+     - No symbol error after frame 4
+
+Release 1.12's bench is ECO 8's with the patch ``eco/eco9/tb.patch``, which
+makes it read a case from ``tests/cases/eco9`` first. ``model/gen_cases.py
+--release 1.12`` writes the four new cases and the 26 earlier cases whose
+streams the average changes, and keeps the others, whose streams do not
+change. ``make eco9-cases`` runs the first two on ECO 9's copy with
+``tests/eco9/run_cases.sh``, and ``make eco9-cases-bad`` runs them on ECO
+8's copy with release 1.11's streams, where the judge must fail each while
+the bench passes. The runs of ``eco/eco9/runs.txt`` take all four, so the
+bench of sign-off level ``fde_rx_1250i`` compares them with the model's
+streams: ``reset_loop_offset`` in the latency run, ``two_path_quarter`` in
+the ``workload_p1`` run, and ``two_path_floor`` and
+``slip_reset_loop_12`` in the ``cfo`` run. The level's faults
+``frequency_not_averaged`` (``pl_freq`` from the integrator, as in release
+1.11) and ``quarter_limit_116`` (the quarter count's old limit) must fail
+the latency run and the ``workload_p1`` run, and the faults
+``faded_bins_counted`` and ``pull_hold_not_extended`` of the earlier
+repairs the ``cfo`` run.
+
+On the repaired RTL ``make eco9-cases`` passed both cases, bench and judge.
+On release 1.11's RTL with release 1.11's streams the bench passed both and
+the port judge failed both (``make eco9-cases-bad``): ``reset_loop_offset``
+with 9, 8, 14 and 18 symbol errors in frames 4 to 7, and
+``two_path_quarter`` with a block of zero LLRs in frame 1 and a bad header
+in frame 2 (run record ``eco9-bench``).
+
+Not covered in release 1.12: the cases on the ninth layout's final netlist
+outside its sign-off, a top-level case at +10 kHz or at ``CFG_PL`` 0x0030
+with an offset, and the status registers after a case on ECO 9's copy. The
+sweeps of offsets, blocks and round trips and of two-path channels run in
+the model only (``check_offset.py``, ``check_pilot_counts.py --two-path``).

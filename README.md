@@ -166,7 +166,16 @@ A, and release 1.11's check re-acquires when one pilot's observations alone
 fill the half count. At the reset loop setting, the integrator's kick after a
 slip outlasts the pull flag of releases 1.8 to 1.10, and a later frame
 carries bit errors. Release 1.11's flag waits until the kick has gone, and
-the weight unit extrapolates with the frequency from before the pull. Each
+the weight unit extrapolates with the frequency from before the pull.
+Release 1.12 is the grade's ninth layout (level `fde_rx_1250i`, ECO 9's
+function on the fourth layout's settings). At the reset loop setting and a
+carrier offset near 10 kHz, releases up to 1.11 can refer a frame's two
+pilots to phases several degrees apart, and 256-QAM frames then carry bit
+errors frame after frame. Through a two-path channel whose second path is
+the stronger, noise alone can fill frame 1's quarter count, and releases 1.3
+to 1.11 then re-acquire without a jump. Release 1.12's weight unit takes an
+average of the loop's frequency, and its quarter count re-acquires from an
+`S` of 120 instead of 116. Each
 release, its sign-off and what stays open in it are described in
 [Gallarate-FDE releases](doc/releases.rst), which also names each fault of
 release 1.6 in every earlier release that has it.
@@ -230,8 +239,8 @@ covered, and in the run records under Not run. The main points are these:
   and release 1.3's DRC when the build's disk filled up. Both levels passed
   when run again in the same checkout, so every level passed on that
   checkout, though not in one run of `make signoff`. `make signoff` now
-  stops at once with less than 100 GB free where the build goes (90 GB up
-  to release 1.10), and run `release-1.10` passed all eleven levels,
+  stops at once with less than 105 GB free where the build goes (90 GB up
+  to release 1.10 and 100 GB for release 1.11), and run `release-1.10` passed all eleven levels,
   release 1.9's among them, in one run.
 - After a quarter or half turn a few symbols into frame 0's pilot A,
   releases 1.7 to 1.9 may never re-acquire and lose every later header until
@@ -244,7 +253,14 @@ covered, and in the run records under Not run. The main points are these:
   to 1.10 can leave bit errors in a frame after the slip's (release 1.10 in
   25 of the model's 528 slips of the wider set). Release 1.11 meets the bound
   in all 528, and one slip of a further draw of 2,000 stays late, as in
-  release 1.10.
+  release 1.10. Release 1.12 leaves that slip clean too.
+- At the reset loop setting and offsets near 10 kHz, releases 1.0 to 1.11
+  can leave bit errors frame after frame at round trips of about 912 to 992
+  cycles (release 1.11 in 42 of the 1,188 runs of `model/check_offset.py`,
+  release 1.0 in 3), and release 1.12 passes all 1,188. Its average's time
+  constant and its quarter count's limit of 120 rest on the model, and a
+  jump that fills only the quarter count at an `S` of 116 to 119 is no
+  longer re-acquired on it (none of the model's jump groups has one).
 - The status registers after a case are compared with the model's after
   case `workload_p1` alone, on the RTL, whose SNR history has its minimum
   in the fifth newest summary. A fault of the history minimum that drops
@@ -263,10 +279,10 @@ step.
 
 | Command | What it does |
 |---|---|---|
-| `make ci` | The test command: sign-off of the lock, design, testbench, coverage and mutants, then the status registers after case `workload_p1` against the model's, then the flow through placement with the floorplan check, equivalence and early sign-off, then the lock, design and testbench checks of release 1.1's and release 1.3's patched copies with release 1.3's threshold cases, then each layout of the grade: its lock, design and testbench checks, its flow through placement with the early sign-off and the equivalence of its placed netlist, and for the second layout also release 1.3's threshold cases and the floorplan and scan check with its spares, on a good and a bad layout, then release 1.5's lock, design and testbench checks, its case on its copy and on release 1.4's, its unit tests, release 1.3's threshold cases on its copy and the LLR check of scale 1 over every profile, then the third layout's lock, its flow through placement with the floorplan check, the early sign-off and the router's drop analysis, and the drop scripts on bad inputs, then release 1.7's lock, design and testbench checks of ECO 4's copy at the grade's period, ECO 4's cases on its copy and on release 1.6's with the port judge, its unit tests and the demapper's on release 1.6's RTL, and the fourth layout's flow through placement with the floorplan check and the early sign-off, then release 1.8's lock, design and testbench checks of ECO 5's copy, the three slips outside the pilots on its copy and on release 1.7's with the port judge, and the fifth layout's flow through placement with the floorplan check and the early sign-off, then release 1.9's lock, design and testbench checks of ECO 6's copy, the two jumps at long round trips on its copy and on release 1.8's with the port judge, and the sixth layout's flow through placement with the floorplan check and the early sign-off, then release 1.10's lock, design and testbench checks of ECO 7's copy, the two quarter turns into frame 0's pilot A on its copy and on release 1.9's with the port judge, and the seventh layout's flow through placement with the floorplan check and the early sign-off, then release 1.11's lock, design and testbench checks of ECO 8's copy, its two cases on its copy and on release 1.10's with the port judge, and the eighth layout's flow through placement with the floorplan check and the early sign-off |
+| `make ci` | The test command: sign-off of the lock, design, testbench, coverage and mutants, then the status registers after case `workload_p1` against the model's, then the flow through placement with the floorplan check, equivalence and early sign-off, then the lock, design and testbench checks of release 1.1's and release 1.3's patched copies with release 1.3's threshold cases, then each layout of the grade: its lock, design and testbench checks, its flow through placement with the early sign-off and the equivalence of its placed netlist, and for the second layout also release 1.3's threshold cases and the floorplan and scan check with its spares, on a good and a bad layout, then release 1.5's lock, design and testbench checks, its case on its copy and on release 1.4's, its unit tests, release 1.3's threshold cases on its copy and the LLR check of scale 1 over every profile, then the third layout's lock, its flow through placement with the floorplan check, the early sign-off and the router's drop analysis, and the drop scripts on bad inputs, then release 1.7's lock, design and testbench checks of ECO 4's copy at the grade's period, ECO 4's cases on its copy and on release 1.6's with the port judge, its unit tests and the demapper's on release 1.6's RTL, and the fourth layout's flow through placement with the floorplan check and the early sign-off, then release 1.8's lock, design and testbench checks of ECO 5's copy, the three slips outside the pilots on its copy and on release 1.7's with the port judge, and the fifth layout's flow through placement with the floorplan check and the early sign-off, then release 1.9's lock, design and testbench checks of ECO 6's copy, the two jumps at long round trips on its copy and on release 1.8's with the port judge, and the sixth layout's flow through placement with the floorplan check and the early sign-off, then release 1.10's lock, design and testbench checks of ECO 7's copy, the two quarter turns into frame 0's pilot A on its copy and on release 1.9's with the port judge, and the seventh layout's flow through placement with the floorplan check and the early sign-off, then release 1.11's lock, design and testbench checks of ECO 8's copy, its two cases on its copy and on release 1.10's with the port judge, and the eighth layout's flow through placement with the floorplan check and the early sign-off, then release 1.12's lock, design and testbench checks of ECO 9's copy, its two cases on its copy and on release 1.11's with the port judge, and the ninth layout's flow through placement with the floorplan check and the early sign-off |
 | `make case-status` | The status registers after case `workload_p1`: the committed `status.hex` against the model (`model/case_status.py --check`) and on a changed file, then the status bench (`tests/case_status/fde_rx_status_tb.sv`) in both simulators on the RTL, on bad case files and on a copy with a fault in the SNR history minimum, where it must fail on `FRAME_SNR` alone (part of `make ci`; sign-off also counts the bench's run for coverage and mutants) |
 | `make gds` | Synthesis through routing, ECO, fill and the GDS merge |
-| `make signoff` | The free-space check, the lock comparison, then every layout from a clean checkout to GDS and its views, one after the other, then in three lanes side by side the whole sign-off, the project's own checks and the hand-off view check, for release 1.0, the ECO of release 1.1, the ECO of release 1.3, the eight layouts of the 1250 MHz grade and the ECO of release 1.5, with the final DEF hash of each release |
+| `make signoff` | The free-space check, the lock comparison, then every layout from a clean checkout to GDS and its views, one after the other, then in three lanes side by side the whole sign-off, the project's own checks and the hand-off view check, for release 1.0, the ECO of release 1.1, the ECO of release 1.3, the nine layouts of the 1250 MHz grade and the ECO of release 1.5, with the final DEF hash of each release; the ninth layout, the newest release's, is judged with `--release` |
 | `make views` | The hand-off views of release 1.0, ECO 1 (release 1.1), ECO 2 (release 1.3), both layouts of the 1250 MHz grade (release 1.2 and the second layout) and ECO 3 (release 1.5), which the [integration guide](doc/integration.rst) describes |
 | `make check-views`, `make check-views-bad` | The hand-off views read as the top level reads them, and the same on broken views |
 | `make checks`, `make checks-bad` | The project's own checks, and each of them on a bad input |
@@ -277,7 +293,7 @@ step.
 | `make eco1-layout`, `make eco1-picture` | Release 1.1: the ECO on release 1.0's final database through fill and the GDS merge, and its picture with the changed cells marked |
 | `make eco1-signoff` | Release 1.1: the whole sign-off of `signoff/fde_rx_eco1.toml`, the project's checks and the hand-off view check on the ECO layout (part of `make signoff`) |
 | `make eco2-thresholds`, `make eco2-thresholds-bad` | Release 1.3: unit cases at each threshold of the re-acquisition decision on the patched copy, and the same cases against 32 copies with one threshold moved by one (both part of `make ci`) |
-| `make check-release-def`, `make check-eco1-def`, `make check-g1250-def`, `make check-eco2-def`, `make check-g1250b-def`, `make check-eco3-def`, `make check-g1250c-def`, `make check-g1250d-def`, `make check-g1250e-def`, `make check-g1250f-def`, `make check-g1250g-def`, `make check-g1250h-def` | Release 1.0's, ECO 1's, the grade's, ECO 2's, the grade's second, ECO 3's, the grade's third, fourth, fifth, sixth, seventh and eighth final DEFs against their hashes from runs `release-1.0`, `release-1.1`, `release-1.2`, `eco2-closure`, `g1250b-closure`, `eco3-closure`, `g1250c-closure`, `g1250d-closure`, `g1250e-closure`, `g1250f-closure`, `g1250g-closure` and `g1250h-closure` (part of `make signoff`) |
+| `make check-release-def`, `make check-eco1-def`, `make check-g1250-def`, `make check-eco2-def`, `make check-g1250b-def`, `make check-eco3-def`, `make check-g1250c-def`, `make check-g1250d-def`, `make check-g1250e-def`, `make check-g1250f-def`, `make check-g1250g-def`, `make check-g1250h-def`, `make check-g1250i-def` | Release 1.0's, ECO 1's, the grade's, ECO 2's, the grade's second, ECO 3's, the grade's third, fourth, fifth, sixth, seventh, eighth and ninth final DEFs against their hashes from runs `release-1.0`, `release-1.1`, `release-1.2`, `eco2-closure`, `g1250b-closure`, `eco3-closure`, `g1250c-closure`, `g1250d-closure`, `g1250e-closure`, `g1250f-closure`, `g1250g-closure`, `g1250h-closure` and `g1250i-closure` (part of `make signoff`) |
 | `make eco2-src`, `make eco2-synth`, `make eco2-layout`, `make eco2-picture` | Release 1.3: the patched copy (ECO 1's patches, then ECO 2's), its synthesis, the ECO on release 1.1's final database through fill and the GDS merge, and its picture |
 | `make eco2-signoff` | Release 1.3: release 1.1's DEF hash, the frozen exceptions, the whole sign-off of `signoff/fde_rx_eco2.toml`, the project's checks, the hand-off view check on the ECO layout and ECO 2's DEF hash (part of `make signoff`) |
 | `make g1250-design`, `make g1250-gds` | The grade: its copy of the sources and design description, and its flow through the GDS merge in `build/g1250/` |
@@ -319,19 +335,24 @@ step.
 | `make eco8-model`, `make eco8-model-bad`, `make eco8-faded`, `make eco8-pilot-counts`, `make eco8-pilot-counts-bad` | Release 1.11: `model/check_first_frame.py` and `model/check_reacquire.py` at release 1.11, the jumps into frame 0's pilot A without listed misses and the wider set of slips of the second at release 1.10, each of which must fail, `model/check_faded.py` at release 1.11, and `model/check_pilot_counts.py`, with and without a clean limit of 40, which must fail |
 | `make g1250h-design`, `make g1250h-gds` | Release 1.11: the copy of ECO 8's sources and its design description, and the eighth layout's flow through the GDS merge in `build/g1250h/` |
 | `make g1250h-signoff` | Release 1.11: the whole sign-off with `signoff/fde_rx_1250h.toml`, its checks (`g1250h-checks`, with the third layout's grid check), views and their check, the LEF against release 1.0's and the DEF hash (part of `make signoff`) |
-| `make signoff-disk` | The free space where the build goes, which `make signoff` requires to be at least 100 GB before it starts |
+| `make eco9-src`, `make eco9-bench` | Release 1.12: ECO 9's patched copy of ECO 8's sources, and every bench run of the copy in both simulators at 0.8 ns |
+| `make eco9-cases`, `make eco9-cases-bad` | Release 1.12: the frames at the reset loop setting and -10 kHz (`reset_loop_offset`), held at the ports to no symbol error and no bad header from frame 1, and the QPSK frames through a two-path channel whose second path is the stronger (`two_path_quarter`), held to no block of zero LLRs and no bad header from frame 1, on the copy, and on release 1.11's copy with release 1.11's streams, where each must fail the port judge |
+| `make eco9-model`, `make eco9-model-bad` | Release 1.12: `model/check_first_frame.py`, `model/check_reacquire.py`, `model/check_offset.py` and `model/check_pilot_counts.py`, with and without `--two-path`, at release 1.12, and `check_offset.py` and `check_pilot_counts.py --two-path` at release 1.11, each of which must fail |
+| `make g1250i-design`, `make g1250i-gds` | Release 1.12: the copy of ECO 9's sources and its design description, and the ninth layout's flow through the GDS merge in `build/g1250i/` |
+| `make g1250i-signoff` | Release 1.12: the whole sign-off with `signoff/fde_rx_1250i.toml` and `--release`, its checks (`g1250i-checks`, with the third layout's grid check), views and their check, the LEF against release 1.0's and the DEF hash (part of `make signoff`) |
+| `make signoff-disk` | The free space where the build goes, which `make signoff` requires to be at least 105 GB before it starts |
 
 `.ci/run` calls `make ci`. CI leaves out, to stay near 20 minutes: the
 layouts after placement, so also ECO 3's stage, its case on the final
 netlists and its mask comparison, which need release 1.4's routed layout,
 the whole sign-off runs and the project's checks on final layouts, the coverage and mutants of the patched copies (run
 `eco2-closure` and the release runs cover them), and the model checks
-(`model/check_reacquire.py --release 1.11` takes about 10 minutes on 8 processes,
+(`model/check_reacquire.py --release 1.12` takes about 20 minutes on 6 processes,
 `model/check_first_frame.py` about 5 and `model/check_slip.py --variants`
 several). Make `build/` a link to a scratch folder before the first run if
 you want the outputs elsewhere.
 
-The fourth to eighth layouts are laid out anew and need none of the ECO stages. The
+The fourth to ninth layouts are laid out anew and need none of the ECO stages. The
 functional ECOs' stages on routed databases (`flow/eco1.tcl`,
 `eco/eco1_layout.mk`, `eco/eco2_layout.mk`, `scripts/eco_picture.tcl`) and
 ECO 3's metal-only fix (`eco/eco3/gates.tcl`, `eco/eco3_gates.mk`,
