@@ -231,6 +231,41 @@ g1250b-views`` writes its views into ``build/g1250b/fde_rx/views/``, and
   grid keeps 1.6 mV instead of 2.9 mV. Both are estimates, for the macro
   reasons given above.
 
+Speed grade 1250, ninth layout
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ninth layout of the grade is release 1.11's function with ECO 9's
+repairs, laid out anew with the fourth layout's settings, constraints and
+power grid, and is released as 1.12. ``make g1250i-views`` writes its views
+into ``build/g1250i/fde_rx/views/``, and ``make g1250i-check-views`` reads
+them as ``make check-views`` reads release 1.0's. Against release 1.11, from
+run ``release-1.12``:
+
+- Supply pins, signal pins, outline, clocks and both modes' constraints:
+  none change. The LEF has release 1.0's outline and 310 pins in their
+  order, and the M8 and M9 supply pins are release 1.6's.
+- Drop: the block takes 1.02% on VDD (7.2 mV) and 1.16% on VSS (8.1 mV)
+  at 70.7 mW, so your grid and bumps keep 13.8 mV of VDD's 21 mV and
+  12.9 mV of VSS's, with release 1.0's feed points.
+- Timing models: new values on the same arcs, within 0.60 ps of the
+  flat block on all 2,416 boundary times. Time the boundary again at both
+  corners.
+- Netlist, SPEF and GDS: new. The 96 spare clusters are all free, in this
+  layout's own places (``fde_rx_spares.tsv`` in the views folder).
+- Scan chains: the same eight chains, ports and clocks, in this layout's own
+  order. Make the test patterns from this layout's netlist and
+  ``fde_rx_scan_chains.tsv``.
+- Behaviour at the ports: at the reset loop setting and a carrier offset of
+  up to 10 kHz of either sign, with one to six data blocks and round trips
+  of 256 to 1024 cycles, every frame from frame 1 carries a good header and
+  no symbol error in the model's runs, where release 1.11 gave 256-QAM
+  frames bit errors under good headers. Through a two-path channel whose
+  second path is the stronger, frame 1's check refresh no longer
+  re-acquires without a jump. A jump that fills only the quarter count at
+  an ``S`` of 116 to 119 is no longer re-acquired on that count. The streams
+  of ``workload_p1`` change, and ``FRAME_SNR`` reads 0x82A0 after it. No
+  register or status bit changes.
+
 Speed grade 1250, eighth layout
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

@@ -51,10 +51,12 @@ The routed layout, drawn by ``make g1250i-picture-final`` from run
      - ECO 9's repairs on release 1.11's function
    * - Sign-off
      - SIGNOFF PASS, 20 of 20 planted faults caught
-     - SIGNOFF PASS in run ``g1250i-closure`` (30 checks), 22 of 22 planted faults caught
+     - SIGNOFF PASS in run ``g1250i-closure`` (30 checks), 22 of 22
+       planted faults caught, and with ``--release`` in run
+       ``release-1.12`` (31 checks)
    * - Static drop, VDD and VSS
      - 1.02%, 1.18%
-     - not copied into this table, see ``runs/signoff.csv``
+     - 1.02%, 1.16% (run ``release-1.12``)
    * - Setup at SS, hold at FF
      - +16.9 ps, +9.4 ps (shift mode; +9.6 ps in the functional)
      - +7.7 ps, +14.5 ps
@@ -66,21 +68,26 @@ The routed layout, drawn by ``make g1250i-picture-final`` from run
      - 61,432, 11,310 um2
    * - RTL lines and branches covered, mutants caught
      - 100% of 1,734, 99.1% of 935, 100% (30 of 30, control 20 of 20)
-     - coverage and mutants passed, figures in ``runs/signoff.csv``
+     - 100% of 1,739, 99.3% of 938, 100% (30 of 30, control 20 of 20),
+       run ``release-1.12``
 
-Release 1.12 has no release commit yet, and it is not signed off, because
-``make signoff`` has not run on a clean checkout of it. The last release that
-is signed off is release 1.10.
+Release 1.12 is commit ``10b16e1``, and it is not signed off, because the
+run of ``make signoff`` on a clean checkout of it was stopped after
+5 hours, before every level had run. Nine of its 13 levels had
+passed, the ninth layout's with ``--release`` among them, and none had
+failed (run records, section release-1.12). The last release that is
+signed off is release 1.10.
 
 What stays open in release 1.12:
 
-- ``make signoff`` has not run on a clean checkout of the release commit,
-  and no ``--release`` run of the ninth layout was made on a clean checkout.
+- ``make signoff`` has not passed every level in one run on a clean
+  checkout of the release commit. On this machine the run takes longer
+  than the 5 hours it was given (run records, section release-1.12).
 - The average's time constant and the quarter count's limit of 120 rest on
   the model (specification, section Release 1.12, Open points).
 - A jump that fills only the quarter count at an ``S`` of 116 to 119 is no
   longer re-acquired on it. None of the model's jump groups has one.
-- The other points of release 1.11 above, but for the late slip at -6.15
+- The other points of release 1.11 below, but for the late slip at -6.15
   kHz, which release 1.12 leaves free of symbol errors.
 
 Faults found after release 1.11

@@ -3898,8 +3898,9 @@ and ``check_offset.py`` sweeps 10 kHz at 0x0030.
 
 **The quarter limit rests on the model too.** The two-path runs reach 16
 from ``S`` = 120 in 1,602 runs, and a probe of 21,760 further runs of
-release 1.11's model, not kept, reached 19. A jump that fills only the quarter count at an ``S`` of 116 to
-119 is no longer re-acquired on it. None of the jump groups has one.
+release 1.11's model, not kept, reached 19. A jump that fills only the
+quarter count at an ``S`` of 116 to 119 is no longer re-acquired on it.
+None of the jump groups has one.
 
 **What was run.** The figures of this section come from the model and from
 simulation of the RTL. No case ran on the ninth layout's final netlist

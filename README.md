@@ -46,14 +46,14 @@ the seventh layout's `--release` run passed on the same checkout (run
 records, section release-1.10). Release 1.11's column comes from run
 `g1250h-closure` and from its `--release` run on a clean checkout of the
 release commit (run records, section release-1.11). `make signoff` has not
-run on that commit, so release 1.11 is not signed off, and the last release
-that is signed off is release 1.10 (`45d8f9b`). Release 1.12 (ECO 9, the
-grade's ninth layout, level `fde_rx_1250i`) passed `signoff run
-signoff/fde_rx_1250i.toml --record` in run `g1250i-closure` with 22 of 22
-planted faults caught, but it has had no `--release` run and no `make
-signoff` on a clean checkout, so release 1.12 is not signed off, and its
-column is not yet in the table below (releases document, section Release
-1.12).
+run on that commit, so release 1.11 is not signed off. Release 1.12's column
+(ECO 9, the grade's ninth layout, level `fde_rx_1250i`) comes from run
+`g1250i-closure` and from the `--release` run of its level inside `make
+signoff` on a clean checkout of the release commit (run records, section
+release-1.12). That `make signoff` did not finish: it was stopped after
+5 hours, with nine of its 13 levels passed and none failed, so release 1.12
+is not signed off either, and the last release that is signed off is
+release 1.10 (`45d8f9b`).
 
 | Column | Run | Commit | Configuration |
 |---|---|---|---|---|
@@ -69,6 +69,7 @@ column is not yet in the table below (releases document, section Release
 | 1250 MHz grade, sixth layout, release 1.9 | `release-1.9` | `c5e57a4` | `signoff/fde_rx_1250f.toml` |
 | 1250 MHz grade, seventh layout, release 1.10 | `release-1.10` | `45d8f9b` | `signoff/fde_rx_1250g.toml` |
 | 1250 MHz grade, eighth layout, release 1.11, not signed off | `release-1.11` (`--release` only) | `0e2f0af` | `signoff/fde_rx_1250h.toml` |
+| 1250 MHz grade, ninth layout, release 1.12, not signed off | `release-1.12` (`--release` inside an unfinished `make signoff`) | `10b16e1` | `signoff/fde_rx_1250i.toml` |
 
 The runs of releases 1.2 to 1.10 had the locked files beside the checkout,
 and they rebuilt the layouts of runs `g1250-closure`, `eco2-closure`,
@@ -89,31 +90,31 @@ the block from 2.77% to 0.93% on VDD and from 2.10% to 1.08% on VSS
 ([the VSS picture](doc/drop_1250c_vss.png)), below the block's share of
 2.0% (specification, section Speed grade 1250, third layout).
 
-| Target | Limit | Release 1.0 | Release 1.1 | 1250 MHz grade, release 1.2 | Release 1.3 | 1250 MHz grade, second layout, release 1.4 | Release 1.5 | 1250 MHz grade, third layout, release 1.6 | 1250 MHz grade, fourth layout, release 1.7 | 1250 MHz grade, fifth layout, release 1.8 | 1250 MHz grade, sixth layout, release 1.9 | 1250 MHz grade, seventh layout, release 1.10 | 1250 MHz grade, eighth layout, release 1.11 | From |
-|---|---|---|---|---|---|---|---|---|---|---|---|---|---|---|
-| Core clock | | 1.125 GHz | 1.125 GHz | 1.25 GHz | 1.125 GHz | 1.25 GHz | 1.25 GHz | 1.25 GHz | 1.25 GHz | 1.25 GHz | 1.25 GHz | 1.25 GHz | 1.25 GHz | constraints |
-| Sign-off, both modes, SS, TT and FF | SIGNOFF PASS | SIGNOFF PASS, 30 checks, also with `--release` | SIGNOFF PASS, 29 checks, also with `--release` | SIGNOFF PASS, 31 checks, also with `--release` | SIGNOFF PASS, 31 checks, also with `--release` | SIGNOFF PASS, 31 checks, also with `--release` | SIGNOFF PASS, 31 checks, also with `--release` | SIGNOFF PASS, 30 checks, also with `--release` | SIGNOFF PASS, 31 checks, also with `--release` | SIGNOFF PASS, 31 checks, with `--release` | SIGNOFF PASS, 31 checks, also with `--release` | SIGNOFF PASS, 31 checks, also with `--release` | SIGNOFF PASS, 31 checks with `--release`; `make signoff` not run, so not signed off | `signoff` |
-| Planted faults of the design | every one caught | 5 of 5 | none listed (see Release 1.1) | 7 of 7 | 10 of 10 | 10 of 10 | 12 of 12 | 12 of 12 (11 of the function and the grid fault, caught by the grid check) | 15 of 15 (the third layout's twelve and three of ECO 4's repairs) | 16 of 16 (the fourth layout's fifteen and one of ECO 5's repair) | 17 of 17 (the fifth layout's sixteen and one of ECO 6's repair) | 18 of 18 (the sixth layout's seventeen and one of ECO 7's repair) | 20 of 20 (the seventh layout's eighteen and one of each of ECO 8's two repairs) | `signoff`, faults |
-| Throughput | 2 symbols per core cycle | 2.0 in both clk_half phases | 2.0 in both clk_half phases | 2.0 in both clk_half phases | 2.0 in both clk_half phases | 2.0 in both clk_half phases | 2.0 in both clk_half phases | 2.0 in both clk_half phases | 2.0 in both clk_half phases | 2.0 in both clk_half phases | 2.0 in both clk_half phases | 2.0 in both clk_half phases | 2.0 in both clk_half phases | bench `test=workload`, `test=workload_p1` |
-| Phase loop, decision to corrected rotation | 9 core cycles | 7 | 7 | 7 | 7 | 7 | 7 | 7 | 7 | 7 | 7 | 7 | 7 | bench `test=latency` |
-| Last header symbol to new profile | 28 core cycles | 11 to 14 | 11 to 14 | 11 to 14 | 11 to 14 | 11 to 14 | 11 to 14 | 11 to 14 | 11 to 14 | 11 to 14 | 11 to 14 | 11 to 14 | 11 to 14 | bench `test=latency` |
-| Cells | about 50,000 | 58,606 synthesized | 59,789 synthesized | 60,556 synthesized | 59,485 synthesized | 61,201 synthesized, and 1,728 spares | release 1.4's, 6 spares in use, none added | 60,985 synthesized, with ECO 3's fix, and 1,728 spares | 60,831 synthesized, with ECO 4's repairs, and 1,728 spares | 61,781 synthesized, with ECO 5's repair, and 1,728 spares | 61,859 synthesized, with ECO 6's repair, and 1,728 spares | 60,955 synthesized, with ECO 7's repair, and 1,728 spares | 61,370 synthesized, with ECO 8's repairs, and 1,728 spares | `signoff` |
-| Starting utilization | 53% | 53.15% | 53.15%, the outline of release 1.0 (the patched netlist fills 53.83%) | 53.15%, the outline of release 1.0 (the grade's netlist fills 54.26%) | 53.15%, the outline of release 1.0 | 53.15%, the outline of release 1.0 | 53.15%, the outline of release 1.0 | 53.15%, the outline of release 1.0 | 53.15%, the outline of release 1.0 | 53.15%, the outline of release 1.0 | 53.15%, the outline of release 1.0 | 53.15%, the outline of release 1.0 | 53.15%, the outline of release 1.0 | `make check-vt` |
-| Setup at SS, func, 5% OCV | 0 ps | +35.8 ps | +12.9 ps | +23.2 ps at 800 ps | +7.6 ps | +18.7 ps at 800 ps | +18.7 ps at 800 ps | +23.6 ps at 800 ps | +29.1 ps at 800 ps | +29.6 ps at 800 ps | +25.5 ps at 800 ps | +20.9 ps at 800 ps | +16.9 ps at 800 ps | `signoff` |
-| Hold at FF, func and shift | 0 ps | +13.5 ps | +13.3 ps | +12.4 ps | +10.6 ps | +15.4 ps | +15.4 ps | +16.9 ps | +12.3 ps, with `scan_en` timed in shift | +14.5 ps, with `scan_en` timed in shift | +15.9 ps, with `scan_en` timed in shift | +12.9 ps, with `scan_en` timed in shift | +9.4 ps, with `scan_en` timed in shift | `signoff` |
-| Skew in each domain, SS and FF | 80 ps | 39.7 ps (clk_core, SS) | 41.0 ps (clk_core, SS) | 40.8 ps (clk_core, SS) | 48.5 ps (clk_core, SS) | 42.0 ps (clk_core, SS) | 42.0 ps (clk_core, SS) | 49.8 ps (clk_core, SS) | 39.0 ps (clk_core, SS) | 38.8 ps (clk_core, SS) | 53.4 ps (clk_core, SS) | 50.1 ps (clk_core, SS) | 52.7 ps (clk_core, SS) | `make check-clocks` |
-| Insertion, clk_core | 350 ps | 279.4 ps (SS) | 280.8 ps (SS) | 281.1 ps (SS) | 282.3 ps (SS) | 283.7 ps (SS) | 283.7 ps (SS) | 287.5 ps (SS) | 276.4 ps (SS) | 282.2 ps (SS) | 295.8 ps (SS) | 284.7 ps (SS) | 290.5 ps (SS) | `make check-clocks` |
-| Insertion, clk_half and clk_qtr | 420 ps | 256.0 ps (SS) | 261.2 ps (SS) | 262.2 ps (SS) | 264.8 ps (SS) | 262.5 ps (SS) | 262.5 ps (SS) | 254.6 ps (SS) | 261.6 ps (SS) | 264.0 ps (SS) | 260.4 ps (SS) | 256.7 ps (SS) | 268.8 ps (SS) | `make check-clocks` |
-| Edge alignment at crossing registers, SS and FF | 80 ps | 36.8 ps (SS), 16.2 ps (FF) | 37.6 ps (SS), 16.4 ps (FF) | 27.7 ps (SS), 21.0 ps (FF) | 38.6 ps (SS), 19.2 ps (FF) | 29.0 ps (SS), 24.2 ps (FF) | 29.0 ps (SS), 24.2 ps (FF) | 45.0 ps (SS), 22.5 ps (FF) | 33.1 ps (SS), 14.1 ps (FF) | 34.1 ps (SS), 20.1 ps (FF) | 47.7 ps (SS), 21.1 ps (FF) | 41.0 ps (SS), 20.3 ps (FF) | 42.4 ps (SS), 20.0 ps (FF) | `make check-clocks` |
-| Static drop, each rail | 3% | 2.34% | 2.34% | 2.59% | 2.35% | 2.77% | 2.77% | 1.08% (VSS), 0.93% (VDD) | 1.08% (VSS), 0.94% (VDD) | 1.11% (VSS), 0.99% (VDD) | 1.09% (VSS), 1.00% (VDD) | 1.08% (VSS), 0.94% (VDD) | 1.18% (VSS), 1.02% (VDD) | `signoff` |
-| Block's share of the drop, worst rail, and what the top level keeps of 21 mV | 2.0% from release 1.6 | 2.34%, 4.6 mV | 2.34%, 4.6 mV | 2.59%, 2.9 mV | 2.35%, 4.5 mV | 2.77%, 1.6 mV | 2.77%, 1.6 mV | 1.08%, 13.4 mV | 1.08%, 13.5 mV | 1.11%, 13.2 mV | 1.09%, 13.4 mV | 1.08%, 13.4 mV | 1.18%, 12.8 mV | `signoff` |
-| SLVT share | 32% | 0% | 0% | 0% | 0% | 0% | 0% | 0% | 0% | 0% | 0% | 0% | 0% | `make check-vt` |
-| Signal routing layers | M1 to M7 | M2 to M7 | M2 to M7 | M2 to M7 | M2 to M7 | M2 to M7 | M2 to M7 | M2 to M7 | M2 to M7 | M2 to M7 | M2 to M7 | M2 to M7 | M2 to M7 | `signoff` |
-| RTL line and branch coverage | 90% | 99.9% and 97.7% | 99.9% and 97.7% | 99.9% and 97.7% | 100% and 98.7% | 100% and 98.7% | 100% and 98.7% | 100% and 98.7% | 100% and 99.1% | 100% and 99.1% | 100% and 99.1% | 100% and 99.1% | 100% and 99.1% | `signoff` |
-| Mutants caught, all and control | 85% and 70% | 100% and 100% | 100% and 100% | 100% and 100% | 100% and 100% | 100% and 100% | 100% and 100% | 100% and 100% | 100% and 100% | 100% and 100% | 100% and 100% | 100% and 100% | 100% and 100% | `signoff` |
-| Scan shift through all eight chains | every chain | no mismatch | no mismatch | no mismatch, on the grade's own chains | no mismatch | no mismatch, on its own chains | no mismatch, on release 1.4's chains | no mismatch, on its own chains | no mismatch, on its own chains | no mismatch, on its own chains | no mismatch, on its own chains | no mismatch, on its own chains | no mismatch, on its own chains | `make check-scan` |
-| Control outputs after reset | none unknown | none | none, RTL and netlist | none, RTL and netlist | none, RTL and netlist | none, RTL and netlist | none, RTL and the final netlist with its spares in use | none, RTL and the final netlist | none, RTL and the final netlist | none, RTL and the final netlist | none, RTL and the final netlist | none, RTL and the final netlist | none, RTL and the final netlist | `make check-x` |
-| Timing models against the flat block, SS and FF | 2 ps or 2% | within 0.82 ps, all 2,416 times | within 0.82 ps, all 2,416 times | within 0.54 ps, all 2,416 times | within 0.82 ps, all 2,416 times | within 0.88 ps, all 2,416 times | within 0.89 ps, all 2,416 times | within 0.60 ps, all 2,416 times | within 0.76 ps, all 2,416 times | within 0.87 ps, all 2,416 times | within 0.66 ps, all 2,416 times | within 0.52 ps, all 2,416 times | within 0.56 ps, all 2,416 times | `make check-views` |
+| Target | Limit | Release 1.0 | Release 1.1 | 1250 MHz grade, release 1.2 | Release 1.3 | 1250 MHz grade, second layout, release 1.4 | Release 1.5 | 1250 MHz grade, third layout, release 1.6 | 1250 MHz grade, fourth layout, release 1.7 | 1250 MHz grade, fifth layout, release 1.8 | 1250 MHz grade, sixth layout, release 1.9 | 1250 MHz grade, seventh layout, release 1.10 | 1250 MHz grade, eighth layout, release 1.11 | 1250 MHz grade, ninth layout, release 1.12 | From |
+|---|---|---|---|---|---|---|---|---|---|---|---|---|---|---|---|
+| Core clock | | 1.125 GHz | 1.125 GHz | 1.25 GHz | 1.125 GHz | 1.25 GHz | 1.25 GHz | 1.25 GHz | 1.25 GHz | 1.25 GHz | 1.25 GHz | 1.25 GHz | 1.25 GHz | 1.25 GHz | constraints |
+| Sign-off, both modes, SS, TT and FF | SIGNOFF PASS | SIGNOFF PASS, 30 checks, also with `--release` | SIGNOFF PASS, 29 checks, also with `--release` | SIGNOFF PASS, 31 checks, also with `--release` | SIGNOFF PASS, 31 checks, also with `--release` | SIGNOFF PASS, 31 checks, also with `--release` | SIGNOFF PASS, 31 checks, also with `--release` | SIGNOFF PASS, 30 checks, also with `--release` | SIGNOFF PASS, 31 checks, also with `--release` | SIGNOFF PASS, 31 checks, with `--release` | SIGNOFF PASS, 31 checks, also with `--release` | SIGNOFF PASS, 31 checks, also with `--release` | SIGNOFF PASS, 31 checks with `--release`; `make signoff` not run, so not signed off | SIGNOFF PASS, 31 checks with `--release`; `make signoff` not finished, so not signed off | `signoff` |
+| Planted faults of the design | every one caught | 5 of 5 | none listed (see Release 1.1) | 7 of 7 | 10 of 10 | 10 of 10 | 12 of 12 | 12 of 12 (11 of the function and the grid fault, caught by the grid check) | 15 of 15 (the third layout's twelve and three of ECO 4's repairs) | 16 of 16 (the fourth layout's fifteen and one of ECO 5's repair) | 17 of 17 (the fifth layout's sixteen and one of ECO 6's repair) | 18 of 18 (the sixth layout's seventeen and one of ECO 7's repair) | 20 of 20 (the seventh layout's eighteen and one of each of ECO 8's two repairs) | 22 of 22 (the eighth layout's twenty and one of each of ECO 9's two repairs) | `signoff`, faults |
+| Throughput | 2 symbols per core cycle | 2.0 in both clk_half phases | 2.0 in both clk_half phases | 2.0 in both clk_half phases | 2.0 in both clk_half phases | 2.0 in both clk_half phases | 2.0 in both clk_half phases | 2.0 in both clk_half phases | 2.0 in both clk_half phases | 2.0 in both clk_half phases | 2.0 in both clk_half phases | 2.0 in both clk_half phases | 2.0 in both clk_half phases | 2.0 in both clk_half phases | bench `test=workload`, `test=workload_p1` |
+| Phase loop, decision to corrected rotation | 9 core cycles | 7 | 7 | 7 | 7 | 7 | 7 | 7 | 7 | 7 | 7 | 7 | 7 | 7 | bench `test=latency` |
+| Last header symbol to new profile | 28 core cycles | 11 to 14 | 11 to 14 | 11 to 14 | 11 to 14 | 11 to 14 | 11 to 14 | 11 to 14 | 11 to 14 | 11 to 14 | 11 to 14 | 11 to 14 | 11 to 14 | 11 to 14 | bench `test=latency` |
+| Cells | about 50,000 | 58,606 synthesized | 59,789 synthesized | 60,556 synthesized | 59,485 synthesized | 61,201 synthesized, and 1,728 spares | release 1.4's, 6 spares in use, none added | 60,985 synthesized, with ECO 3's fix, and 1,728 spares | 60,831 synthesized, with ECO 4's repairs, and 1,728 spares | 61,781 synthesized, with ECO 5's repair, and 1,728 spares | 61,859 synthesized, with ECO 6's repair, and 1,728 spares | 60,955 synthesized, with ECO 7's repair, and 1,728 spares | 61,370 synthesized, with ECO 8's repairs, and 1,728 spares | 61,432 synthesized, with ECO 9's repairs, and 1,728 spares | `signoff` |
+| Starting utilization | 53% | 53.15% | 53.15%, the outline of release 1.0 (the patched netlist fills 53.83%) | 53.15%, the outline of release 1.0 (the grade's netlist fills 54.26%) | 53.15%, the outline of release 1.0 | 53.15%, the outline of release 1.0 | 53.15%, the outline of release 1.0 | 53.15%, the outline of release 1.0 | 53.15%, the outline of release 1.0 | 53.15%, the outline of release 1.0 | 53.15%, the outline of release 1.0 | 53.15%, the outline of release 1.0 | 53.15%, the outline of release 1.0 | 53.15%, the outline of release 1.0 | `make check-vt` |
+| Setup at SS, func, 5% OCV | 0 ps | +35.8 ps | +12.9 ps | +23.2 ps at 800 ps | +7.6 ps | +18.7 ps at 800 ps | +18.7 ps at 800 ps | +23.6 ps at 800 ps | +29.1 ps at 800 ps | +29.6 ps at 800 ps | +25.5 ps at 800 ps | +20.9 ps at 800 ps | +16.9 ps at 800 ps | +7.7 ps at 800 ps | `signoff` |
+| Hold at FF, func and shift | 0 ps | +13.5 ps | +13.3 ps | +12.4 ps | +10.6 ps | +15.4 ps | +15.4 ps | +16.9 ps | +12.3 ps, with `scan_en` timed in shift | +14.5 ps, with `scan_en` timed in shift | +15.9 ps, with `scan_en` timed in shift | +12.9 ps, with `scan_en` timed in shift | +9.4 ps, with `scan_en` timed in shift | +14.5 ps, with `scan_en` timed in shift | `signoff` |
+| Skew in each domain, SS and FF | 80 ps | 39.7 ps (clk_core, SS) | 41.0 ps (clk_core, SS) | 40.8 ps (clk_core, SS) | 48.5 ps (clk_core, SS) | 42.0 ps (clk_core, SS) | 42.0 ps (clk_core, SS) | 49.8 ps (clk_core, SS) | 39.0 ps (clk_core, SS) | 38.8 ps (clk_core, SS) | 53.4 ps (clk_core, SS) | 50.1 ps (clk_core, SS) | 52.7 ps (clk_core, SS) | 41.7 ps (clk_core, SS) | `make check-clocks` |
+| Insertion, clk_core | 350 ps | 279.4 ps (SS) | 280.8 ps (SS) | 281.1 ps (SS) | 282.3 ps (SS) | 283.7 ps (SS) | 283.7 ps (SS) | 287.5 ps (SS) | 276.4 ps (SS) | 282.2 ps (SS) | 295.8 ps (SS) | 284.7 ps (SS) | 290.5 ps (SS) | 283.3 ps (SS) | `make check-clocks` |
+| Insertion, clk_half and clk_qtr | 420 ps | 256.0 ps (SS) | 261.2 ps (SS) | 262.2 ps (SS) | 264.8 ps (SS) | 262.5 ps (SS) | 262.5 ps (SS) | 254.6 ps (SS) | 261.6 ps (SS) | 264.0 ps (SS) | 260.4 ps (SS) | 256.7 ps (SS) | 268.8 ps (SS) | 263.5 ps (SS) | `make check-clocks` |
+| Edge alignment at crossing registers, SS and FF | 80 ps | 36.8 ps (SS), 16.2 ps (FF) | 37.6 ps (SS), 16.4 ps (FF) | 27.7 ps (SS), 21.0 ps (FF) | 38.6 ps (SS), 19.2 ps (FF) | 29.0 ps (SS), 24.2 ps (FF) | 29.0 ps (SS), 24.2 ps (FF) | 45.0 ps (SS), 22.5 ps (FF) | 33.1 ps (SS), 14.1 ps (FF) | 34.1 ps (SS), 20.1 ps (FF) | 47.7 ps (SS), 21.1 ps (FF) | 41.0 ps (SS), 20.3 ps (FF) | 42.4 ps (SS), 20.0 ps (FF) | 34.9 ps (SS), 19.2 ps (FF) | `make check-clocks` |
+| Static drop, each rail | 3% | 2.34% | 2.34% | 2.59% | 2.35% | 2.77% | 2.77% | 1.08% (VSS), 0.93% (VDD) | 1.08% (VSS), 0.94% (VDD) | 1.11% (VSS), 0.99% (VDD) | 1.09% (VSS), 1.00% (VDD) | 1.08% (VSS), 0.94% (VDD) | 1.18% (VSS), 1.02% (VDD) | 1.16% (VSS), 1.02% (VDD) | `signoff` |
+| Block's share of the drop, worst rail, and what the top level keeps of 21 mV | 2.0% from release 1.6 | 2.34%, 4.6 mV | 2.34%, 4.6 mV | 2.59%, 2.9 mV | 2.35%, 4.5 mV | 2.77%, 1.6 mV | 2.77%, 1.6 mV | 1.08%, 13.4 mV | 1.08%, 13.5 mV | 1.11%, 13.2 mV | 1.09%, 13.4 mV | 1.08%, 13.4 mV | 1.18%, 12.8 mV | 1.16%, 12.9 mV | `signoff` |
+| SLVT share | 32% | 0% | 0% | 0% | 0% | 0% | 0% | 0% | 0% | 0% | 0% | 0% | 0% | 0% | `make check-vt` |
+| Signal routing layers | M1 to M7 | M2 to M7 | M2 to M7 | M2 to M7 | M2 to M7 | M2 to M7 | M2 to M7 | M2 to M7 | M2 to M7 | M2 to M7 | M2 to M7 | M2 to M7 | M2 to M7 | M2 to M7 | `signoff` |
+| RTL line and branch coverage | 90% | 99.9% and 97.7% | 99.9% and 97.7% | 99.9% and 97.7% | 100% and 98.7% | 100% and 98.7% | 100% and 98.7% | 100% and 98.7% | 100% and 99.1% | 100% and 99.1% | 100% and 99.1% | 100% and 99.1% | 100% and 99.1% | 100% and 99.3% | `signoff` |
+| Mutants caught, all and control | 85% and 70% | 100% and 100% | 100% and 100% | 100% and 100% | 100% and 100% | 100% and 100% | 100% and 100% | 100% and 100% | 100% and 100% | 100% and 100% | 100% and 100% | 100% and 100% | 100% and 100% | 100% and 100% | `signoff` |
+| Scan shift through all eight chains | every chain | no mismatch | no mismatch | no mismatch, on the grade's own chains | no mismatch | no mismatch, on its own chains | no mismatch, on release 1.4's chains | no mismatch, on its own chains | no mismatch, on its own chains | no mismatch, on its own chains | no mismatch, on its own chains | no mismatch, on its own chains | no mismatch, on its own chains | no mismatch, on its own chains | `make check-scan` |
+| Control outputs after reset | none unknown | none | none, RTL and netlist | none, RTL and netlist | none, RTL and netlist | none, RTL and netlist | none, RTL and the final netlist with its spares in use | none, RTL and the final netlist | none, RTL and the final netlist | none, RTL and the final netlist | none, RTL and the final netlist | none, RTL and the final netlist | none, RTL and the final netlist | none, RTL and the final netlist | `make check-x` |
+| Timing models against the flat block, SS and FF | 2 ps or 2% | within 0.82 ps, all 2,416 times | within 0.82 ps, all 2,416 times | within 0.54 ps, all 2,416 times | within 0.82 ps, all 2,416 times | within 0.88 ps, all 2,416 times | within 0.89 ps, all 2,416 times | within 0.60 ps, all 2,416 times | within 0.76 ps, all 2,416 times | within 0.87 ps, all 2,416 times | within 0.66 ps, all 2,416 times | within 0.52 ps, all 2,416 times | within 0.56 ps, all 2,416 times | within 0.60 ps, all 2,416 times | `make check-views` |
 
 The make targets in the last column ran on the final layout of the same run,
 as part of `make signoff`. The grade's port budgets and uncertainties are the
@@ -175,8 +176,8 @@ errors frame after frame. Through a two-path channel whose second path is
 the stronger, noise alone can fill frame 1's quarter count, and releases 1.3
 to 1.11 then re-acquire without a jump. Release 1.12's weight unit takes an
 average of the loop's frequency, and its quarter count re-acquires from an
-`S` of 120 instead of 116. Each
-release, its sign-off and what stays open in it are described in
+`S` of 120 instead of 116. Each release, its sign-off and what stays open
+in it are described in
 [Gallarate-FDE releases](doc/releases.rst), which also names each fault of
 release 1.6 in every earlier release that has it.
 
@@ -186,7 +187,9 @@ Each of releases 1.0 to 1.10 has that verdict with `--release` and nothing
 open, and run `release-1.10` rebuilt releases 1.0 to 1.9 with the same final
 layouts, so every release stays buildable as it was. Release 1.11 is not
 signed off until one run of `make signoff` on a clean checkout of its commit
-passes every level, and that run has not been made. Release 1.5 joins six
+passes every level, and that run has not been made. Nor is release 1.12:
+its run of `make signoff` was stopped before its last levels had run.
+Release 1.5 joins six
 spare cells of release 1.4 to the fix and changes only the masks of V1 to V5
 and M2 to M6.
 
@@ -240,8 +243,8 @@ covered, and in the run records under Not run. The main points are these:
   when run again in the same checkout, so every level passed on that
   checkout, though not in one run of `make signoff`. `make signoff` now
   stops at once with less than 105 GB free where the build goes (90 GB up
-  to release 1.10 and 100 GB for release 1.11), and run `release-1.10` passed all eleven levels,
-  release 1.9's among them, in one run.
+  to release 1.10 and 100 GB for release 1.11), and run `release-1.10`
+  passed all eleven levels, release 1.9's among them, in one run.
 - After a quarter or half turn a few symbols into frame 0's pilot A,
   releases 1.7 to 1.9 may never re-acquire and lose every later header until
   a core reset. Release 1.10 re-acquires every such jump of the model's
@@ -261,6 +264,11 @@ covered, and in the run records under Not run. The main points are these:
   constant and its quarter count's limit of 120 rest on the model, and a
   jump that fills only the quarter count at an `S` of 116 to 119 is no
   longer re-acquired on it (none of the model's jump groups has one).
+- `make signoff` now runs 13 levels. In run `release-1.12` it built the
+  layouts in 56 minutes and each level's sign-off took about 60 to 80
+  minutes in three lanes on 15 cores, so a whole run takes about 6.5 to 7
+  hours (an estimate: that run was stopped after 5 hours with nine levels
+  passed).
 - The status registers after a case are compared with the model's after
   case `workload_p1` alone, on the RTL, whose SNR history has its minimum
   in the fifth newest summary. A fault of the history minimum that drops
@@ -342,18 +350,19 @@ step.
 | `make g1250i-signoff` | Release 1.12: the whole sign-off with `signoff/fde_rx_1250i.toml` and `--release`, its checks (`g1250i-checks`, with the third layout's grid check), views and their check, the LEF against release 1.0's and the DEF hash (part of `make signoff`) |
 | `make signoff-disk` | The free space where the build goes, which `make signoff` requires to be at least 105 GB before it starts |
 
-`.ci/run` calls `make ci`. CI leaves out, to stay near 20 minutes: the
-layouts after placement, so also ECO 3's stage, its case on the final
-netlists and its mask comparison, which need release 1.4's routed layout,
-the whole sign-off runs and the project's checks on final layouts, the coverage and mutants of the patched copies (run
-`eco2-closure` and the release runs cover them), and the model checks
-(`model/check_reacquire.py --release 1.12` takes about 20 minutes on 6 processes,
-`model/check_first_frame.py` about 5 and `model/check_slip.py --variants`
-several). Make `build/` a link to a scratch folder before the first run if
-you want the outputs elsewhere.
+`.ci/run` calls `make ci`, which took 56 minutes in run `release-1.12`.
+To stay within an hour, CI leaves out the layouts after placement, so also
+ECO 3's stage, its case on the final netlists and its mask comparison,
+which need release 1.4's routed layout, the whole sign-off runs and the
+project's checks on final layouts, the coverage and mutants of the patched
+copies (run `eco2-closure` and the release runs cover them), and the model
+checks (`model/check_reacquire.py --release 1.12` takes about 20 minutes on
+6 processes, `model/check_first_frame.py` about 5 and
+`model/check_slip.py --variants` several). Make `build/` a link to a
+scratch folder before the first run if you want the outputs elsewhere.
 
-The fourth to ninth layouts are laid out anew and need none of the ECO stages. The
-functional ECOs' stages on routed databases (`flow/eco1.tcl`,
+The fourth to ninth layouts are laid out anew and need none of the ECO
+stages. The functional ECOs' stages on routed databases (`flow/eco1.tcl`,
 `eco/eco1_layout.mk`, `eco/eco2_layout.mk`, `scripts/eco_picture.tcl`) and
 ECO 3's metal-only fix (`eco/eco3/gates.tcl`, `eco/eco3_gates.mk`,
 `flow/spare_eco.tcl`, `flow/spare_map.tcl`, `scripts/spare_reach.tcl`,
